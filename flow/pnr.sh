@@ -16,13 +16,18 @@ case "$mode" in
   *) echo "pnr.sh: unknown mode $mode" >&2; exit 2 ;;
 esac
 
-# the static placer never legalizes the block RAMs of this design (its RAM overlap stays at 16 % for over
-# 2,000 iterations), so the design is placed by HeAP, and router2 is used because router1 had routed under
-# half of the arcs after 51 minutes
-# the parallel refinement of HeAP placed the whole design in 17 minutes against 27 for the serial one, so each
-# run takes three threads and four seeds still fit the machine side by side
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constr/line_assembler.lpf --placer heap --router router2 \
-    --threads 3 --parallel-refine --seed "$seed" "${options[@]}" --json "$netlist" --report "$out/report.json" \
+# HeAP with parallel refinement placed the whole design in 17 minutes against 27 for the serial one, so each run
+# takes three threads and four seeds still fit the machine side by side; the static placer (PLACER=static) only
+# legalises the block RAMs when the floorplan fixes them
+# router2 is used because router1 had routed under half of the arcs after 51 minutes
+placer=${PLACER:-heap}
+case "$placer" in
+  heap)   options+=(--placer heap --threads 3 --parallel-refine) ;;
+  static) options+=(--placer static) ;;
+  *) echo "pnr.sh: unknown placer $placer" >&2; exit 2 ;;
+esac
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constr/line_assembler.lpf --pre-pack flow/floorplan.py \
+    --router router2 --seed "$seed" "${options[@]}" ${PNR_EXTRA:-} --json "$netlist" --report "$out/report.json" \
     --write "$out/routed.json" --textcfg "$out/line_assembler.config" -l "$out/pnr.log" -q
 
 # a small picture of the placement for the run record

@@ -12,6 +12,11 @@ read_slang --keep-hierarchy --empty-blackboxes -v $cells -v flow/cells/dp16kd_bl
 hierarchy -top line_assembler_top
 setattr -mod -set keep_hierarchy 1 line_assembler_core*
 
+# the sixteen resamplers' reset copies and swath pulse copies are alike, and merged they would drive some 3,000
+# flip-flops each across the die, so their registers are kept
+yosys proc
+setattr -set keep 1 {*/c:$driver$local_reset} {*/c:$driver$*start_copy} {*/c:$driver$*abort_copy}
+
 synth_ecp5 -top line_assembler_top
 tee -o $out/synth_stat.txt stat
 write_json $out/line_assembler.json

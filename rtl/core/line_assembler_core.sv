@@ -46,6 +46,8 @@ module line_assembler_core (
   // settings and swath control
   logic             swath_start;
   logic             swath_abort;
+  logic             swath_start_next;
+  logic             swath_abort_next;
   logic             swath_run;
   logic             swath_sent;
   logic [23:0]      completion;
@@ -253,6 +255,22 @@ module line_assembler_core (
     localparam int LEFT = (BEAMLET == 0) ? 0 : BEAMLET - 1;
     localparam int RIGHT = (BEAMLET == 15) ? 15 : BEAMLET + 1;
 
+    // own registered copy of the swath pulses
+    // The copies are kept apart in synthesis, because one shared copy becomes a clear of some 3,000 flip-flops
+    // that spans the die.
+    logic        start_copy;
+    logic        abort_copy;
+
+    always_ff @(posedge proc_clk or posedge proc_reset) begin
+      if (proc_reset) begin
+        start_copy <= 1'b0;
+        abort_copy <= 1'b0;
+      end else begin
+        start_copy <= swath_start_next;
+        abort_copy <= swath_abort_next;
+      end
+    end
+
     logic        history_overflow;
     logic        obs_line;
     logic [31:0] obs_line_stamp;
@@ -289,8 +307,8 @@ module line_assembler_core (
       .swath_rows               (swath_rows),
       .owner_left               (BEAMLET > 0 && owner_is_right[LEFT]),
       .owner_right              (BEAMLET < 15 && !owner_is_right[BEAMLET < 15 ? BEAMLET : 14]),
-      .swath_start              (swath_start),
-      .swath_abort              (swath_abort),
+      .swath_start              (start_copy),
+      .swath_abort              (abort_copy),
       .line_tick                (line_tick),
       .fill_tick                (fill_tick[BEAMLET / 8]),
       .live_floor               (live_floor[8*(BEAMLET / 8) +: 8]),
@@ -520,6 +538,8 @@ module line_assembler_core (
     .reg_status       (reg_status),
     .swath_start      (swath_start),
     .swath_abort      (swath_abort),
+    .swath_start_next (swath_start_next),
+    .swath_abort_next (swath_abort_next),
     .swath_run        (swath_run),
     .swath_sent       (swath_sent),
     .completion       (completion),

@@ -17,6 +17,8 @@ module regbank #(
 
   output logic             swath_start,
   output logic             swath_abort,
+  output logic             swath_start_next,
+  output logic             swath_abort_next,
   output logic             swath_run,
   input  logic             swath_sent,
   input  logic [23:0]      completion,
@@ -513,6 +515,10 @@ module regbank #(
   assign control_write = local_write && address == 12'h001;
   assign start_accept = control_write && write_data[0] && !write_data[1] && !swath_run;
   assign start_now = start_pending && !swath_run && quiet == 5'd16;
+
+  // the next values of the two pulses, for the registered copies in each resampler
+  assign swath_start_next = !(control_write && write_data[1]) && start_now;
+  assign swath_abort_next = control_write && write_data[1] && swath_run;
 
   always_ff @(posedge proc_clk or posedge proc_reset) begin
     if (proc_reset) begin

@@ -30,6 +30,8 @@ module regbank_tb;
 
   logic        swath_start;
   logic        swath_abort;
+  logic        swath_start_next;
+  logic        swath_abort_next;
   logic        swath_run;
   logic        swath_sent = 1'b0;
   logic [23:0] completion = 24'd0;
@@ -192,6 +194,23 @@ module regbank_tb;
   logic run_last = 1'b0;
 
   always @(posedge proc_clk) run_last <= swath_run;
+
+  // the resamplers register the next values, so each pulse must follow its next value by exactly one cycle
+  logic start_next_last = 1'b0;
+  logic abort_next_last = 1'b0;
+  int   pulse_mismatches = 0;
+
+  always @(posedge proc_clk) begin
+    if (proc_reset) begin
+      start_next_last <= 1'b0;
+      abort_next_last <= 1'b0;
+    end else begin
+      if (swath_start !== start_next_last || swath_abort !== abort_next_last)
+        pulse_mismatches++;
+      start_next_last <= swath_start_next;
+      abort_next_last <= swath_abort_next;
+    end
+  end
 
   always @(posedge proc_clk) begin
     cycle++;
@@ -577,6 +596,8 @@ module regbank_tb;
     expect_read(12'h093, 32'd2, "LINE_COUNT_3 counts again after the proc reset");
 
     check(extra_ready == 0, "ready is one cycle and a held request is not repeated");
+    check(starts > 0 && pulse_mismatches == 0,
+          $sformatf("swath pulses follow their next values (%0d mismatches)", pulse_mismatches));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
