@@ -10,7 +10,9 @@ import numpy
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 from la_model import datapath, health, pos_rx  # noqa: E402
-from la_model.files import SAMPLE_NS, SLOT_NS, FormatError, read_case, read_run  # noqa: E402
+from la_model.arith import wrap_signed  # noqa: E402
+from la_model.files import SAMPLE_NS, SLOT_NS, FormatError, read_case, read_placements, read_run, \
+    read_starts  # noqa: E402
 from la_model.link_rx import LINE_WORDS, LinkReceiver  # noqa: E402
 from la_model.model import Model, ModelError  # noqa: E402
 from la_model.pos_rx import HUNT_SLOTS, LOSS_MISSES  # noqa: E402
@@ -31,6 +33,13 @@ STIMULUS_TAIL_SLOTS = 300
 NORMAL_QUEUE_ROWS = 2
 PACKET_PS = 1088 * 2000
 LINE_SLOTS = 134
+PROC_MHZ = 112.5
+
+# position recovery: the residual follows the specification's R(t) within RESIDUAL_SLACK rows, and
+# POSITION_INVALID ends INVALID_HOLD cycles after the residual reaches zero, within CLEAR_SLACK cycles
+RESIDUAL_SLACK = 1 / 256
+INVALID_HOLD = 1200
+CLEAR_SLACK = 2
 
 
 class Report:
@@ -584,11 +593,153 @@ def check_health(case, model, run, report, settings, matching, samples, dropped,
         report.check(message is None, "registers", message)
 
 
+def run_start_ns(case, records, report):
+    # Over RGMII, START reaches the core some microseconds after the request was queued, so the time
+    # the core took it comes from the run. The back door writes it at the time of regs.txt.
+    if case.info.get("register_path", "backdoor") != "rgmii":
+        return None
+    path = os.path.join(records, "starts.txt")
+    starts = read_starts(path)
+    if not starts:
+        raise FormatError(f"{path}: no START recorded")
+    time_ps, tbase = starts[0]
+    queued = [t for t, address, data in case.writes if address == 0x001 and data & 1]
+    report.note(f"START taken at {time_ps / 1e6:.3f} us (tbase {tbase}), regs.txt queued it at "
+                f"{queued[0] / 1e3 if queued else 0:.3f} us")
+    return time_ps // 1000
+
+
+def placed_lines(model, placements):
+    # (t, placed y, POSITION_INVALID, beamlet, line) of every line taken, paired with its answer by beamlet
+    # and the low half of its stamp; a line cut short leaves an answer without a line
+    answers = defaultdict(list)
+    for b, low, y, invalid in placements:
+        answers[(b, low)].append((wrap_signed(y, 40), bool(invalid)))
+    placed, missing = [], []
+    for b in range(BEAMLETS):
+        for line in model.lines[b]:
+            waiting = answers.get((b, line.stamp & 0xFFFF))
+            if not waiting:
+                missing.append(line)
+                continue
+            y, invalid = waiting.pop(0)
+            placed.append((wrap_signed(line.stamp - model.settings.pos_latency, 32), y, invalid, b, line))
+    placed.sort(key=lambda entry: entry[0])
+    return placed, missing
+
+
+def check_recovery(case, model, records, report, slack_rows, hold_cycles):
+    # residual and POSITION_INVALID of the lines placed after the position link came back, from the core's
+    # answers against the samples it took
+    if not case.info.get("position_drops"):
+        return
+    try:
+        placements = read_placements(os.path.join(records, "placements.txt"))
+    except FormatError as error:
+        report.check(False, "recovery", str(error))
+        return
+    placer, settings = model.placer, model.settings
+    if len(placer.runs) < 2:
+        report.check(False, "recovery", "no position run started after the link was lost")
+        return
+    placed, missing = placed_lines(model, placements)
+    slack = slack_rows * 65536
+    slew = settings.slew_rate / 65536
+
+    for index in range(1, len(placer.runs)):
+        first, last = placer.runs[index]
+        t_b = placer.stamps[placer.runs[index - 1][1]]
+        t_c, t_end = placer.stamps[first], placer.stamps[last]
+        unplaced = [line for line in missing if t_b < wrap_signed(line.stamp - settings.pos_latency, 32) < t_end]
+        if unplaced:
+            report.check(False, "recovery", f"beamlet {unplaced[0].beamlet} line #{unplaced[0].number}: no "
+                                            f"position answer recorded")
+            continue
+
+        # extrapolated position at the return, from the answers of the outage
+        outage = [(t - t_c, y) for t, y, _, _, _ in placed if t_b < t < t_c]
+        if len(outage) < 2:
+            report.check(False, "recovery", f"run from {t_c:08x}: {len(outage)} lines placed during the outage, "
+                                            f"at least two are needed for the extrapolated position")
+            continue
+        times = numpy.array([t for t, _ in outage], dtype=float)
+        values = numpy.array([y for _, y in outage], dtype=float)
+        slope, y_ext = numpy.polyfit(times, values, 1)
+        scatter = float(numpy.max(numpy.abs(values - (slope * times + y_ext))))
+        report.check(scatter <= slack, "recovery", f"the placements of the outage lie up to {scatter / 65536:.5f} "
+                                                   f"rows off one straight line")
+        r0 = placer.values[first][0] - y_ext
+        settle = int(numpy.ceil(abs(r0) / slew))
+        figure = settle + hold_cycles
+
+        # residual against the measured position
+        over, fast, residuals = [], [], {}
+        for t, y, invalid, b, line in placed:
+            if not t_c <= t < t_end:
+                continue
+            a = bisect.bisect_right(placer.stamps, t, first, last + 1) - 1
+            t_a, t_next = placer.stamps[a], placer.stamps[a + 1]
+            y_a, y_next = placer.values[a][0], placer.values[a + 1][0]
+            measured = y_a + (y_next - y_a) * (t - t_a) / (t_next - t_a)
+            residual = measured - y
+            bound = max(0.0, abs(r0) - slew * (t - t_c))
+            residuals[(b, line.slot)] = (residual, bound, t)
+            wrong_sign = residual * r0 < 0 and abs(residual) > slack
+            if abs(residual) > bound + slack or wrong_sign:
+                over.append((abs(residual) - bound, b, line, residual, bound, t))
+            elif abs(residual) < bound - slack:
+                fast.append((bound - abs(residual), b, line, residual, bound, t))
+        for found, text in ((over, "exceeds"), (fast, "is below")):
+            worst = max(found, key=lambda entry: entry[0]) if found else None
+            report.check(not found, "recovery",
+                         f"{len(found)} lines placed after the return have a residual that {text} the bound "
+                         f"|R0| - SLEW_RATE * (t - t_c) by more than {slack_rows:.5f} rows, worst beamlet "
+                         f"{worst[1]} line #{worst[2].number} {worst[5] - t_c} cycles after the return: "
+                         f"{worst[3] / 65536:+.5f} rows against {worst[4] / 65536:.5f}" if worst else None)
+
+        first_rows = []
+        for b in range(BEAMLETS):
+            for row in range(settings.swath_rows):
+                k = model.taps_for(b, row)
+                if k is not None and (b, model.lines[b][k].slot) in residuals:
+                    first_rows.append((residuals[(b, model.lines[b][k].slot)][2], b, row,
+                                       residuals[(b, model.lines[b][k].slot)]))
+                    break
+        first_rows.sort()
+        report.note(f"position link back at tbase {t_c} (sample stamp {t_c:08x}): R0 {r0 / 65536:+.4f} rows, "
+                    f"residual zero after {settle} cycles, {len(residuals)} lines placed while recovering")
+        for _, b, row, (residual, bound, t) in first_rows[:4]:
+            report.note(f"  row {row} of beamlet {b}: line k placed {t - t_c} cycles after the return with a "
+                        f"residual of {residual / 65536:+.5f} rows, bound {bound / 65536:.5f}")
+
+        # POSITION_INVALID ends hold_cycles after the residual reaches zero
+        recovering = [(t - t_c, invalid, b, line) for t, _, invalid, b, line in placed if t_c <= t < t_end]
+        late = [entry for entry in recovering if entry[1] and entry[0] >= figure + CLEAR_SLACK]
+        early = [entry for entry in recovering if not entry[1] and entry[0] < figure - CLEAR_SLACK]
+        cleared = min((entry[0] for entry in recovering if not entry[1]), default=None)
+        report.check(cleared is not None, "recovery", "POSITION_INVALID never cleared after the return")
+        report.check(not late, "recovery",
+                     f"POSITION_INVALID still set on {len(late)} lines placed at or after {figure} cycles from the "
+                     f"return ({settle} to zero residual and {hold_cycles}), first beamlet {late[0][2]} line "
+                     f"#{late[0][3].number} at {late[0][0]} cycles" if late else None)
+        report.check(not early, "recovery",
+                     f"POSITION_INVALID clear on {len(early)} lines placed before {figure} cycles from the return, "
+                     f"first beamlet {early[0][2]} line #{early[0][3].number} at {early[0][0]} cycles"
+                     if early else None)
+        if cleared is not None:
+            report.note(f"POSITION_INVALID clears on the first line placed {cleared} cycles ({cleared / PROC_MHZ:.2f} "
+                        f"us) after the return, figure {figure} cycles ({figure / PROC_MHZ:.2f} us)")
+
+
 def main(argv):
     parser = argparse.ArgumentParser()
     parser.add_argument("case")
     parser.add_argument("run")
     parser.add_argument("--show", type=int, default=3, help="failures printed per group")
+    parser.add_argument("--residual-slack", type=float, default=RESIDUAL_SLACK,
+                        help="rows the recovery residual may stray from its bound")
+    parser.add_argument("--invalid-hold", type=int, default=INVALID_HOLD,
+                        help="cycles POSITION_INVALID stays set after the residual reaches zero")
     args = parser.parse_args(argv)
 
     try:
@@ -597,6 +748,8 @@ def main(argv):
         epoch, count_from_ns = after_proc_reset(case)
         records = os.path.join(args.run, f"epoch{epoch}") if epoch else args.run
         run = read_run(records, os.path.join(args.run, "line_times.txt"))
+        report = Report(args.show)
+        start_ns = run_start_ns(case, records, report)
     except FormatError as error:
         print(f"FAIL input: {error}")
         print("0 passed, 1 failed")
@@ -616,7 +769,8 @@ def main(argv):
     model.run_rows = run.rows
 
     settings = model.settings
-    report = Report(args.show)
+    if start_ns is not None:
+        settings.start_ns = start_ns
     for message in model.errors:
         report.check(False, "rows", message)
     events, matching = check_lines(case, model, report, settings)
@@ -626,6 +780,7 @@ def main(argv):
     worst, dropped = check_packets(case, model, run, report, settings)
     check_health(case, model, run, report, settings, matching, samples, dropped, count_from_ns,
                  os.path.join(args.run, "registers.txt"))
+    check_recovery(case, model, records, report, args.residual_slack, args.invalid_hold)
 
     print(f"case {case.name}: {settings.swath_rows} rows, {len(run.packets)} packets, "
           f"{len(run.lines)} lines, {len(run.samples)} samples, worst latency {worst / 1e6:.3f} us")

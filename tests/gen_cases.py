@@ -29,6 +29,8 @@ SAMPLE_STAMP_NS = 20
 POS_LATENCY = round((LINE_STAMP_NS - 2 * SLOT_NS - SAMPLE_NS - SAMPLE_STAMP_NS) * PROC_MHZ / 1000)
 
 START_NS = 14000
+# the host port answers some 23 us after power-on and takes about 21 us for a whole configuration
+RGMII_START_NS = 50000
 TAIL_NS = 25000
 FILL_VALUE = 0x10
 ROWS = 100
@@ -61,7 +63,7 @@ class Stage:
         self.grid = numpy.arange(0, info["duration_ns"] + 2 * LINE_PITCH_NS, self.step)
         rate = velocity_factor(info["velocity"], self.grid) / LINE_PITCH_NS
         travel = numpy.concatenate([[0.0], numpy.cumsum((rate[1:] + rate[:-1]) * self.step / 2)])
-        self.rows_at = start_row + travel - numpy.interp(START_NS, self.grid, travel)
+        self.rows_at = start_row + travel - numpy.interp(info.get("start_ns", START_NS), self.grid, travel)
 
     def y(self, t_ns):
         return numpy.interp(t_ns, self.grid, self.rows_at)
@@ -269,10 +271,10 @@ def build(info, out_dir):
         write(regs.STAGGER + b, staggers[b])
         write(regs.OFFSET + b, info["offsets"][b])
         write(regs.GAIN + b, info["gains"][b])
-    writes.append((START_NS, regs.CONTROL, 1))
+    writes.append((info.get("start_ns", START_NS), regs.CONTROL, 1))
 
     events = [(stop["start_ns"], "clock_stop", (stop["side"], stop["duration_ns"])) for stop in info["clock_stops"]]
-    info["start_ns"] = START_NS
+    info.setdefault("start_ns", START_NS)
     info["pos_latency"] = POS_LATENCY
     info["stage_units_per_row"] = UNITS_PER_ROW
     info["stage_units_per_pixel"] = UNITS_PER_PIXEL
@@ -312,8 +314,8 @@ def catalogue():
         base("stagger_alternating", "staggers alternate 0 and 48", 12, alternating),
         base("stagger_ramp", "staggers ramp from 0 to 45 in steps of 3", 13, [3 * b for b in range(16)]),
         base("stagger_random", "random staggers 0 to 48", 14, mixed),
-        base("stagger_neighbours_48", "48 rows between beamlets 7 and 8 (the cross-die seam) and between 3 and 4",
-             15, neighbours),
+        base("stagger_neighbours_48", "48 rows between beamlets 7 and 8 (the cross-die seam) and between 3 and 4, "
+             "configured over RGMII", 15, neighbours, register_path="rgmii", start_ns=RGMII_START_NS),
         base("velocity_plus5", "stage 5 % fast, random staggers", 16, mixed, velocity={"points": [[0, 1.05]]}),
         base("velocity_minus5", "stage 5 % slow, random staggers", 17, mixed, velocity={"points": [[0, 0.95]]}),
         base("velocity_profile", "velocity varies within 5 %, random staggers", 18, mixed,

@@ -154,6 +154,9 @@ def emulate(case, seed=1):
     run.rows = [(b, row, fill) for (b, row), (moment, fill) in sorted(written.items(), key=lambda kv: kv[1][0])]
 
     model = Model(case, run)
+    run.starts = [(settings.start_ns * 1000, TBASE_AT_ZERO + int((settings.start_ns - keep_ns) * PROC_GHZ))]
+    run.placements = [(line.beamlet, line.stamp, line.placement.y, int(line.pos_invalid))
+                      for b in range(BEAMLETS) for line in model.lines[b]]
     packets, side_free = [], [0, 0]
     for row in range(rows):
         result = model.row(row)

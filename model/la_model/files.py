@@ -169,6 +169,8 @@ class Run:
     line_times: list
     completion: dict = field(default_factory=dict)
     registers: dict = None
+    starts: list = None
+    placements: list = None
 
 
 def read_completion(path):
@@ -179,6 +181,17 @@ def read_completion(path):
             raise FormatError(f"{path}: row {row} completed twice")
         completion[row] = time_ps
     return completion
+
+
+def read_starts(path):
+    # time in ps and tbase of every START the core took
+    return _parse(path, r"(\d+)\s+(\d+)", lambda m: (int(m[1]), int(m[2])))
+
+
+def read_placements(path):
+    # beamlet, low half of the line stamp, placed y (40 bits) and POSITION_INVALID of every position answer
+    return _parse(path, r"(\d+)\s+([0-9a-fA-F]{4})\s+([0-9a-fA-F]{10})\s+([01])",
+                  lambda m: (int(m[1]), int(m[2], 16), int(m[3], 16), int(m[4])))
 
 
 def read_run(path, line_times=None):
@@ -219,6 +232,13 @@ def write_run(path, run):
         handle.write("".join(f"{b} {n} {end}\n" for b, n, end in run.line_times))
     with open(os.path.join(path, "completion.txt"), "w") as handle:
         handle.write("".join(f"{row} {run.completion[row]}\n" for row in sorted(run.completion)))
+    if run.starts is not None:
+        with open(os.path.join(path, "starts.txt"), "w") as handle:
+            handle.write("".join(f"{time_ps} {tbase}\n" for time_ps, tbase in run.starts))
+    if run.placements is not None:
+        with open(os.path.join(path, "placements.txt"), "w") as handle:
+            handle.write("".join(f"{b} {low & 0xFFFF:04x} {y & 0xFFFFFFFFFF:010x} {invalid}\n"
+                                 for b, low, y, invalid in run.placements))
     if run.registers is not None:
         with open(os.path.join(path, "registers.txt"), "w") as handle:
             handle.write("".join(f"{address:03x} {value & 0xFFFFFFFF:08x} {status}\n"

@@ -229,8 +229,9 @@ module rgmii_host #(
     end
   endtask
 
-  // One request of count entries, all reads or all writes. The reply's status and read data are taken from
-  // the reply into entry_data, and every other byte of the reply must be as expected.
+  // One request of count entries, all reads or all writes. A write must be answered byte for byte, status 0
+  // included. A read takes its status and data from the reply into entry_data, and every other byte of the reply
+  // must be as expected.
   task automatic request(input bit write, input int count, output logic [1:0] status, output bit answered,
                          input real timeout_ps);
     int index;
@@ -256,7 +257,7 @@ module rgmii_host #(
       for (int i = 0; i < count; i++)
         entry_data[i] = {captured[index][54+8*i], captured[index][55+8*i], captured[index][56+8*i],
                          captured[index][57+8*i]};
-    put_payload(sequence_value, write ? 8'h82 : 8'h81, count, reply_status);
+    put_payload(sequence_value, write ? 8'h82 : 8'h81, count, write ? 16'd0 : reply_status);
     wrap_udp(8 + 8 * count, host_mac, own_mac, own_ip, host_ip, PORT, HOST_PORT, 16'h0000);
     for (int i = 0; i < work_length; i++) expect_bytes[i] = work[i];
     expect_length = work_length;

@@ -116,6 +116,7 @@ module tb_top;
   bit failed = 1'b0;
   int result_fd;
   int fd_packets = 0, fd_lines = 0, fd_samples = 0, fd_locked = 0, fd_rows = 0, fd_completion = 0;
+  int fd_starts = 0, fd_placements = 0;
   int fd_line_times, fd_registers;
   bit swath_idle = 1'b0;
   int late_allowed = 0;
@@ -472,6 +473,8 @@ module tb_top;
       $fclose(fd_locked);
       $fclose(fd_rows);
       $fclose(fd_completion);
+      $fclose(fd_starts);
+      $fclose(fd_placements);
     end
     fd_packets = $fopen({folder, "/packets.txt"}, "w");
     fd_lines = $fopen({folder, "/lines.txt"}, "w");
@@ -479,7 +482,10 @@ module tb_top;
     fd_locked = $fopen({folder, "/pos_locked.txt"}, "w");
     fd_rows = $fopen({folder, "/rows.txt"}, "w");
     fd_completion = $fopen({folder, "/completion.txt"}, "w");
-    if (fd_packets == 0 || fd_lines == 0 || fd_samples == 0 || fd_locked == 0 || fd_rows == 0 || fd_completion == 0)
+    fd_starts = $fopen({folder, "/starts.txt"}, "w");
+    fd_placements = $fopen({folder, "/placements.txt"}, "w");
+    if (fd_packets == 0 || fd_lines == 0 || fd_samples == 0 || fd_locked == 0 || fd_rows == 0 || fd_completion == 0 ||
+        fd_starts == 0 || fd_placements == 0)
       fail({"cannot write run files in ", folder});
   endtask
 
@@ -917,6 +923,19 @@ module tb_top;
   end
   assign observe_unknown[BEAMLETS] = $isunknown(dut.core.pos_interp_0.obs_sample) ||
       $isunknown(dut.core.pos_interp_0.obs_locked);
+`endif
+
+  // START and the placement of every line
+  // The query stamp of a resampler holds until its answer, so the answer is paired with it here.
+  // START is recorded as the core takes it, which over RGMII is some microseconds after the request.
+`ifndef NETLIST
+  always @(negedge dut.core.proc_clk) begin
+    if (dut.core.swath_start === 1'b1) $fdisplay(fd_starts, "%0d %0d", ps(proc_last), proc_count);
+    for (int b = 0; b < BEAMLETS; b++)
+      if (dut.core.answer_valid[b] === 1'b1)
+        $fdisplay(fd_placements, "%0d %04h %010h %0d", b, dut.core.query_stamp[16*b+:16], dut.core.answer_y,
+                  dut.core.answer_invalid);
+  end
 `endif
 
   always @(negedge dut.core.proc_clk)
@@ -1645,6 +1664,8 @@ module tb_top;
     $fclose(fd_locked);
     $fclose(fd_rows);
     $fclose(fd_completion);
+    $fclose(fd_starts);
+    $fclose(fd_placements);
     $fclose(fd_registers);
     result_fd = $fopen({run_dir, "/result.txt"}, "w");
     $fdisplay(result_fd, "PASS");

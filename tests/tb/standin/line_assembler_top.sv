@@ -150,6 +150,12 @@ module standin_core (
   logic [23:0] completion;
   assign completion = complete;
 
+  // position answers, which the stand-in never gives
+  logic [15:0] answer_valid = '0;
+  logic [16*16-1:0] query_stamp = '0;
+  logic [39:0] answer_y = '0;
+  logic answer_invalid = 1'b0;
+
   for (genvar b = 0; b < 16; b++) begin : beamlet
     standin_resampler #(
         .BEAMLET(b)
