@@ -336,7 +336,7 @@ The unit testbench's PHY drives the data 4.5 ns ahead of each RXC edge rather th
 Top-level cases
 ~~~~~~~~~~~~~~~
 
-The top-level testbench has a host and PHY model (``tests/tb/rgmii_host.sv``) on the RGMII, MDC, MDIO and PHY reset pins. Without the plusarg ``+backdoor``, which ``scripts/run_case.py`` passes unless the case's ``case.json`` sets ``register_path`` to ``rgmii``, every register access of the testbench is a UDP request from the configured host. The model first reads ID until the core answers, then sends the writes of ``regs.txt`` that are due together in one request of up to 64 entries, and at the end reads the final registers in the same way. Every reply is compared byte for byte, FCS included, with a frame that the model builds itself, in which only the status and the read data are taken from the reply.
+The top-level testbench has a host and PHY model (``tests/tb/rgmii_host.sv``) on the RGMII, MDC, MDIO and PHY reset pins. Without the plusarg ``+backdoor``, which ``scripts/run_case.py`` passes unless the case's ``case.json`` sets ``register_path`` to ``rgmii``, every register access of the testbench is a UDP request from the configured host. The model first reads ID until the core answers, then sends the writes of ``regs.txt`` that are due together in one request of up to 64 entries, and at the end reads the final registers in the same way. Every reply is compared byte for byte, FCS included, with a frame that the model builds itself. A write reply is expected in full, status included; a read reply takes its status and read data from the reply, and the register check of the model judges those values.
 
 The cases ``host_*`` are written by ``tests/cases/host_cases.py``. They run a 24-row swath with every stagger 0 and unity gain, so that only seven writes and START go over RGMII and START reaches the core at about 28 us, before the links lock. From 40 us on, ``host_steps.txt`` sends frames built by the reference model of ``tests/cases/host/make_frames.py`` and compares each reply with the model's frame. ETH_DROPS are compared as their rise since the first step, because requests sent while the port starts up may already be counted, and the testbench counts the completed accesses on the core's bus. ``make host-cases-check`` fails when the committed cases differ from what the script writes. The PHY model answers management frames although phy_reset_n is still low, because the 10 ms reset pulse outlasts every case.
 
@@ -358,7 +358,9 @@ The cases ``host_*`` are written by ``tests/cases/host_cases.py``. They run a 24
    * - host_mdio
      - clause 22 write seen by the PHY model and a read of its register through MDIO_COMMAND and MDIO_DATA
 
-Each of these checks was seen to fail once: a reply file with one byte changed, a counter rise of 0 where 1 is due, and a PHY register value that the PHY model does not hold. ``stagger_neighbours_48`` passes over RGMII in every reply, but its START reaches the core at about 48 us, after the links have locked, and the model comparison does not follow a START after lock (the lines' first flag and the rows filled at the start), so that case still runs with ``+backdoor``. So do the other data-path cases, because the reset cases need an access in the first cycle after a reset, which only the back door can make.
+Each of these checks was seen to fail once: a reply file with one byte changed, a counter rise of 0 where 1 is due, and a PHY register value that the PHY model does not hold.
+
+``stagger_neighbours_48`` configures its whole swath over RGMII: its 60 writes go out as one request and START in a request of its own. START reaches the core about 1 us after its request, so the testbench records every START the core takes (``starts.txt``) and the comparison of an RGMII case takes START's time from the run, failing when the file is missing or empty. The case queues START at 50 us, so that the core takes it before the links lock and no row is filled at the start. The other data-path cases use ``+backdoor``, because the reset cases need an access in the first cycle after a reset, which only the back door can make.
 
 The following were not run: frames with an inter-frame gap shorter than 12 bytes, VLAN-tagged or jumbo frames, a stopped RXC, a reset of the eth domains in the top-level testbench, the port on the synthesized netlist, and a gate-level simulation.
 

@@ -135,9 +135,9 @@ POS_LATENCY is written as -14 cycles, from an assumed line stamp 40 ns after the
      - seam ownership, extreme staggers
      - 384, 512, 504, 504 us
    * - ``stagger_neighbours_48``
-     - 48 rows between beamlets 7 and 8 and between 3 and 4
+     - 48 rows between beamlets 7 and 8 and between 3 and 4, configured over RGMII
      - cross-die seam
-     - 512 us
+     - 548 us
    * - ``velocity_plus5``, ``velocity_minus5``, ``velocity_profile``
      - +5 %, -5 %, a profile within 5 %
      - rows per line from zero to two
@@ -223,6 +223,12 @@ The testbench writes the run folder. Stamps are the 32-bit extended stamps of th
    * - ``registers.txt``
      - register read at the end of the run
      - ``addr data status``: 3 hex digits, 8 hex digits, decimal bus status
+   * - ``starts.txt``
+     - swath_start pulse
+     - ``time_ps tbase``: decimal, 8 hex digits
+   * - ``placements.txt``
+     - position answer to a resampler
+     - ``beamlet stamp16 y40 invalid``: decimal, 4 hex digits, 10 hex digits, 0 or 1
 
 A line for ``line_times.txt`` starts at any SYNC word sent outside a line and takes the 131 words after it. Lines cut by a clock stop are left out.
 

@@ -273,7 +273,7 @@ The cases of *Reference model and cases* are written by ``tests/gen_cases.py``, 
      - staggers all 20, 0 and 48 alternating, 0 to 45, random
      - R8, R9, R12, S3
    * - ``stagger_neighbours_48``
-     - 48 rows between beamlets 7 and 8 and between 3 and 4
+     - 48 rows between beamlets 7 and 8 and between 3 and 4, the whole swath configured over RGMII
      - R8
    * - ``velocity_plus5``, ``velocity_minus5``, ``velocity_profile``
      - +5 %, -5 %, a profile within 5 %
@@ -303,7 +303,7 @@ The cases of *Reference model and cases* are written by ``tests/gen_cases.py``, 
      - both forwarded clocks stop for 160 us at +5 % and every link relocks, 80 late rows allowed
      - A5, A7
    * - ``position_drop``
-     - the position link is lost for 60 us during a velocity ramp
+     - the position link is lost for 60 us during a velocity ramp; the residual of every line placed after the return stays within 1/256 row of abs(R0) - SLEW_RATE (t - t_c), and POSITION_INVALID clears 1,200 cycles after the residual reaches zero, within 2 cycles
      - R5, S5
    * - ``bad_crc``
      - one bad line on each of two beamlets
