@@ -164,7 +164,7 @@ module resampler #(
   logic        history_valid;
   logic        history_restart;
   logic        protect_valid;
-  logic [7:0]  protect_line;
+  logic [7:0]  protect_base;
 
   resampler_intake intake (
     .clk                   (clk),
@@ -198,7 +198,7 @@ module resampler #(
     .history_valid         (history_valid),
     .history_restart       (history_restart),
     .protect_valid         (protect_valid),
-    .protect_line          (protect_line),
+    .protect_base          (protect_base),
     .history_overflow      (history_overflow),
     .obs_line              (obs_line),
     .obs_line_stamp        (obs_line_stamp),
@@ -210,6 +210,7 @@ module resampler #(
   // row sequencer
   logic        row_valid;
   logic [7:0]  row_tag;
+  logic [7:0]  row_tag_next;
   logic        row_fill;
   logic [7:0]  row_base;
   logic [15:0] row_fraction;
@@ -246,6 +247,7 @@ module resampler #(
     .history_restart       (history_restart),
     .row_valid             (row_valid),
     .row_tag               (row_tag),
+    .row_tag_next          (row_tag_next),
     .row_fill              (row_fill),
     .row_base              (row_base),
     .row_fraction          (row_fraction),
@@ -266,15 +268,15 @@ module resampler #(
   always_ff @(posedge clk) begin
     if (local_reset) begin
       protect_valid <= 1'b0;
-      protect_line <= 8'd0;
+      protect_base <= 8'd0;
     end else begin
       protect_valid <= along_busy || (row_valid && !row_fill) || searching;
       if (along_busy)
-        protect_line <= along_base - 8'd2;
+        protect_base <= along_base;
       else if (row_valid && !row_fill)
-        protect_line <= row_base - 8'd2;
+        protect_base <= row_base;
       else
-        protect_line <= search_base - 8'd2;
+        protect_base <= search_base;
     end
   end
 
@@ -360,6 +362,7 @@ module resampler #(
     .history_valid      (history_valid),
     .row_valid          (row_valid),
     .row_tag            (row_tag),
+    .row_tag_next       (row_tag_next),
     .row_fill           (row_fill),
     .row_base           (row_base),
     .row_fraction       (row_fraction),

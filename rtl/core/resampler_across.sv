@@ -224,9 +224,21 @@ module resampler_across #(
   end
 
   // stage 2: place m + 8 of the first tap of the pair in the row buffer
-  logic [4:0]  place_offset;
+  logic [3:0]  place_offset;
 
-  assign place_offset = 5'($signed(s1_offset)) + (s1_second ? 5'd9 : 5'd7);
+  // 7 + offset, and 9 + offset for the second pair, from a table rather than an adder
+  always_comb begin
+    case ({s1_second, s1_offset})
+      3'b010:  place_offset = 4'd5;
+      3'b011:  place_offset = 4'd6;
+      3'b000:  place_offset = 4'd7;
+      3'b001:  place_offset = 4'd8;
+      3'b110:  place_offset = 4'd7;
+      3'b111:  place_offset = 4'd8;
+      3'b100:  place_offset = 4'd9;
+      default: place_offset = 4'd10;
+    endcase
+  end
 
   logic        s2_valid;
   logic        s2_first;
@@ -253,7 +265,7 @@ module resampler_across #(
     s2_last <= s1_last;
     s2_frame <= s1_frame;
     s2_column <= s1_column[6:0];
-    s2_place <= s1_column + {3'd0, place_offset};
+    s2_place <= s1_column + {4'd0, place_offset};
     s2_weights <= s1_weights;
     s2_buffer <= s1_buffer;
     s2_row_fill <= s1_row_fill;
@@ -263,37 +275,53 @@ module resampler_across #(
 
   // the own pixel nearest a swath edge or a missing neighbour is repeated into the neighbour's places,
   // and for a filled owner the halo pixel nearest the seam into the own places
-  logic repeat_left;
-  logic repeat_right;
-  logic [7:0] place [2];
+  logic       repeat_left;
+  logic       repeat_right;
+  logic       below;
+  logic       above;
+  logic       halo_left;
+  logic       halo_right;
+  logic       own_left;
+  logic       own_right;
+  logic       pair_apart;
+  logic       first_odd;
+  logic [6:0] even_word;
 
   assign repeat_left = INDEX == 0 || (owner_left && !s2_found_left);
   assign repeat_right = INDEX == 15 || (owner_right && !s2_found_right);
 
-  // places run from 2 to 141, m < 0 below place 8 and m > 127 from place 136
+  // places run from 2 to 141, m < 0 below place 8 and m > 127 from place 136; a repeat moves the first tap
+  // to place 7, 8, 135 or 136, and the second tap takes the next place only when the first is neither
+  // moved nor at that place already, so a moved pair reads one place twice
+  assign below = s2_place[7:3] == 5'd0;
+  assign above = s2_place[7] && s2_place[3];
+  assign halo_left = s2_frame == LEFT && s2_row_fill && !below;
+  assign halo_right = s2_frame == RIGHT && s2_row_fill && !above;
+  assign own_left = s2_frame == OWN && repeat_left && below;
+  assign own_right = s2_frame == OWN && repeat_right && above;
+  assign pair_apart = !(s2_frame == LEFT && s2_row_fill && (!below || s2_place[2:0] == 3'd7)) && !halo_right
+                   && !own_left && !(s2_frame == OWN && repeat_right && (above || s2_place == 8'd135));
+  assign even_word = s2_place[7:1] + 7'(s2_place[0]);
+
+  // two neighbouring places lie in different halves, or are the same place; a pair at an odd place reads
+  // the odd half only, and one at an even place the even half, so the other address is left as it falls
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      logic below;
-      logic above;
-      place[e] = s2_place + 8'(e);
-      below = place[e][7:3] == 5'd0;
-      above = place[e][7] && place[e][3];
-      case (s2_frame)
-        LEFT:    if (!below && s2_row_fill) place[e] = 8'd7;
-        RIGHT:   if (!above && s2_row_fill) place[e] = 8'd136;
-        default: begin
-          if (below && repeat_left)
-            place[e] = 8'd8;
-          if (above && repeat_right)
-            place[e] = 8'd135;
-        end
-      endcase
-    end
+    if (own_left)
+      rowbuf_even_address = {s2_buffer, 7'd4};
+    else if (halo_right)
+      rowbuf_even_address = {s2_buffer, 7'd68};
+    else
+      rowbuf_even_address = {s2_buffer, even_word};
+
+    if (halo_left)
+      rowbuf_odd_address = {s2_buffer, 7'd3};
+    else if (own_right)
+      rowbuf_odd_address = {s2_buffer, 7'd67};
+    else
+      rowbuf_odd_address = {s2_buffer, s2_place[7:1]};
   end
 
-  // two neighbouring places lie in different halves, or are the same place
-  assign rowbuf_even_address = {s2_buffer, place[0][0] ? place[1][7:1] : place[0][7:1]};
-  assign rowbuf_odd_address = {s2_buffer, place[0][0] ? place[0][7:1] : place[1][7:1]};
+  assign first_odd = halo_left || own_right || (!own_left && !halo_right && s2_place[0]);
 
   // stage 3: the row buffer data arrives
   logic        s3_valid;
@@ -317,8 +345,8 @@ module resampler_across #(
     s3_last <= s2_last;
     s3_frame <= s2_frame;
     s3_column <= s2_column;
-    s3_odd[0] <= place[0][0];
-    s3_odd[1] <= place[1][0];
+    s3_odd[0] <= first_odd;
+    s3_odd[1] <= first_odd ^ pair_apart;
     s3_weights <= s2_weights;
   end
 
@@ -377,37 +405,50 @@ module resampler_across #(
   assign unused_low = &{1'b0, sum[12:0], s4_first[3:2], s4_first[0]};
 
   // write queue
-  logic [23:0] queue [QUEUE_DEPTH];
+  // a row's pixels leave only after the row before it is published, so their slot is the published count
+  logic [17:0] queue [QUEUE_DEPTH];
   logic [3:0]  queue_write;
   logic [3:0]  queue_read;
-  logic [23:0] head;
+  logic [17:0] head;
   logic        head_valid;
   logic        accept;
   logic        blocked;
-  logic [5:0]  output_slot;
+  logic [23:0] row_count;
 
   assign head = queue[queue_read];
   assign head_valid = queue_count != 5'd0 && !blocked;
 
   always_comb begin
-    own_write_valid = head_valid && head[23:22] == OWN;
-    left_write_valid = head_valid && head[23:22] == LEFT;
-    right_write_valid = head_valid && head[23:22] == RIGHT;
-    {own_write_column, own_write_pixel, own_write_slot} = head[21:1];
-    {left_write_column, left_write_pixel, left_write_slot} = head[21:1];
-    {right_write_column, right_write_pixel, right_write_slot} = head[21:1];
-    case (head[23:22])
+    own_write_valid = head_valid && head[17:16] == OWN;
+    left_write_valid = head_valid && head[17:16] == LEFT;
+    right_write_valid = head_valid && head[17:16] == RIGHT;
+    {own_write_column, own_write_pixel} = head[15:1];
+    {left_write_column, left_write_pixel} = head[15:1];
+    {right_write_column, right_write_pixel} = head[15:1];
+    own_write_slot = row_count[5:0];
+    left_write_slot = row_count[5:0];
+    right_write_slot = row_count[5:0];
+    case (head[17:16])
       LEFT:    accept = left_write_valid && left_write_ready;
       RIGHT:   accept = right_write_valid && right_write_ready;
       default: accept = own_write_valid && own_write_ready;
     endcase
   end
 
-  // the slot follows the rows through the pipeline, so it is counted at the queue input
   always_ff @(posedge clk) begin
     if (output_valid)
-      queue[queue_write] <= {s4_frame[3], s4_column[3], pixel, output_slot, s4_last[3]};
+      queue[queue_write] <= {s4_frame[3], s4_column[3], pixel, s4_last[3]};
   end
+
+  // counts of one step up or down, in LUTs
+  function automatic logic [4:0] count_step(input logic [4:0] value, input logic up, input logic down);
+    logic carry;
+    carry = up ^ down;
+    for (int i = 0; i < 5; i++) begin
+      count_step[i] = value[i] ^ carry;
+      carry = carry && (value[i] ^ down);
+    end
+  endfunction
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
@@ -415,16 +456,13 @@ module resampler_across #(
       queue_read <= 4'd0;
       queue_count <= 5'd0;
       occupancy <= 5'd0;
-      output_slot <= 6'd0;
     end else begin
       if (output_valid)
         queue_write <= queue_write + 4'd1;
-      if (output_valid && s4_last[3])
-        output_slot <= output_slot + 6'd1;
       if (accept)
         queue_read <= queue_read + 4'd1;
-      queue_count <= queue_count + 5'(output_valid) - 5'(accept);
-      occupancy <= occupancy + 5'(issue && !second) - 5'(accept);
+      queue_count <= count_step(queue_count, output_valid, accept);
+      occupancy <= count_step(occupancy, issue && !second, accept);
     end
   end
 
@@ -439,7 +477,6 @@ module resampler_across #(
   logic [2:0]  pending_flags;
   logic        pending_degraded_left;
   logic        pending_degraded_right;
-  logic [23:0] row_count;
 
   // rows are published in order from 0, so the tag is the low byte of their count
   assign published = row_count[7:0];

@@ -13,6 +13,7 @@ module resampler_along #(
 
   input  logic        row_valid,
   input  logic [7:0]  row_tag,
+  input  logic [7:0]  row_tag_next,
   input  logic        row_fill,
   input  logic [7:0]  row_base,
   input  logic [15:0] row_fraction,
@@ -60,7 +61,8 @@ module resampler_along #(
   typedef enum logic [1:0] {IDLE, RUN, DRAIN} state_t;
 
   state_t      state;
-  logic [7:0]  row;
+  logic [5:0]  row;
+  logic [7:0]  row_after;
   logic [7:0]  base;
   logic        buffer;
   logic signed [17:0] position;
@@ -84,7 +86,7 @@ module resampler_along #(
   always_ff @(posedge clk) begin
     if (reset || flush) begin
       state <= IDLE;
-      row <= 8'd0;
+      row <= 6'd0;
       buffer <= 1'b0;
       second <= 1'b0;
       normal <= 1'b0;
@@ -99,7 +101,8 @@ module resampler_along #(
       case (state)
         IDLE: begin
           if (start) begin
-            row <= row_tag;
+            row <= row_tag[5:0];
+            row_after <= row_tag_next;
             base <= row_base;
             position <= $signed({2'b00, row_fraction});
             column <= 7'd0;
@@ -165,7 +168,7 @@ module resampler_along #(
     if (reset || flush)
       next_row <= 8'd0;
     else if (finished)
-      next_row <= row + 8'd1;
+      next_row <= row_after;
   end
 
   // tap addresses
@@ -194,8 +197,11 @@ module resampler_along #(
   // with W1 = 4096 - W0 - W2 - W3 the sum is 4096 t1 + W0 (t0 - t1) + W2 (t2 - t1) + W3 (t3 - t1), so W1 is
   // never formed; multiplier B takes 4096 t1 in the first cycle, and one three-input adder takes the
   // products of both cycles with the rounding constant 2^11
+  // t2 follows t0 in the same register, so one subtractor forms t0 - t1 and then t2 - t1
   logic [6:0]  stage;
-  logic [9:0]  tap [4];
+  logic [9:0]  tap_even;
+  logic [9:0]  tap_one;
+  logic [9:0]  tap_three;
   logic [17:0] first_word;
   logic signed [12:0] inner_weight;
   logic signed [9:0]  outer_weight;
@@ -214,30 +220,29 @@ module resampler_along #(
   end
 
   always_ff @(posedge clk) begin
+    if (stage[0] || stage[1])
+      tap_even <= history_data_a;
     if (stage[0]) begin
-      tap[0] <= history_data_a;
-      tap[1] <= history_data_b;
+      tap_one <= history_data_b;
       first_word <= weight_word;
     end
     if (stage[1]) begin
-      tap[2] <= history_data_a;
-      tap[3] <= history_data_b;
+      tap_three <= history_data_b;
       inner_weight <= $signed({weight_word[4:0], first_word[17:10]});
       outer_weight <= $signed(weight_word[14:5]);
     end
   end
 
   always_ff @(posedge clk) begin
+    operand_difference[0] <= $signed({1'b0, tap_even}) - $signed({1'b0, tap_one});
     if (stage[1]) begin
       operand_weight[0] <= 14'($signed(first_word[9:0]));
-      operand_difference[0] <= $signed({1'b0, tap[0]}) - $signed({1'b0, tap[1]});
       operand_weight[1] <= 14'sd4096;
-      operand_difference[1] <= $signed({1'b0, tap[1]});
+      operand_difference[1] <= $signed({1'b0, tap_one});
     end else begin
       operand_weight[0] <= 14'(inner_weight);
-      operand_difference[0] <= $signed({1'b0, tap[2]}) - $signed({1'b0, tap[1]});
       operand_weight[1] <= 14'(outer_weight);
-      operand_difference[1] <= $signed({1'b0, tap[3]}) - $signed({1'b0, tap[1]});
+      operand_difference[1] <= $signed({1'b0, tap_three}) - $signed({1'b0, tap_one});
     end
     for (int e = 0; e < 2; e++)
       product[e] <= operand_weight[e] * operand_difference[e];
@@ -256,7 +261,8 @@ module resampler_along #(
   end
 
   assign rowbuf_write = stage[6];
-  assign rowbuf_address = {buffer, 8'(write_column) + 8'd8};
+  // place m + 8, with the carry into bit 7 found by a compare
+  assign rowbuf_address = {buffer, write_column[6:3] == 4'hF, write_column[6:3] + 4'd1, write_column[2:0]};
   assign rowbuf_data = value;
 
   // halo entries
@@ -286,7 +292,7 @@ module resampler_along #(
   assign pixel_right = stage[6] && write_column[6:3] == 4'hF && write_column[2:1] != 2'd0;
   assign pixel_index = write_column[6] ? ~write_column[2:0] : write_column[2:0];
   assign halo_word = head_write ? 3'd1 : pixel_index + 3'd2;
-  assign halo_address = {1'b1, halo_word, row[5:0]};
+  assign halo_address = {1'b1, halo_word, row};
   assign halo_data = head_write ? head_word : {8'd0, value};
 
   always_comb begin

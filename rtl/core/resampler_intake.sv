@@ -36,7 +36,7 @@ module resampler_intake (
   output logic        history_restart,
 
   input  logic        protect_valid,
-  input  logic [7:0]  protect_line,
+  input  logic [7:0]  protect_base,
   output logic        history_overflow,
 
   output logic        obs_line,
@@ -67,7 +67,7 @@ module resampler_intake (
 
   logic [1:0]  kind;
   logic        word_valid;
-  logic [7:0]  next_line;
+  logic [7:0]  protect_ahead;
   logic        overflow_stall;
   logic        take_header;
   logic        take_pixel;
@@ -80,12 +80,15 @@ module resampler_intake (
 
   assign kind = fifo_data[17:16];
   assign word_valid = !fifo_empty;
-  assign next_line = line_head + 8'd1;
+  assign protect_ahead = line_head - protect_base;
 
-  // the slot of the next line still holds line next_line - 8; the stall is registered, which is safe
-  // because a header is never taken in the cycle after another
+  // the slot of the next line still holds line line_head - 7, which a row in flight needs (k - 2 on) while
+  // line_head - k, as a byte, lies from 5 to 124; the stall is registered, which is safe because a header
+  // is never taken in the cycle after another
   always_ff @(posedge clk)
-    overflow_stall <= reset || (protect_valid && $signed(next_line - protect_line) >= 8'sd8);
+    overflow_stall <= reset || (protect_valid && !protect_ahead[7] && (protect_ahead[6:3] != 4'd0
+                                || (protect_ahead[2] && protect_ahead[1:0] != 2'd0))
+                                && !(protect_ahead[6:2] == 5'h1F && protect_ahead[1:0] != 2'd0));
 
   assign take_header = word_valid && kind == HEADER && !in_line && closing == '0 && !closed
                     && !awaiting_answer && !query_valid && !overflow_stall;
@@ -148,8 +151,10 @@ module resampler_intake (
       // cut line
       if (answer_valid)
         drop_answer <= 1'b0;
+      // a cut line steps the head back, a header forward
+      if (cut || take_header)
+        line_head <= line_head + (cut ? 8'hFF : 8'h01);
       if (cut) begin
-        line_head <= line_head - 8'd1;
         if (candidate)
           restart_pending <= 1'b1;
         if (awaiting_answer && !answer_valid)
@@ -157,7 +162,6 @@ module resampler_intake (
       end
 
       if (take_header) begin
-        line_head <= next_line;
         in_line <= 1'b1;
         column <= 8'd0;
         query_valid <= 1'b1;
@@ -225,7 +229,7 @@ module resampler_intake (
   logic [25:0] answer_y_held;
   logic [25:7] answer_x_held;
   logic        answer_invalid_held;
-  logic signed [17:0] shift_raw;
+  logic [9:0]  shift_raw;
   logic signed [9:0]  shift;
   logic        shift_high;
   logic        shift_low;
@@ -243,12 +247,16 @@ module resampler_intake (
       answer_slot <= line_head[2:0];
   end
 
-  assign shift_raw = $signed(answer_x_held[25:8]) + 18'(answer_x_held[7]);
+  // dx8 = (x + 128) >> 8 is x[25:8] + x[7]; only its low 10 bits are formed, and the clamp tests x[25:8]
+  // against 511 and -512 with the rounding bit
+  assign shift_raw = answer_x_held[17:8] + 10'(answer_x_held[7]);
 
   logic unused_x;
   assign unused_x = &{1'b0, answer_x[6:0]};
-  assign shift_high = !shift_raw[17] && shift_raw[16:9] != 8'd0;
-  assign shift_low = shift_raw[17] && !(shift_raw[16:9] == 8'hFF && shift_raw[8:0] != 9'd0);
+  assign shift_high = !answer_x_held[25] && (answer_x_held[24:17] != 8'd0
+                                             || (answer_x_held[16:8] == 9'h1FF && answer_x_held[7]));
+  assign shift_low = answer_x_held[25] && (answer_x_held[24:17] != 8'hFF
+                                           || (answer_x_held[16:8] == 9'd0 && !answer_x_held[7]));
   assign shift = shift_high ? 10'sd511 : shift_low ? -10'sd511 : shift_raw[9:0];
 
   // line table

@@ -165,9 +165,8 @@ module resampler_seams (
   logic        scale_issue;
   logic signed [13:0] weight_seen;
   logic [1:0]  tap_valid;
-  logic [1:0]  tap_masked;
+  logic        tap_masked;
   logic [1:0]  tap_first;
-  logic signed [13:0] tap_weight;
   logic signed [13:0] weights [4];
   logic signed [14:0] weight_sum;
   logic signed [13:0] largest;
@@ -175,28 +174,34 @@ module resampler_seams (
   logic [1:0]  tap_index [2];
   logic [12:0] sum_clamped;
 
+  // a masked tap is cleared as its weight is registered
   always_ff @(posedge clk) begin
-    weight_seen <= $signed(weight);
+    if (tap_valid[0] && tap_masked)
+      weight_seen <= 14'sd0;
+    else
+      weight_seen <= $signed(weight);
     tap_valid <= {tap_valid[0], state == S_TAP && step <= 4'd3};
-    tap_masked <= {tap_masked[0], tap_zero};
+    tap_masked <= tap_zero;
     tap_first <= {tap_first[0], tap == 2'd0};
     tap_index[0] <= tap;
     tap_index[1] <= tap_index[0];
   end
 
-  assign tap_weight = tap_masked[1] ? 14'sd0 : weight_seen;
-
   // the set's weights pass a four-word shift chain on their way to the multiplier
   always_ff @(posedge clk) begin
     if (tap_valid[1] || scale_issue) begin
-      weights[0] <= tap_weight;
+      weights[0] <= weight_seen;
       for (int j = 1; j < 4; j++)
         weights[j] <= weights[j - 1];
     end
+    // the sum is cleared in the cycle before the first tap, so the adder needs no operand select
+    if (tap_valid[0] && tap_first[0])
+      weight_sum <= 15'sd0;
+    else if (tap_valid[1])
+      weight_sum <= weight_sum + 15'(weight_seen);
     if (tap_valid[1]) begin
-      weight_sum <= (tap_first[1] ? 15'sd0 : weight_sum) + 15'(tap_weight);
-      if (tap_first[1] || tap_weight > largest) begin
-        largest <= tap_weight;
+      if (tap_first[1] || weight_seen > largest) begin
+        largest <= weight_seen;
         pivot <= tap_index[1];
       end
     end
@@ -269,14 +274,18 @@ module resampler_seams (
     scale_index[2] <= scale_index[1];
     if (scale_issue && step == 4'd0)
       scale_pivot <= pivot;
-    if (scale_valid[1] || emit[0] || emit[1]) begin
+    // the pivot enters the chain as zero, because the output takes it from the others
+    if (scale_valid[1] && scale_index[1] == scale_pivot)
+      normalised[0] <= 14'sd0;
+    else if (scale_valid[1] || emit[0] || emit[1])
       normalised[0] <= scaled_rounded;
+    if (scale_valid[1] || emit[0] || emit[1])
       for (int j = 1; j < 4; j++)
         normalised[j] <= normalised[j - 1];
-    end
-    if (scale_valid[2])
-      others <= (scale_index[2] == 2'd0 ? 15'sd4096 : others)
-              - (scale_index[2] == scale_pivot ? 15'sd0 : 15'(normalised[0]));
+    if (scale_valid[1] && scale_index[1] == 2'd0)
+      others <= 15'sd4096;
+    else if (scale_valid[2])
+      others <= others - 15'(normalised[0]);
   end
 
   // the chain holds n3 to n0 from index 0 up, so {n1, n0} go out first and {n3, n2} two shifts later

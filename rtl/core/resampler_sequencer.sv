@@ -27,6 +27,7 @@ module resampler_sequencer (
 
   output logic        row_valid,
   output logic [7:0]  row_tag,
+  output logic [7:0]  row_tag_next,
   output logic        row_fill,
   output logic [7:0]  row_base,
   output logic [15:0] row_fraction,
@@ -47,8 +48,9 @@ module resampler_sequencer (
 
   state_t      state;
   logic        active;
-  logic [23:0] rows_left;
+  logic [23:0] rows_started;
   logic        handed;
+  logic        remain_next;
   logic        rows_remain;
   logic [7:0]  row;
   logic [9:0]  target;
@@ -56,14 +58,6 @@ module resampler_sequencer (
   logic [7:0]  base;
   logic        recovered;
   logic        full_counted;
-
-  // a position y (Q10.16, modulo 1,024 rows) lies beyond row t exactly when {y - (t << 16)} > 0, read
-  // as a signed difference; every compared position lies within 512 rows of its row
-  function automatic logic beyond(input logic [9:0] y_rows, input logic y_fraction, input logic [9:0] t);
-    logic [9:0] ahead;
-    ahead = y_rows - t;
-    return !ahead[9] && (ahead != 10'd0 || y_fraction);
-  endfunction
 
   // broadcast inputs, registered once
   logic [7:0] limit_seen;
@@ -88,18 +82,22 @@ module resampler_sequencer (
   logic [7:0] room_ahead;
   logic       room;
   logic       behind_floor;
-  logic [7:0] floor_ahead;
+  logic       floor_borrow;
 
   assign room_ahead = limit_seen - row;
-  assign floor_ahead = row - floor_seen;
+
+  // row lies behind the floor when row - floor, read as a signed byte, is negative; only its sign is
+  // needed, so the borrow is rippled in LUTs
+  always_comb begin
+    floor_borrow = 1'b0;
+    for (int i = 0; i < 7; i++)
+      floor_borrow = (!row[i] && floor_seen[i]) || (row[i] == floor_seen[i] && floor_borrow);
+  end
 
   always_ff @(posedge clk) begin
     room <= !room_ahead[7] && room_ahead != 8'd0;
-    behind_floor <= any_live_seen && floor_ahead[7];
+    behind_floor <= any_live_seen && (row[7] ^ floor_seen[7] ^ floor_borrow);
   end
-
-  logic unused_floor;
-  assign unused_floor = &{1'b0, floor_ahead[6:0]};
 
   // fill pacing
   // line-pitch ticks since the link went down, held at 100; after that a row is filled only at a fill
@@ -148,6 +146,8 @@ module resampler_sequencer (
 
   // line samples
   logic [25:0] sample_y;
+  logic [9:0]  sample_ahead;
+  logic        sample_fraction;
   logic        sample_beyond;
   logic [25:0] base_y;
   logic [25:0] next_y;
@@ -155,7 +155,6 @@ module resampler_sequencer (
   logic        base_clamped;
   logic [16:0] spacing;
   logic [25:0] spacing_raw;
-  logic [9:0]  distance_rows;
   logic [17:0] distance;
   logic        distance_large;
   logic [16:0] remainder;
@@ -180,10 +179,27 @@ module resampler_sequencer (
     after_next_done <= !received[7] && received[6:1] != 6'd0;
   end
 
-  // a line position is sampled, then compared with the row, one cycle each
+  // a line position is sampled, then compared with the row, one cycle each; a position y (Q10.16, modulo
+  // 1,024 rows) lies beyond row t exactly when {y - (t << 16)} > 0, read as a signed difference, and every
+  // compared position lies within 512 rows of its row
   always_ff @(posedge clk) begin
     sample_y <= line_y;
-    sample_beyond <= beyond(sample_y[25:16], |sample_y[15:0], target);
+    sample_ahead <= sample_y[25:16] - target;
+    sample_fraction <= |sample_y[15:0];
+  end
+
+  assign sample_beyond = !sample_ahead[9] && (sample_ahead != 10'd0 || sample_fraction);
+
+  // divider step count, decremented in LUTs
+  logic [4:0] count_less;
+
+  always_comb begin
+    logic borrow;
+    borrow = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      count_less[i] = count[i] ^ borrow;
+      borrow = borrow && !count[i];
+    end
   end
 
   assign spacing_raw = next_y - base_y;
@@ -208,17 +224,26 @@ module resampler_sequencer (
 
   assign searching = active && rows_remain && link_ok && history_valid;
 
-  // rows still to start in the swath, counted down once for every row handed out
+  // rows started in the swath, whose low byte is the row tag; the compare takes two stages, so rows_remain
+  // changes three cycles after a row is handed out
+  // no row is handed out while another waits, so the count holds the tag after the waiting row
+  assign row = rows_started[7:0];
+  assign row_tag_next = row;
 
   always_ff @(posedge clk) begin
     handed <= row_valid;
     if (reset || swath_abort || swath_start)
-      rows_left <= swath_rows;
-    else if (row_valid && !handed)
-      rows_left <= rows_left - 24'd1;
-    rows_remain <= rows_left != 24'd0;
+      remain_next <= swath_rows != 24'd0;
+    else
+      remain_next <= rows_started != swath_rows;
+    rows_remain <= remain_next;
   end
   assign search_base = base;
+
+  // a new history starts the search at line h + 2, and a line passed by the row moves it on by one
+  logic [7:0] base_step;
+
+  assign base_step = (history_restart ? history_start : base) + {6'd0, history_restart, !history_restart};
 
   // a filled row, and the next row
   logic fill_now;
@@ -234,7 +259,7 @@ module resampler_sequencer (
     if (reset || swath_abort || swath_start) begin
       state <= DECIDE;
       active <= !reset && !swath_abort && swath_start;
-      row <= 8'd0;
+      rows_started <= 24'd0;
       target <= {4'd0, stagger};
       settle <= 1'b1;
       recovered <= 1'b0;
@@ -249,7 +274,7 @@ module resampler_sequencer (
         row_valid <= 1'b0;
 
       if (history_restart) begin
-        base <= history_start + 8'd2;
+        base <= base_step;
         recovered <= 1'b0;
         settle <= 1'b1;
         state <= DECIDE;
@@ -268,7 +293,7 @@ module resampler_sequencer (
                   row_tag <= row;
                   row_fill <= 1'b1;
                   row_flags <= 3'b001;
-                  row <= row + 8'd1;
+                  rows_started <= rows_started + 24'd1;
                   target <= target + 10'd1;
                   settle <= 1'b1;
                   full_counted <= 1'b0;
@@ -293,7 +318,7 @@ module resampler_sequencer (
               row_tag <= row;
               row_fill <= 1'b1;
               row_flags <= 3'b001;
-              row <= row + 8'd1;
+              rows_started <= rows_started + 24'd1;
               target <= target + 10'd1;
               settle <= 1'b1;
               full_counted <= 1'b0;
@@ -304,7 +329,7 @@ module resampler_sequencer (
 
           SEARCH: begin
             if (!sample_beyond) begin
-              base <= base + 8'd1;
+              base <= base_step;
               settle <= 1'b1;
               state <= DECIDE;
             end else if (after_next_done) begin
@@ -322,14 +347,15 @@ module resampler_sequencer (
 
           FETCH_NEXT: begin
             base_y <= sample_y;
-            distance_rows <= target - sample_y[25:16];
             state <= PREPARE;
           end
 
           PREPARE: begin
             next_y <= sample_y;
-            distance <= {distance_rows[1:0], 16'd0} - {2'd0, base_y[15:0]};
-            distance_large <= distance_rows[9:2] != 8'd0 || distance_rows[1:0] == 2'd3;
+            // the row lies -sample_ahead rows past line k, a distance of 3 rows or more when sample_ahead is
+            // not 0, -1 or -2
+            distance <= {sample_ahead[1] ^ sample_ahead[0], sample_ahead[0], 16'd0} - {2'd0, base_y[15:0]};
+            distance_large <= sample_ahead != 10'd0 && sample_ahead[9:1] != 9'h1FF;
             state <= DIVIDE;
             count <= 5'd31;
           end
@@ -370,7 +396,7 @@ module resampler_sequencer (
                 remainder <= remainder_shifted[16:0];
                 quotient <= {quotient[14:0], 1'b0};
               end
-              count <= count - 5'd1;
+              count <= count_less;
             end else begin
               row_valid <= 1'b1;
               row_tag <= row;
@@ -379,7 +405,7 @@ module resampler_sequencer (
               row_fraction <= quotient;
               row_shift <= base_shift;
               row_flags <= {base_clamped, |(line_position_invalid & window), |(line_bad & window)};
-              row <= row + 8'd1;
+              rows_started <= rows_started + 24'd1;
               target <= target + 10'd1;
               settle <= 1'b1;
               full_counted <= 1'b0;

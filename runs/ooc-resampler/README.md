@@ -14,38 +14,126 @@ figures. A run takes about three minutes.
 
 ## Results
 
-The area redesign (row tags, weight sets per row, cubic table in block RAM), with the weight sets in
-distributed RAM, misses its budget of 2,000 TRELLIS_COMB by 455 cells and meets 150 MHz on every seed.
+After the carry chain and select pass below, the resampler uses 2,175 TRELLIS_COMB, misses its budget of 2,000
+by 175 cells and meets 150 MHz on every seed.
 
 | seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|
-| 1 | 168.5 | 2,455 | 2,033 | 37 | 5 | 6 |
-| 2 | 168.2 | 2,455 | 2,033 | 37 | 5 | 6 |
-| 3 | 167.0 | 2,455 | 2,033 | 37 | 5 | 6 |
-| 4 | 163.9 | 2,455 | 2,033 | 37 | 5 | 6 |
+| 1 | 168.6 | 2,175 | 2,119 | 36 | 5 | 6 |
+| 2 | 170.8 | 2,175 | 2,119 | 36 | 5 | 6 |
+| 3 | 171.2 | 2,175 | 2,119 | 36 | 5 | 6 |
+| 4 | 167.5 | 2,175 | 2,119 | 36 | 5 | 6 |
 
 ```
-Info: Max frequency for clock 'clk': 168.49 MHz (PASS at 150.00 MHz)
-Info: 2.64 ns logic, 3.29 ns routing
+Info: Max frequency for clock 'clk': 168.58 MHz (PASS at 150.00 MHz)
+Info: 3.46 ns logic, 2.47 ns routing
 ```
 
-On seeds 1, 3 and 4 the worst path runs from the intake's line head through the history protection compare to
-the overflow stall, and on seed 2 from an operand pixel of the across pass into its multiplier. TRELLIS_COMB
-counts LUT4 and carry cells and the LUTs that hold distributed RAM. nextpnr packs the final netlist into 2,233
-logic and carry cells, 148 distributed RAM cells and 74 RAM write cells. There are more carry cells than the
-CCU2C that Yosys emits, because every chain whose carry enters or leaves the fabric takes a cell of its own.
+On seed 1 the worst path runs from the seam unit's multiplier operand through its multiplier, on seed 2 from the
+divider's step count to the clock enable of the row target, on seed 3 from an operand pixel of the across pass
+through its multiplier, and on seed 4 from line k's position into the line spacing subtraction of the divider.
+TRELLIS_COMB counts LUT4 and carry cells and the LUTs that hold distributed RAM. Yosys gives 1,267 LUT4, 263
+CCU2C in 41 chains and 36 TRELLIS_DPR16X4. nextpnr counts each CCU2C as two cells and each TRELLIS_DPR16X4 as
+six (four RAM LUTs and two under the write port), and adds four cells to every carry chain and two constant
+drivers, so 1,267 + 526 + 216 + 164 + 2 = 2,175.
 
-Yosys counts per part, each part synthesized alone (INDEX 0), before nextpnr's carry cells:
+Yosys counts per part, each part synthesized alone (INDEX 0). The last column is LUT4 + 2 CCU2C + 4 per chain
++ 6 per TRELLIS_DPR16X4, which is how nextpnr counts them, and the parts do not add up to the whole, because
+the top level holds the protection floor and the flattened design is mapped in one piece.
 
-| part | LUT4 | CCU2C | TRELLIS_FF | other | TRELLIS_COMB, about |
+| part | LUT4 | CCU2C (chains) | TRELLIS_FF | other | TRELLIS_COMB |
 |---|---|---|---|---|---|
-| line intake | 94 | 49 | 309 | 10 TRELLIS_DPR16X4 (line table), 1 multiplier | 250 |
-| row sequencer | 263 | 95 | 333 | | 450 |
-| along pass | 179 | 54 | 327 | 2 multipliers | 290 |
-| seam unit and weight engine | 411 | 63 | 508 | 1 multiplier | 540 |
-| across pass | 368 | 56 | 546 | 27 TRELLIS_DPR16X4 (21 weight sets, 6 write queue), 2 multipliers | 640 |
+| line intake | 127 | 39 (7) | 309 | 10 TRELLIS_DPR16X4 (line table), 1 multiplier | 293 |
+| row sequencer | 279 | 75 (11) | 328 | | 473 |
+| along pass | 171 | 41 (6) | 323 | 2 multipliers | 277 |
+| seam unit and weight engine | 360 | 63 (10) | 507 | 1 multiplier | 526 |
+| across pass | 375 | 45 (7) | 540 | 26 TRELLIS_DPR16X4 (21 weight sets, 5 write queue), 2 multipliers | 649 |
 
-The across pass row comes from the weight memory step below, and the other rows from the step before it.
+The same parts before the pass counted 288, 523, 323, 577 and 686.
+
+## Carry chains and selects
+
+The pass started from 2,450 TRELLIS_COMB, 2,137 flip-flops and 165.5 MHz on seed 1 (the sources before it,
+run again). *Weight sets in distributed RAM* below gives 2,455 and 2,033 flip-flops, from before the local
+copies of reset, settings and time base were added.
+
+nextpnr adds a feed-in and a feed-out CCU2C to every carry chain, whether or not the carry leaves the chain,
+which is four TRELLIS_COMB. An 8-bit adder on its own takes 8 carry LUTs and 14 TRELLIS_COMB (two of them the
+constant drivers). The 58 chains of the design cost 232 cells this way, and an adder of n bits costs about
+n + 4 cells. The second cost was selects in front of or behind an adder: a load, a first-cycle clear or a masked
+operand takes one LUT per bit, while an ECP5 flip-flop resets or sets each bit to its own value on its
+synchronous reset at no LUT cost. The fixes remove chains and move constant selects into the flip-flops, and
+keep every cycle of the design as it was.
+
+| step | Fmax seed 1 (MHz) | TRELLIS_COMB |
+|---|---|---|
+| before the pass | 165.5 | 2,450 |
+| protection floor passed as line k, the stall a range test of line_head - k (5 to 124), the line head stepped by one adder | 166.7 | 2,418 |
+| rows started counted up and compared with SWATH_ROWS, the row tag its low byte, instead of a loaded 24-bit down count | 159.1 | 2,380 |
+| along pass: t0 and t2 in one register, so one subtractor forms both differences | 163.8 | 2,346 |
+| sequencer: line position less the row registered, the row's distance from line k taken from it | 168.4 | 2,344 |
+| across pass: one place per tap pair, moved to place 7, 8, 135 or 136 for a repeat, both half addresses from it | 160.5 | 2,322 |
+| one adder for the search line, on a restart and on a step | 160.5 | 2,311 |
+| write queue without the slot, which the published count gives, and its counts up and down in LUTs | 158.8 | 2,262 |
+| next_row from the sequencer's count, the row buffer address without an adder | 152.6 | 2,264 |
+| weight sum cleared and the pivot's remainder preset by the flip-flops' reset | 169.5 | 2,230 |
+| the pivot enters the normalised chain as zero, so the remainder needs no select | 169.9 | 2,223 |
+| masked taps cleared as their weight is registered | 154.9 | 2,209 |
+| a moved pair addresses only the half that it reads | 158.4 | 2,199 |
+| dx8 from a 10-bit adder, its clamp tested on x | 158.1 | 2,194 |
+| live floor test as a borrow rippled in LUTs | 167.3 | 2,183 |
+| divider step count in LUTs, signals renamed | 168.6 | 2,175 |
+
+Each row adds its step to the ones above it. The rows before the last were synthesized from copies of the
+sources with the same commands and placed on seed 1 only. Yosys' mapping scatters by about ten cells on
+changes that keep the logic, so small steps were also measured on their part alone: the next_row step rose by 2
+cells in the whole design but cut the along pass from 297 to 277, and taking it out of the final sources raises
+the whole design by 22 cells. Renaming the place signals of the across pass alone moved the count from 2,183 to
+2,194.
+
+The slot of a queued write is the low six bits of the published count. A row's writes leave the queue only after
+the row before it is published, because the publish blocks the queue head until `write_idle`, and the count at
+the queue head therefore equals the row of every write there. The rows-started compare takes two stages, and at
+a reset, swath start or abort its first stage takes SWATH_ROWS != 0, so that `rows_remain` keeps the timing of
+the down count in every cycle. The dx8 clamp now tests x itself, so an x at the top of its 26-bit range clamps
+to +511 as the model does, where the 18-bit sum wrapped to -511.
+
+| | before | after |
+|---|---|---|
+| Fmax, seeds 1 to 4 (MHz) | 165.5, 161.2, 164.7, 159.6 | 168.6, 170.8, 171.2, 167.5 |
+| TRELLIS_COMB | 2,450 | 2,175 |
+| logic LUT4 | 1,336 | 1,267 |
+| CCU2C, chains | 329, 58 | 263, 41 |
+| TRELLIS_DPR16X4 | 37 | 36 |
+| TRELLIS_FF | 2,137 | 2,119 |
+
+Over sixteen resamplers the pass saves about 4,400 TRELLIS_COMB.
+
+These did not pay and were not kept:
+
+* LUT ripple counters for the weight memory's word counters (+7 cells), the along pass's write column (+18) and
+  the loss tick count (+6). A LUT ripple for the largest-weight compare saved one cell and was dropped.
+* The weight pair select of the across pass as an AND-OR of five sources with one select net each: the across
+  pass alone rose from 360 to 630 LUT4. Three explicit banks with the same select as before gave no change.
+* Binary state encoding for the seam unit and the sequencer (+2 and +3 on the parts).
+* The last column taken from the owner flag instead of a register saved 3 cells and was dropped, because it
+  relies on the flags staying still while a row is in flight.
+
+`make unit-resampler` (13 cases) and `make unit-resampler-spec` (5 cases) pass on the final sources, with the
+same row times (`rate` 271 and 274 cycles at most, `rate_wide` 271 and 276) and the same case statistics as
+before the pass. `make sim-ci` passes 32 of the 33 top-level cases against the model, `reset_position` being
+its listed miss, and `make sim-x` shows no unknown control output on `stagger_equal`.
+`make unit-resampler-spec-planted` catches all 8 of its planted faults. The planted fault `lost_owner` of the
+unit cases names a line that the across pass no longer has, so `make unit-resampler-planted` stops at it. With
+that fault moved to `assign halo_left = s2_frame == LEFT && s2_row_fill && !below;` (made `1'b0`), all 13
+planted faults of the unit cases are caught in a run by hand. The whole design was not placed with this pass.
+
+What remains above the budget has no single cause. The largest items are now the weight pair select ahead of
+the across pass's first stage (three RAM banks and the two interior words, about 115 cells), the two
+three-input adders of the across and along sums (81 and 71), the seam unit's state machine (65), the divider of
+the sequencer (spacing clamp, remainder and quotient, about 130), the engine's table address (38) and the seam
+store read address (35). The pivot rule now takes about 85 cells (largest weight 23, remainder 15, substitution
+at the output about 28, weight sum 17).
 
 ## Redesign and what it cost
 
