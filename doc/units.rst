@@ -286,7 +286,8 @@ Position interpolator
 Each sample is converted as it leaves the sample FIFO, with one multiplier used four times, and its stamp is
 extended to 32 bits against tbase. The converted sample is written into a history of 256 entries held in two
 block RAMs as 512 words of 72 bits: entry i holds t and y in word 2i, and x, RG[g] of the gap to the sample
-before it and the flag that g lies from 1 to 63 in word 2i + 1. The run state is updated only after both words
+before it and the flag that g lies from 1 to 63 in word 2i + 1. The gap is taken to the last sample committed,
+and RG[g] is read from a 64-entry table in a third block RAM. The run state is updated only after both words
 are written, so a search never reads an entry that is being written.
 
 Requests are acknowledged one per cycle, the lowest resampler first among those seen in the same cycle, into a
@@ -333,9 +334,16 @@ recovering run, and divides one quotient bit per cycle, 56 cycles in all. At the
 extrapolates the ended run to t_c for R0 and finds t_z by a 24-step division, about 40 cycles. Lines wait
 during both.
 
-In the unit testbench, sixteen resamplers with a line every 286 cycles (+5 %) get every answer within 190
-cycles of the query. Sixteen resamplers that each ask again at once after an answer get one answer per 12.32
-cycles for lines 60 to 120 cycles old and per 12.88 cycles for lines 60 to 2,460 cycles old, against the
+A reset of the position domain drops the lock while the last sample taken before it may still be in the
+converter. The loss therefore starts only when no sample stamped before the loss is being converted or waits to
+be committed, and such a sample is committed to the ending run. No sample is committed while the loss is
+worked out. A sample stamped before the loss that is converted only after the run has ended is dropped, so it
+neither joins the ended run nor starts the next one, and the gap of the next sample is taken to the last sample
+committed.
+
+In the unit testbench, sixteen resamplers with a line every 286 cycles (+5 %) get every answer within 200
+cycles of the query. Sixteen resamplers that each ask again at once after an answer get one answer per 12.22
+cycles for lines 60 to 120 cycles old and per 12.96 cycles for lines 60 to 2,460 cycles old, against the
 testbench's bound of 16. Sixteen lines per 300-cycle pitch need one answer per 18.75 cycles, and the margin drains
 a backlog after a stall.
 

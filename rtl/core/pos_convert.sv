@@ -12,8 +12,10 @@ module pos_convert (
     input  logic [23:0] x_origin,
     input  logic [17:0] x_scale,
 
+    output logic        busy,
     output logic        done,
     input  logic        take,
+    input  logic        kept,
     output logic [31:0] t,
     output logic [39:0] y,
     output logic [25:0] x,
@@ -36,7 +38,6 @@ module pos_convert (
   end
 
   logic [6:0]  step;
-  logic        busy;
   logic [15:0] age;
   logic [31:0] now;
   logic [28:0] y_difference;
@@ -61,6 +62,10 @@ module pos_convert (
       x_raw        <= sample_data[23:0];
     end
 
+    // the gap is taken to the last sample committed, so that a dropped sample is not counted
+    if (kept)
+      last_t <= t;
+
     // y low, y high, x low, x high through one multiplier
     case (1'b1)
       step[0]: begin
@@ -70,7 +75,6 @@ module pos_convert (
       end
       step[1]: begin
         gap          <= t - last_t;
-        last_t       <= t;
         multiplicand <= {6'd0, !y_difference[28], y_difference[27:17]};
         multiplier   <= y_scale;
       end

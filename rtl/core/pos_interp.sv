@@ -38,15 +38,6 @@ module pos_interp (
   localparam int LINE_PITCH = 300;
   localparam int HOLD = 1200;
 
-  function automatic logic [20:0] reciprocal(input logic [5:0] gap);
-    logic [20:0] value;
-    value = '0;
-    for (int i = 1; i < 64; i++)
-      if (gap == 6'(i))
-        value = 21'(((1 << 20) + (i >> 1)) / i);
-    return value;
-  endfunction
-
   function automatic logic [23:0] span(input logic [31:0] d);
     if (d[31])
       return '0;
@@ -184,7 +175,7 @@ module pos_interp (
   end
 
   // sample conversion
-  logic        convert_done, convert_take;
+  logic        convert_busy, convert_done, convert_take, convert_kept;
   logic [31:0] convert_t;
   logic [39:0] convert_y;
   logic [25:0] convert_x;
@@ -206,8 +197,10 @@ module pos_interp (
     .y_scale      (y_scale),
     .x_origin     (x_origin),
     .x_scale      (x_scale),
+    .busy         (convert_busy),
     .done         (convert_done),
     .take         (convert_take),
+    .kept         (convert_kept),
     .t            (convert_t),
     .y            (convert_y),
     .x            (convert_x),
@@ -265,25 +258,38 @@ module pos_interp (
   assign loss_pending = cur_lost && !cur_ended;
 
   // A reset of the position domain drops the lock at once, while the last sample taken before it may still
-  // be converting. Such a sample still belongs to the run that is ending, and one that is converted only
-  // after the run has ended is dropped, so that it never starts the next run.
+  // be converting. Such a sample still belongs to the run that is ending, so the loss waits for it. No sample
+  // is committed while the loss reads the run state, and one that is converted only after the run has ended
+  // is dropped, so that it never starts the next run.
+  // The compare with the loss is registered to keep its carry chain off the take of the converter. A sample
+  // read before the loss is seen is older than the loss, so the flag stays set until then.
   logic [31:0] loss_seen_t;
-  logic        sample_before_loss;
+  logic        sample_before_loss, before_loss;
   logic        convert_drop;
+  logic        loss_running;
   logic signed [31:0] loss_age;
 
   assign loss_age = loss_seen_t - convert_t;
-  assign sample_before_loss = cur_lost && loss_age >= 0;
+  assign sample_before_loss = cur_lost && before_loss;
+
+  always_ff @(posedge proc_clk)
+    before_loss <= !cur_lost || loss_age >= 0;
+
+  // RG[g], 2^20 / g rounded, as a ROM in a third block RAM rather than in LUTs
+  (* rom_style = "block" *)
+  logic [20:0] reciprocals [64];
+
+  initial
+    for (int i = 0; i < 64; i++)
+      reciprocals[i] = (i == 0) ? 21'd0 : 21'(((1 << 20) + (i >> 1)) / i);
 
   // commits, two history words and then the run state; RG[g] of the gap to the sample before is kept with
   // each entry so that the placement needs no table
   logic        fast_commit, start_commit;
-  logic [5:0]  commit_step;
+  logic [4:0]  commit_step;
   logic [5:0]  commit_gap_index;
   logic [23:0] commit_gap_span;
-  logic [20:0] commit_rg;
-  logic [20:0] rg_part [4];
-  logic [1:0]  rg_select;
+  logic [20:0] commit_rg, rg_read;
   logic        commit_gap_ok;
   logic        commit_new;
   logic [7:0]  commit_index;
@@ -293,11 +299,11 @@ module pos_interp (
   logic [3:0]  commit_counter;
   logic [27:0] commit_y_raw;
   logic [23:0] commit_x_raw;
-  logic        commit_busy, commit_late;
+  logic        commit_busy, commit_late, run_over;
 
-  assign commit_busy  = commit_step != '0;
-  assign commit_late  = commit_step[4] || commit_step[5];
-  assign fast_commit  = convert_done && !commit_busy && cur_exists && !cur_ended
+  assign run_over     = !cur_exists || cur_ended;
+  assign convert_kept = commit_step[0];
+  assign fast_commit  = convert_done && !commit_busy && cur_exists && !cur_ended && !loss_running
                         && (!cur_lost || sample_before_loss);
   assign convert_drop = convert_done && !commit_busy && cur_ended && sample_before_loss;
   assign convert_take = fast_commit || start_commit || convert_drop;
@@ -315,10 +321,8 @@ module pos_interp (
       commit_gap_index <= convert_gap_index;
       commit_gap_span  <= convert_gap_span;
     end
-    for (int q = 0; q < 4; q++)
-      rg_part[q] <= reciprocal({2'(q), commit_gap_index[3:0]});
-    rg_select        <= commit_gap_index[5:4];
-    commit_rg        <= rg_part[rg_select];
+    rg_read          <= reciprocals[commit_gap_index];
+    commit_rg        <= rg_read;
     write_enable     <= commit_step[0] || commit_step[3];
     write_address    <= {commit_index, commit_step[3]};
     write_word       <= commit_step[3] ? {commit_x, commit_rg, commit_gap_ok, 24'd0} : {commit_t, commit_y};
@@ -372,28 +376,22 @@ module pos_interp (
   logic [31:0] probe_difference;
   logic [7:0]  top;
   logic [8:0]  both_entries;
-  logic [7:0]  prev_last, cur_offset, prev_offset;
-  logic [7:0]  window_entries, pair_offset;
-  logic        cur_window, prev_window, pair_in_window;
+  logic [7:0]  prev_last;
+  logic        cur_window;
   assign probe_difference = work_t - word_t;
   assign both_entries     = 9'(cur_count) + 9'(prev_count);
 
   // window bounds follow the run counts a cycle late, so no line is taken in the cycle after a commit
-  logic [7:0] cur_last_next, prev_last_next, cur_oldest, prev_oldest;
+  logic [7:0] cur_last_next, prev_last_next, cur_oldest;
 
   always_ff @(posedge proc_clk) begin
     cur_last_next  <= cur_count - 8'd1;
     prev_last_next <= both_entries[8] ? 8'd254 : both_entries[7:0] - 8'd1;
     cur_oldest     <= newest - cur_count + 8'd1;
-    prev_oldest    <= newest - (both_entries[8] ? 8'd254 : both_entries[7:0] - 8'd1);
   end
-  assign pair_offset      = decide_prev ? prev_offset : cur_offset;
-  assign pair_in_window   = decide_prev ? prev_window : cur_window;
-  assign window_entries   = decide_prev ? prev_last + 8'd1 : cur_count;
 
   // arithmetic operands
   logic [40:0] ext_v;
-  logic [39:0] ext_y_b;
   logic [25:0] ext_x_b;
   logic [23:0] operand_span;
   logic [5:0]  fraction_e;
@@ -403,7 +401,9 @@ module pos_interp (
   logic        recover, hold_invalid, run_negative;
   logic [39:0] run_r0;
   logic [39:0] y_sum;
-  logic [40:0] remaining;
+  logic [40:0] remaining_next;
+  logic [39:0] residual_term;
+  logic        residual_off, residual_subtract;
 
   logic [1:0]         y_op, x_op;
   logic signed [17:0] y_a, y_b, x_a, x_b;
@@ -531,9 +531,21 @@ module pos_interp (
   logic [39:0] residual;
   assign settle_trial = {settle_remainder[31:0], settle_numerator[23]} - {1'b0, slew_rate};
 
+  // y less R(t) on one adder, R(t) inverted with a carry in when it is subtracted; an extrapolation adds its
+  // term to the base on the same adder
+  logic [39:0] placed_y;
+  assign remaining_next = {1'b0, run_r0} - {1'b0, recovery_term};
+  assign residual_off   = remaining_next[40] || (in_loss && !cur_recovering);
+  assign placed_y       = y_sum + residual_term + 40'(residual_subtract);
+
   always_ff @(posedge proc_clk)
-    if ((state == ARITH && step == 6'd7) || (state == LOSS && (step == 6'd7 || step == 6'd11)))
-      remaining <= {1'b0, run_r0} - {1'b0, recovery_term};
+    if (in_extrap && phase[9]) begin
+      residual_subtract <= 1'b0;
+      residual_term     <= extrap_term;
+    end else if ((state == ARITH && step == 6'd7) || (state == LOSS && (step == 6'd7 || step == 6'd11))) begin
+      residual_subtract <= !residual_off && !run_negative;
+      residual_term     <= (remaining_next[39:0] & {40{!residual_off}}) ^ {40{!residual_off && !run_negative}};
+    end
 
   // read address
   always_comb begin
@@ -548,17 +560,16 @@ module pos_interp (
   // cycle after, when the window bounds still follow the old count
   logic idle_free;
   assign idle_free    = state == IDLE && !loss_pending && !commit_late;
-  assign start_commit = idle_free && !commit_busy && convert_done && !fast_commit && !sample_before_loss;
+  assign start_commit = idle_free && !commit_busy && convert_done && run_over && !sample_before_loss;
   assign tick_take    = idle_free && !start_commit && tick_pending;
   assign head_take    = idle_free && !start_commit && !tick_pending && !parked && head_ready[3];
 
   logic pair_hit, is_hit;
   logic [31:0] next_t, next_pair_e;
-  logic [23:0] span_cur_c, span_cur_b, span_prev_c, span_prev_b;
+  logic [31:0] span_source;
   logic [30:6] e_high;
   logic [31:0] d_cur_c, d_cur_b, d_prev_c, d_prev_b;
-  logic [7:0]  probe_forward, probe_back, cur_left, prev_left;
-  logic        cur_at_oldest, prev_at_oldest;
+  logic        cur_at_oldest;
   assign next_pair_e = next_t - pair_t_a;
   assign next_pair_b = next_t - pair_t_b;
   assign next_cur_c  = next_t - cur_t_c;
@@ -566,6 +577,15 @@ module pos_interp (
   assign next_prev_c = next_t - prev_t_c;
   assign next_prev_b = next_t - prev_t_b;
   assign next_t = tick_pending ? tick_t : parked ? query_t : head_t;
+
+  // the time that a product spans, clamped once for every state that uses it
+  always_comb
+    if (in_loss)
+      span_source = step[2] ? window_elapsed : run_elapsed;
+    else if (in_arith)
+      span_source = route_prev ? d_prev_c : d_cur_c;
+    else
+      span_source = route_prev ? d_prev_b : d_cur_b;
 
   // first guess of the pair of the queue head, one entry per 11.25 cycles (10 MS/s, 91 / 1024 per cycle)
   // back from the newest sample; the pair read checks the guess, and the head waits four cycles for it
@@ -593,12 +613,10 @@ module pos_interp (
     guess_after[2] <= guess_after[1];
   end
   logic [7:0] return_pair;
-  logic [39:0] extrap_y;
   assign decide_prev = !job_tick && prev_valid && before_cur_c;
   assign pair_hit    = pair_valid && pair_prev == decide_prev && !before_pair_a && before_pair_b;
   assign is_hit      = forward ? return_before : !return_before;
   assign return_pair = forward ? return_index[2] - 8'd1 : return_index[2];
-  assign extrap_y    = ext_y_b + extrap_term;
 
   always_ff @(posedge proc_clk) begin
     if (proc_reset) begin
@@ -606,6 +624,8 @@ module pos_interp (
       step             <= '0;
       phase             <= 16'd1;
       commit_step      <= '0;
+      commit_busy      <= 1'b0;
+      commit_late      <= 1'b0;
       commit_new       <= 1'b0;
       newest           <= 8'hFF;
       cur_exists       <= 1'b0;
@@ -622,6 +642,7 @@ module pos_interp (
       job_tick         <= 1'b0;
       job_residual     <= 1'b0;
       loss_dividing    <= 1'b0;
+      loss_running     <= 1'b0;
       finish           <= 1'b0;
       tail             <= '0;
       tail_finish      <= 1'b0;
@@ -685,10 +706,7 @@ module pos_interp (
           phase <= 16'd1;
           top         <= newest;
           prev_last   <= prev_last_next;
-          cur_offset  <= pair_index - cur_oldest;
-          prev_offset <= pair_index - prev_oldest;
           cur_window  <= pair_valid && !pair_prev && 8'(pair_index - cur_oldest) < cur_last_next;
-          prev_window <= pair_valid && pair_prev && 8'(pair_index - prev_oldest) < prev_last_next;
           before_cur_c      <= next_cur_c[31];
           before_cur_b      <= next_cur_b[31];
           before_prev_b     <= next_prev_b[31];
@@ -700,19 +718,16 @@ module pos_interp (
           d_cur_b           <= next_cur_b;
           d_prev_c          <= next_prev_c;
           d_prev_b          <= next_prev_b;
-          probe_forward     <= pair_index + 8'd2;
-          probe_back        <= pair_index - 8'd1;
-          cur_left          <= cur_last_next - 8'(pair_index - cur_oldest) - 8'd1;
-          prev_left         <= prev_last_next - 8'(pair_index - prev_oldest) - 8'd1;
           cur_at_oldest     <= pair_index == cur_oldest;
-          prev_at_oldest    <= pair_index == prev_oldest;
           guess_pick        <= (parked || guess_after[2]) ? newest - 8'd1 :
                                (guess_far[2] || 8'(guess_index - cur_oldest) >= cur_last_next) ? cur_oldest : guess_index;
           e_high            <= next_pair_e[30:6];
           fraction_e        <= next_pair_e[5:0];
           if (loss_pending) begin
-            if (!commit_busy && !(convert_done && sample_before_loss))
-              state <= LOSS;
+            if (!commit_busy && !((convert_done || convert_busy) && sample_before_loss)) begin
+              loss_running <= 1'b1;
+              state        <= LOSS;
+            end
           end else if (commit_late) begin
             state <= IDLE;
           end else if (start_commit) begin
@@ -740,7 +755,7 @@ module pos_interp (
         // the window sample, both ends less their residual in a recovering run, then (|dy| << 16) / D
         LOSS: begin
           if (step == 6'd0) begin
-            operand_span <= span(run_elapsed);
+            operand_span <= span(span_source);
             run_r0       <= cur_r0;
             run_negative <= cur_r0_negative;
             y_sum        <= cur_y_b;
@@ -751,10 +766,9 @@ module pos_interp (
             window_elapsed <= word_t - cur_t_c;
           end
           if (step == 6'd4)
-            operand_span <= span(window_elapsed);
+            operand_span <= span(span_source);
           if (phase[8] || phase[12])
-            answer_y <= (!cur_recovering || remaining[40]) ? y_sum :
-                        run_negative ? y_sum + remaining[39:0] : y_sum - remaining[39:0];
+            answer_y <= placed_y;
           if (step == 6'd9) begin
             cur_base <= answer_y;
             y_sum    <= window_y;
@@ -790,9 +804,10 @@ module pos_interp (
               cur_v <= '0;
             else
               cur_v <= window_negative ? -{2'b0, loss_quotient} : {2'b0, loss_quotient};
-            cur_ended <= 1'b1;
-            wake      <= 1'b1;
-            state     <= IDLE;
+            cur_ended    <= 1'b1;
+            loss_running <= 1'b0;
+            wake         <= 1'b1;
+            state        <= IDLE;
           end
         end
 
@@ -824,7 +839,7 @@ module pos_interp (
             prev_settles     <= cur_settles;
             prev_count       <= cur_count;
             ext_v            <= cur_v;
-            ext_y_b          <= cur_base;
+            y_sum            <= cur_base;
             ext_x_b          <= cur_x_b;
             operand_span     <= commit_gap_span;
             residual         <= commit_y;
@@ -840,10 +855,6 @@ module pos_interp (
 
         DECIDE: begin
           fraction_saturate <= e_high != '0;
-          span_cur_c        <= span(d_cur_c);
-          span_cur_b        <= span(d_cur_b);
-          span_prev_c       <= span(d_prev_c);
-          span_prev_b       <= span(d_prev_b);
           step       <= '0;
           phase       <= 16'd1;
           route_prev <= decide_prev;
@@ -856,23 +867,14 @@ module pos_interp (
           run_r0            <= decide_prev ? prev_r0 : cur_r0;
           // operands of an extrapolation
           ext_v             <= decide_prev ? prev_v : cur_v;
-          ext_y_b           <= decide_prev ? prev_base : cur_base;
+          y_sum             <= decide_prev ? prev_base : cur_base;
           ext_x_b           <= decide_prev ? prev_x_b : cur_x_b;
           pair_single       <= 1'b0;
           verify            <= 1'b0;
-          if (pair_in_window && !before_pair_b) begin
-            forward     <= 1'b1;
-            probe       <= probe_forward;
-            probes_left <= decide_prev ? prev_left : cur_left;
-          end else if (pair_in_window) begin
-            forward     <= 1'b0;
-            probe       <= probe_back;
-            probes_left <= pair_offset;
-          end else begin
-            forward     <= 1'b0;
-            probe       <= top;
-            probes_left <= window_entries;
-          end
+          // a line of the previous run is searched from the newest entry, so no pair window is kept for it
+          forward     <= 1'b0;
+          probe       <= top;
+          probes_left <= prev_last + 8'd1;
 
           if (!cur_exists) begin
             answer_y       <= '0;
@@ -899,7 +901,7 @@ module pos_interp (
             state        <= EXTRAP;
           end else if (pair_hit) begin
             state <= ARITH;
-          end else if (pair_in_window && before_pair_a && (decide_prev ? prev_at_oldest : cur_at_oldest)) begin
+          end else if (!decide_prev && cur_window && before_pair_a && cur_at_oldest) begin
             pair_old <= 1'b1;
             state    <= LOAD;
           end else if (!decide_prev) begin
@@ -1000,7 +1002,7 @@ module pos_interp (
 
         ARITH: begin
           if (step == 6'd0) begin
-            operand_span <= route_prev ? span_prev_c : span_cur_c;
+            operand_span <= span(span_source);
             pair_dx  <= clamp24({{14{pair_dx_wide[26]}}, pair_dx_wide});
             fraction <= (fraction_saturate || fraction_total[26:20] != '0) ? 16'hFFFF : fraction_total[19:4];
           end
@@ -1019,12 +1021,8 @@ module pos_interp (
             parked <= parked && job_tick;
             state  <= IDLE;
           end
-          if (phase[8]) begin
-            if (remaining[40])
-              answer_y <= y_sum;
-            else
-              answer_y <= run_negative ? y_sum + remaining[39:0] : y_sum - remaining[39:0];
-          end
+          if (phase[8])
+            answer_y <= placed_y;
           if (phase[9]) begin
             answer_x       <= pair_x_a + {{2{x_term[23]}}, x_term};
             answer_invalid <= !pair_gap_ok || hold_invalid;
@@ -1036,9 +1034,9 @@ module pos_interp (
 
         EXTRAP: begin
           if (step == 6'd0 && !job_residual)
-            operand_span <= route_prev ? span_prev_b : span_cur_b;
-          if (phase[9]) begin
-            answer_y       <= extrap_y;
+            operand_span <= span(span_source);
+          if (phase[10]) begin
+            answer_y       <= placed_y;
             answer_x       <= ext_x_b;
             answer_invalid <= 1'b1;
             step           <= '0;
@@ -1067,22 +1065,26 @@ module pos_interp (
 
         // ceil((|R0| << 16) / SLEW_RATE), which must fit 24 bits for the run to settle
         SETTLE: begin
+          // the first trial is |R0| >> 8 against SLEW_RATE, and a quotient that cannot fit ends the job
           if (step == 6'd0) begin
             settle_zero      <= cur_r0 == '0;
-            settle_over      <= cur_r0[39:8] >= slew_rate;
-            settle_remainder <= {1'b0, cur_r0[39:8]};
-            settle_numerator <= {cur_r0[7:0], 16'd0};
+            settle_remainder <= {2'b0, cur_r0[39:9]};
+            settle_numerator <= {cur_r0[8:0], 15'd0};
             settle_quotient  <= '0;
           end else if (step == 6'd1) begin
+            settle_over      <= !settle_trial[32];
+            settle_remainder <= {settle_remainder[31:0], settle_numerator[23]};
+            settle_numerator <= {settle_numerator[22:0], 1'b0};
+          end else if (step == 6'd2) begin
             if (settle_zero || settle_over) begin
               cur_settles  <= settle_zero;
               wake         <= 1'b1;
               job_residual <= 1'b0;
               state        <= IDLE;
             end
-          end else if (step == 6'd26) begin
+          end else if (step == 6'd27) begin
             settle_round <= settle_remainder != '0;
-          end else if (step != 6'd27) begin
+          end else if (step != 6'd28) begin
             settle_remainder <= settle_trial[32] ? {settle_remainder[31:0], settle_numerator[23]} : settle_trial;
             settle_quotient  <= {settle_quotient[22:0], !settle_trial[32]};
             settle_numerator <= {settle_numerator[22:0], 1'b0};
@@ -1118,7 +1120,10 @@ module pos_interp (
       end
 
       // commit of a converted sample, the state changes once both words are written
-      commit_step <= {commit_step[4:0], fast_commit || start_commit};
+      // busy and late are registered from the next commit_step, to keep them off the take
+      commit_step <= {commit_step[3:0], fast_commit || start_commit};
+      commit_busy <= commit_step[4:0] != '0 || fast_commit || start_commit;
+      commit_late <= commit_step[3] || commit_step[4];
       if (fast_commit || start_commit)
         commit_new <= start_commit;
       if (commit_step[4]) begin

@@ -76,6 +76,7 @@ module tb_pos_interp;
   int          vibration = 0;
   int          wide_values = 0;
   logic        restarted = 1'b1;
+  logic        late_sample = 1'b0;
 
   always @(posedge clk) begin
     tbase <= tbase + 1;
@@ -106,6 +107,13 @@ module tb_pos_interp;
       end
     end else begin
       restarted = 1'b1;
+    end
+
+    // a sample stamped before the loss that arrives while the loss is worked out, so it is dropped
+    if (late_sample) begin
+      late_sample = 1'b0;
+      fifo[fifo_tail % 64] <= {dut.loss_seen_t[15:0] - 16'd2, stage_counter, 28'(stage_y), 24'd0};
+      fifo_tail <= fifo_tail + 1;
     end
 
     if (obs_sample) begin
@@ -313,6 +321,35 @@ module tb_pos_interp;
     pos_locked = 1'b1;
   endtask
 
+  // the lock drops at once while the last sample is still converting, as in a reset of the position domain
+  task automatic outage_converting(input int cycles, input longint step);
+    int count;
+    count = pushed_count;
+    while (pushed_count == count) @(posedge clk);
+    stage_running = 1'b0;
+    pos_locked = 1'b0;
+    for (int k = 0; k < cycles; k++) begin
+      @(posedge clk);
+      stage_phase = stage_phase + 4;
+      if (stage_phase >= 45) begin
+        stage_phase = stage_phase - 45;
+        stage_y = stage_y + step;
+      end
+    end
+    stage_running = 1'b1;
+    wait_cycles(12);
+    pos_locked = 1'b1;
+  endtask
+
+  task automatic outage_late_sample(input int cycles, input longint step);
+    stage_running = 1'b0;
+    wait_cycles(48);
+    pos_locked = 1'b0;
+    do @(posedge clk); while (dut.state != dut.LOSS);
+    late_sample = 1'b1;
+    outage(cycles, step);
+  endtask
+
   initial begin
     log_file = $fopen("pos_interp_trace.txt", "w");
     repeat (5) @(posedge clk);
@@ -346,6 +383,10 @@ module tb_pos_interp;
     stage_velocity = 45;
     outage(600, 45);
     wait_cycles(9000);
+    outage_converting(600, 45);
+    wait_cycles(6000);
+    outage_late_sample(600, 45);
+    wait_cycles(6000);
     line_enable = 0;
     drain();
 

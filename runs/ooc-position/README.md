@@ -5,9 +5,9 @@
 each with nextpnr-ecp5 `--85k --package CABGA756 --speed 8 --out-of-context --placer static`, seeds 1 to 4 side
 by side. `flow/ooc/rx_clocks.py` sets proc_clk to 150 MHz and pos_clk to 267 MHz, a third above 112.5 and 200
 MHz. `flow/ooc/position_summary.py` adds the cells of the two units per seed and fails above the budget of 3,300
-TRELLIS_COMB and 3 block RAMs (*Resources and area*). The figures below are those of the two-cycle time base
-decode (*Time base decode*). Both units meet their clocks on all four seeds, and the cell budget is missed by
-2,465 cells.
+TRELLIS_COMB and 3 block RAMs (*Resources and area*). The figures below are those of the area cuts in *Area
+cuts, second round*, which also hold the fix of *Loss during a conversion*. Both units meet their clocks on all
+four seeds, and the cell budget is missed by 1,936 cells.
 
 | tool | version |
 |---|---|
@@ -20,16 +20,17 @@ decode (*Time base decode*). Both units meet their clocks on all four seeds, and
 |---|---|---|---|---|---|---|
 | pos_link | pos_clk | 267 | 283.8 | 285.1 | 284.7 | 291.5 |
 | pos_link | proc_clk | 150 | 280.5 | 306.9 | 293.1 | 314.8 |
-| pos_interp | proc_clk | 150 | 158.9 | 154.2 | 154.4 | 151.0 |
+| pos_interp | proc_clk | 150 | 158.6 | 152.8 | 166.3 | 160.7 |
 
 | unit | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|
 | pos_link | 811 | 896 | 18 | 0 | 0 |
-| pos_interp | 4,954 | 3,985 | 5 | 2 | 4 |
-| together | 5,765 (budget 3,300) | 4,881 | 23 | 2 (budget 3) | 4 |
+| pos_interp | 4,425 | 3,760 | 5 | 3 | 4 |
+| together | 5,236 (budget 3,300) | 4,656 | 23 | 3 (budget 3) | 4 |
 
-The figures are the same on every seed. The two block RAMs hold the sample history, 256 entries of 144 bits. The
-multipliers are the sample conversion, e RG[g], and the two multiply-accumulate units of the placement.
+The figures are the same on every seed. Two block RAMs hold the sample history, 256 entries of 144 bits, and the
+third holds the 64 values of RG[g]. The multipliers are the sample conversion, e RG[g], and the two
+multiply-accumulate units of the placement.
 `make ooc-position` still exits with an error, because the summary fails the cell budget.
 
 ## Where the cells go
@@ -74,6 +75,15 @@ from 36 x 18 multipliers with 56-bit accumulators to 17-bit limbs.
 | guess taken in its own sequencer cycle | 145.6, 139.8, 153.5, 152.5 | 5,083 |
 | guess over four stages, reciprocal table in two | 158.9, 154.2, 154.4, 151.0 | 4,954 |
 | one divider for the loss and the settling time (not kept) | 152.9, 140.2, 155.0, 156.1 | 5,022 |
+| loss waits for a sample in the converter, no commit during a loss (not kept alone) | 139.0, 146.6, 143.3, 151.9 | 5,035 |
+| loss compare registered, gap to the last committed sample, query scan (scan not kept) | 154.2, 156.5, 154.4, 158.7 | 4,981 |
+| priority choice again, RG[g] table in a block RAM | 149.3, 146.8, 139.5, 158.9 | 4,882 |
+| y less R(t) on one adder with a carry in | 156.2, 144.7, 151.5, 138.6 | 4,724 |
+| R(t) operand and commit flags registered, SLEW_RATE compare on the division subtractor | 156.9, 156.1, 161.9, 166.8 | 4,687 |
+| one span clamp for every product | 154.6, 155.1, 160.4, 150.9 | 4,585 |
+| lines of the previous run searched from the newest entry | 165.5, 166.6, 154.5, 159.0 | 4,459 |
+| settling test registered before the run leaves the division | 164.9, 165.0, 154.3, 153.1 | 4,469 |
+| extrapolation on the adder of y - R(t) | 158.6, 152.8, 166.3, 160.7 | 4,425 |
 
 The first version missed on the route decision feeding the search start and window arithmetic, then on the
 stamp multiplexer behind the priority pick, the gap test and reciprocal table in front of the fraction, the
@@ -208,6 +218,100 @@ differences in the decision cycle, which would remain with the state in RAM unle
 state into the operand registers before each line. The conversion already uses one multiplier four times, and
 sharing it with the placement would remove a MULT18X18D but add operand multiplexers. Neither cut was made.
 
+## Loss during a conversion
+
+The top-level case reset_position failed 77 of 1,730 checks: pixels of rows 50 to 59 one level off, and
+POSITION_INVALID of row 59 set where the model clears it. A copy of pos_interp that printed its run state showed
+the cause. SOFT_RESET bit 2 dropped the lock while sample 0x4a8f was still in the converter, and the loss
+started because it waited only for a converted sample. The sample was committed in the fourth cycle of the loss,
+after the loss had read t_b, y_b and the window sample of 0x4a84. The loss then left t_b at 0x4a8f with the base
+and velocity of 0x4a84:
+
+```
+19106 LOSSPEND commit_busy=1 convert_done=0 convert_t=00004a8f loss_seen_t=00004aa1
+19112 COMMIT fast=1 t=00004a8f lost=1 ended=0
+19164 LOSS end quotient=14330538 span=180 dy=39360 base=4596544 t_b=00004a8f
+19823 RESIDUAL residual=2187
+```
+
+The model, given the samples that the unit committed, extrapolates from 0x4a8f (y 4,598,976) with v = 14,307,236
+and finds R0 = 3, which settles in one cycle. The unit found R0 = 2,187 and t_z 500 cycles after t_c, so the rows
+placed during the loss were about 0.04 rows off and POSITION_INVALID cleared late. The model and the case were
+right.
+
+The loss now starts only when the converter holds no sample stamped before the loss, in conversion or waiting,
+and no sample is committed while the loss runs. A sample stamped before the loss that reaches the converter only
+after the loss has started is dropped when the run has ended, as before, and the converter now takes the gap of
+the next sample to the last sample committed, not to the dropped one, because the residual of the next run
+extrapolates over that gap. The unit testbench gained two outages: the lock drops in the cycle after a sample is
+pushed, and a sample stamped two cycles before the loss is pushed while the loss runs.
+
+| run | before | after |
+|---|---|---|
+| reset_position | 1,653 passed, 77 failed | 1,729 passed, 1 failed (POS_SAMPLES, below) |
+| unit testbench, lock dropped during a conversion | 120 failed on the RTL before the fix | 0 failed |
+| unit testbench, late sample dropped | 340 failed with the gap to any converted sample | 0 failed |
+| position_drop, velocity_plus5 | pass | pass |
+
+The remaining failure of reset_position is a register check: POS_SAMPLES reads 0x68C (1,676) and the comparison
+expects 3,236 to 3,248. The counter is kept in the position domain and cleared by its reset (*Registers*, and the
+first-cycle read of the reset cases in *Verification*), and 1,676 are exactly the samples taken after the
+reset. The expected range counts every sample of the run, so the comparison is wrong here, not the unit.
+
+The first version of the fix missed 150 MHz on three seeds (139.0, 146.6, 143.3 MHz), on the path from the
+converter's stamp through the 32-bit compare with the loss time to the take and the enables of the commit
+registers. The compare is now registered. A sample read before the loss is seen is older than the loss, so the
+registered flag is held set until the loss is seen, and it follows a new stamp a cycle late, at least five
+cycles before the sample can be taken.
+
+## Area cuts, second round
+
+Each cut below keeps every answer bit-exact and the ports as they were. Each was run through the unit testbench
+(4,800 checks, 0 failed at the end) and placed and routed on four seeds, the later steps with the commands of
+`flow/ooc/position.sh` on a copy of the unit, and the last one with `make ooc-position`. The Fmax of each step
+is in *Steps*.
+
+| cut | Yosys LUT4 + 2 CCU2C |
+|---|---|
+| unit before this round | 4,632 |
+| first version of the fix above | 4,659 |
+| loss compare registered, gap to the last committed sample, query scan (scan not kept) | 4,609 |
+| priority choice again, RG[g] read from a 64-entry table in the third block RAM, which the unit budget allows | 4,506 |
+| y - R(t) and y + R(t) of a recovering line and of a loss on one adder, R(t) inverted with a carry in | 4,352 |
+| SLEW_RATE compared on the settling division's own subtractor, in an extra first step | 4,322 |
+| R(t) operand and commit flags registered | 4,319 |
+| one 24-bit span clamp after a choice of the 32-bit time difference, for every product | 4,217 |
+| a line of the previous run searched from the newest entry, with no pair window of its own | 4,111 |
+| settling test registered, a cycle longer | 4,121 |
+| extrapolation base and term added on the same adder, a cycle longer | 4,081 |
+
+The one-adder form and the span clamp first missed 150 MHz (down to 138.6 MHz) on paths from the run state through
+the residual flags to the adder, and from the commit flags to the take. The residual operand and its carry are
+now registered with `remaining`, and the commit busy and late flags are registered from the next commit step,
+which is exact. A previous-run line costs up to one entry per cycle of search from the newest entry, as the
+specification already described, instead of starting from a kept pair. The saturated answer rates are
+12.22 and 12.96 cycles per answer, and the +5 % line flow has a worst latency of 200 cycles (bound 286).
+
+The round-robin scan that replaced the 16-way choice visited one resampler per cycle, took its stamp a cycle
+later and kept the acknowledge timing. It saved 43 cells in Yosys, because the 16 x 16-bit multiplexer stays, and
+the worst +5 % latency in the unit testbench grew from 195 to 219 cycles. In position_drop, where every
+resampler drains a backlog one query at a time after the loss, it failed the row latency:
+
+```
+FAIL latency: 5 rows leave more than 20 us after their last contributing line, the case allows 0 (first 66 (21.0 us), 67 (20.7 us), 68 (20.5 us))
+```
+
+against 19.857 us with the priority choice, so it was not kept.
+
+The previous run's state was not moved out of registers. Tying the previous-run route low removes 320 cells in
+Yosys (4,121 to 3,801), and these are the choice of the run's operands in the decision cycle, the three time
+differences against the previous run and its window bound. Moving the state into block RAM removes neither,
+unless the current run's state is read through the same port, which would change every line's schedule. The
+sample conversion was not moved onto a shared multiplier either. pos_convert alone is 334 cells in Yosys, of
+which the stamp, gap and origin subtractors (about 170) stay, and the multiply-accumulate units would need two
+more operand sources each and gaps in their schedule for the conversion. A stamp taken from a resampler's own
+register would narrow the query multiplexer, but the port promises the stamp only until `query_ready`.
+
 ## Not checked
 
 Hold is not reported separately, because nextpnr prints a hold section only on a violation. The run is out of
@@ -215,3 +319,11 @@ context, so the query stamps and answers, which cross the die to sixteen resampl
 pos_interp were placed apart, so their sum ignores any sharing or growth when they are placed together.
 Of the top-level cases, only position_drop, velocity_plus5 and reset_position were run with the two-cycle
 decode, and the receive sides' time base, which keeps the one-cycle decode, was not timed in this round.
+
+For the second round of cuts, `make sim-ci` ran the 33 top-level cases on the final unit: 32 passed and
+reset_position failed only the POS_SAMPLES check described above. Intermediate steps were run with the unit
+testbench, the out-of-context flow on four seeds and, for the scan, position_drop. No top-level case reaches the
+path that drops a late sample, which only the unit testbench drives. The four-state run (`make sim-x`) passed, and
+`make synth` maps the RG[g] table to a block RAM, 181 DP16KD for the whole design. The full-size place and route,
+the netlist smoke test and the coverage run were not repeated, so the block RAM model's initial contents are not
+checked on the netlist.
