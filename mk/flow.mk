@@ -76,3 +76,7 @@ unit-regbank:
 		2> $(CORE_BUILD)/unit/regbank.build.log
 	vvp -n $(CORE_BUILD)/unit/regbank.vvp | tee $(CORE_BUILD)/unit/regbank.log
 	@$(call core_passed,$(CORE_BUILD)/unit/regbank.log)
+	sby -f -d $(CORE_BUILD)/unit/regbank_small tests/unit/regbank/regbank_bound.sby small > /dev/null
+	grep -q '^PASS ' $(CORE_BUILD)/unit/regbank_small/status
+	-sby -f -d $(CORE_BUILD)/unit/regbank_small_tight tests/unit/regbank/regbank_bound.sby small_tight > /dev/null
+	grep -q '^FAIL ' $(CORE_BUILD)/unit/regbank_small_tight/status

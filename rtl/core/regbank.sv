@@ -2,7 +2,8 @@ module regbank #(
   parameter logic [47:0] OWN_MAC = 48'h02_00_00_4C_41_01,
   parameter logic [31:0] OWN_IP = 32'hC0_A8_0A_02,
   parameter logic [31:0] HOST_IP = 32'hC0_A8_0A_01,
-  parameter logic [47:0] HOST_MAC = 48'h02_00_00_4C_41_FE
+  parameter logic [47:0] HOST_MAC = 48'h02_00_00_4C_41_FE,
+  parameter int          TIMEOUT = 64
 ) (
   input  logic             proc_clk,
   input  logic             proc_reset,
@@ -79,7 +80,6 @@ module regbank #(
 
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_TIMEOUT = 2'd2;
-  localparam int TIMEOUT = 64;
 
   // remote domains
   // 0 pos, 1 tx left, 2 tx right, 3 eth
@@ -234,6 +234,10 @@ module regbank #(
   localparam logic [2:0] ANSWER = 3'd4;
 
   logic [2:0]  state;
+
+  // The bank ends a remote read itself after TIMEOUT - 1 cycles. The crossing times out four cycles earlier, but
+  // it counts only from the cycle in which it takes the request, which can be late while its previous access
+  // is still being cleared by a slow far clock.
   logic [6:0]  timer;
   logic [1:0]  waiting_domain;
   logic        accept;

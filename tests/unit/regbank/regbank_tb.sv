@@ -227,6 +227,7 @@ module regbank_tb;
     logic [1:0] status;
     int soft_cycles;
     int gap_cycles;
+    longint taken_late;
 
     repeat (5) @(negedge proc_clk);
     proc_reset = 1'b0;
@@ -473,6 +474,43 @@ module regbank_tb;
     tx_running[1] = 1'b1;
     repeat (40) @(negedge proc_clk);
     expect_read(12'h0D5, 32'h3000_0011, "tx right answers again after the held access");
+    write_register(12'h003, 32'h8);
+
+    // the far clock stalls while the crossing clears a finished access, so the next read is taken late and the
+    // bank's own timer must end it before the crossing does
+    fork
+      expect_read(12'h0D1, 32'h3000_0010, "ROWS_SENT_R before the stalled clear");
+      begin
+        wait (dut.remote[2].access.done === 1'b1);
+        tx_running[1] = 1'b0;
+      end
+    join
+    fork
+      read_status(12'h0D1, value, status);
+      begin
+        repeat (30) @(negedge proc_clk);
+        check(dut.state == 3'd3 && !dut.remote_ready[2], "the read waits while the crossing clears");
+        tx_running[1] = 1'b1;
+        wait (dut.remote[2].access.request === 1'b1);
+        tx_running[1] = 1'b0;
+        taken_late = cycle;
+      end
+    join
+    check(status == 2'd2 && value == 32'd0 && bus_cycles >= 64 && bus_cycles <= 65,
+          $sformatf("read taken late by the crossing: status %0d after %0d cycles", status, bus_cycles));
+    check(!dut.remote_ready[2] && dut.remote[2].access.elapsed < 7'(64 - 4 - 1),
+          $sformatf("the bank's timer answered first, %0d cycles after the crossing took the read",
+                    cycle - taken_late));
+    $display("read taken late answered after %0d cycles, %0d after the crossing took it", bus_cycles,
+             cycle - taken_late);
+    expect_read(12'h003, 32'h8, "ERRORS bit 3 after the bank's timeout");
+    read_status(12'h0D1, value, status);
+    check(status == 2'd2 && value == 32'd0 && bus_cycles <= 65,
+          $sformatf("next read while the crossing still waits: status %0d after %0d cycles", status, bus_cycles));
+    expect_read(12'h0D0, 32'h3000_0000, "tx left unaffected by the late read");
+    tx_running[1] = 1'b1;
+    repeat (40) @(negedge proc_clk);
+    expect_read(12'h0D1, 32'h3000_0010, "tx right answers again after the late read");
     write_register(12'h003, 32'h8);
 
     // stopped receive clock: the counts of that side hold and read at once, the other side goes on counting
