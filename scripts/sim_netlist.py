@@ -10,11 +10,11 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# The synthesis flow's own script is run, with the observation wires of the core kept so that the
-# testbench can record the stamps and row modes that the model needs, and a Verilog netlist written
-# in place of the JSON one.
+# The synthesis flow's own script is run, with the observation wires and the completion pointer of the
+# core kept so that the testbench can record the stamps, row modes and row completion times that the
+# model needs, and a Verilog netlist written in place of the JSON one.
 FLOW = "flow/synth.tcl"
-KEEP = "yosys setattr -set keep 1 {line_assembler_core*/w:*obs_*}"
+KEEP = "yosys setattr -set keep 1 {line_assembler_core*/w:*obs_*} {line_assembler_core*/w:completion}"
 
 
 def synth_script(build):
@@ -106,15 +106,32 @@ def observe_file(names, path):
     lines.append("  end")
     unknown.append(f"  assign observe_unknown[16] = $isunknown({signal['obs_sample']}) || "
                    f"$isunknown({signal['obs_locked']});")
+
+    # completion pointer, written as the RTL build writes it
+    completion = reference(names, "completion", "\\completion")
+    lines += ["",
+              "  int netlist_completion_next = 0;",
+              "",
+              "  always @(negedge dut.core.proc_clk)",
+              f"    if (dut.core.proc_reset !== 1'b0 || $isunknown({completion})) begin",
+              "      netlist_completion_next = 0;",
+              "    end else begin",
+              f"      if (int'({completion}) < netlist_completion_next) netlist_completion_next = 0;",
+              f"      while (netlist_completion_next < int'({completion})) begin",
+              '        $fdisplay(fd_completion, "%0d %0d", netlist_completion_next, ps(proc_last));',
+              "        netlist_completion_next++;",
+              "      end",
+              "    end"]
     with open(path, "w") as handle:
         handle.write("// written by scripts/sim_netlist.py from the netlist\n")
         handle.write("\n".join(lines + unknown) + "\n")
 
 
-def cell_library(build):
+def cell_library(build, netlist=None):
     """Yosys's ECP5 cells with their includes expanded. The I/O buffers come from sim/ecp5 like the
     clock cells, and so does the block RAM, which Yosys ships only as a black box that would leave
-    every memory read at zero."""
+    every memory read at zero. Yosys's own gate cells that synth_ecp5 leaves for nextpnr to pack (the
+    tristate driver of MDIO) are taken from its simulation library."""
     datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True, check=True).stdout.strip()
     source = os.path.join(datdir, "ecp5")
 
@@ -132,6 +149,14 @@ def cell_library(build):
                               flags=re.M | re.S)
         if count != 1:
             sys.exit(f"sim-netlist: FAIL (the cell library has {count} modules {name}, expected one)")
+
+    gates = open(os.path.join(datdir, "simcells.v")).read()
+    used = open(netlist).read() if netlist else ""
+    for name in sorted(set(re.findall(r"^\s*\\(\$_\w+_)\s", used, re.M))):
+        match = re.search(rf"^module \\{re.escape(name)} .*?^endmodule\s*$", gates, re.M | re.S)
+        if not match:
+            sys.exit(f"sim-netlist: FAIL (the netlist uses {name}, which the Yosys simulation library lacks)")
+        text += "\n" + match[0]
     path = os.path.join(build, "cells_sim.v")
     with open(path, "w") as handle:
         handle.write("`timescale 1ps / 1ps\n" + text)
@@ -176,7 +201,7 @@ def main():
         synthesize(build)
     netlist = os.path.join(build, "netlist.v")
     observe_file(core_wires(netlist), os.path.join(build, "netlist_observe.svh"))
-    cells = cell_library(build)
+    cells = cell_library(build, netlist)
     waivers = os.path.join(build, "netlist.vlt")
     with open(waivers, "w") as handle:
         handle.write(WAIVERS.format(build=build))
@@ -186,7 +211,7 @@ def main():
                "-MAKEFLAGS", "OPT_FAST=-O2", "-MAKEFLAGS", "OPT_SLOW=-O2",
                "-MAKEFLAGS", "OPT_GLOBAL=-O2", "-Mdir", os.path.join(build, "verilator"), "-o", "Vtb", waivers,
                cells, os.path.join(ROOT, "tests", "tb", "netlist", "mult18x18d.v")] + models + \
-              [netlist, os.path.join(ROOT, "tests", "tb", "tb_top.sv")]
+              [netlist] + [os.path.join(ROOT, "tests", "tb", name) for name in ("rgmii_host.sv", "tb_top.sv")]
     seconds = run(command, os.path.join(build, "verilator.log"))
     print(f"netlist testbench build: {seconds:.0f} s")
 

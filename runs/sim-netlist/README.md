@@ -1,8 +1,52 @@
 # Netlist smoke test
 
-`make sim-netlist` synthesizes the whole design with `flow/synth.tcl`, writes a Verilog netlist and runs the shortest top-level case (`stagger_equal`) on it in Verilator. Before this fix it failed with "no line reached a resampler", although the receivers locked and counted lines (LINE_COUNT read 0x79 on every beamlet, as in the RTL run) and every position sample matched the RTL run.
+`make sim-netlist` synthesizes the whole design with `flow/synth.tcl`, writes a Verilog netlist and runs the shortest top-level case (`stagger_equal`) on it in Verilator, after a check of the block RAM model on three memory shapes. The testbench records what the model needs from the core's observation wires, which synthesis is told to keep, and `scripts/sim_netlist.py` writes the block that reads them from the netlist.
 
-## Cause
+## Redesigned RTL
+
+The test had last passed before the area redesign. It was rerun on the redesigned RTL with each resampler's own copy of the swath pulses, the register bank's timer as a parameter and the changes below, taken as one export so that no file changed during the run. Three faults of the test itself had to be fixed first, and no fault of the netlist was found.
+
+The model now reads the time at which the core's completion pointer passed each row (`completion.txt`), and the testbench wrote that file only from the RTL. A netlist run would have failed its queue check, as a copy of the passing run with an empty `completion.txt` shows:
+
+```
+FAIL queue: completion.txt has no time for rows [0, 1, 2, 3, 4]
+1729 passed, 1 failed
+```
+
+The script now keeps the core's `completion` wire and writes the file from it in the generated block, in the same way as the RTL build, and stops if the netlist has no such wire.
+
+The host port's MDIO pin is driven by a Yosys tristate gate (`$_TBUF_`), which synth_ecp5 leaves for nextpnr to pack into the I/O cell. The netlist testbench did not build:
+
+```
+%Error: netlist.v:1334808:13: Can't resolve module reference: '$_TBUF_'
+```
+
+The script now takes every such gate that the netlist uses from the Yosys simulation library, and stops if one is missing there. The netlist testbench also lacked `tests/tb/rgmii_host.sv`, the host model that the top-level testbench has used since the host port moved into the top level (47 errors), and it is now built with it.
+
+| | before | after |
+|---|---|---|
+| netlist testbench build | fails on `$_TBUF_`, then on the missing host model | 932 s |
+| `completion.txt` from the netlist | not written | 100 rows |
+| case result | not reached | PASS, 1,600 packets equal to the model |
+
+```
+synthesis: 1163 s
+netlist testbench build: 932 s
+case stagger_equal: PASS (384 us in 75 s, model comparison passed)
+case stagger_equal: 100 rows, 1600 packets, 1929 lines, 3299 samples, worst latency 7.607 us
+1730 passed, 0 failed
+sim-netlist: PASS
+```
+
+The same case was run on the RTL of the same export (`make sim CASE=stagger_equal`, 54 s). Packets, completion times, line times, samples, lock stamps and register reads are equal byte for byte. The line and row records hold the same entries in a different order within a proc_clk edge, as before.
+
+The reset port checks of `tests/tb/tb_reset_ports.svh` bind to RTL modules, so they did not run on the netlist ("no design module to bind here", against 53 instances in the RTL run). Only `stagger_equal` was run, and no RGMII case.
+
+## Block RAM model (commit 26e231a)
+
+Before this fix the test failed with "no line reached a resampler", although the receivers locked and counted lines (LINE_COUNT read 0x79 on every beamlet, as in the RTL run) and every position sample matched the RTL run.
+
+### Cause
 
 Every block RAM of the netlist read as zero. Yosys maps the memories to DP16KD cells (159 in the whole design), but the ECP5 cell library that it installs declares DP16KD only as a black box, with ports and parameters and no body. The netlist testbench took that library as its cell models, and Verilator and Icarus both accept an empty module without a warning. The outputs of every block were therefore undriven, which Verilator resolves to zero and Icarus to Z. The line FIFOs of the receive sides are such blocks, so the resampler intake saw only words with the pixel tag and never a header. The position samples pass through distributed RAM, which the library does model, and this is why they were unaffected. No RTL fault was found.
 
@@ -14,7 +58,7 @@ The receive side alone showed it. `link_rx_side` of commit 26e231a was synthesiz
 | netlist, shipped cell library | 31 passed, 36 failed (locked, 32 lines counted per beamlet, 0 lines read, 33,395 format errors) |
 | netlist, DP16KD model | 67 passed, 0 failed, line stamp latency -3 to -2 cycles |
 
-## Fix
+### Fix
 
 `sim/ecp5/dp16kd.v` is a behavioural model of the block RAM, and `scripts/sim_netlist.py` removes the black box from its copy of the cell library so that the model takes its place. The model covers the configurations that synth_ecp5 and the swath buffer use: ports of 9 and 18 bits, the 36-bit pseudo dual-port form with byte enables, the output register, the three write modes, chip select, clock inversion, synchronous and asynchronous reset and INITVAL. Ports of 1, 2 or 4 bits stop the run, because their bit order against the wider ports is not modelled.
 
@@ -29,7 +73,7 @@ Two behaviours are assumptions that were not checked against silicon. A read in 
 | Icarus, shipped black box (planted) | 0 passed, 29,984 failed, so the check fails as it must |
 | model with the two halves of a 36-bit read swapped (by hand, once) | 0 passed, 29,984 failed in both simulators |
 
-## Whole design
+### Whole design
 
 The working tree of the time did not elaborate, because the RTL was being rewritten, so `make sim-netlist` was run on an export of commit 26e231a with the new model and script copied in (without the memory-shape step, which that commit's make rule lacks). Synthesis took 993 s and gave the same 159 DP16KD, and the Verilator build of the netlist testbench took 1,795 s. The case passed.
 
