@@ -14,8 +14,10 @@ ebr_rows = {
     "row_even": (70, 0), "row_odd": (70, 1), "bank0": (70, 2),
     "bank1": (82, 0), "bank2": (82, 1), "bank3": (82, 2),
 }
-mult_rows = {"intake": (10, 0), "seams": (10, 1), "along_0": (34, 0), "along_1": (34, 1),
-             "across_0": (58, 0), "across_1": (58, 1)}
+# the seam unit's multiplier sits with the across pass, beside the halo stores and weight tables, because in the
+# top row it drew the seam units into the band that the position unit, registers and host port need
+mult_rows = {"intake": (10, 0), "along_0": (34, 0), "along_1": (34, 1),
+             "across_0": (58, 0), "across_1": (58, 1), "seams": (58, 2)}
 
 
 def classify(name, cell_type):
@@ -76,7 +78,7 @@ for (beamlet, kind), names in pairs.items():
         demands.setdefault(("MULT18X18D", y), []).append((beamlet, place, name))
 
 expected = {("DP16KD", 22): 48, ("DP16KD", 46): 31, ("DP16KD", 70): 48, ("DP16KD", 82): 48,
-            ("MULT18X18D", 10): 32, ("MULT18X18D", 34): 32, ("MULT18X18D", 58): 32}
+            ("MULT18X18D", 10): 16, ("MULT18X18D", 34): 32, ("MULT18X18D", 58): 48}
 for key, count in expected.items():
     found = len(demands.get(key, []))
     if found != count:

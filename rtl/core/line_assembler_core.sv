@@ -591,7 +591,7 @@ module line_assembler_core (
   );
 
   logic unused;
-  assign unused = &{1'b0, obs_sample, obs_sample_stamp,
+  assign unused = &{1'b0, swath_abort, obs_sample, obs_sample_stamp,
                     obs_sample_counter, obs_sample_y, obs_sample_x, obs_locked, obs_locked_stamp};
 
 endmodule
