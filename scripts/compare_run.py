@@ -191,12 +191,12 @@ def check_samples(case, model, report):
             cursor += 1
         if cursor >= len(decoded):
             report.check(False, "samples", f"sample {stamp:08x} (counter {counter}) is not a good sample of pos.txt in order")
-            return decoded, []
+            return decoded, [], []
         slots.append(cursor)
         cursor += 1
     if not slots:
         report.check(False, "samples", "no sample taken")
-        return decoded, []
+        return decoded, [], []
 
     for i in range(1, len(slots)):
         expected = (slots[i] - slots[i - 1]) * PROC_PER_SAMPLE
@@ -204,7 +204,7 @@ def check_samples(case, model, report):
         if abs(delta - expected) > STAMP_SLACK + expected * DRIFT:
             report.check(False, "samples", f"sample stamp {placer.stamps[i]:08x} is {delta} cycles after the "
                                            f"previous, {slots[i] - slots[i - 1]} sample slots")
-            return decoded, []
+            return decoded, [], []
 
     pos_windows = blocked_windows(case)[1]
     locked = set(model.run_locked)
@@ -253,7 +253,7 @@ def check_samples(case, model, report):
     else:
         problem = None
     report.check(problem is None, "samples", problem)
-    return decoded, spans
+    return decoded, spans, slots
 
 
 def check_rows(model, report, events, settings):
@@ -515,8 +515,15 @@ def link_records(model, matching, count_from_slot):
     return records
 
 
-def position_record(case, model, decoded, spans, count_from_slot):
+def position_record(case, model, decoded, spans, slots, count_from_slot):
     taken = len(model.run_samples)
+    widen = count_from_slot
+    resets = [window for window in blocked_windows(case)[1] if window[0] > 0]
+    if resets and resets[-1][0] >= count_from_slot:
+        # a position reset clears POS_SAMPLES, so only the samples taken after the last one count
+        count_from_slot, widen = resets[-1][0], 0
+        taken = sum(1 for slot in slots if slot >= count_from_slot)
+        spans = [span for span in spans if span[1] > count_from_slot]
     errors = losses = 0
     for start, end, lost, _ in spans:
         if start < count_from_slot:
@@ -530,7 +537,7 @@ def position_record(case, model, decoded, spans, count_from_slot):
     windows = len(blocked_windows(case)[1])
     # POS_SAMPLES is kept in the position domain and goes on counting through a proc_clk reset, so the
     # samples before the reset widen the range by at most their slots
-    return health.PositionRecord(taken, taken + len(spans) + POS_FLUSH_SLOTS * windows + count_from_slot, errors,
+    return health.PositionRecord(taken, taken + len(spans) + POS_FLUSH_SLOTS * windows + widen, errors,
                                  losses, locked)
 
 
@@ -569,7 +576,7 @@ def check_health(case, model, run, report, settings, matching, samples, dropped,
         return
     count_from_slot = count_from_ns // SLOT_NS
     links = link_records(model, matching, count_from_slot)
-    position = position_record(case, model, samples[0], samples[1], count_from_ns // SAMPLE_NS)
+    position = position_record(case, model, samples[0], samples[1], samples[2], count_from_ns // SAMPLE_NS)
     # the packets sent before a proc_clk reset stay in the run folder above the epoch's records; an emulated
     # run starts at the reset and has none
     packets = list(run.packets)
