@@ -16,11 +16,11 @@ case "$mode" in
   *) echo "pnr.sh: unknown mode $mode" >&2; exit 2 ;;
 esac
 
-# HeAP with parallel refinement placed the whole design in 17 minutes against 27 for the serial one, so each run
-# takes three threads and four seeds still fit the machine side by side; the static placer (PLACER=static) only
-# legalises the block RAMs when the floorplan fixes them
+# The static placer legalises the block RAMs only when the floorplan fixes them. With the floorplan it gave the
+# first complete route (router2 in 7 minutes), where every HeAP placement left router2 diverging, so it is the
+# default; PLACER=heap takes HeAP with three threads of parallel refinement.
 # router2 is used because router1 had routed under half of the arcs after 51 minutes
-placer=${PLACER:-heap}
+placer=${PLACER:-static}
 case "$placer" in
   heap)   options+=(--placer heap --threads 3 --parallel-refine) ;;
   static) options+=(--placer static) ;;

@@ -195,14 +195,18 @@ module regbank #(
   end
 
   // a link is recovering while it is locked again and its rows are still filled
+  // The flags come from every resampler across the die, so they are registered here and the bit is chosen a
+  // cycle ahead of its use, while the address is held from IDLE to ANSWER.
   logic [15:0] recovering;
 
-  assign recovering = link_locked & row_fill;
+  always_ff @(posedge proc_clk)
+    recovering <= link_locked & row_fill;
 
   // the counter unit returns bits 11:8, 1 and 0 of LINK_STATUS, and bit 2 is added here
   logic [31:0] linked_status;
 
-  assign linked_status = (address[11:4] == 8'h08) ? {29'd0, recovering[address[3:0]], 2'b00} : 32'd0;
+  always_ff @(posedge proc_clk)
+    linked_status <= (address[11:4] == 8'h08) ? {29'd0, recovering[address[3:0]], 2'b00} : 32'd0;
 
   // register file
   logic [23:0] shadow_swath_rows;
