@@ -90,6 +90,8 @@ module regbank #(
 
   // the request is registered when it is taken, and decoded from the copy in the next cycle
   logic        address_write;
+  // CONTROL is decoded as the request is taken, because the swath pulses that follow it fan out over the die
+  logic        control_hit;
   logic [11:0] address;
   logic [31:0] write_data;
 
@@ -259,6 +261,7 @@ module regbank #(
       address_write <= reg_write;
       address <= reg_addr;
       write_data <= reg_wdata;
+      control_hit <= reg_addr == 12'h001;
     end
   end
 
@@ -520,7 +523,7 @@ module regbank #(
   logic start_taken;
   logic start_now;
 
-  assign control_write = local_write && address == 12'h001;
+  assign control_write = local_write && control_hit;
   assign start_accept = control_write && write_data[0] && !write_data[1] && !swath_run;
   assign start_now = start_pending && !swath_run && quiet == 5'd16;
 
