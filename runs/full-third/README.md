@@ -1,0 +1,112 @@
+# Whole design, floorplan and first complete route
+
+`make synth` and `flow/pnr.sh` as in `runs/full-second`, with two changes to the flow: `flow/floorplan.py` fixes
+the block RAMs and multipliers of every beamlet in a strip of the die of its own, and the static placer places
+the rest. Runs were made with `flow/pnr.sh quick` (`--timing-allow-fail`), so that a run that misses timing still
+writes its routed netlist, its report and a bitstream. Tools as before: Yosys 0.69+post with the slang plugin,
+nextpnr-ecp5 0.11.1, ecppack from the same Trellis.
+
+## What the placed netlist G showed
+
+The placement of netlist G was read net by net. Two nets drove the clear and reset pins of every resampler: the
+swath clear (the OR of START's and ABORT's pulses, 3,006 sinks in all sixteen resamplers) and one resampler's
+reset copy (1,268 sinks), because Yosys had merged the sixteen alike copies of each. A keep attribute on the
+wire had not stopped the merge; one on the register cell does. The block RAMs of a resampler were spread over
+the die, for example resampler 3's two history copies at X40 and X78 with its weight table at X10.
+
+| net in netlist G | sinks | span in tiles |
+|---|---|---|
+| `proc_reset` | 2,987 | 209 |
+| swath clear, merged | 3,006 | 196 |
+| resampler reset copy, merged | 1,268 | 147 |
+| `registers.start_taken` | 701 | 135 |
+
+## Changes
+
+| netlist | commit | change |
+|---|---|---|
+| H | f97adc8 | each resampler takes a registered copy of START's and ABORT's pulses from their next values in the register bank; the copies and the resamplers' reset copies are kept as cells |
+| J | 8bcfde9 | the resampler cut to 2,175 cells and the position unit to 5,236 (`runs/ooc-resampler`, `runs/ooc-position`), the seam unit's multiplier moved out of the top row of the floorplan |
+
+The floorplan gives beamlet b the b-th sixteenth of every row of block RAMs and multipliers: its line FIFO and
+history copies in the top row of block RAMs, its weight table and the halo store of seam b in the second, its two
+row buffer halves and the first bank of its swath buffer segment in the third, the other three banks in the
+fourth. The intake multiplier sits in the top row of multipliers, the along pass's two in the second, and the
+across pass's two with the seam unit's in the third. The other block RAMs and multipliers are left to the placer.
+
+## Place and route
+
+The static placer, which could not legalise the block RAMs before, converges once they are fixed. HeAP placements
+of netlist H with the floorplan still left router2 diverging, while the static placements brought it to a few
+hundred overused wires or fewer before it rose again. Netlist J routed on all three static seeds with the default
+weights:
+
+| netlist, placer, seed | overused wires at iteration 1, 5, 10, 20 | fewest | end |
+|---|---|---|---|
+| H, HeAP, 1 | 83,732, 12,786, 5,380, 8,037 | 5,092 at 13 | 14,780 at iteration 26, stopped |
+| H, static, 1 | 86,127, 11,686, 2,686, 430 | 256 at 27 | 5,665 at iteration 61, stopped |
+| H, static, 2 | 84,489, 11,042, 2,303, 384 | 5 at 108 | 5,660 at iteration 265, stopped |
+| J, static, 1 | 76,726, 8,014, 1,357, 176 | | routed at iteration 74 |
+| J, static, 2 | 75,543, 7,804, 1,237, 194 | | routed at iteration 123 |
+| J, static, 3 | 76,690, 7,577, 1,181, 131 | | routed at iteration 64 |
+| J, static, 4, `--router2-alt-weights` | 44,737, 13,495, 6,544, 2,660 | 299 at 115 | 335 at iteration 116, stopped |
+
+Netlist J packs into 59,360 TRELLIS_COMB (71 %), 50,417 TRELLIS_FF (60 %), 827 TRELLIS_RAMW, 181 DP16KD and 100
+MULT18X18D. A run takes 23 to 27 minutes with five runs side by side:
+
+| stage | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| whole run, from the netlist to the bitstream | 23 min | 23 min | 26 min |
+| of it the placer's refinement | 552 s | 455 s | 696 s |
+| of it router2 | 363 s | 425 s | 392 s |
+
+Every run ends with a bitstream from ecppack. No hold violation is reported on any seed, and the routed check of
+the clock crossings (`make crossings-routed` on seed 1) passes. The clocks:
+
+| clock | target MHz | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|
+| proc_clk | 112.5 | 84.0 | 78.3 | 81.8 |
+| rx_clk[0] | 125 | 110.8 | 128.3 | 103.2 |
+| rx_clk[1] | 125 | 127.5 | 114.7 | 105.4 |
+| tx_clk[0] | 125 | 133.7 | 125.1 | 128.1 |
+| tx_clk[1] | 125 | 118.8 | 131.8 | 116.7 |
+| pos_link_clk | 200 | 125.7 | 160.2 | 133.7 |
+| rgmii_rxc | 125 | 133.7 | 111.7 | 146.9 |
+| eth_tx_clk | 125 | 113.5 | 102.7 | 109.7 |
+| osc_global | 25 | 176.2 | 115.2 | 125.2 |
+
+## Worst paths
+
+proc_clk on seed 2 ran from the held register address through the 16-way choice of the recovering flags, whose
+LUTs lay beside the resamplers, into `reg_rdata`:
+
+```
+clk-to-q  0.40  0.40 Source core.registers.address_TRELLIS_FF_Q_1.Q
+routing   2.09  8.71 Net core.beamlet[3].resampler_b.across.obs_row_..._Z[2] (35,23) -> (73,23)
+routing   1.98 12.77 Net core.counters.read_link_state[0]_..._Z[2] (85,38) -> (76,17)
+1.68 ns logic, 11.09 ns routing
+```
+
+On seed 1 it ran from the address through the CONTROL decode to the next value of ABORT's pulse and on to the
+copy of resampler 15 (11.90 ns, 5.12 ns of it the last net). The register bank now registers the flags and
+chooses LINK_STATUS bit 2 a cycle ahead, and decodes CONTROL as the request is taken.
+
+The placement also kept alike registers of the sixteen resamplers merged that follow the broadcast inputs (the
+held position answer, the rows of the time base, the local settings), so one register fed every strip from one
+end of the die. The next netlist therefore keeps each resampler as a level of hierarchy in synthesis.
+
+The other misses are placements rather than logic depth: a handshake crossing of the counter unit with its
+three LUTs 40 tiles apart (rx_clk[1], seed 2), the host engine's cache flag placed 45 rows from its logic
+(eth_tx_clk, seed 1), the position link's status register 47 rows below its counter (pos_link_clk, seed 1).
+The static placer weights timing only in its final refinement.
+
+![placement of netlist J, seed 1](placement.png)
+
+The picture is of seed 1 after routing, coloured as in `runs/full-second`. The resamplers fill the die between
+the receive sides at the top and the swath buffer and transmit sides at the bottom, the left eight in yellows and
+the right eight in pinks, and the position unit lies between the two halves.
+
+## Not done
+
+The release mode (`flow/pnr.sh release`), which stops on a missed clock, was not run, since every seed misses.
+No seed meets every clock, so the committed seed's bitstream is not a release image.
