@@ -179,3 +179,35 @@ Registers and data
 ------------------
 
 Data registers carry no reset. Pipeline stages are added only where a timing report names the path.
+
+Floorplan
+---------
+
+Each beamlet has a vertical strip of the die, one sixteenth of its width, beamlet 0 on the left. The block RAMs
+and multipliers of a beamlet are fixed in its strip, so that its lines come in at the top, its rows leave at the
+bottom and the seam between two neighbours lies at the edge of their strips. The other units' block RAMs and
+multipliers are placed freely.
+
+.. list-table:: Sites of a beamlet's block RAMs and multipliers
+   :header-rows: 1
+
+   * - row of sites
+     - cells of beamlet b
+   * - multipliers, Y10
+     - intake
+   * - block RAM, Y22
+     - line FIFO, both history copies
+   * - multipliers, Y34
+     - along pass (two)
+   * - block RAM, Y46
+     - weight table, halo store of seam b
+   * - multipliers, Y58
+     - across pass (two), seam unit
+   * - block RAM, Y70
+     - both row buffer halves, bank 0 of swath buffer segment b
+   * - block RAM, Y82
+     - banks 1 to 3 of swath buffer segment b
+
+Without the floorplan the placer spread a resampler's block RAMs over the die, and router2 did not converge on
+any placement. Each resampler also keeps its own level of hierarchy in synthesis, because flattened, the alike
+registers of all sixteen that follow the broadcast inputs were merged into one that fed every strip.
