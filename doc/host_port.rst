@@ -247,7 +247,7 @@ Clock crossings
      - proc_clk
      - eth_rx_clk
      - the register bank's handshake to stat_addr and stat_data
-     - the bank's 64 cycles
+     - the bank's 65 cycles
    * - mdio_in
      - pin
      - eth_tx_clk

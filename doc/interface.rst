@@ -250,7 +250,7 @@ Where requests meet
      - START during an active swath is ignored. ABORT wins over START in one write, and no swath starts.
    * - register of another domain
      - a read and that domain entering reset
-     - The read ends with status 2 as soon as proc_clk sees the restart of the crossing, within 64 cycles of the request. The domain never executes the request after its reset.
+     - The read ends with status 2 as soon as proc_clk sees the restart of the crossing, within 65 cycles of the request. The domain never executes the request after its reset.
    * - replay cache (host port)
      - a request that repeats the host's last executed request, and a write of the host address
      - Requests are served one at a time in arrival order. A request whose sequence number, UDP source port, payload CRC-16 and source MAC and IP address equal those of the stored request is answered from the stored reply and not executed again. This check comes before the host filter. Otherwise a write from another source is dropped and counted under ETH_DROPS 4, and a read from any source is executed. A request from the host clears the stored reply when it starts and stores its own reply when it ends, also when it writes HOST_IP or HOST_MAC, so a retransmission of that write is still answered from the stored reply.
