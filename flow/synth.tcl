@@ -10,9 +10,7 @@ set sources [concat rtl/host/host_pkg.sv $host [lsort [glob rtl/lib/*.sv rtl/io/
 read_slang --keep-hierarchy --empty-blackboxes -v $cells -v flow/cells/dp16kd_blackbox.sv -I rtl/core \
     --top line_assembler_top {*}$sources
 hierarchy -top line_assembler_top
-# Each resampler keeps its own level too. Flattened, the sixteen alike copies of every register that follows
-# the broadcast inputs were merged into one, which then drove all sixteen strips of the floorplan from one point.
-setattr -mod -set keep_hierarchy 1 line_assembler_core* {resampler$*}
+setattr -mod -set keep_hierarchy 1 line_assembler_core*
 
 # the sixteen resamplers' reset copies and swath pulse copies are alike, and merged they would drive some 3,000
 # flip-flops each across the die, so their registers are kept
