@@ -209,5 +209,8 @@ multipliers are placed freely.
      - banks 1 to 3 of swath buffer segment b
 
 Without the floorplan the placer spread a resampler's block RAMs over the die, and router2 did not converge on
-any placement. Each resampler also keeps its own level of hierarchy in synthesis, because flattened, the alike
-registers of all sixteen that follow the broadcast inputs were merged into one that fed every strip.
+any placement. The resamplers are flattened into the core in synthesis, which merges alike registers of all
+sixteen. The reset copies and the copies of the swath pulses are kept apart, because merged they cleared some
+3,000 flip-flops from one point. Other merged registers that follow the broadcast inputs (the held position
+answer, the local settings) still feed every strip from one place. Kept as a level of hierarchy each, the
+resamplers take 4,700 more flip-flops, and neither placer found a legal placement of that netlist.
