@@ -1,6 +1,8 @@
 FULL_BUILD := $(BUILD)/full
 CORE_BUILD := $(BUILD)/core
 FULL_SEEDS := 1 2 3 4
+# release stops a seed on a missed clock; quick routes it anyway and writes its picture and bitstream
+FULL_MODE ?= release
 FULL_NETLIST := $(FULL_BUILD)/line_assembler.json
 FLOW_HOST := rtl/host/host_pkg.sv $(filter-out rtl/host/host_pkg.sv,$(sort $(wildcard rtl/host/host_*.sv)))
 FLOW_RTL := $(sort $(wildcard rtl/lib/*.sv rtl/io/*.sv rtl/core/*.sv rtl/core/*.svh rtl/top/*.sv)) $(FLOW_HOST)
@@ -33,7 +35,7 @@ pack-quick: $(FULL_NETLIST)
 # seed 1 is the committed seed; the four runs go side by side because nextpnr uses one core
 full: $(FULL_NETLIST)
 	for seed in $(FULL_SEEDS); do \
-		flow/pnr.sh release $$seed $(FULL_NETLIST) $(FULL_BUILD)/seed$$seed > $(FULL_BUILD)/seed$$seed.out 2>&1 & \
+		flow/pnr.sh $(FULL_MODE) $$seed $(FULL_NETLIST) $(FULL_BUILD)/seed$$seed > $(FULL_BUILD)/seed$$seed.out 2>&1 & \
 	done; wait
 	$(PYTHON) flow/timing_table.py --committed $(FULL_BUILD)/seed1 --table $(FULL_BUILD)/timing.txt \
 		$(foreach seed,$(filter-out 1,$(FULL_SEEDS)),$(FULL_BUILD)/seed$(seed))

@@ -10,11 +10,11 @@ The specification is in `doc/` (reStructuredText). `spec.rst` comes first, then 
 bash .ci/run
 ```
 
-It installs the Debian packages it uses, checks that the FPGA tools are on PATH, and runs `make ci`: Verilator lint of the whole design, every unit testbench (including the resampler cases written from the specification), the reference model's tests, the pin plan check, the crossing table check, the 33 short top-level cases against the model, synthesis of the whole design, packing of the I/O ring, and the planted-fault check. CI does not place and route the whole design: one seed takes longer than the whole of CI's time (see `runs/full-second`), so that is the release target `make full`. The release runs are separate make targets:
+It installs the Debian packages it uses, checks that the FPGA tools are on PATH, and runs `make ci`: Verilator lint of the whole design, every unit testbench (including the resampler cases written from the specification), the reference model's tests, the pin plan check, the crossing table check, the 33 short top-level cases against the model, synthesis of the whole design, packing of the I/O ring, and the planted-fault check. CI does not place and route the whole design: one seed takes 23 to 27 minutes, longer than the whole of CI's time (see `runs/full-third`), so that is the release target `make full`. The release runs are separate make targets:
 
 | target | what it runs |
 | --- | --- |
-| `make full` | place and route of the whole design with the committed seed 1 and seeds 2, 3 and 4, and the timing table per clock |
+| `make full` | place and route of the whole design with the floorplan, the committed seed 1 and seeds 2, 3 and 4, and the timing table per clock; `FULL_MODE=quick` routes a seed that misses a clock to the end and writes its placement picture and bitstream |
 | `make sim-long` | the 1,000-line +5 % case in Verilator, with the measured rates |
 | `make coverage` | line coverage of the RTL from the CI cases (bar 90 %) |
 | `make sim-x` | a short four-state run in Icarus, no X on any output after reset |
@@ -26,34 +26,38 @@ It installs the Debian packages it uses, checks that the FPGA tools are on PATH,
 
 ## Status
 
-Figures below come from the RTL of commit db19d3e unless a run record names another, and each names the record in `runs/` that made it.
+Figures below come from the RTL of commit 0006ccc unless a run record names another, and each names the record in `runs/` that made it.
 
 | item | state |
 | --- | --- |
-| specification, formats, registers, interface, review table | written (`doc/`); the area redesign is in *Resources and area* and its review in rows A1 to A14 |
+| specification, formats, registers, interface, review table | written (`doc/`); the area redesign and the floorplan are in *Resources and area*, the review in rows A1 to A14 |
 | pin, bank and clock plan | checked against the package database, host port included, fails on ten planted bad plans |
 | I/O ring | places, routes and packs with the host port's pins and RGMII input delays, every clock met on seeds 1 to 4 (`runs/ioring-host`) |
-| protocol models | three Murphi models complete, 17 planted faults each reported (`runs/model-protocols`); not rerun against the redesign (known issue 6) |
+| protocol models | three Murphi models complete, 17 planted faults each reported (`runs/model-protocols`); not rerun against the redesign (known issue 5) |
 | whole design at full width | every unit in the real top level, the host port on its RGMII, MDC/MDIO and PHY reset pins driving the register bus |
-| short top-level cases (CI) | 32 of 33 pass bit-exactly against the model, 1 listed miss (known issue 4); 6 host cases run over RGMII |
-| full-length run | 985 rows at +5 %, 393,676 rows/s and 428.3 Mb/s per lane, every packet bit-exact, worst latency 8.7 us (`runs/sim-long`) |
+| short top-level cases (CI) | 33 of 33 pass bit-exactly against the model, no listed miss (commit 297fdb5); 7 cases configure the design over RGMII |
+| full-length run | 985 rows at +5 %, 393,676 rows/s and 428.3 Mb/s per lane, every packet bit-exact, worst latency 8.7 us (`runs/sim-long`, commit e579216) |
 | stamps | every line and sample stamp within 0.77 cycles of its ideal value (bound 2) |
-| planted faults | 5 active faults caught, 1 shown equivalent (`faults/table.tsv`) |
-| synthesis of the whole design | 57,361 LUT4 equivalents (69 %), 50,902 FF, 180 EBR, 100 MULT18X18D, RTL of commit da399bc (`runs/full-second`) |
-| area against 56,000 TRELLIS_COMB | not met (known issue 1) |
-| full-size place and route | not met: every seed places, router2 had not converged when the record was written, post-placement proc_clk estimate 61.8 to 68.4 MHz (known issue 2, `runs/full-second`) |
+| position recovery | `position_drop` checks on its own: R0 +1.227 rows, the residual of 1,581 lines within 1/256 row of abs(R0) - SLEW_RATE (t - t_c), POSITION_INVALID clear after 19,602 cycles against 19,601 |
+| register access bound | every access answered within 65 proc_clk cycles, proved by sby at full size (`runs/regbank-timer`), the small proof and its failing twin in `make test` |
+| planted faults | 5 active faults caught, 1 shown equivalent (`faults/table.tsv`); the register bank's timer catches 9 faults planted by hand |
+| synthesis of the whole design | 53,524 LUT4 equivalents (64 %), 50,435 FF, 181 EBR, 100 MULT18X18D (netlist M, commit 07fee87, `runs/full-third`) |
+| area against 56,000 TRELLIS_COMB | not met: 59,395 (71 %) in nextpnr (known issue 1) |
+| full-size place and route | routes on seeds 1, 2 and 3 of netlist J and 1, 2 and 4 of netlist M with the floorplan and the static placer (router2 in 5 to 7 minutes, about 25 minutes a seed), no hold violation, every run packed by ecppack (`runs/full-third`) |
+| full-size timing | not met: proc_clk 66.0 to 84.0 MHz against 112.5, and every seed misses some I/O clock (known issue 2) |
+| routed clock crossings | pass on seed 1 of netlist J, fail on the other seeds on reset crossings (known issue 3) |
 | out-of-context timing, a third above each clock | met by every unit on four seeds (`runs/ooc-*`) |
-| line coverage of the RTL from the CI cases | 93.0 % against the 90 % bar (`runs/coverage`) |
-| four-state run | 100 us in Icarus, 15 rows on every lane, no X or Z on any output after reset |
-| netlist smoke test | passes on commit 26e231a (`runs/sim-netlist`); not rerun on the redesign |
+| line coverage of the RTL from the CI cases | 93.0 % against the 90 % bar (`runs/coverage`, commit e579216) |
+| four-state run | 100 us in Icarus, 15 rows on every lane, no X or Z on any output after reset (commit e579216) |
+| netlist smoke test | `stagger_equal` on the synthesized netlist equals the model and the RTL run (`runs/sim-netlist`, commit e579216) |
 
 Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resources and area*:
 
 | unit | cells | budget | record |
 | --- | --- | --- | --- |
-| resampler, each of 16 | 2,455 | 2,000 | `runs/ooc-resampler` |
+| resampler, each of 16 | 2,175 | 2,000 | `runs/ooc-resampler` |
 | receive side, each of 2 | 3,879 | 4,000 | `runs/ooc-rx` |
-| position receiver, link and interpolator | 5,765 | 3,300 | `runs/ooc-position` |
+| position receiver, link and interpolator | 5,236 | 3,300 | `runs/ooc-position` |
 | swath buffer | 4,233 | 4,500 | `runs/ooc-buffer` |
 | transmit sides, both | 1,490 | 1,600 | `runs/ooc-buffer` |
 | register bus, counters, link health | about 2,274 | 2,200 | `runs/ooc-rx` |
@@ -61,19 +65,18 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 
 ## Known issues
 
-1. **Area is above the 56,000-cell budget.** The redesign cut the resampler from 3,403 to 2,455 cells, the receive side from 6,616 to 3,879 and the swath buffer from 6,117 to 4,233, but the resampler misses its 2,000 by 455 (the pivot rule of the seam sets, the weight memory in distributed RAM that replaced 1,344 flip-flops, the repeated-pixel places and nextpnr's extra carry cells) and the position unit misses its 3,300 by 2,465 (the 16-way stamp choice, the previous run's state, conversion and two divisions; the cuts tried and why they did not pay are in `runs/ooc-position`). The whole design is 57,361 LUT4 equivalents in Yosys (commit da399bc), and nextpnr's TRELLIS_COMB figure is in `runs/full-second`.
-2. **No full-size route has completed, so no routed timing, hold figure, routed crossing delay or whole-design bitstream exists.** Netlist G (commit da399bc) places on seeds 1 to 4 at 64,384 TRELLIS_COMB (76 %) and 50,902 TRELLIS_FF (60 %), but router2 had not converged when the record was written, and the post-placement estimates miss most clocks (proc_clk 61.8 to 68.4 MHz against 112.5). Earlier netlists showed the causes named by the congestion map: alike registers that synthesis merged across the flattened core into die-wide nets, and the buses from one unit to all sixteen resamplers. Keeping the resamplers fully apart raised the flip-flops by 5,300 and HeAP could not legalise them. The attempts are in `runs/full-second`. CI synthesizes the whole design but does not place it, because one seed takes longer than CI's twenty minutes.
-3. **R1 and A6, latency after a stagger-48 laggard drops.** Rows waiting on the laggard when it drops cannot leave within 20 us of their last live line. The cases count them and fail above the figures derived in *Reference model and cases*: `drop_laggard` allows 36 late rows and a lane queue of 3, `drop_laggard_permanent` 121 and 2, `clock_stop_both` 80 and 3, and all three pass. The requirement's latency figure and its stagger and relock rules conflict at this point (design review, R1 and A6).
-4. **`reset_position` is a listed miss.** After a position reset the interpolator now starts its new run from the first sample after the reset (a stale sample had started it before), but some pixels of rows 50 to 59 differ from the model by one level and POSITION_INVALID clears later than the model expects. The cause is not found.
-5. **`position_drop` has little latency margin**: its worst row leaves 19.86 us after its last line against 20 us, and a 5 ns shift of the sample stamps was seen to push it over.
-6. **The Murphi models describe the design before the area redesign** (24-bit halo tag, four-deep seam queues); the 2-bit halo tag with no-data entries (A3) and the single seam register of the buffer are covered by the resampler and buffer unit cases only.
+1. **Area is above the 56,000-cell budget.** Netlist M packs into 59,395 TRELLIS_COMB (`runs/full-third`). The resampler misses its 2,000 by 175 after three rounds of cuts (3,403 to 2,455 in the redesign, then 2,175 in fifteen structural steps, `runs/ooc-resampler`); what remains is the across pass's weight-pair select, two three-input sums, the seam unit's state machine and the divider. The position unit misses its 3,300 by 1,936 after four rounds (`runs/ooc-position`); the 16-way stamp choice, the previous run's operands and the conversion stay, and the cuts tried and why they did not pay are in the record.
+2. **No seed meets every clock.** proc_clk reaches 66.0 to 84.0 MHz against 112.5 on six routed seeds, and each seed misses some of rx_clk, tx_clk, pos_link_clk (200 MHz, best 182.1), rgmii_rxc and eth_tx_clk (best 113.5). The worst proc_clk paths run through the register bank (its read choice and its decodes, whose cells the placer spreads over the crowded top band of the die) and through registers of the sixteen resamplers that synthesis merges into one that feeds every strip; the I/O clock misses are single nets of 4 to 8 ns in the same band or cells placed far from their logic by the static placer's legalisation. Pipelining the local read would change the register timing of *Registers*, and keeping the resamplers apart in synthesis (4,700 more flip-flops) left both placers without a legal placement. No release image exists. Paths and runs are in `runs/full-third`.
+3. **The routed check of the clock crossings fails** on five of the six routed seeds: the power-on reset reaches the position and eth reset synchronizers in up to 9.1 ns against a bound of one destination period, and the register bank's soft reset into the receive and transmit reset synchronizers has no row in the crossing table.
+4. **R1 and A6, latency after a stagger-48 laggard drops.** Rows waiting on the laggard when it drops cannot leave within 20 us of their last live line. The cases count them and fail above the figures derived in *Reference model and cases*: `drop_laggard` allows 36 late rows and a lane queue of 3, `drop_laggard_permanent` 121 and 2, `clock_stop_both` 80 and 3, and all three pass. The requirement's latency figure and its stagger and relock rules conflict at this point (design review, R1 and A6).
+5. **The Murphi models describe the design before the area redesign** (24-bit halo tag, four-deep seam queues); the 2-bit halo tag with no-data entries (A3) and the single seam register of the buffer are covered by the resampler and buffer unit cases only.
+6. **`position_drop` has little latency margin**: its worst row leaves 19.86 us after its last line against 20 us, and a 5 ns shift of the sample stamps was seen to push it over. Its recovery check measures the residual against the samples the core took, so a conversion error common to both is caught only by the bit-exact comparison.
 7. **External interface budgets use assumed figures** (*External interface timing*). The RGMII receive budget closes with a 100-tap input delay on the data, with the insertion delay of RXC assumed, because nextpnr does not report it.
 8. **The swath buffer relies on RSTB clearing a block RAM's output latch** when a side changes its read bank; the behavioural model assumes it and silicon is not checked. A side changes bank only while it reads unused columns, so either behaviour gives the same data.
-9. **Stale queries and stamps.** A line older than the 255 samples of the position history is answered with the oldest entry and POSITION_INVALID where the model would place it; no case reaches it.
+9. **Stale queries and stamps.** A line older than the 255 samples of the position history is answered with the oldest entry and POSITION_INVALID where the model would place it; no case reaches it. Lines of the previous position run are searched from the newest entry, and no case measures how long an old line takes.
 10. **Back-to-back swaths**: the start limit holds the previous swath's value for 2 or 3 cycles after START, so a row could start during the seam-store clear. No case runs two swaths without a reset between them.
-11. **`stagger_neighbours_48` is configured through the register back door.** Over RGMII START reaches the core after the links lock, and the model does not yet take START's time from the run. The six host cases configure the design over RGMII; the 27 other cases use the back door (a plusarg switch), which the reset cases need for their access in the first cycle after a reset.
-12. **The static placer does not converge on designs with many block RAMs**, so the flow uses HeAP (parallel refinement) with router2.
-13. **The register bank's own access timer never acts.** The crossing library times out four cycles before it, and a planted fault in it was not caught by the unit test. Whether the library can fail to accept a request outside a reset, which is the only case the timer serves, is not shown, so the timer stays.
-14. **`position_drop` has no separate check of the residual after recovery.** Its rows and their POSITION_INVALID flags are compared bit-exactly with the model, which applies the specification's residual and clearing rule, but the residual and the time to clear the flag are not asserted on their own.
-15. **The netlist smoke test was not rerun on the redesign.** It passed on commit 26e231a after its cause (a missing block RAM model) was fixed; the testbench's netlist observation does not yet record the completion pointer that the model now reads.
-16. **Not built yet:** bad-column substitution (after the first release).
+11. **26 of the 33 cases are configured through the register back door** (`+backdoor`): the other four stagger cases, the velocity, vibration, seam, beamlet drop, clock-stop, `position_drop` and `bad_crc` cases and the eight reset cases, which need an access in the first cycle after a reset. `stagger_neighbours_48` and the six host cases configure the design over RGMII, with every write reply expected byte for byte, and the model takes START's time from the run. `stagger_neighbours_48` relies on its configuration finishing by about 44 us; a slower host port would fill its first two rows on beamlets 3 and 7, which the comparison follows but which weakens the case.
+12. **The flow depends on the floorplan.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist so far.
+13. **The netlist smoke test runs `stagger_equal` only.** The reset-port checks bind to RTL modules and do not run on the netlist, and an RGMII case would fail there, because `starts.txt` and `placements.txt` are written only from the RTL. `make sim-netlist` synthesizes the design again on every run.
+14. **The full-size proof of the register access bound takes 25 minutes** and no make target runs it; `make test` runs the small proof and its failing twin.
+15. **Not built yet:** bad-column substitution (after the first release).

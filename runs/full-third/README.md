@@ -27,6 +27,8 @@ the die, for example resampler 3's two history copies at X40 and X78 with its we
 |---|---|---|
 | H | f97adc8 | each resampler takes a registered copy of START's and ABORT's pulses from their next values in the register bank; the copies and the resamplers' reset copies are kept as cells |
 | J | 8bcfde9 | the resampler cut to 2,175 cells and the position unit to 5,236 (`runs/ooc-resampler`, `runs/ooc-position`), the seam unit's multiplier moved out of the top row of the floorplan |
+| K, L | 8bcfde9, 07fee87 | each resampler kept as a level of hierarchy; L with the register bank's fixes below |
+| M | 07fee87 | the register bank's fixes, resamplers flattened as in J |
 
 The floorplan gives beamlet b the b-th sixteenth of every row of block RAMs and multipliers: its line FIFO and
 history copies in the top row of block RAMs, its weight table and the halo store of seam b in the second, its two
@@ -93,7 +95,7 @@ chooses LINK_STATUS bit 2 a cycle ahead, and decodes CONTROL as the request is t
 
 The placement also kept alike registers of the sixteen resamplers merged that follow the broadcast inputs (the
 held position answer, the rows of the time base, the local settings), so one register fed every strip from one
-end of the die. The next netlist therefore keeps each resampler as a level of hierarchy in synthesis.
+end of the die. Netlists K and L kept each resampler as a level of hierarchy in synthesis against this (below).
 
 The other misses are placements rather than logic depth: a handshake crossing of the counter unit with its
 three LUTs 40 tiles apart (rx_clk[1], seed 2), the host engine's cache flag placed 45 rows from its logic
@@ -106,7 +108,55 @@ The picture is of seed 1 after routing, coloured as in `runs/full-second`. The r
 the receive sides at the top and the swath buffer and transmit sides at the bottom, the left eight in yellows and
 the right eight in pinks, and the position unit lies between the two halves.
 
+## Netlist M
+
+Netlist M (commit 07fee87) takes the register bank's two fixes above. Keeping each resampler as a level of
+hierarchy (netlists K and L, 55,136 and 55,154 flip-flops against 50,417) was tried first: the static placer's
+strict legalisation had not finished after 14 to 20 minutes on five runs and HeAP's first legalisation after 30
+minutes on one, and the one HeAP run that legalised left router2 diverging (12,703 overused wires at iteration
+26). Those runs were stopped, and M keeps the resamplers flattened as J does.
+
+M packs into 59,395 TRELLIS_COMB (71 %) and routed on seeds 1, 2 and 4 (104, 114 and 75 router2 iterations,
+401, 414 and 307 s). Seed 3 and a run of seed 2 with timing-driven rip-up (`--tmg-ripup`) were still at 68 and
+191 overused wires after more than 100 iterations and were stopped. HeAP on seed 1 with the floorplan reached
+1,496 overused wires at iteration 18.
+
+| clock | target MHz | seed 1 | seed 2 | seed 4 |
+|---|---|---|---|---|
+| proc_clk | 112.5 | 79.9 | 66.0 | 82.5 |
+| rx_clk[0] | 125 | 125.1 | 115.3 | 119.3 |
+| rx_clk[1] | 125 | 114.1 | 129.5 | 134.0 |
+| tx_clk[0] | 125 | 132.8 | 114.8 | 110.9 |
+| tx_clk[1] | 125 | 111.9 | 122.7 | 133.6 |
+| pos_link_clk | 200 | 181.6 | 182.1 | 152.1 |
+| rgmii_rxc | 125 | 139.9 | 120.3 | 133.8 |
+| eth_tx_clk | 125 | 93.9 | 108.7 | 94.8 |
+| osc_global | 25 | 119.0 | 123.2 | 117.3 |
+
+The two fixes removed the paths they were made for, and the register bank is still on the worst proc_clk path of
+every seed. On seed 1 the stall counter added the count of the sixteen buffer-full flags, which come from across
+the die, straight into its 32 bits (12.51 ns); the flags are now registered and counted a cycle later. On seed 2
+the page choice of a local read crossed a congested patch in the top band, one net taking 7.64 ns for two tiles
+(15.16 ns in all). On seed 4 the held address went through the delay-tap decode into a page word (12.12 ns). The
+worst eth_tx_clk paths lie in the host engine and transmitter, with single nets of 4 to 5 ns in the same band.
+Those nets are long because the band is crowded, not because the cells are far apart.
+
+The routed check of the clock crossings fails on these runs, where it passed on J's seed 1:
+
+```
+crossing_check: [over] osc_clk -> pos_clk: worst path 9.145 ns exceeds the bound 5.000 ns of domain_reset
+crossing_check: [over] osc_clk -> eth_tx_clk: worst path 9.054 ns exceeds the bound 8.000 ns of domain_reset
+crossing_check: [unmatched] proc_clk -> osc_clk: the worst path ends at clocks.side_resets[1].rx_reset_sync.reset_out_TRELLIS_FF_Q.LSR, which no crossing of this pair lists
+```
+
+The power-on register sits in a corner of the die and asserts every domain's reset synchronizer, whose bound is
+one period of the destination clock. The soft reset of the register bank reaches the same synchronizers, and the
+crossing table has no row for it. J's seed 2 also showed an rx_clk[1] to proc_clk path into a receiver's loss
+flag that no row lists.
+
 ## Not done
 
 The release mode (`flow/pnr.sh release`), which stops on a missed clock, was not run, since every seed misses.
-No seed meets every clock, so the committed seed's bitstream is not a release image.
+No seed meets every clock, so no bitstream is a release image. The crossing table was not extended for the soft
+reset path, and the register bank's read path was not pipelined further: a fourth cycle for a local read
+changes the register timing that the unit test and *Registers* give.
