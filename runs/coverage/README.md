@@ -1,8 +1,8 @@
 # Line coverage of the RTL
 
 `make coverage` builds the top-level testbench in Verilator with `--coverage-line`, runs the 33 CI cases, merges
-their coverage and counts the lines of `rtl/` that were hit. The run used the RTL of commit db19d3e and passed the
-90 % bar.
+their coverage and counts the lines of `rtl/` that were hit. The run used the RTL of commit e579216, after the
+resampler and position cuts, and passed the 90 % bar (db19d3e gave 93.0 % as well, 3,649 of 3,923 lines).
 
 ```
 line coverage of rtl/ over 33 cases: 93.0 % (minimum 90 %), 1097 lines of elaboration-only functions left out: PASS
@@ -16,7 +16,7 @@ line coverage of rtl/ over 33 cases: 93.0 % (minimum 90 %), 1097 lines of elabor
 | rtl/host/host_rx_mac.sv | 43 | 54 | 79.6 % |
 | rtl/core/tx_side.sv | 99 | 115 | 86.1 % |
 | rtl/host/host_engine.sv | 217 | 244 | 88.9 % |
-| total | 3,649 | 3,923 | 93.0 % |
+| total | 3,669 | 3,944 | 93.0 % |
 
 The 1,097 lines left out are the bodies of the generated cubic, cubic word and reciprocal tables and of the
 resampler's table function. They only compute constants at elaboration, and the script fails if any of them shows

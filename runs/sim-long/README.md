@@ -1,6 +1,6 @@
 # Full-length run at +5 % velocity
 
-`make sim-long` generates the long case (1,000 lines per beamlet, stage velocity +5 %, random 133 and 134 word gaps, 985 rows), builds the top-level testbench in Verilator and runs it on the real top level with the ECP5 models, then compares every packet of every lane with the reference model. The RTL is that of commit db19d3e, after the area redesign. The run passed.
+`make sim-long` generates the long case (1,000 lines per beamlet, stage velocity +5 %, random 133 and 134 word gaps, 985 rows), builds the top-level testbench in Verilator and runs it on the real top level with the ECP5 models, then compares every packet of every lane with the reference model. The RTL is that of commit e579216, after the area redesign and the later resampler and position cuts. The run passed, with the same figures as on commit db19d3e.
 
 | quantity | measured | required |
 |---|---|---|

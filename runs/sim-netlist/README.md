@@ -92,3 +92,6 @@ sim-netlist: PASS
 | result | FAIL, no line reached a resampler | PASS |
 
 The same case was then run on the RTL of that export (`make sim`, 18 s). The netlist run wrote the same packets, position samples, lock stamps, line times and register reads, byte for byte. Its line and row records hold the same entries, and only the order of entries from one proc_clk edge differs, because the generated observation block visits the beamlets in a different order from the RTL one.
+
+The test was run again on the RTL of commit e579216, after the resampler and position cuts (`make sim-netlist`,
+synthesis 789 s, testbench build 814 s): `stagger_equal` passed, equal to the model.
