@@ -197,3 +197,44 @@ worked were computed by hand or with a small event model, not by a run of the de
      - Figures: a packet and its idle byte take 246.6 cycles, the 16-sample window 180 cycles. The extrapolation started from the raw y of a recovering run, so a second loss moved y by the residual at once.
      - Figures corrected. The window's samples are taken less their residual.
      - model unit test of the extrapolation after a recovering run
+
+Findings of the full-size runs and later cases
+----------------------------------------------
+
+These faults were found by reading the placed netlist, by the top-level cases and by a proof, after the area
+redesign had been built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - B1
+     - serious
+     - Synthesis merged the alike registers of the sixteen flattened resamplers, so one swath clear drove 3,006 flip-flops and one reset copy 1,268 across the die, and router2 did not converge.
+     - Each resampler takes its own registered copy of the swath pulses from the register bank's next values, and the copies and reset copies are kept as cells in synthesis.
+     - register bank unit test (each pulse follows its next value), full-size runs
+   * - B2
+     - serious
+     - The placer spread a resampler's five block RAMs over the die, so lines and rows crossed it.
+     - The floorplan fixes each beamlet's block RAMs and multipliers in a strip of its own (*Resources and area*).
+     - full-size runs, which route on six seeds
+   * - B3
+     - serious
+     - A position reset dropped the lock while a sample was in the converter; the loss started, and the sample was committed during it with its stamp but not its value, so the residual was 2,187 instead of 3 and POSITION_INVALID cleared late.
+     - The loss waits while a sample stamped before it is converted or waits to be committed, and a dropped sample no longer sets the gap of the next.
+     - reset_position, two position unit cases that fail on the old RTL
+   * - B4
+     - minor
+     - The register bank's own access timer was thought never to act, because its crossing times out four cycles earlier, but the crossing counts only from the cycle in which it takes a request, which is late when a far clock stalls while the previous access is cleared.
+     - The timer stays, and the bound of 65 cycles is stated once.
+     - register bank unit case with a stalling far clock, sby proof of the bound
+   * - B5
+     - minor
+     - The register bank chose LINK_STATUS bit 2 from flags of all sixteen resamplers, and counted the buffer-full flags into its stall counter, in the cycle of use, over paths of 12 to 13 ns.
+     - The flags are registered first and the bit chosen a cycle ahead; CONTROL is decoded as a request is taken.
+     - register bank unit test, full-size runs
