@@ -78,6 +78,8 @@ def emulate(case, seed=1):
     for first, last, _ in pos_windows:
         pos_blocked[first:last + 5] = True
     samples, locked, pos_errors, pos_losses = [], [], 0, 0
+    # a position reset clears the position counters
+    counted, count_from = 0, max([first for first, _, _ in pos_windows if first > 0], default=0)
     position_runs = pos_rx.runs(decoded, pos_blocked, HUNT_SLOTS)
     for first, last, _ in position_runs:
         for slot in range(first, last + 1):
@@ -87,9 +89,10 @@ def emulate(case, seed=1):
             value = (stamp(random, (slot + 1) * SAMPLE_NS + SAMPLE_STAMP_NS - keep_ns), sample.counter,
                      sample.y, sample.x)
             samples.append(value)
+            counted += slot >= count_from
             if slot == first:
                 locked.append(value[0])
-        if last * SAMPLE_NS < restart_ns:
+        if last * SAMPLE_NS < restart_ns or first < count_from:
             continue
         misses, slot = 0, last + 1
         while slot < len(decoded) and not pos_blocked[slot] and misses < pos_rx.LOSS_MISSES:
@@ -182,7 +185,7 @@ def emulate(case, seed=1):
         reset_end = max([time_ns + args[1] for time_ns, kind, args in case.events
                          if kind == "soft_reset" and args[0] >> (3 + side) & 1] + [0])
         sent.append(sum(1 for lane, end, _ in run.packets if lane == 8 * side and end > reset_end * 1000))
-    run.registers = registers(settings, counts, len(samples), pos_errors, pos_losses, rows, sent)
+    run.registers = registers(settings, counts, counted, pos_errors, pos_losses, rows, sent)
     return run, epoch
 
 
