@@ -12,10 +12,12 @@ read_slang --keep-hierarchy --empty-blackboxes -v $cells -v flow/cells/dp16kd_bl
 hierarchy -top line_assembler_top
 setattr -mod -set keep_hierarchy 1 line_assembler_core*
 
-# the sixteen resamplers' reset copies and swath pulse copies are alike, and merged they would drive some 3,000
-# flip-flops each across the die, so their registers are kept
+# The sixteen resamplers' registers that follow the broadcast inputs are alike, and merged they would each drive
+# every strip of the floorplan from one point (the swath clear some 3,000 flip-flops), so they are kept.
 yosys proc
 setattr -set keep 1 {*/c:$driver$local_reset} {*/c:$driver$*start_copy} {*/c:$driver$*abort_copy}
+setattr -set keep 1 {resampler*/c:$driver$local_*} {resampler*/c:$driver$answer_*_held} {resampler*/c:$driver$*_seen} \
+    {resampler*/c:$driver$now_*} {resampler*/c:$driver$head_write} {resampler*/c:$driver$buffer_full}
 
 synth_ecp5 -top line_assembler_top
 tee -o $out/synth_stat.txt stat
