@@ -210,7 +210,7 @@ multipliers are placed freely.
 
 Without the floorplan the placer spread a resampler's block RAMs over the die, and router2 did not converge on
 any placement. The resamplers are flattened into the core in synthesis, which merges alike registers of all
-sixteen. The reset copies and the copies of the swath pulses are kept apart, because merged they cleared some
-3,000 flip-flops from one point. Other merged registers that follow the broadcast inputs (the held position
-answer, the local settings) still feed every strip from one place. Kept as a level of hierarchy each, the
-resamplers take 4,700 more flip-flops, and neither placer found a legal placement of that netlist.
+sixteen. The registers that follow the broadcast inputs are kept apart (the reset copies, the copies of the swath
+pulses, the local settings, the held position answers, the seen flags and row counts), because merged they fed
+every strip from one point, and the swath clear alone drove some 3,000 flip-flops. Kept as a level of hierarchy
+each, the resamplers take 4,700 more flip-flops, and neither placer found a legal placement of that netlist.
