@@ -45,7 +45,7 @@ Figures below come from the RTL of commit 0006ccc unless a run record names anot
 | area against 56,000 TRELLIS_COMB | not met: 59,395 (71 %) in nextpnr (known issue 1) |
 | full-size place and route | routes on seeds 1, 2 and 3 of netlist J and 1, 2 and 4 of netlist M with the floorplan and the static placer (router2 in 5 to 7 minutes, about 25 minutes a seed), no hold violation, every run packed by ecppack (`runs/full-third`) |
 | full-size timing | not met: proc_clk 66.0 to 84.0 MHz against 112.5, and every seed misses some I/O clock (known issue 2) |
-| routed clock crossings | pass on seed 1 of netlist J, fail on the other seeds on reset crossings (known issue 3) |
+| routed clock crossings | pass on seed 1 of netlist J, fail on the other seeds on the power-on reset (known issue 3) |
 | out-of-context timing, a third above each clock | met by every unit on four seeds (`runs/ooc-*`) |
 | line coverage of the RTL from the CI cases | 93.0 % against the 90 % bar (`runs/coverage`, commit e579216) |
 | four-state run | 100 us in Icarus, 15 rows on every lane, no X or Z on any output after reset (commit e579216) |
@@ -67,7 +67,7 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 
 1. **Area is above the 56,000-cell budget.** Netlist M packs into 59,395 TRELLIS_COMB (`runs/full-third`). The resampler misses its 2,000 by 175 after three rounds of cuts (3,403 to 2,455 in the redesign, then 2,175 in fifteen structural steps, `runs/ooc-resampler`); what remains is the across pass's weight-pair select, two three-input sums, the seam unit's state machine and the divider. The position unit misses its 3,300 by 1,936 after four rounds (`runs/ooc-position`); the 16-way stamp choice, the previous run's operands and the conversion stay, and the cuts tried and why they did not pay are in the record.
 2. **No seed meets every clock.** proc_clk reaches 66.0 to 84.0 MHz against 112.5 on six routed seeds, and each seed misses some of rx_clk, tx_clk, pos_link_clk (200 MHz, best 182.1), rgmii_rxc and eth_tx_clk (best 113.5). The worst proc_clk paths run through the register bank (its read choice and its decodes, whose cells the placer spreads over the crowded top band of the die) and through registers of the sixteen resamplers that synthesis merges into one that feeds every strip; the I/O clock misses are single nets of 4 to 8 ns in the same band or cells placed far from their logic by the static placer's legalisation. Pipelining the local read would change the register timing of *Registers*, and keeping the resamplers apart in synthesis (4,700 more flip-flops) left both placers without a legal placement. No release image exists. Paths and runs are in `runs/full-third`.
-3. **The routed check of the clock crossings fails** on five of the six routed seeds: the power-on reset reaches the position and eth reset synchronizers in up to 9.1 ns against a bound of one destination period, and the register bank's soft reset into the receive and transmit reset synchronizers has no row in the crossing table.
+3. **The routed check of the clock crossings fails** on six of the seven routed seeds: the power-on register, in a corner of the die, reaches the reset synchronizers of pos_clk (5.4 to 9.1 ns against 5.0), proc_clk, eth_rx_clk or eth_tx_clk beyond the bound of one destination period that the release figures of the reset table rely on. One seed also has an rx_clk[1] to proc_clk path into a receiver's loss flag that no row of the crossing table lists.
 4. **R1 and A6, latency after a stagger-48 laggard drops.** Rows waiting on the laggard when it drops cannot leave within 20 us of their last live line. The cases count them and fail above the figures derived in *Reference model and cases*: `drop_laggard` allows 36 late rows and a lane queue of 3, `drop_laggard_permanent` 121 and 2, `clock_stop_both` 80 and 3, and all three pass. The requirement's latency figure and its stagger and relock rules conflict at this point (design review, R1 and A6).
 5. **The Murphi models describe the design before the area redesign** (24-bit halo tag, four-deep seam queues); the 2-bit halo tag with no-data entries (A3) and the single seam register of the buffer are covered by the resampler and buffer unit cases only.
 6. **`position_drop` has little latency margin**: its worst row leaves 19.86 us after its last line against 20 us, and a 5 ns shift of the sample stamps was seen to push it over. Its recovery check measures the residual against the samples the core took, so a conversion error common to both is caught only by the bit-exact comparison.

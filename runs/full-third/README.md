@@ -150,9 +150,10 @@ crossing_check: [unmatched] proc_clk -> osc_clk: the worst path ends at clocks.s
 ```
 
 The power-on register sits in a corner of the die and asserts every domain's reset synchronizer, whose bound is
-one period of the destination clock. The soft reset of the register bank reaches the same synchronizers, and the
-crossing table has no row for it. J's seed 2 also showed an rx_clk[1] to proc_clk path into a receiver's loss
-flag that no row lists.
+one period of the destination clock. The unmatched paths ended at the synchronizers' second stage, which the
+netlist names after the `reset_out` port; the crossing table now lists that name beside `stage` for the three
+reset rows, and with it the check leaves the over-bound power-on paths on every seed but J's first, and on J's
+seed 2 an rx_clk[1] to proc_clk path into a receiver's loss flag that no row lists.
 
 ## Not done
 
