@@ -413,7 +413,6 @@ module regbank #(
   assign count_read = state == IDLE && reg_valid && !reg_write;
   assign count_addr = reg_addr[6:0];
 
-
   always_comb begin
     local_data = 32'd0;
     if (counter_hit)
@@ -609,8 +608,6 @@ module regbank #(
 
   // errors and counters
   logic remote_timeout;
-  logic [15:0] full_copy;
-  logic [4:0]  full_count;
 
   assign remote_timeout = state == WAIT
                        && ((issued && remote_done[waiting_domain] && remote_error[waiting_domain])
@@ -623,7 +620,7 @@ module regbank #(
     end else begin
       if (local_write && address == 12'h003)
         errors <= errors & ~write_data[3:0];
-      if (full_copy != 16'd0)
+      if (buffer_full != 16'd0)
         errors[0] <= 1'b1;
       if (overflow_event)
         errors[1] <= 1'b1;
@@ -632,18 +629,7 @@ module regbank #(
       if (remote_timeout)
         errors[3] <= 1'b1;
 
-      stall_count <= stall_count + 32'(full_count);
-    end
-  end
-
-  // the sixteen flags come from across the die and are counted a cycle after they are registered
-  always_ff @(posedge proc_clk or posedge proc_reset) begin
-    if (proc_reset) begin
-      full_copy <= 16'd0;
-      full_count <= 5'd0;
-    end else begin
-      full_copy <= buffer_full;
-      full_count <= 5'($countones(full_copy));
+      stall_count <= stall_count + 32'($countones(buffer_full));
     end
   end
 
