@@ -26,7 +26,7 @@ It installs the Debian packages it uses, checks that the FPGA tools are on PATH,
 
 ## Status
 
-Figures below come from the RTL of commit 0006ccc unless a run record names another, and each names the record in `runs/` that made it.
+Figures below come from commit b11ab15 (whose design is netlist N of `runs/full-third`) unless a run record names another, and each names the record in `runs/` that made it.
 
 | item | state |
 | --- | --- |
@@ -41,11 +41,11 @@ Figures below come from the RTL of commit 0006ccc unless a run record names anot
 | position recovery | `position_drop` checks on its own: R0 +1.227 rows, the residual of 1,581 lines within 1/256 row of abs(R0) - SLEW_RATE (t - t_c), POSITION_INVALID clear after 19,602 cycles against 19,601 |
 | register access bound | every access answered within 65 proc_clk cycles, proved by sby at full size (`runs/regbank-timer`), the small proof and its failing twin in `make test` |
 | planted faults | 5 active faults caught, 1 shown equivalent (`faults/table.tsv`); the register bank's timer catches 9 faults planted by hand |
-| synthesis of the whole design | 53,524 LUT4 equivalents (64 %), 50,435 FF, 181 EBR, 100 MULT18X18D (netlist M, commit 07fee87, `runs/full-third`) |
-| area against 56,000 TRELLIS_COMB | not met: 59,395 (71 %) in nextpnr (known issue 1) |
-| full-size place and route | routes on seeds 1, 2 and 3 of netlist J and 1, 2 and 4 of netlist M with the floorplan and the static placer (router2 in 5 to 7 minutes, about 25 minutes a seed), no hold violation, every run packed by ecppack (`runs/full-third`) |
-| full-size timing | not met: proc_clk 66.0 to 84.0 MHz against 112.5, and every seed misses some I/O clock (known issue 2) |
-| routed clock crossings | pass on seed 1 of netlist J, fail on the other seeds on the power-on reset (known issue 3) |
+| synthesis of the whole design | 54,119 LUT4 equivalents (65 %), 52,481 FF, 181 EBR, 100 MULT18X18D (netlist N, `runs/full-third`) |
+| area against 56,000 TRELLIS_COMB | not met: 60,062 (72 %) in nextpnr for netlist N, 59,395 for netlist M without the kept resampler registers (known issue 1) |
+| full-size place and route | routes with the floorplan and the static placer on seeds 2, 3, 5 and 6 of netlist N, 1, 2 and 4 of netlist M and 1, 2 and 3 of netlist J (router2 in 5 to 12 minutes, 23 to 28 minutes a seed), no hold violation, every routed run packed by ecppack (`runs/full-third`) |
+| full-size timing | not met: proc_clk 70.0 to 87.0 MHz on netlist N (66.0 to 84.0 on M and J) against 112.5, and every seed misses some I/O clock (known issue 2) |
+| routed clock crossings | pass on seed 1 of netlist J, fail on every other seed on the power-on reset (known issue 3) |
 | out-of-context timing, a third above each clock | met by every unit on four seeds (`runs/ooc-*`) |
 | line coverage of the RTL from the CI cases | 93.0 % against the 90 % bar (`runs/coverage`, commit e579216) |
 | four-state run | 100 us in Icarus, 15 rows on every lane, no X or Z on any output after reset (commit e579216) |
@@ -65,9 +65,9 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 
 ## Known issues
 
-1. **Area is above the 56,000-cell budget.** Netlist M packs into 59,395 TRELLIS_COMB (`runs/full-third`). The resampler misses its 2,000 by 175 after three rounds of cuts (3,403 to 2,455 in the redesign, then 2,175 in fifteen structural steps, `runs/ooc-resampler`); what remains is the across pass's weight-pair select, two three-input sums, the seam unit's state machine and the divider. The position unit misses its 3,300 by 1,936 after four rounds (`runs/ooc-position`); the 16-way stamp choice, the previous run's operands and the conversion stay, and the cuts tried and why they did not pay are in the record.
-2. **No seed meets every clock.** proc_clk reaches 66.0 to 84.0 MHz against 112.5 on six routed seeds, and each seed misses some of rx_clk, tx_clk, pos_link_clk (200 MHz, best 182.1), rgmii_rxc and eth_tx_clk (best 113.5). The worst proc_clk paths run through the register bank (its read choice and its decodes, whose cells the placer spreads over the crowded top band of the die) and through registers of the sixteen resamplers that synthesis merges into one that feeds every strip; the I/O clock misses are single nets of 4 to 8 ns in the same band or cells placed far from their logic by the static placer's legalisation. Pipelining the local read would change the register timing of *Registers*, and keeping the resamplers apart in synthesis (4,700 more flip-flops) left both placers without a legal placement. No release image exists. Paths and runs are in `runs/full-third`.
-3. **The routed check of the clock crossings fails** on six of the seven routed seeds: the power-on register, in a corner of the die, reaches the reset synchronizers of pos_clk (5.4 to 9.1 ns against 5.0), proc_clk, eth_rx_clk or eth_tx_clk beyond the bound of one destination period that the release figures of the reset table rely on. One seed also has an rx_clk[1] to proc_clk path into a receiver's loss flag that no row of the crossing table lists.
+1. **Area is above the 56,000-cell budget.** Netlist N packs into 60,062 TRELLIS_COMB, 59,395 without the 2,050 resampler registers that synthesis now keeps apart (`runs/full-third`). The resampler misses its 2,000 by 175 after three rounds of cuts (3,403 to 2,455 in the redesign, then 2,175 in fifteen structural steps, `runs/ooc-resampler`); what remains is the across pass's weight-pair select, two three-input sums, the seam unit's state machine and the divider. The position unit misses its 3,300 by 1,936 after four rounds (`runs/ooc-position`); the 16-way stamp choice, the previous run's operands and the conversion stay, and the cuts tried and why they did not pay are in the record.
+2. **No seed meets every clock.** proc_clk reaches 70.0 to 87.0 MHz on the four routed seeds of netlist N and 66.0 to 84.0 MHz on those of M and J, against 112.5, and each seed misses some of rx_clk, tx_clk, pos_link_clk (200 MHz, best 182.1), rgmii_rxc and eth_tx_clk (best 113.5). The worst proc_clk paths run through the register bank (its read choice and its decodes, whose cells the placer spreads over the crowded top band of the die) and, on M and J, through registers of the sixteen resamplers that synthesis merged into one that fed every strip; a line FIFO's unregistered block RAM output (4.3 ns to its data) starts another; the I/O clock misses are single nets of 4 to 8 ns in the same band or cells placed far from their logic by the static placer's legalisation. Pipelining the local read would change the register timing of *Registers*, and keeping the resamplers apart in synthesis (4,700 more flip-flops) left both placers without a legal placement. No release image exists. Paths and runs are in `runs/full-third`.
+3. **The routed check of the clock crossings fails** on every routed seed but one: the power-on register, in a corner of the die, reaches the reset synchronizers of pos_clk (5.4 to 9.1 ns against 5.0), proc_clk, eth_rx_clk or eth_tx_clk beyond the bound of one destination period that the release figures of the reset table rely on. One seed also has an rx_clk[1] to proc_clk path into a receiver's loss flag that no row of the crossing table lists.
 4. **R1 and A6, latency after a stagger-48 laggard drops.** Rows waiting on the laggard when it drops cannot leave within 20 us of their last live line. The cases count them and fail above the figures derived in *Reference model and cases*: `drop_laggard` allows 36 late rows and a lane queue of 3, `drop_laggard_permanent` 121 and 2, `clock_stop_both` 80 and 3, and all three pass. The requirement's latency figure and its stagger and relock rules conflict at this point (design review, R1 and A6).
 5. **The Murphi models describe the design before the area redesign** (24-bit halo tag, four-deep seam queues); the 2-bit halo tag with no-data entries (A3) and the single seam register of the buffer are covered by the resampler and buffer unit cases only.
 6. **`position_drop` has little latency margin**: its worst row leaves 19.86 us after its last line against 20 us, and a 5 ns shift of the sample stamps was seen to push it over. Its recovery check measures the residual against the samples the core took, so a conversion error common to both is caught only by the bit-exact comparison.
@@ -76,7 +76,7 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 9. **Stale queries and stamps.** A line older than the 255 samples of the position history is answered with the oldest entry and POSITION_INVALID where the model would place it; no case reaches it. Lines of the previous position run are searched from the newest entry, and no case measures how long an old line takes.
 10. **Back-to-back swaths**: the start limit holds the previous swath's value for 2 or 3 cycles after START, so a row could start during the seam-store clear. No case runs two swaths without a reset between them.
 11. **26 of the 33 cases are configured through the register back door** (`+backdoor`): the other four stagger cases, the velocity, vibration, seam, beamlet drop, clock-stop, `position_drop` and `bad_crc` cases and the eight reset cases, which need an access in the first cycle after a reset. `stagger_neighbours_48` and the six host cases configure the design over RGMII, with every write reply expected byte for byte, and the model takes START's time from the run. `stagger_neighbours_48` relies on its configuration finishing by about 44 us; a slower host port would fill its first two rows on beamlets 3 and 7, which the comparison follows but which weakens the case.
-12. **The flow depends on the floorplan.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist so far.
+12. **The flow depends on the floorplan, and router2 does not converge on every seed.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist so far. Of six seeds of netlist N, seeds 1 and 4 came down to 20 and 61 overused wires and rose again, and were stopped; `make full` uses seeds 1 to 4, so two of its seeds are expected not to finish routing.
 13. **The netlist smoke test runs `stagger_equal` only.** The reset-port checks bind to RTL modules and do not run on the netlist, and an RGMII case would fail there, because `starts.txt` and `placements.txt` are written only from the RTL. `make sim-netlist` synthesizes the design again on every run.
 14. **The full-size proof of the register access bound takes 25 minutes** and no make target runs it; `make test` runs the small proof and its failing twin.
 15. **Not built yet:** bad-column substitution (after the first release).

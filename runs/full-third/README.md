@@ -29,6 +29,8 @@ the die, for example resampler 3's two history copies at X40 and X78 with its we
 | J | 8bcfde9 | the resampler cut to 2,175 cells and the position unit to 5,236 (`runs/ooc-resampler`, `runs/ooc-position`), the seam unit's multiplier moved out of the top row of the floorplan |
 | K, L | 8bcfde9, 07fee87 | each resampler kept as a level of hierarchy; L with the register bank's fixes below |
 | M | 07fee87 | the register bank's fixes, resamplers flattened as in J |
+| N | 07fee87, synthesis of 981ad30 | the registers that follow the broadcast inputs kept apart in synthesis |
+| Q | 981ad30 | N with a register stage before the stall counter, taken out again |
 
 The floorplan gives beamlet b the b-th sixteenth of every row of block RAMs and multipliers: its line FIFO and
 history copies in the top row of block RAMs, its weight table and the halo store of seam b in the second, its two
@@ -102,12 +104,6 @@ three LUTs 40 tiles apart (rx_clk[1], seed 2), the host engine's cache flag plac
 (eth_tx_clk, seed 1), the position link's status register 47 rows below its counter (pos_link_clk, seed 1).
 The static placer weights timing only in its final refinement.
 
-![placement of netlist J, seed 1](placement.png)
-
-The picture is of seed 1 after routing, coloured as in `runs/full-second`. The resamplers fill the die between
-the receive sides at the top and the swath buffer and transmit sides at the bottom, the left eight in yellows and
-the right eight in pinks, and the position unit lies between the two halves.
-
 ## Netlist M
 
 Netlist M (commit 07fee87) takes the register bank's two fixes above. Keeping each resampler as a level of
@@ -154,6 +150,56 @@ one period of the destination clock. The unmatched paths ended at the synchroniz
 netlist names after the `reset_out` port; the crossing table now lists that name beside `stage` for the three
 reset rows, and with it the check leaves the over-bound power-on paths on every seed but J's first, and on J's
 seed 2 an rx_clk[1] to proc_clk path into a receiver's loss flag that no row lists.
+
+## Netlists N and Q
+
+Netlist N (the RTL of M, commit 07fee87, synthesized as in commit 981ad30) keeps the resamplers flattened but keeps
+apart, as cells, the registers that follow the broadcast inputs: the local settings and time base, the held
+position answers, the seen flags and the row counts. It takes 2,050 more flip-flops than M and packs into 60,062
+TRELLIS_COMB (72 %) and 52,481 TRELLIS_FF (63 %).
+
+N routed on seeds 2, 3, 5 and 6. Seeds 1 and 4 came down to 20 and 61 overused wires and rose again (396 at
+iteration 196, 1,612 at iteration 182), and were stopped. Each routed run took 23 to 28 minutes with up to seven
+runs side by side.
+
+| seed | overused wires at iteration 1, 5, 10, 20 | router2 iterations | router2 time |
+|---|---|---|---|
+| 2 | 79,404, 9,260, 1,530, 205 | 87 | 686 s |
+| 3 | 79,577, 9,482, 1,955, 295 | 135 | 486 s |
+| 5 | 79,451, 8,667, 1,591, 257 | 103 | 606 s |
+| 6 | 79,129, 8,357, 1,400, 197 | 87 | 579 s |
+
+| clock | target MHz | seed 2 | seed 3 | seed 5 | seed 6 |
+|---|---|---|---|---|---|
+| proc_clk | 112.5 | 87.0 | 83.2 | 70.0 | 79.8 |
+| rx_clk[0] | 125 | 111.0 | 118.5 | 119.1 | 112.1 |
+| rx_clk[1] | 125 | 124.5 | 121.9 | 113.4 | 119.0 |
+| tx_clk[0] | 125 | 125.2 | 118.4 | 119.1 | 123.3 |
+| tx_clk[1] | 125 | 117.7 | 140.8 | 125.0 | 144.7 |
+| pos_link_clk | 200 | 169.5 | 148.7 | 138.1 | 140.6 |
+| rgmii_rxc | 125 | 114.7 | 128.4 | 98.7 | 137.9 |
+| eth_tx_clk | 125 | 109.9 | 93.6 | 107.2 | 99.1 |
+| osc_global | 25 | 126.4 | 116.1 | 111.0 | 128.0 |
+
+No hold violation is reported. The worst proc_clk path of seed 2 runs from the held register address through the
+register bank's write decode to the clock enable of a shadow register placed 26 rows away (11.50 ns, 10.39 ns of
+it routing). The routed crossing check fails on every seed on the power-on path to the pos_clk reset synchronizer (5.4 to
+8.3 ns against 5.0), and on seed 5 also on the one to eth_rx_clk (8.3 ns against 8.0).
+
+![placement of netlist N, seed 2](placement.png)
+
+The picture is of netlist N, seed 2, after routing, coloured as in `runs/full-second`. The resamplers fill the die
+between the receive sides at the top and the swath buffer and transmit sides at the bottom, the left eight in
+yellows and the right eight in pinks. The position unit, whose block RAMs the floorplan leaves free, lies in the
+middle of the right half among the resamplers 8 to 15, and the register bank and host port share the top band
+with the receive sides.
+
+Netlist Q added to N a register stage in front of the register bank's stall counter, the worst path of M's seed
+1. ABC then mapped the flattened core into 1,642 more LUT4, 602 more L6MUX21 and 1,019 more PFUMX, Q packed into
+61,714 TRELLIS_COMB, two of five seeds had not legalised after 20 minutes, and the seed that routed (seed 2) gave
+proc_clk 79.9 MHz, its worst path from a line FIFO's unregistered block RAM output (4.26 ns clock to output) through
+the intake's take of the line into the FIFO's word flag. The stage was taken out again, so the committed RTL is
+that of N.
 
 ## Not done
 
