@@ -29,7 +29,7 @@ the die, for example resampler 3's two history copies at X40 and X78 with its we
 | J | 8bcfde9 | the resampler cut to 2,175 cells and the position unit to 5,236 (`runs/ooc-resampler`, `runs/ooc-position`), the seam unit's multiplier moved out of the top row of the floorplan |
 | K, L | 8bcfde9, 07fee87 | each resampler kept as a level of hierarchy; L with the register bank's fixes below |
 | M | 07fee87 | the register bank's fixes, resamplers flattened as in J |
-| N | 07fee87, synthesis of 981ad30 | the registers that follow the broadcast inputs kept apart in synthesis |
+| N | RTL of 07fee87, synthesis of 981ad30, the same design as b11ab15 | the registers that follow the broadcast inputs kept apart in synthesis |
 | Q | 981ad30 | N with a register stage before the stall counter, taken out again |
 
 The floorplan gives beamlet b the b-th sixteenth of every row of block RAMs and multipliers: its line FIFO and
