@@ -35,7 +35,7 @@ Figures below come from commit b11ab15 (whose design is netlist N of `runs/full-
 | I/O ring | places, routes and packs with the host port's pins and RGMII input delays, every clock met on seeds 1 to 4 (`runs/ioring-host`) |
 | protocol models | three Murphi models complete, 17 planted faults each reported (`runs/model-protocols`); not rerun against the redesign (known issue 5) |
 | whole design at full width | every unit in the real top level, the host port on its RGMII, MDC/MDIO and PHY reset pins driving the register bus |
-| short top-level cases (CI) | 33 of 33 pass bit-exactly against the model, no listed miss (commit 297fdb5); 7 cases configure the design over RGMII |
+| short top-level cases (CI) | 33 of 33 pass bit-exactly against the model, no listed miss; 7 cases configure the design over RGMII; `.ci/run` passed in 16 minutes with an empty HOME |
 | full-length run | 985 rows at +5 %, 393,676 rows/s and 428.3 Mb/s per lane, every packet bit-exact, worst latency 8.7 us (`runs/sim-long`, commit e579216) |
 | stamps | every line and sample stamp within 0.77 cycles of its ideal value (bound 2) |
 | position recovery | `position_drop` checks on its own: R0 +1.227 rows, the residual of 1,581 lines within 1/256 row of abs(R0) - SLEW_RATE (t - t_c), POSITION_INVALID clear after 19,602 cycles against 19,601 |
