@@ -131,7 +131,8 @@ M packs into 59,395 TRELLIS_COMB (71 %) and routed on seeds 1, 2 and 4 (104, 114
 
 The two fixes removed the paths they were made for, and the register bank is still on the worst proc_clk path of
 every seed. On seed 1 the stall counter added the count of the sixteen buffer-full flags, which come from across
-the die, straight into its 32 bits (12.51 ns); the flags are now registered and counted a cycle later. On seed 2
+the die, straight into its 32 bits (12.51 ns); registering the flags first was tried in netlist Q and taken out
+again (below). On seed 2
 the page choice of a local read crossed a congested patch in the top band, one net taking 7.64 ns for two tiles
 (15.16 ns in all). On seed 4 the held address went through the delay-tap decode into a page word (12.12 ns). The
 worst eth_tx_clk paths lie in the host engine and transmitter, with single nets of 4 to 5 ns in the same band.
