@@ -235,6 +235,6 @@ redesign had been built.
      - register bank unit case with a stalling far clock, sby proof of the bound
    * - B5
      - minor
-     - The register bank chose LINK_STATUS bit 2 from flags of all sixteen resamplers, and counted the buffer-full flags into its stall counter, in the cycle of use, over paths of 12 to 13 ns.
-     - The flags are registered first and the bit chosen a cycle ahead; CONTROL is decoded as a request is taken.
+     - The register bank chose LINK_STATUS bit 2 from flags of all sixteen resamplers, and decoded CONTROL before the next values of the swath pulses that go to all sixteen, in the cycle of use, over paths of 12 to 13 ns.
+     - The recovering flags are registered and the bit chosen a cycle ahead; CONTROL is decoded as a request is taken. The stall counter still adds the buffer-full flags in the cycle they arrive, because registering them first made synthesis map the core into 1,600 more LUT4.
      - register bank unit test, full-size runs
