@@ -22,7 +22,7 @@ crossings:
 crossings-table:
 	$(CROSSING_CHECK) rst --out doc/crossings_table.rst
 
-CROSSINGS_REPORT ?= $(BUILD)/full/seed1/report.json
+CROSSINGS_REPORT ?= $(BUILD)/full/seed$(firstword $(FULL_SEEDS))/report.json
 
 crossings-routed:
 	mkdir -p $(CROSSINGS_BUILD)

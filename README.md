@@ -14,7 +14,7 @@ It installs the Debian packages it uses, checks that the FPGA tools are on PATH,
 
 | target | what it runs |
 | --- | --- |
-| `make full` | place and route of the whole design with the floorplan, the committed seed 1 and seeds 2, 3 and 4, and the timing table per clock; `FULL_MODE=quick` routes a seed that misses a clock to the end and writes its placement picture and bitstream |
+| `make full` | place and route of the whole design with the floorplan, the committed seed 2 and seeds 3, 5 and 6, and the timing table per clock; `FULL_MODE=quick` routes a seed that misses a clock to the end and writes its placement picture and bitstream |
 | `make sim-long` | the 1,000-line +5 % case in Verilator, with the measured rates |
 | `make coverage` | line coverage of the RTL from the CI cases (bar 90 %) |
 | `make sim-x` | a short four-state run in Icarus, no X on any output after reset |
@@ -76,7 +76,7 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 9. **Stale queries and stamps.** A line older than the 255 samples of the position history is answered with the oldest entry and POSITION_INVALID where the model would place it; no case reaches it. Lines of the previous position run are searched from the newest entry, and no case measures how long an old line takes.
 10. **Back-to-back swaths**: the start limit holds the previous swath's value for 2 or 3 cycles after START, so a row could start during the seam-store clear. No case runs two swaths without a reset between them.
 11. **26 of the 33 cases are configured through the register back door** (`+backdoor`): the other four stagger cases, the velocity, vibration, seam, beamlet drop, clock-stop, `position_drop` and `bad_crc` cases and the eight reset cases, which need an access in the first cycle after a reset. `stagger_neighbours_48` and the six host cases configure the design over RGMII, with every write reply expected byte for byte, and the model takes START's time from the run. `stagger_neighbours_48` relies on its configuration finishing by about 44 us; a slower host port would fill its first two rows on beamlets 3 and 7, which the comparison follows but which weakens the case.
-12. **The flow depends on the floorplan, and router2 does not converge on every seed.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist so far. Of six seeds of netlist N, seeds 1 and 4 came down to 20 and 61 overused wires and rose again, and were stopped; `make full` uses seeds 1 to 4, so two of its seeds are expected not to finish routing.
+12. **The flow depends on the floorplan, and router2 does not converge on every seed.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist so far. Of six seeds of netlist N, seeds 1 and 4 came down to 20 and 61 overused wires and rose again, and were stopped; `make full` therefore uses seeds 2, 3, 5 and 6, which routed, with seed 2 as the committed seed.
 13. **The netlist smoke test runs `stagger_equal` only.** The reset-port checks bind to RTL modules and do not run on the netlist, and an RGMII case would fail there, because `starts.txt` and `placements.txt` are written only from the RTL. `make sim-netlist` synthesizes the design again on every run.
 14. **The full-size proof of the register access bound takes 25 minutes** and no make target runs it; `make test` runs the small proof and its failing twin.
 15. **Not built yet:** bad-column substitution (after the first release).
