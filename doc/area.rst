@@ -180,6 +180,27 @@ Registers and data
 
 Data registers carry no reset. Pipeline stages are added only where a timing report names the path.
 
+Carry chains
+------------
+
+nextpnr-ecp5 puts a feed-in CCU2C (two cells) in front of every carry chain whose carry input is connected,
+constant or not, and a feed-out CCU2C behind every chain whose last carry output is connected, loaded or not.
+synth_ecp5 connects both on every chain, so each adder cost four cells more than its width. The flow removes both
+where the logic does not need them:
+
+* Adders with a constant carry-in are mapped by ``flow/cells/carry_map.v``. The low half of the first CCU2C
+  generates the carry: its LUT4 is 0, so the half passes on its LUT2 whatever comes in on the carry wire. At odd
+  widths the LUT2 holds the constant carry-in and the sum moves up by one half, which fills the top half that
+  the standard mapping leaves empty. At even widths with a constant BI the LUT2 forms the carry out of bit 0 from
+  the two operand bits, and bit 0 of the sum becomes a LUT.
+* ``flow/carry_trim.py`` opens, in the JSON netlist, every COUT with no load and the carry-in of every CCU2C whose
+  low half ignores it and whose low sum is not read.
+
+An adder of n bits then costs n cells, or n + 1 at even widths. ``tests/unit/flow/test_carry.py`` proves the
+mapped and trimmed adders, subtracters, counters and comparisons of 5 to 13 bits equal to their RTL with the
+opened carry-ins left free, and shows the proof failing for a wrong generated carry and for a carry-in opened
+while still read.
+
 Floorplan
 ---------
 

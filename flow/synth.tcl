@@ -19,6 +19,7 @@ setattr -set keep 1 {*/c:$driver$local_reset} {*/c:$driver$*start_copy} {*/c:$dr
 setattr -set keep 1 {resampler*/c:$driver$local_*} {resampler*/c:$driver$answer_*_held} {resampler*/c:$driver$*_seen} \
     {resampler*/c:$driver$now_*} {resampler*/c:$driver$head_write} {resampler*/c:$driver$buffer_full}
 
-synth_ecp5 -top line_assembler_top
+synth_ecp5 -top line_assembler_top -run :map_gates
+script flow/map_ecp5.ys
 tee -o $out/synth_stat.txt stat
-write_json $out/line_assembler.json
+write_json $out/line_assembler.synth.json

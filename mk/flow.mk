@@ -25,9 +25,11 @@ lint:
 
 synth: $(FULL_NETLIST)
 
-$(FULL_NETLIST): $(FLOW_RTL) flow/synth.tcl flow/cells/dp16kd_blackbox.sv
+$(FULL_NETLIST): $(FLOW_RTL) flow/synth.tcl flow/map_ecp5.ys flow/cells/carry_map.v flow/carry_trim.py \
+		flow/cells/dp16kd_blackbox.sv
 	mkdir -p $(FULL_BUILD)
 	SYNTH_OUT=$(FULL_BUILD) yosys -m slang -q -l $(FULL_BUILD)/synth.log -c flow/synth.tcl
+	$(PYTHON) flow/carry_trim.py $(FULL_BUILD)/line_assembler.synth.json $@
 	$(PYTHON) flow/utilisation.py $(FULL_BUILD)/synth_stat.txt
 
 pack-quick: $(FULL_NETLIST)
@@ -52,7 +54,7 @@ ooc-core:
 unit-core: unit-buffer unit-tx unit-regbank
 
 flow-check:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/flow/test_flow_scripts.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/flow/test_flow_scripts.py tests/unit/flow/test_carry.py
 
 # Verilator's DFG pass leaves the buffer's ready outputs stale where the testbench reads them, so the
 # buffer testbench is built without it

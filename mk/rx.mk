@@ -68,6 +68,7 @@ unit-rx-planted:
 RX_SEEDS := 1 2 3 4
 
 ooc-rx:
+	rm -rf $(RX_BUILD)/ooc
 	mkdir -p $(RX_BUILD)/ooc
 	$(foreach unit,$(RX_UNITS),$(foreach seed,$(RX_SEEDS),SEED=$(seed) flow/ooc/rx_units.sh $(unit) \
 	    $(RX_BUILD)/ooc/$(unit)_seed$(seed) > $(RX_BUILD)/ooc/$(unit)_seed$(seed).txt 2>&1 &)) wait

@@ -81,6 +81,7 @@ unit-position: | unit-tools
 	  { echo "unit-position failed, see $(POSITION_DIR)/pos_interp_check.log"; exit 1; }
 
 ooc-position:
+	@rm -rf $(POSITION_OOC)
 	@mkdir -p $(POSITION_OOC)
 	$(foreach unit,pos_link pos_interp,$(foreach seed,$(POSITION_SEEDS),SEED=$(seed) flow/ooc/position.sh $(unit) \
 	  $(POSITION_OOC)/$(unit)_seed$(seed) > $(POSITION_OOC)/$(unit)_seed$(seed).txt 2>&1 &)) wait

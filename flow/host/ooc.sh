@@ -12,7 +12,9 @@ for file in rtl/host/host_*.sv; do
     [ "$file" = rtl/host/host_pkg.sv ] || sources+=("$file")
 done
 
-yosys -q -l "$out/yosys.log" -p "read_slang ${sources[*]} --top host_port; synth_ecp5 -top host_port -json $out/host_port.json; tee -o $out/utilisation.txt stat"
+yosys -q -l "$out/yosys.log" -p "read_slang ${sources[*]} --top host_port; synth_ecp5 -top host_port -run :map_gates; script flow/map_ecp5.ys; \
+    write_json $out/host_port.synth.json; tee -o $out/utilisation.txt stat"
+"${PYTHON:-python3}" flow/carry_trim.py "$out/host_port.synth.json" "$out/host_port.json"
 
 # one nextpnr per seed, side by side
 for seed in $seeds; do

@@ -10,7 +10,9 @@ cd "$root"
 sources=(rtl/io/*.sv)
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 
-yosys -m slang -q -l "$out/synth.log" -p "read_slang --empty-blackboxes -v $cells --top ioring_top ${sources[*]}; synth_ecp5 -top ioring_top -json $out/ioring.json"
+yosys -m slang -q -l "$out/synth.log" -p "read_slang --empty-blackboxes -v $cells --top ioring_top ${sources[*]}; synth_ecp5 -top ioring_top -run :map_gates; \
+    script flow/map_ecp5.ys; write_json $out/ioring.synth.json"
+"${PYTHON:-python3}" flow/carry_trim.py "$out/ioring.synth.json" "$out/ioring.json"
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$out/ioring.json" --lpf constr/line_assembler.lpf \
     --freq 250 --seed "$seed" --report "$out/report.json" --write "$out/routed.json" \

@@ -7,6 +7,7 @@ targets = {
     "rx_clk[0]": 167.0,
     "rx_clk[1]": 167.0,
     "pos_clk": 267.0,
+    "eth_rx_clk": 167.0,
 }
 
 for name, mhz in targets.items():

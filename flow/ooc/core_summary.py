@@ -12,6 +12,7 @@ TARGETS = {
     "rx_clk[0]": 167.0,
     "rx_clk[1]": 167.0,
     "pos_clk": 267.0,
+    "eth_rx_clk": 167.0,
 }
 CELLS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 

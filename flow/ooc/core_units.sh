@@ -24,7 +24,9 @@ esac
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 
 yosys -m slang -q -l "$out/synth.log" \
-    -p "read_slang --empty-blackboxes -v $cells -v flow/cells/dp16kd_blackbox.sv --top $unit ${sources[*]}; synth_ecp5 -top $unit -json $out/$unit.json; tee -o $out/synth_stat.txt stat"
+    -p "read_slang --empty-blackboxes -v $cells -v flow/cells/dp16kd_blackbox.sv --top $unit ${sources[*]}; synth_ecp5 -top $unit -run :map_gates; script flow/map_ecp5.ys; \
+        write_json $out/$unit.synth.json; tee -o $out/synth_stat.txt stat"
+"${PYTHON:-python3}" flow/carry_trim.py "$out/$unit.synth.json" "$out/$unit.json"
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer "$placer" \
     --json "$out/$unit.json" --pre-pack flow/ooc/core_clocks.py --seed "$seed" \

@@ -10,7 +10,9 @@ cd "$root"
 sources=(rtl/core/resampler.sv rtl/core/resampler_*.sv)
 
 yosys -m slang -q -l "$out/synth.log" \
-    -p "read_slang -I rtl/core --top resampler ${sources[*]}; synth_ecp5 -top resampler -json $out/resampler.json; tee -o $out/synth_stat.txt stat"
+    -p "read_slang -I rtl/core --top resampler ${sources[*]}; synth_ecp5 -top resampler -run :map_gates; script flow/map_ecp5.ys; \
+        write_json $out/resampler.synth.json; tee -o $out/synth_stat.txt stat"
+"${PYTHON:-python3}" flow/carry_trim.py "$out/resampler.synth.json" "$out/resampler.json"
 
 # a third above the 112.5 MHz proc_clk; a missed target stops nextpnr after the report is written
 rm -f "$out/report.json"

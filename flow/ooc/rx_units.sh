@@ -19,7 +19,9 @@ case "$unit" in
 esac
 
 yosys -m slang -q -l "$out/synth.log" \
-    -p "read_slang --top $unit ${sources[*]}; synth_ecp5 ${SYNTH_OPTIONS:-} -top $unit -json $out/$unit.json; tee -o $out/synth_stat.txt stat"
+    -p "read_slang --top $unit ${sources[*]}; synth_ecp5 -top $unit -run :map_gates; script flow/map_ecp5.ys; \
+        write_json $out/$unit.synth.json; tee -o $out/synth_stat.txt stat"
+"${PYTHON:-python3}" flow/carry_trim.py "$out/$unit.synth.json" "$out/$unit.json"
 
 # a missed target stops nextpnr with an error after it has written the report, so the
 # figures are printed either way and the run still fails

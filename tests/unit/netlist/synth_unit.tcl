@@ -8,7 +8,8 @@ read_slang --keep-hierarchy --empty-blackboxes -v $cells -v flow/cells/dp16kd_bl
     --top $top {*}$::env(UNIT_SOURCES)
 hierarchy -top $top
 
-synth_ecp5 -top $top
+synth_ecp5 -top $top -run :map_gates
+script flow/map_ecp5.ys
 tee -o $::env(UNIT_OUT)/synth_stat.txt stat
 yosys rename $top ${top}_netlist
 write_verilog -noattr $::env(UNIT_OUT)/netlist.v
