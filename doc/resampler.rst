@@ -18,7 +18,7 @@ parts:
 
 The row buffer holds two rows, so the along pass of row r + 1 runs while row r is filtered across. Each pass
 takes two cycles per pixel with two multipliers. The correction and the weight engine have one multiplier each,
-six in all. Five EBRs hold the two history copies, the two halves of the row buffer and the cubic table.
+six in all. Five EBRs hold the two history copies, the two copies of the row buffer and the cubic table.
 
 Rows are kept modulo 1,024 inside the resampler and every row pointer that leaves it is the row modulo 256
 (*Resources and area*, Row tags). Positions are compared as Q10.16 values, so only bits 25 to 0 of
@@ -401,7 +401,7 @@ skipped when their seam belongs to the neighbour.
      - 1
 
 A column in the frame of segment F (own or neighbour) reads its four taps at indices
-m = c + (dx8_F >>> 8) - 1 to m + 3 as two pairs from the even and odd halves of the row buffer, at m + 8. The
+m = c + (dx8_F >>> 8) - 1 to m + 3 as two pairs from the two copies of the row buffer, at m + 8, the first tap of a pair from one copy and the second from the other. The
 pixel nearest a swath edge, or nearest a missing neighbour, is read in place of the neighbour's pixels, and a
 filled owner reads the halo pixel nearest the seam in place of its own. FILL_VALUE replaces every own column of a
 filled row and every column of a missing neighbour. The two multipliers form two products per cycle, and one

@@ -11,7 +11,7 @@ STRIPS = 16
 ebr_rows = {
     "fifo": (22, 0), "history_a": (22, 1), "history_b": (22, 2),
     "weights": (46, 0), "halo": (46, 1),
-    "row_even": (70, 0), "row_odd": (70, 1), "bank0": (70, 2),
+    "row_a": (70, 0), "row_b": (70, 1), "bank0": (70, 2),
     "bank1": (82, 0), "bank2": (82, 1), "bank3": (82, 2),
 }
 # the seam unit's multiplier sits with the across pass, beside the halo stores and weight tables, because in the
@@ -27,8 +27,8 @@ def classify(name, cell_type):
             (r"beamlet\[(\d+)\]\.resampler_b\.history\.copy_a", lambda m: (int(m[1]), "history_a")),
             (r"beamlet\[(\d+)\]\.resampler_b\.history\.copy_b", lambda m: (int(m[1]), "history_b")),
             (r"beamlet\[(\d+)\]\.resampler_b\.weight_table", lambda m: (int(m[1]), "weights")),
-            (r"beamlet\[(\d+)\]\.resampler_b\.row_buffer\.even", lambda m: (int(m[1]), "row_even")),
-            (r"beamlet\[(\d+)\]\.resampler_b\.row_buffer\.odd", lambda m: (int(m[1]), "row_odd")),
+            (r"beamlet\[(\d+)\]\.resampler_b\.row_buffer\.copy_a", lambda m: (int(m[1]), "row_a")),
+            (r"beamlet\[(\d+)\]\.resampler_b\.row_buffer\.copy_b", lambda m: (int(m[1]), "row_b")),
             (r"core\.seam\[(\d+)\]\.halo", lambda m: (int(m[1]), "halo")),
             (r"buffer\.segment\[(\d+)\]\.store\.bank\[(\d)\]", lambda m: (int(m[1]), "bank" + m[2])),
         ]

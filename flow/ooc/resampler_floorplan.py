@@ -4,8 +4,8 @@
 sites = {
     "history.copy_a.0.0": "X31/Y22/EBR0",
     "history.copy_b.0.0": "X33/Y22/EBR1",
-    "row_buffer.even.0.0": "X49/Y22/EBR0",
-    "row_buffer.odd.0.0": "X51/Y22/EBR1",
+    "row_buffer.copy_a.0.0": "X49/Y22/EBR0",
+    "row_buffer.copy_b.0.0": "X51/Y22/EBR1",
 }
 
 for name, bel in sites.items():

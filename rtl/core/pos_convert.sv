@@ -38,8 +38,9 @@ module pos_convert (
   end
 
   logic [6:0]  step;
-  logic [15:0] age;
-  logic [31:0] now;
+  logic [15:0] stamp;
+  logic        stamp_wrapped;
+  logic [15:0] now_high;
   logic [28:0] y_difference;
   logic [24:0] x_difference;
   logic [17:0] multiplicand, multiplier;
@@ -53,8 +54,9 @@ module pos_convert (
     product <= multiplicand * multiplier;
 
     if (sample_read) begin
-      age          <= tbase[15:0] - sample_data[71:56];
-      now          <= tbase;
+      stamp         <= sample_data[71:56];
+      stamp_wrapped <= tbase[15:0] < sample_data[71:56];
+      now_high     <= tbase[31:16];
       y_difference <= {sample_data[51], sample_data[51:24]} - {y_origin[27], y_origin};
       x_difference <= {sample_data[23], sample_data[23:0]} - {x_origin[23], x_origin};
       counter      <= sample_data[55:52];
@@ -69,7 +71,8 @@ module pos_convert (
     // y low, y high, x low, x high through one multiplier
     case (1'b1)
       step[0]: begin
-        t            <= now - 32'(age);
+        // the stamp is the low half of t, and a stamp above the time base borrows from the high half
+        t            <= {now_high - 16'(stamp_wrapped), stamp};
         multiplicand <= {1'b0, y_difference[16:0]};
         multiplier   <= y_scale;
       end

@@ -78,6 +78,15 @@ module pos_interp (
   assign open  = valid_seen & ~chosen & ~query_ready & ~ready_last;
   assign first = open & (~open + 16'd1);
 
+  // stamp of the chosen request, an and-or over the one-hot choice
+  logic [15:0] chosen_stamp;
+
+  always_comb begin
+    chosen_stamp = '0;
+    for (int k = 0; k < 16; k++)
+      chosen_stamp = chosen_stamp | (query_stamp[16*k +: 16] & {16{chosen[k]}});
+  end
+
   always_comb begin
     first_id = '0;
     for (int k = 0; k < 16; k++)
@@ -87,7 +96,7 @@ module pos_interp (
   always_ff @(posedge proc_clk) begin
     chosen_id     <= first_id;
     enqueue_id    <= chosen_id;
-    enqueue_stamp <= query_stamp[16*chosen_id +: 16];
+    enqueue_stamp <= chosen_stamp;
     if (proc_reset) begin
       valid_seen  <= '0;
       ready_last  <= '0;
@@ -241,7 +250,7 @@ module pos_interp (
   // run state
   logic        cur_exists, cur_ended, cur_confirmed, cur_recovering, cur_settles, cur_r0_negative;
   logic [31:0] cur_t_c, cur_t_b, cur_t_z;
-  logic [39:0] cur_y_b, cur_r0, cur_base;
+  logic [39:0] cur_r0, cur_base;
   logic [25:0] cur_x_b;
   logic [40:0] cur_v;
   logic [7:0]  cur_count;
@@ -308,8 +317,10 @@ module pos_interp (
   assign convert_drop = convert_done && !commit_busy && cur_ended && sample_before_loss;
   assign convert_take = fast_commit || start_commit || convert_drop;
 
+  // The commit registers follow the converter until a commit starts and hold while it runs, so their enable
+  // is a register and not the take, which waits for the run state.
   always_ff @(posedge proc_clk) begin
-    if (convert_take) begin
+    if (!commit_busy) begin
       commit_index   <= newest + 8'd1;
       commit_t       <= convert_t;
       commit_y       <= convert_y;
@@ -336,6 +347,7 @@ module pos_interp (
   state_t      state;
   logic [5:0]  step;
   logic [15:0] phase;
+  logic        second_last_step, last_step;
   logic        job_tick, job_residual, parked, wake, finish;
   logic [2:0]  tail;
   logic        tail_finish, tail_tick, tail_invalid;
@@ -542,7 +554,7 @@ module pos_interp (
     if (in_extrap && phase[9]) begin
       residual_subtract <= 1'b0;
       residual_term     <= extrap_term;
-    end else if ((state == ARITH && step == 6'd7) || (state == LOSS && (step == 6'd7 || step == 6'd11))) begin
+    end else if ((state == ARITH && phase[7]) || (state == LOSS && (phase[7] || phase[11]))) begin
       residual_subtract <= !residual_off && !run_negative;
       residual_term     <= (remaining_next[39:0] & {40{!residual_off}}) ^ {40{!residual_off && !run_negative}};
     end
@@ -623,6 +635,8 @@ module pos_interp (
       state            <= IDLE;
       step             <= '0;
       phase             <= 16'd1;
+      second_last_step <= 1'b0;
+      last_step        <= 1'b0;
       commit_step      <= '0;
       commit_busy      <= 1'b0;
       commit_late      <= 1'b0;
@@ -663,6 +677,10 @@ module pos_interp (
       obs_locked   <= 1'b0;
       step         <= step + 6'd1;
       phase        <= phase << 1;
+      // phase[k] is step k below 16, and the last two steps of a loss and of the settling division are
+      // flagged a cycle ahead, so that no step compare reaches the state or the division registers
+      second_last_step <= (state == LOSS && step == 6'd53) || (state == SETTLE && step == 6'd26);
+      last_step        <= second_last_step;
 
       if (cur_exists && !cur_ended && pos_locked)
         cur_confirmed <= 1'b1;
@@ -754,41 +772,42 @@ module pos_interp (
 
         // the window sample, both ends less their residual in a recovering run, then (|dy| << 16) / D
         LOSS: begin
-          if (step == 6'd0) begin
+          if (phase[0]) begin
             operand_span <= span(span_source);
             run_r0       <= cur_r0;
             run_negative <= cur_r0_negative;
-            y_sum        <= cur_y_b;
+            // cur_base is y_b until the loss itself moves it at step 9
+            y_sum        <= cur_base;
           end
-          if (step == 6'd2) begin
+          if (phase[2]) begin
             window_span <= cur_t_b - word_t;
             window_y    <= word_y;
             window_elapsed <= word_t - cur_t_c;
           end
-          if (step == 6'd4)
+          if (phase[4])
             operand_span <= span(span_source);
           if (phase[8] || phase[12])
             answer_y <= placed_y;
-          if (step == 6'd9) begin
+          if (phase[9]) begin
             cur_base <= answer_y;
             y_sum    <= window_y;
           end
-          if (step == 6'd13) begin
+          if (phase[13]) begin
             window_ok <= window_span[31:10] == '0 && window_span[9:0] != '0;
             divisor   <= window_span[9:0];
             window_dy <= {cur_base[39], cur_base} - {answer_y[39], answer_y};
           end
-          if (step == 6'd14) begin
+          if (phase[14]) begin
             window_negative <= window_dy[40];
             window_dy       <= window_dy[40] ? -window_dy : window_dy;
           end
-          if (step == 6'd15) begin
+          if (phase[15]) begin
             loss_remainder <= '0;
             loss_quotient  <= {(window_dy[40:23] != '0) ? 23'h7F_FFFF : window_dy[22:0], 16'd0};
           end
-          if (step == 6'd15)
+          if (phase[15])
             loss_dividing <= 1'b1;
-          if (step == 6'd54)
+          if (second_last_step)
             loss_dividing <= 1'b0;
           if (loss_dividing) begin
             if (loss_trial >= {1'b0, divisor}) begin
@@ -799,7 +818,7 @@ module pos_interp (
               loss_quotient  <= {loss_quotient[37:0], 1'b0};
             end
           end
-          if (step == 6'd55) begin
+          if (last_step) begin
             if (!window_ok)
               cur_v <= '0;
             else
@@ -944,31 +963,31 @@ module pos_interp (
 
         // both entries of the pair, four words, and the pair terms as they arrive
         LOAD: begin
-          if (step == 6'd0) begin
+          if (phase[0]) begin
             verify_at_oldest    <= pair_index == cur_oldest;
             verify_back_left    <= pair_index - cur_oldest;
             verify_forward_left <= top - pair_index - 8'd1;
           end
-          if (step == 6'd3)
+          if (phase[3])
             verify_before_a <= return_before;
-          if (step == 6'd4) begin
+          if (phase[4]) begin
             verify_back  <= verify && verify_before_a && !verify_at_oldest;
             verify_ahead <= verify && !verify_before_a;
             verify_old   <= pair_old || (verify && verify_before_a);
           end
-          if (step == 6'd2) begin
+          if (phase[2]) begin
             pair_t_a <= word_t;
             pair_y_a <= word_y;
             pair_e   <= work_t - word_t;
           end
-          if (step == 6'd3) begin
+          if (phase[3]) begin
             pair_rg           <= read_word[45:25];
             pair_gap_ok       <= read_word[24] && !pair_single;
             pair_x_b          <= word_x;
             fraction_e        <= pair_e[31] ? 6'd0 : pair_e[5:0];
             fraction_saturate <= !pair_e[31] && pair_e[30:6] != '0;
           end
-          if (step == 6'd4) begin
+          if (phase[4]) begin
             pair_t_b     <= word_t;
             pair_dy_wide <= {word_y[39], word_y} - {pair_y_a[39], pair_y_a};
           end
@@ -1001,7 +1020,7 @@ module pos_interp (
         end
 
         ARITH: begin
-          if (step == 6'd0) begin
+          if (phase[0]) begin
             operand_span <= span(span_source);
             pair_dx  <= clamp24({{14{pair_dx_wide[26]}}, pair_dx_wide});
             fraction <= (fraction_saturate || fraction_total[26:20] != '0) ? 16'hFFFF : fraction_total[19:4];
@@ -1011,12 +1030,12 @@ module pos_interp (
 
           // a line without recovery leaves its last three steps to the tail below, so the next job
           // can start while the multiply-accumulate units finish
-          if (step == 6'd1) begin
+          if (phase[1]) begin
             tail_invalid <= !pair_gap_ok || hold_invalid;
             tail_tick    <= job_tick;
             tail_id      <= query_id;
           end
-          if (step == 6'd2 && !recover) begin
+          if (phase[2] && !recover) begin
             tail   <= 3'd1;
             parked <= parked && job_tick;
             state  <= IDLE;
@@ -1033,7 +1052,7 @@ module pos_interp (
         end
 
         EXTRAP: begin
-          if (step == 6'd0 && !job_residual)
+          if (phase[0] && !job_residual)
             operand_span <= span(span_source);
           if (phase[10]) begin
             answer_y       <= placed_y;
@@ -1052,9 +1071,9 @@ module pos_interp (
         end
 
         RESIDUAL: begin
-          if (step == 6'd0)
+          if (phase[0])
             residual <= residual - answer_y;
-          if (step == 6'd1) begin
+          if (phase[1]) begin
             cur_r0_negative <= residual[39];
             cur_r0          <= residual[39] ? -residual : residual;
             step            <= '0;
@@ -1066,25 +1085,25 @@ module pos_interp (
         // ceil((|R0| << 16) / SLEW_RATE), which must fit 24 bits for the run to settle
         SETTLE: begin
           // the first trial is |R0| >> 8 against SLEW_RATE, and a quotient that cannot fit ends the job
-          if (step == 6'd0) begin
+          if (phase[0]) begin
             settle_zero      <= cur_r0 == '0;
             settle_remainder <= {2'b0, cur_r0[39:9]};
             settle_numerator <= {cur_r0[8:0], 15'd0};
             settle_quotient  <= '0;
-          end else if (step == 6'd1) begin
+          end else if (phase[1]) begin
             settle_over      <= !settle_trial[32];
             settle_remainder <= {settle_remainder[31:0], settle_numerator[23]};
             settle_numerator <= {settle_numerator[22:0], 1'b0};
-          end else if (step == 6'd2) begin
+          end else if (phase[2]) begin
             if (settle_zero || settle_over) begin
               cur_settles  <= settle_zero;
               wake         <= 1'b1;
               job_residual <= 1'b0;
               state        <= IDLE;
             end
-          end else if (step == 6'd27) begin
+          end else if (second_last_step) begin
             settle_round <= settle_remainder != '0;
-          end else if (step != 6'd28) begin
+          end else if (!last_step) begin
             settle_remainder <= settle_trial[32] ? {settle_remainder[31:0], settle_numerator[23]} : settle_trial;
             settle_quotient  <= {settle_quotient[22:0], !settle_trial[32]};
             settle_numerator <= {settle_numerator[22:0], 1'b0};
@@ -1129,7 +1148,6 @@ module pos_interp (
       if (commit_step[4]) begin
         newest     <= commit_index;
         cur_t_b    <= commit_t;
-        cur_y_b    <= commit_y;
         cur_base   <= commit_y;
         cur_x_b    <= commit_x;
         cur_count  <= commit_new ? 8'd1 : cur_count + 8'(cur_count != 8'hFF);

@@ -227,32 +227,18 @@ module pos_rx (
   end
 
   // event counters: good samples, bad or missed samples, losses
-  // each advances by one at most per cycle, and the upper half takes a carry that was found
-  // a cycle before, so the 32-bit value changes in one step
-  logic [15:0] count_low [3];
-  logic [15:0] count_high [3];
-  logic [2:0]  count_low_full;
+  logic [31:0] count [3];
 
-  always_ff @(posedge pos_clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (pos_reset) begin
-        count_low[i]      <= '0;
-        count_high[i]     <= '0;
-        count_low_full[i] <= 1'b0;
-      end else begin
-        if (count_event[i]) begin
-          count_low[i] <= count_low[i] + 16'd1;
-          if (count_low_full[i])
-            count_high[i] <= count_high[i] + 16'd1;
-        end
-        count_low_full[i] <= count_event[i] ? count_low[i] == 16'hFFFE : count_low[i] == 16'hFFFF;
-      end
-    end
-  end
+  always_ff @(posedge pos_clk)
+    for (int i = 0; i < 3; i++)
+      if (pos_reset)
+        count[i] <= '0;
+      else if (count_event[i])
+        count[i] <= count[i] + 32'd1;
 
-  assign sample_count = {count_high[0], count_low[0]};
-  assign error_count  = {count_high[1], count_low[1]};
-  assign loss_count   = {count_high[2], count_low[2]};
+  assign sample_count = count[0];
+  assign error_count  = count[1];
+  assign loss_count   = count[2];
 
   // LOCK is the only mode with bit 1 set, so the status crosses from a single flop
   assign locked = mode[1];

@@ -298,10 +298,10 @@ module resampler #(
   logic        copy_write;
   logic [8:0]  copy_write_address;
   logic [9:0]  copy_write_data;
-  logic [7:0]  rowbuf_even_address;
-  logic [7:0]  rowbuf_odd_address;
-  logic [9:0]  rowbuf_even_data;
-  logic [9:0]  rowbuf_odd_data;
+  logic [8:0]  rowbuf_first_address;
+  logic [8:0]  rowbuf_second_address;
+  logic [9:0]  rowbuf_first_data;
+  logic [9:0]  rowbuf_second_data;
 
   resampler_history history (
     .clk            (clk),
@@ -323,14 +323,14 @@ module resampler #(
   );
 
   resampler_row_buffer row_buffer (
-    .clk           (clk),
-    .write         (rowbuf_write),
-    .write_address (rowbuf_write_address),
-    .write_data    (rowbuf_write_data),
-    .even_address  (rowbuf_even_address),
-    .odd_address   (rowbuf_odd_address),
-    .even_data     (rowbuf_even_data),
-    .odd_data      (rowbuf_odd_data)
+    .clk            (clk),
+    .write          (rowbuf_write),
+    .write_address  (rowbuf_write_address),
+    .write_data     (rowbuf_write_data),
+    .first_address  (rowbuf_first_address),
+    .second_address (rowbuf_second_address),
+    .first_data     (rowbuf_first_data),
+    .second_data    (rowbuf_second_data)
   );
 
   // the along pass writes on beat 1, the halo pixels of the owned seams on beat 0
@@ -498,10 +498,10 @@ module resampler #(
     .set_write             (set_write),
     .set_half              (set_half),
     .set_data              (set_data),
-    .rowbuf_even_address   (rowbuf_even_address),
-    .rowbuf_odd_address    (rowbuf_odd_address),
-    .rowbuf_even_data      (rowbuf_even_data),
-    .rowbuf_odd_data       (rowbuf_odd_data),
+    .rowbuf_first_address  (rowbuf_first_address),
+    .rowbuf_second_address (rowbuf_second_address),
+    .rowbuf_first_data     (rowbuf_first_data),
+    .rowbuf_second_data    (rowbuf_second_data),
     .own_write_valid       (own_write_valid),
     .own_write_slot        (own_write_slot),
     .own_write_column      (own_write_column),

@@ -28,10 +28,10 @@ module resampler_across #(
   input  logic        set_half,
   input  logic [27:0] set_data,
 
-  output logic [7:0]  rowbuf_even_address,
-  output logic [7:0]  rowbuf_odd_address,
-  input  logic [9:0]  rowbuf_even_data,
-  input  logic [9:0]  rowbuf_odd_data,
+  output logic [8:0]  rowbuf_first_address,
+  output logic [8:0]  rowbuf_second_address,
+  input  logic [9:0]  rowbuf_first_data,
+  input  logic [9:0]  rowbuf_second_data,
 
   output logic        own_write_valid,
   output logic [5:0]  own_write_slot,
@@ -284,8 +284,7 @@ module resampler_across #(
   logic       own_left;
   logic       own_right;
   logic       pair_apart;
-  logic       first_odd;
-  logic [6:0] even_word;
+  logic [7:0] first_place;
 
   assign repeat_left = INDEX == 0 || (owner_left && !s2_found_left);
   assign repeat_right = INDEX == 15 || (owner_right && !s2_found_right);
@@ -301,27 +300,23 @@ module resampler_across #(
   assign own_right = s2_frame == OWN && repeat_right && above;
   assign pair_apart = !(s2_frame == LEFT && s2_row_fill && (!below || s2_place[2:0] == 3'd7)) && !halo_right
                    && !own_left && !(s2_frame == OWN && repeat_right && (above || s2_place == 8'd135));
-  assign even_word = s2_place[7:1] + 7'(s2_place[0]);
 
-  // two neighbouring places lie in different halves, or are the same place; a pair at an odd place reads
-  // the odd half only, and one at an even place the even half, so the other address is left as it falls
+  // each EBR of the row buffer holds the whole row, the first serving the first tap and the second the next
   always_comb begin
     if (own_left)
-      rowbuf_even_address = {s2_buffer, 7'd4};
+      first_place = 8'd8;
     else if (halo_right)
-      rowbuf_even_address = {s2_buffer, 7'd68};
-    else
-      rowbuf_even_address = {s2_buffer, even_word};
-
-    if (halo_left)
-      rowbuf_odd_address = {s2_buffer, 7'd3};
+      first_place = 8'd136;
+    else if (halo_left)
+      first_place = 8'd7;
     else if (own_right)
-      rowbuf_odd_address = {s2_buffer, 7'd67};
+      first_place = 8'd135;
     else
-      rowbuf_odd_address = {s2_buffer, s2_place[7:1]};
+      first_place = s2_place;
   end
 
-  assign first_odd = halo_left || own_right || (!own_left && !halo_right && s2_place[0]);
+  assign rowbuf_first_address = {s2_buffer, first_place};
+  assign rowbuf_second_address = {s2_buffer, first_place + 8'(pair_apart)};
 
   // stage 3: the row buffer data arrives
   logic        s3_valid;
@@ -331,7 +326,6 @@ module resampler_across #(
   logic        s3_last;
   logic [1:0]  s3_frame;
   logic [6:0]  s3_column;
-  logic        s3_odd [2];
   logic [27:0] s3_weights;
 
   always_ff @(posedge clk) begin
@@ -345,8 +339,6 @@ module resampler_across #(
     s3_last <= s2_last;
     s3_frame <= s2_frame;
     s3_column <= s2_column;
-    s3_odd[0] <= first_odd;
-    s3_odd[1] <= first_odd ^ pair_apart;
     s3_weights <= s2_weights;
   end
 
@@ -364,8 +356,9 @@ module resampler_across #(
   logic [6:0]  s4_column [4];
 
   always_ff @(posedge clk) begin
+    operand_pixel[0] <= rowbuf_first_data;
+    operand_pixel[1] <= rowbuf_second_data;
     for (int e = 0; e < 2; e++) begin
-      operand_pixel[e] <= s3_odd[e] ? rowbuf_odd_data : rowbuf_even_data;
       operand_weight[e] <= $signed(s3_weights[14*e +: 14]);
       product[e] <= operand_weight[e] * $signed({1'b0, operand_pixel[e]});
     end

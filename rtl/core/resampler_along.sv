@@ -69,7 +69,7 @@ module resampler_along #(
   logic [6:0]  column;
   logic        second;
   logic [7:0]  tap_base;
-  logic [3:0]  drain;
+  logic [6:0]  drain;
   logic        normal;
   logic        finished;
 
@@ -93,7 +93,7 @@ module resampler_along #(
       push <= 1'b0;
       done <= 1'b0;
       finished <= 1'b0;
-      drain <= 4'd0;
+      drain <= 7'd0;
     end else begin
       push <= 1'b0;
       done <= 1'b0;
@@ -116,7 +116,7 @@ module resampler_along #(
             push_buffer <= buffer;
             if (row_fill || !link_ok || !history_valid) begin
               state <= DRAIN;
-              drain <= 4'd1;
+              drain <= 7'b1000000;
             end else begin
               state <= RUN;
             end
@@ -131,19 +131,20 @@ module resampler_along #(
               column <= column + 7'd1;
               if (column == 7'd127) begin
                 state <= DRAIN;
-                drain <= 4'd7;
+                drain <= 7'b0000001;
               end
             end
           end
         end
 
         // counted from the last issue, the last pixel and its halo word are written in cycle 6, and the row
-        // buffer is reported complete and next_row moves in cycle 7
+        // buffer is reported complete and next_row moves in cycle 7; drain holds one bit, and the row ends when
+        // that bit reaches bit 6
         DRAIN: begin
-          drain <= drain - 4'd1;
-          if (drain == 4'd1)
+          drain <= drain << 1;
+          if (drain[6])
             done <= 1'b1;
-          if (drain == 4'd1) begin
+          if (drain[6]) begin
             state <= IDLE;
             finished <= 1'b1;
             buffer <= !buffer;
@@ -197,7 +198,8 @@ module resampler_along #(
   // with W1 = 4096 - W0 - W2 - W3 the sum is 4096 t1 + W0 (t0 - t1) + W2 (t2 - t1) + W3 (t3 - t1), so W1 is
   // never formed; multiplier B takes 4096 t1 in the first cycle, and one three-input adder takes the
   // products of both cycles with the rounding constant 2^11
-  // t2 follows t0 in the same register, so one subtractor forms t0 - t1 and then t2 - t1
+  // t2 follows t0 in the same register, so one subtractor forms t0 - t1 and then t2 - t1; t3 is cleared
+  // while t0 and t1 are loaded, so the other forms -t1 for a weight of -4096 and then t3 - t1
   logic [6:0]  stage;
   logic [9:0]  tap_even;
   logic [9:0]  tap_one;
@@ -226,8 +228,11 @@ module resampler_along #(
       tap_one <= history_data_b;
       first_word <= weight_word;
     end
-    if (stage[1]) begin
+    if (stage[0])
+      tap_three <= 10'd0;
+    else if (stage[1])
       tap_three <= history_data_b;
+    if (stage[1]) begin
       inner_weight <= $signed({weight_word[4:0], first_word[17:10]});
       outer_weight <= $signed(weight_word[14:5]);
     end
@@ -235,14 +240,13 @@ module resampler_along #(
 
   always_ff @(posedge clk) begin
     operand_difference[0] <= $signed({1'b0, tap_even}) - $signed({1'b0, tap_one});
+    operand_difference[1] <= $signed({1'b0, tap_three}) - $signed({1'b0, tap_one});
     if (stage[1]) begin
       operand_weight[0] <= 14'($signed(first_word[9:0]));
-      operand_weight[1] <= 14'sd4096;
-      operand_difference[1] <= $signed({1'b0, tap_one});
+      operand_weight[1] <= -14'sd4096;
     end else begin
       operand_weight[0] <= 14'(inner_weight);
       operand_weight[1] <= 14'(outer_weight);
-      operand_difference[1] <= $signed({1'b0, tap_three}) - $signed({1'b0, tap_one});
     end
     for (int e = 0; e < 2; e++)
       product[e] <= operand_weight[e] * operand_difference[e];

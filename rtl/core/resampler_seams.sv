@@ -113,10 +113,11 @@ module resampler_seams (
   assign head_tagged = halo_word[17] && halo_word[15:14] == p_tag[7:6];
 
   // per-side state
+  // the found shift is held for one side only, because S_DECIDE follows that side's own S_WORDS
   logic        early_found [2];
   logic [9:0]  early_shift [2];
   logic        found [2];
-  logic [9:0]  found_shift [2];
+  logic [9:0]  found_shift;
 
   // tap j of seam column k lies k - 4 + offset + j from the seam; own pixels lie at or above zero on the
   // left seam and below zero on the right one
@@ -323,7 +324,7 @@ module resampler_seams (
   logic        wide;
 
   always_ff @(posedge clk) begin
-    shift_difference <= $signed({p_shift[9], p_shift}) - $signed({found_shift[side][9], found_shift[side]});
+    shift_difference <= $signed({p_shift[9], p_shift}) - $signed({found_shift[9], found_shift});
     margin <= $signed({2'b00, seam_dx_limit})
             + (shift_difference[10] ? 12'(shift_difference) : 12'(~shift_difference))
             + 12'(!shift_difference[10]);
@@ -511,7 +512,11 @@ module resampler_seams (
         S_WORDS: begin
           if (step == 4'd2) begin
             found[side] <= head_tagged && !halo_word[16];
-            found_shift[side] <= halo_word[9:0];
+            found_shift <= halo_word[9:0];
+            // a neighbour found only now gives another set in S_DECIDE, and its shift is taken here, as
+            // nothing reads it before then
+            if (head_tagged && !halo_word[16] && !early_found[side])
+              early_shift[side] <= halo_word[9:0];
           end
           if (copy_read)
             copy_issued <= copy_issued + 3'd1;
@@ -526,7 +531,6 @@ module resampler_seams (
         S_DECIDE: begin
           if (found[side] && !early_found[side]) begin
             early_found[side] <= 1'b1;
-            early_shift[side] <= found_shift[side];
             rerun <= 1'b1;
             side <= !owner_left;
             state <= S_SIDE;

@@ -206,6 +206,19 @@ module resampler_sequencer (
   assign remainder_shifted = {remainder, remainder_in};
   assign remainder_less = {1'b0, remainder_shifted} - {2'd0, spacing};
 
+  // the remainder steps in every cycle, as its value matters only from the load at count 30 on, and the
+  // quotient is not cleared, as 16 steps or a saturation replace it; the first step takes distance itself
+  // against d, and a quotient bit there means u0 >= 1
+  always_ff @(posedge clk) begin
+    if (count == 5'd30) begin
+      remainder <= distance[17:1];
+      remainder_in <= distance[0];
+    end else begin
+      remainder <= remainder_less[18] ? remainder_shifted[16:0] : remainder_less[16:0];
+      remainder_in <= 1'b0;
+    end
+  end
+
   logic unused_remainder;
   assign unused_remainder = &{1'b0, remainder_less[17]};
 
@@ -371,31 +384,19 @@ module resampler_sequencer (
                 spacing <= spacing_raw[16:0];
               count <= 5'd30;
             end else if (count == 5'd30) begin
-              // the first step takes distance itself against d, and a quotient bit there means u0 >= 1
-              remainder <= distance[17:1];
-              remainder_in <= distance[0];
-              quotient <= 16'd0;
               count <= 5'd17;
               if (distance_large) begin
                 quotient <= 16'hFFFF;
                 count <= 5'd0;
               end
             end else if (count == 5'd17) begin
-              remainder_in <= 1'b0;
-              remainder <= remainder_shifted[16:0];
               count <= 5'd16;
               if (!remainder_less[18]) begin
                 quotient <= 16'hFFFF;
                 count <= 5'd0;
               end
             end else if (count != 5'd0) begin
-              if (!remainder_less[18]) begin
-                remainder <= remainder_less[16:0];
-                quotient <= {quotient[14:0], 1'b1};
-              end else begin
-                remainder <= remainder_shifted[16:0];
-                quotient <= {quotient[14:0], 1'b0};
-              end
+              quotient <= {quotient[14:0], !remainder_less[18]};
               count <= count_less;
             end else begin
               row_valid <= 1'b1;

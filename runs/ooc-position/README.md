@@ -16,17 +16,19 @@ four seeds, and the cell budget is missed by 1,936 cells.
 
 ## Results
 
+Figures of the fifth round below, with the carry chain flow of *Resources and area* (Carry chains).
+
 | unit | clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|---|
-| pos_link | pos_clk | 267 | 283.8 | 285.1 | 284.7 | 291.5 |
-| pos_link | proc_clk | 150 | 280.5 | 306.9 | 293.1 | 314.8 |
-| pos_interp | proc_clk | 150 | 158.6 | 152.8 | 166.3 | 160.7 |
+| pos_link | pos_clk | 267 | 279.3 | 273.8 | 275.3 | 293.1 |
+| pos_link | proc_clk | 150 | 297.5 | 313.3 | 291.5 | 278.1 |
+| pos_interp | proc_clk | 150 | 175.2 | 162.5 | 165.9 | 168.1 |
 
 | unit | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|
-| pos_link | 811 | 896 | 18 | 0 | 0 |
-| pos_interp | 4,425 | 3,760 | 5 | 3 | 4 |
-| together | 5,236 (budget 3,300) | 4,656 | 23 | 3 (budget 3) | 4 |
+| pos_link | 741 | 893 | 18 | 0 | 0 |
+| pos_interp | 4,117 | 3,710 | 5 | 3 | 4 |
+| together | 4,858 (budget 3,300) | 4,603 | 23 | 3 (budget 3) | 4 |
 
 The figures are the same on every seed. Two block RAMs hold the sample history, 256 entries of 144 bits, and the
 third holds the 64 values of RG[g]. The multipliers are the sample conversion, e RG[g], and the two
@@ -311,6 +313,37 @@ sample conversion was not moved onto a shared multiplier either. pos_convert alo
 which the stamp, gap and origin subtractors (about 170) stay, and the multiply-accumulate units would need two
 more operand sources each and gaps in their schedule for the conversion. A stamp taken from a resampler's own
 register would narrow the query multiplexer, but the port promises the stamp only until `query_ready`.
+
+## Carry chain flow and a fifth round
+
+The carry chain flow alone took pos_link from 811 to 762 cells and pos_interp from 4,425 to 4,234, but pos_interp
+then missed 150 MHz on seed 4 (148.7 MHz), on a path from the converter's done flag through the commit and
+loss decisions into the clock enable of the commit registers (five LUT levels, 5.43 ns of routing). The round
+below fixes it and cuts further, with the cycle behaviour at the ports unchanged.
+
+| step | pos_interp cells | Fmax seeds 1 to 4 (MHz) |
+|---|---|---|
+| carry chain flow | 4,234 | 162.3, 154.8, 164.2, 148.7 |
+| the commit registers follow the converter while no commit runs and hold during one, instead of loading on the take | 4,182 | 146.0, 162.9, 160.8, 164.5 |
+| step compares below 16 read the one-hot phase bits, and the last steps of a loss and of the settling division are flags registered a cycle ahead | 4,197 | 152.2, 157.1, 168.0, 160.6 |
+| a copy of the current base removed, the query stamp taken by an AND-OR over the one-hot choice, the sample time formed with one borrow, plain 32-bit counters in pos_rx | 4,121 | 157.5, 168.1, 161.1, 165.2 |
+| second-last step flag on the step above (final) | 4,117 | 175.2, 162.5, 165.9, 168.1 |
+
+The commit registers are read only during a commit, and a take happens only while no commit runs, so following
+the converter gives the same values. The one-hot stamp choice and the borrow were proved equal to the old forms
+with Yosys `sat`, and the same proof fails on a form with the borrow left out. Planted copies (the commit
+registers always loading, the loss's last-step flag a step early, the settling flag a step early, both magnitude
+choices swapped) each fail the unit testbench.
+
+Magnitudes of the residual and the window taken from two subtractors saved 48 more cells and passed every test,
+but seeds 1 and 2 then missed at 141 to 148 MHz on the multiplier paths, so they were not kept. Writing y into
+the spare bits of the odd history word gave nothing. The worst paths now run through the MULT18X18D blocks,
+which use none of their own registers (3.07 ns inside, 3 to 3.6 ns of routing).
+
+The round found that `guess_high` is 18 bits and wraps for a query 3,277 to 4,095 cycles old, which then starts
+its search from too new an entry and takes more cycles. The answers stay right, and it is listed with the stale
+queries in the README. The unit testbench does not wrap the 16-bit sample stamp against the time base, so the
+borrow rests on the proof, and it does not count past 2^16 in pos_rx.
 
 ## Not checked
 

@@ -1,7 +1,7 @@
 # Resampler, out of context
 
 `make ooc-resampler` synthesizes one resampler (`resampler` and its `resampler_*` parts, INDEX 0) with Yosys
-(`read_slang`, `synth_ecp5`) and places and routes it with nextpnr-ecp5 `--85k --package CABGA756 --speed 8
+(`read_slang`, `synth_ecp5` with the carry chain mapping of `flow/map_ecp5.ys`, then `flow/carry_trim.py`) and places and routes it with nextpnr-ecp5 `--85k --package CABGA756 --speed 8
 --out-of-context --placer static --freq 150`, seeds 1 to 4 side by side. 150 MHz is a third above the
 112.5 MHz proc_clk. `flow/ooc/resampler_floorplan.py` fixes the history and row buffer EBRs in one row, and
 `flow/ooc/resampler_summary.py` prints Fmax and the cell use and fails below 150 MHz or on a report without
@@ -14,44 +14,54 @@ figures. A run takes about three minutes.
 
 ## Results
 
-After the carry chain and select pass below, the resampler uses 2,175 TRELLIS_COMB, misses its budget of 2,000
-by 175 cells and meets 150 MHz on every seed.
+With the carry chain flow of *Resources and area* (Carry chains) and the cuts below, the resampler uses 1,951
+TRELLIS_COMB, within its budget of 2,000, and meets 150 MHz on every seed.
 
 | seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|
-| 1 | 168.6 | 2,175 | 2,119 | 36 | 5 | 6 |
-| 2 | 170.8 | 2,175 | 2,119 | 36 | 5 | 6 |
-| 3 | 171.2 | 2,175 | 2,119 | 36 | 5 | 6 |
-| 4 | 167.5 | 2,175 | 2,119 | 36 | 5 | 6 |
+| 1 | 168.8 | 1,951 | 2,111 | 36 | 5 | 6 |
+| 2 | 172.7 | 1,951 | 2,111 | 36 | 5 | 6 |
+| 3 | 169.0 | 1,951 | 2,111 | 36 | 5 | 6 |
+| 4 | 167.6 | 1,951 | 2,111 | 36 | 5 | 6 |
 
-```
-Info: Max frequency for clock 'clk': 168.58 MHz (PASS at 150.00 MHz)
-Info: 3.46 ns logic, 2.47 ns routing
-```
+The worst path runs on seed 1 from the seam unit's multiplier operand, on seed 2 from an operand pixel of the
+across pass, on seed 3 from the line spacing into the divider's carry chain, and on seed 4 from the history
+block RAM's unregistered output (4.26 ns) into a tap register.
 
-On seed 1 the worst path runs from the seam unit's multiplier operand through its multiplier, on seed 2 from the
-divider's step count to the clock enable of the row target, on seed 3 from an operand pixel of the across pass
-through its multiplier, and on seed 4 from line k's position into the line spacing subtraction of the divider.
-TRELLIS_COMB counts LUT4 and carry cells and the LUTs that hold distributed RAM. Yosys gives 1,267 LUT4, 263
-CCU2C in 41 chains and 36 TRELLIS_DPR16X4. nextpnr counts each CCU2C as two cells and each TRELLIS_DPR16X4 as
-six (four RAM LUTs and two under the write port), and adds four cells to every carry chain and two constant
-drivers, so 1,267 + 526 + 216 + 164 + 2 = 2,175.
+## Carry chain flow and the last cuts
 
-Yosys counts per part, each part synthesized alone (INDEX 0). The last column is LUT4 + 2 CCU2C + 4 per chain
-+ 6 per TRELLIS_DPR16X4, which is how nextpnr counts them, and the parts do not add up to the whole, because
-the top level holds the protection floor and the flattened design is mapped in one piece.
+The flow now maps adders with a constant carry-in so that their first CCU2C generates the carry, and opens
+unused carry pins, so nextpnr adds no feed-in or feed-out cells. On the sources of the previous pass that alone
+took the resampler from 2,175 to 2,027 TRELLIS_COMB, and Fmax on seeds 1 to 4 from 167.5 to 171.2 MHz to 170.6 to
+175.6 MHz. The cuts that followed keep every cycle at the resampler's ports. The rows are cumulative, seed 1.
 
-| part | LUT4 | CCU2C (chains) | TRELLIS_FF | other | TRELLIS_COMB |
-|---|---|---|---|---|---|
-| line intake | 127 | 39 (7) | 309 | 10 TRELLIS_DPR16X4 (line table), 1 multiplier | 293 |
-| row sequencer | 279 | 75 (11) | 328 | | 473 |
-| along pass | 171 | 41 (6) | 323 | 2 multipliers | 277 |
-| seam unit and weight engine | 360 | 63 (10) | 507 | 1 multiplier | 526 |
-| across pass | 375 | 45 (7) | 540 | 26 TRELLIS_DPR16X4 (21 weight sets, 5 write queue), 2 multipliers | 649 |
+| step | TRELLIS_COMB | Fmax (MHz) |
+|---|---|---|
+| carry chain flow | 2,027 | 173.8 |
+| the divider's quotient is a plain shift register, no longer cleared, since 16 shifts or a saturation replace it | 2,025 | 172.5 |
+| along pass: t3 is cleared while t0 and t1 load (weight -4096 times 0 - t1), so the select before the second subtractor goes | 1,994 | 165.2 |
+| divider remainder updated every cycle and loaded at count 30 | 1,993 | 170.0 |
+| one found-shift register for both sides, since the decision follows that side's own words | 1,989 | 173.8 |
+| along drain counter as a one-hot shift | 1,981 | 169.6 |
+| both row buffer block RAMs hold the whole row and each gives one tap of a pair, which removes the 20-LUT pixel select and the parity addressing (still five DP16KD) | 1,962 | 162.9 |
+| the early shift is taken in the word state, which removes its load select | 1,951 | 168.8 |
 
-The same parts before the pass counted 288, 523, 323, 577 and 686.
+These did not pay and were not kept: three weight banks with kept, zero-gated selects (2,028 to 2,031 against
+1,994, ABC added constant LUTs), a one-hot divider step vector (2,009 against 1,973), the pixel clamp and
+FILL_VALUE in one register (+4 on the final sources, and it takes FILL_VALUE a cycle earlier), and FILL_VALUE
+wired straight to the across pass (+9). The final netlist still holds 31 constant LUT4 (ABC's LUT5 with a
+constant half) and pass-through LUTs in front of PFUMX, and the across pass's weight select takes 121 LUT4 for
+28 bits.
 
-## Carry chains and selects
+The unit cases (13), the specification cases (5), the planted faults of both (13 and 8, each caught) and the 33
+top-level cases pass on the final sources.
+
+## Earlier pass, before the carry chain flow
+
+The pass below took the resampler from 2,450 to 2,175 cells under the standard carry mapping, where every
+chain carried four feed cells.
+
+### Carry chains and selects
 
 The pass started from 2,450 TRELLIS_COMB, 2,137 flip-flops and 165.5 MHz on seed 1 (the sources before it,
 run again). *Weight sets in distributed RAM* below gives 2,455 and 2,033 flip-flops, from before the local
