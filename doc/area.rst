@@ -201,6 +201,16 @@ mapped and trimmed adders, subtracters, counters and comparisons of 5 to 13 bits
 opened carry-ins left free, and shows the proof failing for a wrong generated carry and for a carry-in opened
 while still read.
 
+Flip-flop control sets
+----------------------
+
+nextpnr places the eight flip-flops of a tile on one clock and one LSR net. A synchronous set or reset that
+drives only a few flip-flops therefore needs tiles of its own, and in the full die the placer found them only far
+away: 399 flip-flops had an LSR net of their own, and some sat more than 100 tiles from their logic, on the
+worst paths of the receive, transmit and host clocks. ``flow/map_ecp5.ys`` runs synth_ecp5's flip-flop mapping
+with ``-minsrst 8``, so a synchronous set or reset shared by fewer than eight flip-flops goes into the D logic.
+That cost 281 cells on the whole design and cut the control sets from 1,176 to 483 (``runs/full-fourth``).
+
 Floorplan
 ---------
 
@@ -225,7 +235,7 @@ multipliers are placed freely.
    * - multipliers, Y58
      - across pass (two), seam unit
    * - block RAM, Y70
-     - both row buffer halves, bank 0 of swath buffer segment b
+     - both row buffer copies, bank 0 of swath buffer segment b
    * - block RAM, Y82
      - banks 1 to 3 of swath buffer segment b
 

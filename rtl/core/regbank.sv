@@ -425,6 +425,45 @@ module regbank #(
       local_data = page_copy[1];
   end
 
+  // write selects
+  // The settings decode is registered, so that a write lands in READ, the cycle of reg_ready, and the select
+  // can sit between the decode and a shadow that the placer puts near its users.
+  logic [15:0] stagger_select;
+  logic [15:0] offset_select;
+  logic [15:0] gain_select;
+  logic [17:0] delay_select;
+  logic [9:0]  setting_select;
+  logic [31:0] late_data;
+  logic [5:0]  late_stagger;
+  logic [9:0]  late_slope;
+
+  always_ff @(posedge proc_clk) begin
+    late_data <= write_data;
+    late_stagger <= (write_data > 32'd48) ? 6'd48 : write_data[5:0];
+    late_slope <= (write_data > 32'd516) ? 10'd516 : write_data[9:0];
+  end
+
+  always_ff @(posedge proc_clk or posedge proc_reset) begin
+    if (proc_reset) begin
+      stagger_select <= 16'd0;
+      offset_select <= 16'd0;
+      gain_select <= 16'd0;
+      delay_select <= 18'd0;
+      setting_select <= 10'd0;
+    end else begin
+      for (int b = 0; b < 16; b++) begin
+        stagger_select[b] <= local_write && address == 12'h020 + 12'(b);
+        offset_select[b] <= local_write && address == 12'h030 + 12'(b);
+        gain_select[b] <= local_write && address == 12'h040 + 12'(b);
+      end
+      for (int i = 0; i < 18; i++)
+        delay_select[i] <= local_write && delay_hit && delay_index == 5'(i);
+      setting_select[0] <= local_write && address == 12'h004;
+      for (int i = 1; i < 10; i++)
+        setting_select[i] <= local_write && address == 12'h007 + 12'(i);
+    end
+  end
+
   // writes
   always_ff @(posedge proc_clk or posedge proc_reset) begin
     if (proc_reset) begin
@@ -445,6 +484,45 @@ module regbank #(
       end
       for (int i = 0; i < 18; i++)
         delay[i] <= 7'd0;
+    end else begin
+      if (setting_select[0])
+        shadow_swath_rows <= late_data[23:0];
+      if (setting_select[1])
+        shadow_y_origin <= late_data[27:0];
+      if (setting_select[2])
+        shadow_y_scale <= late_data[17:0];
+      if (setting_select[3])
+        shadow_x_origin <= late_data[23:0];
+      if (setting_select[4])
+        shadow_x_scale <= late_data[17:0];
+      if (setting_select[5])
+        shadow_pos_latency <= late_data[15:0];
+      if (setting_select[6])
+        shadow_seam_dx_limit <= late_data[9:0];
+      if (setting_select[7])
+        shadow_fill_value <= late_data[7:0];
+      if (setting_select[8])
+        shadow_pixel_slope <= late_slope;
+      if (setting_select[9])
+        shadow_slew_rate <= late_data;
+      for (int b = 0; b < 16; b++) begin
+        if (stagger_select[b])
+          shadow_stagger[b] <= late_stagger;
+        if (offset_select[b])
+          shadow_offset[b] <= late_data[9:0];
+        if (gain_select[b])
+          shadow_gain[b] <= late_data[15:0];
+      end
+      for (int i = 0; i < 18; i++)
+        if (delay_select[i])
+          delay[i] <= late_data[6:0];
+    end
+  end
+
+  // host addresses and soft reset levels, written in DECODE because the host port and the reset timing count
+  // from that cycle
+  always_ff @(posedge proc_clk or posedge proc_reset) begin
+    if (proc_reset) begin
       reset_request <= 6'd0;
       own_mac <= OWN_MAC;
       own_ip <= OWN_IP;
@@ -455,17 +533,7 @@ module regbank #(
       host_changed <= 1'b0;
       if (local_write) begin
         case (address)
-          12'h004: shadow_swath_rows <= write_data[23:0];
           12'h006: reset_request <= write_data[5:0];
-          12'h008: shadow_y_origin <= write_data[27:0];
-          12'h009: shadow_y_scale <= write_data[17:0];
-          12'h00A: shadow_x_origin <= write_data[23:0];
-          12'h00B: shadow_x_scale <= write_data[17:0];
-          12'h00C: shadow_pos_latency <= write_data[15:0];
-          12'h00D: shadow_seam_dx_limit <= write_data[9:0];
-          12'h00E: shadow_fill_value <= write_data[7:0];
-          12'h00F: shadow_pixel_slope <= (write_data > 32'd516) ? 10'd516 : write_data[9:0];
-          12'h010: shadow_slew_rate <= write_data;
           12'h100: own_mac[47:32] <= write_data[15:0];
           12'h101: own_mac[31:0] <= write_data;
           12'h102: own_ip <= write_data;
@@ -481,16 +549,7 @@ module regbank #(
             host_mac[31:0] <= write_data;
             host_changed <= 1'b1;
           end
-          default: begin
-            if (address[11:4] == 8'h02)
-              shadow_stagger[address[3:0]] <= (write_data > 32'd48) ? 6'd48 : write_data[5:0];
-            else if (address[11:4] == 8'h03)
-              shadow_offset[address[3:0]] <= write_data[9:0];
-            else if (address[11:4] == 8'h04)
-              shadow_gain[address[3:0]] <= write_data[15:0];
-            else if (delay_hit)
-              delay[delay_index] <= write_data[6:0];
-          end
+          default: ;
         endcase
       end
     end

@@ -33,9 +33,12 @@ def synthesize(tmp_path, width, carry_map=MAP, mapped=True):
     """The flow's mapping of adders.v at one width; without `mapped`, synth_ecp5's standard mapping alone."""
     out = tmp_path / f"adders{width}.json"
     if mapped:
-        mapping = f"synth_ecp5 -top adders -run :map_gates; techmap -map {carry_map}; synth_ecp5 -run map_gates:"
+        # the flow's own script, with the carry map swapped for a planted one where asked
         flow_script = (ROOT / "flow/map_ecp5.ys").read_text()
-        assert "techmap -map flow/cells/carry_map.v" in flow_script and "synth_ecp5 -run map_gates:" in flow_script
+        assert "techmap -map flow/cells/carry_map.v" in flow_script
+        script_path = tmp_path / f"map_ecp5_{width}.ys"
+        script_path.write_text(flow_script.replace("flow/cells/carry_map.v", str(carry_map)))
+        mapping = f"synth_ecp5 -top adders -run :map_gates; script {script_path}"
     else:
         mapping = "synth_ecp5 -top adders"
     script = f"read_verilog {ADDERS}; chparam -set W {width} adders; {mapping}; write_json {out}"
