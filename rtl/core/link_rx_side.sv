@@ -82,7 +82,7 @@ module link_rx_side (
 
     assign counts[b][19:16] = offset;
 
-    async_fifo #(.WIDTH(18), .DEPTH(1024)) line_fifo (
+    async_fifo #(.WIDTH(18), .DEPTH(1024), .OUTPUT_STAGE(1'b1)) line_fifo (
       .wr_clk   (rx_clk),
       .wr_rst   (rx_reset),
       .wr_en    (fifo_write),

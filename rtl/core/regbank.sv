@@ -92,6 +92,7 @@ module regbank #(
   logic        address_write;
   // CONTROL is decoded as the request is taken, because the swath pulses that follow it fan out over the die
   logic        control_hit;
+  logic [7:0]  early_hit;
   logic [11:0] address;
   logic [31:0] write_data;
 
@@ -262,6 +263,8 @@ module regbank #(
       address <= reg_addr;
       write_data <= reg_wdata;
       control_hit <= reg_addr == 12'h001;
+      early_hit <= {reg_addr == 12'h105, reg_addr == 12'h104, reg_addr == 12'h103, reg_addr == 12'h102,
+                    reg_addr == 12'h101, reg_addr == 12'h100, reg_addr == 12'h006, reg_addr == 12'h003};
     end
   end
 
@@ -530,28 +533,21 @@ module regbank #(
       host_mac <= HOST_MAC;
       host_changed <= 1'b0;
     end else begin
-      host_changed <= 1'b0;
-      if (local_write) begin
-        case (address)
-          12'h006: reset_request <= write_data[5:0];
-          12'h100: own_mac[47:32] <= write_data[15:0];
-          12'h101: own_mac[31:0] <= write_data;
-          12'h102: own_ip <= write_data;
-          12'h103: begin
-            host_ip <= write_data;
-            host_changed <= 1'b1;
-          end
-          12'h104: begin
-            host_mac[47:32] <= write_data[15:0];
-            host_changed <= 1'b1;
-          end
-          12'h105: begin
-            host_mac[31:0] <= write_data;
-            host_changed <= 1'b1;
-          end
-          default: ;
-        endcase
-      end
+      if (local_write && early_hit[1])
+        reset_request <= write_data[5:0];
+      if (local_write && early_hit[2])
+        own_mac[47:32] <= write_data[15:0];
+      if (local_write && early_hit[3])
+        own_mac[31:0] <= write_data;
+      if (local_write && early_hit[4])
+        own_ip <= write_data;
+      if (local_write && early_hit[5])
+        host_ip <= write_data;
+      if (local_write && early_hit[6])
+        host_mac[47:32] <= write_data[15:0];
+      if (local_write && early_hit[7])
+        host_mac[31:0] <= write_data;
+      host_changed <= local_write && early_hit[7:5] != 3'd0;
     end
   end
 
@@ -563,7 +559,7 @@ module regbank #(
   initial proc_reset_count = 5'd0;
 
   always_ff @(posedge proc_clk) begin
-    if (local_write && address == 12'h006 && write_data[6] && proc_reset_count == 5'd0)
+    if (local_write && early_hit[1] && write_data[6] && proc_reset_count == 5'd0)
       proc_reset_count <= 5'd19;
     else if (proc_reset_count != 5'd0)
       proc_reset_count <= proc_reset_count - 5'd1;
@@ -571,9 +567,14 @@ module regbank #(
 
   assign soft_reset = {proc_reset_count != 5'd0 && proc_reset_count <= 5'd16, reset_request};
 
-  for (genvar i = 0; i < 18; i++) begin : delay_out
-    assign delay_tap[7*i +: 7] = delay[i];
-  end
+  // The taps leave through a register of their own, which the placer puts near the pins, so that the
+  // registers that the read choice takes stay near the bank.
+  always_ff @(posedge proc_clk or posedge proc_reset)
+    if (proc_reset)
+      delay_tap <= '0;
+    else
+      for (int i = 0; i < 18; i++)
+        delay_tap[7*i +: 7] <= delay[i];
 
   // swath control
   // a start waits until run has been low for 16 cycles, so each transmit side sees the low level
@@ -677,7 +678,7 @@ module regbank #(
       errors <= 4'd0;
       stall_count <= 32'd0;
     end else begin
-      if (local_write && address == 12'h003)
+      if (local_write && early_hit[0])
         errors <= errors & ~write_data[3:0];
       if (buffer_full != 16'd0)
         errors[0] <= 1'b1;

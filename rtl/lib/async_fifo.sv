@@ -2,6 +2,7 @@ module async_fifo #(
   parameter int WIDTH  = 8,
   parameter int DEPTH  = 16,
   parameter int STAGES = 2,
+  parameter bit OUTPUT_STAGE = 1'b0,
   localparam int ADDRESS_WIDTH = $clog2(DEPTH)
 ) (
   input  logic                   wr_clk,
@@ -148,7 +149,10 @@ module async_fifo #(
 
   // as on the write side, a new word shows a cycle after its pointer is seen
   logic fetch_step;
-  assign fetch_step = word_waiting && (!head_valid || rd_en);
+  logic staged_valid;
+  logic advance;
+
+  assign fetch_step = word_waiting && (OUTPUT_STAGE ? !staged_valid || advance : !head_valid || rd_en);
 
   always_ff @(posedge rd_clk)
     if (rd_clear) begin
@@ -161,7 +165,7 @@ module async_fifo #(
 
   assign stored   = write_count_seen - fetch_count;
   assign rd_empty = rd_clear || !head_valid;
-  assign rd_level = rd_clear ? '0 : stored + pointer_t'(head_valid);
+  assign rd_level = rd_clear ? '0 : stored + pointer_t'(head_valid) + pointer_t'(staged_valid);
   assign take     = rd_en && !rd_empty;
   assign fetch    = fetch_step && !rd_clear;
 
@@ -183,16 +187,51 @@ module async_fifo #(
         read_gray <= fetch_count_gray;
     end
 
-  always_ff @(posedge rd_clk)
-    if (fetch)
-      rd_data <= memory[fetch_count[ADDRESS_WIDTH-1:0]];
+  // With OUTPUT_STAGE a block RAM's word waits in a register before it becomes the head, because the RAM's
+  // output comes 4.3 ns after the clock and the reader decides on the head in the same cycle.
+  if (OUTPUT_STAGE) begin : staged
+    logic [WIDTH-1:0] staged_data;
 
-  always_ff @(posedge rd_clk)
-    if (rd_clear)
-      head_valid <= 1'b0;
-    else if (fetch)
-      head_valid <= 1'b1;
-    else if (take)
-      head_valid <= 1'b0;
+    assign advance = staged_valid && (!head_valid || rd_en);
+
+    always_ff @(posedge rd_clk)
+      if (fetch)
+        staged_data <= memory[fetch_count[ADDRESS_WIDTH-1:0]];
+
+    always_ff @(posedge rd_clk)
+      if (advance)
+        rd_data <= staged_data;
+
+    always_ff @(posedge rd_clk)
+      if (rd_clear)
+        staged_valid <= 1'b0;
+      else if (fetch)
+        staged_valid <= 1'b1;
+      else if (advance)
+        staged_valid <= 1'b0;
+
+    always_ff @(posedge rd_clk)
+      if (rd_clear)
+        head_valid <= 1'b0;
+      else if (advance)
+        head_valid <= 1'b1;
+      else if (take)
+        head_valid <= 1'b0;
+  end else begin : direct
+    assign staged_valid = 1'b0;
+    assign advance = 1'b0;
+
+    always_ff @(posedge rd_clk)
+      if (fetch)
+        rd_data <= memory[fetch_count[ADDRESS_WIDTH-1:0]];
+
+    always_ff @(posedge rd_clk)
+      if (rd_clear)
+        head_valid <= 1'b0;
+      else if (fetch)
+        head_valid <= 1'b1;
+      else if (take)
+        head_valid <= 1'b0;
+  end
 
 endmodule

@@ -4,6 +4,11 @@ module tb_async_fifo;
 
   localparam int WIDTH = 32;
   localparam int DEPTH = 16;
+`ifdef FIFO_OUTPUT_STAGE
+  localparam bit OUTPUT_STAGE = 1'b1;
+`else
+  localparam bit OUTPUT_STAGE = 1'b0;
+`endif
 
   `include "scoreboard.svh"
 
@@ -24,7 +29,7 @@ module tb_async_fifo;
   logic [WIDTH-1:0]         wr_data, rd_data;
   logic [$clog2(DEPTH):0]   wr_level, rd_level;
 
-  async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) dut (.*);
+  async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OUTPUT_STAGE(OUTPUT_STAGE)) dut (.*);
 
   // traffic
   int write_percent = 70;
@@ -71,7 +76,7 @@ module tb_async_fifo;
       reads++;
       reads_since_mark++;
     end
-    if (rd_level > DEPTH + 1)
+    if (rd_level > DEPTH + 1 + OUTPUT_STAGE)
       level_errors++;
     if (!rd_rst && ($isunknown(rd_empty) || $isunknown(rd_level)))
       unknown_errors++;
