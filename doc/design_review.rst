@@ -238,3 +238,18 @@ redesign had been built.
      - The register bank chose LINK_STATUS bit 2 from flags of all sixteen resamplers, and decoded CONTROL before the next values of the swath pulses that go to all sixteen, in the cycle of use, over paths of 12 to 13 ns.
      - The recovering flags are registered and the bit chosen a cycle ahead; CONTROL is decoded as a request is taken. The stall counter still adds the buffer-full flags in the cycle they arrive, because registering them first made synthesis map the core into 1,600 more LUT4.
      - register bank unit test, full-size runs
+   * - B6
+     - serious
+     - nextpnr adds a feed-in CCU2C in front of every carry chain whose carry input is connected and a feed-out behind every chain whose last carry output is connected, and synth_ecp5 connects both. Netlist N held 1,067 chains, 1,047 with a constant carry-in and 919 with an unread carry out: about 4,000 cells, and the whole design did not fit 56,000.
+     - Adders with a constant carry-in are mapped with a generating low half, and the flow opens carry pins that no logic reads (*Resources and area*, Carry chains).
+     - proof of the mapping against the RTL with each planted fault failing (``make flow-check``), full-size record of the fourth round
+   * - B7
+     - serious
+     - 399 flip-flops had a synchronous reset net of their own. nextpnr gives the flip-flops of a tile one LSR net, so these needed empty tiles, which the legaliser found up to 100 tiles from their logic, and receive, transmit and host paths of 8 to 10 ns ended at them.
+     - Synchronous resets shared by fewer than eight flip-flops go into the D logic (*Resources and area*, Flip-flop control sets).
+     - full-size record of the fourth round (control sets 1,176 to 483, flip-flops over 70 tiles from their driver 70 to 22)
+   * - B8
+     - minor
+     - A line FIFO's block RAM output, 4.3 ns after the clock, went through the resampler's header decision back into the FIFO's fetch logic in one proc_clk cycle (11.2 ns on a full-size seed).
+     - The FIFO holds the word in an output stage before it becomes the head.
+     - FIFO testbench in both forms, with a planted fault in the stage; full-size record of the fourth round

@@ -502,7 +502,7 @@ once when line h + 2 arrives, and rows after them are computed as their lines ar
 Resources and timing
 --------------------
 
-Out of context the resampler uses 2,175 TRELLIS_COMB, 2,119 flip-flops, five EBRs, 36 distributed RAM cells
-and six multipliers, and closes at 150 MHz on four seeds. This misses the budget of 2,000 TRELLIS_COMB in
-*Resources and area*. The figures, their breakdown per part and the cause are in the run record of the
-out-of-context runs.
+Out of context the resampler uses 1,966 TRELLIS_COMB, 2,111 flip-flops, five EBRs, 36 distributed RAM cells
+and six multipliers, and closes at 150 MHz on four seeds (157.0 to 171.3 MHz), within the budget of 2,000
+TRELLIS_COMB in *Resources and area*. The figures, their breakdown per part and the cuts that reached them are
+in the run record of the out-of-context runs.

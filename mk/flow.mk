@@ -1,7 +1,7 @@
 FULL_BUILD := $(BUILD)/full
 CORE_BUILD := $(BUILD)/core
-# the first seed is the committed one; seeds 1 and 4 leave router2 short of convergence on this netlist
-FULL_SEEDS := 2 3 5 6
+# the first seed is the committed one; seed 3 leaves router2 diverging on this netlist
+FULL_SEEDS := 1 2 4 5 6
 # release stops a seed on a missed clock; quick routes it anyway and writes its picture and bitstream
 FULL_MODE ?= release
 FULL_NETLIST := $(FULL_BUILD)/line_assembler.json
@@ -35,13 +35,13 @@ $(FULL_NETLIST): $(FLOW_RTL) flow/synth.tcl flow/map_ecp5.ys flow/cells/carry_ma
 pack-quick: $(FULL_NETLIST)
 	flow/pnr.sh quick 1 $(FULL_NETLIST) $(FULL_BUILD)/quick
 
-# the four runs go side by side because nextpnr uses one core
+# the runs go side by side because nextpnr uses one core
 full: $(FULL_NETLIST)
 	for seed in $(FULL_SEEDS); do \
 		flow/pnr.sh $(FULL_MODE) $$seed $(FULL_NETLIST) $(FULL_BUILD)/seed$$seed > $(FULL_BUILD)/seed$$seed.out 2>&1 & \
 	done; wait
 	$(PYTHON) flow/timing_table.py --committed $(FULL_BUILD)/seed$(firstword $(FULL_SEEDS)) \
-		--table $(FULL_BUILD)/timing.txt $(foreach seed,$(wordlist 2,4,$(FULL_SEEDS)),$(FULL_BUILD)/seed$(seed))
+		--table $(FULL_BUILD)/timing.txt $(foreach seed,$(wordlist 2,$(words $(FULL_SEEDS)),$(FULL_SEEDS)),$(FULL_BUILD)/seed$(seed))
 
 ooc-core:
 	mkdir -p $(CORE_BUILD)

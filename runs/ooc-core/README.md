@@ -9,16 +9,32 @@ unknown clock or a missing report. The run passes as it stands.
 
 ## Results (seed 1)
 
+Commit f36731b, with the carry chain flow and `dfflegalize -minsrst 8` of *Resources and area* (Carry chains,
+Flip-flop control sets). The register bank no longer has an rx_clk domain; it now also meets eth_rx_clk, the
+clock of the host port's copies of its addresses.
+
 | unit | clock | target | MHz |
 |---|---|---|---|
-| lane_framer | clk | 167 | 304.2 |
-| tx_side (8 framers) | clk | 167 | 238.4 |
-| swath_buffer | proc_clk | 150 | 166.6 |
-| swath_buffer | tx_clk[0], tx_clk[1] | 167 | 178.3, 192.2 |
-| regbank | proc_clk | 150 | 153.7 |
-| regbank | rx_clk[0], rx_clk[1] | 167 | 260.1, 278.2 |
-| regbank | tx_clk[0], tx_clk[1] | 167 | 267.0, 265.2 |
-| regbank | pos_clk | 267 | 269.0 |
+| lane_framer | clk | 167 | 348.4 |
+| tx_side (8 framers) | clk | 167 | 234.5 |
+| swath_buffer | proc_clk | 150 | 191.2 |
+| swath_buffer | tx_clk[0], tx_clk[1] | 167 | 201.1, 188.5 |
+| regbank | proc_clk | 150 | 162.8 |
+| regbank | tx_clk[0], tx_clk[1] | 167 | 280.4, 300.6 |
+| regbank | pos_clk | 267 | 358.8 |
+| regbank | eth_rx_clk | 167 | 296.8 |
+
+| unit | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|
+| lane_framer | 79 | 36 | 0 | 0 |
+| tx_side | 721 | 505 | 0 | 0 |
+| swath_buffer | 4,180 | 2,222 | 224 | 64 |
+| regbank | 1,873 | 2,891 | 0 | 0 |
+
+The register bus budget of 2,200 TRELLIS_COMB covers the register bank and the counter unit: 1,873 + 422
+(`runs/ooc-rx`) = 2,295, 95 over. The swath buffer and both transmit sides (1,442) are within their budgets.
+
+The figures of the first unit record, before the area redesign:
 
 | unit | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
 |---|---|---|---|---|
@@ -28,11 +44,11 @@ unknown clock or a missing report. The run passes as it stands.
 | regbank | 2,865 | 3,294 | 0 | 0 |
 
 The swath buffer is placed by HeAP. The static placer left its RAM overlap at 25 % for over 26,000 iterations
-and was stopped, and the same happens to the whole design (see the full-design record).
+and was stopped. The whole design has the same fault without its floorplan (`runs/full-third`).
 
 ## First runs and fixes
 
-| unit | clock | first run | now |
+| unit | clock | first run | after these fixes |
 |---|---|---|---|
 | lane_framer | clk | 157.5 | 304.2 |
 | tx_side | clk | 162.3 | 238.4 |

@@ -77,9 +77,26 @@ Info: 	        TRELLIS_COMB:    3568/  83640     4%
 The DELAYG cells that now delay the RGMII receive inputs sit in `rgmii_io`, outside this run. They are checked in
 the I/O ring run (`runs/ioring-host`).
 
+## Run at commit f36731b
+
+`make ooc-host` again with the carry chain flow and `dfflegalize -minsrst 8` of *Resources and area*. nextpnr packs
+3,423 TRELLIS_COMB, 2,943 TRELLIS_FF, 5 TRELLIS_RAMW and 2 DP16KD, within the port's 3,600. Seed 4 misses
+eth_rx_clk by 0.6 MHz, and the run fails on it:
+
+| seed | eth_rx_clk MHz (achieved / constraint) | eth_tx_clk MHz (achieved / constraint) | proc_clk MHz (achieved / constraint) |
+|---|---|---|---|
+| 1 | 176.7 / 167.0 met | 185.0 / 167.0 met | 233.6 / 150.0 met |
+| 2 | 178.8 / 167.0 met | 185.4 / 167.0 met | 210.8 / 150.0 met |
+| 3 | 185.4 / 167.0 met | 187.9 / 167.0 met | 229.7 / 150.0 met |
+| 4 | 166.4 / 167.0 MISSED | 180.1 / 167.0 met | 214.3 / 150.0 met |
+
+The missing path runs from the received UDP length register through three chained carry chains of the receive
+filter's length checks (`rx_filter.j_udp_length`) into a flip-flop, 2.2 ns of it in carry logic. The largest
+crossing delay over the seeds is 1.88 ns (proc_clk to eth_tx_clk).
+
 ## Not checked
 
 The run has no I/O placement, so the RGMII pad timing and the routing to the pins of banks 0 and 1 are not in it.
-The port has not been placed and routed inside the full design, which does not fit the device yet. The summary
+The port is placed and routed inside the full design in `runs/full-fourth`. The summary
 script was seen to fail on a report with eth_tx_clk below its constraint, on a log without crossing figures and on
 a missing seed.

@@ -5,9 +5,9 @@
 each with nextpnr-ecp5 `--85k --package CABGA756 --speed 8 --out-of-context --placer static`, seeds 1 to 4 side
 by side. `flow/ooc/rx_clocks.py` sets proc_clk to 150 MHz and pos_clk to 267 MHz, a third above 112.5 and 200
 MHz. `flow/ooc/position_summary.py` adds the cells of the two units per seed and fails above the budget of 3,300
-TRELLIS_COMB and 3 block RAMs (*Resources and area*). The figures below are those of the area cuts in *Area
-cuts, second round*, which also hold the fix of *Loss during a conversion*. Both units meet their clocks on all
-four seeds, and the cell budget is missed by 1,936 cells.
+TRELLIS_COMB and 3 block RAMs (*Resources and area*). The first table of *Results* is at commit f36731b; the earlier figures, which also hold the fix of *Loss during
+a conversion*, follow it and are those of the area cuts. Both units meet their clocks on all four seeds, and the
+cell budget is missed by 1,551 cells.
 
 | tool | version |
 |---|---|
@@ -15,6 +15,21 @@ four seeds, and the cell budget is missed by 1,936 cells.
 | nextpnr-ecp5 | nextpnr-0.11.1 |
 
 ## Results
+
+At commit f36731b, with the carry chain flow and `dfflegalize -minsrst 8` of *Resources and area* (Carry chains,
+Flip-flop control sets), both units meet their clocks on all four seeds and together take 4,851 TRELLIS_COMB,
+1,551 over the budget of 3,300; the run fails on that, as it should.
+
+| unit | clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|
+| pos_link | pos_clk | 267 | 304.9 | 307.0 | 313.1 | 296.6 |
+| pos_link | proc_clk | 150 | 299.5 | 305.3 | 301.5 | 285.1 |
+| pos_interp | proc_clk | 150 | 161.7 | 163.5 | 162.6 | 152.1 |
+
+| unit | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|
+| pos_link | 733 | 893 | 18 | 0 | 0 |
+| pos_interp | 4,118 | 3,710 | 5 | 3 | 4 |
 
 Figures of the fifth round below, with the carry chain flow of *Resources and area* (Carry chains).
 

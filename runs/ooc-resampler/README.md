@@ -14,8 +14,19 @@ figures. A run takes about three minutes.
 
 ## Results
 
-With the carry chain flow of *Resources and area* (Carry chains) and the cuts below, the resampler uses 1,951
-TRELLIS_COMB, within its budget of 2,000, and meets 150 MHz on every seed.
+At commit f36731b, with the carry chain flow and `dfflegalize -minsrst 8` of *Resources and area* (Carry chains,
+Flip-flop control sets) and the cuts below, the resampler uses 1,966 TRELLIS_COMB, within its budget of 2,000,
+and meets 150 MHz on every seed. The 15 cells over the figures of the cut (1,951, table after this one) are
+small synchronous resets moved into the D logic.
+
+| seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| 1 | 157.0 | 1,966 | 2,111 | 36 | 5 | 6 |
+| 2 | 171.3 | 1,966 | 2,111 | 36 | 5 | 6 |
+| 3 | 162.1 | 1,966 | 2,111 | 36 | 5 | 6 |
+| 4 | 161.8 | 1,966 | 2,111 | 36 | 5 | 6 |
+
+At commit 27e45ef, before `-minsrst 8`:
 
 | seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|
@@ -24,9 +35,10 @@ TRELLIS_COMB, within its budget of 2,000, and meets 150 MHz on every seed.
 | 3 | 169.0 | 1,951 | 2,111 | 36 | 5 | 6 |
 | 4 | 167.6 | 1,951 | 2,111 | 36 | 5 | 6 |
 
-The worst path runs on seed 1 from the seam unit's multiplier operand, on seed 2 from an operand pixel of the
+At commit 27e45ef the worst path ran on seed 1 from the seam unit's multiplier operand, on seed 2 from an operand pixel of the
 across pass, on seed 3 from the line spacing into the divider's carry chain, and on seed 4 from the history
-block RAM's unregistered output (4.26 ns) into a tap register.
+block RAM's unregistered output (4.26 ns) into a tap register. At commit f36731b the slowest, seed 1 at 157.0 MHz,
+runs from the seam unit's `weight_seen` flag through a carry chain (2.64 ns logic, 3.73 ns routing).
 
 ## Carry chain flow and the last cuts
 

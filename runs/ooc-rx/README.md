@@ -9,7 +9,9 @@ way, with the receive clocks of both sides (rx_clk[0] and rx_clk[1]) at 167 MHz.
 
 ## Results
 
-The receive rows are from the area cut below. The position rows are from the earlier run and were not run again.
+These tables are those of the area cut below. The figures at commit f36731b are in *Receive side and counter unit
+at commit f36731b*; the position rows are from an earlier run, and the current position figures are in
+`runs/ooc-position`.
 
 | unit | clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|---|
@@ -35,6 +37,28 @@ The receive rows are from the area cut below. The position rows are from the ear
 
 TRELLIS_COMB counts LUT4 and carry cells and the LUTs that hold distributed RAM. The cell counts are the same on
 every seed.
+
+## Receive side and counter unit at commit f36731b
+
+`flow/ooc/rx_units.sh` run alone for link_rx_side and counter_unit, seeds 1 to 4 side by side, with the carry chain
+flow and `dfflegalize -minsrst 8` of *Resources and area* and the line FIFO output stage (`async_fifo` with
+`OUTPUT_STAGE`). The other units of `make ooc-rx` did not change and were not run again.
+
+| unit | clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|
+| link_rx_side | rx_clk | 167 | 179.4 | 181.0 | 183.6 | 187.5 |
+| link_rx_side | proc_clk | 150 | 178.5 | 176.4 | 188.7 | 172.6 |
+| counter_unit | proc_clk | 150 | 185.8 | 185.9 | 186.0 | 185.8 |
+| counter_unit | rx_clk[0] | 167 | 316.2 | 297.4 | 296.9 | 274.3 |
+| counter_unit | rx_clk[1] | 167 | 278.6 | 282.8 | 322.6 | 330.8 |
+
+| unit | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|
+| link_rx_side (8 receivers, 8 line FIFOs) | 3,662 | 3,299 | 0 | 8 | 0 |
+| counter_unit (both sides) | 422 | 442 | 0 | 1 | 0 |
+
+The receive side is within its budget of 4,000 on every seed. The counter unit belongs to the register bus
+budget with the register bank (`runs/ooc-core`).
 
 ## Area cut of the receive side
 

@@ -95,3 +95,21 @@ The same case was then run on the RTL of that export (`make sim`, 18 s). The net
 
 The test was run again on the RTL of commit e579216, after the resampler and position cuts (`make sim-netlist`,
 synthesis 789 s, testbench build 814 s): `stagger_equal` passed, equal to the model.
+
+## Commit f36731b
+
+`make sim-netlist` on the RTL of commit f36731b, with the carry chain mapping and the flip-flop control sets of
+*Resources and area* in the synthesis script, so the netlist holds the generating carry chains and the small
+resets moved into the D logic:
+
+```
+netlist unit icarus: 29984 passed, 0 failed (pass)
+netlist unit verilator: 29984 passed, 0 failed (pass)
+netlist unit with the shipped black box: 0 passed, 29984 failed (caught)
+synthesis: 429 s
+netlist testbench build: 483 s
+case stagger_equal: PASS (384 us in 47 s, model comparison passed)
+```
+
+The netlist the test synthesizes is written before `flow/carry_trim.py`, which opens unused carry pins only; the
+trim is proved separately (`tests/unit/flow/test_carry.py`).
