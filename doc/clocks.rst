@@ -286,6 +286,12 @@ Every reset asserts asynchronously and is released through two flip-flops in its
      - osc_reset, PLL_LL unlocked, SOFT_RESET bit 5
      - two eth_tx_clk cycles after the last source ends
 
+pos_reset, eth_rx_reset and eth_tx_reset each reach a few units spread over the die, so every unit that uses one
+takes it through a register of its own in the same clock (``reset_copy``), which asserts with the domain reset and
+releases one cycle after it. The position link, the register bank's crossings and the host port's units therefore
+leave reset three cycles of their clock after the last source ends, all in the same cycle. The I/O registers of the
+RGMII pins take the domain resets directly.
+
 ``phy_reset_n`` is driven by the host port, which holds it low during eth_tx_reset and for 10 ms after it (*Host port*).
 
 Clock monitors

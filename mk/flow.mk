@@ -1,7 +1,7 @@
 FULL_BUILD := $(BUILD)/full
 CORE_BUILD := $(BUILD)/core
-# the first seed is the committed one; seed 3 leaves router2 diverging on this netlist
-FULL_SEEDS := 1 2 4 5 6
+# the first seed is the committed one; every seed routed on this netlist, and seed 2 has the fewest misses
+FULL_SEEDS := 2 1 3 4 5 6
 # release stops a seed on a missed clock; quick routes it anyway and writes its picture and bitstream
 FULL_MODE ?= release
 FULL_NETLIST := $(FULL_BUILD)/line_assembler.json
@@ -54,7 +54,8 @@ ooc-core:
 unit-core: unit-buffer unit-tx unit-regbank
 
 flow-check:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/flow/test_flow_scripts.py tests/unit/flow/test_carry.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/flow/test_flow_scripts.py tests/unit/flow/test_carry.py \
+		tests/unit/flow/test_floorplan.py
 
 # Verilator's DFG pass leaves the buffer's ready outputs stale where the testbench reads them, so the
 # buffer testbench is built without it

@@ -132,9 +132,16 @@ module line_assembler_core (
   logic             position_invalid;
   logic             line_tick;
 
+  // position and register units take their far domain resets through copies of their own
+  logic link_pos_reset, bank_pos_reset, bank_eth_rx_reset;
+
+  reset_copy link_pos_reset_copy (.clk(pos_clk), .reset_in(pos_reset), .reset_out(link_pos_reset));
+  reset_copy bank_pos_reset_copy (.clk(pos_clk), .reset_in(pos_reset), .reset_out(bank_pos_reset));
+  reset_copy bank_eth_rx_reset_copy (.clk(eth_rx_clk), .reset_in(eth_rx_reset), .reset_out(bank_eth_rx_reset));
+
   pos_link position_link (
     .pos_clk         (pos_clk),
-    .pos_reset       (pos_reset),
+    .pos_reset       (link_pos_reset),
     .pos_bits        (pos_bits),
     .proc_clk        (proc_clk),
     .proc_reset      (proc_reset),
@@ -577,7 +584,7 @@ module line_assembler_core (
     .count_data       (count_data),
     .overflow_event   (overflow_event),
     .pos_clk          (pos_clk),
-    .pos_reset        (pos_reset),
+    .pos_reset        (bank_pos_reset),
     .pos_stat_addr    (pos_stat_addr),
     .pos_stat_data    (pos_stat_data),
     .tx_clk           (tx_clk),
@@ -585,7 +592,7 @@ module line_assembler_core (
     .tx_stat_addr     (tx_stat_addr),
     .tx_stat_data     (tx_stat_data),
     .eth_rx_clk       (eth_rx_clk),
-    .eth_rx_reset     (eth_rx_reset),
+    .eth_rx_reset     (bank_eth_rx_reset),
     .eth_stat_addr    (eth_stat_addr),
     .eth_stat_data    (eth_stat_data)
   );

@@ -40,6 +40,8 @@ module tx_side (
   logic [31:0] rows_sent;
   logic [31:0] parity_errors;
   logic [7:0]  lane_parity;
+  logic        row_finished;
+  logic [7:0]  finished_parity;
 
   logic        phase;
   logic        pending;
@@ -91,7 +93,7 @@ module tx_side (
       if (load) begin
         free <= completion;
         running <= hold_run;
-      end else if (row_done) begin
+      end else if (row_finished && !load_delay[0]) begin
         free <= free + 24'd1;
       end
 
@@ -105,6 +107,17 @@ module tx_side (
   always_ff @(posedge clk)
     if (load)
       rows <= swath_rows;
+
+  // The free pointer and the counters follow row_done a cycle later, so that row_done drives only the lanes and
+  // the sequencing beside them. The next start waits for hold_off, by which time the row test has seen the new
+  // pointer, and a load in the cycle of row_done still takes precedence.
+  always_ff @(posedge clk or posedge reset)
+    if (reset) row_finished <= 1'b0;
+    else row_finished <= row_done;
+
+  always_ff @(posedge clk)
+    if (row_done)
+      finished_parity <= lane_parity;
 
   // row sequencing
   // the row test and the packet state are registered, so each event is followed by two quiet cycles
@@ -133,9 +146,9 @@ module tx_side (
       else if (load || row_done || !running)
         sending <= 1'b0;
 
-      if (row_done) begin
+      if (row_finished) begin
         rows_sent <= rows_sent + 32'd1;
-        parity_errors <= parity_errors + 32'($countones(lane_parity));
+        parity_errors <= parity_errors + 32'($countones(finished_parity));
       end
     end
   end

@@ -67,6 +67,7 @@ module host_engine
   // request in hand
   logic [1:0]   kind;
   logic         from_host, request_slot, reply_slot;
+  logic [1:0]   host_match;
   logic [15:0]  crc, sequence_number;
   logic [7:0]   operation, count;
   logic [127:0] fields;
@@ -87,12 +88,13 @@ module host_engine
 
   // replay cache
   logic         cache_valid, hit;
+  logic [5:0]   cache_match;
   logic [15:0]  cache_sequence, cache_port, cache_crc, cache_sum;
   logic [9:0]   cache_length;
   logic [47:0]  cache_mac;
   logic [31:0]  cache_ip;
 
-  logic         is_write, local_access, cache_hit;
+  logic         is_write, local_access;
   logic [11:0]  entry_address;
   logic [5:0]   fetch_offset;
   logic [4:0]   fetch_last;
@@ -100,8 +102,11 @@ module host_engine
   // The stored reply answers a request from the machine that sent the
   // stored request, whether or not that machine is still the host.
   assign is_write  = operation == 8'd2;
-  assign cache_hit = cache_valid && cache_sequence == fields[31:16] && cache_port == fields[47:32] &&
-                     cache_crc == crc && cache_mac == fields[127:80] && cache_ip == fields[79:48];
+
+  // The compares are registered field by field and combined in DECIDE, because one 128-bit compare did not fit
+  // an eth_tx_clk cycle in the crowded band of the port.
+  assign hit       = &cache_match;
+  assign from_host = &host_match;
 
   // source address, source port and request header of a request, or the
   // sender of an arp request
@@ -219,8 +224,9 @@ module host_engine
         // The host is judged here, before the request executes, so a request
         // queued behind one that moves the host is judged by the new host.
         MATCH: begin
-          hit       <= cache_hit;
-          from_host <= fields[127:80] == host_mac && fields[79:48] == host_ip;
+          cache_match <= {cache_valid, cache_sequence == fields[31:16], cache_port == fields[47:32],
+                          cache_crc == crc, cache_mac == fields[127:80], cache_ip == fields[79:48]};
+          host_match  <= {fields[127:80] == host_mac, fields[79:48] == host_ip};
           state     <= DECIDE;
         end
 

@@ -38,6 +38,21 @@ module host_port #(
   input  logic [1:0]  reg_status
 );
 
+  // unit resets
+  // Every unit takes the eth domain resets through a copy of its own, so that the reset comes from nearby.
+  logic mac_reset, filter_reset, rx_config_reset, rx_link_reset;
+  logic engine_reset, sender_reset, mdio_reset, tx_config_reset, tx_link_reset;
+
+  reset_copy mac_reset_copy (.clk(eth_rx_clk), .reset_in(eth_rx_reset), .reset_out(mac_reset));
+  reset_copy filter_reset_copy (.clk(eth_rx_clk), .reset_in(eth_rx_reset), .reset_out(filter_reset));
+  reset_copy rx_config_reset_copy (.clk(eth_rx_clk), .reset_in(eth_rx_reset), .reset_out(rx_config_reset));
+  reset_copy rx_link_reset_copy (.clk(eth_rx_clk), .reset_in(eth_rx_reset), .reset_out(rx_link_reset));
+  reset_copy engine_reset_copy (.clk(eth_tx_clk), .reset_in(eth_tx_reset), .reset_out(engine_reset));
+  reset_copy sender_reset_copy (.clk(eth_tx_clk), .reset_in(eth_tx_reset), .reset_out(sender_reset));
+  reset_copy mdio_reset_copy (.clk(eth_tx_clk), .reset_in(eth_tx_reset), .reset_out(mdio_reset));
+  reset_copy tx_config_reset_copy (.clk(eth_tx_clk), .reset_in(eth_tx_reset), .reset_out(tx_config_reset));
+  reset_copy tx_link_reset_copy (.clk(eth_tx_clk), .reset_in(eth_tx_reset), .reset_out(tx_link_reset));
+
   // own address into the receive domain, own and host address into the
   // transmit domain, where the engine filters the writes
   logic        rx_config_valid, rx_config_restart;
@@ -49,7 +64,7 @@ module host_port #(
     .src_rst     (proc_reset),
     .src_value   ({own_mac, own_ip}),
     .dst_clk     (eth_rx_clk),
-    .dst_rst     (eth_rx_reset),
+    .dst_rst     (rx_config_reset),
     .dst_value   ({rx_own_mac, rx_own_ip}),
     .dst_valid   (rx_config_valid),
     .dst_restart (rx_config_restart)
@@ -64,7 +79,7 @@ module host_port #(
     .src_rst     (proc_reset),
     .src_value   ({own_mac, own_ip, host_mac, host_ip}),
     .dst_clk     (eth_tx_clk),
-    .dst_rst     (eth_tx_reset),
+    .dst_rst     (tx_config_reset),
     .dst_value   ({tx_own_mac, tx_own_ip, tx_host_mac, tx_host_ip}),
     .dst_valid   (tx_config_valid),
     .dst_restart (tx_config_restart)
@@ -78,7 +93,7 @@ module host_port #(
     .src_pulse (host_address_written),
     .src_ready (host_written_ready),
     .dst_clk   (eth_tx_clk),
-    .dst_rst   (eth_tx_reset),
+    .dst_rst   (tx_link_reset),
     .dst_pulse (host_written_tx)
   );
 
@@ -89,7 +104,7 @@ module host_port #(
 
   host_rx_mac rx_mac (
     .clk          (eth_rx_clk),
-    .reset        (eth_rx_reset),
+    .reset        (mac_reset),
     .rx_data      (rx_data),
     .rx_dv        (rx_dv),
     .rx_er        (rx_er),
@@ -111,7 +126,7 @@ module host_port #(
 
   host_rx_filter rx_filter (
     .clk            (eth_rx_clk),
-    .reset          (eth_rx_reset),
+    .reset          (filter_reset),
     .frame_start    (frame_start),
     .byte_valid     (byte_valid),
     .byte_data      (byte_data),
@@ -142,14 +157,14 @@ module host_port #(
 
   host_frame_queue #(.WIDTH(18)) queue (
     .rx_clk        (eth_rx_clk),
-    .rx_reset      (eth_rx_reset),
+    .rx_reset      (rx_link_reset),
     .rx_free       (queue_free),
     .rx_slot       (queue_slot),
     .rx_clear      (queue_rx_clear),
     .rx_commit     (commit),
     .rx_descriptor (rx_descriptor),
     .tx_clk        (eth_tx_clk),
-    .tx_reset      (eth_tx_reset),
+    .tx_reset      (tx_link_reset),
     .tx_pending    (pending),
     .tx_slot       (request_slot),
     .tx_descriptor (tx_descriptor),
@@ -187,7 +202,7 @@ module host_port #(
     .TIMEOUT       (REGISTER_TIMEOUT)
   ) bus_crossing (
     .src_clk        (eth_tx_clk),
-    .src_rst        (eth_tx_reset),
+    .src_rst        (tx_link_reset),
     .src_valid      (bus_valid),
     .src_ready      (bus_ready),
     .src_write      (bus_write),
@@ -239,7 +254,7 @@ module host_port #(
 
   host_engine engine (
     .clk                  (eth_tx_clk),
-    .reset                (eth_tx_reset),
+    .reset                (engine_reset),
     .config_valid         (tx_config_valid),
     .config_restart       (tx_config_restart),
     .own_mac              (tx_own_mac),
@@ -300,7 +315,7 @@ module host_port #(
 
   host_tx tx (
     .clk           (eth_tx_clk),
-    .reset         (eth_tx_reset),
+    .reset         (sender_reset),
     .own_mac       (source_mac),
     .own_ip        (source_ip),
     .start         (send_start),
@@ -324,7 +339,7 @@ module host_port #(
     .PHY_RESET_CYCLES (PHY_RESET_CYCLES)
   ) mdio (
     .clk              (eth_tx_clk),
-    .reset            (eth_tx_reset),
+    .reset            (mdio_reset),
     .start            (mdio_start),
     .command          (mdio_command),
     .busy             (mdio_busy),
@@ -341,11 +356,11 @@ module host_port #(
   // writes refused by the engine are counted in the receive domain
   sync_pulse refused_write (
     .src_clk   (eth_tx_clk),
-    .src_rst   (eth_tx_reset),
+    .src_rst   (tx_link_reset),
     .src_pulse (source_drop),
     .src_ready (source_drop_ready),
     .dst_clk   (eth_rx_clk),
-    .dst_rst   (eth_rx_reset),
+    .dst_rst   (rx_link_reset),
     .dst_pulse (source_drop_rx)
   );
 
