@@ -253,3 +253,18 @@ redesign had been built.
      - A line FIFO's block RAM output, 4.3 ns after the clock, went through the resampler's header decision back into the FIFO's fetch logic in one proc_clk cycle (11.2 ns on a full-size seed).
      - The FIFO holds the word in an output stage before it becomes the head.
      - FIFO testbench in both forms, with a planted fault in the stage; full-size record of the fourth round
+   * - B9
+     - minor
+     - Each domain reset left one flip-flop of the clock and reset unit for every unit of its domain, so on netlist W pos_reset, eth_rx_reset and eth_tx_reset crossed the die on one net of 4.8 to 6.7 ns and set pos_link_clk, rgmii_rxc and eth_tx_clk on the committed seed.
+     - Every unit of those domains takes the reset through a copy of its own, which releases one cycle later (*Clocks and resets*).
+     - the eight reset cases, full-size record of the fourth round (netlist X)
+   * - B10
+     - minor
+     - The transmit side's row_done fed its lanes at the bottom edge and the free pointer and counters, which the placer pulled towards the swath buffer, so the sequencer sat between them and row_done crossed 20 to 60 rows twice (tx_clk 113 to 123 MHz on three seeds of W).
+     - The free pointer and the counters follow row_done a cycle later. The next start waits for hold_off, by which time the row test has seen the new pointer.
+     - transmit side unit test, the 33 cases, full-size record of the fourth round (netlist X)
+   * - B11
+     - minor
+     - The register bank's read of the DELAY page spans the die on most seeds, because each DELAY register sits between the bank and the pins that its tap copy feeds. A box holding the bank in the top band moved the worst proc_clk path elsewhere on two seeds but left router2 diverging on the others.
+     - None yet: the box was removed, and the read is the worst proc_clk path on four seeds of six (known issue 2).
+     - full-size record of the fourth round

@@ -3,7 +3,7 @@
 `make synth` and `flow/pnr.sh quick` (static placer, router2, the floorplan of `runs/full-third`) as before, six
 seeds side by side. Tools as before: Yosys 0.69+post with the slang plugin, nextpnr-ecp5 0.11.1, ecppack from the
 same Trellis. The design now fits its area budget and routes on five or six of six seeds, and no seed meets every
-clock. Netlist W, at commit f36731b, is the one that `make full` builds; its committed seed is seed 1.
+clock. Netlist X, at commit 1ca4d8e, is the one that `make full` builds; its committed seed is seed 2.
 
 ## Where the cells went
 
@@ -21,6 +21,7 @@ pins that no logic reads (*Resources and area*, Carry chains), which proves equa
 | S | | R with `dfflegalize -minsrst 8` | 56,834 |
 | U | 1c3dc8b | resampler cut to 1,951 and position unit to 4,858 cells out of context, register bank setting writes decoded a cycle ahead, `-minsrst 8` in the flow | 55,507 |
 | W | f36731b | U with the line FIFO output stage and the register bank's delay tap and early decode changes | 55,452 |
+| X | 1ca4d8e | W with reset copies per unit, the transmit side's free pointer a cycle behind row_done, the host engine's compares registered | 55,394 |
 
 ## Placement of small reset sets
 
@@ -104,8 +105,8 @@ The START-to-dropped-counter path and the power-on reset paths are not changed.
 TRELLIS_FF, 827 TRELLIS_RAMW, 181 DP16KD (87 %) and 100 MULT18X18D. Seeds 1 to 6 ran side by side in quick mode:
 seeds 1, 2, 4, 5 and 6 routed (placement 285 to 464 s, router2 194 to 276 s, 13 to 15 minutes a seed on this
 machine), each with its bitstream from ecppack and no hold violation. On seed 3 router2 came down to 128 overused
-wires at iteration 44 and rose again to 4,091 at iteration 101, and was stopped; `make full` runs seeds 1, 2, 4,
-5 and 6. The routed crossing check passes on seeds 1, 4 and 6 and fails on 2 and 5, on the power-on path to the
+wires at iteration 44 and rose again to 4,091 at iteration 101, and was stopped. `make full` ran seeds 1, 2, 4, 5
+and 6 of this netlist, with seed 1 committed. The routed crossing check passes on seeds 1, 4 and 6 and fails on 2 and 5, on the power-on path to the
 pos_clk reset synchronizer (6.30 and 5.61 ns against 5.0).
 
 `flow/timing_table.py`, committed seed 1:
@@ -150,4 +151,73 @@ routing  2.96  13.30 Net core.registers.page_word_LUT4_Z_6_D[3] (112,28) -> (45,
 
 The wall time of a full run (synthesis and five seeds side by side) was about 21 minutes.
 
-![placement of netlist W, committed seed](placement.png)
+## Register bank box
+
+A box of 33 by 21 tiles (X48 to X80, Y8 to Y28) in `flow/floorplan.py` held the 2,812 cells of the register bank's
+settings, read choice and decode, so that the read could not span the die. On netlist W seeds 1 and 2 routed, and
+their worst proc_clk paths left the bank (88.7 and 92.5 MHz, against 92.5 and 76.7 without the box), but router2
+diverged on seeds 4, 5 and 6 (8,570 to 11,512 overused wires when stopped, after minima of 56 to 761). On netlist
+X with the box only seed 2 routed (84.8 MHz), and seeds 1 and 3 to 6 were at 1,697 to 3,130 overused wires and
+rising when stopped. The top band cannot take the box beside the host port and the position unit, so the box
+was removed and the read choice is left to the placer.
+
+## Netlist X
+
+The W paths of the I/O clocks gave three changes:
+
+* pos_reset, eth_rx_reset and eth_tx_reset reach each unit through a copy of their own (`reset_copy`, kept apart
+  in synthesis): the position link, the register bank's crossings and seven units of the host port. A copy
+  asserts with the domain reset and releases a cycle later (*Clocks and resets*).
+* The transmit side's free pointer and row counters follow row_done a cycle later, so row_done drives only the
+  lanes and the sequencer beside them.
+* The host engine registers its stored-request compare and its host compare field by field and combines them a
+  cycle later, in the state that already decided on them.
+
+X packs into 55,394 TRELLIS_COMB (66 %), 52,904 TRELLIS_FF, 827 TRELLIS_RAMW, 181 DP16KD and 100 MULT18X18D. All six
+seeds routed in quick mode (placement 315 to 367 s, router2 154 to 191 s, 12 to 13 minutes a seed, six side by
+side), each with its bitstream and no hold violation. The routed crossing check passes on seeds 1, 2, 4, 5 and 6,
+and fails on seed 3 on the power-on path to the pos_clk reset synchronizer (6.49 ns against 5.0).
+
+```
+clock             target     seed1     seed2     seed3     seed4     seed5     seed6
+proc_clk           112.5     84.3*     90.9*     84.0*     83.9*     82.5*     86.9*
+rx_clk[0]          125.0    146.5    151.3    153.3    144.3    141.4    151.3
+rx_clk[1]          125.0    148.4    141.4    136.8    137.9    143.4    137.0
+tx_clk[0]          125.0    125.9    137.9    138.2    135.0    140.2    117.3*
+tx_clk[1]          125.0    152.5    145.9    140.2    143.9    138.5    129.4
+pos_link_clk       200.0    197.0*    160.7*    145.0*    171.3*    139.7*    151.7*
+rgmii_rxc          125.0    146.6    137.8    140.0    143.7    130.5    138.3
+eth_tx_clk         125.0    107.2*    122.3*    131.2    112.5*    122.3*    130.2
+osc_global          25.0    165.0    159.1    129.1    166.2    170.4    190.0
+hold lines                       0         0         0         0         0         0
+result                      MISSED    MISSED    MISSED    MISSED    MISSED    MISSED
+```
+
+Against W, rgmii_rxc is met on every seed (one miss of five before), tx_clk misses on one seed (three),
+eth_tx_clk is met on two seeds (one) and pos_link_clk reaches 197.0 MHz on seed 1 (169.3). proc_clk spans 82.5 to
+90.9 MHz (75.2 to 92.5); no change was aimed at it. Seed 2 misses only proc_clk, pos_link_clk and eth_tx_clk and
+is the committed seed. The worst paths:
+
+* proc_clk, four seeds of six: the register bank's read of the DELAY page, as in W (seed 5: 1.24 ns logic, 10.89
+  ns routing). On seed 2 the host port's change detection of its 160-bit address copy in proc_clk, on seed 3 the
+  resampler's seam owner flag into a halo block RAM of the neighbouring strip.
+
+```
+routing  6.37   7.17 Net core.reg_status_..._LUT4_C (66,20) -> (17,30)
+routing  3.78  11.64 Net core.registers.page_word_LUT4_Z_A[3] (17,30) -> (108,30)
+```
+
+* pos_link_clk, four seeds: the pos_clk end of the register bank's position crossing, whose address enable and
+  busy logic the placer spreads between the bank and the position link (4.8 to 6.3 ns routing). On seeds 1 and 3
+  the position link's reset copy to its counter read word (4.2 and 6.0 ns).
+* eth_tx_clk: the host transmitter's choice of its next frame (`ahead` into the ARP and UDP candidates) on four
+  seeds, the MDIO unit's enable on seed 1 (a 5.31 ns net) and the engine's host compare on seed 5.
+* tx_clk[0], seed 6: the buffer's read slot into a lane's flag register (5.57 ns on one net).
+
+The wall time of `make full` on this netlist (synthesis and six seeds side by side) is about 20 minutes.
+
+The picture is of netlist X, seed 2, after routing, coloured as in `runs/full-second` (resamplers 0 to 7 yellow, 8 to
+15 pink, receive sides blue, swath buffer orange, transmit sides green, position unit teal, registers red, host
+port purple).
+
+![placement of netlist X, committed seed 2](placement.png)

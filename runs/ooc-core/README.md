@@ -16,7 +16,7 @@ clock of the host port's copies of its addresses.
 | unit | clock | target | MHz |
 |---|---|---|---|
 | lane_framer | clk | 167 | 348.4 |
-| tx_side (8 framers) | clk | 167 | 234.5 |
+| tx_side (8 framers) | clk | 167 | 234.5 (227.8 at commit 1ca4d8e) |
 | swath_buffer | proc_clk | 150 | 191.2 |
 | swath_buffer | tx_clk[0], tx_clk[1] | 167 | 201.1, 188.5 |
 | regbank | proc_clk | 150 | 162.8 |
@@ -27,12 +27,14 @@ clock of the host port's copies of its addresses.
 | unit | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
 |---|---|---|---|---|
 | lane_framer | 79 | 36 | 0 | 0 |
-| tx_side | 721 | 505 | 0 | 0 |
+| tx_side | 721 (708 at commit 1ca4d8e) | 505 (514) | 0 | 0 |
 | swath_buffer | 4,180 | 2,222 | 224 | 64 |
 | regbank | 1,873 | 2,891 | 0 | 0 |
 
 The register bus budget of 2,200 TRELLIS_COMB covers the register bank and the counter unit: 1,873 + 422
-(`runs/ooc-rx`) = 2,295, 95 over. The swath buffer and both transmit sides (1,442) are within their budgets.
+(`runs/ooc-rx`) = 2,295, 95 over. The swath buffer and both transmit sides (1,442, and 1,416 at commit 1ca4d8e,
+where the free pointer and counters follow row_done a cycle later) are within their budgets. At 1ca4d8e the run was
+repeated; only tx_side changed.
 
 The figures of the first unit record, before the area redesign:
 

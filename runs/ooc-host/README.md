@@ -94,6 +94,23 @@ The missing path runs from the received UDP length register through three chaine
 filter's length checks (`rx_filter.j_udp_length`) into a flip-flop, 2.2 ns of it in carry logic. The largest
 crossing delay over the seeds is 1.88 ns (proc_clk to eth_tx_clk).
 
+## Run at commit 1ca4d8e
+
+With the reset copies of the eth domains and the engine's compares registered field by field (`runs/full-fourth`,
+netlist X), every clock is met on all four seeds. nextpnr packs 3,526 TRELLIS_COMB, 2,951 TRELLIS_FF, 5
+TRELLIS_RAMW and 2 DP16KD, within the port's 3,600; the 103 cells over f36731b are the registered compares. The
+receive filter's length checks are unchanged, and eth_rx_clk on seed 4 now reaches 182.8 MHz with another
+placement.
+
+| seed | eth_rx_clk MHz (achieved / constraint) | eth_tx_clk MHz (achieved / constraint) | proc_clk MHz (achieved / constraint) |
+|---|---|---|---|
+| 1 | 189.6 / 167.0 met | 181.1 / 167.0 met | 203.1 / 150.0 met |
+| 2 | 177.7 / 167.0 met | 178.9 / 167.0 met | 187.8 / 150.0 met |
+| 3 | 179.5 / 167.0 met | 178.3 / 167.0 met | 206.2 / 150.0 met |
+| 4 | 182.8 / 167.0 met | 167.4 / 167.0 met | 206.2 / 150.0 met |
+
+The largest crossing delay over the seeds is 1.70 ns (proc_clk to eth_tx_clk).
+
 ## Not checked
 
 The run has no I/O placement, so the RGMII pad timing and the routing to the pins of banks 0 and 1 are not in it.

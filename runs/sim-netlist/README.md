@@ -96,6 +96,12 @@ The same case was then run on the RTL of that export (`make sim`, 18 s). The net
 The test was run again on the RTL of commit e579216, after the resampler and position cuts (`make sim-netlist`,
 synthesis 789 s, testbench build 814 s): `stagger_equal` passed, equal to the model.
 
+## Commit 1ca4d8e
+
+`make sim-netlist` passed again on the RTL of commit 1ca4d8e (netlist X of `runs/full-fourth`, with the reset
+copies): synthesis 433 s, netlist testbench build 501 s, `stagger_equal` equal to the model in 54 s, and the block
+RAM model's check gave the same counts as below.
+
 ## Commit f36731b
 
 `make sim-netlist` on the RTL of commit f36731b, with the carry chain mapping and the flip-flop control sets of
