@@ -18,6 +18,9 @@ yosys proc
 setattr -set keep 1 {*/c:$driver$local_reset} {*/c:$driver$*start_copy} {*/c:$driver$*abort_copy}
 setattr -set keep 1 {resampler*/c:$driver$local_*} {resampler*/c:$driver$answer_*_held} {resampler*/c:$driver$*_seen} \
     {resampler*/c:$driver$now_*} {resampler*/c:$driver$head_write} {resampler*/c:$driver$buffer_full}
+# The delay taps are written with the DELAY registers and would merge with them, which takes the read choice to
+# the pins.
+setattr -set keep 1 {regbank*/c:$driver$delay*}
 
 synth_ecp5 -top line_assembler_top -run :map_gates
 script flow/map_ecp5.ys

@@ -1,7 +1,8 @@
 FULL_BUILD := $(BUILD)/full
 CORE_BUILD := $(BUILD)/core
-# the first seed is the committed one; every seed routed on this netlist, and seed 2 has the fewest misses
-FULL_SEEDS := 2 1 3 4 5 6
+# the first seed is the committed one; every seed routed on this netlist, and seed 6 passes the routed crossing
+# check with the fewest misses
+FULL_SEEDS := 6 1 2 3 4 5
 # release stops a seed on a missed clock; quick routes it anyway and writes its picture and bitstream
 FULL_MODE ?= release
 FULL_NETLIST := $(FULL_BUILD)/line_assembler.json

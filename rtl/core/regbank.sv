@@ -567,14 +567,15 @@ module regbank #(
 
   assign soft_reset = {proc_reset_count != 5'd0 && proc_reset_count <= 5'd16, reset_request};
 
-  // The taps leave through a register of their own, which the placer puts near the pins, so that the
-  // registers that the read choice takes stay near the bank.
+  // The taps are written beside the DELAY registers, not copied from them, so that a DELAY register has no load
+  // but the read choice and stays near the bank while its tap goes to the pins. Synthesis keeps the two apart.
   always_ff @(posedge proc_clk or posedge proc_reset)
     if (proc_reset)
       delay_tap <= '0;
     else
       for (int i = 0; i < 18; i++)
-        delay_tap[7*i +: 7] <= delay[i];
+        if (delay_select[i])
+          delay_tap[7*i +: 7] <= late_data[6:0];
 
   // swath control
   // a start waits until run has been low for 16 cycles, so each transmit side sees the low level
