@@ -245,3 +245,9 @@ sixteen. The registers that follow the broadcast inputs are kept apart (the rese
 pulses, the local settings, the held position answers, the seen flags and row counts), because merged they fed
 every strip from one point, and the swath clear alone drove some 3,000 flip-flops. Kept as a level of hierarchy
 each, the resamplers take 4,700 more flip-flops, and neither placer found a legal placement of that netlist.
+
+The logic outside the strips is placed freely. A box in the top band for the register bank's settings and read
+choice took its read off the die-wide paths but left router2 diverging on most seeds, because the top band also
+holds the host port and the position unit, so the bank has no box. pos_reset, eth_rx_reset and eth_tx_reset reach
+each of their units through a copy of its own (*Clocks and resets*), and the bank's delay taps are written beside the DELAY registers, which
+synthesis keeps apart, so that neither a reset nor a setting is pulled across the die by its far users.

@@ -265,6 +265,6 @@ redesign had been built.
      - transmit side unit test, the 33 cases, full-size record of the fourth round (netlist X)
    * - B11
      - minor
-     - The register bank's read of the DELAY page spans the die on most seeds, because each DELAY register sits between the bank and the pins that its tap copy feeds. A box holding the bank in the top band moved the worst proc_clk path elsewhere on two seeds but left router2 diverging on the others.
-     - None yet: the box was removed, and the read is the worst proc_clk path on four seeds of six (known issue 2).
-     - full-size record of the fourth round
+     - The register bank's read of the DELAY page spanned the die on four seeds of six of netlist X, because each DELAY register sat between the bank and the pins that its tap copy fed. A box holding the bank in the top band moved the path but left router2 diverging on most seeds.
+     - The taps are written beside the DELAY registers from the same write, and synthesis keeps the two apart, so a DELAY register feeds only the read choice. The box was removed.
+     - register bank unit test (each tap follows its write), full-size record of the fourth round (netlist Y)

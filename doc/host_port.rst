@@ -276,7 +276,7 @@ The first access after each reset was run in the testbench: a counter read in th
 Timing and resources
 --------------------
 
-The port was placed and routed out of context with ``make ooc-host`` (nextpnr-ecp5, LFE5U-85F-8BG756, static placer) at 167 MHz for both eth clocks and 150 MHz for proc_clk, which is the same 1.34 margin on 125 MHz and 112.5 MHz. Every clock meets its figure on seeds 1 to 4. With the carry chain flow and the flip-flop control sets of *Resources and area* nextpnr packs the port into 3,526 logic cells, 2,951 flip-flops, 5 distributed RAMs (the descriptors) and 2 DP16KD (the request and the reply buffer), within the 3,600 TRELLIS_COMB that the area budget allows the port, against the requirement's estimate of 3,500 LUTs and 4 RAMs (commit 1ca4d8e). The run record in ``runs/ooc-host`` has the tables.
+The port was placed and routed out of context with ``make ooc-host`` (nextpnr-ecp5, LFE5U-85F-8BG756, static placer) at 167 MHz for both eth clocks and 150 MHz for proc_clk, which is the same 1.34 margin on 125 MHz and 112.5 MHz. Every clock meets its figure on seeds 1 to 4. With the carry chain flow and the flip-flop control sets of *Resources and area* nextpnr packs the port into 3,375 logic cells, 2,959 flip-flops, 5 distributed RAMs (the descriptors) and 2 DP16KD (the request and the reply buffer), within the 3,600 TRELLIS_COMB that the area budget allows the port, against the requirement's estimate of 3,500 LUTs and 4 RAMs (commit ebb8038). The run record in ``runs/ooc-host`` has the tables.
 
 Verification
 ------------

@@ -10,11 +10,11 @@ The specification is in `doc/` (reStructuredText). `spec.rst` comes first, then 
 bash .ci/run
 ```
 
-It installs the Debian packages it uses, checks that the FPGA tools are on PATH, and runs `make ci`: Verilator lint of the whole design, every unit testbench (including the resampler cases written from the specification), the reference model's tests, the pin plan check, the crossing table check, the 33 short top-level cases against the model, synthesis of the whole design, packing of the I/O ring, and the planted-fault check. CI does not place and route the whole design: one seed takes 13 to 28 minutes, which with the rest of CI (8 minutes) would pass the twenty minutes that CI aims at (`runs/full-third`, `runs/full-fourth`), so that is the release target `make full`. The release runs are separate make targets:
+It installs the Debian packages it uses, checks that the FPGA tools are on PATH, and runs `make ci`: Verilator lint of the whole design, every unit testbench (including the resampler cases written from the specification), the reference model's tests, the pin plan check, the crossing table check, the 33 short top-level cases against the model, synthesis of the whole design, packing of the I/O ring, and the planted-fault check. CI does not place and route the whole design: one seed takes 13 to 28 minutes, which with the rest of CI (8 to 9 minutes) would pass the twenty minutes that CI aims at (`runs/full-third`, `runs/full-fourth`), so that is the release target `make full`. The release runs are separate make targets:
 
 | target | what it runs |
 | --- | --- |
-| `make full` | place and route of the whole design with the floorplan, the committed seed 2 and seeds 1 and 3 to 6 side by side, and the timing table per clock; `FULL_MODE=quick` routes a seed that misses a clock to the end and writes its placement picture and bitstream |
+| `make full` | place and route of the whole design with the floorplan, the committed seed 6 and seeds 1 to 5 side by side, and the timing table per clock; `FULL_MODE=quick` routes a seed that misses a clock to the end and writes its placement picture and bitstream |
 | `make sim-long` | the 1,000-line +5 % case in Verilator, with the measured rates |
 | `make coverage` | line coverage of the RTL from the CI cases (bar 90 %) |
 | `make sim-x` | a short four-state run in Icarus, no X on any output after reset |
@@ -26,7 +26,7 @@ It installs the Debian packages it uses, checks that the FPGA tools are on PATH,
 
 ## Status
 
-Figures below come from commit 1ca4d8e (whose design is netlist X of `runs/full-fourth`) unless the row names another commit, and each names the record in `runs/` that made it.
+Figures below come from commit ebb8038 (whose design is netlist Y of `runs/full-fourth`) unless the row names another commit, and each names the record in `runs/` that made it.
 
 | item | state |
 | --- | --- |
@@ -35,23 +35,23 @@ Figures below come from commit 1ca4d8e (whose design is netlist X of `runs/full-
 | I/O ring | places, routes and packs with the host port's pins and RGMII input delays, every clock met on seeds 1 to 4 (`runs/ioring-host`) |
 | protocol models | three Murphi models complete, 17 planted faults each reported (`runs/model-protocols`); not rerun against the redesign (known issue 5) |
 | whole design at full width | every unit in the real top level, the host port on its RGMII, MDC/MDIO and PHY reset pins driving the register bus |
-| short top-level cases (CI) | 33 of 33 pass bit-exactly against the model, no listed miss; 7 cases configure the design over RGMII; `.ci/run` passed in 8 minutes on 15 cores with an empty HOME, in a fresh clone of commit 1ca4d8e |
+| short top-level cases (CI) | 33 of 33 pass bit-exactly against the model, no listed miss; 7 cases configure the design over RGMII; `.ci/run` passed in 9 minutes on 15 cores with an empty HOME, in a fresh clone of commit ebb8038, with other runs beside it |
 | full-length run | 985 rows at +5 %, 393,676 rows/s and 428.3 Mb/s per lane, every packet bit-exact, worst latency 8.73 us (`runs/sim-long`) |
 | stamps | every line and sample stamp within 0.77 cycles of its ideal value (bound 2) |
 | position recovery | `position_drop` checks on its own: R0 +1.227 rows, the residual of 1,581 lines within 1/256 row of abs(R0) - SLEW_RATE (t - t_c), POSITION_INVALID clear after 19,602 cycles against 19,601 |
 | register access bound | every access answered within 65 proc_clk cycles, proved by sby at full size (`runs/regbank-timer`), the small proof and its failing twin in `make test` |
 | planted faults | 5 active faults caught, 1 shown equivalent (`faults/table.tsv`); the register bank's timer catches 9 faults planted by hand |
-| synthesis of the whole design | 53,325 LUT4 equivalents (64 %), 52,904 FF, 181 EBR, 100 MULT18X18D, with the carry chain mapping and the flip-flop control sets of *Resources and area* (`runs/full-fourth`) |
-| area against 56,000 TRELLIS_COMB | met: 55,394 (66 %) in nextpnr, 827 TRELLIS_RAMW, 181 of 208 DP16KD, 100 of 156 MULT18X18D (`runs/full-fourth`); two units miss their own budgets (known issue 1) |
-| full-size place and route | routes with the floorplan and the static placer on all six seeds, router2 in 154 to 191 s, 12 to 13 minutes a seed with six side by side, no hold violation, every routed run packed by ecppack (`runs/full-fourth`) |
-| full-size timing | not met: proc_clk 82.5 to 90.9 MHz against 112.5, pos_link_clk 139.7 to 197.0 against 200, eth_tx_clk met on two seeds of six and tx_clk[0] missed on one; rx_clk and rgmii_rxc met on every seed; the committed seed 2 misses proc_clk, pos_link_clk and eth_tx_clk (known issue 2) |
-| routed clock crossings | pass on seeds 1, 2 (committed), 4, 5 and 6, fail on seed 3 on the power-on reset (known issue 3) |
+| synthesis of the whole design | 53,283 LUT4 equivalents (64 %), 52,912 FF, 181 EBR, 100 MULT18X18D, with the carry chain mapping and the flip-flop control sets of *Resources and area* (`runs/full-fourth`) |
+| area against 56,000 TRELLIS_COMB | met: 55,358 (66 %) in nextpnr, 827 TRELLIS_RAMW, 181 of 208 DP16KD, 100 of 156 MULT18X18D (`runs/full-fourth`); two units miss their own budgets (known issue 1) |
+| full-size place and route | routes with the floorplan and the static placer on all six seeds, router2 in 193 to 264 s, 13 to 16 minutes a seed with six side by side, no hold violation, every routed run packed by ecppack (`runs/full-fourth`) |
+| full-size timing | not met: proc_clk 80.3 to 90.2 MHz against 112.5, pos_link_clk 119.6 to 170.4 against 200, tx_clk missed on three seeds of six, rgmii_rxc and eth_tx_clk on one each; rx_clk met on every seed; the committed seed 6 misses proc_clk, tx_clk[0] (121.0) and pos_link_clk (known issue 2) |
+| routed clock crossings | pass on seeds 1 and 6 (committed), fail on seeds 2 to 5 on the power-on reset (known issue 3) |
 | out-of-context timing, a third above each clock | met by every unit on every seed run (`runs/ooc-*`); the swath buffer, transmit and register units were run on seed 1 only |
 | line coverage of the RTL from the CI cases | 93.2 % against the 90 % bar, 33 of 33 cases passing (`runs/coverage`) |
 | four-state run | 100 us in Icarus, 15 rows on every lane, no X or Z on any output during the 77.45 us after the last reset |
 | netlist smoke test | `stagger_equal` on the synthesized netlist equals the model, after the block RAM model's check on three memory shapes (`runs/sim-netlist`) |
 
-Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resources and area*, at commit f36731b for the units that commit 1ca4d8e did not change and at 1ca4d8e for the transmit sides and the host port:
+Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resources and area*, at commit f36731b for the units that later commits did not change, at 1ca4d8e for the transmit sides and at ebb8038 for the register bank and the host port:
 
 | unit | cells | budget | record |
 | --- | --- | --- | --- |
@@ -60,14 +60,14 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 | position receiver, link and interpolator | 4,851 (not met) | 3,300 | `runs/ooc-position` |
 | swath buffer | 4,180 | 4,500 | `runs/ooc-core` |
 | transmit sides, both | 1,416 | 1,600 | `runs/ooc-core` |
-| register bus, counters, link health | 2,295 (not met) | 2,200 | `runs/ooc-core`, `runs/ooc-rx` |
-| host port | 3,526 | 3,600 | `runs/ooc-host` |
+| register bus, counters, link health | 2,328 (not met) | 2,200 | `runs/ooc-core`, `runs/ooc-rx` |
+| host port | 3,375 | 3,600 | `runs/ooc-host` |
 
 ## Known issues
 
-1. **Two units miss their own area budgets**, while the whole design meets its 56,000 (55,394 TRELLIS_COMB, `runs/full-fourth`). The position receiver, link and interpolator take 4,851 against 3,300 after five rounds of cuts (`runs/ooc-position`); the 16-way stamp choice, the previous run's operands and the conversion stay, and the cuts tried and why they did not pay are in the record. The register bank and the counter unit take 1,873 + 422 = 2,295 against 2,200 (`runs/ooc-core`, `runs/ooc-rx`). The resampler, at 1,966 against 2,000, has 34 cells of margin.
-2. **No seed meets every clock.** On netlist X proc_clk reaches 82.5 to 90.9 MHz against 112.5 and pos_link_clk 139.7 to 197.0 against 200; eth_tx_clk is met on two seeds of six (107.2 to 131.2) and tx_clk[0] misses on one (117.3); rx_clk and rgmii_rxc are met on every seed (`runs/full-fourth`). The worst proc_clk path on four seeds of six is the register bank's read of the DELAY page, whose choice the placer pulls towards the delay registers at both edges of the die; holding the bank in a box of the top band made router2 diverge on most seeds. Others are the host port's 160-bit change detection and a resampler's seam owner flag into its neighbour's halo memory. pos_link_clk is limited by the pos_clk end of the register bank's position crossing and by the position link's reset copy, eth_tx_clk by the host transmitter's choice of its next frame. Pipelining the local read would change the register timing of *Registers*. No release image exists.
-3. **The routed check of the clock crossings fails** on seed 3 of netlist X (and on two of five routed seeds of W and three of six of U): the power-on register reaches the pos_clk reset synchronizer in 5.6 to 6.5 ns against the bound of one destination period (5.0 ns) that the release figures of the reset table rely on. The committed seed 2 passes. Earlier netlists also failed on the proc_clk, eth_rx_clk and eth_tx_clk synchronizers, and one seed of netlist J had an rx_clk[1] to proc_clk path into a receiver's loss flag that no row of the crossing table lists (`runs/full-third`).
+1. **Two units miss their own area budgets**, while the whole design meets its 56,000 (55,358 TRELLIS_COMB, `runs/full-fourth`). The position receiver, link and interpolator take 4,851 against 3,300 after five rounds of cuts (`runs/ooc-position`); the 16-way stamp choice, the previous run's operands and the conversion stay, and the cuts tried and why they did not pay are in the record. The register bank and the counter unit take 1,906 + 422 = 2,328 against 2,200 (`runs/ooc-core`, `runs/ooc-rx`). The resampler, at 1,966 against 2,000, has 34 cells of margin.
+2. **No seed meets every clock.** On netlist Y proc_clk reaches 80.3 to 90.2 MHz against 112.5 and pos_link_clk 119.6 to 170.4 against 200 (197.0 on one seed of X); tx_clk misses on three seeds of six, rgmii_rxc and eth_tx_clk on one each, and rx_clk is met on every seed (`runs/full-fourth`). Removing the worst proc_clk path of X (the DELAY page read) did not raise proc_clk, because the next paths are as long: the stall counter's sum of the sixteen buffer-full flags, proc_reset as one net across the die, the swath buffer's side reset into its dropped-row counter and paths inside the resamplers, each of 10 to 12.5 ns with 8 to 10 ns of routing. Registering the buffer-full flags first made synthesis map the core into 1,600 more LUT4 (B5). pos_link_clk is limited by the position link's reset copy and the register bank's position crossing, tx_clk by the buffer's read slot into the lanes' flag registers. No release image exists.
+3. **The routed check of the clock crossings fails** on seeds 2 to 5 of netlist Y (one seed of six on X, two of five on W): the power-on register reaches the pos_clk reset synchronizer in 5.5 to 6.5 ns against the bound of one destination period (5.0 ns) that the release figures of the reset table rely on, and on one seed of Y the proc_clk synchronizer in 8.96 ns against 8.89. The committed seed 6 passes. Earlier netlists also failed on the eth_rx_clk and eth_tx_clk synchronizers, and one seed of netlist J had an rx_clk[1] to proc_clk path into a receiver's loss flag that no row of the crossing table lists (`runs/full-third`).
 4. **R1 and A6, latency after a stagger-48 laggard drops.** Rows waiting on the laggard when it drops cannot leave within 20 us of their last live line. The cases count them and fail above the figures derived in *Reference model and cases*: `drop_laggard` allows 36 late rows and a lane queue of 3, `drop_laggard_permanent` 121 and 2, `clock_stop_both` 80 and 3, and all three pass. The requirement's latency figure and its stagger and relock rules conflict at this point (design review, R1 and A6).
 5. **The Murphi models describe the design before the area redesign** (24-bit halo tag, four-deep seam queues); the 2-bit halo tag with no-data entries (A3) and the single seam register of the buffer are covered by the resampler and buffer unit cases only.
 6. **`position_drop` has little latency margin**: its worst row leaves 19.86 us after its last line against 20 us, and a 5 ns shift of the sample stamps was seen to push it over. Its recovery check measures the residual against the samples the core took, so a conversion error common to both is caught only by the bit-exact comparison.
@@ -76,7 +76,8 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 9. **Stale queries and stamps.** A line older than the 255 samples of the position history is answered with the oldest entry and POSITION_INVALID where the model would place it; no case reaches it. Lines of the previous position run are searched from the newest entry, and no case measures how long an old line takes. The first guess of a query's history entry forms 80 times the query's age in an 18-bit sum, which wraps for ages of 3,277 to 4,095 proc_clk cycles (older ages are caught as far), so such a line, already older than the history, starts its search 35 to 107 entries back from the newest instead of at the oldest; how long that search takes was not measured, and no case reaches it.
 10. **Back-to-back swaths**: the start limit holds the previous swath's value for 2 or 3 cycles after START, so a row could start during the seam-store clear. No case runs two swaths without a reset between them.
 11. **26 of the 33 cases are configured through the register back door** (`+backdoor`): the other four stagger cases, the velocity, vibration, seam, beamlet drop, clock-stop, `position_drop` and `bad_crc` cases and the eight reset cases, which need an access in the first cycle after a reset. `stagger_neighbours_48` and the six host cases configure the design over RGMII, with every write reply expected byte for byte, and the model takes START's time from the run. `stagger_neighbours_48` relies on its configuration finishing by about 44 us; a slower host port would fill its first two rows on beamlets 3 and 7, which the comparison follows but which weakens the case.
-12. **The flow depends on the floorplan, and router2 does not converge on every seed.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist so far (netlist R's seed 1 rose to 31,242 overused wires). Which seeds route changes with the netlist: all six routed on netlist X, seed 3 diverged on W, seeds 1 and 4 on N. `make full` runs all six with seed 2 as the committed seed.
+12. **The flow depends on the floorplan, and router2 does not converge on every seed.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist so far (netlist R's seed 1 rose to 31,242 overused wires). Which seeds route changes with the netlist: all six routed on netlists X and Y, seed 3 diverged on W, seeds 1 and 4 on N. `make full` runs all six with seed 6 as the committed seed.
 13. **The netlist smoke test runs `stagger_equal` only.** The reset-port checks bind to RTL modules and do not run on the netlist, and an RGMII case would fail there, because `starts.txt` and `placements.txt` are written only from the RTL. `make sim-netlist` synthesizes the design again on every run.
 14. **The full-size proof of the register access bound takes 25 minutes** and no make target runs it; `make test` runs the small proof and its failing twin.
 15. **Not built yet:** bad-column substitution (after the first release).
+16. **Registers kept apart by name.** `flow/synth.tcl` keeps the resamplers' broadcast copies, the reset copies and the register bank's DELAY registers and delay taps from merging with a `keep` attribute set by name pattern. No check fails if a renamed register stops matching; the function would not change, but the placement would return to the long paths of B1, B9 or B11 of the review.

@@ -1,9 +1,9 @@
 # Line coverage of the RTL
 
 `make coverage` builds the top-level testbench in Verilator with `--coverage-line`, runs the 33 CI cases, merges
-their coverage and counts the lines of `rtl/` that were hit. The run used the RTL of commit 1ca4d8e and passed the 90 % bar with 93.2 %, 3,746 of 4,018 lines, all 33
-cases passing; commit f36731b gave 93.3 % (3,738 of 4,008), e579216 93.0 % (3,669 of 3,944) and db19d3e 93.0 %
-(3,649 of 3,923). The table below is that of commit e579216. On 1ca4d8e the same six files are under 90 %, with
+their coverage and counts the lines of `rtl/` that were hit. The run used the RTL of commit ebb8038 and passed the 90 % bar with 93.2 %, 3,748 of 4,021 lines, all 33
+cases passing; commit 1ca4d8e gave 93.2 % (3,746 of 4,018), f36731b gave 93.3 % (3,738 of 4,008), e579216 93.0 % (3,669 of 3,944) and db19d3e 93.0 %
+(3,649 of 3,923). The table below is that of commit e579216. On ebb8038 the same six files are under 90 %, with
 tx_side at 105 of 121 lines (86.8 %) and host_engine at 218 of 245 (89.0 %) and the others unchanged.
 
 ```

@@ -3,7 +3,7 @@
 `make synth` and `flow/pnr.sh quick` (static placer, router2, the floorplan of `runs/full-third`) as before, six
 seeds side by side. Tools as before: Yosys 0.69+post with the slang plugin, nextpnr-ecp5 0.11.1, ecppack from the
 same Trellis. The design now fits its area budget and routes on five or six of six seeds, and no seed meets every
-clock. Netlist X, at commit 1ca4d8e, is the one that `make full` builds; its committed seed is seed 2.
+clock. Netlist Y, at commit ebb8038, is the one that `make full` builds; its committed seed is seed 6.
 
 ## Where the cells went
 
@@ -22,6 +22,7 @@ pins that no logic reads (*Resources and area*, Carry chains), which proves equa
 | U | 1c3dc8b | resampler cut to 1,951 and position unit to 4,858 cells out of context, register bank setting writes decoded a cycle ahead, `-minsrst 8` in the flow | 55,507 |
 | W | f36731b | U with the line FIFO output stage and the register bank's delay tap and early decode changes | 55,452 |
 | X | 1ca4d8e | W with reset copies per unit, the transmit side's free pointer a cycle behind row_done, the host engine's compares registered | 55,394 |
+| Y | ebb8038 | X with the delay taps written beside the DELAY registers and the host port's change detection in groups | 55,358 |
 
 ## Placement of small reset sets
 
@@ -196,7 +197,7 @@ result                      MISSED    MISSED    MISSED    MISSED    MISSED    MI
 Against W, rgmii_rxc is met on every seed (one miss of five before), tx_clk misses on one seed (three),
 eth_tx_clk is met on two seeds (one) and pos_link_clk reaches 197.0 MHz on seed 1 (169.3). proc_clk spans 82.5 to
 90.9 MHz (75.2 to 92.5); no change was aimed at it. Seed 2 misses only proc_clk, pos_link_clk and eth_tx_clk and
-is the committed seed. The worst paths:
+was the committed seed of X. The worst paths:
 
 * proc_clk, four seeds of six: the register bank's read of the DELAY page, as in W (seed 5: 1.24 ns logic, 10.89
   ns routing). On seed 2 the host port's change detection of its 160-bit address copy in proc_clk, on seed 3 the
@@ -216,8 +217,47 @@ routing  3.78  11.64 Net core.registers.page_word_LUT4_Z_A[3] (17,30) -> (108,30
 
 The wall time of `make full` on this netlist (synthesis and six seeds side by side) is about 20 minutes.
 
-The picture is of netlist X, seed 2, after routing, coloured as in `runs/full-second` (resamplers 0 to 7 yellow, 8 to
+## Netlist Y
+
+Each DELAY register fed both the page read and the tap register for its pins, so the placer put it between the
+two and the read choice spanned the die. In Y the taps are written from the same write data and select as the
+DELAY registers, so a DELAY register has no load but the read choice; synthesis keeps the two sets apart
+(`flow/synth.tcl`), because they would otherwise merge. The host port's change detection of its address copies
+compares in groups of 32 bits, registered, and then as a whole.
+
+Y packs into 55,358 TRELLIS_COMB (66 %), 52,912 TRELLIS_FF, 827 TRELLIS_RAMW, 181 DP16KD and 100 MULT18X18D. All six
+seeds routed (placement 254 to 441 s, router2 193 to 264 s, 13 to 16 minutes a seed, six side by side), each
+with its bitstream and no hold violation. The routed crossing check passes on seeds 1 and 6 and fails on seeds
+2 to 5 on the power-on path to the pos_clk reset synchronizer (5.53 to 5.92 ns against 5.0), and on seed 3 also
+to the proc_clk one (8.96 ns against 8.89).
+
+```
+clock             target     seed1     seed2     seed3     seed4     seed5     seed6
+proc_clk           112.5     80.3*     87.2*     81.6*     90.2*     88.3*     87.5*
+rx_clk[0]          125.0    126.8    126.6    146.2    143.7    135.3    148.6
+rx_clk[1]          125.0    131.5    138.2    132.9    149.5    127.1    143.2
+tx_clk[0]          125.0    131.9    136.6    140.6    138.8    124.1*    121.0*
+tx_clk[1]          125.0    124.4*    125.8    139.7    132.1    114.5*    139.2
+pos_link_clk       200.0    133.6*    119.6*    170.4*    165.9*    146.5*    124.2*
+rgmii_rxc          125.0    119.9*    151.2    143.2    132.0    153.1    148.8
+eth_tx_clk         125.0    130.2    128.8    132.4    116.2*    137.0    140.8
+osc_global          25.0    170.7    177.9    116.0    146.1    143.4    176.0
+hold lines                       0         0         0         0         0         0
+result                      MISSED    MISSED    MISSED    MISSED    MISSED    MISSED
+```
+
+The DELAY page read no longer appears: only seed 3's worst proc_clk path still runs from the held address into the
+read word. proc_clk (80.3 to 90.2 MHz) did not rise, because the next paths are as long: the stall counter's sum
+of the sixteen resamplers' buffer-full flags (seeds 1 and 2, 11.5 to 12.5 ns), proc_reset as one net of 10.65 ns
+into a resampler's intake (seed 5), the swath buffer's side reset into its dropped-row counter (seed 4) and a
+resampler's intake into its sequencer (seed 6). eth_tx_clk is met on five seeds of six; its misses and those of
+the other clocks are on the paths of X: the buffer's read slot into the lanes' flag registers (tx_clk, 4.5 to
+6.6 ns on one net), the position link's reset copy and the register bank's position crossing (pos_link_clk),
+and the receive filter's length checks (rgmii_rxc, seed 1). Seed 6 passes the crossing check and misses
+proc_clk, tx_clk[0] and pos_link_clk, and is the committed seed.
+
+The picture is of netlist Y, seed 6, after routing, coloured as in `runs/full-second` (resamplers 0 to 7 yellow, 8 to
 15 pink, receive sides blue, swath buffer orange, transmit sides green, position unit teal, registers red, host
 port purple).
 
-![placement of netlist X, committed seed 2](placement.png)
+![placement of netlist Y, committed seed 6](placement.png)

@@ -32,7 +32,10 @@ clock of the host port's copies of its addresses.
 | regbank | 1,873 | 2,891 | 0 | 0 |
 
 The register bus budget of 2,200 TRELLIS_COMB covers the register bank and the counter unit: 1,873 + 422
-(`runs/ooc-rx`) = 2,295, 95 over. The swath buffer and both transmit sides (1,442, and 1,416 at commit 1ca4d8e,
+(`runs/ooc-rx`) = 2,295, 95 over. At commit ebb8038, where the delay taps are written beside the DELAY
+registers, the bank takes 1,906 TRELLIS_COMB and 2,765 TRELLIS_FF at 162.7 MHz (proc_clk), and the register bus
+2,328. Out of context the taps merge with the DELAY registers, because only the whole-design script keeps them
+apart, so the bank has 126 flip-flops fewer than in the whole design. The swath buffer and both transmit sides (1,442, and 1,416 at commit 1ca4d8e,
 where the free pointer and counters follow row_done a cycle later) are within their budgets. At 1ca4d8e the run was
 repeated; only tx_side changed.
 

@@ -111,6 +111,13 @@ placement.
 
 The largest crossing delay over the seeds is 1.70 ns (proc_clk to eth_tx_clk).
 
+## Run at commit ebb8038
+
+With the change detection of the address copies in groups of 32 bits (netlist Y of `runs/full-fourth`) every
+clock is met on all four seeds: eth_rx_clk 182.1 to 188.4 MHz, eth_tx_clk 181.7 to 186.0, proc_clk 241.7 to 249.6.
+nextpnr packs 3,375 TRELLIS_COMB, 2,959 TRELLIS_FF, 5 TRELLIS_RAMW and 2 DP16KD, and the largest crossing delay is
+1.70 ns (proc_clk to eth_tx_clk).
+
 ## Not checked
 
 The run has no I/O placement, so the RGMII pad timing and the routing to the pins of banks 0 and 1 are not in it.

@@ -1,6 +1,6 @@
 # Full-length run at +5 % velocity
 
-`make sim-long` generates the long case (1,000 lines per beamlet, stage velocity +5 %, random 133 and 134 word gaps, 985 rows), builds the top-level testbench in Verilator and runs it on the real top level with the ECP5 models, then compares every packet of every lane with the reference model. The RTL is that of commit 1ca4d8e, netlist X of `runs/full-fourth`. The run passed. Against commit e579216 the worst latencies grew by 9 and 10 ns, the cycle that the line FIFO's output stage adds. The testbench counted 26,628 position samples against 26,626 on commit f36731b, whose figures are otherwise the same; the two samples were not traced, and every stamp of both runs lies within the bound.
+`make sim-long` generates the long case (1,000 lines per beamlet, stage velocity +5 %, random 133 and 134 word gaps, 985 rows), builds the top-level testbench in Verilator and runs it on the real top level with the ECP5 models, then compares every packet of every lane with the reference model. The RTL is that of commit ebb8038, netlist Y of `runs/full-fourth`. The run passed, with the same figures as on commit 1ca4d8e (netlist X). Against commit e579216 the worst latencies grew by 9 and 10 ns, the cycle that the line FIFO's output stage adds. The testbench counted 26,628 position samples against 26,626 on commit f36731b, whose figures are otherwise the same; the two samples were not traced, and every stamp of both runs lies within the bound.
 
 | quantity | measured | required |
 |---|---|---|
@@ -24,4 +24,4 @@ Before the redesign (commit ecd1ae2) the same case gave 393,681 rows/s and a wor
 
 The row rate is 0.02 % below the nominal figure. The testbench drifts every forwarded clock by up to about 100 ppm against the oscillator, and the rate is measured over a window of 492 rows, so this is within what the set-up can resolve. It was not analysed further.
 
-Every line and sample stamp lay within 0.77 cycles of its ideal value, inside the two-cycle bound. The run took 136 s for 2.716 ms of simulated time with other runs beside it (90 s alone on commit f36731b). It exercises no link loss, reset or position drop; those are in the short cases.
+Every line and sample stamp lay within 0.77 cycles of its ideal value, inside the two-cycle bound. The run took 154 s for 2.716 ms of simulated time with other runs beside it (90 s alone on commit f36731b). It exercises no link loss, reset or position drop; those are in the short cases.

@@ -96,6 +96,11 @@ The same case was then run on the RTL of that export (`make sim`, 18 s). The net
 The test was run again on the RTL of commit e579216, after the resampler and position cuts (`make sim-netlist`,
 synthesis 789 s, testbench build 814 s): `stagger_equal` passed, equal to the model.
 
+## Commit ebb8038
+
+`make sim-netlist` passed on the RTL of commit ebb8038 (netlist Y of `runs/full-fourth`): synthesis 483 s,
+netlist testbench build 466 s, `stagger_equal` equal to the model in 52 s, the block RAM model's check as below.
+
 ## Commit 1ca4d8e
 
 `make sim-netlist` passed again on the RTL of commit 1ca4d8e (netlist X of `runs/full-fourth`, with the reset
