@@ -16,7 +16,7 @@ CORE_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O
 # a testbench passes only with its closing line and no failure; a missing line is a failure
 core_passed = grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(1) || { echo "$(1): no passing result line"; exit 1; }
 
-.PHONY: lint synth pack-quick full ooc-core unit-core unit-buffer unit-tx unit-regbank flow-check
+.PHONY: lint synth pack-check pack-quick full ooc-core unit-core unit-buffer unit-tx unit-regbank flow-check
 
 test: unit-core flow-check
 
@@ -32,6 +32,13 @@ $(FULL_NETLIST): $(FLOW_RTL) flow/synth.tcl flow/map_ecp5.ys flow/cells/carry_ma
 	SYNTH_OUT=$(FULL_BUILD) yosys -m slang -q -l $(FULL_BUILD)/synth.log -c flow/synth.tcl
 	$(PYTHON) flow/carry_trim.py $(FULL_BUILD)/line_assembler.synth.json $@
 	$(PYTHON) flow/utilisation.py $(FULL_BUILD)/synth_stat.txt
+
+# nextpnr packs the netlist with the floorplan, and the packed cells are held to the area budget
+pack-check: $(FULL_NETLIST)
+	rm -f $(FULL_BUILD)/pack.log
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constr/line_assembler.lpf --pre-pack flow/floorplan.py \
+		--json $(FULL_NETLIST) --pack-only -q -l $(FULL_BUILD)/pack.log
+	$(PYTHON) flow/pack_check.py $(FULL_BUILD)/pack.log
 
 pack-quick: $(FULL_NETLIST)
 	flow/pnr.sh quick 1 $(FULL_NETLIST) $(FULL_BUILD)/quick
@@ -56,7 +63,7 @@ unit-core: unit-buffer unit-tx unit-regbank
 
 flow-check:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/flow/test_flow_scripts.py tests/unit/flow/test_carry.py \
-		tests/unit/flow/test_floorplan.py
+		tests/unit/flow/test_floorplan.py tests/unit/flow/test_pack_check.py
 
 # Verilator's DFG pass leaves the buffer's ready outputs stale where the testbench reads them, so the
 # buffer testbench is built without it

@@ -10,7 +10,7 @@ The specification is in `doc/` (reStructuredText). `spec.rst` comes first, then 
 bash .ci/run
 ```
 
-It installs the Debian packages it uses, checks that the FPGA tools are on PATH, and runs `make ci`: Verilator lint of the whole design, every unit testbench (including the resampler cases written from the specification), the reference model's tests, the pin plan check, the crossing table check, the 33 short top-level cases against the model, synthesis of the whole design, packing of the I/O ring, and the planted-fault check. CI does not place and route the whole design: one seed takes 13 to 28 minutes, which with the rest of CI (8 to 9 minutes) would pass the twenty minutes that CI aims at (`runs/full-third`, `runs/full-fourth`), so that is the release target `make full`. The release runs are separate make targets:
+It installs the Debian packages it uses, checks that the FPGA tools are on PATH, and runs `make ci`: Verilator lint of the whole design, every unit testbench (including the resampler cases written from the specification), the reference model's tests, the pin plan check, the crossing table check, the 33 short top-level cases against the model, synthesis of the whole design and its packing by nextpnr with the floorplan, held to the area budget (at most 56,000 TRELLIS_COMB, 190 DP16KD and 156 MULT18X18D, `flow/pack_check.py`), packing of the I/O ring, and the planted-fault check. CI does not place and route the whole design: one seed takes 13 to 28 minutes, which with the rest of CI (8 to 9 minutes) would pass the twenty minutes that CI aims at (`runs/full-third`, `runs/full-fourth`), so that is the release target `make full`. The release runs are separate make targets:
 
 | target | what it runs |
 | --- | --- |
@@ -42,7 +42,7 @@ Figures below come from commit ebb8038 (whose design is netlist Y of `runs/full-
 | register access bound | every access answered within 65 proc_clk cycles, proved by sby at full size (`runs/regbank-timer`), the small proof and its failing twin in `make test` |
 | planted faults | 5 active faults caught, 1 shown equivalent (`faults/table.tsv`); the register bank's timer catches 9 faults planted by hand |
 | synthesis of the whole design | 53,283 LUT4 equivalents (64 %), 52,912 FF, 181 EBR, 100 MULT18X18D, with the carry chain mapping and the flip-flop control sets of *Resources and area* (`runs/full-fourth`) |
-| area against 56,000 TRELLIS_COMB | met: 55,358 (66 %) in nextpnr, 827 TRELLIS_RAMW, 181 of 208 DP16KD, 100 of 156 MULT18X18D (`runs/full-fourth`); two units miss their own budgets (known issue 1) |
+| area against 56,000 TRELLIS_COMB | met and checked in CI: 55,358 (66 %) in nextpnr, 827 TRELLIS_RAMW, 181 of 208 DP16KD, 100 of 156 MULT18X18D (`runs/full-fourth`); two units miss their own budgets (known issue 1) |
 | full-size place and route | routes with the floorplan and the static placer on all six seeds, router2 in 193 to 264 s, 13 to 16 minutes a seed with six side by side, no hold violation, every routed run packed by ecppack (`runs/full-fourth`) |
 | full-size timing | not met: proc_clk 80.3 to 90.2 MHz against 112.5, pos_link_clk 119.6 to 170.4 against 200, tx_clk missed on three seeds of six, rgmii_rxc and eth_tx_clk on one each; rx_clk met on every seed; the committed seed 6 misses proc_clk, tx_clk[0] (121.0) and pos_link_clk (known issue 2) |
 | routed clock crossings | pass on seeds 1 and 6 (committed), fail on seeds 2 to 5 on the power-on reset (known issue 3) |
