@@ -21,6 +21,10 @@ setattr -set keep 1 {resampler*/c:$driver$local_*} {resampler*/c:$driver$answer_
 # The delay taps are written with the DELAY registers and would merge with them, which takes the read choice to
 # the pins.
 setattr -set keep 1 {regbank*/c:$driver$delay*}
+# The row progress broadcast and the register bank's line copies are one register per strip or per page group,
+# so that no net spans the die.
+setattr -set keep 1 {row_progress*/c:$driver$live_floor} {row_progress*/c:$driver$start_limit} \
+    {row_progress*/c:$driver$any_live} {row_progress*/c:$driver$fill_tick} {regbank*/c:$driver$line_copy}
 
 synth_ecp5 -top line_assembler_top -run :map_gates
 script flow/map_ecp5.ys

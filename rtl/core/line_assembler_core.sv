@@ -33,11 +33,38 @@ module line_assembler_core (
   output logic [6:0]   soft_reset
 );
 
+  // proc_clk reset tree
+  // proc_reset reaches each unit through a root copy, a copy per region (left, centre, right) and a copy per
+  // unit, so no reset net spans more than half the die. Every copy asserts with its source and releases a
+  // cycle after it, so every unit leaves reset on the same cycle, three cycles after proc_reset.
+  logic       root_reset;
+  logic [2:0] region_reset;
+  logic       time_reset, counter_reset, link_reset, interp_reset, progress_reset, buffer_reset, bank_reset;
+  logic [1:0] side_reset;
+
+  reset_copy root_reset_copy (.clk(proc_clk), .reset_in(proc_reset), .reset_out(root_reset));
+
+  for (genvar region = 0; region < 3; region++) begin : region_copy
+    reset_copy copy (.clk(proc_clk), .reset_in(root_reset), .reset_out(region_reset[region]));
+  end
+
+  reset_copy time_reset_copy (.clk(proc_clk), .reset_in(region_reset[1]), .reset_out(time_reset));
+  reset_copy counter_reset_copy (.clk(proc_clk), .reset_in(region_reset[1]), .reset_out(counter_reset));
+  reset_copy link_reset_copy (.clk(proc_clk), .reset_in(region_reset[1]), .reset_out(link_reset));
+  reset_copy interp_reset_copy (.clk(proc_clk), .reset_in(region_reset[1]), .reset_out(interp_reset));
+  reset_copy progress_reset_copy (.clk(proc_clk), .reset_in(region_reset[1]), .reset_out(progress_reset));
+  reset_copy buffer_reset_copy (.clk(proc_clk), .reset_in(region_reset[1]), .reset_out(buffer_reset));
+  reset_copy bank_reset_copy (.clk(proc_clk), .reset_in(region_reset[1]), .reset_out(bank_reset));
+
+  for (genvar side = 0; side < 2; side++) begin : side_copy
+    reset_copy copy (.clk(proc_clk), .reset_in(region_reset[2*side]), .reset_out(side_reset[side]));
+  end
+
   // time base
   logic [31:0] tbase;
 
-  always_ff @(posedge proc_clk or posedge proc_reset) begin
-    if (proc_reset)
+  always_ff @(posedge proc_clk or posedge time_reset) begin
+    if (time_reset)
       tbase <= 32'd0;
     else
       tbase <= tbase + 32'd1;
@@ -80,7 +107,7 @@ module line_assembler_core (
       .rx_reset   (rx_reset[side]),
       .rx_bits    (rx_bits[32*side +: 32]),
       .proc_clk   (proc_clk),
-      .proc_reset (proc_reset),
+      .proc_reset (side_reset[side]),
       .tbase      (tbase[15:0]),
       .fifo_read  (fifo_read[8*side +: 8]),
       .fifo_data  (fifo_data[8*18*side +: 8*18]),
@@ -100,7 +127,7 @@ module line_assembler_core (
 
   counter_unit counters (
     .proc_clk       (proc_clk),
-    .proc_reset     (proc_reset),
+    .proc_reset     (counter_reset),
     .rx_clk         (rx_clk),
     .rx_reset       (rx_reset),
     .scan_link      (scan_link),
@@ -144,7 +171,7 @@ module line_assembler_core (
     .pos_reset       (link_pos_reset),
     .pos_bits        (pos_bits),
     .proc_clk        (proc_clk),
-    .proc_reset      (proc_reset),
+    .proc_reset      (link_reset),
     .tbase           (tbase[15:0]),
     .sample_read     (sample_read),
     .sample_data     (sample_data),
@@ -165,7 +192,7 @@ module line_assembler_core (
 
   pos_interp pos_interp_0 (
     .proc_clk           (proc_clk),
-    .proc_reset         (proc_reset),
+    .proc_reset         (interp_reset),
     .sample_data        (sample_data),
     .sample_empty       (sample_empty),
     .sample_read        (sample_read),
@@ -201,8 +228,8 @@ module line_assembler_core (
   // the active staggers change only after a START write, before swath_start, so the owners hold for the swath
   logic [14:0] owner_is_right;
 
-  always_ff @(posedge proc_clk or posedge proc_reset) begin
-    if (proc_reset)
+  always_ff @(posedge proc_clk or posedge time_reset) begin
+    if (time_reset)
       owner_is_right <= 15'd0;
     else
       for (int s = 0; s < 15; s++)
@@ -215,15 +242,15 @@ module line_assembler_core (
   logic [16*8-1:0]  next_row;
   logic [23:0]      free_pointer;
 
-  // central row progress, broadcast to each half of the die
-  logic [2*8-1:0]   live_floor;
-  logic [2*8-1:0]   start_limit;
-  logic [1:0]       any_live;
-  logic [1:0]       fill_tick;
+  // central row progress, broadcast to each strip
+  logic [16*8-1:0]  live_floor;
+  logic [16*8-1:0]  start_limit;
+  logic [15:0]      any_live;
+  logic [15:0]      fill_tick;
 
   row_progress progress (
     .clk            (proc_clk),
-    .reset          (proc_reset),
+    .reset          (progress_reset),
     .swath_start    (swath_start),
     .published      (published),
     .live           (live),
@@ -267,9 +294,12 @@ module line_assembler_core (
     // that spans the die.
     logic        start_copy;
     logic        abort_copy;
+    logic        strip_reset;
 
-    always_ff @(posedge proc_clk or posedge proc_reset) begin
-      if (proc_reset) begin
+    reset_copy strip_reset_copy (.clk(proc_clk), .reset_in(region_reset[2*(BEAMLET / 8)]), .reset_out(strip_reset));
+
+    always_ff @(posedge proc_clk or posedge strip_reset) begin
+      if (strip_reset) begin
         start_copy <= 1'b0;
         abort_copy <= 1'b0;
       end else begin
@@ -290,7 +320,7 @@ module line_assembler_core (
 
     resampler #(.INDEX(BEAMLET)) resampler_b (
       .clk                      (proc_clk),
-      .reset                    (proc_reset),
+      .reset                    (strip_reset),
       .tbase                    (tbase),
       .fifo_read                (fifo_read[BEAMLET]),
       .fifo_data                (fifo_data[18*BEAMLET +: 18]),
@@ -317,10 +347,10 @@ module line_assembler_core (
       .swath_start              (start_copy),
       .swath_abort              (abort_copy),
       .line_tick                (line_tick),
-      .fill_tick                (fill_tick[BEAMLET / 8]),
-      .live_floor               (live_floor[8*(BEAMLET / 8) +: 8]),
-      .any_live                 (any_live[BEAMLET / 8]),
-      .start_limit              (start_limit[8*(BEAMLET / 8) +: 8]),
+      .fill_tick                (fill_tick[BEAMLET]),
+      .live_floor               (live_floor[8*BEAMLET +: 8]),
+      .any_live                 (any_live[BEAMLET]),
+      .start_limit              (start_limit[8*BEAMLET +: 8]),
       .published                (published[8*BEAMLET +: 8]),
       .live                     (live[BEAMLET]),
       .next_row                 (next_row[8*BEAMLET +: 8]),
@@ -378,12 +408,16 @@ module line_assembler_core (
     );
 
     // fill state of the last published row, for LINK_STATUS
-    always_ff @(posedge proc_clk or posedge proc_reset) begin
-      if (proc_reset)
-        row_fill[BEAMLET] <= 1'b0;
+    logic last_fill;
+
+    always_ff @(posedge proc_clk or posedge strip_reset) begin
+      if (strip_reset)
+        last_fill <= 1'b0;
       else if (obs_row)
-        row_fill[BEAMLET] <= obs_row_fill;
+        last_fill <= obs_row_fill;
     end
+
+    assign row_fill[BEAMLET] = last_fill;
 
     // the observation signals are read by the top-level testbench
     logic unused;
@@ -398,15 +432,26 @@ module line_assembler_core (
   logic [14:0]     seam_degraded;
 
   for (genvar s = 0; s < 15; s++) begin : seam
+    localparam int REGION = (s < 7) ? 0 : (s == 7) ? 1 : 2;
+
     logic        right_owns;
     logic [17:0] read_data;
+    logic        seam_reset;
+    logic        start_copy;
 
     assign right_owns = owner_is_right[s];
 
+    reset_copy seam_reset_copy (.clk(proc_clk), .reset_in(region_reset[REGION]), .reset_out(seam_reset));
+
+    // own copy of the swath start, on the cycle of swath_start
+    always_ff @(posedge proc_clk or posedge seam_reset)
+      if (seam_reset) start_copy <= 1'b0;
+      else start_copy <= swath_start_next;
+
     seam_store halo (
       .clk           (proc_clk),
-      .reset         (proc_reset),
-      .clear         (swath_start),
+      .reset         (seam_reset),
+      .clear         (start_copy),
       .write_enable  (right_owns ? right_halo_write[s] : left_halo_write[s+1]),
       .write_address (right_owns ? right_halo_write_address[10*s +: 10] : left_halo_write_address[10*(s+1) +: 10]),
       .write_data    (right_owns ? right_halo_write_data[18*s +: 18] : left_halo_write_data[18*(s+1) +: 18]),
@@ -457,7 +502,7 @@ module line_assembler_core (
 
   swath_buffer buffer (
     .proc_clk            (proc_clk),
-    .proc_reset          (proc_reset),
+    .proc_reset          (buffer_reset),
     .tx_clk              (tx_clk),
     .own_valid           (own_valid),
     .own_ready           (own_ready),
@@ -535,7 +580,7 @@ module line_assembler_core (
   // registers
   regbank registers (
     .proc_clk         (proc_clk),
-    .proc_reset       (proc_reset),
+    .proc_reset       (bank_reset),
     .reg_valid        (reg_valid),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),

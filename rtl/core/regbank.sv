@@ -96,6 +96,15 @@ module regbank #(
   logic [11:0] address;
   logic [31:0] write_data;
 
+  // every group of four pages takes its line from a copy of its own, because one address register would
+  // drive some 500 multiplexer inputs spread over the bank
+  logic [3:0] line_copy [4];
+  logic [1:0] page_low;
+  logic [1:0] page_high;
+  logic [31:0] group_word [4];
+  logic        group_chosen;
+  logic [31:0] local_word;
+
   always_comb begin
     remote_hit = 1'b1;
     remote_domain = 2'd0;
@@ -239,6 +248,7 @@ module regbank #(
   localparam logic [2:0] READ = 3'd2;
   localparam logic [2:0] WAIT = 3'd3;
   localparam logic [2:0] ANSWER = 3'd4;
+  localparam logic [2:0] CHOOSE = 3'd5;
 
   logic [2:0]  state;
 
@@ -261,6 +271,10 @@ module regbank #(
     if (state == IDLE && reg_valid) begin
       address_write <= reg_write;
       address <= reg_addr;
+      for (int group = 0; group < 4; group++)
+        line_copy[group] <= reg_addr[3:0];
+      page_low <= reg_addr[5:4];
+      page_high <= reg_addr[7:6];
       write_data <= reg_wdata;
       control_hit <= reg_addr == 12'h001;
       early_hit <= {reg_addr == 12'h105, reg_addr == 12'h104, reg_addr == 12'h103, reg_addr == 12'h102,
@@ -301,10 +315,22 @@ module regbank #(
           end
         end
 
+        // a write is answered in READ, and a read a cycle later, after its page group is chosen
         READ: begin
+          if (address_write) begin
+            state <= ANSWER;
+            reg_ready <= 1'b1;
+            reg_rdata <= 32'd0;
+            reg_status <= STATUS_OK;
+          end else begin
+            state <= CHOOSE;
+          end
+        end
+
+        CHOOSE: begin
           state <= ANSWER;
           reg_ready <= 1'b1;
-          reg_rdata <= address_write ? 32'd0 : local_data;
+          reg_rdata <= group_chosen ? group_word[page_high] : local_word;
           reg_status <= STATUS_OK;
         end
 
@@ -360,11 +386,12 @@ module regbank #(
 
   assign line = address[3:0];
 
+
   always_comb begin
     for (int page = 0; page < 16; page++)
       page_word[page] = 32'd0;
 
-    case (line)
+    case (line_copy[0])
       4'h0: page_word[0] = 32'h4C413031;
       4'h2: page_word[0] = {24'd0, status_copy};
       4'h3: page_word[0] = {28'd0, errors};
@@ -382,7 +409,7 @@ module regbank #(
       default: ;
     endcase
     // page 1 holds the host settings of 0x100 to 0x105, because 0x010 is read from its own copy
-    case (line)
+    case (line_copy[0])
       4'h0: page_word[1] = {16'd0, own_mac[47:32]};
       4'h1: page_word[1] = own_mac[31:0];
       4'h2: page_word[1] = own_ip;
@@ -391,25 +418,29 @@ module regbank #(
       4'h5: page_word[1] = host_mac[31:0];
       default: ;
     endcase
-    page_word[2] = {26'd0, shadow_stagger[line]};
-    page_word[3] = {22'd0, shadow_offset[line]};
-    page_word[4] = {16'd0, shadow_gain[line]};
-    page_word[5] = {25'd0, delay[{1'b0, line}]};
-    page_word[6] = (line[3:1] == 3'd0) ? {25'd0, delay[{4'b1000, line[0]}]} : 32'd0;
-    case (line)
+    page_word[2] = {26'd0, shadow_stagger[line_copy[0]]};
+    page_word[3] = {22'd0, shadow_offset[line_copy[0]]};
+    page_word[4] = {16'd0, shadow_gain[line_copy[1]]};
+    page_word[5] = {25'd0, delay[{1'b0, line_copy[1]}]};
+    page_word[6] = (line_copy[1][3:1] == 3'd0) ? {25'd0, delay[{4'b1000, line_copy[1][0]}]} : 32'd0;
+    case (line_copy[3])
       4'h2: page_word[13] = dropped_copy[31:0];
       4'h3: page_word[13] = dropped_copy[63:32];
       default: ;
     endcase
-    page_word[15] = (line == 4'h0) ? stall_count : 32'd0;
+    page_word[15] = (line_copy[3] == 4'h0) ? stall_count : 32'd0;
   end
 
-  // the page words are registered in DECODE and one of them is chosen in READ
+  // the page words are registered in DECODE, a word of each group of four pages in READ, and the group in CHOOSE
   logic [31:0] page_copy [16];
 
   always_ff @(posedge proc_clk) begin
     for (int page = 0; page < 16; page++)
       page_copy[page] <= page_word[page];
+    for (int group = 0; group < 4; group++)
+      group_word[group] <= page_copy[{2'(group), page_low}];
+    group_chosen <= !counter_hit && address[11:8] == 4'h0 && address[7:4] != 4'h1;
+    local_word <= local_data;
   end
 
   // a counter read is started as the request is taken, so its word arrives in READ
@@ -420,8 +451,6 @@ module regbank #(
     local_data = 32'd0;
     if (counter_hit)
       local_data = count_data | linked_status;
-    else if (address[11:8] == 4'h0 && address[7:4] != 4'h1)
-      local_data = page_copy[address[7:4]];
     else if (address[11:4] == 8'h01)
       local_data = (line == 4'h0) ? shadow_slew_copy : 32'd0;
     else if (address[11:4] == 8'h10)
@@ -674,6 +703,25 @@ module regbank #(
                        && ((issued && remote_done[waiting_domain] && remote_error[waiting_domain])
                            || (!(issued && remote_done[waiting_domain]) && timer == 7'(TIMEOUT - 2)));
 
+  // stall sum
+  // The flags come from all sixteen strips, so they are summed by four, near each group of strips, and then the
+  // four sums are added. The count and ERRORS bit 0 follow the flags two cycles later.
+  logic [2:0] full_group [4];
+  logic [4:0] full_total;
+
+  always_ff @(posedge proc_clk or posedge proc_reset) begin
+    if (proc_reset) begin
+      for (int group = 0; group < 4; group++)
+        full_group[group] <= 3'd0;
+      full_total <= 5'd0;
+    end else begin
+      for (int group = 0; group < 4; group++)
+        full_group[group] <= 3'(buffer_full[4*group]) + 3'(buffer_full[4*group+1]) + 3'(buffer_full[4*group+2])
+                             + 3'(buffer_full[4*group+3]);
+      full_total <= 5'(full_group[0]) + 5'(full_group[1]) + 5'(full_group[2]) + 5'(full_group[3]);
+    end
+  end
+
   always_ff @(posedge proc_clk or posedge proc_reset) begin
     if (proc_reset) begin
       errors <= 4'd0;
@@ -681,7 +729,7 @@ module regbank #(
     end else begin
       if (local_write && early_hit[0])
         errors <= errors & ~write_data[3:0];
-      if (buffer_full != 16'd0)
+      if (full_total != 5'd0)
         errors[0] <= 1'b1;
       if (overflow_event)
         errors[1] <= 1'b1;
@@ -690,7 +738,7 @@ module regbank #(
       if (remote_timeout)
         errors[3] <= 1'b1;
 
-      stall_count <= stall_count + 32'($countones(buffer_full));
+      stall_count <= stall_count + 32'(full_total);
     end
   end
 

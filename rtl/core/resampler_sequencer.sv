@@ -94,8 +94,19 @@ module resampler_sequencer (
       floor_borrow = (!row[i] && floor_seen[i]) || (row[i] == floor_seen[i] && floor_borrow);
   end
 
+  // The limit reaches the strip three registers after START, so the old swath's limit is ignored until the
+  // limit of row 0 that START forces has arrived.
+  logic [2:0] limit_guard;
+
   always_ff @(posedge clk) begin
-    room <= !room_ahead[7] && room_ahead != 8'd0;
+    if (reset || swath_start)
+      limit_guard <= 3'd4;
+    else if (limit_guard != 3'd0)
+      limit_guard <= limit_guard - 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    room <= !room_ahead[7] && room_ahead != 8'd0 && limit_guard == 3'd0;
     behind_floor <= any_live_seen && (row[7] ^ floor_seen[7] ^ floor_borrow);
   end
 

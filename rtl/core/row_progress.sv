@@ -7,10 +7,10 @@ module row_progress (
   input  logic [7:0]    completion_tag,
   input  logic [23:0]   free_pointer,
   input  logic [23:0]   swath_rows,
-  output logic [2*8-1:0] live_floor,
-  output logic [2*8-1:0] start_limit,
-  output logic [1:0]    any_live,
-  output logic [1:0]    fill_tick
+  output logic [16*8-1:0] live_floor,
+  output logic [16*8-1:0] start_limit,
+  output logic [15:0]   any_live,
+  output logic [15:0]   fill_tick
 );
 
   // inputs from both halves of the die
@@ -90,7 +90,7 @@ module row_progress (
     end
   end
 
-  // broadcast, one register at the source and one per half
+  // broadcast, one register at the source and one per strip
   logic [7:0] floor_out;
   logic [7:0] limit_out;
   logic       any_out;
@@ -101,11 +101,11 @@ module row_progress (
     limit_out <= (swath_start || start_hold != 7'd0) ? 8'd0 : limit_tag;
     any_out <= |live_seen;
     tick_out <= tick;
-    for (int half = 0; half < 2; half++) begin
-      live_floor[8*half +: 8] <= floor_out;
-      start_limit[8*half +: 8] <= limit_out;
-      any_live[half] <= any_out;
-      fill_tick[half] <= tick_out;
+    for (int strip = 0; strip < 16; strip++) begin
+      live_floor[8*strip +: 8] <= floor_out;
+      start_limit[8*strip +: 8] <= limit_out;
+      any_live[strip] <= any_out;
+      fill_tick[strip] <= tick_out;
     end
   end
 

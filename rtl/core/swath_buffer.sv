@@ -329,21 +329,28 @@ module swath_buffer (
     end
 
     // crossed completion
-    // in FOLLOW the side is in reset, and each row that the crossing passes is dropped
+    // In FOLLOW the side is in reset, and each row that the crossing passes is dropped. The count takes the
+    // registered step, a cycle later, so that its carry chain does not wait for the step decision.
+    logic drop_step;
+
     always_ff @(posedge proc_clk or posedge proc_reset) begin
       if (proc_reset) begin
         crossing <= 24'd0;
+        drop_step <= 1'b0;
         dropped <= 32'd0;
       end else begin
+        drop_step <= 1'b0;
         if (starting || restart) begin
           crossing <= 24'd0;
         end else if (mode == COPY && resetting) begin
           crossing <= effective;
         end else if (mode != HOLD && crossing != completion) begin
           crossing <= crossing + 24'd1;
-          if (mode == FOLLOW)
-            dropped <= dropped + 32'd1;
+          drop_step <= mode == FOLLOW;
         end
+
+        if (drop_step)
+          dropped <= dropped + 32'd1;
       end
     end
 
