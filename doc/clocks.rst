@@ -292,6 +292,16 @@ releases one cycle after it. The position link, the register bank's crossings an
 leave reset three cycles of their clock after the last source ends, all in the same cycle. The I/O registers of the
 RGMII pins take the domain resets directly.
 
+proc_reset reaches the core through a tree of such copies: one root copy, one copy for each of the left half, the
+centre and the right half of the die, and one copy for each unit (each resampler strip, each seam store, each
+receive side's proc_clk side, the swath buffer, the register bank, the row progress, the interpolator, the position
+link, the counter unit and the time base). Every path of the tree runs from one flip-flop to the next with no logic
+and spans at most half the die. All leaves are at the same depth, so every core unit enters reset with proc_reset
+and leaves it on the same cycle, five proc_clk cycles after the last source ends. The host port's proc_clk units
+take proc_reset directly and leave reset three cycles earlier. The host port holds reg_valid until reg_ready, and
+the register bank holds its bus in IDLE during its reset, so a request made in those cycles waits and is served
+after the bank leaves reset.
+
 ``phy_reset_n`` is driven by the host port, which holds it low during eth_tx_reset and for 10 ms after it (*Host port*).
 
 Clock monitors

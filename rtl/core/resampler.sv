@@ -135,7 +135,9 @@ module resampler #(
   logic flush;
   (* keep *) logic beat;
 
-  assign link_ok = link_locked && !link_lost;
+  // the link state comes from a synchronizer at the edge of the die, so it is registered in the strip
+  always_ff @(posedge clk)
+    link_ok <= link_locked && !link_lost;
   assign flush = swath_start || swath_abort;
 
   always_ff @(posedge clk) begin
@@ -207,6 +209,26 @@ module resampler #(
     .obs_line_first        (obs_line_first)
   );
 
+  // the history state reaches the sequencer a cycle late, through registers beside it
+  logic [7:0]  sequencer_line_done;
+  logic [7:0]  sequencer_history_start;
+  logic        sequencer_history_valid;
+  logic        sequencer_history_restart;
+
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      sequencer_line_done <= 8'd0;
+      sequencer_history_start <= 8'd0;
+      sequencer_history_valid <= 1'b0;
+      sequencer_history_restart <= 1'b0;
+    end else begin
+      sequencer_line_done <= line_done;
+      sequencer_history_start <= history_start;
+      sequencer_history_valid <= history_valid;
+      sequencer_history_restart <= history_restart;
+    end
+  end
+
   // row sequencer
   logic        row_valid;
   logic [7:0]  row_tag;
@@ -241,10 +263,10 @@ module resampler #(
     .line_clamped          (line_clamped),
     .line_bad              (line_bad),
     .line_position_invalid (line_position_invalid),
-    .line_done             (line_done),
-    .history_start         (history_start),
-    .history_valid         (history_valid),
-    .history_restart       (history_restart),
+    .line_done             (sequencer_line_done),
+    .history_start         (sequencer_history_start),
+    .history_valid         (sequencer_history_valid),
+    .history_restart       (sequencer_history_restart),
     .row_valid             (row_valid),
     .row_tag               (row_tag),
     .row_tag_next          (row_tag_next),
