@@ -434,7 +434,7 @@ Each resampler has three write ports into the buffer: its own segment, the left 
    * - read_data (16 x 9), read_flags (16 x 5)
      - out
      - tx_clk[s]
-     - pixel with parity four cycles after the address, and the flag bits of the slot
+     - pixel with parity five cycles after the address, and the flag bits of the slot two cycles after it
 
 .. list-table:: Flag tables (64 slots each)
    :header-rows: 1

@@ -21,6 +21,8 @@ setattr -set keep 1 {resampler*/c:$driver$local_*} {resampler*/c:$driver$answer_
 # The delay taps are written with the DELAY registers and would merge with them, which takes the read choice to
 # the pins.
 setattr -set keep 1 {regbank*/c:$driver$delay*}
+# Each swath buffer segment has its own copy of its side's read slot and column, beside its block RAMs.
+setattr -set keep 1 {swath_buffer*/c:$driver$read_stage*}
 
 synth_ecp5 -top line_assembler_top -run :map_gates
 script flow/map_ecp5.ys

@@ -30,6 +30,8 @@ module lane_framer (
   endfunction
 
   logic [15:0] crc;
+  logic [8:0]  data_in;
+  logic [4:0]  flags_in;
   logic [8:0]  pixel;
   logic [4:0]  flags;
   logic        parity_seen;
@@ -46,6 +48,12 @@ module lane_framer (
                       | ({8{select[4]}} & crc[7:0]);
   assign nibble = phase ? current_byte[3:0] : current_byte[7:4];
 
+  // buffer word and flags, registered beside the lane
+  always_ff @(posedge clk) begin
+    data_in <= read_data;
+    flags_in <= read_flags;
+  end
+
   // packet contents
   // the flags are taken during the header, long after the row was completed
   always_ff @(posedge clk) begin
@@ -56,9 +64,9 @@ module lane_framer (
       if (select[0] || select[1] || select[2])
         crc <= crc_nibble(crc, nibble);
       if (select[0] && phase)
-        flags <= read_flags;
+        flags <= flags_in;
       if (phase) begin
-        pixel <= read_data;
+        pixel <= data_in;
         if (select[1] && ^pixel)
           parity_seen <= 1'b1;
       end

@@ -55,6 +55,29 @@ module swath_buffer (
   output logic [16*5-1:0] read_flags
 );
 
+  // read address copies
+  // Each segment takes the slot and column of its side through a register of its own beside its block RAMs and
+  // registers its flags there, so no logic lies on the long nets between the lanes and the buffer band. The
+  // copies are kept apart in synthesis. read_data follows read_slot and read_column by five cycles, read_flags
+  // follows read_slot by two.
+  logic [16*5-1:0] flags_seen;
+
+  for (genvar b = 0; b < 16; b++) begin : read_stage
+    localparam int SIDE = b / 8;
+
+    logic [5:0] slot;
+    logic [6:0] column;
+    logic [4:0] flags_held;
+
+    always_ff @(posedge tx_clk[SIDE]) begin
+      slot <= read_slot[6*SIDE +: 6];
+      column <= read_column[7*SIDE +: 7];
+      flags_held <= flags_seen[5*b +: 5];
+    end
+
+    assign read_flags[5*b +: 5] = flags_held;
+  end
+
   // seam flag tables
   // every lane of a side reads the same slot, so one table per seam serves both of its segments,
   // and only seam 7, which joins the two sides, keeps a copy for each side
@@ -62,8 +85,6 @@ module swath_buffer (
   logic [14:0] seam_right_seen;
 
   for (genvar s = 0; s < 15; s++) begin : seam
-    localparam int SIDE = (s < 7) ? 0 : 1;
-
     logic table_left [64];
 
     always_ff @(posedge proc_clk) begin
@@ -79,10 +100,10 @@ module swath_buffer (
           table_right[seam_flag_slot[6*s +: 6]] <= seam_degraded[s];
       end
 
-      assign seam_left_seen[s] = table_left[read_slot[5:0]];
-      assign seam_right_seen[s] = table_right[read_slot[11:6]];
+      assign seam_left_seen[s] = table_left[read_stage[7].slot];
+      assign seam_right_seen[s] = table_right[read_stage[8].slot];
     end else begin : one_side
-      assign seam_left_seen[s] = table_left[read_slot[6*SIDE +: 6]];
+      assign seam_left_seen[s] = table_left[read_stage[s].slot];
       assign seam_right_seen[s] = seam_left_seen[s];
     end
   end
@@ -125,11 +146,11 @@ module swath_buffer (
       .own_flag_slot  (flag_slot[6*b +: 6]),
       .own_flags      (flags[3*b +: 3]),
       .read_clk       (tx_clk[SIDE]),
-      .read_slot      (read_slot[6*SIDE +: 6]),
-      .read_column    (read_column[7*SIDE +: 7]),
+      .read_slot      (read_stage[b].slot),
+      .read_column    (read_stage[b].column),
       .seam_degraded  (degraded),
       .read_data      (read_data[9*b +: 9]),
-      .read_flags     (read_flags[5*b +: 5])
+      .read_flags     (flags_seen[5*b +: 5])
     );
 
     if (HAS_LEFT) begin : to_left

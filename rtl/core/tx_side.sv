@@ -115,9 +115,10 @@ module tx_side (
     if (reset) row_finished <= 1'b0;
     else row_finished <= row_done;
 
+  // A lane's parity flag changes only as its packet closes, before row_done, so the copy loads on every cycle and
+  // row_done does not reach the lanes' far ends.
   always_ff @(posedge clk)
-    if (row_done)
-      finished_parity <= lane_parity;
+    finished_parity <= lane_parity;
 
   // row sequencing
   // the row test and the packet state are registered, so each event is followed by two quiet cycles
@@ -217,7 +218,7 @@ module tx_side (
       pending <= 1'b0;
       busy <= 1'b0;
       index <= 8'd0;
-      column <= 7'd126;
+      column <= 7'd127;
       field <= GAP;
       select <= 5'b00000;
       header_byte <= 8'h00;
@@ -234,7 +235,7 @@ module tx_side (
           busy <= 1'b1;
           row_number <= free;
           index <= 8'd0;
-          column <= 7'd126;
+          column <= 7'd127;
           field <= SYNC_HIGH;
           select <= select_of(SYNC_HIGH);
           header_byte <= header_of(SYNC_HIGH, free);
@@ -259,7 +260,8 @@ module tx_side (
   end
 
   // lanes
-  // the buffer answers four cycles after the address, so the column runs two bytes ahead of its byte
+  // the buffer word reaches a lane's register six cycles after the address, so the column runs three bytes ahead
+  // of the byte that takes the word
   assign read_slot = row_number[5:0];
   assign read_column = column;
 

@@ -67,7 +67,7 @@ module tx_side_tb;
     end
   endtask
 
-  // buffer model: four cycles from address to data, as in swath_buffer_segment
+  // buffer model: five cycles from address to data and two from slot to flags, as in swath_buffer
   function automatic logic [7:0] pixel_of(input int slot, input int lane, input int column);
     return 8'((slot * 37 + lane * 101 + column * 7 + slot * column) & 255);
   endfunction
@@ -91,7 +91,8 @@ module tx_side_tb;
     return 1'b0;
   endfunction
 
-  logic [8:0] stage [8][4];
+  logic [8:0] stage [8][5];
+  logic [4:0] flags_stage [8][2];
 
   for (genvar lane = 0; lane < 8; lane++) begin : buffer_model
     int slot;
@@ -110,9 +111,12 @@ module tx_side_tb;
       stage[lane][1] <= stage[lane][0];
       stage[lane][2] <= stage[lane][1];
       stage[lane][3] <= stage[lane][2];
+      stage[lane][4] <= stage[lane][3];
+      flags_stage[lane][0] <= flags_of(read_slot, lane);
+      flags_stage[lane][1] <= flags_stage[lane][0];
     end
-    assign read_data[9*lane +: 9] = stage[lane][3];
-    assign read_flags[5*lane +: 5] = flags_of(read_slot, lane);
+    assign read_data[9*lane +: 9] = stage[lane][4];
+    assign read_flags[5*lane +: 5] = flags_stage[lane][1];
   end
 
   // lane decoders
