@@ -58,7 +58,7 @@ module host_engine
 );
 
   typedef enum logic [3:0] {
-    IDLE, TAKE, FETCH, MATCH, DECIDE, ENTRY_READ, DECODE, ACCESS, WAIT_BUS, ENTRY_WRITE,
+    IDLE, TAKE, FETCH, MATCH, COMBINE, DECIDE, ENTRY_READ, DECODE, ACCESS, WAIT_BUS, ENTRY_WRITE,
     HEADER, CLOSE, FINISH, SEND, WAIT_SEND
   } state_t;
 
@@ -67,7 +67,7 @@ module host_engine
   // request in hand
   logic [1:0]   kind;
   logic         from_host, request_slot, reply_slot;
-  logic [1:0]   host_match;
+  logic [9:0]   host_match;
   logic [15:0]  crc, sequence_number;
   logic [7:0]   operation, count;
   logic [127:0] fields;
@@ -88,7 +88,7 @@ module host_engine
 
   // replay cache
   logic         cache_valid, hit;
-  logic [5:0]   cache_match;
+  logic [16:0]  cache_match;
   logic [15:0]  cache_sequence, cache_port, cache_crc, cache_sum;
   logic [9:0]   cache_length;
   logic [47:0]  cache_mac;
@@ -103,10 +103,23 @@ module host_engine
   // stored request, whether or not that machine is still the host.
   assign is_write  = operation == 8'd2;
 
-  // The compares are registered field by field and combined in DECIDE, because one 128-bit compare did not fit
-  // an eth_tx_clk cycle in the crowded band of the port.
-  assign hit       = &cache_match;
-  assign from_host = &host_match;
+  // The compares are registered byte by byte and combined a cycle later, before DECIDE, because a whole field
+  // compare did not fit an eth_tx_clk cycle in the crowded band of the port.
+  logic [127:0] cache_key, request_key;
+  logic [79:0]  host_key;
+  logic [15:0]  cache_bytes;
+  logic [9:0]   host_bytes;
+
+  assign cache_key   = {cache_mac, cache_ip, cache_port, cache_sequence, cache_crc};
+  assign request_key = {fields[127:16], crc};
+  assign host_key    = {host_mac, host_ip};
+
+  always_comb begin
+    for (int i = 0; i < 16; i++)
+      cache_bytes[i] = cache_key[8*i +: 8] == request_key[8*i +: 8];
+    for (int i = 0; i < 10; i++)
+      host_bytes[i] = host_key[8*i +: 8] == fields[48 + 8*i +: 8];
+  end
 
   // source address, source port and request header of a request, or the
   // sender of an arp request
@@ -224,9 +237,14 @@ module host_engine
         // The host is judged here, before the request executes, so a request
         // queued behind one that moves the host is judged by the new host.
         MATCH: begin
-          cache_match <= {cache_valid, cache_sequence == fields[31:16], cache_port == fields[47:32],
-                          cache_crc == crc, cache_mac == fields[127:80], cache_ip == fields[79:48]};
-          host_match  <= {fields[127:80] == host_mac, fields[79:48] == host_ip};
+          cache_match <= {cache_valid, cache_bytes};
+          host_match  <= host_bytes;
+          state       <= COMBINE;
+        end
+
+        COMBINE: begin
+          hit       <= &cache_match;
+          from_host <= &host_match;
           state     <= DECIDE;
         end
 

@@ -39,6 +39,29 @@ module host_rx_filter
     return value[31 - 8 * index -: 8];
   endfunction
 
+  // frame bytes, registered as they arrive from the mac
+  logic        mac_start, mac_valid, mac_end, mac_good;
+  logic [7:0]  mac_data;
+  logic [10:0] mac_offset, mac_length;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      mac_start <= 1'b0;
+      mac_valid <= 1'b0;
+      mac_end   <= 1'b0;
+    end else begin
+      mac_start <= frame_start;
+      mac_valid <= byte_valid;
+      mac_end   <= frame_end;
+    end
+
+  always_ff @(posedge clk) begin
+    mac_data   <= byte_data;
+    mac_offset <= byte_offset;
+    mac_good   <= frame_good;
+    mac_length <= frame_length;
+  end
+
   // byte decode, one stage ahead of the field checks
   logic        start, valid, last, good;
   logic [7:0]  data;
@@ -53,7 +76,7 @@ module host_rx_filter
   logic        high_byte;
 
   always_comb
-    case (byte_offset[2:0])
+    case (mac_offset[2:0])
       3'd7:    arp_expected = 8'h01;
       3'd0:    arp_expected = 8'h08;
       3'd2:    arp_expected = 8'h06;
@@ -68,30 +91,49 @@ module host_rx_filter
       valid <= 1'b0;
       last  <= 1'b0;
     end else begin
-      start <= frame_start;
-      valid <= byte_valid;
-      last  <= frame_end;
+      start <= mac_start;
+      valid <= mac_valid;
+      last  <= mac_end;
     end
 
-  // bytes past offset 41 can use the udp length, which arrived at offset 39
+  // Bytes past offset 41 can use the udp length, which arrived at offset 39. Its end and range are registered
+  // from it a cycle later, still before offset 42 is decoded.
   always_ff @(posedge clk) begin
-    data             <= byte_data;
-    offset           <= byte_offset;
-    good             <= frame_good;
-    length           <= frame_length;
-    high_byte        <= !byte_offset[0];
-    at_own_mac       <= byte_offset < 11'd6;
-    at_arp_fixed     <= byte_offset >= 11'd14 && byte_offset < 11'd22;
-    at_ip_header     <= byte_offset >= 11'd14 && byte_offset < 11'd34;
-    at_target_ip     <= byte_offset >= 11'd30 && byte_offset < 11'd34;
-    at_arp_target    <= byte_offset >= 11'd38 && byte_offset < 11'd42;
-    at_udp           <= byte_offset >= 11'd26 && (byte_offset < 11'd42 || (!udp_short && byte_offset < udp_end));
-    at_payload       <= byte_offset >= 11'(PAYLOAD) && !udp_short && byte_offset < udp_end;
-    at_address_top   <= byte_offset >= 11'(ENTRIES) && (byte_offset[2:0] == 3'd2 || byte_offset[2:0] == 3'd3);
-    at_address_third <= byte_offset >= 11'(ENTRIES) && byte_offset[2:0] == 3'd4;
-    own_mac_byte     <= byte_of48(own_mac, byte_offset[2:0]);
-    own_ip_byte      <= byte_of32(own_ip, byte_offset[1:0] - 2'd2);
+    data             <= mac_data;
+    offset           <= mac_offset;
+    good             <= mac_good;
+    length           <= mac_length;
+    high_byte        <= !mac_offset[0];
+    at_own_mac       <= mac_offset < 11'd6;
+    at_arp_fixed     <= mac_offset >= 11'd14 && mac_offset < 11'd22;
+    at_ip_header     <= mac_offset >= 11'd14 && mac_offset < 11'd34;
+    at_target_ip     <= mac_offset >= 11'd30 && mac_offset < 11'd34;
+    at_arp_target    <= mac_offset >= 11'd38 && mac_offset < 11'd42;
+    at_udp           <= mac_offset >= 11'd26 && (mac_offset < 11'd42 || (!udp_short && mac_offset < udp_end));
+    at_payload       <= mac_offset >= 11'(PAYLOAD) && !udp_short && mac_offset < udp_end;
+    at_address_top   <= mac_offset >= 11'(ENTRIES) && (mac_offset[2:0] == 3'd2 || mac_offset[2:0] == 3'd3);
+    at_address_third <= mac_offset >= 11'(ENTRIES) && mac_offset[2:0] == 3'd4;
+    own_mac_byte     <= byte_of48(own_mac, mac_offset[2:0]);
+    own_ip_byte      <= byte_of32(own_ip, mac_offset[1:0] - 2'd2);
     arp_expected_r   <= arp_expected;
+    udp_end          <= 11'd34 + udp_length[10:0];
+    udp_short        <= udp_length[15:11] != '0;
+  end
+
+  // header compares, registered before they are collected
+  logic compared, compared_own_mac, compared_arp_fixed, compared_target_ip, compared_arp_target;
+  logic own_mac_equal, broadcast_equal, own_ip_equal, arp_equal;
+
+  always_ff @(posedge clk) begin
+    compared            <= valid && !start;
+    compared_own_mac    <= at_own_mac;
+    compared_arp_fixed  <= at_arp_fixed;
+    compared_target_ip  <= at_target_ip;
+    compared_arp_target <= at_arp_target;
+    own_mac_equal       <= data == own_mac_byte;
+    broadcast_equal     <= data == 8'hFF;
+    own_ip_equal        <= data == own_ip_byte;
+    arp_equal           <= data == arp_expected_r;
   end
 
   // per-frame fields
@@ -105,8 +147,6 @@ module host_rx_filter
   logic [15:0] word_part;
 
   assign word_part = high_byte ? {data, 8'd0} : {8'd0, data};
-  assign udp_end   = 11'd34 + udp_length[10:0];
-  assign udp_short = udp_length[15:11] != '0;
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -120,13 +160,29 @@ module host_rx_filter
     end else if (queue_clear)
       storing <= 1'b0;
 
+  // the header fields end at offset 41, long before the frame does
   always_ff @(posedge clk)
     if (start) begin
-      to_own        <= 1'b1;
-      to_broadcast  <= 1'b1;
-      to_own_ip     <= 1'b1;
-      arp_target    <= 1'b1;
-      arp_format    <= 1'b1;
+      to_own       <= 1'b1;
+      to_broadcast <= 1'b1;
+      to_own_ip    <= 1'b1;
+      arp_target   <= 1'b1;
+      arp_format   <= 1'b1;
+    end else if (compared) begin
+      if (compared_own_mac) begin
+        to_own       <= to_own && own_mac_equal;
+        to_broadcast <= to_broadcast && broadcast_equal;
+      end
+      if (compared_arp_fixed)
+        arp_format <= arp_format && arp_equal;
+      if (compared_arp_target)
+        arp_target <= arp_target && own_ip_equal;
+      if (compared_target_ip)
+        to_own_ip <= to_own_ip && own_ip_equal;
+    end
+
+  always_ff @(posedge clk)
+    if (start) begin
       ip_format     <= 1'b1;
       fragment_free <= 1'b1;
       checksum_zero <= 1'b1;
@@ -145,18 +201,8 @@ module host_rx_filter
       payload_crc   <= '1;
     end else if (valid) begin
       // ethernet
-      if (at_own_mac) begin
-        to_own       <= to_own && data == own_mac_byte;
-        to_broadcast <= to_broadcast && data == 8'hFF;
-      end
       if (offset == 11'd12) ethertype[15:8] <= data;
       if (offset == 11'd13) ethertype[7:0] <= data;
-
-      // arp request for the own address
-      if (at_arp_fixed)
-        arp_format <= arp_format && data == arp_expected_r;
-      if (at_arp_target)
-        arp_target <= arp_target && data == own_ip_byte;
 
       // ipv4 header
       if (offset == 11'd14) ip_format <= data == 8'h45;
@@ -167,8 +213,6 @@ module host_rx_filter
       if (offset == 11'd23) protocol <= data;
       if (at_ip_header)
         ip_sum <= ip_sum + {16'd0, word_part};
-      if (at_target_ip)
-        to_own_ip <= to_own_ip && data == own_ip_byte;
 
       // udp header, with the addresses of the pseudo-header
       if (offset == 11'd36) udp_port[15:8] <= data;
@@ -209,6 +253,17 @@ module host_rx_filter
 
   assign payload_length = udp_length - 16'd8;
 
+  // length checks, formed while the rest of the frame arrives, because the shortest frame that is not a runt
+  // ends 16 bytes after the request count
+  logic length_udp, length_ip, length_payload, length_request;
+
+  always_ff @(posedge clk) begin
+    length_udp     <= udp_length >= 16'd8;
+    length_ip      <= udp_length == ip_total - 16'd20;
+    length_payload <= payload_length >= 16'd8 && !payload_length[15];
+    length_request <= payload_length == {5'd0, count, 3'd0} + 16'd8;
+  end
+
   always_ff @(posedge clk)
     if (reset)
       judging <= '0;
@@ -225,13 +280,13 @@ module host_rx_filter
       j_ipv4          <= ethertype == TYPE_IPV4;
       j_arp_good      <= arp_format && arp_target;
       j_ip_format     <= ip_format && fragment_free && ip_total >= 16'd20;
-      j_ip_length     <= udp_length == ip_total - 16'd20;
+      j_ip_length     <= length_ip;
       j_for_port      <= protocol == 8'd17 && to_own_ip && udp_port == UDP_PORT;
-      j_udp_length    <= udp_length >= 16'd8;
+      j_udp_length    <= length_udp;
       j_checksum_zero <= checksum_zero;
-      j_magic         <= payload_length >= 16'd8 && !payload_length[15] && magic == MAGIC;
+      j_magic         <= length_payload && magic == MAGIC;
       j_request       <= (operation == 8'd1 || operation == 8'd2) && count != 8'd0 && count <= 8'd64 &&
-                         payload_length == {5'd0, count, 3'd0} + 16'd8 && status_zero && addresses_low;
+                         length_request && status_zero && addresses_low;
       j_storing       <= storing;
       j_crc           <= payload_crc;
       ip_partial      <= {1'b0, ip_sum[15:0]} + {1'b0, ip_sum[31:16]};

@@ -43,9 +43,14 @@ module host_tx
   logic        short;
 
   // a frame is padded to 60 bytes before the fcs
-  assign short        = arp || length < 10'd18;
-  assign ip_checksum  = ~ip_sum[15:0];
-  assign udp_checksum = udp_sum[15:0] == 16'hFFFF ? 16'hFFFF : ~udp_sum[15:0];
+  assign short = arp || length < 10'd18;
+
+  // The checksums are final six bytes into the frame, long before their header bytes, and are registered so
+  // that the header byte choice does not hold the compare.
+  always_ff @(posedge clk) begin
+    ip_checksum  <= ~ip_sum[15:0];
+    udp_checksum <= udp_sum[15:0] == 16'hFFFF ? 16'hFFFF : ~udp_sum[15:0];
+  end
 
   always_ff @(posedge clk)
     if (reset) begin
