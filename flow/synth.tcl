@@ -23,6 +23,8 @@ setattr -set keep 1 {resampler*/c:$driver$local_*} {resampler*/c:$driver$answer_
 setattr -set keep 1 {regbank*/c:$driver$delay*}
 # Each swath buffer segment has its own copy of its side's read slot and column, beside its block RAMs.
 setattr -set keep 1 {swath_buffer*/c:$driver$read_stage*}
+# Each reset synchronizer has its own copy of the power-on state; two of them load the same condition.
+setattr -set keep 1 {clock_reset*/c:$driver$*_hold}
 
 synth_ecp5 -top line_assembler_top -run :map_gates
 script flow/map_ecp5.ys

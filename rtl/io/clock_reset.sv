@@ -220,42 +220,70 @@ module clock_reset (
       .stable   (clock_stable[3])
   );
 
+  // power-on copies
+  // Every reset synchronizer takes the power-on state, with its own PLL lock or clock stable condition, from an
+  // osc_clk flip-flop of its own that is placed beside it, so the long nets of the power-on tree run between
+  // osc_clk flip-flops. Synthesis keeps the copies apart. They start asserted, as power_on does.
+  /* verilator lint_off PROCASSINIT */
+  logic proc_hold = 1'b1;
+  logic pos_hold = 1'b1;
+  logic eth_rx_hold = 1'b1;
+  logic eth_tx_hold = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge osc_global) begin
+    proc_hold   <= power_on || !pll_locked[0];
+    pos_hold    <= power_on || !clock_stable[2];
+    eth_rx_hold <= power_on || !clock_stable[3];
+    eth_tx_hold <= power_on || !pll_locked[1];
+  end
+
   // domain resets
   io_reset_sync proc_reset_sync (
       .clk      (proc_clk),
-      .reset_in (osc_reset || !pll_locked[0] || soft_reset[6]),
+      .reset_in (proc_hold || soft_reset[6]),
       .reset_out(proc_reset)
   );
 
   for (genvar side = 0; side < 2; side++) begin : side_resets
+    /* verilator lint_off PROCASSINIT */
+    logic rx_hold = 1'b1;
+    logic tx_hold = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge osc_global) begin
+      rx_hold <= power_on || !clock_stable[side];
+      tx_hold <= power_on || !pll_locked[1+side];
+    end
+
     io_reset_sync rx_reset_sync (
         .clk      (osc_global),
-        .reset_in (osc_reset || !clock_stable[side] || soft_reset[side]),
+        .reset_in (rx_hold || soft_reset[side]),
         .reset_out(rx_side_reset[side])
     );
 
     io_reset_sync tx_reset_sync (
         .clk      (osc_global),
-        .reset_in (osc_reset || !pll_locked[1+side] || soft_reset[3+side]),
+        .reset_in (tx_hold || soft_reset[3+side]),
         .reset_out(tx_side_reset[side])
     );
   end
 
   io_reset_sync pos_reset_sync (
       .clk      (pos_clk),
-      .reset_in (osc_reset || !clock_stable[2] || soft_reset[2]),
+      .reset_in (pos_hold || soft_reset[2]),
       .reset_out(pos_reset)
   );
 
   io_reset_sync eth_rx_reset_sync (
       .clk      (eth_rx_clk),
-      .reset_in (osc_reset || !clock_stable[3] || soft_reset[5]),
+      .reset_in (eth_rx_hold || soft_reset[5]),
       .reset_out(eth_rx_reset)
   );
 
   io_reset_sync eth_tx_reset_sync (
       .clk      (eth_tx_clk),
-      .reset_in (osc_reset || !pll_locked[1] || soft_reset[5]),
+      .reset_in (eth_tx_hold || soft_reset[5]),
       .reset_out(eth_tx_reset)
   );
 
