@@ -87,3 +87,39 @@ priority chain. The request is now registered, the address decoded from slices, 
 access now completes three cycles after it is taken.
 
 Not checked here: seeds other than 1, and the placement of these units inside the whole design.
+
+## Run at commit bc45e6f
+
+In netlist Y (`runs/full-fourth`) tx_clk missed on three seeds (114.5 to 124.4 MHz), on one net of 4.5 to 6.6 ns
+from a side's `row_number` to the flag tables of the far segments and back to the lanes' flag registers:
+
+```
+routing  5.35  5.75 Net core.read_slot[3] (44,92) -> (8,92)
+setup  0.00  8.06 Source core.transmit[0].lanes.lane_slice[1].framer.flags_TRELLIS_FF_Q_2.M
+```
+
+Each segment of the swath buffer now takes its side's slot and column through a register of its own and registers
+its flags beside its block RAMs, and each lane registers the buffer word and flags before its framer. A word thus
+reaches the lane's pixel register six cycles after its address instead of four, and the column starts a byte
+further ahead (127 instead of 126), so every byte at the pins leaves in the same cycle as before; the flags are
+taken three cycles after the slot, still within the header. The parity copy that the row counters add loads on
+every cycle, because a lane's parity flag changes only as its packet closes, before row_done. `make unit-tx`
+(42 of 42, and a run with the old column start fails its packet check) and `make unit-buffer` (108 of 108) pass.
+
+| unit | clock | target | before | bc45e6f |
+|---|---|---|---|---|
+| lane_framer | clk | 167 | 348.4 | 329.9 |
+| tx_side (8 framers) | clk | 167 | 227.8 | 221.1 |
+| swath_buffer | proc_clk | 150 | 191.2 | 199.5 |
+| swath_buffer | tx_clk[0], tx_clk[1] | 167 | 201.1, 188.5 | 209.8, 197.9 |
+
+| unit | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|
+| lane_framer | 70 | 50 |
+| tx_side | 733 | 626 |
+| swath_buffer | 4,110 | 2,312 |
+
+The figures before are the earlier runs of this record (tx_side at 1ca4d8e, the others at f36731b), the last
+changes of these units before bc45e6f. The units ran one at a time or two side by side, not four. Out of context the sixteen slot and column copies of the
+swath buffer merge into one per side, because only the whole-design script keeps them apart, so this run does
+not show the copies' placement; that needs a full-size run.

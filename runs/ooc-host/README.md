@@ -118,6 +118,48 @@ clock is met on all four seeds: eth_rx_clk 182.1 to 188.4 MHz, eth_tx_clk 181.7 
 nextpnr packs 3,375 TRELLIS_COMB, 2,959 TRELLIS_FF, 5 TRELLIS_RAMW and 2 DP16KD, and the largest crossing delay is
 1.70 ns (proc_clk to eth_tx_clk).
 
+## Run at commit a521296
+
+In netlist Y (`runs/full-fourth`) rgmii_rxc missed on seed 1 (119.9 MHz) and eth_tx_clk on seed 4 (116.2 MHz), with
+2.3 to 2.5 ns of logic and 4 to 6 ns of routing in the top band:
+
+```
+routing  3.42  3.82 Net host.rx_filter.ip_format_LUT4_C_D_CCU2C_COUT_..._S1[1] (84,8) -> (78,6)
+setup  0.00  8.34 Source host.rx_filter.at_udp_TRELLIS_FF_Q.DI
+routing  5.83  6.22 Net host.byte_offset[1] (79,3) -> (48,14)
+routing  4.99  5.39 Net host.engine.fields[68] (67,4) -> (64,8)
+```
+
+The receive filter now registers the mac's bytes as they arrive, so no logic follows `rx_mac.byte_offset` before a
+register of the filter. The UDP end and range are registered from the received length a cycle after it is
+complete, and the four length checks of the judgement are registered while the rest of the frame arrives, so no
+adder lies between `udp_length` and `at_udp` or the judgement flags. The header byte compares (own MAC,
+broadcast, ARP fields, own IP) are registered a cycle before they are collected. The engine compares the stored
+request and the host byte by byte in MATCH and combines the bytes in a new state, COMBINE, and the transmitter
+registers both checksums before the header byte choice. A frame is taken and its request decided a cycle later
+each. `make unit-host` passes (30 of 30), the 30 planted faults of `make unit-host-faults` are all caught, and
+the host cases of CI pass.
+
+Seeds 1 to 3 ran side by side and seed 4 on its own. nextpnr packs 3,391 TRELLIS_COMB, 3,072 TRELLIS_FF, 5
+TRELLIS_RAMW and 2 DP16KD, within the port's 3,600.
+
+| seed | eth_rx_clk MHz (achieved / constraint) | eth_tx_clk MHz (achieved / constraint) | proc_clk MHz (achieved / constraint) |
+|---|---|---|---|
+| 1 | 211.0 / 167.0 met | 190.2 / 167.0 met | 248.3 / 150.0 met |
+| 2 | 215.8 / 167.0 met | 178.9 / 167.0 met | 214.1 / 150.0 met |
+| 3 | 208.6 / 167.0 met | 185.4 / 167.0 met | 264.2 / 150.0 met |
+| 4 | 202.1 / 167.0 met | 185.9 / 167.0 met | 240.3 / 150.0 met |
+
+| clock | ebb8038, seeds 1 to 4 | a521296, seeds 1 to 4 |
+|---|---|---|
+| eth_rx_clk | 182.1 to 188.4 | 202.1 to 215.8 |
+| eth_tx_clk | 181.7 to 186.0 | 178.9 to 190.2 |
+| proc_clk | 241.7 to 249.6 | 214.1 to 264.2 |
+
+The largest crossing delay is 1.88 ns (proc_clk to eth_tx_clk). Out of context eth_tx_clk was already met with a
+third of margin, and its worst path in the whole design came from congestion in the top band, which this run
+does not show. A floorplan box for the port beside the PHY pins was not tried.
+
 ## Not checked
 
 The run has no I/O placement, so the RGMII pad timing and the routing to the pins of banks 0 and 1 are not in it.
