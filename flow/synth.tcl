@@ -24,7 +24,11 @@ setattr -set keep 1 {regbank*/c:$driver$delay*}
 # The row progress broadcast and the register bank's line copies are one register per strip or per page group,
 # so that no net spans the die.
 setattr -set keep 1 {row_progress*/c:$driver$live_floor} {row_progress*/c:$driver$start_limit} \
-    {row_progress*/c:$driver$any_live} {row_progress*/c:$driver$fill_tick} {regbank*/c:$driver$line_copy}
+    {row_progress*/c:$driver$any_live} {row_progress*/c:$driver$fill_tick} {regbank*/c:$driver$line_copy*}
+# Each swath buffer segment has its own copy of its side's read slot and column, beside its block RAMs.
+setattr -set keep 1 {swath_buffer*/c:$driver$read_stage*}
+# Each reset synchronizer has its own copy of the power-on state; two of them load the same condition.
+setattr -set keep 1 {clock_reset*/c:$driver$*_hold}
 
 synth_ecp5 -top line_assembler_top -run :map_gates
 script flow/map_ecp5.ys
