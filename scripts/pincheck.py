@@ -12,6 +12,8 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+# the messages name the script that was run, which may be one that imports this module
+PROGRAM = Path(sys.argv[0]).stem
 
 VOLTAGE = {"LVCMOS33": 3.3, "LVCMOS25": 2.5, "LVDS": 2.5, "LVCMOS18": 1.8, "LVCMOS15": 1.5, "LVCMOS12": 1.2}
 IOBUF_KEYS = {"IO_TYPE", "DRIVE", "SLEWRATE", "PULLMODE", "DIFFRESISTOR", "TERMINATION", "HYSTERESIS",
@@ -41,22 +43,22 @@ def find_database(explicit):
         return Path(os.environ["TRELLIS_DB"])
     ecppack = shutil.which("ecppack")
     if not ecppack:
-        raise SystemExit("pincheck: TRELLIS_DB is not set and ecppack is not on PATH")
+        raise SystemExit(f"{PROGRAM}: TRELLIS_DB is not set and ecppack is not on PATH")
     return Path(ecppack).resolve().parent.parent / "share" / "trellis" / "database"
 
 
 def read_table(path, columns):
     if not path.is_file():
-        raise SystemExit(f"pincheck: missing table {path}")
+        raise SystemExit(f"{PROGRAM}: missing table {path}")
     with open(path, newline="") as handle:
         numbered = [(number, line) for number, line in enumerate(handle, start=1) if not line.startswith("#")]
     reader = csv.DictReader((line for _, line in numbered), delimiter="\t")
     if reader.fieldnames != columns:
-        raise SystemExit(f"pincheck: {path}: header must be {' '.join(columns)}")
+        raise SystemExit(f"{PROGRAM}: {path}: header must be {' '.join(columns)}")
     rows = []
     for (number, _), row in zip(numbered[1:], reader):
         if None in row or any(value is None or value == "" for value in row.values()):
-            raise SystemExit(f"pincheck: {path}:{number}: incomplete row")
+            raise SystemExit(f"{PROGRAM}: {path}:{number}: incomplete row")
         row["line"] = number
         row["file"] = path.name
         rows.append(row)
@@ -66,11 +68,11 @@ def read_table(path, columns):
 def load_package(database, device, package):
     path = database / "ECP5" / device / "iodb.json"
     if not path.is_file():
-        raise SystemExit(f"pincheck: missing package database {path}")
+        raise SystemExit(f"{PROGRAM}: missing package database {path}")
     with open(path) as handle:
         iodb = json.load(handle)
     if package not in iodb["packages"]:
-        raise SystemExit(f"pincheck: package {package} not in {path}")
+        raise SystemExit(f"{PROGRAM}: package {package} not in {path}")
     metadata = {(m["row"], m["col"], m["pio"]): m for m in iodb["pio_metadata"]}
     last_col = max(m["col"] for m in iodb["pio_metadata"])
     pins = {}
@@ -105,7 +107,7 @@ def side_is_vertical(side):
 
 def parse_lpf(path, plan):
     if not path.is_file():
-        raise SystemExit(f"pincheck: missing constraint file {path}")
+        raise SystemExit(f"{PROGRAM}: missing constraint file {path}")
     statements = []
     pending, start = "", None
     for number, raw in enumerate(path.read_text().splitlines(), start=1):
@@ -447,9 +449,7 @@ def write_rst(path, ports, banks, plls, clocks, placed, pins, lpf):
     Path(path).write_text("\n".join(lines).rstrip() + "\n")
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lpf", default=ROOT / "constr" / "line_assembler.lpf", type=Path)
+def add_plan_arguments(parser):
     parser.add_argument("--ports", default=ROOT / "constr" / "ports.tsv", type=Path)
     parser.add_argument("--banks", default=ROOT / "constr" / "banks.tsv", type=Path)
     parser.add_argument("--clocks", default=ROOT / "constr" / "clocks.tsv", type=Path)
@@ -457,15 +457,26 @@ def main():
     parser.add_argument("--device", default="LFE5U-85F")
     parser.add_argument("--package", default="CABGA756")
     parser.add_argument("--database", help="Trellis database folder (default: TRELLIS_DB, or beside ecppack)")
-    parser.add_argument("--rst", help="write the bank, edge clock and PLL tables as reStructuredText")
-    args = parser.parse_args()
 
-    plan = Plan()
+
+def read_plan(args):
     pins = load_package(find_database(args.database), args.device, args.package)
     ports = read_table(args.ports, ["port", "dir", "standard", "bank", "role", "mhz", "group"])
     banks = read_table(args.banks, ["bank", "side", "vccio", "use"])
     plls = read_table(args.plls, ["pll", "site", "cell", "reference", "outputs"])
     clocks = read_table(args.clocks, ["edge_clock", "source", "bank", "eclk", "divider", "net"])
+    return pins, ports, banks, plls, clocks
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lpf", default=ROOT / "constr" / "line_assembler.lpf", type=Path)
+    add_plan_arguments(parser)
+    parser.add_argument("--rst", help="write the bank, edge clock and PLL tables as reStructuredText")
+    args = parser.parse_args()
+
+    plan = Plan()
+    pins, ports, banks, plls, clocks = read_plan(args)
     lpf = parse_lpf(args.lpf, plan)
 
     placed = check_ports(plan, ports, banks, lpf, pins)
