@@ -115,6 +115,6 @@ The plan is the constraint file ``constr/line_assembler.lpf`` with four tables b
    * - pll_count, pll_site, pll_mix, vco
      - at most four PLLs on distinct corners, none with both 112.5 MHz and 125 MHz outputs, and a VCO between 400 and 800 MHz for every PLL
 
-``make pincheck`` runs the check, writes the tables of this document afresh and fails if they differ from the committed ``pinplan_tables.rst``, and runs the unit tests of the pin check and the ring check. The tests show that the committed plan passes and that each bad case in ``tests/cases/pincheck`` fails with its rule: a beamlet moved into bank 6, the oscillator on a lane's complement pin, an LVDS output on a C pin, a beamlet clock off its PCLK pin, a duplicate pin, a missing port, an unparsed statement, a divider on the wrong edge clock index, a third divider on the left side, and one PLL serving 112.5 MHz and 125 MHz. ``make pinplan-tables`` rewrites the tables after a change of the plan.
+``make pincheck`` runs the check, writes the tables of this document afresh and fails if they differ from the committed ``pinplan_tables.rst``, and runs the unit tests of the pin check, the hand-off pin list and the ring check. The tests show that the committed plan passes and that each bad case in ``tests/cases/pincheck`` fails with its rule: a beamlet moved into bank 6, the oscillator on a lane's complement pin, an LVDS output on a C pin, a beamlet clock off its PCLK pin, a duplicate pin, a missing port, an unparsed statement, a divider on the wrong edge clock index, a third divider on the left side, and one PLL serving 112.5 MHz and 125 MHz. ``make pinplan-tables`` rewrites the tables after a change of the plan. The same target also writes the pin list of *Board and system hand-off* afresh with ``scripts/handoff_pins.py`` and fails if it differs from the committed ``handoff_pins.rst``, which ``make handoff-pins`` rewrites. That script fails on a pin that the package database does not list, a bank with two VCCIO levels, a port without an I/O standard or an unparsed statement, and its tests in ``tests/cases/handoff_pins`` show each of these failing.
 
 ``make ioring`` places and routes the I/O ring (``ioring_top``), which has every top-level port and contains the whole I/O and clock layer, with the committed constraint file and seed 1, and packs a bitstream. ``flow/ioring/check_ring.py`` then compares the netlist's ports with ``ports.tsv``, the edge clocks that nextpnr promoted, the dividers and the PLL sites with the tables, and fails on a fabric clock below its target, a hold violation, or any nextpnr warning. The results are in the run record *I/O ring, first placement*.

@@ -5,7 +5,7 @@ The line assembler receives sixteen beamlet links and one stage position link, c
 
 The design is split into a left half (beamlets, resamplers, buffer segments and lanes 0 to 7) and a right half (8 to 15), each next to its own pins. The seam between segments 7 and 8, the position answers, the row pointers and the register bus are the only paths that cross the die.
 
-The formats on the pins are in *Link and packet formats*, the arithmetic in *Data path arithmetic*, the units and their internal ports in *Units and internal interfaces*, the registers in *Registers*, the pins in *Pin and bank plan*, the clocks and resets in *Clocks and resets*, and the unit budgets with the structure that holds them in *Resources and area*. What is seen at the ports is summarised for verification in *Interface*.
+The formats on the pins are in *Link and packet formats*, the arithmetic in *Data path arithmetic*, the units and their internal ports in *Units and internal interfaces*, the registers in *Registers*, the pins in *Pin and bank plan*, the clocks and resets in *Clocks and resets*, and the unit budgets with the structure that holds them in *Resources and area*. What is seen at the ports is summarised for verification in *Interface*, the timing of every external interface at the pins is budgeted in *External interface timing*, and what the board layout and the system integration build to is collected in *Board and system hand-off*.
 
 Operation
 ---------

@@ -2,7 +2,7 @@
 
 Production image of the multi-beam wafer inspector's line assembler on the LFE5U-85F-8BG756 (ECP5, CABGA756, speed grade 8). Sixteen beamlet links at 48 Mpx/s are corrected, resampled along and across the scan onto a position grid, assembled in a 64-row swath buffer and sent as 2,048-pixel rows on sixteen LVDS lanes. A gigabit RGMII port carries register access in UDP.
 
-The specification is in `doc/` (reStructuredText). `spec.rst` comes first, then the formats, the data path arithmetic, the units, the registers, the pin, clock and crossing plans, the interface, the design review, the model, the protocol models and the verification plan.
+The specification is in `doc/` (reStructuredText). `spec.rst` comes first, then the formats, the data path arithmetic, the units, the registers, the pin, clock and crossing plans, the interface, the external interface timing, the design review, the model, the protocol models and the verification plan. `handoff.rst` collects what the board layout and the system integration build to.
 
 ## Test command
 
@@ -32,6 +32,7 @@ Figures below come from commit ebb8038 (whose design is netlist Y of `runs/full-
 | --- | --- |
 | specification, formats, registers, interface, review table | written (`doc/`); the area redesign and the floorplan are in *Resources and area*, the review in rows A1 to A14 |
 | pin, bank and clock plan | checked against the package database, host port included, fails on ten planted bad plans |
+| board and system hand-off | `doc/handoff.rst`: the pin list generated from the constraints and the package database (checked by `make pincheck`), clocks, PLLs and the oscillator requirement, power-on, link training, the register writes of a swath start, the timing of the fourth round's seed 6 and the issues that reach the board |
 | I/O ring | places, routes and packs with the host port's pins and RGMII input delays, every clock met on seeds 1 to 4 (`runs/ioring-host`) |
 | protocol models | three Murphi models complete, 17 planted faults each reported (`runs/model-protocols`); not rerun against the redesign (known issue 5) |
 | whole design at full width | every unit in the real top level, the host port on its RGMII, MDC/MDIO and PHY reset pins driving the register bus |
