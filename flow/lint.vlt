@@ -9,3 +9,6 @@ lint_off -rule SYNCASYNCNET
 
 // unused outputs of ECP5 primitives are left open
 lint_off -rule PINCONNECTEMPTY -file "*rtl/io/*"
+
+// the stall sum shares the register bank's file, because only the whole-design flow keeps it apart
+lint_off -rule DECLFILENAME -file "*rtl/core/regbank.sv" -match "*stall_sum*"

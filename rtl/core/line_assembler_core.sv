@@ -448,13 +448,28 @@ module line_assembler_core (
       if (seam_reset) start_copy <= 1'b0;
       else start_copy <= swath_start_next;
 
+    // The halo write is registered at the store, after the choice of writer, so a halo entry lands a cycle later.
+    // Its owner reads the head word two cycles after the last entry at the earliest.
+    logic        halo_write;
+    logic [9:0]  halo_write_address;
+    logic [17:0] halo_write_data;
+
+    always_ff @(posedge proc_clk or posedge seam_reset)
+      if (seam_reset) halo_write <= 1'b0;
+      else halo_write <= right_owns ? right_halo_write[s] : left_halo_write[s+1];
+
+    always_ff @(posedge proc_clk) begin
+      halo_write_address <= right_owns ? right_halo_write_address[10*s +: 10] : left_halo_write_address[10*(s+1) +: 10];
+      halo_write_data <= right_owns ? right_halo_write_data[18*s +: 18] : left_halo_write_data[18*(s+1) +: 18];
+    end
+
     seam_store halo (
       .clk           (proc_clk),
       .reset         (seam_reset),
       .clear         (start_copy),
-      .write_enable  (right_owns ? right_halo_write[s] : left_halo_write[s+1]),
-      .write_address (right_owns ? right_halo_write_address[10*s +: 10] : left_halo_write_address[10*(s+1) +: 10]),
-      .write_data    (right_owns ? right_halo_write_data[18*s +: 18] : left_halo_write_data[18*(s+1) +: 18]),
+      .write_enable  (halo_write),
+      .write_address (halo_write_address),
+      .write_data    (halo_write_data),
       .read_enable   (right_owns ? left_halo_read[s+1] : right_halo_read[s]),
       .read_address  (right_owns ? left_halo_read_address[10*(s+1) +: 10] : right_halo_read_address[10*s +: 10]),
       .read_data     (read_data)

@@ -705,22 +705,16 @@ module regbank #(
 
   // stall sum
   // The flags come from all sixteen strips, so they are summed by four, near each group of strips, and then the
-  // four sums are added. The count and ERRORS bit 0 follow the flags two cycles later.
-  logic [2:0] full_group [4];
+  // four sums are added. The count and ERRORS bit 0 follow the flags two cycles later. The sum is a level of
+  // hierarchy of its own, because flattened into the core it took some 1,000 more LUTs.
   logic [4:0] full_total;
 
-  always_ff @(posedge proc_clk or posedge proc_reset) begin
-    if (proc_reset) begin
-      for (int group = 0; group < 4; group++)
-        full_group[group] <= 3'd0;
-      full_total <= 5'd0;
-    end else begin
-      for (int group = 0; group < 4; group++)
-        full_group[group] <= 3'(buffer_full[4*group]) + 3'(buffer_full[4*group+1]) + 3'(buffer_full[4*group+2])
-                             + 3'(buffer_full[4*group+3]);
-      full_total <= 5'(full_group[0]) + 5'(full_group[1]) + 5'(full_group[2]) + 5'(full_group[3]);
-    end
-  end
+  stall_sum stall (
+    .clk   (proc_clk),
+    .reset (proc_reset),
+    .flags (buffer_full),
+    .total (full_total)
+  );
 
   always_ff @(posedge proc_clk or posedge proc_reset) begin
     if (proc_reset) begin
@@ -739,6 +733,30 @@ module regbank #(
         errors[3] <= 1'b1;
 
       stall_count <= stall_count + 32'(full_total);
+    end
+  end
+
+endmodule
+
+module stall_sum (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic [15:0] flags,
+  output logic [4:0]  total
+);
+
+  logic [2:0] group_sum [4];
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      for (int group = 0; group < 4; group++)
+        group_sum[group] <= 3'd0;
+      total <= 5'd0;
+    end else begin
+      for (int group = 0; group < 4; group++)
+        group_sum[group] <= 3'(flags[4*group]) + 3'(flags[4*group+1]) + 3'(flags[4*group+2])
+                            + 3'(flags[4*group+3]);
+      total <= 5'(group_sum[0]) + 5'(group_sum[1]) + 5'(group_sum[2]) + 5'(group_sum[3]);
     end
   end
 
