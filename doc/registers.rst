@@ -170,7 +170,7 @@ Registers are 32 bits wide at word addresses on the register bus in proc_clk. Un
      - BUFFER_FULL_STALLS
      - RO
      - 0
-     - rows a live resampler could not start because the buffer was full
+     - rows a live resampler could not start because the buffer was full, counted two cycles after the stall (ERRORS bit 0 likewise)
    * - 0x100, 0x101
      - OWN_MAC_HI, OWN_MAC_LO
      - RW

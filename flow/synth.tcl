@@ -33,6 +33,10 @@ setattr -set keep 1 {swath_buffer*/c:$driver$read_stage*}
 setattr -set keep 1 {clock_reset*/c:$driver$*_hold}
 
 synth_ecp5 -top line_assembler_top -run :map_gates
+# ABC9 maps for the least depth of the deepest cone unless it is given a target, so removing the deepest cone by
+# a register (the stall sum) remapped the whole core for less depth and took 1,100 more LUTs. The target is the
+# depth that the core had before, in ABC9's units of the ECP5 LUT delays.
+scratchpad -set abc9.D 3400
 script flow/map_ecp5.ys
 tee -o $out/synth_stat.txt stat
 write_json $out/line_assembler.synth.json
