@@ -11,7 +11,7 @@ read_slang --keep-hierarchy --empty-blackboxes -v $cells -v flow/cells/dp16kd_bl
     --top line_assembler_top {*}$sources
 hierarchy -top line_assembler_top
 setattr -mod -set keep_hierarchy 1 line_assembler_core*
-# flattened into the core, the stall sum's registered flags took some 1,000 more LUTs in the resamplers' mapping
+# the stall sum is counted apart, as the figures of the fifth round's record were taken with it
 setattr -mod -set keep_hierarchy 1 stall_sum*
 
 # The sixteen resamplers' registers that follow the broadcast inputs are alike, and merged they would each drive

@@ -705,8 +705,7 @@ module regbank #(
 
   // stall sum
   // The flags come from all sixteen strips, so they are summed by four, near each group of strips, and then the
-  // four sums are added. The count and ERRORS bit 0 follow the flags two cycles later. The sum is a level of
-  // hierarchy of its own, because flattened into the core it took some 1,000 more LUTs.
+  // four sums are added. The count and ERRORS bit 0 follow the flags two cycles later.
   logic [4:0] full_total;
 
   stall_sum stall (
