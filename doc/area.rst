@@ -251,3 +251,85 @@ choice took its read off the die-wide paths but left router2 diverging on most s
 holds the host port and the position unit, so the bank has no box. pos_reset, eth_rx_reset and eth_tx_reset reach
 each of their units through a copy of its own (*Clocks and resets*), and the bank's delay taps are written beside the DELAY registers, which
 synthesis keeps apart, so that neither a reset nor a setting is pulled across the die by its far users.
+
+Signals between units
+~~~~~~~~~~~~~~~~~~~~~
+
+Every proc_clk signal that passes between units of the core leaves a flip-flop. The table gives the registers on
+each path, at the source, between and at the destination, with the copies that synthesis keeps apart. A path of
+one register at each end spans at most half the die in the floorplan, and each strip is one sixteenth of its
+width.
+
+.. list-table:: proc_clk signals between units of the core
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - signals
+     - from
+     - to
+     - registers
+   * - proc_clk reset
+     - clock and reset unit
+     - every unit
+     - root, one per region (left, centre, right), one per unit; asynchronous assertion, release three cycles later
+   * - settings (STAGGER_b, OFFSET_b, GAIN_b, PIXEL_SLOPE, SEAM_DX_LIMIT, FILL_VALUE, SWATH_ROWS)
+     - register bank
+     - resamplers
+     - active register in the bank, kept local copy in each strip
+   * - START and ABORT pulses
+     - register bank
+     - resamplers, seam stores
+     - next value formed in the bank, kept copy in each strip and each seam store, all on the cycle of swath_start
+   * - swath_start, swath_run, SWATH_ROWS
+     - register bank
+     - swath buffer, row progress
+     - register in the bank, none at the destination
+   * - live floor, start limit, any live, fill tick
+     - row progress
+     - resamplers
+     - register at the source, kept copy per strip, register in the sequencer
+   * - published row, live, next row
+     - resamplers
+     - row progress, swath buffer, neighbours
+     - register in the strip, register at the destination (row progress and buffer compare)
+   * - buffer full
+     - resamplers
+     - register bank
+     - kept register in the sequencer, sum of four, sum of the four sums
+   * - last row filled, link locked (LINK_STATUS)
+     - resamplers, receive sides
+     - register bank
+     - register at the source, register in the bank
+   * - line FIFO read, word and empty
+     - resampler intake
+     - line FIFO read side (in the strip)
+     - FIFO output stage, register in the intake
+   * - link locked and lost
+     - receive sides
+     - resamplers
+     - synchronizer at the source, register in the strip
+   * - query and answer, broadcast Y, line tick
+     - resampler intake, interpolator
+     - interpolator, resamplers
+     - register at each end (held answer and now copies kept per strip)
+   * - halo write
+     - non-owner resampler
+     - seam store
+     - choice of writer, register at the store
+   * - halo read address and data
+     - owner resampler
+     - seam store
+     - register in the resampler, block RAM output register
+   * - buffer writes (own, left, right) and ready
+     - resamplers
+     - swath buffer segment at the bottom of the strip
+     - register in the resampler's output queue, ready from the segment's queue state
+   * - completion, free pointer, rows dropped
+     - swath buffer
+     - row progress, register bank
+     - register at the source, register at the destination
+   * - register bus
+     - host port
+     - register bank
+     - register at each end, and the read word chosen by page group in a register of its own
+
