@@ -309,20 +309,78 @@ first and newest stamp, the newest sample, the extrapolation velocity v and base
    * - elsewhere in a run
      - the pair is searched in the history, then interpolated
 
+The window of a run is its newest 252 entries, or all of them while it holds fewer. A commit writes the entry
+255 behind the newest sample, so the entries between the window and that one keep what a search reads intact
+while samples are committed during the search.
+
 A line of the current run is read first at a guessed pair. The guess counts back from the newest sample one entry
-per 11.25 cycles, the 10 MS/s sample period, as ``(t_newest - t) * 91 >> 10`` entries, and an entry outside the
-run's window is replaced by the oldest entry of the window. The guess for the queue head is formed over four
-cycles while the line before it is placed, and the head is not taken before its guess is ready. A line that waited
-for its sample b is read first at the two newest entries. Both entries of the pair are read in six cycles, and the
-read checks the guess. When t lies before the first entry, the search goes on backward from the entry before it,
-and when t lies at or after the second entry, forward from the entry after it, one entry per cycle, and the pair
-is then read again. A line of the previous run is searched backward from the newest entry. The search stops at
-the first entry of the previous run and at 255 entries, and a line older than that is answered with the oldest
-entry searched and POSITION_INVALID.
+per 11.25 cycles, the 10 MS/s sample period, as ``(t_newest - t) * 91 >> 10`` entries. A line 2,870 cycles or
+more behind the newest sample, and a guess outside the window, are read at the oldest entry of the window
+instead. The guess for the queue head is formed over four cycles while the line before it is placed, and the head
+is not taken before its guess is ready. A line that waited for its sample b is read first at the two newest
+entries. Both entries of the pair are read in six cycles, and the read checks the guess. When t lies before the
+first entry, the search goes on backward from the entry before it down to the oldest entry of the window, and
+when t lies at or after the second entry, forward from the entry after it, one entry per cycle, and the pair is
+then read again. A line of the previous run is searched backward from the newest entry down to the first entry
+of the previous run, at most 252 entries. A backward search also ends at the first entry that it reads 251 or
+more entries behind the newest sample of that cycle.
+
+A line that lies before every entry searched is answered with the y and x of the oldest entry searched, and
+POSITION_INVALID is set. This holds for a line older than the window of the current run, which is answered from
+the first read without a search, for a line of the previous run older than the entries of that run still
+searched, and for a line before the first sample after reset. A line of the previous run that lies after its
+last sample is extrapolated, and any other line of the previous run is interpolated by the rules of that run.
 
 An interpolation without recovery leaves the pipeline after its last operands have gone into the
 multiply-accumulate units, and its answer is formed three cycles later, while the next line is taken and its
 pair is read.
+
+The placement time of a line runs from the cycle in which it is taken from the arrival queue, or woken after
+waiting for its sample b, to the cycle of its answer_valid. It depends on the path of the line and on the number
+n of entries read by the search up to the one that decides it.
+
+.. list-table:: Placement time of one line (proc_clk cycles)
+   :header-rows: 1
+
+   * - path
+     - without recovery
+     - recovering run
+   * - no run yet
+     - 4
+     - 4
+   * - inside the pair used last
+     - 9
+     - 13
+   * - before the pair used last, which starts at the oldest entry
+     - 10
+     - 10
+   * - extrapolated
+     - 14
+     - 14
+   * - guessed pair, answered from the oldest entry
+     - 11
+     - 11
+   * - guessed pair, interpolated
+     - 16
+     - 20
+   * - current run, n entries searched, answered from the oldest entry
+     - 20 + n
+     - 20 + n
+   * - current run, n entries searched, interpolated
+     - 25 + n
+     - 29 + n
+   * - previous run, n entries searched, answered from the oldest entry
+     - 13 + n
+     - 13 + n
+   * - previous run, n entries searched, interpolated
+     - 18 + n
+     - 22 + n
+
+A search of the current run reads at most 250 entries, because the guessed pair lies inside a window of 252,
+and a search of the previous run at most 252. Every line is therefore placed within 279 cycles (a recovering
+line whose pair is found at the far end of the current window), and a line of the previous run within 274.
+Commits go on during a placement. The time that a line waits for its sample b, for the lines ahead of it in the
+queue, for a line-pitch tick, for the start of a run and for a loss is not part of this bound.
 
 The placement takes three 18 x 18 multipliers besides the one of the conversion. One forms e RG[g]. The two
 others are serial multiply-accumulate units that build each wide product from 17-bit limbs, one diagonal of
