@@ -38,6 +38,11 @@ module pos_interp (
   localparam int LINE_PITCH = 300;
   localparam int HOLD = 1200;
 
+  // A run keeps at most 252 of the 256 history entries in its window, and a backward search ends at depth 251
+  // behind the newest sample as the newest moves on. Entries read are then never more than 254 deep, while a
+  // commit writes at depth 255.
+  localparam logic [7:0] DEPTH = 8'd252;
+
   function automatic logic [23:0] span(input logic [31:0] d);
     if (d[31])
       return '0;
@@ -386,19 +391,23 @@ module pos_interp (
   logic [7:0]  return_index [3];
   logic        return_before;
   logic [31:0] probe_difference;
-  logic [7:0]  top;
+  logic [7:0]  top, bottom;
+  logic [7:0]  probe_depth;
+  logic        probe_last;
   logic [8:0]  both_entries;
   logic [7:0]  prev_last;
   logic        cur_window;
   assign probe_difference = work_t - word_t;
   assign both_entries     = 9'(cur_count) + 9'(prev_count);
+  assign probe_depth      = newest - probe;
+  assign probe_last       = probes_left == 8'd1 || (!forward && probe_depth >= DEPTH - 8'd1);
 
   // window bounds follow the run counts a cycle late, so no line is taken in the cycle after a commit
   logic [7:0] cur_last_next, prev_last_next, cur_oldest;
 
   always_ff @(posedge proc_clk) begin
     cur_last_next  <= cur_count - 8'd1;
-    prev_last_next <= both_entries[8] ? 8'd254 : both_entries[7:0] - 8'd1;
+    prev_last_next <= (both_entries > 9'(DEPTH)) ? DEPTH - 8'd1 : both_entries[7:0] - 8'd1;
     cur_oldest     <= newest - cur_count + 8'd1;
   end
 
@@ -602,7 +611,8 @@ module pos_interp (
   // first guess of the pair of the queue head, one entry per 11.25 cycles (10 MS/s, 91 / 1024 per cycle)
   // back from the newest sample; the pair read checks the guess, and the head waits four cycles for it
   logic [31:0] guess_time;
-  logic [17:0] guess_high, guess_low;
+  logic [18:0] guess_high;
+  logic [17:0] guess_low;
   logic [18:0] guess_scaled;
   logic [7:0]  guess_top [3];
   logic [2:0]  guess_far, guess_after;
@@ -611,12 +621,12 @@ module pos_interp (
   always_ff @(posedge proc_clk) begin
     guess_time     <= cur_t_b - head_t;
     guess_top[0]   <= newest;
-    guess_high     <= {guess_time[11:0], 6'd0} + {2'd0, guess_time[11:0], 4'd0};
+    guess_high     <= {1'b0, guess_time[11:0], 6'd0} + {3'd0, guess_time[11:0], 4'd0};
     guess_low      <= {3'd0, guess_time[11:0], 3'd0} + {5'd0, guess_time[11:0], 1'b0} + {6'd0, guess_time[11:0]};
     guess_far[0]   <= guess_time[31:12] != '0;
     guess_after[0] <= guess_time[31];
     guess_top[1]   <= guess_top[0];
-    guess_scaled   <= {1'b0, guess_high} + {1'b0, guess_low};
+    guess_scaled   <= guess_high + {1'b0, guess_low};
     guess_far[1]   <= guess_far[0];
     guess_top[2]   <= guess_top[1];
     guess_after[1] <= guess_after[0];
@@ -712,7 +722,7 @@ module pos_interp (
 
       // read returns of the search, three cycles after the address
       return_valid    <= {return_valid[1:0], state == SEARCH && probes_left != '0};
-      return_last     <= {return_last[1:0], probes_left == 8'd1};
+      return_last     <= {return_last[1:0], probe_last};
       return_index[0] <= probe;
       return_index[1] <= return_index[0];
       return_index[2] <= return_index[1];
@@ -723,6 +733,7 @@ module pos_interp (
           step <= '0;
           phase <= 16'd1;
           top         <= newest;
+          bottom      <= cur_oldest;
           prev_last   <= prev_last_next;
           cur_window  <= pair_valid && !pair_prev && 8'(pair_index - cur_oldest) < cur_last_next;
           before_cur_c      <= next_cur_c[31];
@@ -943,7 +954,7 @@ module pos_interp (
         // one probe per cycle, the hit three cycles after its address
         SEARCH: begin
           if (probes_left != '0) begin
-            probes_left <= probes_left - 8'd1;
+            probes_left <= probe_last ? 8'd0 : probes_left - 8'd1;
             probe       <= forward ? probe + 8'd1 : probe - 8'd1;
           end
           if (probes_left == '0 && return_valid == '0) begin
@@ -964,8 +975,8 @@ module pos_interp (
         // both entries of the pair, four words, and the pair terms as they arrive
         LOAD: begin
           if (phase[0]) begin
-            verify_at_oldest    <= pair_index == cur_oldest;
-            verify_back_left    <= pair_index - cur_oldest;
+            verify_at_oldest    <= pair_index == bottom;
+            verify_back_left    <= pair_index - bottom;
             verify_forward_left <= top - pair_index - 8'd1;
           end
           if (phase[3])
@@ -1150,7 +1161,7 @@ module pos_interp (
         cur_t_b    <= commit_t;
         cur_base   <= commit_y;
         cur_x_b    <= commit_x;
-        cur_count  <= commit_new ? 8'd1 : cur_count + 8'(cur_count != 8'hFF);
+        cur_count  <= commit_new ? 8'd1 : cur_count + 8'(cur_count != DEPTH);
         wake       <= 1'b1;
         obs_sample         <= 1'b1;
         obs_sample_stamp   <= commit_t;
