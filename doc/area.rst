@@ -245,6 +245,9 @@ sixteen. The registers that follow the broadcast inputs are kept apart (the rese
 pulses, the local settings, the held position answers, the seen flags and row counts), because merged they fed
 every strip from one point, and the swath clear alone drove some 3,000 flip-flops. Kept as a level of hierarchy
 each, the resamplers take 4,700 more flip-flops, and neither placer found a legal placement of that netlist.
+The registers are kept by patterns on their names in the synthesis script. Each pattern states the number of
+flip-flop cells that it matches after proc, and synthesis stops with the pattern and its count when it matches
+fewer, so a renamed register cannot lose its keep unnoticed.
 
 The logic outside the strips is placed freely. A box in the top band for the register bank's settings and read
 choice took its read off the die-wide paths but left router2 diverging on most seeds, because the top band also

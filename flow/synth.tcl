@@ -12,15 +12,43 @@ read_slang --keep-hierarchy --empty-blackboxes -v $cells -v flow/cells/dp16kd_bl
 hierarchy -top line_assembler_top
 setattr -mod -set keep_hierarchy 1 line_assembler_core*
 
+# A register is kept by a pattern on its name, so each pattern carries the number of flip-flop cells that it
+# matches after proc, and synthesis stops on fewer: a renamed register would otherwise lose its keep unnoticed.
+proc keep_registers {out patterns} {
+    foreach {pattern expected} $patterns {
+        select -write $out/keep_selection.txt $pattern
+        set file [open $out/keep_selection.txt]
+        set found [llength [split [string trim [read $file]] "\n"]]
+        close $file
+        log "keep: $pattern matches $found cells, at least $expected expected"
+        if {$found < $expected} {
+            error "keep pattern $pattern matches $found cells, fewer than the $expected expected"
+        }
+        setattr -set keep 1 $pattern
+    }
+}
+
+yosys proc
+
 # The sixteen resamplers' registers that follow the broadcast inputs are alike, and merged they would each drive
 # every strip of the floorplan from one point (the swath clear some 3,000 flip-flops), so they are kept.
-yosys proc
-setattr -set keep 1 {*/c:$driver$local_reset} {*/c:$driver$*start_copy} {*/c:$driver$*abort_copy}
-setattr -set keep 1 {resampler*/c:$driver$local_*} {resampler*/c:$driver$answer_*_held} {resampler*/c:$driver$*_seen} \
-    {resampler*/c:$driver$now_*} {resampler*/c:$driver$head_write} {resampler*/c:$driver$buffer_full}
+keep_registers $out {
+    {*/c:$driver$local_reset}                 28
+    {*/c:$driver$*start_copy}                 16
+    {*/c:$driver$*abort_copy}                 16
+    {resampler*/c:$driver$local_*}            144
+    {resampler*/c:$driver$answer_*_held}      48
+    {resampler*/c:$driver$*_seen}             192
+    {resampler*/c:$driver$now_*}              32
+    {resampler*/c:$driver$head_write}         16
+    {resampler*/c:$driver$buffer_full}        16
+}
+
 # The delay taps are written with the DELAY registers and would merge with them, which takes the read choice to
 # the pins.
-setattr -set keep 1 {regbank*/c:$driver$delay*}
+keep_registers $out {
+    {regbank*/c:$driver$delay*}               20
+}
 
 synth_ecp5 -top line_assembler_top -run :map_gates
 script flow/map_ecp5.ys
