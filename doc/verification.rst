@@ -3,7 +3,7 @@ Verification
 
 The top-level testbench (``tests/tb/tb_top.sv``) drives every input pin of ``line_assembler_top`` at bit level and captures every output lane at bit level. The ECP5 I/O and clock primitives are the behavioural models of ``sim/ecp5/``, so the receive gearboxes, the PLLs, the edge clock dividers and the output serializers run as they would on the board. The testbench records the decisions that depend on clock phases through the observation signals of *Units and internal interfaces*, checks what can be checked without the model while the run is in progress, and writes the run folder of *Reference model and cases*. The model comparison then checks every byte of every packet.
 
-One testbench serves three simulators. Verilator runs the cases, Icarus runs a short four-state run, and Verilator runs the shortest case again on the synthesized netlist.
+One testbench serves three simulators. Verilator runs the cases, Icarus runs a short four-state run, and Verilator runs three cases again on the synthesized netlist.
 
 Structure
 ---------
@@ -351,7 +351,7 @@ Running
    * - ``make sim-x``
      - Icarus, four-state, the first 100 us of ``stagger_equal`` with the unknown-value check, in which every lane sends rows
    * - ``make sim-netlist``
-     - synth_ecp5 of the whole design, then ``stagger_equal`` and its comparison on the netlist
+     - synth_ecp5 of the whole design, then ``stagger_equal``, ``drop_non_owner`` and ``stagger_neighbours_48`` (configured over RGMII) with their comparisons on the netlist
    * - ``make sim-selftest``
      - the testbench on a behavioural stand-in with planted faults (below)
    * - ``make sim-reset-cases``
@@ -363,7 +363,7 @@ Line coverage counts each line of ``rtl/`` once, hit when any of its coverage po
 
 The Verilator build uses ``--binary --timing`` with the C++ at -O2. The design's lint waivers apply, and ``tests/tb/tb.vlt`` waives ZERODLY for the testbench's run-time delays. Zero-delay scheduling stays enabled, because the ECP5 models execute ``#0``.
 
-For the netlist run ``scripts/sim_netlist.py`` runs the synthesis flow's own script with two changes: the observation wires of the core are kept, and a Verilog netlist is written in place of the JSON one. The core keeps its level of hierarchy there, and the script writes the observer for the netlist names of the kept wires. The logic cells come from Yosys's ``cells_sim.v`` and the I/O and clock cells from ``sim/ecp5/``. Yosys has no simulation model of MULT18X18D, so ``tests/tb/netlist/mult18x18d.v`` models the unregistered multiply that synth_ecp5 maps to it and stops the run on any registered setting.
+For the netlist run ``scripts/sim_netlist.py`` runs the synthesis flow's own script with two changes: the core's observation wires, completion pointer, swath_start and position answers (answer_valid, query_stamp, answer_y, answer_invalid) are kept, and a Verilog netlist is written in place of the JSON one. The testbench writes START's time and the line placements from the kept wires, as the RTL build does from the signals, so a case configured over RGMII gets the time at which the core took START. The core keeps its level of hierarchy there, and the script writes the observer for the netlist names of the kept wires. The logic cells come from Yosys's ``cells_sim.v`` and the I/O and clock cells from ``sim/ecp5/``. Yosys has no simulation model of MULT18X18D, so ``tests/tb/netlist/mult18x18d.v`` models the unregistered multiply that synth_ecp5 maps to it and stops the run on any registered setting.
 
 Run time
 ^^^^^^^^
@@ -386,11 +386,11 @@ Run time
    * - ``make sim-x`` (100 us, Icarus)
      - 209 s on a loaded machine
    * - synthesis for ``make sim-netlist``
-     - 18 min
+     - 7 to 18 min
    * - Verilator build of the netlist testbench
-     - 69 min, most of it in one C++ unit
-   * - netlist simulation of ``stagger_equal`` (384 us)
-     - 58 s
+     - 13 min with three jobs
+   * - netlist simulation of the three cases (384, 512 and 548 us)
+     - 46, 61 and 72 s
 
 The full-length cases therefore need no cut. A case of 200 lines per beamlet takes under a minute at bit level, and the long case runs its 1,000 lines in under two minutes. The long case showed 394,141 rows/s and 428.8 Mb/s per lane over its middle half of 492 rows, against 393,750 rows/s and 428.4 Mb/s at +5 % (a line yields one or two rows, so the estimate is good to about 0.2 %), and 375,018 lines/s on beamlet 0.
 
@@ -479,4 +479,4 @@ The checks of resets, lines and rows need the real design, so each was shown to 
 What is not covered
 -------------------
 
-Only the ``host_*`` cases drive the host port, so the other cases reach the registers through the core's bus by force, and the replay rule (R6) is left to ``host_replay`` and the host port's own tests. The eth resets run with the host port idle, so no frame is in flight when they start. The bus master offers no request while proc_clk is in reset, so check 4 sees only the bus's own outputs in a proc reset. A transmit reset during a START, and two sides reset in the same case, are not run. The DELAYF taps stay at zero, and the pins see no skew, jitter or duty-cycle error beyond the drift, so input timing margins are not tested here. A planted parity error (R11) is left to the lane framer's unit test, and a full line FIFO or swath buffer is not provoked. Verilator is a two-state simulator, so unknown values are checked only in the short Icarus run. The netlist run uses zero-delay cell models and one case. Accesses in the first cycle after the resets at power-up are made only where the bus is free. The long case runs only in ``make sim-long``.
+Only the ``host_*`` cases drive the host port, so the other cases reach the registers through the core's bus by force, and the replay rule (R6) is left to ``host_replay`` and the host port's own tests. The eth resets run with the host port idle, so no frame is in flight when they start. The bus master offers no request while proc_clk is in reset, so check 4 sees only the bus's own outputs in a proc reset. A transmit reset during a START, and two sides reset in the same case, are not run. The DELAYF taps stay at zero, and the pins see no skew, jitter or duty-cycle error beyond the drift, so input timing margins are not tested here. A planted parity error (R11) is left to the lane framer's unit test, and a full line FIFO or swath buffer is not provoked. Verilator is a two-state simulator, so unknown values are checked only in the short Icarus run. The netlist run uses zero-delay cell models and three cases. Accesses in the first cycle after the resets at power-up are made only where the bus is free. The long case runs only in ``make sim-long``.

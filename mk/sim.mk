@@ -16,6 +16,9 @@ SIM_CI_CASES := stagger_equal stagger_alternating stagger_ramp stagger_random st
 	drop_non_owner drop_leader clock_stop_left clock_stop_right clock_stop_both position_drop bad_crc \
 	$(SIM_RESET_CASES) $(HOST_CASES)
 SIM_SHORT_CASE := stagger_equal
+# the netlist runs the short case, a beamlet drop and a case configured over RGMII
+SIM_NETLIST_CASES := stagger_equal drop_non_owner stagger_neighbours_48
+SIM_NETLIST_JOBS ?= 0
 
 # The C++ is built at -O2 (never -march=native). The lint waivers of the design apply, and the
 # testbench adds its own in tests/tb/tb.vlt.
@@ -79,7 +82,7 @@ sim-x: $(SIM_DEPENDS) | sim-tools
 # the memory shapes run first, as they are quick and show the block RAM model against its RTL
 sim-netlist: | sim-tools
 	$(PYTHON) tests/unit/netlist/run_unit.py --build $(SIM_BUILD)/netlist_unit
-	$(PYTHON) scripts/sim_netlist.py --build $(SIM_BUILD)/netlist --case $(SIM_SHORT_CASE)
+	$(PYTHON) scripts/sim_netlist.py --build $(SIM_BUILD)/netlist --jobs $(SIM_NETLIST_JOBS) --case $(SIM_NETLIST_CASES)
 
 sim-selftest: | sim-tools
 	mkdir -p $(SIM_BUILD)/standin

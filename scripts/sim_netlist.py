@@ -10,11 +10,13 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# The synthesis flow's own script is run, with the observation wires and the completion pointer of the
-# core kept so that the testbench can record the stamps, row modes and row completion times that the
-# model needs, and a Verilog netlist written in place of the JSON one.
+# The synthesis flow's own script is run, with the observation wires, the completion pointer, the swath
+# pulse and the position answers of the core kept so that the testbench can record the stamps, row modes,
+# row completion times, START and line placements that the model needs, and a Verilog netlist written in
+# place of the JSON one.
 FLOW = "flow/synth.tcl"
-KEEP = "yosys setattr -set keep 1 {line_assembler_core*/w:*obs_*} {line_assembler_core*/w:completion}"
+KEPT_WIRES = ["*obs_*", "completion", "swath_start", "query_stamp", "answer_valid", "answer_y", "answer_invalid"]
+KEEP = "yosys setattr -set keep 1 " + " ".join(f"{{line_assembler_core*/w:{name}}}" for name in KEPT_WIRES)
 
 
 def synth_script(build):
@@ -122,6 +124,18 @@ def observe_file(names, path):
               "        netlist_completion_next++;",
               "      end",
               "    end"]
+
+    # START as the core takes it, and each answer paired with the query stamp that it holds
+    start = reference(names, "swath_start", "\\swath_start")
+    answer = {s: reference(names, s, f"\\{s}") for s in ("answer_valid", "query_stamp", "answer_y", "answer_invalid")}
+    lines += ["",
+              "  always @(negedge dut.core.proc_clk) begin",
+              f"    if ({start} === 1'b1) $fdisplay(fd_starts, \"%0d %0d\", ps(proc_last), proc_count);",
+              "    for (int b = 0; b < BEAMLETS; b++)",
+              f"      if ({answer['answer_valid']}[b] === 1'b1)",
+              f"        $fdisplay(fd_placements, \"%0d %04h %010h %0d\", b, {answer['query_stamp']}[16*b+:16], "
+              f"{answer['answer_y']}, {answer['answer_invalid']});",
+              "  end"]
     with open(path, "w") as handle:
         handle.write("// written by scripts/sim_netlist.py from the netlist\n")
         handle.write("\n".join(lines + unknown) + "\n")
@@ -179,7 +193,8 @@ def synthesize(build):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
-    parser.add_argument("--case", required=True)
+    parser.add_argument("--case", required=True, nargs="+")
+    parser.add_argument("--jobs", type=int, default=0, help="Verilator threads, 0 for every core")
     parser.add_argument("--timeout", type=int, default=14400)
     parser.add_argument("--netlist", help="use this netlist instead of synthesizing")
     arguments = parser.parse_args()
@@ -206,8 +221,10 @@ def main():
     with open(waivers, "w") as handle:
         handle.write(WAIVERS.format(build=build))
     models = sorted(glob.glob(os.path.join(ROOT, "sim", "ecp5", "*.v")))
-    command = ["verilator", "--binary", "--timing", "-O2", "--top-module", "tb_top", "-j", "0", "+define+NETLIST",
+    command = ["verilator", "--binary", "--timing", "-O2", "--top-module", "tb_top", "-j", str(arguments.jobs),
+               "+define+NETLIST",
                "--timescale", "1ps/1ps", "--output-split", "20000", "--output-split-cfuncs", "2000", f"-I{build}",
+               "--build-jobs", str(arguments.jobs),
                "-MAKEFLAGS", "OPT_FAST=-O2", "-MAKEFLAGS", "OPT_SLOW=-O2",
                "-MAKEFLAGS", "OPT_GLOBAL=-O2", "-Mdir", os.path.join(build, "verilator"), "-o", "Vtb", waivers,
                cells, os.path.join(ROOT, "tests", "tb", "netlist", "mult18x18d.v")] + models + \
@@ -215,13 +232,18 @@ def main():
     seconds = run(command, os.path.join(build, "verilator.log"))
     print(f"netlist testbench build: {seconds:.0f} s")
 
-    case_run = [sys.executable, os.path.join(ROOT, "scripts", "run_case.py"), arguments.case, "--sim",
-                os.path.join(build, "verilator", "Vtb"), "--run", os.path.join(build, "run"),
-                "--timeout", str(arguments.timeout)]
-    result = subprocess.run(case_run, capture_output=True, text=True)
-    print(result.stdout.strip())
-    print("sim-netlist: " + ("PASS" if result.returncode == 0 else "FAIL"))
-    return result.returncode
+    failed = []
+    for case in arguments.case:
+        case_run = [sys.executable, os.path.join(ROOT, "scripts", "run_case.py"), case, "--sim",
+                    os.path.join(build, "verilator", "Vtb"), "--run", os.path.join(build, "run", os.path.basename(case)),
+                    "--timeout", str(arguments.timeout)]
+        result = subprocess.run(case_run, capture_output=True, text=True)
+        print(result.stdout.strip())
+        if result.returncode != 0:
+            print(result.stderr.strip())
+            failed.append(case)
+    print("sim-netlist: " + (f"FAIL ({', '.join(failed)})" if failed else "PASS"))
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

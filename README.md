@@ -18,7 +18,7 @@ It installs the Debian packages it uses, checks that the FPGA tools are on PATH,
 | `make sim-long` | the 1,000-line +5 % case in Verilator, with the measured rates |
 | `make coverage` | line coverage of the RTL from the CI cases (bar 90 %) |
 | `make sim-x` | a short four-state run in Icarus, no X on any output after reset |
-| `make sim-netlist` | the shortest case on the synthesized netlist |
+| `make sim-netlist` | `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` (over RGMII) on the synthesized netlist; `SIM_NETLIST_JOBS` sets Verilator's threads |
 | `make model` | the Murphi models of the swath buffer ordering and the host replay rule (rumur) |
 | `make ioring` | place, route and pack of the I/O ring on the committed pinout |
 
@@ -77,7 +77,7 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 10. **Back-to-back swaths**: the start limit holds the previous swath's value for 2 or 3 cycles after START, so a row could start during the seam-store clear. No case runs two swaths without a reset between them.
 11. **26 of the 33 cases are configured through the register back door** (`+backdoor`): the other four stagger cases, the velocity, vibration, seam, beamlet drop, clock-stop, `position_drop` and `bad_crc` cases and the eight reset cases, which need an access in the first cycle after a reset. `stagger_neighbours_48` and the six host cases configure the design over RGMII, with every write reply expected byte for byte, and the model takes START's time from the run. `stagger_neighbours_48` relies on its configuration finishing by about 44 us; a slower host port would fill its first two rows on beamlets 3 and 7, which the comparison follows but which weakens the case.
 12. **The flow depends on the floorplan, and router2 does not converge on every seed.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist so far (netlist R's seed 1 rose to 31,242 overused wires). Which seeds route changes with the netlist: all six routed on netlists X and Y, seed 3 diverged on W, seeds 1 and 4 on N. `make full` runs all six with seed 6 as the committed seed.
-13. **The netlist smoke test runs `stagger_equal` only.** The reset-port checks bind to RTL modules and do not run on the netlist, and an RGMII case would fail there, because `starts.txt` and `placements.txt` are written only from the RTL. `make sim-netlist` synthesizes the design again on every run.
+13. **The netlist smoke test runs three cases.** `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` run on the netlist; the position drop, clock-stop, reset and other host cases do not. The reset-port checks bind to RTL modules and do not run on the netlist, and `make sim-netlist` synthesizes the design again on every run.
 14. **The full-size proof of the register access bound takes 25 minutes** and no make target runs it; `make test` runs the small proof and its failing twin.
 15. **Not built yet:** bad-column substitution (after the first release).
 16. **Registers kept apart by name.** `flow/synth.tcl` keeps the resamplers' broadcast copies, the reset copies and the register bank's DELAY registers and delay taps from merging with a `keep` attribute set by name pattern, and stops when a pattern matches fewer flip-flop cells than the count beside it (a renamed `fill_tick_seen` stopped it at 176 of 192). The counts are minimums, so a rename that comes with a new register of a matching name is not caught, and a register kept but merged after proc is not checked in the netlist.
