@@ -49,7 +49,7 @@ Figures below come from commit ebb8038 (whose design is netlist Y of `runs/full-
 | out-of-context timing, a third above each clock | met by every unit on every seed run (`runs/ooc-*`); the swath buffer, transmit and register units were run on seed 1 only |
 | line coverage of the RTL from the CI cases | 93.2 % against the 90 % bar, 33 of 33 cases passing (`runs/coverage`) |
 | four-state run | 100 us in Icarus, 15 rows on every lane, no X or Z on any output during the 77.45 us after the last reset |
-| netlist smoke test | `stagger_equal` on the synthesized netlist equals the model, after the block RAM model's check on three memory shapes (`runs/sim-netlist`) |
+| netlist smoke test | `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` (configured over RGMII) on the synthesized netlist of commit 5a1b03f equal the model, and their records equal the RTL run byte for byte, after the block RAM model's check on three memory shapes (`runs/sim-netlist`) |
 
 Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resources and area*, at commit f36731b for the units that later commits did not change, at 1ca4d8e for the transmit sides and at ebb8038 for the register bank and the host port:
 

@@ -1,6 +1,45 @@
 # Netlist smoke test
 
-`make sim-netlist` synthesizes the whole design with `flow/synth.tcl`, writes a Verilog netlist and runs the shortest top-level case (`stagger_equal`) on it in Verilator, after a check of the block RAM model on three memory shapes. The testbench records what the model needs from the core's observation wires, which synthesis is told to keep, and `scripts/sim_netlist.py` writes the block that reads them from the netlist.
+`make sim-netlist` synthesizes the whole design with `flow/synth.tcl`, writes a Verilog netlist and runs three top-level cases on it in Verilator (`stagger_equal`, the beamlet drop `drop_non_owner` and `stagger_neighbours_48`, which is configured over RGMII), after a check of the block RAM model on three memory shapes. The testbench records what the model needs from wires of the core that synthesis is told to keep, and `scripts/sim_netlist.py` writes the block that reads them from the netlist.
+
+## Three cases (commit 5a1b03f)
+
+An RGMII case could not run on the netlist. The model takes the time at which the core took START from `starts.txt`, and the testbench wrote that file, like `placements.txt`, only from the RTL's signals. The comparison of the passing netlist run of `stagger_neighbours_48` with its `starts.txt` emptied shows what the netlist gave before:
+
+```
+FAIL input: build/scratch/empty_start/starts.txt: no START recorded
+0 passed, 1 failed
+```
+
+The script now keeps the core's `swath_start`, `answer_valid`, `query_stamp`, `answer_y` and `answer_invalid` wires beside the observation wires and the completion pointer, and the generated observer writes both files from them at the same proc_clk edge as the RTL build. The START time is therefore the core's own, taken from the netlist, and the comparison is unchanged. The script stops if one of the wires is missing from the netlist's core (checked once with `swath_start` left out: "the netlist's core has none of swath_start, \swath_start"). It now takes several cases on one synthesis and one testbench build, and `SIM_NETLIST_JOBS` limits Verilator's threads (three here, on a shared machine).
+
+| | before | after |
+|---|---|---|
+| cases on the netlist | `stagger_equal` | `stagger_equal`, `drop_non_owner`, `stagger_neighbours_48` |
+| `starts.txt`, `placements.txt` from the netlist | not written | written, equal to the RTL run |
+| RGMII case | fails on a missing START | PASS |
+
+```
+netlist unit icarus: 29984 passed, 0 failed (pass)
+netlist unit verilator: 29984 passed, 0 failed (pass)
+netlist unit with the shipped black box: 0 passed, 29984 failed (caught)
+synthesis: 428 s
+netlist testbench build: 788 s
+case stagger_equal: PASS (384 us in 46 s, model comparison passed)
+case drop_non_owner: PASS (512 us in 61 s, model comparison passed)
+case stagger_neighbours_48: PASS (548 us in 72 s, model comparison passed)
+sim-netlist: PASS
+```
+
+The netlist has 181 DP16KD, 100 MULT18X18D, 36,786 LUT4 and 55,887 TRELLIS_FF before packing. START was taken at 51.030 us (tbase 4591) in `stagger_neighbours_48`, 1.03 us after `regs.txt` queued it. Each case passed 1,730 checks, and its records were compared with the RTL run of the same commit (`make sim-ci`):
+
+| case | packets | lines | samples | placements | netlist against RTL |
+|---|---|---|---|---|---|
+| `stagger_equal` | 1,600 | 1,929 | 3,301 | 1,929 | equal |
+| `drop_non_owner` | 1,600 | 2,550 | 4,591 | 2,550 | equal |
+| `stagger_neighbours_48` | 1,600 | 2,915 | 4,939 | 2,915 | equal |
+
+Packets, START, placements, completion times, line times, samples and register reads are equal byte for byte, and the line and row records hold the same entries in another order within a proc_clk edge. The reset-port checks do not bind to the netlist ("no design module to bind here"), and no position drop, clock stop, reset or other host case was run on it.
 
 ## Redesigned RTL
 
