@@ -14,23 +14,62 @@ setattr -mod -set keep_hierarchy 1 line_assembler_core*
 # the stall sum is counted apart, as the figures of the fifth round's record were taken with it
 setattr -mod -set keep_hierarchy 1 stall_sum*
 
+# A register is kept by a pattern on its name, so each pattern carries the number of flip-flop cells that it
+# matches after proc, and synthesis stops on fewer: a renamed register would otherwise lose its keep unnoticed.
+proc keep_registers {out patterns} {
+    foreach {pattern expected} $patterns {
+        select -write $out/keep_selection.txt $pattern
+        set file [open $out/keep_selection.txt]
+        set found [llength [split [string trim [read $file]] "\n"]]
+        close $file
+        log "keep: $pattern matches $found cells, at least $expected expected"
+        if {$found < $expected} {
+            error "keep pattern $pattern matches $found cells, fewer than the $expected expected"
+        }
+        setattr -set keep 1 $pattern
+    }
+}
+
+yosys proc
+
 # The sixteen resamplers' registers that follow the broadcast inputs are alike, and merged they would each drive
 # every strip of the floorplan from one point (the swath clear some 3,000 flip-flops), so they are kept.
-yosys proc
-setattr -set keep 1 {*/c:$driver$local_reset} {*/c:$driver$*start_copy} {*/c:$driver$*abort_copy}
-setattr -set keep 1 {resampler*/c:$driver$local_*} {resampler*/c:$driver$answer_*_held} {resampler*/c:$driver$*_seen} \
-    {resampler*/c:$driver$now_*} {resampler*/c:$driver$head_write} {resampler*/c:$driver$buffer_full}
+keep_registers $out {
+    {*/c:$driver$local_reset}                 72
+    {*/c:$driver$*start_copy}                 31
+    {*/c:$driver$*abort_copy}                 16
+    {resampler*/c:$driver$local_*}            144
+    {resampler*/c:$driver$answer_*_held}      48
+    {resampler*/c:$driver$*_seen}             192
+    {resampler*/c:$driver$now_*}              32
+    {resampler*/c:$driver$head_write}         16
+    {resampler*/c:$driver$buffer_full}        16
+}
+
 # The delay taps are written with the DELAY registers and would merge with them, which takes the read choice to
 # the pins.
-setattr -set keep 1 {regbank*/c:$driver$delay*}
+keep_registers $out {
+    {regbank*/c:$driver$delay*}               20
+}
 # The row progress broadcast and the register bank's line copies are one register per strip or per page group,
 # so that no net spans the die.
-setattr -set keep 1 {row_progress*/c:$driver$live_floor} {row_progress*/c:$driver$start_limit} \
-    {row_progress*/c:$driver$any_live} {row_progress*/c:$driver$fill_tick} {regbank*/c:$driver$line_copy*}
+keep_registers $out {
+    {row_progress*/c:$driver$live_floor}      1
+    {row_progress*/c:$driver$start_limit}     1
+    {row_progress*/c:$driver$any_live}        1
+    {row_progress*/c:$driver$fill_tick}       1
+    {regbank*/c:$driver$line_settings}       1
+    {regbank*/c:$driver$line_delays}         1
+    {regbank*/c:$driver$line_counts}         1
+}
 # Each swath buffer segment has its own copy of its side's read slot and column, beside its block RAMs.
-setattr -set keep 1 {swath_buffer*/c:$driver$read_stage*}
+keep_registers $out {
+    {swath_buffer*/c:$driver$read_stage*}     48
+}
 # Each reset synchronizer has its own copy of the power-on state; two of them load the same condition.
-setattr -set keep 1 {clock_reset*/c:$driver$*_hold}
+keep_registers $out {
+    {clock_reset*/c:$driver$*_hold}           8
+}
 
 synth_ecp5 -top line_assembler_top -run :map_gates
 # ABC9 maps for the least depth of the deepest cone unless it is given a target, so removing the deepest cone by

@@ -96,9 +96,11 @@ module regbank #(
   logic [11:0] address;
   logic [31:0] write_data;
 
-  // every group of four pages takes its line from a copy of its own, because one address register would
-  // drive some 500 multiplexer inputs spread over the bank
-  logic [3:0] line_copy [4];
+  // pages 0 to 3, 4 to 6 and 13 to 15 take their line from copies of their own, because one address register
+  // would drive some 500 multiplexer inputs spread over the bank
+  logic [3:0] line_settings;
+  logic [3:0] line_delays;
+  logic [3:0] line_counts;
   logic [1:0] page_low;
   logic [1:0] page_high;
   logic [31:0] group_word [4];
@@ -271,8 +273,9 @@ module regbank #(
     if (state == IDLE && reg_valid) begin
       address_write <= reg_write;
       address <= reg_addr;
-      for (int group = 0; group < 4; group++)
-        line_copy[group] <= reg_addr[3:0];
+      line_settings <= reg_addr[3:0];
+      line_delays <= reg_addr[3:0];
+      line_counts <= reg_addr[3:0];
       page_low <= reg_addr[5:4];
       page_high <= reg_addr[7:6];
       write_data <= reg_wdata;
@@ -391,7 +394,7 @@ module regbank #(
     for (int page = 0; page < 16; page++)
       page_word[page] = 32'd0;
 
-    case (line_copy[0])
+    case (line_settings)
       4'h0: page_word[0] = 32'h4C413031;
       4'h2: page_word[0] = {24'd0, status_copy};
       4'h3: page_word[0] = {28'd0, errors};
@@ -409,7 +412,7 @@ module regbank #(
       default: ;
     endcase
     // page 1 holds the host settings of 0x100 to 0x105, because 0x010 is read from its own copy
-    case (line_copy[0])
+    case (line_settings)
       4'h0: page_word[1] = {16'd0, own_mac[47:32]};
       4'h1: page_word[1] = own_mac[31:0];
       4'h2: page_word[1] = own_ip;
@@ -418,17 +421,17 @@ module regbank #(
       4'h5: page_word[1] = host_mac[31:0];
       default: ;
     endcase
-    page_word[2] = {26'd0, shadow_stagger[line_copy[0]]};
-    page_word[3] = {22'd0, shadow_offset[line_copy[0]]};
-    page_word[4] = {16'd0, shadow_gain[line_copy[1]]};
-    page_word[5] = {25'd0, delay[{1'b0, line_copy[1]}]};
-    page_word[6] = (line_copy[1][3:1] == 3'd0) ? {25'd0, delay[{4'b1000, line_copy[1][0]}]} : 32'd0;
-    case (line_copy[3])
+    page_word[2] = {26'd0, shadow_stagger[line_settings]};
+    page_word[3] = {22'd0, shadow_offset[line_settings]};
+    page_word[4] = {16'd0, shadow_gain[line_delays]};
+    page_word[5] = {25'd0, delay[{1'b0, line_delays}]};
+    page_word[6] = (line_delays[3:1] == 3'd0) ? {25'd0, delay[{4'b1000, line_delays[0]}]} : 32'd0;
+    case (line_counts)
       4'h2: page_word[13] = dropped_copy[31:0];
       4'h3: page_word[13] = dropped_copy[63:32];
       default: ;
     endcase
-    page_word[15] = (line_copy[3] == 4'h0) ? stall_count : 32'd0;
+    page_word[15] = (line_counts == 4'h0) ? stall_count : 32'd0;
   end
 
   // the page words are registered in DECODE, a word of each group of four pages in READ, and the group in CHOOSE

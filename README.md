@@ -18,7 +18,7 @@ It installs the Debian packages it uses, checks that the FPGA tools are on PATH,
 | `make sim-long` | the 1,000-line +5 % case in Verilator, with the measured rates |
 | `make coverage` | line coverage of the RTL from the CI cases (bar 90 %) |
 | `make sim-x` | a short four-state run in Icarus, no X on any output after reset |
-| `make sim-netlist` | the shortest case on the synthesized netlist |
+| `make sim-netlist` | `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` (over RGMII) on the synthesized netlist; `SIM_NETLIST_JOBS` sets Verilator's threads |
 | `make model` | the Murphi models of the swath buffer ordering and the host replay rule (rumur) |
 | `make ioring` | place, route and pack of the I/O ring on the committed pinout |
 
@@ -50,7 +50,7 @@ Figures below come from commit ebb8038 (whose design is netlist Y of `runs/full-
 | out-of-context timing, a third above each clock | met by every unit on every seed run (`runs/ooc-*`); the swath buffer, transmit and register units were run on seed 1 only |
 | line coverage of the RTL from the CI cases | 93.2 % against the 90 % bar, 33 of 33 cases passing (`runs/coverage`) |
 | four-state run | 100 us in Icarus, 15 rows on every lane, no X or Z on any output during the 77.45 us after the last reset |
-| netlist smoke test | `stagger_equal` on the synthesized netlist equals the model, after the block RAM model's check on three memory shapes (`runs/sim-netlist`) |
+| netlist smoke test | `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` (configured over RGMII) on the synthesized netlist of commit 5a1b03f equal the model, and their records equal the RTL run byte for byte, after the block RAM model's check on three memory shapes (`runs/sim-netlist`) |
 
 Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resources and area*, at commit f36731b for the units that later commits did not change, at 1ca4d8e for the transmit sides and at ebb8038 for the register bank and the host port:
 
@@ -74,11 +74,11 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 6. **`position_drop` has little latency margin**: its worst row leaves 19.38 us after its last line against 20 us (CI run of commit 7eb18aa; 19.86 us on earlier commits), and a 5 ns shift of the sample stamps was seen to push it over. Its recovery check measures the residual against the samples the core took, so a conversion error common to both is caught only by the bit-exact comparison.
 7. **External interface budgets use assumed figures** (*External interface timing*). The RGMII receive budget closes with a 100-tap input delay on the data, with the insertion delay of RXC assumed, because nextpnr does not report it.
 8. **The swath buffer relies on RSTB clearing a block RAM's output latch** when a side changes its read bank; the behavioural model assumes it and silicon is not checked. A side changes bank only while it reads unused columns, so either behaviour gives the same data.
-9. **Stale queries and stamps.** A line older than the 255 samples of the position history is answered with the oldest entry and POSITION_INVALID where the model would place it; no case reaches it. Lines of the previous position run are searched from the newest entry, and no case measures how long an old line takes. The first guess of a query's history entry forms 80 times the query's age in an 18-bit sum, which wraps for ages of 3,277 to 4,095 proc_clk cycles (older ages are caught as far), so such a line, already older than the history, starts its search 35 to 107 entries back from the newest instead of at the oldest; how long that search takes was not measured, and no case reaches it.
+9. **Lines older than the window.** A line older than the 252-entry window of its run (about 2,830 cycles at 10 MS/s), or older than the entries of the previous run that its search reaches, is answered with the oldest entry searched and POSITION_INVALID, where the model, which keeps every sample, would place it. The placement-time bound of *Units and internal interfaces*, Position interpolator (279 cycles from the take) is derived from the RTL and no committed case reaches such a line or measures that bound yet.
 10. **Back-to-back swaths**: the start limit holds the previous swath's value for 2 or 3 cycles after START, so a row could start during the seam-store clear. No case runs two swaths without a reset between them.
 11. **26 of the 33 cases are configured through the register back door** (`+backdoor`): the other four stagger cases, the velocity, vibration, seam, beamlet drop, clock-stop, `position_drop` and `bad_crc` cases and the eight reset cases, which need an access in the first cycle after a reset. `stagger_neighbours_48` and the six host cases configure the design over RGMII, with every write reply expected byte for byte, and the model takes START's time from the run. `stagger_neighbours_48` relies on its configuration finishing by about 44 us; a slower host port would fill its first two rows on beamlets 3 and 7, which the comparison follows but which weakens the case.
 12. **The flow depends on the floorplan, and router2 does not converge on every seed.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist so far (netlist R's seed 1 rose to 31,242 overused wires). Which seeds route changes with the netlist: all six routed on netlists X and Y, seed 3 diverged on W, seeds 1 and 4 on N. `make full` runs all six with seed 6 as the committed seed.
-13. **The netlist smoke test runs `stagger_equal` only.** The reset-port checks bind to RTL modules and do not run on the netlist, and an RGMII case would fail there, because `starts.txt` and `placements.txt` are written only from the RTL. `make sim-netlist` synthesizes the design again on every run.
+13. **The netlist smoke test runs three cases.** `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` run on the netlist; the position drop, clock-stop, reset and other host cases do not. The reset-port checks bind to RTL modules and do not run on the netlist, and `make sim-netlist` synthesizes the design again on every run.
 14. **The full-size proof of the register access bound takes 25 minutes** and no make target runs it; `make test` runs the small proof and its failing twin.
 15. **Not built yet:** bad-column substitution (after the first release).
-16. **Registers kept apart by name.** `flow/synth.tcl` keeps the resamplers' broadcast copies, the reset copies and the register bank's DELAY registers and delay taps from merging with a `keep` attribute set by name pattern. No check fails if a renamed register stops matching; the function would not change, but the placement would return to the long paths of B1, B9 or B11 of the review.
+16. **Registers kept apart by name.** `flow/synth.tcl` keeps the resamplers' broadcast copies, the reset copies and the register bank's DELAY registers and delay taps from merging with a `keep` attribute set by name pattern, and stops when a pattern matches fewer flip-flop cells than the count beside it (a renamed `fill_tick_seen` stopped it at 176 of 192). The counts are minimums, so a rename that comes with a new register of a matching name is not caught, and a register kept but merged after proc is not checked in the netlist.
