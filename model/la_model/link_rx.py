@@ -38,7 +38,9 @@ class LinkReceiver:
     def __init__(self, words):
         self.words = numpy.asarray(words)
         self.length = len(self.words)
-        self.syncs = numpy.flatnonzero(self.words == SYNC)
+        # the hunt takes SYNC only after IDLE, and so does a locked receiver after the gap of each line
+        found = numpy.flatnonzero(self.words == SYNC)
+        self.syncs = found[(found > 0) & (self.words[found - 1] == IDLE)]
         self._good = {}
 
     def good(self, slot):

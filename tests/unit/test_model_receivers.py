@@ -94,3 +94,12 @@ def test_position_runs():
     # one miss keeps the lock, four in a row lose it at slot 33
     assert runs[0][0] == 1 and runs[0][1] == 29
     assert runs[1][0] == 35
+
+
+def test_hunt_takes_sync_only_after_idle():
+    # a good line right behind noise is not a candidate, so the lock takes the next three lines
+    words, starts = stream(9, random.Random(5))
+    words[starts[0] - 1] = 0x155
+    lines, events = receive(words)
+    assert events[0] == (starts[3] + 131, "lock")
+    assert [line.slot for line in lines] == starts[4:]
