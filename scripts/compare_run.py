@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import bisect
+import dataclasses
 import itertools
 import os
 import sys
@@ -11,12 +12,12 @@ import numpy
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 from la_model import datapath, health, pos_rx  # noqa: E402
 from la_model.arith import wrap_signed  # noqa: E402
-from la_model.files import SAMPLE_NS, SLOT_NS, FormatError, read_case, read_placements, read_run, \
-    read_starts  # noqa: E402
+from la_model.files import SAMPLE_NS, SLOT_NS, FormatError, completion_table, read_case, read_placements, \
+    read_run, read_starts  # noqa: E402
 from la_model.link_rx import LINE_WORDS, LinkReceiver  # noqa: E402
 from la_model.model import Model, ModelError  # noqa: E402
 from la_model.pos_rx import HUNT_SLOTS, LOSS_MISSES  # noqa: E402
-from la_model.regs import BEAMLETS  # noqa: E402
+from la_model.regs import BEAMLETS, settings_of_swaths  # noqa: E402
 from la_model.timing import after_proc_reset, blocked_windows  # noqa: E402
 
 LATENCY_LIMIT_PS = 20_000_000
@@ -48,18 +49,20 @@ class Report:
         self.failed = 0
         self.show = show
         self.shown = defaultdict(int)
+        self.label = ""
 
     def check(self, ok, group, message=None):
         if ok:
             self.passed += 1
             return
         self.failed += 1
+        group = self.label + group
         if message and self.shown[group] < self.show:
             print(f"FAIL {group}: {message}")
         self.shown[group] += 1
 
     def note(self, message):
-        print(message)
+        print(self.label + message)
 
 
 def candidate_receivers(case, beamlet):
@@ -82,9 +85,10 @@ def candidate_receivers(case, beamlet):
     return results, [w[0] for w in windows]
 
 
-def match_lines(recorded, predicted, start_slot, window_starts):
+def match_lines(recorded, predicted, start_slots, window_starts):
     # length of the matched prefix, and a message for the first mismatch
     # a link that locks after START delivers its first line later, so the window starts at its first line
+    start_slot = start_slots[0]
     first_after_start = min((line.slot for line in predicted if line.slot >= start_slot), default=start_slot)
     limit = max(start_slot, first_after_start) + START_LINES * 134
     start_index = None
@@ -95,10 +99,12 @@ def match_lines(recorded, predicted, start_slot, window_starts):
     if start_index is None:
         return 0, f"first line taken (slot {recorded[0][0]}, #{recorded[0][1]}) is not a line the receiver " \
                   f"accepts by {START_LINES} lines after START"
-    # a link that is up at START restarts its history at one of the first two lines taken after START
-    need_mark = recorded[0][0] < start_slot - LINE_SLOTS
-    mark_lines = [slot for slot, _, _, _ in recorded if slot >= start_slot - LINE_SLOTS][:2]
-    marked = False
+    # a link that is up at a START restarts its history at one of the first two lines taken after it
+    marks = []
+    for slot_of_start in start_slots:
+        if recorded[0][0] < slot_of_start - LINE_SLOTS:
+            marks.append([slot for slot, _, _, _ in recorded if slot >= slot_of_start - LINE_SLOTS][:2])
+    marked = [False] * len(marks)
     position = start_index
     for count, (slot, number, crc_ok, first) in enumerate(recorded):
         while position < len(predicted) and predicted[position].slot < slot:
@@ -112,9 +118,11 @@ def match_lines(recorded, predicted, start_slot, window_starts):
             return count, f"line #{number} at slot {slot} was taken but the receiver model does not accept it"
         expected = predicted[position]
         expected_first = expected.first
-        if need_mark and slot in mark_lines and not marked:
+        for index, mark_lines in enumerate(marks):
+            if slot not in mark_lines or marked[index]:
+                continue
             if first or expected.first:
-                expected_first, marked = first, True
+                expected_first, marked[index] = first, True
             elif slot == mark_lines[-1]:
                 return count, f"line #{number} at slot {slot}: neither of the first two lines taken after START " \
                               f"is marked first, although the link was up at START"
@@ -125,7 +133,7 @@ def match_lines(recorded, predicted, start_slot, window_starts):
     return len(recorded), None
 
 
-def check_lines(case, model, report, settings):
+def check_lines(case, model, report, settings, start_slots=None):
     # chosen receiver events per beamlet, and every receiver outcome that matches the lines taken
     chosen, matching = {}, {}
     for b in range(BEAMLETS):
@@ -146,10 +154,10 @@ def check_lines(case, model, report, settings):
                           f"{slots} word slots ({expected:.1f} cycles)"
                 break
         candidates, window_starts = candidate_receivers(case, b)
-        start_slot = settings.start_ns // SLOT_NS
+        slots = start_slots or [settings.start_ns // SLOT_NS]
         best = (-1, None, None)
         for resume, predicted, events in candidates:
-            matched, message = match_lines(recorded, predicted, start_slot, window_starts)
+            matched, message = match_lines(recorded, predicted, slots, window_starts)
             if message is None:
                 matching[b].append((predicted, events))
                 if best[1] is not None or best[2] is None:
@@ -738,6 +746,41 @@ def check_recovery(case, model, records, report, slack_rows, hold_cycles):
                         f"us) after the return, figure {figure} cycles ({figure / PROC_MHZ:.2f} us)")
 
 
+def split_swaths(run, swaths, records):
+    # the records of each swath: rows restart at every START, packets and completions follow the START times
+    starts = read_starts(os.path.join(records, "starts.txt"))
+    if len(starts) != len(swaths):
+        raise FormatError(f"{os.path.join(records, 'starts.txt')}: {len(starts)} STARTs recorded, the case makes "
+                          f"{len(swaths)}")
+    times = [time_ps for time_ps, _ in starts]
+    for settings, time_ps in zip(swaths, times):
+        settings.start_ns = time_ps // 1000
+
+    def index_at(time_ps):
+        return max(bisect.bisect_right(times, time_ps) - 1, 0)
+
+    rows = [[] for _ in swaths]
+    for b in range(BEAMLETS):
+        index, previous = 0, None
+        for entry in (entry for entry in run.rows if entry[0] == b):
+            if previous is not None and entry[1] <= previous:
+                index += 1
+            if index >= len(swaths):
+                raise FormatError(f"rows.txt: beamlet {b} starts more runs of rows than the {len(swaths)} swaths")
+            rows[index].append(entry)
+            previous = entry[1]
+    packets = [[] for _ in swaths]
+    for entry in run.packets:
+        packets[index_at(entry[1] - PACKET_PS)].append(entry)
+    completion = [[] for _ in swaths]
+    for row, time_ps in run.completion:
+        completion[index_at(time_ps)].append((row, time_ps))
+    path = os.path.join(records, "completion.txt")
+    return [dataclasses.replace(run, rows=rows[i], packets=packets[i],
+                                completion=completion_table(completion[i], path, times[i]))
+            for i in range(len(swaths))], starts
+
+
 def main(argv):
     parser = argparse.ArgumentParser()
     parser.add_argument("case")
@@ -753,11 +796,18 @@ def main(argv):
         case = read_case(args.case)
         # a proc reset aborts the swath: its records go to epochN and the registers start again from reset
         epoch, count_from_ns = after_proc_reset(case)
+        swaths = settings_of_swaths(case.writes, case.events)
         records = os.path.join(args.run, f"epoch{epoch}") if epoch else args.run
-        run = read_run(records, os.path.join(args.run, "line_times.txt"))
+        run = read_run(records, os.path.join(args.run, "line_times.txt"), len(swaths))
         report = Report(args.show)
-        start_ns = run_start_ns(case, records, report)
-    except FormatError as error:
+        if len(swaths) > 1:
+            parts, starts = split_swaths(run, swaths, records)
+            for index, (time_ps, tbase) in enumerate(starts):
+                report.note(f"START {index + 1} taken at {time_ps / 1e6:.3f} us (tbase {tbase})")
+        else:
+            parts = [run]
+            start_ns = run_start_ns(case, records, report)
+    except (FormatError, ValueError) as error:
         print(f"FAIL input: {error}")
         print("0 passed, 1 failed")
         return 2
@@ -766,31 +816,50 @@ def main(argv):
         print("0 passed, 1 failed")
         return 1
     try:
-        model = Model(case, run)
+        models = [Model(case, part, settings) for part, settings in zip(parts, swaths)]
     except (ModelError, ValueError) as error:
         print(f"FAIL model: {error}")
         print("0 passed, 1 failed")
         return 1
-    model.run_samples = run.samples
-    model.run_locked = run.locked
-    model.run_rows = run.rows
+    for model, part in zip(models, parts):
+        model.run_samples = run.samples
+        model.run_locked = run.locked
+        model.run_rows = part.rows
+    model = models[0]
 
     settings = model.settings
-    if start_ns is not None:
+    if len(swaths) == 1 and start_ns is not None:
         settings.start_ns = start_ns
-    for message in model.errors:
-        report.check(False, "rows", message)
-    events, matching = check_lines(case, model, report, settings)
+    start_slots = [swath.start_ns // SLOT_NS for swath in swaths]
+    events, matching = check_lines(case, model, report, settings, start_slots)
     check_expected_losses(case, events, report, settings)
     samples = check_samples(case, model, report)
-    check_rows(model, report, events, settings)
-    worst, dropped = check_packets(case, model, run, report, settings)
-    check_health(case, model, run, report, settings, matching, samples, dropped, count_from_ns,
+    worst, dropped = 0, {0: set(), 1: set()}
+    for index, (model, part) in enumerate(zip(models, parts)):
+        if len(swaths) > 1:
+            report.label = f"swath {index + 1} "
+        for message in model.errors:
+            report.check(False, "rows", message)
+        check_rows(model, report, events, model.settings)
+        latency, swath_dropped = check_packets(case, model, part, report, model.settings)
+        if len(swaths) > 1:
+            report.note(f"{model.settings.swath_rows} rows, {len(part.packets)} packets, worst latency "
+                        f"{latency / 1e6:.3f} us")
+        worst = max(worst, latency)
+        for side in dropped:
+            dropped[side] |= swath_dropped[side]
+    report.label = ""
+    check_health(case, model, run, report, model.settings, matching, samples, dropped, count_from_ns,
                  os.path.join(args.run, "registers.txt"))
-    check_recovery(case, model, records, report, args.residual_slack, args.invalid_hold)
+    if len(swaths) > 1:
+        report.check(not case.info.get("position_drops"), "recovery", "the recovery check covers one swath")
+    else:
+        check_recovery(case, model, records, report, args.residual_slack, args.invalid_hold)
 
-    print(f"case {case.name}: {settings.swath_rows} rows, {len(run.packets)} packets, "
-          f"{len(run.lines)} lines, {len(run.samples)} samples, worst latency {worst / 1e6:.3f} us")
+    rows = sum(swath.swath_rows for swath in swaths)
+    print(f"case {case.name}: {rows} rows{f' in {len(swaths)} swaths' if len(swaths) > 1 else ''}, "
+          f"{len(run.packets)} packets, {len(run.lines)} lines, {len(run.samples)} samples, worst latency "
+          f"{worst / 1e6:.3f} us")
     print(f"{report.passed} passed, {report.failed} failed")
     return 0 if report.failed == 0 else 1
 

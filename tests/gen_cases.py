@@ -35,6 +35,15 @@ TAIL_NS = 25000
 FILL_VALUE = 0x10
 ROWS = 100
 
+# back-to-back swaths: the last row leaves about 10 us after the stage passes the line that completes it,
+# and the host queues the next START some time after that
+DONE_NS = 10000
+NEXT_START_NS = 20000
+HOST_DELAY_NS = 1000
+RAMP_NS = 15000
+EARLIEST_ARM_NS = 5000
+EARLIEST_START_NS = 200
+
 # latency allowance
 LATE_GAP_ROWS = 4
 CLOCK_RELEASE_NS = 15000
@@ -188,10 +197,67 @@ def latency_allowance(info):
     return {"late_rows": late, "queue_rows": queue} if late else None
 
 
+def plan_swaths(info):
+    # START, grid origin and expected end of every swath on one stage, which changes speed between swaths
+    swaths = info["swaths"]
+    start_row = min(swaths[0]["staggers"]) - 12
+    delay = HOST_DELAY_NS if info.get("register_path") == "rgmii" else 0
+    points = [[0, swaths[0]["velocity"]]]
+    queued = taken = info["start_ns"]
+    for index, swath in enumerate(swaths):
+        stage = Stage(dict(info, velocity={"points": points}, duration_ns=4e6), start_row)
+        origin = 0 if index == 0 else int(round(float(stage.y(taken)))) - min(swath["staggers"]) + 12
+        last_row = origin + swath["swath_rows"] + 2 + max(swath["staggers"])
+        done = int(stage.time_at_row(last_row)) + DONE_NS
+        swath.update(origin_row=origin, start_ns=int(queued), taken_ns=int(taken), end_ns=done)
+        if index + 1 == len(swaths):
+            break
+        following = swaths[index + 1]
+        points += [[done, swath["velocity"]], [done + RAMP_NS, following["velocity"]]]
+        following["writes_ns"] = int((taken + done) // 2)
+        if following["start"] == "done":
+            queued, taken = following["writes_ns"] + EARLIEST_ARM_NS, done + EARLIEST_START_NS
+        else:
+            queued = done + NEXT_START_NS
+            taken = queued + delay
+    info["velocity"] = {"points": points}
+    info["staggers"] = list(swaths[0]["staggers"])
+    info["swath_rows"] = swaths[0]["swath_rows"]
+    return start_row
+
+
+def swath_at(info, t_ns):
+    # index of the swath whose START the stimulus has reached at each time
+    taken = numpy.array([swath["taken_ns"] for swath in info["swaths"]])
+    return numpy.maximum(numpy.searchsorted(taken, t_ns, side="right") - 1, 0)
+
+
+def setting_writes(info, write):
+    write(regs.SWATH_ROWS, info["swath_rows"])
+    write(regs.Y_ORIGIN, Y_ORIGIN)
+    write(regs.Y_SCALE, SCALE)
+    write(regs.X_ORIGIN, X_ORIGIN)
+    write(regs.X_SCALE, SCALE)
+    write(regs.POS_LATENCY, POS_LATENCY)
+    write(regs.SEAM_DX_LIMIT, info.get("seam_dx_limit", 128))
+    write(regs.FILL_VALUE, FILL_VALUE)
+    write(regs.PIXEL_SLOPE, 492)
+    write(regs.SLEW_RATE, 0x00045E7B)
+    for b in range(16):
+        write(regs.STAGGER + b, info["staggers"][b])
+        write(regs.OFFSET + b, info["offsets"][b])
+        write(regs.GAIN + b, info["gains"][b])
+
+
 def build(info, out_dir):
     random = numpy.random.default_rng(info["seed"])
+    several = "swaths" in info
+    if several:
+        info.setdefault("start_ns", START_NS)
+        start_row = plan_swaths(info)
+    else:
+        start_row = min(info["staggers"]) - 12
     staggers = info["staggers"]
-    start_row = min(staggers) - 12
     info.setdefault("offsets", [int(v) for v in random.integers(0, 41, size=16)])
     gains = random.integers(int(0.95 * 16384), int(1.12 * 16384), size=16)
     if info["scene"]["kind"] == "flat":
@@ -199,29 +265,54 @@ def build(info, out_dir):
         gains = random.integers(int(0.88 * 16384), 16385, size=16)
     info.setdefault("gains", [int(v) for v in gains])
 
+    if several:
+        last = info["swaths"][-1]
+        end_row = last["origin_row"] + max(last["staggers"]) + last["swath_rows"] + 6
+    else:
+        end_row = max(staggers) + info["swath_rows"] + 6
     probe = dict(info, duration_ns=4e6)
     stage = Stage(probe, start_row)
-    end_row = max(staggers) + info["swath_rows"] + 6
     info["duration_ns"] = int(stage.time_at_row(end_row) + TAIL_NS)
     stage = Stage(info, start_row)
     for drop in info["drops"]:
+        if several:
+            # rows of a drop count in the swaths it names
+            for key, swath_key, row_key in (("start_ns", "swath", "start_row"), ("end_ns", "end_swath", "end_row")):
+                swath = info["swaths"][drop[swath_key]]
+                row = swath["origin_row"] + drop[row_key] + swath["staggers"][drop["beamlet"]]
+                drop[key] = int(stage.time_at_row(row))
+            continue
         drop["start_ns"] = int(stage.time_at_row(drop["start_row"] + staggers[drop["beamlet"]]))
         end_row = drop.pop("end_row")
         drop["end_ns"] = None if end_row is None else int(stage.time_at_row(end_row + staggers[drop["beamlet"]]))
-    allowance = latency_allowance(info)
+    allowance = None if several else latency_allowance(info)
     if allowance:
         info["latency_allowance"] = allowance
 
     slots = info["duration_ns"] // SLOT_NS
     beam = numpy.full((slots, 16), IDLE, dtype=numpy.int32)
     scene = Scene(info["scene"], random)
+    if several:
+        # each swath scans its own part of the wafer, seen through the staggers of that swath
+        scenes = [scene] + [Scene(info["scene"], random) for _ in info["swaths"][1:]]
+
+    def view(b, times, wafer_columns):
+        if not several:
+            return scene(stage.y(times) - staggers[b], wafer_columns)
+        rows = stage.y(times)
+        current = swath_at(info, times)
+        values = numpy.zeros(numpy.shape(times))
+        for index, swath in enumerate(info["swaths"]):
+            mask = current == index
+            values[mask] = scenes[index](rows[mask] - swath["staggers"][b] - swath["origin_row"], wafer_columns[mask])
+        return values
+
     columns = numpy.arange(128)
     for b in range(16):
         starts = line_starts(random, slots)
         times = (starts[:, None] + 2 + columns[None, :]) * SLOT_NS
-        rows = stage.y(times) - staggers[b]
         wafer_columns = 128 * b + columns[None, :] - stage.x(times)
-        raw = encode_raw(scene(rows, wafer_columns), info["offsets"][b], info["gains"][b])
+        raw = encode_raw(view(b, times, wafer_columns), info["offsets"][b], info["gains"][b])
         if info["scene"]["kind"] == "flat":
             corrected = ((raw - info["offsets"][b]) * info["gains"][b] + 2**13) >> 14
             assert numpy.all(corrected == info["scene"]["level"]), "flat level not met"
@@ -257,23 +348,21 @@ def build(info, out_dir):
     def write(address, data):
         writes.append((1000 + 100 * len(writes), address, data & 0xFFFFFFFF))
 
-    write(regs.SWATH_ROWS, info["swath_rows"])
-    write(regs.Y_ORIGIN, Y_ORIGIN)
-    write(regs.Y_SCALE, SCALE)
-    write(regs.X_ORIGIN, X_ORIGIN)
-    write(regs.X_SCALE, SCALE)
-    write(regs.POS_LATENCY, POS_LATENCY)
-    write(regs.SEAM_DX_LIMIT, info.get("seam_dx_limit", 128))
-    write(regs.FILL_VALUE, FILL_VALUE)
-    write(regs.PIXEL_SLOPE, 492)
-    write(regs.SLEW_RATE, 0x00045E7B)
-    for b in range(16):
-        write(regs.STAGGER + b, staggers[b])
-        write(regs.OFFSET + b, info["offsets"][b])
-        write(regs.GAIN + b, info["gains"][b])
+    setting_writes(info, write)
     writes.append((info.get("start_ns", START_NS), regs.CONTROL, 1))
 
     events = [(stop["start_ns"], "clock_stop", (stop["side"], stop["duration_ns"])) for stop in info["clock_stops"]]
+    # the settings of each later swath are written together while the swath before it runs
+    for swath in info.get("swaths", [])[1:]:
+        changes = [(regs.SWATH_ROWS, swath["swath_rows"]),
+                   (regs.Y_ORIGIN, Y_ORIGIN + swath["origin_row"] * UNITS_PER_ROW),
+                   (regs.FILL_VALUE, swath["fill_value"])]
+        changes += [(regs.STAGGER + b, swath["staggers"][b]) for b in range(16)]
+        writes += [(swath["writes_ns"], address, data) for address, data in changes]
+        if swath["start"] == "done":
+            events.append((swath["start_ns"], "start_at_done", (0,)))
+        else:
+            writes.append((swath["start_ns"], regs.CONTROL, 1))
     info.setdefault("start_ns", START_NS)
     info["pos_latency"] = POS_LATENCY
     info["stage_units_per_row"] = UNITS_PER_ROW
@@ -304,11 +393,23 @@ def base(name, description, seed, staggers, **changes):
     return info
 
 
+def swaths(name, description, seed, plan, **changes):
+    # plan: (rows, staggers, velocity factor, how START is given) of each swath
+    info = base(name, description, seed, plan[0][1], swath_rows=plan[0][0], **changes)
+    info["swaths"] = [{"swath_rows": rows, "staggers": list(staggers), "velocity": velocity, "start": start,
+                       "fill_value": FILL_VALUE + 0x20 * index}
+                      for index, (rows, staggers, velocity, start) in enumerate(plan)]
+    return info
+
+
 def catalogue():
     random = numpy.random.default_rng(2024)
     mixed = [int(v) for v in random.integers(0, 49, size=16)]
     alternating = [0, 48] * 8
     neighbours = [24, 24, 24, 0, 48, 24, 24, 0, 48, 24, 24, 24, 24, 24, 24, 24]
+    small = [int(v) for v in random.integers(0, 11, size=16)]
+    mixed_small = [int(v) for v in random.integers(0, 21, size=16)]
+    falling = [30 - 2 * b for b in range(16)]
     cases = [
         base("stagger_equal", "all staggers 20", 11, [20] * 16),
         base("stagger_alternating", "staggers alternate 0 and 48", 12, alternating),
@@ -359,6 +460,20 @@ def catalogue():
              position_drops=[{"start_ns": 140000, "duration_ns": 60000}]),
         base("bad_crc", "one line with a bad CRC on beamlets 4 and 12", 26, mixed,
              bad_crc_lines=[{"beamlet": 4, "line": 60}, {"beamlet": 12, "line": 90}]),
+        swaths("swaths_rgmii", "three swaths without a reset, each configured over RGMII while the one before "
+               "runs: staggers random, then alternating 0 and 48, then falling from 30 to 0, at nominal, +5 % and "
+               "-5 % velocity; beamlet 6 drops in the second swath and returns", 31,
+               [(20, small, 1.0, "write"), (24, alternating, 1.05, "write"), (16, falling, 0.95, "write")],
+               register_path="rgmii", start_ns=RGMII_START_NS,
+               drops=[{"beamlet": 6, "swath": 1, "start_row": 4, "end_swath": 1, "end_row": 14}],
+               expect={"lost": [6], "relocked": [6], "flat_output": None}),
+        swaths("swaths_earliest", "three swaths without a reset, the second and third started at the earliest "
+               "moment, with other staggers and velocity each; beamlet 2 drops in the second swath and is still "
+               "down at the third START", 32,
+               [(20, small, 1.0, "write"), (20, [b for b in range(16)], 1.05, "done"),
+                (20, mixed_small, 0.95, "done")],
+               drops=[{"beamlet": 2, "swath": 1, "start_row": 14, "end_swath": 2, "end_row": 6}],
+               expect={"lost": [2], "relocked": [2], "flat_output": None}),
     ]
     return {case["name"]: case for case in cases}
 

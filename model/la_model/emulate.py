@@ -1,4 +1,5 @@
 import bisect
+import dataclasses
 import os
 
 import numpy
@@ -7,7 +8,7 @@ from . import health, pos_rx
 from .files import SAMPLE_NS, SLOT_NS, Run, write_run
 from .link_rx import LINE_WORDS, LinkReceiver
 from .model import Model
-from .regs import BEAMLETS, settings_at_start
+from .regs import BEAMLETS, settings_of_swaths
 from .timing import SIDES, after_proc_reset, blocked_windows, sent_lines
 
 PROC_GHZ = 0.1125
@@ -25,6 +26,9 @@ LINE_PITCH_NS = 8000 / 3
 OWN_PACE_NS = 100 * LINE_PITCH_NS
 FILL_TICK_NS = 256 / PROC_GHZ
 RESTART_NS = 1000
+# a START made in the last cycle of a swath starts the next one 17 cycles later
+EARLIEST_START_NS = 17 / PROC_GHZ
+HEADER_NS = 2 * SLOT_NS
 
 
 def stamp(random, ns):
@@ -37,7 +41,8 @@ def emulate(case, seed=1):
     random = numpy.random.default_rng(seed)
     epoch, restart_ns = after_proc_reset(case)
     keep_ns = restart_ns + RESTART_NS if epoch else 0
-    settings = settings_at_start(case.writes)
+    swaths = settings_of_swaths(case.writes, case.events)
+    settings = swaths[0]
     slots = case.beam.shape[0]
     rx_windows, pos_windows = blocked_windows(case)
     blocked = {}
@@ -51,27 +56,40 @@ def emulate(case, seed=1):
         if kind == "clock_stop" and args[0] in SIDES:
             stopped[SIDES[args[0]]][time_ns // SLOT_NS:(time_ns + args[1]) // SLOT_NS] = True
 
-    lines, loss_ns, line_end, counts = [], {}, {}, {}
+    receivers, loss_ns, line_end, counts, stamps = {}, {}, {}, {}, {}
     for b in range(BEAMLETS):
         received, events = LinkReceiver(case.beam[:, b]).run(blocked[b // 8])
+        receivers[b] = received
         loss_ns[b] = sorted(slot * SLOT_NS for slot, kind in events if kind in ("lost", "reset"))
         counted = [line for line in received if line.slot * SLOT_NS >= restart_ns]
         counts[b] = (sum(line.crc_ok for line in counted), sum(not line.crc_ok for line in counted),
                      sum(1 for slot, kind in events if kind == "lost" and slot * SLOT_NS >= restart_ns),
                      bool(events) and events[-1][1] == "lock")
-        # a link that is up at START restarts its history at the first line after it
-        marked = False
         for line in received:
             begin = line.slot * SLOT_NS
-            if begin < (keep_ns if epoch else settings.start_ns):
-                continue
-            first = line.first
-            if epoch and begin >= settings.start_ns and not marked:
-                first, marked = 1, True
-            marked |= bool(line.first) and begin >= settings.start_ns
-            lines.append((begin, b, stamp(random, begin - keep_ns + LINE_STAMP_NS), line.number, line.crc_ok, first))
-            line_end[(b, line.slot)] = (line.slot + LINE_WORDS) * SLOT_NS
-    lines.sort()
+            if begin >= (keep_ns if epoch else settings.start_ns):
+                stamps[(b, line.slot)] = stamp(random, begin - keep_ns + LINE_STAMP_NS)
+                line_end[(b, line.slot)] = (line.slot + LINE_WORDS) * SLOT_NS
+
+    def lines_taken(starts_ns):
+        # a link that is up at START restarts its history at the first line whose header comes after it
+        taken = []
+        for b in range(BEAMLETS):
+            marked = [False] * len(starts_ns)
+            for line in receivers[b]:
+                begin = line.slot * SLOT_NS
+                if begin < (keep_ns if epoch else starts_ns[0]):
+                    continue
+                first = line.first
+                for index, start_ns in enumerate(starts_ns):
+                    if begin + HEADER_NS < start_ns or marked[index]:
+                        continue
+                    if (epoch or index > 0) and not first:
+                        first = 1
+                    marked[index] = True
+                taken.append((begin, b, stamps[(b, line.slot)], line.number, line.crc_ok, first))
+        taken.sort()
+        return [entry[1:] for entry in taken]
 
     decoded = pos_rx.good_samples(case.pos)
     pos_blocked = numpy.zeros(len(case.pos), dtype=bool)
@@ -105,74 +123,91 @@ def emulate(case, seed=1):
         pos_errors += misses
         pos_losses += misses == pos_rx.LOSS_MISSES
 
-    run = Run(path=None, lines=[entry[1:] for entry in lines], samples=samples, locked=locked,
-              rows=[], packets=[], line_times=[])
-    model = Model(case, run)
-
-    rows = settings.swath_rows
-    # y_now once per line pitch, in ns of the stimulus
-    tick_ns = numpy.arange(settings.start_ns, case.beam.shape[0] * SLOT_NS, LINE_PITCH_NS)
-    now = [model.placer.y_now(TBASE_AT_ZERO + int((t - keep_ns) * PROC_GHZ)) for t in tick_ns]
-    reach = numpy.maximum.accumulate(numpy.array([-2**40 if y is None else y for y in now]))
     horizon = case.beam.shape[0] * SLOT_NS
 
-    def normal_time(b, row):
-        k = model.taps_for(b, row)
-        if k is None:
-            return None
-        line = model.lines[b][k + 2]
-        end = line_end[(b, line.slot)]
-        ready = end + ROW_READY_NS
-        index = bisect.bisect_left(loss_ns[b], end)
-        if index < len(loss_ns[b]) and loss_ns[b][index] <= ready:
-            return None
-        return ready
+    def rows_written(model, settings):
+        # y_now once per line pitch, in ns of the stimulus
+        tick_ns = numpy.arange(settings.start_ns, case.beam.shape[0] * SLOT_NS, LINE_PITCH_NS)
+        now = [model.placer.y_now(TBASE_AT_ZERO + int((t - keep_ns) * PROC_GHZ)) for t in tick_ns]
+        reach = numpy.maximum.accumulate(numpy.array([-2**40 if y is None else y for y in now]))
 
-    written = {}
-    previous = [settings.start_ns] * BEAMLETS
-    used_end = [0] * BEAMLETS
-    for row in range(rows):
-        times = [normal_time(b, row) for b in range(BEAMLETS)]
-        live = [t for t in times if t is not None]
-        floor = max(live) if live else horizon
-        for b in range(BEAMLETS):
-            if times[b] is not None:
-                moment, fill = times[b], 0
-                used_end[b] = line_end[(b, model.lines[b][model.taps_for(b, row) + 2].slot)]
-            else:
-                target = (row + 2 + settings.stagger[b]) << 16
-                index = int(numpy.searchsorted(reach, target, side="right"))
-                own = tick_ns[index] + ROW_READY_NS if index < len(tick_ns) else horizon
-                index = bisect.bisect_left(loss_ns[b], used_end[b])
-                down = loss_ns[b][index] if index < len(loss_ns[b]) else settings.start_ns
-                # own position for 100 line times, then one row per fill tick behind the live floor
-                moment, fill = own, 1
-                if own >= down + OWN_PACE_NS:
-                    moment = max(min(own, floor), previous[b] + FILL_TICK_NS, down + OWN_PACE_NS)
-                if index < len(loss_ns[b]):
-                    moment = max(moment, loss_ns[b][index] + ROW_READY_NS)
-            moment = max(moment, previous[b])
-            previous[b] = moment
-            written[(b, row)] = (moment, fill)
-    run.rows = [(b, row, fill) for (b, row), (moment, fill) in sorted(written.items(), key=lambda kv: kv[1][0])]
+        def normal_time(b, row):
+            k = model.taps_for(b, row)
+            if k is None:
+                return None
+            line = model.lines[b][k + 2]
+            end = line_end[(b, line.slot)]
+            ready = end + ROW_READY_NS
+            index = bisect.bisect_left(loss_ns[b], end)
+            if index < len(loss_ns[b]) and loss_ns[b][index] <= ready:
+                return None
+            return ready
 
-    model = Model(case, run)
-    run.starts = [(settings.start_ns * 1000, TBASE_AT_ZERO + int((settings.start_ns - keep_ns) * PROC_GHZ))]
-    run.placements = [(line.beamlet, line.stamp, line.placement.y, int(line.pos_invalid))
-                      for b in range(BEAMLETS) for line in model.lines[b]]
-    packets, side_free = [], [0, 0]
-    for row in range(rows):
-        result = model.row(row)
-        complete = max(written[(b, row)][0] for b in range(BEAMLETS)) + COMPLETION_NS
-        run.completion[row] = int(complete * 1000)
-        for side in (0, 1):
-            begin = max(complete + side * RIGHT_SKEW_NS, side_free[side] + IDLE_NS)
-            end = begin + PACKET_NS
-            side_free[side] = end
-            for lane in range(side * 8, side * 8 + 8):
-                packets.append((end, lane, result.packet(lane)))
+        written = {}
+        previous = [settings.start_ns] * BEAMLETS
+        used_end = [0] * BEAMLETS
+        for row in range(settings.swath_rows):
+            times = [normal_time(b, row) for b in range(BEAMLETS)]
+            live = [t for t in times if t is not None]
+            floor = max(live) if live else horizon
+            for b in range(BEAMLETS):
+                if times[b] is not None:
+                    moment, fill = times[b], 0
+                    used_end[b] = line_end[(b, model.lines[b][model.taps_for(b, row) + 2].slot)]
+                else:
+                    target = (row + 2 + settings.stagger[b]) << 16
+                    index = int(numpy.searchsorted(reach, target, side="right"))
+                    own = tick_ns[index] + ROW_READY_NS if index < len(tick_ns) else horizon
+                    index = bisect.bisect_left(loss_ns[b], used_end[b])
+                    down = loss_ns[b][index] if index < len(loss_ns[b]) else settings.start_ns
+                    # own position for 100 line times, then one row per fill tick behind the live floor
+                    moment, fill = own, 1
+                    if own >= down + OWN_PACE_NS:
+                        moment = max(min(own, floor), previous[b] + FILL_TICK_NS, down + OWN_PACE_NS)
+                    if index < len(loss_ns[b]):
+                        moment = max(moment, loss_ns[b][index] + ROW_READY_NS)
+                moment = max(moment, previous[b])
+                previous[b] = moment
+                written[(b, row)] = (moment, fill)
+        return written
+
+    # every swath after the first starts at its START write, or 17 cycles after the one before has ended
+    run = Run(path=None, lines=[], samples=samples, locked=locked, rows=[], packets=[], line_times=[])
+    run.completion, run.starts = [], []
+    starts_ns, packets, side_free = [], [], [0, 0]
+    for index, settings in enumerate(swaths):
+        if index > 0:
+            done = max(end for end, _, _ in packets)
+            queued = [time_ns for time_ns, address, data in case.writes if address == 0x001 and data & 1]
+            if settings.start_ns in queued and settings.start_ns < done:
+                raise ValueError(f"START {index + 1} at {settings.start_ns} ns comes before the swath before it "
+                                 f"ends at {done:.0f} ns")
+            if settings.start_ns not in queued:
+                settings.start_ns = done + EARLIEST_START_NS
+        starts_ns.append(settings.start_ns)
+        run.starts.append((int(settings.start_ns * 1000),
+                           TBASE_AT_ZERO + int((settings.start_ns - keep_ns) * PROC_GHZ)))
+        run.lines = lines_taken(starts_ns)
+        written = rows_written(Model(case, dataclasses.replace(run, rows=[]), settings), settings)
+        swath_rows = [(b, row, fill) for (b, row), (moment, fill) in sorted(written.items(), key=lambda kv: kv[1][0])]
+        run.rows += swath_rows
+        model = Model(case, dataclasses.replace(run, rows=swath_rows), settings)
+        if index == 0:
+            run.placements = [(line.beamlet, line.stamp, line.placement.y, int(line.pos_invalid))
+                              for b in range(BEAMLETS) for line in model.lines[b]]
+        for row in range(settings.swath_rows):
+            result = model.row(row)
+            complete = max(written[(b, row)][0] for b in range(BEAMLETS)) + COMPLETION_NS
+            run.completion.append((row, int(complete * 1000)))
+            for side in (0, 1):
+                begin = max(complete + side * RIGHT_SKEW_NS, side_free[side] + IDLE_NS)
+                end = begin + PACKET_NS
+                side_free[side] = end
+                for lane in range(side * 8, side * 8 + 8):
+                    packets.append((end, lane, result.packet(lane)))
     packets.sort(key=lambda entry: (entry[0], entry[1]))
     run.packets = [(lane, int(round(end * 1000)), data) for end, lane, data in packets]
+    rows = settings.swath_rows
 
     line_times = []
     for b in range(BEAMLETS):

@@ -89,6 +89,7 @@ def read_pos(path):
 EVENT_KINDS = {
     "clock_stop": r"(left|right|rgmii)\s+(\d+)",
     "soft_reset": r"([0-9a-fA-F]{1,2})\s+(\d+)",
+    "start_at_done": r"(\d+)",
 }
 
 
@@ -106,6 +107,8 @@ def read_events(path):
             raise FormatError(f"{path}:{number}: bad arguments for {parts[1]}")
         if parts[1] == "clock_stop":
             args = (match[1], int(match[2]))
+        elif parts[1] == "start_at_done":
+            args = (int(match[1]),)
         else:
             args = (int(match[1], 16), int(match[2]))
         events.append((int(parts[0]), parts[1], args))
@@ -154,6 +157,8 @@ def write_case(path, info, writes, beam, pos, events):
         for time_ns, kind, args in events:
             if kind == "clock_stop":
                 handle.write(f"{time_ns} clock_stop {args[0]} {args[1]}\n")
+            elif kind == "start_at_done":
+                handle.write(f"{time_ns} start_at_done {args[0]}\n")
             else:
                 handle.write(f"{time_ns} soft_reset {args[0]:02x} {args[1]}\n")
 
@@ -173,14 +178,20 @@ class Run:
     placements: list = None
 
 
-def read_completion(path):
-    rows = _parse(path, r"(\d+)\s+(\d+)", lambda m: (int(m[1]), int(m[2])))
+def completion_table(entries, path, start_ps=None):
     completion = {}
-    for row, time_ps in rows:
+    for row, time_ps in entries:
         if row in completion:
-            raise FormatError(f"{path}: row {row} completed twice")
+            after = "" if start_ps is None else f" after the START at {start_ps / 1e6:.3f} us"
+            raise FormatError(f"{path}: row {row} completed twice{after}")
         completion[row] = time_ps
     return completion
+
+
+def read_completion(path, swaths=1):
+    # every START restarts the rows, so a run of several swaths keeps the entries in order
+    rows = _parse(path, r"(\d+)\s+(\d+)", lambda m: (int(m[1]), int(m[2])))
+    return rows if swaths > 1 else completion_table(rows, path)
 
 
 def read_starts(path):
@@ -194,7 +205,7 @@ def read_placements(path):
                   lambda m: (int(m[1]), int(m[2], 16), int(m[3], 16), int(m[4])))
 
 
-def read_run(path, line_times=None):
+def read_run(path, line_times=None, swaths=1):
     # a run after a proc reset keeps its records in epochN and the line times in the run folder
     line_times = line_times or os.path.join(path, "line_times.txt")
     return Run(
@@ -211,7 +222,7 @@ def read_run(path, line_times=None):
         packets=_parse(os.path.join(path, "packets.txt"), r"(\d+)\s+(\d+)\s+([0-9a-fA-F]{272})",
                        lambda m: (int(m[1]), int(m[2]), bytes.fromhex(m[3]))),
         line_times=_parse(line_times, r"(\d+)\s+(\d+)\s+(\d+)", lambda m: (int(m[1]), int(m[2]), int(m[3]))),
-        completion=read_completion(os.path.join(path, "completion.txt")),
+        completion=read_completion(os.path.join(path, "completion.txt"), swaths),
     )
 
 
@@ -230,8 +241,11 @@ def write_run(path, run):
         handle.write("".join(f"{lane} {end} {data.hex()}\n" for lane, end, data in run.packets))
     with open(os.path.join(path, "line_times.txt"), "w") as handle:
         handle.write("".join(f"{b} {n} {end}\n" for b, n, end in run.line_times))
+    completion = run.completion
+    if isinstance(completion, dict):
+        completion = [(row, completion[row]) for row in sorted(completion)]
     with open(os.path.join(path, "completion.txt"), "w") as handle:
-        handle.write("".join(f"{row} {run.completion[row]}\n" for row in sorted(run.completion)))
+        handle.write("".join(f"{row} {time_ps}\n" for row, time_ps in completion))
     if run.starts is not None:
         with open(os.path.join(path, "starts.txt"), "w") as handle:
             handle.write("".join(f"{time_ps} {tbase}\n" for time_ps, tbase in run.starts))

@@ -82,9 +82,9 @@ def pair_lines(beam, beamlet, records):
 
 
 class Model:
-    def __init__(self, case, run):
+    def __init__(self, case, run, settings=None):
         self.case = case
-        self.settings = settings_at_start(case.writes)
+        self.settings = settings or settings_at_start(case.writes)
         if self.settings.swath_rows == 0:
             raise ModelError("SWATH_ROWS is zero at START")
         self.placer = Placer(self.settings, run.samples, run.locked)

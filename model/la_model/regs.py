@@ -61,29 +61,39 @@ class SwathSettings:
 
 def settings_at_start(writes):
     # shadow registers as the first START write takes them
-    values = dict(RESET_VALUES)
-    start_ns = None
-    for time_ns, address, data in writes:
-        if address == CONTROL and data & 1:
-            start_ns = time_ns
-            break
-        if address in values:
-            values[address] = data & 0xFFFFFFFF
-    if start_ns is None:
+    return settings_of_swaths(writes)[0]
+
+
+def settings_of_swaths(writes, events=()):
+    # shadow registers as each START takes them: a START of regs.txt takes the writes before it in the file, and
+    # a START made at the end of a swath (start_at_done) the writes queued before the event
+    marks = [(index, time_ns) for index, (time_ns, address, data) in enumerate(writes)
+             if address == CONTROL and data & 1]
+    marks += [(None, time_ns) for time_ns, kind, _ in events if kind == "start_at_done"]
+    if not marks:
         raise ValueError("regs.txt has no START write")
-    return SwathSettings(
-        swath_rows=values[SWATH_ROWS] & 0xFFFFFF,
-        y_origin=wrap_signed(values[Y_ORIGIN], 28),
-        y_scale=values[Y_SCALE] & 0x3FFFF,
-        x_origin=wrap_signed(values[X_ORIGIN], 24),
-        x_scale=values[X_SCALE] & 0x3FFFF,
-        pos_latency=wrap_signed(values[POS_LATENCY], 16),
-        seam_dx_limit=values[SEAM_DX_LIMIT] & 0x3FF,
-        fill_value=values[FILL_VALUE] & 0xFF,
-        pixel_slope=values[PIXEL_SLOPE] & 0x3FF,
-        slew_rate=values[SLEW_RATE] & 0xFFFFFFFF,
-        stagger=[min(values[STAGGER + b] & 0x3F, 48) for b in range(BEAMLETS)],
-        offset=[values[OFFSET + b] & 0x3FF for b in range(BEAMLETS)],
-        gain=[values[GAIN + b] & 0xFFFF for b in range(BEAMLETS)],
-        start_ns=start_ns,
-    )
+    swaths = []
+    for mark, start_ns in sorted(marks, key=lambda entry: entry[1]):
+        values = dict(RESET_VALUES)
+        for index, (time_ns, address, data) in enumerate(writes):
+            if index == mark or (mark is None and time_ns >= start_ns):
+                break
+            if address in values:
+                values[address] = data & 0xFFFFFFFF
+        swaths.append(SwathSettings(
+            swath_rows=values[SWATH_ROWS] & 0xFFFFFF,
+            y_origin=wrap_signed(values[Y_ORIGIN], 28),
+            y_scale=values[Y_SCALE] & 0x3FFFF,
+            x_origin=wrap_signed(values[X_ORIGIN], 24),
+            x_scale=values[X_SCALE] & 0x3FFFF,
+            pos_latency=wrap_signed(values[POS_LATENCY], 16),
+            seam_dx_limit=values[SEAM_DX_LIMIT] & 0x3FF,
+            fill_value=values[FILL_VALUE] & 0xFF,
+            pixel_slope=values[PIXEL_SLOPE] & 0x3FF,
+            slew_rate=values[SLEW_RATE] & 0xFFFFFFFF,
+            stagger=[min(values[STAGGER + b] & 0x3F, 48) for b in range(BEAMLETS)],
+            offset=[values[OFFSET + b] & 0x3FF for b in range(BEAMLETS)],
+            gain=[values[GAIN + b] & 0xFFFF for b in range(BEAMLETS)],
+            start_ns=start_ns,
+        ))
+    return swaths

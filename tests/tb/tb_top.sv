@@ -170,6 +170,38 @@ module tb_top;
   int mandatory_first[0:FIRST_DOMAINS-1];
   real mandatory_after[0:FIRST_DOMAINS-1];
 
+  // STARTs written in the last cycle of a swath, so that they take effect in the first cycle without one
+  int early_count = 0;
+  real early_from[0:MAX_EVENTS-1];
+  int early_delay[0:MAX_EVENTS-1];
+
+  // such a swath must start after 16 quiet cycles, or one more where the start pulse is registered
+  localparam int EARLY_QUIET_MIN = 16;
+  localparam int EARLY_QUIET_MAX = 17;
+  int early_next = 0;
+  int early_wait = -1;
+  bit early_busy = 1'b0;
+  bit early_pending = 1'b0;
+  int early_quiet = 0;
+
+`ifndef NETLIST
+  always @(negedge dut.core.proc_clk)
+    if (early_pending) begin
+      if (dut.core.swath_start === 1'b1) begin
+        early_pending = 1'b0;
+        $display("%0.3f us: swath started %0d cycles after the one before ended, START %0d cycles after its last cycle",
+                 $realtime / 1.0e6, early_quiet, early_delay[early_next - 1]);
+        if (early_quiet < EARLY_QUIET_MIN || early_quiet > EARLY_QUIET_MAX)
+          fail($sformatf("the swath started %0d cycles after the one before ended, not %0d to %0d", early_quiet,
+                         EARLY_QUIET_MIN, EARLY_QUIET_MAX));
+      end else if (dut.core.swath_run === 1'b0) begin
+        early_quiet++;
+        if (early_quiet > 64 + early_delay[early_next - 1])
+          fail("the START written at the end of a swath was ignored");
+      end
+    end
+`endif
+
   function automatic bit clock_stopped(input int side, input real t);
     for (int k = 0; k < stop_count; k++)
       if (stop_side[k] == side && t >= stop_start[k] && t < stop_end[k]) return 1'b1;
@@ -384,6 +416,12 @@ module tb_top;
         if (mask[0]) add_relock(17'h000FF, stop);
         if (mask[1]) add_relock(17'h0FF00, stop);
         if (mask[2]) add_relock(17'h10000, stop);
+      end else if (kind == "start_at_done") begin
+        n = $sscanf(text, "%d %s %d", time_ns, kind, duration);
+        if (n != 3 || duration < 0) fail($sformatf("events.txt:%0d: bad start_at_done", line_number));
+        early_from[early_count] = start;
+        early_delay[early_count] = duration;
+        early_count++;
       end else begin
         fail($sformatf("events.txt:%0d: unknown event %s", line_number, kind));
       end
@@ -463,6 +501,8 @@ module tb_top;
   int proc_epoch = 0;
   real proc_release = 0.0;
   bit proc_in_reset = 1'b1;
+  longint start_cycle = -1;
+  longint first_row_cycles = -1;
 
   // A proc reset aborts the swath, so the records of what follows go to a folder of their own.
   task automatic open_records(input string folder);
@@ -495,6 +535,7 @@ module tb_top;
       if (!proc_in_reset) begin
         proc_epoch++;
         swath_idle = 1'b1;
+        start_cycle = -1;
         open_records($sformatf("%s/epoch%0d", run_dir, proc_epoch));
       end
       proc_in_reset = 1'b1;
@@ -843,9 +884,24 @@ module tb_top;
     newest_line_end[b] = line_end[b][number];
   endtask
 
+  // The seam stores clear their head words in the 64 cycles after swath_start, so no row may start then.
+  localparam int CLEAR_CYCLES = 64;
+
+  task automatic report_first_row();
+    if (start_cycle >= 0)
+      $display("first row of the swath started at tbase %0d written %0d cycles after its START", start_cycle,
+               first_row_cycles);
+  endtask
+
   task automatic on_row(input int b, input logic [23:0] row, input logic fill);
     int k;
     $fdisplay(fd_rows, "%0d %0d %0d", b, row, fill);
+    if (start_cycle >= 0 && first_row_cycles < 0) begin
+      first_row_cycles = proc_count - start_cycle;
+      if (first_row_cycles < longint'(CLEAR_CYCLES))
+        fail($sformatf("beamlet %0d wrote row %0d %0d cycles after swath_start, while the seam stores clear", b,
+                       row, first_row_cycles));
+    end
     touch_row(int'(row));
     k = int'(row) % ROWS;
     row_segments[k]++;
@@ -930,7 +986,12 @@ module tb_top;
   // START is recorded as the core takes it, which over RGMII is some microseconds after the request.
 `ifndef NETLIST
   always @(negedge dut.core.proc_clk) begin
-    if (dut.core.swath_start === 1'b1) $fdisplay(fd_starts, "%0d %0d", ps(proc_last), proc_count);
+    if (dut.core.swath_start === 1'b1) begin
+      $fdisplay(fd_starts, "%0d %0d", ps(proc_last), proc_count);
+      report_first_row();
+      start_cycle = proc_count;
+      first_row_cycles = -1;
+    end
     for (int b = 0; b < BEAMLETS; b++)
       if (dut.core.answer_valid[b] === 1'b1)
         $fdisplay(fd_placements, "%0d %04h %010h %0d", b, dut.core.query_stamp[16*b+:16], dut.core.answer_y,
@@ -1328,6 +1389,13 @@ module tb_top;
       first_domain = -1;
       return;
     end
+    if (early_busy) begin
+      early_busy = 1'b0;
+      if (status != 2'd0) fail($sformatf("the START written at the end of a swath returned status %0d", status));
+      clear_rows();
+      swath_idle = 1'b0;
+      return;
+    end
     r = bus_request;
     case (request_kind[r])
       REQ_STOPPED: begin
@@ -1412,6 +1480,27 @@ module tb_top;
       end
     end
 
+    // The swath ends at the edge after a cycle with swath_run and swath_sent high, so a START taken in that
+    // cycle takes effect in the first cycle without a swath.
+`ifndef NETLIST
+    if (early_next < early_count && early_wait < 0 && $realtime >= early_from[early_next] &&
+        dut.core.swath_run === 1'b1 && dut.core.swath_sent === 1'b1) begin
+      early_wait = early_delay[early_next];
+      early_quiet = 0;
+      early_pending = 1'b1;
+      early_next++;
+    end
+    if (early_wait == 0) begin
+      if (bus_busy || bus_gap || now_reset[5] || first_domain >= 0)
+        fail("the register bus was busy when the START at the end of the swath was due");
+      early_wait = -1;
+      early_busy = 1'b1;
+      bus_start(1'b1, CONTROL, 32'h1);
+    end else if (early_wait > 0) begin
+      early_wait--;
+    end
+`endif
+
     if (!bus_busy && !bus_gap && !now_reset[5] && queue_head != queue_tail) begin
       bus_request = queue_index[queue_head%MAX_REQUESTS];
       queue_head++;
@@ -1430,6 +1519,7 @@ module tb_top;
     if (!backdoor) begin
       for (int d = 0; d < FIRST_DOMAINS; d++)
         if (mandatory_first[d] != 0) fail("the case resets a domain, and its first-cycle access needs +backdoor");
+      if (early_count != 0) fail("a START in the last cycle of a swath needs +backdoor");
       host.acquire();
       host.wait_ready(100.0e6);
       host.release_link();
@@ -1624,6 +1714,10 @@ module tb_top;
       if (mandatory_first[d] != 0 && !first_done[d])
         fail($sformatf("no access was made in the first cycle after the %s reset", domain_name(d)));
     check_port_coverage();
+    report_first_row();
+    if (early_next != early_count || early_pending)
+      fail($sformatf("%0d of %0d STARTs due at the end of a swath were made and taken", early_next - early_pending,
+                     early_count));
     check_rows_after_reset();
     check_owed_lines();
     for (int e = 0; e < relock_count; e++)

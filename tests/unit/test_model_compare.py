@@ -347,3 +347,40 @@ def test_transmit_reset_may_drop_rows(runs, tmp_path):
 def test_latency_allowances(name, allowance):
     with open(os.path.join(CASES, name, "case.json")) as handle:
         assert json.load(handle).get("latency_allowance") == allowance
+
+
+def test_each_swath_has_its_own_settings(runs, tmp_path):
+    # the second swath compared with a stagger of the first one fails in that swath alone
+    _, path = runs("swaths_earliest")
+    target = str(tmp_path / "swaths_earliest")
+    shutil.copytree(os.path.join(CASES, "swaths_earliest"), target)
+    regs_path = os.path.join(target, "regs.txt")
+    lines = open(regs_path).read().splitlines()
+    index = next(i for i, text in enumerate(lines) if text.split()[1] == "025" and int(text.split()[0]) > 20000)
+    lines[index] = lines[index].rsplit(" ", 1)[0] + " 00000006"
+    with open(regs_path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    process = subprocess.run([sys.executable, COMPARE, target, path], capture_output=True, text=True)
+    failures = [line for line in process.stdout.splitlines() if line.startswith("FAIL")]
+    assert process.returncode == 1 and failures, process.stdout[-1500:]
+    assert all(line.startswith("FAIL swath 2 lane ") for line in failures), failures
+
+
+def test_every_start_is_recorded(runs, tmp_path):
+    _, path = runs("swaths_rgmii")
+    target = str(tmp_path / "bad")
+    shutil.copytree(path, target)
+    starts = os.path.join(target, "starts.txt")
+    kept = open(starts).read().splitlines()[:2]
+    with open(starts, "w") as handle:
+        handle.write("\n".join(kept) + "\n")
+    code, output = compare("swaths_rgmii", target)
+    assert code == 2 and "2 STARTs recorded, the case makes 3" in output, output[-800:]
+
+
+def test_swath_rows_restart_at_each_start(runs):
+    _, path = runs("swaths_rgmii")
+    code, output = compare("swaths_rgmii", path)
+    assert code == 0 and "60 rows in 3 swaths" in output
+    for swath, rows in ((1, 20), (2, 24), (3, 16)):
+        assert f"swath {swath} {rows} rows, {16 * rows} packets" in output, output[-1500:]

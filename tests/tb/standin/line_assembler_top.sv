@@ -137,6 +137,8 @@ module standin_core (
   // swath state shared with the stand-in resamplers
   logic [23:0] swath_rows = '0;
   logic swath_start = 1'b0;
+  logic swath_run = 1'b0;
+  logic swath_sent = 1'b0;
   logic [31:0] errors = '0;
   logic [23:0] published[0:15];
   logic [23:0] complete;
