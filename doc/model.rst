@@ -85,6 +85,9 @@ Slot s of ``beam.txt`` is sent from ``20 s`` ns and slot i of ``pos.txt`` from `
    * - ``soft_reset``
      - ``mask duration_ns``
      - the testbench writes ``mask`` (hex) to SOFT_RESET at ``time_ns`` and writes zero ``duration_ns`` later
+   * - ``start_at_done``
+     - ``delay``
+     - from ``time_ns`` on, the testbench watches for the last cycle of the swath and writes START ``delay`` proc_clk cycles after it, 0 being the earliest START that the core accepts. Back door only.
 
 .. list-table:: case.json keys
    :header-rows: 1
@@ -113,6 +116,8 @@ Slot s of ``beam.txt`` is sent from ``20 s`` ns and slot i of ``pos.txt`` from `
      - ``late_rows``: rows that may leave more than 20 us after their last contributing line, ``queue_rows``: the deepest lane queue allowed (below). Without the key no row may be late and the queue may hold 2 rows.
    * - ``pos_latency``, ``stage_units_per_row``, ``stage_units_per_pixel``
      - the values the generator assumed
+   * - ``swaths``
+     - one entry per swath of a case that runs several without a reset: ``swath_rows``, ``staggers``, ``fill_value``, ``velocity`` (the factor during the swath), ``start`` (``write`` for a START in ``regs.txt``, ``done`` for ``start_at_done``), ``origin_row`` (the swath's row 0 in rows of the first swath), ``writes_ns`` (time of its settings), ``start_ns`` (START write or event), ``taken_ns`` and ``end_ns`` (expected START and end). The top-level ``swath_rows`` and ``staggers`` are those of the first swath.
 
 Stimulus
 --------
@@ -182,9 +187,19 @@ POS_LATENCY is written as -14 cycles, from an assumed line stamp 40 ns after the
      - one bad line on beamlets 4 and 12
      - SEGMENT_INVALID on a locked link
      - 504 us
+   * - ``swaths_rgmii``
+     - three swaths of 20, 24 and 16 rows without a reset, configured over RGMII: staggers random 0 to 10 at nominal velocity, alternating 0 and 48 at +5 %, falling from 30 to 0 at -5 %; beamlet 6 drops in the second swath and returns
+     - back-to-back swaths, shadow writes during a swath
+     - 684 us
+   * - ``swaths_earliest``
+     - three swaths of 20 rows without a reset, the second and third started by ``start_at_done 0``: staggers random 0 to 10, 0 to 15 rising, random 0 to 20, at nominal, +5 % and -5 % velocity; beamlet 2 drops in the second swath and is still down at the third START
+     - earliest START, a link down at START
+     - 491 us
 
 The simulated time is the stimulus and 30 us of drain, as ``scripts/run_case.py`` sets it. The reset cases of
 ``tests/gen_reset_cases.py`` share the 384 us stimulus of ``stagger_equal``.
+
+A case of several swaths moves the stage on without stopping. Each later swath gets new staggers, SWATH_ROWS, FILL_VALUE and a Y_ORIGIN that puts the stage 12 rows before its row 0 at its START, all written halfway through the swath before it. The velocity ramps to the new factor in the 15 us after the expected end of the swath before. A START in ``regs.txt`` is queued 20 us after that end, which the generator takes as 10 us after the stage has passed line k + 2 of the last row. Each swath scans a scene of its own through its own staggers.
 
 Every case uses 133- and 134-word gaps (R8) and samples each pixel at its own time (S3). ``make long-case`` writes ``long_plus5`` (about 1,000 lines per beamlet at +5 %, random staggers, 0.5 px vibration) into ``build/model_py/long/``.
 
@@ -232,6 +247,8 @@ The testbench writes the run folder. Stamps are the 32-bit extended stamps of th
 
 A line for ``line_times.txt`` starts at any SYNC word sent outside a line and takes the 131 words after it. Lines cut by a clock stop are left out.
 
+Every swath_start adds a line to ``starts.txt``. The row numbers of ``rows.txt`` and ``completion.txt`` start again from 0 at each START, and the other files run on across swaths.
+
 A proc_clk reset aborts the swath. The testbench then writes ``lines.txt``, ``samples.txt``, ``pos_locked.txt``,
 ``rows.txt``, ``packets.txt`` and ``completion.txt`` afresh into ``epoch1/`` (``epochN/`` after the Nth proc_clk
 reset), with stamps of the restarted time base, and keeps ``line_times.txt`` and ``registers.txt`` in the run
@@ -251,6 +268,8 @@ When the case resets proc_clk, the comparison covers the swath that follows the 
 writes after the reset, the START among them, and the records of ``epochN/``. The registers start from their
 reset values, the receivers and the position link are not reset, and the counters count from the end of the
 reset. The aborted swath is checked by the testbench alone.
+
+A case of several swaths is compared swath by swath. The START times come from ``starts.txt``, which must hold one line per START of the case, and each swath takes the shadow values written before its START. The rows of a beamlet in ``rows.txt`` begin a new swath where a row number does not rise, a packet belongs to the swath in which it started and a completion to the swath in which it happened. Every line taken is placed with the registers of the swath being compared, so the first lines of a later swath, whose samples the core may have converted with the registers of the swath before, get other positions in the model than in the core. Their positions reach no row, because the first row of a history that restarts at START takes line h + 2 as its line k at the earliest, and only the positions of lines k and k + 1 enter a row. The lines, samples and register checks run once over the whole run, the first line of every START is checked as below, and the rows, packet, latency and queue checks run for each swath, with the swath named in every failure. The recovery check covers one swath, and a case of several swaths with a position drop fails.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -286,8 +305,8 @@ reset. The aborted swath is checked by the testbench alone.
      - one when ``flat_output`` is set
      - every pixel of every packet without SEGMENT_INVALID equals the level
 
-A line taken before START belongs to no row. A link that was up at START restarts its history at one of the
-first two lines taken after START, which must carry the first flag, because the resampler marks the first line
+A line taken before START belongs to no row. A link that was up at a START restarts its history at one of the
+first two lines taken after that START, which must carry the first flag, because the resampler marks the first line
 whose header it takes after ``swath_start``. Such a link writes its first rows in fill mode until its line h + 2
 has arrived, paced by ``y_now``, which at that point can still come from samples converted with the registers of
 the previous swath. The rows check therefore accepts fill rows of such a link before its first computed row.
@@ -398,7 +417,7 @@ them.
 Receiver model
 ^^^^^^^^^^^^^^
 
-The beamlet receiver model works on the transmitted word alignment. It follows *Link and packet formats*: a hunt that resumes after a failed candidate line, lock after three good lines, lines written from the fourth on, loss on a wrong word in the gap or two bad lines in a row. A false SYNC at another bit offset whose line also passes the CRC (about one in 2^26 bit positions) is not modelled. The position receiver model marks each slot good or bad and finds runs as in *Link and packet formats*, with the hunt delay left open.
+The beamlet receiver model works on the transmitted word alignment. It follows *Link and packet formats*: a hunt for SYNC after IDLE that resumes after a failed candidate line, lock after three good lines, lines written from the fourth on, loss on a wrong word in the gap or two bad lines in a row. A false SYNC at another bit offset whose line also passes the CRC (about one in 2^26 bit positions) is not modelled. The position receiver model marks each slot good or bad and finds runs as in *Link and packet formats*, with the hunt delay left open.
 
 Commands
 --------
@@ -426,4 +445,4 @@ Commands
 What the model does not cover
 -----------------------------
 
-PARITY_ERROR is always clear in the model's packets, so a case with a planted parity error needs its own expectation. A line lost to a full line FIFO and a sample counter gap are not modelled. The aborted swath of a proc_clk reset is not compared. The model places every line with samples converted by the registers of its swath, although a sample that arrived before START was converted with the registers then in force. The emulated runs only approximate the core's timing, so they test the comparison and not the latency of the design.
+PARITY_ERROR is always clear in the model's packets, so a case with a planted parity error needs its own expectation. A line lost to a full line FIFO and a sample counter gap are not modelled. The aborted swath of a proc_clk reset is not compared. The model places every line with samples converted by the registers of its swath, although a sample that arrived before START was converted with the registers then in force, so a line placed between two samples of different registers is placed in the model alone. No row uses such a line in the cases. The emulated runs only approximate the core's timing, so they test the comparison and not the latency of the design.

@@ -70,7 +70,7 @@ Stimulus
 
 Each side sends its eight beamlets' words from ``beam.txt``, one line per word slot, most significant bit first, ten bits per word and so five clock periods per word. After the last slot the links send IDLE. A ``clock_stop`` event stops a forwarded clock (``left``, ``right`` or ``both`` sides) or the PHY receive clock (``rgmii``). A stopped beamlet clock freezes the side's data for every word whose start falls inside the stop, and those words are not sent. The position driver sends bits 79 to 40 of each ``pos.txt`` sample on lane 0 and bits 39 to 0 on lane 1 in step, and zeros after the last sample.
 
-``regs.txt`` is applied in order of time. A ``soft_reset`` event writes its mask to SOFT_RESET at its time and zero at its end. The proc bit clears itself, so a mask of only that bit gets no second write, and the access that asserted the reset may be cut by it.
+``regs.txt`` is applied in order of time. A ``soft_reset`` event writes its mask to SOFT_RESET at its time and zero at its end. The proc bit clears itself, so a mask of only that bit gets no second write, and the access that asserted the reset may be cut by it. A ``start_at_done`` event makes the bus master watch ``swath_run`` and ``swath_sent`` of the register bank from the event's time on and issue a START in the last cycle of the swath (or the given number of cycles later), so the write takes effect in the first cycle without a swath. It needs the back door and an idle bus in that cycle.
 
 The testbench tracks each beamlet's stream as it is sent. A line starts at a SYNC word sent outside a line and takes the 131 words after it, and its end time is the end of its last bit. A line cut by a clock stop is not listed.
 
@@ -145,6 +145,12 @@ Each check ends the run at its first failure with a message and a non-zero exit 
    * - idle after a proc reset
      - no packet starts after a proc reset before a new START
      - R4
+   * - swath start
+     - a START made by ``start_at_done`` starts the swath 16 or 17 cycles after the last cycle of the swath before (the 16 quiet cycles, and one more for the registered start pulse), and every such START is made and taken
+     -
+   * - first row after START
+     - no resampler writes a row within 64 cycles of swath_start, while the seam stores clear their head words
+     -
    * - registers at the end
      - ERRORS reads 0 (bit 3 set exactly when an access has timed out), every FIFO_OVERFLOWS_b and BUFFER_FULL_STALLS read 0, and every expectation of the bench file holds
      - R4, R5
@@ -329,6 +335,12 @@ The cases of *Reference model and cases* are written by ``tests/gen_cases.py``, 
    * - ``host_arp``, ``host_registers``, ``host_bad_frames``, ``host_other_source``, ``host_replay``, ``host_mdio``
      - every register access goes over RGMII (``register_path`` is ``rgmii``), with the frames and steps of *Host port*
      - R6
+   * - ``swaths_rgmii``
+     - three swaths without a reset, each configured over RGMII while the one before runs, with new staggers (random, alternating 0 and 48, falling from 30 to 0), velocity (1.0, 1.05, 0.95), SWATH_ROWS, FILL_VALUE and Y_ORIGIN; beamlet 6 drops and relocks in the second swath
+     - R1, R8
+   * - ``swaths_earliest``
+     - three swaths without a reset, the second and third started in the last cycle of the swath before, with new staggers, velocity and settings; beamlet 2 drops in the second swath and relocks in the third, so it is down at the third START
+     - R1, R2
 
 The model does not cover an aborted swath. For ``reset_proc`` the testbench writes the records after the reset into ``epoch1/``, and the comparison takes the register writes after the reset and the records of ``epoch1/``, as *Reference model and cases* states. The aborted swath itself is checked by the testbench alone.
 
@@ -381,6 +393,8 @@ Run time
      - 16 to 68 s
    * - ``make sim-ci`` after the build (33 cases)
      - 80 to 115 s
+   * - ``make sim-ci SIM_JOBS=3`` after the build (35 cases, lightly loaded machine)
+     - 191 s
    * - ``make sim-long`` (2.72 ms simulated)
      - 115 s of simulation
    * - ``make sim-x`` (100 us, Icarus)
@@ -475,8 +489,17 @@ The checks of resets, lines and rows need the real design, so each was shown to 
    * - every time in ``completion.txt`` moved 20 us earlier
      - ``stagger_equal``, comparison only
      - lane queue of the model comparison (8 rows against 2)
+   * - the first-row limit raised from 64 to 5,000 cycles in a copy of the testbench
+     - ``swaths_earliest``
+     - first row after START (row 0 of beamlet 13, 4,905 cycles)
+   * - the STARTs written 20 cycles after the last cycle of the swath
+     - ``swaths_earliest`` with ``start_at_done 20``
+     - swath start (23 cycles)
+   * - the model told STAGGER_5 = 6 for the second swath where the case writes 5
+     - ``swaths_earliest``, comparison only
+     - packets of the second swath alone (41 failures on lanes 4 to 6)
 
 What is not covered
 -------------------
 
-Only the ``host_*`` cases drive the host port, so the other cases reach the registers through the core's bus by force, and the replay rule (R6) is left to ``host_replay`` and the host port's own tests. The eth resets run with the host port idle, so no frame is in flight when they start. The bus master offers no request while proc_clk is in reset, so check 4 sees only the bus's own outputs in a proc reset. A transmit reset during a START, and two sides reset in the same case, are not run. The DELAYF taps stay at zero, and the pins see no skew, jitter or duty-cycle error beyond the drift, so input timing margins are not tested here. A planted parity error (R11) is left to the lane framer's unit test, and a full line FIFO or swath buffer is not provoked. Verilator is a two-state simulator, so unknown values are checked only in the short Icarus run. The netlist run uses zero-delay cell models and one case. Accesses in the first cycle after the resets at power-up are made only where the bus is free. The long case runs only in ``make sim-long``.
+Only the ``host_*`` cases drive the host port, so the other cases reach the registers through the core's bus by force, and the replay rule (R6) is left to ``host_replay`` and the host port's own tests. The eth resets run with the host port idle, so no frame is in flight when they start. The bus master offers no request while proc_clk is in reset, so check 4 sees only the bus's own outputs in a proc reset. A transmit reset during a START, two sides reset in the same case, a START ignored because it came one cycle too early, and a change of the conversion registers (Y_SCALE, X_ORIGIN, X_SCALE, POS_LATENCY) between swaths are not run. The DELAYF taps stay at zero, and the pins see no skew, jitter or duty-cycle error beyond the drift, so input timing margins are not tested here. A planted parity error (R11) is left to the lane framer's unit test, and a full line FIFO or swath buffer is not provoked. Verilator is a two-state simulator, so unknown values are checked only in the short Icarus run. The netlist run uses zero-delay cell models and one case. Accesses in the first cycle after the resets at power-up are made only where the bus is free. The long case runs only in ``make sim-long``.

@@ -10,7 +10,7 @@ The specification is in `doc/` (reStructuredText). `spec.rst` comes first, then 
 bash .ci/run
 ```
 
-It installs the Debian packages it uses, checks that the FPGA tools are on PATH, and runs `make ci`: Verilator lint of the whole design, every unit testbench (including the resampler cases written from the specification), the reference model's tests, the pin plan check, the crossing table check, the 33 short top-level cases against the model, synthesis of the whole design and its packing by nextpnr with the floorplan, held to the area budget (at most 56,000 TRELLIS_COMB, 190 DP16KD and 156 MULT18X18D, `flow/pack_check.py`), packing of the I/O ring, and the planted-fault check. CI does not place and route the whole design: one seed takes 13 to 28 minutes, which with the rest of CI (9 minutes) would pass the twenty minutes that CI aims at (`runs/full-third`, `runs/full-fourth`), so that is the release target `make full`. The release runs are separate make targets:
+It installs the Debian packages it uses, checks that the FPGA tools are on PATH, and runs `make ci`: Verilator lint of the whole design, every unit testbench (including the resampler cases written from the specification), the reference model's tests, the pin plan check, the crossing table check, the 35 short top-level cases against the model, synthesis of the whole design and its packing by nextpnr with the floorplan, held to the area budget (at most 56,000 TRELLIS_COMB, 190 DP16KD and 156 MULT18X18D, `flow/pack_check.py`), packing of the I/O ring, and the planted-fault check. CI does not place and route the whole design: one seed takes 13 to 28 minutes, which with the rest of CI (9 minutes) would pass the twenty minutes that CI aims at (`runs/full-third`, `runs/full-fourth`), so that is the release target `make full`. The release runs are separate make targets:
 
 | target | what it runs |
 | --- | --- |
@@ -35,7 +35,7 @@ Figures below come from commit ebb8038 (whose design is netlist Y of `runs/full-
 | I/O ring | places, routes and packs with the host port's pins and RGMII input delays, every clock met on seeds 1 to 4 (`runs/ioring-host`) |
 | protocol models | three Murphi models complete, 17 planted faults each reported (`runs/model-protocols`); not rerun against the redesign (known issue 5) |
 | whole design at full width | every unit in the real top level, the host port on its RGMII, MDC/MDIO and PHY reset pins driving the register bus |
-| short top-level cases (CI) | 33 of 33 pass bit-exactly against the model, no listed miss; 7 cases configure the design over RGMII; `.ci/run` passed in 9 minutes 17 seconds on 15 cores with an empty HOME, in a fresh clone of commit 7eb18aa |
+| short top-level cases (CI) | 35 of 35 pass bit-exactly against the model (`make sim-ci` with 3 jobs, 191 s, after the back-to-back swath cases were added), no listed miss; two of them run three swaths back to back; 8 cases configure the design over RGMII; `.ci/run` passed in 9 minutes 17 seconds on 15 cores with an empty HOME, in a fresh clone of commit 7eb18aa |
 | full-length run | 985 rows at +5 %, 393,676 rows/s and 428.3 Mb/s per lane, every packet bit-exact, worst latency 8.73 us (`runs/sim-long`) |
 | stamps | every line and sample stamp within 0.77 cycles of its ideal value in the long run and within 0.86 cycles over the 33 CI cases (bound 2) |
 | position recovery | `position_drop` checks on its own: R0 +1.227 rows, the residual of 1,581 lines within 1/256 row of abs(R0) - SLEW_RATE (t - t_c), POSITION_INVALID clear after 19,602 cycles against 19,601 |
@@ -74,8 +74,8 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 7. **External interface budgets use assumed figures** (*External interface timing*). The RGMII receive budget closes with a 100-tap input delay on the data, with the insertion delay of RXC assumed, because nextpnr does not report it.
 8. **The swath buffer relies on RSTB clearing a block RAM's output latch** when a side changes its read bank; the behavioural model assumes it and silicon is not checked. A side changes bank only while it reads unused columns, so either behaviour gives the same data.
 9. **Stale queries and stamps.** A line older than the 255 samples of the position history is answered with the oldest entry and POSITION_INVALID where the model would place it; no case reaches it. Lines of the previous position run are searched from the newest entry, and no case measures how long an old line takes. The first guess of a query's history entry forms 80 times the query's age in an 18-bit sum, which wraps for ages of 3,277 to 4,095 proc_clk cycles (older ages are caught as far), so such a line, already older than the history, starts its search 35 to 107 entries back from the newest instead of at the oldest; how long that search takes was not measured, and no case reaches it.
-10. **Back-to-back swaths**: the start limit holds the previous swath's value for 2 or 3 cycles after START, so a row could start during the seam-store clear. No case runs two swaths without a reset between them.
-11. **26 of the 33 cases are configured through the register back door** (`+backdoor`): the other four stagger cases, the velocity, vibration, seam, beamlet drop, clock-stop, `position_drop` and `bad_crc` cases and the eight reset cases, which need an access in the first cycle after a reset. `stagger_neighbours_48` and the six host cases configure the design over RGMII, with every write reply expected byte for byte, and the model takes START's time from the run. `stagger_neighbours_48` relies on its configuration finishing by about 44 us; a slower host port would fill its first two rows on beamlets 3 and 7, which the comparison follows but which weakens the case.
+10. **Back-to-back swaths**: the start limit holds the previous swath's value for 2 or 3 cycles after START, so a row could start during the seam-store clear. `swaths_rgmii` and `swaths_earliest` run three swaths each without a reset, the second with its STARTs in the last cycle of the swath before and a link down at the third START, and both pass bit-exactly. Their first row of a swath is written 4,622 to 5,325 cycles after swath_start, and the testbench fails any row within 64 cycles. No row is filled before the second line-pitch tick after START and a computed row needs lines taken after START, so no case reaches the stale limit. The samples in the position history at START were converted with the registers of the swath before, so after a change of Y_ORIGIN the first line of a swath may be placed between samples of two origins; that position enters no row. A position loss within about 16 samples of a START would extrapolate from such a pair, and no case runs it.
+11. **27 of the 35 cases are configured through the register back door** (`+backdoor`): the other four stagger cases, the velocity, vibration, seam, beamlet drop, clock-stop, `position_drop` and `bad_crc` cases, the eight reset cases, which need an access in the first cycle after a reset, and `swaths_earliest`, which needs a START in the last cycle of a swath. `stagger_neighbours_48`, `swaths_rgmii` and the six host cases configure the design over RGMII, with every write reply expected byte for byte, and the model takes START's time from the run. `stagger_neighbours_48` relies on its configuration finishing by about 44 us; a slower host port would fill its first two rows on beamlets 3 and 7, which the comparison follows but which weakens the case.
 12. **The flow depends on the floorplan, and router2 does not converge on every seed.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist so far (netlist R's seed 1 rose to 31,242 overused wires). Which seeds route changes with the netlist: all six routed on netlists X and Y, seed 3 diverged on W, seeds 1 and 4 on N. `make full` runs all six with seed 6 as the committed seed.
 13. **The netlist smoke test runs `stagger_equal` only.** The reset-port checks bind to RTL modules and do not run on the netlist, and an RGMII case would fail there, because `starts.txt` and `placements.txt` are written only from the RTL. `make sim-netlist` synthesizes the design again on every run.
 14. **The full-size proof of the register access bound takes 25 minutes** and no make target runs it; `make test` runs the small proof and its failing twin.
