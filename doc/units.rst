@@ -347,6 +347,15 @@ cycles for lines 60 to 120 cycles old and per 12.96 cycles for lines 60 to 2,460
 testbench's bound of 16. Sixteen lines per 300-cycle pitch need one answer per 18.75 cycles, and the margin drains
 a backlog after a stall.
 
+The unit testbench also places lines one at a time after a run of 533 samples: 25 lines from 100 to 30,000 cycles
+old, among them the ages of 3,276 to 4,097 cycles where a guess of 80 or 91 times the age overflows, 40 lines of
+random age between 2,800 and 4,200 cycles, and after a loss and 133 samples of the next run, 12 lines of the
+previous run from 1,600 to 6,000 cycles old. The check takes as the oldest entry reached the entry 251 behind the
+newest sample in any cycle of the placement, or the first of the run. A line older than it must be answered with
+its y and x and POSITION_INVALID, within 11 cycles in the current run, and every line is held to 279 cycles, or
+274 in the previous run, from its take off the arrival queue to its answer. While these lines are placed, line
+ticks may lie 300 plus or minus 279 cycles apart, because a tick waits for the line being placed.
+
 Line-pitch tick
 ---------------
 

@@ -12,6 +12,13 @@ MAX_CYCLES_PER_QUERY = 16
 WINDOW = 16
 LINE_PITCH = 300
 LINE_CYCLES = 286
+# placement of one line, from its take off the arrival queue to its answer: a run's window is its newest 252
+# entries, every line is placed within 279 cycles (274 for the previous run), and a line older than the window
+# is answered from the window's oldest entry without a search in 11
+WINDOW_ENTRIES = 252
+PLACE_LIMIT = 279
+PREVIOUS_LIMIT = 274
+OLDEST_LIMIT = 11
 
 
 def wrap(value, width):
@@ -37,6 +44,8 @@ class Section:
         self.locks = []
         self.answers = []
         self.ticks = []
+        self.sample_cycles = []
+        self.probes = []
 
     def convert(self, y_raw, x_raw):
         y = wrap(((wrap(y_raw, 28) - self.y_origin) * self.y_scale) >> 2, 40)
@@ -107,6 +116,54 @@ class Section:
                 invalid = True
         return y, x, invalid
 
+    def run_of(self, index):
+        # run and first sample index of the sample with this index
+        first = 0
+        for k, run in enumerate(self.runs):
+            if index < first + len(run):
+                return k, first
+            first += len(run)
+        raise ValueError(f"sample {index} is in no run")
+
+    def newest(self, cycle):
+        # index of the newest sample committed by the end of this cycle
+        return sum(1 for committed in self.sample_cycles if committed <= cycle) - 1
+
+    def oldest_candidates(self, run, take, answer):
+        # the oldest entry that the placement may reach in a cycle of the placement: the window of the run,
+        # or the depth of 251 behind the newest sample where a backward search ends
+        found = set()
+        for cycle in range(take, answer + 1):
+            newest = self.newest(cycle)
+            newest_run, _ = self.run_of(newest)
+            first = sum(len(r) for r in self.runs[:run])
+            found.add(max(first, newest - (WINDOW_ENTRIES - 1)))
+        return found
+
+    def probe(self, t, answer, take, done):
+        # (ok, message, path, limit) of a line placed by itself
+        newest_run, _ = self.run_of(self.newest(take))
+        # a line before the first sample after reset is older than the window of the first run
+        k = max((i for i, run in enumerate(self.runs) if run and run[0][0] <= t), default=0)
+        if k < newest_run - 1:
+            return False, f"t={t} lies before the runs that the test places in", "none", 0
+        limit = PLACE_LIMIT if k == newest_run else PREVIOUS_LIMIT
+        expected = self.place(t)
+        candidates = sorted(self.oldest_candidates(k, take, done))
+        oldest = [self.samples[j] for j in candidates]
+        from_oldest = [(y, x, True) for (t_j, y, x) in oldest if t < t_j]
+        if t >= self.runs[k][-1][0] or t >= max(s[0] for s in oldest):
+            allowed, path = [expected], "placed by its pair"
+        elif t < min(s[0] for s in oldest):
+            allowed, path = from_oldest, "older than the entries reached"
+        else:
+            allowed, path = [expected] + from_oldest, "at the edge of the entries reached"
+        if k == newest_run and (path == "older than the entries reached" or answer in from_oldest):
+            limit = OLDEST_LIMIT
+        ok = answer in allowed
+        message = f"t={t} ({path}, run {k} of {newest_run}) answer {answer}, expected one of {allowed}"
+        return ok, message, path, limit
+
     def tick(self, t, ended, newest):
         # the newest pair of the run that holds the newest sample, or its extrapolation once lost
         k = max(i for i, run in enumerate(self.runs) if run and run[0][0] <= newest)
@@ -156,6 +213,7 @@ def main(path):
             elif kind == "S":
                 reference = unwrap(values[0], reference)
                 sections[-1].samples.append((reference,) + sections[-1].convert(values[1], values[2]))
+                sections[-1].sample_cycles.append(values[3])
             elif kind == "R":
                 sections[-1].restarts.append(unwrap(values[0], reference))
             elif kind == "L":
@@ -164,6 +222,10 @@ def main(path):
                 resampler, stamp, latency, y, x, invalid = values
                 t = unwrap(stamp, reference) - latency
                 sections[-1].answers.append((resampler, t, wrap(y, 40), wrap(x, 26), bool(invalid)))
+            elif kind == "Q":
+                resampler, stamp, latency, y, x, invalid, take, done = values
+                t = unwrap(stamp, reference) - latency
+                sections[-1].probes.append((resampler, t, (wrap(y, 40), wrap(x, 26), bool(invalid)), take, done))
             elif kind == "Y":
                 t, ended, newest, y, invalid, latency = values
                 sections[-1].ticks.append((unwrap(t, reference), ended, unwrap(newest, reference),
@@ -187,6 +249,7 @@ def main(path):
             failed += 1
             print(f"FAIL: {what}")
 
+    probed = {}
     modes = {"interpolated": 0, "extrapolated": 0, "recovering": 0, "settled": 0, "ticks": 0}
     for number, section in enumerate(sections):
         section.build_runs()
@@ -208,6 +271,13 @@ def main(path):
                 modes["settled"] += 1
             else:
                 modes["interpolated"] += 1
+
+        for resampler, t, answer, take, done in section.probes:
+            ok, message, path, limit = section.probe(t, answer, take, done)
+            check(ok, f"section {number}: resampler {resampler} {message}")
+            check(0 < done - take <= limit, f"section {number}: resampler {resampler} t={t} ({path}) placed in "
+                                            f"{done - take} cycles, the bound is {limit}")
+            probed.setdefault(path, []).append(done - take)
 
         # the request cycles, t_now + POS_LATENCY, lie exactly one line pitch apart
         pitches = {(later[0] + later[5]) - (earlier[0] + earlier[5])
@@ -231,6 +301,9 @@ def main(path):
     for (answered, cycles), ages in zip(throughput, ("60 to 120", "60 to 2,460")):
         check(answered > 0 and cycles <= MAX_CYCLES_PER_QUERY * answered, f"throughput {answered} in {cycles}")
         print(f"saturated queries {ages} cycles old: {cycles / max(answered, 1):.2f} cycles per answer")
+    check(len(probed.get("older than the entries reached", [])) >= 20, "too few lines older than the window")
+    for path, times in sorted(probed.items()):
+        print(f"lines placed alone, {path}: {len(times)}, placement {min(times)} to {max(times)} cycles")
     print("answers by case: " + ", ".join(f"{name} {count}" for name, count in modes.items()))
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

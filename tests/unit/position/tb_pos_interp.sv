@@ -117,7 +117,7 @@ module tb_pos_interp;
     end
 
     if (obs_sample) begin
-      $fdisplay(log_file, "S %0d %0d %0d", obs_sample_stamp, obs_sample_y, obs_sample_x);
+      $fdisplay(log_file, "S %0d %0d %0d %0d", obs_sample_stamp, obs_sample_y, obs_sample_x, cycle);
       if (obs_sample_stamp !== pushed_stamp[observed_count % 4096]) begin
         errors++;
         $display("FAIL: sample stamp %h, pushed at %h", obs_sample_stamp, pushed_stamp[observed_count % 4096]);
@@ -136,6 +136,10 @@ module tb_pos_interp;
     end
 
   // line-pitch ticks: the time asked for, whether the run had ended, and the newest sample used
+  // A tick waits for the line being placed, which takes up to 279 cycles when the line is searched in the
+  // whole window, so the lines placed alone widen the allowed gap to a line pitch plus or minus that.
+  int   tick_gap_min = 200;
+  int   tick_gap_max = 400;
   int   tick_count = 0;
   int   last_tick_cycle = -1;
   int   tick_gap_errors = 0;
@@ -145,7 +149,8 @@ module tb_pos_interp;
     if (line_tick) begin
       $fdisplay(log_file, "Y %0d %0d %0d %0d %0d %0d", dut.tick_t, dut.cur_ended,
                 dut.cur_ended ? dut.cur_t_b : dut.pair_t_b, y_now, position_invalid, $signed(pos_latency));
-      if (last_tick_cycle >= 0 && (cycle - last_tick_cycle < 200 || cycle - last_tick_cycle > 400)) begin
+      if (last_tick_cycle >= 0 && (cycle - last_tick_cycle < tick_gap_min || cycle - last_tick_cycle > tick_gap_max))
+      begin
         tick_gap_errors++;
         $display("FAIL: line ticks %0d cycles apart", cycle - last_tick_cycle);
       end
@@ -180,6 +185,11 @@ module tb_pos_interp;
   int          asked [16][QUEUE];
   int          line_enable = 0;
   int          worst_latency = 0;
+  int          probing = 0;
+  int          take_cycle = -1;
+
+  // the cycle in which the placement takes a line from the arrival queue
+  always @(posedge clk) if (dut.head_take) take_cycle = cycle;
 
   initial
     for (int b = 0; b < 16; b++) begin
@@ -200,8 +210,12 @@ module tb_pos_interp;
           order_errors++;
           $display("FAIL: answer for resampler %0d without a query", b);
         end else begin
-          $fdisplay(log_file, "A %0d %0d %0d %0d %0d %0d", b, outstanding[b][outstanding_head[b] % QUEUE],
-                    $signed(pos_latency), answer_y, answer_x, answer_invalid);
+          if (probing != 0)
+            $fdisplay(log_file, "Q %0d %0d %0d %0d %0d %0d %0d %0d", b, outstanding[b][outstanding_head[b] % QUEUE],
+                      $signed(pos_latency), answer_y, answer_x, answer_invalid, take_cycle, cycle);
+          else
+            $fdisplay(log_file, "A %0d %0d %0d %0d %0d %0d", b, outstanding[b][outstanding_head[b] % QUEUE],
+                      $signed(pos_latency), answer_y, answer_x, answer_invalid);
           if (line_enable == 3 && cycle - asked[b][outstanding_head[b] % QUEUE] > worst_latency)
             worst_latency = cycle - asked[b][outstanding_head[b] % QUEUE];
           outstanding_head[b]++;
@@ -286,6 +300,19 @@ module tb_pos_interp;
   endtask
 
   int start_answers, start_cycle;
+
+  // one line at a time, so that its placement time is its own
+  task automatic probe_ages(input int ages[], input int first_b);
+    foreach (ages[k]) begin
+      add_line((first_b + k) % 16, tbase - ages[k]);
+      drain();
+    end
+  endtask
+
+  int window_ages[] = '{100, 1000, 2000, 2700, 2800, 2830, 2845, 2860, 2875, 2900, 3000, 3276, 3277, 3278, 3400,
+                        3700, 4000, 4095, 4096, 4097, 4500, 6000, 10000, 20000, 30000};
+  int previous_ages[] = '{1600, 1900, 2200, 2500, 2800, 3000, 3277, 3500, 3800, 4095, 4500, 6000};
+  int random_ages[];
 
   task automatic restart(input logic [31:0] slew);
     stage_running = 1'b0;
@@ -464,6 +491,25 @@ module tb_pos_interp;
     line_enable = 0;
     drain();
     $fdisplay(log_file, "F %0d %0d %0d", answers - start_answers, cycle - start_cycle, worst_latency);
+
+    // lines older than the window of a long run, around the ages where a guess of 80 or 91 times the age
+    // overflows, and lines of the previous run older than the entries its search reaches
+    restart(32'h0004_5E7B);
+    stage_running = 1'b1;
+    wait_cycles(30);
+    pos_locked = 1'b1;
+    wait_cycles(6000);
+    probing = 1;
+    tick_gap_min = 300 - 279;
+    tick_gap_max = 300 + 279;
+    probe_ages(window_ages, 0);
+    random_ages = new[40];
+    foreach (random_ages[k]) random_ages[k] = 2800 + random32() % 1400;
+    probe_ages(random_ages, 3);
+    outage(600, 45);
+    wait_cycles(1500);
+    probe_ages(previous_ages, 5);
+    probing = 0;
 
     $fdisplay(log_file, "E %0d %0d", errors + tick_gap_errors, order_errors);
     $fclose(log_file);
