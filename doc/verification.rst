@@ -394,7 +394,7 @@ Run time
    * - ``make sim-ci`` after the build (33 cases)
      - 80 to 115 s
    * - ``make sim-ci SIM_JOBS=3`` after the build (35 cases, lightly loaded machine)
-     - 191 s
+     - 175 to 191 s
    * - ``make sim-long`` (2.72 ms simulated)
      - 115 s of simulation
    * - ``make sim-x`` (100 us, Icarus)
