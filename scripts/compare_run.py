@@ -517,11 +517,10 @@ def link_records(model, matching, count_from_slot):
 
 def position_record(case, model, decoded, spans, slots, count_from_slot):
     taken = len(model.run_samples)
-    widen = count_from_slot
     resets = [window for window in blocked_windows(case)[1] if window[0] > 0]
     if resets and resets[-1][0] >= count_from_slot:
         # a position reset clears POS_SAMPLES, so only the samples taken after the last one count
-        count_from_slot, widen = resets[-1][0], 0
+        count_from_slot = resets[-1][0]
         taken = sum(1 for slot in slots if slot >= count_from_slot)
         spans = [span for span in spans if span[1] > count_from_slot]
     errors = losses = 0
@@ -535,9 +534,8 @@ def position_record(case, model, decoded, spans, slots, count_from_slot):
         # the testbench sends zeros after the last sample, so the link is lost after four of them
         errors, losses, locked = errors + pos_rx.LOSS_MISSES, losses + 1, False
     windows = len(blocked_windows(case)[1])
-    # POS_SAMPLES is kept in the position domain and goes on counting through a proc_clk reset, so the
-    # samples before the reset widen the range by at most their slots
-    return health.PositionRecord(taken, taken + len(spans) + POS_FLUSH_SLOTS * windows + widen, errors,
+    # the position counters are kept in proc_clk, so a proc_clk reset clears them as a position reset does
+    return health.PositionRecord(taken, taken + len(spans) + POS_FLUSH_SLOTS * windows, errors,
                                  losses, locked)
 
 

@@ -6,7 +6,7 @@ import numpy
 from . import datapath as dp
 from .crc import crc16_bytes
 from .link_rx import SYNC
-from .position import Placer
+from .position import UNPLACED, Placer
 from .regs import BEAMLETS, settings_at_start
 
 PACKET_SYNC = (0xB5, 0x4C)
@@ -105,10 +105,12 @@ class Model:
                 q = dp.correct(case.beam[slot + 2:slot + 130, b], offset, gain)
                 self.lines[b].append(Line(b, record[1], record[2], record[3], record[4], slot, q,
                                           placement.y - stagger, placement.x, placement.invalid, placement))
-            ys = [line.y for line in self.lines[b]]
+            ys = [line.y for line in self.lines[b] if line.placement.mode != UNPLACED]
             if any(later < earlier for earlier, later in zip(ys, ys[1:])):
                 raise ModelError(f"beamlet {b}: line positions are not monotonic")
-        self.ys = [[line.y for line in self.lines[b]] for b in range(BEAMLETS)]
+        # a line before the first sample sorts below every row, so no row takes it
+        self.ys = [[-2**39 if line.placement.mode == UNPLACED else line.y for line in self.lines[b]]
+                   for b in range(BEAMLETS)]
         self.history_start = []
         for b in range(BEAMLETS):
             starts, current = [], 0

@@ -10,6 +10,7 @@ WINDOW = 16
 SPAN_MAX = 1023
 # four missing samples of 11.25 cycles after the last one taken
 LOSS_CYCLES = 57
+UNPLACED = "before the first sample"
 RECIPROCAL_GAP = tuple(0 if g == 0 else (2**20 + (g >> 1)) // g for g in range(GAP_MAX + 1))
 
 
@@ -121,7 +122,8 @@ class Placer:
         t = stamp - self.settings.pos_latency
         run = bisect.bisect_right(self.run_starts, t) - 1
         if run < 0:
-            raise ValueError(f"line at t={t} lies before the first sample taken")
+            # the core answers a line that comes before its first sample with zero and POSITION_INVALID
+            return Placement(0, 0, True, UNPLACED, ())
         first, last = self.runs[run]
         if t >= self.stamps[last]:
             y, x = self._extrapolate(run, t)

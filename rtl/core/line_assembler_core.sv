@@ -133,10 +133,9 @@ module line_assembler_core (
   logic             line_tick;
 
   // position and register units take their far domain resets through copies of their own
-  logic link_pos_reset, bank_pos_reset, bank_eth_rx_reset;
+  logic link_pos_reset, bank_eth_rx_reset;
 
   reset_copy link_pos_reset_copy (.clk(pos_clk), .reset_in(pos_reset), .reset_out(link_pos_reset));
-  reset_copy bank_pos_reset_copy (.clk(pos_clk), .reset_in(pos_reset), .reset_out(bank_pos_reset));
   reset_copy bank_eth_rx_reset_copy (.clk(eth_rx_clk), .reset_in(eth_rx_reset), .reset_out(bank_eth_rx_reset));
 
   pos_link position_link (
@@ -583,8 +582,6 @@ module line_assembler_core (
     .count_addr       (count_addr),
     .count_data       (count_data),
     .overflow_event   (overflow_event),
-    .pos_clk          (pos_clk),
-    .pos_reset        (bank_pos_reset),
     .pos_stat_addr    (pos_stat_addr),
     .pos_stat_data    (pos_stat_data),
     .tx_clk           (tx_clk),

@@ -45,6 +45,7 @@ module link_rx_side (
     logic        fifo_ready;
     logic        fifo_open;
     logic [10:0] fifo_read_level;
+    logic        fifo_restart;
     logic [3:0]  offset;
     logic        overflow;
 
@@ -83,22 +84,23 @@ module link_rx_side (
     assign counts[b][19:16] = offset;
 
     async_fifo #(.WIDTH(18), .DEPTH(1024), .OUTPUT_STAGE(1'b1)) line_fifo (
-      .wr_clk   (rx_clk),
-      .wr_rst   (rx_reset),
-      .wr_en    (fifo_write),
-      .wr_data  (fifo_write_data),
-      .wr_full  (fifo_full),
-      .wr_level (fifo_level),
-      .rd_clk   (proc_clk),
-      .rd_rst   (proc_reset),
-      .rd_en    (fifo_read[b]),
-      .rd_data  (fifo_data[18*b +: 18]),
-      .rd_empty (fifo_empty[b]),
-      .rd_level (fifo_read_level)
+      .wr_clk     (rx_clk),
+      .wr_rst     (rx_reset),
+      .wr_en      (fifo_write),
+      .wr_data    (fifo_write_data),
+      .wr_full    (fifo_full),
+      .wr_level   (fifo_level),
+      .rd_clk     (proc_clk),
+      .rd_rst     (proc_reset),
+      .rd_en      (fifo_read[b]),
+      .rd_data    (fifo_data[18*b +: 18]),
+      .rd_empty   (fifo_empty[b]),
+      .rd_level   (fifo_read_level),
+      .rd_restart (fifo_restart)
     );
 
     logic unused;
-    assign unused = &{1'b0, fifo_read_level, overflow};
+    assign unused = &{1'b0, fifo_read_level, fifo_restart, overflow};
   end
 
   // link state into proc_clk

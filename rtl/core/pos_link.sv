@@ -17,107 +17,129 @@ module pos_link (
     output logic [31:0] stat_data
 );
 
-  // time base into pos_clk
-  // The decode takes two cycles to meet pos_clk, so pos_rx takes the stamp without an input register
-  // to keep the stamp's age.
-  logic [15:0] stamp;
-  logic        stamp_valid;
+  // two capture cycles to a word
+  logic       second;
+  logic [3:0] earlier_bits;
 
-  sync_gray #(.WIDTH(16), .SPLIT_DECODE(1'b1)) time_base (
-    .src_clk   (proc_clk),
-    .src_rst   (proc_reset),
-    .src_value (tbase),
-    .dst_clk   (pos_clk),
-    .dst_rst   (pos_reset),
-    .dst_value (stamp),
-    .dst_valid (stamp_valid)
-  );
-
-  // receiver and sample FIFO
-  logic        fifo_write;
-  logic [71:0] fifo_write_data;
-  logic        fifo_full;
-  logic [4:0]  fifo_write_level, fifo_read_level;
-  logic        rx_locked, rx_overflow;
-  logic [31:0] sample_count, error_count, loss_count;
-  logic        fifo_ready, fifo_open;
-
-  // Room in the FIFO reaches the receiver a cycle late. That is exact here, because samples
-  // are written twenty cycles apart and the read side can only add room. A FIFO that
-  // restarts shows full with a zero level, and its refusals are not overflows.
   always_ff @(posedge pos_clk) begin
-    fifo_ready <= !fifo_full;
-    fifo_open  <= !(fifo_full && fifo_write_level == 5'd0);
+    earlier_bits <= pos_bits;
+    if (pos_reset)
+      second <= 1'b0;
+    else
+      second <= !second;
   end
 
-  pos_rx receiver (
-    .pos_clk      (pos_clk),
-    .pos_reset    (pos_reset),
-    .bits         (pos_bits),
-    .stamp        (stamp),
-    .stamp_valid  (stamp_valid),
-    .fifo_ready   (fifo_ready),
-    .fifo_open    (fifo_open),
-    .sample_write (fifo_write),
-    .sample_data  (fifo_write_data),
-    .locked       (rx_locked),
-    .overflow     (rx_overflow),
+  // word FIFO
+  // The reader takes a word in every cycle that one is there, and proc_clk is faster than the
+  // word rate, so the FIFO never fills and the writer needs no flow control.
+  logic [7:0] word;
+  logic       word_empty;
+  logic       word_restart;
+  logic       write_full;
+  logic [4:0] write_level, read_level;
+
+  async_fifo #(.WIDTH(8), .DEPTH(16)) word_fifo (
+    .wr_clk     (pos_clk),
+    .wr_rst     (pos_reset),
+    .wr_en      (second),
+    .wr_data    ({earlier_bits, pos_bits}),
+    .wr_full    (write_full),
+    .wr_level   (write_level),
+    .rd_clk     (proc_clk),
+    .rd_rst     (proc_reset),
+    .rd_en      (1'b1),
+    .rd_data    (word),
+    .rd_empty   (word_empty),
+    .rd_level   (read_level),
+    .rd_restart (word_restart)
+  );
+
+  // A restart of the word FIFO, after a reset of either side, clears the framer and its counters,
+  // so the framer relocks from the hunt and never frames words from both sides of a gap.
+  logic clear;
+
+  always_ff @(posedge proc_clk)
+    clear <= proc_reset || word_restart;
+
+  // framer
+  // The stamp is taken nine cycles back, so that it lies about three cycles before the arrival of
+  // the sample's last bit, where the position latency of the cases was set.
+  localparam logic [15:0] STAMP_OFFSET = 16'd9;
+
+  logic        rx_write;
+  logic [71:0] rx_data;
+  logic        sample_room;
+  logic [31:0] sample_count, error_count, loss_count;
+
+  pos_rx #(.STAMP_OFFSET(STAMP_OFFSET)) receiver (
+    .proc_clk     (proc_clk),
+    .clear        (clear),
+    .word_valid   (!word_empty),
+    .word         (word),
+    .tbase        (tbase),
+    .sample_room  (sample_room),
+    .sample_write (rx_write),
+    .sample_data  (rx_data),
+    .locked       (locked),
+    .overflow     (sample_overflow),
     .sample_count (sample_count),
     .error_count  (error_count),
     .loss_count   (loss_count)
   );
 
-  async_fifo #(.WIDTH(72), .DEPTH(16)) sample_fifo (
-    .wr_clk   (pos_clk),
-    .wr_rst   (pos_reset),
-    .wr_en    (fifo_write),
-    .wr_data  (fifo_write_data),
-    .wr_full  (fifo_full),
-    .wr_level (fifo_write_level),
-    .rd_clk   (proc_clk),
-    .rd_rst   (proc_reset),
-    .rd_en    (sample_read),
-    .rd_data  (sample_data),
-    .rd_empty (sample_empty),
-    .rd_level (fifo_read_level)
-  );
+  // sample FIFO, 16 words and the head
+  // A sample that finds the FIFO empty goes straight to the head.
+  logic [71:0] samples [16];
+  logic [4:0]  written, fetched;
+  logic [4:0]  stored;
+  logic        head_valid;
+  logic        head_free;
+  logic        bypass;
+  logic        fetch;
 
-  // status into proc_clk
-  logic overflow_ready;
+  assign stored       = written - fetched;
+  assign sample_room  = stored != 5'd16;
+  assign head_free    = !head_valid || sample_read;
+  assign bypass       = rx_write && stored == 5'd0 && head_free;
+  assign fetch        = stored != 5'd0 && head_free;
+  assign sample_empty = !head_valid;
 
-  sync_bit link_state (
-    .clk   (proc_clk),
-    .rst   (proc_reset),
-    .clear (1'b0),
-    .d     (rx_locked),
-    .q     (locked)
-  );
+  always_ff @(posedge proc_clk)
+    if (rx_write && !bypass)
+      samples[written[3:0]] <= rx_data;
 
-  sync_pulse overflow_event (
-    .src_clk   (pos_clk),
-    .src_rst   (pos_reset),
-    .src_pulse (rx_overflow),
-    .src_ready (overflow_ready),
-    .dst_clk   (proc_clk),
-    .dst_rst   (proc_reset),
-    .dst_pulse (sample_overflow)
-  );
+  always_ff @(posedge proc_clk)
+    if (bypass)
+      sample_data <= rx_data;
+    else if (fetch)
+      sample_data <= samples[fetched[3:0]];
 
-  // counter reads, far end of the register handshake
-  always_ff @(posedge pos_clk) begin
-    if (pos_reset) begin
-      stat_data <= '0;
+  always_ff @(posedge proc_clk)
+    if (proc_reset) begin
+      written    <= '0;
+      fetched    <= '0;
+      head_valid <= 1'b0;
     end else begin
-      case (stat_addr)
-        2'd0:    stat_data <= sample_count;
-        2'd1:    stat_data <= error_count;
-        2'd2:    stat_data <= loss_count;
-        default: stat_data <= '0;
-      endcase
+      if (rx_write && !bypass)
+        written <= written + 5'd1;
+      if (fetch)
+        fetched <= fetched + 5'd1;
+      if (bypass || fetch)
+        head_valid <= 1'b1;
+      else if (sample_read)
+        head_valid <= 1'b0;
     end
-  end
+
+  // counter reads for the register bank
+  always_ff @(posedge proc_clk)
+    case (stat_addr)
+      2'd0:    stat_data <= sample_count;
+      2'd1:    stat_data <= error_count;
+      2'd2:    stat_data <= loss_count;
+      default: stat_data <= '0;
+    endcase
 
   logic unused;
-  assign unused = &{1'b0, fifo_read_level, overflow_ready};
+  assign unused = &{1'b0, write_full, write_level, read_level};
 
 endmodule

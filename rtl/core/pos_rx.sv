@@ -1,12 +1,13 @@
-module pos_rx (
-    input  logic        pos_clk,
-    input  logic        pos_reset,
-    input  logic [3:0]  bits,
-    input  logic [15:0] stamp,
-    input  logic        stamp_valid,
+module pos_rx #(
+  parameter logic [15:0] STAMP_OFFSET = 16'd0
+) (
+    input  logic        proc_clk,
+    input  logic        clear,
+    input  logic        word_valid,
+    input  logic [7:0]  word,
+    input  logic [15:0] tbase,
 
-    input  logic        fifo_ready,
-    input  logic        fifo_open = 1'b1,
+    input  logic        sample_room,
     output logic        sample_write,
     output logic [71:0] sample_data,
 
@@ -21,115 +22,102 @@ module pos_rx (
 
   typedef enum logic [1:0] {HUNT = 2'b00, CONFIRM = 2'b01, LOCK = 2'b10} mode_t;
 
-  function automatic logic [15:0] crc_nibble(input logic [15:0] crc, input logic [3:0] data);
+  function automatic logic [15:0] crc64(input logic [15:0] start, input logic [63:0] data);
     logic [15:0] c;
-    c = crc;
-    for (int i = 3; i >= 0; i--)
-      c = (c[15] ^ data[i]) ? ({c[14:0], 1'b0} ^ 16'h1021) : {c[14:0], 1'b0};
+    c = start;
+    for (int i = 63; i >= 0; i--)
+      c = {c[14:0], 1'b0} ^ ({16{c[15] ^ data[i]}} & 16'h1021);
     return c;
   endfunction
 
-  // state advanced over 32 zero bits, so that a CRC over bits 79:48 can be joined to one over 47:16
-  function automatic logic [15:0] crc_skip32(input logic [15:0] crc);
-    logic [15:0] c;
-    c = crc;
-    for (int i = 0; i < 32; i++)
-      c = c[15] ? ({c[14:0], 1'b0} ^ 16'h1021) : {c[14:0], 1'b0};
-    return c;
+  // bits of the sample that each CRC bit sums
+  function automatic logic [16*64-1:0] crc_masks();
+    logic [16*64-1:0] masks;
+    logic [15:0]       c;
+    for (int i = 0; i < 64; i++) begin
+      c = crc64(16'h0000, 64'd1 << i);
+      for (int j = 0; j < 16; j++)
+        masks[64*j+i] = c[j];
+    end
+    return masks;
   endfunction
 
-  // raw bits per lane, raw[0] the latest
-  logic [40:0] raw0, raw1;
+  // The CRC over bits 79:16 is linear in the bits apart from its start value, so each bit is the
+  // parity of a fixed set of sample bits, against the CRC of a zero sample. Written as parities,
+  // each maps to a balanced tree of three LUT levels.
+  localparam logic [15:0]      CRC_OF_ZERO = crc64(16'hFFFF, 64'd0);
+  localparam logic [16*64-1:0] CRC_MASKS   = crc_masks();
 
-  always_ff @(posedge pos_clk) begin
-    if (pos_reset) begin
-      raw0 <= '0;
-      raw1 <= '0;
-    end else begin
-      raw0 <= {raw0[38:0], bits[1], bits[0]};
-      raw1 <= {raw1[38:0], bits[3], bits[2]};
+  // lanes of a word, earliest bit first
+  // The earlier pos_clk cycle is in bits 7:4, and lane i gives bits 2i + 1 and 2i of each cycle.
+  logic [3:0] upper_bits, lower_bits;
+
+  assign upper_bits = {word[5], word[4], word[1], word[0]};
+  assign lower_bits = {word[7], word[6], word[3], word[2]};
+
+  // raw bits per lane, the word being taken at the bottom
+  logic [38:0] raw_upper, raw_lower;
+  logic [42:0] next_upper, next_lower;
+  logic [39:0] window_upper, window_lower;
+  logic [1:0]  slip;
+
+  assign next_upper = {raw_upper, upper_bits};
+  assign next_lower = {raw_lower, lower_bits};
+
+  always_ff @(posedge proc_clk) begin
+    if (clear) begin
+      raw_upper <= '0;
+      raw_lower <= '0;
+    end else if (word_valid) begin
+      raw_upper <= next_upper[38:0];
+      raw_lower <= next_lower[38:0];
     end
   end
 
-  // sample window, checked while the next one arrives
-  // bit_phase 1 takes the window one bit earlier; the two CRC halves rotate back to the
-  // captured sample after eight steps
+  // slip s takes the window s bits before the latest bit
+  assign window_upper = next_upper[6'(slip) +: 40];
+  assign window_lower = next_lower[6'(slip) +: 40];
+
+  // sample window, taken with the word that completes it and checked in two cycles
   mode_t       mode;
-  logic        bit_phase;
-  logic [4:0]  until_snap;
+  logic [3:0]  until_snap;
+  logic        skip;
+  logic        counted;
   logic        snap;
   logic [79:0] sample;
   logic [15:0] sample_stamp;
-  logic        sample_stamp_valid;
+  logic        taken;
+  logic        checked;
   logic        sync_ok;
-  logic [4:0]  crc_steps;
-  logic        rotating;
-  logic [15:0] crc_upper, crc_lower;
-  logic        joined_valid;
-  logic [15:0] crc_skipped_low, crc_skipped_high;
-  logic        skipped_valid;
-  logic [15:0] crc_joined;
-  logic        compare_valid;
-  logic [1:0]  crc_match;
-  logic        match_valid;
+  logic [15:0] crc;
   logic        verdict_valid;
   logic        verdict_good;
 
-  always_ff @(posedge pos_clk) begin
-    if (pos_reset) begin
-      sample             <= '0;
-      sample_stamp       <= '0;
-      sample_stamp_valid <= 1'b0;
-      sync_ok            <= 1'b0;
-      crc_steps          <= '0;
-      rotating           <= 1'b0;
-      crc_upper          <= '0;
-      crc_lower          <= '0;
-      joined_valid       <= 1'b0;
-      crc_skipped_low    <= '0;
-      crc_skipped_high   <= '0;
-      skipped_valid      <= 1'b0;
-      crc_joined         <= '0;
-      compare_valid      <= 1'b0;
-      crc_match          <= '0;
-      match_valid        <= 1'b0;
-      verdict_valid      <= 1'b0;
-      verdict_good       <= 1'b0;
+  assign counted = word_valid && !skip;
+  assign snap    = counted && until_snap == 4'd0;
+
+  always_ff @(posedge proc_clk)
+    if (snap) begin
+      sample       <= {window_upper, window_lower};
+      sample_stamp <= tbase - STAMP_OFFSET;
+    end
+
+  always_ff @(posedge proc_clk) begin
+    if (clear) begin
+      taken         <= 1'b0;
+      checked       <= 1'b0;
+      sync_ok       <= 1'b0;
+      crc           <= '0;
+      verdict_valid <= 1'b0;
+      verdict_good  <= 1'b0;
     end else begin
-      skipped_valid <= 1'b0;
-      joined_valid  <= skipped_valid;
-      compare_valid <= joined_valid;
-      match_valid   <= compare_valid;
-      verdict_valid <= match_valid;
-      crc_match     <= {crc_joined[15:8] == sample[15:8], crc_joined[7:0] == sample[7:0]};
-      verdict_good  <= sync_ok && &crc_match;
-
-      if (snap) begin
-        sample             <= bit_phase ? {raw0[40:1], raw1[40:1]} : {raw0[39:0], raw1[39:0]};
-        sample_stamp       <= stamp;
-        sample_stamp_valid <= stamp_valid;
-        sync_ok            <= (bit_phase ? raw0[40:33] : raw0[39:32]) == SYNC;
-        crc_upper          <= 16'hFFFF;
-        crc_lower          <= 16'h0000;
-        crc_steps          <= 5'd8;
-        rotating           <= 1'b1;
-      end else if (rotating) begin
-        crc_upper     <= crc_nibble(crc_upper, sample[79:76]);
-        crc_lower     <= crc_nibble(crc_lower, sample[47:44]);
-        sample[79:48] <= {sample[75:48], sample[79:76]};
-        sample[47:16] <= {sample[43:16], sample[47:44]};
-        crc_steps     <= crc_steps - 5'd1;
-        rotating      <= crc_steps != 5'd1;
-        skipped_valid <= crc_steps == 5'd1;
-      end
-
-      // the advance is linear, so the two bytes of the state go separately
-      if (skipped_valid) begin
-        crc_skipped_low  <= crc_skip32({8'h00, crc_upper[7:0]});
-        crc_skipped_high <= crc_skip32({crc_upper[15:8], 8'h00});
-      end
-      if (joined_valid)
-        crc_joined <= crc_skipped_low ^ crc_skipped_high ^ crc_lower;
+      taken         <= snap;
+      sync_ok       <= sample[79:72] == SYNC;
+      for (int j = 0; j < 16; j++)
+        crc[j] <= CRC_OF_ZERO[j] ^ (^(sample[79:16] & CRC_MASKS[64*j +: 64]));
+      checked       <= taken;
+      verdict_valid <= checked;
+      verdict_good  <= sync_ok && crc == sample[15:0];
     end
   end
 
@@ -140,22 +128,19 @@ module pos_rx (
   logic [3:0] gap_pending;
   logic [2:0] count_event;
   logic       hold;
-  logic [4:0] until_next;
   assign counter_gap = sample[71:68] - expected_counter;
 
-  // A window's verdict arrives 13 cycles after the window was taken, before the next window is
-  // due, so a failed trial can still move that window one bit later (from bit phase 0 that is
-  // one cycle later). A check pipeline longer than 19 cycles would break the hunt. The hold
-  // comes while until_snap is 7, so snap can follow a count of one without looking at it.
-  assign hold = verdict_valid && !verdict_good && !bit_phase && mode != LOCK;
-  assign until_next = snap ? 5'd19 : hold ? until_snap : until_snap - 5'd1;
+  // A window's verdict arrives three cycles after the word that completed it, so at most three
+  // words later, and a failed trial can still move the next window one bit later. From slip 0
+  // that is slip 3 one word later, so the next word is not counted.
+  assign hold = verdict_valid && !verdict_good && slip == 2'd0 && mode != LOCK;
 
-  always_ff @(posedge pos_clk) begin
-    if (pos_reset) begin
+  always_ff @(posedge proc_clk) begin
+    if (clear) begin
       mode             <= HUNT;
-      bit_phase        <= 1'b0;
-      until_snap       <= 5'd19;
-      snap             <= 1'b0;
+      slip             <= 2'd0;
+      until_snap       <= 4'd9;
+      skip             <= 1'b0;
       miss_run         <= '0;
       expected_counter <= '0;
       gap_pending      <= '0;
@@ -168,8 +153,13 @@ module pos_rx (
       overflow     <= 1'b0;
       count_event  <= '0;
       sample_data  <= {sample_stamp, sample[71:16]};
-      until_snap   <= until_next;
-      snap         <= until_snap == 5'd1;
+
+      if (counted)
+        until_snap <= until_snap == 4'd0 ? 4'd9 : until_snap - 4'd1;
+      if (hold)
+        skip <= 1'b1;
+      else if (word_valid)
+        skip <= 1'b0;
 
       // a counter gap is counted one missed sample per cycle
       if (gap_pending != 4'd0) begin
@@ -183,15 +173,15 @@ module pos_rx (
             if (verdict_good) begin
               mode <= CONFIRM;
             end else begin
-              bit_phase <= !bit_phase;
+              slip <= slip - 2'd1;
             end
           CONFIRM:
             if (verdict_good) begin
               mode     <= LOCK;
               miss_run <= '0;
             end else begin
-              mode      <= HUNT;
-              bit_phase <= !bit_phase;
+              mode <= HUNT;
+              slip <= slip - 2'd1;
             end
           default:
             if (verdict_good) begin
@@ -214,13 +204,10 @@ module pos_rx (
 
         if (verdict_good && mode != HUNT) begin
           count_event[0] <= 1'b1;
-          // a sample whose stamp was taken while the time base restarted is dropped, and only
-          // a full FIFO that is not restarting counts as an overflow
-          if (fifo_ready && sample_stamp_valid) begin
+          if (sample_room)
             sample_write <= 1'b1;
-          end else if (fifo_open && sample_stamp_valid) begin
+          else
             overflow <= 1'b1;
-          end
         end
       end
     end
@@ -229,9 +216,9 @@ module pos_rx (
   // event counters: good samples, bad or missed samples, losses
   logic [31:0] count [3];
 
-  always_ff @(posedge pos_clk)
+  always_ff @(posedge proc_clk)
     for (int i = 0; i < 3; i++)
-      if (pos_reset)
+      if (clear)
         count[i] <= '0;
       else if (count_event[i])
         count[i] <= count[i] + 32'd1;
@@ -240,7 +227,6 @@ module pos_rx (
   assign error_count  = count[1];
   assign loss_count   = count[2];
 
-  // LOCK is the only mode with bit 1 set, so the status crosses from a single flop
   assign locked = mode[1];
 
 endmodule

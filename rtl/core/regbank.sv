@@ -63,11 +63,11 @@ module regbank #(
   input  logic [31:0]      count_data,
   input  logic             overflow_event,
 
-  // registers kept in other domains, read one cycle after stat_addr
-  input  logic             pos_clk,
-  input  logic             pos_reset,
+  // position counters, read one cycle after pos_stat_addr
   output logic [1:0]       pos_stat_addr,
   input  logic [31:0]      pos_stat_data,
+
+  // registers kept in other domains, read one cycle after stat_addr
   input  logic [1:0]       tx_clk,
   input  logic [1:0]       tx_reset,
   output logic [1:0]       tx_stat_addr,
@@ -82,8 +82,9 @@ module regbank #(
   localparam logic [1:0] STATUS_TIMEOUT = 2'd2;
 
   // remote domains
-  // 0 pos, 1 tx left, 2 tx right, 3 eth
+  // 1 tx left, 2 tx right, 3 eth
   logic        counter_hit;
+  logic        pos_hit;
   logic        remote_hit;
   logic [1:0]  remote_domain;
   logic [5:0]  remote_index;
@@ -100,10 +101,7 @@ module regbank #(
     remote_hit = 1'b1;
     remote_domain = 2'd0;
     remote_index = 6'd0;
-    if (address[11:2] == 10'h030 && address[1:0] != 2'b11) begin
-      remote_domain = 2'd0;
-      remote_index = {4'b0000, address[1:0]};
-    end else if (address == 12'h0D0 || address == 12'h0D1 || address == 12'h0D4 || address == 12'h0D5) begin
+    if (address == 12'h0D0 || address == 12'h0D1 || address == 12'h0D4 || address == 12'h0D5) begin
       remote_domain = 2'd1 + {1'b0, address[0]};
       remote_index = {5'b00000, address[2]};
     end else if (address[11:3] == 9'h022) begin
@@ -116,6 +114,10 @@ module regbank #(
 
   // LINK_STATUS, LINE_COUNT, CRC_ERRORS, LOSS_COUNT and FIFO_OVERFLOWS come from the counter unit
   assign counter_hit = address[11:6] == 6'b000010 || address[11:4] == 8'h0E;
+
+  // POS_SAMPLES, POS_ERRORS and POS_LOSSES come from the position link in proc_clk
+  assign pos_hit = address[11:2] == 10'h030 && address[1:0] != 2'b11;
+  assign pos_stat_addr = address[1:0];
 
   logic [3:0]      remote_valid;
   logic [3:0]      remote_ready;
@@ -134,7 +136,12 @@ module regbank #(
   );
 
   // each far end answers one cycle after its address is loaded, so the response is the request itself
-  for (genvar d = 0; d < 4; d++) begin : remote
+  assign remote_ready[0] = 1'b0;
+  assign remote_done[0] = 1'b0;
+  assign remote_error[0] = 1'b0;
+  assign remote_data[0] = 32'd0;
+
+  for (genvar d = 1; d < 4; d++) begin : remote
     logic        clk;
     logic        reset;
     logic        request;
@@ -144,12 +151,7 @@ module regbank #(
     logic [31:0] unused_data;
     logic        unused_timeout;
 
-    if (d == 0) begin : pos
-      assign clk = pos_clk;
-      assign reset = pos_reset;
-      assign pos_stat_addr = far_address[1:0];
-      assign data = pos_stat_data;
-    end else if (d < 3) begin : tx
+    if (d < 3) begin : tx
       assign clk = tx_clk[d-1];
       assign reset = tx_reset[d-1];
       assign tx_stat_addr[d-1] = far_address[0];
@@ -188,9 +190,7 @@ module regbank #(
     );
 
     logic unused;
-    if (d == 0) begin : narrow
-      assign unused = &{1'b0, unused_write, unused_data, unused_timeout, far_address[5:2]};
-    end else if (d == 3) begin : narrow
+    if (d == 3) begin : narrow
       assign unused = &{1'b0, unused_write, unused_data, unused_timeout, far_address[5:3]};
     end else begin : narrow
       assign unused = &{1'b0, unused_write, unused_data, unused_timeout, far_address[5:1]};
@@ -420,6 +420,8 @@ module regbank #(
     local_data = 32'd0;
     if (counter_hit)
       local_data = count_data | linked_status;
+    else if (pos_hit)
+      local_data = pos_stat_data;
     else if (address[11:8] == 4'h0 && address[7:4] != 4'h1)
       local_data = page_copy[address[7:4]];
     else if (address[11:4] == 8'h01)

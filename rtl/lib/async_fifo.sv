@@ -17,7 +17,8 @@ module async_fifo #(
   input  logic                   rd_en,
   output logic [WIDTH-1:0]       rd_data,
   output logic                   rd_empty,
-  output logic [ADDRESS_WIDTH:0] rd_level
+  output logic [ADDRESS_WIDTH:0] rd_level,
+  output logic                   rd_restart
 );
 
   typedef logic [ADDRESS_WIDTH:0] pointer_t;
@@ -163,8 +164,9 @@ module async_fifo #(
       word_waiting     <= (fetch_step ? fetch_step_gray : fetch_count_gray) != write_gray_seen;
     end
 
-  assign stored   = write_count_seen - fetch_count;
-  assign rd_empty = rd_clear || !head_valid;
+  assign stored     = write_count_seen - fetch_count;
+  assign rd_empty   = rd_clear || !head_valid;
+  assign rd_restart = rd_clear;
   assign rd_level = rd_clear ? '0 : stored + pointer_t'(head_valid) + pointer_t'(staged_valid);
   assign take     = rd_en && !rd_empty;
   assign fetch    = fetch_step && !rd_clear;

@@ -27,7 +27,7 @@ module reset_port_check #(
 
 endmodule
 
-// line FIFOs (1,024 words) and the sample FIFO (16 words)
+// line FIFOs (1,024 words) and the position word FIFO (16 words)
 bind async_fifo reset_port_check #(.PORT(DEPTH == 16 ? 2 : 0), .FAR_LIMIT(STAGES + 2)) tb_write_port (
     .clk      (wr_clk),
     .reset    (wr_rst),

@@ -1561,7 +1561,7 @@ module tb_top;
         for (int i = 0; i < 4; i++) need[i] = -1;
         case (d)
           0, 1: begin need[0] = 0; need[1] = 5; end
-          2: begin need[0] = 2; need[1] = 5; end
+          2: need[0] = 2;
           3, 4: begin need[0] = 7; need[1] = 5; end
           5: begin need[0] = 1; need[1] = 3; need[2] = 4; need[3] = 6; end
           6: begin need[0] = 8; need[1] = 5; end

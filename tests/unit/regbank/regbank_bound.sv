@@ -21,8 +21,6 @@ module regbank_bound #(
   input  logic [2*32-1:0]  rows_dropped,
   input  logic [31:0]      count_data,
   input  logic             overflow_event,
-  input  logic             pos_clk,
-  input  logic             pos_reset,
   input  logic [31:0]      pos_stat_data,
   input  logic [1:0]       tx_clk,
   input  logic [1:0]       tx_reset,
@@ -75,7 +73,7 @@ module regbank_bound #(
 
   always_comb
     if (!started)
-      assume (proc_reset && pos_reset && tx_reset == 2'b11 && eth_rx_reset);
+      assume (proc_reset && tx_reset == 2'b11 && eth_rx_reset);
 
   // requester holds a request until ready and drops it in the next cycle
   logic holding;

@@ -6,8 +6,6 @@ module regbank_tb;
   logic proc_reset = 1'b1;
   logic [1:0] rx_clk = 2'b00;
   logic [1:0] rx_reset = 2'b11;
-  logic pos_clk = 1'b0;
-  logic pos_reset = 1'b1;
   logic [1:0] tx_clk = 2'b00;
   logic [1:0] tx_reset = 2'b11;
   logic [1:0] rx_running = 2'b11;
@@ -16,7 +14,6 @@ module regbank_tb;
   always #(4444) proc_clk = ~proc_clk;
   always #(4000) if (rx_running[0]) rx_clk[0] = ~rx_clk[0];
   always #(4010) if (rx_running[1]) rx_clk[1] = ~rx_clk[1];
-  always #(2500) pos_clk = ~pos_clk;
   always #(3998) if (tx_running[0]) tx_clk[0] = ~tx_clk[0];
   always #(4002) if (tx_running[1]) tx_clk[1] = ~tx_clk[1];
 
@@ -120,7 +117,7 @@ module regbank_tb;
 
   counter_unit counters (.*);
 
-  always @(posedge pos_clk) pos_stat_data <= 32'h2000_0000 + 32'(pos_stat_addr);
+  always @(posedge proc_clk) pos_stat_data <= 32'h2000_0000 + 32'(pos_stat_addr);
   for (genvar s = 0; s < 2; s++) begin : tx_far
     always @(posedge tx_clk[s]) tx_stat_data[32*s +: 32] <= 32'h3000_0000 + 32'(16 * s) + 32'(tx_stat_addr[s]);
   end
@@ -232,7 +229,6 @@ module regbank_tb;
     repeat (5) @(negedge proc_clk);
     proc_reset = 1'b0;
     rx_reset = 2'b00;
-    pos_reset = 1'b0;
     tx_reset = 2'b00;
     expect_read(12'h090, 32'd0, "LINE_COUNT_0 right after the reset");
     expect_read(12'h089, 32'd0, "LINK_STATUS_9 right after the reset");
@@ -406,9 +402,14 @@ module regbank_tb;
     expect_read(12'h0EF, 32'd1, "FIFO_OVERFLOWS_15");
     expect_read(12'h0B3, 32'd0, "LOSS_COUNT_3 without events");
 
-    // remote registers
+    // position counters, read in proc_clk
+    expect_read(12'h0C0, 32'h2000_0000, "POS_SAMPLES");
+    check(bus_cycles == 3, $sformatf("position counter read answered after %0d cycles", bus_cycles));
     expect_read(12'h0C1, 32'h2000_0001, "POS_ERRORS");
-    $display("remote read of pos answered after %0d cycles", bus_cycles);
+    expect_read(12'h0C2, 32'h2000_0002, "POS_LOSSES");
+    expect_read(12'h0C3, 32'h0, "0x0C3 unmapped");
+
+    // remote registers
     expect_read(12'h0D0, 32'h3000_0000, "ROWS_SENT_L");
     $display("remote read of tx left answered after %0d cycles", bus_cycles);
     expect_read(12'h0D1, 32'h3000_0010, "ROWS_SENT_R");

@@ -156,16 +156,19 @@ module tb_pos_link;
     repeat (2000) @(negedge pos_clk);
     check(locked && content_errors == 0 && order_errors == 0, "relocked after the position reset");
 
-    // proc reset alone, a read in the first cycle after it
+    // proc reset alone, a read in the first cycle after it; the framer hunts again
     taken_before = taken;
     @(negedge proc_clk);
+    stat_addr = 2'd0;
     proc_reset = 1'b1;
     repeat (20) @(negedge proc_clk);
     proc_reset = 1'b0;
-    #0.1 check(sample_empty, "sample FIFO empty in the first cycle after the proc reset");
+    #0.1 check(sample_empty && !locked, "sample FIFO empty and lock clear in the first cycle after the proc reset");
+    @(posedge proc_clk);
+    #0.1 check(stat_data == 0, $sformatf("counter read in the first cycle after the proc reset: %0d", stat_data));
     resumed = 1;
-    repeat (1000) @(negedge pos_clk);
-    check(taken > taken_before + 30 && content_errors == 0 && order_errors == 0,
+    repeat (2000) @(negedge pos_clk);
+    check(locked && taken > taken_before + 40 && content_errors == 0 && order_errors == 0,
           $sformatf("samples after the proc reset %0d, content %0d, order %0d", taken - taken_before, content_errors, order_errors));
 
     // a stalled reader overflows the sample FIFO

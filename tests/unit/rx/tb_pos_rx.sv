@@ -7,22 +7,24 @@ module tb_pos_rx;
 
   logic        clk = 1'b0;
   logic        reset = 1'b1;
-  logic [3:0]  bits = '0;
-  logic [15:0] stamp = '0;
-  logic        fifo_ready = 1'b1;
+  logic        word_valid = 1'b0;
+  logic [7:0]  word = '0;
+  logic [15:0] tbase = '0;
+  logic        sample_room = 1'b1;
   logic        sample_write;
   logic [71:0] sample_data;
   logic        locked, overflow;
   logic [31:0] sample_count, error_count, loss_count;
 
   pos_rx dut (
-    .pos_clk(clk), .pos_reset(reset), .bits(bits), .stamp(stamp), .stamp_valid(1'b1),
-    .fifo_ready(fifo_ready), .sample_write(sample_write), .sample_data(sample_data),
+    .proc_clk(clk), .clear(reset), .word_valid(word_valid), .word(word), .tbase(tbase),
+    .sample_room(sample_room), .sample_write(sample_write), .sample_data(sample_data),
     .locked(locked), .overflow(overflow),
     .sample_count(sample_count), .error_count(error_count), .loss_count(loss_count)
   );
 
-  always #2.5 clk = ~clk;
+  always #4.444 clk = ~clk;
+  always @(posedge clk) tbase <= tbase + 16'd1;
 
   int passed = 0;
   int failed = 0;
@@ -108,22 +110,41 @@ module tb_pos_rx;
 
   int not_ready_from, not_ready_to;
   int reset_delay;
+  // words come at most one per cycle; with gaps on, a word is left out of about one cycle in
+  // eight, near the rate of 100 M words per second against 112.5 MHz
+  bit gaps;
+  int word_cycle [MAX_BITS / 4 + 2];
+
+  // word of bits p to p + 3 of both lanes, in the order that the capture gathers them
+  function automatic logic [7:0] word_at(input int p);
+    logic [7:0] result;
+    for (int i = 0; i < 4; i++) begin
+      result[7 - 4 * (i / 2) - i % 2] = p + i < length ? lane1[p + i] : 1'b0;
+      result[5 - 4 * (i / 2) - i % 2] = p + i < length ? lane0[p + i] : 1'b0;
+    end
+    return result;
+  endfunction
 
   task automatic run_stream();
     reset = 1'b1;
     got_count = 0;
     overflows = 0;
+    word_valid = 1'b0;
     repeat (3 + reset_delay) @(negedge clk);
     reset = 1'b0;
-    for (int p = 0; p < length + 4; p += 2) begin
+    for (int p = 0; p < length + 8; p += 4) begin
       @(negedge clk);
-      bits[3] = p < length ? lane1[p] : 1'b0;
-      bits[2] = p + 1 < length ? lane1[p + 1] : 1'b0;
-      bits[1] = p < length ? lane0[p] : 1'b0;
-      bits[0] = p + 1 < length ? lane0[p + 1] : 1'b0;
-      stamp = 16'(p / 2);
-      fifo_ready = !(p >= not_ready_from && p < not_ready_to);
+      while (gaps && random32() % 8 == 0) begin
+        word_valid = 1'b0;
+        @(negedge clk);
+      end
+      word_valid = 1'b1;
+      word = word_at(p);
+      word_cycle[p / 4] = int'(tbase);
+      sample_room = !(p >= not_ready_from && p < not_ready_to);
     end
+    @(negedge clk);
+    word_valid = 1'b0;
     repeat (30) @(negedge clk);
     not_ready_from = -1;
     not_ready_to = -1;
@@ -153,8 +174,8 @@ module tb_pos_rx;
         continue;
       end
       search = j + 1;
-      if (k == 0) latency_first = 32'(got[k][71:56]) - sent_end[j] / 2;
-      else if (32'(got[k][71:56]) - sent_end[j] / 2 != latency_first) latency_ok = 0;
+      if (k == 0) latency_first = int'(got[k][71:56]) - word_cycle[sent_end[j] / 4];
+      else if (int'(got[k][71:56]) - word_cycle[sent_end[j] / 4] != latency_first) latency_ok = 0;
     end
   endtask
 
@@ -166,97 +187,102 @@ module tb_pos_rx;
     not_ready_to = -1;
     reset_delay = 0;
 
-    // every bit offset
-    worst_lock = 0;
-    for (int o = 0; o < 40; o++) begin
-      bit consecutive;
-      new_stream();
-      put_random(o);
-      put_samples(60);
-      reset_delay = random32() % 20;
-      run_stream();
-      match_samples(mismatches);
-      consecutive = 1;
-      for (int k = 1; k < got_count; k++)
-        if (matched[k] != matched[k - 1] + 1) consecutive = 0;
-      check(mismatches == 0 && got_count > 0 && consecutive && matched[got_count - 1] == 59,
-            $sformatf("offset %0d: %0d samples, %0d mismatches", o, got_count, mismatches));
-      check(latency_ok && latency_first >= 0 && latency_first <= 4,
-            $sformatf("offset %0d: stamp latency %0d", o, latency_first));
-      check(sample_count == 32'(got_count) && error_count == 0 && loss_count == 0,
-            $sformatf("offset %0d: counters %0d %0d %0d", o, sample_count, error_count, loss_count));
-      if (got_count > 0 && matched[0] > worst_lock) worst_lock = matched[0];
-    end
-    check(worst_lock <= 43, $sformatf("lock within 43 sample periods, worst %0d", worst_lock));
-    $display("bit offsets: first sample written at most %0d sample periods after the first", worst_lock);
+    for (int pass = 0; pass < 2; pass++) begin
+      gaps = pass == 1;
+      $display("words %s", gaps ? "with gaps" : "in every cycle");
 
-    // bad samples and a counter gap inside lock
-    new_stream();
-    put_samples(50);
-    put_sample(1);
-    put_samples(3);
-    put_sample(2);
-    put_sample(1);
-    put_sample(1);
-    put_samples(3);
-    next_counter++;
-    put_samples(10);
-    reset_delay = 0;
-    run_stream();
-    match_samples(mismatches);
-    check(mismatches == 0 && loss_count == 0 && error_count == 4 + 1,
-          $sformatf("bad samples: mismatches %0d losses %0d errors %0d", mismatches, loss_count, error_count));
-    check(got_count > 0 && matched[got_count - 1] == sent - 1 && got_count == sent - matched[0] - 4,
-          $sformatf("bad samples: %0d written", got_count));
+      // every bit offset
+      worst_lock = 0;
+      for (int o = 0; o < 40; o++) begin
+        bit consecutive;
+        new_stream();
+        put_random(o);
+        put_samples(60);
+        reset_delay = random32() % 20;
+        run_stream();
+        match_samples(mismatches);
+        consecutive = 1;
+        for (int k = 1; k < got_count; k++)
+          if (matched[k] != matched[k - 1] + 1) consecutive = 0;
+        check(mismatches == 0 && got_count > 0 && consecutive && matched[got_count - 1] == 59,
+              $sformatf("offset %0d: %0d samples, %0d mismatches", o, got_count, mismatches));
+        check(latency_ok && latency_first >= 0 && latency_first <= 4,
+              $sformatf("offset %0d: stamp latency %0d", o, latency_first));
+        check(sample_count == 32'(got_count) && error_count == 0 && loss_count == 0,
+              $sformatf("offset %0d: counters %0d %0d %0d", o, sample_count, error_count, loss_count));
+        if (got_count > 0 && matched[0] > worst_lock) worst_lock = matched[0];
+      end
+      check(worst_lock <= 43, $sformatf("lock within 43 sample periods, worst %0d", worst_lock));
+      $display("bit offsets: first sample written at most %0d sample periods after the first", worst_lock);
 
-    // dropped bursts, relock at another offset
-    worst_lock = 0;
-    for (int b = 0; b < 10; b++) begin
-      int resume;
-      int relock;
+      // bad samples and a counter gap inside lock
       new_stream();
       put_samples(50);
-      put_random(200 + random32() % 800);
-      resume = sent;
-      put_samples(60);
-      reset_delay = random32() % 20;
-      run_stream();
-      match_samples(mismatches);
-      relock = -1;
-      for (int k = 0; k < got_count; k++)
-        if (matched[k] >= resume) begin
-          relock = matched[k] - resume;
-          for (int i = k + 1; i < got_count; i++)
-            if (matched[i] != matched[i - 1] + 1) relock = 1000;
-          break;
-        end
-      check(mismatches == 0 && loss_count == 1 && locked && relock >= 1 && relock <= 43,
-            $sformatf("burst %0d: mismatches %0d losses %0d relock %0d", b, mismatches, loss_count, relock));
-      if (relock > worst_lock) worst_lock = relock;
-    end
-    $display("dropped bursts: relock within %0d sample periods", worst_lock);
-
-    // four missing samples lose the link, three do not
-    for (int n = 3; n <= 4; n++) begin
-      new_stream();
-      put_samples(50);
-      for (int i = 0; i < n; i++) put_sample(1);
-      put_samples(50);
+      put_sample(1);
+      put_samples(3);
+      put_sample(2);
+      put_sample(1);
+      put_sample(1);
+      put_samples(3);
+      next_counter++;
+      put_samples(10);
       reset_delay = 0;
       run_stream();
-      check(loss_count == 32'(n - 3) && locked, $sformatf("%0d bad samples: losses %0d", n, loss_count));
-    end
+      match_samples(mismatches);
+      check(mismatches == 0 && loss_count == 0 && error_count == 4 + 1,
+            $sformatf("bad samples: mismatches %0d losses %0d errors %0d", mismatches, loss_count, error_count));
+      check(got_count > 0 && matched[got_count - 1] == sent - 1 && got_count == sent - matched[0] - 4,
+            $sformatf("bad samples: %0d written", got_count));
 
-    // sample FIFO without room
-    new_stream();
-    put_samples(60);
-    not_ready_from = sent_end[50] + 20;
-    not_ready_to = sent_end[52] + 20;
-    reset_delay = 0;
-    run_stream();
-    match_samples(mismatches);
-    check(mismatches == 0 && overflows == 2 && sample_count == 32'(got_count + 2),
-          $sformatf("overflow: %0d overflows, %0d written, %0d counted", overflows, got_count, sample_count));
+      // dropped bursts, relock at another offset
+      worst_lock = 0;
+      for (int b = 0; b < 10; b++) begin
+        int resume;
+        int relock;
+        new_stream();
+        put_samples(50);
+        put_random(200 + random32() % 800);
+        resume = sent;
+        put_samples(60);
+        reset_delay = random32() % 20;
+        run_stream();
+        match_samples(mismatches);
+        relock = -1;
+        for (int k = 0; k < got_count; k++)
+          if (matched[k] >= resume) begin
+            relock = matched[k] - resume;
+            for (int i = k + 1; i < got_count; i++)
+              if (matched[i] != matched[i - 1] + 1) relock = 1000;
+            break;
+          end
+        check(mismatches == 0 && loss_count == 1 && locked && relock >= 1 && relock <= 43,
+              $sformatf("burst %0d: mismatches %0d losses %0d relock %0d", b, mismatches, loss_count, relock));
+        if (relock > worst_lock) worst_lock = relock;
+      end
+      $display("dropped bursts: relock within %0d sample periods", worst_lock);
+
+      // four missing samples lose the link, three do not
+      for (int n = 3; n <= 4; n++) begin
+        new_stream();
+        put_samples(50);
+        for (int i = 0; i < n; i++) put_sample(1);
+        put_samples(50);
+        reset_delay = 0;
+        run_stream();
+        check(loss_count == 32'(n - 3) && locked, $sformatf("%0d bad samples: losses %0d", n, loss_count));
+      end
+
+      // sample FIFO without room
+      new_stream();
+      put_samples(60);
+      not_ready_from = sent_end[50] + 20;
+      not_ready_to = sent_end[52] + 20;
+      reset_delay = 0;
+      run_stream();
+      match_samples(mismatches);
+      check(mismatches == 0 && overflows == 2 && sample_count == 32'(got_count + 2),
+            $sformatf("overflow: %0d overflows, %0d written, %0d counted", overflows, got_count, sample_count));
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
