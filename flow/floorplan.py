@@ -93,3 +93,56 @@ for key, row in demands.items():
         slot = int(beamlet * share + place * share / 3)
         x, z, bel = free[min(slot, len(free) - 1)]
         ctx.cells[name].setAttr("BEL", str(bel))
+
+# The capture side of the position link (the reset copy, the word gathering and the write side of the word
+# FIFO) is held in a box beside its pins at X0/Y29, between the block RAM row at Y22 and the multiplier row at
+# Y34, so that its 200 MHz paths stay short. Its flip-flops and RAMs are found by their clock, and the logic
+# cells of the link that feed only those.
+POSITION_BOX = (2, 25, 7, 32)
+position_prefixes = ("core.position_link.", "core.link_pos_reset_copy.")
+clock_ports = {"TRELLIS_FF": "CLK", "TRELLIS_DPR16X4": "WCK"}
+
+def port_net(cell, wanted):
+    for port_name, port in cell.ports:
+        if port_name == wanted:
+            return port.net
+    return None
+
+
+reset_flops = []
+for name, cell in ctx.cells:
+    if name.startswith("core.link_pos_reset_copy.") and cell.type == "TRELLIS_FF":
+        reset_flops.append(cell)
+if len(reset_flops) != 1:
+    raise RuntimeError(f"floorplan.py: {len(reset_flops)} flip-flops in core.link_pos_reset_copy, expected 1")
+capture_clock = str(port_net(reset_flops[0], "CLK").name)
+
+boxed = set()
+for name, cell in ctx.cells:
+    port = clock_ports.get(cell.type)
+    net = port_net(cell, port) if port and name.startswith(position_prefixes) else None
+    if net is not None and str(net.name) == capture_clock:
+        boxed.add(name)
+if len(boxed) < 20:
+    raise RuntimeError(f"floorplan.py: {len(boxed)} position capture cells on {capture_clock}, expected at least 20")
+
+# logic cells whose every load is in the box, repeated until no more join
+grown = True
+while grown:
+    grown = False
+    for name, cell in ctx.cells:
+        if name in boxed or not name.startswith(position_prefixes) or cell.type in clock_ports:
+            continue
+        loads = []
+        for port_name, port in cell.ports:
+            net = port.net
+            if net is not None and net.driver.cell is not None and str(net.driver.cell.name) == name:
+                for user in net.users:
+                    loads.append(str(user.cell.name))
+        if loads and all(load in boxed for load in loads):
+            boxed.add(name)
+            grown = True
+
+ctx.createRectangularRegion("position_capture", *POSITION_BOX)
+for name in sorted(boxed):
+    ctx.constrainCellToRegion(name, "position_capture")
