@@ -25,7 +25,7 @@ module tb_async_fifo;
   reset_sync read_reset  (.clk(rd_clk), .rst_in(read_reset_request),  .rst_out(rd_rst));
 
   // device
-  logic                     wr_en, rd_en, wr_full, rd_empty;
+  logic                     wr_en, rd_en, wr_full, rd_empty, rd_restart;
   logic [WIDTH-1:0]         wr_data, rd_data;
   logic [$clog2(DEPTH):0]   wr_level, rd_level;
 
@@ -57,7 +57,7 @@ module tb_async_fifo;
   int   level_errors = 0, unknown_errors = 0;
 
   always @(posedge rd_clk) begin
-    if (dut.rd_clear)
+    if (rd_restart)
       read_restarted = 1'b1;
     if (rd_en && !rd_empty) begin
       if (read_restarted) begin
@@ -101,7 +101,9 @@ module tb_async_fifo;
 
   always @(posedge rd_clk) begin
     write_reset_age = wr_rst ? write_reset_age + 1 : 0;
-    if (write_reset_age > 4 && !rd_empty)
+    if (write_reset_age > 4 && (!rd_empty || !rd_restart))
+      read_open_errors++;
+    if (rd_restart && !rd_empty)
       read_open_errors++;
   end
 
