@@ -33,7 +33,7 @@ Clock domains
      - 200
      - ``pos_link_clk`` on PCLKT7_0
      - primary
-     - IDDRX1F, position receiver
+     - IDDRX1F, position word gathering, word FIFO write side
    * - tx_clk[0], tx_clk[1]
      - 125
      - PLL_LL and PLL_LR CLKOP (250 MHz) through ECLKSYNCB and CLKDIVF
@@ -162,7 +162,7 @@ Edge clocks and dividers
 
 A forwarded beamlet clock enters on a PCLK pin, passes an ECLKSYNCB onto its bank's edge clock and is divided by two in a CLKDIVF. The IDDRX2F of every lane of that side takes the 250 MHz edge clock and the 125 MHz word clock. A transmit side has two edge clocks in its output bank: the lane edge clock from CLKOP, which is divided into tx_clk, and the 90 degree edge clock from CLKOS, which only serializes the forwarded lane clock. Both share the side's tx_clk.
 
-Each side of the die has two dividers, and CLKDIV_L0 or CLKDIV_R0 can divide only edge clock 0 of one of the side's two banks (CLKDIV1 likewise only edge clock 1), as the CLKI multiplexers of the ECLK tiles show. The receive side therefore takes ECLK0 of its input bank and CLKDIV0, and the lane edge clock takes ECLK1 of the output bank and CLKDIV1. The position link has no divider, so the requirement's 100 MHz position word clock is not used. Its bits are captured at 200 MHz and framed in proc_clk.
+Each side of the die has two dividers, and CLKDIV_L0 or CLKDIV_R0 can divide only edge clock 0 of one of the side's two banks (CLKDIV1 likewise only edge clock 1), as the CLKI multiplexers of the ECLK tiles show. The receive side therefore takes ECLK0 of its input bank and CLKDIV0, and the lane edge clock takes ECLK1 of the output bank and CLKDIV1. The position link has no divider, so the requirement's 100 MHz position word clock is not used. Its bits are captured at 200 MHz, gathered into 8-bit words that cross into proc_clk through the word FIFO, and framed in proc_clk.
 
 nextpnr gives a bank its edge clocks in the order in which it meets their first IOLOGIC, which follows the cell names. The forwarded clock's ODDRX2F is named ``clock_oddr`` and the lane cells ``lane[i].lane_oddr``, so the 90 degree clock takes ECLK0 and the lane edge clock ECLK1. A renamed instance can swap them, and packing then fails with ``failed to route bank 6 ECLK0 to ...CLKDIV0.CLKI``. The I/O ring check compares the promoted edge clocks with the plan on every run.
 
@@ -288,7 +288,7 @@ Every reset asserts asynchronously and is released through two flip-flops in its
 
 pos_reset, eth_rx_reset and eth_tx_reset each reach a few units spread over the die, so every unit that uses one
 takes it through a register of its own in the same clock (``reset_copy``), which asserts with the domain reset and
-releases one cycle after it. The position link, the register bank's crossings and the host port's units therefore
+releases one cycle after it. The position link's capture side, the register bank's crossings and the host port's units therefore
 leave reset three cycles of their clock after the last source ends, all in the same cycle. The I/O registers of the
 RGMII pins take the domain resets directly.
 

@@ -1,7 +1,7 @@
 Clock-domain crossings
 ======================
 
-Every signal that passes from one clock domain to another passes a synchronizer of the crossing library (``rtl/lib``) or of the I/O and clock layer (``rtl/io``). Pixel data crosses in three places: the sixteen line FIFOs from the receive clocks into proc_clk, the sample FIFO from pos_clk into proc_clk, and the swath buffer, whose block RAMs are written in proc_clk and read in the transmit clocks. The row pointers, the link status, the register accesses and the resets cross as levels, events, Gray-coded pointers and handshakes. The domains are those of *Clocks and resets*, with the PLL LOCK outputs and the pins as one asynchronous source.
+Every signal that passes from one clock domain to another passes a synchronizer of the crossing library (``rtl/lib``) or of the I/O and clock layer (``rtl/io``). Pixel data crosses in three places: the sixteen line FIFOs from the receive clocks into proc_clk, the position word FIFO from pos_clk into proc_clk, and the swath buffer, whose block RAMs are written in proc_clk and read in the transmit clocks. The row pointers, the link status, the register accesses and the resets cross as levels, events, Gray-coded pointers and handshakes. The domains are those of *Clocks and resets*, with the PLL LOCK outputs and the pins as one asynchronous source.
 
 Synchronizers
 -------------
@@ -63,7 +63,7 @@ Each row of the crossing table is one synchronizer, or one family of synchronize
 Bounds
 ------
 
-A Gray pointer that moves by at most one per source cycle changes one bit per source period. If every bit reaches its first capture flop within the shorter of the two periods, no destination edge can see two changes in flight, so the pointer that is seen is either the old or the new value and is at most one destination cycle old. The time base, the FIFO pointers and the row pointers all use min(src, dst). For the time base into pos_clk that is 5 ns, and for every other pointer 8 ns.
+A Gray pointer that moves by at most one per source cycle changes one bit per source period. If every bit reaches its first capture flop within the shorter of the two periods, no destination edge can see two changes in flight, so the pointer that is seen is either the old or the new value and is at most one destination cycle old. The time base, the FIFO pointers and the row pointers all use min(src, dst). For the pointers of the position word FIFO that is 5 ns, and for every other pointer 8 ns.
 
 A held payload is loaded at a source edge no later than the edge that raises its qualifier. The qualifier passes two flops of the destination clock, and the capture register loads on the edge after the second, so at least two destination periods pass between the payload change and its capture. The sync_handshake payload has one source cycle more, because the request rises a cycle after the payload is loaded. A line FIFO word is written a cycle before the pointer that publishes it and read at least two destination cycles after that pointer reaches the first synchronizer stage, so the FIFO row takes the tighter bound of its pointer. The row flags and pixels of the swath buffer are written before the row is published and read only after the completion pointer has passed the completion counter (three proc_clk cycles), its crossed copy and its own synchronizer, so 2 dst is a conservative bound for them.
 

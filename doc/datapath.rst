@@ -6,7 +6,7 @@ This section defines every value that reaches an output pixel, to the bit. The r
 Time base and stamps
 --------------------
 
-A 32-bit counter ``tbase`` runs in proc_clk from its reset. Its lower 16 bits cross into each receive domain and into pos_clk as a Gray code. A line stamp is the 16-bit value seen in the receive domain in the cycle that the SYNC word of the line is recognised, and it travels through the line FIFO with the line. A sample stamp is the value seen in pos_clk in the cycle that the last bit pair of the sample is captured, and it travels with the sample. Stamps are extended to 32 bits in proc_clk against ``tbase`` on arrival (a stamp is always less than 32,768 cycles old).
+A 32-bit counter ``tbase`` runs in proc_clk from its reset. Its lower 16 bits cross into each receive domain as a Gray code. A line stamp is the 16-bit value seen in the receive domain in the cycle that the SYNC word of the line is recognised, and it travels through the line FIFO with the line. A sample stamp is ``tbase[15:0]`` less 9 in the cycle after the position word that completes the sample is read in proc_clk, and it travels with the sample (*Units and internal interfaces*, Position link). Stamps are extended to 32 bits in proc_clk against ``tbase`` on arrival (a stamp is always less than 32,768 cycles old).
 
 The testbench records every stamp, checks that it lies within two proc_clk cycles of its ideal value (the event time plus a constant latency that the testbench measures once), and gives the recorded stamps to the reference model. The arithmetic below starts from the stamps, so the model stays bit-exact whatever the clock phases are.
 

@@ -151,7 +151,7 @@ The bus takes a request in the first cycle in which reg_valid is high and no acc
    * - write to any read-only register, including one of another domain
      - 3
      - 0, the write is ignored
-   * - read of a register of the rx, pos, tx or eth domain, domain running
+   * - read of a register of the tx or eth domain, domain running
      - 10 to 14
      - 0
    * - the same while that domain is in reset, or in the first cycles after its reset ends
@@ -166,7 +166,7 @@ The bus takes a request in the first cycle in which reg_valid is high and no acc
 
 ROWS_DROPPED_L and ROWS_DROPPED_R are kept in proc_clk, because they count the rows that a side frees while it is in reset, so they are read like any register of proc_clk. A write of more than 48 to STAGGER_b stores 48, and a write of more than 516 to PIXEL_SLOPE stores 516.
 
-A read that ends with status 2 returns zero. A request that has reached another domain is never executed there after that domain's reset, because both ends of the crossing restart together. The crossings of the rx, pos and tx domains are those of *Clocks and resets*. ETH_DROPS are read from the host port's receive side through the same kind of crossing into eth_rx_clk. LINK_STATUS_b is read through the receive domain of beamlet b, because its bit offset is kept there, and its bit 2 (recovering: locked while the resampler still fills rows) is added in proc_clk.
+A read that ends with status 2 returns zero. A request that has reached another domain is never executed there after that domain's reset, because both ends of the crossing restart together. The crossings of the tx domains are those of *Clocks and resets*. POS_SAMPLES, POS_ERRORS and POS_LOSSES are kept in proc_clk and read like any register of proc_clk. ETH_DROPS are read from the host port's receive side through the same kind of crossing into eth_rx_clk. LINK_STATUS_b is read through the receive domain of beamlet b, because its bit offset is kept there, and its bit 2 (recovering: locked while the resampler still fills rows) is added in proc_clk.
 
 The host port is the only master of the bus in the top level. It holds reg_valid until reg_ready, as the table of *Host port* states, and each UDP request becomes one access per entry, executed in order. The register bank raises host_address_written for every write of HOST_IP, HOST_MAC_HI or HOST_MAC_LO one cycle before the reg_ready of that write, inside the 14 cycles after reg_ready that the host port allows. With the plusarg ``+backdoor`` the top-level testbench forces ``core.reg_valid``, ``core.reg_write``, ``core.reg_addr`` and ``core.reg_wdata`` and reads the completion from the core instead, which it needs for an access in the first cycle after a reset.
 
@@ -178,7 +178,7 @@ A write of CONTROL bit 0 (START) while no swath is active copies every shadow re
 Resets
 ------
 
-Each clock domain can be reset alone through SOFT_RESET or by its own clock and reset logic (*Clocks and resets*). No port accepts a transfer while the logic behind it is in reset. While either domain of a line or sample FIFO is in reset, and for a few cycles of both clocks after it, the FIFO and the time base that stamps its words restart, and the receiver drops every line or sample that arrives. These drops are counted neither in FIFO_OVERFLOWS nor in ERRORS, which count only lines and samples that a running FIFO refuses for lack of room.
+Each clock domain can be reset alone through SOFT_RESET or by its own clock and reset logic (*Clocks and resets*). No port accepts a transfer while the logic behind it is in reset. While either domain of a line FIFO or of the position word FIFO is in reset, and for a few cycles of both clocks after it, the FIFO restarts, with the time base that stamps the words of a line FIFO, and the receiver drops every line or position word that arrives. These drops are counted neither in FIFO_OVERFLOWS nor in ERRORS, which count only lines and samples that a running FIFO refuses for lack of room.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -187,14 +187,14 @@ Each clock domain can be reset alone through SOFT_RESET or by its own clock and 
      - during the reset
      - after the reset
    * - proc_clk
-     - Every register returns to its reset value, shadows, active copies and host addresses included. The swath is aborted. The register bus takes no request, and an access in progress ends without reg_ready. Both sides stop their lanes within 5 tx_clk cycles and send IDLE. The line and sample FIFOs restart at both ends.
-     - The bus takes a request from the first cycle. The lanes send IDLE until the next START.
+     - Every register returns to its reset value, shadows, active copies and host addresses included. The swath is aborted. The register bus takes no request, and an access in progress ends without reg_ready. Both sides stop their lanes within 5 tx_clk cycles and send IDLE. The line FIFOs and the position word FIFO restart at both ends, and the position framer, its counters and the sample FIFO are cleared.
+     - The bus takes a request from the first cycle. The lanes send IDLE until the next START. The position link locks again as on a new link, within 43 sample periods (4.3 us), and a line that arrives before its first sample is answered with position zero and POSITION_INVALID.
    * - rx side i
      - The side's eight links are lost: their bits are ignored, their line FIFOs restart at both ends, and their resamplers fill their rows with SEGMENT_INVALID without holding back any other segment.
      - Each link relocks as on a new link, and its rows become valid again as in *Data path arithmetic*.
    * - pos_clk
-     - Samples are ignored, and the interpolator extrapolates and flags POSITION_INVALID as for a lost link.
-     - The link locks on its first two good samples and positions converge as in *Data path arithmetic*.
+     - No position word is written. Once proc_clk sees the word FIFO restart, a few cycles of both clocks after the reset starts, the lock drops without a loss being counted, POS_SAMPLES, POS_ERRORS and POS_LOSSES read zero, and the interpolator extrapolates and flags POSITION_INVALID as for a lost link. Samples already in the sample FIFO still reach the interpolator.
+     - The link hunts from its first word and locks on two good samples 40 bits apart, within 43 sample periods, and positions converge as in *Data path arithmetic*.
    * - tx side i
      - The side's lanes send zero (IDLE). Rows that complete are freed at once and counted in ROWS_DROPPED, so the resamplers never wait for this side. ROWS_SENT and PARITY_ERRORS of the side return to zero. STATUS bit 6 + i is set from the first proc_clk cycle that sees the reset.
      - When proc_clk sees the reset end, it stops the side's copy of C, and the side loads all 24 bits of that copy as its next row and sends rows from there on. Rows below it that the side had not sent are counted as dropped, and so is a row whose packet ended within two tx_clk and four proc_clk cycles before the reset, because its freeing had not yet crossed. STATUS bit 6 + i clears when proc_clk sees the reset end, a few cycles of both clocks after it.

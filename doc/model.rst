@@ -249,8 +249,8 @@ Comparison
 
 When the case resets proc_clk, the comparison covers the swath that follows the last such reset: the register
 writes after the reset, the START among them, and the records of ``epochN/``. The registers start from their
-reset values, the receivers and the position link are not reset, and the counters count from the end of the
-reset. The aborted swath is checked by the testbench alone.
+reset values, the beamlet receivers are not reset, the position link hunts again, and the counters count from
+the end of the reset. The aborted swath is checked by the testbench alone.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -426,4 +426,4 @@ Commands
 What the model does not cover
 -----------------------------
 
-PARITY_ERROR is always clear in the model's packets, so a case with a planted parity error needs its own expectation. A line lost to a full line FIFO and a sample counter gap are not modelled. The aborted swath of a proc_clk reset is not compared. The model places every line with samples converted by the registers of its swath, although a sample that arrived before START was converted with the registers then in force. The emulated runs only approximate the core's timing, so they test the comparison and not the latency of the design.
+PARITY_ERROR is always clear in the model's packets, so a case with a planted parity error needs its own expectation. A line lost to a full line FIFO and a sample counter gap are not modelled. The aborted swath of a proc_clk reset is not compared. The model places every line with samples converted by the registers of its swath, although a sample that arrived before START was converted with the registers then in force. A line whose time lies before the first sample taken, which a proc_clk reset allows because the position link hunts again after it, is placed at zero with POSITION_INVALID, as the interpolator answers while it holds no sample, and sorts below every row, so no row of the swath takes it. The emulated runs only approximate the core's timing, so they test the comparison and not the latency of the design.

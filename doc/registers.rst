@@ -1,7 +1,7 @@
 Registers
 =========
 
-Registers are 32 bits wide at word addresses on the register bus in proc_clk. Unused bits read as zero and ignore writes. A read of an unmapped address returns zero with status ok. Registers marked *shadow* are written into a shadow copy that takes effect at the next swath start, so a write during a swath never changes the swath in progress. Registers in another clock domain are reached through a synchronized handshake. An access to a domain that is in reset or has no clock returns status 2 (timeout) within 65 proc_clk cycles of the request, and a local access completes three cycles after it is taken. ROWS_DROPPED_L and ROWS_DROPPED_R are counted in proc_clk. LINK_STATUS_b and the link counters are kept in proc_clk by the counter unit (see *Link counters* below), so they are read as local registers even while their receive side is in reset or has no clock.
+Registers are 32 bits wide at word addresses on the register bus in proc_clk. Unused bits read as zero and ignore writes. A read of an unmapped address returns zero with status ok. Registers marked *shadow* are written into a shadow copy that takes effect at the next swath start, so a write during a swath never changes the swath in progress. Registers in another clock domain are reached through a synchronized handshake. An access to a domain that is in reset or has no clock returns status 2 (timeout) within 65 proc_clk cycles of the request, and a local access completes three cycles after it is taken. ROWS_DROPPED_L and ROWS_DROPPED_R are counted in proc_clk. LINK_STATUS_b and the link counters are kept in proc_clk by the counter unit (see *Link counters* below), so they are read as local registers even while their receive side is in reset or has no clock. POS_SAMPLES, POS_ERRORS and POS_LOSSES are kept in proc_clk by the position link and are read as local registers too (see *Position counters* below).
 
 .. list-table:: Register map
    :header-rows: 1
@@ -133,17 +133,17 @@ Registers are 32 bits wide at word addresses on the register bus in proc_clk. Un
      - times the link was declared lost
    * - 0x0C0
      - POS_SAMPLES
-     - RO, pos domain
+     - RO
      - 0
      - good samples
    * - 0x0C1
      - POS_ERRORS
-     - RO, pos domain
+     - RO
      - 0
      - bad or missed samples
    * - 0x0C2
      - POS_LOSSES
-     - RO, pos domain
+     - RO
      - 0
      - times the position link was declared lost
    * - 0x0D0, 0x0D1
@@ -222,3 +222,8 @@ LINE_COUNT_b, CRC_ERRORS_b, LOSS_COUNT_b and FIFO_OVERFLOWS_b are 32-bit counter
 The counters are cleared by a proc_clk reset and by nothing else. A receive reset or a stopped receive clock leaves them at their value, and the counting goes on after it without a lost or repeated event. A counter trails its events by at most one scan, about 3.5 us while both receive clocks run. After a proc_clk reset every counter reads zero, including in the first cycle after the reset, and counts the events that follow the first read of its link (the first scan ends a few microseconds after both the proc_clk reset and the receive reset are over). ERRORS bit 1 is set by the same scan that counts an overflow.
 
 LINK_STATUS_b bits 1:0 follow the link within two proc_clk cycles and read zero while the receive side is in reset. Bits 11:8 give the bit offset as of the last scan of the link. They hold their value while the side is in reset or has no clock and read zero after a proc_clk reset until the first scan.
+
+Position counters
+-----------------
+
+POS_SAMPLES, POS_ERRORS and POS_LOSSES are 32-bit counters in proc_clk that wrap. A good sample is counted from the second sample of a lock on, a bad or missed sample and a counter gap only while the link is locked, and a loss each time the locked link is declared lost. The counters are cleared by a proc_clk reset and by a pos_clk reset, which reaches them as the restart of the word FIFO a few cycles of both clocks after it starts, and they stay clear until the restart is over. A loss of lock caused by a reset is not counted. ERRORS bit 2 is set for every sample that finds the sample FIFO full.

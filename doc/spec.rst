@@ -125,7 +125,7 @@ The LUT figures of the requirement are estimates. The figures achieved are in th
 Changes from the plan
 ---------------------
 
-The position link is framed in pos_clk and its samples cross into proc_clk through a small sample FIFO, so each sample stamp is taken at bit-pair resolution in the capture domain. The plan framed the samples in proc_clk after a word FIFO, which would stamp them only to the FIFO's word granularity of about 40 ns.
+The position words are gathered in pos_clk and written into the word FIFO every second cycle, as the plan's framing in proc_clk needs, but without the plan's 100 MHz word clock. The position pins have no divider, and a word clock from the spare PLL would add a clock domain and a crossing from pos_clk into it for no gain, because proc_clk is already faster than the word rate. Words of 8 bits keep the sample stamp within one proc_clk cycle of spread while the link is locked (*Units and internal interfaces*, Position link).
 
 Line stamps are taken in the receive domains from a Gray-coded copy of the proc_clk time base and travel through the line FIFO with the line, so a stamp can never pair with the wrong line.
 

@@ -22,14 +22,22 @@ The core (``line_assembler_core``) holds every unit below and is clocked by the 
      - 1
      - proc_clk and rx_clk[side]
      - scan of the narrow counters of both sides, 32-bit link counters and link status for the register bank
-   * - pos_rx
+   * - pos_link capture
      - 1
      - pos_clk
-     - 2-bit capture, 40-offset hunt, CRC, lock, sample stamps, counters
-   * - sample FIFO (async_fifo, 16 x 72)
+     - two capture cycles gathered into an 8-bit word, written every second cycle
+   * - word FIFO (async_fifo, 16 x 8)
      - 1
      - pos_clk to proc_clk
-     - samples with their stamp
+     - position words
+   * - pos_rx
+     - 1
+     - proc_clk
+     - 40-offset hunt, CRC, lock, sample stamps, counters
+   * - sample FIFO (16 x 72)
+     - 1
+     - proc_clk
+     - samples with their stamp, towards the interpolator
    * - pos_interp
      - 1
      - proc_clk
@@ -239,15 +247,82 @@ Because the narrow counters keep their value through a receive reset, the counts
 
 A register read takes the RAM read port in the cycle of count_read, and the scan waits for the next cycle. The LINK_STATUS word takes bits 1:0 from link_lost and link_locked as they are two cycles before count_data, and the bit offset from the last scan. Addresses of other groups read zero.
 
-Sample FIFO words
------------------
+Position link
+-------------
 
-A sample is one 72-bit word: bits 71:56 stamp, 55:52 counter, 51:24 Y, 23:0 X. Only good samples are written. The receiver's lock state crosses separately through a two-flop synchronizer.
+The position link (``pos_link``) keeps only the capture in pos_clk. A toggle and a 4-bit register gather two cycles of ``pos_bits`` into an 8-bit word, the earlier cycle in bits 7:4, and the word is written into the word FIFO (``async_fifo``, 16 words in distributed RAM) every second pos_clk cycle, 100 M words/s. The FIFO is read in proc_clk whenever it holds a word. proc_clk at 112.5 MHz is faster than the word rate, so the FIFO never fills and the capture side has no flow control. The capture side is held in a box beside the position pins (*Resources and area*).
 
-The stamp is the time base as decoded in pos_clk. Its Gray code is decoded over two cycles after the
-synchronizer, each group of eight bits first and then across the groups, to meet the pos_clk target. pos_rx
-takes the decoded value without a register of its own. A stamp thus passes the Gray register in proc_clk, then
-two synchronizer stages and two decode stages in pos_clk.
+``pos_rx`` frames the words in proc_clk. Each lane gives four bits of a word, and the window of a sample is the latest 40 bits of each lane, taken from the raw bits and the word being read, s bits before the latest bit (slip s, 0 to 3). A sample is exactly ten words, so the window is taken with every tenth word. The CRC is formed as 16 parities of fixed sets of sample bits in the cycle after the window is taken, and the verdict follows a cycle later. A failed trial in the hunt moves the next window one bit later: the slip drops by one, and from slip 0 it becomes 3 and the next word is not counted. The verdict arrives three cycles, and so at most three words, after the word that completed the window, well before the next window is due. Lock, loss and the counters follow *Link and packet formats*.
+
+Good samples from the second sample of a lock on enter a sample FIFO of 16 words and a head register in proc_clk, which drives the interpolator's ``sample_data``, ``sample_empty`` and ``sample_read``. A sample that finds the FIFO empty goes straight to the head. A sample that finds the FIFO full is dropped and raises ``sample_overflow`` (ERRORS bit 2). ``locked`` is the framer's LOCK state itself.
+
+A sample is one 72-bit word: bits 71:56 stamp, 55:52 counter, 51:24 Y, 23:0 X.
+
+The stamp is ``tbase[15:0]`` in the cycle after the word that completes the sample is read, less 9, which places it about three cycles before the arrival of the sample's last bit at the pins, the latency for which POS_LATENCY of the cases was set. Its error against the ideal stamp comes from three parts:
+
+.. list-table:: Sample stamp error
+   :header-rows: 1
+
+   * - part
+     - variation
+     - reason
+   * - place of the sample in its word
+     - constant while locked, 0 to 0.84 cycles between locks
+     - a sample is ten words, so its last bit lies 0 to 3 bit times (0 to 7.5 ns) before the end of its word, and the gather toggle changes that place only when it restarts with pos_reset
+   * - gather and FIFO write
+     - constant
+     - a fixed number of pos_clk cycles
+   * - word FIFO crossing
+     - 0 to 1 cycle
+     - the write pointer is seen at the first proc_clk edge after it changes, or one edge later when the first synchronizer stage resolves late. Words come 10 ns apart against the 8.89 ns cycle, so every word is read in the cycle it appears and no backlog adds to it.
+
+The stamps of one lock therefore spread over one cycle, and a relock after a position reset can move them by 0.84 cycles more. Against the testbench's latency, the mean of its first 32 stamps, a stamp deviates by at most 0.5 + 0.84 = 1.34 cycles, within the bound of two cycles of *Data path arithmetic*.
+
+.. list-table:: pos_link ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - pos_clk, pos_reset
+     - in
+     - 1
+     -
+     - capture clock and its reset, through a reset copy of the link
+   * - pos_bits
+     - in
+     - 4
+     - pos_clk
+     - lane i at 2i + 1 (earlier) and 2i
+   * - proc_clk, proc_reset
+     - in
+     - 1
+     -
+     - processing clock and its reset
+   * - tbase
+     - in
+     - 16
+     - proc_clk
+     - time base for the stamps
+   * - sample_read, sample_data, sample_empty
+     - in, out, out
+     - 1, 72, 1
+     - proc_clk
+     - head of the sample FIFO, taken by ``pos_interp``
+   * - locked, sample_overflow
+     - out
+     - 1
+     - proc_clk
+     - the link is locked, and a one-cycle pulse for a sample dropped for lack of room
+   * - stat_addr, stat_data
+     - in, out
+     - 2, 32
+     - proc_clk
+     - POS_SAMPLES (0), POS_ERRORS (1) or POS_LOSSES (2), registered one cycle after stat_addr
+
+A reset of either side restarts the word FIFO at both ends (*Clock-domain crossings*). While the FIFO restarts, and for a cycle after, the framer and its counters are held clear, so the link relocks from the hunt and a sample is never framed from words on both sides of the gap. A pos_clk reset alone therefore drops the lock, clears POS_SAMPLES, POS_ERRORS and POS_LOSSES without counting a loss, and leaves samples already in the sample FIFO to the interpolator. A proc_clk reset alone clears the framer, the counters and the sample FIFO with the rest of proc_clk, and the link then relocks from the hunt, within 43 sample periods (4.3 us) of the end of the reset.
 
 Position queries
 ----------------

@@ -219,12 +219,12 @@ Ports in reset
      - proc
    * - 2
      - ``async_fifo``, 16 words
-     - a sample taken on the write side
+     - a position word taken on the write side
      - pos_clk, or proc_clk after four edges
      - position
    * - 3
      - ``async_fifo``, 16 words
-     - a sample taken on the read side
+     - a position word taken on the read side
      - proc_clk, or pos_clk after four edges
      - proc
    * - 4
@@ -236,7 +236,7 @@ Ports in reset
      - ``sync_handshake``
      - a request issued at the far end
      - the far domain
-     - rx, position, tx, eth rx
+     - rx, tx, eth rx
    * - 6
      - ``sync_handshake``
      - a request in progress or completed at the near end

@@ -35,9 +35,9 @@ Figures below come from commit ebb8038 (whose design is netlist Y of `runs/full-
 | I/O ring | places, routes and packs with the host port's pins and RGMII input delays, every clock met on seeds 1 to 4 (`runs/ioring-host`) |
 | protocol models | three Murphi models complete, 17 planted faults each reported (`runs/model-protocols`); not rerun against the redesign (known issue 5) |
 | whole design at full width | every unit in the real top level, the host port on its RGMII, MDC/MDIO and PHY reset pins driving the register bus |
-| short top-level cases (CI) | 33 of 33 pass bit-exactly against the model, no listed miss; 7 cases configure the design over RGMII; `.ci/run` passed in 9 minutes 17 seconds on 15 cores with an empty HOME, in a fresh clone of commit 7eb18aa |
+| short top-level cases (CI) | 32 of 33 pass bit-exactly against the model with the capture-only position link, and `position_drop` is a listed miss on its latency check alone (known issue 6); 7 cases configure the design over RGMII; `.ci/run` passed in 9 minutes 17 seconds on 15 cores with an empty HOME, in a fresh clone of commit 7eb18aa |
 | full-length run | 985 rows at +5 %, 393,676 rows/s and 428.3 Mb/s per lane, every packet bit-exact, worst latency 8.73 us (`runs/sim-long`) |
-| stamps | every line and sample stamp within 0.77 cycles of its ideal value in the long run and within 0.86 cycles over the 33 CI cases (bound 2) |
+| stamps | every line and sample stamp within 0.77 cycles of its ideal value in the long run and within 0.86 cycles over the 33 CI cases (bound 2); with the capture-only position link the sample stamps lie within 0.62 cycles over the CI cases, against a derived 1.34 |
 | position recovery | `position_drop` checks on its own: R0 +1.227 rows, the residual of 1,581 lines within 1/256 row of abs(R0) - SLEW_RATE (t - t_c), POSITION_INVALID clear after 19,602 cycles against 19,601 |
 | register access bound | every access answered within 65 proc_clk cycles, proved by sby at full size (`runs/regbank-timer`), the small proof and its failing twin in `make test` |
 | planted faults | 5 active faults caught, 1 shown equivalent (`faults/table.tsv`); the register bank's timer catches 9 faults planted by hand |
@@ -57,7 +57,7 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 | --- | --- | --- | --- |
 | resampler, each of 16 | 1,966 | 2,000 | `runs/ooc-resampler` |
 | receive side, each of 2 | 3,662 | 4,000 | `runs/ooc-rx` |
-| position receiver, link and interpolator | 4,851 (not met) | 3,300 | `runs/ooc-position` |
+| position receiver, link and interpolator | 5,071 (not met) | 3,300 | `runs/ooc-position` |
 | swath buffer | 4,180 | 4,500 | `runs/ooc-core` |
 | transmit sides, both | 1,416 | 1,600 | `runs/ooc-core` |
 | register bus, counters, link health | 2,328 (not met) | 2,200 | `runs/ooc-core`, `runs/ooc-rx` |
@@ -65,12 +65,12 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 
 ## Known issues
 
-1. **Two units miss their own area budgets**, while the whole design meets its 56,000 (55,358 TRELLIS_COMB, `runs/full-fourth`). The position receiver, link and interpolator take 4,851 against 3,300 after five rounds of cuts (`runs/ooc-position`); the 16-way stamp choice, the previous run's operands and the conversion stay, and the cuts tried and why they did not pay are in the record. The register bank and the counter unit take 1,906 + 422 = 2,328 against 2,200 (`runs/ooc-core`, `runs/ooc-rx`). The resampler, at 1,966 against 2,000, has 34 cells of margin.
-2. **No seed meets every clock.** On netlist Y proc_clk reaches 80.3 to 90.2 MHz against 112.5 and pos_link_clk 119.6 to 170.4 against 200 (197.0 on one seed of X); tx_clk misses on three seeds of six, rgmii_rxc and eth_tx_clk on one each, and rx_clk is met on every seed (`runs/full-fourth`). Removing the worst proc_clk path of X (the DELAY page read) did not raise proc_clk, because the next paths are as long: the stall counter's sum of the sixteen buffer-full flags, proc_reset as one net across the die, the swath buffer's side reset into its dropped-row counter and paths inside the resamplers, each of 10 to 12.5 ns with 8 to 10 ns of routing. Registering the buffer-full flags first made synthesis map the core into 1,600 more LUT4 (B5). pos_link_clk is limited by the position link's reset copy and the register bank's position crossing, tx_clk by the buffer's read slot into the lanes' flag registers. No release image exists.
+1. **Two units miss their own area budgets**, while the whole design meets its 56,000 (55,358 TRELLIS_COMB, `runs/full-fourth`). The position receiver, link and interpolator take 5,071 against 3,300 (`runs/ooc-position`), 220 more since the framing moved into proc_clk with a parallel CRC; the 16-way stamp choice, the previous run's operands and the conversion stay, and the cuts tried and why they did not pay are in the record. The register bank and the counter unit take 1,906 + 422 = 2,328 against 2,200 (`runs/ooc-core`, `runs/ooc-rx`). The resampler, at 1,966 against 2,000, has 34 cells of margin.
+2. **No seed meets every clock.** On netlist Y proc_clk reaches 80.3 to 90.2 MHz against 112.5 and pos_link_clk 119.6 to 170.4 against 200 (197.0 on one seed of X); tx_clk misses on three seeds of six, rgmii_rxc and eth_tx_clk on one each, and rx_clk is met on every seed (`runs/full-fourth`). Removing the worst proc_clk path of X (the DELAY page read) did not raise proc_clk, because the next paths are as long: the stall counter's sum of the sixteen buffer-full flags, proc_reset as one net across the die, the swath buffer's side reset into its dropped-row counter and paths inside the resamplers, each of 10 to 12.5 ns with 8 to 10 ns of routing. Registering the buffer-full flags first made synthesis map the core into 1,600 more LUT4 (B5). pos_link_clk was limited by the position link's reset copy and the register bank's position crossing; the position link now keeps only its capture in pos_clk, in a box beside its pins, and meets 301 to 346 MHz out of context, but the full-size run has not been repeated with it. tx_clk is limited by the buffer's read slot into the lanes' flag registers. No release image exists.
 3. **The routed check of the clock crossings fails** on seeds 2 to 5 of netlist Y (one seed of six on X, two of five on W): the power-on register reaches the pos_clk reset synchronizer in 5.5 to 6.5 ns against the bound of one destination period (5.0 ns) that the release figures of the reset table rely on, and on one seed of Y the proc_clk synchronizer in 8.96 ns against 8.89. The committed seed 6 passes. Earlier netlists also failed on the eth_rx_clk and eth_tx_clk synchronizers, and one seed of netlist J had an rx_clk[1] to proc_clk path into a receiver's loss flag that no row of the crossing table lists (`runs/full-third`).
 4. **R1 and A6, latency after a stagger-48 laggard drops.** Rows waiting on the laggard when it drops cannot leave within 20 us of their last live line. The cases count them and fail above the figures derived in *Reference model and cases*: `drop_laggard` allows 36 late rows and a lane queue of 3, `drop_laggard_permanent` 121 and 2, `clock_stop_both` 80 and 3, and all three pass. The requirement's latency figure and its stagger and relock rules conflict at this point (design review, R1 and A6).
 5. **The Murphi models describe the design before the area redesign** (24-bit halo tag, four-deep seam queues); the 2-bit halo tag with no-data entries (A3) and the single seam register of the buffer are covered by the resampler and buffer unit cases only.
-6. **`position_drop` has little latency margin**: its worst row leaves 19.38 us after its last line against 20 us (CI run of commit 7eb18aa; 19.86 us on earlier commits), and a 5 ns shift of the sample stamps was seen to push it over. Its recovery check measures the residual against the samples the core took, so a conversion error common to both is caught only by the bit-exact comparison.
+6. **`position_drop` misses its latency and is a listed miss.** Its worst row leaves 21.9 us after its last line against 20 us with the capture-only position link, and every packet is still bit-exact. The figure depends on the phase of the position clock more than on the link: with the start of the position clock moved by 1 to 17 ns, the earlier position link (pos_rx in pos_clk) gave 16.8 to 24.6 us and failed on 10 of 13 phases, and the new one gave 19.4 to 25.0 us and failed on 11 of 13. The rows concerned are those of the recovery, whose row rate of 1.07 rows per line needs 280.4 cycles per row against a resampler row time of up to 280, so any difference in the placed positions grows into a backlog. Its recovery check measures the residual against the samples the core took, so a conversion error common to both is caught only by the bit-exact comparison.
 7. **External interface budgets use assumed figures** (*External interface timing*). The RGMII receive budget closes with a 100-tap input delay on the data, with the insertion delay of RXC assumed, because nextpnr does not report it.
 8. **The swath buffer relies on RSTB clearing a block RAM's output latch** when a side changes its read bank; the behavioural model assumes it and silicon is not checked. A side changes bank only while it reads unused columns, so either behaviour gives the same data.
 9. **Stale queries and stamps.** A line older than the 255 samples of the position history is answered with the oldest entry and POSITION_INVALID where the model would place it; no case reaches it. Lines of the previous position run are searched from the newest entry, and no case measures how long an old line takes. The first guess of a query's history entry forms 80 times the query's age in an 18-bit sum, which wraps for ages of 3,277 to 4,095 proc_clk cycles (older ages are caught as far), so such a line, already older than the history, starts its search 35 to 107 entries back from the newest instead of at the oldest; how long that search takes was not measured, and no case reaches it.

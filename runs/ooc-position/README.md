@@ -360,6 +360,47 @@ its search from too new an entry and takes more cycles. The answers stay right, 
 queries in the README. The unit testbench does not wrap the 16-bit sample stamp against the time base, so the
 borrow rests on the proof, and it does not count past 2^16 in pos_rx.
 
+## Capture-only position link
+
+The position link now keeps only the capture in pos_clk: a toggle, a 4-bit register and the write side of a
+16-word word FIFO. The framer, the stamps, the counters and a 16-word sample FIFO run in proc_clk, and the time base
+crossing, the register crossing, the overflow toggle and the lock synchronizer are gone (*Units and internal
+interfaces*, Position link). pos_link was placed and routed on seeds 1 to 4 with the commands of
+`flow/ooc/position.sh`, three seeds side by side and then the fourth. pos_interp did not change and was not rerun,
+so its figures are those of commit f36731b above.
+
+| pos_link | seed 1 | seed 2 | seed 3 | seed 4 | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
+|---|---|---|---|---|---|---|---|
+| pos_clk, target 267 MHz | 307.0 | 305.0 | 345.5 | 301.5 | | | |
+| proc_clk, target 150 MHz | 221.0 | 212.8 | 213.6 | 214.2 | | | |
+| cells | | | | | 953 | 623 | 20 |
+
+Together with pos_interp the unit takes 953 + 4,118 = 5,071 TRELLIS_COMB against the budget of 3,300, 220 more
+than before. The window choice of four slips over 80 bits, the 16 CRC parities and the sample FIFO's head and
+bypass replace the Gray decode, the rotating CRC and the sample FIFO's write side. The worst pos_clk paths now run
+inside the word FIFO's write side and its reset exchange.
+
+Two forms of the CRC missed 150 MHz first, and a third met it by a few percent. The bit-serial loop over the 64
+message bits, then two half sums and four quarter sums of it, were mapped into chains of PFUMX and L6MUX21 cells
+eight and nine levels deep:
+
+```
+ERROR: Max frequency for clock 'proc_clk': 141.28 MHz (FAIL at 150.01 MHz)
+clk-to-q  0.40  0.40 Source receiver.sample_TRELLIS_FF_Q_73.Q
+setup  0.00  7.08 Source receiver.crc_TRELLIS_FF_Q_6.M
+1.82 ns logic, 5.26 ns routing
+```
+
+Each CRC bit is now written as the parity of a fixed mask of the sample bits, with the masks computed at
+elaboration from the same function, and Yosys maps each into a balanced tree of three LUT levels.
+
+| CRC form | proc_clk, seeds 1 to 4 (MHz) | TRELLIS_COMB |
+|---|---|---|
+| bit-serial loop, one sum | 141.3, 146.2, 143.5, 142.9 | 952 |
+| two half sums | 150.7, 148.6, 158.2, 146.6 | 954 |
+| four quarter sums | 159.8, 156.5, 150.2, 151.1 | 982 |
+| parity of a mask per CRC bit (kept) | 221.0, 212.8, 213.6, 214.2 | 953 |
+
 ## Not checked
 
 Hold is not reported separately, because nextpnr prints a hold section only on a violation. The run is out of
