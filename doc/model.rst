@@ -266,8 +266,8 @@ Comparison
 
 When the case resets proc_clk, the comparison covers the swath that follows the last such reset: the register
 writes after the reset, the START among them, and the records of ``epochN/``. The registers start from their
-reset values, the receivers and the position link are not reset, and the counters count from the end of the
-reset. The aborted swath is checked by the testbench alone.
+reset values, the beamlet receivers are not reset, the position link hunts again, and the counters count from
+the end of the reset. The aborted swath is checked by the testbench alone.
 
 A case of several swaths is compared swath by swath. The START times come from ``starts.txt``, which must hold one line per START of the case, and each swath takes the shadow values written before its START. The rows of a beamlet in ``rows.txt`` begin a new swath where a row number does not rise, a packet belongs to the swath in which it started and a completion to the swath in which it happened. Every line taken is placed with the registers of the swath being compared, so the first lines of a later swath, whose samples the core may have converted with the registers of the swath before, get other positions in the model than in the core. Their positions reach no row, because the first row of a history that restarts at START takes line h + 2 as its line k at the earliest, and only the positions of lines k and k + 1 enter a row. The lines, samples and register checks run once over the whole run, the first line of every START is checked as below, and the rows, packet, latency and queue checks run for each swath, with the swath named in every failure. The recovery check covers one swath, and a case of several swaths with a position drop fails.
 
@@ -445,4 +445,4 @@ Commands
 What the model does not cover
 -----------------------------
 
-PARITY_ERROR is always clear in the model's packets, so a case with a planted parity error needs its own expectation. A line lost to a full line FIFO and a sample counter gap are not modelled. The aborted swath of a proc_clk reset is not compared. The model places every line with samples converted by the registers of its swath, although a sample that arrived before START was converted with the registers then in force, so a line placed between two samples of different registers is placed in the model alone. No row uses such a line in the cases. The emulated runs only approximate the core's timing, so they test the comparison and not the latency of the design.
+PARITY_ERROR is always clear in the model's packets, so a case with a planted parity error needs its own expectation. A line lost to a full line FIFO and a sample counter gap are not modelled. The aborted swath of a proc_clk reset is not compared. The model places every line with samples converted by the registers of its swath, although a sample that arrived before START was converted with the registers then in force, so a line placed between two samples of different registers is placed in the model alone. No row uses such a line in the cases. A line whose time lies before the first sample taken, which a proc_clk reset allows because the position link hunts again after it, is placed at zero with POSITION_INVALID, as the interpolator answers while it holds no sample, and sorts below every row, so no row of the swath takes it. The emulated runs only approximate the core's timing, so they test the comparison and not the latency of the design.

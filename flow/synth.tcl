@@ -35,7 +35,7 @@ yosys proc
 # The sixteen resamplers' registers that follow the broadcast inputs are alike, and merged they would each drive
 # every strip of the floorplan from one point (the swath clear some 3,000 flip-flops), so they are kept.
 keep_registers $out {
-    {*/c:$driver$local_reset}                 72
+    {*/c:$driver$local_reset}                 71
     {*/c:$driver$*start_copy}                 31
     {*/c:$driver$*abort_copy}                 16
     {resampler*/c:$driver$local_*}            144
