@@ -1,46 +1,73 @@
 MURPHI_BUILD := $(BUILD)/model
 MURPHI_SOURCES := $(wildcard formal/murphi/*.m)
-MURPHI_MODELS := swath_order swath_pipeline host_replay
+MURPHI_MODELS := swath_order swath_exchange swath_pipeline host_replay
 MURPHI_TIME ?= 300
+MURPHI_THREADS ?= 3
 MURPHI_CC ?= cc
 MURPHI_CFLAGS := -std=c11 -O2 -mcx16
 
 # planted faults, each an edit of one model and the error it must raise
 murphi.owner-no-wait.model := swath_order
-murphi.owner-no-wait.edit := s/& !(writer\[neighbor(s, b)\].live & writer\[neighbor(s, b)\].row <= writer\[b\].row)//
-murphi.owner-no-wait.expect := seam degraded while its neighbor was live
+murphi.owner-no-wait.edit := s/^       | (writer\[b\].seam = POLLED \& !(writer\[neighbor(b)\].live \& !before(writer\[b\].row, writer\[neighbor(b)\].next))))/       | writer[b].seam = POLLED)/
+murphi.owner-no-wait.expect := seam zones from a partly written halo
 
 murphi.owner-waits-for-halo.model := swath_order
-murphi.owner-waits-for-halo.edit := s/& !(writer\[neighbor(s, b)\].live & writer\[neighbor(s, b)\].row <= writer\[b\].row)/\& !isundefined(halo[s][writer[b].row % SLOTS]) \& halo[s][writer[b].row % SLOTS] = writer[b].row/
-murphi.owner-waits-for-halo.expect := deadlock
+murphi.owner-waits-for-halo.edit := s/^    if tagged | !writer\[n\].live then/    if tagged \& !halo[k].empty then/
+murphi.owner-waits-for-halo.expect := liveness property "swath completes once disturbances end" violated
 
-murphi.tx-load-from-completion.model := swath_order
-murphi.tx-load-from-completion.edit := /^    undefine tx\[s\].completion;$$/d; s/^    tx\[s\].mode = RUN & tx\[s\].completion != completion()$$/    tx[s].completion != completion()/; s/^    tx\[s\].next := free\[s\].hold;$$/    tx[s].next := tx[s].completion;/; /^    tx\[s\].completion := free\[s\].hold;$$/d
-murphi.tx-load-from-completion.expect := slot written while its old row may still be read
+murphi.filled-row-no-head.model := swath_order
+murphi.filled-row-no-head.edit := s/^    if owner != b then$$/    if owner != b \& !fill then/
+murphi.filled-row-no-head.expect := seam degraded while its neighbor was live
+
+murphi.halo-tag-ignored.model := swath_order
+murphi.halo-tag-ignored.edit := s/^  return (r \/ SLOTS) % HALO_TAGS;/  return 0;/
+murphi.halo-tag-ignored.expect := seam zones from the halo of another row
 
 murphi.free-check-one-side.model := swath_order
-murphi.free-check-one-side.edit := s/& forall s: side_t do writer\[b\].row < free_pointer(s) + SLOTS endforall/\& exists s: side_t do writer[b].row < free_pointer(s) + SLOTS endexists/
+murphi.free-check-one-side.edit := s/^    if proc\[s\].effective < f then/    if proc[s].effective > f | f = ROWS then/
 murphi.free-check-one-side.expect := slot written while its old row may still be read
 
-murphi.relock-at-completion.model := swath_order
-murphi.relock-at-completion.edit := /rule "link relocked"/,/end;/s/^    writer\[b\].live := true;/    writer[b].live := true;\n    if writer[b].phase = IDLE then writer[b].row := completion(); endif;/
-murphi.relock-at-completion.expect := halo written out of order
+murphi.floor-counts-lost.model := swath_order
+murphi.floor-counts-lost.edit := s/forall b: writer_t do !writer\[b\].live | writer\[b\].row > floor endforall/forall b: writer_t do writer[b].row > floor endforall/
+murphi.floor-counts-lost.expect := deadlock
 
-murphi.halo-tag-wraps.model := swath_order
-murphi.halo-tag-wraps.edit := s/^  ROWS: 4;/  ROWS: 5;/; s/found := !isundefined(halo\[s\]\[k\]) & halo\[s\]\[k\] = r;/found := !isundefined(halo[s][k]) \& halo[s][k] % 4 = r % 4;/
-murphi.halo-tag-wraps.expect := seam zones from the halo of another row
+murphi.live-drops-mid-row.model := swath_order
+murphi.live-drops-mid-row.edit := s/^                  | (writer\[b\].along \& !writer\[b\].filled\[writer\[b\].next % SLOTS\]);/                  ;/
+murphi.live-drops-mid-row.expect := seam zones from a partly written halo
+
+murphi.completion-kept-at-follow.model := swath_exchange
+murphi.completion-kept-at-follow.edit := /^    proc\[s\].fresh := false;$$/{n;d}
+murphi.completion-kept-at-follow.expect := side loaded a value proc_clk does not hold
+
+murphi.hold-keeps-stepping.model := swath_exchange
+murphi.hold-keeps-stepping.edit := s/^    proc\[s\].mode != HOLD \& proc\[s\].crossing < completion()/    proc[s].crossing < completion()/
+murphi.hold-keeps-stepping.expect := side loaded a value proc_clk does not hold
+
+murphi.load-ignores-reset-view.model := swath_exchange
+murphi.load-ignores-reset-view.edit := s/^    \& !proc\[s\].resetting$$/    \& true/
+murphi.load-ignores-reset-view.expect := follow seen by a running side
 
 murphi.publish-before-landing.model := swath_pipeline
-murphi.publish-before-landing.edit := s/if forall p: writer_t do isundefined(was\[b\].queue\[p\].column) endforall then/if true then/
+murphi.publish-before-landing.edit := s/^        if idle then$$/        if true then/; s/^        writer\[b\].publish := R_GAP;$$/        writer[b].publish := R_IDLE_WAIT;/; /^        writer\[b\].gap := 2;$$/d
 murphi.publish-before-landing.expect := row sent with a stale column
 
 murphi.owner-wait-off-by-one.model := swath_pipeline
-murphi.owner-wait-off-by-one.edit := s/elsif program\[b\]\[i\].wait & was\[n\].row <= r then/elsif program[b][i].wait \& was[n].row < r then/
-murphi.owner-wait-off-by-one.expect := seam degraded while its neighbor was live
+murphi.owner-wait-off-by-one.edit := s/^        if was\[b\].neighbor_next\[s\] <= r then/        if was[b].neighbor_next[s] < r then/
+murphi.owner-wait-off-by-one.expect := seam zones from a partly written halo
 
-murphi.pipeline-free-check-one-side.model := swath_pipeline
-murphi.pipeline-free-check-one-side.edit := s/& forall t: side_t do was\[b\].row < free_copy\[t\] + SLOTS endforall then/\& exists t: side_t do was[b].row < free_copy[t] + SLOTS endexists then/
-murphi.pipeline-free-check-one-side.expect := slot written while its old row may still be read
+murphi.next-row-unblocked.model := swath_pipeline
+murphi.next-row-unblocked.edit := s/^      if was\[b\].count > 0 \& !was\[b\].blocked then/      if was[b].count > 0 then/
+murphi.next-row-unblocked.expect := write carries the slot of another row
+
+murphi.pipeline-halo-tag-ignored.model := swath_pipeline
+murphi.pipeline-halo-tag-ignored.edit := s/^  return (r \/ SLOTS) % HALO_TAGS;/  return 0;/
+murphi.pipeline-halo-tag-ignored.expect := seam zones from the halo of another row
+
+# A finding in the design as built runs like a planted fault: the check is added by the edit and must fail
+# until the design is fixed, when the run fails and the finding is moved into the model.
+murphi.dropped-count.model := swath_exchange
+murphi.dropped-count.edit := s/^      proc\[s\].crossing := proc\[s\].effective;$$/      assert proc[s].effective = tx[s].free "rows sent counted as dropped";\n&/
+murphi.dropped-count.expect := rows sent counted as dropped
 
 murphi.key-sequence-only.model := host_replay
 murphi.key-sequence-only.edit := s/return sent\[i\].seq = sent\[j\].seq & sent\[i\].port = sent\[j\].port & sent\[i\].payload = sent\[j\].payload;/return sent[i].seq = sent[j].seq;/
@@ -74,10 +101,11 @@ murphi.peer-hands-back.model := host_replay
 murphi.peer-hands-back.edit := s/d != WRITE_B & d != HOST_TOOL &/d != WRITE_B \&/
 murphi.peer-hands-back.expect := write executed twice
 
-MURPHI_FAULTS := owner-no-wait owner-waits-for-halo tx-load-from-completion free-check-one-side \
-	relock-at-completion halo-tag-wraps publish-before-landing owner-wait-off-by-one pipeline-free-check-one-side \
+MURPHI_FAULTS := owner-no-wait owner-waits-for-halo filled-row-no-head halo-tag-ignored free-check-one-side \
+	floor-counts-lost live-drops-mid-row completion-kept-at-follow hold-keeps-stepping load-ignores-reset-view \
+	publish-before-landing owner-wait-off-by-one next-row-unblocked pipeline-halo-tag-ignored \
 	key-sequence-only key-without-source key-for-current-host clear-after-store reply-by-sequence \
-	network-reorders tool-repeats-request peer-hands-back
+	network-reorders tool-repeats-request peer-hands-back dropped-count
 
 .PHONY: model model-tools model-faults
 
@@ -92,11 +120,11 @@ model-tools:
 	@command -v $(MURPHI_CC) > /dev/null || { echo "$(MURPHI_CC) not found on PATH"; exit 1; }
 	@command -v timeout > /dev/null || { echo "timeout not found on PATH"; exit 1; }
 
-# full checks use every core; a run over MURPHI_TIME seconds fails
+# a run over MURPHI_TIME seconds fails
 $(MURPHI_BUILD)/%.pass: formal/murphi/%.m | model-tools
 	mkdir -p $(MURPHI_BUILD)
 	rm -f $@
-	rumur --colour off --deadlock-detection stuck $< --output $(MURPHI_BUILD)/$*.c
+	rumur --colour off --deadlock-detection stuck --threads $(MURPHI_THREADS) $< --output $(MURPHI_BUILD)/$*.c
 	$(MURPHI_CC) $(MURPHI_CFLAGS) $(MURPHI_BUILD)/$*.c -o $(MURPHI_BUILD)/$* -lpthread
 	@status=0; timeout $(MURPHI_TIME) $(MURPHI_BUILD)/$* > $(MURPHI_BUILD)/$*.log 2>&1 || status=$$?; \
 	if [ $$status -eq 124 ]; then echo "$*: timed out after $(MURPHI_TIME) s"; exit 1; fi; \
@@ -106,13 +134,17 @@ $(MURPHI_BUILD)/%.pass: formal/murphi/%.m | model-tools
 		{ echo "$*: no state count line"; exit 1; }
 	touch $@
 
-# planted faults run on one thread, so the first error found is always the same one
+# Planted faults run on one thread, so the first error found is always the same one. Their covers are
+# taken out, because rumur checks liveness only once every cover has been hit.
+MURPHI_NO_COVERS := -e '/^ *cover ".*;$$/d' -e '/^ *cover "/,/;$$/d'
+
 $(MURPHI_BUILD)/fault/%.pass: $(MURPHI_SOURCES) | model-tools
 	mkdir -p $(MURPHI_BUILD)/fault
 	rm -f $@
 	@test -n "$(murphi.$*.model)" || { echo "fault $* has no model"; exit 1; }
-	sed -e '$(murphi.$*.edit)' formal/murphi/$(murphi.$*.model).m > $(MURPHI_BUILD)/fault/$*.m
-	@! cmp -s formal/murphi/$(murphi.$*.model).m $(MURPHI_BUILD)/fault/$*.m || \
+	sed $(MURPHI_NO_COVERS) formal/murphi/$(murphi.$*.model).m > $(MURPHI_BUILD)/fault/$*.base.m
+	sed -e '$(murphi.$*.edit)' $(MURPHI_NO_COVERS) formal/murphi/$(murphi.$*.model).m > $(MURPHI_BUILD)/fault/$*.m
+	@! cmp -s $(MURPHI_BUILD)/fault/$*.base.m $(MURPHI_BUILD)/fault/$*.m || \
 		{ echo "fault $*: edit did not apply"; exit 1; }
 	rumur --colour off --deadlock-detection stuck --threads 1 $(MURPHI_BUILD)/fault/$*.m \
 		--output $(MURPHI_BUILD)/fault/$*.c
@@ -121,6 +153,6 @@ $(MURPHI_BUILD)/fault/%.pass: $(MURPHI_SOURCES) | model-tools
 	if [ $$status -eq 0 ]; then echo "fault $*: not reported"; exit 1; fi; \
 	if [ $$status -eq 124 ]; then echo "fault $*: timed out after $(MURPHI_TIME) s"; exit 1; fi
 	@grep -qF '$(murphi.$*.expect)' $(MURPHI_BUILD)/fault/$*.log || \
-		{ echo "fault $*: expected '$(murphi.$*.expect)'"; grep -m1 -A2 'error trace for the error' $(MURPHI_BUILD)/fault/$*.log; exit 1; }
-	@echo "fault $*: $(murphi.$*.expect)"
+		{ echo 'fault $*: expected $(murphi.$*.expect)'; grep -m1 -A2 'error trace for the error' $(MURPHI_BUILD)/fault/$*.log; exit 1; }
+	@echo 'fault $*: $(murphi.$*.expect)'
 	touch $@

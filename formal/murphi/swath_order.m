@@ -2,57 +2,63 @@
 
 const
   WRITERS: 2;
-  SEAMS: WRITERS - 1;
   SLOTS: 2;
-  ROWS: 4;
+  ROWS: 5;
+  -- 8-bit tags over 64 slots
+  TAGS: 4 * SLOTS;
+  -- the lower of the halo tag's two bits, see Protocol models
+  HALO_TAGS: 2;
 
 type
   writer_t: 0 .. WRITERS - 1;
-  seam_t: 0 .. SEAMS - 1;
   slot_t: 0 .. SLOTS - 1;
   row_t: 0 .. ROWS - 1;
   pointer_t: 0 .. ROWS;
   side_t: scalarset(2);
 
-  phase_t: enum { IDLE, NORMAL, FILL };
+  -- RECOVERING: link up, history not yet restarted
+  link_t: enum { UP, RECOVERING, EARLY, LATE };
+  seam_t: enum { PENDING, POLLED };
 
   writer_state: record
+    link: link_t;
     live: boolean;
+    along: boolean;
+    next: pointer_t;
     row: pointer_t;
-    phase: phase_t;
-    body_done: boolean;
-    seam_done: array [seam_t] of boolean;
+    filled: array [slot_t] of boolean;
+    seam: seam_t;
+  end;
+
+  halo_state: record
+    row: row_t;
+    empty: boolean;
+    pixels: row_t;
   end;
 
   slot_state: record
     body: array [writer_t] of row_t;
-    invalid: array [writer_t] of boolean;
-    zone: array [seam_t] of row_t;
+    zone: row_t;
   end;
 
-  tx_mode_t: enum { RUN, RESET, LOADING };
-
   tx_state: record
-    mode: tx_mode_t;
-    next: pointer_t;
+    free: pointer_t;
     completion: pointer_t;
   end;
 
-  free_mode_t: enum { COPY, FOLLOW, HOLD };
-
-  free_state: record
-    mode: free_mode_t;
-    copy: pointer_t;
-    hold: pointer_t;
+  proc_state: record
+    crossing: pointer_t;
+    effective: pointer_t;
   end;
 
 var
-  owner: array [seam_t] of writer_t;
+  owner: writer_t;
   writer: array [writer_t] of writer_state;
+  halo: array [slot_t] of halo_state;
   buffer: array [slot_t] of slot_state;
-  halo: array [seam_t] of array [slot_t] of row_t;
+  floor: pointer_t;
   tx: array [side_t] of tx_state;
-  free: array [side_t] of free_state;
+  proc: array [side_t] of proc_state;
   calm: boolean;
 
 -- pointers
@@ -69,46 +75,76 @@ begin
   return c;
 end;
 
--- proc_clk view of one side's free pointer
-function free_pointer(s: side_t): pointer_t;
+function lower_free(): pointer_t;
+var f: pointer_t;
 begin
-  if free[s].mode = FOLLOW then
-    return completion();
-  elsif free[s].mode = HOLD then
-    return free[s].hold;
-  endif;
-  return free[s].copy;
+  f := ROWS;
+  for s: side_t do
+    if proc[s].effective < f then
+      f := proc[s].effective;
+    endif;
+  endfor;
+  return f;
 end;
 
-function touches(s: seam_t; b: writer_t): boolean;
+function start_limit(): pointer_t;
 begin
-  return s = b | s + 1 = b;
+  if lower_free() + SLOTS < ROWS then
+    return lower_free() + SLOTS;
+  endif;
+  return ROWS;
 end;
 
-function neighbor(s: seam_t; b: writer_t): writer_t;
+function any_live(): boolean;
 begin
-  if b = s then
-    return s + 1;
-  endif;
-  return s;
+  return exists b: writer_t do writer[b].live endexists;
+end;
+
+-- a tag comparison is exact only while the rows lie less than half the tag range apart
+function before(a: pointer_t; b: pointer_t): boolean;
+begin
+  assert a < b + TAGS / 2 & b < a + TAGS / 2 "row tags compared out of range";
+  return a < b;
+end;
+
+function halo_tag(r: row_t): 0 .. HALO_TAGS - 1;
+begin
+  return (r / SLOTS) % HALO_TAGS;
+end;
+
+function neighbor(b: writer_t): writer_t;
+begin
+  return WRITERS - 1 - b;
 end;
 
 function swath_done(): boolean;
 begin
   return forall b: writer_t do writer[b].row = ROWS endforall
-       & forall s: side_t do tx[s].mode = RUN & tx[s].next = ROWS endforall;
+       & forall s: side_t do tx[s].free = ROWS endforall;
+end;
+
+-- the live floor keeps up with the published rows
+procedure update_floor();
+begin
+  if !any_live() then
+    floor := completion();
+  else
+    for i: pointer_t do
+      if floor < ROWS & forall b: writer_t do !writer[b].live | writer[b].row > floor endforall then
+        floor := floor + 1;
+      endif;
+    endfor;
+  endif;
+end;
+
+procedure update_live(b: writer_t);
+begin
+  writer[b].live := writer[b].link = UP | writer[b].link = RECOVERING
+                  | (writer[b].along & !writer[b].filled[writer[b].next % SLOTS]);
+  update_floor();
 end;
 
 -- checks on every buffer write
-
-procedure check_reuse(r: row_t);
-begin
-  for s: side_t do
-    if tx[s].mode = RUN then
-      assert tx[s].next + SLOTS > r "slot written while its old row may still be read";
-    endif;
-  endfor;
-end;
 
 procedure store(var column: row_t; r: row_t);
 begin
@@ -117,7 +153,9 @@ begin
   else
     assert column + SLOTS = r "column written twice or out of order";
   endif;
-  check_reuse(r);
+  for s: side_t do
+    assert tx[s].free + SLOTS > r "slot written while its old row may still be read";
+  endfor;
   column := r;
 end;
 
@@ -128,37 +166,30 @@ begin
   for b: writer_t do
     assert !isundefined(buffer[k].body[b]) & buffer[k].body[b] = r "row sent with a stale segment";
   endfor;
-  for s: seam_t do
-    assert !isundefined(buffer[k].zone[s]) & buffer[k].zone[s] = r "row sent with a stale seam zone";
-  endfor;
+  assert !isundefined(buffer[k].zone) & buffer[k].zone = r "row sent with a stale seam zone";
 end;
 
--- every seam owner pattern of the chain
-ruleset pattern: 0 .. (1 << SEAMS) - 1 do
+ruleset pattern: writer_t do
   startstate "swath start"
-  var bits: 0 .. (1 << SEAMS) - 1;
   begin
-    bits := pattern;
-    for s: seam_t do
-      owner[s] := s + bits % 2;
-      bits := bits / 2;
-    endfor;
+    owner := pattern;
     for b: writer_t do
+      writer[b].link := UP;
       writer[b].live := true;
+      writer[b].along := false;
+      writer[b].next := 0;
       writer[b].row := 0;
-      writer[b].phase := IDLE;
-      undefine writer[b].body_done;
-      undefine writer[b].seam_done;
+      undefine writer[b].filled;
+      writer[b].seam := PENDING;
     endfor;
-    undefine buffer;
     undefine halo;
+    undefine buffer;
+    floor := 0;
     for s: side_t do
-      tx[s].mode := RUN;
-      tx[s].next := 0;
+      tx[s].free := 0;
       tx[s].completion := 0;
-      free[s].mode := COPY;
-      free[s].copy := 0;
-      undefine free[s].hold;
+      proc[s].crossing := 0;
+      proc[s].effective := 0;
     endfor;
     calm := false;
   end;
@@ -166,192 +197,185 @@ endruleset;
 
 -- resamplers
 
--- a row is published once its last write has landed
-procedure finish(b: writer_t);
-begin
-  if writer[b].body_done & forall s: seam_t do writer[b].seam_done[s] endforall then
-    writer[b].row := writer[b].row + 1;
-    writer[b].phase := IDLE;
-    undefine writer[b].body_done;
-    undefine writer[b].seam_done;
-  endif;
-end;
-
 ruleset b: writer_t do
 
+  -- the sequencer decides the row and the along pass starts it, with the non-owner's head word
   rule "start row"
-    writer[b].phase = IDLE & writer[b].row < ROWS
-    & forall s: side_t do writer[b].row < free_pointer(s) + SLOTS endforall
-  ==>
-  begin
-    if writer[b].live then
-      writer[b].phase := NORMAL;
-    else
-      writer[b].phase := FILL;
-    endif;
-    cover "fill row started" writer[b].phase = FILL;
-    cover "row started beyond a side in reset"
-      exists s: side_t do free[s].mode = FOLLOW & writer[b].row >= tx[s].next + SLOTS endexists;
-
-    writer[b].body_done := false;
-    for s: seam_t do
-      writer[b].seam_done[s] := owner[s] != b;
-    endfor;
-  end;
-
-  -- halo entries, then the own columns
-  rule "write row"
-    writer[b].phase != IDLE & !writer[b].body_done
+    !writer[b].along & writer[b].next < ROWS & writer[b].next <= writer[b].row + 1
+    & before(writer[b].next, start_limit())
+    & (writer[b].link != LATE
+       | (any_live() & before(writer[b].next, floor))
+       | !calm | !any_live())
   ==>
   var r: row_t;
       k: slot_t;
+      fill: boolean;
       o: writer_t;
+  begin
+    r := writer[b].next;
+    k := r % SLOTS;
+    fill := writer[b].link != UP;
+    cover "row filled behind the live floor"
+      fill & writer[b].link = LATE & any_live() & r < floor;
+
+    writer[b].filled[k] := fill;
+    writer[b].along := true;
+
+    if owner != b then
+      o := owner;
+      assert (isundefined(halo[k].row) & r < SLOTS) | (!isundefined(halo[k].row) & halo[k].row + SLOTS = r)
+             "halo written out of order";
+      assert writer[o].row + SLOTS > r
+             "halo overwritten before its owner used it";
+      halo[k].row := r;
+      halo[k].empty := fill;
+      if !fill then
+        undefine halo[k].pixels;
+      endif;
+    endif;
+    update_live(b);
+  end;
+
+  -- last halo pixel written, then next_row moves past the row
+  rule "finish along pass"
+    writer[b].along
+  ==>
+  var r: row_t;
+      k: slot_t;
+  begin
+    r := writer[b].next;
+    k := r % SLOTS;
+    if owner != b & !writer[b].filled[k] then
+      halo[k].pixels := r;
+    endif;
+    writer[b].next := r + 1;
+    writer[b].along := false;
+    update_live(b);
+  end;
+
+  -- owner: the weight engine starts once the head word is tagged r, or at once for a neighbour not live
+  rule "owner polls the halo"
+    owner = b & writer[b].seam = PENDING & writer[b].row < ROWS
+    & (writer[b].next > writer[b].row | writer[b].along)
+  ==>
+  var r: row_t;
+      k: slot_t;
+      n: writer_t;
+      tagged: boolean;
   begin
     r := writer[b].row;
     k := r % SLOTS;
-
-    for s: seam_t do
-      if touches(s, b) & owner[s] != b & writer[b].phase = NORMAL then
-        -- the owner must be past row r - SLOTS, whose halo this entry holds
-        o := owner[s];
-        assert writer[o].row + SLOTS > r
-             | (writer[o].row + SLOTS = r & writer[o].phase != IDLE & writer[o].seam_done[s])
-             "halo overwritten before its owner used it";
-        assert isundefined(halo[s][k]) | halo[s][k] < r "halo written out of order";
-        halo[s][k] := r;
-      endif;
-    endfor;
-
-    store(buffer[k].body[b], r);
-    if exists s: seam_t do owner[s] != b & touches(s, b) endexists then
-      buffer[k].invalid[b] := writer[b].phase = FILL;
+    n := neighbor(b);
+    tagged := !isundefined(halo[k].row) & halo_tag(halo[k].row) = halo_tag(r);
+    assert !tagged | halo[k].row = r "seam zones from the halo of another row";
+    if tagged | !writer[n].live then
+      writer[b].seam := POLLED;
+    else
+      cover "engine waits for the neighbour's head word" true;
     endif;
-    writer[b].body_done := true;
-    finish(b);
   end;
 
-  ruleset s: seam_t do
-    rule "write seam zones"
-      owner[s] = b & writer[b].phase != IDLE & writer[b].body_done & !writer[b].seam_done[s]
-      & !(writer[neighbor(s, b)].live & writer[neighbor(s, b)].row <= writer[b].row)
-    ==>
-    var r: row_t;
-        k: slot_t;
-        n: writer_t;
-        found: boolean;
-    begin
-      r := writer[b].row;
-      k := r % SLOTS;
-      n := neighbor(s, b);
-      found := !isundefined(halo[s][k]) & halo[s][k] = r;
-      assert !found | halo[s][k] = r "seam zones from the halo of another row";
-      cover "seam zones from the halo" found;
-      cover "seam zones from fill taps" !found;
-
-      -- fill taps only for a neighbor that is lost or filled this row
-      if !found then
-        assert !writer[n].live
-             | (!isundefined(buffer[k].body[n]) & buffer[k].body[n] = r & buffer[k].invalid[n])
-             "seam degraded while its neighbor was live";
+  -- owner rule, the head word again and the pixel words, then the across pass and the publication
+  rule "write and publish row"
+    writer[b].row < writer[b].next
+    & (owner != b
+       | (writer[b].seam = POLLED & !(writer[neighbor(b)].live & !before(writer[b].row, writer[neighbor(b)].next))))
+  ==>
+  var r: row_t;
+      k: slot_t;
+      n: writer_t;
+      tagged: boolean;
+      found: boolean;
+  begin
+    r := writer[b].row;
+    k := r % SLOTS;
+    n := neighbor(b);
+    if owner = b then
+      tagged := !isundefined(halo[k].row) & halo_tag(halo[k].row) = halo_tag(r);
+      assert !tagged | halo[k].row = r "seam zones from the halo of another row";
+      found := tagged & !halo[k].empty;
+      if found then
+        assert !isundefined(halo[k].pixels) & halo[k].pixels = r "seam zones from a partly written halo";
+      else
+        -- fill taps only for a neighbour that is lost or filled this row
+        assert !writer[n].live | (tagged & halo[k].empty) "seam degraded while its neighbor was live";
+        cover "seam zones from a no-data entry" tagged;
+        cover "seam zones while the neighbour is lost" !writer[n].live;
       endif;
+      store(buffer[k].zone, r);
+    endif;
+    store(buffer[k].body[b], r);
 
-      store(buffer[k].zone[s], r);
-      writer[b].seam_done[s] := true;
-      finish(b);
-    end;
-  endruleset;
+    writer[b].row := r + 1;
+    writer[b].seam := PENDING;
+    undefine writer[b].filled[k];
+    update_floor();
+  end;
 
   rule "link lost"
-    !calm & writer[b].live & writer[b].row < ROWS
+    !calm & (writer[b].link = UP | writer[b].link = RECOVERING) & writer[b].next < ROWS
   ==>
   begin
-    writer[b].live := false;
+    writer[b].link := EARLY;
+    update_live(b);
   end;
 
   rule "link relocked"
-    !calm & !writer[b].live
+    !calm & (writer[b].link = EARLY | writer[b].link = LATE)
   ==>
   begin
-    writer[b].live := true;
+    writer[b].link := RECOVERING;
+    update_live(b);
+  end;
+
+  rule "hundred line times of loss"
+    writer[b].link = EARLY
+  ==>
+  begin
+    writer[b].link := LATE;
+  end;
+
+  rule "history restarts"
+    writer[b].link = RECOVERING
+  ==>
+  begin
+    writer[b].link := UP;
   end;
 
 endruleset;
 
--- transmit sides
+
+-- transmit sides, reset in the exchange model
 
 ruleset s: side_t do
 
   rule "completion crosses to tx"
-    tx[s].mode = RUN & tx[s].completion != completion()
+    tx[s].completion != proc[s].crossing
   ==>
   begin
-    tx[s].completion := completion();
+    tx[s].completion := proc[s].crossing;
   end;
 
-  -- the free pointer jumps at a reload, so HOLD ends only on a crossed value equal to the held one
-  rule "free pointer crosses to proc"
-    tx[s].mode = RUN
-    & ((free[s].mode = HOLD & tx[s].next = free[s].hold) | (free[s].mode = COPY & free[s].copy != tx[s].next))
-  ==>
-  begin
-    free[s].mode := COPY;
-    free[s].copy := tx[s].next;
-    undefine free[s].hold;
-  end;
-
-  -- a row takes far longer than the free pointer crossing, so the first row after a reload
-  -- ends after proc_clk has left HOLD
   rule "send row"
-    tx[s].mode = RUN & free[s].mode != HOLD & tx[s].next < tx[s].completion
+    tx[s].free < tx[s].completion
   ==>
   begin
-    check_row(tx[s].next);
-    tx[s].next := tx[s].next + 1;
+    check_row(tx[s].free);
+    tx[s].free := tx[s].free + 1;
   end;
 
-  rule "tx reset asserted"
-    !calm & tx[s].mode != RESET & tx[s].next < ROWS
+  rule "free pointer crosses to proc"
+    proc[s].effective != tx[s].free
   ==>
   begin
-    -- next keeps its last value through the reset, for the order check only
-    tx[s].mode := RESET;
-    undefine tx[s].completion;
+    proc[s].effective := tx[s].free;
   end;
 
-  rule "proc sees tx reset"
-    tx[s].mode = RESET & free[s].mode != FOLLOW
+  rule "crossing steps"
+    proc[s].crossing < completion()
   ==>
   begin
-    free[s].mode := FOLLOW;
-    undefine free[s].copy;
-    undefine free[s].hold;
-  end;
-
-  -- the reset is held until proc_clk has seen it
-  rule "tx reset released"
-    tx[s].mode = RESET & free[s].mode = FOLLOW
-  ==>
-  begin
-    tx[s].mode := LOADING;
-  end;
-
-  rule "proc sees reset end"
-    tx[s].mode = LOADING & free[s].mode = FOLLOW
-  ==>
-  begin
-    free[s].mode := HOLD;
-    free[s].hold := completion();
-  end;
-
-  rule "tx loads pointers"
-    tx[s].mode = LOADING & free[s].mode = HOLD
-  ==>
-  begin
-    assert free[s].hold >= tx[s].next "reset end moved the side back";
-    cover "rows dropped in a tx reset" free[s].hold > tx[s].next;
-    tx[s].next := free[s].hold;
-    tx[s].completion := free[s].hold;
-    tx[s].mode := RUN;
+    proc[s].crossing := proc[s].crossing + 1;
   end;
 
 endruleset;
@@ -371,20 +395,25 @@ rule "swath ended"
 begin
 end;
 
-cover "owner waits for its neighbor"
-  exists s: seam_t do
-    writer[owner[s]].phase != IDLE & writer[owner[s]].body_done & !writer[owner[s]].seam_done[s]
-    & writer[neighbor(s, owner[s])].live & writer[neighbor(s, owner[s])].row <= writer[owner[s]].row
+cover "owner waits for its neighbour"
+  writer[owner].seam = POLLED & writer[neighbor(owner)].live & writer[neighbor(owner)].next <= writer[owner].row;
+
+cover "writer held by the start limit"
+  exists b: writer_t do
+    !writer[b].along & writer[b].next < ROWS & writer[b].next >= start_limit()
   endexists;
 
-cover "writer held by the free pointer"
-  exists b: writer_t do
-    writer[b].phase = IDLE & writer[b].row < ROWS
-    & exists s: side_t do writer[b].row >= free_pointer(s) + SLOTS endexists
+cover "halo slot holds the previous generation"
+  exists k: slot_t do
+    !isundefined(halo[k].row) & writer[owner].row < ROWS & writer[owner].row % SLOTS = k
+    & halo[k].row + SLOTS = writer[owner].row
   endexists;
 
 invariant "free pointer behind completion"
-  forall s: side_t do free_pointer(s) <= completion() endforall;
+  forall s: side_t do
+    proc[s].effective <= tx[s].free & tx[s].free <= tx[s].completion
+    & tx[s].completion <= proc[s].crossing & proc[s].crossing <= completion()
+  endforall;
 
 liveness "swath completes once disturbances end"
   !calm | swath_done();

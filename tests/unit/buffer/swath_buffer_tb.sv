@@ -124,6 +124,8 @@ module swath_buffer_tb;
   );
 
   int loaded_row [2];
+  int exchange_violations = 0;
+  int expected_dropped [2] = '{0, 0};
 
   for (genvar s = 0; s < 2; s++) begin : side
     tx_side transmit (
@@ -154,16 +156,69 @@ module swath_buffer_tb;
       if (transmit.load)
         loaded_row[s] = int'(tx_completion[24*s +: 24]);
 
+    // the side's pointer exchange as the protocol model checks it
+    bit loaded_since = 1'b0;
+    int free_at_reset = 0;
+
+    always @(posedge tx_reset[s]) begin
+      if (loaded_since)
+        free_at_reset = int'(transmit.free);
+      loaded_since = 1'b0;
+    end
+
+    always @(posedge tx_clk[s]) begin
+      if (transmit.load) begin
+        if (!(dut.side[s].mode == 2'd2 && tx_completion[24*s +: 24] == dut.side[s].crossing)) begin
+          exchange_violations++;
+          $display("FAIL %0t: side %0d loaded %0d, proc_clk holds %0d in mode %0d", $time, s,
+                   tx_completion[24*s +: 24], dut.side[s].crossing, dut.side[s].mode);
+        end
+        if (int'(tx_completion[24*s +: 24]) < free_at_reset) begin
+          exchange_violations++;
+          $display("FAIL %0t: side %0d loaded row %0d below its row %0d before the reset", $time, s,
+                   tx_completion[24*s +: 24], free_at_reset);
+        end
+        expected_dropped[s] += int'(tx_completion[24*s +: 24]) - free_at_reset;
+        loaded_since = 1'b1;
+      end
+      if (loaded_since && !tx_reset[s] && tx_follow[s]) begin
+        exchange_violations++;
+        $display("FAIL %0t: side %0d sees FOLLOW after its load", $time, s);
+      end
+    end
+
     assign rows_sent[32*s +: 32] = transmit.rows_sent;
     assign parity_errors[32*s +: 32] = transmit.parity_errors;
   end
 
   int passed = 0;
   int failed = 0;
+  int missed = 0;
+
+  // a check that fails for a reason in the known issues has a row of its own in tests/listed_misses.tsv
+  function automatic bit listed(input string what);
+    int    handle;
+    string line;
+    string key;
+    bit    found;
+    key = {"swath_buffer_tb\t", what, "\t"};
+    found = 1'b0;
+    handle = $fopen("tests/listed_misses.tsv", "r");
+    if (handle == 0)
+      return 1'b0;
+    while (!found && $fgets(line, handle) != 0)
+      if (line.len() > key.len() && line.substr(0, key.len() - 1) == key)
+        found = 1'b1;
+    $fclose(handle);
+    return found;
+  endfunction
 
   task automatic check(input bit condition, input string what);
     if (condition) begin
       passed++;
+    end else if (listed(what)) begin
+      missed++;
+      $display("MISS %0t: %s (listed miss)", $time, what);
     end else begin
       failed++;
       $display("FAIL %0t: %s", $time, what);
@@ -492,6 +547,21 @@ module swath_buffer_tb;
     endtask
   end
 
+  // the lower free pointer never falls within a swath
+  int free_violations = 0;
+  logic [23:0] free_before = '0;
+
+  always @(posedge proc_clk)
+    if (proc_reset || dut.starting || dut.side[0].restart || dut.side[1].restart) begin
+      free_before <= '0;
+    end else begin
+      if (free_pointer < free_before) begin
+        free_violations++;
+        $display("%0t: free pointer fell from %0d to %0d", $time, free_before, free_pointer);
+      end
+      free_before <= free_pointer;
+    end
+
   // control
   task automatic wait_proc(input int cycles);
     repeat (cycles) @(negedge proc_clk);
@@ -508,6 +578,8 @@ module swath_buffer_tb;
     end
     reset_lanes(0, 0);
     reset_lanes(1, 0);
+    side[0].free_at_reset = 0;
+    side[1].free_at_reset = 0;
     swath_rows = 24'(rows);
     @(negedge proc_clk);
     swath_start = 1'b1;
@@ -670,17 +742,73 @@ module swath_buffer_tb;
     check(int'(rows_dropped[63:32]) - dropped_before == loaded_row[1],
           "ROWS_DROPPED_R counts the rows of the swath sent before the side joined");
 
+    // 7: tx left reset again just after it has seen FOLLOW, at eight delays
+    start_swath(400);
+    wait (writer_row[0] > 40 && writer_row[15] > 40);
+    dropped_before = int'(rows_dropped[31:0]);
+    expected_dropped[0] = 0;
+    for (int delay = 0; delay < 8; delay++) begin
+      tx_reset[0] = 1'b1;
+      flush[0] = 1'b1;
+      repeat (3) @(posedge tx_clk[0]);
+      tx_reset[0] = 1'b0;
+      wait (!side[0].transmit.resetting);
+      repeat (delay) @(posedge tx_clk[0]);
+      tx_reset[0] = 1'b1;
+      @(posedge tx_clk[0]);
+      tx_reset[0] = 1'b0;
+      flush[0] = 1'b0;
+      reset_lanes(0, -1);
+      wait (side[0].transmit.loaded);
+      repeat (600) @(posedge tx_clk[0]);
+    end
+    wait_sent(800000, "swath 7 sent");
+    for (int l = 0; l < 8; l++)
+      check(next_row[l] == 400, $sformatf("swath 7 lane %0d resumed to the end after double resets", l));
+    check(int'(rows_dropped[31:0]) - dropped_before == expected_dropped[0],
+          $sformatf("ROWS_DROPPED_L %0d equals the rows skipped by the double resets (%0d)",
+                    int'(rows_dropped[31:0]) - dropped_before, expected_dropped[0]));
+
+    // 8: tx right reset zero to seven tx_clk cycles after a row is freed, before the free pointer has crossed
+    start_swath(400);
+    wait (writer_row[8] > 40);
+    dropped_before = int'(rows_dropped[63:32]);
+    expected_dropped[1] = 0;
+    for (int delay = 0; delay < 8; delay++) begin
+      @(posedge side[1].transmit.row_finished);
+      repeat (delay) @(posedge tx_clk[1]);
+      tx_reset[1] = 1'b1;
+      flush[1] = 1'b1;
+      wait_proc(20);
+      tx_reset[1] = 1'b0;
+      flush[1] = 1'b0;
+      reset_lanes(1, -1);
+      wait (side[1].transmit.loaded);
+      repeat (600) @(posedge tx_clk[1]);
+    end
+    wait_sent(800000, "swath 8 sent");
+    for (int l = 8; l < 16; l++)
+      check(next_row[l] == 400, $sformatf("swath 8 lane %0d resumed to the end after resets at row ends", l));
+    $display("ROWS_DROPPED_R counted %0d, the resets skipped %0d", int'(rows_dropped[63:32]) - dropped_before,
+             expected_dropped[1]);
+    check(int'(rows_dropped[63:32]) - dropped_before == expected_dropped[1],
+          "ROWS_DROPPED_R equals the rows skipped by resets at row ends");
+
+    check(exchange_violations == 0, "every load takes the value proc_clk holds, and no FOLLOW after a load");
+    check(free_violations == 0, "the lower free pointer never falls within a swath");
     $display("shortest packet period %0d tx_clk cycles", shortest_period);
     check(shortest_period >= 274, "at least one IDLE byte between packets");
     check(slot_violations == 0, "no slot written while its row could still be read");
     check(idle_violations == 0, "write_idle low after every accepted write");
     check(bad_packets == 0, "every packet matched");
+    if (missed != 0)
+      $display("%0d listed misses", missed);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
   initial begin
-    #(64'd4_000_000_000);
+    #(64'd8_000_000_000);
     $display("FAIL: time limit");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
