@@ -201,8 +201,8 @@ worked were computed by hand or with a small event model, not by a run of the de
 Findings of the full-size runs and later cases
 ----------------------------------------------
 
-These faults were found by reading the placed netlist, by the top-level cases and by a proof, after the area
-redesign had been built.
+These faults were found by reading the placed netlist, by the top-level cases, by a proof and by the protocol
+models, after the area redesign had been built.
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +268,8 @@ redesign had been built.
      - The register bank's read of the DELAY page spanned the die on four seeds of six of netlist X, because each DELAY register sat between the bank and the pins that its tap copy fed. A box holding the bank in the top band moved the path but left router2 diverging on most seeds.
      - The taps are written beside the DELAY registers from the same write, and synthesis keeps the two apart, so a DELAY register feeds only the read choice. The box was removed.
      - register bank unit test (each tap follows its write), full-size record of the fourth round (netlist Y)
+   * - M10
+     - minor
+     - Found by model checking. A transmit side is reset within a few cycles after it frees a row, before its free pointer has crossed. proc_clk starts FOLLOW from its old freed rows and counts every step of the crossing as a dropped row, so ROWS_DROPPED counts the row that was sent (8 counted for 4 skipped over eight such resets), and the lower free pointer falls by one row for a cycle.
+     - Not fixed. The count should start at the side's free pointer as the reset found it.
+     - swath buffer testbench case 8 (two listed misses), finding dropped-count of ``make model``

@@ -1,42 +1,57 @@
 Protocol models
 ===============
 
-Two protocols of the line assembler are checked by explicit-state model checking: the ordering of rows in the swath buffer, once at row level and once cycle by cycle through the write ports, and the replay rule of the host port. The models are written in Murphi and checked with rumur. Each uses the smallest configuration at which requests collide, and data is represented by row tags, so a model checks which row every column holds and never a pixel value.
+Two protocols of the line assembler are checked by explicit-state model checking: the ordering of rows in the swath buffer and the replay rule of the host port. The swath buffer is checked by three models: one of its row messages, one of the pointer exchange with the transmit sides, and one of the proc_clk write path cycle by cycle. The models are written in Murphi and checked with rumur. Each uses the smallest configuration at which requests collide, and data is represented by row tags, so a model checks which row every column and every halo word holds and never a pixel value.
 
-A clock crossing is modelled as a copy that is updated, at any time, to the current value of its source. The destination therefore sees every older value for as long as it likes, which covers every delay of a Gray-coded pointer or a synchronized level. Disturbances (link loss and relock, transmit resets, packet loss and duplication, tool restarts) can happen until a rule ends them for good. After that rule the models require the swath or the exchange to finish. A rumur ``liveness`` property requires that a state satisfying it can be reached from every reachable state. Each model also lists ``cover`` properties for the scenarios it exists to reach, and an unreached cover is reported as an error, so a model that never reaches the interesting states fails.
+A clock crossing is modelled as a copy that is updated, at any time, to the current value of its source. The destination therefore sees every older value for as long as it likes, which covers every delay of a Gray-coded pointer or a synchronized level. Signals that cross in one synchronizer are copied together. Disturbances (link loss and relock, transmit resets, packet loss and duplication, tool restarts) can happen until a rule ends them for good. After that rule the models require the swath or the exchange to finish. A rumur ``liveness`` property requires that a state satisfying it can be reached from every reachable state. Each model also lists ``cover`` properties for the scenarios it exists to reach, and an unreached cover is reported as an error, so a model that never reaches the interesting states fails.
 
-Swath buffer ordering
----------------------
+Every row pointer of the design is an 8-bit tag compared by its signed difference, which is exact while the rows lie less than 128 apart, over 64 slots. The models keep the same ratio at their size: tags of 8 over 2 slots, so a comparison is exact while the rows lie less than 4 apart. The row model keeps full row numbers, makes every comparison through a function that fails when the two rows lie 4 or more apart ("row tags compared out of range"), and so checks the window argument of *Resources and area*, Row tags.
 
-``formal/murphi/swath_order.m`` models the row protocol of *Units and internal interfaces* (published, completion and free pointers) with link loss, fill mode, seam ownership and transmit resets.
+Swath buffer rows
+-----------------
+
+``formal/murphi/swath_order.m`` models the row messages of *Units and internal interfaces* and *Correction and resampler*: the published pointers P, next_row and live of each resampler, the halo head words and pixel words, the completion pointer C, the live floor L, the start limit, the fill pacing of a lost link and the seam owner rule.
 
 .. list-table:: State of the row model
    :header-rows: 1
 
    * - actor
      - state
-   * - resampler (2, one seam)
-     - link live, published pointer P, phase (idle, normal row, fill row), body written, seam zones written
-   * - swath buffer (N = 2 slots)
-     - per slot, the row tag of each segment's own columns and of each seam's zone columns, and the SEGMENT_INVALID flag of the non-owner
-   * - seam store (N entries)
-     - row tag of each entry
+   * - resampler (2, one seam, either owner)
+     - link (up, up without a history, lost for less than 100 line times, lost for longer), live, a row in the along pass, next_row, P, the fill mode of each row in flight, the owner's seam step (waiting for the head word, engine done)
+   * - seam store (2 slots)
+     - row of the head word, its no-data mark, the row of the pixel words (unknown while the along pass writes them)
+   * - swath buffer (2 slots)
+     - the row of each segment's own columns and of the seam zone columns
+   * - live floor
+     - L
    * - transmit side (2)
-     - mode (run, reset, loading), free pointer F, its crossed copy of C
+     - free pointer F and its copy in proc_clk, the copy of C in tx_clk and the crossing of C in proc_clk
+
+A resampler starts row r (the sequencer decides it and the along pass takes it) when r lies behind the start limit min(F + 2, ROWS), F being the lower of the two sides' free pointers as proc_clk sees them, and when the seam unit has passed its previous row on. A row is computed when the link is up with a history and filled otherwise. A filled row is due when its own position has passed it, which the model leaves free, or, after 100 line times of loss, when it lies behind L. The non-owner writes its head word with the row and the no-data mark as the row starts, and its pixel words as the along pass ends, when next_row passes the row. A resampler is live while its link is up or a computed row is in its along pass. L follows the published rows of the live resamplers and is loaded from C while none is live.
+
+The owner of the seam first waits until the head word of row r carries the tag of r, or the neighbour is not live (the weight engine's wait). The tag is (r / 2) mod 2, the lower of the design's two tag bits at the model's scale: an entry that matches both bits matches the lower one, so every entry that the design takes for row r the model also takes, and the model checks each against the full row. The owner then waits while the neighbour is live and its next_row has not passed r (the owner rule), reads the head word and the pixel words again, writes its own columns and both zones and publishes the row in one step. A non-owner writes its columns and publishes in one step. A link can be lost or relocked at any time before the disturbances end.
+
+Transmit sides send row F when F lies below their copy of C, and their resets are left to the exchange model. C crosses to a side through the crossing in proc_clk, which steps by one towards C.
+
+Pointer exchange
+----------------
+
+``formal/murphi/swath_exchange.m`` models the exchange of *Units and internal interfaces*, Pointers, between proc_clk and two transmit sides, both of which can be reset. The resamplers are one writer that writes and publishes whole rows in order, so C is its published count, and starts row r only when r lies below a copy of the lower free pointer plus 2.
+
+.. list-table:: State of the exchange model
+   :header-rows: 1
+
+   * - actor
+     - state
+   * - transmit side (2)
+     - resetting and waiting for FOLLOW, waiting for HOLD, running; loaded; free pointer; the copy of C (none while its crossing restarts); the copy of FOLLOW and HOLD
    * - proc_clk view of a side
-     - mode (copy, follow, hold), crossed F or held C
+     - mode (COPY, FOLLOW, HOLD), the crossing of C, the freed rows, the copy of the side's resetting and loaded, and whether the free pointer has crossed since the load
+   * - buffer
+     - the row in each slot
 
-A resampler starts row r when r is below both sides' free pointers, as proc_clk sees them, plus N. The mode of the row is fixed when it starts, normal when the link is live and fill when it is lost. A lost resampler may start its next row at any time, which stands for the earlier of its own position passing the row and every live resampler publishing it. In one step it then writes its halo entry (normal rows of a non-owner only), its own columns and its SEGMENT_INVALID flag. The owner writes the seam zones in a later step, which is enabled unless the neighbour is live and its published pointer is at or below r. It uses the halo entry when the entry is tagged r and fill taps otherwise, and writes both zones. A resampler publishes the row in the step of its last write. A link can be lost or relocked at any time.
-
-A transmit side sends row F when F is below its copy of C. Its reset follows the handshake below, which the model requires (see the counterexamples).
-
-#. The side enters reset at any time. When proc_clk sees the reset it uses C as the side's free pointer (follow), so the side's rows are freed as they complete.
-#. The reset is held until proc_clk has seen it.
-#. When proc_clk sees the reset end, it holds the current C and uses the held value as the side's free pointer (hold).
-#. The side, once it sees proc_clk in hold, loads its free pointer and its copy of C with the held value.
-#. proc_clk returns to the crossed free pointer when the crossed value equals the held value.
-
-The side's first row after the load takes 2.2 us, far longer than the free pointer's crossing, so the model lets a side send only while proc_clk is out of hold.
+A reset clears the side's copies of C, FOLLOW and HOLD and sets resetting. The side leaves resetting when it sees FOLLOW and loads its free pointer from its copy of C when it sees HOLD without FOLLOW, not yet loaded, with a valid copy. proc_clk enters FOLLOW when it sees the side resetting, taking its freed rows as the crossing (from COPY the crossing jumps to the freed rows), steps the crossing towards C in COPY and FOLLOW, enters HOLD when it sees the side out of reset, and returns to COPY when it sees the side loaded and the crossed free pointer equal to the crossing.
 
 .. list-table:: Properties of the swath buffer models
    :header-rows: 1
@@ -44,20 +59,47 @@ The side's first row after the load takes 2.2 us, far longer than the free point
    * - property
      - checked as
    * - ownership
-     - A write of row r finds every running side past row r - N ("slot written while its old row may still be read"). Every column takes rows r, r + N, r + 2N in turn, each once ("column written twice or out of order", "slot skipped a row"). A halo entry is overwritten only after its owner is past the row it holds ("halo overwritten before its owner used it", "halo written out of order").
+     - A write of row r finds every running side past row r - 2 ("slot written while its old row may still be read"). Every column takes rows r, r + 2, r + 4 in turn, each once ("column written twice or out of order", "slot skipped a row"). A head word is written only after its owner has published the row that the slot held ("halo overwritten before its owner used it", "halo written out of order").
    * - data
-     - A side sending row r finds the tag r in every column of the slot ("row sent with a stale segment", "row sent with a stale seam zone", "row sent with a stale column" in the pipeline model). Both sides check every column. Seam zones come from the halo entry of row r ("seam zones from the halo of another row"), and fill taps are used only when the neighbour is lost or wrote row r in fill mode ("seam degraded while its neighbor was live").
+     - A side sending row r finds r in every column of the slot ("row sent with a stale segment", "row sent with a stale seam zone", in the pipeline model "row sent with a stale column" and "row sent with stale flags"). An entry that the owner takes for row r holds row r ("seam zones from the halo of another row") and its pixel words are complete ("seam zones from a partly written halo"). Fill taps are used only when the neighbour is not live or wrote row r with the no-data mark ("seam degraded while its neighbor was live"). A write carries the slot of its own row ("write carries the slot of another row").
    * - order
-     - A side's free pointer only counts up, and the load at the end of a reset never moves it back ("reset end moved the side back"). The free pointer seen in proc_clk never passes C (invariant "free pointer behind completion").
+     - A side loads exactly the value that proc_clk holds in HOLD ("side loaded a value proc_clk does not hold") and never below its free pointer before the reset ("reset end moved the side back"). A running side never sees FOLLOW ("follow seen by a running side"). The freed rows and the start limit never move back ("free pointer moved back", "start limit moved back"), tag comparisons stay within their window, and the freed rows never pass C (invariants).
    * - deadlock
      - No state short of the end of the swath lacks an enabled rule (rumur ``--deadlock-detection stuck``), and once disturbances end the swath completes (liveness).
 
-Swath buffer write pipeline
----------------------------
+Swath buffer write path
+-----------------------
 
-``formal/murphi/swath_pipeline.m`` models the proc_clk write path one cycle per rule, with three resamplers, two seams and all four ownership patterns. Each segment's write port is shared by its own resampler and the owners of its two seams. Each port has a round-robin arbiter that grants one queued write per cycle, starting after the writer it granted last, and each writer has a queue of one write at each port. A segment has one column of its own and one zone column at each seam, seven columns in all.
+``formal/murphi/swath_pipeline.m`` models the proc_clk write path one cycle per rule, with three resamplers, two seams and all four ownership patterns, so the middle segment takes writes from its own resampler and from the owners of both its seams. Every decision in a cycle uses the values at the start of the cycle, as registers do.
 
-In every cycle each port grants one write, which lands in the buffer, and each resampler whose lines are ready (chosen freely for every cycle) takes one step of its program. The program is the row start with the free-pointer check, the halo entry (non-owner), the own column, then for each seam it owns the own zone and the neighbour's zone, and a drain step. The first zone write of a seam waits while the neighbour's published pointer is at or below r, and reads the halo entry. A write waits while its queue is full. The drain step publishes the row once every queue of the resampler is empty. Every decision in a cycle uses the values at the start of the cycle, so a queue slot freed by a grant is reused a cycle later and a publication is seen a cycle after the last write lands. The plan states no bypass, and the model has none. The transmit sides read a row one column per step in their own clocks, and the pointer copies move as in the row model. The properties are those of the table above, without link loss and resets.
+.. list-table:: Tables of the pipeline model
+   :header-rows: 1
+
+   * - table
+     - model
+     - design
+   * - own queue of a segment
+     - 2 writes
+     - 4 writes
+   * - seam register of a segment, per neighbour
+     - 1 write
+     - 1 write
+   * - write stage of a segment
+     - 1 write, round robin over own, left and right from the port granted last
+     - the same
+   * - write queue of a resampler, in column order, one port at a time
+     - 2 writes
+     - 16 writes in flight or queued
+   * - columns of a segment
+     - 2 own, 1 zone of each owned seam, 2 zone columns in the neighbour's segment
+     - 122 to 128 own, 3 and 3
+   * - halo slot, flag tables, buffer
+     - 2 slots
+     - 64 slots
+
+A segment first writes its write stage into the block RAM, then grants one queued write into the stage. A resampler offers the head of its queue to its port, which takes it when the port had room at the start of the cycle, and blocks the queue after the last write of a row until the row is published. The publication writes the own flags and the seam flags of owned seams, waits two cycles, then waits for write_idle (the own queue and stage, and the seam registers and stages of this resampler in both neighbours' segments, empty).
+
+The front of each row takes one step per cycle while the resampler's lines or pass are ready (chosen freely each cycle): the start with the start limit, the along pass, which writes the non-owner's head words, the pixel words, then next_row a cycle later, and for each owned seam the wait for the head word and the owner rule on the neighbour's next_row as registered a cycle earlier, followed by the read of the pixel words. The across pass then adds one write per cycle to the queue. The specification states no bypass, and the model has none. The transmit side reads a row one column per step in its own clock and checks the flags with the last column.
 
 Host port replay rule
 ---------------------
@@ -86,6 +128,8 @@ The device serves one request at a time in arrival order:
 #. Otherwise a write from an address other than the host's is dropped and counted.
 #. Otherwise it executes the request. A host-address write clears the stored entry when it executes. The request and its reply are then stored when the request came from the host configured before it, and the reply is sent.
 
+``host_engine`` follows these rules: the stored entry is matched on source MAC, source IP, UDP port, sequence number and payload CRC ahead of the host filter, the host is judged before the request executes, the entry is cleared when a host request starts to execute and again by the host-address write, and a request from the host is stored when it finishes.
+
 .. list-table:: Properties of the replay model
    :header-rows: 1
 
@@ -105,7 +149,7 @@ The device serves one request at a time in arrival order:
 Sizes and results
 -----------------
 
-The results are from ``make model`` with rumur 2025.02.02 on all 15 threads of the build machine, which was running other jobs at a load of about 35, so the times vary from run to run.
+The results are from ``make model`` with rumur 2025.02.02 on three threads. Times vary with the load of the build machine.
 
 .. list-table:: Model sizes
    :header-rows: 1
@@ -113,9 +157,11 @@ The results are from ``make model`` with rumur 2025.02.02 on all 15 threads of t
    * - model
      - size
    * - swath_order
-     - 2 resamplers, 1 seam (either owner), 2 slots, a swath of 4 rows, 2 transmit sides
+     - 2 resamplers, 1 seam (either owner), 2 slots, a swath of 5 rows, tags of 8, a halo tag of 1 bit, 2 transmit sides without reset
+   * - swath_exchange
+     - 1 writer, 2 slots, 6 rows, 2 transmit sides with resets
    * - swath_pipeline
-     - 3 resamplers, 2 seams (4 ownership patterns), 3 ports, queues of 1, 2 slots, 6 rows, 7 columns, 2 transmit sides
+     - 3 resamplers, 2 seams (4 ownership patterns), 3 segments, 2 slots, 4 rows, 15 columns, 1 transmit side
    * - host_replay
      - 2 tool requests, sequence numbers 1 and 2, ports 0 and 1, 5 payloads, 1 peer request, 2 packets in flight each way
 
@@ -128,40 +174,49 @@ The results are from ``make model`` with rumur 2025.02.02 on all 15 threads of t
      - time
      - state size
    * - swath_order
-     - 2,781,744
-     - 14,913,920
-     - 48 s
-     - 90 bits
+     - 2,024,704
+     - 10,989,444
+     - 76 s
+     - 103 bits
+   * - swath_exchange
+     - 2,570,870
+     - 16,794,391
+     - 54 s
+     - 66 bits
    * - swath_pipeline
-     - 338,689
-     - 3,292,547
-     - 27 s
-     - 304 bits
+     - 440,758
+     - 3,761,372
+     - 106 s
+     - 446 bits
    * - host_replay
      - 3,637,360
      - 23,323,014
-     - 21 s
+     - 25 s
      - 67 bits
 
-Every model reported no error and reached all its covers. The first row model, with three resamplers and two seams, was stopped after 30 minutes with 39 GB in use and no result, and the model was cut to two resamplers and coarser steps. The pipeline model with three slots did not finish in five minutes and keeps two. The replay model with three tool requests did not finish in five minutes and keeps two.
+Every model reported no error and reached all its covers. The row model with transmit resets in it did not finish in five minutes with four rows (28 million states seen), and the resets were moved into the exchange model. The pipeline model with one own column gave 324,181 states with own queues of 2, 3 and 4 alike, because the queue never held more than two writes, so it keeps 2, with two own columns so that the queue fills. With four own columns it finished in 287 s on one thread.
 
 What the models leave out
 -------------------------
 
-The row model has one seam, so a resampler owning two seams and chains of waits across seams are checked only in the pipeline model, where links are never lost. Neither swath model resets proc_clk, starts or aborts a swath, or runs long enough for a pointer to wrap. Latency (R1 of *Design review*) is not checked, because a lost resampler may fill at any time. Pixel values, parity, the flags other than the non-owner's SEGMENT_INVALID, the position pacing of fill rows and the intermediate values of a Gray code in flight are left out. The pipeline model has queues of one write where the design has four, and one column per segment and zone where the design has 128 and 3.
+The row model has one seam, so a resampler owning two seams and chains of waits across seams are checked only in the pipeline model, where links are never lost. It folds the owner's read of the halo, its across pass and its publication into one step, and the fill tick into the fill step, because the tick paces only the rate. Its resamplers see L, the other resamplers' live and next_row and the start limit at once, where the design registers each, so the model checks the rules and the cycle model their timing, without link loss. No model resets proc_clk, starts or aborts a swath (so the seam store's clear walk and the start limit held after START are not checked), or runs long enough for a 24-bit pointer to wrap. Latency (R1 and A6 of *Design review*) is not checked, because a lost resampler may fill at any time.
+
+The exchange model has a single writer, so it checks no seam, and its transmit side loads and sends at once, where the design waits three cycles with HOLD in view. Pixel values, parity, the intermediate values of a Gray code in flight and the exchange at swath start (restart) are left out. In the pipeline model the queues are shorter than the design's and the rows have few columns, so no write waits in a segment longer than the two cycles that the publication waits before it reads write_idle, and dropping write_idle alone from the publication is not reported: the fault publish-before-landing drops the two cycles as well.
 
 The replay model has no ARP, checksums, frame drops by cause, timeouts, read side effects or registers other than the host address. It has no CRC collisions, one stored entry, and a host address that moves at most once (from the tool to the peer).
 
 Decisions
 ---------
 
-The models needed the following choices, which the specification must state.
+The models needed the following choices. The first four are stated in *Correction and resampler* and *Units and internal interfaces*, and the next three are timing properties of the design that the message models assume and the swath buffer testbench checks.
 
-* A row keeps the mode in which it started. A link lost or relocked while a row is in progress changes the next row.
-* A lost owner follows the owner rule, so it waits for a live neighbour that has not published the row. Its fill of the row is due when every live resampler has published it, and by then the neighbour has, so the wait never holds a fill back.
-* The owner's wait reads the neighbour's published pointer, and the non-owner writes its halo entry before it publishes the row.
-* A transmit side's reset ends only after proc_clk has seen it, proc_clk holds C when it sees the reset end, the side loads the held value and never its own copy of C, and proc_clk leaves hold only when the crossed free pointer equals the held value (*Interface*, *Where requests meet*).
-* A halo tag holds the full row number, because a tag of row mod 256 matches a stale entry (M3 below).
+* A row keeps the mode in which it started, and a filled row writes its head word with the no-data mark, so a halo slot holds row r or r - 64 (A3).
+* A lost owner follows the owner rule, and the owner's waits read the neighbour's live and next_row, never its published pointer. A resampler stays live while a computed row is in its along pass.
+* The live floor counts only live resamplers and is loaded from C while none is live, so a resampler lost for good reaches the end of the swath with no help from its own position. After the disturbances end the row model lets a resampler lost for more than 100 line times fill only by L while any resampler is live, which checks this.
+* A side loads the value that proc_clk holds in HOLD, and proc_clk leaves HOLD only when the crossed free pointer equals that value.
+* A side loads only while proc_clk sees it out of reset. A second reset that follows a first within a few cycles can leave proc_clk in HOLD on an old view of resetting while the side, reset again, sees an old FOLLOW (counterexample M9). The side's three cycles of HOLD in view exceed the two-stage crossing of its reset state.
+* FOLLOW lasts at least five cycles, so the crossing, which steps once a cycle, passes any row that the side freed in the last few cycles before its reset before HOLD freezes it. Without that the side would load a row it has already sent (M10).
+* After a reset the free pointer's crossing reopens over a handshake that takes longer than the crossing of the reset state, so proc_clk follows the side before the crossed free pointer shows the side's zero.
 * The replay check compares the source address stored with the entry, and runs before the host filter (M4).
 * A host-address write clears the stored entry before its own reply is stored (M5).
 * The tool accepts a reply only when its sequence number, operation and entries equal those of the waiting request (M7).
@@ -178,31 +233,37 @@ Counterexamples and fixes
      - failing case
      - fix
    * - M1
-     - The owner waits whenever the halo entry is not yet written. The non-owner is lost and fills its rows, the lost owner waits for a halo that never comes, and the swath deadlocks (fault owner-waits-for-halo).
-     - The owner waits only for a live neighbour that has not published the row (*Data path arithmetic*).
+     - The owner waits whenever the halo entry holds no data. The non-owner is lost and fills its rows, the owner waits for pixels that never come, and the swath cannot complete (fault owner-waits-for-halo).
+     - The owner waits only for a live neighbour that has not passed the row.
    * - M2
-     - Both sides are in reset and rows complete while proc_clk frees them. One side leaves reset and loads its free pointer from its own copy of C, which lags, so it loads 0 while proc_clk has freed row 0 and holds 1. A resampler then writes row 2 into slot 0, which the side has still to send as row 0 (fault tx-load-from-completion).
-     - The handshake of the row model. The side loads the value that proc_clk holds when it sees the reset end.
+     - A side leaving reset loads its own copy of C, which lags what proc_clk has freed, and a writer overwrites a row that the side has still to send.
+     - The side loads the crossing that proc_clk holds in HOLD (fault completion-kept-at-follow).
    * - M3
-     - The non-owner writes halo entries for rows 0 and 1 and is lost. The owner reaches row 4 (with tags of row mod 4 and 2 slots), finds slot 0 tagged 0, takes it for row 4 and writes zones from a four-row-old entry without SEAM_DEGRADED (fault halo-tag-wraps). In the design, with 64 slots and tags of row mod 256, every row from 193 to 256 rows after the non-owner's last halo entry is built from a stale entry, and again every 256 rows while the neighbour stays lost.
-     - Tag each entry with the full 24-bit row number. As an alternative, a non-owner in fill mode writes each row's tag with an empty mark.
+     - A non-owner lost for more than 192 rows left entries tagged row mod 256 that matched again.
+     - Superseded by A3. The fault filled-row-no-head shows that a filled row without a head word lets the owner take a missing entry, and halo-tag-ignored a stale entry taken for the current one.
    * - M4
-     - The replay check without the source address. The tool, as host, writes WRITE_A with sequence 1 from port 0, and the peer sends the same payload with the same sequence number and port. The peer gets the tool's stored reply, so its write is reported done and is neither executed nor counted as refused (fault key-without-source). With the check restricted to requests from the current host, as *Interface* states it, the tool hands the host address to the peer with sequence 1 from port 0, and the peer's first request, the same payload with the same sequence number and port, is answered with the tool's reply and not executed (fault key-for-current-host).
+     - The replay check without the source address. The tool, as host, writes WRITE_A with sequence 1 from port 0, and the peer sends the same payload with the same sequence number and port. The peer gets the tool's stored reply, so its write is reported done and is neither executed nor counted as refused (fault key-without-source). With the check restricted to requests from the current host, the tool hands the host address to the peer with sequence 1 from port 0, and the peer's first request, the same payload with the same sequence number and port, is answered with the tool's reply and not executed (fault key-for-current-host).
      - Store the source IP and MAC address with the entry and compare them with the request's. The check stays ahead of the host filter, so the old host's retransmission of a handover write is still answered from the stored reply.
    * - M5
      - The stored entry is cleared after the reply of a host-address write is stored. The tool's retransmission of that write then finds no entry and executes again (fault clear-after-store).
      - Clear first, then store the request's own reply.
    * - M6
-     - The tool's retransmission of sequence 1 is delivered after its sequence 2 request. The stored entry now holds sequence 2, so sequence 1 executes a second time (first run of the replay model, and fault network-reorders).
-     - None in the device. The rule relies on in-order delivery of the host's datagrams, which a direct link or a single switch gives. A restarted tool must let its old datagrams drain (a second is ample) before it sends.
+     - The tool's retransmission of sequence 1 is delivered after its sequence 2 request. The stored entry now holds sequence 2, so sequence 1 executes a second time (fault network-reorders).
+     - None in the device. The rule relies on in-order delivery of the host's datagrams, which a direct link or a single switch gives.
    * - M7
-     - The tool matches replies by sequence number alone. It sends WRITE_A with sequence 1, restarts on the same port and sends WRITE_B with sequence 1. The delayed reply to WRITE_A is taken as the reply to WRITE_B, whose request may be lost (fault reply-by-sequence).
+     - The tool matches replies by sequence number alone. It sends WRITE_A with sequence 1, restarts on the same port and sends WRITE_B with sequence 1. The delayed reply to WRITE_A is taken as the reply to WRITE_B (fault reply-by-sequence).
      - The tool compares the sequence number, the operation and the entries of the reply with its request.
    * - M8
      - The replay check on the sequence number alone (R6 of *Design review*). A restarted tool's WRITE_B with sequence 1 is answered with the reply to WRITE_A (fault key-sequence-only).
      - The key of sequence number, source port and payload CRC.
+   * - M9
+     - Side 0 is reset and proc_clk enters FOLLOW. The side sees FOLLOW, leaves resetting, and is reset again. proc_clk, on the old view, enters HOLD. The side, on its old view of FOLLOW, leaves resetting again, sees HOLD and loads. proc_clk then sees the second reset, enters FOLLOW, and the running side sees FOLLOW ("follow seen by a running side").
+     - None needed: the side waits three cycles with HOLD in view, far longer than proc_clk stays in such a HOLD. The exchange model assumes it (fault load-ignores-reset-view), and case 7 of the swath buffer testbench resets a side again 0 to 7 cycles after it has seen FOLLOW.
+   * - M10
+     - Side 0 sends row 0 and is reset before its free pointer has crossed. proc_clk enters FOLLOW with the crossing set to its old freed rows, 0, and counts each step to C as a dropped row, so row 0, which was sent, is counted in ROWS_DROPPED (finding dropped-count). The freed rows also fall by one for a cycle when the new free pointer arrives in the cycle in which the reset is seen.
+     - Not fixed. Case 8 of the swath buffer testbench resets a side 0 to 7 cycles after a row is freed: ROWS_DROPPED_R counts 8 rows where the resets skipped 4, and the lower free pointer falls from 32 to 31 and from 34 to 33. Both checks are listed misses. The count should start at the side's free pointer as the reset found it, for example by counting from the first crossed value after the reset ends.
 
-M1, M2, M5 and M8 are fixed in the specification. M3, M4 and M7 must still be applied to *Units and internal interfaces*, *Interface* and the host tool, and M6 must be stated as an assumption in *Link and packet formats*.
+M1, M2, M4, M5 and M8 are fixed in the design. M6 is an assumption of *Link and packet formats*, M7 a rule of the host tool, and M10 stands in the known issues.
 
 Limits of the replay rule
 -------------------------
@@ -212,7 +273,7 @@ The rule cannot tell a retransmission from a new request that repeats the host's
 Planted faults
 --------------
 
-``make model`` also runs each fault below on a copy of its model made with ``sed`` in ``build/model/fault/``, and fails unless the checker reports the listed error. An edit that no longer applies, a clean run or a time-out fails the target. The faults run on one thread, so the first error found is always the same one.
+``make model`` also runs each fault below on a copy of its model made with ``sed`` in ``build/model/fault/``, and fails unless the checker reports the listed error. The faults run on one thread, so the first error found is always the same one, and without their covers, because rumur checks liveness only once every cover has been hit. An edit that no longer applies, a clean run or a time-out fails the target. The finding M10 runs the same way: its edit adds the check, which must fail until the design is fixed.
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -224,39 +285,59 @@ Planted faults
    * - owner-no-wait
      - swath_order
      - the owner never waits for its neighbour
-     - seam degraded while its neighbor was live
+     - seam zones from a partly written halo
    * - owner-waits-for-halo
      - swath_order
-     - the owner waits until the halo entry is written (M1)
-     - deadlock
-   * - tx-load-from-completion
+     - the engine waits for an entry with data (M1)
+     - liveness "swath completes once disturbances end" violated
+   * - filled-row-no-head
      - swath_order
-     - a side leaving reset loads its own copy of C (M2)
-     - slot written while its old row may still be read
+     - a filled row writes no head word (A3)
+     - seam degraded while its neighbor was live
+   * - halo-tag-ignored
+     - swath_order
+     - the owner takes any written entry of the slot
+     - seam zones from the halo of another row
    * - free-check-one-side
      - swath_order
-     - a row starts when either side has freed its slot
+     - the start limit follows the higher free pointer
      - slot written while its old row may still be read
-   * - relock-at-completion
+   * - floor-counts-lost
      - swath_order
-     - a relocked resampler resumes at C, not at its first unwritten row
-     - halo written out of order
-   * - halo-tag-wraps
+     - L counts lost resamplers (A6, A7)
+     - deadlock
+   * - live-drops-mid-row
      - swath_order
-     - halo tags of row mod 4, swath of 5 rows (M3)
-     - seam zones from the halo of another row
+     - live falls with the link, even with a computed row in the along pass
+     - seam zones from a partly written halo
+   * - completion-kept-at-follow
+     - swath_exchange
+     - the side's copy of C survives FOLLOW (M2)
+     - side loaded a value proc_clk does not hold
+   * - hold-keeps-stepping
+     - swath_exchange
+     - the crossing steps in HOLD
+     - side loaded a value proc_clk does not hold
+   * - load-ignores-reset-view
+     - swath_exchange
+     - the side loads while proc_clk may see it in reset (M9)
+     - follow seen by a running side
    * - publish-before-landing
      - swath_pipeline
-     - a row is published before its queued writes have landed
+     - a row is published the cycle after its flags, without write_idle
      - row sent with a stale column
    * - owner-wait-off-by-one
      - swath_pipeline
-     - the owner waits only while the neighbour's pointer is below r
-     - seam degraded while its neighbor was live
-   * - pipeline-free-check-one-side
+     - the owner waits only while the neighbour's next_row is below r
+     - seam zones from a partly written halo
+   * - next-row-unblocked
      - swath_pipeline
-     - a row starts when either side has freed its slot
-     - slot written while its old row may still be read
+     - the next row's writes leave before the row is published
+     - write carries the slot of another row
+   * - pipeline-halo-tag-ignored
+     - swath_pipeline
+     - the engine starts on any written entry of the slot
+     - seam zones from the halo of another row
    * - key-sequence-only
      - host_replay
      - replay key of the sequence number alone (M8)
@@ -289,26 +370,22 @@ Planted faults
      - host_replay
      - the peer may hand the host address back
      - write executed twice
+   * - dropped-count (finding)
+     - swath_exchange
+     - checks that the crossing starts FOLLOW at the side's free pointer (M10)
+     - rows sent counted as dropped
 
 Tests
 -----
 
-Each counterexample and each planted fault of the swath buffer gives a testbench case. The host port cases apply once the host port is built.
+Each counterexample in the design as built gives a case of the swath buffer testbench. Every load there is checked against the value that proc_clk holds in HOLD and against the side's free pointer before its reset, a loaded side must never see FOLLOW, and the lower free pointer must never fall within a swath.
 
-#. An owner that reaches row r before its live neighbour (equal staggers, or the two sides' front ends out of phase) waits, and its seam zones equal the model's, without SEAM_DEGRADED.
-#. A non-owner lost right after it writes its halo entry for row r while the owner waits (as in ``drop_non_owner``) gives no stall, and SEAM_DEGRADED is set from the first row the non-owner fills (M1).
-#. A transmit side leaves reset in the same few cycles in which a row is published, with the other side running and again with the other side still in reset. The side resumes at the C that proc_clk held, sends no row below it, counts the rows in between in ROWS_DROPPED, and every row it sends equals the model's (M2).
-#. A non-owner stays lost for at least 260 rows. Every row of the owner's segment from the loss on carries SEAM_DEGRADED and fill-tap zones equal to the model's (M3).
-#. A lost resampler that ran ahead of the others relocks. It resumes at its first unwritten row, and a monitor on the buffer writes sees no row written twice (relock-at-completion).
-#. One segment port receives queued writes from its own resampler and both seam owners in the same cycle, and the last write of a row lands in the cycle before its publication. Every row sent equals the model's (publish-before-landing).
-#. With one side slow, a resampler is held at row min(F) + 64 and starts that row only after both sides have freed its slot (free-check-one-side).
-#. A restarted tool sends sequence 1 from the same port with new content, which is executed (M8).
-#. The reply to a plain write and to a HOST_IP write is lost and the tool retransmits. Each is answered from the stored reply and executed once (M5).
-#. Another machine sends a request with the same sequence number, source port and payload as the host's stored entry. A write is dropped and counted, a read is executed, and neither gets the stored reply (M4).
-#. The host hands HOST_IP to another machine and the reply is lost. The old host's retransmission is answered from the stored reply, and the new host's first request with the same sequence number, port and payload is executed (M4).
-#. A stale reply of a previous tool session with the same sequence number reaches the testbench's host model, which ignores it (M7).
+#. Case 7 resets the left side again 0 to 7 cycles after it has seen FOLLOW, eight times in one swath. The side resumes to the end of the swath, and ROWS_DROPPED_L equals the rows skipped (M9).
+#. Case 8 resets the right side 0 to 7 cycles after a row is freed. The side resumes to the end of the swath, ROWS_DROPPED_R must equal the rows skipped, and the lower free pointer must not fall (M10, both listed misses).
+
+The resampler unit cases of a short loss and of a loss past the tag's wrap, and case ``drop_non_owner``, cover the halo rules of the row model, and the host port's unit tests and case ``host_replay`` cover M4, M5 and M8.
 
 Running
 -------
 
-``make model`` needs rumur and a C compiler on the path. It writes the checker sources, binaries and logs to ``build/model/`` and the planted faults to ``build/model/fault/``. A model passes when its checker exits with status zero within ``MURPHI_TIME`` (300 s) and its log has the "No error found" line and a state count. The target is not run in CI and takes about three and a half minutes in all. One model is run with ``make build/model/swath_order.pass``.
+``make model`` needs rumur and a C compiler on the path. It writes the checker sources, binaries and logs to ``build/model/`` and the planted faults to ``build/model/fault/``. A model passes when its checker exits with status zero within ``MURPHI_TIME`` (300 s) and its log has the "No error found" line and a state count. The models run on ``MURPHI_THREADS`` threads (3). The target is not run in CI and takes about seven minutes in all, of which the faults take two. One model is run with ``make build/model/swath_order.pass``.

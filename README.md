@@ -19,7 +19,7 @@ It installs the Debian packages it uses, checks that the FPGA tools are on PATH,
 | `make coverage` | line coverage of the RTL from the CI cases (bar 90 %) |
 | `make sim-x` | a short four-state run in Icarus, no X on any output after reset |
 | `make sim-netlist` | the shortest case on the synthesized netlist |
-| `make model` | the Murphi models of the swath buffer ordering and the host replay rule (rumur) |
+| `make model` | the Murphi models of the swath buffer rows, pointer exchange and write path and of the host replay rule (rumur) |
 | `make ioring` | place, route and pack of the I/O ring on the committed pinout |
 
 `build/` holds every product and is not committed. The tools are Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator, Icarus, sby and rumur, with Python 3 (numpy, pytest) from Debian.
@@ -33,7 +33,7 @@ Figures below come from commit ebb8038 (whose design is netlist Y of `runs/full-
 | specification, formats, registers, interface, review table | written (`doc/`); the area redesign and the floorplan are in *Resources and area*, the review in rows A1 to A14 |
 | pin, bank and clock plan | checked against the package database, host port included, fails on ten planted bad plans |
 | I/O ring | places, routes and packs with the host port's pins and RGMII input delays, every clock met on seeds 1 to 4 (`runs/ioring-host`) |
-| protocol models | three Murphi models complete, 17 planted faults each reported (`runs/model-protocols`); not rerun against the redesign (known issue 5) |
+| protocol models | four Murphi models of the design as built complete, 22 planted faults each reported, one finding (known issue 5) (`runs/model-protocols`) |
 | whole design at full width | every unit in the real top level, the host port on its RGMII, MDC/MDIO and PHY reset pins driving the register bus |
 | short top-level cases (CI) | 33 of 33 pass bit-exactly against the model, no listed miss; 7 cases configure the design over RGMII; `.ci/run` passed in 9 minutes 17 seconds on 15 cores with an empty HOME, in a fresh clone of commit 7eb18aa |
 | full-length run | 985 rows at +5 %, 393,676 rows/s and 428.3 Mb/s per lane, every packet bit-exact, worst latency 8.73 us (`runs/sim-long`) |
@@ -69,7 +69,7 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 2. **No seed meets every clock.** On netlist Y proc_clk reaches 80.3 to 90.2 MHz against 112.5 and pos_link_clk 119.6 to 170.4 against 200 (197.0 on one seed of X); tx_clk misses on three seeds of six, rgmii_rxc and eth_tx_clk on one each, and rx_clk is met on every seed (`runs/full-fourth`). Removing the worst proc_clk path of X (the DELAY page read) did not raise proc_clk, because the next paths are as long: the stall counter's sum of the sixteen buffer-full flags, proc_reset as one net across the die, the swath buffer's side reset into its dropped-row counter and paths inside the resamplers, each of 10 to 12.5 ns with 8 to 10 ns of routing. Registering the buffer-full flags first made synthesis map the core into 1,600 more LUT4 (B5). pos_link_clk is limited by the position link's reset copy and the register bank's position crossing, tx_clk by the buffer's read slot into the lanes' flag registers. No release image exists.
 3. **The routed check of the clock crossings fails** on seeds 2 to 5 of netlist Y (one seed of six on X, two of five on W): the power-on register reaches the pos_clk reset synchronizer in 5.5 to 6.5 ns against the bound of one destination period (5.0 ns) that the release figures of the reset table rely on, and on one seed of Y the proc_clk synchronizer in 8.96 ns against 8.89. The committed seed 6 passes. Earlier netlists also failed on the eth_rx_clk and eth_tx_clk synchronizers, and one seed of netlist J had an rx_clk[1] to proc_clk path into a receiver's loss flag that no row of the crossing table lists (`runs/full-third`).
 4. **R1 and A6, latency after a stagger-48 laggard drops.** Rows waiting on the laggard when it drops cannot leave within 20 us of their last live line. The cases count them and fail above the figures derived in *Reference model and cases*: `drop_laggard` allows 36 late rows and a lane queue of 3, `drop_laggard_permanent` 121 and 2, `clock_stop_both` 80 and 3, and all three pass. The requirement's latency figure and its stagger and relock rules conflict at this point (design review, R1 and A6).
-5. **The Murphi models describe the design before the area redesign** (24-bit halo tag, four-deep seam queues); the 2-bit halo tag with no-data entries (A3) and the single seam register of the buffer are covered by the resampler and buffer unit cases only.
+5. **ROWS_DROPPED counts a row sent just before a transmit reset** (design review M10). When a side is reset within a few cycles after it frees a row, proc_clk starts counting from its older copy of the free pointer, so the count includes rows that were sent, and the lower free pointer falls by one row for a cycle. Case 8 of the swath buffer testbench counts 8 for 4 skipped rows; both of its checks are listed misses, and `make model` keeps the check as the finding dropped-count. The Murphi models leave out swath start and abort, proc_clk reset, link loss in the write-path model and the design's queue depths (*Protocol models*).
 6. **`position_drop` has little latency margin**: its worst row leaves 19.38 us after its last line against 20 us (CI run of commit 7eb18aa; 19.86 us on earlier commits), and a 5 ns shift of the sample stamps was seen to push it over. Its recovery check measures the residual against the samples the core took, so a conversion error common to both is caught only by the bit-exact comparison.
 7. **External interface budgets use assumed figures** (*External interface timing*). The RGMII receive budget closes with a 100-tap input delay on the data, with the insertion delay of RXC assumed, because nextpnr does not report it.
 8. **The swath buffer relies on RSTB clearing a block RAM's output latch** when a side changes its read bank; the behavioural model assumes it and silicon is not checked. A side changes bank only while it reads unused columns, so either behaviour gives the same data.

@@ -1,91 +1,97 @@
 # Protocol models
 
-`make model` generated the three checkers with rumur v2025.02.02-1 (`--deadlock-detection stuck`), compiled them
-with cc 12.4.0 (`-std=c11 -O2 -mcx16`), ran each with a limit of 300 s on all 15 threads, then ran the 17 planted
-faults on one thread each. Everything passed in 3 min 20 s. Other jobs kept the machine at a load of about 35, so
-the times are longer than on an idle machine.
+`make model` generated the four checkers with rumur v2025.02.02-1 (`--deadlock-detection stuck`, three threads),
+compiled them with cc 12.4.0 (`-std=c11 -O2 -mcx16`), ran each with a limit of 300 s, then ran the 22 planted
+faults and the one finding on one thread each. Everything passed in 6 min 34 s from an empty `build/model`, with
+other jobs keeping the machine at a load of 10 to 17.
 
-| model | states | rules fired | time | result |
-|---|---|---|---|---|
-| swath_order | 2,781,744 | 14,913,920 | 48 s | no error, 7 covers hit |
-| swath_pipeline | 338,689 | 3,292,547 | 27 s | no error, 4 covers hit |
-| host_replay | 3,637,360 | 23,323,014 | 21 s | no error, 4 covers hit |
+The swath models were rewritten for the design as built: the 2-bit halo tag with no-data entries, the owner rule
+on next_row and live, the live floor and the start limit (row model), the COPY, FOLLOW and HOLD exchange with the
+crossed copy of C (a new exchange model), and the own queue, single seam register, write stage and publication
+after write_idle (pipeline model). The replay model is unchanged, and its rule was checked against `host_engine`.
+
+| model | states | rules fired | time | state | result |
+|---|---|---|---|---|---|
+| swath_order | 2,024,704 | 10,989,444 | 76 s | 103 bits | no error, 7 covers hit |
+| swath_exchange | 2,570,870 | 16,794,391 | 54 s | 66 bits | no error, 4 covers hit |
+| swath_pipeline | 440,758 | 3,761,372 | 106 s | 446 bits | no error, 6 covers hit |
+| host_replay | 3,637,360 | 23,323,014 | 25 s | 67 bits | no error, 4 covers hit |
 
 ```
-swath_order      2781744 states, 14913920 rules fired in 48s.
-swath_pipeline   338689 states, 3292547 rules fired in 27s.
-host_replay      3637360 states, 23323014 rules fired in 21s.
-fault owner-waits-for-halo: deadlock
-fault tx-load-from-completion: slot written while its old row may still be read
-fault halo-tag-wraps: seam zones from the halo of another row
-fault key-for-current-host: stored reply sent for a different request
-fault network-reorders: write executed twice
+swath_order      2024704 states, 10989444 rules fired in 76s.
+swath_exchange   2570870 states, 16794391 rules fired in 54s.
+swath_pipeline   440758 states, 3761372 rules fired in 106s.
+host_replay      3637360 states, 23323014 rules fired in 25s.
+fault owner-waits-for-halo: liveness property "swath completes once disturbances end" violated
+fault floor-counts-lost: deadlock
+fault load-ignores-reset-view: follow seen by a running side
+fault publish-before-landing: row sent with a stale column
+fault dropped-count: rows sent counted as dropped
 ```
 
-Each fault was found within 730,000 states and 13 s. The target was also seen to fail without rumur on the path
-(`rumur not found on PATH (apt package rumur)`) and with a limit of 3 s (`swath_pipeline: timed out after 3 s`).
+All 22 planted faults were reported with their expected errors, 14 of them new (7 in the row model, 3 in the
+exchange model, 4 in the pipeline model), and the 8 of the replay model as before. Each was found within 430,000
+states and 44 s; owner-waits-for-halo takes longest, because it shows only in the liveness check.
+
+The target was seen to fail twice on bad input, and the model was restored each time. With the edit of
+owner-no-wait replaced by one that changes only the first comment line, it stopped on
+`fault owner-no-wait: not reported`. With the live floor counting lost resamplers written into
+`swath_order.m` itself, the model stopped on a deadlock
+(`swath_order: checker failed with status 1`).
+
+## Previous record
+
+| model | states | time | against |
+|---|---|---|---|
+| swath_order | 2,781,744 | 48 s (15 threads) | 24-bit halo tag, plan's FOLLOW on C, transmit resets inside |
+| swath_pipeline | 338,689 | 27 s (15 threads) | queues of one write at each port |
+| host_replay | 3,637,360 | 21 s (15 threads) | same model |
 
 ## Cutting the swath models down
 
-The first row model had three resamplers, two seams, a swath of four rows, a separate rule for every write and
-two-step reads. It was stopped after 30 minutes with 39 GB resident and no result. With two resamplers it passed
-24.8 million states in 120 s without finishing. Atomic row reads, a fixed order of the writes within a row, and
-SEGMENT_INVALID kept only for the non-owner brought it down, and the halo write and the publication were then
-folded into the last write of a row.
+The first rewrite of the row model kept both transmit sides with their resets and the exchange as built. With five
+rows it passed 54 million states in 600 s without finishing, and with four rows 28 million in 300 s. Without the
+resets it took 1.2 million states in 16 s (four rows, no liveness check), so the resets were moved into a model of their own with one writer
+(2.6 million states). Folding the owner's read of the halo into its publication, dropping the flags that no check
+read and keeping the loss and history states in one variable took the row model to 2.0 million states with five
+rows.
 
-| row model | rows | states | time |
-|---|---|---|---|
-| 2 resamplers, two-step reads, free write order | 3 | not finished | over 120 s |
-| atomic reads | 3 | 9,750,144 | 183 s |
-| fixed write order, SEGMENT_INVALID of the non-owner only | 3 | 2,424,672 | 39 s |
-| same | 4 | 6,518,016 | 134 s |
-| halo and publication in the last write | 4 | 3,156,192 | 68 s |
-| hold left on an equal free pointer, no row sent in hold | 4 | 2,781,744 | 48 s |
-
-The liveness check takes about seven eighths of each run (6,518,016 states in 19 s without it, 134 s with it).
-The pipeline model took 17 s for four rows and 31 s for six, and timed out at 300 s with three slots, so it keeps
-two slots and six rows. The replay model timed out at 300 s with three tool requests (76 million states seen) and
-keeps two.
+The pipeline model with one own column gave 324,181 states with own queues of 2, 3 and 4 alike, because the queue
+never held more than two writes. It now has two own columns, so the queue of 2 fills (440,758 states).
 
 ## Counterexamples
 
-The plan's reset rule (a side leaving reset loads its last-sent row from the completion pointer) was run as a
-variant in which the side loads its own crossed copy of C. With both sides in reset, proc_clk held C = 1 for the side that left first while that side's copy still read 0,
-and a resampler that had started row 2 under the followed C wrote slot 0 before the side sent row 0. The model now
-has the side load the value proc_clk holds, which is what `tx_side` and `swath_buffer` do, and the old rule is the
-planted fault tx-load-from-completion.
+The exchange model's first runs stopped on two races that the design rules out by timing, and each is now a
+stated assumption and a testbench case. In the first, a second transmit reset a few cycles after the side had
+seen FOLLOW left proc_clk entering HOLD on an old view of the reset while the side, on an old view of FOLLOW,
+loaded, so the running side then saw FOLLOW (M9). In the second, a reset right after a row was freed made
+proc_clk start FOLLOW from its old free pointer and enter HOLD at once, so the side loaded a row it had already
+sent (M10).
 
-The first replay model let the network reorder the tool's datagrams. Its first run failed (trace abridged, notes
-in parentheses):
+The second race is partly real. The swath buffer's FOLLOW always lasts long enough for the crossing to pass the
+sent row, so the side never goes back, but each step of the crossing in FOLLOW counts a dropped row, and the first
+steps count rows that were sent. Case 8 of the swath buffer testbench, which resets the right side 0 to 7 tx_clk
+cycles after a row is freed, shows it:
 
 ```
-Assertion failed: host_replay.m:222.9-50: write executed twice
-Rule "tool sends a request", p: WRITE_A      (sequence 1)
-Rule "tool retransmits"
-Rule "device takes a request", j: 0          (executed, stored)
-Rule "tool takes a reply"
-Rule "tool sends a request", p: WRITE_A      (sequence 2)
-Rule "device takes a request", j: 1          (executed, stored)
-Rule "device takes a request", j: 0          (executed again)
+3740537020: free pointer fell from 32 to 31
+3745816492: free pointer fell from 34 to 33
+ROWS_DROPPED_R counted 8, the resets skipped 4
+MISS 4671417256: ROWS_DROPPED_R equals the rows skipped by resets at row ends (listed miss)
+MISS 4671417256: the lower free pointer never falls within a swath (listed miss)
+128 passed, 0 failed
 ```
 
-No single-entry rule can prevent this, so the model keeps the tool's traffic in order and the case is recorded as a
-limit of the rule and as the planted fault network-reorders.
+The RTL was not changed. Both checks are listed misses, and the model keeps the check as the finding dropped-count,
+which must fail until the design is fixed. Case 7 (a second reset 0 to 7 cycles after FOLLOW) passes.
 
-Checking the abstraction of the halo tag against the specification's eight-bit tag (row mod 256 over 64 slots)
-showed that a stale entry matches 256 rows later. The row model with tags of row mod 4 over two slots and a swath of
-five rows confirms it: the non-owner writes halos for rows 0 and 1 and is lost, and the owner uses slot 0's entry
-of row 0 for row 4 without SEAM_DEGRADED. The committed model compares full row numbers, and the fix (a 24-bit tag)
-is not yet in the specification.
-
-The replay check of *Interface*, which answers from the stored entry only for requests from the current host,
-fails after a handover: the new host's first request, equal in sequence number, port and payload to the old host's
-handover write, gets the old host's reply and is not executed. The committed model compares the source address
-stored with the entry. Neither this fix nor the tool's reply check (sequence number, operation and entries) is yet
-in the specification or the host port.
+The row and pipeline models found no counterexample in the design as built.
 
 ## Not checked
 
-The models leave out what *Protocol models* lists: proc_clk reset and swath start, latency, pixel values,
-queues deeper than one write, link loss in the pipeline model, CRC collisions, and more than one handover. The
-host port RTL was not compared with the replay model.
+The models leave out what *Protocol models* lists: proc_clk reset, swath start and abort (with the seam store's
+clear walk), link loss in the pipeline model, seam chains with link loss, latency, pixel values, the design's
+queue depths and column counts, and more than one handover. In the pipeline model dropping write_idle alone from
+the publication is not reported, because no write there waits longer than the two cycles before the publication
+reads it. The resampler unit cases were not run for this record, and `make test` was run only for the swath
+buffer testbench (`make unit-buffer`).
