@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan added the cases S1 to S5. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan added the cases S1 to S5, and the review of the timing closure changes the cases C1 to C15. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +273,95 @@ models, after the area redesign had been built.
      - Found by model checking. A transmit side is reset within a few cycles after it frees a row, before its free pointer has crossed. proc_clk starts FOLLOW from its old freed rows and counts every step of the crossing as a dropped row, so ROWS_DROPPED counts the row that was sent (8 counted for 4 skipped over eight such resets), and the lower free pointer falls by one row for a cycle.
      - Not fixed. The count should start at the side's free pointer as the reset found it.
      - swath buffer testbench case 8 (two listed misses), finding dropped-count of ``make model``
+
+Review of the timing closure
+----------------------------
+
+The changes that close the clocks at full size move the latency of signals between units, the reset tree and the
+contents of the position clock domain, so they were reviewed in the same way before they were built. The reviewer
+had the requirements, the specification and the plan of the changes, and worked the cases through the RTL by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - serious
+     - The plan gives each seam write port a skid buffer behind a registered ready. With one register each way a seam writer sees ready fall three cycles after its accepted write, and the two writes it sent meanwhile reach a full single seam register, where one is overwritten.
+     - No stage was added to the write handshakes, which keep their ready in the same cycle. A change that registers them needs three credits per seam port and four for the own port, with write_idle taken as all credits returned.
+     - buffer unit test (rate), the CI cases
+   * - C2
+     - minor
+     - A registered write path makes write_idle report idle while a write is still queued, when the request and answer stages together exceed the three cycles that the resampler waits after its last accept.
+     - Not built (see C1).
+     - buffer unit test
+   * - C3
+     - serious
+     - A reset tree of plain flip-flops delays the assertion of the proc_clk reset by three cycles, during which the register bank still takes and executes accesses (a SOFT_RESET write of a transmit side after a PLL unlock, say), and the lanes stop later than the stated five tx_clk cycles.
+     - Every copy of the tree asserts with its source and releases one cycle after it (``reset_copy``), so the whole tree asserts at once and only the release moves, by three cycles.
+     - reset cases reset_proc and reset_tx_left, register bank unit test
+   * - C4
+     - serious
+     - If the added read stage also delays write answers, reg_ready of a SOFT_RESET bit 6 write falls in the cycle in which the proc_clk reset clears the host bus master, so the write loses its reply.
+     - Writes keep their three-cycle answer, and only reads take the added cycle.
+     - register bank unit test (reset request two cycles after reg_ready)
+   * - C5
+     - minor
+     - The tree is three stages deep, the resampler adds its own copy, and the host port's proc_clk units, the time base and the core's own registers are not named in it, so the release cycle of each unit is not stated.
+     - *Clocks and resets* lists the units of the tree and their release, five cycles after the last source for the core units and three for the host port, whose requests wait in reg_valid.
+     - the eight reset cases with an access in the first cycle after each reset
+   * - C6
+     - minor
+     - The registered history state adds cycles to the resampler's worst row path, which was stated at about 278 of the 280 cycles of a row at +5 %.
+     - The sequencer takes the intake's history state one cycle late, which adds one cycle to a row that waits on a line, not to a row in the divider.
+     - resampler unit cases, the long run at +5 %
+   * - C7
+     - serious
+     - The start limit of the previous swath reaches a strip two or three cycles after START, and one more with a copy per strip, so a link that is down at START can start row 0 during the seam-store clear (known issue 10).
+     - Each sequencer ignores the start limit for four cycles after its own START copy, until the limit of row 0 that START forces has arrived.
+     - swaths_earliest (no row written in the 64 cycles after swath_start)
+   * - C8
+     - minor
+     - If the live floor's comparison moves beside the strips, the floor can step twice on one comparison, because it steps only every other cycle on the assumption of a two-cycle loop.
+     - The comparison stays in the row progress unit, and only the broadcast is copied per strip.
+     - the CI cases
+   * - C9
+     - minor
+     - A power-on copy beside each synchronizer leaves the PLL lock, clock stable and soft reset sources on the long paths, which the routed check would then report.
+     - Each copy registers the OR of power-on and its synchronizer's own osc_clk condition.
+     - routed crossing check of the fifth round
+   * - C10
+     - minor
+     - With the stall count summed in two register stages, a write of one to ERRORS bit 0 up to two cycles after a stall ends can be followed by the bit being set again.
+     - *Registers* states that the count and ERRORS bit 0 follow the flags two cycles late.
+     - register bank unit test
+   * - C11
+     - serious
+     - The position clock stops mid-swath. The framer in pos_clk resets synchronously and never sees its reset without a clock, so the lock stays set, the interpolator never declares the loss, and every line waits for a sample that does not come, which stalls all sixteen resamplers.
+     - The framer runs in proc_clk. The clock monitor puts pos_reset on when the clock stops, the word FIFO restarts, and its read side clears the framer and drops the lock at once, so the interpolator extrapolates.
+     - reset_position (a position reset alone in mid-traffic); no case stops the position clock itself
+   * - C12
+     - minor
+     - Counters kept in proc_clk and cleared by a proc_clk reset break the first access after a position reset in reset_position and the POS_SAMPLES range that the comparison expects across a proc reset in reset_proc.
+     - The counters are cleared by the word FIFO's restart, which either reset causes, and the comparison no longer widens the range across a proc_clk reset.
+     - reset_position, reset_proc
+   * - C13
+     - serious
+     - A straight port of the framing to proc_clk gives its verdict after the next sample window has been taken (11.25 cycles a sample against a 13-cycle verdict), so the hunt moves the wrong window.
+     - The CRC is formed as parities of fixed masks and the verdict comes three cycles after the last word of a sample.
+     - position link unit test, locking from each of the 40 offsets
+   * - C14
+     - serious
+     - A word FIFO of depth 8 fills at the steady 100 M words/s with the synchronizer round trip, and a dropped word shifts the frame and loses the lock.
+     - The word FIFO is 16 words deep.
+     - position link unit test with words every cycle, the CI cases
+   * - C15
+     - minor
+     - The moved framing changes the stamp's constant latency by about 80 ns, against the 0.62 us margin of position_drop.
+     - The stamp is taken as tbase - 9, which keeps the mean latency of the cases at -2.9 to -3.6 cycles. position_drop passes or fails with the phase of the position clock on the old link as well and is a listed miss (known issue 6).
+     - position_drop, sample stamp check of every case
