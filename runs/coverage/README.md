@@ -1,24 +1,32 @@
 # Line coverage of the RTL
 
-`make coverage` builds the top-level testbench in Verilator with `--coverage-line`, runs the 33 CI cases, merges
-their coverage and counts the lines of `rtl/` that were hit. The run used the RTL of commit ebb8038 and passed the 90 % bar with 93.2 %, 3,748 of 4,021 lines, all 33
-cases passing; commit 1ca4d8e gave 93.2 % (3,746 of 4,018), f36731b gave 93.3 % (3,738 of 4,008), e579216 93.0 % (3,669 of 3,944) and db19d3e 93.0 %
-(3,649 of 3,923). The table below is that of commit e579216. On ebb8038 the same six files are under 90 %, with
-tx_side at 105 of 121 lines (86.8 %) and host_engine at 218 of 245 (89.0 %) and the others unchanged.
+`make coverage` builds the top-level testbench in Verilator with `--coverage-line`, runs the CI cases, merges
+their coverage and counts the lines of `rtl/` that were hit. The run used the RTL of commit 28ba85a (release 1.0)
+and passed the 90 % bar with 92.7 %, 3,833 of 4,134 lines, over the 35 cases: 34 passed and `position_drop` failed
+only its listed latency check, so its lines count. Commit ebb8038 gave 93.2 % (3,748 of 4,021) over 33 cases,
+1ca4d8e 93.2 %, f36731b 93.3 %, e579216 93.0 % and db19d3e 93.0 %.
 
 ```
-line coverage of rtl/ over 33 cases: 93.2 % (minimum 90 %), 1097 lines of elaboration-only functions left out: PASS
+line coverage of rtl/ over 35 cases: 92.7 % (minimum 90 %), 1097 lines of elaboration-only functions left out: PASS
 ```
+
+Files under 90 % on commit 28ba85a:
 
 | file | hit | lines | coverage |
 |---|---|---|---|
 | rtl/io/io_delay_control.sv | 11 | 18 | 61.1 % |
-| rtl/host/host_tx.sv | 128 | 208 | 61.5 % |
+| rtl/host/host_tx.sv | 130 | 210 | 61.9 % |
+| rtl/lib/sync_gray.sv | 22 | 34 | 64.7 % |
 | rtl/core/seam_store.sv | 20 | 27 | 74.1 % |
 | rtl/host/host_rx_mac.sv | 43 | 54 | 79.6 % |
-| rtl/core/tx_side.sv | 99 | 115 | 86.1 % |
-| rtl/host/host_engine.sv | 217 | 244 | 88.9 % |
-| total | 3,669 | 3,944 | 93.0 % |
+| rtl/core/pos_rx.sv | 86 | 106 | 81.1 % |
+| rtl/core/tx_side.sv | 104 | 120 | 86.7 % |
+| rtl/core/pos_link.sv | 31 | 35 | 88.6 % |
+| rtl/host/host_engine.sv | 226 | 253 | 89.3 % |
+| total | 3,833 | 4,134 | 92.7 % |
+
+sync_gray fell under 90 % because the position link no longer uses its split decode. Which lines of the new
+framer in pos_rx the cases miss was not examined.
 
 The 1,097 lines left out are the bodies of the generated cubic, cubic word and reciprocal tables and of the
 resampler's table function. They only compute constants at elaboration, and the script fails if any of them shows
