@@ -14,6 +14,18 @@ figures. A run takes about three minutes.
 
 ## Results
 
+At commit 28ba85a (release 1.0), with the link state and the intake's history state registered in the strip and
+the sequencer's start limit guard, the resampler uses 1,992 TRELLIS_COMB, 8 under its budget of 2,000, and meets
+150 MHz on every seed. The 26 cells over commit f36731b are the guard's counter and the small synchronous resets of
+the new registers, which go into the D logic.
+
+| seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| 1 | 168.5 | 1,992 | 2,133 | 36 | 5 | 6 |
+| 2 | 153.9 | 1,992 | 2,133 | 36 | 5 | 6 |
+| 3 | 162.5 | 1,992 | 2,133 | 36 | 5 | 6 |
+| 4 | 161.6 | 1,992 | 2,133 | 36 | 5 | 6 |
+
 At commit f36731b, with the carry chain flow and `dfflegalize -minsrst 8` of *Resources and area* (Carry chains,
 Flip-flop control sets) and the cuts below, the resampler uses 1,966 TRELLIS_COMB, within its budget of 2,000,
 and meets 150 MHz on every seed. The 15 cells over the figures of the cut (1,951, table after this one) are
