@@ -16,8 +16,8 @@ figures. A run takes about three minutes.
 
 At commit 28ba85a (release 1.0), with the link state and the intake's history state registered in the strip and
 the sequencer's start limit guard, the resampler uses 1,992 TRELLIS_COMB, 8 under its budget of 2,000, and meets
-150 MHz on every seed. The 26 cells over commit f36731b are the guard's counter and the small synchronous resets of
-the new registers, which go into the D logic.
+150 MHz on every seed, with 26 cells more than at commit f36731b; which of the changes took them was not
+measured.
 
 | seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|
