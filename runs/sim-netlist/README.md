@@ -2,6 +2,21 @@
 
 `make sim-netlist` synthesizes the whole design with `flow/synth.tcl`, writes a Verilog netlist and runs three top-level cases on it in Verilator (`stagger_equal`, the beamlet drop `drop_non_owner` and `stagger_neighbours_48`, which is configured over RGMII), after a check of the block RAM model on three memory shapes. The testbench records what the model needs from wires of the core that synthesis is told to keep, and `scripts/sim_netlist.py` writes the block that reads them from the netlist.
 
+## Release 1.0 (commit 28ba85a)
+
+The three cases pass on the netlist of the release commit, synthesized with the flow of that commit (ABC9 depth
+target, kept copies and their counts):
+
+```
+netlist unit: PASS
+synthesis: 456 s
+netlist testbench build: 805 s
+case stagger_equal: PASS (384 us in 59 s, model comparison passed)
+case drop_non_owner: PASS (512 us in 70 s, model comparison passed)
+case stagger_neighbours_48: PASS (548 us in 83 s, model comparison passed)
+sim-netlist: PASS
+```
+
 ## Three cases (commit 5a1b03f)
 
 An RGMII case could not run on the netlist. The model takes the time at which the core took START from `starts.txt`, and the testbench wrote that file, like `placements.txt`, only from the RTL's signals. The comparison of the passing netlist run of `stagger_neighbours_48` with its `starts.txt` emptied shows what the netlist gave before:
