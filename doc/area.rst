@@ -256,10 +256,10 @@ each of their units through a copy of its own (*Clocks and resets*), and the ban
 synthesis keeps apart, so that neither a reset nor a setting is pulled across the die by its far users.
 
 The capture side of the position link (its reset copy, the word gathering and the write side of the word FIFO,
-some 70 flip-flops and two distributed RAMs) is the only logic in pos_clk. It is held in a box of X2 to X7 and
-Y25 to Y32, beside the position pins at X0/Y29 and between the block RAM row at Y22 and the multiplier row at Y34,
-so that no 200 MHz path leaves the corner. ``flow/floorplan.py`` finds its flip-flops and RAMs by their clock, the
-clock of the link's reset copy, and adds the logic cells of the link whose every load is in the box.
+some 70 flip-flops and two distributed RAMs) is the only logic in pos_clk, and it is placed freely. A box of X2 to
+X7 and Y25 to Y32 beside the position pins held it in the first place-and-route of that link, but the static
+placer's strict legalisation then failed on five seeds of six, so the box was removed (fifth round of full-size
+runs).
 
 Signals between units
 ~~~~~~~~~~~~~~~~~~~~~

@@ -18,36 +18,12 @@ class Location:
 
 
 class Cell:
-    def __init__(self, name, cell_type):
-        self.name = name
+    def __init__(self, cell_type):
         self.type = cell_type
         self.attrs = {}
-        self.ports = Ports()
 
     def setAttr(self, key, value):
         self.attrs[key] = value
-
-
-class PortRef:
-    def __init__(self, cell):
-        self.cell = cell
-
-
-class Net:
-    def __init__(self, name):
-        self.name = name
-        self.driver = PortRef(None)
-        self.users = []
-
-
-class Port:
-    def __init__(self, net):
-        self.net = net
-
-
-class Ports(dict):
-    def __iter__(self):
-        return iter(list(self.items()))
 
 
 class Cells(dict):
@@ -62,26 +38,7 @@ class Context:
             self.bels += [("DP16KD", x, y, 0) for x in range(4, 124, 2)]
         for y in MULT_ROWS:
             self.bels += [("MULT18X18D", x, y, 0) for x in range(4, 124, 2)]
-        self.cells = Cells({name: Cell(name, kind) for name, kind, _ in names})
-        self.nets = {}
-        self.regions = {}
-        self.constrained = {}
-        for name, kind, pins in names:
-            for pin, (net_name, driving) in pins.items():
-                net = self.nets.setdefault(net_name, Net(net_name))
-                cell = self.cells[name]
-                cell.ports[pin] = Port(net)
-                if driving:
-                    net.driver = PortRef(cell)
-                else:
-                    net.users.append(PortRef(cell))
-
-    def createRectangularRegion(self, name, x0, y0, x1, y1):
-        self.regions[name] = (x0, y0, x1, y1)
-
-    def constrainCellToRegion(self, cell, region):
-        assert region in self.regions
-        self.constrained[cell] = region
+        self.cells = Cells({name: Cell(kind) for name, kind in names})
 
     def getBels(self):
         return self.bels
@@ -93,30 +50,7 @@ class Context:
         return Location(*bel[1:])
 
 
-# the capture side of the position link on pos_clk, and its proc_clk side, which stays out of the box
-CAPTURE_CELLS = ["core.link_pos_reset_copy.local_reset_TRELLIS_FF_Q", "core.position_link.second_TRELLIS_FF_Q",
-                 "core.position_link.word_fifo.memory.0.0"] + \
-                [f"core.position_link.word_fifo.write_count_TRELLIS_FF_Q_{i}" for i in range(20)]
-CAPTURE_LOGIC = "core.position_link.word_fifo.write_step_LUT4_Z"
-PROC_CELLS = ["core.position_link.receiver.mode_TRELLIS_FF_Q", "core.position_link.receiver.snap_LUT4_Z"]
-
-
-def position_cells(fifo_clock):
-    cells = []
-    for name in CAPTURE_CELLS:
-        kind = "TRELLIS_DPR16X4" if "memory" in name else "TRELLIS_FF"
-        clock = fifo_clock if "word_fifo" in name else "pos_clk"
-        pins = {"WCK" if kind == "TRELLIS_DPR16X4" else "CLK": (clock, False)}
-        if name.endswith("write_count_TRELLIS_FF_Q_0"):
-            pins["DI"] = ("write_step", False)
-        cells.append((name, kind, pins))
-    cells.append((CAPTURE_LOGIC, "LUT4", {"Z": ("write_step", True)}))
-    cells.append((PROC_CELLS[0], "TRELLIS_FF", {"CLK": ("proc_clk", False), "DI": ("snap", False)}))
-    cells.append((PROC_CELLS[1], "LUT4", {"Z": ("snap", True)}))
-    return cells
-
-
-def netlist(drop=None, fifo_clock="pos_clk"):
+def netlist(drop=None):
     names = []
     for side in range(2):
         for link in range(8):
@@ -135,9 +69,7 @@ def netlist(drop=None, fifo_clock="pos_clk"):
     for seam in range(15):
         names.append((f"core.seam[{seam}].halo.ram", "DP16KD"))
     names += [(name, "TRELLIS_FF") for name in OTHER_CELLS]
-    cells = [(name, kind, {}) for name, kind in names if name != drop]
-    cells += [cell for cell in position_cells(fifo_clock) if cell[0] != drop]
-    return cells
+    return [(name, kind) for name, kind in names if name != drop]
 
 
 def run(names):
@@ -167,25 +99,3 @@ def test_strips_follow_the_beamlet_order():
 def test_a_missing_block_ram_fails():
     with pytest.raises(RuntimeError, match="expected 48"):
         run(netlist(drop="core.beamlet[3].resampler_b.history.copy_b.ram"))
-
-
-def test_the_capture_side_of_the_position_link_is_boxed_beside_its_pins():
-    context = run(netlist())
-    assert set(context.constrained) == set(CAPTURE_CELLS) | {CAPTURE_LOGIC}
-    x0, y0, x1, y1 = context.regions["position_capture"]
-    assert y0 <= 29 <= y1 and x0 <= 8
-    for name, cell in context.cells:
-        if "BEL" in cell.attrs:
-            _, x, y, _ = eval(cell.attrs["BEL"])
-            assert not (x0 <= x <= x1 and y0 <= y <= y1)
-    assert not any(y0 <= row <= y1 for row in EBR_ROWS + MULT_ROWS)
-
-
-def test_a_missing_position_reset_copy_fails():
-    with pytest.raises(RuntimeError, match="core.link_pos_reset_copy"):
-        run(netlist(drop=CAPTURE_CELLS[0]))
-
-
-def test_a_capture_side_on_another_clock_fails():
-    with pytest.raises(RuntimeError, match="position capture cells"):
-        run(netlist(fifo_clock="proc_clk"))
