@@ -51,8 +51,8 @@ keep_registers $out {
 keep_registers $out {
     {regbank*/c:$driver$delay*}               20
 }
-# The row progress broadcast and the register bank's line copies are one register per strip or per page group,
-# so that no net spans the die.
+# The row progress broadcast, the register bank's line copies and its read copies of the shadows are registers of
+# their own per strip, page group or setting, so that no net spans the die.
 keep_registers $out {
     {row_progress*/c:$driver$live_floor}      1
     {row_progress*/c:$driver$start_limit}     1
@@ -61,6 +61,7 @@ keep_registers $out {
     {regbank*/c:$driver$line_settings}       1
     {regbank*/c:$driver$line_delays}         1
     {regbank*/c:$driver$line_counts}         1
+    {regbank*/c:$driver$read_*}              57
 }
 # Each swath buffer segment has its own copy of its side's read slot and column, beside its block RAMs.
 keep_registers $out {

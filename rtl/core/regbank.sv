@@ -236,6 +236,20 @@ module regbank #(
   logic [5:0]  shadow_stagger [16];
   logic [9:0]  shadow_offset [16];
   logic [15:0] shadow_gain [16];
+  // read copies of the shadows, written with them, so that the read choice does not follow the shadows towards
+  // the strips that their active registers feed
+  logic [23:0] read_swath_rows;
+  logic [27:0] read_y_origin;
+  logic [17:0] read_y_scale;
+  logic [23:0] read_x_origin;
+  logic [17:0] read_x_scale;
+  logic [15:0] read_pos_latency;
+  logic [9:0]  read_seam_dx_limit;
+  logic [7:0]  read_fill_value;
+  logic [9:0]  read_pixel_slope;
+  logic [5:0]  read_stagger [16];
+  logic [9:0]  read_offset [16];
+  logic [15:0] read_gain [16];
   logic [6:0]  delay [18];
   logic [5:0]  reset_request;
   logic [3:0]  errors;
@@ -398,17 +412,17 @@ module regbank #(
       4'h0: page_word[0] = 32'h4C413031;
       4'h2: page_word[0] = {24'd0, status_copy};
       4'h3: page_word[0] = {28'd0, errors};
-      4'h4: page_word[0] = {8'd0, shadow_swath_rows};
+      4'h4: page_word[0] = {8'd0, read_swath_rows};
       4'h5: page_word[0] = {8'd0, completion_copy};
       4'h6: page_word[0] = {25'd0, soft_reset[6], reset_request};
-      4'h8: page_word[0] = {{4{shadow_y_origin[27]}}, shadow_y_origin};
-      4'h9: page_word[0] = {14'd0, shadow_y_scale};
-      4'hA: page_word[0] = {{8{shadow_x_origin[23]}}, shadow_x_origin};
-      4'hB: page_word[0] = {14'd0, shadow_x_scale};
-      4'hC: page_word[0] = {16'd0, shadow_pos_latency};
-      4'hD: page_word[0] = {22'd0, shadow_seam_dx_limit};
-      4'hE: page_word[0] = {24'd0, shadow_fill_value};
-      4'hF: page_word[0] = {22'd0, shadow_pixel_slope};
+      4'h8: page_word[0] = {{4{read_y_origin[27]}}, read_y_origin};
+      4'h9: page_word[0] = {14'd0, read_y_scale};
+      4'hA: page_word[0] = {{8{read_x_origin[23]}}, read_x_origin};
+      4'hB: page_word[0] = {14'd0, read_x_scale};
+      4'hC: page_word[0] = {16'd0, read_pos_latency};
+      4'hD: page_word[0] = {22'd0, read_seam_dx_limit};
+      4'hE: page_word[0] = {24'd0, read_fill_value};
+      4'hF: page_word[0] = {22'd0, read_pixel_slope};
       default: ;
     endcase
     // page 1 holds the host settings of 0x100 to 0x105, because 0x010 is read from its own copy
@@ -421,9 +435,9 @@ module regbank #(
       4'h5: page_word[1] = host_mac[31:0];
       default: ;
     endcase
-    page_word[2] = {26'd0, shadow_stagger[line_settings]};
-    page_word[3] = {22'd0, shadow_offset[line_settings]};
-    page_word[4] = {16'd0, shadow_gain[line_delays]};
+    page_word[2] = {26'd0, read_stagger[line_settings]};
+    page_word[3] = {22'd0, read_offset[line_settings]};
+    page_word[4] = {16'd0, read_gain[line_delays]};
     page_word[5] = {25'd0, delay[{1'b0, line_delays}]};
     page_word[6] = (line_delays[3:1] == 3'd0) ? {25'd0, delay[{4'b1000, line_delays[0]}]} : 32'd0;
     case (line_counts)
@@ -505,50 +519,86 @@ module regbank #(
   always_ff @(posedge proc_clk or posedge proc_reset) begin
     if (proc_reset) begin
       shadow_swath_rows <= 24'd0;
+      read_swath_rows <= 24'd0;
       shadow_y_origin <= 28'd0;
+      read_y_origin <= 28'd0;
       shadow_y_scale <= 18'h10000;
+      read_y_scale <= 18'h10000;
       shadow_x_origin <= 24'd0;
+      read_x_origin <= 24'd0;
       shadow_x_scale <= 18'h10000;
+      read_x_scale <= 18'h10000;
       shadow_pos_latency <= 16'd0;
+      read_pos_latency <= 16'd0;
       shadow_seam_dx_limit <= 10'd128;
+      read_seam_dx_limit <= 10'd128;
       shadow_fill_value <= 8'd0;
+      read_fill_value <= 8'd0;
       shadow_pixel_slope <= 10'd492;
+      read_pixel_slope <= 10'd492;
       shadow_slew_rate <= 32'h00045E7B;
       for (int b = 0; b < 16; b++) begin
         shadow_stagger[b] <= 6'd0;
+        read_stagger[b] <= 6'd0;
         shadow_offset[b] <= 10'd0;
+        read_offset[b] <= 10'd0;
         shadow_gain[b] <= 16'h4000;
+        read_gain[b] <= 16'h4000;
       end
       for (int i = 0; i < 18; i++)
         delay[i] <= 7'd0;
     end else begin
-      if (setting_select[0])
+      if (setting_select[0]) begin
         shadow_swath_rows <= late_data[23:0];
-      if (setting_select[1])
+        read_swath_rows <= late_data[23:0];
+      end
+      if (setting_select[1]) begin
         shadow_y_origin <= late_data[27:0];
-      if (setting_select[2])
+        read_y_origin <= late_data[27:0];
+      end
+      if (setting_select[2]) begin
         shadow_y_scale <= late_data[17:0];
-      if (setting_select[3])
+        read_y_scale <= late_data[17:0];
+      end
+      if (setting_select[3]) begin
         shadow_x_origin <= late_data[23:0];
-      if (setting_select[4])
+        read_x_origin <= late_data[23:0];
+      end
+      if (setting_select[4]) begin
         shadow_x_scale <= late_data[17:0];
-      if (setting_select[5])
+        read_x_scale <= late_data[17:0];
+      end
+      if (setting_select[5]) begin
         shadow_pos_latency <= late_data[15:0];
-      if (setting_select[6])
+        read_pos_latency <= late_data[15:0];
+      end
+      if (setting_select[6]) begin
         shadow_seam_dx_limit <= late_data[9:0];
-      if (setting_select[7])
+        read_seam_dx_limit <= late_data[9:0];
+      end
+      if (setting_select[7]) begin
         shadow_fill_value <= late_data[7:0];
-      if (setting_select[8])
+        read_fill_value <= late_data[7:0];
+      end
+      if (setting_select[8]) begin
         shadow_pixel_slope <= late_slope;
+        read_pixel_slope <= late_slope;
+      end
       if (setting_select[9])
         shadow_slew_rate <= late_data;
       for (int b = 0; b < 16; b++) begin
-        if (stagger_select[b])
+        if (stagger_select[b]) begin
           shadow_stagger[b] <= late_stagger;
-        if (offset_select[b])
+          read_stagger[b] <= late_stagger;
+        end
+        if (offset_select[b]) begin
           shadow_offset[b] <= late_data[9:0];
-        if (gain_select[b])
+          read_offset[b] <= late_data[9:0];
+        end
+        if (gain_select[b]) begin
           shadow_gain[b] <= late_data[15:0];
+          read_gain[b] <= late_data[15:0];
+        end
       end
       for (int i = 0; i < 18; i++)
         if (delay_select[i])
