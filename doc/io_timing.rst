@@ -61,7 +61,7 @@ Summary
      - write 243 ns, read 175 ns setup and 35 ns hold
      - tens of ns
 
-Every budget closes at the pins with its assumed figures. The fabric side does not close on the committed seed of the last full-size record (*Timing summary* in *Board and system hand-off*): pos_link_clk reaches 124.2 MHz against 200, so the position link cannot run at 400 Mb/s in that image, and tx_clk[0] reaches 121.0 MHz against 125, so lanes 0 to 7 cannot run at 500 Mb/s. Both are part of the known issue on clocks that are not met.
+Every budget closes at the pins with its assumed figures. On the committed seed 4 of release 1.0 (*Timing summary* in *Board and system hand-off*) the fabric clock of every interface is met: rx_clk 159.1 and 135.5 MHz, tx_clk 147.5 and 137.4, pos_link_clk 223.2, rgmii_rxc 140.0 and eth_tx_clk 133.2. Seeds 2 and 5 of that build miss tx_clk[0], rx_clk[1] or eth_tx_clk and are not taken for the image.
 
 Figures from the routed images
 ------------------------------
@@ -81,9 +81,9 @@ Figures from the routed images
    * - PLL placement
      - proc at EHXPLL_UL, left at EHXPLL_LL, right at EHXPLL_LR, the oscillator on PLL_LL's dedicated reference path
      - *I/O ring, first placement*
-   * - fabric clocks of the capture and launch domains, committed seed 6
-     - rx_clk 148.6 and 143.2 MHz, tx_clk 121.0 and 139.2, pos_link_clk 124.2, rgmii_rxc 148.8, eth_tx_clk 140.8, no hold violation
-     - *Whole design within 56,000 cells, fourth round of full-size runs*
+   * - fabric clocks of the capture and launch domains, committed seed 4
+     - rx_clk 159.1 and 135.5 MHz, tx_clk 147.5 and 137.4, pos_link_clk 223.2, rgmii_rxc 140.0, eth_tx_clk 133.2, no hold violation
+     - *Release 1.0 image*
    * - ``mdio`` pad to its first flip-flop
      - 0.85 ns
      - *Netlist Y, seed 6, rebuilt for the hand-off*
@@ -186,7 +186,7 @@ The two lanes run at 400 Mb/s (2,500 ps) against a 200 MHz forwarded clock on a 
      - 465
      -
 
-The pins close with this margin, but the pos_clk fabric reaches only 124.2 MHz on the committed seed, so the interface does not close in that image.
+The pins close with this margin, and the pos_clk fabric, which holds only the capture, the word gathering and the word FIFO's write side, reaches 223.2 MHz on the committed seed.
 
 Output lanes
 ------------

@@ -1,8 +1,8 @@
 FULL_BUILD := $(BUILD)/full
 CORE_BUILD := $(BUILD)/core
-# the first seed is the committed one; every seed routed on this netlist, and seed 6 passes the routed crossing
-# check with the fewest misses
-FULL_SEEDS := 6 1 2 3 4 5
+# the first seed is the committed one; on release 1.0 every seed routed and passed the routed crossing check, and
+# seed 4 misses proc_clk alone, by the least of the seeds that meet every other clock
+FULL_SEEDS := 4 1 2 3 5 6
 # release stops a seed on a missed clock; quick routes it anyway and writes its picture and bitstream
 FULL_MODE ?= release
 FULL_NETLIST := $(FULL_BUILD)/line_assembler.json

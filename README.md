@@ -24,51 +24,53 @@ It installs the Debian packages it uses, checks that the FPGA tools are on PATH,
 
 `build/` holds every product and is not committed. The tools are Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator, Icarus, sby and rumur, with Python 3 (numpy, pytest) from Debian.
 
+## Release 1.0
+
+Release 1.0 is the commit that adds `runs/release-1.0`; its sources equal those of commit 81c92e8, from which the image was built twice in fresh clones, except that `make full` now commits seed 4. It contains the whole function of the specification: sixteen beamlet links with training, loss and relock, correction and resampling along and across the scan, the shared swath buffer, the sixteen output lanes, the position link and interpolator with extrapolation and recovery, back-to-back swaths, the RGMII host port with ARP, checksum filtering and host address checks, and the board hand-off (`doc/handoff.rst`). The image does not meet proc_clk: its committed seed 4 reaches 96.2 MHz against 112.5, and every other clock of that seed is met (`runs/release-1.0`). It leaves for later the closure of proc_clk, the count of ROWS_DROPPED around a transmit reset (known issue 5) and bad-column substitution through the cross-scan interpolator, which the requirements place after the first release.
+
 ## Status
 
-Figures below come from commit ebb8038 (whose design is netlist Y of `runs/full-fourth`) unless the row names another commit, and each names the record in `runs/` that made it.
+Figures below come from the release commit (sources of commit 81c92e8) unless the row names another commit, and each names the record in `runs/` that made it.
 
 | item | state |
 | --- | --- |
-| specification, formats, registers, interface, review table | written (`doc/`); the area redesign and the floorplan are in *Resources and area*, the review in rows A1 to A14 |
+| specification, formats, registers, interface, review table | written (`doc/`); the area redesign, the floorplan and the proc_clk signals between units are in *Resources and area*, the review in rows A1 to A14, B1 to B11, C1 to C15 (timing closure) and M1 to M10 |
 | pin, bank and clock plan | checked against the package database, host port included, fails on ten planted bad plans |
-| board and system hand-off | `doc/handoff.rst`: the pin list generated from the constraints and the package database (checked by `make pincheck`), clocks, PLLs and the oscillator requirement, power-on, link training, the register writes of a swath start, the timing of the fourth round's seed 6 and the issues that reach the board |
-| I/O ring | places, routes and packs with the host port's pins and RGMII input delays, every clock met on seeds 1 to 4 (`runs/ioring-host`) |
+| board and system hand-off | `doc/handoff.rst`: the pin list generated from the constraints and the package database (checked by `make pincheck`), clocks, PLLs and the oscillator requirement, power-on, link training, the register writes of a swath start, the timing of the release image and the issues that reach the board |
+| I/O ring | places, routes and packs with the host port's pins and RGMII input delays, every clock met on seeds 1 to 4 (`runs/ioring-host`, not rerun) |
 | protocol models | four Murphi models of the design as built complete, 22 planted faults each reported, one finding (known issue 5) (`runs/model-protocols`) |
-| whole design at full width | every unit in the real top level, the host port on its RGMII, MDC/MDIO and PHY reset pins driving the register bus |
 | short top-level cases (CI) | 34 of 35 pass bit-exactly against the model and `position_drop` is a listed miss on its latency check (known issue 6); two cases run three swaths back to back; 8 cases configure the design over RGMII |
-| full-length run | 985 rows at +5 %, 393,676 rows/s and 428.3 Mb/s per lane, every packet bit-exact, worst latency 8.73 us (`runs/sim-long`) |
-| stamps | every line and sample stamp within 0.77 cycles of its ideal value in the long run and within 0.86 cycles over the 33 CI cases (bound 2); with the capture-only position link the sample stamps lie within 0.62 cycles over the CI cases, against a derived 1.34 |
-| position recovery | `position_drop` checks on its own: R0 +1.227 rows, the residual of 1,581 lines within 1/256 row of abs(R0) - SLEW_RATE (t - t_c), POSITION_INVALID clear after 19,602 cycles against 19,601 |
-| register access bound | every access answered within 65 proc_clk cycles, proved by sby at full size (`runs/regbank-timer`), the small proof and its failing twin in `make test` |
+| full-length run | 985 rows at +5 %, 393,676 rows/s and 428.3 Mb/s per lane, every packet bit-exact, worst latency 8.743 us (`runs/sim-long`, commit 28ba85a) |
+| stamps | every line and sample stamp within 0.77 cycles of its ideal value in the long run (bound 2; the sample stamps' derived bound is 1.34) |
+| register access bound | every access answered within 65 proc_clk cycles, proved by sby at full size on commit ebb8038 (`runs/regbank-timer`); the small proof and its failing twin pass in `make test` on the release |
 | planted faults | 5 active faults caught, 1 shown equivalent (`faults/table.tsv`); the register bank's timer catches 9 faults planted by hand |
-| synthesis of the whole design | 53,283 LUT4 equivalents (64 %), 52,912 FF, 181 EBR, 100 MULT18X18D, with the carry chain mapping and the flip-flop control sets of *Resources and area* (`runs/full-fourth`) |
-| area against 56,000 TRELLIS_COMB | met and checked in CI: 55,358 (66 %) in nextpnr, 827 TRELLIS_RAMW, 181 of 208 DP16KD, 100 of 156 MULT18X18D (`runs/full-fourth`); two units miss their own budgets (known issue 1) |
-| full-size place and route | routes with the floorplan and the static placer on all six seeds, router2 in 193 to 264 s, 13 to 16 minutes a seed with six side by side, no hold violation, every routed run packed by ecppack (`runs/full-fourth`) |
-| full-size timing | not met: proc_clk 80.3 to 90.2 MHz against 112.5, pos_link_clk 119.6 to 170.4 against 200, tx_clk missed on three seeds of six, rgmii_rxc and eth_tx_clk on one each; rx_clk met on every seed; the committed seed 6 misses proc_clk, tx_clk[0] (121.0) and pos_link_clk (known issue 2) |
-| routed clock crossings | pass on seeds 1 and 6 (committed), fail on seeds 2 to 5 on the power-on reset (known issue 3) |
-| out-of-context timing, a third above each clock | met by every unit on every seed run (`runs/ooc-*`); the swath buffer, transmit and register units were run on seed 1 only |
-| line coverage of the RTL from the CI cases | 93.2 % against the 90 % bar, 33 of 33 cases passing (`runs/coverage`) |
-| four-state run | 100 us in Icarus, 15 rows on every lane, no X or Z on any output during the 77.45 us after the last reset |
-| netlist smoke test | `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` (configured over RGMII) on the synthesized netlist of commit 5a1b03f equal the model, and their records equal the RTL run byte for byte, after the block RAM model's check on three memory shapes (`runs/sim-netlist`) |
+| area against 56,000 TRELLIS_COMB | met and checked in CI: 55,792 (67 %) in nextpnr, 54,379 TRELLIS_FF, 181 of 208 DP16KD, 100 of 156 MULT18X18D (`runs/release-1.0`); ABC9 maps for a fixed depth target (`runs/full-fifth`); two units miss their own budgets (known issue 1) |
+| full-size place and route | routes with the floorplan and the static placer on all six seeds, router2 in 173 to 220 s, 11 to 16 minutes a seed with six side by side, no hold violation, every seed packed by ecppack (`runs/release-1.0`) |
+| full-size timing | not met: proc_clk 73.3 to 101.9 MHz against 112.5 (96.2 on the committed seed 4); pos_link_clk 223.2 to 317.8 and rgmii_rxc 137.5 to 160.2 met on every seed; seed 4 meets every clock but proc_clk, seed 3 likewise; seeds 2 and 5 also miss eth_tx_clk, seed 2 tx_clk[0] and rx_clk[1] (known issue 2) |
+| routed clock crossings | pass on all six seeds (`runs/release-1.0`) |
+| bitstream | seed 4, SHA-256 c949ae5460d5be1205bd37777875cb936f8847c9fe23373834799a854365b5b3; two fresh builds of seed 6 gave equal bitstreams (`runs/release-1.0`) |
+| out-of-context timing, a third above each clock | met by every unit on every seed run (`runs/ooc-*`): the resampler at 28ba85a, the position link, host port, swath buffer and transmit sides after their pipelining; the register bank was not rerun after its read choice and read copies changed |
+| line coverage of the RTL from the CI cases | 92.7 % against the 90 % bar over 35 cases (`runs/coverage`, commit 28ba85a) |
+| four-state run | 100 us in Icarus, 15 rows on every lane, no X or Z on any output during the 77.57 us after the last reset (commit 28ba85a) |
+| netlist smoke test | `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` (configured over RGMII) on the synthesized netlist equal the model (`runs/sim-netlist`, commit 28ba85a) |
 
-Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resources and area*, at commit f36731b for the units that later commits did not change, at 1ca4d8e for the transmit sides and at ebb8038 for the register bank and the host port:
+Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resources and area*, each at the last commit that changed the unit and was run out of context:
 
-| unit | cells | budget | record |
-| --- | --- | --- | --- |
-| resampler, each of 16 | 1,966 | 2,000 | `runs/ooc-resampler` |
-| receive side, each of 2 | 3,662 | 4,000 | `runs/ooc-rx` |
-| position receiver, link and interpolator | 5,071 (not met) | 3,300 | `runs/ooc-position` |
-| swath buffer | 4,180 | 4,500 | `runs/ooc-core` |
-| transmit sides, both | 1,416 | 1,600 | `runs/ooc-core` |
-| register bus, counters, link health | 2,328 (not met) | 2,200 | `runs/ooc-core`, `runs/ooc-rx` |
-| host port | 3,375 | 3,600 | `runs/ooc-host` |
+| unit | cells | budget | commit | record |
+| --- | --- | --- | --- | --- |
+| resampler, each of 16 | 1,992 | 2,000 | 28ba85a | `runs/ooc-resampler` |
+| receive side, each of 2 | 3,662 | 4,000 | f36731b | `runs/ooc-rx` |
+| position receiver, link and interpolator | 953 + 4,118 = 5,071 (not met) | 3,300 | 8cd8172 | `runs/ooc-position` |
+| swath buffer | 4,110 | 4,500 | bc45e6f | `runs/ooc-core` |
+| transmit sides, both | 2 x 733 = 1,466 | 1,600 | bc45e6f | `runs/ooc-core` |
+| register bus, counters, link health | 1,906 + 422 = 2,328 (not met) | 2,200 | ebb8038 | `runs/ooc-core`, `runs/ooc-rx` |
+| host port | 3,391 | 3,600 | a521296 | `runs/ooc-host` |
 
 ## Known issues
 
-1. **Two units miss their own area budgets**, while the whole design meets its 56,000 (55,358 TRELLIS_COMB, `runs/full-fourth`). The position receiver, link and interpolator take 5,071 against 3,300 (`runs/ooc-position`), 220 more since the framing moved into proc_clk with a parallel CRC; the 16-way stamp choice, the previous run's operands and the conversion stay, and the cuts tried and why they did not pay are in the record. The register bank and the counter unit take 1,906 + 422 = 2,328 against 2,200 (`runs/ooc-core`, `runs/ooc-rx`). The resampler, at 1,966 against 2,000, has 34 cells of margin.
-2. **No seed meets every clock.** On netlist Y proc_clk reaches 80.3 to 90.2 MHz against 112.5 and pos_link_clk 119.6 to 170.4 against 200 (197.0 on one seed of X); tx_clk misses on three seeds of six, rgmii_rxc and eth_tx_clk on one each, and rx_clk is met on every seed (`runs/full-fourth`). Removing the worst proc_clk path of X (the DELAY page read) did not raise proc_clk, because the next paths are as long: the stall counter's sum of the sixteen buffer-full flags, proc_reset as one net across the die, the swath buffer's side reset into its dropped-row counter and paths inside the resamplers, each of 10 to 12.5 ns with 8 to 10 ns of routing. Registering the buffer-full flags first made synthesis map the core into 1,600 more LUT4 (B5). pos_link_clk was limited by the position link's reset copy and the register bank's position crossing; the position link now keeps only its capture in pos_clk, in a box beside its pins, and meets 301 to 346 MHz out of context, but the full-size run has not been repeated with it. tx_clk is limited by the buffer's read slot into the lanes' flag registers. No release image exists.
-3. **The routed check of the clock crossings fails** on seeds 2 to 5 of netlist Y (one seed of six on X, two of five on W): the power-on register reaches the pos_clk reset synchronizer in 5.5 to 6.5 ns against the bound of one destination period (5.0 ns) that the release figures of the reset table rely on, and on one seed of Y the proc_clk synchronizer in 8.96 ns against 8.89. The committed seed 6 passes. Earlier netlists also failed on the eth_rx_clk and eth_tx_clk synchronizers, and one seed of netlist J had an rx_clk[1] to proc_clk path into a receiver's loss flag that no row of the crossing table lists (`runs/full-third`).
+1. **Two units miss their own area budgets**, while the whole design meets its 56,000 (55,792 TRELLIS_COMB, `runs/release-1.0`). The position receiver, link and interpolator take 5,071 against 3,300 (`runs/ooc-position`), 220 more since the framing moved into proc_clk with a parallel CRC; the 16-way stamp choice, the previous run's operands and the conversion stay, and the cuts tried and why they did not pay are in the record. The register bank and the counter unit took 1,906 + 422 = 2,328 against 2,200 before the read choice by page group, the stall sum and the read copies were added (`runs/ooc-core`, `runs/ooc-rx`). The resampler, at 1,992 against 2,000, has 8 cells of margin.
+2. **proc_clk is not met.** The release image reaches 73.3 to 101.9 MHz against 112.5 over six seeds, 96.2 on the committed seed 4 (`runs/release-1.0`). Five rounds aimed at it (U, W, X and Y in `runs/full-fourth`, and the fifth round's treatment of every kind of path, `runs/full-fifth`) each removed the worst paths of the round before: the reset tree, the registered stall sum, the read choice by page group and the read copies, the per-strip broadcast copies and the registered link, history and halo signals took away every worst path of netlist Y, and the next paths are single nets of 9 to 13 ns with under 1.5 ns of logic. On the release they start at the register bank, whose settings, read copies and read choice now spread from the strips to the host port while one reset copy drives them all (12.95 ns into `reg_rdata` on seed 6), at the host bus master, and in the interpolator. Per-part reset copies of the bank, a floorplan box for it that router2 can route, and a register at the bank's side of each setting are the next steps, not built. The other clocks of seed 4 are met; seeds 2 and 5 miss eth_tx_clk (115.6 and 118.5 MHz, the host engine's read offset), seed 2 tx_clk[0] (121.1, the buffer's Gray decode of the crossed completion) and rx_clk[1] (116.8, a line FIFO's room flag), and tx_reset reaches the lanes at the bottom edge on one net.
+3. **The routed check of the clock crossings passes on all six seeds of the release** since each reset synchronizer has its own copy of the power-on state (`runs/release-1.0`); it failed on four seeds of netlist Y on the power-on path into the pos_clk and proc_clk synchronizers. The check reports the worst path of each pair of clocks only, so a second path of a pair that is longer than its bound but shorter than the worst is not seen.
 4. **R1 and A6, latency after a stagger-48 laggard drops.** Rows waiting on the laggard when it drops cannot leave within 20 us of their last live line. The cases count them and fail above the figures derived in *Reference model and cases*: `drop_laggard` allows 36 late rows and a lane queue of 3, `drop_laggard_permanent` 121 and 2, `clock_stop_both` 80 and 3, and all three pass. The requirement's latency figure and its stagger and relock rules conflict at this point (design review, R1 and A6).
 5. **ROWS_DROPPED counts a row sent just before a transmit reset** (design review M10). When a side is reset within a few cycles after it frees a row, proc_clk starts counting from its older copy of the free pointer, so the count includes rows that were sent, and the lower free pointer falls by one row for a cycle. Case 8 of the swath buffer testbench counts 8 for 4 skipped rows; both of its checks are listed misses, and `make model` keeps the check as the finding dropped-count. The Murphi models leave out swath start and abort, proc_clk reset, link loss in the write-path model and the design's queue depths (*Protocol models*).
 6. **`position_drop` misses its latency and is a listed miss.** Its worst row leaves 21.9 us after its last line against 20 us with the capture-only position link, and every packet is still bit-exact. The figure depends on the phase of the position clock more than on the link: with the start of the position clock moved by 1 to 17 ns, the earlier position link (pos_rx in pos_clk) gave 16.8 to 24.6 us and failed on 10 of 13 phases, and the new one gave 19.4 to 25.0 us and failed on 11 of 13. The rows concerned are those of the recovery, whose row rate of 1.07 rows per line needs 280.4 cycles per row against a resampler row time of up to 280, so any difference in the placed positions grows into a backlog. Its recovery check measures the residual against the samples the core took, so a conversion error common to both is caught only by the bit-exact comparison.
@@ -77,8 +79,9 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 9. **Lines older than the window.** A line older than the 252-entry window of its run (about 2,830 cycles at 10 MS/s), or older than the entries of the previous run that its search reaches, is answered with the oldest entry searched and POSITION_INVALID, where the model, which keeps every sample, would place it. The placement-time bound of *Units and internal interfaces*, Position interpolator (279 cycles from the take) is derived from the RTL and the position unit test asks for lines of 100 to 30,000 cycles of age and for lines of the previous run and checks the answer, POSITION_INVALID and that bound, but no top-level case reaches such a line.
 10. **Back-to-back swaths**: the start limit of the swath before reaches a strip three registers after START, and each sequencer ignores it for four cycles after its own START copy (review C7). `swaths_rgmii` and `swaths_earliest` run three swaths each without a reset, the second with its STARTs in the last cycle of the swath before and a link down at the third START, and both pass bit-exactly. Their first row of a swath is written 4,622 to 5,325 cycles after swath_start, and the testbench fails any row within 64 cycles. No row is filled before the second line-pitch tick after START and a computed row needs lines taken after START, so no case reaches the stale limit. The samples in the position history at START were converted with the registers of the swath before, so after a change of Y_ORIGIN the first line of a swath may be placed between samples of two origins; that position enters no row. A position loss within about 16 samples of a START would extrapolate from such a pair, and no case runs it.
 11. **27 of the 35 cases are configured through the register back door** (`+backdoor`): the other four stagger cases, the velocity, vibration, seam, beamlet drop, clock-stop, `position_drop` and `bad_crc` cases, the eight reset cases, which need an access in the first cycle after a reset, and `swaths_earliest`, which needs a START in the last cycle of a swath. `stagger_neighbours_48`, `swaths_rgmii` and the six host cases configure the design over RGMII, with every write reply expected byte for byte, and the model takes START's time from the run. `stagger_neighbours_48` relies on its configuration finishing by about 44 us; a slower host port would fill its first two rows on beamlets 3 and 7, which the comparison follows but which weakens the case.
-12. **The flow depends on the floorplan, and router2 does not converge on every seed.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist so far (netlist R's seed 1 rose to 31,242 overused wires). Which seeds route changes with the netlist: all six routed on netlists X and Y, seed 3 diverged on W, seeds 1 and 4 on N. `make full` runs all six with seed 6 as the committed seed.
+12. **The flow depends on the floorplan.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist so far. All six seeds of the release routed. A box holding the position link's capture side beside its pins made the static placer's strict legalisation fail on five seeds of six ("Unable to find legal placement for all cells"), so the capture side is placed freely and still meets 223 to 318 MHz (`runs/full-fifth`).
 13. **The netlist smoke test runs three cases.** `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` run on the netlist; the position drop, clock-stop, reset and other host cases do not. The reset-port checks bind to RTL modules and do not run on the netlist, and `make sim-netlist` synthesizes the design again on every run.
-14. **The full-size proof of the register access bound takes 25 minutes** and no make target runs it; `make test` runs the small proof and its failing twin.
+14. **The full-size proof of the register access bound takes 25 minutes or more** and no make target runs it; `make test` runs the small proof and its failing twin. The bank's read choice and its position counters changed for the release, and the small proof passes on it; the full-size run on the release is recorded in `runs/regbank-timer` only if it finished.
 15. **Not built yet:** bad-column substitution (after the first release).
 16. **Registers kept apart by name.** `flow/synth.tcl` keeps the resamplers' broadcast copies, the reset copies and the register bank's DELAY registers and delay taps from merging with a `keep` attribute set by name pattern, and stops when a pattern matches fewer flip-flop cells than the count beside it (a renamed `fill_tick_seen` stopped it at 176 of 192). The counts are minimums, so a rename that comes with a new register of a matching name is not caught, and a register kept but merged after proc is not checked in the netlist.
+17. **No case stops the position clock.** A stopped position clock puts pos_reset on through its clock monitor, and the restart of the word FIFO then clears the framer and drops the lock, so the interpolator extrapolates (review C11). `reset_position` covers a position reset alone in mid-traffic, but no case stops the forwarded clock itself.
