@@ -17,7 +17,8 @@ of pos_clk and pipelined the transmit and host paths. No seed meets every clock.
 | Z1 | 426cc39 | proc_clk reset tree, stall sum in registers, read word chosen by page group, per-strip row progress copies, per-seam START copies, registered dropped-row step, start limit guard, link state and history state registered in the strip | 56,530 |
 | Z2 | 6ae666e | Z1 with the transmit read stages, the pipelined host port, the power-on copies, the registered halo write and the stall sum as a level of its own | 56,757 (not placed) |
 | Z3 | c29276a | Z2 with an ABC9 delay target of 3,400 | 55,601 |
-| Z4 | 28ba85a | Z3 with the capture-only position link, the interpolator's stale-query fix and the register bank's line copies kept; release 1.0 | see below |
+| Z4 | 28ba85a | Z3 with the capture-only position link in a floorplan box, the interpolator's stale-query fix and the register bank's line copies kept | not recorded |
+| Z5 | 81c92e8 | Z4 with the register bank's read copies and without the position box; release 1.0 | 55,792 |
 
 ## Where the cells went
 
@@ -86,3 +87,35 @@ phase reached its frame register's enable through a LUT that the placer put 40 t
 (3.2 to 3.9 ns on one net). tx_clk[1] missed on seed 4 in the buffer side's Gray decode of the crossed completion
 (1.67 ns of logic), and tx_clk[0] on the same seed where a lane framer's CRC fed a lane 37 columns away (4.72 ns).
 pos_link_clk was still limited by the old link's reset copy reaching the framer (5.6 to 6.0 ns on one net).
+
+## Netlist Z4: the position box
+
+Z4 was built from a fresh clone of 28ba85a. Only seed 4 placed; on seeds 1, 2, 3, 5 and 6 (and on a second build of
+seed 6) the static placer ended with
+
+```
+Info: Strict legalising 70761 cells...
+ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.
+```
+
+Z3, without the box, had legalised on every seed. The box (X2 to X7, Y25 to Y32) held the capture side of the new
+position link, some 90 cells with two distributed RAMs, and was removed. Seed 4 reached pos_link_clk 288.9 MHz with
+the box, proc_clk 75.2 MHz (the line copy of the settings page into its page word, 12.35 ns of routing, because the
+page word follows the shadows towards the strips), eth_tx_clk 129.2 and every other clock met. The read copies of Z5
+answer that path.
+
+## Netlist Z5: release 1.0
+
+Z5 routed on all six seeds, with the routed crossing check passing on each; its figures, worst paths, resources and
+bitstreams are in `runs/release-1.0`. proc_clk spread from 73.3 to 101.9 MHz, the widest of any netlist, with the
+worst paths now starting at the register bank, whose parts spread from the strips to the host port under one reset
+copy. pos_link_clk (223.2 to 317.8 MHz without the box) and rgmii_rxc are met on every seed.
+
+| clock | Y (best of six) | Z1 | Z3 | Z5 (release) |
+|---|---|---|---|---|
+| proc_clk | 90.2 | 90.8 | 89.7 | 101.9 |
+| pos_link_clk | 170.4 | 186.8 | 185.2 | 317.8 |
+| seeds meeting every clock but proc_clk | 0 of 6 | 0 of 6 | 0 of 6 | 4 of 6 |
+
+Not run in this round: a count of failing endpoints (nextpnr gives none), the I/O ring alone, and a full-size run of
+the register bank in a box of its own.
