@@ -40,7 +40,7 @@ Figures below come from the release commit (sources of commit 81c92e8) unless th
 | I/O ring | places, routes and packs with the host port's pins and RGMII input delays, every clock met on seeds 1 to 4 (`runs/ioring-host`, not rerun) |
 | protocol models | four Murphi models of the design as built complete, 22 planted faults each reported, one finding (known issue 5) (`runs/model-protocols`) |
 | short top-level cases (CI) | 34 of 35 pass bit-exactly against the model and `position_drop` is a listed miss on its latency check (known issue 6); two cases run three swaths back to back; 8 cases configure the design over RGMII |
-| full-length run | 985 rows at +5 %, 393,676 rows/s and 428.3 Mb/s per lane, every packet bit-exact, worst latency 8.743 us (`runs/sim-long`, commit 28ba85a) |
+| full-length run | 985 rows at +5 %, 393,676 rows/s and 428.3 Mb/s per lane, every packet bit-exact, worst latency 8.743 us (`runs/sim-long`) |
 | stamps | every line and sample stamp within 0.77 cycles of its ideal value in the long run (bound 2; the sample stamps' derived bound is 1.34) |
 | register access bound | every access answered within 65 proc_clk cycles, proved by sby at full size on commit ebb8038 (`runs/regbank-timer`); the small proof and its failing twin pass in `make test` on the release |
 | planted faults | 5 active faults caught, 1 shown equivalent (`faults/table.tsv`); the register bank's timer catches 9 faults planted by hand |
@@ -49,9 +49,9 @@ Figures below come from the release commit (sources of commit 81c92e8) unless th
 | full-size timing | not met: proc_clk 73.3 to 101.9 MHz against 112.5 (96.2 on the committed seed 4); pos_link_clk 223.2 to 317.8 and rgmii_rxc 137.5 to 160.2 met on every seed; seed 4 meets every clock but proc_clk, seed 3 likewise; seeds 2 and 5 also miss eth_tx_clk, seed 2 tx_clk[0] and rx_clk[1] (known issue 2) |
 | routed clock crossings | pass on all six seeds (`runs/release-1.0`) |
 | bitstream | seed 4, SHA-256 c949ae5460d5be1205bd37777875cb936f8847c9fe23373834799a854365b5b3; two fresh builds of seed 6 gave equal bitstreams (`runs/release-1.0`) |
-| out-of-context timing, a third above each clock | met by every unit on every seed run (`runs/ooc-*`): the resampler at 28ba85a, the position link, host port, swath buffer and transmit sides after their pipelining; the register bank was not rerun after its read choice and read copies changed |
-| line coverage of the RTL from the CI cases | 92.7 % against the 90 % bar over 35 cases (`runs/coverage`, commit 28ba85a) |
-| four-state run | 100 us in Icarus, 15 rows on every lane, no X or Z on any output during the 77.57 us after the last reset (commit 28ba85a) |
+| out-of-context timing, a third above each clock | met by every unit on every seed run (`runs/ooc-*`): the resampler at 28ba85a, the register bank at 81c92e8 (213.1 MHz), the position link, host port, swath buffer and transmit sides after their pipelining |
+| line coverage of the RTL from the CI cases | 92.8 % against the 90 % bar over 35 cases (`runs/coverage`) |
+| four-state run | 100 us in Icarus, 15 rows on every lane, no X or Z on any output during the 77.57 us after the last reset |
 | netlist smoke test | `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` (configured over RGMII) on the synthesized netlist equal the model (`runs/sim-netlist`, commit 28ba85a) |
 
 Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resources and area*, each at the last commit that changed the unit and was run out of context:
@@ -63,12 +63,12 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 | position receiver, link and interpolator | 953 + 4,118 = 5,071 (not met) | 3,300 | 8cd8172 | `runs/ooc-position` |
 | swath buffer | 4,110 | 4,500 | bc45e6f | `runs/ooc-core` |
 | transmit sides, both | 2 x 733 = 1,466 | 1,600 | bc45e6f | `runs/ooc-core` |
-| register bus, counters, link health | 1,906 + 422 = 2,328 (not met) | 2,200 | ebb8038 | `runs/ooc-core`, `runs/ooc-rx` |
+| register bus, counters, link health | 2,132 + 422 = 2,554 (not met) | 2,200 | 81c92e8 | `runs/ooc-core`, `runs/ooc-rx` |
 | host port | 3,391 | 3,600 | a521296 | `runs/ooc-host` |
 
 ## Known issues
 
-1. **Two units miss their own area budgets**, while the whole design meets its 56,000 (55,792 TRELLIS_COMB, `runs/release-1.0`). The position receiver, link and interpolator take 5,071 against 3,300 (`runs/ooc-position`), 220 more since the framing moved into proc_clk with a parallel CRC; the 16-way stamp choice, the previous run's operands and the conversion stay, and the cuts tried and why they did not pay are in the record. The register bank and the counter unit took 1,906 + 422 = 2,328 against 2,200 before the read choice by page group, the stall sum and the read copies were added (`runs/ooc-core`, `runs/ooc-rx`). The resampler, at 1,992 against 2,000, has 8 cells of margin.
+1. **Two units miss their own area budgets**, while the whole design meets its 56,000 (55,792 TRELLIS_COMB, `runs/release-1.0`). The position receiver, link and interpolator take 5,071 against 3,300 (`runs/ooc-position`), 220 more since the framing moved into proc_clk with a parallel CRC; the 16-way stamp choice, the previous run's operands and the conversion stay, and the cuts tried and why they did not pay are in the record. The register bank and the counter unit take 2,132 + 422 = 2,554 against 2,200 (`runs/ooc-core`, `runs/ooc-rx`): the bank grew from 1,906 at commit ebb8038 with the stall sum, the read choice by page group, the local read of the position counters and the read copies, and which of them took the cells was not measured. The resampler, at 1,992 against 2,000, has 8 cells of margin.
 2. **proc_clk is not met.** The release image reaches 73.3 to 101.9 MHz against 112.5 over six seeds, 96.2 on the committed seed 4 (`runs/release-1.0`). Five rounds aimed at it (U, W, X and Y in `runs/full-fourth`, and the fifth round's treatment of every kind of path, `runs/full-fifth`) each removed the worst paths of the round before: the reset tree, the registered stall sum, the read choice by page group and the read copies, the per-strip broadcast copies and the registered link, history and halo signals took away every worst path of netlist Y, and the next paths are single nets of 9 to 13 ns with under 1.5 ns of logic. On the release they start at the register bank, whose settings, read copies and read choice now spread from the strips to the host port while one reset copy drives them all (12.95 ns into `reg_rdata` on seed 6), at the host bus master, and in the interpolator. Per-part reset copies of the bank, a floorplan box for it that router2 can route, and a register at the bank's side of each setting are the next steps, not built. The other clocks of seed 4 are met; seeds 2 and 5 miss eth_tx_clk (115.6 and 118.5 MHz, the host engine's read offset), seed 2 tx_clk[0] (121.1, the buffer's Gray decode of the crossed completion) and rx_clk[1] (116.8, a line FIFO's room flag), and tx_reset reaches the lanes at the bottom edge on one net.
 3. **The routed check of the clock crossings passes on all six seeds of the release** since each reset synchronizer has its own copy of the power-on state (`runs/release-1.0`); it failed on four seeds of netlist Y on the power-on path into the pos_clk and proc_clk synchronizers. The check reports the worst path of each pair of clocks only, so a second path of a pair that is longer than its bound but shorter than the worst is not seen.
 4. **R1 and A6, latency after a stagger-48 laggard drops.** Rows waiting on the laggard when it drops cannot leave within 20 us of their last live line. The cases count them and fail above the figures derived in *Reference model and cases*: `drop_laggard` allows 36 late rows and a lane queue of 3, `drop_laggard_permanent` 121 and 2, `clock_stop_both` 80 and 3, and all three pass. The requirement's latency figure and its stagger and relock rules conflict at this point (design review, R1 and A6).

@@ -1,16 +1,16 @@
 # Line coverage of the RTL
 
 `make coverage` builds the top-level testbench in Verilator with `--coverage-line`, runs the CI cases, merges
-their coverage and counts the lines of `rtl/` that were hit. The run used the RTL of commit 28ba85a (release 1.0)
-and passed the 90 % bar with 92.7 %, 3,833 of 4,134 lines, over the 35 cases: 34 passed and `position_drop` failed
-only its listed latency check, so its lines count. Commit ebb8038 gave 93.2 % (3,748 of 4,021) over 33 cases,
+their coverage and counts the lines of `rtl/` that were hit. The run used the RTL of commit 81c92e8 (release 1.0)
+and passed the 90 % bar with 92.8 %, 3,857 of 4,158 lines, over the 35 cases: 34 passed and `position_drop` failed
+only its listed latency check, so its lines count. Commit 28ba85a gave 92.7 % (3,833 of 4,134), ebb8038 gave 93.2 % (3,748 of 4,021) over 33 cases,
 1ca4d8e 93.2 %, f36731b 93.3 %, e579216 93.0 % and db19d3e 93.0 %.
 
 ```
-line coverage of rtl/ over 35 cases: 92.7 % (minimum 90 %), 1097 lines of elaboration-only functions left out: PASS
+line coverage of rtl/ over 35 cases: 92.8 % (minimum 90 %), 1097 lines of elaboration-only functions left out: PASS
 ```
 
-Files under 90 % on commit 28ba85a:
+Files under 90 % on commit 81c92e8:
 
 | file | hit | lines | coverage |
 |---|---|---|---|
@@ -23,7 +23,7 @@ Files under 90 % on commit 28ba85a:
 | rtl/core/tx_side.sv | 104 | 120 | 86.7 % |
 | rtl/core/pos_link.sv | 31 | 35 | 88.6 % |
 | rtl/host/host_engine.sv | 226 | 253 | 89.3 % |
-| total | 3,833 | 4,134 | 92.7 % |
+| total | 3,857 | 4,158 | 92.8 % |
 
 sync_gray fell under 90 % because the position link no longer uses its split decode. Which lines of the new
 framer in pos_rx the cases miss was not examined.

@@ -9,6 +9,21 @@ unknown clock or a missing report. The run passes as it stands.
 
 ## Results (seed 1)
 
+At commit 81c92e8 (release 1.0) the register bank alone, `flow/ooc/core_units.sh regbank`, seed 1: the stall
+sum in registers, the read word chosen by page group from line copies and read copies of the shadows, and the
+position counters read as local registers, so the bank no longer has a pos_clk domain.
+
+```
+regbank eth_rx_clk: 317.1 MHz against 167 MHz, met
+regbank proc_clk: 213.1 MHz against 150 MHz, met
+regbank tx_clk[0]: 305.2 MHz against 167 MHz, met
+regbank tx_clk[1]: 301.3 MHz against 167 MHz, met
+regbank cells: TRELLIS_COMB 2132, TRELLIS_FF 2779, TRELLIS_RAMW 0, DP16KD 0, MULT18X18D 0
+```
+
+Out of context the line copies and read copies merge with the address and the shadows, because only the
+whole-design script keeps them apart, so the flip-flop count is that of the merged bank.
+
 Commit f36731b, with the carry chain flow and `dfflegalize -minsrst 8` of *Resources and area* (Carry chains,
 Flip-flop control sets). The register bank no longer has an rx_clk domain; it now also meets eth_rx_clk, the
 clock of the host port's copies of its addresses.

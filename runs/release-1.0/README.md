@@ -87,11 +87,13 @@ The placement of seed 4 is `placement.png`.
 
 | check | commit | result | record |
 |---|---|---|---|
-| long run at +5 % | 28ba85a | 985 rows, 393,676 rows/s, 428.3 Mb/s per lane, bit-exact, worst latency 8.743 us | `runs/sim-long` |
-| line coverage | 28ba85a | 92.7 % of 4,134 lines over 35 cases | `runs/coverage` |
-| four-state run | 28ba85a | no X or Z on any output in the 77.57 us after the last reset, 15 rows | |
+| long run at +5 % | 81c92e8 | 985 rows, 393,676 rows/s, 428.3 Mb/s per lane, bit-exact, worst latency 8.743 us | `runs/sim-long` |
+| line coverage | 81c92e8 | 92.8 % of 4,158 lines over 35 cases | `runs/coverage` |
+| four-state run | 81c92e8 | no X or Z on any output in the 77.57 us after the last reset, 15 rows | |
+| register bank out of context | 81c92e8 | 2,132 TRELLIS_COMB, proc_clk 213.1 MHz against 150 | `runs/ooc-core` |
 | netlist smoke test | 28ba85a | three cases equal the model on the netlist | `runs/sim-netlist` |
 | CI cases | 81c92e8 | 34 pass, `position_drop` a listed miss on latency | |
 
-Commit 81c92e8 adds to 28ba85a only the register bank's read copies; the unit test of the bank and the CI cases
-were run on it, the long run, coverage, four-state run and netlist test were not repeated.
+Commit 81c92e8 adds to 28ba85a only the register bank's read copies. The long run, coverage and the four-state
+run were repeated on it with the figures above; the netlist test is that of 28ba85a unless `runs/sim-netlist`
+names 81c92e8.

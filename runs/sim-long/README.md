@@ -1,6 +1,6 @@
 # Full-length run at +5 % velocity
 
-`make sim-long` generates the long case (1,000 lines per beamlet, stage velocity +5 %, random 133 and 134 word gaps, 985 rows), builds the top-level testbench in Verilator and runs it on the real top level with the ECP5 models, then compares every packet of every lane with the reference model. The RTL is that of commit 28ba85a (release 1.0, netlist Z4 of `runs/full-fifth`), with the proc_clk reset tree, the registered broadcasts and the position link whose pos_clk side is the capture alone. The run passed. The worst latency grew by 15 ns against commit ebb8038, and the testbench counted 26,633 position samples against 26,628; neither difference was traced to its cycles.
+`make sim-long` generates the long case (1,000 lines per beamlet, stage velocity +5 %, random 133 and 134 word gaps, 985 rows), builds the top-level testbench in Verilator and runs it on the real top level with the ECP5 models, then compares every packet of every lane with the reference model. The RTL is that of commit 81c92e8 (release 1.0, netlist Z5 of `runs/full-fifth`); commit 28ba85a gave the same figures, with the proc_clk reset tree, the registered broadcasts and the position link whose pos_clk side is the capture alone. The run passed. The worst latency grew by 15 ns against commit ebb8038, and the testbench counted 26,633 position samples against 26,628; neither difference was traced to its cycles.
 
 | quantity | measured | required |
 |---|---|---|
@@ -25,4 +25,4 @@ On commit ebb8038 (netlist Y) the same case gave a worst latency of 8.728 us wit
 
 The row rate is 0.02 % below the nominal figure. The testbench drifts every forwarded clock by up to about 100 ppm against the oscillator, and the rate is measured over a window of 492 rows, so this is within what the set-up can resolve. It was not analysed further.
 
-Every line and sample stamp lay within 0.77 cycles of its ideal value, inside the two-cycle bound. The run took 92 s for 2.716 ms of simulated time with other runs beside it. It exercises no link loss, reset or position drop; those are in the short cases.
+Every line and sample stamp lay within 0.77 cycles of its ideal value, inside the two-cycle bound. The run took 113 s for 2.716 ms of simulated time with other runs beside it. It exercises no link loss, reset or position drop; those are in the short cases.
