@@ -34,7 +34,7 @@ Figures below come from the release commit (sources of commit 81c92e8) unless th
 
 | item | state |
 | --- | --- |
-| specification, formats, registers, interface, review table | written (`doc/`); the area redesign, the floorplan and the proc_clk signals between units are in *Resources and area*, the review in rows A1 to A14, B1 to B11, C1 to C15 (timing closure) and M1 to M10 |
+| specification, formats, registers, interface, review table | written (`doc/`); the area redesign, the floorplan and the proc_clk signals between units are in *Resources and area*, the review in rows A1 to A14, B1 to B11, C1 to C15 (timing closure), M3, M4 and M10 |
 | pin, bank and clock plan | checked against the package database, host port included, fails on ten planted bad plans |
 | board and system hand-off | `doc/handoff.rst`: the pin list generated from the constraints and the package database (checked by `make pincheck`), clocks, PLLs and the oscillator requirement, power-on, link training, the register writes of a swath start, the timing of the release image and the issues that reach the board |
 | I/O ring | places, routes and packs with the host port's pins and RGMII input delays, every clock met on seeds 1 to 4 (`runs/ioring-host`, not rerun) |
