@@ -76,7 +76,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--committed", required=True, help="run folder of the committed seed")
     parser.add_argument("--table", help="also write the table to this file")
-    parser.add_argument("others", nargs="+", help="run folders of the other seeds")
+    parser.add_argument("others", nargs="*", help="run folders of the other seeds")
     arguments = parser.parse_args()
 
     runs = [read_run(arguments.committed)] + [read_run(folder) for folder in arguments.others]

@@ -16,7 +16,7 @@ CORE_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O
 # a testbench passes only with its closing line and no failure; a missing line is a failure
 core_passed = grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(1) || { echo "$(1): no passing result line"; exit 1; }
 
-.PHONY: lint synth pack-check pack-quick full ooc-core unit-core unit-buffer unit-tx unit-regbank flow-check
+.PHONY: lint synth pack-check pack-quick full ooc-core unit-core unit-buffer unit-tx unit-regbank flow-check regbank-proof
 
 test: unit-core flow-check
 
@@ -104,3 +104,12 @@ unit-regbank:
 	grep -q '^PASS ' $(CORE_BUILD)/unit/regbank_small/status
 	-sby -f -d $(CORE_BUILD)/unit/regbank_small_tight tests/unit/regbank/regbank_bound.sby small_tight > /dev/null
 	grep -q '^FAIL ' $(CORE_BUILD)/unit/regbank_small_tight/status
+
+# the full-size proof of the register access bound (35 minutes on the release) and its failing twin, outside CI
+regbank-proof:
+	mkdir -p $(CORE_BUILD)/unit
+	sby -f -d $(CORE_BUILD)/unit/regbank_full tests/unit/regbank/regbank_bound.sby full > $(CORE_BUILD)/unit/regbank_full.log
+	grep -q '^PASS ' $(CORE_BUILD)/unit/regbank_full/status
+	-sby -f -d $(CORE_BUILD)/unit/regbank_full_tight tests/unit/regbank/regbank_bound.sby full_tight \
+		> $(CORE_BUILD)/unit/regbank_full_tight.log
+	grep -q '^FAIL ' $(CORE_BUILD)/unit/regbank_full_tight/status

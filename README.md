@@ -14,7 +14,8 @@ It installs the Debian packages it uses, checks that the FPGA tools are on PATH,
 
 | target | what it runs |
 | --- | --- |
-| `make full` | place and route of the whole design with the floorplan, the committed seed 6 and seeds 1 to 5 side by side, and the timing table per clock; `FULL_MODE=quick` routes a seed that misses a clock to the end and writes its placement picture and bitstream |
+| `make full` | place and route of the whole design with the floorplan, the committed seed 4 and seeds 1, 2, 3, 5 and 6 side by side, the routed crossing check and SHA-256 of each seed, and the timing table per clock; `FULL_MODE=quick` routes a seed that misses a clock to the end and writes its placement picture and bitstream |
+| `make regbank-proof` | the full-size sby proof of the register access bound and its failing twin (35 minutes) |
 | `make sim-long` | the 1,000-line +5 % case in Verilator, with the measured rates |
 | `make coverage` | line coverage of the RTL from the CI cases (bar 90 %) |
 | `make sim-x` | a short four-state run in Icarus, no X on any output after reset |
@@ -42,17 +43,18 @@ Figures below come from the release commit (sources of commit 81c92e8) unless th
 | short top-level cases (CI) | 34 of 35 pass bit-exactly against the model and `position_drop` is a listed miss on its latency check (known issue 6); two cases run three swaths back to back; 8 cases configure the design over RGMII |
 | full-length run | 985 rows at +5 %, 393,676 rows/s and 428.3 Mb/s per lane, every packet bit-exact, worst latency 8.743 us (`runs/sim-long`) |
 | stamps | every line and sample stamp within 0.77 cycles of its ideal value in the long run (bound 2; the sample stamps' derived bound is 1.34) |
-| register access bound | every access answered within 65 proc_clk cycles, proved by sby at full size on commit ebb8038 (`runs/regbank-timer`); the small proof and its failing twin pass in `make test` on the release |
+| register access bound | every access answered within 65 proc_clk cycles, proved by sby at full size on the release sources in 35 minutes (`make regbank-proof`, `runs/regbank-timer`); the small proof and its failing twin pass in `make test` |
 | planted faults | 5 active faults caught, 1 shown equivalent (`faults/table.tsv`); the register bank's timer catches 9 faults planted by hand |
 | area against 56,000 TRELLIS_COMB | met and checked in CI: 55,792 (67 %) in nextpnr, 54,379 TRELLIS_FF, 181 of 208 DP16KD, 100 of 156 MULT18X18D (`runs/release-1.0`); ABC9 maps for a fixed depth target (`runs/full-fifth`); two units miss their own budgets (known issue 1) |
 | full-size place and route | routes with the floorplan and the static placer on all six seeds, router2 in 173 to 220 s, 11 to 16 minutes a seed with six side by side, no hold violation, every seed packed by ecppack (`runs/release-1.0`) |
 | full-size timing | not met: proc_clk 73.3 to 101.9 MHz against 112.5 (96.2 on the committed seed 4); pos_link_clk 223.2 to 317.8 and rgmii_rxc 137.5 to 160.2 met on every seed; seed 4 meets every clock but proc_clk, seed 3 likewise; seeds 2 and 5 also miss eth_tx_clk, seed 2 tx_clk[0] and rx_clk[1] (known issue 2) |
 | routed clock crossings | pass on all six seeds (`runs/release-1.0`) |
-| bitstream | seed 4, SHA-256 c949ae5460d5be1205bd37777875cb936f8847c9fe23373834799a854365b5b3; two fresh builds of seed 6 gave equal bitstreams (`runs/release-1.0`) |
+| bitstream | seed 4, SHA-256 c949ae5460d5be1205bd37777875cb936f8847c9fe23373834799a854365b5b3; a second fresh build of seed 6 and a third of all six seeds gave equal bitstreams (`runs/release-1.0`) |
 | out-of-context timing, a third above each clock | met by every unit on every seed run (`runs/ooc-*`): the resampler at 28ba85a, the register bank at 81c92e8 (213.1 MHz), the position link, host port, swath buffer and transmit sides after their pipelining |
 | line coverage of the RTL from the CI cases | 92.8 % against the 90 % bar over 35 cases (`runs/coverage`) |
 | four-state run | 100 us in Icarus, 15 rows on every lane, no X or Z on any output during the 77.57 us after the last reset |
-| netlist smoke test | `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` (configured over RGMII) on the synthesized netlist equal the model (`runs/sim-netlist`, commit 28ba85a) |
+| netlist smoke test | `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` (configured over RGMII) on the synthesized netlist equal the model (`runs/sim-netlist`) |
+| CI | `.ci/run` passed with an empty HOME in a fresh clone of commit eebb55d (the release sources) in 556 s on 15 cores |
 
 Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resources and area*, each at the last commit that changed the unit and was run out of context:
 
@@ -81,7 +83,7 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 11. **27 of the 35 cases are configured through the register back door** (`+backdoor`): the other four stagger cases, the velocity, vibration, seam, beamlet drop, clock-stop, `position_drop` and `bad_crc` cases, the eight reset cases, which need an access in the first cycle after a reset, and `swaths_earliest`, which needs a START in the last cycle of a swath. `stagger_neighbours_48`, `swaths_rgmii` and the six host cases configure the design over RGMII, with every write reply expected byte for byte, and the model takes START's time from the run. `stagger_neighbours_48` relies on its configuration finishing by about 44 us; a slower host port would fill its first two rows on beamlets 3 and 7, which the comparison follows but which weakens the case.
 12. **The flow depends on the floorplan.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist so far. All six seeds of the release routed. A box holding the position link's capture side beside its pins made the static placer's strict legalisation fail on five seeds of six ("Unable to find legal placement for all cells"), so the capture side is placed freely and still meets 223 to 318 MHz (`runs/full-fifth`).
 13. **The netlist smoke test runs three cases.** `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` run on the netlist; the position drop, clock-stop, reset and other host cases do not. The reset-port checks bind to RTL modules and do not run on the netlist, and `make sim-netlist` synthesizes the design again on every run.
-14. **The full-size proof of the register access bound takes 25 minutes or more** and no make target runs it; `make test` runs the small proof and its failing twin. The bank's read choice and its position counters changed for the release, and the small proof passes on it; the full-size run on the release is recorded in `runs/regbank-timer` only if it finished.
+14. **The full-size proof of the register access bound takes 35 minutes** and is not part of CI; `make test` runs the small proof (`TIMEOUT` 12) and its failing twin, and `make regbank-proof` the full-size pair, which passed on the release sources (`runs/regbank-timer`).
 15. **Not built yet:** bad-column substitution (after the first release).
 16. **Registers kept apart by name.** `flow/synth.tcl` keeps the resamplers' broadcast copies, the reset copies and the register bank's DELAY registers and delay taps from merging with a `keep` attribute set by name pattern, and stops when a pattern matches fewer flip-flop cells than the count beside it (a renamed `fill_tick_seen` stopped it at 176 of 192). The counts are minimums, so a rename that comes with a new register of a matching name is not caught, and a register kept but merged after proc is not checked in the netlist.
 17. **No case stops the position clock.** A stopped position clock puts pos_reset on through its clock monitor, and the restart of the word FIFO then clears the framer and drops the lock, so the interpolator extrapolates (review C11). `reset_position` covers a position reset alone in mid-traffic, but no case stops the forwarded clock itself.

@@ -31,6 +31,17 @@ The two tight tasks lower the bound by one cycle and must fail, and abc bmc3 fin
 | `full` (`TIMEOUT` 64) | 65 cycles | abc pdr | PASS in 25 min |
 | `full_tight` (`TIMEOUT` 64) | 64 cycles | abc bmc3 | FAIL at step 133 in 27 s |
 
-No make target runs the proof yet.
+## Release 1.0 (commit 81c92e8)
+
+The bank's read choice, its counter reads and its position counters changed after commit ebb8038. The full-size
+task ran again in a fresh clone of commit 81c92e8, the release sources:
+
+```
+summary: Elapsed clock time [H:MM:SS (secs)]: 0:35:00 (2100)
+summary: engine_0 (abc pdr) returned PASS
+DONE (PASS, rc=0)
+```
+
+`make regbank-proof` now runs the full-size proof and its failing twin; `make test` keeps the small pair.
 
 The planted-fault table has no row in the timer, so it is unchanged.

@@ -79,7 +79,15 @@ other runs on the machine.
 | 6 | 1574b82ba69afe2319292ad2ea0b1b372313b0a2cfcf52f29d8d277cb9e7050f |
 
 A second fresh clone of 81c92e8 built seed 6 alone and gave the same bitstream,
-1574b82ba69afe2319292ad2ea0b1b372313b0a2cfcf52f29d8d277cb9e7050f, and a third built seed 4 alone (below).
+1574b82ba69afe2319292ad2ea0b1b372313b0a2cfcf52f29d8d277cb9e7050f. A third fresh clone, on a new machine of the
+same kind with an empty build folder, ran `make full FULL_MODE=quick FULL_SEEDS=4`: synthesis, place and route of
+seed 4, the routed crossing check (passed) and the SHA-256, which equals the release's,
+c949ae5460d5be1205bd37777875cb936f8847c9fe23373834799a854365b5b3, with every clock figure of the table above.
+That run's table step then stopped, because `flow/timing_table.py` required at least one other seed; it now takes
+the committed seed alone and still fails the run, as a release needs another seed that meets every clock. The
+other five seeds were then placed and routed from that clone's netlist with `flow/pnr.sh` and nextpnr's detailed
+timing report, and each gave the bitstream of the table above. Every bitstream of the release has therefore been
+built twice or three times from the same commit with equal results.
 
 The placement of seed 4 is `placement.png`.
 
@@ -91,9 +99,10 @@ The placement of seed 4 is `placement.png`.
 | line coverage | 81c92e8 | 92.8 % of 4,158 lines over 35 cases | `runs/coverage` |
 | four-state run | 81c92e8 | no X or Z on any output in the 77.57 us after the last reset, 15 rows | |
 | register bank out of context | 81c92e8 | 2,132 TRELLIS_COMB, proc_clk 213.1 MHz against 150 | `runs/ooc-core` |
-| netlist smoke test | 28ba85a | three cases equal the model on the netlist | `runs/sim-netlist` |
+| netlist smoke test | 81c92e8 | three cases equal the model on the netlist, in a fresh clone | `runs/sim-netlist` |
+| full-size proof of the register access bound | 81c92e8 | PASS in 35 minutes, in a fresh clone | `runs/regbank-timer` |
 | CI cases | 81c92e8 | 34 pass, `position_drop` a listed miss on latency | |
+| `.ci/run` with an empty HOME | eebb55d | passed in 556 s on 15 cores, in a fresh clone on a new machine | |
 
-Commit 81c92e8 adds to 28ba85a only the register bank's read copies. The long run, coverage and the four-state
-run were repeated on it with the figures above; the netlist test is that of 28ba85a unless `runs/sim-netlist`
-names 81c92e8.
+Commit 81c92e8 adds to 28ba85a only the register bank's read copies; every check above ran on its sources.
+Commit eebb55d, on which `.ci/run` ran, differs from the release commit only in run records and the README.

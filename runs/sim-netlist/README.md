@@ -2,7 +2,24 @@
 
 `make sim-netlist` synthesizes the whole design with `flow/synth.tcl`, writes a Verilog netlist and runs three top-level cases on it in Verilator (`stagger_equal`, the beamlet drop `drop_non_owner` and `stagger_neighbours_48`, which is configured over RGMII), after a check of the block RAM model on three memory shapes. The testbench records what the model needs from wires of the core that synthesis is told to keep, and `scripts/sim_netlist.py` writes the block that reads them from the netlist.
 
-## Release 1.0 (commit 28ba85a)
+## Release 1.0 (commit 81c92e8)
+
+`make sim-netlist` in a fresh clone of commit 81c92e8, the release sources, with an empty build folder:
+
+```
+netlist unit icarus: 29984 passed, 0 failed (pass)
+netlist unit verilator: 29984 passed, 0 failed (pass)
+netlist unit with the shipped black box: 0 passed, 29984 failed (caught)
+netlist unit: PASS
+synthesis: 549 s
+netlist testbench build: 527 s
+case stagger_equal: PASS (384 us in 50 s, model comparison passed)
+case drop_non_owner: PASS (512 us in 80 s, model comparison passed)
+case stagger_neighbours_48: PASS (548 us in 86 s, model comparison passed)
+sim-netlist: PASS
+```
+
+## Commit 28ba85a
 
 The three cases pass on the netlist of the release commit, synthesized with the flow of that commit (ABC9 depth
 target, kept copies and their counts):
