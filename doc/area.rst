@@ -284,12 +284,19 @@ width.
    * - settings (STAGGER_b, OFFSET_b, GAIN_b, PIXEL_SLOPE, SEAM_DX_LIMIT, FILL_VALUE, SWATH_ROWS)
      - register bank
      - resamplers
-     - active register in the bank, kept local copy in each strip
+     - active register in the bank, kept local copy in each strip; the active STAGGER_b, OFFSET_b and GAIN_b of each
+       group of four beamlets take START from a kept copy of their own
    * - START and ABORT pulses
      - register bank
-     - resamplers, seam stores
-     - next value formed in the bank, kept copy in each strip and each seam store, all on the cycle of swath_start
-   * - swath_start, swath_run, SWATH_ROWS
+     - resamplers, seam stores, swath buffer, row progress
+     - register in the bank, kept copy per group of four strips and one for the central units, kept copy in each
+       strip and each seam store and the core's swath_start; every unit sees START two cycles after the bank's
+       pulse, all on the same cycle
+   * - swath_run
+     - register bank
+     - swath buffer
+     - register in the bank, kept central copy, the core's swath_run, two cycles after the bank's level like START
+   * - SWATH_ROWS
      - register bank
      - swath buffer, row progress
      - register in the bank, none at the destination
@@ -320,7 +327,10 @@ width.
    * - query and answer, broadcast Y, line tick
      - resampler intake, interpolator
      - interpolator, resamplers
-     - register at each end (held answer and now copies kept per strip)
+     - register at each end (held answer and now copies kept per strip); the answers pass a kept copy per group
+       of four strips between the interpolator and the strips, so each strip sees them a cycle later, all strips
+       on the same cycle; the interpolator's choice of query reads a kept copy of query_ready, so that query_ready
+       can sit towards the strips
    * - halo write
      - non-owner resampler
      - seam store
@@ -341,4 +351,21 @@ width.
      - host port
      - register bank
      - register at each end, and the read word chosen by page group in a register of its own
+   * - counter read request and address
+     - register bank
+     - counter unit
+     - register in the bank loaded as the request is taken, block RAM address and output register in the counter
+       unit; the word reaches the bank two cycles later, in COUNT, into a register of its own
+   * - register bank reset
+     - register bank
+     - its parts: the common shadows, the common active settings, the shadow and active STAGGER_b, OFFSET_b and
+       GAIN_b of each group of four beamlets, the read copies with the DELAY registers, the host addresses, each
+       delay tap
+     - a kept reset copy per part beside it, asserted with the bank's reset and released a cycle later; the
+       answer word and status and the write selects carry no reset
+   * - register writes
+     - register bus decode in the bank
+     - shadows and delay taps; read copies and DELAY registers
+     - registered write data and selects for the shadows and taps, and kept copies of both for the read copies,
+       so that the write path draws neither part towards the other
 

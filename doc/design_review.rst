@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan added the cases S1 to S5, and the review of the timing closure changes the cases C1 to C15. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan added the cases S1 to S5, and the review of the timing closure changes the cases C1 to C15. The cases C16 to C19 were worked through while the sixth round of timing closure was designed, not by a separate review. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -365,3 +365,23 @@ had the requirements, the specification and the plan of the changes, and worked 
      - The moved framing changes the stamp's constant latency by about 80 ns, against the 0.62 us margin of position_drop.
      - The stamp is taken as tbase - 9, which keeps the mean latency of the cases at -2.9 to -3.6 cycles. position_drop passes or fails with the phase of the position clock on the old link as well and is a listed miss (known issue 6).
      - position_drop, sample stamp check of every case
+   * - C16
+     - serious
+     - The swath pulses reach the units through two more registers, but the run level reached the swath buffer at once. The buffer would then see run high two cycles before START, while its lower free pointer still counted the rows of the swath before; with a new SWATH_ROWS at or below that count it would report the swath sent at once.
+     - swath_run passes the same two registers as START, so the buffer sees both on the same cycle. The bank's own run level and its quiet count stay at the bank's cycle; a START waits 16 cycles of the bank's run low, by which time the units' run level is low too.
+     - swaths_rgmii, swaths_earliest, every case's START, the model's START time taken from the core's swath_start
+   * - C17
+     - minor
+     - A counter read started from the bank's registers delivers its word a cycle later than a read started from the request; answered on the old cycle it would return the word of the read before.
+     - A counter read waits a cycle in COUNT and takes five cycles (*Registers*); the counter unit's word has a register of its own in the bank.
+     - regbank unit test (counter reads after five cycles, reads with a receive side in reset or stopped), host_registers
+   * - C18
+     - minor
+     - The bank's parts leave reset a cycle after its bus, so a write taken in the first cycle after a reset could land while its part was still in reset; the write selects, which now carry no reset, could hold a value from before the reset.
+     - A write lands two cycles after its request is taken, a cycle after the parts leave reset. The selects follow local_write, which is low from the first cycle of a reset, so they are low from the second cycle, while the parts are still in reset.
+     - regbank unit test (reads right after a reset, reset values), reset_proc and the reset cases with an access in the first cycle after a reset
+   * - C19
+     - minor
+     - The interpolator's answers reach the strips a cycle later through the copies per group of four strips. A line cut while its answer is in the copies could take the answer for the next line.
+     - The intake drops the answer of a cut line by its own flag, which holds until an answer arrives, so the later answer is dropped as before; the copies delay answer_valid, the answer and POSITION_INVALID alike.
+     - drop_non_owner, drop_laggard, clock_stop cases, position_drop, netlist smoke test

@@ -1,7 +1,7 @@
 Registers
 =========
 
-Registers are 32 bits wide at word addresses on the register bus in proc_clk. Unused bits read as zero and ignore writes. A read of an unmapped address returns zero with status ok. Registers marked *shadow* are written into a shadow copy that takes effect at the next swath start, so a write during a swath never changes the swath in progress. Registers in another clock domain are reached through a synchronized handshake. An access to a domain that is in reset or has no clock returns status 2 (timeout) within 65 proc_clk cycles of the request. A local write completes three cycles after it is taken, and a local read four. ROWS_DROPPED_L and ROWS_DROPPED_R are counted in proc_clk. LINK_STATUS_b and the link counters are kept in proc_clk by the counter unit (see *Link counters* below), so they are read as local registers even while their receive side is in reset or has no clock. POS_SAMPLES, POS_ERRORS and POS_LOSSES are kept in proc_clk by the position link and are read as local registers too (see *Position counters* below).
+Registers are 32 bits wide at word addresses on the register bus in proc_clk. Unused bits read as zero and ignore writes. A read of an unmapped address returns zero with status ok. Registers marked *shadow* are written into a shadow copy that takes effect at the next swath start, so a write during a swath never changes the swath in progress. Registers in another clock domain are reached through a synchronized handshake. An access to a domain that is in reset or has no clock returns status 2 (timeout) within 65 proc_clk cycles of the request. A local write completes three cycles after it is taken, and a local read four, except a read of LINK_STATUS_b or of a link counter, which takes five: the bank starts the counter unit's read from registers, so that the requester's signals do not cross the die to the counter unit's block RAM. ROWS_DROPPED_L and ROWS_DROPPED_R are counted in proc_clk. LINK_STATUS_b and the link counters are kept in proc_clk by the counter unit (see *Link counters* below), so they are read as local registers even while their receive side is in reset or has no clock. POS_SAMPLES, POS_ERRORS and POS_LOSSES are kept in proc_clk by the position link and are read as local registers too (see *Position counters* below).
 
 .. list-table:: Register map
    :header-rows: 1

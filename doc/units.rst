@@ -455,7 +455,9 @@ A search of the current run reads at most 250 entries, because the guessed pair 
 and a search of the previous run at most 252. Every line is therefore placed within 279 cycles (a recovering
 line whose pair is found at the far end of the current window), and a line of the previous run within 274.
 Commits go on during a placement. The time that a line waits for its sample b, for the lines ahead of it in the
-queue, for a line-pitch tick, for the start of a run and for a loss is not part of this bound.
+queue, for a line-pitch tick, for the start of a run and for a loss is not part of this bound. The bound is the
+interpolator's; its answer reaches the strips a cycle later through the copy per group of four strips (*Signals
+between units*).
 
 The placement takes three 18 x 18 multipliers besides the one of the conversion. One forms e RG[g]. The two
 others are serial multiply-accumulate units that build each wide product from 17-bit limbs, one diagonal of

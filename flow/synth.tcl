@@ -35,7 +35,7 @@ yosys proc
 # The sixteen resamplers' registers that follow the broadcast inputs are alike, and merged they would each drive
 # every strip of the floorplan from one point (the swath clear some 3,000 flip-flops), so they are kept.
 keep_registers $out {
-    {*/c:$driver$local_reset}                 71
+    {*/c:$driver$local_reset}                 97
     {*/c:$driver$*start_copy}                 31
     {*/c:$driver$*abort_copy}                 16
     {resampler*/c:$driver$local_*}            144
@@ -47,12 +47,13 @@ keep_registers $out {
 }
 
 # The delay taps are written with the DELAY registers and would merge with them, which takes the read choice to
-# the pins.
+# the pins. Each tap has a reset copy of its own.
 keep_registers $out {
-    {regbank*/c:$driver$delay*}               20
+    {regbank*/c:$driver$delay*}               37
 }
-# The row progress broadcast, the register bank's line copies and its read copies of the shadows are registers of
-# their own per strip, page group or setting, so that no net spans the die.
+# The row progress broadcast, the register bank's line copies and its read copies of the shadows, with their own
+# write data and selects, are registers of their own per strip, page group or setting, so that no net spans the
+# die.
 keep_registers $out {
     {row_progress*/c:$driver$live_floor}      1
     {row_progress*/c:$driver$start_limit}     1
@@ -61,11 +62,27 @@ keep_registers $out {
     {regbank*/c:$driver$line_settings}       1
     {regbank*/c:$driver$line_delays}         1
     {regbank*/c:$driver$line_counts}         1
-    {regbank*/c:$driver$read_*}              57
+    {regbank*/c:$driver$read_*}              65
 }
 # Each swath buffer segment has its own copy of its side's read slot and column, beside its block RAMs.
 keep_registers $out {
     {swath_buffer*/c:$driver$read_stage*}     48
+}
+# Each group of four strips takes the interpolator's answers from a copy of its own.
+keep_registers $out {
+    {line_assembler_core*/c:$driver$answer_copy_*}  13
+}
+# The swath pulses and the run level pass a kept copy per group of four strips and one for the central units, and
+# the active settings of each group of four beamlets take START from a copy of their own.
+keep_registers $out {
+    {line_assembler_core*/c:$driver$start_group*}   4
+    {line_assembler_core*/c:$driver$abort_group*}   4
+    {line_assembler_core*/c:$driver$*_centre}       3
+    {regbank*/c:$driver$start_taken_group*}         4
+}
+# The interpolator's choice of query reads a copy of query_ready of its own.
+keep_registers $out {
+    {pos_interp*/c:$driver$ready_copy}              1
 }
 # Each reset synchronizer has its own copy of the power-on state; two of them load the same condition.
 keep_registers $out {

@@ -1,8 +1,8 @@
 FULL_BUILD := $(BUILD)/full
 CORE_BUILD := $(BUILD)/core
-# the first seed is the committed one; on release 1.0 every seed routed and passed the routed crossing check, and
-# seed 4 misses proc_clk alone, by the least of the seeds that meet every other clock
-FULL_SEEDS := 4 1 2 3 5 6
+# the first seed is the committed one; on netlist Z8 every seed routed and passed the routed crossing check, and
+# seed 3 is the one seed that meets every clock but proc_clk (release 1.0 committed seed 4 of netlist Z5)
+FULL_SEEDS := 3 1 2 4 5 6
 # release stops a seed on a missed clock; quick routes it anyway and writes its picture and bitstream
 FULL_MODE ?= release
 FULL_NETLIST := $(FULL_BUILD)/line_assembler.json
@@ -95,7 +95,7 @@ unit-tx:
 
 unit-regbank:
 	mkdir -p $(CORE_BUILD)/unit
-	iverilog -g2012 -o $(CORE_BUILD)/unit/regbank.vvp rtl/lib/sync_bit.sv rtl/lib/reset_bridge.sv \
+	iverilog -g2012 -o $(CORE_BUILD)/unit/regbank.vvp rtl/lib/sync_bit.sv rtl/lib/reset_bridge.sv rtl/lib/reset_copy.sv \
 		rtl/lib/sync_handshake.sv rtl/core/counter_unit.sv rtl/core/regbank.sv tests/unit/regbank/regbank_tb.sv \
 		2> $(CORE_BUILD)/unit/regbank.build.log
 	vvp -n $(CORE_BUILD)/unit/regbank.vvp | tee $(CORE_BUILD)/unit/regbank.log

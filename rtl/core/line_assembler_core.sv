@@ -71,10 +71,17 @@ module line_assembler_core (
   end
 
   // settings and swath control
+  // The register bank's swath pulses and run level reach the units through a registered tree: a kept copy per
+  // group of four strips and one for the central units, then a kept copy in each strip and each seam store and
+  // the core's swath_start, swath_abort and swath_run. Every unit sees START and ABORT on the same cycle, two
+  // cycles after the bank's pulse, and the run level two cycles after the bank's.
+  logic             bank_start;
+  logic             bank_abort;
+  logic             bank_start_next;
+  logic             bank_abort_next;
+  logic             bank_run;
   logic             swath_start;
   logic             swath_abort;
-  logic             swath_start_next;
-  logic             swath_abort_next;
   logic             swath_run;
   logic             swath_sent;
   logic [23:0]      completion;
@@ -222,6 +229,42 @@ module line_assembler_core (
     .obs_locked_stamp   (obs_locked_stamp)
   );
 
+  // answers to the strips
+  // Each group of four strips takes the interpolator's answers from a registered copy of its own, kept apart in
+  // synthesis, so that the answer registers stay beside the interpolator's logic that writes them while the
+  // copies sit among the strips. Every strip sees an answer one cycle later than the interpolator gives it, and
+  // all strips on the same cycle; a strip waits for its answer, so the cycle only lengthens the placement time.
+  // The four copies are named one by one, because synthesis keeps registers by name.
+  logic [15:0]    answer_copy_valid;
+  logic [25:0]    answer_copy_y0, answer_copy_y1, answer_copy_y2, answer_copy_y3;
+  logic [25:7]    answer_copy_x0, answer_copy_x1, answer_copy_x2, answer_copy_x3;
+  logic           answer_copy_invalid0, answer_copy_invalid1, answer_copy_invalid2, answer_copy_invalid3;
+
+  always_ff @(posedge proc_clk or posedge interp_reset) begin
+    if (interp_reset)
+      answer_copy_valid <= '0;
+    else
+      answer_copy_valid <= answer_valid;
+  end
+
+  always_ff @(posedge proc_clk) begin
+    answer_copy_y0 <= answer_y[25:0];
+    answer_copy_y1 <= answer_y[25:0];
+    answer_copy_y2 <= answer_y[25:0];
+    answer_copy_y3 <= answer_y[25:0];
+    answer_copy_x0 <= answer_x[25:7];
+    answer_copy_x1 <= answer_x[25:7];
+    answer_copy_x2 <= answer_x[25:7];
+    answer_copy_x3 <= answer_x[25:7];
+    answer_copy_invalid0 <= answer_invalid;
+    answer_copy_invalid1 <= answer_invalid;
+    answer_copy_invalid2 <= answer_invalid;
+    answer_copy_invalid3 <= answer_invalid;
+  end
+
+  logic unused_answer;
+  assign unused_answer = &{1'b0, answer_y[39:26], answer_x[6:0]};
+
   // seam ownership
   // the larger stagger owns a seam, the higher-numbered beamlet on a tie
   // the active staggers change only after a START write, before swath_start, so the owners hold for the swath
@@ -233,6 +276,51 @@ module line_assembler_core (
     else
       for (int s = 0; s < 15; s++)
         owner_is_right[s] <= stagger[6*(s+1) +: 6] >= stagger[6*s +: 6];
+  end
+
+  // the tree's first level, named one by one because synthesis keeps registers by name
+  logic start_group0, start_group1, start_group2, start_group3, start_centre;
+  logic abort_group0, abort_group1, abort_group2, abort_group3, abort_centre;
+  logic run_centre;
+
+  always_ff @(posedge proc_clk or posedge bank_reset) begin
+    if (bank_reset) begin
+      start_group0 <= 1'b0;
+      start_group1 <= 1'b0;
+      start_group2 <= 1'b0;
+      start_group3 <= 1'b0;
+      start_centre <= 1'b0;
+      abort_group0 <= 1'b0;
+      abort_group1 <= 1'b0;
+      abort_group2 <= 1'b0;
+      abort_group3 <= 1'b0;
+      abort_centre <= 1'b0;
+      run_centre <= 1'b0;
+    end else begin
+      start_group0 <= bank_start;
+      start_group1 <= bank_start;
+      start_group2 <= bank_start;
+      start_group3 <= bank_start;
+      start_centre <= bank_start;
+      abort_group0 <= bank_abort;
+      abort_group1 <= bank_abort;
+      abort_group2 <= bank_abort;
+      abort_group3 <= bank_abort;
+      abort_centre <= bank_abort;
+      run_centre <= bank_run;
+    end
+  end
+
+  always_ff @(posedge proc_clk or posedge progress_reset) begin
+    if (progress_reset) begin
+      swath_start <= 1'b0;
+      swath_abort <= 1'b0;
+      swath_run <= 1'b0;
+    end else begin
+      swath_start <= start_centre;
+      swath_abort <= abort_centre;
+      swath_run <= run_centre;
+    end
   end
 
   // resamplers
@@ -287,6 +375,7 @@ module line_assembler_core (
     localparam int BEAMLET = b;
     localparam int LEFT = (BEAMLET == 0) ? 0 : BEAMLET - 1;
     localparam int RIGHT = (BEAMLET == 15) ? 15 : BEAMLET + 1;
+    localparam int GROUP = BEAMLET / 4;
 
     // own registered copy of the swath pulses
     // The copies are kept apart in synthesis, because one shared copy becomes a clear of some 3,000 flip-flops
@@ -302,8 +391,10 @@ module line_assembler_core (
         start_copy <= 1'b0;
         abort_copy <= 1'b0;
       end else begin
-        start_copy <= swath_start_next;
-        abort_copy <= swath_abort_next;
+        start_copy <= GROUP == 0 ? start_group0 : GROUP == 1 ? start_group1 : GROUP == 2 ? start_group2
+                      : start_group3;
+        abort_copy <= GROUP == 0 ? abort_group0 : GROUP == 1 ? abort_group1 : GROUP == 2 ? abort_group2
+                      : abort_group3;
       end
     end
 
@@ -329,10 +420,13 @@ module line_assembler_core (
       .query_valid              (query_valid[BEAMLET]),
       .query_stamp              (query_stamp[16*BEAMLET +: 16]),
       .query_ready              (query_ready[BEAMLET]),
-      .answer_valid             (answer_valid[BEAMLET]),
-      .answer_y                 (answer_y),
-      .answer_x                 (answer_x),
-      .answer_invalid           (answer_invalid),
+      .answer_valid             (answer_copy_valid[BEAMLET]),
+      .answer_y                 ({14'd0, GROUP == 0 ? answer_copy_y0 : GROUP == 1 ? answer_copy_y1
+                                         : GROUP == 2 ? answer_copy_y2 : answer_copy_y3}),
+      .answer_x                 ({GROUP == 0 ? answer_copy_x0 : GROUP == 1 ? answer_copy_x1
+                                  : GROUP == 2 ? answer_copy_x2 : answer_copy_x3, 7'd0}),
+      .answer_invalid           (GROUP == 0 ? answer_copy_invalid0 : GROUP == 1 ? answer_copy_invalid1
+                                 : GROUP == 2 ? answer_copy_invalid2 : answer_copy_invalid3),
       .y_now                    (y_now),
       .stagger                  (stagger[6*BEAMLET +: 6]),
       .offset                   (offset[10*BEAMLET +: 10]),
@@ -442,10 +536,11 @@ module line_assembler_core (
 
     reset_copy seam_reset_copy (.clk(proc_clk), .reset_in(region_reset[REGION]), .reset_out(seam_reset));
 
-    // own copy of the swath start, on the cycle of swath_start
+    // own copy of the swath start, on the cycle of swath_start, from the group of the seam's left strip
     always_ff @(posedge proc_clk or posedge seam_reset)
       if (seam_reset) start_copy <= 1'b0;
-      else start_copy <= swath_start_next;
+      else start_copy <= s / 4 == 0 ? start_group0 : s / 4 == 1 ? start_group1 : s / 4 == 2 ? start_group2
+                         : start_group3;
 
     // The halo write is registered at the store, after the choice of writer, so a halo entry lands a cycle later.
     // Its owner reads the head word two cycles after the last entry at the earliest.
@@ -602,11 +697,11 @@ module line_assembler_core (
     .reg_ready        (reg_ready),
     .reg_rdata        (reg_rdata),
     .reg_status       (reg_status),
-    .swath_start      (swath_start),
-    .swath_abort      (swath_abort),
-    .swath_start_next (swath_start_next),
-    .swath_abort_next (swath_abort_next),
-    .swath_run        (swath_run),
+    .swath_start      (bank_start),
+    .swath_abort      (bank_abort),
+    .swath_start_next (bank_start_next),
+    .swath_abort_next (bank_abort_next),
+    .swath_run        (bank_run),
     .swath_sent       (swath_sent),
     .completion       (completion),
     .swath_rows       (swath_rows),
@@ -655,7 +750,7 @@ module line_assembler_core (
   );
 
   logic unused;
-  assign unused = &{1'b0, swath_abort, obs_sample, obs_sample_stamp,
+  assign unused = &{1'b0, swath_abort, bank_start_next, bank_abort_next, obs_sample, obs_sample_stamp,
                     obs_sample_counter, obs_sample_y, obs_sample_x, obs_locked, obs_locked_stamp};
 
 endmodule

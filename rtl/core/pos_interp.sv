@@ -73,14 +73,15 @@ module pos_interp (
   // the choice is registered and the stamp taken a cycle later with the acknowledge, while the
   // request is still held; a chosen request stays masked until its valid has been seen low
   logic [4:0]  queue_write, queue_read;
-  logic [15:0] valid_seen, ready_last, chosen, open, first;
+  logic [15:0] valid_seen, ready_last, ready_copy, chosen, open, first;
   logic [3:0]  chosen_id, first_id;
   logic        chosen_any, room;
   logic        enqueue;
   logic [3:0]  enqueue_id;
   logic [15:0] enqueue_stamp;
 
-  assign open  = valid_seen & ~chosen & ~query_ready & ~ready_last;
+  // the choice reads its own copy of query_ready, which stays beside it while query_ready goes to the strips
+  assign open  = valid_seen & ~chosen & ~ready_copy & ~ready_last;
   assign first = open & (~open + 16'd1);
 
   // stamp of the chosen request, an and-or over the one-hot choice
@@ -108,14 +109,16 @@ module pos_interp (
       chosen      <= '0;
       chosen_any  <= 1'b0;
       query_ready <= '0;
+      ready_copy  <= '0;
       enqueue     <= 1'b0;
       room        <= 1'b0;
     end else begin
       valid_seen  <= query_valid;
-      ready_last  <= query_ready;
+      ready_last  <= ready_copy;
       chosen      <= room ? first : '0;
       chosen_any  <= room && open != '0;
       query_ready <= chosen;
+      ready_copy  <= chosen;
       enqueue     <= chosen_any;
       room        <= 5'(queue_write - queue_read) < 5'd12;
     end

@@ -81,6 +81,23 @@ module regbank #(
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_TIMEOUT = 2'd2;
 
+  // reset by part
+  // The bank's parts lie apart on the die: the shadows and active settings of each group of four beamlets
+  // towards its strips, the read copies and the read choice near the host port, each delay tap towards its
+  // link's pins. Each part (below, and the beamlet groups and delay taps further down) takes
+  // the reset from a copy of its own, which asserts with proc_reset and releases a cycle after it, so that no
+  // reset net spans the bank. A write lands two cycles after its request is taken at the earliest, a cycle
+  // after the parts leave reset. The bus sequencing, the crossings and the swath control keep proc_reset.
+  logic shadow_reset, read_reset, active_reset, host_reset;
+
+  reset_copy shadow_reset_copy (.clk(proc_clk), .reset_in(proc_reset), .reset_out(shadow_reset));
+  reset_copy read_reset_copy (.clk(proc_clk), .reset_in(proc_reset), .reset_out(read_reset));
+  reset_copy active_reset_copy (.clk(proc_clk), .reset_in(proc_reset), .reset_out(active_reset));
+  reset_copy host_reset_copy (.clk(proc_clk), .reset_in(proc_reset), .reset_out(host_reset));
+
+  // copies of start_taken for the active settings of each group of four beamlets, which lie towards their strips
+  logic start_taken_group0, start_taken_group1, start_taken_group2, start_taken_group3;
+
   // remote domains
   // 1 tx left, 2 tx right, 3 eth
   logic        counter_hit;
@@ -233,9 +250,6 @@ module regbank #(
   logic [7:0]  shadow_fill_value;
   logic [9:0]  shadow_pixel_slope;
   logic [31:0] shadow_slew_rate;
-  logic [5:0]  shadow_stagger [16];
-  logic [9:0]  shadow_offset [16];
-  logic [15:0] shadow_gain [16];
   // read copies of the shadows, written with them, so that the read choice does not follow the shadows towards
   // the strips that their active registers feed
   logic [23:0] read_swath_rows;
@@ -265,6 +279,7 @@ module regbank #(
   localparam logic [2:0] WAIT = 3'd3;
   localparam logic [2:0] ANSWER = 3'd4;
   localparam logic [2:0] CHOOSE = 3'd5;
+  localparam logic [2:0] COUNT = 3'd6;
 
   logic [2:0]  state;
 
@@ -308,8 +323,6 @@ module regbank #(
       issued <= 1'b0;
       request_index <= 6'd0;
       reg_ready <= 1'b0;
-      reg_rdata <= 32'd0;
-      reg_status <= STATUS_OK;
     end else begin
       reg_ready <= 1'b0;
 
@@ -332,23 +345,24 @@ module regbank #(
           end
         end
 
-        // a write is answered in READ, and a read a cycle later, after its page group is chosen
+        // a write is answered in READ, and a read a cycle later, after its page group is chosen; a counter read
+        // waits a cycle more for the counter unit's word
         READ: begin
           if (address_write) begin
             state <= ANSWER;
             reg_ready <= 1'b1;
-            reg_rdata <= 32'd0;
-            reg_status <= STATUS_OK;
+          end else if (counter_hit) begin
+            state <= COUNT;
           end else begin
             state <= CHOOSE;
           end
         end
 
+        COUNT: state <= CHOOSE;
+
         CHOOSE: begin
           state <= ANSWER;
           reg_ready <= 1'b1;
-          reg_rdata <= group_chosen ? group_word[page_high] : local_word;
-          reg_status <= STATUS_OK;
         end
 
         WAIT: begin
@@ -360,20 +374,41 @@ module regbank #(
           if (issued && remote_done[waiting_domain]) begin
             state <= ANSWER;
             reg_ready <= 1'b1;
-            reg_rdata <= remote_error[waiting_domain] ? 32'd0 : remote_data[waiting_domain] | linked_status;
-            reg_status <= remote_error[waiting_domain] ? STATUS_TIMEOUT : STATUS_OK;
           end else if (timer == 7'(TIMEOUT - 2)) begin
             state <= ANSWER;
             remote_valid <= 4'd0;
             reg_ready <= 1'b1;
-            reg_rdata <= 32'd0;
-            reg_status <= STATUS_TIMEOUT;
           end
         end
 
         default: state <= IDLE;
       endcase
     end
+  end
+
+  // the answer's word and status carry no reset; they are read only with reg_ready
+  logic [31:0] counter_word;
+
+  always_ff @(posedge proc_clk) begin
+    case (state)
+      READ: begin
+        reg_rdata <= 32'd0;
+        reg_status <= STATUS_OK;
+      end
+      CHOOSE: begin
+        reg_rdata <= group_chosen ? group_word[page_high] : counter_hit ? counter_word | linked_status : local_word;
+        reg_status <= STATUS_OK;
+      end
+      WAIT:
+        if (issued && remote_done[waiting_domain]) begin
+          reg_rdata <= remote_error[waiting_domain] ? 32'd0 : remote_data[waiting_domain] | linked_status;
+          reg_status <= remote_error[waiting_domain] ? STATUS_TIMEOUT : STATUS_OK;
+        end else if (timer == 7'(TIMEOUT - 2)) begin
+          reg_rdata <= 32'd0;
+          reg_status <= STATUS_TIMEOUT;
+        end
+      default: ;
+    endcase
   end
 
   // DELAY_0 to DELAY_17 at 0x050 to 0x061
@@ -460,15 +495,32 @@ module regbank #(
     local_word <= local_data;
   end
 
-  // a counter read is started as the request is taken, so its word arrives in READ
-  assign count_read = state == IDLE && reg_valid && !reg_write;
-  assign count_addr = reg_addr[6:0];
+  // a counter read is started from registers loaded as the request is taken, so that the requester's signals do
+  // not reach the counter unit, and its word arrives in COUNT
+  logic       count_request;
+  logic [6:0] count_address;
+
+  always_ff @(posedge proc_clk or posedge proc_reset)
+    if (proc_reset)
+      count_request <= 1'b0;
+    else
+      count_request <= state == IDLE && reg_valid && !reg_write;
+
+  always_ff @(posedge proc_clk)
+    if (state == IDLE && reg_valid)
+      count_address <= reg_addr[6:0];
+
+  assign count_read = count_request;
+  assign count_addr = count_address;
+
+  // the counter unit's word is registered on its own, beside nothing else, so that it can sit between the unit
+  // and the answer register
+  always_ff @(posedge proc_clk)
+    counter_word <= count_data;
 
   always_comb begin
     local_data = 32'd0;
-    if (counter_hit)
-      local_data = count_data | linked_status;
-    else if (pos_hit)
+    if (pos_hit)
       local_data = pos_stat_data;
     else if (address[11:4] == 8'h01)
       local_data = (line == 4'h0) ? shadow_slew_copy : 32'd0;
@@ -494,6 +546,33 @@ module regbank #(
     late_slope <= (write_data > 32'd516) ? 10'd516 : write_data[9:0];
   end
 
+  // The read copies and the DELAY registers take the write from registers of their own, kept apart from those
+  // of the shadows, so that the write path does not draw them towards the strips and away from the read choice.
+  logic [15:0] read_stagger_select;
+  logic [15:0] read_offset_select;
+  logic [15:0] read_gain_select;
+  logic [17:0] read_delay_select;
+  logic [8:0]  read_setting_select;
+  logic [27:0] read_data;
+  logic [5:0]  read_stagger_value;
+  logic [9:0]  read_slope_value;
+
+  always_ff @(posedge proc_clk) begin
+    read_data <= write_data[27:0];
+    read_stagger_value <= (write_data > 32'd48) ? 6'd48 : write_data[5:0];
+    read_slope_value <= (write_data > 32'd516) ? 10'd516 : write_data[9:0];
+    for (int b = 0; b < 16; b++) begin
+      read_stagger_select[b] <= local_write && address == 12'h020 + 12'(b);
+      read_offset_select[b] <= local_write && address == 12'h030 + 12'(b);
+      read_gain_select[b] <= local_write && address == 12'h040 + 12'(b);
+    end
+    for (int i = 0; i < 18; i++)
+      read_delay_select[i] <= local_write && delay_hit && delay_index == 5'(i);
+    read_setting_select[0] <= local_write && address == 12'h004;
+    for (int i = 1; i < 9; i++)
+      read_setting_select[i] <= local_write && address == 12'h007 + 12'(i);
+  end
+
   always_ff @(posedge proc_clk or posedge proc_reset) begin
     if (proc_reset) begin
       stagger_select <= 16'd0;
@@ -516,100 +595,151 @@ module regbank #(
   end
 
   // writes
-  always_ff @(posedge proc_clk or posedge proc_reset) begin
-    if (proc_reset) begin
+  // the shadows, in their reset part
+  always_ff @(posedge proc_clk or posedge shadow_reset) begin
+    if (shadow_reset) begin
       shadow_swath_rows <= 24'd0;
-      read_swath_rows <= 24'd0;
       shadow_y_origin <= 28'd0;
-      read_y_origin <= 28'd0;
       shadow_y_scale <= 18'h10000;
-      read_y_scale <= 18'h10000;
       shadow_x_origin <= 24'd0;
-      read_x_origin <= 24'd0;
       shadow_x_scale <= 18'h10000;
-      read_x_scale <= 18'h10000;
       shadow_pos_latency <= 16'd0;
-      read_pos_latency <= 16'd0;
       shadow_seam_dx_limit <= 10'd128;
-      read_seam_dx_limit <= 10'd128;
       shadow_fill_value <= 8'd0;
-      read_fill_value <= 8'd0;
       shadow_pixel_slope <= 10'd492;
-      read_pixel_slope <= 10'd492;
       shadow_slew_rate <= 32'h00045E7B;
+    end else begin
+      if (setting_select[0])
+        shadow_swath_rows <= late_data[23:0];
+      if (setting_select[1])
+        shadow_y_origin <= late_data[27:0];
+      if (setting_select[2])
+        shadow_y_scale <= late_data[17:0];
+      if (setting_select[3])
+        shadow_x_origin <= late_data[23:0];
+      if (setting_select[4])
+        shadow_x_scale <= late_data[17:0];
+      if (setting_select[5])
+        shadow_pos_latency <= late_data[15:0];
+      if (setting_select[6])
+        shadow_seam_dx_limit <= late_data[9:0];
+      if (setting_select[7])
+        shadow_fill_value <= late_data[7:0];
+      if (setting_select[8])
+        shadow_pixel_slope <= late_slope;
+      if (setting_select[9])
+        shadow_slew_rate <= late_data;
+    end
+  end
+
+  // STAGGER_b, OFFSET_b and GAIN_b, shadow and active, by group of four beamlets
+  // Each group lies towards its strips and takes the reset from a copy of its own and START from its own copy
+  // of start_taken.
+  for (genvar g = 0; g < 4; g++) begin : beamlet_group
+    logic        reset;
+    logic        taken;
+    logic [5:0]  stagger_shadow [4];
+    logic [9:0]  offset_shadow [4];
+    logic [15:0] gain_shadow [4];
+    logic [5:0]  stagger_active [4];
+    logic [9:0]  offset_active [4];
+    logic [15:0] gain_active [4];
+
+    reset_copy group_reset_copy (.clk(proc_clk), .reset_in(proc_reset), .reset_out(reset));
+
+    assign taken = g == 0 ? start_taken_group0 : g == 1 ? start_taken_group1 : g == 2 ? start_taken_group2
+                   : start_taken_group3;
+
+    always_ff @(posedge proc_clk or posedge reset) begin
+      if (reset) begin
+        for (int i = 0; i < 4; i++) begin
+          stagger_shadow[i] <= 6'd0;
+          offset_shadow[i] <= 10'd0;
+          gain_shadow[i] <= 16'h4000;
+          stagger_active[i] <= 6'd0;
+          offset_active[i] <= 10'd0;
+          gain_active[i] <= 16'h4000;
+        end
+      end else begin
+        for (int i = 0; i < 4; i++) begin
+          if (stagger_select[4*g + i])
+            stagger_shadow[i] <= late_stagger;
+          if (offset_select[4*g + i])
+            offset_shadow[i] <= late_data[9:0];
+          if (gain_select[4*g + i])
+            gain_shadow[i] <= late_data[15:0];
+          if (taken) begin
+            stagger_active[i] <= stagger_shadow[i];
+            offset_active[i] <= offset_shadow[i];
+            gain_active[i] <= gain_shadow[i];
+          end
+        end
+      end
+    end
+
+    for (genvar i = 0; i < 4; i++) begin : beamlet
+      assign stagger[6*(4*g + i) +: 6] = stagger_active[i];
+      assign offset[10*(4*g + i) +: 10] = offset_active[i];
+      assign gain[16*(4*g + i) +: 16] = gain_active[i];
+    end
+  end
+
+  // the read copies and the DELAY registers, in theirs
+  always_ff @(posedge proc_clk or posedge read_reset) begin
+    if (read_reset) begin
+      read_swath_rows <= 24'd0;
+      read_y_origin <= 28'd0;
+      read_y_scale <= 18'h10000;
+      read_x_origin <= 24'd0;
+      read_x_scale <= 18'h10000;
+      read_pos_latency <= 16'd0;
+      read_seam_dx_limit <= 10'd128;
+      read_fill_value <= 8'd0;
+      read_pixel_slope <= 10'd492;
       for (int b = 0; b < 16; b++) begin
-        shadow_stagger[b] <= 6'd0;
         read_stagger[b] <= 6'd0;
-        shadow_offset[b] <= 10'd0;
         read_offset[b] <= 10'd0;
-        shadow_gain[b] <= 16'h4000;
         read_gain[b] <= 16'h4000;
       end
       for (int i = 0; i < 18; i++)
         delay[i] <= 7'd0;
     end else begin
-      if (setting_select[0]) begin
-        shadow_swath_rows <= late_data[23:0];
-        read_swath_rows <= late_data[23:0];
-      end
-      if (setting_select[1]) begin
-        shadow_y_origin <= late_data[27:0];
-        read_y_origin <= late_data[27:0];
-      end
-      if (setting_select[2]) begin
-        shadow_y_scale <= late_data[17:0];
-        read_y_scale <= late_data[17:0];
-      end
-      if (setting_select[3]) begin
-        shadow_x_origin <= late_data[23:0];
-        read_x_origin <= late_data[23:0];
-      end
-      if (setting_select[4]) begin
-        shadow_x_scale <= late_data[17:0];
-        read_x_scale <= late_data[17:0];
-      end
-      if (setting_select[5]) begin
-        shadow_pos_latency <= late_data[15:0];
-        read_pos_latency <= late_data[15:0];
-      end
-      if (setting_select[6]) begin
-        shadow_seam_dx_limit <= late_data[9:0];
-        read_seam_dx_limit <= late_data[9:0];
-      end
-      if (setting_select[7]) begin
-        shadow_fill_value <= late_data[7:0];
-        read_fill_value <= late_data[7:0];
-      end
-      if (setting_select[8]) begin
-        shadow_pixel_slope <= late_slope;
-        read_pixel_slope <= late_slope;
-      end
-      if (setting_select[9])
-        shadow_slew_rate <= late_data;
+      if (read_setting_select[0])
+        read_swath_rows <= read_data[23:0];
+      if (read_setting_select[1])
+        read_y_origin <= read_data[27:0];
+      if (read_setting_select[2])
+        read_y_scale <= read_data[17:0];
+      if (read_setting_select[3])
+        read_x_origin <= read_data[23:0];
+      if (read_setting_select[4])
+        read_x_scale <= read_data[17:0];
+      if (read_setting_select[5])
+        read_pos_latency <= read_data[15:0];
+      if (read_setting_select[6])
+        read_seam_dx_limit <= read_data[9:0];
+      if (read_setting_select[7])
+        read_fill_value <= read_data[7:0];
+      if (read_setting_select[8])
+        read_pixel_slope <= read_slope_value;
       for (int b = 0; b < 16; b++) begin
-        if (stagger_select[b]) begin
-          shadow_stagger[b] <= late_stagger;
-          read_stagger[b] <= late_stagger;
-        end
-        if (offset_select[b]) begin
-          shadow_offset[b] <= late_data[9:0];
-          read_offset[b] <= late_data[9:0];
-        end
-        if (gain_select[b]) begin
-          shadow_gain[b] <= late_data[15:0];
-          read_gain[b] <= late_data[15:0];
-        end
+        if (read_stagger_select[b])
+          read_stagger[b] <= read_stagger_value;
+        if (read_offset_select[b])
+          read_offset[b] <= read_data[9:0];
+        if (read_gain_select[b])
+          read_gain[b] <= read_data[15:0];
       end
       for (int i = 0; i < 18; i++)
-        if (delay_select[i])
-          delay[i] <= late_data[6:0];
+        if (read_delay_select[i])
+          delay[i] <= read_data[6:0];
     end
   end
 
   // host addresses and soft reset levels, written in DECODE because the host port and the reset timing count
   // from that cycle
-  always_ff @(posedge proc_clk or posedge proc_reset) begin
-    if (proc_reset) begin
+  always_ff @(posedge proc_clk or posedge host_reset) begin
+    if (host_reset) begin
       reset_request <= 6'd0;
       own_mac <= OWN_MAC;
       own_ip <= OWN_IP;
@@ -653,13 +783,21 @@ module regbank #(
 
   // The taps are written beside the DELAY registers, not copied from them, so that a DELAY register has no load
   // but the read choice and stays near the bank while its tap goes to the pins. Synthesis keeps the two apart.
-  always_ff @(posedge proc_clk or posedge proc_reset)
-    if (proc_reset)
-      delay_tap <= '0;
-    else
-      for (int i = 0; i < 18; i++)
-        if (delay_select[i])
-          delay_tap[7*i +: 7] <= late_data[6:0];
+  // Each tap has a reset copy of its own, because the taps lie at the pins of their links around the die.
+  for (genvar i = 0; i < 18; i++) begin : delay_tap_slice
+    logic       reset;
+    logic [6:0] value;
+
+    reset_copy tap_reset_copy (.clk(proc_clk), .reset_in(proc_reset), .reset_out(reset));
+
+    always_ff @(posedge proc_clk or posedge reset)
+      if (reset)
+        value <= 7'd0;
+      else if (delay_select[i])
+        value <= late_data[6:0];
+
+    assign delay_tap[7*i +: 7] = value;
+  end
 
   // swath control
   // a start waits until run has been low for 16 cycles, so each transmit side sees the low level
@@ -682,6 +820,10 @@ module regbank #(
       swath_start <= 1'b0;
       swath_abort <= 1'b0;
       start_taken <= 1'b0;
+      start_taken_group0 <= 1'b0;
+      start_taken_group1 <= 1'b0;
+      start_taken_group2 <= 1'b0;
+      start_taken_group3 <= 1'b0;
       start_pending <= 1'b0;
       done <= 1'b0;
       quiet <= 5'd0;
@@ -689,6 +831,10 @@ module regbank #(
       swath_start <= 1'b0;
       swath_abort <= 1'b0;
       start_taken <= start_accept;
+      start_taken_group0 <= start_accept;
+      start_taken_group1 <= start_accept;
+      start_taken_group2 <= start_accept;
+      start_taken_group3 <= start_accept;
 
       if (swath_run || start_now)
         quiet <= 5'd0;
@@ -716,8 +862,8 @@ module regbank #(
   end
 
   // shadows are copied one cycle after the START write
-  always_ff @(posedge proc_clk or posedge proc_reset) begin
-    if (proc_reset) begin
+  always_ff @(posedge proc_clk or posedge active_reset) begin
+    if (active_reset) begin
       swath_rows <= 24'd0;
       y_origin <= 28'd0;
       y_scale <= 18'h10000;
@@ -728,25 +874,18 @@ module regbank #(
       fill_value <= 8'd0;
       pixel_slope <= 10'd492;
       slew_rate <= 32'h00045E7B;
-      stagger <= '0;
-      offset <= '0;
-      for (int b = 0; b < 16; b++)
-        gain[16*b +: 16] <= 16'h4000;
-    end else if (start_taken) begin
-      swath_rows <= shadow_swath_rows;
-      y_origin <= shadow_y_origin;
-      y_scale <= shadow_y_scale;
-      x_origin <= shadow_x_origin;
-      x_scale <= shadow_x_scale;
-      pos_latency <= shadow_pos_latency;
-      seam_dx_limit <= shadow_seam_dx_limit;
-      fill_value <= shadow_fill_value;
-      pixel_slope <= shadow_pixel_slope;
-      slew_rate <= shadow_slew_rate;
-      for (int b = 0; b < 16; b++) begin
-        stagger[6*b +: 6] <= shadow_stagger[b];
-        offset[10*b +: 10] <= shadow_offset[b];
-        gain[16*b +: 16] <= shadow_gain[b];
+    end else begin
+      if (start_taken) begin
+        swath_rows <= shadow_swath_rows;
+        y_origin <= shadow_y_origin;
+        y_scale <= shadow_y_scale;
+        x_origin <= shadow_x_origin;
+        x_scale <= shadow_x_scale;
+        pos_latency <= shadow_pos_latency;
+        seam_dx_limit <= shadow_seam_dx_limit;
+        fill_value <= shadow_fill_value;
+        pixel_slope <= shadow_pixel_slope;
+        slew_rate <= shadow_slew_rate;
       end
     end
   end

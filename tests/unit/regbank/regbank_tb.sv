@@ -396,7 +396,7 @@ module regbank_tb;
     join
     wait_scan;
     expect_read(12'h093, 32'd5, "LINE_COUNT_3");
-    check(bus_cycles == 4, $sformatf("counter read answered after %0d cycles", bus_cycles));
+    check(bus_cycles == 5, $sformatf("counter read answered after %0d cycles", bus_cycles));
     expect_read(12'h0AA, 32'd3, "CRC_ERRORS_10");
     expect_read(12'h0BF, 32'd2, "LOSS_COUNT_15");
     expect_read(12'h0EF, 32'd1, "FIFO_OVERFLOWS_15");
@@ -521,7 +521,7 @@ module regbank_tb;
     rx_running[1] = 1'b0;
     repeat (10) @(negedge proc_clk);
     read_status(12'h09C, value, status);
-    check(status == 2'd0 && value == 32'd4 && bus_cycles == 4,
+    check(status == 2'd0 && value == 32'd4 && bus_cycles == 5,
           $sformatf("stopped rx right clock: LINE_COUNT_12 %0d status %0d after %0d cycles", value, status,
                     bus_cycles));
     expect_read(12'h08C, 32'hC00, "LINK_STATUS_12 holds its offset");
@@ -542,7 +542,7 @@ module regbank_tb;
     rx_running[1] = 1'b0;
     repeat (10) @(negedge proc_clk);
     read_status(12'h0AD, value, status);
-    check(status == 2'd0 && value == 32'd2 && bus_cycles == 4,
+    check(status == 2'd0 && value == 32'd2 && bus_cycles == 5,
           $sformatf("rx right clock stopped during a scan: CRC_ERRORS_13 %0d status %0d after %0d cycles", value,
                     status, bus_cycles));
     repeat (300) @(negedge proc_clk);
@@ -558,7 +558,7 @@ module regbank_tb;
     @(posedge rx_clk[0]);
     rx_reset[0] = 1'b1;
     read_status(12'h093, value, status);
-    check(status == 2'd0 && value == 32'd7 && bus_cycles == 4,
+    check(status == 2'd0 && value == 32'd7 && bus_cycles == 5,
           $sformatf("rx left in reset: LINE_COUNT_3 %0d status %0d after %0d cycles", value, status, bus_cycles));
     expect_read(12'h083, 32'h300, "LINK_STATUS_3 holds its offset in reset");
     count_events(11, 0, 3);
