@@ -1,7 +1,15 @@
 # Line coverage of the RTL
 
 `make coverage` builds the top-level testbench in Verilator with `--coverage-line`, runs the CI cases, merges
-their coverage and counts the lines of `rtl/` that were hit. The run used the RTL of commit 81c92e8 (release 1.0)
+their coverage and counts the lines of `rtl/` that were hit. On the sources of commit 4e23219 (netlist Z8, the
+sixth closure round) it passed with 93.0 %, 3,971 of 4,272 lines, over the 35 cases (34 passed, `position_drop` its
+listed miss); the register bank has 404 of 423 lines hit, the core's top 88 of 88.
+
+```
+line coverage of rtl/ over 35 cases: 93.0 % (minimum 90 %), 1097 lines of elaboration-only functions left out: PASS
+```
+
+For release 1.0 the run used the RTL of commit 81c92e8
 and passed the 90 % bar with 92.8 %, 3,857 of 4,158 lines, over the 35 cases: 34 passed and `position_drop` failed
 only its listed latency check, so its lines count. Commit 28ba85a gave 92.7 % (3,833 of 4,134), ebb8038 gave 93.2 % (3,748 of 4,021) over 33 cases,
 1ca4d8e 93.2 %, f36731b 93.3 %, e579216 93.0 % and db19d3e 93.0 %.

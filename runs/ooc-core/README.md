@@ -7,6 +7,31 @@ proc_clk 150 MHz, tx_clk and rx_clk 167 MHz, pos_clk 267 MHz (the far ends of th
 regbank). `flow/ooc/core_summary.py` prints Fmax per clock and the cell use, and fails on a missed target, an
 unknown clock or a missing report. The run passes as it stands.
 
+## Run at commit 4e23219 (netlist Z8)
+
+`make ooc-core`, the four units side by side, seed 1, on the sources of the sixth closure round. The register bank
+now has a reset copy per part, kept write data and selects for its read copies, registered counter requests and a
+copy of start_taken per group of four beamlets; its STAGGER_b, OFFSET_b and GAIN_b, shadow and active, are in one
+block per group of four beamlets. It takes 69 fewer TRELLIS_COMB than at 81c92e8 and 904 more flip-flops, and meets
+every clock, proc_clk at 196.4 MHz against 150. The other three units did not change in this round; the swath buffer takes 6 cells
+more than at commit bc45e6f, its last recorded run.
+
+```
+lane_framer clk: 329.9 MHz against 167 MHz, met
+lane_framer cells: TRELLIS_COMB 70, TRELLIS_FF 50, TRELLIS_RAMW 0, DP16KD 0, MULT18X18D 0
+regbank eth_rx_clk: 322.2 MHz against 167 MHz, met
+regbank proc_clk: 196.4 MHz against 150 MHz, met
+regbank tx_clk[0]: 346.5 MHz against 167 MHz, met
+regbank tx_clk[1]: 322.1 MHz against 167 MHz, met
+regbank cells: TRELLIS_COMB 2063, TRELLIS_FF 3683, TRELLIS_RAMW 0, DP16KD 0, MULT18X18D 0
+swath_buffer proc_clk: 204.1 MHz against 150 MHz, met
+swath_buffer tx_clk[0]: 185.9 MHz against 167 MHz, met
+swath_buffer tx_clk[1]: 181.8 MHz against 167 MHz, met
+swath_buffer cells: TRELLIS_COMB 4116, TRELLIS_FF 2314, TRELLIS_RAMW 224, DP16KD 64, MULT18X18D 0
+tx_side clk: 221.1 MHz against 167 MHz, met
+tx_side cells: TRELLIS_COMB 733, TRELLIS_FF 626, TRELLIS_RAMW 0, DP16KD 0, MULT18X18D 0
+```
+
 ## Results (seed 1)
 
 At commit 81c92e8 (release 1.0) the register bank alone, `flow/ooc/core_units.sh regbank`, seed 1: the stall

@@ -42,6 +42,20 @@ summary: engine_0 (abc pdr) returned PASS
 DONE (PASS, rc=0)
 ```
 
-`make regbank-proof` now runs the full-size proof and its failing twin; `make test` keeps the small pair.
+`make regbank-proof` now runs the full-size proof and its failing twin; `make test` keeps the small pair. On the
+release sources it passed the proof in 2,344 s of the engine's time and the twin failed as it must.
+
+## Commit 4e23219 (netlist Z8)
+
+The sixth closure round gave the bank a COUNT state (counter reads take five cycles), registered counter requests,
+reset copies per part and answer registers without reset. `make regbank-proof` in a fresh clone of the merge commit
+bb27f32:
+
+```
+regbank_full: engine_0 (abc pdr) returned PASS, elapsed clock time 0:10:06 (606)
+regbank_full_tight: failed assertion regbank_bound._witness_.check_2008 at regbank_bound.sv:103.7-103.66 step 133
+```
+
+The small pair passes in `make test` on the same sources.
 
 The planted-fault table has no row in the timer, so it is unchanged.

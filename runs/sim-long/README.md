@@ -1,5 +1,18 @@
 # Full-length run at +5 % velocity
 
+The run was repeated on the sources of commit 4e23219 (netlist Z8, the sixth closure round, after release 1.0), in
+which START reaches every unit two cycles later and counter reads take five cycles. It passed with the same figures
+as release 1.0: 985 rows, 15,760 packets compared bit-exactly, 393,676 rows/s, 428.3 Mb/s per lane, worst latency
+8.743 us, every stamp within 0.77 cycles; 239 s of simulation beside other runs.
+
+```
+case long_plus5: 393,676 rows/s and 428.3 Mb/s per lane over rows 246 to 738, 375,018 lines/s on beamlet 0
+case long_plus5: 985 rows, 15760 packets, 15920 lines, 26633 samples, worst latency 8.743 us
+rows complete 985, worst row latency 4.91 us, late rows 0 (0 allowed), packets aborted by a reset 0
+```
+
+## Release 1.0
+
 `make sim-long` generates the long case (1,000 lines per beamlet, stage velocity +5 %, random 133 and 134 word gaps, 985 rows), builds the top-level testbench in Verilator and runs it on the real top level with the ECP5 models, then compares every packet of every lane with the reference model. The RTL is that of commit 81c92e8 (release 1.0, netlist Z5 of `runs/full-fifth`); commit 28ba85a gave the same figures, with the proc_clk reset tree, the registered broadcasts and the position link whose pos_clk side is the capture alone. The run passed. The worst latency grew by 15 ns against commit ebb8038, and the testbench counted 26,633 position samples against 26,628; neither difference was traced to its cycles.
 
 | quantity | measured | required |
