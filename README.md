@@ -41,7 +41,7 @@ Figures below come from the sources of commit 4e23219 (the sixth closure round, 
 | pin, bank and clock plan | checked against the package database, host port included, fails on ten planted bad plans |
 | board and system hand-off | `doc/handoff.rst`: the pin list generated from the constraints and the package database (checked by `make pincheck`), clocks, PLLs and the oscillator requirement, power-on, link training, the register writes of a swath start, the timing of the release image and the issues that reach the board |
 | I/O ring | places, routes and packs with the host port's pins and RGMII input delays, every clock met on seeds 1 to 4 (`runs/ioring-host`, not rerun) |
-| protocol models | four Murphi models of the design as built complete, 22 planted faults each reported, one finding (known issue 5) (`runs/model-protocols`) |
+| protocol models | four Murphi models of the design as built complete, 22 planted faults each reported, one finding (known issue 5), rerun on 4e23219 with rumur from Debian (`runs/model-protocols`); `.ci/run` does not install rumur, as `make model` is not part of CI |
 | short top-level cases (CI) | 34 of 35 pass bit-exactly against the model and `position_drop` is a listed miss on its latency check (known issue 6); two cases run three swaths back to back; 8 cases configure the design over RGMII; the same at release 1.0 |
 | full-length run | 985 rows at +5 %, 393,676 rows/s and 428.3 Mb/s per lane, every packet bit-exact, worst latency 8.743 us, the same figures as release 1.0 (`runs/sim-long`) |
 | stamps | every line and sample stamp within 0.77 cycles of its ideal value in the long run (bound 2; the sample stamps' derived bound is 1.34) |
@@ -55,7 +55,7 @@ Figures below come from the sources of commit 4e23219 (the sixth closure round, 
 | out-of-context timing, a third above each clock | met by every unit on every seed run (`runs/ooc-*`): the resampler at 28ba85a, the register bank at 4e23219 (196.4 MHz), the position link, host port, swath buffer and transmit sides after their pipelining |
 | line coverage of the RTL from the CI cases | 93.0 % against the 90 % bar over 35 cases (`runs/coverage`; release 1.0 92.8 %) |
 | four-state run | 100 us in Icarus, 15 rows on every lane, no X or Z on any output during the 77.71 us after the last reset (release 1.0: 77.57 us) |
-| netlist smoke test | `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` (configured over RGMII) on the synthesized netlist equal the model (`runs/sim-netlist`) |
+| netlist smoke test | `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` (configured over RGMII) on the synthesized netlist equal the model, on 4e23219 and on the release sources (`runs/sim-netlist`) |
 | CI | `.ci/run` passed with an empty HOME in a fresh clone of the merge commit bb27f32 (the sources of 4e23219) in 725 s on 15 cores with other runs beside it, and in a fresh clone of commit eebb55d (the release sources) in 556 s |
 
 Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resources and area*, each at the last commit at which the unit was run out of context:

@@ -5,6 +5,12 @@ compiled them with cc 12.4.0 (`-std=c11 -O2 -mcx16`), ran each with a limit of 3
 faults and the one finding on one thread each. Everything passed in 6 min 34 s from an empty `build/model`, with
 other jobs keeping the machine at a load of 10 to 17.
 
+`make model` ran again on the sources of commit 4e23219 (the sixth closure round), on a new machine with rumur
+v2025.02.02-1 installed from Debian: the same state counts (swath_order 2,024,704, swath_exchange 2,570,870,
+swath_pipeline 440,758, host_replay 3,637,360), and every planted fault and the finding reported its error. The
+models do not describe the registered copies that the round added; that the copies add latency but no new order
+of events to the protocols modelled was reasoned from the RTL, not checked.
+
 The swath models were rewritten for the design as built: the 2-bit halo tag with no-data entries, the owner rule
 on next_row and live, the live floor and the start limit (row model), the COPY, FOLLOW and HOLD exchange with the
 crossed copy of C (a new exchange model), and the own queue, single seam register, write stage and publication

@@ -2,6 +2,26 @@
 
 `make sim-netlist` synthesizes the whole design with `flow/synth.tcl`, writes a Verilog netlist and runs three top-level cases on it in Verilator (`stagger_equal`, the beamlet drop `drop_non_owner` and `stagger_neighbours_48`, which is configured over RGMII), after a check of the block RAM model on three memory shapes. The testbench records what the model needs from wires of the core that synthesis is told to keep, and `scripts/sim_netlist.py` writes the block that reads them from the netlist.
 
+## Commit 4e23219 (netlist Z8)
+
+`make sim-netlist` in a fresh clone of the merge commit bb27f32, whose sources are those of commit 4e23219:
+
+```
+netlist unit icarus: 29984 passed, 0 failed (pass)
+netlist unit verilator: 29984 passed, 0 failed (pass)
+netlist unit with the shipped black box: 0 passed, 29984 failed (caught)
+netlist unit: PASS
+synthesis: 667 s
+netlist testbench build: 476 s
+case stagger_equal: PASS (384 us in 53 s, model comparison passed)
+case drop_non_owner: PASS (512 us in 77 s, model comparison passed)
+case stagger_neighbours_48: PASS (548 us in 89 s, model comparison passed)
+sim-netlist: PASS
+```
+
+The core's swath_start that the observer reads is now the register at the end of the swath pulse tree, the cycle on
+which every unit takes START.
+
 ## Release 1.0 (commit 81c92e8)
 
 `make sim-netlist` in a fresh clone of commit 81c92e8, the release sources, with an empty build folder:
