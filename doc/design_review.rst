@@ -344,7 +344,7 @@ had the requirements, the specification and the plan of the changes, and worked 
      - serious
      - The position clock stops mid-swath. The framer in pos_clk resets synchronously and never sees its reset without a clock, so the lock stays set, the interpolator never declares the loss, and every line waits for a sample that does not come, which stalls all sixteen resamplers.
      - The framer runs in proc_clk. The clock monitor puts pos_reset on when the clock stops, the word FIFO restarts, and its read side clears the framer and drops the lock at once, so the interpolator extrapolates.
-     - reset_position (a position reset alone in mid-traffic); no case stops the position clock itself
+     - reset_position (a position reset alone in mid-traffic), clock_stop_position (the position clock stops for 20 us; the link relocks about 2 us after the monitor releases pos_reset and the recovery check passes)
    * - C12
      - minor
      - Counters kept in proc_clk and cleared by a proc_clk reset break the first access after a position reset in reset_position and the POS_SAMPLES range that the comparison expects across a proc reset in reset_proc.

@@ -81,7 +81,7 @@ Slot s of ``beam.txt`` is sent from ``20 s`` ns and slot i of ``pos.txt`` from `
      - meaning
    * - ``clock_stop``
      - ``side duration_ns``
-     - the forwarded clock of side ``left`` or ``right`` stops at ``time_ns`` for ``duration_ns``. The words of that side whose slots start inside the stop are not sent. Side ``rgmii`` stops the PHY receive clock, which the model does not see.
+     - the forwarded clock of side ``left`` or ``right`` stops at ``time_ns`` for ``duration_ns``. The words of that side whose slots start inside the stop are not sent. Side ``rgmii`` stops the PHY receive clock, which the model does not see. Side ``position`` stops the position link's clock; the position words of the stop are not sent, the link resumes with the word of its time, and the model holds the position receiver in reset, as for a soft reset of the position domain, until the clock has run for 10 us and the domain's reset has ended.
    * - ``soft_reset``
      - ``mask duration_ns``
      - the testbench writes ``mask`` (hex) to SOFT_RESET at ``time_ns`` and writes zero ``duration_ns`` later
@@ -183,6 +183,10 @@ POS_LATENCY is written as -14 cycles, from an assumed line stamp 40 ns after the
      - position link lost for 60 us while the velocity ramps from -5 % to +5 %
      - R5, S5
      - 498 us
+   * - ``clock_stop_position``
+     - the position link's clock stops for 20 us at nominal velocity, random staggers; the link relocks after the clock monitor releases pos_reset, and the recovery check applies
+     - C11
+     - 504 us
    * - ``bad_crc``
      - one bad line on beamlets 4 and 12
      - SEGMENT_INVALID on a locked link

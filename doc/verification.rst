@@ -393,7 +393,7 @@ Run time
      - 16 to 68 s
    * - ``make sim-ci`` after the build (33 cases)
      - 80 to 115 s
-   * - ``make sim-ci SIM_JOBS=3`` after the build (35 cases, lightly loaded machine)
+   * - ``make sim-ci SIM_JOBS=3`` after the build (35 cases, lightly loaded machine; 36 since ``clock_stop_position``)
      - 175 to 191 s
    * - ``make sim-long`` (2.72 ms simulated)
      - 115 s of simulation

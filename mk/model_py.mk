@@ -1,8 +1,8 @@
 MODEL_BUILD := $(BUILD)/model_py
 MODEL_CASES := stagger_equal stagger_alternating stagger_ramp stagger_random stagger_neighbours_48 \
 	velocity_plus5 velocity_minus5 velocity_profile vibration flat_seams drop_laggard drop_non_owner \
-	drop_leader clock_stop_left clock_stop_right clock_stop_both drop_laggard_permanent position_drop bad_crc \
-	swaths_rgmii swaths_earliest
+	drop_leader clock_stop_left clock_stop_right clock_stop_both drop_laggard_permanent position_drop \
+	clock_stop_position bad_crc swaths_rgmii swaths_earliest
 
 .PHONY: cases cubic-table model-test cases-check long-case long-model
 

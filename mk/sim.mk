@@ -13,7 +13,8 @@ SIM_RESET_CASES := reset_rx_left reset_rx_right reset_position reset_tx_left res
 	reset_eth_rx reset_eth_tx
 SIM_CI_CASES := stagger_equal stagger_alternating stagger_ramp stagger_random stagger_neighbours_48 \
 	velocity_plus5 velocity_minus5 velocity_profile vibration flat_seams drop_laggard drop_laggard_permanent \
-	drop_non_owner drop_leader clock_stop_left clock_stop_right clock_stop_both position_drop bad_crc \
+	drop_non_owner drop_leader clock_stop_left clock_stop_right clock_stop_both position_drop clock_stop_position \
+	bad_crc \
 	swaths_rgmii swaths_earliest $(SIM_RESET_CASES) $(HOST_CASES)
 SIM_SHORT_CASE := stagger_equal
 # the netlist runs the short case, a beamlet drop and a case configured over RGMII

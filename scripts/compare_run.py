@@ -641,10 +641,16 @@ def placed_lines(model, placements):
     return placed, missing
 
 
+def position_outages(case):
+    # the position link is lost while its words are spoilt or its clock is stopped
+    return bool(case.info.get("position_drops")) or any(stop["side"] == "position"
+                                                        for stop in case.info.get("clock_stops", []))
+
+
 def check_recovery(case, model, records, report, slack_rows, hold_cycles):
     # residual and POSITION_INVALID of the lines placed after the position link came back, from the core's
     # answers against the samples it took
-    if not case.info.get("position_drops"):
+    if not position_outages(case):
         return
     try:
         placements = read_placements(os.path.join(records, "placements.txt"))
@@ -850,7 +856,7 @@ def main(argv):
     check_health(case, model, run, report, model.settings, matching, samples, dropped, count_from_ns,
                  os.path.join(args.run, "registers.txt"))
     if len(swaths) > 1:
-        report.check(not case.info.get("position_drops"), "recovery", "the recovery check covers one swath")
+        report.check(not position_outages(case), "recovery", "the recovery check covers one swath")
     else:
         check_recovery(case, model, records, report, args.residual_slack, args.invalid_hold)
 

@@ -109,6 +109,9 @@ def write_bench(case, run, name, info, end_ns=None, extra=()):
             lines.append(f"relock {1 << drop['beamlet']:05x} {drop['end_ns']}")
     for drop in info.get("position_drops", []):
         lines.append(f"relock 10000 {drop['start_ns'] + drop['duration_ns']}")
+    for stop in info.get("clock_stops", []):
+        if stop["side"] == "position":
+            lines.append(f"relock 10000 {stop['start_ns'] + stop['duration_ns']}")
     # the testbench lets this many rows be late, and the model comparison judges them
     allowance = info.get("latency_allowance")
     if allowance is not None:

@@ -163,6 +163,8 @@ def outages(info):
     for drop in info["drops"]:
         found.append(({drop["beamlet"]}, drop["start_ns"], drop["end_ns"], drop["start_row"]))
     for stop in info["clock_stops"]:
+        if stop["side"] == "position":
+            continue
         side = range(8) if stop["side"] == "left" else range(8, 16)
         found.append((set(side), stop["start_ns"], stop["start_ns"] + stop["duration_ns"] + CLOCK_RELEASE_NS,
                       None))
@@ -458,6 +460,8 @@ def catalogue():
         base("position_drop", "position link lost for 60 us while the stage ramps from 5 % slow to 5 % fast",
              25, mixed, velocity={"points": [[0, 0.95], [140000, 0.95], [200000, 1.05]]},
              position_drops=[{"start_ns": 140000, "duration_ns": 60000}]),
+        base("clock_stop_position", "position link clock stops for 20 us at nominal velocity", 32, mixed,
+             clock_stops=[{"side": "position", "start_ns": 140000, "duration_ns": 20000}]),
         base("bad_crc", "one line with a bad CRC on beamlets 4 and 12", 26, mixed,
              bad_crc_lines=[{"beamlet": 4, "line": 60}, {"beamlet": 12, "line": 90}]),
         swaths("swaths_rgmii", "three swaths without a reset, each configured over RGMII while the one before "

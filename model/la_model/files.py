@@ -87,7 +87,7 @@ def read_pos(path):
 
 
 EVENT_KINDS = {
-    "clock_stop": r"(left|right|rgmii)\s+(\d+)",
+    "clock_stop": r"(left|right|rgmii|position)\s+(\d+)",
     "soft_reset": r"([0-9a-fA-F]{1,2})\s+(\d+)",
     "start_at_done": r"(\d+)",
 }

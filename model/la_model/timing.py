@@ -32,6 +32,11 @@ def blocked_windows(case):
             side, duration = SIDES[args[0]], args[1]
             rx[side].append((time_ns // SLOT_NS, (time_ns + duration + CLOCK_RUN_NS) // SLOT_NS,
                              (time_ns + duration + CLOCK_RUN_NS + RX_RELEASE_MAX_NS) // SLOT_NS))
+        elif kind == "clock_stop" and args[0] == "position":
+            # likewise the position link, whose pos_clk reset releases within POS_RELEASE_MAX_NS of the monitor
+            duration = args[1]
+            pos.append((time_ns // SAMPLE_NS, (time_ns + duration + CLOCK_RUN_NS) // SAMPLE_NS,
+                        (time_ns + duration + CLOCK_RUN_NS + POS_RELEASE_MAX_NS) // SAMPLE_NS))
         elif kind == "soft_reset":
             mask, duration = args
             for side in (0, 1):

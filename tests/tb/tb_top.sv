@@ -202,6 +202,13 @@ module tb_top;
     end
 `endif
 
+  // the end of the stop of a clock that is stopped at t, or t itself
+  function automatic real clock_resumes(input int side, input real t);
+    for (int k = 0; k < stop_count; k++)
+      if (stop_side[k] == side && t >= stop_start[k] && t < stop_end[k]) return stop_end[k];
+    return t;
+  endfunction
+
   function automatic bit clock_stopped(input int side, input real t);
     for (int k = 0; k < stop_count; k++)
       if (stop_side[k] == side && t >= stop_start[k] && t < stop_end[k]) return 1'b1;
@@ -372,10 +379,19 @@ module tb_top;
       event_count++;
       if (kind == "clock_stop") begin
         n = $sscanf(text, "%d %s %s %d", time_ns, kind, side, duration);
-        if (n != 4 || (side != "left" && side != "right" && side != "both" && side != "rgmii"))
+        if (n != 4 || (side != "left" && side != "right" && side != "both" && side != "rgmii"
+                       && side != "position"))
           fail($sformatf("events.txt:%0d: bad clock_stop", line_number));
         stop = start + real'(duration) * 1.0e3;
-        if (start < port_count_from) port_count_from = start;
+        // a stopped position clock takes the position link down through its clock monitor; the relock check
+        // comes from the bench, and no access is tied to it
+        if (side == "position") begin
+          stop_side[stop_count] = 3;
+          stop_start[stop_count] = start;
+          stop_end[stop_count] = stop;
+          stop_count++;
+        end
+        if (side != "position" && start < port_count_from) port_count_from = start;
         for (int s = 0; s < 3; s++)
           if ((s == 0 && (side == "left" || side == "both")) || (s == 1 && (side == "right" || side == "both")) ||
               (s == 2 && side == "rgmii")) begin
@@ -714,6 +730,14 @@ module tb_top;
     t = clock_start[CLOCK_POS];
     slot = 0;
     forever begin
+      // While the position clock is stopped, the words of the stop are not sent: the source goes on at its own
+      // pace, so the link resumes with the word of its time, one every 100 ns.
+      if (clock_stopped(3, t)) begin
+        real resume;
+        resume = clock_resumes(3, t);
+        slot = slot + int'($ceil((resume - t) / 100000.0));
+        t = resume;
+      end
       word = slot < pos_slots ? pos_words[slot] : '0;
       for (int i = 39; i >= 0; i--) begin
         ui = unit_interval(CLOCK_POS, 2500.0, t);
