@@ -53,10 +53,10 @@ Figures below come from the sources of commit 4e23219 (the sixth closure round, 
 | routed clock crossings | pass on all six seeds (`runs/full-sixth`, and on all six of release 1.0) |
 | bitstream | release 1.0: seed 4, SHA-256 c949ae5460d5be1205bd37777875cb936f8847c9fe23373834799a854365b5b3, built in three fresh clones with equal bitstreams (`runs/release-1.0`); the sixth round's seed 3: 09b67a509878f2d8a9d8551952ef1153dbe80f40a9733a5e36ec1132ae52b11e (`runs/full-sixth`, built once) |
 | out-of-context timing, a third above each clock | met by every unit on every seed run (`runs/ooc-*`): the resampler at 28ba85a, the register bank at 4e23219 (196.4 MHz), the position link, host port, swath buffer and transmit sides after their pipelining |
-| line coverage of the RTL from the CI cases | 93.0 % against the 90 % bar over 35 cases (`runs/coverage`; release 1.0 92.8 %) |
+| line coverage of the RTL from the CI cases | 93.0 % against the 90 % bar over 36 cases, 3,973 of 4,272 lines (`runs/coverage`; release 1.0 92.8 % over 35) |
 | four-state run | 100 us in Icarus, 15 rows on every lane, no X or Z on any output during the 77.71 us after the last reset (release 1.0: 77.57 us) |
 | netlist smoke test | `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` (configured over RGMII) on the synthesized netlist equal the model, on 4e23219 and on the release sources (`runs/sim-netlist`) |
-| CI | `.ci/run` passed with an empty HOME in a fresh clone of the merge commit bb27f32 (the sources of 4e23219) in 725 s on 15 cores with other runs beside it, and in a fresh clone of commit eebb55d (the release sources) in 556 s |
+| CI | `.ci/run` passed with an empty HOME in a fresh clone of commit e147e75 (36 cases) in 700 s on 15 cores, of the merge commit bb27f32 (the sources of 4e23219) in 725 s, both with other runs beside them, and of commit eebb55d (the release sources) in 556 s |
 
 Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resources and area*, each at the last commit at which the unit was run out of context:
 

@@ -3,10 +3,12 @@
 `make coverage` builds the top-level testbench in Verilator with `--coverage-line`, runs the CI cases, merges
 their coverage and counts the lines of `rtl/` that were hit. On the sources of commit 4e23219 (netlist Z8, the
 sixth closure round) it passed with 93.0 %, 3,971 of 4,272 lines, over the 35 cases (34 passed, `position_drop` its
-listed miss); the register bank has 404 of 423 lines hit, the core's top 88 of 88.
+listed miss); the register bank has 404 of 423 lines hit, the core's top 88 of 88. With `clock_stop_position` added
+(commit e147e75, no RTL change) the 36 cases hit 3,973 lines, 93.0 %.
 
 ```
 line coverage of rtl/ over 35 cases: 93.0 % (minimum 90 %), 1097 lines of elaboration-only functions left out: PASS
+line coverage of rtl/ over 36 cases: 93.0 % (minimum 90 %), 1097 lines of elaboration-only functions left out: PASS
 ```
 
 For release 1.0 the run used the RTL of commit 81c92e8
