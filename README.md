@@ -29,11 +29,11 @@ It installs the Debian packages it uses, checks that the FPGA tools are on PATH,
 
 Release 1.0 is commit a88fb11, which adds `runs/release-1.0`; its sources equal those of commit 81c92e8, from which the image was built in three fresh clones with equal bitstreams, except that `make full` commits seed 4. Its bitstream is seed 4's, SHA-256 c949ae5460d5be1205bd37777875cb936f8847c9fe23373834799a854365b5b3. It contains the whole function of the specification: sixteen beamlet links with training, loss and relock, correction and resampling along and across the scan, the shared swath buffer, the sixteen output lanes, the position link and interpolator with extrapolation and recovery, back-to-back swaths, the RGMII host port with ARP, checksum filtering and host address checks, and the board hand-off (`doc/handoff.rst`). The image does not meet proc_clk: its committed seed 4 reaches 96.2 MHz against 112.5, and every other clock of that seed is met (`runs/release-1.0`). It leaves for later the closure of proc_clk, the count of ROWS_DROPPED around a transmit reset (known issue 5) and bad-column substitution through the cross-scan interpolator, which the requirements place after the first release. At the release sources the long run, coverage (92.8 %), the four-state run, the netlist smoke test, the full-size proof of the register access bound and `.ci/run` from an empty HOME passed (`runs/release-1.0`).
 
-After release 1.0, the sixth closure round (commit 4e23219, netlist Z8, `runs/full-sixth`) moved the register bank's resets, writes and counter reads, the swath pulses and the interpolator's answers onto registered copies. Four of its six seeds reach 98.3 to 99.9 MHz on proc_clk, but no seed meets every clock, and its committed seed 3, the one seed that meets every other clock, reaches 80.3 MHz. The design on `main` is that of the sixth round; the release image stays that of commit a88fb11.
+After release 1.0, the sixth closure round (commit 4e23219, netlist Z8, `runs/full-sixth`) moved the register bank's resets, writes and counter reads, the swath pulses and the interpolator's answers onto registered copies. Four of its six seeds reach 98.3 to 99.9 MHz on proc_clk, but no seed meets every clock, and its committed seed 3, the one seed that meets every other clock, reaches 80.3 MHz. The design on `main` is that of the sixth round; the release image stays that of commit a88fb11. Commit e147e75 adds the case `clock_stop_position`, which stops the position link's clock, to the tests and the model, with no change to the RTL.
 
 ## Status
 
-Figures below come from the sources of commit 4e23219 (the sixth closure round, netlist Z8), which `main` carries, unless the row names release 1.0, and each names the record in `runs/` that made it. The release's own figures are in `runs/release-1.0`.
+Figures below come from the sources of commit 4e23219 (the sixth closure round, netlist Z8), whose RTL and flow `main` carries, with the tests of commit e147e75 where a row says 36 cases, unless the row names release 1.0, and each names the record in `runs/` that made it. The release's own figures are in `runs/release-1.0`.
 
 | item | state |
 | --- | --- |
