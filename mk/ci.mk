@@ -3,7 +3,7 @@ FAULT_CASES := stagger_alternating vibration drop_non_owner reset_tx_left positi
 
 .PHONY: ci faults fault-sim
 
-ci: lint test sim-ci pack-check ioring faults
+ci: lint test crossings sim-ci pack-check ioring faults
 
 faults:
 	rm -rf $(FAULT_WORK)
