@@ -1,5 +1,6 @@
 RESAMPLER_BUILD := $(BUILD)/resampler
-RESAMPLER_SOURCES := rtl/core/resampler.sv $(filter-out rtl/core/resampler.sv,$(sort $(wildcard rtl/core/resampler_*.sv)))
+RESAMPLER_SOURCES := rtl/core/resampler.sv $(filter-out rtl/core/resampler.sv,$(sort $(wildcard rtl/core/resampler_*.sv))) \
+	rtl/lib/dsp_multiply.sv
 RESAMPLER_LINT := verilator --lint-only -Wall -Irtl/core
 RESAMPLER_SEEDS := 1 2 3 4
 

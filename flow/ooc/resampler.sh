@@ -7,10 +7,11 @@ seed=${SEED:-1}
 mkdir -p "$out"
 cd "$root"
 
-sources=(rtl/core/resampler.sv rtl/core/resampler_*.sv)
+sources=(rtl/core/resampler.sv rtl/core/resampler_*.sv rtl/lib/dsp_multiply.sv)
+cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 
 yosys -m slang -q -l "$out/synth.log" \
-    -p "read_slang -I rtl/core --top resampler ${sources[*]}; synth_ecp5 -top resampler -run :map_gates; script flow/map_ecp5.ys; \
+    -p "read_slang --empty-blackboxes -v $cells -I rtl/core --top resampler ${sources[*]}; synth_ecp5 -top resampler -run :map_gates; script flow/map_ecp5.ys; \
         write_json $out/resampler.synth.json; tee -o $out/synth_stat.txt stat"
 "${PYTHON:-python3}" flow/carry_trim.py "$out/resampler.synth.json" "$out/resampler.json"
 

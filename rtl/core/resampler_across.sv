@@ -343,8 +343,8 @@ module resampler_across #(
   end
 
   // stage 4: operands, stage 5: products, stage 6: sum of both cycles in one adder
-  logic [9:0]  operand_pixel [2];
-  logic signed [13:0] operand_weight [2];
+  logic signed [10:0] pixel_operand [2];
+  logic signed [13:0] weight [2];
   logic signed [24:0] product [2];
   logic signed [26:0] sum;
   logic [3:0]  s4_first;
@@ -355,15 +355,23 @@ module resampler_across #(
   logic [1:0]  s4_frame [4];
   logic [6:0]  s4_column [4];
 
-  always_ff @(posedge clk) begin
-    operand_pixel[0] <= rowbuf_first_data;
-    operand_pixel[1] <= rowbuf_second_data;
-    for (int e = 0; e < 2; e++) begin
-      operand_weight[e] <= $signed(s3_weights[14*e +: 14]);
-      product[e] <= operand_weight[e] * $signed({1'b0, operand_pixel[e]});
-    end
-    sum <= (s4_first[1] ? 27'sd8192 : sum) + 27'(product[0]) + 27'(product[1]);
+  // the operand and product registers are those of the multipliers
+  assign pixel_operand[0] = $signed({1'b0, rowbuf_first_data});
+  assign pixel_operand[1] = $signed({1'b0, rowbuf_second_data});
+
+  for (genvar e = 0; e < 2; e++) begin : multiplier
+    assign weight[e] = $signed(s3_weights[14*e +: 14]);
+
+    dsp_multiply #(.A_WIDTH(14), .B_WIDTH(11)) multiply (
+      .clk     (clk),
+      .a       (weight[e]),
+      .b       (pixel_operand[e]),
+      .product (product[e])
+    );
   end
+
+  always_ff @(posedge clk)
+    sum <= (s4_first[1] ? 27'sd8192 : sum) + 27'(product[0]) + 27'(product[1]);
 
   // context of stages 4 to 7, index 0 is stage 4
   always_ff @(posedge clk) begin

@@ -207,8 +207,8 @@ module resampler_along #(
   logic [17:0] first_word;
   logic signed [12:0] inner_weight;
   logic signed [9:0]  outer_weight;
-  logic signed [13:0] operand_weight [2];
-  logic signed [10:0] operand_difference [2];
+  logic signed [13:0] weight [2];
+  logic signed [10:0] difference [2];
   logic signed [24:0] product [2];
   logic signed [23:0] sum;
   logic [9:0]  value;
@@ -238,18 +238,22 @@ module resampler_along #(
     end
   end
 
+  // the operand and product registers are those of the multipliers
+  assign difference[0] = $signed({1'b0, tap_even}) - $signed({1'b0, tap_one});
+  assign difference[1] = $signed({1'b0, tap_three}) - $signed({1'b0, tap_one});
+  assign weight[0] = stage[1] ? 14'($signed(first_word[9:0])) : 14'(inner_weight);
+  assign weight[1] = stage[1] ? -14'sd4096 : 14'(outer_weight);
+
+  for (genvar e = 0; e < 2; e++) begin : multiplier
+    dsp_multiply #(.A_WIDTH(14), .B_WIDTH(11)) multiply (
+      .clk     (clk),
+      .a       (weight[e]),
+      .b       (difference[e]),
+      .product (product[e])
+    );
+  end
+
   always_ff @(posedge clk) begin
-    operand_difference[0] <= $signed({1'b0, tap_even}) - $signed({1'b0, tap_one});
-    operand_difference[1] <= $signed({1'b0, tap_three}) - $signed({1'b0, tap_one});
-    if (stage[1]) begin
-      operand_weight[0] <= 14'($signed(first_word[9:0]));
-      operand_weight[1] <= -14'sd4096;
-    end else begin
-      operand_weight[0] <= 14'(inner_weight);
-      operand_weight[1] <= 14'(outer_weight);
-    end
-    for (int e = 0; e < 2; e++)
-      product[e] <= operand_weight[e] * operand_difference[e];
     sum <= (stage[3] ? 24'sd2048 : sum) + 24'(product[0]) + 24'(product[1]);
     value <= sum[23] ? 10'd0 : sum[22] ? 10'd1023 : sum[21:12];
   end

@@ -188,6 +188,7 @@ module resampler_intake (
   logic        correct_valid [3];
   logic [9:0]  correct_address [2];
   logic signed [10:0] difference;
+  logic signed [16:0] gain_operand;
   logic signed [27:0] product;
   logic signed [14:0] rounded;
 
@@ -200,10 +201,20 @@ module resampler_intake (
       correct_valid[1] <= correct_valid[0];
     end
     correct_address[0] <= {line_head[2:0], column[6:0]};
-    difference <= $signed({1'b0, fifo_data[9:0]}) - $signed({1'b0, offset});
     correct_address[1] <= correct_address[0];
-    product <= difference * $signed({1'b0, gain});
   end
+
+  // gain passes the multiplier's B register, a cycle behind the gain input, which is safe because it
+  // changes only at START, at least two cycles before swath_start drops the history
+  assign difference = $signed({1'b0, fifo_data[9:0]}) - $signed({1'b0, offset});
+  assign gain_operand = $signed({1'b0, gain});
+
+  dsp_multiply #(.A_WIDTH(11), .B_WIDTH(17)) multiply (
+    .clk     (clk),
+    .a       (difference),
+    .b       (gain_operand),
+    .product (product)
+  );
 
   assign rounded = 15'($signed(product[27:14])) + 15'(product[13]);
 

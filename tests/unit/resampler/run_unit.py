@@ -16,6 +16,7 @@ SOURCES = ["resampler.sv", "resampler_intake.sv", "resampler_sequencer.sv", "res
            "resampler_seams.sv", "resampler_across.sv", "resampler_history.sv", "resampler_row_buffer.sv",
            "resampler_weights.sv", "seam_store.sv"]
 INCLUDES = ["cubic_table.svh"]
+LIBRARY = [os.path.join(ROOT, "rtl", "lib", "dsp_multiply.sv")]
 
 # one planted fault per case: (file, exact text, replacement, what it breaks)
 FAULTS = {
@@ -62,7 +63,7 @@ def run_case(name, rtl, build):
     image = os.path.join(folder, "tb.vvp")
     command = ["iverilog", "-g2012", "-I", rtl, f"-Ptb_resampler.INDEX_A={case['index']}",
                f"-Ptb_resampler.UNITS={case['units']}", "-o", image, os.path.join(HERE, "tb_resampler.sv")]
-    command += [os.path.join(rtl, source) for source in SOURCES]
+    command += LIBRARY + [os.path.join(rtl, source) for source in SOURCES]
     if run(command, os.path.join(folder, "compile.log")) != 0:
         return None, "does not compile, see compile.log"
     if run(["vvp", "-n", image, f"+case={folder}"], os.path.join(folder, "sim.log")) != 0:

@@ -17,6 +17,7 @@ SOURCES = ["resampler.sv", "resampler_intake.sv", "resampler_sequencer.sv", "res
            "resampler_seams.sv", "resampler_across.sv", "resampler_history.sv", "resampler_row_buffer.sv",
            "resampler_weights.sv", "seam_store.sv"]
 INCLUDES = ["cubic_table.svh"]
+LIBRARY = [os.path.join(ROOT, "rtl", "lib", "dsp_multiply.sv")]
 
 # units 0, 1 and 2 side by side, the larger stagger owning each seam
 CASES = {
@@ -108,7 +109,7 @@ def build(rtl, folder):
     os.makedirs(folder, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                f"-I{rtl}", "--top-module", "tb_resampler_spec", "-Mdir", os.path.join(folder, "obj"), "-o", "tb",
-               os.path.join(HERE, "tb_resampler_spec.sv")] + [os.path.join(rtl, source) for source in SOURCES]
+               os.path.join(HERE, "tb_resampler_spec.sv")] + LIBRARY + [os.path.join(rtl, source) for source in SOURCES]
     if run(command, os.path.join(folder, "build.log")) != 0:
         return None
     return os.path.join(folder, "obj", "tb")
