@@ -2,9 +2,10 @@
 
 UNIT_DIR      := $(BUILD)/unit
 UNIT_LIB      := $(sort $(wildcard rtl/lib/*.sv))
-UNIT_MODELS   := $(sort $(wildcard sim/ecp5/*.v))
+# the multiplier model is the netlist testbench's, as only the netlist uses it
+UNIT_MODELS   := $(sort $(wildcard sim/ecp5/*.v)) tests/tb/netlist/mult18x18d.v
 UNIT_CDC      := async_fifo async_fifo_staged sync_gray sync_pulse sync_handshake
-UNIT_ECP5     := ehxplll edge_clock delayf gddrx2_loopback gddrx1_capture
+UNIT_ECP5     := ehxplll edge_clock delayf gddrx2_loopback gddrx1_capture mult18x18d
 UNIT_CDC_AUX  := tests/unit/cdc/clock_source.sv
 UNIT_ECP5_AUX := tests/unit/ecp5_models/clock_probe.sv tests/unit/ecp5_models/prbs_check.sv
 

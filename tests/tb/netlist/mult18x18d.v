@@ -1,8 +1,8 @@
 `timescale 1ps / 1ps
 
 // Yosys's ECP5 cell library has no simulation model of the multiplier, so the netlist runs use this
-// one. It covers the way synth_ecp5 maps a multiply (no input, pipeline or output registers) and
-// stops the run on any register setting.
+// one. It covers the multiply that synth_ecp5 maps (no registers) and the one of dsp_multiply (input
+// registers A and B and the output register on CLK0, CE0 and RST0), and stops the run on any other setting.
 module MULT18X18D (
     input  A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0,
     input  B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0,
@@ -53,13 +53,52 @@ module MULT18X18D (
   parameter MULT_BYPASS = "DISABLED";
   parameter RESETMODE = "SYNC";
 
-  wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
-  wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
-  wire signed [35:0] product = $signed({SIGNEDA & a[17], a}) * $signed({SIGNEDB & b[17], b});
+  wire [17:0] a_in = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
+  wire [17:0] b_in = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+
+  localparam REGISTER_A = REG_INPUTA_CLK == "CLK0";
+  localparam REGISTER_B = REG_INPUTB_CLK == "CLK0";
+  localparam REGISTER_P = REG_OUTPUT_CLK == "CLK0";
+
+  // input and output registers
+  reg [17:0] a_held, b_held;
+  reg        signed_a_held, signed_b_held;
+  reg [35:0] product_held;
+  reg        signed_p_held;
+
+  wire [17:0] a = REGISTER_A ? a_held : a_in;
+  wire [17:0] b = REGISTER_B ? b_held : b_in;
+  wire        signed_a = REGISTER_A ? signed_a_held : SIGNEDA;
+  wire        signed_b = REGISTER_B ? signed_b_held : SIGNEDB;
+  wire signed [35:0] product = $signed({signed_a & a[17], a}) * $signed({signed_b & b[17], b});
+
+  always @(posedge CLK0) begin
+    if (RST0 === 1'b1 && CE0 !== 1'b1)
+      $fatal(1, "MULT18X18D %m: RST0 without CE0 is not modelled");
+    if (RST0 === 1'b1) begin
+      a_held <= 18'd0;
+      b_held <= 18'd0;
+      signed_a_held <= 1'b0;
+      signed_b_held <= 1'b0;
+      product_held <= 36'd0;
+      signed_p_held <= 1'b0;
+    end else if (CE0 === 1'b1) begin
+      a_held <= a_in;
+      b_held <= b_in;
+      signed_a_held <= SIGNEDA;
+      signed_b_held <= SIGNEDB;
+      product_held <= product;
+      signed_p_held <= signed_a | signed_b;
+    end else if (CE0 !== 1'b0) begin
+      a_held <= 18'bx;
+      b_held <= 18'bx;
+      product_held <= 36'bx;
+    end
+  end
 
   assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16,
-          P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product[35:0];
-  assign SIGNEDP = SIGNEDA | SIGNEDB;
+          P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = REGISTER_P ? product_held : product;
+  assign SIGNEDP = REGISTER_P ? signed_p_held : signed_a | signed_b;
   assign {SROA17, SROA16, SROA15, SROA14, SROA13, SROA12, SROA11, SROA10, SROA9, SROA8, SROA7, SROA6, SROA5,
           SROA4, SROA3, SROA2, SROA1, SROA0} = a;
   assign {SROB17, SROB16, SROB15, SROB14, SROB13, SROB12, SROB11, SROB10, SROB9, SROB8, SROB7, SROB6, SROB5,
@@ -71,9 +110,23 @@ module MULT18X18D (
   assign {ROC17, ROC16, ROC15, ROC14, ROC13, ROC12, ROC11, ROC10, ROC9, ROC8, ROC7, ROC6, ROC5, ROC4, ROC3,
           ROC2, ROC1, ROC0} = 18'd0;
 
-  initial
-    if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_INPUTC_CLK != "NONE" ||
-        REG_PIPELINE_CLK != "NONE" || REG_OUTPUT_CLK != "NONE")
-      $fatal(1, "MULT18X18D %m: registered mode is not modelled");
+  // settings outside the two modes stop the run
+  initial begin
+    if ((REG_INPUTA_CLK != "NONE" && !REGISTER_A) || (REG_INPUTB_CLK != "NONE" && !REGISTER_B) ||
+        (REG_OUTPUT_CLK != "NONE" && !REGISTER_P))
+      $fatal(1, "MULT18X18D %m: registers on a clock other than CLK0 are not modelled");
+    if ((REGISTER_A && (REG_INPUTA_CE != "CE0" || REG_INPUTA_RST != "RST0")) ||
+        (REGISTER_B && (REG_INPUTB_CE != "CE0" || REG_INPUTB_RST != "RST0")) ||
+        (REGISTER_P && (REG_OUTPUT_CE != "CE0" || REG_OUTPUT_RST != "RST0")))
+      $fatal(1, "MULT18X18D %m: register enables and resets other than CE0 and RST0 are not modelled");
+    if (REG_INPUTC_CLK != "NONE" || REG_PIPELINE_CLK != "NONE")
+      $fatal(1, "MULT18X18D %m: the C input register and the pipeline register are not modelled");
+    if (MULT_BYPASS != "DISABLED" || RESETMODE != "SYNC" || HIGHSPEED_CLK != "NONE" || CAS_MATCH_REG != "FALSE")
+      $fatal(1, "MULT18X18D %m: MULT_BYPASS, RESETMODE, HIGHSPEED_CLK or CAS_MATCH_REG setting not modelled");
+  end
+
+  always @(SOURCEA or SOURCEB)
+    if (SOURCEA === 1'b1 || SOURCEB === 1'b1)
+      $fatal(1, "MULT18X18D %m: the shift inputs (SOURCEA, SOURCEB) are not modelled");
 
 endmodule
