@@ -83,7 +83,7 @@ The ECP5 primitives are placed in domains by their clock pins. IDDRX1F and IDDRX
 Structural check
 ----------------
 
-``make crossings`` elaborates the whole design from ``rtl/lib``, ``rtl/io``, ``rtl/core``, ``rtl/host`` and ``rtl/top`` with read_slang, flattened and without any optimization, so that logic behind a tied-off port still counts. The ECP5 primitives are black boxes, taken from the Yosys ECP5 library. From every capture point (a flop input, a memory write port, a clocked memory read port or a primitive input), the check traces the input cone back through logic to its launch points (flops, memory contents, primitive outputs and pins). A launch point in another domain makes a crossing, and the crossings are grouped by capture register, source domain and pin class (data or asynchronous).
+``make crossings`` elaborates the whole design from ``rtl/lib``, ``rtl/io``, ``rtl/core``, ``rtl/host`` and ``rtl/top`` with read_slang, flattened and without any optimization, so that logic behind a tied-off port still counts. The ECP5 primitives are black boxes, taken from the Yosys ECP5 library. From every capture point (a flop input, a memory write port, a clocked memory read port or a primitive input), the check traces the input cone back through logic to its launch points (flops, memory contents, primitive outputs and pins). A launch point in another domain makes a crossing, and the crossings are grouped by capture register, source domain and pin class (data or asynchronous). A MULT18X18D is accepted only with its A and B inputs and its output registered on CLK0, as ``dsp_multiply`` builds it, so that its inputs are capture points and its products launch points in the domain of CLK0.
 
 Each group must match a row whose source and destination domains cover the pair, whose capture pattern names the capture register and whose launch patterns name every launching register. A group that matches no row fails as unlisted, and a row that matches no group fails as unused. The rules of the row's kind are then applied:
 

@@ -62,7 +62,12 @@ PRIMITIVES = {
     "DELAYF": {"clock": None, "data": ["LOADN", "MOVE", "DIRECTION"], "async": []},
     "EHXPLLL": {"clock": None, "data": [], "async": []},
     "DP16KD": {"clock": None, "data": [], "async": []},
+    "MULT18X18D": {"clock": "CLK0",
+                   "data": [f"{port}{i}" for port in "ABC" for i in range(18)]
+                   + ["SIGNEDA", "SIGNEDB", "SOURCEA", "SOURCEB", "CE0", "RST0"], "async": []},
 }
+# the multiplier is taken only with its inputs and its output registered on CLK0, as dsp_multiply builds it
+MULTIPLIER_REGISTERS = ("REG_INPUTA_CLK", "REG_INPUTB_CLK", "REG_OUTPUT_CLK")
 CLOCK_THROUGH = {"DCCA": "CLKI", "ECLKSYNCB": "ECLKI"}
 CLOCK_SOURCES = {"EHXPLLL": {"CLKOP", "CLKOS", "CLKOS2", "CLKOS3"}, "CLKDIVF": {"CDIVX"}}
 PLL_STATIC_INPUTS = {"PHASESEL1", "PHASESEL0", "PHASEDIR", "PHASESTEP", "PHASELOADREG", "STDBY", "PLLWAKESYNC",
@@ -336,6 +341,10 @@ class Netlist:
                 raise Failure(f"cell {name} of type {kind} is not supported")
             if not kind.startswith("$") and kind not in PRIMITIVES:
                 raise Failure(f"cell {name} of type {kind} is not a known ECP5 primitive")
+            if kind == "MULT18X18D" and any(cell["parameters"].get(register, "NONE") != "CLK0"
+                                            for register in MULTIPLIER_REGISTERS):
+                raise Failure(f"multiplier {name} is not registered on CLK0 at its inputs and output, "
+                              "which this check does not time")
             for port, bits in cell["connections"].items():
                 output = self.is_output(cell, port)
                 for index, bit in enumerate(bits):
@@ -488,6 +497,8 @@ class Netlist:
             return (f"{name}.{port}", f"{name}.{port}", self.primitive_domain(name))
         if kind == "DP16KD":
             return (f"{name}.DO{port[2]}", f"{name}.{port}", self.primitive_domain(name, port))
+        if kind == "MULT18X18D":
+            return (f"{name}.P", f"{name}.{port}", self.primitive_domain(name))
         if kind == "DELAYF":
             return ("pad", f"{name}.{port}", ASYNC)
         if not kind.startswith("$"):
