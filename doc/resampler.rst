@@ -20,6 +20,12 @@ The row buffer holds two rows, so the along pass of row r + 1 runs while row r i
 takes two cycles per pixel with two multipliers. The correction and the weight engine have one multiplier each,
 six in all. Five EBRs hold the two history copies, the two copies of the row buffer and the cubic table.
 
+The multipliers of the correction and of both passes are ``dsp_multiply`` instances, which place the operand
+registers and the product register inside the MULT18X18D (input registers A and B and the output register, all
+on CLK0). The product of the operands presented in one cycle is available two cycles later, as it was with the
+registers in the fabric. This keeps the placer from pulling the product register away from its block. The weight
+engine's multiplier is inferred and stays unregistered.
+
 Rows are kept modulo 1,024 inside the resampler and every row pointer that leaves it is the row modulo 256
 (*Resources and area*, Row tags). Positions are compared as Q10.16 values, so only bits 25 to 0 of
 ``answer_y`` and ``y_now`` are used. Data registers carry no reset.
@@ -197,6 +203,11 @@ two taps are read per cycle. The answer fills the line's entry of an eight-entry
 1,024 rows, dx8 with its clamp flag, and POSITION_INVALID. The trailer sets the line's bad mark when the CRC
 failed or the line had other than 128 pixels, and raises ``obs_line`` four cycles later. A header that arrives
 inside a line, as after a receive reset, discards that line.
+
+The gain is registered in the multiplier's B register beside the difference, so a new gain reaches the product
+one cycle later than it did through the fabric register. The gain changes only when START copies the shadows, at
+least two cycles before ``swath_start``, and the history is dropped at ``swath_start``, so every pixel of a
+history is corrected with one gain.
 
 The history starts again at the first line after lock (trailer bit 14) and at the first line whose header is
 taken after ``swath_start``, provided the link is up when the line completes. That line is reported with
@@ -502,7 +513,7 @@ once when line h + 2 arrives, and rows after them are computed as their lines ar
 Resources and timing
 --------------------
 
-Out of context the resampler uses 1,966 TRELLIS_COMB, 2,111 flip-flops, five EBRs, 36 distributed RAM cells
-and six multipliers, and closes at 150 MHz on four seeds (157.0 to 171.3 MHz), within the budget of 2,000
+Out of context the resampler uses 1,982 TRELLIS_COMB, 1,915 flip-flops, five EBRs, 36 distributed RAM cells
+and six multipliers, and closes at 150 MHz on seeds 1 and 2 (165.3 and 158.0 MHz), within the budget of 2,000
 TRELLIS_COMB in *Resources and area*. The figures, their breakdown per part and the cuts that reached them are
 in the run record of the out-of-context runs.

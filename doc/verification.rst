@@ -375,7 +375,7 @@ Line coverage counts each line of ``rtl/`` once, hit when any of its coverage po
 
 The Verilator build uses ``--binary --timing`` with the C++ at -O2. The design's lint waivers apply, and ``tests/tb/tb.vlt`` waives ZERODLY for the testbench's run-time delays. Zero-delay scheduling stays enabled, because the ECP5 models execute ``#0``.
 
-For the netlist run ``scripts/sim_netlist.py`` runs the synthesis flow's own script with two changes: the core's observation wires, completion pointer, swath_start and position answers (answer_valid, query_stamp, answer_y, answer_invalid) are kept, and a Verilog netlist is written in place of the JSON one. The testbench writes START's time and the line placements from the kept wires, as the RTL build does from the signals, so a case configured over RGMII gets the time at which the core took START. The core keeps its level of hierarchy there, and the script writes the observer for the netlist names of the kept wires. The logic cells come from Yosys's ``cells_sim.v`` and the I/O and clock cells from ``sim/ecp5/``. Yosys has no simulation model of MULT18X18D, so ``tests/tb/netlist/mult18x18d.v`` models the unregistered multiply that synth_ecp5 maps to it and stops the run on any registered setting.
+For the netlist run ``scripts/sim_netlist.py`` runs the synthesis flow's own script with two changes: the core's observation wires, completion pointer, swath_start and position answers (answer_valid, query_stamp, answer_y, answer_invalid) are kept, and a Verilog netlist is written in place of the JSON one. The testbench writes START's time and the line placements from the kept wires, as the RTL build does from the signals, so a case configured over RGMII gets the time at which the core took START. The core keeps its level of hierarchy there, and the script writes the observer for the netlist names of the kept wires. The logic cells come from Yosys's ``cells_sim.v`` and the I/O and clock cells from ``sim/ecp5/``. Yosys has no simulation model of MULT18X18D, so ``tests/tb/netlist/mult18x18d.v`` models the unregistered multiply that synth_ecp5 maps to it and the registered one of ``dsp_multiply`` (input registers A and B and the output register on CLK0, with CE0 and RST0), and stops the run on any other setting. Its testbench in ``tests/unit/ecp5_models`` checks both modes against a reference, with CE0 and RST0 driven at random. Before the top-level cases, ``make sim-netlist`` runs two sets of shapes on their synthesized netlists beside their RTL: three memories on the block RAM model and three multiplier widths of ``dsp_multiply``, which must map to three MULT18X18D with no flip-flop beside them. Each set also runs once with a wrong cell model (Yosys's block RAM black box, and the multiplier without its output register), and that run must fail.
 
 Run time
 ^^^^^^^^
