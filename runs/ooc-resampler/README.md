@@ -14,6 +14,18 @@ figures. A run takes about three minutes.
 
 ## Results
 
+At commit ff811d9, with the operand and product registers of the correction and of both passes inside their
+MULT18X18D (*Multiplier registers in the DSP blocks* below), the resampler uses 1,982 TRELLIS_COMB and 1,915
+TRELLIS_FF and meets 150 MHz on seeds 1 and 2, the only seeds run. The figures before the change are those of
+commit 0fabd1d, whose resampler sources are those of release 1.0.
+
+| seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| 1, before | 168.5 | 1,992 | 2,133 | 36 | 5 | 6 |
+| 1, after | 165.3 | 1,982 | 1,915 | 36 | 5 | 6 |
+| 2, before | 153.9 | 1,992 | 2,133 | 36 | 5 | 6 |
+| 2, after | 158.0 | 1,982 | 1,915 | 36 | 5 | 6 |
+
 At commit 28ba85a (release 1.0), with the link state and the intake's history state registered in the strip and
 the sequencer's start limit guard, the resampler uses 1,992 TRELLIS_COMB, 8 under its budget of 2,000, and meets
 150 MHz on every seed, with 26 cells more than at commit f36731b; which of the changes took them was not
@@ -51,6 +63,58 @@ At commit 27e45ef the worst path ran on seed 1 from the seam unit's multiplier o
 across pass, on seed 3 from the line spacing into the divider's carry chain, and on seed 4 from the history
 block RAM's unregistered output (4.26 ns) into a tap register. At commit f36731b the slowest, seed 1 at 157.0 MHz,
 runs from the seam unit's `weight_seen` flag through a carry chain (2.64 ns logic, 3.73 ns routing).
+
+## Multiplier registers in the DSP blocks
+
+synth_ecp5 maps a multiply into an unregistered MULT18X18D and leaves its operand and product registers in the
+fabric. In the whole design (`runs/full-sixth`, netlist Z8) the worst proc_clk path of seeds 3 and 1 ran from an
+along pass's operand register through its block to the product register, with 3.46 ns of logic and 8.99 and
+6.55 ns of routing, and on seed 3 the product register was placed 13 columns and 8 rows from the block.
+`dsp_multiply` instantiates the block with the input registers A and B and the output register on CLK0, CE0 tied
+high and RST0 low, so neither register stage can be placed away from it. The registers that fed the block and
+took its product in the along pass, the across pass and the correction are now those of the block, and every
+product arrives in the same cycle as before. The 218 flip-flops fewer are the registers that moved into the
+blocks. The seam unit's multiplier is unchanged.
+
+Neither worst path involves a multiplier, before or after. Both start in the seam unit:
+
+| seed | before | after |
+|---|---|---|
+| 1 | `seams.column` to the weight table address ADB6, 5.94 ns (1.73 logic, 4.20 routing) | `seams.weight_seen` to the CE of `seams.largest`, 6.05 ns (2.64 logic, 3.41 routing) |
+| 2 | `seams.weight_seen` to the CE of `seams.largest`, 6.50 ns (2.58 logic, 3.92 routing) | `seams.weight_seen` to the CE of `seams.pivot`, 6.33 ns (2.64 logic, 3.69 routing) |
+
+The multiplier paths were read from nextpnr's detailed net timing (`--detailed-timing-report`, seed 1 placed
+again with the same figures), which lists the arrival time at every timing endpoint. Before the change the
+endpoints are the fabric product registers, reached through the block. After it the A and B pins of the
+`dsp_multiply` blocks are endpoints themselves, so nextpnr times them as register inputs:
+
+| endpoint, worst arrival | before (ns) | after (ns) |
+|---|---|---|
+| along pass, product register in the fabric | 5.72 | none |
+| across pass, product register in the fabric | 5.82 | none |
+| correction, product register in the fabric | 5.60 | none |
+| along pass, A / B pins | none | 3.01 / 4.34 |
+| across pass, A / B pins | none | 1.98 / 5.80 |
+| correction, A / B pins | none | 3.06 / 1.51 |
+
+The across pass's B pins take the row buffer's unregistered EBR output, as its operand register did before.
+The product side cannot be separated in that report, because the P pins feed adders, not endpoints. A small
+design of registered operands, one `dsp_multiply` and an accumulator, placed with the same options, reports
+its critical path from the block's output register:
+
+```
+Info: Critical path report for clock 'clk' (posedge -> posedge):
+Info:       type curr  total name
+Info:   clk-to-q  0.58  0.58 Source multiply.multiplier.P0
+Info:    routing  0.96  1.54 Net product[0] (58,10) -> (57,9)
+```
+
+nextpnr takes a MULT18X18D with both input registers and the output register as registered, with the timing
+of `MULT18X18D_REGS_ALL`, and treats a block with any register enabled as clocked at every A, B and P pin.
+
+Only seeds 1 and 2 were run. The whole design was not placed and routed with the change, so the effect on the
+worst proc_clk paths of `runs/full-sixth` is not measured. The 36 short top-level cases give the same packets
+and rows, byte for byte, on commits 0fabd1d and ff811d9.
 
 ## Carry chain flow and the last cuts
 
