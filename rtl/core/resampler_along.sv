@@ -206,7 +206,7 @@ module resampler_along #(
   logic [9:0]  tap_three;
   logic [17:0] first_word;
   logic signed [12:0] inner_weight;
-  logic signed [9:0]  outer_weight;
+  logic signed [13:0] outer_weight;
   logic signed [13:0] weight [2];
   logic signed [10:0] difference [2];
   logic signed [24:0] product [2];
@@ -232,17 +232,23 @@ module resampler_along #(
       tap_three <= 10'd0;
     else if (stage[1])
       tap_three <= history_data_b;
-    if (stage[1]) begin
+    if (stage[1])
       inner_weight <= $signed({weight_word[4:0], first_word[17:10]});
-      outer_weight <= $signed(weight_word[14:5]);
-    end
   end
+
+  // the -4096 of the first cycle is loaded a cycle ahead, so that multiplier B's operand needs no select in
+  // front of the block
+  always_ff @(posedge clk)
+    if (stage[0])
+      outer_weight <= -14'sd4096;
+    else if (stage[1])
+      outer_weight <= 14'($signed(weight_word[14:5]));
 
   // the operand and product registers are those of the multipliers
   assign difference[0] = $signed({1'b0, tap_even}) - $signed({1'b0, tap_one});
   assign difference[1] = $signed({1'b0, tap_three}) - $signed({1'b0, tap_one});
   assign weight[0] = stage[1] ? 14'($signed(first_word[9:0])) : 14'(inner_weight);
-  assign weight[1] = stage[1] ? -14'sd4096 : 14'(outer_weight);
+  assign weight[1] = outer_weight;
 
   for (genvar e = 0; e < 2; e++) begin : multiplier
     dsp_multiply #(.A_WIDTH(14), .B_WIDTH(11)) multiply (
