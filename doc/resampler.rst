@@ -513,7 +513,7 @@ once when line h + 2 arrives, and rows after them are computed as their lines ar
 Resources and timing
 --------------------
 
-Out of context the resampler uses 1,982 TRELLIS_COMB, 1,915 flip-flops, five EBRs, 36 distributed RAM cells
-and six multipliers, and closes at 150 MHz on seeds 1 and 2 (165.3 and 158.0 MHz), within the budget of 2,000
+Out of context the resampler uses 1,979 TRELLIS_COMB, 1,916 flip-flops, five EBRs, 36 distributed RAM cells
+and six multipliers, and closes at 150 MHz on seeds 1 and 2 (160.8 and 161.9 MHz), within the budget of 2,000
 TRELLIS_COMB in *Resources and area*. The figures, their breakdown per part and the cuts that reached them are
 in the run record of the out-of-context runs.

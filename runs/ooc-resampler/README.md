@@ -14,17 +14,17 @@ figures. A run takes about three minutes.
 
 ## Results
 
-At commit ff811d9, with the operand and product registers of the correction and of both passes inside their
-MULT18X18D (*Multiplier registers in the DSP blocks* below), the resampler uses 1,982 TRELLIS_COMB and 1,915
+At commit f763361, with the operand and product registers of the correction and of both passes inside their
+MULT18X18D (*Multiplier registers in the DSP blocks* below), the resampler uses 1,979 TRELLIS_COMB and 1,916
 TRELLIS_FF and meets 150 MHz on seeds 1 and 2, the only seeds run. The figures before the change are those of
 commit 0fabd1d, whose resampler sources are those of release 1.0.
 
 | seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|
 | 1, before | 168.5 | 1,992 | 2,133 | 36 | 5 | 6 |
-| 1, after | 165.3 | 1,982 | 1,915 | 36 | 5 | 6 |
+| 1, after | 160.8 | 1,979 | 1,916 | 36 | 5 | 6 |
 | 2, before | 153.9 | 1,992 | 2,133 | 36 | 5 | 6 |
-| 2, after | 158.0 | 1,982 | 1,915 | 36 | 5 | 6 |
+| 2, after | 161.9 | 1,979 | 1,916 | 36 | 5 | 6 |
 
 At commit 28ba85a (release 1.0), with the link state and the intake's history state registered in the strip and
 the sequencer's start limit guard, the resampler uses 1,992 TRELLIS_COMB, 8 under its budget of 2,000, and meets
@@ -73,15 +73,22 @@ along pass's operand register through its block to the product register, with 3.
 `dsp_multiply` instantiates the block with the input registers A and B and the output register on CLK0, CE0 tied
 high and RST0 low, so neither register stage can be placed away from it. The registers that fed the block and
 took its product in the along pass, the across pass and the correction are now those of the block, and every
-product arrives in the same cycle as before. The 218 flip-flops fewer are the registers that moved into the
+product arrives in the same cycle as before. The 217 flip-flops fewer are the registers that moved into the
 blocks. The seam unit's multiplier is unchanged.
+
+The first build (commit ff811d9) kept the select of the along pass's multiplier B, -4096 in the first cycle of a
+pixel and W3 in the second, in LUTs in front of the block. Out of context it gave 1,982 TRELLIS_COMB at 165.3 and 158.0 MHz, but the whole design packed into 56,048
+TRELLIS_COMB against the budget of 56,000 (55,780 at commit 0fabd1d). The outer weight register now takes -4096
+a cycle ahead, so the operand goes to the block straight from a register, and the whole design packs into 55,903.
+The whole design's mapping moved by more than the resampler's own: out of context, with the whole design's ABC9
+depth target, the first build took 5 LUT4 more than commit 0fabd1d per resampler and the second 5 fewer.
 
 Neither worst path involves a multiplier, before or after. Both start in the seam unit:
 
 | seed | before | after |
 |---|---|---|
-| 1 | `seams.column` to the weight table address ADB6, 5.94 ns (1.73 logic, 4.20 routing) | `seams.weight_seen` to the CE of `seams.largest`, 6.05 ns (2.64 logic, 3.41 routing) |
-| 2 | `seams.weight_seen` to the CE of `seams.largest`, 6.50 ns (2.58 logic, 3.92 routing) | `seams.weight_seen` to the CE of `seams.pivot`, 6.33 ns (2.64 logic, 3.69 routing) |
+| 1 | `seams.column` to the weight table address ADB6, 5.94 ns (1.73 logic, 4.20 routing) | `seams.weight_seen` to the CE of `seams.pivot`, 6.22 ns (2.58 logic, 3.64 routing) |
+| 2 | `seams.weight_seen` to the CE of `seams.largest`, 6.50 ns (2.58 logic, 3.92 routing) | `seams.weight_seen` to the CE of `seams.largest`, 6.18 ns (2.41 logic, 3.76 routing) |
 
 The multiplier paths were read from nextpnr's detailed net timing (`--detailed-timing-report`, seed 1 placed
 again with the same figures), which lists the arrival time at every timing endpoint. Before the change the
@@ -93,9 +100,9 @@ endpoints are the fabric product registers, reached through the block. After it 
 | along pass, product register in the fabric | 5.72 | none |
 | across pass, product register in the fabric | 5.82 | none |
 | correction, product register in the fabric | 5.60 | none |
-| along pass, A / B pins | none | 3.01 / 4.34 |
-| across pass, A / B pins | none | 1.98 / 5.80 |
-| correction, A / B pins | none | 3.06 / 1.51 |
+| along pass, A / B pins | none | 3.17 / 4.15 |
+| across pass, A / B pins | none | 1.85 / 6.13 |
+| correction, A / B pins | none | 3.29 / 1.49 |
 
 The across pass's B pins take the row buffer's unregistered EBR output, as its operand register did before.
 The product side cannot be separated in that report, because the P pins feed adders, not endpoints. A small
@@ -114,7 +121,7 @@ of `MULT18X18D_REGS_ALL`, and treats a block with any register enabled as clocke
 
 Only seeds 1 and 2 were run. The whole design was not placed and routed with the change, so the effect on the
 worst proc_clk paths of `runs/full-sixth` is not measured. The 36 short top-level cases give the same packets
-and rows, byte for byte, on commits 0fabd1d and ff811d9.
+and rows, byte for byte, on commits 0fabd1d, ff811d9 and f763361.
 
 ## Carry chain flow and the last cuts
 
