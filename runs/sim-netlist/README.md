@@ -2,6 +2,30 @@
 
 `make sim-netlist` synthesizes the whole design with `flow/synth.tcl`, writes a Verilog netlist and runs three top-level cases on it in Verilator (`stagger_equal`, the beamlet drop `drop_non_owner` and `stagger_neighbours_48`, which is configured over RGMII), after a check of the block RAM model on three memory shapes. The testbench records what the model needs from wires of the core that synthesis is told to keep, and `scripts/sim_netlist.py` writes the block that reads them from the netlist.
 
+## Commit f763361 (multiplier registers in the DSP blocks)
+
+`make sim-netlist` in the work tree at commit 4097fb9, whose design sources are those of commit f763361. The
+resamplers' 80 multipliers are MULT18X18D with the input and output registers on CLK0, run on the extended
+multiplier model, and the unit check before the cases adds three `dsp_multiply` shapes:
+
+```
+netlist unit memory_shapes icarus: 29984 passed, 0 failed (pass)
+netlist unit memory_shapes verilator: 29984 passed, 0 failed (pass)
+netlist unit multiply_shapes icarus: 19997 passed, 0 failed (pass)
+netlist unit multiply_shapes verilator: 19997 passed, 0 failed (pass)
+netlist unit memory_shapes with the shipped black box: 0 passed, 29984 failed (caught)
+netlist unit multiply_shapes with a multiplier without its output register: 5 passed, 19992 failed (caught)
+netlist unit: PASS
+synthesis: 491 s
+netlist testbench build: 634 s
+case stagger_equal: PASS (384 us in 50 s, model comparison passed)
+case drop_non_owner: PASS (512 us in 66 s, model comparison passed)
+case stagger_neighbours_48: PASS (548 us in 89 s, model comparison passed)
+sim-netlist: PASS
+```
+
+The run was limited to four cores (`SIM_NETLIST_JOBS=4`) and was not repeated in a fresh clone.
+
 ## Commit 4e23219 (netlist Z8)
 
 `make sim-netlist` in a fresh clone of the merge commit bb27f32, whose sources are those of commit 4e23219:
