@@ -251,6 +251,67 @@ at 100, which returns to zero while the link is up:
 A fill tick that finds the sequencer busy with the previous row, or the row not yet due, is lost, so a lost
 resampler fills at most one row per tick.
 
+The step count of the division runs 31 (spacing clamp), 30 (remainder load), 17 (first step) and 16 to 1, one
+quotient bit each, and the row is handed out at 0. A saturation sets a flag of its own, loaded from the
+distance test at step 30 and set at step 17 when the distance is not below d, and the count then jumps to 0.
+The quotient is a plain shift register that takes a bit in every cycle, and the row takes 65535 in place of
+it when the flag is set.
+
+Only the control registers take the reset, SWATH_START and SWATH_ABORT. Every data register loads on the
+state or the step count alone and carries no reset. A reset, a swath pulse or a new history returns the
+sequencer to DECIDE, and DIVIDE is reached again only through FETCH_BASE, FETCH_NEXT and PREPARE, which load
+every operand of the division before it is read. The comparison of a line position with the row is
+registered beside their difference, and the end of the division is decided a step ahead, so each decision
+that hands out a row starts at flip-flops. The line spacing is registered before it is clamped.
+
+.. list-table:: Sequencer registers
+   :header-rows: 1
+
+   * - registers
+     - cleared by
+     - loaded
+   * - state, active, rows_started, target, settle, recovered, full_counted, row_valid, buffer_full
+     - reset, START, ABORT
+     - by the row decision
+   * - base
+     - none
+     - on a new history, and in SEARCH when the row lies before line k + 1
+   * - sample_y, sample_ahead, sample_beyond
+     - none
+     - every cycle
+   * - base_shift, base_clamped
+     - none
+     - FETCH_BASE
+   * - base_y
+     - none
+     - FETCH_NEXT
+   * - spacing_raw (y(k + 1) - y(k)), distance, distance_large, count
+     - none
+     - PREPARE, and count steps in DIVIDE
+   * - division_done (count is 0 in DIVIDE)
+     - none
+     - every cycle, from the count of the cycle before
+   * - spacing
+     - none
+     - step 31
+   * - remainder, quotient
+     - none
+     - every cycle, the remainder from the distance at step 30
+   * - saturation flag
+     - none
+     - steps 30 and 17
+   * - row_tag, row_fill, row_flags
+     - none
+     - every cycle while row_valid is low
+   * - row_base, row_fraction, row_shift
+     - none
+     - with division_done
+
+The row outputs are read only while row_valid is asserted, and every row is handed out while it is low. The
+hand-out cycle and every value read with row_valid asserted are therefore those of a sequencer that loads its
+outputs with the row. While row_valid is low the outputs may change, and a filled row may show the base,
+fraction and shift of a division that a reset or a new history cut short at its last step.
+
 Along pass
 ----------
 
@@ -502,7 +563,7 @@ once when line h + 2 arrives, and rows after them are computed as their lines ar
 Resources and timing
 --------------------
 
-Out of context the resampler uses 1,966 TRELLIS_COMB, 2,111 flip-flops, five EBRs, 36 distributed RAM cells
-and six multipliers, and closes at 150 MHz on four seeds (157.0 to 171.3 MHz), within the budget of 2,000
+Out of context the resampler uses 1,971 TRELLIS_COMB, 2,135 flip-flops, five EBRs, 36 distributed RAM cells
+and six multipliers, and closes at 150 MHz on seeds 1 and 2 (172.7 and 169.1 MHz), within the budget of 2,000
 TRELLIS_COMB in *Resources and area*. The figures, their breakdown per part and the cuts that reached them are
 in the run record of the out-of-context runs.

@@ -158,10 +158,9 @@ module resampler_sequencer (
   // line samples
   logic [25:0] sample_y;
   logic [9:0]  sample_ahead;
-  logic        sample_fraction;
+  logic [9:0]  ahead;
   logic        sample_beyond;
   logic [25:0] base_y;
-  logic [25:0] next_y;
   logic [9:0]  base_shift;
   logic        base_clamped;
   logic [16:0] spacing;
@@ -173,7 +172,9 @@ module resampler_sequencer (
   logic [17:0] remainder_shifted;
   logic [18:0] remainder_less;
   logic [15:0] quotient;
+  logic        saturated;
   logic [4:0]  count;
+  logic        division_done;
   logic [7:0]  window;
 
   // lines k, k + 1 and k + 2 received, registered; every change of k sets settle for a cycle
@@ -193,13 +194,13 @@ module resampler_sequencer (
   // a line position is sampled, then compared with the row, one cycle each; a position y (Q10.16, modulo
   // 1,024 rows) lies beyond row t exactly when {y - (t << 16)} > 0, read as a signed difference, and every
   // compared position lies within 512 rows of its row
+  assign ahead = sample_y[25:16] - target;
+
   always_ff @(posedge clk) begin
     sample_y <= line_y;
-    sample_ahead <= sample_y[25:16] - target;
-    sample_fraction <= |sample_y[15:0];
+    sample_ahead <= ahead;
+    sample_beyond <= !ahead[9] && (sample_y[25:16] != target || sample_y[15:0] != 16'd0);
   end
-
-  assign sample_beyond = !sample_ahead[9] && (sample_ahead != 10'd0 || sample_fraction);
 
   // divider step count, decremented in LUTs
   logic [4:0] count_less;
@@ -213,13 +214,59 @@ module resampler_sequencer (
     end
   end
 
-  assign spacing_raw = next_y - base_y;
   assign remainder_shifted = {remainder, remainder_in};
   assign remainder_less = {1'b0, remainder_shifted} - {2'd0, spacing};
 
-  // the remainder steps in every cycle, as its value matters only from the load at count 30 on, and the
-  // quotient is not cleared, as 16 steps or a saturation replace it; the first step takes distance itself
-  // against d, and a quotient bit there means u0 >= 1
+  // operands of the division
+  // no clear is needed, as a reset, swath pulse or new history returns to DECIDE, and DIVIDE is reached again
+  // only through FETCH_BASE, FETCH_NEXT and PREPARE, which load them before they are read
+  always_ff @(posedge clk) begin
+    if (state == FETCH_BASE) begin
+      base_shift <= line_dx8;
+      base_clamped <= line_clamped;
+    end
+    if (state == FETCH_NEXT)
+      base_y <= sample_y;
+    if (state == PREPARE) begin
+      // the spacing y(k + 1) - y(k) is registered ahead of its clamp
+      spacing_raw <= sample_y - base_y;
+      // the row lies -sample_ahead rows past line k, a distance of 3 rows or more when sample_ahead is not 0,
+      // -1 or -2
+      distance <= {sample_ahead[1] ^ sample_ahead[0], sample_ahead[0], 16'd0} - {2'd0, base_y[15:0]};
+      distance_large <= sample_ahead != 10'd0 && sample_ahead[9:1] != 9'h1FF;
+    end
+  end
+
+  // u0 = ((row << 16) - y(k)) << 16 / d by restoring division, one quotient bit per cycle
+  // count runs 31 (spacing), 30 (remainder load), 17 (first step) and 16 to 1 (quotient bits), and jumps to
+  // 0 on a saturation
+  logic saturating;
+
+  assign saturating = (count == 5'd30 && distance_large) || (count == 5'd17 && !remainder_less[18]);
+
+  always_ff @(posedge clk) begin
+    if (state == PREPARE)
+      count <= 5'd31;
+    else if (state == DIVIDE && count != 5'd0)
+      count <= saturating ? 5'd0 : count == 5'd30 ? 5'd17 : count_less;
+    // count == 0 in DIVIDE, decided a cycle ahead so that the hand-out starts at a flip-flop
+    division_done <= state == DIVIDE && count != 5'd0 && (saturating || count == 5'd1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (count == 5'd31) begin
+      if (spacing_raw[25] || spacing_raw[24:15] == 10'd0)
+        spacing <= 17'd32768;
+      else if (spacing_raw[24:17] != 8'd0)
+        spacing <= 17'd131071;
+      else
+        spacing <= spacing_raw[16:0];
+    end
+  end
+
+  // the remainder and the quotient step in every cycle, as their values matter only from the load at count 30
+  // on and 16 steps replace the whole quotient; the first step takes distance itself against d, and a
+  // quotient bit there means u0 >= 1
   always_ff @(posedge clk) begin
     if (count == 5'd30) begin
       remainder <= distance[17:1];
@@ -228,6 +275,15 @@ module resampler_sequencer (
       remainder <= remainder_less[18] ? remainder_shifted[16:0] : remainder_less[16:0];
       remainder_in <= 1'b0;
     end
+    quotient <= {quotient[14:0], !remainder_less[18]};
+  end
+
+  // saturation, u0 = 65535
+  always_ff @(posedge clk) begin
+    if (count == 5'd30)
+      saturated <= distance_large;
+    else if (count == 5'd17 && !remainder_less[18])
+      saturated <= 1'b1;
   end
 
   logic unused_remainder;
@@ -271,6 +327,7 @@ module resampler_sequencer (
 
   // a filled row, and the next row
   logic fill_now;
+  logic hand_out;
 
   always_comb begin
     fill_now = 1'b0;
@@ -278,6 +335,11 @@ module resampler_sequencer (
         && (!link_ok || !history_valid || (!recovered && !base_done)))
       fill_now = fill_ready;
   end
+
+  // a row is handed out when it is filled in DECIDE, when it lies before line h + 2 of a new history, or when
+  // its division ends
+  assign hand_out = (state == DECIDE && fill_now) || (state == CHECK_START && sample_beyond)
+                    || (state == DIVIDE && division_done);
 
   always_ff @(posedge clk) begin
     if (reset || swath_abort || swath_start) begin
@@ -303,6 +365,14 @@ module resampler_sequencer (
         settle <= 1'b1;
         state <= DECIDE;
       end else begin
+        if (hand_out) begin
+          row_valid <= 1'b1;
+          rows_started <= rows_started + 24'd1;
+          target <= target + 10'd1;
+          settle <= 1'b1;
+          full_counted <= 1'b0;
+        end
+
         case (state)
           DECIDE: begin
             if (active && !settle && !handed && rows_remain && !row_valid) begin
@@ -311,21 +381,11 @@ module resampler_sequencer (
                   buffer_full <= 1'b1;
                   full_counted <= 1'b1;
                 end
-              end else if (!link_ok || !history_valid || (!recovered && !base_done)) begin
-                if (fill_now) begin
-                  row_valid <= 1'b1;
-                  row_tag <= row;
-                  row_fill <= 1'b1;
-                  row_flags <= 3'b001;
-                  rows_started <= rows_started + 24'd1;
-                  target <= target + 10'd1;
-                  settle <= 1'b1;
-                  full_counted <= 1'b0;
-                end
-              end else if (!recovered) begin
-                state <= LOOK_START;
-              end else if (next_done) begin
-                state <= LOOK_NEXT;
+              end else if (link_ok && history_valid && (recovered || base_done)) begin
+                if (!recovered)
+                  state <= LOOK_START;
+                else if (next_done)
+                  state <= LOOK_NEXT;
               end
             end
           end
@@ -334,21 +394,10 @@ module resampler_sequencer (
 
           LOOK_NEXT: state <= SEARCH;
 
-          // rows before line h + 2 of a new history are filled at once
           CHECK_START: begin
             state <= DECIDE;
-            if (sample_beyond) begin
-              row_valid <= 1'b1;
-              row_tag <= row;
-              row_fill <= 1'b1;
-              row_flags <= 3'b001;
-              rows_started <= rows_started + 24'd1;
-              target <= target + 10'd1;
-              settle <= 1'b1;
-              full_counted <= 1'b0;
-            end else begin
+            if (!sample_beyond)
               recovered <= 1'b1;
-            end
           end
 
           SEARCH: begin
@@ -363,71 +412,37 @@ module resampler_sequencer (
             end
           end
 
-          FETCH_BASE: begin
-            base_shift <= line_dx8;
-            base_clamped <= line_clamped;
-            state <= FETCH_NEXT;
-          end
+          FETCH_BASE: state <= FETCH_NEXT;
 
-          FETCH_NEXT: begin
-            base_y <= sample_y;
-            state <= PREPARE;
-          end
+          FETCH_NEXT: state <= PREPARE;
 
-          PREPARE: begin
-            next_y <= sample_y;
-            // the row lies -sample_ahead rows past line k, a distance of 3 rows or more when sample_ahead is
-            // not 0, -1 or -2
-            distance <= {sample_ahead[1] ^ sample_ahead[0], sample_ahead[0], 16'd0} - {2'd0, base_y[15:0]};
-            distance_large <= sample_ahead != 10'd0 && sample_ahead[9:1] != 9'h1FF;
-            state <= DIVIDE;
-            count <= 5'd31;
-          end
+          PREPARE: state <= DIVIDE;
 
-          // u0 = ((row << 16) - y(k)) << 16 / d by restoring division, one quotient bit per cycle
           DIVIDE: begin
-            if (count == 5'd31) begin
-              if (spacing_raw[25] || spacing_raw[24:15] == 10'd0)
-                spacing <= 17'd32768;
-              else if (spacing_raw[24:17] != 8'd0)
-                spacing <= 17'd131071;
-              else
-                spacing <= spacing_raw[16:0];
-              count <= 5'd30;
-            end else if (count == 5'd30) begin
-              count <= 5'd17;
-              if (distance_large) begin
-                quotient <= 16'hFFFF;
-                count <= 5'd0;
-              end
-            end else if (count == 5'd17) begin
-              count <= 5'd16;
-              if (!remainder_less[18]) begin
-                quotient <= 16'hFFFF;
-                count <= 5'd0;
-              end
-            end else if (count != 5'd0) begin
-              quotient <= {quotient[14:0], !remainder_less[18]};
-              count <= count_less;
-            end else begin
-              row_valid <= 1'b1;
-              row_tag <= row;
-              row_fill <= 1'b0;
-              row_base <= base;
-              row_fraction <= quotient;
-              row_shift <= base_shift;
-              row_flags <= {base_clamped, |(line_position_invalid & window), |(line_bad & window)};
-              rows_started <= rows_started + 24'd1;
-              target <= target + 10'd1;
-              settle <= 1'b1;
-              full_counted <= 1'b0;
+            if (division_done)
               state <= DECIDE;
-            end
           end
 
           default: state <= DECIDE;
         endcase
       end
+    end
+  end
+
+  // row outputs
+  // they are read only with row_valid, and every row is handed out while row_valid is low, so they load
+  // without the reset and the swath pulses
+  always_ff @(posedge clk) begin
+    if (!row_valid) begin
+      row_tag <= row;
+      row_fill <= state != DIVIDE;
+      row_flags <= state == DIVIDE ? {base_clamped, |(line_position_invalid & window), |(line_bad & window)}
+                                   : 3'b001;
+    end
+    if (division_done) begin
+      row_base <= base;
+      row_fraction <= saturated ? 16'hFFFF : quotient;
+      row_shift <= base_shift;
     end
   end
 
