@@ -70,8 +70,8 @@ FAULTS = {
          "assign fill_column = a_fill || frame == OWN ? a_fill :", "neighbour zones of a filled owner"),
     ],
     "start_limit": [
-        ("resampler_sequencer.sv", "room <= !room_ahead[7] && room_ahead != 8'd0;", "room <= !room_ahead[7];",
-         "row at the start limit"),
+        ("resampler_sequencer.sv", "room <= !room_ahead[7] && room_ahead != 8'd0 && limit_guard == 3'd0;",
+         "room <= !room_ahead[7] && limit_guard == 3'd0;", "row at the start limit"),
     ],
 }
 
