@@ -14,6 +14,14 @@ figures. A run takes about three minutes.
 
 ## Results
 
+At commit 3a9cf8e, with the sequencer's enables and reset of the section below, the resampler uses 1,971
+TRELLIS_COMB, 21 fewer than at commit 28ba85a, and meets 150 MHz on seeds 1 and 2. Seeds 3 and 4 were not run.
+
+| seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| 1 | 172.7 | 1,971 | 2,135 | 36 | 5 | 6 |
+| 2 | 169.1 | 1,971 | 2,135 | 36 | 5 | 6 |
+
 At commit 28ba85a (release 1.0), with the link state and the intake's history state registered in the strip and
 the sequencer's start limit guard, the resampler uses 1,992 TRELLIS_COMB, 8 under its budget of 2,000, and meets
 150 MHz on every seed, with 26 cells more than at commit f36731b; which of the changes took them was not
@@ -51,6 +59,71 @@ At commit 27e45ef the worst path ran on seed 1 from the seam unit's multiplier o
 across pass, on seed 3 from the line spacing into the divider's carry chain, and on seed 4 from the history
 block RAM's unregistered output (4.26 ns) into a tap register. At commit f36731b the slowest, seed 1 at 157.0 MHz,
 runs from the seam unit's `weight_seen` flag through a carry chain (2.64 ns logic, 3.73 ns routing).
+
+## Sequencer enables and reset
+
+In the whole-design runs of the sixth closure round, two seeds were limited inside a sequencer: the local reset
+through the divider's saturation to the LSR pin of `quotient` (1.78 ns logic, 8.32 ns routing) and `sample_ahead`
+through the combinational compare to the enable of `target` (1.48 ns logic, 10.04 ns routing). Yosys had turned
+`quotient <= 16'hFFFF` under the state machine into a synchronous set, so the reset, both swath pulses, the
+new-history pulse, the state, the count and the carry out of the remainder subtract drove the LSR of 16
+flip-flops. Every data register sat under the same reset and state chain, which thus reached the enables of about
+170 data flip-flops of the strip.
+
+The saturation is now a flag, loaded from the distance test at step 30 and set by the first step at 17, and the
+quotient shifts in every cycle without an enable. The row takes 65535 when the flag is set. The operands of the
+division, the row outputs and the spacing load on the state or the step count alone and carry no reset. The
+compare of a line position with the row is a flip-flop beside `sample_ahead`, which PREPARE still reads for the
+distance. In a second step, the out-of-context paths below showed the count decode and the spacing subtract still
+in front of enables and LSR pins, so the end of the division is decided one step ahead (`division_done`) and the
+spacing y(k + 1) - y(k) is registered in PREPARE in place of y(k + 1).
+
+The worst sequencer endpoints were taken from the SDF that nextpnr writes (`--sdf`), by a longest-path pass over
+its arcs that is not part of the flow, run by hand on the same netlists, seeds and placements. The pass gives the
+slack of nextpnr's own critical path on seed 1 before the change exactly (0.731 ns), but rates the multiplier arcs
+about 0.1 ns slower than nextpnr does. The figures before are those of commit 0fabd1d, whose resampler sources
+equal those of 28ba85a and gave the same Fmax and cells. Slack at 150 MHz:
+
+| | seed 1 before | seed 2 before | seed 1 after | seed 2 after |
+|---|---|---|---|---|
+| Fmax (MHz) | 168.5 | 153.9 | 172.7 | 169.1 |
+| TRELLIS_COMB | 1,992 | 1,992 | 1,971 | 1,971 |
+| worst sequencer endpoint (ns) | 1.155 | 1.142 | 1.054 | 1.546 |
+| its rank among all endpoints | 193 | 164 | 88 | 259 |
+| sequencer endpoints under 1.5 ns, of all | 40 of 342 | 27 of 287 | 2 of 239 | 0 of 241 |
+
+Before, the worst sequencer endpoints were `count` to the enables of `target` and `rows_started` (1.155 ns, 34
+endpoints), `base_y` through the spacing subtract to the LSR of `spacing` (1.142 ns, 16 endpoints), `recovered`
+through the fill decision to the same enables (1.240 ns) and `sample_ahead` to `row_valid` (1.489 ns). With the
+flag, the own blocks and the registered compare alone (seeds 1 and 2 at 163.6 and 166.2 MHz, 1,994 TRELLIS_COMB)
+the count decode became the worst on seed 1 (0.824 ns), which led to the second step. After it, the worst
+sequencer paths are the divider's own step, `remainder_in` through the remainder subtract to `count` and
+`division_done` (1.054 ns, 3 endpoints), and `row_valid` or `rows_remain` through the fill decision to the enables
+of `target` and `rows_started` (1.546 and 1.617 ns). No sequencer endpoint under 2 ns now has its worst path from
+the reset, a swath pulse or a new history (before: `local_reset` to `remain_next`, 1.636 and 1.870 ns, and
+`history_restart` to `state`, 1.771 ns). The fill decision still takes about ten registered conditions in two LUT
+levels ahead of those enables, and the line slot still passes the intake's line table to `sample_y`
+(1.6 to 2.1 ns).
+
+Every cycle at the sequencer's ports while `row_valid` is asserted is kept. A copy of the old sequencer and the
+new one, driven side by side in a testbench run by hand with random resets, swath pulses, link losses, new
+histories and line positions (spacings from 0 to about 3 rows), gave no difference in 120 million cycles on three
+seeds, with 50,805 computed rows (3,464 saturated), 288,450 filled rows and 105 resets, swath pulses or new
+histories during a fetch or a division. The 36 top-level cases give the same packets with the same times, the same
+line and sample stamps and the same row completion times as the sources before the change, `position_drop`
+included, whose worst row still leaves 22.017 us after its last line.
+
+The unit cases (13), the specification cases (5) and their planted faults (13 and 8) pass. The unit case `u_clamp`
+plants its fault on the flag's load at step 30 (the flag forced to 0), where it was on the quotient's set before,
+and catches it with 119 mismatches. The specification fault `start_limit` named the `room` line before the start
+limit guard was added to it, so `make unit-resampler-spec-planted` stopped at it; it now names the line as it is
+and is caught.
+
+Synthesis and packing of the whole design (`make pack-check`) give 55,825 TRELLIS_COMB and 55,430 TRELLIS_FF,
+against 55,780 and 55,398 on the sources before. The design thus grows by 45 cells where sixteen resamplers out of
+context lose 336, and why the whole-design mapping (ABC9 with its fixed depth target) differs was not examined. It
+stays within the budget of 56,000. The whole design was not placed and routed with this change, and the CI fault
+check (`make faults`) was not run, because no row of its table lies in the sequencer.
 
 ## Carry chain flow and the last cuts
 
