@@ -6,6 +6,8 @@ RX_SOURCES_pos_rx := rtl/core/pos_rx.sv
 RX_SOURCES_link_rx_side := $(RX_LIB) rtl/core/link_rx.sv rtl/core/link_rx_side.sv rtl/core/counter_unit.sv
 RX_SOURCES_counter_unit := $(RX_LIB) rtl/core/counter_unit.sv
 RX_SOURCES_pos_link := $(RX_LIB) rtl/core/pos_rx.sv rtl/core/pos_link.sv
+# the side's testbench takes its words through resampler intakes
+RX_TB_SOURCES_link_rx_side := rtl/core/resampler_intake.sv
 
 # The library takes the domain resets as asynchronous resets and the core uses them as
 # synchronous ones. Both are released synchronously by the reset layer, so the mixed use
@@ -25,7 +27,7 @@ lint-rx:
 unit-rx: lint-rx
 	mkdir -p $(RX_BUILD)
 	$(foreach unit,$(RX_UNITS),iverilog -g2012 -Wall -Wno-timescale -DCDC_RANDOM_DELAY \
-	    -o $(RX_BUILD)/tb_$(unit).vvp $(RX_SOURCES_$(unit)) tests/unit/rx/tb_$(unit).sv &&) true
+	    -o $(RX_BUILD)/tb_$(unit).vvp $(RX_SOURCES_$(unit)) $(RX_TB_SOURCES_$(unit)) tests/unit/rx/tb_$(unit).sv &&) true
 	cd $(RX_BUILD) && for unit in link_rx pos_rx link_rx_side counter_unit pos_link; do \
 	    vvp -n tb_$$unit.vvp > tb_$$unit.log || exit 1; tail -n 3 tb_$$unit.log; \
 	done
@@ -53,7 +55,7 @@ unit-rx-planted:
 	iverilog -g2012 -Wno-timescale -o $(RX_PLANT)/tb_link_rx.vvp $(RX_PLANT)/link_rx.sv tests/unit/rx/tb_link_rx.sv
 	iverilog -g2012 -Wno-timescale -o $(RX_PLANT)/tb_pos_rx.vvp $(RX_PLANT)/pos_rx.sv tests/unit/rx/tb_pos_rx.sv
 	iverilog -g2012 -Wno-timescale -o $(RX_PLANT)/tb_link_rx_side.vvp $(RX_LIB) rtl/core/link_rx.sv \
-	    $(RX_PLANT)/link_rx_side.sv rtl/core/counter_unit.sv tests/unit/rx/tb_link_rx_side.sv
+	    $(RX_PLANT)/link_rx_side.sv rtl/core/counter_unit.sv $(RX_TB_SOURCES_link_rx_side) tests/unit/rx/tb_link_rx_side.sv
 	iverilog -g2012 -Wno-timescale -o $(RX_PLANT)/tb_counter_unit.vvp $(RX_LIB) $(RX_PLANT)/counter_unit.sv \
 	    tests/unit/rx/tb_counter_unit.sv
 	iverilog -g2012 -Wno-timescale -o $(RX_PLANT)/tb_pos_link.vvp $(RX_LIB) rtl/core/pos_rx.sv \

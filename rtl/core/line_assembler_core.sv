@@ -100,9 +100,10 @@ module line_assembler_core (
   logic [16*16-1:0] gain;
 
   // receivers
-  logic [15:0]      fifo_read;
-  logic [16*18-1:0] fifo_data;
-  logic [15:0]      fifo_empty;
+  logic [15:0]      intake_reset;
+  logic [16*18-1:0] line_word;
+  logic [15:0]      line_valid;
+  logic [15:0]      header_taken;
   logic [15:0]      link_locked;
   logic [15:0]      link_lost;
   logic [2*3-1:0]   scan_link;
@@ -116,9 +117,10 @@ module line_assembler_core (
       .proc_clk   (proc_clk),
       .proc_reset (side_reset[side]),
       .tbase      (tbase[15:0]),
-      .fifo_read  (fifo_read[8*side +: 8]),
-      .fifo_data  (fifo_data[8*18*side +: 8*18]),
-      .fifo_empty (fifo_empty[8*side +: 8]),
+      .intake_reset (intake_reset[8*side +: 8]),
+      .line_word    (line_word[8*18*side +: 8*18]),
+      .line_valid   (line_valid[8*side +: 8]),
+      .header_taken (header_taken[8*side +: 8]),
       .locked     (link_locked[8*side +: 8]),
       .lost       (link_lost[8*side +: 8]),
       .scan_link   (scan_link[3*side +: 3]),
@@ -412,9 +414,11 @@ module line_assembler_core (
       .clk                      (proc_clk),
       .reset                    (strip_reset),
       .tbase                    (tbase),
-      .fifo_read                (fifo_read[BEAMLET]),
-      .fifo_data                (fifo_data[18*BEAMLET +: 18]),
-      .fifo_empty               (fifo_empty[BEAMLET]),
+      .intake_reset             (intake_reset[BEAMLET]),
+      .sender_reset             (side_reset[BEAMLET / 8]),
+      .line_word                (line_word[18*BEAMLET +: 18]),
+      .line_valid               (line_valid[BEAMLET]),
+      .header_taken             (header_taken[BEAMLET]),
       .link_locked              (link_locked[BEAMLET]),
       .link_lost                (link_lost[BEAMLET]),
       .query_valid              (query_valid[BEAMLET]),

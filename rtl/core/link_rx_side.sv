@@ -7,9 +7,10 @@ module link_rx_side (
     input  logic            proc_reset,
     input  logic [15:0]     tbase,
 
-    input  logic [7:0]      fifo_read,
-    output logic [8*18-1:0] fifo_data,
-    output logic [7:0]      fifo_empty,
+    input  logic [7:0]      intake_reset,
+    output logic [8*18-1:0] line_word,
+    output logic [7:0]      line_valid,
+    input  logic [7:0]      header_taken,
 
     output logic [7:0]      locked,
     output logic [7:0]      lost,
@@ -39,6 +40,9 @@ module link_rx_side (
   for (genvar b = 0; b < 8; b++) begin : beamlet
     logic        fifo_write;
     logic [17:0] fifo_write_data;
+    logic        fifo_read;
+    logic [17:0] fifo_data;
+    logic        fifo_empty;
     logic        fifo_full;
     logic [10:0] fifo_level;
     logic        fifo_room;
@@ -92,15 +96,43 @@ module link_rx_side (
       .wr_level   (fifo_level),
       .rd_clk     (proc_clk),
       .rd_rst     (proc_reset),
-      .rd_en      (fifo_read[b]),
-      .rd_data    (fifo_data[18*b +: 18]),
-      .rd_empty   (fifo_empty[b]),
+      .rd_en      (fifo_read),
+      .rd_data    (fifo_data),
+      .rd_empty   (fifo_empty),
       .rd_level   (fifo_read_level),
       .rd_restart (fifo_restart)
     );
 
     logic unused;
     assign unused = &{1'b0, fifo_read_level, fifo_restart, overflow};
+
+    // words to the intake
+    // Only a header can wait in the intake, so after a header nothing is sent until its header_taken returns.
+    // Nothing is sent while the intake's reset is seen either, because the word and its credit would be lost.
+    logic intake_reset_seen;
+    logic taken_seen;
+    logic header_out;
+    logic send;
+
+    always_ff @(posedge proc_clk) begin
+      intake_reset_seen <= intake_reset[b];
+      taken_seen <= header_taken[b];
+    end
+
+    assign send = !fifo_empty && !intake_reset_seen && (!header_out || taken_seen);
+    assign fifo_read = send;
+
+    always_ff @(posedge proc_clk) begin
+      if (proc_reset || intake_reset_seen)
+        header_out <= 1'b0;
+      else if (send)
+        header_out <= fifo_data[17:16] == 2'b01;
+      else if (taken_seen)
+        header_out <= 1'b0;
+      line_valid[b] <= send;
+      if (send)
+        line_word[18*b +: 18] <= fifo_data;
+    end
   end
 
   // link state into proc_clk

@@ -5,9 +5,11 @@ module resampler #(
   input  logic             reset,
   input  logic [31:0]      tbase,
 
-  output logic             fifo_read,
-  input  logic [17:0]      fifo_data,
-  input  logic             fifo_empty,
+  output logic             intake_reset,
+  input  logic             sender_reset,
+  input  logic [17:0]      line_word,
+  input  logic             line_valid,
+  output logic             header_taken,
   input  logic             link_locked,
   input  logic             link_lost,
 
@@ -120,6 +122,8 @@ module resampler #(
       local_reset <= 1'b0;
   end
 
+  assign intake_reset = local_reset;
+
   always_ff @(posedge clk) begin
     local_tbase <= tbase;
     local_stagger <= stagger;
@@ -176,9 +180,10 @@ module resampler #(
     .gain                  (local_gain),
     .link_ok               (link_ok),
     .swath_start           (swath_start),
-    .fifo_read             (fifo_read),
-    .fifo_data             (fifo_data),
-    .fifo_empty            (fifo_empty),
+    .sender_reset          (sender_reset),
+    .line_word             (line_word),
+    .line_valid            (line_valid),
+    .header_taken          (header_taken),
     .query_valid           (query_valid),
     .query_stamp           (query_stamp),
     .query_ready           (query_ready),

@@ -7,9 +7,10 @@ module resampler_intake (
   input  logic        link_ok,
   input  logic        swath_start,
 
-  output logic        fifo_read,
-  input  logic [17:0] fifo_data,
-  input  logic        fifo_empty,
+  input  logic        sender_reset,
+  input  logic [17:0] line_word,
+  input  logic        line_valid,
+  output logic        header_taken,
 
   output logic        query_valid,
   output logic [15:0] query_stamp,
@@ -65,6 +66,11 @@ module resampler_intake (
   logic [CLOSE_DELAY-1:0] closing;
   logic [CLOSE_DELAY*12-1:0] close_info;
 
+  logic [17:0] fifo_data;
+  logic        fifo_read;
+  logic        arrived;
+  logic        waiting;
+  logic        sender_reset_seen;
   logic [1:0]  kind;
   logic        word_valid;
   logic [7:0]  protect_ahead;
@@ -78,8 +84,24 @@ module resampler_intake (
   logic [9:0]  close_number;
   logic        stamp_borrow;
 
+  // line FIFO words in the strip
+  // Every word but a header is taken in the cycle it arrives. The sender sends nothing after a header until
+  // header_taken returns, so a waiting header stays in fifo_data. No word is taken while the sender's reset is
+  // seen, because the sender starts again with its credit.
+  always_ff @(posedge clk) begin
+    fifo_data <= line_word;
+    arrived <= line_valid;
+    sender_reset_seen <= sender_reset;
+  end
+
+  assign word_valid = (arrived || waiting) && !reset && !sender_reset_seen;
+
+  always_ff @(posedge clk) begin
+    waiting <= word_valid && !fifo_read;
+    header_taken <= take_header;
+  end
+
   assign kind = fifo_data[17:16];
-  assign word_valid = !fifo_empty;
   assign protect_ahead = line_head - protect_base;
 
   // the slot of the next line still holds line line_head - 7, which a row in flight needs (k - 2 on) while

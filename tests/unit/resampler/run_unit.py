@@ -61,7 +61,8 @@ def run_case(name, rtl, build):
     resampler_case.generate(name, folder, 1)
     image = os.path.join(folder, "tb.vvp")
     command = ["iverilog", "-g2012", "-I", rtl, f"-Ptb_resampler.INDEX_A={case['index']}",
-               f"-Ptb_resampler.UNITS={case['units']}", "-o", image, os.path.join(HERE, "tb_resampler.sv")]
+               f"-Ptb_resampler.UNITS={case['units']}", "-o", image, os.path.join(HERE, "tb_resampler.sv"),
+               os.path.join(HERE, "line_sender_model.sv")]
     command += [os.path.join(rtl, source) for source in SOURCES]
     if run(command, os.path.join(folder, "compile.log")) != 0:
         return None, "does not compile, see compile.log"

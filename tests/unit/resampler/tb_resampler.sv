@@ -298,9 +298,10 @@ module tb_resampler;
   end
 
   // units
-  logic fifo_read [2];
-  logic [17:0] fifo_data [2];
-  logic fifo_empty [2];
+  logic intake_reset [2];
+  logic [17:0] line_word [2];
+  logic line_valid [2];
+  logic header_taken [2];
   logic link_locked [2];
   logic link_lost [2];
   logic query_valid [2];
@@ -361,9 +362,11 @@ module tb_resampler;
       .clk                      (clk),
       .reset                    (reset),
       .tbase                    (tbase),
-      .fifo_read                (fifo_read[k]),
-      .fifo_data                (fifo_data[k]),
-      .fifo_empty               (fifo_empty[k]),
+      .intake_reset             (intake_reset[k]),
+      .sender_reset             (reset),
+      .line_word                (line_word[k]),
+      .line_valid               (line_valid[k]),
+      .header_taken             (header_taken[k]),
       .link_locked              (link_locked[k]),
       .link_lost                (link_lost[k]),
       .query_valid              (query_valid[k]),
@@ -446,7 +449,7 @@ module tb_resampler;
       .history_overflow         (history_overflow[k])
     );
 
-    // line FIFO, first word fall through
+    // line FIFO
     logic [17:0] fifo [0:16383];
     int fifo_head;
     int fifo_tail;
@@ -456,8 +459,24 @@ module tb_resampler;
     int answer_wait;
     logic waiting;
 
-    assign fifo_empty[k] = fifo_head == fifo_tail;
-    assign fifo_data[k] = fifo[fifo_head % 16384];
+    logic send;
+
+    line_sender_model sender (
+      .clk          (clk),
+      .reset        (reset),
+      .fifo_empty   (fifo_head == fifo_tail),
+      .fifo_word    (fifo[fifo_head % 16384]),
+      .send         (send),
+      .intake_reset (intake_reset[k]),
+      .header_taken (header_taken[k]),
+      .line_word    (line_word[k]),
+      .line_valid   (line_valid[k])
+    );
+
+    // only a header may wait in the intake
+    always @(posedge clk)
+      if (dut.intake.word_valid && !dut.intake.fifo_read && dut.intake.kind != 2'b01)
+        $display("ERROR: unit %0d left a word of kind %0d at cycle %0d", k, dut.intake.kind, cycle);
 
     always @(posedge clk) begin
       if (reset) begin
@@ -473,12 +492,8 @@ module tb_resampler;
         query_ready[k] <= 1'b0;
         answer_valid[k] <= 1'b0;
       end else begin
-        if (fifo_read[k]) begin
-          if (fifo_head == fifo_tail)
-            $display("ERROR: unit %0d read an empty FIFO at cycle %0d", k, cycle);
-          else
-            fifo_head <= fifo_head + 1;
-        end
+        if (send)
+          fifo_head <= fifo_head + 1;
         if (next_line < line_count[k] && line_cycle[k][next_line] == cycle) begin
           for (int w = 0; w < WORDS; w++)
             fifo[(fifo_tail + w) % 16384] <= line_words[k][next_line][w];

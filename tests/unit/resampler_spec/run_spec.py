@@ -108,7 +108,8 @@ def build(rtl, folder):
     os.makedirs(folder, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                f"-I{rtl}", "--top-module", "tb_resampler_spec", "-Mdir", os.path.join(folder, "obj"), "-o", "tb",
-               os.path.join(HERE, "tb_resampler_spec.sv")] + [os.path.join(rtl, source) for source in SOURCES]
+               os.path.join(HERE, "tb_resampler_spec.sv"), os.path.join(ROOT, "tests", "unit", "resampler",
+               "line_sender_model.sv")] + [os.path.join(rtl, source) for source in SOURCES]
     if run(command, os.path.join(folder, "build.log")) != 0:
         return None
     return os.path.join(folder, "obj", "tb")

@@ -268,9 +268,10 @@ module tb_resampler_spec;
       write_idle[u] = idle_wait[u] == 0;
 
   // resamplers
-  logic        fifo_read [UNITS];
-  logic [17:0] fifo_data [UNITS];
-  logic        fifo_empty [UNITS];
+  logic        intake_reset [UNITS];
+  logic [17:0] line_word [UNITS];
+  logic        line_valid [UNITS];
+  logic        header_taken [UNITS];
   logic        link_locked [UNITS];
   logic        link_lost [UNITS];
   logic        query_valid [UNITS];
@@ -313,9 +314,11 @@ module tb_resampler_spec;
       .clk                      (clk),
       .reset                    (reset),
       .tbase                    (tbase),
-      .fifo_read                (fifo_read[UNIT]),
-      .fifo_data                (fifo_data[UNIT]),
-      .fifo_empty               (fifo_empty[UNIT]),
+      .intake_reset             (intake_reset[UNIT]),
+      .sender_reset             (reset),
+      .line_word                (line_word[UNIT]),
+      .line_valid               (line_valid[UNIT]),
+      .header_taken             (header_taken[UNIT]),
       .link_locked              (link_locked[UNIT]),
       .link_lost                (link_lost[UNIT]),
       .query_valid              (query_valid[UNIT]),
@@ -398,14 +401,32 @@ module tb_resampler_spec;
       .history_overflow         (history_overflow[UNIT])
     );
 
-    // line FIFO, first word fall through, a whole line written at once
+    // line FIFO, a whole line written at once
     logic [17:0] fifo [FIFO_WORDS];
     int          fifo_head;
     int          fifo_tail;
     int          line;
 
-    assign fifo_empty[UNIT] = fifo_head == fifo_tail;
-    assign fifo_data[UNIT] = fifo[fifo_head % FIFO_WORDS];
+    logic send;
+
+    line_sender_model sender (
+      .clk          (clk),
+      .reset        (reset),
+      .fifo_empty   (fifo_head == fifo_tail),
+      .fifo_word    (fifo[fifo_head % FIFO_WORDS]),
+      .send         (send),
+      .intake_reset (intake_reset[UNIT]),
+      .header_taken (header_taken[UNIT]),
+      .line_word    (line_word[UNIT]),
+      .line_valid   (line_valid[UNIT])
+    );
+
+    // only a header may wait in the intake
+    always @(posedge clk)
+      if (dut.intake.word_valid && !dut.intake.fifo_read && dut.intake.kind != 2'b01) begin
+        $fdisplay(log_file, "ERROR %0d unit %0d left a word of kind %0d", cycle, UNIT, dut.intake.kind);
+        error_count++;
+      end
 
     // lines drop_line to relock_line - 1 of the dropped unit are lost with the link
     function automatic bit delivered(int number);
@@ -421,14 +442,8 @@ module tb_resampler_spec;
         link_locked[UNIT] <= 1'b1;
         link_lost[UNIT] <= 1'b0;
       end else begin
-        if (fifo_read[UNIT]) begin
-          if (fifo_head == fifo_tail) begin
-            $fdisplay(log_file, "ERROR %0d unit %0d read its empty FIFO", cycle, UNIT);
-            error_count++;
-          end else begin
-            fifo_head <= fifo_head + 1;
-          end
-        end
+        if (send)
+          fifo_head <= fifo_head + 1;
 
         // link status around the drop
         if (UNIT == drop_unit && cycle == delivery(UNIT, drop_line) - PITCH + 20) begin

@@ -10,11 +10,13 @@ module tb_link_rx_side;
   logic            proc_clk = 1'b0;
   logic            rx_reset = 1'b1;
   logic            proc_reset = 1'b1;
+  logic            intake_reset = 1'b1;
   logic [31:0]     rx_bits = '0;
   logic [15:0]     tbase = '0;
-  logic [7:0]      fifo_read;
-  logic [8*18-1:0] fifo_data;
-  logic [7:0]      fifo_empty;
+  logic [7:0]      intake_resets;
+  logic [8*18-1:0] line_word;
+  logic [7:0]      line_valid;
+  logic [7:0]      header_taken;
   logic [7:0]      locked, lost;
   logic [2:0]      scan_link;
   logic [19:0]     scan_counts;
@@ -22,7 +24,7 @@ module tb_link_rx_side;
   link_rx_side dut (
     .rx_clk(rx_clk), .rx_reset(rx_reset), .rx_bits(rx_bits),
     .proc_clk(proc_clk), .proc_reset(proc_reset), .tbase(tbase),
-    .fifo_read(fifo_read), .fifo_data(fifo_data), .fifo_empty(fifo_empty),
+    .intake_reset(intake_resets), .line_word(line_word), .line_valid(line_valid), .header_taken(header_taken),
     .locked(locked), .lost(lost),
     .scan_link(scan_link), .scan_counts(scan_counts)
   );
@@ -54,12 +56,14 @@ module tb_link_rx_side;
   int line_events [8];
 
   logic [3:0] rx_offset [8];
+  logic [7:0] fifo_empty;
 
   for (genvar b = 0; b < 8; b++) begin : reference
     initial line_events[b] = 0;
     always @(posedge rx_clk)
       if (dut.beamlet[b].receiver.line_event) line_events[b]++;
     assign rx_offset[b] = dut.beamlet[b].receiver.offset;
+    assign fifo_empty[b] = dut.beamlet[b].fifo_empty;
   end
 
   // the two clocks drift against each other
@@ -146,7 +150,7 @@ module tb_link_rx_side;
 
   always @(posedge proc_clk) tbase <= tbase + 1;
 
-  // proc side reader: every word is read as soon as it is there, lines are parsed per beamlet
+  // proc side: a resampler intake per beamlet takes the words, and the words that it takes are parsed
   int          word_index [8];
   logic [9:0]  line_pixels [8][128];
   logic [15:0] line_stamp [8];
@@ -158,9 +162,58 @@ module tb_link_rx_side;
   int          latency_low = 1000;
   int          latency_high = -1000;
   int          content_errors = 0;
+  int          protocol_errors = 0;
   logic        read_enable = 1'b1;
+  logic [7:0]  fifo_read;
+  logic [17:0] fifo_data [8];
 
-  assign fifo_read = read_enable ? ~fifo_empty : '0;
+  assign intake_resets = {8{intake_reset}};
+
+  for (genvar b = 0; b < 8; b++) begin : reader
+    logic        query_valid;
+    logic [15:0] query_stamp;
+    logic [2:0]  answer_delay = '0;
+    logic        answer_valid;
+
+    // one query at a time, answered a few cycles after it is taken; a slow reader holds every header
+    // through the history protection
+    always @(posedge proc_clk)
+      if (intake_reset) begin
+        answer_delay <= '0;
+        answer_valid <= 1'b0;
+      end else begin
+        answer_valid <= answer_delay == 3'd1;
+        if (answer_delay != 3'd0) answer_delay <= answer_delay - 3'd1;
+        else if (query_valid) answer_delay <= 3'(1 + random32() % 6);
+      end
+
+    resampler_intake intake (
+      .clk(proc_clk), .reset(intake_reset), .tbase({16'd0, tbase}), .offset(10'd0), .gain(16'h4000),
+      .link_ok(1'b1), .swath_start(1'b0),
+      .sender_reset(proc_reset), .line_word(line_word[18 * b +: 18]), .line_valid(line_valid[b]),
+      .header_taken(header_taken[b]),
+      .query_valid(query_valid), .query_stamp(query_stamp), .query_ready(answer_delay == 3'd0),
+      .answer_valid(answer_valid), .answer_y('0), .answer_x('0), .answer_invalid(1'b0),
+      .history_write(), .history_address(), .history_data(),
+      .line_slot(3'd0), .line_y(), .line_dx8(), .line_clamped(), .line_bad(), .line_position_invalid(),
+      .line_done(), .history_start(), .history_valid(), .history_restart(),
+      .protect_valid(!read_enable), .protect_base(intake.line_head - 8'd20), .history_overflow(),
+      .obs_line(), .obs_line_stamp(), .obs_line_number(), .obs_line_crc_ok(), .obs_line_first()
+    );
+
+    assign fifo_read[b] = intake.word_valid && intake.fifo_read;
+    assign fifo_data[b] = intake.fifo_data;
+
+    // only a header may wait in the intake, and nothing arrives while it waits
+    always @(posedge proc_clk)
+      if (intake.word_valid && !intake.fifo_read && intake.kind != 2'b01 ||
+          intake.arrived && intake.waiting && !intake.reset && !intake.sender_reset_seen) begin
+        protocol_errors++;
+        if (protocol_errors <= 5)
+          $display("FAIL: beamlet %0d intake left a word of kind %0d or took a word while a header waited", b,
+                   intake.kind);
+      end
+  end
 
   initial
     for (int b = 0; b < 8; b++) begin
@@ -171,11 +224,11 @@ module tb_link_rx_side;
     end
 
   always @(posedge proc_clk)
-    if (!proc_reset)
+    if (!intake_reset)
       for (int b = 0; b < 8; b++)
         if (fifo_read[b]) begin
           logic [17:0] word;
-          word = fifo_data[18 * b +: 18];
+          word = fifo_data[b];
           if (word[17:16] == 2'b01) begin
             if (word_index[b] >= 0) lines_cut[b]++;
             word_index[b] = 0;
@@ -199,9 +252,9 @@ module tb_link_rx_side;
           end
         end
 
-  // a restarting FIFO drops an unfinished line
+  // a restarting FIFO or intake drops an unfinished line
   always @(posedge proc_clk)
-    if (proc_reset)
+    if (proc_reset || intake_reset)
       for (int b = 0; b < 8; b++) word_index[b] = -1;
 
   task automatic rx_cycles(input int n);
@@ -232,6 +285,9 @@ module tb_link_rx_side;
   always @(posedge proc_clk) overflow_pulses += int'(overflow_event);
 
   int lines_before [8];
+  int release_gaps [3] = '{1, 3, 300};
+
+
   int events_before [8];
   int total;
 
@@ -239,6 +295,8 @@ module tb_link_rx_side;
     logic [31:0] value;
     rx_cycles(5);
     proc_reset = 1'b0;
+    @(negedge proc_clk);
+    intake_reset = 1'b0;
     rx_cycles(3);
     rx_reset = 1'b0;
 
@@ -297,14 +355,17 @@ module tb_link_rx_side;
     for (int b = 0; b < 8; b++) lines_before[b] = lines_read[b];
     @(negedge proc_clk);
     proc_reset = 1'b1;
+    intake_reset = 1'b1;
     repeat (400) @(negedge proc_clk);
     proc_reset = 1'b0;
     count_read = 1'b1;
     count_addr = {LINES, 4'd1};
     for (int b = 0; b < 8; b++) events_before[b] = line_events[b];
-    #0.1 check(fifo_empty == 8'hFF, $sformatf("FIFOs in the first cycle after the proc reset: empty %b", fifo_empty));
+    #0.1 check(line_valid == 8'h00 && fifo_empty == 8'hFF,
+               $sformatf("words sent in the first cycle after the proc reset: %b", line_valid));
     @(negedge proc_clk);
     count_read = 1'b0;
+    intake_reset = 1'b0;
     @(negedge proc_clk);
     check(count_data == 0, $sformatf("line count %0d in the first cycle after the proc reset", count_data));
     rx_cycles(12000);
@@ -320,6 +381,29 @@ module tb_link_rx_side;
       check(value == 0, $sformatf("beamlet %0d lines counted as overflows over the proc reset: %0d", b, value));
     end
 
+    // both ends reset in mid-traffic and released apart, in either order: no word is lost or taken twice and
+    // the lines go on
+    for (int order = 0; order < 2; order++)
+      foreach (release_gaps[i]) begin
+        for (int b = 0; b < 8; b++) lines_before[b] = lines_read[b];
+        @(negedge proc_clk);
+        proc_reset = 1'b1;
+        intake_reset = 1'b1;
+        repeat (400) @(negedge proc_clk);
+        if (order == 0) proc_reset = 1'b0;
+        else intake_reset = 1'b0;
+        repeat (release_gaps[i]) @(negedge proc_clk);
+        proc_reset = 1'b0;
+        intake_reset = 1'b0;
+        rx_cycles(5000);
+        for (int b = 0; b < 8; b++)
+          check(lines_read[b] > lines_before[b] + 10 && format_errors == 0 && content_errors == 0
+                && protocol_errors == 0,
+                $sformatf("beamlet %0d, %s released %0d cycles first: %0d lines, format %0d, content %0d, protocol %0d",
+                          b, order == 0 ? "side" : "intake", release_gaps[i], lines_read[b] - lines_before[b],
+                          format_errors, content_errors, protocol_errors));
+      end
+
     // a slow reader fills the FIFOs, lines are dropped whole and counted
     read_enable = 1'b0;
     rx_cycles(12000);
@@ -328,6 +412,7 @@ module tb_link_rx_side;
     read_count(OVERFLOWS, 2, value);
     check(value > 3 && format_errors == 0 && content_errors == 0,
           $sformatf("overflow: %0d lines counted, format %0d, content %0d", value, format_errors, content_errors));
+    check(protocol_errors == 0, $sformatf("%0d words left or taken while a header waited", protocol_errors));
 
     check(overflow_pulses > 0, $sformatf("%0d overflow events in proc_clk", overflow_pulses));
     for (int b = 0; b < 8; b++)
