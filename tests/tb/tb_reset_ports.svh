@@ -42,6 +42,14 @@ bind async_fifo reset_port_check #(.PORT(DEPTH == 16 ? 3 : 1), .FAR_LIMIT(STAGES
     .accept   (take)
 );
 
+// line words taken by a resampler intake; the sender's reset reaches it through one register
+bind resampler_intake reset_port_check #(.PORT(10), .FAR_LIMIT(1)) tb_line_port (
+    .clk      (clk),
+    .reset    (reset),
+    .far_reset(sender_reset),
+    .accept   (word_valid)
+);
+
 // register bus of the core
 bind regbank reset_port_check #(.PORT(4)) tb_bus_port (
     .clk      (proc_clk),

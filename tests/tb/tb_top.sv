@@ -218,7 +218,7 @@ module tb_top;
   bit xcheck = 1'b0;
 
   // reset port checks, bound into the design from tb_reset_ports.svh
-  localparam int PORTS = 10;
+  localparam int PORTS = 11;
   int port_edges[0:PORTS-1];
   int port_instances[0:PORTS-1];
   real port_count_from = 1.0e30;
@@ -1663,7 +1663,7 @@ module tb_top;
   // every reset of the case must have had its ports watched
   task automatic check_port_coverage();
     int instances;
-    int need[0:3];
+    int need[0:4];
     instances = 0;
     for (int p = 0; p < PORTS; p++) instances += port_instances[p];
     if (instances == 0) begin
@@ -1672,23 +1672,23 @@ module tb_top;
     end
     for (int d = 0; d < FIRST_DOMAINS; d++)
       if (mandatory_first[d] != 0) begin
-        for (int i = 0; i < 4; i++) need[i] = -1;
+        for (int i = 0; i < 5; i++) need[i] = -1;
         case (d)
           0, 1: begin need[0] = 0; need[1] = 5; end
           2: need[0] = 2;
           3, 4: begin need[0] = 7; need[1] = 5; end
-          5: begin need[0] = 1; need[1] = 3; need[2] = 4; need[3] = 6; end
+          5: begin need[0] = 1; need[1] = 3; need[2] = 4; need[3] = 6; need[4] = 10; end
           6: begin need[0] = 8; need[1] = 5; end
           default: need[0] = 9;
         endcase
-        for (int i = 0; i < 4; i++)
+        for (int i = 0; i < 5; i++)
           if (need[i] >= 0 && (port_instances[need[i]] == 0 || port_edges[need[i]] == 0))
             fail($sformatf("reset port check %0d (%0d instances) saw no edge in reset after the %s reset", need[i],
                            port_instances[need[i]], domain_name(d)));
       end
-    $display("reset port checks: %0d instances, edges in reset %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", instances,
-             port_edges[0], port_edges[1], port_edges[2], port_edges[3], port_edges[4], port_edges[5], port_edges[6],
-             port_edges[7], port_edges[8], port_edges[9]);
+    $display("reset port checks: %0d instances, edges in reset %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+             instances, port_edges[0], port_edges[1], port_edges[2], port_edges[3], port_edges[4], port_edges[5],
+             port_edges[6], port_edges[7], port_edges[8], port_edges[9], port_edges[10]);
   endtask
 
   // lines still owed at the end were lost, unless the run ended before they could arrive
