@@ -316,10 +316,10 @@ width.
      - resamplers, receive sides
      - register bank
      - register at the source, register in the bank
-   * - line FIFO read, word and empty
-     - resampler intake
-     - line FIFO read side (in the strip)
-     - FIFO output stage, register in the intake
+   * - line FIFO words, header taken, the two ends' resets
+     - sender beside the line FIFO, resampler intake
+     - resampler intake, sender
+     - register at each end, no logic between (*Correction and resampler*, Line FIFO transfer)
    * - link locked and lost
      - receive sides
      - resamplers

@@ -5,8 +5,8 @@ Each of the 16 resamplers (``resampler``, parameter INDEX 0 to 15) turns the lin
 128-column segment of every row, by the arithmetic of *Data path arithmetic*. It runs in proc_clk and has five
 parts:
 
-* the line intake takes words from the line FIFO, asks ``pos_interp`` for each line's position, corrects the
-  pixels and writes them into an eight-line history,
+* the line intake takes the words of the line FIFO from the sender beside the FIFO, asks ``pos_interp`` for each
+  line's position, corrects the pixels and writes them into an eight-line history,
 * the row sequencer decides for every row whether it is computed or filled, finds its base line k and divides
   out the along fraction u0,
 * the along pass reads four history taps per column and writes one row of along pixels into a row buffer, and
@@ -56,10 +56,18 @@ as well and are still merged into one copy for all sixteen.
      - in
      - 32
      - proc_clk time base, to extend the 16-bit line stamps
-   * - fifo_read, fifo_data, fifo_empty
-     - out, in, in
-     - 1, 18, 1
-     - line FIFO read side, first word fall through
+   * - line_word, line_valid
+     - in
+     - 18, 1
+     - a word of the line FIFO from the sender beside it, registered at both ends
+   * - header_taken
+     - out
+     - 1
+     - one-cycle pulse when a header leaves the intake, registered
+   * - intake_reset, sender_reset
+     - out, in
+     - 1
+     - the resampler's own reset copy to the sender, and the proc_clk reset of the sender's receive side
    * - link_locked, link_lost
      - in
      - 1
@@ -201,8 +209,64 @@ inside a line, as after a receive reset, discards that line.
 The history starts again at the first line after lock (trailer bit 14) and at the first line whose header is
 taken after ``swath_start``, provided the link is up when the line completes. That line is reported with
 ``obs_line_first`` set. A history is dropped at once when the link goes down and at ``swath_start``. A header
-is held in the FIFO while its slot still holds a line that a row in flight needs, and ``history_overflow``
-marks the start of each such wait.
+waits in the intake, with the following words in the FIFO, while its slot still holds a line that a row in flight
+needs, and ``history_overflow`` marks the start of each such wait.
+
+Line FIFO transfer
+~~~~~~~~~~~~~~~~~~
+
+The line FIFOs sit in the receive sides, and each one is read by a small sender beside it. The sender and the
+intake pass words and header takes through registers only, so every signal between them leaves a flip-flop and
+enters one, and the FIFO's read logic sees no signal of the strip in the same cycle.
+
+.. list-table:: Signals between a sender and its intake
+   :header-rows: 1
+
+   * - signal
+     - from
+     - registers
+   * - line_word, line_valid
+     - sender
+     - sender output, intake landing (``fifo_data``, ``arrived``)
+   * - header_taken
+     - intake
+     - intake output, sender landing
+   * - intake reset, sender reset
+     - each end
+     - reset copy at the source, landing register at the far end
+
+The intake takes a pixel, a trailer or an unknown word in the cycle it arrives. Only a header can wait, for
+the previous line to complete, for the answer to its query, or for its history slot. The sender therefore holds
+one credit, for headers. It sends a word in every cycle in which the FIFO holds one, except that after a header
+it sends nothing until that header's ``header_taken`` arrives. A waiting header stays in the landing register,
+because nothing follows it, and ``waiting`` keeps it valid, so the intake holds at most one word and needs no
+further queue.
+
+The credit's round trip is four cycles. A header sent in cycle t is in the sender's output register in t + 1 and
+in the intake's landing register in t + 2, where it can be taken at once. ``header_taken`` is registered in t + 3,
+landed at the sender in t + 4, and the sender sends again in that cycle. A word reaches the intake two cycles
+after it leaves the FIFO, and each header costs the sender three idle cycles. The first pixel then arrives four
+cycles after its header is taken and the trailer 132 cycles after it, and with the close delay the next header
+is taken 138 cycles after the previous one, three more than with a direct read of the FIFO. A line at +5 %
+velocity arrives every 285.7 cycles, so the intake drains a backlog at twice the line rate.
+
+A credit for every word, with a queue in the strip sized for the same round trip, would sustain one word per
+cycle across headers as well. It needs four words of queue with an 18-bit read choice, and a queue of eight words
+in distributed RAM with its landing registers and pointers packs to 60 TRELLIS_COMB out of context, 960 for the
+sixteen strips, more than the whole design's margin (*Resources and area*). The header credit keeps one word
+per cycle inside a line, which is the rate that the intake can use.
+
+Each end holds its side of the transfer while it sees the other end's reset through its landing register: the
+sender sends nothing, and the intake neither takes a word nor keeps one waiting. The proc_clk resets of the two
+ends are copies of one root and assert in the same cycle, but they release on different cycles. With the hold,
+a word or a ``header_taken`` that was in flight at the reset always reaches an end that is still held, and
+neither end leaves its hold before the other can see it, so the credit is back at the sender and the intake is
+empty when both run again, in either release order. The receive side's testbench resets both ends in
+mid-traffic and releases them 1, 3 and 300 cycles apart in each order.
+
+A receive reset restarts the line FIFO only. The words already sent, at most two in flight or a waiting header,
+are words of the line before the reset and reach the intake as usual. The next header, the first after the
+restart, then finds the line open and cuts it (``cut``), as a header read from a restarted FIFO did before.
 
 Row sequencer
 -------------
@@ -451,16 +515,17 @@ on the buffer ports, and measures the time between consecutive publications.
    * - owner of both seams
      - 134
      - 269.0
-     - 272
+     - 273
    * - owner of no seam
      - 122
      - 266.0
-     - 272
+     - 271
 
 The case ``rate_wide`` repeats it with the owner's dx8 at -1.5 px and its left neighbour's at +1.5 px, so
 that no column of the left seam zones sums to 4,096 and all six take the engine's longer path. The owner then takes 270.0 cycles a row on average
-and 276 at most. The limit is 280 cycles (1.07 rows per line at +5 % velocity). No case reaches the engine's
-worst case of nine normalised columns, which needs both neighbours.
+and 279 at most. The limit is 280 cycles (1.07 rows per line at +5 % velocity). The largest interval follows the
+phase at which the lines complete, so it moves by a few cycles with the intake's timing while the mean does not.
+No case reaches the engine's worst case of nine normalised columns, which needs both neighbours.
 
 Stalls
 ------
@@ -483,7 +548,7 @@ Stalls
    * - a buffer port not ready
      - the queue fills, and columns stop issuing at 16 queued or in flight
    * - history slot still needed
-     - the next header waits in the FIFO, ``history_overflow`` once per wait
+     - the next header waits in the intake and the sender sends nothing, ``history_overflow`` once per wait
 
 Fill mode
 ---------

@@ -17,7 +17,8 @@ The core (``line_assembler_core``) holds every unit below and is clocked by the 
    * - line FIFO (async_fifo, 1,024 x 18)
      - 16
      - rx_clk[side] to proc_clk
-     - line words with their stamp
+     - line words with their stamp, read by a sender beside it that passes them to the resampler intake through
+       registers (*Correction and resampler*, Line FIFO transfer)
    * - counter_unit
      - 1
      - proc_clk and rx_clk[side]

@@ -263,6 +263,11 @@ Ports in reset
      - a request frame released to the transmit engine
      - eth_tx, or eth_rx after four edges
      - eth tx
+   * - 10
+     - ``resampler_intake``
+     - a line word taken from the sender beside the line FIFO
+     - proc_clk of the strip, or of the sender's receive side after one edge
+     - proc
 
 Cases
 -----
