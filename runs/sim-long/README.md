@@ -1,5 +1,16 @@
 # Full-length run at +5 % velocity
 
+On commit 25f7a70, where the line FIFO's words reach the resampler intake through registers and each header
+waits for its take to return to the sender (`runs/line-transfer`), the run passed with the same rates and the same
+985 rows and 15,760 packets, and the worst latency grew by 16 ns to 8.759 us (testbench 4.93 us against 4.91).
+No line FIFO overflowed. 102 s of simulation beside other runs.
+
+```
+case long_plus5: 393,676 rows/s and 428.3 Mb/s per lane over rows 246 to 738, 375,018 lines/s on beamlet 0
+case long_plus5: 985 rows, 15760 packets, 15920 lines, 26633 samples, worst latency 8.759 us
+rows complete 985, worst row latency 4.93 us, late rows 0 (0 allowed), packets aborted by a reset 0
+```
+
 The run was repeated on the sources of commit 4e23219 (netlist Z8, the sixth closure round, after release 1.0), in
 which START reaches every unit two cycles later and counter reads take five cycles. It passed with the same figures
 as release 1.0: 985 rows, 15,760 packets compared bit-exactly, 393,676 rows/s, 428.3 Mb/s per lane, worst latency
