@@ -319,7 +319,8 @@ width.
    * - line FIFO words, header taken, the two ends' resets
      - sender beside the line FIFO, resampler intake
      - resampler intake, sender
-     - register at each end, no logic between (*Correction and resampler*, Line FIFO transfer)
+     - register at each end, no logic between, and a reset copy of its own for each end's reset (*Correction and
+       resampler*, Line FIFO transfer)
    * - link locked and lost
      - receive sides
      - resamplers

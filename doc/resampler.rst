@@ -64,10 +64,10 @@ as well and are still merged into one copy for all sixteen.
      - out
      - 1
      - one-cycle pulse when a header leaves the intake, registered
-   * - intake_reset, sender_reset
-     - out, in
+   * - sender_reset
+     - in
      - 1
-     - the resampler's own reset copy to the sender, and the proc_clk reset of the sender's receive side
+     - a copy of the proc_clk reset of the sender's receive side, with the same release
    * - link_locked, link_lost
      - in
      - 1
@@ -233,7 +233,7 @@ enters one, and the FIFO's read logic sees no signal of the strip in the same cy
      - intake output, sender landing
    * - intake reset, sender reset
      - each end
-     - reset copy at the source, landing register at the far end
+     - a reset copy of their own with the same release as the end's reset, landing register at the far end
 
 The intake takes a pixel, a trailer or an unknown word in the cycle it arrives. Only a header can wait, for
 the previous line to complete, for the answer to its query, or for its history slot. The sender therefore holds

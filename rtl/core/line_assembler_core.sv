@@ -388,6 +388,13 @@ module line_assembler_core (
 
     reset_copy strip_reset_copy (.clk(proc_clk), .reset_in(region_reset[2*(BEAMLET / 8)]), .reset_out(strip_reset));
 
+    // each end of the line FIFO transfer sees the other's reset through a copy of its own, with the same
+    // release, so that neither end's reset net is pulled towards the far end
+    logic        sender_reset;
+
+    reset_copy sender_reset_copy (.clk(proc_clk), .reset_in(region_reset[2*(BEAMLET / 8)]), .reset_out(sender_reset));
+    reset_copy intake_reset_copy (.clk(proc_clk), .reset_in(strip_reset), .reset_out(intake_reset[BEAMLET]));
+
     always_ff @(posedge proc_clk or posedge strip_reset) begin
       if (strip_reset) begin
         start_copy <= 1'b0;
@@ -414,8 +421,7 @@ module line_assembler_core (
       .clk                      (proc_clk),
       .reset                    (strip_reset),
       .tbase                    (tbase),
-      .intake_reset             (intake_reset[BEAMLET]),
-      .sender_reset             (side_reset[BEAMLET / 8]),
+      .sender_reset             (sender_reset),
       .line_word                (line_word[18*BEAMLET +: 18]),
       .line_valid               (line_valid[BEAMLET]),
       .header_taken             (header_taken[BEAMLET]),

@@ -5,7 +5,6 @@ module resampler #(
   input  logic             reset,
   input  logic [31:0]      tbase,
 
-  output logic             intake_reset,
   input  logic             sender_reset,
   input  logic [17:0]      line_word,
   input  logic             line_valid,
@@ -121,8 +120,6 @@ module resampler #(
     else
       local_reset <= 1'b0;
   end
-
-  assign intake_reset = local_reset;
 
   always_ff @(posedge clk) begin
     local_tbase <= tbase;

@@ -362,7 +362,6 @@ module tb_resampler;
       .clk                      (clk),
       .reset                    (reset),
       .tbase                    (tbase),
-      .intake_reset             (intake_reset[k]),
       .sender_reset             (reset),
       .line_word                (line_word[k]),
       .line_valid               (line_valid[k]),
@@ -460,6 +459,8 @@ module tb_resampler;
     logic waiting;
 
     logic send;
+
+    assign intake_reset[k] = dut.local_reset;
 
     line_sender_model sender (
       .clk          (clk),

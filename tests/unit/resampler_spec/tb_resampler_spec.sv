@@ -314,7 +314,6 @@ module tb_resampler_spec;
       .clk                      (clk),
       .reset                    (reset),
       .tbase                    (tbase),
-      .intake_reset             (intake_reset[UNIT]),
       .sender_reset             (reset),
       .line_word                (line_word[UNIT]),
       .line_valid               (line_valid[UNIT]),
@@ -408,6 +407,8 @@ module tb_resampler_spec;
     int          line;
 
     logic send;
+
+    assign intake_reset[UNIT] = dut.local_reset;
 
     line_sender_model sender (
       .clk          (clk),
