@@ -25,9 +25,10 @@ whole design had left under its 56,000.
 |---|---|---|---|---|---|
 | before (commit 0fabd1d) | 55,780 | 55,398 | 829 | 181 | 100 |
 | after (commit 25f7a70) | 55,953 | 56,102 | 829 | 181 | 100 |
+| reset copies per end (commit a69e63b) | 55,904 | 56,134 | 829 | 181 | 100 |
 
 ```
-TRELLIS_COMB     55953  budget   56000  within
+TRELLIS_COMB     55904  budget   56000  within
 DP16KD             181  budget     190  within
 MULT18X18D         100  budget     156  within
 ```
@@ -72,3 +73,24 @@ the intake's hold covers an assertion one cycle apart, which no test produces.
 
 The resampler unit case `rate_wide` now measures 279 cycles for the largest row interval, against 277 on commit
 0fabd1d and the limit of 280, with the same mean (270.0).
+
+## Place and route
+
+`flow/pnr.sh quick` (static placer, router2, timing allowed to fail) on the whole design, one seed at a time
+beside other runs:
+
+| netlist | seed | proc_clk | other clocks missed | worst proc_clk path | logic, routing (ns) |
+|---|---|---|---|---|---|
+| Z8 (`runs/full-sixth`) | 5 | 98.3 | eth_tx_clk | the intake's `awaiting_answer` through the header take to `word_waiting` | 1.78, 8.39 |
+| commit 25f7a70 | 5 | 87.7 | rx_clk[1] 123.8 | `beamlet[6].resampler_b.local_reset` through the sequencer to `quotient` | 1.76, 9.65 |
+| commit a69e63b | 5 | 91.9 | eth_tx_clk 121.2 | `beamlet[3].strip_reset_copy` through the sequencer to `quotient` (LSR) | 1.76, 9.12 |
+| commit 25f7a70 | 1 | not routed | | router2 stopped by hand at iteration 85, overuse rising from 218 to 8,127 | |
+
+No proc_clk path through the line FIFO's read logic or the intake's take is among the worst on either netlist.
+On commit 25f7a70 the resampler's `local_reset` also drove the sender's landing register at the die edge, and
+its first routing hop was 2.97 ns, so on commit a69e63b each end takes the other's reset from a copy of its own.
+The worst path then starts at the strip's reset copy, which still drives the intake's copy for the sender, and
+seed 5 is slower than on Z8. A reset path of this kind already set seed 2 of Z8 (99.1 MHz). Taking the intake's
+copy from the region reset, as the sender's copy is, would leave the strip's reset inside the strip and would
+change the release that the sender sees by one cycle, which the hold tolerates; it was not built or run. The
+other seeds were not run, so proc_clk over the six seeds is not known for this change.
