@@ -100,9 +100,10 @@ module line_assembler_core (
   logic [16*16-1:0] gain;
 
   // receivers
-  logic [15:0]      fifo_read;
-  logic [16*18-1:0] fifo_data;
-  logic [15:0]      fifo_empty;
+  logic [15:0]      intake_reset;
+  logic [16*18-1:0] line_word;
+  logic [15:0]      line_valid;
+  logic [15:0]      header_taken;
   logic [15:0]      link_locked;
   logic [15:0]      link_lost;
   logic [2*3-1:0]   scan_link;
@@ -116,9 +117,10 @@ module line_assembler_core (
       .proc_clk   (proc_clk),
       .proc_reset (side_reset[side]),
       .tbase      (tbase[15:0]),
-      .fifo_read  (fifo_read[8*side +: 8]),
-      .fifo_data  (fifo_data[8*18*side +: 8*18]),
-      .fifo_empty (fifo_empty[8*side +: 8]),
+      .intake_reset (intake_reset[8*side +: 8]),
+      .line_word    (line_word[8*18*side +: 8*18]),
+      .line_valid   (line_valid[8*side +: 8]),
+      .header_taken (header_taken[8*side +: 8]),
       .locked     (link_locked[8*side +: 8]),
       .lost       (link_lost[8*side +: 8]),
       .scan_link   (scan_link[3*side +: 3]),
@@ -386,6 +388,13 @@ module line_assembler_core (
 
     reset_copy strip_reset_copy (.clk(proc_clk), .reset_in(region_reset[2*(BEAMLET / 8)]), .reset_out(strip_reset));
 
+    // each end of the line FIFO transfer sees the other's reset through a copy of its own, with the same
+    // release, so that neither end's reset net is pulled towards the far end
+    logic        sender_reset;
+
+    reset_copy sender_reset_copy (.clk(proc_clk), .reset_in(region_reset[2*(BEAMLET / 8)]), .reset_out(sender_reset));
+    reset_copy intake_reset_copy (.clk(proc_clk), .reset_in(strip_reset), .reset_out(intake_reset[BEAMLET]));
+
     always_ff @(posedge proc_clk or posedge strip_reset) begin
       if (strip_reset) begin
         start_copy <= 1'b0;
@@ -412,9 +421,10 @@ module line_assembler_core (
       .clk                      (proc_clk),
       .reset                    (strip_reset),
       .tbase                    (tbase),
-      .fifo_read                (fifo_read[BEAMLET]),
-      .fifo_data                (fifo_data[18*BEAMLET +: 18]),
-      .fifo_empty               (fifo_empty[BEAMLET]),
+      .sender_reset             (sender_reset),
+      .line_word                (line_word[18*BEAMLET +: 18]),
+      .line_valid               (line_valid[BEAMLET]),
+      .header_taken             (header_taken[BEAMLET]),
       .link_locked              (link_locked[BEAMLET]),
       .link_lost                (link_lost[BEAMLET]),
       .query_valid              (query_valid[BEAMLET]),
