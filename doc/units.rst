@@ -668,6 +668,8 @@ Every port of ``tx_side`` is in its own tx_clk. The inputs that come from proc_c
      - in, out
      - ROWS_SENT (0) or PARITY_ERRORS (1), for the register handshake
 
+The lane framers of a side run one tx_clk cycle behind its byte sequencer. A framer registers the header, pixel or flag byte in the first cycle of the byte and shifts it by four bits for the second, and after the flag byte its CRC register shifts out four bits per cycle in the same way, so each nibble on ``bits`` comes from a register through one level of logic. The buffer word and the flags are still taken at the sequencer's byte boundary, so the read timing above is unchanged.
+
 Observation signals
 -------------------
 

@@ -29,24 +29,13 @@ module lane_framer (
     return value;
   endfunction
 
-  logic [15:0] crc;
   logic [8:0]  data_in;
   logic [4:0]  flags_in;
   logic [8:0]  pixel;
   logic [4:0]  flags;
   logic        parity_seen;
   logic [7:0]  flag_byte;
-  logic [7:0]  current_byte;
-  logic [3:0]  nibble;
-
-  // byte and nibble of the current cycle
-  assign flag_byte = {3'b000, flags[4], flags[3] || parity_seen, flags[2:0]};
-  assign current_byte = ({8{select[0]}} & header_byte)
-                      | ({8{select[1]}} & pixel[7:0])
-                      | ({8{select[2]}} & flag_byte)
-                      | ({8{select[3]}} & crc[15:8])
-                      | ({8{select[4]}} & crc[7:0]);
-  assign nibble = phase ? current_byte[3:0] : current_byte[7:4];
+  logic [7:0]  data_byte;
 
   // buffer word and flags, registered beside the lane
   always_ff @(posedge clk) begin
@@ -54,31 +43,56 @@ module lane_framer (
     flags_in <= read_flags;
   end
 
-  // packet contents
+  // row contents
   // the flags are taken during the header, long after the row was completed
   always_ff @(posedge clk) begin
     if (opening) begin
-      crc <= 16'hFFFF;
       parity_seen <= 1'b0;
-    end else if (sending) begin
-      if (select[0] || select[1] || select[2])
-        crc <= crc_nibble(crc, nibble);
-      if (select[0] && phase)
+    end else if (sending && phase) begin
+      if (select[0])
         flags <= flags_in;
-      if (phase) begin
-        pixel <= data_in;
-        if (select[1] && ^pixel)
-          parity_seen <= 1'b1;
-      end
+      pixel <= data_in;
+      if (select[1] && ^pixel)
+        parity_seen <= 1'b1;
     end
   end
 
+  assign flag_byte = {3'b000, flags[4], flags[3] || parity_seen, flags[2:0]};
+  assign data_byte = ({8{select[0]}} & header_byte)
+                   | ({8{select[1]}} & pixel[7:0])
+                   | ({8{select[2]}} & flag_byte);
+
+  // packet stage
+  // The lane runs one cycle behind the sequencer, so that the byte choice is registered before the CRC and the
+  // output nibble. Each byte is loaded in its high-nibble cycle and shifted by four bits for the low nibble, and
+  // the CRC shifts out in the same way, so both outputs take their nibble from bits 15:12 or 7:4.
+  logic [7:0]  byte_value;
+  logic [15:0] crc;
+  logic        crc_open, crc_step, crc_out, packet;
+
+  always_ff @(posedge clk) begin
+    byte_value <= phase ? {byte_value[3:0], 4'h0} : data_byte;
+    crc_open   <= opening;
+    crc_step   <= sending && (select[0] || select[1] || select[2]);
+    crc_out    <= sending && (select[3] || select[4]);
+  end
+
+  always_ff @(posedge clk)
+    if (crc_open)
+      crc <= 16'hFFFF;
+    else if (crc_step)
+      crc <= crc_nibble(crc, byte_value[7:4]);
+    else if (crc_out)
+      crc <= {crc[11:0], 4'h0};
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
+      packet <= 1'b0;
       parity_error <= 1'b0;
       bits <= 4'h0;
     end else begin
-      bits <= sending ? nibble : 4'h0;
+      packet <= sending;
+      bits <= !packet ? 4'h0 : crc_out ? crc[15:12] : byte_value[7:4];
       if (closing)
         parity_error <= parity_seen;
     end
