@@ -602,7 +602,7 @@ Every resampler publishes an 8-bit tag P_b (rows below it are finished). The com
 
 Each transmit side keeps a 24-bit free pointer F (rows below it are sent or dropped) and returns it to proc_clk as a Gray code. The buffer sends the lower of the two free pointers to the core, which broadcasts the start limit min(F + 64, SWATH_ROWS) as a tag, and a resampler may start row r only when r lies behind it (*Resources and area*). Row r occupies slot r mod 64, which is bank r mod 4 of its segment at address 128 ((r div 4) mod 16) + c. Row numbers count from the swath start.
 
-Each side receives its own 24-bit Gray copy of C. The copy steps by one per proc_clk cycle until it reaches C, and the side sends a row once the copy is above it. In proc_clk the buffer keeps a mode per side:
+Each side receives its own 24-bit Gray copy of C. The copy steps by one per proc_clk cycle until it reaches C, and the side sends a row once the copy is above it. The side decodes the copy in two tx_clk cycles after its synchronizer, first within each group of eight bits and then across the groups, and its valid flag waits for the same two cycles. In proc_clk the buffer keeps a mode per side:
 
 .. list-table:: Pointer exchange modes
    :header-rows: 1

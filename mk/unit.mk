@@ -3,7 +3,7 @@
 UNIT_DIR      := $(BUILD)/unit
 UNIT_LIB      := $(sort $(wildcard rtl/lib/*.sv))
 UNIT_MODELS   := $(sort $(wildcard sim/ecp5/*.v))
-UNIT_CDC      := async_fifo async_fifo_staged sync_gray sync_pulse sync_handshake
+UNIT_CDC      := async_fifo async_fifo_staged sync_gray sync_gray_split sync_pulse sync_handshake
 UNIT_ECP5     := ehxplll edge_clock delayf gddrx2_loopback gddrx1_capture
 UNIT_CDC_AUX  := tests/unit/cdc/clock_source.sv
 UNIT_ECP5_AUX := tests/unit/ecp5_models/clock_probe.sv tests/unit/ecp5_models/prbs_check.sv

@@ -271,7 +271,8 @@ module swath_buffer (
     );
 
     // the crossed copy jumps only at swath start and on entering FOLLOW, both under src_hold
-    sync_gray #(.WIDTH(24)) completion_sync (
+    // the decode takes two tx_clk cycles, because the 24-bit XOR chain did not fit one in the routed design
+    sync_gray #(.WIDTH(24), .SPLIT_DECODE(1'b1)) completion_sync (
       .src_clk   (proc_clk),
       .src_rst   (proc_reset),
       .src_hold  (starting || restart || mode == FOLLOW),

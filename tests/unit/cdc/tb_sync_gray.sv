@@ -2,7 +2,11 @@
 
 module tb_sync_gray;
 
+`ifdef SYNC_GRAY_SPLIT
+  localparam int WIDTH = 12;
+`else
   localparam int WIDTH = 5;
+`endif
   localparam int HISTORY = 256;
 
   `include "scoreboard.svh"
@@ -22,7 +26,12 @@ module tb_sync_gray;
   logic             dst_valid;
   logic             src_hold = 1'b0;
 
-  sync_gray #(.WIDTH(WIDTH)) dut (.*);
+`ifdef SYNC_GRAY_SPLIT
+  localparam bit SPLIT_DECODE = 1'b1;
+`else
+  localparam bit SPLIT_DECODE = 1'b0;
+`endif
+  sync_gray #(.WIDTH(WIDTH), .SPLIT_DECODE(SPLIT_DECODE)) dut (.*);
 
   // source counter, cleared asynchronously by its own reset, and loaded with
   // any value while src_hold is high
