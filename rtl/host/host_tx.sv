@@ -145,8 +145,10 @@ module host_tx
   // Frame byte at the current offset. A 64-way choice is too deep for one
   // cycle, so the eight candidates that share the low offset bits are
   // registered from a counter one step ahead, and the high bits choose
-  // among them in the next cycle.
-  logic [10:0] ahead;
+  // among them in the next cycle. Each group of candidates counts with its
+  // own copy of the low bits, because one counter driving all sixteen byte
+  // choices was routed around the crowded top band of the die.
+  logic [2:0]  ahead [8];
   logic [7:0]  arp_candidate [8], udp_candidate [8];
   logic [7:0]  arp_byte, udp_byte;
   logic        in_udp_header, from_buffer;
@@ -239,13 +241,12 @@ module host_tx
     endcase
   endfunction
 
-  always_ff @(posedge clk) begin
-    ahead <= start ? 11'(1 - PREAMBLE) : ahead + 1'b1;
+  always_ff @(posedge clk)
     for (int g = 0; g < 8; g++) begin
-      arp_candidate[g] <= arp_at({3'(g), ahead[2:0]});
-      udp_candidate[g] <= udp_at({3'(g), ahead[2:0]});
+      ahead[g]         <= start ? 3'(1 - PREAMBLE) : ahead[g] + 1'b1;
+      arp_candidate[g] <= arp_at({3'(g), ahead[g]});
+      udp_candidate[g] <= udp_at({3'(g), ahead[g]});
     end
-  end
 
   assign arp_byte      = arp_candidate[offset[5:3]];
   assign udp_byte      = udp_candidate[offset[5:3]];
