@@ -159,7 +159,7 @@ The entries are executed in order, each after the previous one has completed. Ad
 
 An access that reaches the host port's timeout leaves the crossing waiting for the late answer, and the crossing refuses every access until that answer has come. The following entries of the request, and of the next requests, are then refused. With the register bank this does not occur, because the bank answers every access within 65 proc_clk cycles (0.58 us), far inside REGISTER_TIMEOUT.
 
-An entry takes about 36 eth_tx_clk cycles (0.29 us) with an access to a register of proc_clk, so a request of 64 entries is executed in about 18 us. The reply starts about 0.1 us after the last entry.
+The engine reads the request buffer through a register after the block RAM, so each byte of a request or an entry arrives three cycles after its address. An entry takes about 37 eth_tx_clk cycles (0.30 us) with an access to a register of proc_clk, so a request of 64 entries is executed in about 19 us. The reply starts about 0.1 us after the last entry.
 
 Stored reply
 ------------

@@ -76,7 +76,8 @@ module host_engine
   // entry in hand
   logic [6:0]   entry;
   logic [4:0]   step;
-  logic         issuing, step_valid, byte_valid;
+  logic         issuing, step_valid, read_valid, byte_valid;
+  logic [7:0]   frame_byte;
   logic [9:0]   entry_pointer;
   logic [9:0]   read_offset;
   logic [63:0]  entry_word;
@@ -146,12 +147,16 @@ module host_engine
         default: fetch_offset = 6'd47;
       endcase
 
-  // the read address is registered, so a byte arrives two cycles after its step
+  // The read address is registered, and the block RAM output is registered
+  // again before any logic because it comes late after the clock, so a byte
+  // is taken three cycles after its step.
   assign read_offset = state == ENTRY_READ ? entry_pointer : {4'd0, fetch_offset};
   assign frame_read  = step_valid;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     frame_address <= {request_slot, read_offset};
+    frame_byte    <= frame_data;
+  end
 
   assign bus_valid      = state == ACCESS && !abort && !local_access && bus_ready;
   assign bus_write      = is_write;
@@ -180,6 +185,7 @@ module host_engine
       step             <= '0;
       issuing          <= 1'b0;
       step_valid       <= 1'b0;
+      read_valid       <= 1'b0;
       byte_valid       <= 1'b0;
       mdio_command     <= '0;
     end else begin
@@ -216,21 +222,23 @@ module host_engine
           step         <= '0;
           issuing      <= 1'b1;
           step_valid   <= 1'b0;
+          read_valid   <= 1'b0;
           byte_valid   <= 1'b0;
           state        <= FETCH;
         end
 
         FETCH: begin
           step_valid <= issuing;
-          byte_valid <= step_valid;
+          read_valid <= step_valid;
+          byte_valid <= read_valid;
           if (issuing) begin
             step <= step + 1'b1;
             if (step == fetch_last)
               issuing <= 1'b0;
           end
           if (byte_valid)
-            fields <= {fields[119:0], frame_data};
-          if (byte_valid && !step_valid)
+            fields <= {fields[119:0], frame_byte};
+          if (byte_valid && !read_valid)
             state <= MATCH;
         end
 
@@ -267,6 +275,7 @@ module host_engine
           step            <= '0;
           issuing         <= 1'b1;
           step_valid      <= 1'b0;
+          read_valid      <= 1'b0;
           byte_valid      <= 1'b0;
 
           if (abort)
@@ -303,7 +312,8 @@ module host_engine
         ENTRY_READ: begin
           last_entry <= entry + 7'd1 == count[6:0];
           step_valid <= issuing;
-          byte_valid <= step_valid;
+          read_valid <= step_valid;
+          byte_valid <= read_valid;
           if (issuing) begin
             step          <= step + 1'b1;
             entry_pointer <= entry_pointer + 1'b1;
@@ -311,8 +321,8 @@ module host_engine
               issuing <= 1'b0;
           end
           if (byte_valid)
-            entry_word <= {entry_word[55:0], frame_data};
-          if (byte_valid && !step_valid)
+            entry_word <= {entry_word[55:0], frame_byte};
+          if (byte_valid && !read_valid)
             state <= DECODE;
         end
 
@@ -384,6 +394,7 @@ module host_engine
             step       <= '0;
             issuing    <= 1'b1;
             step_valid <= 1'b0;
+            read_valid <= 1'b0;
             byte_valid <= 1'b0;
             if (state == HEADER)
               state <= CLOSE;
