@@ -50,10 +50,22 @@ module host_mdio #(
     .q     (mdio_seen)
   );
 
-  logic [PHASE_WIDTH-1:0] phase;
+  logic [PHASE_WIDTH-1:0] phase, phase_next;
   logic [5:0]             bit_index;
   logic [63:0]            frame;
   logic                   reading;
+  logic                   bit_start, bit_rise, bit_sample, bit_end, last_bit;
+
+  // The points of the mdc period are flags registered from the next phase, so that the frame's shift enable and
+  // the other enables come from a flop each instead of a phase compare.
+  assign phase_next = busy ? phase + 1'b1 : '0;
+
+  always_ff @(posedge clk) begin
+    bit_start  <= phase_next == '0;
+    bit_rise   <= phase_next == PHASE_WIDTH'(HALF);
+    bit_sample <= phase_next == PHASE_WIDTH'(HALF - 2);
+    bit_end    <= phase_next == PHASE_WIDTH'(MDC_DIVIDER - 1);
+  end
 
   // the phy drives a read bit up to 300 ns after the rising edge of mdc that
   // precedes it, so the bit is taken just before its own rising edge
@@ -65,6 +77,7 @@ module host_mdio #(
       mdio_enable <= 1'b0;
       phase       <= '0;
       bit_index   <= '0;
+      last_bit    <= 1'b0;
       reading     <= 1'b0;
       read_data   <= '0;
     end else if (!busy) begin
@@ -75,24 +88,26 @@ module host_mdio #(
         reading   <= command[26];
         phase     <= '0;
         bit_index <= '0;
+        last_bit  <= 1'b0;
         frame     <= {32'hFFFFFFFF, 2'b01, command[26] ? 2'b10 : 2'b01, command[25:21], command[20:16],
                       2'b10, command[15:0]};
       end
     end else begin
       phase <= phase + 1'b1;
-      if (phase == '0) begin
+      if (bit_start) begin
         mdc         <= 1'b0;
         mdio_out    <= frame[63];
         mdio_enable <= !(reading && bit_index >= 6'd46);
         frame       <= {frame[62:0], 1'b0};
       end
-      if (phase == PHASE_WIDTH'(HALF))
+      if (bit_rise)
         mdc <= 1'b1;
-      if (phase == PHASE_WIDTH'(HALF - 2) && reading && bit_index >= 6'd48)
+      if (bit_sample && reading && bit_index >= 6'd48)
         read_data <= {read_data[14:0], mdio_seen};
-      if (phase == PHASE_WIDTH'(MDC_DIVIDER - 1)) begin
+      if (bit_end) begin
         bit_index <= bit_index + 1'b1;
-        if (bit_index == 6'd63) begin
+        last_bit  <= bit_index == 6'd62;
+        if (last_bit) begin
           busy        <= 1'b0;
           mdio_enable <= 1'b0;
           mdc         <= 1'b0;
