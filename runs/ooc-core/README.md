@@ -7,6 +7,46 @@ proc_clk 150 MHz, tx_clk and rx_clk 167 MHz, pos_clk 267 MHz (the far ends of th
 regbank). `flow/ooc/core_summary.py` prints Fmax per clock and the cell use, and fails on a missed target, an
 unknown clock or a missing report. The run passes as it stands.
 
+## Run at commit 834ec73
+
+In the whole design (`runs/full-sixth`, netlist Z8) tx_clk[0] missed on seed 6 and tx_clk[1] on seed 1, each by a
+few endpoints on short paths with 6.7 to 7.5 ns of routing:
+
+```
+| 1 | tx_clk[1] | 120.0 | the buffer side's completion crossing, `completion_sync.view.stage` to `dst_value` | 1.67, 6.66 |
+| 6 | tx_clk[0] | 116.7 | a lane framer's flags to `tx_bits` | 1.12, 7.46 |
+```
+
+A lane framer now runs one tx_clk cycle behind its side's sequencer. It registers the header, pixel or flag byte
+in the first cycle of the byte and shifts it by four bits for the second, and its CRC register shifts out four bits
+per cycle after the flag byte, so the CRC update and `bits` start from registers and the five-way byte choice lies
+before them. Each packet leaves the lanes one cycle later. The completion crossing of each side decodes its Gray
+copy in two cycles, within groups of eight bits and then across the groups (`SPLIT_DECODE` of sync_gray), so its
+valid flag and value come a tx_clk cycle later; the Gray register and the synchronizer are unchanged. `make
+unit-tx` (42 passed), `make unit-buffer` (128 passed) and the sync_gray testbench with a 12-bit split decode (93
+passed, both clock orders) pass. `make sim-ci` passes 35 cases bit-exactly, and `position_drop` misses only its
+latency check as before, its worst row 22.041 us after its last line against 22.017 us on the sources before.
+
+`flow/ooc/core_units.sh`, seed 1, lane_framer and tx_side side by side, then swath_buffer, on commit 0fabd1d
+(before, the sources of 4e23219 for these units) and on 834ec73:
+
+| unit | clock | target | 0fabd1d MHz | 834ec73 MHz |
+|---|---|---|---|---|
+| lane_framer | clk | 167 | 329.9 | 394.8 |
+| tx_side (8 framers) | clk | 167 | 221.1 | 223.9 |
+| swath_buffer | proc_clk | 150 | 204.1 | 184.2 |
+| swath_buffer | tx_clk[0], tx_clk[1] | 167 | 185.9, 181.8 | 202.0, 213.9 |
+
+| unit | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|
+| lane_framer | 70 to 46 | 50 to 62 |
+| tx_side | 733 to 675 | 626 to 694 |
+| swath_buffer | 4,116 to 4,090 | 2,314 to 2,364 |
+
+The swath buffer's proc_clk logic did not change, and its 20 MHz drop is a different HeAP placement; it still
+meets 150 MHz. The transmit sides now take 2 x 675 = 1,350 of their 1,600. The register bank did not change and
+was not run. Whether the two tx_clk paths close in the whole design needs a full-size run, which was not made.
+
 ## Run at commit 4e23219 (netlist Z8)
 
 `make ooc-core`, the four units side by side, seed 1, on the sources of the sixth closure round. The register bank

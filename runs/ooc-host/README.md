@@ -160,6 +160,42 @@ The largest crossing delay is 1.88 ns (proc_clk to eth_tx_clk). Out of context e
 third of margin, and its worst path in the whole design came from congestion in the top band, which this run
 does not show. A floorplan box for the port beside the PHY pins was not tried.
 
+## Run at commit 834ec73
+
+In the whole design (`runs/full-sixth`, netlist Z8) eth_tx_clk missed on four of six seeds by 0.7 to 1.8 ns, on
+short paths with 4.5 to 8.5 ns of routing in the top band:
+
+```
+| 5 | eth_tx_clk | 101.7 | the host transmitter's `ahead` to `arp_candidate` | 1.30, 8.54 |
+| 2 | eth_tx_clk | 115.1 | the MDIO unit's `phase` to its `frame` enable | 1.42, 7.27 |
+| 6 | eth_tx_clk | 113.9 | the host request buffer's block RAM to the engine's `fields` | 4.26, 4.52 |
+```
+
+Each group of header byte candidates in the transmitter now counts with its own 3-bit copy of the low offset bits,
+so the one counter that drove all sixteen byte choices is gone (18 flip-flops after synthesis, as two groups hold
+only zeros). The MDIO unit registers the points of the mdc period and the last bit a cycle ahead, so the frame
+shift enable comes from a flop. The engine registers the request buffer's output before any logic, and takes each
+byte a cycle later, so an entry takes about 37 eth_tx_clk cycles instead of 36. `make unit-host` passes (30 of
+30), the 30 planted faults of `make unit-host-faults` are all caught (run with 4 jobs), and the host cases of CI
+pass.
+
+`flow/host/ooc.sh` ran seeds 1 and 2 side by side, then 3 and 4, on commit 0fabd1d (before) and on 834ec73. The
+figures before equal those of a521296, as the port had not changed.
+
+| clock | 0fabd1d, seeds 1 / 2 / 3 / 4 | 834ec73, seeds 1 / 2 / 3 / 4 |
+|---|---|---|
+| eth_rx_clk (167 MHz) | 211.0 / 215.8 / 208.6 / 202.1 | 201.7 / 198.8 / 200.8 / 208.9 |
+| eth_tx_clk (167 MHz) | 190.2 / 178.9 / 185.4 / 185.9 | 185.9 / 189.2 / 186.3 / 186.0 |
+| proc_clk (150 MHz) | 248.3 / 214.1 / 264.2 / 240.3 | 238.4 / 251.5 / 256.3 / 229.7 |
+| TRELLIS_COMB | 3,391 | 3,470 |
+| TRELLIS_FF | 3,072 | 3,101 |
+
+Every clock is met on all four seeds, and the largest crossing delay is 1.45 ns (eth_tx_clk to proc_clk). Out of
+context the worst eth_tx_clk path is the reply buffer's block RAM into the transmitter's `buffer_byte` before and
+after (4.44 ns of it the RAM's clock-to-output), so the three paths above are not the worst here, and whether they
+now close in the crowded band is left to the next whole-design run. The port takes 79 TRELLIS_COMB more, within its
+3,600.
+
 ## Not checked
 
 The run has no I/O placement, so the RGMII pad timing and the routing to the pins of banks 0 and 1 are not in it.
