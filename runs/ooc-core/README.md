@@ -45,7 +45,19 @@ latency check as before, its worst row 22.041 us after its last line against 22.
 
 The swath buffer's proc_clk logic did not change, and its 20 MHz drop is a different HeAP placement; it still
 meets 150 MHz. The transmit sides now take 2 x 675 = 1,350 of their 1,600. The register bank did not change and
-was not run. Whether the two tx_clk paths close in the whole design needs a full-size run, which was not made.
+was not run.
+
+The whole netlist of 834ec73 was placed and routed on seeds 5 and 6 with `flow/pnr.sh quick` (`runs/ooc-host` has
+the eth_tx_clk side of it). Both transmit clocks are met on both seeds:
+
+| clock | Z8 seed 5 | 834ec73 seed 5 | Z8 seed 6 | 834ec73 seed 6 |
+|---|---|---|---|---|
+| tx_clk[0] (125 MHz) | 131.7 | 141.2 | 116.7 | 139.0 |
+| tx_clk[1] (125 MHz) | 140.7 | 156.2 | 144.4 | 134.4 |
+
+The worst tx_clk paths now run from the side's `load_delay` through `start` and `closing` into a framer's flag and
+byte registers (7.2 to 7.4 ns), and on seed 6 tx_clk[1] from the side's reset synchronizer into a framer (6.76 ns
+of routing). Seeds 1 to 4, where tx_clk[1] missed on seed 1, were not run.
 
 ## Run at commit 4e23219 (netlist Z8)
 

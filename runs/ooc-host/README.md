@@ -160,7 +160,7 @@ The largest crossing delay is 1.88 ns (proc_clk to eth_tx_clk). Out of context e
 third of margin, and its worst path in the whole design came from congestion in the top band, which this run
 does not show. A floorplan box for the port beside the PHY pins was not tried.
 
-## Run at commit 834ec73
+## Run at commit 2924b12
 
 In the whole design (`runs/full-sixth`, netlist Z8) eth_tx_clk missed on four of six seeds by 0.7 to 1.8 ns, on
 short paths with 4.5 to 8.5 ns of routing in the top band:
@@ -171,30 +171,50 @@ short paths with 4.5 to 8.5 ns of routing in the top band:
 | 6 | eth_tx_clk | 113.9 | the host request buffer's block RAM to the engine's `fields` | 4.26, 4.52 |
 ```
 
-Each group of header byte candidates in the transmitter now counts with its own 3-bit copy of the low offset bits,
-so the one counter that drove all sixteen byte choices is gone (18 flip-flops after synthesis, as two groups hold
-only zeros). The MDIO unit registers the points of the mdc period and the last bit a cycle ahead, so the frame
-shift enable comes from a flop. The engine registers the request buffer's output before any logic, and takes each
-byte a cycle later, so an entry takes about 37 eth_tx_clk cycles instead of 36. `make unit-host` passes (30 of
-30), the 30 planted faults of `make unit-host-faults` are all caught (run with 4 jobs), and the host cases of CI
-pass.
+Each pair of header byte candidate groups in the transmitter now counts with its own 3-bit copy of the low offset
+bits, so the one counter that drove all sixteen byte choices is gone. A copy per group (commit 834ec73) cost 123
+LUT4 in Yosys against 52 for a copy per pair, because the groups no longer share their select decodes. The MDIO unit
+registers the points of the mdc period and the last bit a cycle ahead, so the frame shift enable comes from a flop.
+The engine registers the request buffer's output before any logic and takes each byte a cycle later, so an entry
+takes about 37 eth_tx_clk cycles instead of 36. `make unit-host` passes (30 of 30), the 30 planted faults of `make
+unit-host-faults` are all caught (run with one job), and the 36 cases of `make sim-ci` give the results of before.
 
-`flow/host/ooc.sh` ran seeds 1 and 2 side by side, then 3 and 4, on commit 0fabd1d (before) and on 834ec73. The
+`flow/host/ooc.sh` ran seeds 1 and 2 side by side, then 3 and 4, on commit 0fabd1d (before) and on 2924b12. The
 figures before equal those of a521296, as the port had not changed.
 
-| clock | 0fabd1d, seeds 1 / 2 / 3 / 4 | 834ec73, seeds 1 / 2 / 3 / 4 |
+| clock | 0fabd1d, seeds 1 / 2 / 3 / 4 | 2924b12, seeds 1 / 2 / 3 / 4 |
 |---|---|---|
-| eth_rx_clk (167 MHz) | 211.0 / 215.8 / 208.6 / 202.1 | 201.7 / 198.8 / 200.8 / 208.9 |
-| eth_tx_clk (167 MHz) | 190.2 / 178.9 / 185.4 / 185.9 | 185.9 / 189.2 / 186.3 / 186.0 |
-| proc_clk (150 MHz) | 248.3 / 214.1 / 264.2 / 240.3 | 238.4 / 251.5 / 256.3 / 229.7 |
-| TRELLIS_COMB | 3,391 | 3,470 |
-| TRELLIS_FF | 3,072 | 3,101 |
+| eth_rx_clk (167 MHz) | 211.0 / 215.8 / 208.6 / 202.1 | 211.1 / 187.2 / 210.0 / 222.8 |
+| eth_tx_clk (167 MHz) | 190.2 / 178.9 / 185.4 / 185.9 | 183.2 / 185.8 / 185.4 / 187.8 |
+| proc_clk (150 MHz) | 248.3 / 214.1 / 264.2 / 240.3 | 211.4 / 247.3 / 254.5 / 241.3 |
+| TRELLIS_COMB | 3,391 | 3,440 |
+| TRELLIS_FF | 3,072 | 3,092 |
 
-Every clock is met on all four seeds, and the largest crossing delay is 1.45 ns (eth_tx_clk to proc_clk). Out of
-context the worst eth_tx_clk path is the reply buffer's block RAM into the transmitter's `buffer_byte` before and
-after (4.44 ns of it the RAM's clock-to-output), so the three paths above are not the worst here, and whether they
-now close in the crowded band is left to the next whole-design run. The port takes 79 TRELLIS_COMB more, within its
-3,600.
+Every clock is met on all four seeds, and the largest crossing delay is 2.13 ns (eth_tx_clk to proc_clk), under
+the 16 ns bound. Out of context the worst eth_tx_clk path is the reply buffer's block RAM into the transmitter's
+`buffer_byte` before and after (4.44 ns of it the RAM's clock-to-output), so the three paths above are not the
+worst here. The port takes 49 TRELLIS_COMB more, within its 3,600, and the whole design packs 55,821 against
+55,780 before (`make pack-check`, budget 56,000).
+
+The netlist of commit 834ec73 (a copy per group) was placed and routed whole on seeds 5 and 6 with `flow/pnr.sh
+quick`, two runs side by side, 14 minutes each:
+
+| clock | Z8 seed 5 | 834ec73 seed 5 | Z8 seed 6 | 834ec73 seed 6 |
+|---|---|---|---|---|
+| eth_tx_clk (125 MHz) | 101.7 | 125.5 | 113.9 | 99.0 |
+
+On seed 5 the worst eth_tx_clk path is now the MDIO `busy` into the frame enable, met, with the frame register
+placed at (32,49), far below the port. On seed 6 the transmitter path still misses, through one net inside the
+candidate choice that detours 7.6 ns between (87,7) and (79,7):
+
+```
+0.90 host.tx.ahead[1][1] (89,7) -> (87,7)
+7.60 host.tx.arp_candidate[4]_TRELLIS_FF_Q_DI_LUT4_Z_1_D_LUT4_Z_1_D[1] (87,7) -> (79,7)
+```
+
+So the copies remove the fan-out but not the congestion of the band. A registered half choice (two 4-way choices a
+cycle ahead, then the 2-way choice) or a floorplan box for the port beside the PHY pins are the next steps, not
+built. The netlist of 2924b12 was not placed and routed whole.
 
 ## Not checked
 
