@@ -57,7 +57,8 @@ the eth_tx_clk side of it). Both transmit clocks are met on both seeds:
 
 The worst tx_clk paths now run from the side's `load_delay` through `start` and `closing` into a framer's flag and
 byte registers (7.2 to 7.4 ns), and on seed 6 tx_clk[1] from the side's reset synchronizer into a framer (6.76 ns
-of routing). Seeds 1 to 4, where tx_clk[1] missed on seed 1, were not run.
+of routing). The routed crossing check passes on both seeds, the completion crossings included. Seeds 1 to 4,
+where tx_clk[1] missed on seed 1, were not run.
 
 ## Run at commit 4e23219 (netlist Z8)
 
