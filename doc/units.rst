@@ -603,7 +603,7 @@ Every resampler publishes an 8-bit tag P_b (rows below it are finished). The com
 
 Each transmit side keeps a 24-bit free pointer F (rows below it are sent or dropped) and returns it to proc_clk as a Gray code. The buffer sends the lower of the two free pointers to the core, which broadcasts the start limit min(F + 64, SWATH_ROWS) as a tag, and a resampler may start row r only when r lies behind it (*Resources and area*). Row r occupies slot r mod 64, which is bank r mod 4 of its segment at address 128 ((r div 4) mod 16) + c. Row numbers count from the swath start.
 
-Each side receives its own 24-bit Gray copy of C. The copy steps by one per proc_clk cycle until it reaches C, and the side sends a row once the copy is above it. In proc_clk the buffer keeps a mode per side:
+Each side receives its own 24-bit Gray copy of C. The copy steps by one per proc_clk cycle until it reaches C, and the side sends a row once the copy is above it. The side decodes the copy in two tx_clk cycles after its synchronizer, first within each group of eight bits and then across the groups, and its valid flag waits for the same two cycles. In proc_clk the buffer keeps a mode per side:
 
 .. list-table:: Pointer exchange modes
    :header-rows: 1
@@ -668,6 +668,8 @@ Every port of ``tx_side`` is in its own tx_clk. The inputs that come from proc_c
    * - stat_addr, stat_data (32)
      - in, out
      - ROWS_SENT (0) or PARITY_ERRORS (1), for the register handshake
+
+The lane framers of a side run one tx_clk cycle behind its byte sequencer. A framer registers the header, pixel or flag byte in the first cycle of the byte and shifts it by four bits for the second, and after the flag byte its CRC register shifts out four bits per cycle in the same way, so each nibble on ``bits`` comes from a register through one level of logic. The buffer word and the flags are still taken at the sequencer's byte boundary, so the read timing above is unchanged.
 
 Observation signals
 -------------------

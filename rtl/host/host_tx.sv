@@ -145,8 +145,11 @@ module host_tx
   // Frame byte at the current offset. A 64-way choice is too deep for one
   // cycle, so the eight candidates that share the low offset bits are
   // registered from a counter one step ahead, and the high bits choose
-  // among them in the next cycle.
-  logic [10:0] ahead;
+  // among them in the next cycle. Each pair of groups counts with its own
+  // copy of the low bits, because one counter driving all sixteen byte
+  // choices was routed around the crowded top band of the die. A copy per
+  // group took 70 LUTs more than a copy per pair.
+  logic [2:0]  ahead [4];
   logic [7:0]  arp_candidate [8], udp_candidate [8];
   logic [7:0]  arp_byte, udp_byte;
   logic        in_udp_header, from_buffer;
@@ -240,10 +243,11 @@ module host_tx
   endfunction
 
   always_ff @(posedge clk) begin
-    ahead <= start ? 11'(1 - PREAMBLE) : ahead + 1'b1;
+    for (int p = 0; p < 4; p++)
+      ahead[p] <= start ? 3'(1 - PREAMBLE) : ahead[p] + 1'b1;
     for (int g = 0; g < 8; g++) begin
-      arp_candidate[g] <= arp_at({3'(g), ahead[2:0]});
-      udp_candidate[g] <= udp_at({3'(g), ahead[2:0]});
+      arp_candidate[g] <= arp_at({3'(g), ahead[g / 2]});
+      udp_candidate[g] <= udp_at({3'(g), ahead[g / 2]});
     end
   end
 
