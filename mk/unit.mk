@@ -63,7 +63,7 @@ unit-verilator: $(addprefix unit-verilator-,$(UNIT_ECP5))
 # run of the position link and interpolator on four seeds, outside CI
 POSITION_DIR     := $(BUILD)/position
 POSITION_OOC     := $(BUILD)/ooc-position
-POSITION_SOURCES := rtl/core/pos_mac.sv rtl/core/pos_convert.sv rtl/core/pos_interp.sv
+POSITION_SOURCES := rtl/lib/dsp_multiply.sv rtl/core/pos_mac.sv rtl/core/pos_convert.sv rtl/core/pos_interp.sv
 POSITION_SEEDS   := 1 2 3 4
 
 .PHONY: unit-position ooc-position

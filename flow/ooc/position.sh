@@ -10,12 +10,14 @@ cd "$root"
 
 case "$unit" in
   pos_link)   sources=(rtl/lib/*.sv rtl/core/pos_rx.sv rtl/core/pos_link.sv) ;;
-  pos_interp) sources=(rtl/core/pos_mac.sv rtl/core/pos_convert.sv rtl/core/pos_interp.sv) ;;
+  pos_interp) sources=(rtl/lib/dsp_multiply.sv rtl/core/pos_mac.sv rtl/core/pos_convert.sv rtl/core/pos_interp.sv) ;;
   *) echo "position.sh: unknown unit $unit" >&2; exit 2 ;;
 esac
 
+cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+
 yosys -m slang -q -l "$out/synth.log" \
-    -p "read_slang --top $unit ${sources[*]}; synth_ecp5 -top $unit -run :map_gates; script flow/map_ecp5.ys; \
+    -p "read_slang --empty-blackboxes -v $cells --top $unit ${sources[*]}; synth_ecp5 -top $unit -run :map_gates; script flow/map_ecp5.ys; \
         write_json $out/$unit.synth.json; tee -o $out/synth_stat.txt stat"
 "${PYTHON:-python3}" flow/carry_trim.py "$out/$unit.synth.json" "$out/$unit.json"
 

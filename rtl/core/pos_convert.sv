@@ -29,30 +29,48 @@ module pos_convert (
 
   // The differences are offset by half their range so that both multiplier operands are
   // unsigned, and the offset times the scale is added back as a constant per scale setting.
-  logic [41:0] y_offset;
-  logic [27:0] x_offset;
+  // The multiplier is signed, so it takes the low 17 bits of the scale, and the top bit of the
+  // scale times the whole difference is added with the offset.
+  logic [41:0] y_base;
+  logic [27:0] x_base;
+  logic [28:0] y_difference;
+  logic [24:0] x_difference;
 
   always_ff @(posedge clk) begin
-    y_offset <= {14'(-y_scale[13:0]), 28'd0};
-    x_offset <= {4'(-x_scale[3:0]), 24'd0};
+    y_base <= {(y_scale[17] ? y_difference[24:11] : 14'd0) - y_scale[13:0],
+               y_scale[17] ? y_difference[10:0] : 11'd0, 17'd0};
+    x_base <= {(x_scale[17] ? x_difference[10:7] : 4'd0) - x_scale[3:0],
+               x_scale[17] ? x_difference[6:0] : 7'd0, 17'd0};
   end
 
   logic [6:0]  step;
   logic [15:0] stamp;
   logic        stamp_wrapped;
   logic [15:0] now_high;
-  logic [28:0] y_difference;
-  logic [24:0] x_difference;
-  logic [17:0] multiplicand, multiplier;
-  logic [35:0] product;
+  logic signed [17:0] multiplicand, multiplier;
+  logic signed [35:0] product;
   logic [41:0] sum;
   logic [31:0] last_t, gap;
 
   assign sample_read = !sample_empty && !busy && !done;
 
-  always_ff @(posedge clk) begin
-    product <= multiplicand * multiplier;
+  // operands go straight into the multiplier's own input registers, so that the product keeps its cycle
+  always_comb begin
+    multiplicand = {1'b0, y_difference[16:0]};
+    multiplier   = {1'b0, y_scale[16:0]};
+    if (step[1])
+      multiplicand = {6'd0, !y_difference[28], y_difference[27:17]};
+    if (step[2])
+      multiplicand = {1'b0, x_difference[16:0]};
+    if (step[3])
+      multiplicand = {10'd0, !x_difference[24], x_difference[23:17]};
+    if (step[2] || step[3])
+      multiplier = {1'b0, x_scale[16:0]};
+  end
 
+  dsp_multiply #(.A_WIDTH(18), .B_WIDTH(18)) multiply (.clk(clk), .a(multiplicand), .b(multiplier), .product(product));
+
+  always_ff @(posedge clk) begin
     if (sample_read) begin
       stamp         <= sample_data[71:56];
       stamp_wrapped <= tbase[15:0] < sample_data[71:56];
@@ -70,32 +88,22 @@ module pos_convert (
 
     // y low, y high, x low, x high through one multiplier
     case (1'b1)
-      step[0]: begin
-        // the stamp is the low half of t, and a stamp above the time base borrows from the high half
-        t            <= {now_high - 16'(stamp_wrapped), stamp};
-        multiplicand <= {1'b0, y_difference[16:0]};
-        multiplier   <= y_scale;
-      end
-      step[1]: begin
-        gap          <= t - last_t;
-        multiplicand <= {6'd0, !y_difference[28], y_difference[27:17]};
-        multiplier   <= y_scale;
-      end
+      // the stamp is the low half of t, and a stamp above the time base borrows from the high half
+      step[0]:
+        t <= {now_high - 16'(stamp_wrapped), stamp};
+      step[1]:
+        gap <= t - last_t;
       step[2]: begin
         gap_ok       <= gap[31:6] == '0 && gap[5:0] != '0;
         gap_index    <= (gap[31:6] != '0) ? 6'd63 : (gap[5:0] == '0) ? 6'd1 : gap[5:0];
         gap_span     <= (gap[31:24] != '0) ? 24'hFF_FFFF : gap[23:0];
-        multiplicand <= {1'b0, x_difference[16:0]};
-        multiplier   <= x_scale;
-        sum          <= y_offset + 42'(product);
+        sum          <= y_base + 42'(product);
       end
-      step[3]: begin
-        multiplicand <= {10'd0, !x_difference[24], x_difference[23:17]};
-        sum          <= sum + {product[24:0], 17'd0};
-      end
+      step[3]:
+        sum <= sum + {product[24:0], 17'd0};
       step[4]: begin
         y   <= sum[41:2];
-        sum <= 42'(x_offset) + 42'(product);
+        sum <= 42'(x_base) + 42'(product);
       end
       step[5]:
         sum <= sum + {product[24:0], 17'd0};

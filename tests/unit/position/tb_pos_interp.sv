@@ -377,6 +377,22 @@ module tb_pos_interp;
     outage(cycles, step);
   endtask
 
+  // a new run from reset, locked once the stage moves
+  task automatic start_run(input logic [31:0] slew);
+    restart(slew);
+    stage_running = 1'b1;
+    wait_cycles(30);
+    pos_locked = 1'b1;
+  endtask
+
+  // lines of every resampler for a while, then every answer
+  task automatic lines_for(input int cycles);
+    line_enable = 1;
+    wait_cycles(cycles);
+    line_enable = 0;
+    drain();
+  endtask
+
   initial begin
     log_file = $fopen("pos_interp_trace.txt", "w");
     repeat (5) @(posedge clk);
@@ -418,10 +434,7 @@ module tb_pos_interp;
     drain();
 
     // fast slew rate, a backward jump during the outage, and a short outage
-    restart(32'h0100_0000);
-    stage_running = 1'b1;
-    wait_cycles(30);
-    pos_locked = 1'b1;
+    start_run(32'h0100_0000);
     wait_cycles(400);
     line_enable = 1;
     wait_cycles(1500);
@@ -434,17 +447,20 @@ module tb_pos_interp;
 
     // wide values reach the clamps of the differences
     wide_values = 1;
-    line_enable = 1;
-    wait_cycles(2500);
-    line_enable = 0;
-    drain();
+    lines_for(2500);
     wide_values = 0;
 
+    // scales with the top bit set, which the converter adds apart from its multiplier
+    y_scale = 18'h2_A5C3;
+    x_scale = 18'h3_0F0F;
+    start_run(32'h0004_5E7B);
+    wait_cycles(400);
+    lines_for(3000);
+    y_scale = 18'd262;
+    x_scale = 18'd700;
+
     // no recovery limit at all: a zero slew rate never settles
-    restart(32'h0000_0000);
-    stage_running = 1'b1;
-    wait_cycles(30);
-    pos_locked = 1'b1;
+    start_run(32'h0000_0000);
     wait_cycles(400);
     line_enable = 1;
     wait_cycles(1000);
@@ -458,10 +474,7 @@ module tb_pos_interp;
     drain();
 
     // throughput with every resampler querying back to back
-    restart(32'h0004_5E7B);
-    stage_running = 1'b1;
-    wait_cycles(30);
-    pos_locked = 1'b1;
+    start_run(32'h0004_5E7B);
     wait_cycles(400);
     start_answers = answers;
     start_cycle = cycle;
@@ -494,10 +507,7 @@ module tb_pos_interp;
 
     // lines older than the window of a long run, around the ages where a guess of 80 or 91 times the age
     // overflows, and lines of the previous run older than the entries its search reaches
-    restart(32'h0004_5E7B);
-    stage_running = 1'b1;
-    wait_cycles(30);
-    pos_locked = 1'b1;
+    start_run(32'h0004_5E7B);
     wait_cycles(6000);
     probing = 1;
     tick_gap_min = 300 - 279;
