@@ -464,8 +464,22 @@ others are serial multiply-accumulate units that build each wide product from 17
 partial products per shift: dy f and v min(t - t_b, 2^24 - 1) on the first, dx f and SLEW_RATE min(t - t_c,
 2^24 - 1) on the second.
 
+Every multiplier of the unit, the conversion's included, is a signed MULT18X18D that holds its operand and product
+registers, so a product is ready two cycles after its operands. The conversion presents its operands straight from
+their selects, so its products keep their cycles. The multiplier of e RG[g] takes the registers of e and RG[g],
+and the pair read leaves time for its product. A line inside the pair used last goes from the idle state straight
+to the arithmetic, so while the sequencer is idle the multiplier takes e from the differences of the queue head
+and of a waiting line to the first sample of the pair, registered while they wait. The signed operands take 17
+bits of an unsigned value, so the conversion adds the top bit of Y_SCALE or X_SCALE times the whole difference
+with its offset, and e times the top four bits of RG[g] is added to the product of e RG[g].
+
+Wide carry chains and their fan-out take separate cycles. The difference R0 - R(t) is registered before the borrow
+that clears R(t) gates the term, and the y of a recovering line is written with its x, in the last cycle of its
+arithmetic. The clamp of dy is tested at the pair read and applied in the first cycle of the arithmetic, and the
+result, base and operand registers are written from flags set a cycle ahead.
+
 When the link is declared lost, the unit reads the window sample, forms the placed positions of b and w in a
-recovering run, and divides one quotient bit per cycle, 56 cycles in all. At the first sample of the next run it
+recovering run, and divides one quotient bit per cycle, 57 cycles in all. At the first sample of the next run it
 extrapolates the ended run to t_c for R0 and finds t_z by a 24-step division, about 40 cycles. Lines wait
 during both.
 

@@ -74,7 +74,7 @@ module pos_interp (
   // request is still held; a chosen request stays masked until its valid has been seen low
   logic [4:0]  queue_write, queue_read;
   logic [15:0] valid_seen, ready_last, ready_copy, chosen, open, first;
-  logic [3:0]  chosen_id, first_id;
+  logic [3:0]  chosen_id;
   logic        chosen_any, room;
   logic        enqueue;
   logic [3:0]  enqueue_id;
@@ -84,7 +84,7 @@ module pos_interp (
   assign open  = valid_seen & ~chosen & ~ready_copy & ~ready_last;
   assign first = open & (~open + 16'd1);
 
-  // stamp of the chosen request, an and-or over the one-hot choice
+  // stamp and index of the chosen request, and-or terms over the one-hot choice
   logic [15:0] chosen_stamp;
 
   always_comb begin
@@ -94,13 +94,12 @@ module pos_interp (
   end
 
   always_comb begin
-    first_id = '0;
+    chosen_id = '0;
     for (int k = 0; k < 16; k++)
-      first_id = first_id | (first[k] ? 4'(k) : 4'd0);
+      chosen_id = chosen_id | (chosen[k] ? 4'(k) : 4'd0);
   end
 
   always_ff @(posedge proc_clk) begin
-    chosen_id     <= first_id;
     enqueue_id    <= chosen_id;
     enqueue_stamp <= chosen_stamp;
     if (proc_reset) begin
@@ -354,7 +353,7 @@ module pos_interp (
 
   state_t      state;
   logic [5:0]  step;
-  logic [15:0] phase;
+  logic [16:0] phase;
   logic        second_last_step, last_step;
   logic        job_tick, job_residual, parked, wake, finish;
   logic [2:0]  tail;
@@ -373,6 +372,7 @@ module pos_interp (
   logic        pair_valid, pair_prev, pair_old, pair_single;
   logic        verify, verify_before_a, verify_at_oldest, verify_back, verify_ahead, verify_old;
   logic [7:0]  verify_back_left, verify_forward_left;
+  logic        verify_back_any, verify_forward_any;
   logic [31:0] pair_t_a, pair_t_b;
   logic [39:0] pair_y_a;
   logic [25:0] pair_x_a;
@@ -380,6 +380,7 @@ module pos_interp (
   logic [31:0] pair_e;
   logic [25:0] pair_x_b;
   logic [40:0] pair_dy_wide;
+  logic        pair_dy_fits;
   logic [26:0] pair_dx_wide;
   logic        pair_gap_ok;
   logic [20:0] pair_rg;
@@ -388,6 +389,7 @@ module pos_interp (
   // search, from the cached pair when it lies in the run's window, else from the newest entry
   logic [7:0]  probe;
   logic [7:0]  probes_left;
+  logic        probing;
   logic        forward;
   logic [2:0]  return_valid;
   logic [2:0]  return_last;
@@ -420,14 +422,16 @@ module pos_interp (
   logic [23:0] operand_span;
   logic [5:0]  fraction_e;
   logic        fraction_saturate;
-  logic [23:0] fraction_product;
+  logic signed [24:0] fraction_product;
   logic [15:0] fraction;
   logic        recover, hold_invalid, run_negative;
   logic [39:0] run_r0;
   logic [39:0] y_sum;
+  logic        sum_base, sum_window, sum_pair;
+  logic        answer_placed, answer_line, answer_extrap, answer_pair, answer_none;
   logic [40:0] remaining_next;
   logic [39:0] residual_term;
-  logic        residual_off, residual_subtract;
+  logic        residual_subtract;
 
   logic [1:0]         y_op, x_op;
   logic signed [17:0] y_a, y_b, x_a, x_b;
@@ -444,8 +448,9 @@ module pos_interp (
   assign span_high        = {11'd0, operand_span[23:17]};
   assign fraction_operand = {2'd0, fraction};
 
-  // multiplier schedule: extrapolation v * span on y, recovery slew * span and dx * f on x, decoded from a
-  // one-hot phase so that each operand select is a few gates deep
+  // multiplier schedule: extrapolation v * span on y, recovery slew * span and dx * f on x
+  // The operands go straight into the multipliers' input registers, so every operation and operand select is a
+  // flag decoded from the one-hot phase a cycle ahead. Each state holds its phase from its first step on.
   logic in_extrap, in_arith, in_loss, dx_early, dx_late;
   assign in_extrap     = state == EXTRAP;
   assign in_arith      = state == ARITH;
@@ -453,52 +458,54 @@ module pos_interp (
   assign dx_early      = in_arith && !recover;
   assign dx_late       = in_arith && recover;
 
+  logic y_load, y_shift, y_add, y_middle, y_top, y_high, y_dy_low, y_dy_high, y_fraction;
+  logic x_load, x_shift, x_add, x_slew_high, x_high, x_dx_low, x_dx_high, x_fraction;
+
+  always_ff @(posedge proc_clk) begin
+    // v * span, diagonals 0 to 3, and dy * f
+    y_load     <= (in_extrap || in_arith) && phase[0];
+    y_shift    <= (in_extrap && (phase[1] || phase[3] || phase[5])) || (in_arith && phase[1]);
+    y_add      <= in_extrap && (phase[2] || phase[4]);
+    y_middle   <= in_extrap && (phase[1] || phase[4]);
+    y_top      <= in_extrap && (phase[3] || phase[5]);
+    y_high     <= in_extrap && (phase[2] || phase[4] || phase[5]);
+    y_dy_low   <= in_arith && phase[0];
+    y_dy_high  <= in_arith && phase[1];
+    y_fraction <= in_arith && (phase[0] || phase[1]);
+
+    // SLEW_RATE * span in a recovering line and for t_b and t_w in a loss, and dx * f
+    x_load      <= ((dx_late || in_loss) && (phase[0] || phase[4])) || (dx_early && phase[0]);
+    x_shift     <= (dx_late && (phase[1] || phase[3] || phase[5])) || (dx_early && phase[1])
+                   || (in_loss && (phase[1] || phase[3] || phase[5] || phase[7]));
+    x_add       <= (dx_late && phase[2]) || (in_loss && (phase[2] || phase[6]));
+    x_slew_high <= (dx_late && (phase[1] || phase[3])) || (in_loss && (phase[1] || phase[3] || phase[5] || phase[7]));
+    x_high      <= (dx_late && (phase[2] || phase[3])) || (in_loss && (phase[2] || phase[3] || phase[6] || phase[7]));
+    x_dx_low    <= (dx_early && phase[0]) || (dx_late && phase[4]);
+    x_dx_high   <= (dx_early && phase[1]) || (dx_late && phase[5]);
+    x_fraction  <= (dx_early && (phase[0] || phase[1])) || (dx_late && (phase[4] || phase[5]));
+  end
+
   always_comb begin
-    y_op = NONE;
-    x_op = NONE;
-    y_a  = {1'b0, ext_v[16:0]};
-    y_b  = span_low;
-    x_a  = {1'b0, slew_rate[16:0]};
-    x_b  = span_low;
+    y_op = y_load ? LOAD_OP : y_shift ? SHIFT_OP : y_add ? ADD_OP : NONE;
+    x_op = x_load ? LOAD_OP : x_shift ? SHIFT_OP : x_add ? ADD_OP : NONE;
 
-    // v * span, diagonals 0 to 3
-    if (in_extrap && phase[1]) y_op = LOAD_OP;
-    if (in_extrap && (phase[2] || phase[4] || phase[6])) y_op = SHIFT_OP;
-    if (in_extrap && (phase[3] || phase[5])) y_op = ADD_OP;
-    if (in_extrap && (phase[2] || phase[5])) y_a = {1'b0, ext_v[33:17]};
-    if (in_extrap && (phase[4] || phase[6])) y_a = {{11{ext_v[40]}}, ext_v[40:34]};
-    if (in_extrap && (phase[3] || phase[5] || phase[6])) y_b = span_high;
+    y_a = {1'b0, ext_v[16:0]};
+    if (y_middle)
+      y_a = {1'b0, ext_v[33:17]};
+    if (y_top)
+      y_a = {{11{ext_v[40]}}, ext_v[40:34]};
+    if (y_dy_low)
+      y_a = {1'b0, pair_dy[16:0]};
+    if (y_dy_high)
+      y_a = {{11{pair_dy[23]}}, pair_dy[23:17]};
+    y_b = y_fraction ? fraction_operand : y_high ? span_high : span_low;
 
-    // dy * f
-    if (in_arith && phase[1]) y_op = LOAD_OP;
-    if (in_arith && phase[2]) y_op = SHIFT_OP;
-    if (in_arith && phase[1]) y_a = {1'b0, pair_dy[16:0]};
-    if (in_arith && phase[2]) y_a = {{11{pair_dy[23]}}, pair_dy[23:17]};
-    if (in_arith && (phase[1] || phase[2])) y_b = fraction_operand;
-
-    // SLEW_RATE * span, in a recovering line and for t_b and t_w in a loss
-    if (dx_late && phase[1]) x_op = LOAD_OP;
-    if (dx_late && (phase[2] || phase[4])) x_op = SHIFT_OP;
-    if (dx_late && phase[3]) x_op = ADD_OP;
-    if (dx_late && (phase[2] || phase[4])) x_a = {3'd0, slew_rate[31:17]};
-    if (dx_late && (phase[3] || phase[4])) x_b = span_high;
-    if (in_loss && (phase[1] || phase[5])) x_op = LOAD_OP;
-    if (in_loss && (phase[2] || phase[4] || phase[6] || phase[8])) x_op = SHIFT_OP;
-    if (in_loss && (phase[3] || phase[7])) x_op = ADD_OP;
-    if (in_loss && (phase[2] || phase[4] || phase[6] || phase[8])) x_a = {3'd0, slew_rate[31:17]};
-    if (in_loss && (phase[3] || phase[4] || phase[7] || phase[8])) x_b = span_high;
-
-    // dx * f
-    if ((dx_early && phase[1]) || (dx_late && phase[5])) begin
-      x_op = LOAD_OP;
-      x_a  = {1'b0, pair_dx[16:0]};
-      x_b  = fraction_operand;
-    end
-    if ((dx_early && phase[2]) || (dx_late && phase[6])) begin
-      x_op = SHIFT_OP;
-      x_a  = {{11{pair_dx[23]}}, pair_dx[23:17]};
-      x_b  = fraction_operand;
-    end
+    x_a = x_slew_high ? {3'd0, slew_rate[31:17]} : {1'b0, slew_rate[16:0]};
+    if (x_dx_low)
+      x_a = {1'b0, pair_dx[16:0]};
+    if (x_dx_high)
+      x_a = {{11{pair_dx[23]}}, pair_dx[23:17]};
+    x_b = x_fraction ? fraction_operand : x_high ? span_high : span_low;
   end
 
   logic [39:0] extrap_term, recovery_term;
@@ -508,17 +515,10 @@ module pos_interp (
   assign y_term        = {y_acc[22:0], y_limbs[50]};
   assign x_term        = {x_acc[22:0], x_limbs[50]};
 
-  // f = min((e * RG[g]) >>> 4, 65535), the top three bits of RG added without a multiplier
-  logic [8:0]  fraction_high;
+  // f = min((e * RG[g]) >>> 4, 65535), the top four bits of RG added without a multiplier
+  logic [9:0]  fraction_low, fraction_top, fraction_high;
   logic [26:0] fraction_total;
-  assign fraction_total = 27'(fraction_product) + {fraction_high, 18'd0};
-
-
-  always_ff @(posedge proc_clk) begin
-    fraction_product <= fraction_e * pair_rg[17:0];
-    fraction_high    <= (pair_rg[18] ? 9'(fraction_e) : 9'd0) + (pair_rg[19] ? 9'(fraction_e) << 1 : 9'd0) +
-                        (pair_rg[20] ? 9'(fraction_e) << 2 : 9'd0);
-  end
+  assign fraction_total = 27'(fraction_product) + {fraction_high, 17'd0};
 
   // loss: velocity from the window sample by long division
   logic [7:0]  window_back;
@@ -527,7 +527,8 @@ module pos_interp (
   logic [39:0] window_y;
   logic [31:0] window_elapsed;
   logic [40:0] window_dy;
-  logic        window_ok, window_negative;
+  logic [22:0] window_dy_negated, window_low;
+  logic        window_ok, window_negative, window_large;
   logic [9:0]  divisor;
   logic [10:0] loss_remainder;
   logic [38:0] loss_quotient;
@@ -557,19 +558,24 @@ module pos_interp (
 
   // y less R(t) on one adder, R(t) inverted with a carry in when it is subtracted; an extrapolation adds its
   // term to the base on the same adder
-  logic [39:0] placed_y;
+  // The term is formed a cycle after the subtraction R0 - R(t), so that the borrow, which clears R(t) once it
+  // passes R0, does not fan out to the term behind the carry chain. The placed y follows a cycle later.
+  logic [39:0] placed_y, remaining;
+  logic        plain_loss, residual_keep, residual_flip, extrap_select;
   assign remaining_next = {1'b0, run_r0} - {1'b0, recovery_term};
-  assign residual_off   = remaining_next[40] || (in_loss && !cur_recovering);
   assign placed_y       = y_sum + residual_term + 40'(residual_subtract);
 
-  always_ff @(posedge proc_clk)
-    if (in_extrap && phase[9]) begin
-      residual_subtract <= 1'b0;
-      residual_term     <= extrap_term;
-    end else if ((state == ARITH && phase[7]) || (state == LOSS && (phase[7] || phase[11]))) begin
-      residual_subtract <= !residual_off && !run_negative;
-      residual_term     <= (remaining_next[39:0] & {40{!residual_off}}) ^ {40{!residual_off && !run_negative}};
-    end
+  always_ff @(posedge proc_clk) begin
+    run_r0            <= route_prev ? prev_r0 : cur_r0;
+    run_negative      <= route_prev ? prev_r0_negative : cur_r0_negative;
+    plain_loss        <= in_loss && !cur_recovering;
+    extrap_select     <= in_extrap;
+    remaining         <= remaining_next[39:0];
+    residual_keep     <= !remaining_next[40] && !plain_loss;
+    residual_flip     <= !remaining_next[40] && !plain_loss && !run_negative;
+    residual_subtract <= !extrap_select && residual_flip;
+    residual_term     <= extrap_select ? extrap_term : (remaining & {40{residual_keep}}) ^ {40{residual_flip}};
+  end
 
   // read address
   always_comb begin
@@ -601,6 +607,31 @@ module pos_interp (
   assign next_prev_c = next_t - prev_t_c;
   assign next_prev_b = next_t - prev_t_b;
   assign next_t = tick_pending ? tick_t : parked ? query_t : head_t;
+
+  // The product of e and RG[g] is ready two cycles after their registers, which a pair read leaves time for.
+  // A line in the pair used last is taken from IDLE straight into the arithmetic, so while the sequencer is
+  // idle the multiplier takes e from the low bits of the differences of the queue head and of a parked line,
+  // registered while they wait.
+  logic [5:0] head_e, parked_e, multiplied_e;
+
+  always_ff @(posedge proc_clk) begin
+    head_e   <= head_t[5:0] - pair_t_a[5:0];
+    parked_e <= query_t[5:0] - pair_t_a[5:0];
+  end
+
+  assign multiplied_e = (state == IDLE) ? (parked ? parked_e : head_e) : fraction_e;
+
+  dsp_multiply #(.A_WIDTH(7), .B_WIDTH(18)) fraction_multiply (
+    .clk(proc_clk), .a({1'b0, multiplied_e}), .b({1'b0, pair_rg[16:0]}), .product(fraction_product)
+  );
+
+  // f follows its operands, which hold from the pair read to the end of the line
+  always_ff @(posedge proc_clk) begin
+    fraction_low  <= (pair_rg[17] ? 10'(multiplied_e) : 10'd0) + (pair_rg[18] ? 10'(multiplied_e) << 1 : 10'd0);
+    fraction_top  <= (pair_rg[19] ? 10'(multiplied_e) << 2 : 10'd0) + (pair_rg[20] ? 10'(multiplied_e) << 3 : 10'd0);
+    fraction_high <= fraction_low + fraction_top;
+    fraction      <= (fraction_saturate || fraction_total[26:20] != '0) ? 16'hFFFF : fraction_total[19:4];
+  end
 
   // the time that a product spans, clamped once for every state that uses it
   always_comb
@@ -647,7 +678,7 @@ module pos_interp (
     if (proc_reset) begin
       state            <= IDLE;
       step             <= '0;
-      phase             <= 16'd1;
+      phase             <= 17'd1;
       second_last_step <= 1'b0;
       last_step        <= 1'b0;
       commit_step      <= '0;
@@ -673,6 +704,14 @@ module pos_interp (
       finish           <= 1'b0;
       tail             <= '0;
       tail_finish      <= 1'b0;
+      answer_placed    <= 1'b0;
+      answer_line      <= 1'b0;
+      answer_extrap    <= 1'b0;
+      answer_pair      <= 1'b0;
+      answer_none      <= 1'b0;
+      sum_base         <= 1'b0;
+      sum_window       <= 1'b0;
+      sum_pair         <= 1'b0;
       return_valid     <= '0;
       answer_valid     <= '0;
       line_tick        <= 1'b0;
@@ -690,9 +729,9 @@ module pos_interp (
       obs_locked   <= 1'b0;
       step         <= step + 6'd1;
       phase        <= phase << 1;
-      // phase[k] is step k below 16, and the last two steps of a loss and of the settling division are
+      // phase[k] is step k below 17, and the last two steps of a loss and of the settling division are
       // flagged a cycle ahead, so that no step compare reaches the state or the division registers
-      second_last_step <= (state == LOSS && step == 6'd53) || (state == SETTLE && step == 6'd26);
+      second_last_step <= (state == LOSS && step == 6'd54) || (state == SETTLE && step == 6'd26);
       last_step        <= second_last_step;
 
       if (cur_exists && !cur_ended && pos_locked)
@@ -724,7 +763,7 @@ module pos_interp (
       end
 
       // read returns of the search, three cycles after the address
-      return_valid    <= {return_valid[1:0], state == SEARCH && probes_left != '0};
+      return_valid    <= {return_valid[1:0], state == SEARCH && probing};
       return_last     <= {return_last[1:0], probe_last};
       return_index[0] <= probe;
       return_index[1] <= return_index[0];
@@ -734,7 +773,7 @@ module pos_interp (
       case (state)
         IDLE: begin
           step <= '0;
-          phase <= 16'd1;
+          phase <= 17'd1;
           top         <= newest;
           bottom      <= cur_oldest;
           prev_last   <= prev_last_next;
@@ -758,6 +797,7 @@ module pos_interp (
           if (loss_pending) begin
             if (!commit_busy && !((convert_done || convert_busy) && sample_before_loss)) begin
               loss_running <= 1'b1;
+              route_prev   <= 1'b0;
               state        <= LOSS;
             end
           end else if (commit_late) begin
@@ -786,13 +826,9 @@ module pos_interp (
 
         // the window sample, both ends less their residual in a recovering run, then (|dy| << 16) / D
         LOSS: begin
-          if (phase[0]) begin
+          // cur_base is y_b until the loss itself moves it at step 10
+          if (phase[0])
             operand_span <= span(span_source);
-            run_r0       <= cur_r0;
-            run_negative <= cur_r0_negative;
-            // cur_base is y_b until the loss itself moves it at step 9
-            y_sum        <= cur_base;
-          end
           if (phase[2]) begin
             window_span <= cur_t_b - word_t;
             window_y    <= word_y;
@@ -800,27 +836,27 @@ module pos_interp (
           end
           if (phase[4])
             operand_span <= span(span_source);
-          if (phase[8] || phase[12])
-            answer_y <= placed_y;
-          if (phase[9]) begin
+          if (phase[10])
             cur_base <= answer_y;
-            y_sum    <= window_y;
-          end
-          if (phase[13]) begin
-            window_ok <= window_span[31:10] == '0 && window_span[9:0] != '0;
-            divisor   <= window_span[9:0];
-            window_dy <= {cur_base[39], cur_base} - {answer_y[39], answer_y};
-          end
+
+          // |dy| from both differences, as the sign, a saturation flag and the low bits of either
           if (phase[14]) begin
-            window_negative <= window_dy[40];
-            window_dy       <= window_dy[40] ? -window_dy : window_dy;
+            window_ok         <= window_span[31:10] == '0 && window_span[9:0] != '0;
+            divisor           <= window_span[9:0];
+            window_dy         <= {cur_base[39], cur_base} - {answer_y[39], answer_y};
+            window_dy_negated <= answer_y[22:0] - cur_base[22:0];
           end
           if (phase[15]) begin
-            loss_remainder <= '0;
-            loss_quotient  <= {(window_dy[40:23] != '0) ? 23'h7F_FFFF : window_dy[22:0], 16'd0};
+            window_negative <= window_dy[40];
+            window_large    <= window_dy[40] ? window_dy[40:23] != '1 || window_dy[22:0] == '0
+                                             : window_dy[40:23] != '0;
+            window_low      <= window_dy[40] ? window_dy_negated : window_dy[22:0];
           end
-          if (phase[15])
-            loss_dividing <= 1'b1;
+          if (phase[16]) begin
+            loss_remainder <= '0;
+            loss_quotient  <= {window_large ? 23'h7F_FFFF : window_low, 16'd0};
+            loss_dividing  <= 1'b1;
+          end
           if (second_last_step)
             loss_dividing <= 1'b0;
           if (loss_dividing) begin
@@ -872,14 +908,13 @@ module pos_interp (
             prev_settles     <= cur_settles;
             prev_count       <= cur_count;
             ext_v            <= cur_v;
-            y_sum            <= cur_base;
             ext_x_b          <= cur_x_b;
             operand_span     <= commit_gap_span;
             residual         <= commit_y;
             obs_locked       <= 1'b1;
             obs_locked_stamp <= commit_t;
             step             <= '0;
-            phase             <= 16'd1;
+            phase             <= 17'd1;
             job_tick         <= 1'b0;
             job_residual     <= 1'b1;
             state            <= EXTRAP;
@@ -889,18 +924,15 @@ module pos_interp (
         DECIDE: begin
           fraction_saturate <= e_high != '0;
           step       <= '0;
-          phase       <= 16'd1;
+          phase       <= 17'd1;
           route_prev <= decide_prev;
           // operands of an interpolation, used when the pair is taken
           recover           <= decide_prev ? prev_recovering && !(prev_settles && !d_prev_z[31])
                                            : cur_recovering && !(cur_settles && !d_cur_z[31]);
           hold_invalid      <= decide_prev ? prev_recovering && (!prev_settles || before_hold(d_prev_z))
                                            : cur_recovering && (!cur_settles || before_hold(d_cur_z));
-          run_negative      <= decide_prev ? prev_r0_negative : cur_r0_negative;
-          run_r0            <= decide_prev ? prev_r0 : cur_r0;
           // operands of an extrapolation
           ext_v             <= decide_prev ? prev_v : cur_v;
-          y_sum             <= decide_prev ? prev_base : cur_base;
           ext_x_b           <= decide_prev ? prev_x_b : cur_x_b;
           pair_single       <= 1'b0;
           verify            <= 1'b0;
@@ -908,12 +940,10 @@ module pos_interp (
           forward     <= 1'b0;
           probe       <= top;
           probes_left <= prev_last + 8'd1;
+          probing     <= prev_last != 8'hFF;
 
           if (!cur_exists) begin
-            answer_y       <= '0;
-            answer_x       <= '0;
-            answer_invalid <= 1'b1;
-            state          <= ANSWER;
+            state <= ANSWER;
           end else if (job_tick) begin
             if (cur_ended) begin
               state        <= EXTRAP;
@@ -950,27 +980,29 @@ module pos_interp (
           pair_old   <= 1'b0;
           verify     <= 1'b1;
           step       <= '0;
-          phase      <= 16'd1;
+          phase      <= 17'd1;
           state      <= LOAD;
         end
 
-        // one probe per cycle, the hit three cycles after its address
+        // one probe per cycle, the hit three cycles after its address; the count and the end of the
+        // search are kept apart, so that the depth compare does not reach the counter
         SEARCH: begin
-          if (probes_left != '0) begin
-            probes_left <= probe_last ? 8'd0 : probes_left - 8'd1;
+          if (probing) begin
+            probes_left <= probes_left - 8'd1;
+            probing     <= !probe_last;
             probe       <= forward ? probe + 8'd1 : probe - 8'd1;
           end
-          if (probes_left == '0 && return_valid == '0) begin
+          if (!probing && return_valid == '0) begin
             pair_old <= 1'b1;
             step     <= '0;
-            phase     <= 16'd1;
+            phase     <= 17'd1;
             state    <= LOAD;
           end
           if (return_valid[2] && (is_hit || return_last[2])) begin
             pair_index <= is_hit ? return_pair : return_index[2];
             pair_old   <= !is_hit;
             step       <= '0;
-            phase       <= 16'd1;
+            phase       <= 17'd1;
             state      <= LOAD;
           end
         end
@@ -981,6 +1013,10 @@ module pos_interp (
             verify_at_oldest    <= pair_index == bottom;
             verify_back_left    <= pair_index - bottom;
             verify_forward_left <= top - pair_index - 8'd1;
+          end
+          if (phase[1]) begin
+            verify_back_any    <= verify_back_left != '0;
+            verify_forward_any <= verify_forward_left != '0;
           end
           if (phase[3])
             verify_before_a <= return_before;
@@ -1008,20 +1044,17 @@ module pos_interp (
           if (phase[5]) begin
             pair_x_a     <= word_x;
             pair_dx_wide <= {pair_x_b[25], pair_x_b} - {word_x[25], word_x};
-            pair_dy      <= clamp24(pair_dy_wide);
+            pair_dy_fits <= pair_dy_wide[40:23] == '0 || pair_dy_wide[40:23] == '1;
             step         <= '0;
-            phase        <= 16'd1;
+            phase        <= 17'd1;
             verify       <= 1'b0;
-            // the old answer is set on every pair read, so that its enable does not wait for the check
-            answer_y       <= pair_y_a;
-            answer_x       <= word_x;
-            answer_invalid <= 1'b1;
             if (verify_back || (verify_ahead && !return_before)) begin
               // a missed guess searches on from the entries read, as from a kept pair
               pair_valid  <= 1'b0;
               forward     <= !verify_before_a;
               probe       <= verify_before_a ? pair_index - 8'd1 : pair_index + 8'd2;
               probes_left <= verify_before_a ? verify_back_left : verify_forward_left;
+              probing     <= verify_before_a ? verify_back_any : verify_forward_any;
               state       <= SEARCH;
             end else if (verify_old) begin
               state <= ANSWER;
@@ -1037,10 +1070,9 @@ module pos_interp (
           if (phase[0]) begin
             operand_span <= span(span_source);
             pair_dx  <= clamp24({{14{pair_dx_wide[26]}}, pair_dx_wide});
-            fraction <= (fraction_saturate || fraction_total[26:20] != '0) ? 16'hFFFF : fraction_total[19:4];
+            // dy is clamped from the fit found at the pair read, to keep the compare off this cycle
+            pair_dy  <= pair_dy_fits ? pair_dy_wide[23:0] : pair_dy_wide[40] ? 24'h80_0000 : 24'h7F_FFFF;
           end
-          if (phase[5])
-            y_sum <= pair_y_a + {{16{y_term[23]}}, y_term};
 
           // a line without recovery leaves its last three steps to the tail below, so the next job
           // can start while the multiply-accumulate units finish
@@ -1054,11 +1086,7 @@ module pos_interp (
             parked <= parked && job_tick;
             state  <= IDLE;
           end
-          if (phase[8])
-            answer_y <= placed_y;
           if (phase[9]) begin
-            answer_x       <= pair_x_a + {{2{x_term[23]}}, x_term};
-            answer_invalid <= !pair_gap_ok || hold_invalid;
             finish         <= 1'b1;
             parked         <= parked && job_tick;
             state          <= IDLE;
@@ -1069,11 +1097,8 @@ module pos_interp (
           if (phase[0] && !job_residual)
             operand_span <= span(span_source);
           if (phase[10]) begin
-            answer_y       <= placed_y;
-            answer_x       <= ext_x_b;
-            answer_invalid <= 1'b1;
             step           <= '0;
-            phase           <= 16'd1;
+            phase           <= 17'd1;
             if (job_residual) begin
               state <= RESIDUAL;
             end else begin
@@ -1091,7 +1116,7 @@ module pos_interp (
             cur_r0_negative <= residual[39];
             cur_r0          <= residual[39] ? -residual : residual;
             step            <= '0;
-            phase            <= 16'd1;
+            phase            <= 17'd1;
             state           <= SETTLE;
           end
         end
@@ -1143,6 +1168,45 @@ module pos_interp (
         default:
           state <= IDLE;
       endcase
+
+      // results, written from flags set a cycle ahead
+      answer_placed <= (in_loss && (phase[8] || phase[12])) || (in_arith && phase[8]) || (in_extrap && phase[9]);
+      answer_line   <= in_arith && phase[8];
+      answer_extrap <= in_extrap && phase[9];
+      answer_pair   <= state == LOAD && phase[4];
+      answer_none   <= state == DECIDE && !cur_exists;
+      if (answer_placed)
+        answer_y <= placed_y;
+      if (answer_line) begin
+        answer_x       <= pair_x_a + {{2{x_term[23]}}, x_term};
+        answer_invalid <= !pair_gap_ok || hold_invalid;
+      end
+      if (answer_extrap) begin
+        answer_x       <= ext_x_b;
+        answer_invalid <= 1'b1;
+      end
+      // the old answer is set on every pair read, so that its enable does not wait for the check
+      if (answer_pair) begin
+        answer_y       <= pair_y_a;
+        answer_x       <= word_x;
+        answer_invalid <= 1'b1;
+      end
+      if (answer_none) begin
+        answer_y       <= '0;
+        answer_x       <= '0;
+        answer_invalid <= 1'b1;
+      end
+
+      // base of the adder of placed_y
+      sum_base   <= (in_extrap || in_loss) && phase[0];
+      sum_window <= in_loss && phase[9];
+      sum_pair   <= in_arith && phase[4];
+      if (sum_pair)
+        y_sum <= pair_y_a + {{16{y_term[23]}}, y_term};
+      else if (sum_window)
+        y_sum <= window_y;
+      else if (sum_base)
+        y_sum <= (route_prev || job_residual) ? prev_base : cur_base;
 
       // tail of an interpolation, the sums three cycles after the last operands
       if (tail[2]) begin

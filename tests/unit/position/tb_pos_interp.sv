@@ -130,7 +130,7 @@ module tb_pos_interp;
   // the history has no collision logic, so a used read must never meet the word being written
   always @(posedge clk)
     if (!reset && dut.write_enable && dut.read_address == dut.write_address &&
-        ((dut.state == dut.SEARCH && dut.probes_left != 0) || dut.state == dut.LOAD || dut.state == dut.LOSS)) begin
+        ((dut.state == dut.SEARCH && dut.probing) || dut.state == dut.LOAD || dut.state == dut.LOSS)) begin
       errors++;
       $display("FAIL: history word %0d read while it is written", dut.write_address);
     end
