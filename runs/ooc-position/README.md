@@ -401,6 +401,90 @@ elaboration from the same function, and Yosys maps each into a balanced tree of 
 | four quarter sums | 159.8, 156.5, 150.2, 151.1 | 982 |
 | parity of a mask per CRC bit (kept) | 221.0, 212.8, 213.6, 214.2 | 953 |
 
+## Register stages for the whole-design placement
+
+Out of context the interpolator met 150 MHz, but in the whole-design place and route (nextpnr-ecp5 0.11.1, static
+placer, six seeds) it is spread over the middle of the die among the sixteen strips that it answers, and 243 of its
+proc_clk endpoints missed the 8.89 ns period, with 6 to 9 ns of routing on each path. The worst ended at the
+residual term of placed_y, where the borrow of the 41-bit R0 - R(t) gated all 40 bits in the same cycle (48
+endpoints, 10.85 ns), at the sums of the multiply-accumulate units, at the products of the conversion and of
+e RG[g], and at y_sum, the run operands, the dy clamp, f, the query index, |dy| of a loss, the answer registers
+and the search counter. A tighter clock out of context would not shorten the routing, so each of these paths now
+has at most one carry chain or about two LUT levels between flip-flops, and every wide enable or select starts at a
+flip-flop (*Units and internal interfaces*, Position interpolator):
+
+| path | change |
+|---|---|
+| R0 - R(t) into the residual term | the difference and its borrow are registered, and the term is formed from them a cycle later, so the y of a recovering line is written with its x |
+| multiplier products | `dsp_multiply` for both multiply-accumulate units, the conversion and e RG[g], so operands and products sit in the MULT18X18D registers |
+| sums of pos_mac | the operation is decoded into flags beside the product register, and the sum's enable is one of them |
+| operands of the multiply-accumulate units | operation and operand selects are flags decoded from the one-hot phase a cycle ahead |
+| operands of the conversion | selected from the one-hot step straight into the multiplier, so the products keep their cycles, and the top bit of Y_SCALE or X_SCALE times the difference is added with the offset, since the multiplier is signed |
+| e RG[g] and f | e and RG[g] taken from their registers, and e of the queue head and of a parked line registered while they wait. f follows the product every cycle, with e times the top four bits of RG[g] over two stages |
+| run operands | R0 and its sign follow the route every cycle, and the route is cleared when a loss starts |
+| y_sum, answer_y, answer_x, answer_invalid | written from flags set a cycle ahead |
+| dy clamp | fit tested at the pair read and applied in the first cycle of the arithmetic |
+| query index | encoded from the registered one-hot choice |
+| abs(dy) of a loss | both differences, then the sign, a saturation flag and the low bits, then the quotient |
+| search counter | the end of the search is a flag apart, so the depth compare no longer reaches the counter |
+
+Every placement time of *Units and internal interfaces* stays, and a loss takes 57 cycles instead of 56. A first
+version gave e RG[g] only the registers, so that a line inside the pair used last waited a cycle for its product
+(10 cycles instead of 9, and 14 instead of 13 in a recovering run). The unit test passed, but position_drop then
+had 17 rows over 20 us, worst 22.193 us, against 16 rows and 22.017 us before, so the registered e of the queue
+head replaced the extra cycle.
+
+Fmax of pos_interp, proc_clk at 150 MHz, with the commands of `flow/ooc/position.sh` on seeds 1 to 4, two at a
+time, before (commit 0fabd1d) and after. pos_link did not change and was not rerun.
+
+| pos_interp | seed 1 | seed 2 | seed 3 | seed 4 | TRELLIS_COMB | TRELLIS_FF | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| before | 164.9 | 158.9 | 166.3 | 161.1 | 4,164 | 3,719 | 4 |
+| after | 170.5 | 179.5 | 172.0 | 161.2 | 4,266 | 3,653 | 4 |
+
+The unit grew by 102 cells (2.4 %). Yosys maps it to 2,528 LUT4, 841 CCU2C and 298 PFUMX, against 2,452, 827
+and 212 before. The new logic is mainly the residual term's select between the extrapolation and R(t), which
+takes five inputs per bit, the scale and RG[g] terms that the signed multipliers need, and the flags, while 66
+flip-flops moved into the multipliers. The 4,164 cells before are 46 more than the 4,118 of commit f36731b above.
+The worst paths after run from the block RAM, whose output register is not used, and through the window index:
+
+```
+before, seed 2: 6.29 ns y_mac.b_held -> y_mac.product, 3.46 ns logic, 2.83 ns routing
+after, seed 4:  6.20 ns history.0.0 -> read_word, 4.26 ns logic, 1.94 ns routing
+after, seed 1:  5.86 ns cur_count -> window_index, 2.71 ns logic, 3.16 ns routing
+```
+
+The same netlists and seeds were placed and routed again with `--detailed-timing-report`, and the latest arrival at each register of
+the paths above, worst of the four seeds (ns), is:
+
+| endpoint | before | after |
+|---|---|---|
+| residual_term | 6.12 | 3.31 |
+| residual_subtract | 5.61 | 1.97 |
+| y_mac.product, x_mac.product (fabric) | 6.29, 6.21 | in the multipliers |
+| multiply-accumulate operands (a_held, b_held before) | 5.57 | 4.76 |
+| convert.product (fabric), conversion operands at the multiplier | 6.00 | 3.97 |
+| fraction_product (fabric), e at the multiplier | 6.11 | 3.65 |
+| chosen_id, enqueue_id | 6.10 | 3.05 |
+| probes_left, probing | 5.68 | 5.33, 5.84 |
+| y_sum | 5.40 | 5.10 |
+| answer_y | 5.45 | 5.28 |
+| run_r0 | 4.32 | 2.92 |
+| pair_dy | 4.76 | 3.92 |
+| window_dy | 4.86 | 3.68 |
+| fraction | 5.01 | 4.72 |
+| x_mac.sum, y_mac.sum | 4.49 | 4.46 |
+
+`make unit-position` passes 5,213 checks, with a new run of both scales above 2^17, which fails 172 and 160 checks
+with the Y or the X correction left out. Planted fault F3 (`faults/table.tsv`), which now reaches the clamp of dx
+only, fails 2,138 checks of the unit test. `make lint` passes. `make sim-ci SIM_JOBS=4` passes 35 cases
+bit-exactly, and position_drop misses its latency as listed, with 16 rows over 20 us and worst 22.017 us. Its
+placements, lines and packets equal those of commit 0fabd1d. The whole-design place and route was not run, so
+the 243 endpoints were not counted again, and neither the netlist smoke test nor `make faults` was run. The netlist
+model of MULT18X18D in the netlist testbench stops on a registered setting, so the smoke test needs the model that
+comes with `dsp_multiply`. The search end flag (`probing`, one endpoint at 5.84 ns) is the latest of the paths
+above out of context.
+
 ## Not checked
 
 Hold is not reported separately, because nextpnr prints a hold section only on a violation. The run is out of
