@@ -86,14 +86,10 @@ module resampler_along #(
   always_ff @(posedge clk) begin
     if (reset || flush) begin
       state <= IDLE;
-      row <= 6'd0;
       buffer <= 1'b0;
-      second <= 1'b0;
-      normal <= 1'b0;
       push <= 1'b0;
       done <= 1'b0;
       finished <= 1'b0;
-      drain <= 7'd0;
     end else begin
       push <= 1'b0;
       done <= 1'b0;
@@ -101,60 +97,71 @@ module resampler_along #(
       case (state)
         IDLE: begin
           if (start) begin
-            row <= row_tag[5:0];
-            row_after <= row_tag_next;
-            base <= row_base;
-            position <= $signed({2'b00, row_fraction});
-            column <= 7'd0;
-            second <= 1'b0;
-            normal <= !row_fill && link_ok && history_valid;
             push <= 1'b1;
-            push_tag <= row_tag;
-            push_fill <= row_fill || !link_ok || !history_valid;
-            push_shift <= row_shift;
-            push_flags <= (row_fill || !link_ok || !history_valid) ? 3'b001 : row_flags;
-            push_buffer <= buffer;
-            if (row_fill || !link_ok || !history_valid) begin
+            if (row_fill || !link_ok || !history_valid)
               state <= DRAIN;
-              drain <= 7'b1000000;
-            end else begin
+            else
               state <= RUN;
-            end
           end
         end
 
         RUN: begin
-          if (issue) begin
-            second <= !second;
-            if (second) begin
-              position <= position - $signed({8'd0, pixel_slope});
-              column <= column + 7'd1;
-              if (column == 7'd127) begin
-                state <= DRAIN;
-                drain <= 7'b0000001;
-              end
-            end
-          end
+          if (issue && second && column == 7'd127)
+            state <= DRAIN;
         end
 
         // counted from the last issue, the last pixel and its halo word are written in cycle 6, and the row
         // buffer is reported complete and next_row moves in cycle 7; drain holds one bit, and the row ends when
         // that bit reaches bit 6
         DRAIN: begin
-          drain <= drain << 1;
-          if (drain[6])
-            done <= 1'b1;
           if (drain[6]) begin
+            done <= 1'b1;
             state <= IDLE;
             finished <= 1'b1;
             buffer <= !buffer;
-            normal <= 1'b0;
           end
         end
 
         default: state <= IDLE;
       endcase
     end
+  end
+
+  // The row's values load in every idle cycle, so the take of a row, which waits on the sequencer and the
+  // across pass, enables none of them. Outside IDLE they are read only after a take.
+  always_ff @(posedge clk) begin
+    case (state)
+      IDLE: begin
+        row <= row_tag[5:0];
+        row_after <= row_tag_next;
+        base <= row_base;
+        position <= $signed({2'b00, row_fraction});
+        column <= 7'd0;
+        second <= 1'b0;
+        normal <= !row_fill && link_ok && history_valid;
+        push_tag <= row_tag;
+        push_fill <= row_fill || !link_ok || !history_valid;
+        push_shift <= row_shift;
+        push_flags <= (row_fill || !link_ok || !history_valid) ? 3'b001 : row_flags;
+        push_buffer <= buffer;
+        drain <= 7'b1000000;
+      end
+
+      RUN: begin
+        if (issue) begin
+          second <= !second;
+          if (second) begin
+            position <= position - $signed({8'd0, pixel_slope});
+            column <= column + 7'd1;
+            drain <= 7'b0000001;
+          end
+        end
+      end
+
+      DRAIN: drain <= drain << 1;
+
+      default: ;
+    endcase
   end
 
   // a row in progress keeps the resampler live until its halo entries are written
@@ -296,7 +303,7 @@ module resampler_along #(
       head_write <= 1'b0;
     else
       head_write <= start;
-    if (start)
+    if (state == IDLE)
       head_word <= {1'b1, row_fill || !link_ok || !history_valid, row_tag[7:6],
                     (row_fill || !link_ok || !history_valid) ? 3'b100 : {row_flags[0], row_flags[1], row_flags[2]},
                     1'b0, (row_fill || !link_ok || !history_valid) ? 10'd0 : row_shift};

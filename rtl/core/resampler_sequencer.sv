@@ -359,6 +359,11 @@ module resampler_sequencer (
       if (row_take)
         row_valid <= 1'b0;
 
+      // The counts take the hand-out as the carry into their adders rather than as an enable, so that it
+      // reaches one cell of each instead of every flip-flop.
+      rows_started <= rows_started + 24'(hand_out && !history_restart);
+      target <= target + 10'(hand_out && !history_restart);
+
       if (history_restart) begin
         base <= base_step;
         recovered <= 1'b0;
@@ -367,8 +372,6 @@ module resampler_sequencer (
       end else begin
         if (hand_out) begin
           row_valid <= 1'b1;
-          rows_started <= rows_started + 24'd1;
-          target <= target + 10'd1;
           settle <= 1'b1;
           full_counted <= 1'b0;
         end
