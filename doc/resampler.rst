@@ -347,7 +347,7 @@ that hands out a row starts at flip-flops. The line spacing is registered before
      - loaded
    * - state, active, rows_started, target, settle, recovered, full_counted, row_valid, buffer_full
      - reset, START, ABORT
-     - by the row decision
+     - by the row decision; rows_started and target take the hand-out as the carry into their adders
    * - base
      - none
      - on a new history, and in SEARCH when the row lies before line k + 1
@@ -407,6 +407,10 @@ pixel is written into the row buffer seven cycles after its first tap, on beat 1
 
 A filled row takes the along pass for one cycle only: it writes its halo head words and passes to the seam
 unit.
+
+The row's values (tag, base, u0, shift, flags, the fill decision and the halo head word) load in every idle
+cycle, and only the state, the push pulse and the head word's write follow the take of the row, so the take
+enables none of the row registers. Outside IDLE they are read only after a take.
 
 Halo entries
 ------------
