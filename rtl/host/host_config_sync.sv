@@ -44,20 +44,20 @@ module host_config_sync #(
     .q     (taken_seen)
   );
 
-  // The comparison is registered in groups of 32 bits and then as a whole,
+  // The comparison is registered in groups of 8 bits and then as a whole,
   // so it lags the copy by two cycles after a send, when the acknowledge
   // cannot have returned yet.
-  localparam int GROUPS = (WIDTH + 31) / 32;
+  localparam int GROUPS = (WIDTH + 7) / 8;
 
-  logic [GROUPS*32-1:0] held_wide, value_wide;
-  logic [GROUPS-1:0]    differs;
+  logic [GROUPS*8-1:0] held_wide, value_wide;
+  logic [GROUPS-1:0]   differs;
 
-  assign held_wide  = (GROUPS*32)'(held);
-  assign value_wide = (GROUPS*32)'(src_value);
+  assign held_wide  = (GROUPS*8)'(held);
+  assign value_wide = (GROUPS*8)'(src_value);
 
   always_ff @(posedge src_clk) begin
     for (int group = 0; group < GROUPS; group++)
-      differs[group] <= held_wide[32*group +: 32] != value_wide[32*group +: 32];
+      differs[group] <= held_wide[8*group +: 8] != value_wide[8*group +: 8];
     changed <= differs != '0;
   end
 
