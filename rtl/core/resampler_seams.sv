@@ -71,21 +71,25 @@ module resampler_seams (
   logic        last_side;
   logic        both;
 
-  assign last_side = side || !owner_right;
-  assign both = owner_left && owner_right;
-
-  // neighbour progress, registered once because it comes from another resampler
+  // neighbour progress and seam owners, registered once because they come from another resampler
+  logic       owner_left_seen;
+  logic       owner_right_seen;
   logic       left_live_seen;
   logic [7:0] left_next_seen;
   logic       right_live_seen;
   logic [7:0] right_next_seen;
 
   always_ff @(posedge clk) begin
+    owner_left_seen <= owner_left;
+    owner_right_seen <= owner_right;
     left_live_seen <= left_live;
     left_next_seen <= left_next_row;
     right_live_seen <= right_live;
     right_next_seen <= right_next_row;
   end
+
+  assign last_side = side || !owner_right_seen;
+  assign both = owner_left_seen && owner_right_seen;
 
   logic       neighbour_live;
   logic [7:0] neighbour_gap;
@@ -364,196 +368,213 @@ module resampler_seams (
     endcase
   end
 
+  // The interior set and the neighbour shifts load on strobes decoded a cycle ahead, because their registers are
+  // spread along the strip. A shift is loaded on every poll, and the last poll of a side is the one that starts
+  // the engine. A neighbour found only by the halo copy gives its shift in S_DECIDE, before the second engine
+  // run reads it.
+  logic [3:0] interior_load;
+  logic [1:0] shift_load;
+  logic       shift_polled;
+
   always_ff @(posedge clk) begin
+    interior_load <= {interior_load[2:0], state == S_INTERIOR && step == 4'd1};
+    shift_polled <= state == S_POLL;
+    for (int s = 0; s < 2; s++)
+      shift_load[s] <= side == 1'(s) && ((state == S_POLL && step == 4'd1)
+                    || (state == S_WORDS && copy_issued == 3'd6 && copy_valid == 2'd0 && found[s] && !early_found[s]));
+
+    for (int j = 0; j < 4; j++)
+      if (interior_load[j])
+        p_interior[14*j +: 14] <= weight_seen;
+    for (int s = 0; s < 2; s++)
+      if (shift_load[s])
+        early_shift[s] <= shift_polled ? halo_word[9:0] : found_shift;
+  end
+
+  // the data registers load on the state alone, and a reset or flush clears only the control registers after
+  // the case, so that neither pulse reaches their enables
+  always_ff @(posedge clk) begin
+    step <= step + 4'd1;
+    if (along_done)
+      done_seen <= 1'b1;
+
+    case (state)
+      S_EMPTY: begin
+        if (push) begin
+          set_half <= !set_half;
+          p_tag <= push_tag;
+          p_fill <= push_fill;
+          p_flags <= push_flags;
+          p_shift <= push_shift;
+          p_buffer <= push_buffer;
+          done_seen <= along_done;
+          rerun <= 1'b0;
+          found[0] <= 1'b0;
+          found[1] <= 1'b0;
+          early_found[0] <= 1'b0;
+          early_found[1] <= 1'b0;
+          state <= S_INTERIOR;
+          step <= 4'd0;
+        end
+      end
+
+      // the interior set is the own phase row, read one weight a cycle
+      S_INTERIOR: begin
+        if (step == 4'd5) begin
+          side <= !owner_left_seen;
+          if (owner_left_seen || owner_right_seen)
+            state <= S_SIDE;
+          else
+            state <= S_READY;
+        end
+      end
+
+      S_SIDE: begin
+        state <= S_POLL;
+        step <= 4'd0;
+        column <= 3'd0;
+        tap <= 2'd0;
+      end
+
+      // the engine starts once the neighbour's head word is tagged with the row, or at once when the
+      // neighbour is not live
+      S_POLL: begin
+        if (rerun) begin
+          state <= S_TAP;
+          step <= 4'd0;
+        end else if (step == 4'd2) begin
+          if (head_tagged || !neighbour_live) begin
+            early_found[side] <= head_tagged && !halo_word[16];
+            state <= S_TAP;
+          end
+          step <= 4'd0;
+        end
+      end
+
+      S_TAP: begin
+        if (step <= 4'd2)
+          tap <= tap + 2'd1;
+        if (step == 4'd6)
+          state <= S_CHECK;
+      end
+
+      S_CHECK: begin
+        step <= 4'd0;
+        fraction <= sum_clamped[3:0];
+        reciprocal <= 15'd4096;
+        if (weight_sum == 15'sd4096)
+          state <= S_SCALE;
+        else
+          state <= S_RECIPROCAL;
+      end
+
+      // RT[h] and RT[h + 1] come back two cycles after their reads; NR = RT[h] - ((step * l + 7) >> 4)
+      S_RECIPROCAL: begin
+        if (step == 4'd2)
+          reciprocal_low <= halo_word[14:0];
+        if (step == 4'd3)
+          reciprocal_high <= halo_word[14:0];
+        if (step == 4'd4)
+          reciprocal_step <= step_difference;
+        if (step == 4'd7) begin
+          reciprocal <= reciprocal_interpolated[18:4];
+          state <= S_SCALE;
+          step <= 4'd0;
+        end
+      end
+
+      S_SCALE: begin
+        if (step == 4'd3) begin
+          column <= column + 3'd1;
+          tap <= 2'd0;
+          step <= 4'd0;
+          if (column != 3'd5)
+            state <= S_TAP;
+          else
+            state <= S_DRAIN;
+        end
+      end
+
+      // the last set of the side leaves the output chain
+      S_DRAIN: begin
+        if (step == 4'd8) begin
+          step <= 4'd0;
+          if (!last_side) begin
+            side <= 1'b1;
+            state <= S_SIDE;
+          end else begin
+            side <= !owner_left_seen;
+            if (both)
+              state <= S_OWNER;
+            else
+              state <= S_PAD;
+          end
+        end
+      end
+
+      // the across pass reads 24 set words per row, so a resampler that owns one seam pads them
+      S_PAD: begin
+        if (step == 4'd11)
+          state <= S_OWNER;
+      end
+
+      // owner rule: wait while a live neighbour has not passed the row
+      S_OWNER: begin
+        step <= 4'd0;
+        copy_issued <= 3'd0;
+        if (!neighbour_behind)
+          state <= S_WORDS;
+      end
+
+      // the head word, then the six pixel words, each registered two cycles after its read
+      S_WORDS: begin
+        if (step == 4'd2) begin
+          found[side] <= head_tagged && !halo_word[16];
+          found_shift <= halo_word[9:0];
+        end
+        if (copy_read)
+          copy_issued <= copy_issued + 3'd1;
+        if (step == 4'd15)
+          step <= 4'd15;
+        if (copy_issued == 3'd6 && copy_valid == 2'd0)
+          state <= S_DECIDE;
+      end
+
+      // an entry that was missing when the engine ran, from a neighbour that came back or turned live
+      // since, gives another set; a head word is written once per row, so a found entry never changes
+      S_DECIDE: begin
+        if (found[side] && !early_found[side]) begin
+          early_found[side] <= 1'b1;
+          rerun <= 1'b1;
+          side <= !owner_left_seen;
+          state <= S_SIDE;
+        end else if (side) begin
+          p_degraded_right <= p_fill || !found[1] || wide;
+          state <= S_READY;
+        end else begin
+          p_degraded_left <= p_fill || !found[0] || wide;
+          side <= 1'b1;
+          if (owner_right_seen)
+            state <= S_OWNER;
+          else
+            state <= S_READY;
+        end
+      end
+
+      S_READY: begin
+        if (take)
+          state <= S_EMPTY;
+      end
+
+      default: state <= S_EMPTY;
+    endcase
+
     if (reset || flush) begin
       state <= S_EMPTY;
       set_half <= 1'b0;
       done_seen <= 1'b0;
       found[0] <= 1'b0;
       found[1] <= 1'b0;
-    end else begin
-      step <= step + 4'd1;
-      if (along_done)
-        done_seen <= 1'b1;
-
-      case (state)
-        S_EMPTY: begin
-          if (push) begin
-            set_half <= !set_half;
-            p_tag <= push_tag;
-            p_fill <= push_fill;
-            p_flags <= push_flags;
-            p_shift <= push_shift;
-            p_buffer <= push_buffer;
-            done_seen <= along_done;
-            rerun <= 1'b0;
-            found[0] <= 1'b0;
-            found[1] <= 1'b0;
-            early_found[0] <= 1'b0;
-            early_found[1] <= 1'b0;
-            state <= S_INTERIOR;
-            step <= 4'd0;
-          end
-        end
-
-        // the interior set is the own phase row, read one weight a cycle
-        S_INTERIOR: begin
-          for (int j = 0; j < 4; j++)
-            if (step == 4'(j + 2))
-              p_interior[14*j +: 14] <= weight_seen;
-          if (step == 4'd5) begin
-            side <= !owner_left;
-            if (owner_left || owner_right)
-              state <= S_SIDE;
-            else
-              state <= S_READY;
-          end
-        end
-
-        S_SIDE: begin
-          state <= S_POLL;
-          step <= 4'd0;
-          column <= 3'd0;
-          tap <= 2'd0;
-        end
-
-        // the engine starts once the neighbour's head word is tagged with the row, or at once when the
-        // neighbour is not live
-        S_POLL: begin
-          if (rerun) begin
-            state <= S_TAP;
-            step <= 4'd0;
-          end else if (step == 4'd2) begin
-            if (head_tagged || !neighbour_live) begin
-              early_found[side] <= head_tagged && !halo_word[16];
-              early_shift[side] <= halo_word[9:0];
-              state <= S_TAP;
-            end
-            step <= 4'd0;
-          end
-        end
-
-        S_TAP: begin
-          if (step <= 4'd2)
-            tap <= tap + 2'd1;
-          if (step == 4'd6)
-            state <= S_CHECK;
-        end
-
-        S_CHECK: begin
-          step <= 4'd0;
-          fraction <= sum_clamped[3:0];
-          reciprocal <= 15'd4096;
-          if (weight_sum == 15'sd4096)
-            state <= S_SCALE;
-          else
-            state <= S_RECIPROCAL;
-        end
-
-        // RT[h] and RT[h + 1] come back two cycles after their reads; NR = RT[h] - ((step * l + 7) >> 4)
-        S_RECIPROCAL: begin
-          if (step == 4'd2)
-            reciprocal_low <= halo_word[14:0];
-          if (step == 4'd3)
-            reciprocal_high <= halo_word[14:0];
-          if (step == 4'd4)
-            reciprocal_step <= step_difference;
-          if (step == 4'd7) begin
-            reciprocal <= reciprocal_interpolated[18:4];
-            state <= S_SCALE;
-            step <= 4'd0;
-          end
-        end
-
-        S_SCALE: begin
-          if (step == 4'd3) begin
-            column <= column + 3'd1;
-            tap <= 2'd0;
-            step <= 4'd0;
-            if (column != 3'd5)
-              state <= S_TAP;
-            else
-              state <= S_DRAIN;
-          end
-        end
-
-        // the last set of the side leaves the output chain
-        S_DRAIN: begin
-          if (step == 4'd8) begin
-            step <= 4'd0;
-            if (!last_side) begin
-              side <= 1'b1;
-              state <= S_SIDE;
-            end else begin
-              side <= !owner_left;
-              if (both)
-                state <= S_OWNER;
-              else
-                state <= S_PAD;
-            end
-          end
-        end
-
-        // the across pass reads 24 set words per row, so a resampler that owns one seam pads them
-        S_PAD: begin
-          if (step == 4'd11)
-            state <= S_OWNER;
-        end
-
-        // owner rule: wait while a live neighbour has not passed the row
-        S_OWNER: begin
-          step <= 4'd0;
-          copy_issued <= 3'd0;
-          if (!neighbour_behind)
-            state <= S_WORDS;
-        end
-
-        // the head word, then the six pixel words, each registered two cycles after its read
-        S_WORDS: begin
-          if (step == 4'd2) begin
-            found[side] <= head_tagged && !halo_word[16];
-            found_shift <= halo_word[9:0];
-            // a neighbour found only now gives another set in S_DECIDE, and its shift is taken here, as
-            // nothing reads it before then
-            if (head_tagged && !halo_word[16] && !early_found[side])
-              early_shift[side] <= halo_word[9:0];
-          end
-          if (copy_read)
-            copy_issued <= copy_issued + 3'd1;
-          if (step == 4'd15)
-            step <= 4'd15;
-          if (copy_issued == 3'd6 && copy_valid == 2'd0)
-            state <= S_DECIDE;
-        end
-
-        // an entry that was missing when the engine ran, from a neighbour that came back or turned live
-        // since, gives another set; a head word is written once per row, so a found entry never changes
-        S_DECIDE: begin
-          if (found[side] && !early_found[side]) begin
-            early_found[side] <= 1'b1;
-            rerun <= 1'b1;
-            side <= !owner_left;
-            state <= S_SIDE;
-          end else if (side) begin
-            p_degraded_right <= p_fill || !found[1] || wide;
-            state <= S_READY;
-          end else begin
-            p_degraded_left <= p_fill || !found[0] || wide;
-            side <= 1'b1;
-            if (owner_right)
-              state <= S_OWNER;
-            else
-              state <= S_READY;
-          end
-        end
-
-        S_READY: begin
-          if (take)
-            state <= S_EMPTY;
-        end
-
-        default: state <= S_EMPTY;
-      endcase
     end
   end
 
