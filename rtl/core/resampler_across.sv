@@ -72,6 +72,15 @@ module resampler_across #(
   localparam int QUEUE_DEPTH = 16;
   localparam int SET_WORDS = 24;
 
+  // the seam owners come from the core beside the neighbour strips, so they are registered here first
+  logic owner_left_seen;
+  logic owner_right_seen;
+
+  always_ff @(posedge clk) begin
+    owner_left_seen <= owner_left;
+    owner_right_seen <= owner_right;
+  end
+
   // seam sets
   // the engine writes exactly 24 words a pass, padding a single seam, so every row starts at word 0 of its
   // half and a second pass for the same row overwrites the first
@@ -123,11 +132,23 @@ module resampler_across #(
   logic        second;
 
   // issue
-  // every column takes two cycles, except a filled own column outside the seam zones, which takes one
+  // Every column takes two cycles, except a filled own column outside the seam zones, which takes one. The class
+  // of a column is decoded when the column is entered and registered with it, so that the issue and the loads
+  // that follow it start at flip-flops.
+  logic signed [8:0] upcoming;
+  logic        row_fill;
+  logic        row_found_left;
+  logic        row_found_right;
   logic [1:0]  frame;
   logic        seam_column;
   logic        fill_column;
   logic        single;
+  logic        advance;
+  logic [1:0]  column_frame;
+  logic        column_seam;
+  logic        column_fill;
+  logic        column_single;
+  logic        column_last;
   logic        issue;
   logic        column_end;
   logic        last_issue;
@@ -135,18 +156,27 @@ module resampler_across #(
   logic [4:0]  queue_count;
   logic        pending;
 
-  assign frame = column[8] ? LEFT : column[7] ? RIGHT : OWN;
+  assign last_column = owner_right_seen ? 9'sd130 : (INDEX == 15) ? 9'sd127 : 9'sd124;
+  assign upcoming = take ? (owner_left_seen ? -9'sd3 : (INDEX == 0) ? 9'sd0 : 9'sd3) : column + 9'sd1;
+  assign row_fill = take ? p_fill : a_fill;
+  assign row_found_left = take ? p_found_left : a_found_left;
+  assign row_found_right = take ? p_found_right : a_found_right;
+
+  assign frame = upcoming[8] ? LEFT : upcoming[7] ? RIGHT : OWN;
   // columns -3 to 2 and 125 to 130 by their bits
-  assign seam_column = (owner_left && (column[8] || (column[7:2] == 6'd0 && column[1:0] != 2'd3)))
-                    || (owner_right && !column[8] && (column[7] || (column[6:2] == 5'h1F && column[1:0] != 2'd0)));
-  assign fill_column = frame == OWN ? a_fill : frame == LEFT ? !a_found_left : !a_found_right;
+  assign seam_column = (owner_left_seen && (upcoming[8] || (upcoming[7:2] == 6'd0 && upcoming[1:0] != 2'd3)))
+                    || (owner_right_seen && !upcoming[8]
+                        && (upcoming[7] || (upcoming[6:2] == 5'h1F && upcoming[1:0] != 2'd0)));
+  assign fill_column = frame == OWN ? row_fill : frame == LEFT ? !row_found_left : !row_found_right;
   assign single = fill_column && !seam_column;
-  assign column_end = second || single;
-  assign last_issue = issue && column_end && column == last_column;
+
+  assign column_end = second || column_single;
+  assign last_issue = issue && column_end && column_last;
   // columns in flight or queued, at most 16
-  assign issue = active && (second || (!occupancy[4] && (column != last_column || !pending)));
+  assign issue = active && (second || (!occupancy[4] && (!column_last || !pending)));
   assign take = !active && prepared;
-  assign set_read = issue && seam_column;
+  assign advance = take || (issue && column_end);
+  assign set_read = issue && column_seam;
 
   always_ff @(posedge clk) begin
     if (reset || flush) begin
@@ -158,28 +188,36 @@ module resampler_across #(
         active <= 1'b1;
         second <= 1'b0;
         read_half <= !read_half;
-        a_tag <= p_tag;
-        a_fill <= p_fill;
-        a_flags <= p_flags;
-        a_buffer <= p_buffer;
-        a_found_left <= p_found_left;
-        a_found_right <= p_found_right;
-        a_degraded_left <= p_degraded_left;
-        a_degraded_right <= p_degraded_right;
-        a_offset[LEFT] <= $signed(p_offset_left);
-        a_offset[OWN] <= $signed(p_offset_own);
-        a_offset[RIGHT] <= $signed(p_offset_right);
-        a_interior <= p_interior;
-        column <= owner_left ? -9'sd3 : (INDEX == 0) ? 9'sd0 : 9'sd3;
-        last_column <= owner_right ? 9'sd130 : (INDEX == 15) ? 9'sd127 : 9'sd124;
       end else if (issue) begin
         second <= !column_end;
-        if (column_end) begin
-          column <= column + 9'sd1;
-          if (column == last_column)
-            active <= 1'b0;
-        end
+        if (column_end && column_last)
+          active <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      a_tag <= p_tag;
+      a_fill <= p_fill;
+      a_flags <= p_flags;
+      a_buffer <= p_buffer;
+      a_found_left <= p_found_left;
+      a_found_right <= p_found_right;
+      a_degraded_left <= p_degraded_left;
+      a_degraded_right <= p_degraded_right;
+      a_offset[LEFT] <= $signed(p_offset_left);
+      a_offset[OWN] <= $signed(p_offset_own);
+      a_offset[RIGHT] <= $signed(p_offset_right);
+      a_interior <= p_interior;
+    end
+    if (advance) begin
+      column <= upcoming;
+      column_frame <= frame;
+      column_seam <= seam_column;
+      column_fill <= fill_column;
+      column_single <= single;
+      column_last <= upcoming == last_column;
     end
   end
 
@@ -192,13 +230,15 @@ module resampler_across #(
   logic        s1_last;
   logic [1:0]  s1_frame;
   logic [7:0]  s1_column;
-  logic [27:0] s1_weights;
+  logic        s1_seam;
+  logic [27:0] s1_set;
+  logic [27:0] s1_interior;
   // the row context travels with its columns, because the next row may be taken before they drain
   logic signed [1:0] s1_offset;
   logic        s1_buffer;
   logic        s1_row_fill;
-  logic        s1_found_left;
-  logic        s1_found_right;
+  logic        s1_repeat_left;
+  logic        s1_repeat_right;
 
   always_ff @(posedge clk) begin
     if (reset || flush)
@@ -208,19 +248,19 @@ module resampler_across #(
     s1_first <= !column_end;
     s1_second <= second;
     s1_end <= column_end;
-    s1_fill <= fill_column;
-    s1_last <= column == last_column;
-    s1_frame <= frame;
+    s1_fill <= column_fill;
+    s1_last <= column_last;
+    s1_frame <= column_frame;
     s1_column <= column[7:0];
-    s1_offset <= a_offset[frame];
+    s1_offset <= a_offset[column_frame];
     s1_buffer <= a_buffer;
     s1_row_fill <= a_fill;
-    s1_found_left <= a_found_left;
-    s1_found_right <= a_found_right;
-    if (seam_column)
-      s1_weights <= set_head;
-    else
-      s1_weights <= second ? a_interior[55:28] : a_interior[27:0];
+    s1_repeat_left <= INDEX == 0 || (owner_left_seen && !a_found_left);
+    s1_repeat_right <= INDEX == 15 || (owner_right_seen && !a_found_right);
+    // the set word is registered straight from the distributed RAM and chosen in the next stage
+    s1_seam <= column_seam;
+    s1_set <= set_head;
+    s1_interior <= second ? a_interior[55:28] : a_interior[27:0];
   end
 
   // stage 2: place m + 8 of the first tap of the pair in the row buffer
@@ -251,8 +291,8 @@ module resampler_across #(
   logic [27:0] s2_weights;
   logic        s2_buffer;
   logic        s2_row_fill;
-  logic        s2_found_left;
-  logic        s2_found_right;
+  logic        repeat_left;
+  logic        repeat_right;
 
   always_ff @(posedge clk) begin
     if (reset || flush)
@@ -266,17 +306,15 @@ module resampler_across #(
     s2_frame <= s1_frame;
     s2_column <= s1_column[6:0];
     s2_place <= s1_column + {4'd0, place_offset};
-    s2_weights <= s1_weights;
+    s2_weights <= s1_seam ? s1_set : s1_interior;
     s2_buffer <= s1_buffer;
     s2_row_fill <= s1_row_fill;
-    s2_found_left <= s1_found_left;
-    s2_found_right <= s1_found_right;
+    repeat_left <= s1_repeat_left;
+    repeat_right <= s1_repeat_right;
   end
 
   // the own pixel nearest a swath edge or a missing neighbour is repeated into the neighbour's places,
   // and for a filled owner the halo pixel nearest the seam into the own places
-  logic       repeat_left;
-  logic       repeat_right;
   logic       below;
   logic       above;
   logic       halo_left;
@@ -285,9 +323,6 @@ module resampler_across #(
   logic       own_right;
   logic       pair_apart;
   logic [7:0] first_place;
-
-  assign repeat_left = INDEX == 0 || (owner_left && !s2_found_left);
-  assign repeat_right = INDEX == 15 || (owner_right && !s2_found_right);
 
   // places run from 2 to 141, m < 0 below place 8 and m > 127 from place 136; a repeat moves the first tap
   // to place 7, 8, 135 or 136, and the second tap takes the next place only when the first is neither
@@ -501,14 +536,8 @@ module resampler_across #(
       right_seam_flag_write <= 1'b0;
       obs_row <= 1'b0;
 
-      if (last_issue) begin
+      if (last_issue)
         pending <= 1'b1;
-        pending_tag <= a_tag;
-        pending_fill <= a_fill;
-        pending_flags <= a_flags;
-        pending_degraded_left <= a_degraded_left;
-        pending_degraded_right <= a_degraded_right;
-      end
 
       case (publish)
         R_IDLE: begin
@@ -520,14 +549,8 @@ module resampler_across #(
 
         R_FLAGS: begin
           flag_write <= 1'b1;
-          flag_slot <= pending_tag[5:0];
-          flags <= pending_flags;
-          left_seam_flag_write <= owner_left;
-          left_seam_flag_slot <= pending_tag[5:0];
-          left_seam_degraded <= pending_degraded_left;
-          right_seam_flag_write <= owner_right;
-          right_seam_flag_slot <= pending_tag[5:0];
-          right_seam_degraded <= pending_degraded_right;
+          left_seam_flag_write <= owner_left_seen;
+          right_seam_flag_write <= owner_right_seen;
           publish <= R_GAP;
           gap <= 2'd2;
         end
@@ -543,8 +566,6 @@ module resampler_across #(
           if (write_idle) begin
             row_count <= row_count + 24'd1;
             obs_row <= 1'b1;
-            obs_row_number <= row_count;
-            obs_row_fill <= pending_fill;
             pending <= 1'b0;
             blocked <= 1'b0;
             publish <= R_IDLE;
@@ -553,6 +574,28 @@ module resampler_across #(
 
         default: publish <= R_IDLE;
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_issue) begin
+      pending_tag <= a_tag;
+      pending_fill <= a_fill;
+      pending_flags <= a_flags;
+      pending_degraded_left <= a_degraded_left;
+      pending_degraded_right <= a_degraded_right;
+    end
+    if (publish == R_FLAGS) begin
+      flag_slot <= pending_tag[5:0];
+      flags <= pending_flags;
+      left_seam_flag_slot <= pending_tag[5:0];
+      left_seam_degraded <= pending_degraded_left;
+      right_seam_flag_slot <= pending_tag[5:0];
+      right_seam_degraded <= pending_degraded_right;
+    end
+    if (publish == R_IDLE_WAIT) begin
+      obs_row_number <= row_count;
+      obs_row_fill <= pending_fill;
     end
   end
 

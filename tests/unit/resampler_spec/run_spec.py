@@ -67,8 +67,8 @@ FAULTS = {
          "fill_ready <= fill_tick_seen && own_passed;", "catch-up behind the live floor"),
     ],
     "lost_owner": [
-        ("resampler_across.sv", "assign fill_column = frame == OWN ? a_fill :",
-         "assign fill_column = a_fill || frame == OWN ? a_fill :", "neighbour zones of a filled owner"),
+        ("resampler_across.sv", "assign fill_column = frame == OWN ? row_fill :",
+         "assign fill_column = row_fill || frame == OWN ? row_fill :", "neighbour zones of a filled owner"),
     ],
     "start_limit": [
         ("resampler_sequencer.sv", "room <= !room_ahead[7] && room_ahead != 8'd0 && limit_guard == 3'd0;",
