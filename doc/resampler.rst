@@ -47,6 +47,12 @@ reset copy carry a keep attribute: they are alike in all sixteen resamplers, and
 into one register whose nets spanned the die. The copies of the shared settings and of the time base are alike
 as well and are still merged into one copy for all sixteen.
 
+The owner bits come from registers beside the neighbour strips, and the store of seam INDEX - 1 sits in the
+left neighbour's strip. The seam unit therefore registers both halo read words and the owner bits before any
+logic, and the across pass keeps an owner copy of its own. The owner copies carry a keep attribute by name, so
+that each strip has its own. A new owner is seen one cycle later than at the port, which does not matter because the owners change only after START, before
+``swath_start``.
+
 .. list-table:: resampler ports (all in proc_clk)
    :header-rows: 1
 
@@ -499,7 +505,8 @@ parity, while the across pass reads the previous row's words from the other half
 a bank of their own, and words 16 to 23 of both halves share the third. The RAM is read asynchronously and the
 word is registered in the across pass's first stage, in the cycle the column issues. The write counter runs from
 0 to 23 and is cleared only by a reset or flush, and the read counter is cleared when the across pass takes a
-row. This relies on every engine pass writing exactly 24 words, so a second engine run for the row overwrites the
+row. The first stage registers the RAM word without a select, and the second stage chooses between it and the
+column's interior pair. This relies on every engine pass writing exactly 24 words, so a second engine run for the row overwrites the
 words of the first. The engine of row r + 1 writes the half of row r - 1, whose across pass has finished because
 the along pass of row r + 1 starts only after the across pass has taken row r.
 
@@ -511,6 +518,14 @@ entry is found now but was missing when the engine ran, as when the neighbour re
 the engine runs again for the row. A found entry never changes, because a head word is written once per row.
 The seam is degraded for the row when the row is filled, the entry is missing, or ``|dx8 - dx8_N|`` exceeds
 SEAM_DX_LIMIT.
+
+The registers of the interior set and of the neighbours' dx8 are spread along the strip, so their enables are
+decoded a cycle ahead and come from flip-flops. The neighbour's dx8 is loaded on every poll of its head word,
+and the poll that starts the engine is the last one. A dx8 found only by the halo copy is loaded in the decision
+step that starts the second engine run, which is the first step to read it. The compare of the weight sum with
+4,096 is registered in the last tap cycle. A reset or flush clears only the state, the set half and the done and
+found flags, so neither pulse enters the enable of a data register. None of this moves a cycle at the
+resampler's ports.
 
 Across pass
 -----------
@@ -543,6 +558,11 @@ filled owner reads the halo pixel nearest the seam in place of its own. FILL_VAL
 filled row and every column of a missing neighbour. The two multipliers form two products per cycle, and one
 three-input adder takes both cycles of a column from the rounding constant 2^13. The clamped pixel is queued,
 and the queue holds 16 writes and sends each to its port.
+
+The class of a column (frame, seam zone, filled, one cycle, last of the row) is decoded from the column before it
+and registered as the column advances, and at a take from the prepared row. The issue, the column count and the
+capture of the finished row's flags thus start at flip-flops. The row and flag data registers carry no reset, as
+every one of them is read only under a valid or write strobe that the reset and flush clear.
 
 The row is published when its last write has been accepted, its own and seam flags written, and
 ``write_idle`` seen no earlier than two cycles later. ``published`` is the low byte of a 24-bit count of

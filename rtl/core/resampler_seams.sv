@@ -99,10 +99,12 @@ module resampler_seams (
   assign neighbour_gap = (side ? right_next_seen : left_next_seen) - p_tag;
   assign neighbour_behind = neighbour_live && (neighbour_gap[7] || neighbour_gap == 8'd0);
 
-  // halo port: RT[h] at address h, halo word w of slot s at {1, w, s} with the head word at w = 1; the
-  // store may sit on the far side of the die, so its word is registered before use
+  // halo port: RT[h] at address h, halo word w of slot s at {1, w, s} with the head word at w = 1; the left
+  // store sits in the neighbour strip, so both words are registered before the side is chosen
   logic        halo_read;
   logic [9:0]  halo_address;
+  logic [17:0] left_halo_word;
+  logic [17:0] right_halo_word;
   logic [17:0] halo_word;
   logic        head_tagged;
 
@@ -111,8 +113,12 @@ module resampler_seams (
   assign left_halo_address = halo_address;
   assign right_halo_address = halo_address;
 
-  always_ff @(posedge clk)
-    halo_word <= side ? right_halo_data : left_halo_data;
+  always_ff @(posedge clk) begin
+    left_halo_word <= left_halo_data;
+    right_halo_word <= right_halo_data;
+  end
+
+  assign halo_word = side ? right_halo_word : left_halo_word;
 
   assign head_tagged = halo_word[17] && halo_word[15:14] == p_tag[7:6];
 
@@ -174,6 +180,7 @@ module resampler_seams (
   logic [1:0]  tap_first;
   logic signed [13:0] weights [4];
   logic signed [14:0] weight_sum;
+  logic        sum_unity;
   logic signed [13:0] largest;
   logic [1:0]  pivot;
   logic [1:0]  tap_index [2];
@@ -204,6 +211,8 @@ module resampler_seams (
       weight_sum <= 15'sd0;
     else if (tap_valid[1])
       weight_sum <= weight_sum + 15'(weight_seen);
+    // the sum is complete a cycle before S_CHECK, which reads the compare from this register
+    sum_unity <= weight_sum == 15'sd4096;
     if (tap_valid[1]) begin
       if (tap_first[1] || weight_seen > largest) begin
         largest <= weight_seen;
@@ -462,7 +471,7 @@ module resampler_seams (
         step <= 4'd0;
         fraction <= sum_clamped[3:0];
         reciprocal <= 15'd4096;
-        if (weight_sum == 15'sd4096)
+        if (sum_unity)
           state <= S_SCALE;
         else
           state <= S_RECIPROCAL;
