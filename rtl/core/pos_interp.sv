@@ -362,6 +362,7 @@ module pos_interp (
   logic [3:0]  query_id;
   logic [31:0] query_t, work_t;
   logic        route_prev, decide_prev;
+  logic        starting, starting_run, settle_write;
 
   // time of the job against the run and pair stamps; the before_* flags hold the sign of t - stamp
   logic [31:0] d_cur_z, d_prev_z;
@@ -550,11 +551,11 @@ module pos_interp (
   // relock: settling time by long division
   logic [32:0] settle_remainder;
   logic [23:0] settle_quotient;
-  logic [23:0] settle_numerator;
+  logic [8:0]  settle_numerator;
   logic [32:0] settle_trial;
   logic        settle_zero, settle_over, settle_round;
   logic [39:0] residual;
-  assign settle_trial = {settle_remainder[31:0], settle_numerator[23]} - {1'b0, slew_rate};
+  assign settle_trial = {settle_remainder[31:0], settle_numerator[8]} - {1'b0, slew_rate};
 
   // y less R(t) on one adder, R(t) inverted with a carry in when it is subtracted; an extrapolation adds its
   // term to the base on the same adder
@@ -596,7 +597,6 @@ module pos_interp (
 
   logic pair_hit, is_hit;
   logic [31:0] next_t, next_pair_e;
-  logic [31:0] span_source;
   logic [30:6] e_high;
   logic [31:0] d_cur_c, d_cur_b, d_prev_c, d_prev_b;
   logic        cur_at_oldest;
@@ -633,14 +633,17 @@ module pos_interp (
     fraction      <= (fraction_saturate || fraction_total[26:20] != '0) ? 16'hFFFF : fraction_total[19:4];
   end
 
-  // the time that a product spans, clamped once for every state that uses it
-  always_comb
-    if (in_loss)
-      span_source = step[2] ? window_elapsed : run_elapsed;
-    else if (in_arith)
-      span_source = route_prev ? d_prev_c : d_cur_c;
-    else
-      span_source = route_prev ? d_prev_b : d_cur_b;
+  // The time that a product spans is clamped a cycle before it is taken, for each state that takes it. The
+  // route of a job is still being decided in DECIDE, so that cycle reads the decision in place of route_prev.
+  logic        route_next;
+  logic [23:0] span_line, span_extrap, span_loss;
+  assign route_next = (state == DECIDE) ? decide_prev : route_prev;
+
+  always_ff @(posedge proc_clk) begin
+    span_line   <= span(route_next ? d_prev_c : d_cur_c);
+    span_extrap <= span(route_next ? d_prev_b : d_cur_b);
+    span_loss   <= span((in_loss && phase[3]) ? window_elapsed : run_elapsed);
+  end
 
   // first guess of the pair of the queue head, one entry per 11.25 cycles (10 MS/s, 91 / 1024 per cycle)
   // back from the newest sample; the pair read checks the guess, and the head waits four cycles for it
@@ -685,6 +688,9 @@ module pos_interp (
       commit_busy      <= 1'b0;
       commit_late      <= 1'b0;
       commit_new       <= 1'b0;
+      starting         <= 1'b0;
+      starting_run     <= 1'b0;
+      settle_write     <= 1'b0;
       newest           <= 8'hFF;
       cur_exists       <= 1'b0;
       cur_ended        <= 1'b0;
@@ -729,6 +735,7 @@ module pos_interp (
       obs_locked   <= 1'b0;
       step         <= step + 6'd1;
       phase        <= phase << 1;
+      settle_write <= 1'b0;
       // phase[k] is step k below 17, and the last two steps of a loss and of the settling division are
       // flagged a cycle ahead, so that no step compare reaches the state or the division registers
       second_last_step <= (state == LOSS && step == 6'd54) || (state == SETTLE && step == 6'd26);
@@ -828,14 +835,14 @@ module pos_interp (
         LOSS: begin
           // cur_base is y_b until the loss itself moves it at step 10
           if (phase[0])
-            operand_span <= span(span_source);
+            operand_span <= span_loss;
           if (phase[2]) begin
             window_span <= cur_t_b - word_t;
             window_y    <= word_y;
             window_elapsed <= word_t - cur_t_c;
           end
           if (phase[4])
-            operand_span <= span(span_source);
+            operand_span <= span_loss;
           if (phase[10])
             cur_base <= answer_y;
 
@@ -886,8 +893,6 @@ module pos_interp (
           cur_exists      <= 1'b1;
           cur_ended       <= 1'b0;
           cur_confirmed   <= pos_locked;
-          cur_t_c         <= commit_t;
-          cur_t_z         <= commit_t;
           cur_settles     <= 1'b1;
           cur_r0_negative <= 1'b0;
           cur_r0          <= '0;
@@ -895,18 +900,6 @@ module pos_interp (
           cur_recovering  <= cur_exists;
           state           <= IDLE;
           if (cur_exists) begin
-            prev_valid       <= 1'b1;
-            prev_t_c         <= cur_t_c;
-            prev_t_b         <= cur_t_b;
-            prev_t_z         <= cur_t_z;
-            prev_base        <= cur_base;
-            prev_x_b         <= cur_x_b;
-            prev_v           <= cur_v;
-            prev_r0          <= cur_r0;
-            prev_r0_negative <= cur_r0_negative;
-            prev_recovering  <= cur_recovering;
-            prev_settles     <= cur_settles;
-            prev_count       <= cur_count;
             ext_v            <= cur_v;
             ext_x_b          <= cur_x_b;
             operand_span     <= commit_gap_span;
@@ -1068,7 +1061,7 @@ module pos_interp (
 
         ARITH: begin
           if (phase[0]) begin
-            operand_span <= span(span_source);
+            operand_span <= span_line;
             pair_dx  <= clamp24({{14{pair_dx_wide[26]}}, pair_dx_wide});
             // dy is clamped from the fit found at the pair read, to keep the compare off this cycle
             pair_dy  <= pair_dy_fits ? pair_dy_wide[23:0] : pair_dy_wide[40] ? 24'h80_0000 : 24'h7F_FFFF;
@@ -1095,7 +1088,7 @@ module pos_interp (
 
         EXTRAP: begin
           if (phase[0] && !job_residual)
-            operand_span <= span(span_source);
+            operand_span <= span_extrap;
           if (phase[10]) begin
             step           <= '0;
             phase           <= 17'd1;
@@ -1127,12 +1120,12 @@ module pos_interp (
           if (phase[0]) begin
             settle_zero      <= cur_r0 == '0;
             settle_remainder <= {2'b0, cur_r0[39:9]};
-            settle_numerator <= {cur_r0[8:0], 15'd0};
+            settle_numerator <= cur_r0[8:0];
             settle_quotient  <= '0;
           end else if (phase[1]) begin
             settle_over      <= !settle_trial[32];
-            settle_remainder <= {settle_remainder[31:0], settle_numerator[23]};
-            settle_numerator <= {settle_numerator[22:0], 1'b0};
+            settle_remainder <= {settle_remainder[31:0], settle_numerator[8]};
+            settle_numerator <= {settle_numerator[7:0], 1'b0};
           end else if (phase[2]) begin
             if (settle_zero || settle_over) begin
               cur_settles  <= settle_zero;
@@ -1142,17 +1135,13 @@ module pos_interp (
             end
           end else if (second_last_step) begin
             settle_round <= settle_remainder != '0;
+            settle_write <= settle_remainder == '0 || settle_quotient != 24'hFF_FFFF;
           end else if (!last_step) begin
-            settle_remainder <= settle_trial[32] ? {settle_remainder[31:0], settle_numerator[23]} : settle_trial;
+            settle_remainder <= settle_trial[32] ? {settle_remainder[31:0], settle_numerator[8]} : settle_trial;
             settle_quotient  <= {settle_quotient[22:0], !settle_trial[32]};
-            settle_numerator <= {settle_numerator[22:0], 1'b0};
+            settle_numerator <= {settle_numerator[7:0], 1'b0};
           end else begin
-            if (settle_round && settle_quotient == 24'hFF_FFFF) begin
-              cur_settles <= 1'b0;
-            end else begin
-              cur_settles <= 1'b1;
-              cur_t_z     <= 32'(({cur_t_c, 1'b1} + {8'd0, settle_quotient, settle_round}) >> 1);
-            end
+            cur_settles  <= settle_write;
             wake         <= 1'b1;
             job_residual <= 1'b0;
             state        <= IDLE;
@@ -1168,6 +1157,31 @@ module pos_interp (
         default:
           state <= IDLE;
       endcase
+
+      // A run starts in the cycle after start_commit, and the run registers copied or set then take their enable
+      // from flip-flops set with the take rather than from the state decode, which reaches several hundred of them.
+      starting     <= start_commit;
+      starting_run <= start_commit && cur_exists;
+      if (starting)
+        cur_t_c <= commit_t;
+      if (starting)
+        cur_t_z <= commit_t;
+      else if (settle_write)
+        cur_t_z <= 32'(({cur_t_c, 1'b1} + {8'd0, settle_quotient, settle_round}) >> 1);
+      if (starting_run) begin
+        prev_valid       <= 1'b1;
+        prev_t_c         <= cur_t_c;
+        prev_t_b         <= cur_t_b;
+        prev_t_z         <= cur_t_z;
+        prev_base        <= cur_base;
+        prev_x_b         <= cur_x_b;
+        prev_v           <= cur_v;
+        prev_r0          <= cur_r0;
+        prev_r0_negative <= cur_r0_negative;
+        prev_recovering  <= cur_recovering;
+        prev_settles     <= cur_settles;
+        prev_count       <= cur_count;
+      end
 
       // results, written from flags set a cycle ahead
       answer_placed <= (in_loss && (phase[8] || phase[12])) || (in_arith && phase[8]) || (in_extrap && phase[9]);
