@@ -606,7 +606,23 @@ module pos_interp (
   assign next_cur_b  = next_t - cur_t_b;
   assign next_prev_c = next_t - prev_t_c;
   assign next_prev_b = next_t - prev_t_b;
-  assign next_t = tick_pending ? tick_t : parked ? query_t : head_t;
+
+  // The time of the next job is a register, so that its eight subtractors hang off a flip-flop. Only an idle
+  // cycle reads it, so it is chosen from the selects that the next cycle will see: a tick is pending from the
+  // cycle after the count ends, a line parks in DECIDE and stays parked through a tick but not through its own
+  // job, and the queue head is read at least four cycles after its time is written.
+  logic next_query;
+
+  always_comb
+    case (state)
+      DECIDE:        next_query = 1'b1;
+      ARITH, ANSWER: next_query = parked && job_tick;
+      EXTRAP:        next_query = parked && (job_tick || job_residual);
+      default:       next_query = parked;
+    endcase
+
+  always_ff @(posedge proc_clk)
+    next_t <= (tick_count == 9'(LINE_PITCH - 1)) ? time_now : tick_pending ? tick_t : next_query ? query_t : head_t;
 
   // The product of e and RG[g] is ready two cycles after their registers, which a pair read leaves time for.
   // A line in the pair used last is taken from IDLE straight into the arithmetic, so while the sequencer is
