@@ -49,7 +49,8 @@ module pos_convert (
   logic [15:0] now_high;
   logic signed [17:0] multiplicand, multiplier;
   logic signed [35:0] product;
-  logic [41:0] sum;
+  logic [41:0] sum, sum_base;
+  logic        sum_start, sum_add;
   logic [31:0] last_t, gap;
 
   assign sample_read = !sample_empty && !busy && !done;
@@ -86,7 +87,14 @@ module pos_convert (
     if (kept)
       last_t <= t;
 
-    // y low, y high, x low, x high through one multiplier
+    // y low, y high, x low, x high through one multiplier, each sum started from a base taken a cycle ahead,
+    // so that the adder behind the multiplier sees two-way selects
+    sum_base  <= step[1] ? y_base : 42'(x_base);
+    sum_start <= step[1] || step[3];
+    sum_add   <= step[1] || step[2] || step[3] || step[4];
+    if (sum_add)
+      sum <= (sum_start ? sum_base : sum) + (sum_start ? 42'(product) : {product[24:0], 17'd0});
+
     case (1'b1)
       // the stamp is the low half of t, and a stamp above the time base borrows from the high half
       step[0]:
@@ -97,16 +105,9 @@ module pos_convert (
         gap_ok       <= gap[31:6] == '0 && gap[5:0] != '0;
         gap_index    <= (gap[31:6] != '0) ? 6'd63 : (gap[5:0] == '0) ? 6'd1 : gap[5:0];
         gap_span     <= (gap[31:24] != '0) ? 24'hFF_FFFF : gap[23:0];
-        sum          <= y_base + 42'(product);
       end
-      step[3]:
-        sum <= sum + {product[24:0], 17'd0};
-      step[4]: begin
-        y   <= sum[41:2];
-        sum <= 42'(x_base) + 42'(product);
-      end
-      step[5]:
-        sum <= sum + {product[24:0], 17'd0};
+      step[4]:
+        y <= sum[41:2];
       step[6]:
         x <= sum[27:2];
       default: ;
