@@ -561,10 +561,16 @@ module pos_interp (
   // term to the base on the same adder
   // The term is formed a cycle after the subtraction R0 - R(t), so that the borrow, which clears R(t) once it
   // passes R0, does not fan out to the term behind the carry chain. The placed y follows a cycle later.
-  logic [39:0] placed_y, remaining;
+  logic [39:0] answer_sum, remaining;
   logic        plain_loss, residual_keep, residual_flip, extrap_select;
   assign remaining_next = {1'b0, run_r0} - {1'b0, recovery_term};
-  assign placed_y       = y_sum + residual_term + 40'(residual_subtract);
+
+  // Every y answer leaves one adder. Its operands are cleared by the flags that select them, so that no select
+  // follows the carry chain. At most one of the flags is set in a cycle.
+  logic [39:0] answer_base, answer_term;
+  assign answer_base = (y_sum & {40{answer_placed}}) | (pair_y_a & {40{answer_pair || tail[2]}});
+  assign answer_term = (residual_term & {40{answer_placed}}) | ({{16{y_term[23]}}, y_term} & {40{tail[2]}});
+  assign answer_sum  = answer_base + answer_term + 40'(answer_placed && residual_subtract);
 
   always_ff @(posedge proc_clk) begin
     run_r0            <= route_prev ? prev_r0 : cur_r0;
@@ -1205,8 +1211,8 @@ module pos_interp (
       answer_extrap <= in_extrap && phase[9];
       answer_pair   <= state == LOAD && phase[4];
       answer_none   <= state == DECIDE && !cur_exists;
-      if (answer_placed)
-        answer_y <= placed_y;
+      if (answer_placed || answer_pair || answer_none || tail[2])
+        answer_y <= answer_sum;
       if (answer_line) begin
         answer_x       <= pair_x_a + {{2{x_term[23]}}, x_term};
         answer_invalid <= !pair_gap_ok || hold_invalid;
@@ -1217,17 +1223,15 @@ module pos_interp (
       end
       // the old answer is set on every pair read, so that its enable does not wait for the check
       if (answer_pair) begin
-        answer_y       <= pair_y_a;
         answer_x       <= word_x;
         answer_invalid <= 1'b1;
       end
       if (answer_none) begin
-        answer_y       <= '0;
         answer_x       <= '0;
         answer_invalid <= 1'b1;
       end
 
-      // base of the adder of placed_y
+      // base of the placed y
       sum_base   <= (in_extrap || in_loss) && phase[0];
       sum_window <= in_loss && phase[9];
       sum_pair   <= in_arith && phase[4];
@@ -1240,7 +1244,6 @@ module pos_interp (
 
       // tail of an interpolation, the sums three cycles after the last operands
       if (tail[2]) begin
-        answer_y    <= pair_y_a + {{16{y_term[23]}}, y_term};
         answer_x    <= pair_x_a + {{2{x_term[23]}}, x_term};
         answer_invalid <= tail_invalid;
         tail_finish <= 1'b1;
