@@ -362,6 +362,7 @@ module pos_interp (
   logic [3:0]  query_id;
   logic [31:0] query_t, work_t;
   logic        route_prev, decide_prev;
+  logic        starting, starting_run, settle_write;
 
   // time of the job against the run and pair stamps; the before_* flags hold the sign of t - stamp
   logic [31:0] d_cur_z, d_prev_z;
@@ -550,20 +551,26 @@ module pos_interp (
   // relock: settling time by long division
   logic [32:0] settle_remainder;
   logic [23:0] settle_quotient;
-  logic [23:0] settle_numerator;
+  logic [8:0]  settle_numerator;
   logic [32:0] settle_trial;
   logic        settle_zero, settle_over, settle_round;
   logic [39:0] residual;
-  assign settle_trial = {settle_remainder[31:0], settle_numerator[23]} - {1'b0, slew_rate};
+  assign settle_trial = {settle_remainder[31:0], settle_numerator[8]} - {1'b0, slew_rate};
 
   // y less R(t) on one adder, R(t) inverted with a carry in when it is subtracted; an extrapolation adds its
   // term to the base on the same adder
   // The term is formed a cycle after the subtraction R0 - R(t), so that the borrow, which clears R(t) once it
   // passes R0, does not fan out to the term behind the carry chain. The placed y follows a cycle later.
-  logic [39:0] placed_y, remaining;
+  logic [39:0] answer_sum, remaining;
   logic        plain_loss, residual_keep, residual_flip, extrap_select;
   assign remaining_next = {1'b0, run_r0} - {1'b0, recovery_term};
-  assign placed_y       = y_sum + residual_term + 40'(residual_subtract);
+
+  // Every y answer leaves one adder. Its operands are cleared by the flags that select them, so that no select
+  // follows the carry chain. At most one of the flags is set in a cycle.
+  logic [39:0] answer_base, answer_term;
+  assign answer_base = (y_sum & {40{answer_placed}}) | (pair_y_a & {40{answer_pair || tail[2]}});
+  assign answer_term = (residual_term & {40{answer_placed}}) | ({{16{y_term[23]}}, y_term} & {40{tail[2]}});
+  assign answer_sum  = answer_base + answer_term + 40'(answer_placed && residual_subtract);
 
   always_ff @(posedge proc_clk) begin
     run_r0            <= route_prev ? prev_r0 : cur_r0;
@@ -596,7 +603,6 @@ module pos_interp (
 
   logic pair_hit, is_hit;
   logic [31:0] next_t, next_pair_e;
-  logic [31:0] span_source;
   logic [30:6] e_high;
   logic [31:0] d_cur_c, d_cur_b, d_prev_c, d_prev_b;
   logic        cur_at_oldest;
@@ -606,7 +612,23 @@ module pos_interp (
   assign next_cur_b  = next_t - cur_t_b;
   assign next_prev_c = next_t - prev_t_c;
   assign next_prev_b = next_t - prev_t_b;
-  assign next_t = tick_pending ? tick_t : parked ? query_t : head_t;
+
+  // The time of the next job is a register, so that its eight subtractors hang off a flip-flop. Only an idle
+  // cycle reads it, so it is chosen from the selects that the next cycle will see: a tick is pending from the
+  // cycle after the count ends, a line parks in DECIDE and stays parked through a tick but not through its own
+  // job, and the queue head is read at least four cycles after its time is written.
+  logic next_query;
+
+  always_comb
+    case (state)
+      DECIDE:        next_query = 1'b1;
+      ARITH, ANSWER: next_query = parked && job_tick;
+      EXTRAP:        next_query = parked && (job_tick || job_residual);
+      default:       next_query = parked;
+    endcase
+
+  always_ff @(posedge proc_clk)
+    next_t <= (tick_count == 9'(LINE_PITCH - 1)) ? time_now : tick_pending ? tick_t : next_query ? query_t : head_t;
 
   // The product of e and RG[g] is ready two cycles after their registers, which a pair read leaves time for.
   // A line in the pair used last is taken from IDLE straight into the arithmetic, so while the sequencer is
@@ -633,14 +655,17 @@ module pos_interp (
     fraction      <= (fraction_saturate || fraction_total[26:20] != '0) ? 16'hFFFF : fraction_total[19:4];
   end
 
-  // the time that a product spans, clamped once for every state that uses it
-  always_comb
-    if (in_loss)
-      span_source = step[2] ? window_elapsed : run_elapsed;
-    else if (in_arith)
-      span_source = route_prev ? d_prev_c : d_cur_c;
-    else
-      span_source = route_prev ? d_prev_b : d_cur_b;
+  // The time that a product spans is clamped a cycle before it is taken, for each state that takes it. The
+  // route of a job is still being decided in DECIDE, so that cycle reads the decision in place of route_prev.
+  logic        route_next;
+  logic [23:0] span_line, span_extrap, span_loss;
+  assign route_next = (state == DECIDE) ? decide_prev : route_prev;
+
+  always_ff @(posedge proc_clk) begin
+    span_line   <= span(route_next ? d_prev_c : d_cur_c);
+    span_extrap <= span(route_next ? d_prev_b : d_cur_b);
+    span_loss   <= span((in_loss && phase[3]) ? window_elapsed : run_elapsed);
+  end
 
   // first guess of the pair of the queue head, one entry per 11.25 cycles (10 MS/s, 91 / 1024 per cycle)
   // back from the newest sample; the pair read checks the guess, and the head waits four cycles for it
@@ -685,6 +710,9 @@ module pos_interp (
       commit_busy      <= 1'b0;
       commit_late      <= 1'b0;
       commit_new       <= 1'b0;
+      starting         <= 1'b0;
+      starting_run     <= 1'b0;
+      settle_write     <= 1'b0;
       newest           <= 8'hFF;
       cur_exists       <= 1'b0;
       cur_ended        <= 1'b0;
@@ -729,6 +757,7 @@ module pos_interp (
       obs_locked   <= 1'b0;
       step         <= step + 6'd1;
       phase        <= phase << 1;
+      settle_write <= 1'b0;
       // phase[k] is step k below 17, and the last two steps of a loss and of the settling division are
       // flagged a cycle ahead, so that no step compare reaches the state or the division registers
       second_last_step <= (state == LOSS && step == 6'd54) || (state == SETTLE && step == 6'd26);
@@ -828,14 +857,14 @@ module pos_interp (
         LOSS: begin
           // cur_base is y_b until the loss itself moves it at step 10
           if (phase[0])
-            operand_span <= span(span_source);
+            operand_span <= span_loss;
           if (phase[2]) begin
             window_span <= cur_t_b - word_t;
             window_y    <= word_y;
             window_elapsed <= word_t - cur_t_c;
           end
           if (phase[4])
-            operand_span <= span(span_source);
+            operand_span <= span_loss;
           if (phase[10])
             cur_base <= answer_y;
 
@@ -886,8 +915,6 @@ module pos_interp (
           cur_exists      <= 1'b1;
           cur_ended       <= 1'b0;
           cur_confirmed   <= pos_locked;
-          cur_t_c         <= commit_t;
-          cur_t_z         <= commit_t;
           cur_settles     <= 1'b1;
           cur_r0_negative <= 1'b0;
           cur_r0          <= '0;
@@ -895,18 +922,6 @@ module pos_interp (
           cur_recovering  <= cur_exists;
           state           <= IDLE;
           if (cur_exists) begin
-            prev_valid       <= 1'b1;
-            prev_t_c         <= cur_t_c;
-            prev_t_b         <= cur_t_b;
-            prev_t_z         <= cur_t_z;
-            prev_base        <= cur_base;
-            prev_x_b         <= cur_x_b;
-            prev_v           <= cur_v;
-            prev_r0          <= cur_r0;
-            prev_r0_negative <= cur_r0_negative;
-            prev_recovering  <= cur_recovering;
-            prev_settles     <= cur_settles;
-            prev_count       <= cur_count;
             ext_v            <= cur_v;
             ext_x_b          <= cur_x_b;
             operand_span     <= commit_gap_span;
@@ -1068,7 +1083,7 @@ module pos_interp (
 
         ARITH: begin
           if (phase[0]) begin
-            operand_span <= span(span_source);
+            operand_span <= span_line;
             pair_dx  <= clamp24({{14{pair_dx_wide[26]}}, pair_dx_wide});
             // dy is clamped from the fit found at the pair read, to keep the compare off this cycle
             pair_dy  <= pair_dy_fits ? pair_dy_wide[23:0] : pair_dy_wide[40] ? 24'h80_0000 : 24'h7F_FFFF;
@@ -1095,7 +1110,7 @@ module pos_interp (
 
         EXTRAP: begin
           if (phase[0] && !job_residual)
-            operand_span <= span(span_source);
+            operand_span <= span_extrap;
           if (phase[10]) begin
             step           <= '0;
             phase           <= 17'd1;
@@ -1127,12 +1142,12 @@ module pos_interp (
           if (phase[0]) begin
             settle_zero      <= cur_r0 == '0;
             settle_remainder <= {2'b0, cur_r0[39:9]};
-            settle_numerator <= {cur_r0[8:0], 15'd0};
+            settle_numerator <= cur_r0[8:0];
             settle_quotient  <= '0;
           end else if (phase[1]) begin
             settle_over      <= !settle_trial[32];
-            settle_remainder <= {settle_remainder[31:0], settle_numerator[23]};
-            settle_numerator <= {settle_numerator[22:0], 1'b0};
+            settle_remainder <= {settle_remainder[31:0], settle_numerator[8]};
+            settle_numerator <= {settle_numerator[7:0], 1'b0};
           end else if (phase[2]) begin
             if (settle_zero || settle_over) begin
               cur_settles  <= settle_zero;
@@ -1142,17 +1157,13 @@ module pos_interp (
             end
           end else if (second_last_step) begin
             settle_round <= settle_remainder != '0;
+            settle_write <= settle_remainder == '0 || settle_quotient != 24'hFF_FFFF;
           end else if (!last_step) begin
-            settle_remainder <= settle_trial[32] ? {settle_remainder[31:0], settle_numerator[23]} : settle_trial;
+            settle_remainder <= settle_trial[32] ? {settle_remainder[31:0], settle_numerator[8]} : settle_trial;
             settle_quotient  <= {settle_quotient[22:0], !settle_trial[32]};
-            settle_numerator <= {settle_numerator[22:0], 1'b0};
+            settle_numerator <= {settle_numerator[7:0], 1'b0};
           end else begin
-            if (settle_round && settle_quotient == 24'hFF_FFFF) begin
-              cur_settles <= 1'b0;
-            end else begin
-              cur_settles <= 1'b1;
-              cur_t_z     <= 32'(({cur_t_c, 1'b1} + {8'd0, settle_quotient, settle_round}) >> 1);
-            end
+            cur_settles  <= settle_write;
             wake         <= 1'b1;
             job_residual <= 1'b0;
             state        <= IDLE;
@@ -1169,14 +1180,39 @@ module pos_interp (
           state <= IDLE;
       endcase
 
+      // A run starts in the cycle after start_commit, and the run registers copied or set then take their enable
+      // from flip-flops set with the take rather than from the state decode, which reaches several hundred of them.
+      starting     <= start_commit;
+      starting_run <= start_commit && cur_exists;
+      if (starting)
+        cur_t_c <= commit_t;
+      if (starting)
+        cur_t_z <= commit_t;
+      else if (settle_write)
+        cur_t_z <= 32'(({cur_t_c, 1'b1} + {8'd0, settle_quotient, settle_round}) >> 1);
+      if (starting_run) begin
+        prev_valid       <= 1'b1;
+        prev_t_c         <= cur_t_c;
+        prev_t_b         <= cur_t_b;
+        prev_t_z         <= cur_t_z;
+        prev_base        <= cur_base;
+        prev_x_b         <= cur_x_b;
+        prev_v           <= cur_v;
+        prev_r0          <= cur_r0;
+        prev_r0_negative <= cur_r0_negative;
+        prev_recovering  <= cur_recovering;
+        prev_settles     <= cur_settles;
+        prev_count       <= cur_count;
+      end
+
       // results, written from flags set a cycle ahead
       answer_placed <= (in_loss && (phase[8] || phase[12])) || (in_arith && phase[8]) || (in_extrap && phase[9]);
       answer_line   <= in_arith && phase[8];
       answer_extrap <= in_extrap && phase[9];
       answer_pair   <= state == LOAD && phase[4];
       answer_none   <= state == DECIDE && !cur_exists;
-      if (answer_placed)
-        answer_y <= placed_y;
+      if (answer_placed || answer_pair || answer_none || tail[2])
+        answer_y <= answer_sum;
       if (answer_line) begin
         answer_x       <= pair_x_a + {{2{x_term[23]}}, x_term};
         answer_invalid <= !pair_gap_ok || hold_invalid;
@@ -1187,17 +1223,15 @@ module pos_interp (
       end
       // the old answer is set on every pair read, so that its enable does not wait for the check
       if (answer_pair) begin
-        answer_y       <= pair_y_a;
         answer_x       <= word_x;
         answer_invalid <= 1'b1;
       end
       if (answer_none) begin
-        answer_y       <= '0;
         answer_x       <= '0;
         answer_invalid <= 1'b1;
       end
 
-      // base of the adder of placed_y
+      // base of the placed y
       sum_base   <= (in_extrap || in_loss) && phase[0];
       sum_window <= in_loss && phase[9];
       sum_pair   <= in_arith && phase[4];
@@ -1210,7 +1244,6 @@ module pos_interp (
 
       // tail of an interpolation, the sums three cycles after the last operands
       if (tail[2]) begin
-        answer_y    <= pair_y_a + {{16{y_term[23]}}, y_term};
         answer_x    <= pair_x_a + {{2{x_term[23]}}, x_term};
         answer_invalid <= tail_invalid;
         tail_finish <= 1'b1;
