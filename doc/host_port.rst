@@ -278,6 +278,10 @@ Timing and resources
 
 The port was placed and routed out of context with ``make ooc-host`` (nextpnr-ecp5, LFE5U-85F-8BG756, static placer) at 167 MHz for both eth clocks and 150 MHz for proc_clk, which is the same 1.34 margin on 125 MHz and 112.5 MHz. Every clock meets its figure on seeds 1 to 4. With the carry chain flow and the flip-flop control sets of *Resources and area* nextpnr packs the port into 3,375 logic cells, 2,959 flip-flops, 5 distributed RAMs (the descriptors) and 2 DP16KD (the request and the reply buffer), within the 3,600 TRELLIS_COMB that the area budget allows the port, against the requirement's estimate of 3,500 LUTs and 4 RAMs (commit ebb8038). The run record in ``runs/ooc-host`` has the tables.
 
+Inside the whole design the placer spreads the port over the top band of the die, so its registers are built to need little logic between flip-flops. The request fields, the MDIO frame, the checksum terms and the drop counters have no reset term in their enables. The engine shifts request bytes into its field and entry registers on flags that are set a cycle ahead from the fetch states. The MDIO master loads the command into its frame register in every idle cycle and shifts it on the registered point of the mdc period. The transmitter loads the checksum terms into a shift register when a frame starts, and each sum adds the head of that register on a flag set from the step count a cycle earlier. The fixed header words are the start values of the sums, and the IPv4 total length and the doubled UDP length are one term each, so both checksums are final three bytes into the frame.
+
+The ETH_DROPS counters clear through their own enable flags, from a copy of the reset registered a cycle later, because the enable of an ECP5 flip-flop also gates its synchronous reset. The reset copy of eth_rx_clk lasts at least two cycles, so the counters read zero before eth_rx_reset ends.
+
 Verification
 ------------
 

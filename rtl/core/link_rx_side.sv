@@ -59,10 +59,15 @@ module link_rx_side (
     // write side is restarting. A line refused while the FIFO or the time base restarts is not
     // an overflow, because the logic behind the FIFO is in reset. The restart shows as full
     // with a zero level.
+    //
+    // The level comes from a subtraction in the FIFO, so both flags are written as gates on its
+    // bits to keep a second carry chain out of the cycle. 893 is 01101111101 in binary. A FIFO
+    // that is full of words has a level of exactly 1024, so full without bit 10 is the restart.
     always_ff @(posedge rx_clk) begin
-      fifo_room  <= fifo_level <= 11'd893;
+      fifo_room  <= !fifo_level[10] &&
+                    !(fifo_level[9] && fifo_level[8] && (fifo_level[7] || &fifo_level[6:1]));
       fifo_ready <= !fifo_full && stamp_valid;
-      fifo_open  <= !(fifo_full && fifo_level == 11'd0) && stamp_valid;
+      fifo_open  <= !(fifo_full && !fifo_level[10]) && stamp_valid;
     end
 
     link_rx receiver (
@@ -104,7 +109,7 @@ module link_rx_side (
     );
 
     logic unused;
-    assign unused = &{1'b0, fifo_read_level, fifo_restart, overflow};
+    assign unused = &{1'b0, fifo_read_level, fifo_restart, overflow, fifo_level[0]};
 
     // words to the intake
     // Only a header can wait in the intake, so after a header nothing is sent until its header_taken returns.

@@ -77,6 +77,7 @@ module host_engine
   logic [6:0]   entry;
   logic [4:0]   step;
   logic         issuing, step_valid, read_valid, byte_valid;
+  logic         take_field, take_entry;
   logic [7:0]   frame_byte;
   logic [9:0]   entry_pointer;
   logic [9:0]   read_offset;
@@ -158,6 +159,15 @@ module host_engine
     frame_byte    <= frame_data;
   end
 
+  // The shift enables are flags set a cycle ahead from the fetch state, so that
+  // neither the reset nor the state decode reaches the enables of the 192 bits.
+  always_ff @(posedge clk) begin
+    if (take_field)
+      fields <= {fields[119:0], frame_byte};
+    if (take_entry)
+      entry_word <= {entry_word[55:0], frame_byte};
+  end
+
   assign bus_valid      = state == ACCESS && !abort && !local_access && bus_ready;
   assign bus_write      = is_write;
   assign bus_address    = entry_address;
@@ -187,8 +197,12 @@ module host_engine
       step_valid       <= 1'b0;
       read_valid       <= 1'b0;
       byte_valid       <= 1'b0;
+      take_field       <= 1'b0;
+      take_entry       <= 1'b0;
       mdio_command     <= '0;
     end else begin
+      take_field      <= state == FETCH && read_valid;
+      take_entry      <= state == ENTRY_READ && read_valid;
       release_slot    <= 1'b0;
       source_drop     <= 1'b0;
       reply_write     <= 1'b0;
@@ -236,8 +250,6 @@ module host_engine
             if (step == fetch_last)
               issuing <= 1'b0;
           end
-          if (byte_valid)
-            fields <= {fields[119:0], frame_byte};
           if (byte_valid && !read_valid)
             state <= MATCH;
         end
@@ -320,8 +332,6 @@ module host_engine
             if (step == 5'd7)
               issuing <= 1'b0;
           end
-          if (byte_valid)
-            entry_word <= {entry_word[55:0], frame_byte};
           if (byte_valid && !read_valid)
             state <= DECODE;
         end

@@ -67,6 +67,15 @@ module host_mdio #(
     bit_end    <= phase_next == PHASE_WIDTH'(MDC_DIVIDER - 1);
   end
 
+  // The frame takes the command in every idle cycle, so that its enable comes
+  // from two flops and carries neither the reset nor start.
+  always_ff @(posedge clk)
+    if (!busy)
+      frame <= {32'hFFFFFFFF, 2'b01, command[26] ? 2'b10 : 2'b01, command[25:21], command[20:16],
+                2'b10, command[15:0]};
+    else if (bit_start)
+      frame <= {frame[62:0], 1'b0};
+
   // the phy drives a read bit up to 300 ns after the rising edge of mdc that
   // precedes it, so the bit is taken just before its own rising edge
   always_ff @(posedge clk)
@@ -89,8 +98,6 @@ module host_mdio #(
         phase     <= '0;
         bit_index <= '0;
         last_bit  <= 1'b0;
-        frame     <= {32'hFFFFFFFF, 2'b01, command[26] ? 2'b10 : 2'b01, command[25:21], command[20:16],
-                      2'b10, command[15:0]};
       end
     end else begin
       phase <= phase + 1'b1;
@@ -98,7 +105,6 @@ module host_mdio #(
         mdc         <= 1'b0;
         mdio_out    <= frame[63];
         mdio_enable <= !(reading && bit_index >= 6'd46);
-        frame       <= {frame[62:0], 1'b0};
       end
       if (bit_rise)
         mdc <= 1'b1;

@@ -370,35 +370,39 @@ module host_rx_filter
   // while a frame of this side is being counted.
   logic [31:0] drops [8];
   logic [31:0] drop_count;
-  logic [2:0]  drop_cause;
-  logic        source_waiting, counting;
+  logic [7:0]  count_enable;
+  logic        source_waiting, clearing;
 
+  // Each counter has an enable flag of its own, and the counters clear
+  // through it from a registered copy of the reset. The enable of an ECP5
+  // flip-flop also gates its synchronous reset, so a reset over the enable
+  // would put the reset and the cause decode into 256 enables. The reset
+  // copy lasts at least two cycles, so the counters read zero before the
+  // reset ends.
   always_ff @(posedge clk)
     if (reset) begin
       source_waiting <= 1'b0;
-      counting       <= 1'b0;
+      count_enable   <= '1;
     end else begin
-      counting <= 1'b0;
+      count_enable <= '0;
       if (source_drop)
         source_waiting <= 1'b1;
       if (judging[3]) begin
-        counting   <= decided_drop;
-        drop_count <= drops[decided_cause];
-        drop_cause <= decided_cause;
+        count_enable[decided_cause] <= decided_drop;
+        drop_count                  <= drops[decided_cause];
       end else if (source_waiting && !judging[2] && !judging[4]) begin
-        source_waiting <= source_drop;
-        counting       <= 1'b1;
-        drop_count     <= drops[DROP_SOURCE];
-        drop_cause     <= 3'(DROP_SOURCE);
+        source_waiting            <= source_drop;
+        count_enable[DROP_SOURCE] <= 1'b1;
+        drop_count                <= drops[DROP_SOURCE];
       end
     end
 
-  always_ff @(posedge clk)
-    if (reset) begin
-      for (int i = 0; i < 8; i++)
-        drops[i] <= '0;
-    end else if (counting)
-      drops[drop_cause] <= drop_count + 1'b1;
+  always_ff @(posedge clk) begin
+    clearing <= reset;
+    for (int i = 0; i < 8; i++)
+      if (count_enable[i])
+        drops[i] <= clearing ? '0 : drop_count + 1'b1;
+  end
 
   always_ff @(posedge clk)
     if (reset)

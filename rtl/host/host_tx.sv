@@ -45,7 +45,7 @@ module host_tx
   // a frame is padded to 60 bytes before the fcs
   assign short = arp || length < 10'd18;
 
-  // The checksums are final six bytes into the frame, long before their header bytes, and are registered so
+  // The checksums are final three bytes into the frame, long before their header bytes, and are registered so
   // that the header byte choice does not hold the compare.
   always_ff @(posedge clk) begin
     ip_checksum  <= ~ip_sum[15:0];
@@ -99,57 +99,59 @@ module host_tx
         step <= step + 1'b1;
     end
 
-  // checksums, one term per cycle of the preamble and the first header
-  // bytes, each term registered before it is added
-  logic [15:0] ip_term, udp_term;
+  // Checksum terms. They are loaded into a shift register when the frame
+  // starts and leave it one per cycle, so each sum adds a register and no
+  // term choice lies between the far sources and the adders. The fixed
+  // header words start the sums (4500 + 4000 + 4011 for IP, protocol 17 and
+  // port 4C41 for UDP), and the UDP length, counted twice, is one term.
+  logic [15:0] terms [8];
+  logic        ip_add, ip_fold, udp_add, udp_fold;
 
-  always_comb begin
-    ip_term  = '0;
-    udp_term = '0;
-    case (step)
-      5'd1: begin ip_term = own_ip[31:16];  udp_term = own_ip[31:16];  end
-      5'd2: begin ip_term = own_ip[15:0];   udp_term = own_ip[15:0];   end
-      5'd3: begin ip_term = peer_ip[31:16]; udp_term = peer_ip[31:16]; end
-      5'd4: begin ip_term = peer_ip[15:0];  udp_term = peer_ip[15:0];  end
-      5'd5: begin ip_term = ip_total;       udp_term = udp_length;     end
-      5'd6: begin ip_term = 16'hC511;       udp_term = udp_length;     end  // 4500 + 4000 + 4011
-      5'd7: udp_term = peer_port;
-      5'd8: udp_term = sum;
-      5'd9: udp_term = 16'h4C52;                                         // protocol 17 and port 4C41
-      default: ;
-    endcase
-  end
+  always_ff @(posedge clk)
+    if (start) begin
+      terms[0] <= 16'd28 + {6'd0, length};
+      terms[1] <= own_ip[31:16];
+      terms[2] <= own_ip[15:0];
+      terms[3] <= peer_ip[31:16];
+      terms[4] <= peer_ip[15:0];
+      terms[5] <= {4'd0, {1'b0, length} + 11'd8, 1'b0};
+      terms[6] <= peer_port;
+      terms[7] <= sum;
+    end else
+      for (int i = 0; i < 7; i++)
+        terms[i] <= terms[i + 1];
 
-  logic [15:0] ip_term_late, udp_term_late;
-
+  // add and fold windows, flags for the step that follows
   always_ff @(posedge clk) begin
-    ip_term_late  <= ip_term;
-    udp_term_late <= udp_term;
+    ip_add   <= start || step < 5'd4;
+    ip_fold  <= !start && (step == 5'd4 || step == 5'd5);
+    udp_add  <= !start && step < 5'd7;
+    udp_fold <= !start && (step == 5'd7 || step == 5'd8);
   end
 
   always_ff @(posedge clk)
     if (start) begin
-      ip_sum  <= '0;
-      udp_sum <= '0;
+      ip_sum  <= 20'h0C511;
+      udp_sum <= 20'h04C52;
     end else begin
-      if (step >= 5'd2 && step < 5'd8)
-        ip_sum <= ip_sum + {4'd0, ip_term_late};
-      else if (step == 5'd8 || step == 5'd9)
+      if (ip_add)
+        ip_sum <= ip_sum + {4'd0, terms[0]};
+      else if (ip_fold)
         ip_sum <= {4'd0, ip_sum[15:0]} + {16'd0, ip_sum[19:16]};
-      if (step >= 5'd2 && step < 5'd11)
-        udp_sum <= udp_sum + {4'd0, udp_term_late};
-      else if (step == 5'd11 || step == 5'd12)
+      if (udp_add)
+        udp_sum <= udp_sum + {4'd0, terms[0]};
+      else if (udp_fold)
         udp_sum <= {4'd0, udp_sum[15:0]} + {16'd0, udp_sum[19:16]};
     end
 
   // Frame byte at the current offset. A 64-way choice is too deep for one
   // cycle, so the eight candidates that share the low offset bits are
-  // registered from a counter one step ahead, and the high bits choose
-  // among them in the next cycle. Each pair of groups counts with its own
-  // copy of the low bits, because one counter driving all sixteen byte
-  // choices was routed around the crowded top band of the die. A copy per
-  // group took 70 LUTs more than a copy per pair.
-  logic [2:0]  ahead [4];
+  // registered a step ahead, and the high bits choose among them in the
+  // next cycle. The low bits are a rotating one-hot register, a copy per
+  // pair of groups, so that each candidate bit is an and-or of flops two
+  // LUTs deep. One binary counter for all sixteen byte choices was routed
+  // around the crowded top band of the die.
+  logic [7:0]  hot [4];
   logic [7:0]  arp_candidate [8], udp_candidate [8];
   logic [7:0]  arp_byte, udp_byte;
   logic        in_udp_header, from_buffer;
@@ -242,12 +244,24 @@ module host_tx
     endcase
   endfunction
 
+  logic [7:0] arp_next [8], udp_next [8];
+
+  always_comb
+    for (int g = 0; g < 8; g++) begin
+      arp_next[g] = '0;
+      udp_next[g] = '0;
+      for (int k = 0; k < 8; k++) begin
+        arp_next[g] |= {8{hot[g / 2][k]}} & arp_at(6'(8 * g + k));
+        udp_next[g] |= {8{hot[g / 2][k]}} & udp_at(6'(8 * g + k));
+      end
+    end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++)
-      ahead[p] <= start ? 3'(1 - PREAMBLE) : ahead[p] + 1'b1;
+      hot[p] <= start ? 8'b1 << 3'(1 - PREAMBLE) : {hot[p][6:0], hot[p][7]};
     for (int g = 0; g < 8; g++) begin
-      arp_candidate[g] <= arp_at({3'(g), ahead[g / 2]});
-      udp_candidate[g] <= udp_at({3'(g), ahead[g / 2]});
+      arp_candidate[g] <= arp_next[g];
+      udp_candidate[g] <= udp_next[g];
     end
   end
 
