@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan added the cases S1 to S5, and the review of the timing closure changes the cases C1 to C15. The cases C16 to C19 were worked through while the sixth round of timing closure was designed, not by a separate review. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan added the cases S1 to S5, and the review of the timing closure changes the cases C1 to C15. The cases C16 to C19 were worked through while the sixth round of timing closure was designed, not by a separate review. The changes of the seventh round were given to a reviewer with no part in them, who worked the cases C20 to C24 through them and showed no fault; the rows record the cases and the assumptions they rest on. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -385,3 +385,28 @@ had the requirements, the specification and the plan of the changes, and worked 
      - The interpolator's answers reach the strips a cycle later through the copies per group of four strips. A line cut while its answer is in the copies could take the answer for the next line.
      - The intake drops the answer of a cut line by its own flag, which holds until an answer arrives, so the later answer is dropped as before; the copies delay answer_valid, the answer and POSITION_INVALID alike.
      - drop_non_owner, drop_laggard, clock_stop cases, position_drop, netlist smoke test
+   * - C20
+     - minor
+     - The line FIFO transfer gives the sender one credit for a header. A header sent in the cycle before an intake-only reset of one or two cycles would land after the reset, while the sender, having seen the reset, has already dropped its credit and sends the next line's words behind it.
+     - None needed: every proc_clk reset is a copy of proc_reset and lasts at least five cycles (a two-stage synchronizer and three copies), both ends assert it on the same cycle, and each end holds while it sees the other's reset through a register of its own.
+     - receive side testbench (the two resets released 1, 3 and 300 cycles apart in either order, failing without the sender's hold), reset port check 10 in reset_proc
+   * - C21
+     - moderate
+     - A per-word credit queue sized for the registered round trip (eight words in distributed RAM with its pointers) packs to 60 TRELLIS_COMB a strip, 960 in all, more than the whole design's margin under its 56,000 budget.
+     - Only a header may wait in the intake, so the intake takes every other word on arrival and the sender stops after a header until header_taken returns. A line is taken every 138 cycles at the most against 285.7 at +5 % stage velocity.
+     - velocity_plus5, the stagger cases and the long run with no line FIFO overflow (393,676 rows/s), unit rate cases
+   * - C22
+     - minor
+     - With the correction's gain in the DSP block's B register, a new gain reaches the product a cycle later than before.
+     - GAIN_b changes only at START, at least two cycles before swath_start drops the history, so no line of the new swath is corrected with the old gain.
+     - the 36 cases with their rows unchanged
+   * - C23
+     - minor
+     - The sequencer's row outputs now load whenever row_valid is low, so they change between rows.
+     - They are read only with row_valid (the along pass in its take cycle, the history protection with row_valid and not row_fill), and every hand-out happens with row_valid low.
+     - the sequencer run beside the old one for 120 million cycles with no difference, the 36 cases with every output file unchanged
+   * - C24
+     - minor
+     - The lane framer sends a tx_clk cycle later and the completion crossing decodes in two tx_clk cycles, so a row leaves later.
+     - The completion to first bit measured 135.9 ns against 111.9 before, within the bound of 16 proc_clk and 12 tx_clk cycles (about 238 ns) of *Interface*; the CRC is final when it is first shifted out, and the next row opens four cycles after the last CRC cycle.
+     - swath buffer testbench, tx testbench, the 36 cases with every packet bit-exact
