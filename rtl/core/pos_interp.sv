@@ -567,10 +567,47 @@ module pos_interp (
 
   // Every y answer leaves one adder. Its operands are cleared by the flags that select them, so that no select
   // follows the carry chain. At most one of the flags is set in a cycle.
-  logic [39:0] answer_base, answer_term;
-  assign answer_base = (y_sum & {40{answer_placed}}) | (pair_y_a & {40{answer_pair || tail[2]}});
-  assign answer_term = (residual_term & {40{answer_placed}}) | ({{16{y_term[23]}}, y_term} & {40{tail[2]}});
-  assign answer_sum  = answer_base + answer_term + 40'(answer_placed && residual_subtract);
+  logic [39:0] answer_base, answer_term, y_term_wide;
+  logic [3:0]  answer_write;
+  logic        answer_placed_next, answer_pair_next, answer_none_next, tail_start;
+  logic [2:0]  tail_next;
+  assign y_term_wide        = {{16{y_term[23]}}, y_term};
+  assign answer_placed_next = (in_loss && (phase[8] || phase[12])) || (in_arith && phase[8]) || (in_extrap && phase[9]);
+  assign answer_pair_next   = state == LOAD && phase[4];
+  assign answer_none_next   = state == DECIDE && !cur_exists;
+  assign tail_start         = in_arith && phase[2] && !recover;
+  assign tail_next          = tail_start ? 3'd1 : {tail[1:0], 1'b0};
+
+  // Each ten bits of the adder take their selects and their write from flip-flops of their own, loaded with the
+  // next values of the flags, so that no select drives more than ten operand gates. The attribute keeps the
+  // copies apart in synthesis, which would otherwise merge them.
+  for (genvar g = 0; g < 4; g++) begin : answer_group
+    logic placed_base, pair_base, placed_term, tail_term, write;
+
+    (* keep *)
+    always_ff @(posedge proc_clk)
+      if (proc_reset) begin
+        placed_base <= 1'b0;
+        pair_base   <= 1'b0;
+        placed_term <= 1'b0;
+        tail_term   <= 1'b0;
+        write       <= 1'b0;
+      end else begin
+        placed_base <= answer_placed_next;
+        pair_base   <= answer_pair_next || tail_next[2];
+        placed_term <= answer_placed_next;
+        tail_term   <= tail_next[2];
+        write       <= answer_placed_next || answer_pair_next || answer_none_next || tail_next[2];
+      end
+
+    assign answer_base[10*g +: 10] = (y_sum[10*g +: 10] & {10{placed_base}})
+                                     | (pair_y_a[10*g +: 10] & {10{pair_base}});
+    assign answer_term[10*g +: 10] = (residual_term[10*g +: 10] & {10{placed_term}})
+                                     | (y_term_wide[10*g +: 10] & {10{tail_term}});
+    assign answer_write[g]         = write;
+  end
+
+  assign answer_sum = answer_base + answer_term + 40'(answer_placed && residual_subtract);
 
   always_ff @(posedge proc_clk) begin
     run_r0            <= route_prev ? prev_r0 : cur_r0;
@@ -752,7 +789,7 @@ module pos_interp (
       line_tick    <= 1'b0;
       finish       <= 1'b0;
       tail_finish  <= 1'b0;
-      tail         <= {tail[1:0], 1'b0};
+      tail         <= tail_next;
       obs_sample   <= 1'b0;
       obs_locked   <= 1'b0;
       step         <= step + 6'd1;
@@ -1097,7 +1134,6 @@ module pos_interp (
             tail_id      <= query_id;
           end
           if (phase[2] && !recover) begin
-            tail   <= 3'd1;
             parked <= parked && job_tick;
             state  <= IDLE;
           end
@@ -1206,13 +1242,14 @@ module pos_interp (
       end
 
       // results, written from flags set a cycle ahead
-      answer_placed <= (in_loss && (phase[8] || phase[12])) || (in_arith && phase[8]) || (in_extrap && phase[9]);
+      answer_placed <= answer_placed_next;
       answer_line   <= in_arith && phase[8];
       answer_extrap <= in_extrap && phase[9];
-      answer_pair   <= state == LOAD && phase[4];
-      answer_none   <= state == DECIDE && !cur_exists;
-      if (answer_placed || answer_pair || answer_none || tail[2])
-        answer_y <= answer_sum;
+      answer_pair   <= answer_pair_next;
+      answer_none   <= answer_none_next;
+      for (int g = 0; g < 4; g++)
+        if (answer_write[g])
+          answer_y[10*g +: 10] <= answer_sum[10*g +: 10];
       if (answer_line) begin
         answer_x       <= pair_x_a + {{2{x_term[23]}}, x_term};
         answer_invalid <= !pair_gap_ok || hold_invalid;

@@ -135,6 +135,29 @@ module tb_pos_interp;
       $display("FAIL: history word %0d read while it is written", dut.write_address);
     end
 
+  // each group's copies of the answer flags hold in every cycle the value of the flags that they stand for
+  int answer_copy_cycles = 0;
+  int answer_copy_writes = 0;
+
+  for (genvar g = 0; g < 4; g++) begin : answer_copy_check
+    always @(posedge clk) begin
+      if ({dut.answer_group[g].placed_base, dut.answer_group[g].pair_base, dut.answer_group[g].placed_term,
+           dut.answer_group[g].tail_term, dut.answer_group[g].write} !==
+          {dut.answer_placed, dut.answer_pair || dut.tail[2], dut.answer_placed, dut.tail[2],
+           dut.answer_placed || dut.answer_pair || dut.answer_none || dut.tail[2]}) begin
+        errors++;
+        $display("FAIL: answer flag copies of group %0d differ from the flags in cycle %0d", g, cycle);
+      end
+      if (g == 0) begin
+        answer_copy_cycles++;
+        if (dut.answer_group[0].write) answer_copy_writes++;
+      end
+    end
+  end
+
+  final $display("answer flag copies compared in %0d cycles, %0d of them writes", answer_copy_cycles,
+                 answer_copy_writes);
+
   // line-pitch ticks: the time asked for, whether the run had ended, and the newest sample used
   // A tick waits for the line being placed, which takes up to 279 cycles when the line is searched in the
   // whole window, so the lines placed alone widen the allowed gap to a line pitch plus or minus that.
