@@ -736,6 +736,7 @@ module pos_interp (
   assign is_hit      = forward ? return_before : !return_before;
   assign return_pair = forward ? return_index[2] - 8'd1 : return_index[2];
 
+  // sequencer control
   always_ff @(posedge proc_clk) begin
     if (proc_reset) begin
       state            <= IDLE;
@@ -802,6 +803,8 @@ module pos_interp (
 
       if (cur_exists && !cur_ended && pos_locked)
         cur_confirmed <= 1'b1;
+      // The loss stamp stays in this process with cur_lost, because the unit testbench changes pos_locked on
+      // the clock edge and two processes could then see different values of it.
       if (cur_exists && !cur_ended && cur_confirmed && !pos_locked) begin
         cur_lost <= 1'b1;
         if (!cur_lost)
@@ -828,38 +831,12 @@ module pos_interp (
         end
       end
 
-      // read returns of the search, three cycles after the address
-      return_valid    <= {return_valid[1:0], state == SEARCH && probing};
-      return_last     <= {return_last[1:0], probe_last};
-      return_index[0] <= probe;
-      return_index[1] <= return_index[0];
-      return_index[2] <= return_index[1];
-      return_before   <= probe_difference[31];
+      return_valid <= {return_valid[1:0], state == SEARCH && probing};
 
       case (state)
         IDLE: begin
-          step <= '0;
+          step  <= '0;
           phase <= 17'd1;
-          top         <= newest;
-          bottom      <= cur_oldest;
-          prev_last   <= prev_last_next;
-          cur_window  <= pair_valid && !pair_prev && 8'(pair_index - cur_oldest) < cur_last_next;
-          before_cur_c      <= next_cur_c[31];
-          before_cur_b      <= next_cur_b[31];
-          before_prev_b     <= next_prev_b[31];
-          before_pair_a     <= next_pair_e[31];
-          before_pair_b     <= next_pair_b[31];
-          d_cur_z           <= next_t - cur_t_z;
-          d_prev_z          <= next_t - prev_t_z;
-          d_cur_c           <= next_cur_c;
-          d_cur_b           <= next_cur_b;
-          d_prev_c          <= next_prev_c;
-          d_prev_b          <= next_prev_b;
-          cur_at_oldest     <= pair_index == cur_oldest;
-          guess_pick        <= (parked || guess_after[2]) ? newest - 8'd1 :
-                               (guess_far[2] || 8'(guess_index - cur_oldest) >= cur_last_next) ? cur_oldest : guess_index;
-          e_high            <= next_pair_e[30:6];
-          fraction_e        <= next_pair_e[5:0];
           if (loss_pending) begin
             if (!commit_busy && !((convert_done || convert_busy) && sample_before_loss)) begin
               loss_running <= 1'b1;
@@ -872,73 +849,25 @@ module pos_interp (
             state <= START;
           end else if (tick_pending) begin
             job_tick <= 1'b1;
-            work_t   <= tick_t;
             state    <= DECIDE;
           end else if (parked) begin
             if (wake) begin
               job_tick <= 1'b0;
-              work_t   <= query_t;
               wake     <= 1'b0;
               state    <= DECIDE;
             end
           end else if (head_ready[3]) begin
             job_tick <= 1'b0;
-            query_id <= head_id;
-            query_t  <= head_t;
-            work_t   <= head_t;
             state    <= DECIDE;
           end
         end
 
-        // the window sample, both ends less their residual in a recovering run, then (|dy| << 16) / D
         LOSS: begin
-          // cur_base is y_b until the loss itself moves it at step 10
-          if (phase[0])
-            operand_span <= span_loss;
-          if (phase[2]) begin
-            window_span <= cur_t_b - word_t;
-            window_y    <= word_y;
-            window_elapsed <= word_t - cur_t_c;
-          end
-          if (phase[4])
-            operand_span <= span_loss;
-          if (phase[10])
-            cur_base <= answer_y;
-
-          // |dy| from both differences, as the sign, a saturation flag and the low bits of either
-          if (phase[14]) begin
-            window_ok         <= window_span[31:10] == '0 && window_span[9:0] != '0;
-            divisor           <= window_span[9:0];
-            window_dy         <= {cur_base[39], cur_base} - {answer_y[39], answer_y};
-            window_dy_negated <= answer_y[22:0] - cur_base[22:0];
-          end
-          if (phase[15]) begin
-            window_negative <= window_dy[40];
-            window_large    <= window_dy[40] ? window_dy[40:23] != '1 || window_dy[22:0] == '0
-                                             : window_dy[40:23] != '0;
-            window_low      <= window_dy[40] ? window_dy_negated : window_dy[22:0];
-          end
-          if (phase[16]) begin
-            loss_remainder <= '0;
-            loss_quotient  <= {window_large ? 23'h7F_FFFF : window_low, 16'd0};
-            loss_dividing  <= 1'b1;
-          end
+          if (phase[16])
+            loss_dividing <= 1'b1;
           if (second_last_step)
             loss_dividing <= 1'b0;
-          if (loss_dividing) begin
-            if (loss_trial >= {1'b0, divisor}) begin
-              loss_remainder <= loss_trial - {1'b0, divisor};
-              loss_quotient  <= {loss_quotient[37:0], 1'b1};
-            end else begin
-              loss_remainder <= loss_trial;
-              loss_quotient  <= {loss_quotient[37:0], 1'b0};
-            end
-          end
           if (last_step) begin
-            if (!window_ok)
-              cur_v <= '0;
-            else
-              cur_v <= window_negative ? -{2'b0, loss_quotient} : {2'b0, loss_quotient};
             cur_ended    <= 1'b1;
             loss_running <= 1'b0;
             wake         <= 1'b1;
@@ -948,46 +877,30 @@ module pos_interp (
 
         // first sample of a run, with the residual against the run before
         START: begin
-          pair_valid      <= 1'b0;
-          cur_exists      <= 1'b1;
-          cur_ended       <= 1'b0;
-          cur_confirmed   <= pos_locked;
-          cur_settles     <= 1'b1;
-          cur_r0_negative <= 1'b0;
-          cur_r0          <= '0;
-          cur_lost        <= 1'b0;
-          cur_recovering  <= cur_exists;
-          state           <= IDLE;
+          pair_valid     <= 1'b0;
+          cur_exists     <= 1'b1;
+          cur_ended      <= 1'b0;
+          cur_confirmed  <= pos_locked;
+          cur_settles    <= 1'b1;
+          cur_lost       <= 1'b0;
+          cur_recovering <= cur_exists;
+          state          <= IDLE;
           if (cur_exists) begin
-            ext_v            <= cur_v;
-            ext_x_b          <= cur_x_b;
-            operand_span     <= commit_gap_span;
-            residual         <= commit_y;
-            obs_locked       <= 1'b1;
-            obs_locked_stamp <= commit_t;
-            step             <= '0;
-            phase             <= 17'd1;
-            job_tick         <= 1'b0;
-            job_residual     <= 1'b1;
-            state            <= EXTRAP;
+            obs_locked   <= 1'b1;
+            step         <= '0;
+            phase        <= 17'd1;
+            job_tick     <= 1'b0;
+            job_residual <= 1'b1;
+            state        <= EXTRAP;
           end
         end
 
         DECIDE: begin
-          fraction_saturate <= e_high != '0;
-          step       <= '0;
+          step        <= '0;
           phase       <= 17'd1;
-          route_prev <= decide_prev;
-          // operands of an interpolation, used when the pair is taken
-          recover           <= decide_prev ? prev_recovering && !(prev_settles && !d_prev_z[31])
-                                           : cur_recovering && !(cur_settles && !d_cur_z[31]);
-          hold_invalid      <= decide_prev ? prev_recovering && (!prev_settles || before_hold(d_prev_z))
-                                           : cur_recovering && (!cur_settles || before_hold(d_cur_z));
-          // operands of an extrapolation
-          ext_v             <= decide_prev ? prev_v : cur_v;
-          ext_x_b           <= decide_prev ? prev_x_b : cur_x_b;
-          pair_single       <= 1'b0;
-          verify            <= 1'b0;
+          route_prev  <= decide_prev;
+          pair_single <= 1'b0;
+          verify      <= 1'b0;
           // a line of the previous run is searched from the newest entry, so no pair window is kept for it
           forward     <= 1'b0;
           probe       <= top;
@@ -1059,44 +972,8 @@ module pos_interp (
           end
         end
 
-        // both entries of the pair, four words, and the pair terms as they arrive
         LOAD: begin
-          if (phase[0]) begin
-            verify_at_oldest    <= pair_index == bottom;
-            verify_back_left    <= pair_index - bottom;
-            verify_forward_left <= top - pair_index - 8'd1;
-          end
-          if (phase[1]) begin
-            verify_back_any    <= verify_back_left != '0;
-            verify_forward_any <= verify_forward_left != '0;
-          end
-          if (phase[3])
-            verify_before_a <= return_before;
-          if (phase[4]) begin
-            verify_back  <= verify && verify_before_a && !verify_at_oldest;
-            verify_ahead <= verify && !verify_before_a;
-            verify_old   <= pair_old || (verify && verify_before_a);
-          end
-          if (phase[2]) begin
-            pair_t_a <= word_t;
-            pair_y_a <= word_y;
-            pair_e   <= work_t - word_t;
-          end
-          if (phase[3]) begin
-            pair_rg           <= read_word[45:25];
-            pair_gap_ok       <= read_word[24] && !pair_single;
-            pair_x_b          <= word_x;
-            fraction_e        <= pair_e[31] ? 6'd0 : pair_e[5:0];
-            fraction_saturate <= !pair_e[31] && pair_e[30:6] != '0;
-          end
-          if (phase[4]) begin
-            pair_t_b     <= word_t;
-            pair_dy_wide <= {word_y[39], word_y} - {pair_y_a[39], pair_y_a};
-          end
           if (phase[5]) begin
-            pair_x_a     <= word_x;
-            pair_dx_wide <= {pair_x_b[25], pair_x_b} - {word_x[25], word_x};
-            pair_dy_fits <= pair_dy_wide[40:23] == '0 || pair_dy_wide[40:23] == '1;
             step         <= '0;
             phase        <= 17'd1;
             verify       <= 1'b0;
@@ -1118,21 +995,9 @@ module pos_interp (
           end
         end
 
+        // a line without recovery leaves its last three steps to the tail, so the next job can start while
+        // the multiply-accumulate units finish
         ARITH: begin
-          if (phase[0]) begin
-            operand_span <= span_line;
-            pair_dx  <= clamp24({{14{pair_dx_wide[26]}}, pair_dx_wide});
-            // dy is clamped from the fit found at the pair read, to keep the compare off this cycle
-            pair_dy  <= pair_dy_fits ? pair_dy_wide[23:0] : pair_dy_wide[40] ? 24'h80_0000 : 24'h7F_FFFF;
-          end
-
-          // a line without recovery leaves its last three steps to the tail below, so the next job
-          // can start while the multiply-accumulate units finish
-          if (phase[1]) begin
-            tail_invalid <= !pair_gap_ok || hold_invalid;
-            tail_tick    <= job_tick;
-            tail_id      <= query_id;
-          end
           if (phase[2] && !recover) begin
             parked <= parked && job_tick;
             state  <= IDLE;
@@ -1145,8 +1010,6 @@ module pos_interp (
         end
 
         EXTRAP: begin
-          if (phase[0] && !job_residual)
-            operand_span <= span_extrap;
           if (phase[10]) begin
             step           <= '0;
             phase           <= 17'd1;
@@ -1161,48 +1024,30 @@ module pos_interp (
         end
 
         RESIDUAL: begin
-          if (phase[0])
-            residual <= residual - answer_y;
           if (phase[1]) begin
-            cur_r0_negative <= residual[39];
-            cur_r0          <= residual[39] ? -residual : residual;
             step            <= '0;
             phase            <= 17'd1;
             state           <= SETTLE;
           end
         end
 
-        // ceil((|R0| << 16) / SLEW_RATE), which must fit 24 bits for the run to settle
         SETTLE: begin
-          // the first trial is |R0| >> 8 against SLEW_RATE, and a quotient that cannot fit ends the job
-          if (phase[0]) begin
-            settle_zero      <= cur_r0 == '0;
-            settle_remainder <= {2'b0, cur_r0[39:9]};
-            settle_numerator <= cur_r0[8:0];
-            settle_quotient  <= '0;
-          end else if (phase[1]) begin
-            settle_over      <= !settle_trial[32];
-            settle_remainder <= {settle_remainder[31:0], settle_numerator[8]};
-            settle_numerator <= {settle_numerator[7:0], 1'b0};
-          end else if (phase[2]) begin
-            if (settle_zero || settle_over) begin
-              cur_settles  <= settle_zero;
+          if (!phase[0] && !phase[1]) begin
+            if (phase[2]) begin
+              if (settle_zero || settle_over) begin
+                cur_settles  <= settle_zero;
+                wake         <= 1'b1;
+                job_residual <= 1'b0;
+                state        <= IDLE;
+              end
+            end else if (second_last_step) begin
+              settle_write <= settle_remainder == '0 || settle_quotient != 24'hFF_FFFF;
+            end else if (last_step) begin
+              cur_settles  <= settle_write;
               wake         <= 1'b1;
               job_residual <= 1'b0;
               state        <= IDLE;
             end
-          end else if (second_last_step) begin
-            settle_round <= settle_remainder != '0;
-            settle_write <= settle_remainder == '0 || settle_quotient != 24'hFF_FFFF;
-          end else if (!last_step) begin
-            settle_remainder <= settle_trial[32] ? {settle_remainder[31:0], settle_numerator[8]} : settle_trial;
-            settle_quotient  <= {settle_quotient[22:0], !settle_trial[32]};
-            settle_numerator <= {settle_numerator[7:0], 1'b0};
-          end else begin
-            cur_settles  <= settle_write;
-            wake         <= 1'b1;
-            job_residual <= 1'b0;
-            state        <= IDLE;
           end
         end
 
@@ -1220,25 +1065,9 @@ module pos_interp (
       // from flip-flops set with the take rather than from the state decode, which reaches several hundred of them.
       starting     <= start_commit;
       starting_run <= start_commit && cur_exists;
-      if (starting)
-        cur_t_c <= commit_t;
-      if (starting)
-        cur_t_z <= commit_t;
-      else if (settle_write)
-        cur_t_z <= 32'(({cur_t_c, 1'b1} + {8'd0, settle_quotient, settle_round}) >> 1);
       if (starting_run) begin
-        prev_valid       <= 1'b1;
-        prev_t_c         <= cur_t_c;
-        prev_t_b         <= cur_t_b;
-        prev_t_z         <= cur_t_z;
-        prev_base        <= cur_base;
-        prev_x_b         <= cur_x_b;
-        prev_v           <= cur_v;
-        prev_r0          <= cur_r0;
-        prev_r0_negative <= cur_r0_negative;
-        prev_recovering  <= cur_recovering;
-        prev_settles     <= cur_settles;
-        prev_count       <= cur_count;
+        prev_valid <= 1'b1;
+        prev_count <= cur_count;
       end
 
       // results, written from flags set a cycle ahead
@@ -1247,44 +1076,14 @@ module pos_interp (
       answer_extrap <= in_extrap && phase[9];
       answer_pair   <= answer_pair_next;
       answer_none   <= answer_none_next;
-      for (int g = 0; g < 4; g++)
-        if (answer_write[g])
-          answer_y[10*g +: 10] <= answer_sum[10*g +: 10];
-      if (answer_line) begin
-        answer_x       <= pair_x_a + {{2{x_term[23]}}, x_term};
-        answer_invalid <= !pair_gap_ok || hold_invalid;
-      end
-      if (answer_extrap) begin
-        answer_x       <= ext_x_b;
-        answer_invalid <= 1'b1;
-      end
-      // the old answer is set on every pair read, so that its enable does not wait for the check
-      if (answer_pair) begin
-        answer_x       <= word_x;
-        answer_invalid <= 1'b1;
-      end
-      if (answer_none) begin
-        answer_x       <= '0;
-        answer_invalid <= 1'b1;
-      end
 
       // base of the placed y
       sum_base   <= (in_extrap || in_loss) && phase[0];
       sum_window <= in_loss && phase[9];
       sum_pair   <= in_arith && phase[4];
-      if (sum_pair)
-        y_sum <= pair_y_a + {{16{y_term[23]}}, y_term};
-      else if (sum_window)
-        y_sum <= window_y;
-      else if (sum_base)
-        y_sum <= (route_prev || job_residual) ? prev_base : cur_base;
 
-      // tail of an interpolation, the sums three cycles after the last operands
-      if (tail[2]) begin
-        answer_x    <= pair_x_a + {{2{x_term[23]}}, x_term};
-        answer_invalid <= tail_invalid;
+      if (tail[2])
         tail_finish <= 1'b1;
-      end
 
       // commit of a converted sample, the state changes once both words are written
       // busy and late are registered from the next commit_step, to keep them off the take
@@ -1295,17 +1094,292 @@ module pos_interp (
         commit_new <= start_commit;
       if (commit_step[4]) begin
         newest     <= commit_index;
-        cur_t_b    <= commit_t;
-        cur_base   <= commit_y;
-        cur_x_b    <= commit_x;
         cur_count  <= commit_new ? 8'd1 : cur_count + 8'(cur_count != DEPTH);
         wake       <= 1'b1;
-        obs_sample         <= 1'b1;
-        obs_sample_stamp   <= commit_t;
-        obs_sample_counter <= commit_counter;
-        obs_sample_y       <= commit_y_raw;
-        obs_sample_x       <= commit_x_raw;
+        obs_sample <= 1'b1;
       end
+    end
+  end
+
+  // job and run data
+  // These registers have no reset, so that proc_reset reaches none of their enables. They can load during a reset,
+  // and every one of them is loaded again before it is used after the reset.
+  always_ff @(posedge proc_clk) begin
+    // read returns of the search, three cycles after the address
+    return_last     <= {return_last[1:0], probe_last};
+    return_index[0] <= probe;
+    return_index[1] <= return_index[0];
+    return_index[2] <= return_index[1];
+    return_before   <= probe_difference[31];
+
+    case (state)
+      IDLE: begin
+        top           <= newest;
+        bottom        <= cur_oldest;
+        prev_last     <= prev_last_next;
+        cur_window    <= pair_valid && !pair_prev && 8'(pair_index - cur_oldest) < cur_last_next;
+        before_cur_c  <= next_cur_c[31];
+        before_cur_b  <= next_cur_b[31];
+        before_prev_b <= next_prev_b[31];
+        before_pair_a <= next_pair_e[31];
+        before_pair_b <= next_pair_b[31];
+        d_cur_z       <= next_t - cur_t_z;
+        d_prev_z      <= next_t - prev_t_z;
+        d_cur_c       <= next_cur_c;
+        d_cur_b       <= next_cur_b;
+        d_prev_c      <= next_prev_c;
+        d_prev_b      <= next_prev_b;
+        cur_at_oldest <= pair_index == cur_oldest;
+        guess_pick    <= (parked || guess_after[2]) ? newest - 8'd1 :
+                         (guess_far[2] || 8'(guess_index - cur_oldest) >= cur_last_next) ? cur_oldest : guess_index;
+        e_high        <= next_pair_e[30:6];
+        fraction_e    <= next_pair_e[5:0];
+
+        // time of the job taken
+        if (!loss_pending && !commit_late && !start_commit) begin
+          if (tick_pending) begin
+            work_t <= tick_t;
+          end else if (parked && wake) begin
+            work_t <= query_t;
+          end else if (!parked && head_ready[3]) begin
+            query_id <= head_id;
+            query_t  <= head_t;
+            work_t   <= head_t;
+          end
+        end
+      end
+
+      // the window sample, both ends less their residual in a recovering run, then (|dy| << 16) / D
+      LOSS: begin
+        // cur_base is y_b until the loss itself moves it at step 10
+        if (phase[0])
+          operand_span <= span_loss;
+        if (phase[2]) begin
+          window_span    <= cur_t_b - word_t;
+          window_y       <= word_y;
+          window_elapsed <= word_t - cur_t_c;
+        end
+        if (phase[4])
+          operand_span <= span_loss;
+        if (phase[10])
+          cur_base <= answer_y;
+
+        // |dy| from both differences, as the sign, a saturation flag and the low bits of either
+        if (phase[14]) begin
+          window_ok         <= window_span[31:10] == '0 && window_span[9:0] != '0;
+          divisor           <= window_span[9:0];
+          window_dy         <= {cur_base[39], cur_base} - {answer_y[39], answer_y};
+          window_dy_negated <= answer_y[22:0] - cur_base[22:0];
+        end
+        if (phase[15]) begin
+          window_negative <= window_dy[40];
+          window_large    <= window_dy[40] ? window_dy[40:23] != '1 || window_dy[22:0] == '0
+                                           : window_dy[40:23] != '0;
+          window_low      <= window_dy[40] ? window_dy_negated : window_dy[22:0];
+        end
+        if (phase[16]) begin
+          loss_remainder <= '0;
+          loss_quotient  <= {window_large ? 23'h7F_FFFF : window_low, 16'd0};
+        end
+        if (loss_dividing) begin
+          if (loss_trial >= {1'b0, divisor}) begin
+            loss_remainder <= loss_trial - {1'b0, divisor};
+            loss_quotient  <= {loss_quotient[37:0], 1'b1};
+          end else begin
+            loss_remainder <= loss_trial;
+            loss_quotient  <= {loss_quotient[37:0], 1'b0};
+          end
+        end
+        if (last_step) begin
+          if (!window_ok)
+            cur_v <= '0;
+          else
+            cur_v <= window_negative ? -{2'b0, loss_quotient} : {2'b0, loss_quotient};
+        end
+      end
+
+      START: begin
+        cur_r0_negative <= 1'b0;
+        cur_r0          <= '0;
+        if (cur_exists) begin
+          ext_v            <= cur_v;
+          ext_x_b          <= cur_x_b;
+          operand_span     <= commit_gap_span;
+          residual         <= commit_y;
+          obs_locked_stamp <= commit_t;
+        end
+      end
+
+      DECIDE: begin
+        fraction_saturate <= e_high != '0;
+        // operands of an interpolation, used when the pair is taken
+        recover           <= decide_prev ? prev_recovering && !(prev_settles && !d_prev_z[31])
+                                         : cur_recovering && !(cur_settles && !d_cur_z[31]);
+        hold_invalid      <= decide_prev ? prev_recovering && (!prev_settles || before_hold(d_prev_z))
+                                         : cur_recovering && (!cur_settles || before_hold(d_cur_z));
+        // operands of an extrapolation
+        ext_v             <= decide_prev ? prev_v : cur_v;
+        ext_x_b           <= decide_prev ? prev_x_b : cur_x_b;
+      end
+
+      // both entries of the pair, four words, and the pair terms as they arrive
+      LOAD: begin
+        if (phase[0]) begin
+          verify_at_oldest    <= pair_index == bottom;
+          verify_back_left    <= pair_index - bottom;
+          verify_forward_left <= top - pair_index - 8'd1;
+        end
+        if (phase[1]) begin
+          verify_back_any    <= verify_back_left != '0;
+          verify_forward_any <= verify_forward_left != '0;
+        end
+        if (phase[3])
+          verify_before_a <= return_before;
+        if (phase[4]) begin
+          verify_back  <= verify && verify_before_a && !verify_at_oldest;
+          verify_ahead <= verify && !verify_before_a;
+          verify_old   <= pair_old || (verify && verify_before_a);
+        end
+        if (phase[2]) begin
+          pair_t_a <= word_t;
+          pair_y_a <= word_y;
+          pair_e   <= work_t - word_t;
+        end
+        if (phase[3]) begin
+          pair_rg           <= read_word[45:25];
+          pair_gap_ok       <= read_word[24] && !pair_single;
+          pair_x_b          <= word_x;
+          fraction_e        <= pair_e[31] ? 6'd0 : pair_e[5:0];
+          fraction_saturate <= !pair_e[31] && pair_e[30:6] != '0;
+        end
+        if (phase[4]) begin
+          pair_t_b     <= word_t;
+          pair_dy_wide <= {word_y[39], word_y} - {pair_y_a[39], pair_y_a};
+        end
+        if (phase[5]) begin
+          pair_x_a     <= word_x;
+          pair_dx_wide <= {pair_x_b[25], pair_x_b} - {word_x[25], word_x};
+          pair_dy_fits <= pair_dy_wide[40:23] == '0 || pair_dy_wide[40:23] == '1;
+        end
+      end
+
+      ARITH: begin
+        if (phase[0]) begin
+          operand_span <= span_line;
+          pair_dx      <= clamp24({{14{pair_dx_wide[26]}}, pair_dx_wide});
+          // dy is clamped from the fit found at the pair read, to keep the compare off this cycle
+          pair_dy      <= pair_dy_fits ? pair_dy_wide[23:0] : pair_dy_wide[40] ? 24'h80_0000 : 24'h7F_FFFF;
+        end
+        if (phase[1]) begin
+          tail_invalid <= !pair_gap_ok || hold_invalid;
+          tail_tick    <= job_tick;
+          tail_id      <= query_id;
+        end
+      end
+
+      EXTRAP:
+        if (phase[0] && !job_residual)
+          operand_span <= span_extrap;
+
+      RESIDUAL: begin
+        if (phase[0])
+          residual <= residual - answer_y;
+        if (phase[1]) begin
+          cur_r0_negative <= residual[39];
+          cur_r0          <= residual[39] ? -residual : residual;
+        end
+      end
+
+      // ceil((|R0| << 16) / SLEW_RATE), which must fit 24 bits for the run to settle
+      // the first trial is |R0| >> 8 against SLEW_RATE, and a quotient that cannot fit ends the job
+      SETTLE:
+        if (phase[0]) begin
+          settle_zero      <= cur_r0 == '0;
+          settle_remainder <= {2'b0, cur_r0[39:9]};
+          settle_numerator <= cur_r0[8:0];
+          settle_quotient  <= '0;
+        end else if (phase[1]) begin
+          settle_over      <= !settle_trial[32];
+          settle_remainder <= {settle_remainder[31:0], settle_numerator[8]};
+          settle_numerator <= {settle_numerator[7:0], 1'b0};
+        end else if (!phase[2]) begin
+          if (second_last_step) begin
+            settle_round <= settle_remainder != '0;
+          end else if (!last_step) begin
+            settle_remainder <= settle_trial[32] ? {settle_remainder[31:0], settle_numerator[8]} : settle_trial;
+            settle_quotient  <= {settle_quotient[22:0], !settle_trial[32]};
+            settle_numerator <= {settle_numerator[7:0], 1'b0};
+          end
+        end
+
+      default: ;
+    endcase
+
+    // run start
+    if (starting)
+      cur_t_c <= commit_t;
+    if (starting)
+      cur_t_z <= commit_t;
+    else if (settle_write)
+      cur_t_z <= 32'(({cur_t_c, 1'b1} + {8'd0, settle_quotient, settle_round}) >> 1);
+    if (starting_run) begin
+      prev_t_c         <= cur_t_c;
+      prev_t_b         <= cur_t_b;
+      prev_t_z         <= cur_t_z;
+      prev_base        <= cur_base;
+      prev_x_b         <= cur_x_b;
+      prev_v           <= cur_v;
+      prev_r0          <= cur_r0;
+      prev_r0_negative <= cur_r0_negative;
+      prev_recovering  <= cur_recovering;
+      prev_settles     <= cur_settles;
+    end
+
+    // results
+    for (int g = 0; g < 4; g++)
+      if (answer_write[g])
+        answer_y[10*g +: 10] <= answer_sum[10*g +: 10];
+    if (answer_line) begin
+      answer_x       <= pair_x_a + {{2{x_term[23]}}, x_term};
+      answer_invalid <= !pair_gap_ok || hold_invalid;
+    end
+    if (answer_extrap) begin
+      answer_x       <= ext_x_b;
+      answer_invalid <= 1'b1;
+    end
+    // the old answer is set on every pair read, so that its enable does not wait for the check
+    if (answer_pair) begin
+      answer_x       <= word_x;
+      answer_invalid <= 1'b1;
+    end
+    if (answer_none) begin
+      answer_x       <= '0;
+      answer_invalid <= 1'b1;
+    end
+
+    // base of the placed y
+    if (sum_pair)
+      y_sum <= pair_y_a + {{16{y_term[23]}}, y_term};
+    else if (sum_window)
+      y_sum <= window_y;
+    else if (sum_base)
+      y_sum <= (route_prev || job_residual) ? prev_base : cur_base;
+
+    // tail of an interpolation, the sums three cycles after the last operands
+    if (tail[2]) begin
+      answer_x       <= pair_x_a + {{2{x_term[23]}}, x_term};
+      answer_invalid <= tail_invalid;
+    end
+
+    // committed sample
+    if (commit_step[4]) begin
+      cur_t_b            <= commit_t;
+      cur_base           <= commit_y;
+      cur_x_b            <= commit_x;
+      obs_sample_stamp   <= commit_t;
+      obs_sample_counter <= commit_counter;
+      obs_sample_y       <= commit_y_raw;
+      obs_sample_x       <= commit_x_raw;
     end
   end
 
