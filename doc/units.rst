@@ -479,6 +479,17 @@ that clears R(t) gates the term, and the y of a recovering line is written with 
 arithmetic. The clamp of dy is tested at the pair read and applied in the first cycle of the arithmetic, and the
 result, base and operand registers are written from flags set a cycle ahead.
 
+Every y answer leaves one 40-bit adder, whose operands are gated by the flags that select them: the placed base
+and term, the first sample of the pair, and the interpolation term. Each ten bits of the adder take these selects
+and the write of answer_y from five flip-flops of their own, which load the next value of the flags, so no select
+drives more than ten gates. Synthesis keeps the four groups apart. The unit testbench checks in every cycle that
+each group equals the flags.
+
+The sequencer's state and flags are reset by proc_reset. The data registers have no reset, and proc_reset is in
+none of their enables. They can load while proc_reset is asserted, and each is written again before it is used,
+so answer_y, answer_x, answer_invalid and the data of obs_sample and obs_locked can change during a reset while
+answer_valid, obs_sample and obs_locked stay low.
+
 When the link is declared lost, the unit reads the window sample, forms the placed positions of b and w in a
 recovering run, and divides one quotient bit per cycle, 57 cycles in all. At the first sample of the next run it
 extrapolates the ended run to t_c for R0 and finds t_z by a 24-step division, about 40 cycles. Lines wait
