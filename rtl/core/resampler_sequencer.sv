@@ -49,10 +49,12 @@ module resampler_sequencer (
   state_t      state;
   logic        active;
   logic [23:0] rows_started;
-  logic        handed;
-  logic        remain_next;
+  logic [23:0] rows_counted;
+  logic        counted;
+  logic        idle;
   logic        rows_remain;
   logic [7:0]  row;
+  logic [7:0]  row_now;
   logic [9:0]  target;
   logic        settle;
   logic [7:0]  base;
@@ -60,16 +62,18 @@ module resampler_sequencer (
   logic        full_counted;
 
   // broadcast inputs, registered once
-  logic [7:0] limit_seen;
-  logic [9:0] now_rows;
-  logic       now_fraction;
-  logic [7:0] floor_seen;
-  logic       any_live_seen;
-  logic       line_tick_seen;
-  logic       fill_tick_seen;
+  logic [7:0]  limit_seen;
+  logic [23:0] swath_rows_seen;
+  logic [9:0]  now_rows;
+  logic        now_fraction;
+  logic [7:0]  floor_seen;
+  logic        any_live_seen;
+  logic        line_tick_seen;
+  logic        fill_tick_seen;
 
   always_ff @(posedge clk) begin
     limit_seen <= start_limit;
+    swath_rows_seen <= swath_rows;
     now_rows <= y_now[25:16];
     now_fraction <= |y_now[15:0];
     floor_seen <= live_floor;
@@ -91,7 +95,7 @@ module resampler_sequencer (
   always_comb begin
     floor_borrow = 1'b0;
     for (int i = 0; i < 7; i++)
-      floor_borrow = (!row[i] && floor_seen[i]) || (row[i] == floor_seen[i] && floor_borrow);
+      floor_borrow = (!row_now[i] && floor_seen[i]) || (row_now[i] == floor_seen[i] && floor_borrow);
   end
 
   // The limit reaches the strip three registers after START, so the old swath's limit is ignored until the
@@ -107,7 +111,7 @@ module resampler_sequencer (
 
   always_ff @(posedge clk) begin
     room <= !room_ahead[7] && room_ahead != 8'd0 && limit_guard == 3'd0;
-    behind_floor <= any_live_seen && (row[7] ^ floor_seen[7] ^ floor_borrow);
+    behind_floor <= any_live_seen && (row_now[7] ^ floor_seen[7] ^ floor_borrow);
   end
 
   // fill pacing
@@ -128,8 +132,10 @@ module resampler_sequencer (
 
   // the own position has passed row r when it lies more than two rows beyond r + STAGGER
   logic [9:0] now_ahead;
+  logic       unused_carry;
 
-  assign now_ahead = now_rows - target;
+  // the low bit only carries !counted, so that target + counted is subtracted in one adder
+  assign {now_ahead, unused_carry} = {now_rows, 1'b1} + {~target, !counted};
 
   always_ff @(posedge clk)
     own_passed <= !now_ahead[9] && (now_ahead[8:2] != 7'd0 || now_ahead[1:0] == 2'd3
@@ -304,20 +310,21 @@ module resampler_sequencer (
 
   assign searching = active && rows_remain && link_ok && history_valid;
 
-  // rows started in the swath, whose low byte is the row tag; the compare takes two stages, so rows_remain
-  // changes three cycles after a row is handed out
-  // no row is handed out while another waits, so the count holds the tag after the waiting row
+  // rows started in the swath, whose low byte is the row tag
+  // The counts take a hand-out one cycle late, from the flip-flop counted, so that no decode lies in front of
+  // their carry chains. row_now and now_ahead add counted back for the readers that can act in that cycle.
+  // room and ahead take the trailing count, because the values they give from it are overwritten before idle
+  // lets a decision read them.
+  // no row is handed out while another waits, so row_now holds the tag after the waiting row
+  assign rows_counted = rows_started + 24'(counted);
   assign row = rows_started[7:0];
-  assign row_tag_next = row;
+  assign row_now = rows_counted[7:0];
+  assign row_tag_next = row_now;
 
-  always_ff @(posedge clk) begin
-    handed <= row_valid;
-    if (reset || swath_abort || swath_start)
-      remain_next <= swath_rows != 24'd0;
-    else
-      remain_next <= rows_started != swath_rows;
-    rows_remain <= remain_next;
-  end
+  // the trailing count meets the swath_rows of the cycle before, so rows_remain changes three cycles after a
+  // hand-out and holds swath_rows != 0 two cycles after a reset or swath pulse
+  always_ff @(posedge clk)
+    rows_remain <= rows_started != swath_rows_seen;
   assign search_base = base;
 
   // a new history starts the search at line h + 2, and a line passed by the row moves it on by one
@@ -326,13 +333,15 @@ module resampler_sequencer (
   assign base_step = (history_restart ? history_start : base) + {6'd0, history_restart, !history_restart};
 
   // a filled row, and the next row
+  // idle holds when settle is low and row_valid has been low in this cycle and the one before. It is
+  // registered a cycle ahead so that row_valid, whose net also reaches the along pass, takes no part in the
+  // hand-out decode.
   logic fill_now;
   logic hand_out;
 
   always_comb begin
     fill_now = 1'b0;
-    if (active && !settle && !handed && rows_remain && !row_valid && room
-        && (!link_ok || !history_valid || (!recovered && !base_done)))
+    if (active && idle && rows_remain && room && (!link_ok || !history_valid || (!recovered && !base_done)))
       fill_now = fill_ready;
   end
 
@@ -347,7 +356,9 @@ module resampler_sequencer (
       active <= !reset && !swath_abort && swath_start;
       rows_started <= 24'd0;
       target <= {4'd0, stagger};
+      counted <= 1'b0;
       settle <= 1'b1;
+      idle <= 1'b0;
       recovered <= 1'b0;
       // room trails a START by the start limit's pipeline, so the first row is never counted as full
       full_counted <= 1'b1;
@@ -355,30 +366,32 @@ module resampler_sequencer (
       buffer_full <= 1'b0;
     end else begin
       settle <= 1'b0;
+      idle <= !row_valid;
       buffer_full <= 1'b0;
       if (row_take)
         row_valid <= 1'b0;
 
-      // The counts take the hand-out as the carry into their adders rather than as an enable, so that it
-      // reaches one cell of each instead of every flip-flop.
-      rows_started <= rows_started + 24'(hand_out && !history_restart);
-      target <= target + 10'(hand_out && !history_restart);
+      rows_started <= rows_counted;
+      target <= target + 10'(counted);
+      counted <= hand_out && !history_restart;
+      if (counted)
+        full_counted <= 1'b0;
 
       if (history_restart) begin
         base <= base_step;
         recovered <= 1'b0;
         settle <= 1'b1;
+        idle <= 1'b0;
         state <= DECIDE;
       end else begin
         if (hand_out) begin
           row_valid <= 1'b1;
-          settle <= 1'b1;
-          full_counted <= 1'b0;
+          idle <= 1'b0;
         end
 
         case (state)
           DECIDE: begin
-            if (active && !settle && !handed && rows_remain && !row_valid) begin
+            if (active && idle && rows_remain) begin
               if (!room) begin
                 if (live && !full_counted) begin
                   buffer_full <= 1'b1;
@@ -407,6 +420,7 @@ module resampler_sequencer (
             if (!sample_beyond) begin
               base <= base_step;
               settle <= 1'b1;
+              idle <= 1'b0;
               state <= DECIDE;
             end else if (after_next_done) begin
               state <= FETCH_BASE;
