@@ -345,15 +345,44 @@ every operand of the division before it is read. The comparison of a line positi
 registered beside their difference, and the end of the division is decided a step ahead, so each decision
 that hands out a row starts at flip-flops. The line spacing is registered before it is clamped.
 
+The hand-out decode drives three flip-flops only: row_valid, ``counted`` and ``idle``. The counts
+(``rows_started`` and ``target``) add ``counted`` in the cycle after the hand-out, so their carry chains start
+at a flip-flop. ``idle`` is registered a cycle ahead and is high when the settle flag is low and row_valid is
+low in this cycle and the one before. It is the only one of these terms that the decision reads. Because the
+counts trail by one cycle, each reader that can act in that cycle adds ``counted`` back, and the sequencer's
+ports are the same, cycle for cycle, as those of a sequencer whose counts step in the hand-out cycle:
+
+.. list-table:: Readers of the row counts
+   :header-rows: 1
+
+   * - reader
+     - value read
+   * - ``row_tag_next``, the floor compare
+     - ``rows_started + counted``, which is also the D input of the count
+   * - the own-position test
+     - now_rows - (``target`` + ``counted``), in one adder that takes ``!counted`` as its carry
+   * - ``rows_remain``
+     - ``rows_started`` against swath_rows of the cycle before, so it changes three cycles after a hand-out
+   * - ``room``, the line compare
+     - the trailing count
+
+After a hand-out in cycle t the counts are one behind in cycle t + 1 only. The values that ``room`` and the
+line compare take from them then are registered in t + 2 and replaced in t + 3. ``idle`` is low
+in t + 1 and t + 2, so no decision reads them, and the first line compare after a hand-out is read in t + 5.
+The settle flag follows a reset, a swath pulse and each change of k, but not a hand-out, because ``idle``
+already holds the decision for the two cycles after it. ``full_counted`` is cleared by ``counted``, in t + 1,
+while ``idle`` is low.
+
 .. list-table:: Sequencer registers
    :header-rows: 1
 
    * - registers
      - cleared by
      - loaded
-   * - state, active, rows_started, target, settle, recovered, full_counted, row_valid, buffer_full
+   * - state, active, rows_started, target, counted, settle, idle, recovered, full_counted, row_valid,
+       buffer_full
      - reset, START, ABORT
-     - by the row decision; rows_started and target take the hand-out as the carry into their adders
+     - by the row decision; rows_started and target add counted, the hand-out of the cycle before
    * - base
      - none
      - on a new history, and in SEARCH when the row lies before line k + 1
