@@ -231,11 +231,24 @@ module clock_reset (
   logic eth_tx_hold = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
+  // The position and eth bits of SOFT_RESET join the power-on copies through a synchronizer in osc_clk,
+  // because the proc_clk net from the register bank to the pos_clk synchronizer reached 5.2 ns against one
+  // pos_clk period. A request is a level held for at least two register accesses, longer than an osc_clk cycle.
+  logic [1:0] soft_seen;
+
+  io_bit_sync #(
+      .WIDTH(2)
+  ) soft_sync (
+      .clk(osc_global),
+      .d  ({soft_reset[5], soft_reset[2]}),
+      .q  (soft_seen)
+  );
+
   always_ff @(posedge osc_global) begin
     proc_hold   <= power_on || !pll_locked[0];
-    pos_hold    <= power_on || !clock_stable[2];
-    eth_rx_hold <= power_on || !clock_stable[3];
-    eth_tx_hold <= power_on || !pll_locked[1];
+    pos_hold    <= power_on || !clock_stable[2] || soft_seen[0];
+    eth_rx_hold <= power_on || !clock_stable[3] || soft_seen[1];
+    eth_tx_hold <= power_on || !pll_locked[1] || soft_seen[1];
   end
 
   // domain resets
@@ -271,19 +284,19 @@ module clock_reset (
 
   io_reset_sync pos_reset_sync (
       .clk      (pos_clk),
-      .reset_in (pos_hold || soft_reset[2]),
+      .reset_in (pos_hold),
       .reset_out(pos_reset)
   );
 
   io_reset_sync eth_rx_reset_sync (
       .clk      (eth_rx_clk),
-      .reset_in (eth_rx_hold || soft_reset[5]),
+      .reset_in (eth_rx_hold),
       .reset_out(eth_rx_reset)
   );
 
   io_reset_sync eth_tx_reset_sync (
       .clk      (eth_tx_clk),
-      .reset_in (eth_tx_hold || soft_reset[5]),
+      .reset_in (eth_tx_hold),
       .reset_out(eth_tx_reset)
   );
 
