@@ -240,9 +240,9 @@ The forwarded clocks have no DELAYF. In nextpnr-ecp5 a DELAYF whose output does 
 Resets
 ------
 
-Every reset asserts asynchronously and is released through two flip-flops in its own clock (``io_reset_sync``). Soft resets come from the SOFT_RESET register in proc_clk as levels and act as asynchronous assertions. PLL LOCK outputs pass a two-flop synchronizer into osc_clk.
+Every reset asserts asynchronously and is released through two flip-flops in its own clock (``io_reset_sync``). Soft resets come from the SOFT_RESET register in proc_clk as levels and act as asynchronous assertions, bits 2 and 5 through osc_clk. PLL LOCK outputs pass a two-flop synchronizer into osc_clk.
 
-osc_reset is a single flip-flop, and the synchronizers that it feeds are spread over the die. Each synchronizer therefore takes it through a power-on copy of its own (``proc_hold``, ``pos_hold``, ``eth_rx_hold``, ``eth_tx_hold`` and the ``rx_hold`` and ``tx_hold`` of each side in ``clock_reset``), an osc_clk flip-flop placed beside the synchronizer that holds osc_reset together with the synchronizer's PLL lock or clock stable condition. Synthesis keeps the copies apart. The long nets of the power-on tree then run between osc_clk flip-flops, and a synchronizer of another clock takes only the short net from its copy. SOFT_RESET bit 6 enters the proc_clk synchronizer beside its copy. Bits 2 and 5 pass a two-flop synchronizer into osc_clk (``soft_sync``) and are held in the copies of pos_clk and the eth clocks, because the proc_clk net from the register bank to the pos_clk synchronizer reached 5.2 ns on one seed of netlist Z10 against the 5 ns that the crossing allows. Such a request starts and ends two to three osc_clk cycles later than the register write, which is short beside the register accesses that set and clear it. A condition held in a copy starts and ends one osc_clk cycle (40 ns) later than its source, and the release figures below count from the copy. The copies start asserted with the configuration, as osc_reset does.
+osc_reset is a single flip-flop, and the synchronizers that it feeds are spread over the die. Each synchronizer therefore takes it through a power-on copy of its own (``proc_hold``, ``pos_hold``, ``eth_rx_hold``, ``eth_tx_hold`` and the ``rx_hold`` and ``tx_hold`` of each side in ``clock_reset``), an osc_clk flip-flop placed beside the synchronizer that holds osc_reset together with the synchronizer's PLL lock or clock stable condition. Synthesis keeps the copies apart. The long nets of the power-on tree then run between osc_clk flip-flops, and a synchronizer of another clock takes only the short net from its copy. SOFT_RESET bit 6 enters the proc_clk synchronizer beside its copy. Bits 2 and 5 enter reset synchronizers in osc_clk (``soft_pos_sync`` and ``soft_eth_sync``), which assert at once and release two osc_clk cycles after the bit clears, and the copies of pos_clk and the eth clocks hold them, because the proc_clk net from the register bank to the pos_clk synchronizer reached 5.2 ns on one seed of netlist Z10 against the 5 ns that the crossing allows. A request of any length therefore resets the position or eth domains, from at most one osc_clk cycle (40 ns) after the bit is set until two to three osc_clk cycles after it clears, and the release figures below count from the copy. Any other condition held in a copy starts and ends one osc_clk cycle (40 ns) later than its source. The copies start asserted with the configuration, as osc_reset does.
 
 .. list-table:: Domain resets
    :header-rows: 1
@@ -366,7 +366,7 @@ Crossings in this layer
    * - SOFT_RESET bits
      - proc_clk
      - every reset
-     - asynchronous assertion, synchronous release
+     - asynchronous assertion, synchronous release; bits 2 and 5 through a reset synchronizer in osc_clk and the power-on copies
    * - PLL LOCK
      - PLL
      - osc_clk

@@ -205,7 +205,7 @@ Each clock domain can be reset alone through SOFT_RESET or by its own clock and 
      - The engine, the transmitter and the MDIO master restart, the stored reply is cleared, and a reply under way is cut, so the host sees a frame with a bad FCS. A request whose access is still open in the core gets no reply, and the next request gets its own data. phy_reset_n goes low.
      - The PHY reset pulse of 10 ms starts again, and requests are served again at once.
 
-A SOFT_RESET write of bit 6 is answered with reg_ready before the reset starts. The proc_clk reset starts two cycles after reg_ready, lasts while the 16-cycle request is high, and ends two cycles after the request clears. The other SOFT_RESET bits are levels, and a proc_clk reset clears them.
+A SOFT_RESET write of bit 6 is answered with reg_ready before the reset starts. The proc_clk reset starts two cycles after reg_ready, lasts while the 16-cycle request is high, and ends two cycles after the request clears. The other SOFT_RESET bits are levels, and a proc_clk reset clears them. Bits 0, 1, 3 and 4 assert their resets asynchronously in the cycle after the write. Bits 2 and 5 reach the position and eth resets through osc_clk, at most 40 ns after the bit is set, so an access that must find those domains in reset follows the write by at least five proc_clk cycles (*Clocks and resets*).
 
 An access in the first cycle after a domain's reset ends is completed as in the table of accesses. A register of proc_clk answers with its reset value. A register of another domain answers with status 2 until both ends of its crossing have restarted, which takes a few cycles of both clocks, and with its value from then on.
 

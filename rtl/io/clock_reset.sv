@@ -231,17 +231,21 @@ module clock_reset (
   logic eth_tx_hold = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
-  // The position and eth bits of SOFT_RESET join the power-on copies through a synchronizer in osc_clk,
+  // The position and eth bits of SOFT_RESET join the power-on copies through reset synchronizers in osc_clk,
   // because the proc_clk net from the register bank to the pos_clk synchronizer reached 5.2 ns against one
-  // pos_clk period. A request is a level held for at least two register accesses, longer than an osc_clk cycle.
+  // pos_clk period. The synchronizers assert asynchronously, so a request of a single proc_clk cycle is held.
   logic [1:0] soft_seen;
 
-  io_bit_sync #(
-      .WIDTH(2)
-  ) soft_sync (
-      .clk(osc_global),
-      .d  ({soft_reset[5], soft_reset[2]}),
-      .q  (soft_seen)
+  io_reset_sync soft_pos_sync (
+      .clk      (osc_global),
+      .reset_in (soft_reset[2]),
+      .reset_out(soft_seen[0])
+  );
+
+  io_reset_sync soft_eth_sync (
+      .clk      (osc_global),
+      .reset_in (soft_reset[5]),
+      .reset_out(soft_seen[1])
   );
 
   always_ff @(posedge osc_global) begin
