@@ -47,6 +47,22 @@ unit: $(addprefix unit-cdc-,$(UNIT_CDC)) $(addprefix unit-ecp5-,$(UNIT_ECP5))
 	     $(foreach t,$(UNIT_ECP5),$(UNIT_DIR)/ecp5/$(t).log) | \
 	  awk '/^[0-9]+ passed, [0-9]+ failed/ {p += $$1; f += $$3} END {printf "unit: %d passed, %d failed\n", p, f; exit f != 0}'
 
+# SOFT_RESET requests into clock_reset, with the ECP5 models
+SOFT_RESET_RTL    := rtl/io/clock_reset.sv rtl/io/io_reset_sync.sv rtl/io/io_bit_sync.sv rtl/io/io_clock_monitor.sv
+SOFT_RESET_MODELS := $(sort $(wildcard sim/ecp5/*.v))
+
+.PHONY: unit-soft-reset
+test: unit-soft-reset
+
+$(UNIT_DIR)/soft_reset/tb_soft_reset.vvp: tests/unit/cdc/tb_soft_reset.sv $(UNIT_CDC_AUX) $(SOFT_RESET_RTL) \
+  $(SOFT_RESET_MODELS) | unit-tools
+	@mkdir -p $(@D)
+	iverilog -g2012 -Itests/unit/cdc -o $@ $(SOFT_RESET_MODELS) $(SOFT_RESET_RTL) $(UNIT_CDC_AUX) $<
+
+unit-soft-reset: $(UNIT_DIR)/soft_reset/tb_soft_reset.vvp | unit-tools
+	$(call unit_run,soft_reset,vvp -n $< +seed=1,$(UNIT_DIR)/soft_reset/seed1.log)
+	$(call unit_run,soft_reset seed 2,vvp -n $< +seed=2,$(UNIT_DIR)/soft_reset/seed2.log)
+
 # the primitive models under Verilator, outside the default unit run
 unit-verilator-tools:
 	@command -v verilator > /dev/null || { echo "unit: verilator not found"; exit 1; }
