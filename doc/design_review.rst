@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan added the cases S1 to S5, and the review of the timing closure changes the cases C1 to C15. The cases C16 to C19 were worked through while the sixth round of timing closure was designed, not by a separate review. The changes of the seventh round were given to a reviewer with no part in them, who worked the cases C20 to C24 through them and showed no fault; the rows record the cases and the assumptions they rest on. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan added the cases S1 to S5, and the review of the timing closure changes the cases C1 to C15. The cases C16 to C19 were worked through while the sixth round of timing closure was designed, not by a separate review. The changes of the seventh round were given to a reviewer with no part in them, who worked the cases C20 to C24 through them and showed no fault; the rows record the cases and the assumptions they rest on. The eighth round's changes had the same review, whose cases are C25 to C30: it showed the faults C25 and C26, which are fixed, and the older fault C27, which stays a known issue. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -410,3 +410,33 @@ had the requirements, the specification and the plan of the changes, and worked 
      - The lane framer sends a tx_clk cycle later and the completion crossing decodes in two tx_clk cycles, so a row leaves later.
      - The completion to first bit measured 135.9 ns against 111.9 before, within the bound of 16 proc_clk and 12 tx_clk cycles (about 238 ns) of *Interface*; the CRC is final when it is first shifted out, and the next row opens four cycles after the last CRC cycle.
      - swath buffer testbench, tx testbench, the 36 cases with every packet bit-exact
+   * - C25
+     - moderate
+     - SOFT_RESET bits 2 and 5 passed a two-flop level synchronizer into osc_clk. A request set and cleared by two back-to-back register accesses is high for four proc_clk cycles (35.6 ns), and a write of 0x064 clears bits 2 and 5 after three cycles when the proc_clk reset of bit 6 starts. proc_clk and osc_clk come from one oscillator, so the osc_clk edges fall at nine fixed proc_clk phases, and on some of them no edge falls in the request: the position or eth domain was not reset at all.
+     - Bits 2 and 5 enter reset synchronizers in osc_clk that assert at once (``soft_pos_sync``, ``soft_eth_sync``), so a request of any length holds the domain's power-on copy (*Clocks and resets*).
+     - soft reset testbench (requests of 1, 3, 4 and 12 cycles at each of the nine phases; with the two-flop synchronizer it reports 116 failures), reset_position, reset_eth_rx, reset_eth_tx
+   * - C26
+     - minor
+     - The documents still described bits 2 and 5 as asynchronous and immediate, so an access to the eth domains right after a SOFT_RESET write could be expected to see the domain in reset when it is not yet.
+     - *Clocks and resets* and *Interface* give the assertion within one osc_clk cycle of the bit and the release two to three osc_clk cycles after it clears.
+     - soft reset testbench (assertion within 40 ns, release within three osc_clk cycles and two cycles of the domain clock)
+   * - C27
+     - moderate
+     - The host port is the only bus master of the image. A host that writes SOFT_RESET bit 5 holds both eth domains in reset, and the bit is cleared only by a proc_clk reset, which the host can no longer request through the port.
+     - None in this round: bit 5 is a level by the register map. The host must not write it; a PLL_UL unlock or a power cycle clears it (known issue).
+     - none; the case is listed in the known issues
+   * - C28
+     - none
+     - The sequencer's counts add the hand-out a cycle late. The cases worked were the last row of a swath for 1, 2, 256 and 4,096 rows, a hand-out in the cycle of an abort or START, a history restart in the cycle after a hand-out and the start limit reached at the hand-out.
+     - None needed: the readers that can act in the trailing cycle add the hand-out back, and room and the line compare are read no earlier than three cycles after a hand-out. This rests on no hand-out while row_valid is high and no take before the cycle after the hand-out.
+     - a k-induction proof of the sequencer against the previous one (sby, run once and not kept in the repository), resampler unit and specification cases, the 36 cases
+   * - C29
+     - none
+     - The interpolator's data registers no longer carry a reset: a reset arriving while an answer is written, and the first answers after the reset.
+     - None needed: every data register is reloaded before it is read, and the answers are read only with answer_valid, which the reset clears. This rests on no reader depending on values held through a reset.
+     - interpolator unit testbench (its trace unchanged), reset_proc, reset_position
+   * - C30
+     - none
+     - The host port's drop counters clear through their own enables: a drop counted in the cycle the reset asserts or releases, and a read of ETH_DROPS right after the reset.
+     - None needed: the counters read zero from the second cycle of the reset, which lasts at least three eth_rx_clk cycles, and a drop judged in the release cycle counts from zero.
+     - host unit testbench, reset_eth_rx, host_bad_frames
