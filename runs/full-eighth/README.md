@@ -164,3 +164,28 @@ the 36 CI cases (`position_drop` the listed miss, as on Z9) and the long run pas
 15,760 packets bit-exact, 393,676 rows/s and 428.3 Mb/s per lane, worst latency 8.770 us (8.759 on the line
 transfer of the seventh round), every line stamp within 0.77 cycles and every sample stamp within 0.55 cycles of
 its ideal time, and no late row.
+
+## Netlist Z13
+
+Netlist Z13 is Z12 with the reset copy per unit in each resampler (55,901 TRELLIS_COMB). It was built from a
+branch of Z12 that carries only that change, and its sources are not kept in the history, since Z12 is the
+better of the two:
+
+```
+clock             target     seed3     seed1     seed2     seed4     seed5     seed6
+proc_clk           112.5    104.8*    101.5*    105.2*    102.6*    105.4*    100.0*
+rx_clk[0]          125.0    143.1    147.2    144.8    149.0    156.5    168.7
+rx_clk[1]          125.0    134.9    131.0    145.6    151.2    150.8    137.1
+tx_clk[0]          125.0    138.1    149.5    125.1    133.0    157.4    138.4
+tx_clk[1]          125.0    135.4    127.7    163.1    154.0    129.7    162.0
+pos_link_clk       200.0    294.9    184.0*    254.2    156.7*    261.6    225.6
+rgmii_rxc          125.0     96.9*    151.0    141.5    153.0    158.2    168.1
+eth_tx_clk         125.0    137.5    139.0    150.1    122.3*    150.1    146.1
+osc_global          25.0    114.9    120.0    167.2    141.9    143.8    158.8
+hold lines                       0         0         0         0         0         0
+```
+
+proc_clk endpoints above the period: 16, 12, 21, 64, 1 and 18 (seeds 3, 1, 2, 4, 5, 6); seed 5 misses by one
+endpoint (9.48 ns). pos_link_clk misses on seeds 1 and 4 on the capture register `earlier_bits`, which the
+placer put 4.9 to 5.9 ns of route away from the IDDRX1F of its pin, and rgmii_rxc on seed 3 on a single net of
+the receive filter's MAC compare (9.56 ns of route). The routed crossing check passed on all six seeds.
