@@ -189,3 +189,15 @@ proc_clk endpoints above the period: 16, 12, 21, 64, 1 and 18 (seeds 3, 1, 2, 4,
 endpoint (9.48 ns). pos_link_clk misses on seeds 1 and 4 on the capture register `earlier_bits`, which the
 placer put 4.9 to 5.9 ns of route away from the IDDRX1F of its pin, and rgmii_rxc on seed 3 on a single net of
 the receive filter's MAC compare (9.56 ns of route). The routed crossing check passed on all six seeds.
+
+On the sources of Z12 with the soft reset testbench, line coverage from the 36 CI cases is 93.6 % (4,137 of
+4,421 lines), the four-state run in Icarus saw no X or Z on any output during the 77.71 us after the last reset,
+the planted-fault check caught its five active faults, and `.ci/run` passed with an empty HOME in a fresh clone
+of commit bbf02f5 in 874 s beside other runs.
+
+## Not run
+
+The release mode of `make full` was not run on Z10 to Z13, because every seed misses proc_clk in the quick runs
+and the release mode stops such a seed before its bitstream. The netlist smoke test, the Murphi models, the
+full-size proof of the register access bound (the register bank is unchanged since commit 4e23219) and the I/O
+ring alone were not rerun. No unit was run out of context on the merged sources.
