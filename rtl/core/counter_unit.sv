@@ -112,28 +112,33 @@ module counter_unit (
   logic [1:0]  item;
   logic [7:0]  known [2];
   logic [1:0]  primed;
-  logic        first_read;
   logic [3:0]  latest;
+  logic [3:0]  narrow;
   logic [3:0]  difference;
   logic [31:0] base;
+  logic        adding;
+  logic        clear_count;
   logic        overflow_seen;
 
-  assign latest     = answer[side][4*item +: 4];
-  assign first_read = !known[side][link];
-  assign primed     = {&known[1], &known[0]};
+  assign latest = answer[side][4*item +: 4];
+  assign primed = {&known[1], &known[0]};
 
+  // adding and clear_count are set in LOADED, so the selects of write_word come from flip-flops.
+  // Decoded in ADD, the lookup in known reached the LSR of the count field through four LUTs.
   always_ff @(posedge proc_clk) begin
     if (step == LOADED) begin
       difference <= latest - stored[35:32];
       base       <= stored[31:0];
+      narrow     <= latest;
     end
-    if (step == ADD) begin
-      write_address <= {group_of(item), side, link};
-      write_word    <= {latest, first_read ? 32'd0 : base + 32'(difference)};
-    end else begin
-      write_address <= {STATUS, side, link};
-      write_word    <= {24'd0, answer[side][19:16], 8'd0};
-    end
+
+    write_address <= {step == ADD ? group_of(item) : STATUS, side, link};
+    if (!clear_count)
+      write_word <= {narrow, base + 32'(difference)};
+    else if (adding)
+      write_word <= {narrow, 32'd0};
+    else
+      write_word <= {24'd0, answer[side][19:16], 8'd0};
   end
 
   always_ff @(posedge proc_clk) begin
@@ -149,9 +154,13 @@ module counter_unit (
       known[0]      <= '0;
       known[1]      <= '0;
       write_enable  <= 1'b0;
+      adding        <= 1'b0;
+      clear_count   <= 1'b1;
       overflow_seen <= 1'b0;
     end else begin
       write_enable  <= 1'b0;
+      adding        <= step == LOADED;
+      clear_count   <= !(step == LOADED && known[side][link]);
       overflow_seen <= 1'b0;
       request_valid <= request_valid & ~request_ready;
       answered      <= answered | answer_done;
@@ -188,7 +197,7 @@ module counter_unit (
 
         ADD: begin
           write_enable  <= 1'b1;
-          overflow_seen <= item == 2'd3 && !first_read && difference != 4'd0;
+          overflow_seen <= item == 2'd3 && !clear_count && difference != 4'd0;
           item          <= item + 2'd1;
           scan_address  <= {group_of(item + 2'd1), side, link};
           if (item == 2'd3)
