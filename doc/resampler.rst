@@ -255,9 +255,11 @@ enters one, and the FIFO's read logic sees no signal of the strip in the same cy
 The intake takes a pixel, a trailer or an unknown word in the cycle it arrives. Only a header can wait, for
 the previous line to complete, for the answer to its query, or for its history slot. The sender therefore holds
 one credit, for headers. It sends a word in every cycle in which the FIFO holds one, except that after a header
-it sends nothing until that header's ``header_taken`` arrives. A waiting header stays in the landing register,
-because nothing follows it, and ``waiting`` keeps it valid, so the intake holds at most one word and needs no
-further queue.
+it sends nothing until that header's ``header_taken`` arrives. The sender's read request leaves out the FIFO's
+empty flag, which the FIFO applies itself, so the enable of the FIFO's output register depends on flip-flops of
+the sender and of the output stage only, and not on the FIFO's restart logic. A waiting header stays in the
+landing register, because nothing follows it, and ``waiting`` keeps it valid, so the intake holds at most one
+word and needs no further queue.
 
 The credit's round trip is four cycles. A header sent in cycle t is in the sender's output register in t + 1 and
 in the intake's landing register in t + 2, where it can be taken at once. ``header_taken`` is registered in t + 3,

@@ -114,6 +114,9 @@ module link_rx_side (
     // words to the intake
     // Only a header can wait in the intake, so after a header nothing is sent until its header_taken returns.
     // Nothing is sent while the intake's reset is seen either, because the word and its credit would be lost.
+    // The read request leaves out fifo_empty, which the FIFO applies itself, so that the FIFO's restart
+    // flags stay off the enable of its output stage. A request in the first cycle of a restart can load
+    // rd_data, which is used only with send.
     logic intake_reset_seen;
     logic taken_seen;
     logic header_out;
@@ -124,8 +127,8 @@ module link_rx_side (
       taken_seen <= header_taken[b];
     end
 
-    assign send = !fifo_empty && !intake_reset_seen && (!header_out || taken_seen);
-    assign fifo_read = send;
+    assign fifo_read = !intake_reset_seen && (!header_out || taken_seen);
+    assign send = fifo_read && !fifo_empty;
 
     always_ff @(posedge proc_clk) begin
       if (proc_reset || intake_reset_seen)
