@@ -148,6 +148,23 @@ Line FIFO words
 
 Each line enters its FIFO as 130 eighteen-bit words. The receiver writes a line only when the FIFO has room for all of it, and counts a line it cannot write as an overflow.
 
+Room is a write level of at most 893 words, which leaves space for the line and one word more. The receiver decides at the SYNC of a line on a level that is three rx_clk cycles old, because the compare with 893 is registered in two steps beside the FIFO and the receiver registers the flag once more. The level counts every word written up to four cycles before the decision, and it counts reads late, so it never falls below the true fill. The words that the level can miss follow from the word timing of the receiver:
+
+.. list-table:: Line FIFO writes near a line start
+   :header-rows: 1
+
+   * - word
+     - written
+     - earliest decision on the next line
+   * - last pixel (slot 129)
+     - one cycle after its tick
+     - seven cycles later
+   * - trailer
+     - two cycles after the tick of the last CRC word (slot 131)
+     - two cycles later, at the tick of slot 133
+
+Ticks are at least two cycles apart and the SYNC is taken no earlier than slot 133, after one idle word. Only the trailer can therefore be missing from the level, and a line that starts at a level of 893 ends at 893 + 1 + 130 = 1,024 words, which the FIFO holds. The last pixel would be missed only with a level more than six cycles old.
+
 .. list-table:: Line FIFO word
    :header-rows: 1
 

@@ -53,21 +53,25 @@ module link_rx_side (
     logic [3:0]  offset;
     logic        overflow;
 
-    // The FIFO state reaches the receiver a cycle late, and the receiver checks the room a cycle
-    // after that. Room means space for a line and one word more (a level of at most 893), for
-    // the word that may have been written meanwhile. A full FIFO inside a line means that its
-    // write side is restarting. A line refused while the FIFO or the time base restarts is not
-    // an overflow, because the logic behind the FIFO is in reset. The restart shows as full
-    // with a zero level.
+    // The FIFO state reaches the receiver a cycle late and the room flag two cycles late, and the
+    // receiver checks the room a cycle after that. Room means space for a line and one word more
+    // (a level of at most 893), for the trailer of the line before, the only word that can be
+    // written meanwhile. A full FIFO inside a line means that its write side is restarting. A line
+    // refused while the FIFO or the time base restarts is not an overflow, because the logic behind
+    // the FIFO is in reset. The restart shows as full with a zero level.
     //
-    // The level comes from a subtraction in the FIFO, so both flags are written as gates on its
-    // bits to keep a second carry chain out of the cycle. 893 is 01101111101 in binary. A FIFO
-    // that is full of words has a level of exactly 1024, so full without bit 10 is the restart.
+    // The level comes from a carry chain in the FIFO, so the compare with 893 (01101111101) is
+    // split into three terms registered beside the chain and joined a cycle later. A FIFO that is
+    // full of words has a level of exactly 1024, so full without bit 10 is the restart.
+    logic level_below_896, level_upper_ones, level_lower_ones;
+
     always_ff @(posedge rx_clk) begin
-      fifo_room  <= !fifo_level[10] &&
-                    !(fifo_level[9] && fifo_level[8] && (fifo_level[7] || &fifo_level[6:1]));
-      fifo_ready <= !fifo_full && stamp_valid;
-      fifo_open  <= !(fifo_full && !fifo_level[10]) && stamp_valid;
+      level_below_896  <= !fifo_level[10] && !(fifo_level[9] && fifo_level[8] && fifo_level[7]);
+      level_upper_ones <= fifo_level[9] && fifo_level[8] && fifo_level[6] && fifo_level[5];
+      level_lower_ones <= &fifo_level[4:1];
+      fifo_room        <= level_below_896 && !(level_upper_ones && level_lower_ones);
+      fifo_ready       <= !fifo_full && stamp_valid;
+      fifo_open        <= !(fifo_full && !fifo_level[10]) && stamp_valid;
     end
 
     link_rx receiver (
