@@ -51,12 +51,12 @@ Figures below come from the sources of commit 7c30b4c (the ninth closure round, 
 | full-size place and route | routes with the floorplan and the static placer on all six seeds of Z14, router2 in 158 to 226 s, no hold violation, every seed packed by ecppack (`runs/full-ninth`; Z12 in `runs/full-eighth`) |
 | full-size timing | met on one seed of six, not met as the requirement asks (the committed seed and two others): on Z14 seed 1 meets every clock, proc_clk 113.8 MHz against 112.5, with no hold violation; seeds 3, 2, 4, 5 and 6 reach 92.5 to 105.5 MHz on proc_clk with 5 to 22 endpoints above the period, and seeds 3 and 6 also miss rgmii_rxc (117.1) and tx_clk[0] (114.3) (`runs/full-ninth`, known issue 2). Z12: 100.4 to 105.3 with 2 to 35 endpoints (`runs/full-eighth`). Release 1.0: proc_clk 73.3 to 101.9, 96.2 on its seed 4, which meets every other clock (`runs/release-1.0`) |
 | routed clock crossings | pass on all six seeds of Z14, of Z12, of Z9, of Z8 and of release 1.0 (`runs/full-eighth`, `runs/full-seventh`, `runs/full-sixth`, `runs/release-1.0`); Z10 failed on one seed, SOFT_RESET into the pos_clk synchronizer, 5.17 ns against 5.00, which Z12 fixes; the structural check of the elaborated design (`make crossings`) passes and runs in CI |
-| bitstream | release 1.0: seed 4, SHA-256 c949ae5460d5be1205bd37777875cb936f8847c9fe23373834799a854365b5b3, built in three fresh clones with equal bitstreams (`runs/release-1.0`); Z14 seed 1, which meets every clock: eec9c381a4fef2c8fdfc2ad1842cc18d63c83d6887f904536d900ab86bdd883e (`runs/full-ninth`, quick mode, built once) |
+| bitstream | release 1.0: seed 4, SHA-256 c949ae5460d5be1205bd37777875cb936f8847c9fe23373834799a854365b5b3, built in three fresh clones with equal bitstreams (`runs/release-1.0`); Z14 seed 1, which meets every clock: eec9c381a4fef2c8fdfc2ad1842cc18d63c83d6887f904536d900ab86bdd883e (`runs/full-ninth`, the same in quick and release mode) |
 | out-of-context timing, a third above each clock | met by every unit on every seed run (`runs/ooc-*`): the resampler at f763361 and 3a9cf8e (seeds 1 and 2), the interpolator at 50eb757, the host port at 2924b12, the swath buffer and transmit sides at 834ec73, the register bank at 4e23219 (196.4 MHz), the position link after its pipelining; the merged sources of Z9 and Z12 were not run out of context as a whole; on the sequencer's change of Z12 the resampler reached 161.4 to 165.5 MHz on seeds 1 to 4 and on the interpolator's change the interpolator 164.0 to 175.3 MHz, each against 150 (not recorded in `runs/`) |
 | line coverage of the RTL from the CI cases | 93.6 % against the 90 % bar over 36 cases, 4,137 of 4,421 lines, on Z12's sources (`runs/full-eighth`); 93.0 % on 4e23219 (`runs/coverage`), release 1.0 92.8 % over 35 |
 | four-state run | 100 us in Icarus, 15 rows on every lane, no X or Z on any output during the 77.71 us after the last reset, on Z12's sources and on 4e23219 (release 1.0: 77.57 us) |
 | netlist smoke test | `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` (configured over RGMII) on the synthesized netlist equal the model, on 4e23219 and on the release sources (`runs/sim-netlist`) |
-| CI | `.ci/run` passed with an empty HOME in a fresh clone of commit bbf02f5 (Z12's sources with the eighth round's record) in 874 s and of commit 130daf1 (Z9) in 700 s, both with other runs beside them, of commit e147e75 (36 cases) in 700 s on 15 cores, of the merge commit bb27f32 (the sources of 4e23219) in 725 s, both with other runs beside them, and of commit eebb55d (the release sources) in 556 s |
+| CI | `.ci/run` passed with an empty HOME in a fresh clone of commit cd1d62a (Z14's sources with the ninth round's record) in 525 s, of commit bbf02f5 (Z12's sources with the eighth round's record) in 874 s and of commit 130daf1 (Z9) in 700 s, both with other runs beside them, of commit e147e75 (36 cases) in 700 s on 15 cores, of the merge commit bb27f32 (the sources of 4e23219) in 725 s, both with other runs beside them, and of commit eebb55d (the release sources) in 556 s |
 
 Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resources and area*, each at the last commit at which the unit was run out of context:
 
@@ -73,7 +73,7 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 ## Known issues
 
 1. **Two units miss their own area budgets**, while the whole design meets its 56,000 (55,814 TRELLIS_COMB on Z14, `runs/full-ninth`; 55,772 on Z12). The position receiver, link and interpolator take 953 + 4,266 = 5,219 against 3,300 (`runs/ooc-position`); the interpolator grew by 102 cells with the seventh round's retiming, and the framing in proc_clk with a parallel CRC, the 16-way stamp choice, the previous run's operands and the conversion stay; the cuts tried and why they did not pay are in the record. Out of context on the sources of Z12 the interpolator packs into 4,363 cells, and `make ooc-position` fails on this budget, as it did before the eighth round. The register bank and the counter unit take 2,063 + 422 = 2,485 against 2,200 (`runs/ooc-core`, `runs/ooc-rx`): the bank grew from 1,906 at commit ebb8038 with the stall sum, the read choice by page group, the local read of the position counters and the read copies, and which of them took the cells was not measured. The resampler, at 1,989 against 2,000 out of context on the sequencer's change of Z12, has 11 cells of margin, and the whole design 186. The eighth round's halo read registers took 324 cells in the whole design and were left out for that reason (`runs/full-eighth`).
-2. **Timing is met on one seed, not on three.** On netlist Z14 (commit 7c30b4c, `runs/full-ninth`) seed 1 meets every clock, proc_clk at 113.8 MHz against 112.5, and the routed crossing check; the requirement asks for the committed seed and at least two other seeds of six. Seeds 3, 2, 4, 5 and 6 reach 92.5 to 105.5 MHz with 5 to 22 endpoints above the period; Z12 reached 100.4 to 105.3 with 2 to 35 (`runs/full-eighth`), Z9 95.3 to 107.6 with 19 to 86 (`runs/full-seventh`), Z8 80.3 to 99.9 (`runs/full-sixth`), and release 1.0 73.3 to 101.9 (`runs/release-1.0`). Nine rounds aimed at it (U, W, X and Y in `runs/full-fourth`, then `runs/full-fifth` to `runs/full-ninth`), each removing the classes of the round before. What remains is one path class per seed, each in another unit and each with a single net of 6 to 10 ns: the register bank's write data into a far shadow or delay tap, the register bank's read choice of page 0, a seam unit's halo read address into the neighbour's store, the interpolator's settling remainder, and on rgmii_rxc and tx_clk[0] a receive MAC's byte count and a side's reset into the transmit bits. The static placer, which the flow needs for the block RAMs (`flow/pnr.sh`), takes no region constraints, so the floorplan fixes only block RAMs and multipliers and the other registers are placed where the placer puts them; the same holds for the position capture register that missed pos_link_clk on two seeds of Z13. A read choice of page 0 by one-hot line registers and the halo read registers were tried; the first moved the committed seed of its trial onto proc_clk but not rgmii_rxc, the second cost 324 cells in the whole design (`runs/full-ninth`, `runs/full-eighth`). nextpnr's experimental `--tmg-ripup` raised Z7 seed 6 from 100.8 to 109.7 MHz with every other clock met and 8 failing endpoints, but router2 did not finish on seven other runs (42 and 29 minutes), so the flow does not use it.
+2. **Timing is met on one seed, not on three.** On netlist Z14 (commit 7c30b4c, `runs/full-ninth`) seed 1 meets every clock, proc_clk at 113.8 MHz against 112.5, and the routed crossing check; the requirement asks for the committed seed and at least two other seeds of six. Seeds 3, 2, 4, 5 and 6 reach 92.5 to 105.5 MHz with 5 to 22 endpoints above the period; Z12 reached 100.4 to 105.3 with 2 to 35 (`runs/full-eighth`), Z9 95.3 to 107.6 with 19 to 86 (`runs/full-seventh`), Z8 80.3 to 99.9 (`runs/full-sixth`), and release 1.0 73.3 to 101.9 (`runs/release-1.0`). Nine rounds aimed at it (U, W, X and Y in `runs/full-fourth`, then `runs/full-fifth` to `runs/full-ninth`), each removing the classes of the round before. What remains is one path class per seed, each in another unit and each with a single net of 6 to 10 ns: the register bank's write data into a far shadow or delay tap, the register bank's read choice of page 0, a seam unit's halo read address into the neighbour's store, the interpolator's settling remainder, and on rgmii_rxc and tx_clk[0] a receive MAC's byte count and a side's reset into the transmit bits. The static placer, which the flow needs for the block RAMs (`flow/pnr.sh`), takes no region constraints, so the floorplan fixes only block RAMs and multipliers and the other registers are placed where the placer puts them; the same holds for the position capture register that missed pos_link_clk on two seeds of Z13. A read choice of page 0 by one-hot line registers and the halo read registers were tried; the first moved the committed seed of its trial onto proc_clk but not rgmii_rxc, and a drop-count change on top of it met no seed, the second cost 324 cells in the whole design (`runs/full-ninth`, `runs/full-eighth`). nextpnr's experimental `--tmg-ripup` raised Z7 seed 6 from 100.8 to 109.7 MHz with every other clock met and 8 failing endpoints, but router2 did not finish on seven other runs (42 and 29 minutes), so the flow does not use it.
 3. **The routed check of the clock crossings passes on all six seeds** of netlists Z14, Z12, Z9 and Z8 and of the release (on Z10 it failed on one seed, SOFT_RESET into the pos_clk synchronizer at 5.17 ns against 5.00, which Z12 takes through osc_clk), since each reset synchronizer has its own copy of the power-on state (`runs/full-seventh`, `runs/full-sixth`, `runs/release-1.0`); it failed on four seeds of netlist Y on the power-on path into the pos_clk and proc_clk synchronizers. The check reports the worst path of each pair of clocks only, so a second path of a pair that is longer than its bound but shorter than the worst is not seen.
 4. **R1 and A6, latency after a stagger-48 laggard drops.** Rows waiting on the laggard when it drops cannot leave within 20 us of their last live line. The cases count them and fail above the figures derived in *Reference model and cases*: `drop_laggard` allows 36 late rows and a lane queue of 3, `drop_laggard_permanent` 121 and 2, `clock_stop_both` 80 and 3, and all three pass. The requirement's latency figure and its stagger and relock rules conflict at this point (design review, R1 and A6).
 5. **ROWS_DROPPED counts a row sent just before a transmit reset** (design review M10). When a side is reset within a few cycles after it frees a row, proc_clk starts counting from its older copy of the free pointer, so the count includes rows that were sent, and the lower free pointer falls by one row for a cycle. Case 8 of the swath buffer testbench counts 8 for 4 skipped rows; both of its checks are listed misses, and `make model` keeps the check as the finding dropped-count. The Murphi models leave out swath start and abort, proc_clk reset, link loss in the write-path model and the design's queue depths (*Protocol models*).

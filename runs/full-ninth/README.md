@@ -27,7 +27,18 @@ hold lines                       0         0         0         0         0      
 
 Seed 1 meets every clock with no hold violation, the first seed of any netlist to do so, and passes the routed
 crossing check; its bitstream has SHA-256 eec9c381a4fef2c8fdfc2ad1842cc18d63c83d6887f904536d900ab86bdd883e
-(quick mode). The other seeds miss proc_clk:
+(quick mode). Seed 1 was placed and routed again in release mode, without `--timing-allow-fail`
+(`flow/pnr.sh release 1`): nextpnr finished with every clock passing and no hold violation, the bitstream's
+SHA-256 equals that of the quick run, and the routed crossing check passed.
+
+```
+'$glbnet$proc_clk': 113.84 MHz (PASS at 112.51 MHz)
+'$glbnet$pos_link_clk$TRELLIS_IO_IN': 248.88 MHz (PASS at 200.00 MHz)
+'$glbnet$rgmii_rxc$TRELLIS_IO_IN': 163.37 MHz (PASS at 125.00 MHz)
+'$glbnet$eth_tx_clk': 129.68 MHz (PASS at 125.00 MHz)
+```
+
+The other seeds miss proc_clk:
 
 | seed | proc_clk endpoints above 8.89 ns | worst proc_clk path | logic, routing (ns) | other clocks missed | router2 (s) |
 |---|---|---|---|---|---|
@@ -51,7 +62,8 @@ register bank testbenches and 35 of the 36 CI cases pass, with `position_drop` t
 
 Netlist Z15 is Z14 with the register bank choosing the far inputs of page 0 (ID, STATUS, ERRORS, ROW_COMPLETE and
 SOFT_RESET) by one-hot line registers loaded with the request, so that each bit of `page_copy[0]` is an and-or of
-flip-flops, and the settings of page 0 through a word of their own in the group's free slot; the read latency is
+flip-flops, and the settings of page 0 through a word of their own in the group's free slot. Its sources are not
+kept in the history, since it met fewer clocks than Z14 on its best seed. The read latency is
 unchanged, the register bank testbench and 35 CI cases pass, and the full-size proof of the register access
 bound passed on its sources in 21 minutes with its failing twin failing. It packs into 55,923 TRELLIS_COMB:
 
@@ -75,3 +87,27 @@ misses rgmii_rxc on six endpoints, where the receive filter's reset copy reaches
 into the sequencer's state (seed 2), a seam unit's tap weight into `pivot` (seed 4), a seam unit's step into the
 neighbour's halo read address (seed 5) and the register bank's write data into a gain shadow (seed 6). Every seed
 passed the routed crossing check (router2 151 to 173 s).
+
+## Trial Z16: the receive filter's drop count
+
+Netlist Z16 is Z15 with the receive filter's `drop_count` loaded in a process without reset, so that the filter's
+reset copy leaves its enable (55,877 TRELLIS_COMB). Its sources are not kept in the history either:
+
+```
+clock             target     seed3     seed1     seed2     seed4     seed5     seed6
+proc_clk           112.5    104.8*     97.3*    108.4*     99.0*    111.1*    107.9*
+tx_clk[0]          125.0    119.2*    131.7    145.6    136.6    163.3    163.8
+eth_tx_clk         125.0    150.6    137.7    112.5*    147.0    144.1    127.7
+```
+
+Every other clock is met on every seed. proc_clk endpoints above the period are 11, 56, 1, 19, 6 and 6 (seeds 3,
+1, 2, 4, 5, 6), and every seed passed the routed crossing check. No seed met every clock, and from Z14 to Z15 to Z16
+the worst path of each seed moved to another unit with each change. Z14 stays the landed netlist, with seed 1
+committed.
+
+## Not run
+
+The release mode of `make full` on the five seeds of Z14 that miss proc_clk (the release mode stops such a seed
+before its bitstream). The netlist smoke test, the Murphi models, coverage and the four-state run on Z14's sources
+(they ran on Z12's, `runs/full-eighth`), the full-size proof of the register access bound on Z14 (the register
+bank is unchanged since commit 4e23219) and the I/O ring alone.
