@@ -46,15 +46,15 @@ Figures below come from the sources of commit 7c30b4c (the ninth closure round, 
 | full-length run | on Z14 and on Z12 985 rows at +5 %, 393,676 rows/s and 428.3 Mb/s per lane, every packet bit-exact, worst latency 8.770 us (`runs/full-ninth`, `runs/full-eighth`); 8.743 us on release 1.0 (`runs/sim-long`) |
 | stamps | every line stamp within 0.77 cycles and every sample stamp within 0.55 cycles of its ideal value in the long run on Z14 and on Z12 (bound 2; the sample stamps' derived bound is 1.34) |
 | register access bound | every access answered within 65 proc_clk cycles, proved by sby at full size in 10 minutes, and in 35 minutes on the release sources (`make regbank-proof`, `runs/regbank-timer`); the small proof and its failing twin pass in `make test` |
-| planted faults | 5 active faults caught, 1 shown equivalent (`faults/table.tsv`), on Z12's sources too; the register bank's timer catches 9 faults planted by hand; the soft reset testbench reports 116 failures with a two-flop synchronizer in place of the reset synchronizer of SOFT_RESET bit 2 |
+| planted faults | 5 active faults caught, 1 shown equivalent (`faults/table.tsv`), on Z14's and Z12's sources too; the register bank's timer catches 9 faults planted by hand; the soft reset testbench reports 116 failures with a two-flop synchronizer in place of the reset synchronizer of SOFT_RESET bit 2 |
 | area against 56,000 TRELLIS_COMB | met and checked in CI: 55,814 (67 %) in nextpnr on Z14, 54,079 TRELLIS_FF, 181 of 208 DP16KD, 100 of 156 MULT18X18D, 80 of them with their registers inside (`runs/full-ninth`; Z12 55,772, Z9 55,925, Z8 55,780, release 1.0 55,792); netlist Z11 packed 56,221 and was not kept (`runs/full-eighth`); ABC9 maps for a fixed depth target (`runs/full-fifth`); two units miss their own budgets (known issue 1) |
 | full-size place and route | routes with the floorplan and the static placer on all six seeds of Z14, router2 in 158 to 226 s, no hold violation, every seed packed by ecppack (`runs/full-ninth`; Z12 in `runs/full-eighth`) |
 | full-size timing | met on one seed of six, not met as the requirement asks (the committed seed and two others): on Z14 seed 1 meets every clock, proc_clk 113.8 MHz against 112.5, with no hold violation; seeds 3, 2, 4, 5 and 6 reach 92.5 to 105.5 MHz on proc_clk with 5 to 22 endpoints above the period, and seeds 3 and 6 also miss rgmii_rxc (117.1) and tx_clk[0] (114.3) (`runs/full-ninth`, known issue 2). Z12: 100.4 to 105.3 with 2 to 35 endpoints (`runs/full-eighth`). Release 1.0: proc_clk 73.3 to 101.9, 96.2 on its seed 4, which meets every other clock (`runs/release-1.0`) |
-| routed clock crossings | pass on all six seeds of Z14, of Z12, of Z9, of Z8 and of release 1.0 (`runs/full-eighth`, `runs/full-seventh`, `runs/full-sixth`, `runs/release-1.0`); Z10 failed on one seed, SOFT_RESET into the pos_clk synchronizer, 5.17 ns against 5.00, which Z12 fixes; the structural check of the elaborated design (`make crossings`) passes and runs in CI |
+| routed clock crossings | pass on all six seeds of Z14, of Z12, of Z9, of Z8 and of release 1.0 (`runs/full-ninth`, `runs/full-eighth`, `runs/full-seventh`, `runs/full-sixth`, `runs/release-1.0`); Z10 failed on one seed, SOFT_RESET into the pos_clk synchronizer, 5.17 ns against 5.00, which Z12 fixes; the structural check of the elaborated design (`make crossings`) passes and runs in CI |
 | bitstream | release 1.0: seed 4, SHA-256 c949ae5460d5be1205bd37777875cb936f8847c9fe23373834799a854365b5b3, built in three fresh clones with equal bitstreams (`runs/release-1.0`); Z14 seed 1, which meets every clock: eec9c381a4fef2c8fdfc2ad1842cc18d63c83d6887f904536d900ab86bdd883e (`runs/full-ninth`, the same in quick and release mode) |
 | out-of-context timing, a third above each clock | met by every unit on every seed run (`runs/ooc-*`): the resampler at f763361 and 3a9cf8e (seeds 1 and 2), the interpolator at 50eb757, the host port at 2924b12, the swath buffer and transmit sides at 834ec73, the register bank at 4e23219 (196.4 MHz), the position link after its pipelining; the merged sources of Z9 and Z12 were not run out of context as a whole; on the sequencer's change of Z12 the resampler reached 161.4 to 165.5 MHz on seeds 1 to 4 and on the interpolator's change the interpolator 164.0 to 175.3 MHz, each against 150 (not recorded in `runs/`) |
-| line coverage of the RTL from the CI cases | 93.6 % against the 90 % bar over 36 cases, 4,137 of 4,421 lines, on Z12's sources (`runs/full-eighth`); 93.0 % on 4e23219 (`runs/coverage`), release 1.0 92.8 % over 35 |
-| four-state run | 100 us in Icarus, 15 rows on every lane, no X or Z on any output during the 77.71 us after the last reset, on Z12's sources and on 4e23219 (release 1.0: 77.57 us) |
+| line coverage of the RTL from the CI cases | 93.6 % against the 90 % bar over 36 cases, 4,145 of 4,429 lines on Z14's sources (`runs/full-ninth`) and 4,137 of 4,421 on Z12's (`runs/full-eighth`); 93.0 % on 4e23219 (`runs/coverage`), release 1.0 92.8 % over 35 |
+| four-state run | 100 us in Icarus, 15 rows on every lane, no X or Z on any output during the 77.71 us after the last reset, on Z14's and Z12's sources and on 4e23219 (release 1.0: 77.57 us) |
 | netlist smoke test | `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` (configured over RGMII) on the synthesized netlist equal the model, on 4e23219 and on the release sources (`runs/sim-netlist`) |
 | CI | `.ci/run` passed with an empty HOME in a fresh clone of commit cd1d62a (Z14's sources with the ninth round's record) in 525 s, of commit bbf02f5 (Z12's sources with the eighth round's record) in 874 s and of commit 130daf1 (Z9) in 700 s, both with other runs beside them, of commit e147e75 (36 cases) in 700 s on 15 cores, of the merge commit bb27f32 (the sources of 4e23219) in 725 s, both with other runs beside them, and of commit eebb55d (the release sources) in 556 s |
 
