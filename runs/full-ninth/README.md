@@ -108,7 +108,9 @@ committed.
 ## Other checks on Z14's sources
 
 Line coverage from the 36 CI cases is 93.6 % (4,145 of 4,429 lines), and the four-state run in Icarus saw no X or
-Z on any output during the 77.71 us after the last reset.
+Z on any output during the 77.71 us after the last reset. The netlist smoke test (`make sim-netlist`) passed:
+`stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` on the synthesized netlist equal the model
+(synthesis 333 s, Verilator build 577 s, the cases 51 to 78 s).
 
 ## Not run
 
