@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan added the cases S1 to S5, and the review of the timing closure changes the cases C1 to C15. The cases C16 to C19 were worked through while the sixth round of timing closure was designed, not by a separate review. The changes of the seventh round were given to a reviewer with no part in them, who worked the cases C20 to C24 through them and showed no fault; the rows record the cases and the assumptions they rest on. The eighth round's changes had the same review, whose cases are C25 to C30: it showed the faults C25 and C26, which are fixed, and the older fault C27, which stays a known issue. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan added the cases S1 to S5, and the review of the timing closure changes the cases C1 to C15. The cases C16 to C19 were worked through while the sixth round of timing closure was designed, not by a separate review. The changes of the seventh round were given to a reviewer with no part in them, who worked the cases C20 to C24 through them and showed no fault; the rows record the cases and the assumptions they rest on. The eighth round's changes had the same review, whose cases are C25 to C30: it showed the faults C25 and C26, which are fixed, and the older fault C27, which stays a known issue. The ninth round's changes had the same review in the cases C31 to C33, which showed one wording fault in *Units*, now fixed. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -440,3 +440,18 @@ had the requirements, the specification and the plan of the changes, and worked 
      - The host port's drop counters clear through their own enables: a drop counted in the cycle the reset asserts or releases, and a read of ETH_DROPS right after the reset.
      - None needed: the counters read zero from the second cycle of the reset, which lasts at least three eth_rx_clk cycles, and a drop judged in the release cycle counts from zero.
      - host unit testbench, reset_eth_rx, host_bad_frames
+   * - C31
+     - minor
+     - *Units*, Link counters, said that every word written into the counter RAM is formed in ADD. The LINK_STATUS word is formed in OFFSET from flags set in ADD and the link state read then.
+     - The text now gives the count word in ADD and the status word in OFFSET. Nothing differs at the ports.
+     - counter unit testbench
+   * - C32
+     - none
+     - The line FIFO's room flag is decided on a level three rx_clk cycles old. Lines back to back at the shortest gap with the level at 892, 893 and 894 words, the intake reading at its slowest, and a restart of either side around the decision.
+     - None needed: the level can miss only the trailer of the line before, so a line accepted at the threshold ends at exactly 1,024 words. With reads in flight a line can be refused that the earlier flag accepted, by one cycle of reads at the threshold; both designs refuse lines at that boundary, and normal operation stays far from it. A restart gives the flag of an empty FIFO, which the FIFO is. This rests on every line having 130 words.
+     - receive side testbench (133 checks, the sender's trace equal to the earlier one); a side-by-side simulation of the flag at the boundary, run once and not kept; no committed case brings a line FIFO to the threshold
+   * - C33
+     - none
+     - The counter unit's write word takes its selects from flip-flops set a cycle ahead: a read of a counter in the cycle its count is written, and the first count after a reset.
+     - None needed: a read that meets a write returns the value before the increment, as *Interface* states, and the first count after a reset writes the narrow value with a zero count. This rests on the side and item not changing between LOADED and ADD.
+     - counter unit testbench (trace equal to the earlier one), sim-ci; a side-by-side run of 2.0 million cycles with random resets and reads, run once and not kept

@@ -265,7 +265,7 @@ Because the narrow counters keep their value through a receive reset, the counts
 
 A register read takes the RAM read port in the cycle of count_read, and the scan waits for the next cycle. The LINK_STATUS word takes bits 1:0 from link_lost and link_locked as they are two cycles before count_data, and the bit offset from the last scan. Addresses of other groups read zero.
 
-Each count takes the steps ISSUE, PENDING, LOADED and ADD, and each side ends with OFFSET, which writes the LINK_STATUS word. The word written into the RAM is formed in ADD from registers set in LOADED: the narrow value just read, the difference, the old count, and the flags that select between a count word, the zero count of a first read and a status word. The count field is zeroed through the LSR of its flip-flops, and that select is a flip-flop of its own rather than the lookup of the first-read flags, which had reached the LSR through four LUTs.
+Each count takes the steps ISSUE, PENDING, LOADED and ADD, and each side ends with OFFSET, which writes the LINK_STATUS word. A count word is formed in ADD from registers set in LOADED: the narrow value just read, the difference, the old count, and the flags that select between a count and the zero count of a first read. The LINK_STATUS word is formed in OFFSET, with its selects taken from flags set in ADD. The count field is zeroed through the LSR of its flip-flops, and that select is a flip-flop of its own rather than the lookup of the first-read flags, which had reached the LSR through four LUTs.
 
 Position link
 -------------

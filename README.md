@@ -37,7 +37,7 @@ Figures below come from the sources of commit 7c30b4c (the ninth closure round, 
 
 | item | state |
 | --- | --- |
-| specification, formats, registers, interface, review table | written (`doc/`); the area redesign, the floorplan and the proc_clk signals between units are in *Resources and area*, the review in rows A1 to A14, B1 to B11, C1 to C30 (timing closure), M3, M4 and M10 |
+| specification, formats, registers, interface, review table | written (`doc/`); the area redesign, the floorplan and the proc_clk signals between units are in *Resources and area*, the review in rows A1 to A14, B1 to B11, C1 to C33 (timing closure), M3, M4 and M10 |
 | pin, bank and clock plan | checked against the package database, host port included, fails on ten planted bad plans |
 | board and system hand-off | `doc/handoff.rst`: the pin list generated from the constraints and the package database (checked by `make pincheck`), clocks, PLLs and the oscillator requirement, power-on, link training, the register writes of a swath start, the timing of the release image and the issues that reach the board |
 | I/O ring | places, routes and packs with the host port's pins and RGMII input delays, every clock met on seeds 1 to 4 (`runs/ioring-host`, not rerun) |
@@ -89,3 +89,4 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 15. **Not built yet:** bad-column substitution (after the first release).
 16. **Registers kept apart by name.** `flow/synth.tcl` keeps the resamplers' broadcast copies, the reset copies and the register bank's DELAY registers and delay taps from merging with a `keep` attribute set by name pattern, and stops when a pattern matches fewer flip-flop cells than the count beside it (a renamed `fill_tick_seen` stopped it at 176 of 192). The counts are minimums, so a rename that comes with a new register of a matching name is not caught, and a register kept but merged after proc is not checked in the netlist.
 17. **A host that writes SOFT_RESET bit 5 holds both eth domains in reset** (design review C27). The host port is the only bus master of the image, bit 5 is a level by the register map, and only a proc_clk reset clears it, which the host can no longer request through the held port; a PLL_UL unlock or a power cycle clears it. The host must not write bit 5.
+18. **Checks of the eighth and ninth rounds that are not kept.** The sequencer's equivalence with its earlier form was shown by a k-induction proof, and the counter unit's and the line FIFO room flag's by side-by-side simulations, each run once and not committed (design review C28, C32, C33). No committed case brings a line FIFO to its room threshold of 893 words, where the flag decided on a three-cycle-old level can refuse a line that the earlier flag accepted by one cycle of reads.
