@@ -56,7 +56,7 @@ Figures below come from the sources of commit 7c30b4c (the ninth closure round, 
 | line coverage of the RTL from the CI cases | 93.6 % against the 90 % bar over 36 cases, 4,145 of 4,429 lines on Z14's sources (`runs/full-ninth`) and 4,137 of 4,421 on Z12's (`runs/full-eighth`); 93.0 % on 4e23219 (`runs/coverage`), release 1.0 92.8 % over 35 |
 | four-state run | 100 us in Icarus, 15 rows on every lane, no X or Z on any output during the 77.71 us after the last reset, on Z14's and Z12's sources and on 4e23219 (release 1.0: 77.57 us) |
 | netlist smoke test | `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` (configured over RGMII) on the synthesized netlist equal the model, on Z14's sources (`runs/full-ninth`), on 4e23219 and on the release sources (`runs/sim-netlist`) |
-| CI | `.ci/run` passed with an empty HOME in a fresh clone of commit cd1d62a (Z14's sources with the ninth round's record) in 525 s, of commit bbf02f5 (Z12's sources with the eighth round's record) in 874 s and of commit 130daf1 (Z9) in 700 s, both with other runs beside them, of commit e147e75 (36 cases) in 700 s on 15 cores, of the merge commit bb27f32 (the sources of 4e23219) in 725 s, both with other runs beside them, and of commit eebb55d (the release sources) in 556 s |
+| CI | `.ci/run` passed with an empty HOME in a fresh clone of commit eefb651 (Z14's sources with the ninth round's record and review) in 419 s, of commit cd1d62a in 525 s, of commit bbf02f5 (Z12's sources with the eighth round's record) in 874 s and of commit 130daf1 (Z9) in 700 s, both with other runs beside them, of commit e147e75 (36 cases) in 700 s on 15 cores, of the merge commit bb27f32 (the sources of 4e23219) in 725 s, both with other runs beside them, and of commit eebb55d (the release sources) in 556 s |
 
 Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resources and area*, each at the last commit at which the unit was run out of context:
 
