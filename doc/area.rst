@@ -352,6 +352,12 @@ width.
      - host port
      - register bank
      - register at each end, and the read word chosen by page group in a register of its own
+   * - STATUS, ERRORS, ROW_COMPLETE, SOFT_RESET and ID reads
+     - swath control, counters, swath buffer, position link, reset requests
+     - register bank read choice
+     - copy register beside the choice (read copies of the SOFT_RESET levels and of the proc pulse), chosen by
+       one-hot line registers loaded as the request is taken, as an and-or of registers; the settings of
+       page 0 are chosen into a word of their own that group 0 reads in the place of page 1
    * - counter read request and address
      - register bank
      - counter unit

@@ -117,6 +117,14 @@ module regbank #(
   // pages 0 to 3, 4 to 6 and 13 to 15 take their line from copies of their own, because one address register
   // would drive some 500 multiplexer inputs spread over the bank
   logic [3:0] line_settings;
+  // ID, STATUS, ERRORS, ROW_COMPLETE and SOFT_RESET are chosen by one-hot lines, because their sources lie
+  // apart on the die and a binary choice put three LUTs after the longest of those nets
+  logic       line_id;
+  logic       line_status;
+  logic       line_errors;
+  logic       line_complete;
+  logic       line_reset;
+  logic [1:0] group0_slot;
   logic [3:0] line_delays;
   logic [3:0] line_counts;
   logic [1:0] page_low;
@@ -266,6 +274,9 @@ module regbank #(
   logic [15:0] read_gain [16];
   logic [6:0]  delay [18];
   logic [5:0]  reset_request;
+  // read copies of SOFT_RESET, because the request levels and the proc pulse run to the reset unit
+  logic [5:0]  read_reset_request;
+  logic        read_proc_reset;
   logic [3:0]  errors;
   logic [31:0] stall_count;
   logic        done;
@@ -303,6 +314,12 @@ module regbank #(
       address_write <= reg_write;
       address <= reg_addr;
       line_settings <= reg_addr[3:0];
+      line_id <= reg_addr[3:0] == 4'h0;
+      line_status <= reg_addr[3:0] == 4'h2;
+      line_errors <= reg_addr[3:0] == 4'h3;
+      line_complete <= reg_addr[3:0] == 4'h5;
+      line_reset <= reg_addr[3:0] == 4'h6;
+      group0_slot <= (reg_addr[5:4] == 2'd0 && (reg_addr[3] || reg_addr[3:0] == 4'h4)) ? 2'd1 : reg_addr[5:4];
       line_delays <= reg_addr[3:0];
       line_counts <= reg_addr[3:0];
       page_low <= reg_addr[5:4];
@@ -425,6 +442,7 @@ module regbank #(
   logic [63:0] dropped_copy;
   logic [7:0]  status_copy;
   logic [31:0] page_word [16];
+  logic [31:0] settings_word;
   logic [31:0] shadow_slew_copy;
   logic [3:0]  line;
 
@@ -443,23 +461,27 @@ module regbank #(
     for (int page = 0; page < 16; page++)
       page_word[page] = 32'd0;
 
+    page_word[0] = (32'h4C413031 & {32{line_id}})
+                 | {24'd0, status_copy & {8{line_status}}}
+                 | {28'd0, errors & {4{line_errors}}}
+                 | {8'd0, completion_copy & {24{line_complete}}}
+                 | {25'd0, read_proc_reset & line_reset, read_reset_request & {6{line_reset}}};
+
+    // the settings of page 0 are chosen apart and take the place of page 1 in group 0, which is
+    // answered from local_word
     case (line_settings)
-      4'h0: page_word[0] = 32'h4C413031;
-      4'h2: page_word[0] = {24'd0, status_copy};
-      4'h3: page_word[0] = {28'd0, errors};
-      4'h4: page_word[0] = {8'd0, read_swath_rows};
-      4'h5: page_word[0] = {8'd0, completion_copy};
-      4'h6: page_word[0] = {25'd0, soft_reset[6], reset_request};
-      4'h8: page_word[0] = {{4{read_y_origin[27]}}, read_y_origin};
-      4'h9: page_word[0] = {14'd0, read_y_scale};
-      4'hA: page_word[0] = {{8{read_x_origin[23]}}, read_x_origin};
-      4'hB: page_word[0] = {14'd0, read_x_scale};
-      4'hC: page_word[0] = {16'd0, read_pos_latency};
-      4'hD: page_word[0] = {22'd0, read_seam_dx_limit};
-      4'hE: page_word[0] = {24'd0, read_fill_value};
-      4'hF: page_word[0] = {22'd0, read_pixel_slope};
-      default: ;
+      4'h4: settings_word = {8'd0, read_swath_rows};
+      4'h8: settings_word = {{4{read_y_origin[27]}}, read_y_origin};
+      4'h9: settings_word = {14'd0, read_y_scale};
+      4'hA: settings_word = {{8{read_x_origin[23]}}, read_x_origin};
+      4'hB: settings_word = {14'd0, read_x_scale};
+      4'hC: settings_word = {16'd0, read_pos_latency};
+      4'hD: settings_word = {22'd0, read_seam_dx_limit};
+      4'hE: settings_word = {24'd0, read_fill_value};
+      4'hF: settings_word = {22'd0, read_pixel_slope};
+      default: settings_word = 32'd0;
     endcase
+
     // page 1 holds the host settings of 0x100 to 0x105, because 0x010 is read from its own copy
     case (line_settings)
       4'h0: page_word[1] = {16'd0, own_mac[47:32]};
@@ -485,11 +507,19 @@ module regbank #(
 
   // the page words are registered in DECODE, a word of each group of four pages in READ, and the group in CHOOSE
   logic [31:0] page_copy [16];
+  logic [31:0] settings_copy;
 
   always_ff @(posedge proc_clk) begin
     for (int page = 0; page < 16; page++)
       page_copy[page] <= page_word[page];
-    for (int group = 0; group < 4; group++)
+    settings_copy <= settings_word;
+    case (group0_slot)
+      2'd0: group_word[0] <= page_copy[0];
+      2'd1: group_word[0] <= settings_copy;
+      2'd2: group_word[0] <= page_copy[2];
+      default: group_word[0] <= page_copy[3];
+    endcase
+    for (int group = 1; group < 4; group++)
       group_word[group] <= page_copy[{2'(group), page_low}];
     group_chosen <= !counter_hit && !pos_hit && address[11:8] == 4'h0 && address[7:4] != 4'h1;
     local_word <= local_data;
@@ -703,6 +733,7 @@ module regbank #(
       end
       for (int i = 0; i < 18; i++)
         delay[i] <= 7'd0;
+      read_reset_request <= 6'd0;
     end else begin
       if (read_setting_select[0])
         read_swath_rows <= read_data[23:0];
@@ -733,6 +764,8 @@ module regbank #(
       for (int i = 0; i < 18; i++)
         if (read_delay_select[i])
           delay[i] <= read_data[6:0];
+      if (local_write && early_hit[1])
+        read_reset_request <= write_data[5:0];
     end
   end
 
@@ -780,6 +813,12 @@ module regbank #(
   end
 
   assign soft_reset = {proc_reset_count != 5'd0 && proc_reset_count <= 5'd16, reset_request};
+
+  // the copy of bit 6 is decoded from the count a cycle ahead, so it equals soft_reset[6] in every cycle
+  initial read_proc_reset = 1'b0;
+
+  always_ff @(posedge proc_clk)
+    read_proc_reset <= proc_reset_count >= 5'd2 && proc_reset_count <= 5'd17;
 
   // The taps are written beside the DELAY registers, not copied from them, so that a DELAY register has no load
   // but the read choice and stays near the bank while its tap goes to the pins. Synthesis keeps the two apart.
