@@ -387,15 +387,21 @@ module host_rx_filter
       count_enable <= '0;
       if (source_drop)
         source_waiting <= 1'b1;
-      if (judging[3]) begin
+      if (judging[3])
         count_enable[decided_cause] <= decided_drop;
-        drop_count                  <= drops[decided_cause];
-      end else if (source_waiting && !judging[2] && !judging[4]) begin
+      else if (source_waiting && !judging[2] && !judging[4]) begin
         source_waiting            <= source_drop;
         count_enable[DROP_SOURCE] <= 1'b1;
-        drop_count                <= drops[DROP_SOURCE];
       end
     end
+
+  // the count is loaded in reset too, where no enable uses it, so that the
+  // reset copy stays out of its enable
+  always_ff @(posedge clk)
+    if (judging[3])
+      drop_count <= drops[decided_cause];
+    else if (source_waiting && !judging[2] && !judging[4])
+      drop_count <= drops[DROP_SOURCE];
 
   always_ff @(posedge clk) begin
     clearing <= reset;
