@@ -87,7 +87,8 @@ module regbank #(
   // link's pins. Each part (below, and the beamlet groups and delay taps further down) takes
   // the reset from a copy of its own, which asserts with proc_reset and releases a cycle after it, so that no
   // reset net spans the bank. A write lands two cycles after its request is taken at the earliest, a cycle
-  // after the parts leave reset. The bus sequencing, the crossings and the swath control keep proc_reset.
+  // after the parts leave reset; in a beamlet group's shadows and in a delay tap it lands a cycle later still,
+  // through the group's or the tap's own write stage. The bus sequencing, the crossings and the swath control keep proc_reset.
   logic shadow_reset, read_reset, active_reset, host_reset;
 
   reset_copy shadow_reset_copy (.clk(proc_clk), .reset_in(proc_reset), .reset_out(shadow_reset));
@@ -677,6 +678,32 @@ module regbank #(
 
     reset_copy group_reset_copy (.clk(proc_clk), .reset_in(proc_reset), .reset_out(reset));
 
+    // The group's write stage: the word and the selects pass a register of the group's own between the bank
+    // and the shadows, so that the write crosses the die in two steps and the bank's write word drives four
+    // group stages and the tap stages, not every shadow bit. The copies are kept apart in synthesis.
+    logic [15:0] group_data;
+    logic [5:0]  group_stagger;
+    logic [3:0]  group_stagger_hit;
+    logic [3:0]  group_offset_hit;
+    logic [3:0]  group_gain_hit;
+
+    always_ff @(posedge proc_clk) begin
+      group_data <= late_data[15:0];
+      group_stagger <= late_stagger;
+    end
+
+    always_ff @(posedge proc_clk or posedge reset) begin
+      if (reset) begin
+        group_stagger_hit <= 4'd0;
+        group_offset_hit <= 4'd0;
+        group_gain_hit <= 4'd0;
+      end else begin
+        group_stagger_hit <= stagger_select[4*g +: 4];
+        group_offset_hit <= offset_select[4*g +: 4];
+        group_gain_hit <= gain_select[4*g +: 4];
+      end
+    end
+
     assign taken = g == 0 ? start_taken_group0 : g == 1 ? start_taken_group1 : g == 2 ? start_taken_group2
                    : start_taken_group3;
 
@@ -692,12 +719,12 @@ module regbank #(
         end
       end else begin
         for (int i = 0; i < 4; i++) begin
-          if (stagger_select[4*g + i])
-            stagger_shadow[i] <= late_stagger;
-          if (offset_select[4*g + i])
-            offset_shadow[i] <= late_data[9:0];
-          if (gain_select[4*g + i])
-            gain_shadow[i] <= late_data[15:0];
+          if (group_stagger_hit[i])
+            stagger_shadow[i] <= group_stagger;
+          if (group_offset_hit[i])
+            offset_shadow[i] <= group_data[9:0];
+          if (group_gain_hit[i])
+            gain_shadow[i] <= group_data;
           if (taken) begin
             stagger_active[i] <= stagger_shadow[i];
             offset_active[i] <= offset_shadow[i];
@@ -823,17 +850,27 @@ module regbank #(
   // The taps are written beside the DELAY registers, not copied from them, so that a DELAY register has no load
   // but the read choice and stays near the bank while its tap goes to the pins. Synthesis keeps the two apart.
   // Each tap has a reset copy of its own, because the taps lie at the pins of their links around the die.
+  // Each tap has a write stage of its own too, which the placer puts between the bank and the tap.
   for (genvar i = 0; i < 18; i++) begin : delay_tap_slice
     logic       reset;
     logic [6:0] value;
+    logic [6:0] tap_data;
+    logic       tap_hit;
 
     reset_copy tap_reset_copy (.clk(proc_clk), .reset_in(proc_reset), .reset_out(reset));
 
+    always_ff @(posedge proc_clk)
+      tap_data <= late_data[6:0];
+
     always_ff @(posedge proc_clk or posedge reset)
-      if (reset)
+      if (reset) begin
+        tap_hit <= 1'b0;
         value <= 7'd0;
-      else if (delay_select[i])
-        value <= late_data[6:0];
+      end else begin
+        tap_hit <= delay_select[i];
+        if (tap_hit)
+          value <= tap_data;
+      end
 
     assign delay_tap[7*i +: 7] = value;
   end
