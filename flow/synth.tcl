@@ -38,7 +38,7 @@ keep_registers $out {
     {*/c:$driver$local_reset}                 97
     {*/c:$driver$*start_copy}                 31
     {*/c:$driver$*abort_copy}                 16
-    {resampler*/c:$driver$local_*}            144
+    {resampler*/c:$driver$local_*}            160
     {resampler*/c:$driver$answer_*_held}      48
     {resampler*/c:$driver$*_seen}             192
     {resampler*/c:$driver$now_*}              32

@@ -449,6 +449,8 @@ module line_assembler_core (
       .owner_right              (BEAMLET < 15 && !owner_is_right[BEAMLET < 15 ? BEAMLET : 14]),
       .swath_start              (start_copy),
       .swath_abort              (abort_copy),
+      .swath_pulse_next         (GROUP == 0 ? start_group0 || abort_group0 : GROUP == 1 ? start_group1 || abort_group1
+                                 : GROUP == 2 ? start_group2 || abort_group2 : start_group3 || abort_group3),
       .line_tick                (line_tick),
       .fill_tick                (fill_tick[BEAMLET]),
       .live_floor               (live_floor[8*BEAMLET +: 8]),

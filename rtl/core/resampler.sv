@@ -37,6 +37,8 @@ module resampler #(
   input  logic             owner_right,
   input  logic             swath_start,
   input  logic             swath_abort,
+  // a swath pulse in the cycle before swath_start or swath_abort, from which the sequencer's clear is registered
+  input  logic             swath_pulse_next,
 
   output logic [7:0]       published,
   output logic             live,
@@ -120,6 +122,24 @@ module resampler #(
     else
       local_reset <= 1'b0;
   end
+
+  // The sequencer's clear, local_reset || swath_start || swath_abort, from a flip-flop of its own: asserted with
+  // the reset, released with local_reset, and loaded from the swath pulse a cycle ahead, so that the clear of
+  // the sequencer's state does not pass the OR of three registers that synthesis shares across the strip.
+  logic local_clear;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      local_clear <= 1'b1;
+    else
+      local_clear <= swath_pulse_next;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (local_clear !== (local_reset || swath_start || swath_abort))
+      $error("resampler: the sequencer's clear differs from its reset and swath pulses");
+`endif
 
   always_ff @(posedge clk) begin
     local_tbase <= tbase;
@@ -247,6 +267,7 @@ module resampler #(
   resampler_sequencer sequencer (
     .clk                   (clk),
     .reset                 (local_reset),
+    .clear                 (local_clear),
     .swath_start           (swath_start),
     .swath_abort           (swath_abort),
     .swath_rows            (local_swath_rows),

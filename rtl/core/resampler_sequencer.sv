@@ -1,6 +1,8 @@
 module resampler_sequencer (
   input  logic        clk,
   input  logic        reset,
+  // reset || swath_start || swath_abort, from a flip-flop
+  input  logic        clear,
   input  logic        swath_start,
   input  logic        swath_abort,
   input  logic [23:0] swath_rows,
@@ -351,7 +353,7 @@ module resampler_sequencer (
                     || (state == DIVIDE && division_done);
 
   always_ff @(posedge clk) begin
-    if (reset || swath_abort || swath_start) begin
+    if (clear) begin
       state <= DECIDE;
       active <= !reset && !swath_abort && swath_start;
       rows_started <= 24'd0;

@@ -391,6 +391,7 @@ module tb_resampler;
       .owner_right              (owner_right[k]),
       .swath_start              (swath_start),
       .swath_abort              (1'b0),
+      .swath_pulse_next         (cycle + 1 == longint'(start_cycle)),
       .start_limit              (start_limit),
       .published                (published[k]),
       .live                     (live[k]),

@@ -344,6 +344,7 @@ module tb_resampler_spec;
       .owner_right              (owner_right),
       .swath_start              (swath_start),
       .swath_abort              (1'b0),
+      .swath_pulse_next         (cycle + 1 == SWATH_START),
       .published                (published[UNIT]),
       .live                     (live[UNIT]),
       .next_row                 (next_row[UNIT]),
