@@ -107,6 +107,9 @@ module resampler_seams (
   logic [17:0] right_halo_word;
   logic [17:0] halo_word;
   logic        head_tagged;
+  // the address of RT[h], loaded in S_CHECK, so that the halo address, which reaches the neighbour's store,
+  // starts at a flip-flop and its carry chain and not at the sum's clamp
+  logic [9:0]  reciprocal_address;
 
   assign left_halo_read = halo_read && !side;
   assign right_halo_read = halo_read && side;
@@ -366,7 +369,7 @@ module resampler_seams (
       S_POLL: halo_read = !rerun && step == 4'd0;
       S_RECIPROCAL: begin
         halo_read = step <= 4'd1;
-        halo_address = {1'b0, sum_clamped[12:4]} + 10'(step[0]);
+        halo_address = reciprocal_address + 10'(step[0]);
       end
       S_WORDS: begin
         halo_read = step == 4'd0 || copy_read;
@@ -470,6 +473,7 @@ module resampler_seams (
       S_CHECK: begin
         step <= 4'd0;
         fraction <= sum_clamped[3:0];
+        reciprocal_address <= {1'b0, sum_clamped[12:4]};
         reciprocal <= 15'd4096;
         if (sum_unity)
           state <= S_SCALE;
