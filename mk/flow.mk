@@ -80,7 +80,7 @@ flow-check:
 unit-buffer:
 	mkdir -p $(CORE_BUILD)/unit
 	$(CORE_VERILATOR) -fno-dfg --top-module swath_buffer_tb --Mdir $(CORE_BUILD)/unit/buffer -o swath_buffer_tb \
-		rtl/lib/sync_bit.sv rtl/lib/sync_gray.sv rtl/lib/reset_bridge.sv rtl/core/swath_buffer_bank.sv \
+		rtl/lib/sync_bit.sv rtl/lib/sync_gray.sv rtl/lib/reset_bridge.sv rtl/lib/reset_copy.sv rtl/core/swath_buffer_bank.sv \
 		rtl/core/swath_buffer_segment.sv rtl/core/swath_buffer.sv rtl/core/lane_framer.sv rtl/core/tx_side.sv \
 		tests/unit/buffer/swath_buffer_tb.sv > $(CORE_BUILD)/unit/buffer.build.log 2>&1
 	$(CORE_BUILD)/unit/buffer/swath_buffer_tb | tee $(CORE_BUILD)/unit/buffer.log
@@ -88,7 +88,7 @@ unit-buffer:
 
 unit-tx:
 	mkdir -p $(CORE_BUILD)/unit
-	iverilog -g2012 -o $(CORE_BUILD)/unit/tx.vvp rtl/core/lane_framer.sv rtl/core/tx_side.sv \
+	iverilog -g2012 -o $(CORE_BUILD)/unit/tx.vvp rtl/lib/reset_copy.sv rtl/core/lane_framer.sv rtl/core/tx_side.sv \
 		tests/unit/tx/tx_side_tb.sv 2> $(CORE_BUILD)/unit/tx.build.log
 	vvp -n $(CORE_BUILD)/unit/tx.vvp | tee $(CORE_BUILD)/unit/tx.log
 	@$(call core_passed,$(CORE_BUILD)/unit/tx.log)

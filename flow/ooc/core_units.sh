@@ -13,7 +13,7 @@ cd "$root"
 placer=static
 case "$unit" in
   lane_framer)  sources=(rtl/core/lane_framer.sv) ;;
-  tx_side)      sources=(rtl/core/lane_framer.sv rtl/core/tx_side.sv) ;;
+  tx_side)      sources=(rtl/lib/reset_copy.sv rtl/core/lane_framer.sv rtl/core/tx_side.sv) ;;
   swath_buffer) sources=(rtl/lib/*.sv rtl/core/swath_buffer_bank.sv rtl/core/swath_buffer_segment.sv
                          rtl/core/swath_buffer.sv)
                 placer=heap ;;

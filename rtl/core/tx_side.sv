@@ -265,10 +265,17 @@ module tx_side (
   assign read_slot = row_number[5:0];
   assign read_column = column;
 
+  // The eight framers lie at their pins along the edge, away from the side's reset synchronizer, so they take the
+  // reset from a copy of their own, which the placer puts between the two. It releases a cycle after the side's
+  // reset, while resetting still holds every lane out of a packet.
+  logic lane_reset;
+
+  reset_copy lane_reset_copy (.clk(clk), .reset_in(reset), .reset_out(lane_reset));
+
   for (genvar lane = 0; lane < 8; lane++) begin : lane_slice
     lane_framer framer (
       .clk          (clk),
-      .reset        (reset),
+      .reset        (lane_reset),
       .phase        (phase),
       .opening      (opening),
       .sending      (packet),
