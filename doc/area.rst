@@ -291,7 +291,8 @@ width.
      - resamplers, seam stores, swath buffer, row progress
      - register in the bank, kept copy per group of four strips and one for the central units, kept copy in each
        strip and each seam store and the core's swath_start; every unit sees START two cycles after the bank's
-       pulse, all on the same cycle
+       pulse, all on the same cycle; each strip's sequencer takes its clear (reset, START or ABORT) from a kept
+       flip-flop of its own, loaded from the group copies in the same cycle as the strip's copies
    * - swath_run
      - register bank
      - swath buffer
@@ -339,7 +340,8 @@ width.
    * - halo read address and data
      - owner resampler
      - seam store
-     - register in the resampler, block RAM output register
+     - register in the resampler (the RT[h] address is loaded in S_CHECK and passes only its carry chain, the
+       head and copy words take the row's slot), block RAM output register
    * - buffer writes (own, left, right) and ready
      - resamplers
      - swath buffer segment at the bottom of the strip
@@ -374,5 +376,7 @@ width.
      - register bus decode in the bank
      - shadows and delay taps; read copies and DELAY registers
      - registered write data and selects for the shadows and taps, and kept copies of both for the read copies,
-       so that the write path draws neither part towards the other
+       so that the write path draws neither part towards the other; each group of four beamlets and each delay
+       tap takes the write word and its selects through a kept stage of its own, so the write reaches a far
+       shadow or tap in two steps and lands a cycle later
 

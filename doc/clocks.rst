@@ -292,7 +292,9 @@ pos_reset, eth_rx_reset and eth_tx_reset each reach a few units spread over the 
 takes it through a register of its own in the same clock (``reset_copy``), which asserts with the domain reset and
 releases one cycle after it. The position link's capture side, the register bank's crossings and the host port's units therefore
 leave reset three cycles of their clock after the last source ends, all in the same cycle. The I/O registers of the
-RGMII pins take the domain resets directly.
+RGMII pins take the domain resets directly. In each transmit side the eight lane framers, which lie at their pins
+along the edge, take tx_reset through a copy of their own and leave reset a cycle after the side's sequencer, while
+the side still holds every lane out of a packet.
 
 proc_reset reaches the core through a tree of such copies: one root copy, one copy for each of the left half, the
 centre and the right half of the die, and one copy for each unit (each resampler strip, each seam store, each
@@ -305,7 +307,7 @@ the register bank holds its bus in IDLE during its reset, so a request made in t
 after the bank leaves reset. Inside the bank, the common shadows, the common active settings, the shadow and active
 settings of each group of four beamlets, the read copies with the DELAY registers, the host addresses and each
 delay tap take the bank's reset through a further copy of their own, kept beside them, and leave reset a cycle after the bank's bus; a write reaches them two cycles after its request is
-taken at the earliest.
+taken at the earliest, and three cycles in a group's shadows and in a delay tap, which take it through a write stage of their own.
 
 ``phy_reset_n`` is driven by the host port, which holds it low during eth_tx_reset and for 10 ms after it (*Host port*).
 
