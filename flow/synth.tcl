@@ -47,15 +47,16 @@ keep_registers $out {
 }
 
 # The delay taps are written with the DELAY registers and would merge with them, which takes the read choice to
-# the pins. Each tap has a reset copy and a write stage of its own.
+# the pins. Each tap has a reset copy and a write stage of its own, fed from a copy of the word per side.
 keep_registers $out {
-    {regbank*/c:$driver$delay*}               73
+    {regbank*/c:$driver$delay*}               93
 }
-# The bank's write word for the shadows and taps, and each beamlet group's write stage, would merge with the
-# read copies' word and with each other, which drives every shadow and tap from one register.
+# The bank's write word for the shadows and taps, its copies per half of the die and each beamlet group's write
+# stage would merge with the read copies' word and with each other, which drives every shadow and tap from one
+# register.
 keep_registers $out {
-    {regbank*/c:$driver$late_*}                       3
-    {regbank*/c:$driver$beamlet_group*.group_*}       20
+    {regbank*/c:$driver$late_*}                       7
+    {regbank*/c:$driver$beamlet_group*.group_*}       32
 }
 # The row progress broadcast, the register bank's line copies and its read copies of the shadows, with their own
 # write data and selects, are registers of their own per strip, page group or setting, so that no net spans the

@@ -87,8 +87,8 @@ module regbank #(
   // link's pins. Each part (below, and the beamlet groups and delay taps further down) takes
   // the reset from a copy of its own, which asserts with proc_reset and releases a cycle after it, so that no
   // reset net spans the bank. A write lands two cycles after its request is taken at the earliest, a cycle
-  // after the parts leave reset; in a beamlet group's shadows and in a delay tap it lands a cycle later still,
-  // through the group's or the tap's own write stage. The bus sequencing, the crossings and the swath control keep proc_reset.
+  // after the parts leave reset; in a beamlet group's shadows and in a delay tap it lands two cycles later,
+  // through a copy per half of the die and the group's or the tap's own write stage. The bus sequencing, the crossings and the swath control keep proc_reset.
   logic shadow_reset, read_reset, active_reset, host_reset;
 
   reset_copy shadow_reset_copy (.clk(proc_clk), .reset_in(proc_reset), .reset_out(shadow_reset));
@@ -134,23 +134,29 @@ module regbank #(
   logic        group_chosen;
   logic [31:0] local_word;
 
+  // the remote and counter decodes are registered with the request, so that DECODE and READ choose on
+  // flip-flops
+  logic        remote_hit_next;
+  logic [1:0]  remote_domain_next;
+  logic [5:0]  remote_index_next;
+
   always_comb begin
-    remote_hit = 1'b1;
-    remote_domain = 2'd0;
-    remote_index = 6'd0;
-    if (address == 12'h0D0 || address == 12'h0D1 || address == 12'h0D4 || address == 12'h0D5) begin
-      remote_domain = 2'd1 + {1'b0, address[0]};
-      remote_index = {5'b00000, address[2]};
-    end else if (address[11:3] == 9'h022) begin
-      remote_domain = 2'd3;
-      remote_index = {3'b000, address[2:0]};
+    remote_hit_next = 1'b1;
+    remote_domain_next = 2'd0;
+    remote_index_next = 6'd0;
+    if (reg_addr == 12'h0D0 || reg_addr == 12'h0D1 || reg_addr == 12'h0D4 || reg_addr == 12'h0D5) begin
+      remote_domain_next = 2'd1 + {1'b0, reg_addr[0]};
+      remote_index_next = {5'b00000, reg_addr[2]};
+    end else if (reg_addr[11:3] == 9'h022) begin
+      remote_domain_next = 2'd3;
+      remote_index_next = {3'b000, reg_addr[2:0]};
     end else begin
-      remote_hit = 1'b0;
+      remote_hit_next = 1'b0;
     end
   end
 
-  // LINK_STATUS, LINE_COUNT, CRC_ERRORS, LOSS_COUNT and FIFO_OVERFLOWS come from the counter unit
-  assign counter_hit = address[11:6] == 6'b000010 || address[11:4] == 8'h0E;
+  // LINK_STATUS, LINE_COUNT, CRC_ERRORS, LOSS_COUNT and FIFO_OVERFLOWS come from the counter unit, decoded
+  // with the request below
 
   // POS_SAMPLES, POS_ERRORS and POS_LOSSES come from the position link in proc_clk
   assign pos_hit = address[11:2] == 10'h030 && address[1:0] != 2'b11;
@@ -326,6 +332,10 @@ module regbank #(
       page_low <= reg_addr[5:4];
       page_high <= reg_addr[7:6];
       write_data <= reg_wdata;
+      remote_hit <= remote_hit_next;
+      remote_domain <= remote_domain_next;
+      remote_index <= remote_index_next;
+      counter_hit <= reg_addr[11:6] == 6'b000010 || reg_addr[11:4] == 8'h0E;
       control_hit <= reg_addr == 12'h001;
       early_hit <= {reg_addr == 12'h105, reg_addr == 12'h104, reg_addr == 12'h103, reg_addr == 12'h102,
                     reg_addr == 12'h101, reg_addr == 12'h100, reg_addr == 12'h006, reg_addr == 12'h003};
@@ -577,6 +587,18 @@ module regbank #(
     late_slope <= (write_data > 32'd516) ? 10'd516 : write_data[9:0];
   end
 
+  // The write word reaches the far shadows and taps through a tree: a kept copy per half of the die (groups 0
+  // and 1 and the left taps, groups 2 and 3 and the right taps), then the stage of each group or tap.
+  logic [15:0] late_left_data, late_right_data;
+  logic [5:0]  late_left_stagger, late_right_stagger;
+
+  always_ff @(posedge proc_clk) begin
+    late_left_data <= late_data[15:0];
+    late_right_data <= late_data[15:0];
+    late_left_stagger <= late_stagger;
+    late_right_stagger <= late_stagger;
+  end
+
   // The read copies and the DELAY registers take the write from registers of their own, kept apart from those
   // of the shadows, so that the write path does not draw them towards the strips and away from the read choice.
   logic [15:0] read_stagger_select;
@@ -678,29 +700,38 @@ module regbank #(
 
     reset_copy group_reset_copy (.clk(proc_clk), .reset_in(proc_reset), .reset_out(reset));
 
-    // The group's write stage: the word and the selects pass a register of the group's own between the bank
-    // and the shadows, so that the write crosses the die in two steps and the bank's write word drives four
-    // group stages and the tap stages, not every shadow bit. The copies are kept apart in synthesis.
+    // The group's write stage: the word from its half's copy and the selects, two cycles late, pass registers of
+    // the group's own between the bank and the shadows, so that no net of the write spans the die. The copies
+    // are kept apart in synthesis.
     logic [15:0] group_data;
     logic [5:0]  group_stagger;
+    logic [3:0]  group_stagger_early;
+    logic [3:0]  group_offset_early;
+    logic [3:0]  group_gain_early;
     logic [3:0]  group_stagger_hit;
     logic [3:0]  group_offset_hit;
     logic [3:0]  group_gain_hit;
 
     always_ff @(posedge proc_clk) begin
-      group_data <= late_data[15:0];
-      group_stagger <= late_stagger;
+      group_data <= g < 2 ? late_left_data : late_right_data;
+      group_stagger <= g < 2 ? late_left_stagger : late_right_stagger;
     end
 
     always_ff @(posedge proc_clk or posedge reset) begin
       if (reset) begin
+        group_stagger_early <= 4'd0;
+        group_offset_early <= 4'd0;
+        group_gain_early <= 4'd0;
         group_stagger_hit <= 4'd0;
         group_offset_hit <= 4'd0;
         group_gain_hit <= 4'd0;
       end else begin
-        group_stagger_hit <= stagger_select[4*g +: 4];
-        group_offset_hit <= offset_select[4*g +: 4];
-        group_gain_hit <= gain_select[4*g +: 4];
+        group_stagger_early <= stagger_select[4*g +: 4];
+        group_offset_early <= offset_select[4*g +: 4];
+        group_gain_early <= gain_select[4*g +: 4];
+        group_stagger_hit <= group_stagger_early;
+        group_offset_hit <= group_offset_early;
+        group_gain_hit <= group_gain_early;
       end
     end
 
@@ -850,24 +881,37 @@ module regbank #(
   // The taps are written beside the DELAY registers, not copied from them, so that a DELAY register has no load
   // but the read choice and stays near the bank while its tap goes to the pins. Synthesis keeps the two apart.
   // Each tap has a reset copy of its own, because the taps lie at the pins of their links around the die.
-  // Each tap has a write stage of its own too, which the placer puts between the bank and the tap.
+  // Each tap takes the word from its side's copy (the right receive side's taps 8 to 15 on the right, the left
+  // side's and the position link's on the left) through a write stage of its own, and its select two cycles late.
+  logic [6:0] delay_left_data, delay_right_data;
+
+  always_ff @(posedge proc_clk) begin
+    delay_left_data <= late_data[6:0];
+    delay_right_data <= late_data[6:0];
+  end
+
   for (genvar i = 0; i < 18; i++) begin : delay_tap_slice
+    localparam int SIDE = (i >= 8 && i < 16) ? 1 : 0;
+
     logic       reset;
     logic [6:0] value;
     logic [6:0] tap_data;
+    logic       tap_early;
     logic       tap_hit;
 
     reset_copy tap_reset_copy (.clk(proc_clk), .reset_in(proc_reset), .reset_out(reset));
 
     always_ff @(posedge proc_clk)
-      tap_data <= late_data[6:0];
+      tap_data <= SIDE == 1 ? delay_right_data : delay_left_data;
 
     always_ff @(posedge proc_clk or posedge reset)
       if (reset) begin
+        tap_early <= 1'b0;
         tap_hit <= 1'b0;
         value <= 7'd0;
       end else begin
-        tap_hit <= delay_select[i];
+        tap_early <= delay_select[i];
+        tap_hit <= tap_early;
         if (tap_hit)
           value <= tap_data;
       end
