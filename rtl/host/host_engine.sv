@@ -97,6 +97,8 @@ module host_engine
   logic [31:0]  cache_ip;
 
   logic         is_write, local_access;
+  // the port's own register, decoded with the entry so that ACCESS chooses on flip-flops
+  logic         local_command, local_data;
   logic [11:0]  entry_address;
   logic [5:0]   fetch_offset;
   logic [4:0]   fetch_last;
@@ -339,6 +341,8 @@ module host_engine
         DECODE: begin
           entry_address <= entry_word[43:32];
           local_access  <= entry_word[43:32] >= ADDRESS_MDIO_COMMAND && entry_word[43:32] <= ADDRESS_PHY_RESET;
+          local_command <= entry_word[43:32] == ADDRESS_MDIO_COMMAND;
+          local_data    <= entry_word[43:32] == ADDRESS_MDIO_DATA;
           state         <= ACCESS;
         end
 
@@ -348,25 +352,24 @@ module host_engine
             state <= IDLE;
           else if (local_access) begin
             result <= '0;
-            case (entry_address)
-              ADDRESS_MDIO_COMMAND:
-                if (is_write) begin
-                  if (mdio_busy)
-                    status <= status == STATUS_TIMEOUT ? STATUS_TIMEOUT : STATUS_REFUSED;
-                  else begin
-                    mdio_start   <= 1'b1;
-                    mdio_command <= entry_word[26:0];
-                  end
-                end else
-                  result <= {5'd0, mdio_command};
-              ADDRESS_MDIO_DATA:
-                result <= {15'd0, mdio_busy, mdio_read_data};
-              default:
-                if (is_write)
-                  phy_reset_wanted <= phy_reset_wanted || entry_word[0];
-                else
-                  result <= {31'd0, phy_reset_active || phy_reset_wanted};
-            endcase
+            if (local_command) begin
+              if (is_write) begin
+                if (mdio_busy)
+                  status <= status == STATUS_TIMEOUT ? STATUS_TIMEOUT : STATUS_REFUSED;
+                else begin
+                  mdio_start   <= 1'b1;
+                  mdio_command <= entry_word[26:0];
+                end
+              end else
+                result <= {5'd0, mdio_command};
+            end else if (local_data) begin
+              result <= {15'd0, mdio_busy, mdio_read_data};
+            end else begin
+              if (is_write)
+                phy_reset_wanted <= phy_reset_wanted || entry_word[0];
+              else
+                result <= {31'd0, phy_reset_active || phy_reset_wanted};
+            end
             if (is_write)
               result <= entry_word[31:0];
             step  <= '0;
