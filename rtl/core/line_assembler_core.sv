@@ -165,6 +165,7 @@ module line_assembler_core (
   logic [25:0]      answer_x;
   logic             answer_invalid;
   logic [39:0]      y_now;
+  logic             y_now_fraction;
   logic             position_invalid;
   logic             line_tick;
 
@@ -220,6 +221,7 @@ module line_assembler_core (
     .answer_x           (answer_x),
     .answer_invalid     (answer_invalid),
     .y_now              (y_now),
+    .y_now_fraction     (y_now_fraction),
     .position_invalid   (position_invalid),
     .line_tick          (line_tick),
     .obs_sample         (obs_sample),
@@ -438,6 +440,7 @@ module line_assembler_core (
       .answer_invalid           (GROUP == 0 ? answer_copy_invalid0 : GROUP == 1 ? answer_copy_invalid1
                                  : GROUP == 2 ? answer_copy_invalid2 : answer_copy_invalid3),
       .y_now                    (y_now),
+      .y_now_fraction           (y_now_fraction),
       .stagger                  (stagger[6*BEAMLET +: 6]),
       .offset                   (offset[10*BEAMLET +: 10]),
       .gain                     (gain[16*BEAMLET +: 16]),

@@ -23,6 +23,8 @@ module pos_interp (
     output logic [25:0]      answer_x,
     output logic             answer_invalid,
     output logic [39:0]      y_now,
+    // y_now[15:0] is not zero, registered with y_now for the strips' row decisions
+    output logic             y_now_fraction,
     output logic             position_invalid,
     output logic             line_tick,
 
@@ -782,6 +784,7 @@ module pos_interp (
       answer_valid     <= '0;
       line_tick        <= 1'b0;
       y_now            <= '0;
+      y_now_fraction   <= 1'b0;
       position_invalid <= 1'b1;
       obs_sample       <= 1'b0;
       obs_locked       <= 1'b0;
@@ -815,6 +818,7 @@ module pos_interp (
       if (finish) begin
         if (job_tick) begin
           y_now            <= answer_y;
+          y_now_fraction   <= answer_y[15:0] != 16'd0;
           position_invalid <= answer_invalid;
           line_tick        <= 1'b1;
         end else begin
@@ -824,6 +828,7 @@ module pos_interp (
       if (tail_finish) begin
         if (tail_tick) begin
           y_now            <= answer_y;
+          y_now_fraction   <= answer_y[15:0] != 16'd0;
           position_invalid <= answer_invalid;
           line_tick        <= 1'b1;
         end else begin

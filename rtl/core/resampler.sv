@@ -20,6 +20,8 @@ module resampler #(
   input  logic [25:0]      answer_x,
   input  logic             answer_invalid,
   input  logic [39:0]      y_now,
+  // y_now[15:0] is not zero, from a register beside y_now's
+  input  logic             y_now_fraction,
   input  logic             line_tick,
   input  logic             fill_tick,
   input  logic [7:0]       live_floor,
@@ -170,7 +172,13 @@ module resampler #(
 
   // positions are kept modulo 1,024 rows
   logic unused_position;
-  assign unused_position = &{1'b0, answer_y[39:26], y_now[39:26]};
+  assign unused_position = &{1'b0, answer_y[39:26], y_now[39:26], y_now[15:0]};
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (y_now_fraction !== (y_now[15:0] != 16'd0))
+      $error("resampler: y_now_fraction does not follow y_now");
+`endif
 
   // line intake
   logic        history_write;
@@ -275,7 +283,8 @@ module resampler #(
     .stagger               (local_stagger),
     .link_ok               (link_ok),
     .live                  (live),
-    .y_now                 (y_now[25:0]),
+    .y_now                 (y_now[25:16]),
+    .y_now_fraction        (y_now_fraction),
     .line_tick             (line_tick),
     .fill_tick             (fill_tick),
     .live_floor            (live_floor),

@@ -10,7 +10,8 @@ module resampler_sequencer (
   input  logic [5:0]  stagger,
   input  logic        link_ok,
   input  logic        live,
-  input  logic [25:0] y_now,
+  input  logic [9:0]  y_now,
+  input  logic        y_now_fraction,
   input  logic        line_tick,
   input  logic        fill_tick,
   input  logic [7:0]  live_floor,
@@ -76,8 +77,8 @@ module resampler_sequencer (
   always_ff @(posedge clk) begin
     limit_seen <= start_limit;
     swath_rows_seen <= swath_rows;
-    now_rows <= y_now[25:16];
-    now_fraction <= |y_now[15:0];
+    now_rows <= y_now;
+    now_fraction <= y_now_fraction;
     floor_seen <= live_floor;
     any_live_seen <= any_live;
     line_tick_seen <= line_tick;

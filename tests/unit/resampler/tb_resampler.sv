@@ -376,6 +376,7 @@ module tb_resampler;
       .answer_x                 (answer_x[k]),
       .answer_invalid           (answer_invalid[k]),
       .y_now                    (y_now),
+      .y_now_fraction           (y_now[15:0] != 16'd0),
       .line_tick                (line_tick),
       .fill_tick                (fill_tick),
       .live_floor               (live_floor),

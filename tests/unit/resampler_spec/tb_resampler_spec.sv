@@ -328,6 +328,7 @@ module tb_resampler_spec;
       .answer_x                 (answer_x[UNIT]),
       .answer_invalid           (answer_invalid[UNIT]),
       .y_now                    (y_stage[1]),
+      .y_now_fraction           (y_stage[1][15:0] != 16'd0),
       .line_tick                (tick_stage[1]),
       .fill_tick                (fill_stage[1]),
       .live_floor               (floor_stage[1]),
