@@ -149,7 +149,8 @@ module link_rx_side (
 
   // link state into proc_clk
   // A stopped clock holds the side in reset but never clocks its lock state down, so the proc_clk copy
-  // is cleared from the reset itself and the side's links read as down until they lock again.
+  // is cleared from the reset itself and the side's links read as down until they lock again. The clear resets
+  // the synchronizer's stages, so that no logic lies between the receiver's flip-flops and the first stage.
   logic side_in_reset;
 
   sync_bit #(.RESET_VALUE(1'b1)) reset_seen (
@@ -162,8 +163,8 @@ module link_rx_side (
 
   sync_bit #(.WIDTH(16)) link_state (
     .clk   (proc_clk),
-    .rst   (proc_reset),
-    .clear (side_in_reset),
+    .rst   (proc_reset || side_in_reset),
+    .clear (1'b0),
     .d     ({rx_lost, rx_locked}),
     .q     ({lost, locked})
   );
