@@ -102,7 +102,6 @@ module regbank #(
   // remote domains
   // 1 tx left, 2 tx right, 3 eth
   logic        counter_hit;
-  logic        pos_hit;
   logic        remote_hit;
   logic [1:0]  remote_domain;
   logic [5:0]  remote_index;
@@ -158,8 +157,7 @@ module regbank #(
   // LINK_STATUS, LINE_COUNT, CRC_ERRORS, LOSS_COUNT and FIFO_OVERFLOWS come from the counter unit, decoded
   // with the request below
 
-  // POS_SAMPLES, POS_ERRORS and POS_LOSSES come from the position link in proc_clk
-  assign pos_hit = address[11:2] == 10'h030 && address[1:0] != 2'b11;
+  // POS_SAMPLES, POS_ERRORS and POS_LOSSES come from the position link in proc_clk, chosen by local_pos below
   assign pos_stat_addr = address[1:0];
 
   logic [3:0]      remote_valid;
@@ -310,6 +308,18 @@ module regbank #(
   logic        local_write;
   logic [31:0] local_data;
 
+  // write lines and the local read choice, one-hot registers loaded with the request, so that the write selects
+  // and the local word are an and of flip-flops in DECODE and not a decode of the address
+  logic [15:0] stagger_line;
+  logic [15:0] offset_line;
+  logic [15:0] gain_line;
+  logic [17:0] delay_line;
+  logic [9:0]  setting_line;
+  logic        local_pos;
+  logic        local_slew;
+  logic        local_page1;
+  logic        group_line;
+
   assign accept = state == DECODE;
   assign local_write = accept && address_write;
 
@@ -336,6 +346,22 @@ module regbank #(
       remote_domain <= remote_domain_next;
       remote_index <= remote_index_next;
       counter_hit <= reg_addr[11:6] == 6'b000010 || reg_addr[11:4] == 8'h0E;
+      for (int b = 0; b < 16; b++) begin
+        stagger_line[b] <= reg_write && reg_addr == 12'h020 + 12'(b);
+        offset_line[b] <= reg_write && reg_addr == 12'h030 + 12'(b);
+        gain_line[b] <= reg_write && reg_addr == 12'h040 + 12'(b);
+      end
+      for (int i = 0; i < 18; i++)
+        delay_line[i] <= reg_write && reg_addr == 12'h050 + 12'(i);
+      setting_line[0] <= reg_write && reg_addr == 12'h004;
+      for (int i = 1; i < 10; i++)
+        setting_line[i] <= reg_write && reg_addr == 12'h007 + 12'(i);
+      local_pos <= reg_addr[11:2] == 10'h030 && reg_addr[1:0] != 2'b11;
+      local_slew <= reg_addr == 12'h010;
+      local_page1 <= reg_addr[11:4] == 8'h10;
+      group_line <= !(reg_addr[11:6] == 6'b000010 || reg_addr[11:4] == 8'h0E)
+                    && !(reg_addr[11:2] == 10'h030 && reg_addr[1:0] != 2'b11)
+                    && reg_addr[11:8] == 4'h0 && reg_addr[7:4] != 4'h1;
       control_hit <= reg_addr == 12'h001;
       early_hit <= {reg_addr == 12'h105, reg_addr == 12'h104, reg_addr == 12'h103, reg_addr == 12'h102,
                     reg_addr == 12'h101, reg_addr == 12'h100, reg_addr == 12'h006, reg_addr == 12'h003};
@@ -439,13 +465,6 @@ module regbank #(
     endcase
   end
 
-  // DELAY_0 to DELAY_17 at 0x050 to 0x061
-  logic       delay_hit;
-  logic [4:0] delay_index;
-
-  assign delay_hit = address[11:4] == 8'h05 || address[11:1] == 11'h030;
-  assign delay_index = {address[5], address[5] ? 3'b000 : address[3:1], address[0]};
-
   // read multiplexer
   // the status inputs are registered first, and the word is chosen within a page of 16 addresses and then
   // among the pages, with no priority chain
@@ -455,7 +474,6 @@ module regbank #(
   logic [31:0] page_word [16];
   logic [31:0] settings_word;
   logic [31:0] shadow_slew_copy;
-  logic [3:0]  line;
 
   always_ff @(posedge proc_clk) begin
     completion_copy <= completion;
@@ -465,7 +483,6 @@ module regbank #(
     shadow_slew_copy <= shadow_slew_rate;
   end
 
-  assign line = address[3:0];
 
 
   always_comb begin
@@ -532,7 +549,7 @@ module regbank #(
     endcase
     for (int group = 1; group < 4; group++)
       group_word[group] <= page_copy[{2'(group), page_low}];
-    group_chosen <= !counter_hit && !pos_hit && address[11:8] == 4'h0 && address[7:4] != 4'h1;
+    group_chosen <= group_line;
     local_word <= local_data;
   end
 
@@ -560,13 +577,8 @@ module regbank #(
     counter_word <= count_data;
 
   always_comb begin
-    local_data = 32'd0;
-    if (pos_hit)
-      local_data = pos_stat_data;
-    else if (address[11:4] == 8'h01)
-      local_data = (line == 4'h0) ? shadow_slew_copy : 32'd0;
-    else if (address[11:4] == 8'h10)
-      local_data = page_copy[1];
+    local_data = (pos_stat_data & {32{local_pos}}) | (shadow_slew_copy & {32{local_slew}})
+               | (page_copy[1] & {32{local_page1}});
   end
 
   // write selects
@@ -614,16 +626,11 @@ module regbank #(
     read_data <= write_data[27:0];
     read_stagger_value <= (write_data > 32'd48) ? 6'd48 : write_data[5:0];
     read_slope_value <= (write_data > 32'd516) ? 10'd516 : write_data[9:0];
-    for (int b = 0; b < 16; b++) begin
-      read_stagger_select[b] <= local_write && address == 12'h020 + 12'(b);
-      read_offset_select[b] <= local_write && address == 12'h030 + 12'(b);
-      read_gain_select[b] <= local_write && address == 12'h040 + 12'(b);
-    end
-    for (int i = 0; i < 18; i++)
-      read_delay_select[i] <= local_write && delay_hit && delay_index == 5'(i);
-    read_setting_select[0] <= local_write && address == 12'h004;
-    for (int i = 1; i < 9; i++)
-      read_setting_select[i] <= local_write && address == 12'h007 + 12'(i);
+    read_stagger_select <= accept ? stagger_line : 16'd0;
+    read_offset_select <= accept ? offset_line : 16'd0;
+    read_gain_select <= accept ? gain_line : 16'd0;
+    read_delay_select <= accept ? delay_line : 18'd0;
+    read_setting_select <= accept ? setting_line[8:0] : 9'd0;
   end
 
   always_ff @(posedge proc_clk or posedge proc_reset) begin
@@ -634,16 +641,11 @@ module regbank #(
       delay_select <= 18'd0;
       setting_select <= 10'd0;
     end else begin
-      for (int b = 0; b < 16; b++) begin
-        stagger_select[b] <= local_write && address == 12'h020 + 12'(b);
-        offset_select[b] <= local_write && address == 12'h030 + 12'(b);
-        gain_select[b] <= local_write && address == 12'h040 + 12'(b);
-      end
-      for (int i = 0; i < 18; i++)
-        delay_select[i] <= local_write && delay_hit && delay_index == 5'(i);
-      setting_select[0] <= local_write && address == 12'h004;
-      for (int i = 1; i < 10; i++)
-        setting_select[i] <= local_write && address == 12'h007 + 12'(i);
+      stagger_select <= accept ? stagger_line : 16'd0;
+      offset_select <= accept ? offset_line : 16'd0;
+      gain_select <= accept ? gain_line : 16'd0;
+      delay_select <= accept ? delay_line : 18'd0;
+      setting_select <= accept ? setting_line : 10'd0;
     end
   end
 
