@@ -46,7 +46,7 @@ FAULTS = [
      "assign rx_free  = !rx_clear;"),
     ("own_address_change", "host_port.sv", ".own_ip        (source_ip),", ".own_ip        (tx_own_ip),"),
     ("mdio_write", "host_mdio.sv", "2'b10, command[15:0]}", "2'b11, command[15:0]}"),
-    ("mdio_busy", "host_engine.sv", "                  if (mdio_busy)", "                  if (1'b0)"),
+    ("mdio_busy", "host_engine.sv", "                if (mdio_busy)", "                if (1'b0)"),
     ("mdio_read", "host_mdio.sv", "read_data <= {read_data[14:0], mdio_seen};",
      "read_data <= {read_data[14:0], !mdio_seen};"),
     ("phy_reset", "host_engine.sv", "phy_reset_wanted <= phy_reset_wanted || entry_word[0];",
