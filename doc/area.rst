@@ -329,7 +329,8 @@ width.
    * - query and answer, broadcast Y, line tick
      - resampler intake, interpolator
      - interpolator, resamplers
-     - register at each end (held answer and now copies kept per strip); the answers pass a kept copy per group
+     - register at each end (held answer and now copies kept per strip, and y_now_fraction, the OR of
+       y_now[15:0], registered beside y_now); the answers pass a kept copy per group
        of four strips between the interpolator and the strips, so each strip sees them a cycle later, all strips
        on the same cycle; the interpolator's choice of query reads a kept copy of query_ready, so that query_ready
        can sit towards the strips
@@ -353,7 +354,8 @@ width.
    * - register bus
      - host port
      - register bank
-     - register at each end, and the read word chosen by page group in a register of its own
+     - register at each end, and the read word chosen by page group in a register of its own; the remote-domain
+       and counter decodes are registered with the request
    * - STATUS, ERRORS, ROW_COMPLETE, SOFT_RESET and ID reads
      - swath control, counters, swath buffer, position link, reset requests
      - register bank read choice
@@ -376,7 +378,8 @@ width.
      - register bus decode in the bank
      - shadows and delay taps; read copies and DELAY registers
      - registered write data and selects for the shadows and taps, and kept copies of both for the read copies,
-       so that the write path draws neither part towards the other; each group of four beamlets and each delay
-       tap takes the write word and its selects through a kept stage of its own, so the write reaches a far
-       shadow or tap in two steps and lands a cycle later
+       so that the write path draws neither part towards the other; the write word reaches the groups of four
+       beamlets and the delay taps through a kept copy per half of the die and then a kept stage per group or
+       tap, with the selects delayed alike, so no net of the write spans the die and the write lands two
+       cycles later
 

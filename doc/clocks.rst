@@ -307,7 +307,7 @@ the register bank holds its bus in IDLE during its reset, so a request made in t
 after the bank leaves reset. Inside the bank, the common shadows, the common active settings, the shadow and active
 settings of each group of four beamlets, the read copies with the DELAY registers, the host addresses and each
 delay tap take the bank's reset through a further copy of their own, kept beside them, and leave reset a cycle after the bank's bus; a write reaches them two cycles after its request is
-taken at the earliest, and three cycles in a group's shadows and in a delay tap, which take it through a write stage of their own.
+taken at the earliest, and four cycles in a group's shadows and in a delay tap, which take it through a copy per half of the die and a write stage of their own.
 
 ``phy_reset_n`` is driven by the host port, which holds it low during eth_tx_reset and for 10 ms after it (*Host port*).
 

@@ -137,7 +137,7 @@ Register bus
      - 2
      - 0 ok, 2 timeout, valid with reg_ready (the core never answers 1, which the host port reports for an access refused while proc_clk is in reset)
 
-The bus takes a request in the first cycle in which reg_valid is high and no access is in progress, and registers it. reg_valid may stay high in the cycle of reg_ready, and the bus does not take it again. A write of CONTROL, ERRORS, SOFT_RESET or a host address takes effect at the end of the cycle after the one in which it is taken, one cycle before reg_ready. A write of any other register takes effect a cycle later, with reg_ready, because its decode is registered. A read of a register in proc_clk returns its value at the end of the cycle after the one in which it is taken.
+The bus takes a request in the first cycle in which reg_valid is high and no access is in progress, and registers it. reg_valid may stay high in the cycle of reg_ready, and the bus does not take it again. A write of CONTROL, ERRORS, SOFT_RESET or a host address takes effect at the end of the cycle after the one in which it is taken, one cycle before reg_ready. A write of any other register takes effect a cycle later, with reg_ready, because its decode is registered, except that a write of STAGGER_b, OFFSET_b or GAIN_b reaches its shadow, and a write of DELAY_i reaches delay_tap, two cycles after reg_ready, through the copies that carry the write across the die. A read of a register in proc_clk returns its value at the end of the cycle after the one in which it is taken.
 
 .. list-table:: Completion of an access
    :header-rows: 1

@@ -28,7 +28,7 @@ engine's multiplier is inferred and stays unregistered.
 
 Rows are kept modulo 1,024 inside the resampler and every row pointer that leaves it is the row modulo 256
 (*Resources and area*, Row tags). Positions are compared as Q10.16 values, so only bits 25 to 0 of
-``answer_y`` and ``y_now`` are used. Data registers carry no reset.
+``answer_y`` are used, and of ``y_now`` only bits 25 to 16 with ``y_now_fraction`` in place of the other sixteen. Data registers carry no reset.
 
 Between two resamplers sits a ``seam_store`` for each of the 15 seams. The non-owner writes its halo entry
 for each row into it, and the owner reads the entry back together with the seam reciprocal table.
@@ -96,6 +96,10 @@ that each strip has its own. A new owner is seen one cycle later than at the por
      - in
      - 40, 1
      - y extrapolated to the current time, and a one-cycle tick once per line pitch when it is updated
+   * - y_now_fraction
+     - in
+     - 1
+     - y_now[15:0] is not zero, from a register beside y_now's
    * - fill_tick
      - in
      - 1

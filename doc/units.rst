@@ -371,6 +371,9 @@ query outstanding.
    * - y_now (40), position_invalid
      - out
      - position of the current time and its POSITION_INVALID, changed only with line_tick
+   * - y_now_fraction
+     - out
+     - y_now[15:0] is not zero, registered with y_now
    * - line_tick
      - out
      - one-cycle pulse in the cycle that y_now and position_invalid take a new value, once per 300 cycles
