@@ -26,6 +26,12 @@ module tx_side (
   output logic [31:0]   stat_data
 );
 
+  // The side's registers lie along the bottom edge, away from the reset synchronizer at the pins, so they take the
+  // reset from a copy of their own, which releases a cycle after tx_reset while resetting still holds the side.
+  logic side_reset;
+
+  reset_copy side_reset_copy (.clk(clk), .reset_in(reset), .reset_out(side_reset));
+
   logic        running;
   logic        sending;
   logic [3:0]  load_delay;
@@ -68,8 +74,8 @@ module tx_side (
   // it requests the load. The request can arrive a cycle or two ahead of the frozen value, so the load
   // waits three more cycles. hold_run and swath_rows are proc_clk registers that stay still meanwhile.
   // The jump of the free pointer is covered by free_hold, and loaded rises four cycles after the load.
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  always_ff @(posedge clk or posedge side_reset) begin
+    if (side_reset) begin
       resetting <= 1'b1;
       loaded <= 1'b0;
       load_delay <= 4'd0;
@@ -111,8 +117,8 @@ module tx_side (
   // The free pointer and the counters follow row_done a cycle later, so that row_done drives only the lanes and
   // the sequencing beside them. The next start waits for hold_off, by which time the row test has seen the new
   // pointer, and a load in the cycle of row_done still takes precedence.
-  always_ff @(posedge clk or posedge reset)
-    if (reset) row_finished <= 1'b0;
+  always_ff @(posedge clk or posedge side_reset)
+    if (side_reset) row_finished <= 1'b0;
     else row_finished <= row_done;
 
   // A lane's parity flag changes only as its packet closes, before row_done, so the copy loads on every cycle and
@@ -125,8 +131,8 @@ module tx_side (
   // in which start and row_done wait for them to catch up
   assign start = running && !sending && hold_off == 2'd0 && load_delay == 4'd0 && packet_idle && row_ready;
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  always_ff @(posedge clk or posedge side_reset) begin
+    if (side_reset) begin
       sending <= 1'b0;
       row_ready <= 1'b0;
       packet_idle <= 1'b1;
@@ -155,8 +161,8 @@ module tx_side (
   end
 
   // counter reads, far end of the register handshake
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset)
+  always_ff @(posedge clk or posedge side_reset) begin
+    if (side_reset)
       stat_data <= 32'd0;
     else
       stat_data <= stat_addr ? parity_errors : rows_sent;
@@ -212,8 +218,8 @@ module tx_side (
   assign packet = busy && !pending;
   assign closing = packet && phase && field == GAP;
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  always_ff @(posedge clk or posedge side_reset) begin
+    if (side_reset) begin
       phase <= 1'b0;
       pending <= 1'b0;
       busy <= 1'b0;
@@ -265,12 +271,11 @@ module tx_side (
   assign read_slot = row_number[5:0];
   assign read_column = column;
 
-  // The eight framers lie at their pins along the edge, away from the side's reset synchronizer, so they take the
-  // reset from a copy of their own, which the placer puts between the two. It releases a cycle after the side's
-  // reset, while resetting still holds every lane out of a packet.
+  // The eight framers lie at their pins along the edge, so they take the side's reset from a further copy, which
+  // releases a cycle later while resetting still holds every lane out of a packet.
   logic lane_reset;
 
-  reset_copy lane_reset_copy (.clk(clk), .reset_in(reset), .reset_out(lane_reset));
+  reset_copy lane_reset_copy (.clk(clk), .reset_in(side_reset), .reset_out(lane_reset));
 
   for (genvar lane = 0; lane < 8; lane++) begin : lane_slice
     lane_framer framer (
