@@ -69,6 +69,7 @@ keep_registers $out {
     {regbank*/c:$driver$line_settings}       1
     {regbank*/c:$driver$line_delays}         1
     {regbank*/c:$driver$line_counts}         1
+    {regbank*/c:$driver$line_links}          1
     {regbank*/c:$driver$read_*}              65
 }
 # Each swath buffer segment has its own copy of its side's read slot and column, beside its block RAMs.

@@ -111,7 +111,7 @@ module regbank #(
   // CONTROL is decoded as the request is taken, because the swath pulses that follow it fan out over the die
   logic        control_hit;
   logic [7:0]  early_hit;
-  logic [11:0] address;
+  logic [1:0]  address;
   logic [31:0] write_data;
 
   // pages 0 to 3, 4 to 6 and 13 to 15 take their line from copies of their own, because one address register
@@ -158,7 +158,7 @@ module regbank #(
   // with the request below
 
   // POS_SAMPLES, POS_ERRORS and POS_LOSSES come from the position link in proc_clk, chosen by local_pos below
-  assign pos_stat_addr = address[1:0];
+  assign pos_stat_addr = address;
 
   logic [3:0]      remote_valid;
   logic [3:0]      remote_ready;
@@ -246,11 +246,14 @@ module regbank #(
   always_ff @(posedge proc_clk)
     recovering <= link_locked & row_fill;
 
-  // the counter unit returns bits 11:8, 1 and 0 of LINK_STATUS, and bit 2 is added here
+  // the counter unit returns bits 11:8, 1 and 0 of LINK_STATUS, and bit 2 is added here, chosen by a line copy
+  // and a flag loaded with the request
   logic [31:0] linked_status;
+  logic [3:0]  line_links;
+  logic        link_line;
 
   always_ff @(posedge proc_clk)
-    linked_status <= (address[11:4] == 8'h08) ? {29'd0, recovering[address[3:0]], 2'b00} : 32'd0;
+    linked_status <= {29'd0, recovering[line_links] && link_line, 2'b00};
 
   // register file
   logic [23:0] shadow_swath_rows;
@@ -329,7 +332,7 @@ module regbank #(
   always_ff @(posedge proc_clk) begin
     if (state == IDLE && reg_valid) begin
       address_write <= reg_write;
-      address <= reg_addr;
+      address <= reg_addr[1:0];
       line_settings <= reg_addr[3:0];
       line_id <= reg_addr[3:0] == 4'h0;
       line_status <= reg_addr[3:0] == 4'h2;
@@ -357,6 +360,8 @@ module regbank #(
       for (int i = 1; i < 10; i++)
         setting_line[i] <= reg_write && reg_addr == 12'h007 + 12'(i);
       local_pos <= reg_addr[11:2] == 10'h030 && reg_addr[1:0] != 2'b11;
+      line_links <= reg_addr[3:0];
+      link_line <= reg_addr[11:4] == 8'h08;
       local_slew <= reg_addr == 12'h010;
       local_page1 <= reg_addr[11:4] == 8'h10;
       group_line <= !(reg_addr[11:6] == 6'b000010 || reg_addr[11:4] == 8'h0E)
