@@ -292,9 +292,10 @@ pos_reset, eth_rx_reset and eth_tx_reset each reach a few units spread over the 
 takes it through a register of its own in the same clock (``reset_copy``), which asserts with the domain reset and
 releases one cycle after it. The position link's capture side, the register bank's crossings and the host port's units therefore
 leave reset three cycles of their clock after the last source ends, all in the same cycle. The I/O registers of the
-RGMII pins take the domain resets directly. In each transmit side the eight lane framers, which lie at their pins
-along the edge, take tx_reset through a copy of their own and leave reset a cycle after the side's sequencer, while
-the side still holds every lane out of a packet.
+RGMII pins take the domain resets directly. Each transmit side takes tx_reset through a copy of its own, and its eight lane
+framers, which lie at their pins along the edge, through a second copy after it. The side leaves reset a cycle
+after the swath buffer's tx_clk side and the framers a cycle after the side, while the side still holds every
+lane out of a packet.
 
 proc_reset reaches the core through a tree of such copies: one root copy, one copy for each of the left half, the
 centre and the right half of the die, and one copy for each unit (each resampler strip, each seam store, each

@@ -56,7 +56,6 @@ module regbank #(
   input  logic             sample_overflow,
   input  logic [2*32-1:0]  rows_dropped,
 
-
   // link counters and status, count_data two cycles after count_read
   output logic             count_read,
   output logic [6:0]       count_addr,
@@ -487,8 +486,6 @@ module regbank #(
                     pos_invalid, pos_locked, done, swath_run};
     shadow_slew_copy <= shadow_slew_rate;
   end
-
-
 
   always_comb begin
     for (int page = 0; page < 16; page++)

@@ -635,6 +635,61 @@ module regbank_tb;
     wait_scan;
     expect_read(12'h093, 32'd2, "LINE_COUNT_3 counts again after the proc reset");
 
+    // no write reaches a register through an alias with address bits 11:9 set or through an unmapped
+    // neighbour, and an unmapped address reads zero
+    begin
+      logic [11:0] mapped [82];
+      logic [31:0] kept [82];
+      logic [11:0] spare [56];
+      int count_mapped;
+      int count_spare;
+      int wrong_kept;
+      int wrong_spare;
+      logic [31:0] value;
+      logic [1:0] status;
+
+      count_mapped = 0;
+      mapped[count_mapped++] = 12'h004;
+      for (int a = 12'h008; a <= 12'h010; a++) mapped[count_mapped++] = 12'(a);
+      for (int a = 12'h020; a <= 12'h061; a++) mapped[count_mapped++] = 12'(a);
+      for (int a = 12'h100; a <= 12'h105; a++) mapped[count_mapped++] = 12'(a);
+      count_spare = 0;
+      spare[count_spare++] = 12'h007;
+      for (int a = 12'h011; a <= 12'h01F; a++) spare[count_spare++] = 12'(a);
+      for (int a = 12'h062; a <= 12'h07F; a++) spare[count_spare++] = 12'(a);
+      for (int a = 12'h106; a <= 12'h10F; a++) spare[count_spare++] = 12'(a);
+
+      for (int i = 0; i < count_mapped; i++) begin
+        read_status(mapped[i], kept[i], status);
+      end
+      for (int i = 0; i < count_mapped; i++)
+        for (int bit_index = 9; bit_index < 12; bit_index++)
+          write_register(mapped[i] | (12'd1 << bit_index), 32'h5A5A_5A5A ^ 32'(i));
+      for (int i = 0; i < count_spare; i++)
+        write_register(spare[i], 32'hA5A5_A5A5 ^ 32'(i));
+
+      wrong_kept = 0;
+      for (int i = 0; i < count_mapped; i++) begin
+        read_status(mapped[i], value, status);
+        if (value !== kept[i] || status != 2'd0) begin
+          wrong_kept++;
+          $display("register %03h reads %08h after the alias writes, %08h before", mapped[i], value, kept[i]);
+        end
+      end
+      check(wrong_kept == 0, $sformatf("alias and neighbour writes leave the register map (%0d changed)", wrong_kept));
+
+      wrong_spare = 0;
+      for (int i = 0; i < count_mapped; i++) begin
+        read_status(mapped[i] | 12'h800, value, status);
+        if (value !== 32'd0 || status != 2'd0) wrong_spare++;
+      end
+      for (int i = 0; i < count_spare; i++) begin
+        read_status(spare[i], value, status);
+        if (value !== 32'd0 || status != 2'd0) wrong_spare++;
+      end
+      check(wrong_spare == 0, $sformatf("unmapped addresses read zero with status ok (%0d did not)", wrong_spare));
+    end
+
     check(extra_ready == 0, "ready is one cycle and a held request is not repeated");
     check(starts > 0 && pulse_mismatches == 0,
           $sformatf("swath pulses follow their next values (%0d mismatches)", pulse_mismatches));
