@@ -355,7 +355,8 @@ width.
      - host port
      - register bank
      - register at each end, and the read word chosen by page group in a register of its own; the remote-domain
-       and counter decodes are registered with the request
+       and counter decodes, one-hot lines for every write select, the local read word and the group choice, and
+       a line copy for LINK_STATUS are registered with the request
    * - STATUS, ERRORS, ROW_COMPLETE, SOFT_RESET and ID reads
      - swath control, counters, swath buffer, position link, reset requests
      - register bank read choice
@@ -373,7 +374,8 @@ width.
        GAIN_b of each group of four beamlets, the read copies with the DELAY registers, the host addresses, each
        delay tap
      - a kept reset copy per part beside it, asserted with the bank's reset and released a cycle later; the
-       answer word and status and the write selects carry no reset
+       answer word and status, the read copies' selects and the one-hot lines carry no reset, and the selects
+       of the shadows and taps take the bank's reset
    * - register writes
      - register bus decode in the bank
      - shadows and delay taps; read copies and DELAY registers

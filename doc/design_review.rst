@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan added the cases S1 to S5, and the review of the timing closure changes the cases C1 to C15. The cases C16 to C19 were worked through while the sixth round of timing closure was designed, not by a separate review. The changes of the seventh round were given to a reviewer with no part in them, who worked the cases C20 to C24 through them and showed no fault; the rows record the cases and the assumptions they rest on. The eighth round's changes had the same review, whose cases are C25 to C30: it showed the faults C25 and C26, which are fixed, and the older fault C27, which stays a known issue. The ninth round's changes had the same review in the cases C31 to C33, which showed one wording fault in *Units*, now fixed. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan added the cases S1 to S5, and the review of the timing closure changes the cases C1 to C15. The cases C16 to C19 were worked through while the sixth round of timing closure was designed, not by a separate review. The changes of the seventh round were given to a reviewer with no part in them, who worked the cases C20 to C24 through them and showed no fault; the rows record the cases and the assumptions they rest on. The eighth round's changes had the same review, whose cases are C25 to C30: it showed the faults C25 and C26, which are fixed, and the older fault C27, which stays a known issue. The ninth round's changes had the same review in the cases C31 to C33, which showed one wording fault in *Units*, now fixed. The tenth round's changes had the same review in two parts and a third for the register bank's one-hot decode, in the cases C34 to C42; they showed two faults in the documents and one planted fault that was no longer planted, all fixed. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -455,3 +455,48 @@ had the requirements, the specification and the plan of the changes, and worked 
      - The counter unit's write word takes its selects from flip-flops set a cycle ahead: a read of a counter in the cycle its count is written, and the first count after a reset.
      - None needed: a read that meets a write returns the value before the increment, as *Interface* states, and the first count after a reset writes the narrow value with a zero count. This rests on the side and item not changing between LOADED and ADD.
      - counter unit testbench (trace equal to the earlier one), sim-ci; a side-by-side run of 2.0 million cycles with random resets and reads, run once and not kept
+   * - C34
+     - minor
+     - A write of DELAY_i reaches delay_tap, and a write of STAGGER_b, OFFSET_b or GAIN_b its shadow, later than *Interface* and row C18 said, once each group and tap takes the write through stages of its own: with the request taken in cycle 4, DELAY_3 read 77 on delay_tap from cycle 15 before and from cycle 16 after the first stage.
+     - *Interface* now gives two cycles after reg_ready for these writes, and *Clocks and resets* four cycles after the request is taken. The taps cross into osc_clk through the delay control, which uses a value only after two equal samples and steps every 80 ns, so the delay shows at no pin.
+     - regbank unit test (DELAY_17 drives its tap, DELAY taps in input order), a side-by-side simulation of the old and new bank on 20,000 random requests with resets (every port equal, the taps two cycles later), run once and not kept
+   * - C35
+     - none
+     - A write of a group shadow followed by the earliest START the bus allows, with the bank's reset released around it.
+     - None needed: the shadow is written four cycles after its request is taken, the earliest START is taken then and copies the shadows two cycles later. This rests on the bus taking a new request no sooner than the cycle after reg_ready, and on each stage's select flags taking the part's own reset copy.
+     - regbank unit test (shadow writes wait for START), reset_proc, swaths_earliest
+   * - C36
+     - none
+     - The sequencer's clear from one flip-flop per strip: a START or ABORT in the cycle the strip's reset is released, two pulses a cycle apart, and resets asserted in the middle of a cycle.
+     - None needed: the clear equals reset, START or ABORT in every cycle, because it shares the strip's reset with the copies of the pulses and loads the OR of their inputs. A random model of 200,000 cycles found no difference, and each resampler compares the two in simulation.
+     - the resampler's simulation check (fails when the pulse comes a cycle late), unit-resampler, unit-resampler-spec, sim-ci
+   * - C37
+     - none
+     - The seam unit's RT address registered in S_CHECK: the weight sum changing in that cycle, and RT[h + 1] at h = 511.
+     - None needed: the sum does not change from S_TAP step 6 to the end of S_RECIPROCAL, and address 512 holds RT[512], below the first halo word at 576.
+     - unit-resampler (pair, rate_wide), flat_seams, sim-ci
+   * - C38
+     - none
+     - A transmit reset that starts or ends in a packet, and the cycle in which the framers are still in reset after the side left it.
+     - None needed: the framers' copy asserts with the side's reset, so every lane sends zeros at once, and the side is out of a packet for at least three cycles after it leaves reset.
+     - transmit unit test, reset_tx_left, reset_tx_right
+   * - C39
+     - none
+     - The receive filter's drop count at its reset, with a frame dropped in the first cycle after it.
+     - None needed: the count's value is not used while the reset and the clear that follows it hold the counters' enables, and the first drop reads the cleared count.
+     - host unit test, reset_eth_rx, host_bad_frames
+   * - C40
+     - moderate
+     - The host engine's own registers decoded in DECODE left the planted fault mdio_busy without its anchor, so unit-host-faults no longer showed that a refused MDIO_COMMAND write is caught.
+     - The anchor follows the new indent and plants the same fault. The engine's flags are loaded with the entry's address in DECODE, and ACCESS is entered only from DECODE.
+     - unit-host-faults (30 caught), unit-host, host_mdio
+   * - C41
+     - minor
+     - The new port y_now_fraction was missing from the interpolator's and the resampler's port tables, and the register writes row of *Resources and area* gave the first form of the write stages.
+     - The tables and the row now follow the design. The flag is written in the same three places as y_now from the same answer, so it equals y_now[15:0] not zero in every cycle. A receive side's link state, now cleared by an asynchronous reset, drops a cycle earlier when the rx clock stops and is otherwise equal.
+     - unit-position, the resampler's simulation check of the flag, unit-rx, clock_stop cases
+   * - C42
+     - minor
+     - The register bank's write selects, local read word and group choice from one-hot lines registered with the request: every address of the map and its unmapped neighbours, aliases with address bits 11:8 set, a read right after a write, a request held across a reset. The old and new banks were equal at every port; the unit testbench, though, did not check aliases or unmapped neighbours, so a decode that wrote SWATH_ROWS through 0x014 or DELAY_i through 0x150 passed it.
+     - The testbench now writes a marker to the aliases of every mapped address with bit 9, 10 or 11 set and to the unmapped neighbours (0x007, 0x011 to 0x01F, 0x062 to 0x07F, 0x106 to 0x10F), reads the map back unchanged and reads the unmapped addresses as zero; it fails on a decode that ignores bits 11:8 of DELAY_i (18 registers changed), bits 11:9 of SWATH_ROWS or bits 11:8 of SLEW_RATE. *Resources and area* names the one-hot lines and which selects take a reset.
+     - regbank unit test (461 checks), a side-by-side simulation of the old and new bank over every address and 118,000 random accesses with resets (every port equal), run once and not kept
