@@ -1,8 +1,8 @@
 FULL_BUILD := $(BUILD)/full
 CORE_BUILD := $(BUILD)/core
-# the first seed is the committed one; on netlist Z14 seed 1 is the one seed that meets every clock (Z8 to Z13
-# committed seed 3, release 1.0 seed 4 of netlist Z5)
-FULL_SEEDS := 1 3 2 4 5 6
+# the first seed is the committed one; on netlist Z20 seeds 6, 2 and 4 meet every clock and seed 6 has the most
+# margin (Z14 committed seed 1, Z8 to Z13 seed 3, release 1.0 seed 4 of netlist Z5)
+FULL_SEEDS := 6 1 3 2 4 5
 # release stops a seed on a missed clock; quick routes it anyway and writes its picture and bitstream
 FULL_MODE ?= release
 FULL_NETLIST := $(FULL_BUILD)/line_assembler.json
