@@ -55,8 +55,8 @@ Figures below come from the sources of commit 7f28501 (the tenth closure round, 
 | out-of-context timing, a third above each clock | met by every unit on every seed run (`runs/ooc-*`): the resampler at f763361 and 3a9cf8e (seeds 1 and 2), the interpolator at 50eb757, the host port at 2924b12, the swath buffer and transmit sides at 834ec73, the register bank at 4e23219 (196.4 MHz), the position link after its pipelining; the merged sources of Z9 and Z12 were not run out of context as a whole; on the sequencer's change of Z12 the resampler reached 161.4 to 165.5 MHz on seeds 1 to 4 and on the interpolator's change the interpolator 164.0 to 175.3 MHz, each against 150 (not recorded in `runs/`) |
 | line coverage of the RTL from the CI cases | 93.7 % against the 90 % bar over 36 cases, 4,217 of 4,501 lines on Z20's sources and 4,215 of 4,499 on Z19's (`runs/full-tenth`), 4,145 of 4,429 on Z14's (`runs/full-ninth`); 93.0 % on 4e23219 (`runs/coverage`), release 1.0 92.8 % over 35 |
 | four-state run | 100 us in Icarus, 15 rows on every lane, no X or Z on any output during the 77.71 us after the last reset, on Z20's, Z19's, Z14's and Z12's sources and on 4e23219 (release 1.0: 77.57 us) |
-| netlist smoke test | `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` (configured over RGMII) on the synthesized netlist equal the model, on Z19's sources (`runs/full-tenth`), on Z14's (`runs/full-ninth`), on 4e23219 and on the release sources (`runs/sim-netlist`) |
-| CI | `.ci/run` passed with an empty HOME in a fresh clone of commit eefb651 (Z14's sources with the ninth round's record and review) in 419 s, of commit cd1d62a in 525 s, of commit bbf02f5 (Z12's sources with the eighth round's record) in 874 s and of commit 130daf1 (Z9) in 700 s, both with other runs beside them, of commit e147e75 (36 cases) in 700 s on 15 cores, of the merge commit bb27f32 (the sources of 4e23219) in 725 s, both with other runs beside them, and of commit eebb55d (the release sources) in 556 s |
+| netlist smoke test | `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` (configured over RGMII) on the synthesized netlist equal the model, on Z20's and Z19's sources (`runs/full-tenth`), on Z14's (`runs/full-ninth`), on 4e23219 and on the release sources (`runs/sim-netlist`) |
+| CI | `.ci/run` passed with an empty HOME in a fresh clone of commit c2a7fc5 (Z20's sources with the tenth round's record) in 486 s, beside the netlist smoke test, of commit eefb651 (Z14's sources with the ninth round's record and review) in 419 s, of commit cd1d62a in 525 s, of commit bbf02f5 (Z12's sources with the eighth round's record) in 874 s and of commit 130daf1 (Z9) in 700 s, both with other runs beside them, of commit e147e75 (36 cases) in 700 s on 15 cores, of the merge commit bb27f32 (the sources of 4e23219) in 725 s, both with other runs beside them, and of commit eebb55d (the release sources) in 556 s |
 
 Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resources and area*, each at the last commit at which the unit was run out of context:
 

@@ -180,7 +180,7 @@ endpoints above the period.
 | long run at +5 % (`make sim-long`) | 985 rows, 15,760 packets bit-exact, 393,676 rows/s, 428.3 Mb/s per lane | the same, worst latency 8.775 us, line stamps within 0.77 cycles, sample stamps within 0.55 |
 | line coverage (`make coverage`) | 93.7 %, 4,215 of 4,499 lines | 93.7 %, 4,217 of 4,501 lines |
 | four-state run (`make sim-x`) | passed | passed, no X or Z in the 77.71 us after the last reset |
-| netlist smoke test (`make sim-netlist`) | `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` equal the model (synthesis 368 s, Verilator build 975 s beside other runs) | not run |
+| netlist smoke test (`make sim-netlist`) | `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` equal the model (synthesis 368 s, Verilator build 975 s beside other runs) | the same three cases equal the model (synthesis 283 s, Verilator build 715 s beside `.ci/run`) |
 
 The unit testbenches were run on each change as its commit message gives: the register bank's (157 checks, then 461
 with the alias and neighbour checks that the review of the one-hot decode asked for), the resampler's unit and
