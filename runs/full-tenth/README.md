@@ -112,7 +112,7 @@ lines), and the long run passed bit-exactly at 393,676 rows/s and 428.3 Mb/s per
 
 Netlist Z20 is commit 7f28501: Z19 with every register of a transmit side taking tx_reset through a reset copy of its
 own (the framers through a second copy), and bit 2 of LINK_STATUS chosen by a kept line copy and a flag loaded with
-the request. Commit 8335cd1 removes two blank lines from the register bank and gives the same netlist. Z20 packs
+the request. Commit 8335cd1 removes two blank lines from the register bank and nothing else of the RTL; CI's synthesis of the landed sources packs into the same 55,824 TRELLIS_COMB (the netlists were not compared). Z20 packs
 into 55,824 TRELLIS_COMB, 54,801 TRELLIS_FF, 181 DP16KD and 100 MULT18X18D. The table keeps the order of Z19's
 runs, with seed 1 first:
 
