@@ -114,15 +114,19 @@ The listing of every crossing group with its row is written to ``build/crossings
 Routed-delay check
 ------------------
 
-nextpnr-ecp5 writes its timing report with ``--report``. Its ``critical_paths`` section holds the worst path of every pair of launching and capturing clocks, cross-domain pairs included, each with the delay of every step. The check maps each clock net to a domain through the routed clock net column of the domain table, and skips paths within one domain and paths into output pads. For every cross-domain pair it requires:
+The place-and-route script runs nextpnr-ecp5 with ``--report`` and ``--detailed-timing-report``. The detailed section lists every net that reaches a timing endpoint, with the latest arrival at each endpoint for each pair of launching and capturing clocks, clock-to-output, logic and routing included. The check maps each clock net to a domain through the routed clock net column of the domain table and skips endpoints within one domain and output pads. Every endpoint reached from another domain must pass three tests:
 
-* at least one row of the crossing table covers the pair,
-* the sum of the path's delays, clock-to-output and setup included, is within the bound of the pair, which is the bound of its tightest row, because nextpnr reports only the worst path of a pair and any other crossing of that pair may have that bound,
-* the path ends in a capture register of one of the pair's rows. Flops are matched by the instance and capture patterns, without the index that synthesis drops from a flop's name, and I/O cells by the routed names of the row.
+* at least one row of the crossing table covers its pair of domains,
+* it is a capture register of one of those rows. Flops are matched by the instance and capture patterns, without the index that synthesis drops from a flop's name, and I/O cells and renamed flops by the routed names of the row. A capture that is a pin of a block, such as a RAM's read data, is matched with its pin name,
+* its arrival plus the largest setup time found in the report's critical paths is within the bound of each row that owns it.
 
-Any other outcome fails, and so does a report without a ``critical_paths`` section, a path without its delays, a clock net that no domain lists or a report with no cross-domain pair. A report of an out-of-context unit run names its cells from the unit's top level, and ``--prefix`` adds the unit's instance path (``core.buffer.``) before matching. The full place-and-route target calls ``$(call crossings_routed,REPORT,FOLDER)`` on its report, and ``make crossings-routed CROSSINGS_REPORT=...`` runs the check alone. The summary of each pair goes to ``crossings_routed.tsv`` in the given folder.
+nextpnr gives an endpoint one arrival for each launching clock but names only the first launch of the net. An endpoint with more than one arrival, such as a first stage behind a synchronous clear from its own domain, is therefore judged with its launch left open: it must be a capture of a row into its domain, and every one of its arrivals is held to the tightest bound of those rows over their source domains. The summary marks such rows with "launch not named".
 
-A write into a block RAM and its read on the other port are not one routed path, so the pixels of the swath buffer, and the words of any FIFO that synthesis places in block RAM, are bounded only by their pointers and qualifiers, which are routed paths. Whether nextpnr times a distributed RAM from its write clock to its read data has not been checked.
+Every row whose ``timing`` column is ``path`` must own at least one routed endpoint, so a synchronizer stage that synthesis renamed or removed fails as "unrouted" as well as "unmatched". A row is ``memory`` when its word passes through a RAM, whose write and read nextpnr does not join into one path (``row_pixels``, ``row_flags``, ``host_frame_descriptor`` and ``host_frame_bytes``), and ``untimed`` when nextpnr gives its source pin no timing arc (``pll_lock``). Such a row must own no routed endpoint. The worst path of each clock pair in the ``critical_paths`` section must also appear among the detailed endpoints, which guards against a short detailed section.
+
+Any other outcome fails, and so does a report without either section, an endpoint without its clock event or a numeric delay pair, a clock net that no domain lists, a report without a setup step or one with no cross-domain endpoint. A report of an out-of-context unit run names its cells from the unit's top level, and ``--prefix`` adds the unit's instance path (``core.buffer.``) before matching. Only the rows under that prefix must then own a routed endpoint. The full place-and-route target calls ``$(call crossings_routed,REPORT,FOLDER)`` on each seed, and ``make crossings-routed CROSSINGS_REPORT=...`` runs the check alone. The summary gives, for each row, the number of endpoints, its worst pair, bound, arrival and endpoint, and goes to ``crossings_routed.tsv`` in the given folder.
+
+A write into a block RAM and its read on the other port are not one routed path, so the pixels of the swath buffer, and the words of any FIFO that synthesis places in block RAM, are bounded only by their pointers and qualifiers, which are routed paths. The same holds for distributed RAM: on netlist Z20 the detailed report shows no arrival from proc_clk at the flag registers read from the swath buffer's flag tables, nor from eth_rx_clk at the engine's descriptor registers, so nextpnr does not time a distributed RAM from its write clock to its read data.
 
 Results
 -------
@@ -131,7 +135,7 @@ The structural check was run with the register bus tied off at the top level, an
 
 Two Gray sources move by more than one step, and both do so only under the ``src_hold`` input of their sync_gray, which restarts the crossing so that the far end shows no valid value until the new value is in the Gray register. The crossed completion pointer returns to zero at swath start and steps back to the freed rows when its side enters FOLLOW (``crossing`` in ``swath_buffer``). The free pointer of a transmit side jumps when the side loads it from the crossed completion pointer (``free_hold`` of ``tx_side``, high in the cycle after the load). Whether each source otherwise moves by one is left to the unit testbenches, as the limits below say. The swath buffer's unit testbench runs without the random synchronizer delay of sync_bit (``CDC_RANDOM_DELAY``).
 
-The routed-delay check has been run on its own cases, on the out-of-context runs of regbank and swath_buffer and on the I/O ring run. The unit runs pass with ``--prefix core.registers.`` and ``--prefix core.buffer.``:
+The routed-delay check in its earlier form, which read only the worst path of each clock pair, was run on its own cases, on the out-of-context runs of regbank and swath_buffer and on the I/O ring run. The unit runs passed with ``--prefix core.registers.`` and ``--prefix core.buffer.``:
 
 .. list-table:: Routed-delay check of the unit runs
    :header-rows: 1
@@ -149,13 +153,14 @@ The routed-delay check has been run on its own cases, on the out-of-context runs
      - 1.183 (tx_clk[1] to proc_clk, free, seed 3)
      - 8.0
 
-The I/O ring has its own top level, so its names and some of its pairs do not belong to the design, and the check fails on it as it should. No routed report of the full design has been checked.
+The I/O ring has its own top level, so its names and some of its pairs do not belong to the design, and the check fails on it as it should. The check of every endpoint was first run on the six seeds of netlist Z20, each with 1,547 cross-domain endpoint arrivals, and passed on all of them once the routed name of ``register_address`` was added: synthesis names the first stage of the address of the transmit sides' register accesses after the lanes' ``stat_addr``, which it drives, and the earlier check never saw that path. The results of each full run are in its run record.
 
 Limits
 ------
 
 * The structural check reads the elaborated RTL, not the synthesized netlist. A flop that synthesis duplicates or merges is checked as written.
 * Whether a Gray source moves by one, whether events are far enough apart and whether a payload is held are properties of the source logic, left to the unit testbenches of the library and to the top-level testbench. A binary count passed through a level row passes the structural check.
-* Only the worst path of each clock pair is visible in the routed report, so a pair whose worst path belongs to a loose crossing but exceeds the tightest bound fails even when every crossing meets its own bound.
+* The launch of an endpoint with several arrivals is not named in the report, so each of its arrivals, the one from its own domain included, is held to a crossing bound. This is stricter than needed and has not failed a run.
+* The largest setup time of the report is added to every arrival, where each capture has its own.
 * Endpoint names in the routed report come from synthesis, and a flop named after a net outside its synchronizer (such as a reset synchronizer's last stage, named after the reset it drives) needs a routed name in its row.
 * Transfers inside IDDRX2F and ODDRX2F between the edge clock and the word clock are not crossings of this table, as *Clocks and resets* explains.

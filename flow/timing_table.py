@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Achieved frequency of every clock and the hold result of each place-and-route run, in one table.
+"""Achieved frequency of every clock, hold, the routed crossing check and the bitstream of each seed, in one table.
 
-Fails unless the committed seed meets every clock and hold and at least one other seed does too. A run whose
-log lacks the final timing report, a clock that the table does not know, a clock constrained below its
-frequency in Clocks and resets, and a known clock missing from a run all count as misses.
+Passes when the committed seed and at least one other seed meet every clock and hold, pass the routed crossing
+check and have a bitstream. A run whose log lacks the final timing report, a clock that the table does not know,
+a clock constrained below its frequency in Clocks and resets, a known clock missing from a run, a crossing check
+without its closing line and a missing bitstream all count as misses.
 """
 
 import argparse
@@ -29,6 +30,7 @@ FREQUENCY = re.compile(r"(?:Info|ERROR|Warning): Max frequency for clock\s+'([^'
                        r"\((PASS|FAIL) at ([0-9.]+) MHz\)")
 CROSSING = re.compile(r"Info: Max delay (.+?)\s+->\s+(.+?)\s*: ([0-9.]+) ns")
 HOLD = re.compile(r"Hold/min time violation")
+CROSSING_PASSED = "crossing_check: routed check passed"
 
 
 def clock_name(net):
@@ -38,7 +40,9 @@ def clock_name(net):
 
 def read_run(folder):
     log = Path(folder) / "pnr.log"
-    run = {"name": Path(folder).name, "clocks": {}, "hold": 0, "crossings": {}, "problems": []}
+    run = {"name": Path(folder).name, "clocks": {}, "hold": 0, "crossings": {}, "problems": [],
+           "crossing_check": "-", "bitstream": "-"}
+    read_products(Path(folder), run)
     try:
         text = log.read_text()
     except OSError as error:
@@ -72,6 +76,28 @@ def read_run(folder):
     return run
 
 
+def read_products(folder, run):
+    try:
+        lines = (folder / "crossing.txt").read_text().splitlines()
+    except OSError:
+        lines = None
+    if lines is None:
+        run["problems"].append("no routed crossing check")
+    elif lines and lines[-1] == CROSSING_PASSED:
+        run["crossing_check"] = "passed"
+    else:
+        run["crossing_check"] = "FAILED"
+        run["problems"].append("routed crossing check failed")
+    try:
+        digest = (folder / "line_assembler.sha256").read_text().split()[0]
+    except (OSError, IndexError):
+        digest = None
+    if digest and re.fullmatch(r"[0-9a-f]{64}", digest):
+        run["bitstream"] = digest[:8]
+    else:
+        run["problems"].append("no bitstream")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--committed", required=True, help="run folder of the committed seed")
@@ -88,6 +114,8 @@ def main():
             row += f"{value[0]:>9.1f}{'' if value[0] >= target else '*'}" if value else f"{'-':>10}"
         lines.append(row)
     lines.append(f"{'hold lines':<24}" + "".join(f"{run['hold']:>10}" for run in runs))
+    lines.append(f"{'crossing check':<24}" + "".join(f"{run['crossing_check']:>10}" for run in runs))
+    lines.append(f"{'bitstream SHA-256':<24}" + "".join(f"{run['bitstream']:>10}" for run in runs))
     lines.append(f"{'result':<24}" + "".join(f"{'met' if not run['problems'] else 'MISSED':>10}" for run in runs))
     crossings = sorted({key for run in runs for key in run["crossings"]})
     if crossings:
@@ -103,6 +131,11 @@ def main():
         for problem in run["problems"]:
             lines.append(f"{run['name']}: {problem}")
 
+    met = [run["name"] for run in runs if not run["problems"]]
+    if runs[0]["name"] in met and len(met) > 1:
+        lines.append(f"release bar: met by {met[0]} (committed) and {', '.join(met[1:])}")
+    else:
+        lines.append("release bar: missed, the committed seed and at least one other must meet it")
     table = "\n".join(lines)
     print(table)
     if arguments.table:
@@ -112,8 +145,8 @@ def main():
     other_met = any(not run["problems"] for run in runs[1:])
     if committed_met and other_met:
         return 0
-    print("timing_table: the committed seed and at least one other seed must meet every clock and hold",
-          file=sys.stderr)
+    print("timing_table: the committed seed and at least one other seed must meet every clock and hold, pass the "
+          "routed crossing check and have a bitstream", file=sys.stderr)
     return 1
 
 

@@ -44,22 +44,21 @@ pack-quick: $(FULL_NETLIST)
 	flow/pnr.sh quick 1 $(FULL_NETLIST) $(FULL_BUILD)/quick
 
 # the runs go side by side because nextpnr uses one core
-# every seed is also given the routed crossing check and the bitstream's SHA-256; a missing result fails
+# each seed gets the routed crossing check and its bitstream's SHA-256; the timing table judges every seed on its
+# clocks, hold, crossing check and bitstream, and passes when the committed seed and one other meet them all
 full: $(FULL_NETLIST)
 	for seed in $(FULL_SEEDS); do \
 		flow/pnr.sh $(FULL_MODE) $$seed $(FULL_NETLIST) $(FULL_BUILD)/seed$$seed > $(FULL_BUILD)/seed$$seed.out 2>&1 & \
 	done; wait
-	status=0; \
 	for seed in $(FULL_SEEDS); do \
+		rm -f $(FULL_BUILD)/seed$$seed/line_assembler.sha256; \
 		$(call crossings_routed,$(FULL_BUILD)/seed$$seed/report.json,$(FULL_BUILD)/seed$$seed) \
-			> $(FULL_BUILD)/seed$$seed/crossing.txt 2>&1 || { echo "seed $$seed: routed crossing check failed"; status=1; }; \
-		sha256sum $(FULL_BUILD)/seed$$seed/line_assembler.bit > $(FULL_BUILD)/seed$$seed/line_assembler.sha256 \
-			|| { echo "seed $$seed: no bitstream"; status=1; }; \
-	done; \
+			> $(FULL_BUILD)/seed$$seed/crossing.txt 2>&1; \
+		if [ -f $(FULL_BUILD)/seed$$seed/line_assembler.bit ]; then \
+			sha256sum $(FULL_BUILD)/seed$$seed/line_assembler.bit > $(FULL_BUILD)/seed$$seed/line_assembler.sha256; fi; \
+	done
 	$(PYTHON) flow/timing_table.py --committed $(FULL_BUILD)/seed$(firstword $(FULL_SEEDS)) \
-		--table $(FULL_BUILD)/timing.txt $(foreach seed,$(wordlist 2,$(words $(FULL_SEEDS)),$(FULL_SEEDS)),$(FULL_BUILD)/seed$(seed)) \
-		|| status=1; \
-	exit $$status
+		--table $(FULL_BUILD)/timing.txt $(foreach seed,$(wordlist 2,$(words $(FULL_SEEDS)),$(FULL_SEEDS)),$(FULL_BUILD)/seed$(seed))
 
 ooc-core:
 	mkdir -p $(CORE_BUILD)

@@ -19,7 +19,7 @@ TOP = "line_assembler_top"
 SOURCE_FOLDERS = ("rtl/lib", "rtl/io", "rtl/core", "rtl/host", "rtl/top")
 
 TABLE_COLUMNS = ["crossing", "source", "destination", "signal", "kind", "module", "instance", "capture", "launch",
-                 "routed", "bound", "reason"]
+                 "routed", "timing", "bound", "reason"]
 DOMAIN_COLUMNS = ["domain", "period", "source", "routed"]
 
 KINDS = {
@@ -31,6 +31,10 @@ KINDS = {
     "reset": "reset synchronizer",
     "static": "quasi-static with a change event",
 }
+
+# path: every routed path is bounded and at least one must be found; memory: the word passes through a RAM,
+# whose write and read nextpnr does not join into one path; untimed: the source pin has no timing arc
+TIMING = ("path", "memory", "untimed")
 
 FLOP_TYPES = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce", "$dffsr",
               "$dffsre"}
@@ -180,6 +184,8 @@ class Table:
             names.add(row["crossing"])
             if row["kind"] not in KINDS:
                 raise Failure(f"{where}: kind {row['kind']} is not one of {', '.join(KINDS)}")
+            if row["timing"] not in TIMING:
+                raise Failure(f"{where}: timing {row['timing']} is not one of {', '.join(TIMING)}")
             for column in ("source", "destination"):
                 for pattern in row[column].split():
                     if not self.domain_names(pattern):
@@ -952,14 +958,73 @@ def routed_domain(table, text, where):
     return domain
 
 
-def routed_endpoint_rows(rows, cell):
+def routed_endpoint_rows(rows, cell, port=None):
+    # a capture names a flop, or a pin of a block such as a RAM's read data
     plain = ROUTED_SUFFIX.sub("", cell)
+    names = [cell, plain] + ([f"{cell}.{port}"] if port else [])
     matched = []
     for row in rows:
-        if any(regex.fullmatch(plain) or regex.fullmatch(cell) for regex in row["routed_regex"]) \
-                or any(glob_match(pattern, cell) or glob_match(pattern, plain) for pattern in row["routed_patterns"]):
+        if any(regex.fullmatch(name) for regex in row["routed_regex"] for name in names) \
+                or any(glob_match(pattern, name) for pattern in row["routed_patterns"] for name in names):
             matched.append(row)
     return matched
+
+
+def number(value, where):
+    if isinstance(value, bool) or not isinstance(value, (int, float)):
+        raise Failure(f"{where}: delay {value!r} is not a number")
+    return float(value)
+
+
+def setup_allowance(paths, report_path):
+    # the largest setup time of any capture in the report is added to every arrival
+    setups = []
+    for index, path in enumerate(paths):
+        try:
+            setups += [number(step["delay"], f"{report_path} critical path {index}") for step in path["path"]
+                       if step["type"] == "setup"]
+        except (KeyError, TypeError):
+            raise Failure(f"{report_path} critical path {index} does not have the expected path fields") from None
+    if not setups:
+        raise Failure(f"{report_path} has no setup step in its critical paths")
+    return max(setups)
+
+
+def routed_arrivals(report, table, report_path, prefix):
+    # nextpnr gives each endpoint one arrival per launching clock but names only the net's first launch, so an
+    # endpoint with several arrivals is judged with its launch left open
+    nets = report.get("detailed_net_timings")
+    if not isinstance(nets, list) or not nets:
+        raise Failure(f"{report_path} has no detailed_net_timings section (nextpnr --detailed-timing-report)")
+    groups = defaultdict(list)
+    for index, net in enumerate(nets):
+        where = f"{report_path} net {index}"
+        try:
+            launch = routed_domain(table, net["event"], where) or ASYNC
+            for endpoint in net["endpoints"]:
+                capture = routed_domain(table, endpoint["event"], where)
+                delay = endpoint["delay"]
+                if not isinstance(delay, list) or len(delay) != 2:
+                    raise Failure(f"{where}: endpoint delay {delay!r} is not a pair")
+                key = (prefix + endpoint["cell"], endpoint["port"], capture)
+                groups[key].append((launch, number(delay[1], where), net["net"]))
+        except (KeyError, TypeError):
+            raise Failure(f"{where} does not have the expected event, net, endpoints, cell, port and delay "
+                          "fields") from None
+    arrivals = []
+    for (cell, port, capture), entries in groups.items():
+        if capture is None:
+            continue
+        if len(entries) == 1:
+            launch, latest, name = entries[0]
+            if launch != capture:
+                arrivals.append({"source": launch, "destination": capture, "arrival": latest, "net": name,
+                                 "cell": cell, "port": port})
+            continue
+        for _, latest, name in entries:
+            arrivals.append({"source": None, "destination": capture, "arrival": latest, "net": name,
+                             "cell": cell, "port": port})
+    return arrivals
 
 
 def routed(report_path, table, summary, prefix=""):
@@ -971,62 +1036,98 @@ def routed(report_path, table, summary, prefix=""):
         raise Failure(f"missing report {report_path}") from None
     except json.JSONDecodeError as error:
         raise Failure(f"{report_path} is not JSON: {error}") from None
-    paths = report.get("critical_paths") if isinstance(report, dict) else None
+    if not isinstance(report, dict):
+        raise Failure(f"{report_path} is not a nextpnr report")
+    paths = report.get("critical_paths")
     if not isinstance(paths, list) or not paths:
         raise Failure(f"{report_path} has no critical_paths section")
-
-    lines = []
-    pairs = 0
-    for number, path in enumerate(paths):
-        where = f"{report_path} critical path {number}"
-        try:
-            start, end, steps = path["from"], path["to"], path["path"]
-            delay = sum(float(step["delay"]) for step in steps)
-            first = prefix + steps[0]["from"]["cell"]
-            last = prefix + steps[-1]["to"]["cell"]
-            last_port = steps[-1]["to"]["port"]
-        except (KeyError, TypeError, ValueError, IndexError):
-            raise Failure(f"{where} does not have the expected from, to and path fields") from None
-        source = routed_domain(table, start, where)
-        destination = routed_domain(table, end, where)
-        if destination is None:
-            lines.append(f"{source or ASYNC}\tpad\t-\t{delay:.3f}\t-\t{first}\t{last}.{last_port}"
-                         "\toutput, not a crossing")
-            continue
-        source = source or ASYNC
-        if source == destination:
-            continue
-        pairs += 1
-        rows = table.rows_for(source, destination)
-        if not rows:
-            findings.fail("unbounded", f"{source} -> {destination}: no crossing of the table has this pair "
-                                       f"(worst path {delay:.3f} ns from {first} to {last}.{last_port})")
-            lines.append(f"{source}\t{destination}\t-\t{delay:.3f}\t-\t{first}\t{last}.{last_port}\tno bound")
-            continue
-        bounds = {row["crossing"]: table.bound(row, source, destination) for row in rows}
-        tightest = min(bounds, key=bounds.get)
-        bound = bounds[tightest]
-        owners = routed_endpoint_rows(rows, last)
-        owner = ", ".join(row["crossing"] for row in owners) or "none"
-        verdict = "ok"
-        if delay > bound:
-            verdict = "over"
-            findings.fail("over", f"{source} -> {destination}: worst path {delay:.3f} ns exceeds the bound "
-                                  f"{bound:.3f} ns of {tightest} (path from {first} to {last}.{last_port}, "
-                                  f"crossing {owner})")
-        if not owners:
-            verdict = "unmatched"
-            findings.fail("unmatched", f"{source} -> {destination}: the worst path ends at {last}.{last_port}, "
-                                       f"which no crossing of this pair lists")
-        lines.append(f"{source}\t{destination}\t{bound:.3f}\t{delay:.3f}\t{tightest}\t{first}\t{last}.{last_port}"
-                     f"\t{verdict} ({owner})")
-    if pairs == 0:
+    setup = setup_allowance(paths, report_path)
+    arrivals = routed_arrivals(report, table, report_path, prefix)
+    if not arrivals:
         raise Failure(f"{report_path} has no cross-domain path, so it cannot be the report of the design")
 
+    # every routed endpoint of a cross-domain path is judged by the bound of the rows that own it
+    worst = {}
+    counts = defaultdict(int)
+    checked = set()
+    for item in arrivals:
+        source, destination, cell = item["source"], item["destination"], item["cell"]
+        total = item["arrival"] + setup
+        endpoint = f"{cell}.{item['port']} (net {item['net']}, {total:.3f} ns)"
+        checked.add((source, destination, cell, item["port"]))
+        if source is None:
+            rows = [row for row in table.rows if covers(row["destination"], destination)]
+            sources = {row["crossing"]: [name for name in table.domain_names(row["source"]) if name != destination]
+                       for row in rows}
+        else:
+            rows = table.rows_for(source, destination)
+            sources = {row["crossing"]: [source] for row in rows}
+        if source is None and not routed_endpoint_rows(rows, cell, item["port"]):
+            findings.fail("unmatched", f"{destination}: path into {endpoint} from more than one clock, one of them "
+                                       f"another domain, which no crossing into {destination} lists")
+            continue
+        if not rows:
+            findings.fail("unbounded", f"{source} -> {destination}: no crossing of the table has this pair, "
+                                       f"path into {endpoint}")
+            continue
+        owners = routed_endpoint_rows(rows, cell, item["port"])
+        if not owners:
+            findings.fail("unmatched", f"{source} -> {destination}: path into {endpoint}, which no crossing of "
+                                       f"this pair lists")
+            continue
+        pair = f"{source} -> {destination}" if source else f"(launch not named) -> {destination}"
+        for row in owners:
+            if not sources[row["crossing"]]:
+                continue
+            bound = min(table.bound(row, name, destination) for name in sources[row["crossing"]])
+            if row["timing"] != "path":
+                findings.fail("declared", f"{row['crossing']} is declared {row['timing']} but has a routed path "
+                                          f"into {endpoint}")
+            elif total > bound:
+                findings.fail("over", f"{row['crossing']}: {pair} path into {endpoint} exceeds the bound "
+                                      f"{bound:.3f} ns")
+            counts[row["crossing"]] += 1
+            previous = worst.get(row["crossing"])
+            if previous is None or total - bound > previous["margin"]:
+                worst[row["crossing"]] = {"margin": total - bound, "total": total, "bound": bound, "pair": pair,
+                                          "endpoint": f"{cell}.{item['port']}"}
+
+    # the worst path of each pair must be among the endpoints read from the detailed section
+    for index, path in enumerate(paths):
+        where = f"{report_path} critical path {index}"
+        try:
+            source = routed_domain(table, path["from"], where) or ASYNC
+            destination = routed_domain(table, path["to"], where)
+            last = path["path"][-1]["to"]
+            key = (source, destination, prefix + last["cell"], last["port"])
+        except (KeyError, TypeError, IndexError):
+            raise Failure(f"{where} does not have the expected from, to and path fields") from None
+        if destination is not None and source != destination and key not in checked \
+                and (None, destination, key[2], key[3]) not in checked:
+            findings.fail("incomplete", f"{source} -> {destination}: the worst path into {key[2]}.{key[3]} is "
+                                        "missing from the detailed net timings")
+
+    # a row that must be timed and has no routed path was renamed or removed by synthesis
+    lines = []
+    for row in table.rows:
+        if prefix and not any(pattern.startswith(prefix) for pattern in row["instance"].split()):
+            continue
+        found = worst.get(row["crossing"])
+        if found is None:
+            verdict = "no path" if row["timing"] == "path" else row["timing"]
+            if row["timing"] == "path":
+                findings.fail("unrouted", f"{row['crossing']}: no routed path into its capture flops was found")
+            lines.append(f"{row['crossing']}\t{row['timing']}\t0\t-\t-\t-\t-\t{verdict}")
+            continue
+        verdict = "ok" if found["margin"] <= 0 and row["timing"] == "path" else "FAIL"
+        lines.append(f"{row['crossing']}\t{row['timing']}\t{counts[row['crossing']]}\t{found['pair']}\t{found['bound']:.3f}"
+                     f"\t{found['total']:.3f}\t{found['endpoint']}\t{verdict}")
+
     with open(summary, "w") as handle:
-        handle.write("source\tdestination\tbound_ns\tworst_ns\tbound_of\tstart\tend\tverdict\n")
+        handle.write(f"# arrival plus the largest setup time of the report ({setup:.3f} ns)\n")
+        handle.write("crossing\ttiming\tendpoints\tworst_pair\tbound_ns\tworst_ns\tworst_endpoint\tverdict\n")
         handle.write("\n".join(lines) + "\n")
-    print(f"crossing_check: {pairs} cross-domain clock pairs in {report_path}, summary in {summary}")
+    print(f"crossing_check: {len(arrivals)} cross-domain endpoint arrivals in {report_path}, summary in {summary}")
     return findings
 
 
@@ -1040,6 +1141,10 @@ def describe_bound(table, row):
                 values.add(round(table.bound(row, source, destination), 3))
     low, high = min(values), max(values)
     span = f"{low:g} ns" if low == high else f"{low:g} to {high:g} ns"
+    if row["timing"] == "memory":
+        return f"{row['bound']} = {span}, through a RAM, no routed path"
+    if row["timing"] == "untimed":
+        return f"{row['bound']} = {span}, source not timed by nextpnr"
     return f"{row['bound']} = {span}"
 
 

@@ -27,14 +27,23 @@ STRUCTURAL_CASES = {
     "bad_bound": ("crossing_good", {"error"}),
 }
 
+ROUTED_TABLE = ("--table", CASES / "routed_table.tsv", "--domains", CASES / "routed_domains.tsv")
 ROUTED_CASES = {
     "routed_over.json": {"over"},
+    "routed_second_over.json": {"over"},
     "routed_unbounded.json": {"unbounded"},
     "routed_unmatched.json": {"unmatched"},
+    "routed_renamed.json": {"unmatched", "unrouted"},
+    "routed_unrouted.json": {"unrouted"},
+    "routed_incomplete.json": {"incomplete"},
+    "routed_declared.json": {"declared"},
     "routed_unknown_clock.json": {"error"},
     "routed_no_crossing.json": {"error"},
     "routed_no_paths.json": {"error"},
+    "routed_no_detail.json": {"error"},
+    "routed_no_setup.json": {"error"},
     "routed_missing_delay.json": {"error"},
+    "routed_unparsed.json": {"error"},
     "routed_truncated.json": {"error"},
 }
 
@@ -99,16 +108,19 @@ class StructuralTest(unittest.TestCase):
 
 
 class RoutedTest(unittest.TestCase):
-    def routed(self, name):
+    def routed(self, name, *table):
         BUILD.mkdir(parents=True, exist_ok=True)
-        return run_check("routed", "--report", CASES / name, "--summary", BUILD / f"{Path(name).stem}.tsv")
+        return run_check(*(table or ROUTED_TABLE), "routed", "--report", CASES / name,
+                         "--summary", BUILD / f"{Path(name).stem}.tsv")
 
     def test_good_report_passes(self):
         result, tags = self.routed("routed_good.json")
         self.assertEqual(result.returncode, 0, result.stderr)
         self.assertFalse(tags)
         summary = (BUILD / "routed_good.tsv").read_text()
-        self.assertIn("proc_clk\ttx_clk[0]\t8.000\t3.700\tcompletion", summary)
+        self.assertIn("completion\tpath\t2\tproc_clk -> tx_clk[0]\t8.000\t3.700\t", summary)
+        self.assertIn("control\tpath\t2\t(launch not named) -> tx_clk[0]\t8.000\t2.500\t", summary)
+        self.assertIn("row_pixels\tmemory\t0\t", summary)
 
     def test_bad_reports_fail(self):
         for name, expected in ROUTED_CASES.items():
@@ -117,13 +129,31 @@ class RoutedTest(unittest.TestCase):
                 self.assertNotEqual(result.returncode, 0, f"{name} passed")
                 self.assertEqual(tags, expected, result.stderr)
 
+    def test_bound_cut_below_the_routed_delay_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            table = Path(folder) / "table.tsv"
+            text = (CASES / "routed_table.tsv").read_text()
+            table.write_text(text.replace("\tpath\tmin(src,dst)\tone bit in flight\n", "\tpath\t3.0\tone bit in flight\n", 1))
+            result, tags = self.routed("routed_good.json", "--table", table, "--domains", CASES / "routed_domains.tsv")
+            self.assertNotEqual(result.returncode, 0)
+            self.assertEqual(tags, {"over"}, result.stderr)
+            self.assertIn("completion: proc_clk -> tx_clk[0]", result.stderr)
+
+    def test_timing_column_is_checked(self):
+        with tempfile.TemporaryDirectory() as folder:
+            table = Path(folder) / "table.tsv"
+            table.write_text((CASES / "routed_table.tsv").read_text().replace("\tmemory\t", "\tram\t"))
+            result, tags = self.routed("routed_good.json", "--table", table, "--domains", CASES / "routed_domains.tsv")
+            self.assertNotEqual(result.returncode, 0)
+            self.assertEqual(tags, {"error"})
+
     def test_unit_report_needs_its_prefix(self):
-        result, tags = run_check("routed", "--report", CASES / "routed_unit.json", "--prefix", "core.buffer.",
-                                 "--summary", BUILD / "routed_unit.tsv")
+        result, tags = run_check(*ROUTED_TABLE, "routed", "--report", CASES / "routed_unit.json",
+                                 "--prefix", "core.buffer.", "--summary", BUILD / "routed_unit.tsv")
         self.assertEqual(result.returncode, 0, result.stderr)
         result, tags = self.routed("routed_unit.json")
         self.assertNotEqual(result.returncode, 0)
-        self.assertEqual(tags, {"unmatched"})
+        self.assertEqual(tags, {"unmatched", "unrouted"})
 
     def test_every_case_is_listed(self):
         present = {path.name for path in CASES.glob("routed_*.json")}

@@ -19,8 +19,13 @@ CLOCKS = {
 }
 
 
-def write_run(folder, achieved=None, constraint=None, extra="", drop=None):
+def write_run(folder, achieved=None, constraint=None, extra="", drop=None, crossing="passed", bitstream=True):
     folder.mkdir(parents=True, exist_ok=True)
+    if crossing is not None:
+        (folder / "crossing.txt").write_text(f"crossing_check: 1547 cross-domain endpoint arrivals\n"
+                                             f"crossing_check: routed check {crossing}\n")
+    if bitstream:
+        (folder / "line_assembler.sha256").write_text("e60b8456" * 8 + "  line_assembler.bit\n")
     lines = ["Info: Routing globals...", "Info: Router2 time 12.0s"]
     for net, target in CLOCKS.items():
         if net == drop:
@@ -57,6 +62,35 @@ def test_every_other_seed_missed(tmp_path):
     write_run(tmp_path / "seed2", achieved={"osc_global": 20.0})
     write_run(tmp_path / "seed3", extra="ERROR: Hold/min time violation for clock 'osc_global':")
     assert table(tmp_path / "seed1", tmp_path / "seed2", tmp_path / "seed3") == 1
+
+
+def test_six_seeds_with_misses_pass_on_the_bar(tmp_path):
+    write_run(tmp_path / "seed6")
+    write_run(tmp_path / "seed1", achieved={"$glbnet$proc_clk": 106.3}, bitstream=False)
+    write_run(tmp_path / "seed3", crossing="failed")
+    write_run(tmp_path / "seed2")
+    write_run(tmp_path / "seed4", crossing=None)
+    write_run(tmp_path / "seed5", extra="ERROR: Hold/min time violation for clock 'osc_global':")
+    seeds = [tmp_path / name for name in ("seed6", "seed1", "seed3", "seed2", "seed4", "seed5")]
+    table_file = tmp_path / "timing.txt"
+    command = [sys.executable, str(ROOT / "flow/timing_table.py"), "--committed", str(seeds[0]), "--table",
+               str(table_file)] + [str(seed) for seed in seeds[1:]]
+    assert subprocess.run(command, capture_output=True, text=True).returncode == 0
+    text = table_file.read_text()
+    assert "seed1: proc_clk 106.3 MHz, below 112.5" in text and "seed1: no bitstream" in text
+    assert "seed3: routed crossing check failed" in text and "seed4: no routed crossing check" in text
+    assert "seed5: 1 hold violation lines" in text
+    assert text.count("MISSED") == 4 and text.count("       met") == 2
+    assert "release bar: met by seed6 (committed) and seed2" in text
+
+
+def test_crossing_check_or_bitstream_missed(tmp_path):
+    write_run(tmp_path / "seed1", crossing="failed")
+    write_run(tmp_path / "seed2")
+    write_run(tmp_path / "seed3", bitstream=False)
+    assert table(tmp_path / "seed1", tmp_path / "seed2") == 1
+    assert table(tmp_path / "seed2", tmp_path / "seed3") == 1
+    assert table(tmp_path / "seed2", tmp_path / "seed1", tmp_path / "seed3") == 1
 
 
 def test_clock_constrained_too_low(tmp_path):
