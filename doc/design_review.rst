@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan added the cases S1 to S5, and the review of the timing closure changes the cases C1 to C15. The cases C16 to C19 were worked through while the sixth round of timing closure was designed, not by a separate review. The changes of the seventh round were given to a reviewer with no part in them, who worked the cases C20 to C24 through them and showed no fault; the rows record the cases and the assumptions they rest on. The eighth round's changes had the same review, whose cases are C25 to C30: it showed the faults C25 and C26, which are fixed, and the older fault C27, which stays a known issue. The ninth round's changes had the same review in the cases C31 to C33, which showed one wording fault in *Units*, now fixed. The tenth round's changes had the same review in two parts and a third for the register bank's one-hot decode, in the cases C34 to C42; they showed two faults in the documents and one planted fault that was no longer planted, all fixed. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan added the cases S1 to S5, and the review of the timing closure changes the cases C1 to C15. The cases C16 to C19 were worked through while the sixth round of timing closure was designed, not by a separate review. The changes of the seventh round were given to a reviewer with no part in them, who worked the cases C20 to C24 through them and showed no fault; the rows record the cases and the assumptions they rest on. The eighth round's changes had the same review, whose cases are C25 to C30: it showed the faults C25 and C26, which are fixed, and the older fault C27, which stays a known issue. The ninth round's changes had the same review in the cases C31 to C33, which showed one wording fault in *Units*, now fixed. The tenth round's changes had the same review in two parts and a third for the register bank's one-hot decode, in the cases C34 to C42; they showed two faults in the documents and one planted fault that was no longer planted, all fixed. Bad-column substitution and the fixes of the open defects that go with it, all planned for release 1.2, were given before their design to a reviewer with no part in the change, who showed two serious and three minor faults in the cases D1 to D5. Each row gives the failing case, its severity, the fix now in the specification or, in rows D1 to D5, planned for release 1.2 (or the reason for none), and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -500,3 +500,52 @@ had the requirements, the specification and the plan of the changes, and worked 
      - The register bank's write selects, local read word and group choice from one-hot lines registered with the request: every address of the map and its unmapped neighbours, aliases with address bits 11:8 set, a read right after a write, a request held across a reset. The old and new banks were equal at every port; the unit testbench, though, did not check aliases or unmapped neighbours, so a decode that wrote SWATH_ROWS through 0x014 or DELAY_i through 0x150 passed it.
      - The testbench now writes a marker to the aliases of every mapped address with bit 9, 10 or 11 set and to the unmapped neighbours (0x007, 0x011 to 0x01F, 0x062 to 0x07F, 0x106 to 0x10F), reads the map back unchanged and reads the unmapped addresses as zero; it fails on a decode that ignores bits 11:8 of DELAY_i (18 registers changed), bits 11:9 of SWATH_ROWS or bits 11:8 of SLEW_RATE. *Resources and area* names the one-hot lines and which selects take a reset.
      - regbank unit test (461 checks), a side-by-side simulation of the old and new bank over every address and 118,000 random accesses with resets (every port equal), run once and not kept
+
+Review of the bad-column change and the open defects
+----------------------------------------------------
+
+Release 1.2 adds bad-column substitution in the across pass and fixes the open defects of release 1.1 in the same
+RTL. Before that design work a reviewer with no part in the change read the requirements, the planned design of
+the change and of the fixes, and the specification and RTL as built, and worked the cases below through them by
+hand. Nothing was run. The review did not reach ROWS_DROPPED around a transmit reset or the routed crossing check.
+Every fix below is planned for release 1.2 and is not in release 1.1, and so is every test that covers it, except
+the resampler case rate_nine, which release 1.1 already has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - serious
+     - The host writes 0x20 to SOFT_RESET. The eth resets assert within 40 ns, before the reply can leave, which takes two proc_clk and three eth_tx_clk cycles, so no reply is sent and the stored reply is cleared. The host sends the request again, and it is executed again and resets the port again, on every retry. A bit 5 that only cleared itself would turn the held port of known issue 17 into a reset loop.
+     - Planned for release 1.2. Bit 5 is applied, as PHY_RESET is, after the reply to its request has left, and clears itself once the eth resets have been applied. The stored request and reply are kept through a reset that the port requested, so a retransmission is answered from the store and not executed. Known issues 17 and 20 until then.
+     - planned top-level RGMII case: a write of bit 5 whose reply is lost, the retransmission answered from the store, then a read answered
+   * - D2
+     - serious
+     - Beamlet b owns both seams. Beamlets b - 1, b and b + 1 have staggers 0, 48 and 24 and dx8 of +320, +64 and -448 (integer offsets +1, 0 and -2, each at phase 16). Nine seam columns are normalised, the weight engine takes 6 + 2 x 13 + 9 x 20 + 3 x 12 = 248 cycles and the two halo copies follow it in series, so a row takes about 286 cycles, above the 285.7 of a row at +5 % velocity and the 280.4 of position recovery. The earlier row time of 279 cycles came from rate_wide, which normalises six columns.
+     - Planned for release 1.2. The seam path is shortened, by running the left seam's halo copy on the left store's port while the engine works on the right seam or by a faster engine, and SLEW_RATE's reset value and enforced limit are derived from the measured worst row time. Known issue 19 until then.
+     - the resampler case rate_nine with nine normalised columns, already in release 1.1, which records the worst row time, and the planned position_drop at every phase of the position clock within 20 us
+   * - D3
+     - minor
+     - Beamlet 5 owns seam 4 and is filled, and beamlet 4, with dx8 +320, marks its column 127 bad. The window of column 127 holds four copies of pixel 4:127. If the mask came from the owner's map at the window index, only the tap read from the halo would carry the bad bit, so tap 0 would be replaced by tap 1, which holds the same bad value. A register of the halo bits per seam fails as well, because the halo of row r + 1 is copied before the seam zone of row r issues.
+     - Planned for release 1.2. The bad bit is stored beside each pixel in free bits of the row buffer's 512 x 18 blocks, from the strip's own map by the along pass and from bit 10 of the halo word by the halo copy, so every tap brings the bit of the place it was read from.
+     - planned top-level case with bad columns 0 to 2 and 125 to 127 on owners and non-owners, a filled owner and stagger 48 between neighbours, against the model
+   * - D4
+     - minor
+     - The one-neighbour copy at a window edge rests on a Catmull-Rom edge weight below 0.08, which holds only inside a segment. At own column 0 with the own dx8 at 0 and the neighbour's at -128, the normalised edge weight is 1,474 of 4,096 (0.36).
+     - Planned for release 1.2. The rule is kept, and the specification states that in a seam zone the copy is a coarser estimate.
+     - the specification text, and the planned seam-zone case of D3
+   * - D5
+     - minor
+     - The design packs 55,824 cells, and 16 strips at up to 197 cells each leave 1,024 of the 60,000 for the register bank's share. Sixteen shadow maps in flip-flops with a read-back choice of 64 words take about 1,152 cells before their decode and pass 60,000.
+     - Planned for release 1.2. The bank's share is budgeted at 400 cells, so the shadow maps are held in RAM.
+     - planned: the register bank's out-of-context area before and after the change, and the pack check of CI at 60,000 TRELLIS_COMB
+
+The same reading confirmed that bit 10 of a halo pixel word is free, since the words are written as eight zero
+bits and the value, and that holding the first tap pair for a cycle adds two cycles of latency to a row and no
+cycle to a column.
