@@ -632,8 +632,9 @@ Cycle budget
 
 At most nine of the twelve seam columns mix two segments, because the own zones together hold three such
 columns for every dx8. The engine and the copies run while the along pass of the same row works. In the worst
-case of nine normalised columns they end about 278 cycles after the row starts, 13 cycles after its along pass,
-which is still within the limit below, and they delay a row further only when the neighbour's row arrives late. The unit case ``rate`` feeds two rows per line with a 70 % random ready
+case of nine normalised columns the engine takes up to 248 cycles and the two halo copies (30 cycles) follow it
+in series, so the row ends about 286 cycles after it starts, above the limit below (case
+``rate_nine``, known issue 19). A row is delayed further when the neighbour's row arrives late. The unit case ``rate`` feeds two rows per line with a 70 % random ready
 on the buffer ports, and measures the time between consecutive publications.
 
 .. list-table:: Measured row time (case ``rate``)
@@ -656,7 +657,11 @@ The case ``rate_wide`` repeats it with the owner's dx8 at -1.5 px and its left n
 that no column of the left seam zones sums to 4,096 and all six take the engine's longer path. The owner then takes 270.0 cycles a row on average
 and 279 at most. The limit is 280 cycles (1.07 rows per line at +5 % velocity). The largest interval follows the
 phase at which the lines complete, so it moves by a few cycles with the intake's timing while the mean does not.
-No case reaches the engine's worst case of nine normalised columns, which needs both neighbours.
+The case ``rate_nine`` reaches the engine's worst case with three resamplers, of which the middle one owns both
+seams at stagger 48 and dx8 +64 between neighbours at staggers 0 and 24 and dx8 +320 and -448, so every computed
+row normalises nine seam columns. Its limit is the row rate at +5 % velocity, 285.7 cycles. On the sources of this
+commit the unit testbench measures 286.0 cycles a row on average and 290 at most over 240 rows, above that limit
+and above the 280.4 cycles of position recovery, so the case is a listed miss.
 
 Stalls
 ------

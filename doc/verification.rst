@@ -376,7 +376,7 @@ Running
 
 The soft resets of ``clock_reset`` have a unit testbench of their own (``tests/unit/cdc/tb_soft_reset.sv``, ``make unit-soft-reset``, part of ``make test``), which runs the unit with the models of ``sim/ecp5/`` in Icarus once the power-on reset is over and every monitored clock is stable. Each SOFT_RESET bit is set for 1, 3, 4 and 12 proc_clk cycles from each of the nine phases of proc_clk against osc_clk, and bits 2 and 5 run a second time with the forwarded clocks at other phases. pos_reset, eth_rx_reset and eth_tx_reset must assert within 40 ns of the bit rising, because a domain reset asserts with its copy, and must release no sooner than 80 ns and no later than 120 ns plus two cycles of their own clock after it falls. The resets of the other bits must assert in the same time step as the bit and release one to two cycles of their clock after it. No other domain reset may assert. The testbench fails on a copy of ``clock_reset`` in which bit 2 passes a two-flop synchronizer, because a request of one proc_clk cycle then leaves pos_reset low on seven of the nine phases.
 
-A case that fails for a known reason is listed in ``tests/listed_misses.tsv`` with a part of its failure message and the reason. ``make sim-ci`` counts it as a miss only when its failure contains that text, fails on any other failure, and notes a listed case that passes.
+A case that fails for a known reason is listed in ``tests/listed_misses.tsv`` with a part of its failure message and the reason. ``make sim-ci`` and the resampler's unit testbench (``make unit-resampler``) count it as a miss only when its failure contains that text, fail on any other failure, and note a listed case that passes.
 
 Line coverage counts each line of ``rtl/`` once, hit when any of its coverage points was hit in any CI case, and a failing case still contributes its coverage. Functions that only compute constants at elaboration (``cubic_weight`` and ``table_rows``) never run in simulation and are left out of the count, and the script fails if one of them shows a hit.
 

@@ -175,6 +175,11 @@ CASES = {
     "rate": dict(units=2, index=10, rows=120, stagger=(0, 4), offset=(0, 0), gain=(16384, 16384), owners=(0, 3),
                  velocity=2.0, drift=(0.2, -0.2), ready=70, delay=2, pattern="random", outer=(0, 0), measure=True,
                  stalls=True),
+    # saturation in the engine's worst case, the owner of both seams at integer offset 0 between neighbours at
+    # +1 and -2 (dx8 +320, +64 and -448, all phase 16), which normalises nine seam columns
+    "rate_nine": dict(units=3, index=9, rows=240, stagger=(0, 48, 24), offset=(0, 0, 0), gain=(16384, 16384, 16384),
+                      owners=(0, 3, 0), velocity=2.0, shift=(1.25, 0.25, -1.75), ready=70, delay=2, pattern="random",
+                      outer=(0, 0), measure=True, stalls=True, normalised=9, row_limit=285.7, recovery_limit=280.4),
 }
 
 
@@ -248,11 +253,12 @@ def generate(name, directory, seed):
 
     # owners[u]: bit 0 owns the seam on the left, bit 1 the seam on the right
     owners = case["owners"]
-    owner_bits = owners[0] | (owners[1] << 2 if units == 2 else 0)
+    owner_bits = sum(owners[u] << 2 * u for u in range(units))
     outer = case.get("outer", (0, 0))
+    third = (case["stagger"][2], case["offset"][2], case["gain"][2]) if units == 3 else (0, 0, 16384)
     config = [case["rows"], 492, 128, 0x5A, case["stagger"][0], case["offset"][0], case["gain"][0],
               case["stagger"][1], case["offset"][1], case["gain"][1], owner_bits, case["ready"], case["delay"],
-              start, outer[0] | outer[1] << 1, 0]
+              start, outer[0] | outer[1] << 1, 0, *third]
     with open(os.path.join(directory, "config.txt"), "w") as handle:
         handle.write("\n".join(str(v) for v in config) + "\n")
 
@@ -599,15 +605,48 @@ def check(directory):
         summary["u0_near_top"] = sum(1 for u0 in fractions if 65400 <= u0 < 65535)
         if not summary["u0_clamped"] or not summary["u0_near_top"]:
             errors.append("the case did not reach the u clamp and the top of a 134-word gap")
+    if "normalised" in case:
+        errors += normalised_errors(case, records, modes, owner_left, owner_right, summary)
     if case.get("measure"):
+        limit = case.get("row_limit", 280)
         for u in range(units):
             cycles = publish_cycles[u]
             steady = [b - a for a, b in zip(cycles[len(cycles) // 4:], cycles[len(cycles) // 4 + 1:])]
             summary[f"row_cycles_max_{u}"] = max(steady)
             summary[f"row_cycles_mean_{u}"] = round(sum(steady) / len(steady), 2)
-            if max(steady) > 280:
-                errors.append(f"unit {u}: {max(steady)} cycles between rows at saturation, the limit is 280")
+            if "recovery_limit" in case:
+                summary[f"above_recovery_{u}"] = max(steady) > case["recovery_limit"]
+            if max(steady) > limit:
+                errors.append(f"unit {u}: {max(steady)} cycles between rows at saturation, the limit is {limit}")
     return errors, summary
+
+
+def normalised_errors(case, records, modes, owner_left, owner_right, summary):
+    """Every computed row of an owner normalises the case's number of seam columns, counted from the RTL's
+    reads of the reciprocal table, two for each such column."""
+    units = case["units"]
+    reads = [dict() for _ in range(units)]
+    last = [0] * units
+    for record in records:
+        if record[0] == "N":
+            u, tag = int(record[2]), int(record[4])
+            last[u] += (tag - last[u]) % 256
+            reads[u][last[u]] = reads[u].get(last[u], 0) + 1
+    errors = []
+    for u in range(units):
+        if not (owner_left[u] or owner_right[u]):
+            continue
+        counts = [reads[u].get(row, 0) / 2 for row, fill in sorted(modes[u].items()) if not fill]
+        if not counts:
+            errors.append(f"unit {u}: no computed row to count normalised seam columns")
+            continue
+        summary[f"normalised_columns_{u}"] = f"{min(counts):g} to {max(counts):g}"
+        wrong = [row for row, fill in sorted(modes[u].items())
+                 if not fill and reads[u].get(row, 0) != 2 * case["normalised"]]
+        if wrong:
+            errors.append(f"unit {u}: {len(wrong)} rows, the first row {wrong[0]}, do not normalise "
+                          f"{case['normalised']} seam columns ({reads[u].get(wrong[0], 0)} reciprocal reads)")
+    return errors
 
 
 def pacing_errors(description, records):

@@ -10,7 +10,9 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(HERE)))
 sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
 import resampler_case  # noqa: E402
+from run_ci import listed_misses  # noqa: E402
 
 SOURCES = ["resampler.sv", "resampler_intake.sv", "resampler_sequencer.sv", "resampler_along.sv",
            "resampler_seams.sv", "resampler_across.sv", "resampler_history.sv", "resampler_row_buffer.sv",
@@ -45,6 +47,8 @@ FAULTS = {
                   "lower clamp of the weight sum"),
     "rate": ("resampler_across.sv", "assign take = !active && prepared;",
              "assign take = !active && prepared && !pending;", "row overlap (row time)"),
+    "rate_nine": ("resampler_seams.sv", "if (sum_unity)", "if (sum_unity || side)",
+                  "normalisation of the right seam (shortens the row)"),
 }
 
 
@@ -65,20 +69,21 @@ def run_case(name, rtl, build):
                os.path.join(HERE, "line_sender_model.sv")]
     command += LIBRARY + [os.path.join(rtl, source) for source in SOURCES]
     if run(command, os.path.join(folder, "compile.log")) != 0:
-        return None, "does not compile, see compile.log"
+        return None, "does not compile, see compile.log", ["does not compile"]
     if run(["vvp", "-n", image, f"+case={folder}"], os.path.join(folder, "sim.log")) != 0:
-        return False, "simulation failed, see sim.log"
+        return False, "simulation failed, see sim.log", ["simulation failed"]
     with open(os.path.join(folder, "sim.log")) as handle:
         problems = [line.strip() for line in handle if line.startswith(("ERROR", "FATAL"))]
     if problems:
-        return False, problems[0]
+        return False, problems[0], problems
     try:
         errors, summary = resampler_case.check(folder)
     except resampler_case.Failure as failure:
-        return False, str(failure)
+        return False, str(failure), [str(failure)]
+    figures = " ".join(f"{key} {value}" for key, value in summary.items() if key != "case")
     if errors:
-        return False, f"{len(errors)} mismatches, first: {errors[0]}"
-    return True, " ".join(f"{key} {value}" for key, value in summary.items() if key != "case")
+        return False, f"{len(errors)} mismatches, first: {errors[0]}; {figures}", errors
+    return True, figures, []
 
 
 def planted(name, build):
@@ -111,23 +116,38 @@ def main(argv):
             print("0 passed, 1 failed")
             return 1
     names = args.cases or sorted(resampler_case.CASES)
+    misses = listed_misses()
+
+    # a listed case misses only when every problem it reports is its listed failure
+    def only_listed(name, problems):
+        return name in misses and bool(problems) and all(misses[name][0] in problem for problem in problems)
 
     def one(name):
         if args.faults:
             build = os.path.join(args.build, "faults", name)
-            ok, detail = run_case(name, planted(name, build), build)
-            caught = ok is False
-            return caught, (f"{'PASS' if caught else 'FAIL'} {name}: planted fault in {FAULTS[name][3]} "
-                            f"{'caught' if caught else 'not caught'}: {detail}")
-        ok, detail = run_case(name, os.path.join(ROOT, "rtl", "core"), args.build)
-        return bool(ok), f"{'PASS' if ok else 'FAIL'} {name}: {detail}"
+            ok, detail, problems = run_case(name, planted(name, build), build)
+            caught = ok is False and not only_listed(name, problems)
+            text = f"planted fault in {FAULTS[name][3]} {'caught' if caught else 'not caught'}: {detail}"
+            return ("pass", f"PASS {name}: {text}") if caught else ("fail", f"FAIL {name}: {text}")
+        ok, detail, problems = run_case(name, os.path.join(ROOT, "rtl", "core"), args.build)
+        if ok and name in misses:
+            return "pass", f"PASS {name}: {detail} (passes although listed as a miss)"
+        if ok:
+            return "pass", f"PASS {name}: {detail}"
+        if only_listed(name, problems):
+            return "miss", f"MISS {name}: {detail}"
+        return "fail", f"FAIL {name}: {detail}"
 
-    passed = failed = 0
+    verdicts = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for ok, text in pool.map(one, names):
+        for verdict, text in pool.map(one, names):
             print(text)
-            passed, failed = passed + ok, failed + (not ok)
-    print(f"{passed} passed, {failed} failed")
+            verdicts.append(verdict)
+    if not args.faults:
+        for name in sorted(set(misses) & set(names)):
+            print(f"listed miss {name}: {misses[name][1]}")
+    failed = verdicts.count("fail")
+    print(f"{verdicts.count('pass')} passed, {failed} failed")
     return 0 if failed == 0 else 1
 
 

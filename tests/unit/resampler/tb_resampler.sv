@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// Replays a stimulus written by resampler_case.py into one or two resamplers (INDEX_A and INDEX_A + 1)
+// Replays a stimulus written by resampler_case.py into one to three resamplers (INDEX_A upward)
 // and logs every output transfer for the checker.
 module tb_resampler;
 
@@ -19,35 +19,35 @@ module tb_resampler;
   always #4.444 clk = !clk;
 
   // configuration, in the order of config.txt
-  int   config_value [16];
+  int   config_value [19];
   logic [23:0] swath_rows;
   logic [9:0]  pixel_slope;
   logic [9:0]  seam_dx_limit;
   logic [7:0]  fill_value;
-  logic [5:0]  stagger [2];
-  logic [9:0]  offset [2];
-  logic [15:0] gain [2];
-  logic        owner_left [2];
-  logic        owner_right [2];
+  logic [5:0]  stagger [3];
+  logic [9:0]  offset [3];
+  logic [15:0] gain [3];
+  logic        owner_left [3];
+  logic        owner_right [3];
   int          ready_percent;
   int          answer_delay;
   int          start_cycle;
   int          outer_live;
 
   // per-unit stimulus
-  logic [17:0] line_words [2][LINES][WORDS];
-  longint      line_cycle [2][LINES];
-  int          line_count [2];
-  logic [39:0] position_y [2][LINES];
-  logic [25:0] position_x [2][LINES];
-  logic        position_invalid [2][LINES];
+  logic [17:0] line_words [3][LINES][WORDS];
+  longint      line_cycle [3][LINES];
+  int          line_count [3];
+  logic [39:0] position_y [3][LINES];
+  logic [25:0] position_x [3][LINES];
+  logic        position_invalid [3][LINES];
   longint      tick_cycle [4096];
   logic [39:0] tick_y [4096];
   int          tick_count;
-  longint      status_cycle [2][64];
-  logic        status_locked [2][64];
-  logic        status_lost [2][64];
-  int          status_count [2];
+  longint      status_cycle [3][64];
+  logic        status_locked [3][64];
+  logic        status_lost [3][64];
+  int          status_count [3];
 
   string case_dir;
   integer log_file;
@@ -78,7 +78,7 @@ module tb_resampler;
       $display("FATAL: cannot open %s", path);
       $finish;
     end
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < 19; i++)
       code = $fscanf(handle, "%d", config_value[i]);
     $fclose(handle);
     swath_rows = 24'(config_value[0]);
@@ -90,17 +90,20 @@ module tb_resampler;
       offset[k] = 10'(config_value[5 + 3*k]);
       gain[k] = 16'(config_value[6 + 3*k]);
     end
-    owner_left[0] = config_value[10][0];
-    owner_right[0] = config_value[10][1];
-    owner_left[1] = config_value[10][2];
-    owner_right[1] = config_value[10][3];
+    stagger[2] = 6'(config_value[16]);
+    offset[2] = 10'(config_value[17]);
+    gain[2] = 16'(config_value[18]);
+    for (int k = 0; k < 3; k++) begin
+      owner_left[k] = config_value[10][2*k];
+      owner_right[k] = config_value[10][2*k + 1];
+    end
     ready_percent = config_value[11];
     answer_delay = config_value[12];
     start_cycle = config_value[13];
     outer_live = config_value[14];
 
     tick_count = 0;
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < 3; k++) begin
       line_count[k] = 0;
       status_count[k] = 0;
     end
@@ -174,14 +177,14 @@ module tb_resampler;
 
   assign fill_tick = cycle[7:0] == 8'd0;
 
-  logic        obs_row [2];
-  logic [23:0] obs_row_number [2];
+  logic        obs_row [3];
+  logic [23:0] obs_row_number [3];
 
   // row progress: published rows are counted from obs_row, as the core counts them from the tags
-  logic [7:0]  published [2];
-  logic        live [2];
-  logic [7:0]  next_row [2];
-  longint      published_rows [2];
+  logic [7:0]  published [3];
+  logic        live [3];
+  logic [7:0]  next_row [3];
+  longint      published_rows [3];
   longint      floor_rows;
   logic [7:0]  start_limit;
   logic [7:0]  live_floor;
@@ -189,11 +192,12 @@ module tb_resampler;
   logic        swath_start;
   longint      completion_rows;
   longint      limit_rows;
+  logic        floor_passed;
 
   always @(posedge clk) begin
     if (reset || swath_start) begin
-      published_rows[0] <= 0;
-      published_rows[1] <= 0;
+      for (int k = 0; k < 3; k++)
+        published_rows[k] <= 0;
       floor_rows <= 0;
     end else begin
       for (int k = 0; k < UNITS; k++)
@@ -201,20 +205,23 @@ module tb_resampler;
           published_rows[k] <= longint'(obs_row_number[k]) + 1;
       if (!any_live)
         floor_rows <= completion_rows;
-      else if ((!live[0] || published_rows[0] > floor_rows)
-               && (UNITS == 1 || !live[1] || published_rows[1] > floor_rows))
+      else if (floor_passed)
         floor_rows <= floor_rows + 1;
     end
   end
 
-
   always_comb begin
     completion_rows = published_rows[0];
-    if (UNITS == 2 && published_rows[1] < published_rows[0])
-      completion_rows = published_rows[1];
+    any_live = 1'b0;
+    floor_passed = 1'b1;
+    for (int k = 0; k < UNITS; k++) begin
+      if (published_rows[k] < completion_rows)
+        completion_rows = published_rows[k];
+      any_live = any_live || live[k];
+      floor_passed = floor_passed && (!live[k] || published_rows[k] > floor_rows);
+    end
     limit_rows = completion_rows + 64 < longint'(swath_rows) ? completion_rows + 64 : longint'(swath_rows);
     start_limit = 8'(limit_rows);
-    any_live = live[0] || (UNITS == 2 && live[1]);
     live_floor = 8'(floor_rows);
   end
 
@@ -226,32 +233,28 @@ module tb_resampler;
 
   assign swath_start = cycle == longint'(start_cycle);
 
-  // seam store between the two units and the outer stores
-  logic        seam_write;
-  logic [9:0]  seam_write_address;
-  logic [17:0] seam_write_data;
-  logic        seam_read;
-  logic [9:0]  seam_read_address;
-  logic [17:0] seam_read_data;
+  // seam stores between neighbouring units and the outer stores
+  logic        halo_write [3][2];
+  logic [9:0]  halo_write_address [3][2];
+  logic [17:0] halo_write_data [3][2];
+  logic        halo_read [3][2];
+  logic [9:0]  halo_read_address [3][2];
+  logic [17:0] seam_read_data [2];
   logic [17:0] outer_read_data [2];
 
-  seam_store store (
-    .clk           (clk),
-    .reset         (reset),
-    .clear         (swath_start),
-    .write_enable  (seam_write),
-    .write_address (seam_write_address),
-    .write_data    (seam_write_data),
-    .read_enable   (seam_read),
-    .read_address  (seam_read_address),
-    .read_data     (seam_read_data)
-  );
-
-  logic        halo_write [2][2];
-  logic [9:0]  halo_write_address [2][2];
-  logic [17:0] halo_write_data [2][2];
-  logic        halo_read [2][2];
-  logic [9:0]  halo_read_address [2][2];
+  for (genvar seam = 0; seam < UNITS - 1; seam++) begin : inner
+    seam_store store (
+      .clk           (clk),
+      .reset         (reset),
+      .clear         (swath_start),
+      .write_enable  (halo_write[seam][1] || halo_write[seam + 1][0]),
+      .write_address (halo_write[seam][1] ? halo_write_address[seam][1] : halo_write_address[seam + 1][0]),
+      .write_data    (halo_write[seam][1] ? halo_write_data[seam][1] : halo_write_data[seam + 1][0]),
+      .read_enable   (halo_read[seam][1] || halo_read[seam + 1][0]),
+      .read_address  (halo_read[seam][1] ? halo_read_address[seam][1] : halo_read_address[seam + 1][0]),
+      .read_data     (seam_read_data[seam])
+    );
+  end
 
   // outer neighbours never write a halo, so an outer store holds only its table
   for (genvar side = 0; side < 2; side++) begin : outer
@@ -268,22 +271,18 @@ module tb_resampler;
     );
   end
 
-  assign seam_write = UNITS == 2 && (halo_write[0][1] || halo_write[1][0]);
-  assign seam_write_address = halo_write[0][1] ? halo_write_address[0][1] : halo_write_address[1][0];
-  assign seam_write_data = halo_write[0][1] ? halo_write_data[0][1] : halo_write_data[1][0];
-  assign seam_read = UNITS == 2 && (halo_read[0][1] || halo_read[1][0]);
-  assign seam_read_address = halo_read[0][1] ? halo_read_address[0][1] : halo_read_address[1][0];
-
   // buffer model: a queue per unit that drains one write per cycle, random ready
-  logic [2:0] port_valid [2];
-  logic [2:0] port_ready [2];
-  logic [5:0] port_slot [2][3];
-  logic [6:0] port_column [2][3];
-  logic [7:0] port_pixel [2][3];
-  logic       write_idle [2];
-  int         queue_fill [2];
+  logic [2:0] port_valid [3];
+  logic [2:0] port_ready [3];
+  logic [5:0] port_slot [3][3];
+  logic [6:0] port_column [3][3];
+  logic [7:0] port_pixel [3][3];
+  logic       write_idle [3];
+  int         queue_fill [3];
 
-  for (genvar k = 0; k < 2; k++) begin : buffer_model
+  // Two models run even for one unit, and a third only for three, so that the ready draws of the
+  // one- and two-unit cases stay as they were.
+  for (genvar k = 0; k < (UNITS > 2 ? UNITS : 2); k++) begin : buffer_model
     always @(posedge clk) begin
       if (reset) begin
         port_ready[k] <= 3'b000;
@@ -298,34 +297,34 @@ module tb_resampler;
   end
 
   // units
-  logic intake_reset [2];
-  logic [17:0] line_word [2];
-  logic line_valid [2];
-  logic header_taken [2];
-  logic link_locked [2];
-  logic link_lost [2];
-  logic query_valid [2];
-  logic [15:0] query_stamp [2];
-  logic query_ready [2];
-  logic answer_valid [2];
-  logic [39:0] answer_y [2];
-  logic [25:0] answer_x [2];
-  logic answer_invalid [2];
+  logic intake_reset [3];
+  logic [17:0] line_word [3];
+  logic line_valid [3];
+  logic header_taken [3];
+  logic link_locked [3];
+  logic link_lost [3];
+  logic query_valid [3];
+  logic [15:0] query_stamp [3];
+  logic query_ready [3];
+  logic answer_valid [3];
+  logic [39:0] answer_y [3];
+  logic [25:0] answer_x [3];
+  logic answer_invalid [3];
 
-  logic flag_write [2];
-  logic [5:0] flag_slot [2];
-  logic [2:0] flags [2];
-  logic seam_flag_write [2][2];
-  logic [5:0] seam_flag_slot [2][2];
-  logic seam_degraded [2][2];
-  logic obs_line [2];
-  logic [31:0] obs_line_stamp [2];
-  logic [9:0] obs_line_number [2];
-  logic obs_line_crc_ok [2];
-  logic obs_line_first [2];
-  logic obs_row_fill [2];
-  logic buffer_full [2];
-  logic history_overflow [2];
+  logic flag_write [3];
+  logic [5:0] flag_slot [3];
+  logic [2:0] flags [3];
+  logic seam_flag_write [3][2];
+  logic [5:0] seam_flag_slot [3][2];
+  logic seam_degraded [3][2];
+  logic obs_line [3];
+  logic [31:0] obs_line_stamp [3];
+  logic [9:0] obs_line_number [3];
+  logic obs_line_crc_ok [3];
+  logic obs_line_first [3];
+  logic obs_row_fill [3];
+  logic buffer_full [3];
+  logic history_overflow [3];
 
   for (genvar k = 0; k < UNITS; k++) begin : unit
     localparam int INDEX = INDEX_A + k;
@@ -342,18 +341,18 @@ module tb_resampler;
       assign neighbour_left_next = 8'd0;
       assign left_data = outer_read_data[0];
     end else begin : left_inner
-      assign neighbour_left_live = live[0];
-      assign neighbour_left_next = next_row[0];
-      assign left_data = seam_read_data;
+      assign neighbour_left_live = live[k - 1];
+      assign neighbour_left_next = next_row[k - 1];
+      assign left_data = seam_read_data[k - 1];
     end
     if (k == UNITS - 1) begin : right_outer
       assign neighbour_right_live = outer_live[1];
       assign neighbour_right_next = 8'd0;
       assign right_data = outer_read_data[1];
     end else begin : right_inner
-      assign neighbour_right_live = live[1];
-      assign neighbour_right_next = next_row[1];
-      assign right_data = seam_read_data;
+      assign neighbour_right_live = live[k + 1];
+      assign neighbour_right_next = next_row[k + 1];
+      assign right_data = seam_read_data[k];
     end
 
     resampler #(
@@ -481,6 +480,11 @@ module tb_resampler;
       if (dut.intake.word_valid && !dut.intake.fifo_read && dut.intake.kind != 2'b01)
         $display("ERROR: unit %0d left a word of kind %0d at cycle %0d", k, dut.intake.kind, cycle);
 
+    // a saturated case must not run past the model FIFO
+    always @(posedge clk)
+      if (fifo_tail - fifo_head > 16384)
+        $display("ERROR: unit %0d line FIFO overrun at cycle %0d", k, cycle);
+
     always @(posedge clk) begin
       if (reset) begin
         fifo_head <= 0;
@@ -549,7 +553,7 @@ module tb_resampler;
     end
 
   // row decisions, for the fill pacing check
-  logic decided [2];
+  logic decided [3];
 
   for (genvar k = 0; k < UNITS; k++) begin : decision
     always @(posedge clk) begin
@@ -557,6 +561,14 @@ module tb_resampler;
       if (!reset && unit[k].dut.row_valid && !decided[k])
         $fdisplay(log_file, "RD %0d %0d %0d %0d", cycle, k, unit[k].dut.row_tag, unit[k].dut.row_fill);
     end
+  end
+
+  // reciprocal table reads, two for each normalised seam column
+  for (genvar k = 0; k < UNITS; k++) begin : reciprocal
+    always @(posedge clk)
+      for (int s = 0; s < 2; s++)
+        if (!reset && halo_read[k][s] && !halo_read_address[k][s][9])
+          $fdisplay(log_file, "N %0d %0d %0d %0d", cycle, k, s, unit[k].dut.p_tag);
   end
 
   // log
@@ -584,8 +596,7 @@ module tb_resampler;
         if (history_overflow[k])
           $fdisplay(log_file, "HO %0d %0d", cycle, k);
       end
-      if ((UNITS == 1 || published_rows[1] >= longint'(swath_rows)) && published_rows[0] >= longint'(swath_rows)
-          && swath_rows != 0) begin
+      if (completion_rows >= longint'(swath_rows) && swath_rows != 0) begin
         $fdisplay(log_file, "END %0d", cycle);
         $fclose(log_file);
         $finish;

@@ -74,7 +74,7 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 
 1. **Two units miss their own area budgets**, while the whole design meets its 56,000 (55,824 TRELLIS_COMB on Z20, `runs/full-tenth`; 55,814 on Z14, 55,772 on Z12). The position receiver, link and interpolator take 953 + 4,266 = 5,219 against 3,300 (`runs/ooc-position`); the interpolator grew by 102 cells with the seventh round's retiming, and the framing in proc_clk with a parallel CRC, the 16-way stamp choice, the previous run's operands and the conversion stay; the cuts tried and why they did not pay are in the record. Out of context on the sources of Z12 the interpolator packs into 4,363 cells, and `make ooc-position` fails on this budget, as it did before the eighth round. The register bank and the counter unit take 2,063 + 422 = 2,485 against 2,200 (`runs/ooc-core`, `runs/ooc-rx`): the bank grew from 1,906 at commit ebb8038 with the stall sum, the read choice by page group, the local read of the position counters and the read copies, and which of them took the cells was not measured. The resampler, at 1,989 against 2,000 out of context on the sequencer's change of Z12, has 11 cells of margin, and the whole design 176 on Z20. The tenth round's changes were not run out of context unit by unit; synthesized alone, the resampler of Z18 maps into 8 LUT4 fewer than that of Z16. The eighth round's halo read registers took 324 cells in the whole design and were left out for that reason (`runs/full-eighth`).
 2. **Timing is met on three seeds of six, and three seeds miss.** On netlist Z20 (commit 7f28501, `runs/full-tenth`) the committed seed 6 and seeds 2 and 4 meet every clock, proc_clk at 119.1, 113.9 and 113.3 MHz against 112.5, with no hold violation and the routed crossing check passed, which is what the requirement asks for. Each of the three was routed again in release mode, without `--timing-allow-fail`, with every clock passing and the same bitstream as in the quick run. The other three seeds miss by small margins: seed 1 reaches 106.3 MHz with 14 endpoints above the period (the counter unit's choice of a link's state, read through a register that synthesis merged with the bank's line copy) and also misses eth_tx_clk (106.9 MHz, the host address crossing's pulse into the engine's address cache over 6.4 ns of route), seed 3 reaches 106.3 MHz with 2 endpoints (a resampler intake's header take into the enable of its query stamp) and seed 5 109.0 MHz with 1 endpoint (the counter unit's choice of the latest count). The margin on proc_clk stays thin: on the three netlists before Z20 one seed, none and none met every clock, and each change moved the worst path of a seed to another unit (`runs/full-tenth`). Z14 met on one seed (`runs/full-ninth`), Z12 on none (`runs/full-eighth`). The static placer, which the flow needs for the block RAMs (`flow/pnr.sh`), takes no region constraints, so the floorplan fixes only block RAMs and multipliers; HeAP placements of Z16 left router2 diverging on three seeds (known issue 12). nextpnr's experimental `--tmg-ripup` raised Z7 seed 6 from 100.8 to 109.7 MHz, but router2 did not finish on seven other runs, so the flow does not use it.
-3. **The routed check of the clock crossings passes on all six seeds** of netlists Z20, Z19, Z18, Z14, Z12, Z9 and Z8 and of the release (`runs/full-tenth`, `runs/full-ninth`, `runs/full-eighth`, `runs/full-seventh`, `runs/full-sixth`, `runs/release-1.0`), since each reset synchronizer has its own copy of the power-on state; it failed on four seeds of netlist Y on the power-on path into the pos_clk and proc_clk synchronizers, on one seed of Z10 on SOFT_RESET into the pos_clk synchronizer (5.17 ns against 5.00, which Z12 takes through osc_clk), and on seed 5 of Z17, where the worst rx_clk[0] to proc_clk path ended at the first stage of a receive side's link-state synchronizer. That synchronizer's synchronous clear had put a LUT in front of the stage, and the stage had taken the LUT's name, which no crossing lists; Z18 clears it by an asynchronous reset. The other synchronizers with a synchronous clear (`sync_bit` in the FIFOs, handshakes and host crossings) keep such a LUT, which joins the one crossing bit with a clear in the destination clock, in front of their first stage, and a renamed stage of theirs would fail the check the same way. The check reports the worst path of each pair of clocks only, so a second path of a pair that is longer than its bound but shorter than the worst is not seen.
+3. **The routed crossing check bounds every routed endpoint, with two simplifications.** It reads nextpnr's detailed net timings and holds every arrival at a capture of a listed crossing, plus the largest setup time of the report, to that crossing's bound, and fails a crossing with no routed endpoint, such as a synchronizer stage that synthesis renamed (*Clock domain crossings*, Routed-delay check). nextpnr names only the first launching clock of a net, so an endpoint reached from several clocks is held to the crossing bound for each of its arrivals, its own domain's included; these are the first stages of the synchronizers with a synchronous clear (`sync_bit` in the FIFOs, handshakes and host crossings), which keep a LUT in front of the stage. Four crossings pass through RAM (`row_pixels`, `row_flags`, `host_frame_descriptor`, `host_frame_bytes`) and the PLL lock has no timing arc, so they have no routed path, and the RAM words are bounded by their pointers and qualifiers. The first run of this check, on the six seeds of Z20, found the first stage of the transmit sides' register address named after the lanes' `stat_addr`, a path that the earlier worst-path check never saw, and passed once that name was listed. The earlier check failed on four seeds of netlist Y, on one seed of Z10 (SOFT_RESET into the pos_clk synchronizer, 5.17 ns against 5.00) and on seed 5 of Z17 (a renamed link-state stage) (`runs/full-tenth`, `runs/full-eighth`).
 4. **R1 and A6, latency after a stagger-48 laggard drops.** Rows waiting on the laggard when it drops cannot leave within 20 us of their last live line. The cases count them and fail above the figures derived in *Reference model and cases*: `drop_laggard` allows 36 late rows and a lane queue of 3, `drop_laggard_permanent` 121 and 2, `clock_stop_both` 80 and 3, and all three pass. The requirement's latency figure and its stagger and relock rules conflict at this point (design review, R1 and A6).
 5. **ROWS_DROPPED counts a row sent just before a transmit reset** (design review M10). When a side is reset within a few cycles after it frees a row, proc_clk starts counting from its older copy of the free pointer, so the count includes rows that were sent, and the lower free pointer falls by one row for a cycle. Case 8 of the swath buffer testbench counts 8 for 4 skipped rows; both of its checks are listed misses, and `make model` keeps the check as the finding dropped-count. The Murphi models leave out swath start and abort, proc_clk reset, link loss in the write-path model and the design's queue depths (*Protocol models*).
 6. **`position_drop` misses its latency and is a listed miss.** Its worst row leaves 22.2 us after its last line against 20 us on Z9 and on Z12 (15 late rows; 22.0 us with 16 on Z8's sources, as measured in the seventh round), and every packet is still bit-exact. The figure depends on the phase of the position clock more than on the link: with the start of the position clock moved by 1 to 17 ns, the earlier position link (pos_rx in pos_clk) gave 16.8 to 24.6 us and failed on 10 of 13 phases, and the new one gave 19.4 to 25.0 us and failed on 11 of 13. The rows concerned are those of the recovery, whose row rate of 1.07 rows per line needs 280.4 cycles per row against a resampler row time of up to 280, so any difference in the placed positions grows into a backlog. Its recovery check measures the residual against the samples the core took, so a conversion error common to both is caught only by the bit-exact comparison.
@@ -90,3 +90,5 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 16. **Registers kept apart by name.** `flow/synth.tcl` keeps the resamplers' broadcast copies, the reset copies and the register bank's DELAY registers and delay taps from merging with a `keep` attribute set by name pattern, and stops when a pattern matches fewer flip-flop cells than the count beside it (a renamed `fill_tick_seen` stopped it at 176 of 192). The counts are minimums, so a rename that comes with a new register of a matching name is not caught, and a register kept but merged after proc is not checked in the netlist. A register that is not kept still merges into a kept one with the same input: on Z20 the counter unit's read address bits merged into the bank's kept line copy for LINK_STATUS, whose net then reached the counter unit (the worst path of seed 1).
 17. **A host that writes SOFT_RESET bit 5 holds both eth domains in reset** (design review C27). The host port is the only bus master of the image, bit 5 is a level by the register map, and only a proc_clk reset clears it, which the host can no longer request through the held port; a PLL_UL unlock or a power cycle clears it. The host must not write bit 5.
 18. **Checks of the eighth to tenth rounds that are not kept.** The sequencer's equivalence with its earlier form was shown by a k-induction proof, and the counter unit's and the line FIFO room flag's by side-by-side simulations, each run once and not committed (design review C28, C32, C33). No committed case brings a line FIFO to its room threshold of 893 words, where the flag decided on a three-cycle-old level can refuse a line that the earlier flag accepted by one cycle of reads. In the tenth round the side-by-side simulations of the register bank before and after its write stages and one-hot decode (every port equal over every address and 118,000 random accesses with resets) and the random model of the sequencer's clear were run once and not committed (design review C34, C36, C42); the one-hot decode's equivalence is kept only as the testbench's alias and neighbour checks.
+19. **A resampler that owns both seams can fall behind the row rate** (design review D2). With the staggers 0, 48 and 24 and dx8 of +320, +64 and -448 on the left neighbour, the owner and the right neighbour (integer offsets +1, 0 and -2, each at phase 16), nine seam columns are normalised. The weight engine then takes 6 + 2 x 13 + 9 x 20 + 3 x 12 = 248 cycles, and the two halo copies follow it in series, so a row takes about 286 cycles against the 285.7 of a row at +5 % velocity. The case `rate_nine` of the resampler testbench measures 286.0 cycles a row on average and 290 at most over 240 rows (`make unit-resampler`), so it is a listed miss. Release 1.2 is planned to shorten the seam path.
+20. **A SOFT_RESET write of bit 5 cuts off its own reply** (design review D1). The eth resets assert within 40 ns of the write, before the reply can leave, and they clear the stored reply. A host that retransmits the unanswered request, once the port is back (known issue 17), has it executed again and resets the port again. A bit 5 that merely cleared itself would therefore reset the port on every retry. Release 1.2 is planned to apply bit 5 after its reply has left, as PHY_RESET is, and to keep the stored request and reply through a reset that the port requested, so that a retransmission is answered from the store.
