@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan added the cases S1 to S5, and the review of the timing closure changes the cases C1 to C15. The cases C16 to C19 were worked through while the sixth round of timing closure was designed, not by a separate review. The changes of the seventh round were given to a reviewer with no part in them, who worked the cases C20 to C24 through them and showed no fault; the rows record the cases and the assumptions they rest on. The eighth round's changes had the same review, whose cases are C25 to C30: it showed the faults C25 and C26, which are fixed, and the older fault C27, which stays a known issue. The ninth round's changes had the same review in the cases C31 to C33, which showed one wording fault in *Units*, now fixed. The tenth round's changes had the same review in two parts and a third for the register bank's one-hot decode, in the cases C34 to C42; they showed two faults in the documents and one planted fault that was no longer planted, all fixed. Bad-column substitution and the fixes of the open defects that go with it, all planned for release 1.2, were given before their design to a reviewer with no part in the change, who showed two serious and three minor faults in the cases D1 to D5. Each row gives the failing case, its severity, the fix now in the specification or, in rows D1 to D5, planned for release 1.2 (or the reason for none), and the test or run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan added the cases S1 to S5, and the review of the timing closure changes the cases C1 to C15. The cases C16 to C19 were worked through while the sixth round of timing closure was designed, not by a separate review. The changes of the seventh round were given to a reviewer with no part in them, who worked the cases C20 to C24 through them and showed no fault; the rows record the cases and the assumptions they rest on. The eighth round's changes had the same review, whose cases are C25 to C30: it showed the faults C25 and C26, which are fixed, and the older fault C27, which stays a known issue. The ninth round's changes had the same review in the cases C31 to C33, which showed one wording fault in *Units*, now fixed. The tenth round's changes had the same review in two parts and a third for the register bank's one-hot decode, in the cases C34 to C42; they showed two faults in the documents and one planted fault that was no longer planted, all fixed. Bad-column substitution and the fixes of the open defects that go with it, all planned for release 1.2, were given before their design to a reviewer with no part in the change, who showed two serious and three minor faults in the cases D1 to D5, and the specification of the change had the same review in the cases E1 to E11, one serious and ten minor. Each row gives the failing case, its severity, the fix now in the specification or, in rows D1 to D5, planned for release 1.2 (or the reason for none), and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -549,3 +549,72 @@ the resampler case rate_nine, which release 1.1 already has.
 The same reading confirmed that bit 10 of a halo pixel word is free, since the words are written as eight zero
 bits and the value, and that holding the first tap pair for a cycle adds two cycles of latency to a row and no
 cycle to a column.
+
+The specification of the change was then given, before any RTL, to another reviewer with no part in it, who worked
+the cases E1 to E11 through it by hand; nothing was run. Each fix below is part of the specification of release 1.2,
+and the tests that cover them are planned with its RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - ``position_drop`` has dx8 = 77 on every beamlet, no normalised seam column and a 214-cycle seam path, so the row time (269.0 mean, 273 largest in ``rate``) is already below 274.8 and 280.4, yet release 1.1 missed 20 us on 11 of 13 phases (19.4 to 25.0 us); the claim that a row time below the recovery period gives 20 us at every phase does not hold.
+     - The claim is removed. *Correction and resampler*, Cycle budget, states that the row time is needed but does not ensure the bound, that every row must leave within 20 us at every phase with the reset SLEW_RATE and at SLEW_LIMIT, and that the cause is to be found from a per-row breakdown (end of line k + 2, line taken, position answered, publication per beamlet, completion, packet start). ``lines.txt``, ``placements.txt`` and ``rows.txt`` gain a time field for it, and the comparison prints the breakdown of every late row. ``position_drop`` stays a listed miss with its figures, and no recovery latency is claimed.
+     - ``position_drop`` with the breakdown; ``make position-phases`` over 13 phases for ``position_drop`` and the new ``position_drop_slew_limit`` (SLEW_RATE written as 0x00100000, SLEW_LIMIT read back, 20 us at every phase) (planned)
+   * - E2
+     - minor
+     - The 128-cycle map copy after START (and the 32-cycle clear after a proc reset) held the bus: a request raised in cycle 4 was taken in cycle 130, up to 195 cycles from request to reg_ready, against the 65 cycles stated in three places and asserted by the proof.
+     - The 65-cycle bound from the request is kept for every access. The copy now sends four bytes a cycle per half (byte lanes of the map RAM, a kept stage per pair of strips) and takes 32 cycles. Only map accesses wait for the copy or the clear (at most 39 or 41 cycles from the request), every other access is taken at once, and a map write held by the copy belongs to the next swath. A map read takes 9 cycles.
+     - ``make unit-regbank`` small proof (remote timeout 12, four-word maps, 13 cycles) and ``make regbank-proof`` (65), each with START, ABORT and proc reset reachable and a failing twin at one cycle less; the bank testbench's map, map-write and other accesses in every cycle of the copy and the clear (planned)
+   * - E3
+     - minor
+     - A side reset 1 to 2 tx_clk cycles after the last CRC nibble has left the lane: the packet is complete on the pins, but row_done, packet_idle and row_finished are cleared before F steps, so the row is counted in ROWS_DROPPED.
+     - The rule is stated at one point, the closing edge, at which the lane output registers pass the row's last CRC nibble to the ODDRX2F (not reset by the side). F steps in the next cycle from a flag registered at that edge, and the flag, F and F's copy and Gray register carry no reset. A reset after the edge leaves the row sent, one before it drops it, one at the edge can give either, and a PLL loss of lock leaves the count undefined.
+     - Swath buffer testbench case 9: resets 0 to 7 tx_clk cycles after and 1 to 3 before the closing edge over 24 rows, lanes captured and compared with ROWS_DROPPED_L (planned)
+   * - E4
+     - minor
+     - The catch-up before FOLLOW was given as about 5.8 proc_clk cycles, but 2 x 8 + 5 x 8.889 ns is 6.8 cycles; with F now stepping up to one tx_clk after the reset it is 3 x 8 + 5 x 8.889 = 68.4 ns (7.7 cycles), against FOLLOW at 9 cycles.
+     - The wait in COPY is ten cycles, so FOLLOW starts at least 11 cycles (97.8 ns) after the reset asserts, 3.3 cycles of margin, derived in *Units and internal interfaces*, Pointers. *Protocol models* states that the exchange model enters FOLLOW on the crossed pointer's equality and does not count the wait.
+     - Swath buffer testbench case 8, extended with a reset in the cycle between the closing edge and F's step at eight phases of tx_clk against proc_clk (planned)
+   * - E5
+     - minor
+     - Own column 0, own dx8 -256, left neighbour -382 (within SEAM_DX_LIMIT): normalised weights 2,048, 2,048, 0, 0, so a bad b-1:126 copies b-1:127 at weight 0.5, not the 0.36 stated. An enumeration of every seam column and dx8 pair also finds 4,932 (1.20) on a tap at a segment boundary (column 1, -336, -208) and 6,520 (1.59) beyond the limit.
+     - *Data path arithmetic*, Bad columns, gives a table of the largest weight of a tap with a single substitute: 2,048 at a window edge and 4,932 at a window or segment edge within 0.5 px, and 6,520 over every legal pair, where the seam is flagged, each with its example.
+     - Model unit test enumerating every dx8 pair and seam column against the three figures (planned)
+   * - E6
+     - minor
+     - ``bad_columns_swaths`` planned a map write in the cycle after the second START, which the bank took after the copy, while the model assigned writes by ``regs.txt`` time and ``start_at_done`` made that time unknown before the run.
+     - The testbench records every write the bank takes (``writes.txt``, START included), and the model assigns shadow and map writes to swaths by take order only. A new event ``write_after_start`` requests writes a given number of cycles after the reg_ready of the next START. The case now writes BAD_COLUMNS_3_0 and PIXEL_SLOPE after the second START; the PIXEL_SLOPE write is taken before swath_start and still belongs to the next swath.
+     - ``bad_columns_swaths``, with a copy of the comparison that assigns writes by ``starts.txt``, which must fail (planned)
+   * - E7
+     - minor
+     - *Host port*, Eth reset, said the eth resets assert within 0.2 us after the reply, but the 12 idle cycles (96 ns), raising eth_reset_go (up to 16 ns) and the 160 ns that ``clock_reset`` is allowed add up to 272 ns.
+     - The figure is 0.3 us after the last FCS byte, with its three parts given.
+     - ``host_soft_reset`` measuring eth_tx_reset against the reply's last FCS byte on the pins; ``make unit-soft-reset`` keeps 160 ns (planned)
+   * - E8
+     - minor
+     - (a) A proc reset after eth_reset_go has risen does not stop the eth reset but clears the stored reply, so a retransmission resets the port again. (b) PLL_LL unlocks after the reply and before ``clock_reset`` sees eth_reset_go: eth_reset_applied never rose, bit 5 stayed set and the port was reset again after relock.
+     - eth_reset_applied is now the level of ``eth_tx_hold``, high for any source of eth_tx_reset, so any eth_tx reset clears bit 5 and case (b) gives one reset. *Host port*, Eth reset, gives a table of the outcomes for an eth_tx reset of another cause, a proc reset before eth_reset_go and a proc reset after it; none of them resets the port twice for one execution.
+     - ``make unit-soft-reset`` with a proc reset 0 to 4 osc_clk cycles after eth_reset_go and a PLL_LL unlock before it is seen; host unit test ``eth_reset`` with reply_clear and eth_reset_applied between the reply and eth_reset_go; bank test of bit 5 cleared by eth_reset_applied of any cause (planned)
+   * - E9
+     - minor
+     - The RTL clamps SLEW_RATE to SLEW_LIMIT but the model's register layer did not, and SLEW_LIMIT was a hand-copied constant, so a case writing SLEW_RATE above the limit would fail the register check and the two could disagree.
+     - T is entered once in the model's register layer as the ``rate_nine`` mean rounded up to 0.1 cycle. ``make cubic-table`` writes SLEW_LIMIT into the RTL include, the model clamps with the same value, ``make model-test`` fails when the regenerated include differs from the committed one, and SLEW_RATE joins the end-of-run reads.
+     - ``position_drop_slew_limit``; ``make model-test`` include check (planned)
+   * - E10
+     - minor
+     - The D2 row says ``rate_nine`` is already in release 1.1 (it was added after 1.1, commit 9715f09, and misses at 286.0 mean and 290 largest); the 1.2 draft failed ``rate_nine`` only above 285.7 on the largest interval, which eases the 280 of the other rate cases.
+     - Every rate case fails above 280 cycles on the largest interval (whole cycles within the 280.4 of recovery) and above 274.8 on the mean. ``rate_nine`` is also judged against the 285.7 of +5 % velocity and reports the two checks apart. The measured table gives the release 1.1 figures beside the release 1.2 placeholders. The D2 covered-by column must be corrected in *Design review*.
+     - ``rate``, ``rate_wide``, ``rate_nine`` in ``make unit-resampler`` (planned for the 1.2 RTL; ``rate_nine`` run on the 1.1 RTL: 286.0, 290, listed miss)
+   * - E11
+     - minor
+     - The bank testbench's alias check writes markers to page-0 addresses with bit 9 set (0x204, 0x208 to 0x210, 0x220 to 0x23F), which are map registers in 1.2, and reads back only page 0, so a map decode that ignores bit 9 (STAGGER_0 at 0x020 also writing BAD_COLUMNS_8_0) goes unseen.
+     - The check writes page 0 again after the markers and reads back the settings and all 64 map registers, each of which must hold the last value written to its own address.
+     - Bank testbench alias check, with a planted map select that ignores bit 9, which must fail (planned)
