@@ -1,11 +1,16 @@
 Resources and area
 ==================
 
-The whole design, host port included, is held to 56,000 TRELLIS_COMB (LUT4, carry and distributed RAM cells as
-nextpnr counts them), 67 % of the device. Bad-column substitution adds under a tenth of each resampler, about
-3,200 cells, which leaves the release below 60,000 (72 %), a fill at which the device routes and closes. Each
-unit is held to its own budget out of context, with timing a third above its clock on four seeds, and the
-whole-design figure decides.
+Releases 1.0 and 1.1 were held to 56,000 TRELLIS_COMB (LUT4, carry and distributed RAM cells as nextpnr counts
+them), 67 % of the device, and netlist Z20 packs into 55,824. Release 1.2 is held to 60,000 TRELLIS_COMB (72 %,
+a fill at which the device routes and closes), 190 DP16KD and 156 MULT18X18D, and CI's pack check fails above
+these figures. Bad-column substitution has two budgets of its own. Each resampler grows by less than a tenth of
+its release 1.1 figure out of context, 1,975 TRELLIS_COMB, so by at most 197 cells and 3,152 for all sixteen,
+and every cell that the change adds to a strip counts, the map's storage and write path included. The register
+bank's share of the change (its decode, the storage of the written maps for read-back and their copy to the
+strips) is at most 400 TRELLIS_COMB, measured apart. 55,824 + 3,152 + 400 = 59,376 leaves 624 cells for the
+fixes of the open defects outside the strips. Each unit is held to its own budget out of context, with timing a
+third above its clock on four seeds, and the whole-design figure decides.
 
 .. list-table:: Unit budgets
    :header-rows: 1
@@ -15,7 +20,7 @@ whole-design figure decides.
      - block RAM
      - clock, out of context
    * - resampler, each of 16
-     - 2,000
+     - 2,000 (release 1.2: 2,172)
      - 5
      - 150 MHz
    * - receive side, each of 2 (8 links and line FIFOs)
@@ -31,8 +36,8 @@ whole-design figure decides.
      - 64 and flag tables
      - 150 MHz
    * - register bus, counters, link health
-     - 2,200
-     - 2
+     - 2,200 (release 1.2: and 400 for the bad-column maps)
+     - 2 (release 1.2: 4)
      - 150 MHz
    * - transmit sides, both
      - 1,600
@@ -47,7 +52,7 @@ whole-design figure decides.
      - 15
      -
    * - total
-     - 56,000
+     - 56,000 (release 1.2: 60,000)
      - at most 190 of 208
      -
 
@@ -152,6 +157,33 @@ A non-owner writes its halo slot for every row it completes, filled rows include
 the tag and a no-data mark, so a slot never holds an entry one wrap old after a short loss and relock. The slot
 of row r then holds row r or row r - 64, and the tag is bits 7 to 6 of the row with the written and no-data
 marks.
+
+Bad-column maps
+---------------
+
+The register bank keeps the written maps in two block RAMs, one for each half of the die, and each strip keeps
+its map in force in a distributed RAM of 16 words of 8 bits, which a copy of 32 cycles fills after START
+(*Registers*, Bad-column maps). The other ways of holding the maps cost more cells or longer paths:
+
+* Sixteen maps in flip-flops in the bank, with a read-back choice of 64 words, take about 1,152 cells before
+  their decode (*Design review*, D5), three times the bank's share.
+* Strips that read a shared RAM each need the bit of their own column at their own time. One RAM port cannot
+  serve sixteen strips, and every read would cross the die.
+* A map in flip-flops in each strip needs a 128-to-1 choice, about 70 cells, which every strip pays.
+
+The strip's RAM takes two TRELLIS_DPR16X4 and its read choice of eight to one, about 16 cells of the strip's 197.
+The copy carries four lanes of 14 bits a half (a byte, its strip word, the strip of the pair and a valid bit)
+through a kept register per half of the die and a kept stage per pair of strips, as the settings' writes do, so no
+net of it spans the die. Four lanes make the copy short enough that a map access held by it still completes
+within the bus's 65 cycles, where one byte a cycle would take 128 cycles. The strips pay nothing for the lanes,
+because each strip still takes one byte a cycle. The lanes' timing is relaxed besides, because a strip reads its
+map more than 400 cycles after START. Each half's RAM lies
+towards its own strips, and the bank reaches the far one for writes and read-back through one register at each
+end, as it reaches the counter unit's RAM. The bank's share is the decode, the two RAMs' address, byte enable and
+enable logic, the copy counter, the hold of a map access during the copy and the clear, the byte choice of a write,
+the lane choice and gathering of a read, and the read path into the answer word. It is the
+difference of the bank's out-of-context figures before and after the change, 307 TRELLIS_COMB
+against the 400 allowed.
 
 Tables in block RAM
 -------------------
@@ -376,6 +408,17 @@ width.
      - a kept reset copy per part beside it, asserted with the bank's reset and released a cycle later; the
        answer word and status, the read copies' selects and the one-hot lines carry no reset, and the selects
        of the shadows and taps take the bank's reset
+   * - bad-column map writes and reads
+     - register bus decode in the bank
+     - map RAM of each half
+     - registered write word, address and enable at the bank and a kept copy beside each RAM, which writes one
+       byte a cycle; for a read the RAM's output register, the word gathered beside the RAM from four reads, and
+       a register of the bank's answer
+   * - bad-column map copy
+     - map RAM of each half
+     - resamplers
+     - RAM output register, kept register of four lanes per half of the die, kept stage per pair of strips,
+       which decodes the strip, kept landing register in the strip, which writes the strip's RAM a cycle later
    * - register writes
      - register bus decode in the bank
      - shadows and delay taps; read copies and DELAY registers

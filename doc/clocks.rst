@@ -240,9 +240,11 @@ The forwarded clocks have no DELAYF. In nextpnr-ecp5 a DELAYF whose output does 
 Resets
 ------
 
-Every reset asserts asynchronously and is released through two flip-flops in its own clock (``io_reset_sync``). Soft resets come from the SOFT_RESET register in proc_clk as levels and act as asynchronous assertions, bits 2 and 5 through osc_clk. PLL LOCK outputs pass a two-flop synchronizer into osc_clk.
+Every reset asserts asynchronously and is released through two flip-flops in its own clock (``io_reset_sync``). Soft resets come from the SOFT_RESET register in proc_clk as levels and act as asynchronous assertions, bit 2 through osc_clk. The eth resets of SOFT_RESET bit 5 come from the host port, which asks for them only after the reply to the request that wrote the bit has left (*Host port*, Eth reset). PLL LOCK outputs pass a two-flop synchronizer into osc_clk.
 
-osc_reset is a single flip-flop, and the synchronizers that it feeds are spread over the die. Each synchronizer therefore takes it through a power-on copy of its own (``proc_hold``, ``pos_hold``, ``eth_rx_hold``, ``eth_tx_hold`` and the ``rx_hold`` and ``tx_hold`` of each side in ``clock_reset``), an osc_clk flip-flop placed beside the synchronizer that holds osc_reset together with the synchronizer's PLL lock or clock stable condition. Synthesis keeps the copies apart. The long nets of the power-on tree then run between osc_clk flip-flops, and a synchronizer of another clock takes only the short net from its copy. SOFT_RESET bit 6 enters the proc_clk synchronizer beside its copy. Bits 2 and 5 enter reset synchronizers in osc_clk (``soft_pos_sync`` and ``soft_eth_sync``), which assert at once and release two osc_clk cycles after the bit clears, and the copies of pos_clk and the eth clocks hold them, because the proc_clk net from the register bank to the pos_clk synchronizer reached 5.2 ns on one seed of netlist Z10 against the 5 ns that the crossing allows. A request of any length therefore resets the position or eth domains, from at most one osc_clk cycle (40 ns) after the bit is set until two to three osc_clk cycles after it clears, and the release figures below count from the copy. Any other condition held in a copy starts and ends one osc_clk cycle (40 ns) later than its source. The copies start asserted with the configuration, as osc_reset does.
+osc_reset is a single flip-flop, and the synchronizers that it feeds are spread over the die. Each synchronizer therefore takes it through a power-on copy of its own (``proc_hold``, ``pos_hold``, ``eth_rx_hold``, ``eth_tx_hold`` and the ``rx_hold`` and ``tx_hold`` of each side in ``clock_reset``), an osc_clk flip-flop placed beside the synchronizer that holds osc_reset together with the synchronizer's PLL lock or clock stable condition. Synthesis keeps the copies apart. The long nets of the power-on tree then run between osc_clk flip-flops, and a synchronizer of another clock takes only the short net from its copy. SOFT_RESET bit 6 enters the proc_clk synchronizer beside its copy. Bit 2 enters a reset synchronizer in osc_clk (``soft_pos_sync``), which asserts at once and releases two osc_clk cycles after the bit clears, and the copy of pos_clk holds it, because the proc_clk net from the register bank to the pos_clk synchronizer reached 5.2 ns on one seed of netlist Z10 against the 5 ns that the crossing allows. A request of any length therefore resets the position domain, from at most one osc_clk cycle (40 ns) after the bit is set until two to three osc_clk cycles after it clears, and the release figures below count from the copy. Any other condition held in a copy starts and ends one osc_clk cycle (40 ns) later than its source. The copies start asserted with the configuration, as osc_reset does.
+
+The host port's eth_reset_go passes a two-flop synchronizer in osc_clk (``soft_eth_sync``). From the cycle in which the synchronized level rises, a counter holds the eth request for four osc_clk cycles, and ``eth_rx_hold`` and ``eth_tx_hold`` take it as one of their conditions. eth_reset_applied is the level of ``eth_tx_hold`` itself, high while any source holds eth_tx_reset, and the register bank takes it through a two-flop synchronizer to clear SOFT_RESET bit 5. A reset of another cause that meets a pending request therefore clears the request too, and the port is not reset a second time after it (*Host port*, Eth reset). eth_reset_go falls with the eth_tx reset, so each request of the port gives one eth request of four cycles. A second reset synchronizer in eth_tx_clk drives reply_clear to the host port, asserted by osc_reset, an unlocked PLL_LL and the sources of proc_reset, and not by the port's request.
 
 .. list-table:: Domain resets
    :header-rows: 1
@@ -281,11 +283,11 @@ osc_reset is a single flip-flop, and the synchronizers that it feeds are spread 
      - two pos_clk cycles after the last source ends
    * - eth_rx_reset
      - eth_rx_clk
-     - osc_reset, eth_rx_clk not stable, SOFT_RESET bit 5
+     - osc_reset, eth_rx_clk not stable, the host port's request (SOFT_RESET bit 5), four osc_clk cycles
      - two eth_rx_clk cycles after the last source ends
    * - eth_tx_reset
      - eth_tx_clk
-     - osc_reset, PLL_LL unlocked, SOFT_RESET bit 5
+     - osc_reset, PLL_LL unlocked, the host port's request (SOFT_RESET bit 5), four osc_clk cycles
      - two eth_tx_clk cycles after the last source ends
 
 pos_reset, eth_rx_reset and eth_tx_reset each reach a few units spread over the die, so every unit that uses one
@@ -369,7 +371,19 @@ Crossings in this layer
    * - SOFT_RESET bits
      - proc_clk
      - every reset
-     - asynchronous assertion, synchronous release; bits 2 and 5 through a reset synchronizer in osc_clk and the power-on copies
+     - asynchronous assertion, synchronous release; bit 2 through a reset synchronizer in osc_clk and the power-on copies
+   * - eth_reset_go
+     - eth_tx_clk
+     - osc_clk
+     - two-flop synchronizer, then a four-cycle request into the eth resets
+   * - eth_reset_applied
+     - osc_clk
+     - proc_clk
+     - two-flop synchronizer in the register bank
+   * - reply_clear
+     - osc_clk, proc_clk
+     - eth_tx_clk
+     - reset synchronizer, asynchronous assertion
    * - PLL LOCK
      - PLL
      - osc_clk
@@ -422,7 +436,22 @@ Module ports
      - in
      - 7
      - proc_clk
-     - SOFT_RESET bits
+     - SOFT_RESET bits, of which bit 5 is not used
+   * - eth_reset_go
+     - in
+     - 1
+     - eth_tx_clk
+     - the host port's request for one reset of both eth domains
+   * - eth_reset_applied
+     - out
+     - 1
+     - osc_clk
+     - level of ``eth_tx_hold``, high while any source holds eth_tx_reset, to the register bank
+   * - reply_clear
+     - out
+     - 1
+     - eth_tx_clk
+     - reset of the host port's stored reply
    * - osc_global
      - out
      - 1

@@ -61,7 +61,7 @@ The position unit also extrapolates y to the current time once every 300 proc_cl
 rule above while the link is lost and by the interpolation of the newest pair otherwise, and broadcasts it as
 ``y_now`` with a line-pitch tick. Lost resamplers pace their fill by ``y_now`` (*Resources and area*).
 
-When the link is locked again, sample c is the first sample of the new run. The residual ``R0 = y_c - y_ext(t_c)`` is taken (y_c of sample c itself, y_ext from the old pair), and every line with ``t >= t_c`` is placed at ``y_line = y_meas(t) - R(t)`` with ``R(t) = sign(R0) * max(0, |R0| - ((SLEW_RATE * min(t - t_c, 2^24 - 1)) >>> 16))``, where ``y_meas(t)`` and ``x_line`` are interpolated in the new run. ``SLEW_RATE`` is unsigned Q.32 rows per cycle. Its reset value 0x00045E7B is 0.02 rows per 300-cycle line pitch, which limits the row rate during recovery to the measured rate plus 0.02 rows per line, 1.07 rows per line at +5 % velocity.
+When the link is locked again, sample c is the first sample of the new run. The residual ``R0 = y_c - y_ext(t_c)`` is taken (y_c of sample c itself, y_ext from the old pair), and every line with ``t >= t_c`` is placed at ``y_line = y_meas(t) - R(t)`` with ``R(t) = sign(R0) * max(0, |R0| - ((SLEW_RATE * min(t - t_c, 2^24 - 1)) >>> 16))``, where ``y_meas(t)`` and ``x_line`` are interpolated in the new run. ``SLEW_RATE`` is unsigned Q.32 rows per cycle. Its reset value 0x00045E7B is 0.02 rows per 300-cycle line pitch, which limits the row rate during recovery to the measured rate plus 0.02 rows per line, 1.07 rows per line at +5 % velocity. A larger value is stored as SLEW_LIMIT, the largest rate that the resamplers sustain with margin (*Correction and resampler*, Cycle budget).
 
 POSITION_INVALID is set on every extrapolated line, on every line interpolated across a gap g outside 1 to 63, and on every line of a recovering run with ``t < t_z + 1200`` (four line pitches), where ``t_z`` is the first cycle at or after t_c at which R(t) is zero. The first run after reset has no residual.
 
@@ -138,6 +138,8 @@ keeps a weight sum of exactly 4,096.
 | ``acc = sum over taps of n_j * a``
 | ``out_c = clamp((acc + 2^13) >>> 14, 0, 255)``
 
+Here ``a`` is the tap's along pixel after the substitution of bad columns (*Bad columns* below).
+
 The weights of every column sum to exactly 4,096, so a flat field at along level ``a`` gives
 ``(4096 a + 2^13) >>> 14`` in every column.
 
@@ -157,6 +159,79 @@ The owner, at row r, computes both seam zones from its own along pixels and the 
 When |dx8 - dx8_N| > SEAM_DX_LIMIT the seam columns are still computed as above and SEAM_DEGRADED is set on both segments of the seam for that row.
 
 An owner that writes row r in fill mode writes FILL_VALUE to its own zone. It still writes the non-owner's zone: from the halo entry when it is tagged r, with the halo pixel nearest the seam repeated into the owner's positions and weighted as the non-owner's own taps, and FILL_VALUE when it is not. SEAM_DEGRADED is set on both segments in either case.
+
+Bad columns
+-----------
+
+The map in force for a swath marks columns of each beamlet bad (*Registers*, Bad-column maps). A bad column's along pixels never reach a row: the across pass replaces them in the four taps of every output column, before the multiplication, and leaves the weights unchanged, so every column keeps its weight sum of 4,096.
+
+Each tap j (0 to 3) of output column c of segment b holds an along pixel of one segment, its source: segment b for 0 <= m <= 127 and the neighbour N otherwise, whose pixels in a seam zone are the halo pixels of N. A pixel repeated in the place of another (the edge pixel at a swath edge, and the pixel nearest the seam for a missing neighbour or a filled owner, as *Seam zones* states) has the segment and the column of the pixel that it repeats. A tap is bad when the map of its source's beamlet marks that column. The distance between taps j and k is ``|j - k|``, from 1 to 3, whatever places they were read from.
+
+#. A good tap keeps its value.
+#. A bad tap takes the value of the nearest good tap of its own source segment. When the nearest good taps of that segment lie on both sides at the same distance, at j - d and j + d, it takes ``(a_{j-d} + a_{j+d} + 1) >> 1``, their mean rounded half up.
+#. When the window holds no good tap of its source segment, a bad tap takes the value of the nearest good tap of the other segment. The taps of one segment are contiguous in a window, so the other segment lies on one side of the tap and this choice has no tie.
+#. When no tap of the window is good, the output column is FILL_VALUE.
+
+Substitutes are taken from good taps only, never from another substitute. A substitution sets no flag. The rules apply to every column that the across pass filters, seam zones included, and not to a column that is FILL_VALUE already.
+
+.. list-table:: Interior column 41, dx8 = +64 (phase 16, weights -288, 3,552, 928, -96), columns 40 to 43 at 400, 520, 600, 640
+   :header-rows: 1
+
+   * - bad columns
+     - tap values
+     - output
+   * - none
+     - 400, 520, 600, 640
+     - 136
+   * - 41
+     - 400, 500, 600, 640
+     - 132
+   * - 41 and 42
+     - 400, 400, 640, 640
+     - 112
+   * - 40 to 43
+     -
+     - FILL_VALUE
+
+.. list-table:: Own column 0 of segment b, own dx8 = 0, left neighbour's dx8 = -128 (normalised weights 1,474, 2,622, 0, 0), taps b-1:127, b:0, b:1, b:2 (segment:column) at 300, 420, 440, 460
+   :header-rows: 1
+
+   * - bad columns
+     - tap values
+     - output
+   * - none
+     - 300, 420, 440, 460
+     - 94
+   * - b:0
+     - 300, 440, 440, 460
+     - 97, tap 1 takes b:1, which lies in its own segment, and not the mean with b-1:127
+   * - b-1:127
+     - 420, 420, 440, 460
+     - 105, tap 0 has no good tap of segment b - 1 in the window and takes b:0
+
+Inside a segment the weight at the edge of a window is below 0.08 (Catmull-Rom), so a bad tap there that takes its one neighbour changes the column little. In a seam zone the normalised weights are larger, and a bad tap that takes a single substitute, because it lies at the edge of the window or at the boundary of its segment, can carry much of the column. The one-neighbour copy is then a coarser estimate. The bounds below are taken over every seam column and every pair of dx8 values, of normalised weights ``|n_j|`` of such taps.
+
+.. list-table:: Weight of a tap with a single substitute in a seam zone
+   :header-rows: 1
+
+   * - taps
+     - pairs of dx8
+     - largest weight
+     - example (own column, own dx8, neighbour's dx8, normalised weights)
+   * - at the edge of the window (j = 0 or 3)
+     - ``|dx8 - dx8_N|`` up to 128 (0.5 px, the reset SEAM_DX_LIMIT)
+     - 2,048 (0.5)
+     - column 0, -256, -382: 2,048, 2,048, 0, 0, where a bad b-1:126 takes b-1:127
+   * - at the edge of the window or of its segment
+     - the same
+     - 4,932 (1.20)
+     - column 1, -336, -208: 0, -381, 4,932, -455, where a bad b:0 takes b:1
+   * - either
+     - every legal pair, the seam then flagged with SEAM_DEGRADED
+     - 6,520 (1.59)
+     - column 0, -344, +80: 6,520, 0, -1,212, -1,212, with S = -606 clamped to 1,024
+
+In the seam example above, tap 0 has 1,474 (0.36). The model's unit tests enumerate every pair of dx8 values and every seam column and check the three figures.
 
 Row flags
 ---------

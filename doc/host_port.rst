@@ -66,6 +66,16 @@ Ports
      - 1
      - eth_tx_clk
      - PHY reset, low during eth_tx_reset and for PHY_RESET_CYCLES after it or after a PHY_RESET write
+   * - eth_reset_go
+     - out
+     - 1
+     - eth_tx_clk
+     - asks ``clock_reset`` for one reset of both eth domains, raised in idle after the reply and held until the eth_tx reset clears it
+   * - reply_clear
+     - in
+     - 1
+     - eth_tx_clk
+     - reset of the stored reply from ``clock_reset``, asserted asynchronously with proc_reset and with every source of eth_tx_reset except the port's own request
    * - proc_clk, proc_reset
      - in
      - 1, 1
@@ -81,6 +91,11 @@ Ports
      - 1
      - proc_clk
      - one-cycle pulse for every write of HOST_IP, HOST_MAC_HI or HOST_MAC_LO, also of an unchanged value
+   * - eth_reset_request
+     - in
+     - 1
+     - proc_clk
+     - SOFT_RESET bit 5, a pending request for an eth reset
    * - reg_valid, reg_write, reg_addr, reg_wdata
      - out
      - 1, 1, 12, 32
@@ -157,19 +172,19 @@ A request with a good format is judged in the engine. A write (operation 2) is e
 
 The entries are executed in order, each after the previous one has completed. Addresses 0x118 to 0x11A are answered inside the port, every other address goes to the core. A reply entry carries the address and the data read, or the data written. The status of the reply is 2 when any access ended with a timeout (of the core or of the host port's own handshake), otherwise 1 when any access was refused (proc_clk in reset, the core's status 1, or MDIO_COMMAND written while busy), otherwise 0. A read that does not end with status 0 returns zero. A bad request with a good magic number is answered with status 3, its sequence number, operation and count echoed and no entries, whatever its source.
 
-An access that reaches the host port's timeout leaves the crossing waiting for the late answer, and the crossing refuses every access until that answer has come. The following entries of the request, and of the next requests, are then refused. With the register bank this does not occur, because the bank answers every access within 65 proc_clk cycles (0.58 us), far inside REGISTER_TIMEOUT.
+An access that reaches the host port's timeout leaves the crossing waiting for the late answer, and the crossing refuses every access until that answer has come. The following entries of the request, and of the next requests, are then refused. With the register bank this does not occur, because the bank answers every access within 65 proc_clk cycles (0.58 us) of its request, a map access held by the copy or the clear of the bad-column maps included, far inside REGISTER_TIMEOUT.
 
 The engine reads the request buffer through a register after the block RAM, so each byte of a request or an entry arrives three cycles after its address. An entry takes about 37 eth_tx_clk cycles (0.30 us) with an access to a register of proc_clk, so a request of 64 entries is executed in about 19 us. The reply starts about 0.1 us after the last entry.
 
 Stored reply
 ------------
 
-The rules below are those of the Murphi model of the replay rule, which finds no error in 3,637,360 states. The RTL follows its decisions, which the tests retransmission, restarted_tool, host_address_clears and host_handover exercise, but the RTL itself is not model-checked.
+The rules below are those of the Murphi model of the replay rule, which includes the port's reset at its own request and finds no error in 13,849,660 states (*Protocol models*). The RTL follows its decisions, which the tests retransmission, restarted_tool, host_address_clears, host_handover and eth_reset exercise, but the RTL itself is not model-checked.
 
 * Requests are served one at a time in arrival order.
 * A request whose sequence number, UDP source port, payload CRC-16 and source MAC and IP address equal those of the stored request is answered with the stored reply and not executed. This check comes before the host filter.
 * A request from the host clears the stored reply when it begins to execute and stores its own reply when it has finished. This also holds for a request that writes HOST_IP or HOST_MAC: the write clears the stored reply, and the reply of that request is then stored for the host that sent it, so a retransmission of a host handover is still answered after the host has changed.
-* host_address_written, a reset of proc_clk and a reset of eth_tx_clk clear the stored reply.
+* host_address_written, a reset of proc_clk and a reset of eth_tx_clk clear the stored reply, except an eth reset that the port requested itself through SOFT_RESET bit 5, which keeps the stored request and its reply.
 * Replies to other sources and replies with status 3 are never stored.
 
 A host tool that restarts at sequence number 1 with new content differs in the payload CRC, and one that restarts on a new UDP port differs in the port, so both are executed. A restarted tool that repeats exactly the content and port of the last executed request is answered from the stored reply, as a retransmission would be.
@@ -201,6 +216,47 @@ Management interface and PHY reset
 A write of MDIO_COMMAND starts one clause 22 frame: 32 ones of preamble, start 01, operation (10 read, 01 write), PHY address, register address, turnaround and 16 data bits, 64 mdc periods (32.8 us) in all. mdio changes at the falling edge of mdc, where the PHY samples it at the rising edge. In a read the port releases mdio from the first turnaround bit on and takes each data bit two eth_tx_clk cycles before the rising edge that follows the bit, after the two-flop synchronizer of mdio_in, which allows the PHY 300 ns from the previous rising edge. MDIO_DATA bit 16 shows the frame under way.
 
 phy_reset_n is low while eth_tx_reset is asserted and for PHY_RESET_CYCLES after it, so the PHY leaves reset 10 ms after the transmit clock is running and also after SOFT_RESET bit 5. A write of 1 to PHY_RESET bit 0 starts the same pulse once the reply to that request has left, because the link drops while the PHY is in reset.
+
+Eth reset
+---------
+
+A write of SOFT_RESET with bit 5 set requests one reset of both eth domains, and the port applies it as it applies PHY_RESET, after the reply to the request has left. The register bank holds the request in bit 5 and passes it on as eth_reset_request. The engine acts on the request only in its idle state, which it reaches after the reply of the request in hand has been sent with its FCS and the 12 idle cycles after it. There it raises eth_reset_go instead of taking the next frame. ``clock_reset`` takes eth_reset_go through a two-flop synchronizer in osc_clk and holds both eth resets for four osc_clk cycles from the first cycle in which it sees it. The resets clear eth_reset_go, and they are released as for any other source (*Clocks and resets*). The register bank clears bit 5 when it sees eth_reset_applied, which is high while any source holds eth_tx_reset, and bit 5 reads 0 from then on. A write with bit 5 clear does not withdraw a pending request. The engine's synchronizer of eth_reset_request is cleared by the eth_tx reset and samples bit 5 only after the bank has cleared it, so one request gives one reset.
+
+The stored request and reply live in registers that the eth resets do not clear and in the reply buffer, whose block RAM keeps its words. Only reply_clear, host_address_written and the start of a request from the host clear them. reply_clear asserts with proc_reset and with every other source of eth_tx_reset (osc_reset and PLL_LL unlocked), so the stored reply survives only the port's own request.
+
+.. list-table:: What the host sees after a write of SOFT_RESET bit 5
+   :header-rows: 1
+
+   * - event
+     - when
+   * - the reply to the request leaves, with status 0 and the data written in its entry, and is stored
+     - as for any write
+   * - both eth resets assert
+     - within 0.3 us after the last FCS byte of that reply (96 ns of idle cycles, up to 16 ns to raise eth_reset_go and up to 160 ns through osc_clk), before any later frame is taken
+   * - SOFT_RESET bit 5 reads 0
+     - within 0.1 us after the resets assert
+   * - the resets end, and frames are taken again once proc_clk has sent the own address anew
+     - about 0.2 us after the resets assert
+   * - phy_reset_n is low, so the link is down
+     - from the eth_tx reset until 10 ms after its end
+   * - a retransmission of the request (same sequence number, source port, payload CRC-16, MAC and IP address)
+     - answered from the stored reply and not executed, so the port is not reset again
+   * - any other request
+     - executed
+
+A reset of another cause can meet a pending request, with the outcomes below. In none of them does one execution of the request reset the port twice.
+
+.. list-table:: Other resets and a pending SOFT_RESET bit 5
+   :header-rows: 1
+
+   * - reset
+     - outcome
+   * - eth_tx reset of another cause (osc_reset, PLL_LL unlocked) before ``clock_reset`` has seen eth_reset_go
+     - The reset takes the place of the request. It clears eth_reset_go and, through eth_reset_applied, bit 5, so the port is not reset again after it. reply_clear clears the stored reply, so a retransmission of the request is executed and resets the port once more after its reply.
+   * - proc_clk reset before eth_reset_go rises
+     - The request is withdrawn with bit 5 and the port is not reset, although the host may already hold the reply with status 0. The stored reply is cleared, so a retransmission executes and requests the reset again.
+   * - proc_clk reset after eth_reset_go has risen
+     - The eth resets follow as requested, because ``clock_reset`` already holds or will see eth_reset_go, and bit 5 is already clear when the engine's synchronizer samples it again. The stored reply is cleared, so a retransmission executes again and resets the port a second time.
 
 Clock crossings
 ---------------
@@ -253,6 +309,21 @@ Clock crossings
      - eth_tx_clk
      - two-flop synchronizer
      - a bit held for 32 eth_tx_clk cycles
+   * - eth_reset_request
+     - proc_clk
+     - eth_tx_clk
+     - two-flop synchronizer, cleared by the eth_tx reset
+     - a level held until the resets are applied
+   * - eth_reset_go
+     - eth_tx_clk
+     - osc_clk
+     - two-flop synchronizer in ``clock_reset``
+     - a level held until the eth_tx reset clears it
+   * - reply_clear
+     - osc_clk (and proc_clk for SOFT_RESET bit 6)
+     - eth_tx_clk
+     - reset synchronizer, asynchronous assertion
+     - asserts at once
 
 Each crossing restarts both of its ends when either side resets (``reset_bridge``), so a frame, a request or a counter read from before a reset is never acted on after it. The out-of-context runs report 1.8 ns as the largest routed delay between any two of the three clocks. In the top level the rows ``eth_register_*`` and ``host_*`` of ``constr/crossings.tsv`` list these crossings, and the structural crossing check of the elaborated top level finds every one of them and no other crossing of the port. The routed delays inside the full design are not known, because it does not fit the device yet.
 
@@ -267,7 +338,7 @@ Resets
    * - eth_rx_reset
      - The frame under way is lost and ETH_DROPS are cleared. The engine abandons a request whose slot could be written again, without a reply. Frames are taken again once proc_clk has sent the own address anew, a few cycles after the restart.
    * - eth_tx_reset
-     - The engine, the stored reply, the transmitter and the MDIO master restart. A reply under way is cut, and the PHY sees a frame with a bad FCS. A frame that arrives during the restart of the frame queue is counted as overrun. The PHY reset pulse starts again.
+     - The engine, the transmitter and the MDIO master restart, and the stored reply is cleared unless the port requested the reset. A reply under way is cut, and the PHY sees a frame with a bad FCS. A frame that arrives during the restart of the frame queue is counted as overrun. The PHY reset pulse starts again.
    * - proc_reset
      - Every access to the core is refused (status 1) while proc_clk is in reset, and accesses to the port's own registers still execute. The eth domains keep their copies of the addresses until the register bank sends its build parameters after the reset. The stored reply is cleared.
 
@@ -332,6 +403,8 @@ Verification
      - eth_rx_reset during a frame, counters cleared, a counter read in the first cycle after it
    * - transmit_reset, transmit_reset_open_access
      - eth_tx_reset during a reply and during an open access to the core
+   * - eth_reset
+     - a write of SOFT_RESET bit 5 with a stand-in of ``clock_reset``: eth_reset_go only after the reply has left, bit 5 cleared, a retransmission answered from the stored reply after the reset and not executed, a new request executed; an eth_tx reset with reply_clear clears the stored reply; an eth_tx reset with reply_clear and eth_reset_applied between the reply and eth_reset_go, after which the port is not reset again once that reset ends
 
 ``make unit-host-faults`` runs the testbench on 30 copies of the RTL, each with one planted fault listed in ``tests/unit/host/planted_faults.py``, and fails unless the test named for each fault fails. Each test has been seen to fail on its fault.
 
@@ -361,12 +434,14 @@ The cases ``host_*`` are written by ``tests/cases/host_cases.py``. They run a 24
      - a retransmission answered from the stored reply without an access, sequence 20 again with a new payload executed, a stored read answered again, a write of HOST_IP answered again from its stored reply, and the earlier stored read executed again after it
    * - host_mdio
      - clause 22 write seen by the PHY model and a read of its register through MDIO_COMMAND and MDIO_DATA
+   * - host_soft_reset
+     - a write of SOFT_RESET bit 5 whose reply the host model drops, eth_tx_reset asserted within 0.3 us of the last FCS byte of that reply on the pins, the retransmission after the reset answered from the stored reply byte for byte with no core access, then reads of SOFT_RESET (bit 5 clear) and ID answered
 
 Each of these checks was seen to fail once: a reply file with one byte changed, a counter rise of 0 where 1 is due, and a PHY register value that the PHY model does not hold.
 
 ``stagger_neighbours_48`` configures its whole swath over RGMII: its 60 writes go out as one request and START in a request of its own. START reaches the core about 1 us after its request, so the testbench records every START the core takes (``starts.txt``) and the comparison of an RGMII case takes START's time from the run, failing when the file is missing or empty. The case queues START at 50 us, so that the core takes it before the links lock and no row is filled at the start. The other data-path cases use ``+backdoor``, because the reset cases need an access in the first cycle after a reset, which only the back door can make.
 
-The following were not run: frames with an inter-frame gap shorter than 12 bytes, VLAN-tagged or jumbo frames, a stopped RXC, a reset of the eth domains in the top-level testbench, the port on the synthesized netlist, and a gate-level simulation.
+The following are not run: frames with an inter-frame gap shorter than 12 bytes, VLAN-tagged or jumbo frames, a stopped RXC, an eth_tx reset of another cause during a request in the top-level testbench, the port on the synthesized netlist, and a gate-level simulation.
 
 Limitations
 -----------

@@ -145,8 +145,14 @@ The bus takes a request in the first cycle in which reg_valid is high and no acc
    * - access
      - reg_ready, cycles after the request is taken
      - status
-   * - any register kept in proc_clk, read or write
+   * - write of any register kept in proc_clk
      - 3
+     - 0
+   * - read of a register kept in proc_clk
+     - 4, and 5 for LINK_STATUS_b or a link counter
+     - 0
+   * - read of a bad-column map register
+     - 9
      - 0
    * - write to any read-only register, including one of another domain
      - 3
@@ -161,10 +167,13 @@ The bus takes a request in the first cycle in which reg_valid is high and no acc
      - at most 65
      - 2, and ERRORS bit 3 is set
    * - read of an unmapped address
-     - 3
+     - 4
      - 0, data zero
+   * - read or write of a bad-column map register requested while the bank copies the maps after START or clears them after a proc_clk reset
+     - as above, from its take in cycle 34 after START's take or in cycle 32 after the reset, at most 39 and 41 cycles after the request
+     - as above
 
-ROWS_DROPPED_L and ROWS_DROPPED_R are kept in proc_clk, because they count the rows that a side frees while it is in reset, so they are read like any register of proc_clk. A write of more than 48 to STAGGER_b stores 48, and a write of more than 516 to PIXEL_SLOPE stores 516.
+ROWS_DROPPED_L and ROWS_DROPPED_R are kept in proc_clk, because they count rows that proc_clk frees for a side in reset, so they are read like any register of proc_clk. A write of more than 48 to STAGGER_b stores 48, a write of more than 516 to PIXEL_SLOPE stores 516, and a write of more than SLEW_LIMIT to SLEW_RATE stores SLEW_LIMIT (*Correction and resampler*, Cycle budget). A read returns the value stored.
 
 A read that ends with status 2 returns zero. A request that has reached another domain is never executed there after that domain's reset, because both ends of the crossing restart together. The crossings of the tx domains are those of *Clocks and resets*. POS_SAMPLES, POS_ERRORS and POS_LOSSES are kept in proc_clk and read like any register of proc_clk. ETH_DROPS are read from the host port's receive side through the same kind of crossing into eth_rx_clk. LINK_STATUS_b is read through the receive domain of beamlet b, because its bit offset is kept there, and its bit 2 (recovering: locked while the resampler still fills rows) is added in proc_clk.
 
@@ -188,7 +197,7 @@ Each clock domain can be reset alone through SOFT_RESET or by its own clock and 
      - after the reset
    * - proc_clk
      - Every register returns to its reset value, shadows, active copies and host addresses included. The swath is aborted. The register bus takes no request, and an access in progress ends without reg_ready. Both sides stop their lanes within 5 tx_clk cycles and send IDLE. The line FIFOs and the position word FIFO restart at both ends, and the position framer, its counters and the sample FIFO are cleared.
-     - The bus takes a request from the first cycle. The lanes send IDLE until the next START. The position link locks again as on a new link, within 43 sample periods (4.3 us), and a line that arrives before its first sample is answered with position zero and POSITION_INVALID.
+     - The bus takes a request from the first cycle. The bank clears the bad-column maps in the 32 cycles after it leaves reset, and a map access requested meanwhile waits for the clear. The lanes send IDLE until the next START. The position link locks again as on a new link, within 43 sample periods (4.3 us), and a line that arrives before its first sample is answered with position zero and POSITION_INVALID.
    * - rx side i
      - The side's eight links are lost: their bits are ignored, their line FIFOs restart at both ends, and their resamplers fill their rows with SEGMENT_INVALID without holding back any other segment.
      - Each link relocks as on a new link, and its rows become valid again as in *Data path arithmetic*.
@@ -196,16 +205,18 @@ Each clock domain can be reset alone through SOFT_RESET or by its own clock and 
      - No position word is written. Once proc_clk sees the word FIFO restart, a few cycles of both clocks after the reset starts, the lock drops without a loss being counted, POS_SAMPLES, POS_ERRORS and POS_LOSSES read zero, and the interpolator extrapolates and flags POSITION_INVALID as for a lost link. Samples already in the sample FIFO still reach the interpolator.
      - The link hunts from its first word and locks on two good samples 40 bits apart, within 43 sample periods, and positions converge as in *Data path arithmetic*.
    * - tx side i
-     - The side's lanes send zero (IDLE). Rows that complete are freed at once and counted in ROWS_DROPPED, so the resamplers never wait for this side. ROWS_SENT and PARITY_ERRORS of the side return to zero. STATUS bit 6 + i is set from the first proc_clk cycle that sees the reset.
-     - When proc_clk sees the reset end, it stops the side's copy of C, and the side loads all 24 bits of that copy as its next row and sends rows from there on. Rows below it that the side had not sent are counted as dropped, and so is a row whose packet ended within two tx_clk and four proc_clk cycles before the reset, because its freeing had not yet crossed. STATUS bit 6 + i clears when proc_clk sees the reset end, a few cycles of both clocks after it.
+     - The side's lanes send zero (IDLE). From ten proc_clk cycles after proc_clk sees the reset, rows that complete are freed at once and counted in ROWS_DROPPED, so the resamplers never wait for this side. ROWS_SENT and PARITY_ERRORS of the side return to zero. STATUS bit 6 + i is set from the first proc_clk cycle that sees the reset.
+     - When proc_clk sees the reset end, it stops the side's copy of C, and the side loads all 24 bits of that copy as its next row and sends rows from there on. Rows below it that the side had not sent are counted as dropped. STATUS bit 6 + i clears when proc_clk sees the reset end, a few cycles of both clocks after it.
    * - eth_rx
      - The frame under way is lost, ETH_DROPS return to zero, and a read of them answers with status 2 until the crossing has restarted. A request in the engine whose slot could be written again is abandoned without a reply.
      - Frames are taken again once proc_clk has sent the own address anew, a few cycles after the restart.
    * - eth_tx
-     - The engine, the transmitter and the MDIO master restart, the stored reply is cleared, and a reply under way is cut, so the host sees a frame with a bad FCS. A request whose access is still open in the core gets no reply, and the next request gets its own data. phy_reset_n goes low.
+     - The engine, the transmitter and the MDIO master restart, the stored reply is cleared unless the port requested the reset (SOFT_RESET bit 5), and a reply under way is cut, so the host sees a frame with a bad FCS. A request whose access is still open in the core gets no reply, and the next request gets its own data. phy_reset_n goes low.
      - The PHY reset pulse of 10 ms starts again, and requests are served again at once.
 
-A SOFT_RESET write of bit 6 is answered with reg_ready before the reset starts. The proc_clk reset starts two cycles after reg_ready, lasts while the 16-cycle request is high, and ends two cycles after the request clears. The other SOFT_RESET bits are levels, and a proc_clk reset clears them. Bits 0, 1, 3 and 4 assert their resets asynchronously in the cycle after the write. Bits 2 and 5 reach the position and eth resets through osc_clk, at most 40 ns after the bit is set, so an access that must find those domains in reset follows the write by at least five proc_clk cycles (*Clocks and resets*).
+A SOFT_RESET write of bit 6 is answered with reg_ready before the reset starts. The proc_clk reset starts two cycles after reg_ready, lasts while the 16-cycle request is high, and ends two cycles after the request clears. Bits 0 to 4 are levels, and a proc_clk reset clears them. Bits 0, 1, 3 and 4 assert their resets asynchronously in the cycle after the write. Bit 2 reaches the position reset through osc_clk, at most 40 ns after the bit is set, so an access that must find that domain in reset follows the write by at least five proc_clk cycles (*Clocks and resets*). Bit 5 requests one reset of both eth domains, which the host port applies only after the reply to the request that wrote it has left, and it clears itself when proc_clk sees an eth_tx reset of any cause (*Host port*, Eth reset).
+
+A side's ROWS_DROPPED counts every row of a swath that proc_clk frees for the side without the side having sent it: the rows that complete while the side is in reset, the rows below the row at which it resumes, and the row whose packets its reset cut. A row counts as sent at its closing edge, the tx_clk edge at which the lanes' output registers pass the row's last CRC nibble to the output serializers (ODDRX2F). The side's reset does not reach the serializers, so that nibble leaves the pins in the next tx_clk cycle whatever the reset does. A reset that asserts after the closing edge leaves the packets complete on the pins, and the row is never counted. A reset that asserts before it cuts the packets, and the row is counted. A reset that asserts at the closing edge itself, inside the recovery time of its flip-flops, can give either outcome. A row is never counted twice. The free pointer steps in the cycle after the closing edge and the side's reset does not clear it, so the rule needs tx_clk to run for one cycle after the reset asserts, as it does for SOFT_RESET bits 3 and 4. When the side's PLL loses lock, tx_clk can run out of frequency for up to 120 ns before the side's reset asserts, and the count is then not defined for the rows that end in that time.
 
 An access in the first cycle after a domain's reset ends is completed as in the table of accesses. A register of proc_clk answers with its reset value. A register of another domain answers with status 2 until both ends of its crossing have restarted, which takes a few cycles of both clocks, and with its value from then on.
 
@@ -242,9 +253,15 @@ Where requests meet
    * - register
      - a bus write and a hardware update of one register in one cycle
      - The bus carries one access at a time, so a bus read and a bus write never meet. In ERRORS a bit set by hardware in the cycle of a write of one to that bit stays set. A counter read in the cycle of an increment returns the value before the increment.
-   * - shadow register
-     - a shadow write and START
-     - The shadows are copied one cycle after the START write takes effect, before the next access can be taken. A shadow write taken earlier belongs to the swath, and any later one, also while the start waits for the 16 quiet cycles, to the next swath.
+   * - shadow register, bad-column map
+     - a shadow or map write and START
+     - The shadows are copied one cycle after the START write takes effect, before the next access can be taken, and the maps are read out from the same cycle on, while the bank takes no map access. A shadow or map write taken earlier belongs to the swath, and any later one, also while the start waits for the 16 quiet cycles, to the next swath. A shadow write can be taken before swath_start and still belongs to the next swath. A map write requested during the copy is taken once the copy has ended, so it too belongs to the next swath.
+   * - bad-column map RAMs
+     - a map access and the copy of the maps after START or their clear after a proc_clk reset
+     - The map access waits, held by the host port or the testbench, and is taken once the copy or the clear has ended, within the times of the table of accesses. Every other access is taken at once. A START taken during a copy, after an ABORT, leaves the copy running, and the map that it delivers is that of the new swath, because no map write can be taken during a copy.
+   * - SOFT_RESET bit 5
+     - its write and the reply to the request that wrote it
+     - The eth resets start only after that reply has left the port. The reply is stored as any reply to the host is, and kept through these resets, so a retransmission of the request is answered from the stored reply and does not reset the port again. The outcomes when another reset meets the request are those of *Host port*, Eth reset.
    * - CONTROL
      - START during an active swath, START and ABORT in one write
      - START during an active swath is ignored. ABORT wins over START in one write, and no swath starts.
@@ -253,7 +270,7 @@ Where requests meet
      - The read ends with status 2 as soon as proc_clk sees the restart of the crossing, within 65 cycles of the request. The domain never executes the request after its reset.
    * - replay cache (host port)
      - a request that repeats the host's last executed request, and a write of the host address
-     - Requests are served one at a time in arrival order. A request whose sequence number, UDP source port, payload CRC-16 and source MAC and IP address equal those of the stored request is answered from the stored reply and not executed again. This check comes before the host filter. Otherwise a write from another source is dropped and counted under ETH_DROPS 4, and a read from any source is executed. A request from the host clears the stored reply when it starts and stores its own reply when it ends, also when it writes HOST_IP or HOST_MAC, so a retransmission of that write is still answered from the stored reply.
+     - Requests are served one at a time in arrival order. A request whose sequence number, UDP source port, payload CRC-16 and source MAC and IP address equal those of the stored request is answered from the stored reply and not executed again. This check comes before the host filter. Otherwise a write from another source is dropped and counted under ETH_DROPS 4, and a read from any source is executed. A request from the host clears the stored reply when it starts and stores its own reply when it ends, also when it writes HOST_IP or HOST_MAC, so a retransmission of that write is still answered from the stored reply. The stored reply survives an eth reset that the port requested through SOFT_RESET bit 5.
    * - host port frame slots
      - a third accepted frame while two wait or execute
      - The frame is dropped and counted as overrun (ETH_DROPS 6). The two earlier frames are served in arrival order.

@@ -387,4 +387,4 @@ Oscillator
 
 The 25 MHz oscillator is an LVCMOS input on AD1 (LLC_GPLL0T_IN), the dedicated reference input of PLL_LL. A DCCA puts it on a primary clock for the fabric and for the references of PLL_UL and PLL_LR, which therefore pass general routing. It has no data to capture, so its budget is one of frequency and jitter, and its requirement is given in *Board and system hand-off* (Oscillator).
 
-The tolerance of +-100 ppm comes from Ethernet alone, because eth_tx_clk is exactly five times the oscillator. The processing rates leave more than 1 % of slack (a resampler needs at most 280 of the 285.7 proc_clk cycles per row at the peak rate). The output lanes also run from the oscillator, so the image computer must accept their rate within the same tolerance. The period jitter of 100 ps (*assumed*) is the figure under which the PLL outputs are taken to stay within the 100 ps of PLL jitter that the lane and RGMII transmit budgets assume, which must be checked against the data sheet's sysCLOCK PLL section. The jitter that the general routing adds to the references of PLL_UL and PLL_LR is not analysed.
+The tolerance of +-100 ppm comes from Ethernet alone, because eth_tx_clk is exactly five times the oscillator. The processing rates leave more than 3 % of slack (a resampler's worst row time is at most 274.8 of the 285.7 proc_clk cycles per row at the peak rate). The output lanes also run from the oscillator, so the image computer must accept their rate within the same tolerance. The period jitter of 100 ps (*assumed*) is the figure under which the PLL outputs are taken to stay within the 100 ps of PLL jitter that the lane and RGMII transmit budgets assume, which must be checked against the data sheet's sysCLOCK PLL section. The jitter that the general routing adds to the references of PLL_UL and PLL_LR is not analysed.

@@ -3,6 +3,8 @@ Reference model and cases
 
 The reference model computes every packet of every lane from a case and the records of a simulation run, bit for bit, by the rules of *Data path arithmetic*. Decisions that depend on clock phases are taken from the run: the stamps, the lines each resampler took, the samples the interpolator took, the times the position link locked again, and the mode in which each resampler wrote each row. The model also contains word-level models of the beamlet and position receivers, so that the comparison can check that the run took the lines and samples that the receivers must accept. The model is written in Python 3 with NumPy and lives in ``model/``.
 
+The bad-column maps are settings of the swath. The model takes each swath's maps and shadow values from the register writes that the bank took before it took the swath's START, in the order of ``writes.txt``, as the core does, and applies the substitution of *Data path arithmetic* bit for bit, with each tap's source segment and column taken from the place that the across pass reads, repeated pixels included. Its register layer stores a write of SLEW_RATE above SLEW_LIMIT as SLEW_LIMIT, as the register bank does.
+
 .. list-table:: Model files
    :header-rows: 1
 
@@ -13,13 +15,13 @@ The reference model computes every packet of every lane from a case and the reco
    * - ``model/la_model/files.py``
      - readers and writers of the case and run files
    * - ``model/la_model/regs.py``
-     - register addresses, reset values, shadow values at START
+     - register addresses, reset values, the clamps of STAGGER_b, PIXEL_SLOPE and SLEW_RATE, the row time T from which SLEW_LIMIT follows, shadow values at START, the bad-column maps in force for each swath
    * - ``model/la_model/link_rx.py``, ``pos_rx.py``
      - receiver models
    * - ``model/la_model/position.py``
      - sample conversion, line placement, extrapolation from the 16-sample window, recovery, ``y_now``
    * - ``model/la_model/datapath.py``
-     - correction, along pass, across pass, normalisation of the seam weights
+     - correction, along pass, across pass, normalisation of the seam weights, substitution of bad columns
    * - ``model/la_model/health.py``
      - expected end-of-run value of the link-health state and of every counter
    * - ``model/la_model/timing.py``
@@ -37,7 +39,8 @@ Cubic table image
 -----------------
 
 ``make cubic-table`` writes the include file, which holds the functions ``cubic_weight``, ``cubic_word`` and
-``seam_reciprocal``. ``python3 model/cubic_table.py --mem FILE`` writes the same 512-word block RAM image as lines
+``seam_reciprocal`` and the constant SLEW_LIMIT, computed from the row time T of the register layer (*Correction
+and resampler*, Cycle budget). ``python3 model/cubic_table.py --mem FILE`` writes the same 512-word block RAM image as lines
 of five hex digits, for ``$readmemh``. Phase p takes words 2p and 2p + 1 of 18 bits for the along pass. The
 33-bit value ``{W3, W2, W0}`` (W3 and W0 10-bit signed, W2 13-bit unsigned) is split low word first, so word 2p
 holds W2 bits 7 to 0 above W0, and word 2p + 1 holds W3 above W2 bits 12 to 8 with bits 17 to 15 zero. W1 is
@@ -88,6 +91,9 @@ Slot s of ``beam.txt`` is sent from ``20 s`` ns and slot i of ``pos.txt`` from `
    * - ``start_at_done``
      - ``delay``
      - from ``time_ns`` on, the testbench watches for the last cycle of the swath and writes START ``delay`` proc_clk cycles after it, 0 being the earliest START that the core accepts. Back door only.
+   * - ``write_after_start``
+     - ``delay addr data``
+     - the testbench requests the write ``delay`` proc_clk cycles after the reg_ready of the next START that it writes from ``time_ns`` on, 0 being the first cycle in which the bus master can request. Several such events follow the same START in the order of the file. Back door only.
 
 .. list-table:: case.json keys
    :header-rows: 1
@@ -116,8 +122,10 @@ Slot s of ``beam.txt`` is sent from ``20 s`` ns and slot i of ``pos.txt`` from `
      - ``late_rows``: rows that may leave more than 20 us after their last contributing line, ``queue_rows``: the deepest lane queue allowed (below). Without the key no row may be late and the queue may hold 2 rows.
    * - ``pos_latency``, ``stage_units_per_row``, ``stage_units_per_pixel``
      - the values the generator assumed
+   * - ``bad_columns``
+     - the bad columns of each beamlet that the case writes before its first START, as lists keyed by the beamlet number, for the reader; the model takes the maps from ``regs.txt``
    * - ``swaths``
-     - one entry per swath of a case that runs several without a reset: ``swath_rows``, ``staggers``, ``fill_value``, ``velocity`` (the factor during the swath), ``start`` (``write`` for a START in ``regs.txt``, ``done`` for ``start_at_done``), ``origin_row`` (the swath's row 0 in rows of the first swath), ``writes_ns`` (time of its settings), ``start_ns`` (START write or event), ``taken_ns`` and ``end_ns`` (expected START and end). The top-level ``swath_rows`` and ``staggers`` are those of the first swath.
+     - one entry per swath of a case that runs several without a reset: ``swath_rows``, ``staggers``, ``fill_value``, ``bad_columns``, ``velocity`` (the factor during the swath), ``start`` (``write`` for a START in ``regs.txt``, ``done`` for ``start_at_done``), ``origin_row`` (the swath's row 0 in rows of the first swath), ``writes_ns`` (time of its settings), ``start_ns`` (START write or event), ``taken_ns`` and ``end_ns`` (expected START and end). The top-level ``swath_rows`` and ``staggers`` are those of the first swath.
 
 Stimulus
 --------
@@ -183,6 +191,10 @@ POS_LATENCY is written as -14 cycles, from an assumed line stamp 40 ns after the
      - position link lost for 60 us while the velocity ramps from -5 % to +5 %
      - R5, S5
      - 498 us
+   * - ``position_drop_slew_limit``
+     - ``position_drop`` with SLEW_RATE written as 0x00100000 before START, above SLEW_LIMIT, so that the recovery runs at SLEW_LIMIT
+     - D2, the clamp of SLEW_RATE
+     - 498 us
    * - ``clock_stop_position``
      - the position link's clock stops for 20 us at nominal velocity, random staggers; the link relocks after the clock monitor releases pos_reset, and the recovery check applies
      - C11
@@ -191,6 +203,14 @@ POS_LATENCY is written as -14 cycles, from an assumed line stamp 40 ns after the
      - one bad line on beamlets 4 and 12
      - SEGMENT_INVALID on a locked link
      - 504 us
+   * - ``bad_columns``
+     - staggers 0 and 48 alternating, x offset 1.25 px (dx8 +320), bad columns 0 to 2 and 125 to 127 on beamlets 0, 1, 4, 5, 8, 9, 12 and 13 (non-owners 0, 4, 8, 12 and owners 1, 5, 9, 13), columns 40, 60 and 61, and 80 to 83 bad on every beamlet, beamlet 5 dropped from its row 20 to its row 60, so that the filled owner of seam 4 repeats the bad pixel 4:127
+     - D3, a filled owner
+     - @@BAD_COLUMNS_US@@
+   * - ``bad_columns_swaths``
+     - two swaths of 40 rows without a reset, the second started by ``start_at_done 0``, random staggers, 0.6 px at 1 kHz across the scan, eight random bad columns per beamlet in each swath with at least one in each seam zone, the second map written halfway through the first swath, and after the second START a write of BAD_COLUMNS_3_0 and one of PIXEL_SLOPE by ``write_after_start 0``, which belong to no compared swath: the map write waits for the copy, and the PIXEL_SLOPE write is taken before swath_start. A copy of the comparison that assigns writes to swaths by ``starts.txt`` must fail on the run
+     - D3, D4, the map of each START
+     - @@BAD_COLUMNS_SWATHS_US@@
    * - ``swaths_rgmii``
      - three swaths of 20, 24 and 16 rows without a reset, configured over RGMII: staggers random 0 to 10 at nominal velocity, alternating 0 and 48 at +5 %, falling from 30 to 0 at -5 %; beamlet 6 drops in the second swath and returns
      - back-to-back swaths, shadow writes during a swath
@@ -220,7 +240,7 @@ The testbench writes the run folder. Stamps are the 32-bit extended stamps of th
      - fields
    * - ``lines.txt``
      - obs_line pulse
-     - ``beamlet stamp32 line_number crc_ok first``: decimal, hex, decimal, 0 or 1, 0 or 1
+     - ``beamlet stamp32 line_number crc_ok first time_ps``: decimal, hex, decimal, 0 or 1, 0 or 1, decimal
    * - ``samples.txt``
      - obs_sample pulse
      - ``stamp32 counter Y X``: 8, 1, 7 and 6 hex digits (raw Y and X)
@@ -229,7 +249,7 @@ The testbench writes the run folder. Stamps are the 32-bit extended stamps of th
      - ``stamp32``, equal to the stamp of the first sample of the new run
    * - ``rows.txt``
      - obs_row pulse
-     - ``beamlet row fill``: decimal, decimal, 1 for fill mode
+     - ``beamlet row fill time_ps``: decimal, decimal, 1 for fill mode, decimal
    * - ``packets.txt``
      - packet received on a lane
      - ``lane end_time_ps bytes``: decimal, decimal, 272 hex digits (bytes 0 to 135)
@@ -247,18 +267,21 @@ The testbench writes the run folder. Stamps are the 32-bit extended stamps of th
      - ``time_ps tbase``: decimal, 8 hex digits
    * - ``placements.txt``
      - position answer to a resampler
-     - ``beamlet stamp16 y40 invalid``: decimal, 4 hex digits, 10 hex digits, 0 or 1
+     - ``beamlet stamp16 y40 invalid time_ps``: decimal, 4 hex digits, 10 hex digits, 0 or 1, decimal
+   * - ``writes.txt``
+     - register write taken by the bank
+     - ``time_ps addr data``: decimal, 3 hex digits, 8 hex digits, the proc_clk edge at which the bank took the write, START included
 
 A line for ``line_times.txt`` starts at any SYNC word sent outside a line and takes the 131 words after it. Lines cut by a clock stop are left out.
 
 Every swath_start adds a line to ``starts.txt``. The row numbers of ``rows.txt`` and ``completion.txt`` start again from 0 at each START, and the other files run on across swaths.
 
 A proc_clk reset aborts the swath. The testbench then writes ``lines.txt``, ``samples.txt``, ``pos_locked.txt``,
-``rows.txt``, ``packets.txt`` and ``completion.txt`` afresh into ``epoch1/`` (``epochN/`` after the Nth proc_clk
+``rows.txt``, ``packets.txt``, ``completion.txt``, ``placements.txt`` and ``writes.txt`` afresh into ``epoch1/`` (``epochN/`` after the Nth proc_clk
 reset), with stamps of the restarted time base, and keeps ``line_times.txt`` and ``registers.txt`` in the run
 folder.
 
-The end-of-run reads cover ERRORS, STATUS, SWATH_ROWS, ROW_COMPLETE, BUFFER_FULL_STALLS, every LINK_STATUS_b,
+The end-of-run reads cover ERRORS, STATUS, SWATH_ROWS, SLEW_RATE, ROW_COMPLETE, BUFFER_FULL_STALLS, every LINK_STATUS_b,
 LINE_COUNT_b, CRC_ERRORS_b, LOSS_COUNT_b and FIFO_OVERFLOWS_b, POS_SAMPLES, POS_ERRORS, POS_LOSSES, ROWS_SENT,
 ROWS_DROPPED and PARITY_ERRORS of both sides. They are made after the stimulus has ended, so every link has
 been declared lost by then.
@@ -273,7 +296,7 @@ writes after the reset, the START among them, and the records of ``epochN/``. Th
 reset values, the beamlet receivers are not reset, the position link hunts again, and the counters count from
 the end of the reset. The aborted swath is checked by the testbench alone.
 
-A case of several swaths is compared swath by swath. The START times come from ``starts.txt``, which must hold one line per START of the case, and each swath takes the shadow values written before its START. The rows of a beamlet in ``rows.txt`` begin a new swath where a row number does not rise, a packet belongs to the swath in which it started and a completion to the swath in which it happened. Every line taken is placed with the registers of the swath being compared, so the first lines of a later swath, whose samples the core may have converted with the registers of the swath before, get other positions in the model than in the core. Their positions reach no row, because the first row of a history that restarts at START takes line h + 2 as its line k at the earliest, and only the positions of lines k and k + 1 enter a row. The lines, samples and register checks run once over the whole run, the first line of every START is checked as below, and the rows, packet, latency and queue checks run for each swath, with the swath named in every failure. The recovery check covers one swath, and a case of several swaths with a position drop fails.
+Settings are assigned to swaths by take order. ``writes.txt`` must hold every write of ``regs.txt`` and of the case's events, and a swath takes the shadow values and bad-column maps of the writes listed before the take of its START, never by the times of ``regs.txt`` or of ``starts.txt``. A write can be taken after START and before its swath_start pulse, and it belongs to the next swath. A case of several swaths is compared swath by swath. The START times come from ``starts.txt``, which must hold one line per START of the case. The rows of a beamlet in ``rows.txt`` begin a new swath where a row number does not rise, a packet belongs to the swath in which it started and a completion to the swath in which it happened. Every line taken is placed with the registers of the swath being compared, so the first lines of a later swath, whose samples the core may have converted with the registers of the swath before, get other positions in the model than in the core. Their positions reach no row, because the first row of a history that restarts at START takes line h + 2 as its line k at the earliest, and only the positions of lines k and k + 1 enter a row. The lines, samples and register checks run once over the whole run, the first line of every START is checked as below, and the rows, packet, latency and queue checks run for each swath, with the swath named in every failure. The recovery check covers one swath, and a case of several swaths with a position drop fails.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -317,7 +340,9 @@ the previous swath. The rows check therefore accepts fill rows of such a link be
 
 The last contributing line of a row is the latest of the lines k + 2 of the segments written in normal mode (these include the halos that the owners used). A segment written in fill mode contributes its newest line taken at or before row r + 2, so a row that waited for a link that then dropped is measured from that link's last line. A line's end time is the ``line_times.txt`` entry of its beamlet and number nearest its nominal end, within 5 us. A lane queue holds a row from its time in ``completion.txt`` to the start of its packet on that lane, 2.176 us (1,088 bits) before the packet's end.
 
-A mismatch is printed with its lane, row and byte, and for a pixel with the model's values behind it: lines k - 2 to k + 2 with their stamps, positions and flags, d, u0 and dx8, the along pixels around the column with their phases and corrected taps, and the across taps with their weights, S, acc and NR.
+Every row that the latency check finds late is printed with its latency broken down by beamlet: the end of line k + 2 (``line_times.txt``), the take of that line (``lines.txt``), the answer to its position query (``placements.txt``), the row's publication (``rows.txt``), its completion (``completion.txt``) and the start of its packet on each lane (``packets.txt``). The breakdown shows which step holds a late row, and it is printed for passing rows too with ``--breakdown``.
+
+A mismatch is printed with its lane, row and byte, and for a pixel with the model's values behind it: lines k - 2 to k + 2 with their stamps, positions and flags, d, u0 and dx8, the along pixels around the column with their phases and corrected taps, and the across taps with their weights, S, acc and NR, and with each tap's source segment, bad bit and substituted value.
 
 Receiver windows
 ^^^^^^^^^^^^^^^^
@@ -401,6 +426,8 @@ them.
      - swath done, position link not locked, receive clocks present unless a clock stop lasts to the end, no transmit side in reset, bit 3 (position invalid) not compared
    * - SWATH_ROWS, ROW_COMPLETE
      - SWATH_ROWS of the swath
+   * - SLEW_RATE
+     - the value last written, or SLEW_LIMIT when that value is larger
    * - LINK_STATUS_b
      - lost (bit 1), or locked when the receiver model ends in lock
    * - LINE_COUNT_b, CRC_ERRORS_b
@@ -438,7 +465,7 @@ Commands
    * - ``python3 model/cubic_table.py --mem FILE``
      - writes the block RAM image of the cubic table
    * - ``make model-test``
-     - regenerates the cases into ``build/model_py/cases`` and requires them equal to the committed ones, then runs the model's unit tests, which include an emulated run of every case through the comparison
+     - regenerates the cases into ``build/model_py/cases`` and the include of ``make cubic-table`` into ``build/model_py``, and requires them equal to the committed ones, then runs the model's unit tests, which include an emulated run of every case through the comparison
    * - ``make long-case``, ``make long-model``
      - writes the long case, and runs an emulated run of it through the comparison
    * - ``python3 scripts/compare_run.py CASE RUN``

@@ -45,13 +45,13 @@ Pointer exchange
    * - actor
      - state
    * - transmit side (2)
-     - resetting and waiting for FOLLOW, waiting for HOLD, running; loaded; free pointer; the copy of C (none while its crossing restarts); the copy of FOLLOW and HOLD
+     - resetting and waiting for FOLLOW, waiting for HOLD, running; loaded; free pointer and the flag of a step still to come after a closing edge; the copy of C (none while its crossing restarts); the copy of FOLLOW and HOLD
    * - proc_clk view of a side
-     - mode (COPY, FOLLOW, HOLD), the crossing of C, the freed rows, the copy of the side's resetting and loaded, and whether the free pointer has crossed since the load
+     - mode (COPY, FOLLOW, HOLD), the crossing of C, the freed rows, the rows counted as dropped since the side last loaded, the copy of the side's resetting and loaded, and whether the free pointer has crossed since the load
    * - buffer
      - the row in each slot
 
-A reset clears the side's copies of C, FOLLOW and HOLD and sets resetting. The side leaves resetting when it sees FOLLOW and loads its free pointer from its copy of C when it sees HOLD without FOLLOW, not yet loaded, with a valid copy. proc_clk enters FOLLOW when it sees the side resetting, taking its freed rows as the crossing (from COPY the crossing jumps to the freed rows), steps the crossing towards C in COPY and FOLLOW, enters HOLD when it sees the side out of reset, and returns to COPY when it sees the side loaded and the crossed free pointer equal to the crossing.
+A running side sends a row at its closing edge and steps its free pointer after it. A reset can assert between the two, and the step is then made during the reset. A reset clears the side's copies of C, FOLLOW and HOLD, sets resetting and leaves the side's free pointer, the step still to come and the pointer's crossing as they are. The side leaves resetting when it sees FOLLOW and loads its free pointer from its copy of C when it sees HOLD without FOLLOW, not yet loaded, with a valid copy. proc_clk enters FOLLOW when it sees the side resetting and its crossed free pointer equals the side's with no step to come, or at once from HOLD, taking its freed rows as the crossing (from COPY the crossing jumps to the freed rows), steps the crossing towards C in COPY and FOLLOW, enters HOLD when it sees the side out of reset, and returns to COPY when it sees the side loaded and the crossed free pointer equal to the crossing.
 
 .. list-table:: Properties of the swath buffer models
    :header-rows: 1
@@ -63,7 +63,7 @@ A reset clears the side's copies of C, FOLLOW and HOLD and sets resetting. The s
    * - data
      - A side sending row r finds r in every column of the slot ("row sent with a stale segment", "row sent with a stale seam zone", in the pipeline model "row sent with a stale column" and "row sent with stale flags"). An entry that the owner takes for row r holds row r ("seam zones from the halo of another row") and its pixel words are complete ("seam zones from a partly written halo"). Fill taps are used only when the neighbour is not live or wrote row r with the no-data mark ("seam degraded while its neighbor was live"). A write carries the slot of its own row ("write carries the slot of another row").
    * - order
-     - A side loads exactly the value that proc_clk holds in HOLD ("side loaded a value proc_clk does not hold") and never below its free pointer before the reset ("reset end moved the side back"). A running side never sees FOLLOW ("follow seen by a running side"). The freed rows and the start limit never move back ("free pointer moved back", "start limit moved back"), tag comparisons stay within their window, and the freed rows never pass C (invariants).
+     - A side loads exactly the value that proc_clk holds in HOLD ("side loaded a value proc_clk does not hold") and never below its free pointer before the reset ("reset end moved the side back"). A running side never sees FOLLOW ("follow seen by a running side"). Every row that proc_clk counts as dropped for a side is one that the side has neither sent nor had counted before ("rows sent counted as dropped"), and every row that a load skips has been counted ("rows skipped but not counted as dropped"), so ROWS_DROPPED equals the rows that the side did not send. The freed rows and the start limit never move back ("free pointer moved back", "start limit moved back"), tag comparisons stay within their window, and the freed rows never pass C (invariants).
    * - deadlock
      - No state short of the end of the swath lacks an enabled rule (rumur ``--deadlock-detection stuck``), and once disturbances end the swath completes (liveness).
 
@@ -116,13 +116,13 @@ Host port replay rule
    * - peer
      - its one request (any sequence number, port and payload) and whether it waits for a reply
    * - device
-     - host address (tool or peer), stored entry (the host's last executed request and its reply)
+     - host address (tool or peer), stored entry (the host's last executed request and its reply), SOFT_RESET bit 5, eth_reset_go
    * - network
      - two packets each way, in order for the tool's traffic and in any order for the peer's, with loss and duplication
 
-A payload is one of a read, two different write lists (WRITE_A, WRITE_B) and the two host-address writes (host address set to the tool or to the peer), and its CRC is taken to identify it. The tool sends write requests one at a time and retransmits the waiting one at any time. It may restart, which sets the sequence number back to 1 on either port and forgets the waiting request. It accepts a reply only at its current port and only when the reply's sequence number, operation and entries equal those of the waiting request. The peer never hands the host address back to the tool.
+A payload is one of a read, two different write lists (WRITE_A, WRITE_B), the two host-address writes (host address set to the tool or to the peer) and a write of SOFT_RESET bit 5, and its CRC is taken to identify it. The tool sends write requests one at a time and retransmits the waiting one at any time. It may restart, which sets the sequence number back to 1 on either port and forgets the waiting request. It accepts a reply only at its current port and only when the reply's sequence number, operation and entries equal those of the waiting request. The peer never hands the host address back to the tool and never writes SOFT_RESET.
 
-The device serves one request at a time in arrival order:
+The device serves one request at a time in arrival order, and it may reset its port: at its own request after the reply to a write of SOFT_RESET bit 5 has been sent, which keeps the stored entry, and for any other cause at any time, which clears it. A request is served in one step, so a request in hand that a reset cuts is seen as a lost request or a lost reply. A write of bit 5 sets the bit, and the engine, which then takes no frame, raises eth_reset_go. The port's own reset clears eth_reset_go and bit 5 and loses every request in flight, because the link is down while the PHY is in reset. An eth_tx reset of another cause clears them as well, and a proc_clk reset clears bit 5 and returns the host address to the tool, but leaves eth_reset_go. Both clear the stored entry, and a write executed before them may then execute once more.
 
 #. When the stored entry has the same source address, sequence number, source port and payload CRC, it answers with the stored reply and executes nothing.
 #. Otherwise a write from an address other than the host's is dropped and counted.
@@ -136,11 +136,11 @@ The device serves one request at a time in arrival order:
    * - property
      - checked as
    * - at most once
-     - No write request is executed twice, retransmissions and duplicates included ("write executed twice").
+     - No write request is executed twice between two resets that clear the stored entry, retransmissions and duplicates included ("write executed twice"). One execution of a write of SOFT_RESET bit 5 gives at most one eth reset, of whatever cause ("port reset twice for one request").
    * - write filter
      - A write is executed only for the configured host ("write executed for another machine").
    * - replay
-     - The stored reply is sent only for the request it was made for ("stored reply sent for a different request"). The cover "sequence number reused with new content" shows that a restarted tool's new request with a used sequence number is executed.
+     - The stored reply is sent only for the request it was made for ("stored reply sent for a different request"), and never for a write that a proc_clk reset has undone ("stored reply for a write that a reset undid"). The cover "sequence number reused with new content" shows that a restarted tool's new request with a used sequence number is executed, and the cover "retransmission after the port's own reset" that the stored reply answers after that reset.
    * - reply
      - A reply accepted by the tool or the peer was made for its waiting request ("reply taken for another request").
    * - deadlock
@@ -149,7 +149,7 @@ The device serves one request at a time in arrival order:
 Sizes and results
 -----------------
 
-The results are from ``make model`` with rumur 2025.02.02 on three threads. Times vary with the load of the build machine.
+The results are from ``make model`` with rumur 2025.02.02 on three threads, with other jobs keeping the build machine at a load of 5 to 26. Times vary with that load.
 
 .. list-table:: Model sizes
    :header-rows: 1
@@ -163,7 +163,7 @@ The results are from ``make model`` with rumur 2025.02.02 on three threads. Time
    * - swath_pipeline
      - 3 resamplers, 2 seams (4 ownership patterns), 3 segments, 2 slots, 4 rows, 15 columns, 1 transmit side
    * - host_replay
-     - 2 tool requests, sequence numbers 1 and 2, ports 0 and 1, 5 payloads, 1 peer request, 2 packets in flight each way
+     - 2 tool requests, sequence numbers 1 and 2, ports 0 and 1, 6 payloads, 1 peer request, 2 packets in flight each way, resets of the port
 
 .. list-table:: Results
    :header-rows: 1
@@ -176,47 +176,49 @@ The results are from ``make model`` with rumur 2025.02.02 on three threads. Time
    * - swath_order
      - 2,024,704
      - 10,989,444
-     - 76 s
+     - 84 s
      - 103 bits
    * - swath_exchange
-     - 2,570,870
-     - 16,794,391
-     - 54 s
-     - 66 bits
+     - 2,705,414
+     - 17,810,049
+     - 62 s
+     - 82 bits
    * - swath_pipeline
      - 440,758
      - 3,761,372
-     - 106 s
+     - 111 s
      - 446 bits
    * - host_replay
-     - 3,637,360
-     - 23,323,014
-     - 25 s
-     - 67 bits
+     - 13,849,660
+     - 105,075,422
+     - 112 s
+     - 73 bits
 
 Every model reported no error and reached all its covers. The row model with transmit resets in it did not finish in five minutes with four rows (28 million states seen), and the resets were moved into the exchange model. The pipeline model with one own column gave 324,181 states with own queues of 2, 3 and 4 alike, because the queue never held more than two writes, so it keeps 2, with two own columns so that the queue fills. With four own columns it finished in 287 s on one thread.
+
+The first exchange model of release 1.2 kept the crossed free pointer in every mode and took 14,256,366 states without its liveness check. It now keeps it only in COPY and, outside COPY, only whether it has crossed since the load, as before, because the freed rows are then the copy of C. The first replay model took SOFT_RESET bit 5, the engine's copy of it and the held eth resets as steps of their own and let the peer write the bit. It took 38,446,640 states without its liveness check and did not finish in five minutes with it. The resets are now single steps, the peer never writes the bit, and the mark of a write that can no longer reach the device is cleared.
 
 What the models leave out
 -------------------------
 
-The row model has one seam, so a resampler owning two seams and chains of waits across seams are checked only in the pipeline model, where links are never lost. It folds the owner's read of the halo, its across pass and its publication into one step, and the fill tick into the fill step, because the tick paces only the rate. Its resamplers see L, the other resamplers' live and next_row and the start limit at once, where the design registers each, so the model checks the rules and the cycle model their timing, without link loss. No model resets proc_clk, starts or aborts a swath (so the seam store's clear walk and the start limit held after START are not checked), or runs long enough for a 24-bit pointer to wrap. Latency (R1 and A6 of *Design review*) is not checked, because a lost resampler may fill at any time.
+The row model has one seam, so a resampler owning two seams and chains of waits across seams are checked only in the pipeline model, where links are never lost. It folds the owner's read of the halo, its across pass and its publication into one step, and the fill tick into the fill step, because the tick paces only the rate. Its resamplers see L, the other resamplers' live and next_row and the start limit at once, where the design registers each, so the model checks the rules and the cycle model their timing, without link loss. No swath buffer model resets proc_clk, starts or aborts a swath (so the seam store's clear walk and the start limit held after START are not checked), or runs long enough for a 24-bit pointer to wrap. Latency (R1 and A6 of *Design review*) is not checked, because a lost resampler may fill at any time.
 
 The exchange model has a single writer, so it checks no seam, and its transmit side loads and sends at once, where the design waits three cycles with HOLD in view. Pixel values, parity, the intermediate values of a Gray code in flight and the exchange at swath start (restart) are left out. In the pipeline model the queues are shorter than the design's and the rows have few columns, so no write waits in a segment longer than the two cycles that the publication waits before it reads write_idle, and dropping write_idle alone from the publication is not reported: the fault publish-before-landing drops the two cycles as well.
 
-The replay model has no ARP, checksums, frame drops by cause, timeouts, read side effects or registers other than the host address. It has no CRC collisions, one stored entry, and a host address that moves at most once (from the tool to the peer).
+The replay model has no ARP, checksums, frame drops by cause, timeouts, read side effects or registers other than the host address and SOFT_RESET bit 5. It has no CRC collisions, one stored entry, and a host address that the host-address writes move at most once (from the tool to the peer) and a proc_clk reset returns to the tool. The eth resets are single steps, so eth_reset_go is not followed through osc_clk, the engine's synchronizer of bit 5 is not modelled, and a reset of another cause loses no request in flight, which the loss of packets before the network settles covers.
 
 Decisions
 ---------
 
-The models needed the following choices. The first four are stated in *Correction and resampler* and *Units and internal interfaces*, and the next three are timing properties of the design that the message models assume and the swath buffer testbench checks.
+The models needed the following choices. The first four are stated in *Correction and resampler* and *Units and internal interfaces*, and the next three are timing properties of the design that the message models assume and the testbenches check.
 
 * A row keeps the mode in which it started, and a filled row writes its head word with the no-data mark, so a halo slot holds row r or r - 64 (A3).
 * A lost owner follows the owner rule, and the owner's waits read the neighbour's live and next_row, never its published pointer. A resampler stays live while a computed row is in its along pass.
 * The live floor counts only live resamplers and is loaded from C while none is live, so a resampler lost for good reaches the end of the swath with no help from its own position. After the disturbances end the row model lets a resampler lost for more than 100 line times fill only by L while any resampler is live, which checks this.
 * A side loads the value that proc_clk holds in HOLD, and proc_clk leaves HOLD only when the crossed free pointer equals that value.
 * A side loads only while proc_clk sees it out of reset. A second reset that follows a first within a few cycles can leave proc_clk in HOLD on an old view of resetting while the side, reset again, sees an old FOLLOW (counterexample M9). The side's three cycles of HOLD in view exceed the two-stage crossing of its reset state.
-* FOLLOW lasts at least five cycles, so the crossing, which steps once a cycle, passes any row that the side freed in the last few cycles before its reset before HOLD freezes it. Without that the side would load a row it has already sent (M10).
-* After a reset the free pointer's crossing reopens over a handshake that takes longer than the crossing of the reset state, so proc_clk follows the side before the crossed free pointer shows the side's zero.
+* A side's reset leaves its free pointer and that pointer's crossing alone, and proc_clk enters FOLLOW only once the crossed free pointer has caught up with the side's, which the design bounds by ten cycles after it sees the reset (M10). This includes the step of a row whose closing edge came just before the reset (*Interface*, Resets). The model takes this catch-up as given: it enters FOLLOW on that equality with no step to come and does not count the cycles, so the bound rests on the count of *Units and internal interfaces*, Pointers, and on case 8 below.
+* The engine sees SOFT_RESET bit 5 before the reply to the request that wrote it has left, and the eth resets last longer than the register bank takes to clear the bit, so the model sets the bit as the request executes and clears it with the reset. The unit test ``eth_reset`` and case ``host_soft_reset`` of *Host port*, Verification, exercise both.
 * The replay check compares the source address stored with the entry, and runs before the host filter (M4).
 * A host-address write clears the stored entry before its own reply is stored (M5).
 * The tool accepts a reply only when its sequence number, operation and entries equal those of the waiting request (M7).
@@ -260,10 +262,10 @@ Counterexamples and fixes
      - Side 0 is reset and proc_clk enters FOLLOW. The side sees FOLLOW, leaves resetting, and is reset again. proc_clk, on the old view, enters HOLD. The side, on its old view of FOLLOW, leaves resetting again, sees HOLD and loads. proc_clk then sees the second reset, enters FOLLOW, and the running side sees FOLLOW ("follow seen by a running side").
      - None needed: the side waits three cycles with HOLD in view, far longer than proc_clk stays in such a HOLD. The exchange model assumes it (fault load-ignores-reset-view), and case 7 of the swath buffer testbench resets a side again 0 to 7 cycles after it has seen FOLLOW.
    * - M10
-     - Side 0 sends row 0 and is reset before its free pointer has crossed. proc_clk enters FOLLOW with the crossing set to its old freed rows, 0, and counts each step to C as a dropped row, so row 0, which was sent, is counted in ROWS_DROPPED (finding dropped-count). The freed rows also fall by one for a cycle when the new free pointer arrives in the cycle in which the reset is seen.
-     - Not fixed. Case 8 of the swath buffer testbench resets a side 0 to 7 cycles after a row is freed: ROWS_DROPPED_R counts 8 rows where the resets skipped 4, and the lower free pointer falls from 32 to 31 and from 34 to 33. Both checks are listed misses. The count should start at the side's free pointer as the reset found it, for example by counting from the first crossed value after the reset ends.
+     - Side 0 sends row 0 and is reset before its free pointer has crossed. proc_clk enters FOLLOW with the crossing set to its old freed rows, 0, and counts each step to C as a dropped row, so row 0, which was sent, is counted in ROWS_DROPPED (fault follow-at-once). The freed rows also fall by one for a cycle when the new free pointer arrives in the cycle in which the reset is seen.
+     - Fixed in release 1.2. The side's free pointer is kept through its reset and its crossing is not restarted by it, and proc_clk enters FOLLOW ten cycles after it first sees the reset, once the crossed pointer has caught up (*Units and internal interfaces*, Pointers). Release 1.1 counted 8 rows where the resets of case 8 of the swath buffer testbench skipped 4, and its lower free pointer fell from 32 to 31 and from 34 to 33. FOLLOW no longer needs to last five cycles, which release 1.1 relied on so that the crossing passed a row freed just before the reset.
 
-M1, M2, M4, M5 and M8 are fixed in the design. M6 is an assumption of *Link and packet formats*, M7 a rule of the host tool, and M10 stands in the known issues.
+M1, M2, M4, M5, M8 and M10 are fixed in the design. M6 is an assumption of *Link and packet formats*, and M7 a rule of the host tool.
 
 Limits of the replay rule
 -------------------------
@@ -273,7 +275,7 @@ The rule cannot tell a retransmission from a new request that repeats the host's
 Planted faults
 --------------
 
-``make model`` also runs each fault below on a copy of its model made with ``sed`` in ``build/model/fault/``, and fails unless the checker reports the listed error. The faults run on one thread, so the first error found is always the same one, and without their covers, because rumur checks liveness only once every cover has been hit. An edit that no longer applies, a clean run or a time-out fails the target. The finding M10 runs the same way: its edit adds the check, which must fail until the design is fixed.
+``make model`` also runs each fault below on a copy of its model made with ``sed`` in ``build/model/fault/``, and fails unless the checker reports the listed error. The faults run on one thread, so the first error found is always the same one, and without their covers, because rumur checks liveness only once every cover has been hit. An edit that no longer applies, a clean run or a time-out fails the target. The check of M10 is part of the exchange model, and the fault follow-at-once must make it fail.
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -370,10 +372,42 @@ Planted faults
      - host_replay
      - the peer may hand the host address back
      - write executed twice
-   * - dropped-count (finding)
+   * - follow-at-once
      - swath_exchange
-     - checks that the crossing starts FOLLOW at the side's free pointer (M10)
+     - proc_clk enters FOLLOW as soon as it sees the side resetting (M10)
      - rows sent counted as dropped
+   * - follow-before-step
+     - swath_exchange
+     - proc_clk enters FOLLOW from COPY while a step of the side's free pointer is still to come (*Interface*, Resets)
+     - rows sent counted as dropped
+   * - step-cut-by-reset
+     - swath_exchange
+     - the side's reset clears the flag of its closing edge, so the free pointer does not step (*Interface*, Resets)
+     - rows sent counted as dropped
+   * - free-cleared-by-reset
+     - swath_exchange
+     - the side's reset clears its free pointer
+     - free pointer moved back
+   * - reply-cleared-by-own-reset
+     - host_replay
+     - the port's own reset clears the stored entry (D1)
+     - write executed twice
+   * - go-kept-by-own-reset
+     - host_replay
+     - the eth resets leave eth_reset_go set
+     - port reset twice for one request
+   * - bit-kept-by-own-reset
+     - host_replay
+     - SOFT_RESET bit 5 is still set when the engine samples it after the port's own reset
+     - port reset twice for one request
+   * - bit-kept-by-other-reset
+     - host_replay
+     - an eth_tx reset of another cause leaves SOFT_RESET bit 5 set (*Host port*, Eth reset)
+     - port reset twice for one request
+   * - store-kept-by-proc-reset
+     - host_replay
+     - a proc_clk reset keeps the stored entry
+     - stored reply for a write that a reset undid
 
 Tests
 -----
@@ -381,11 +415,12 @@ Tests
 Each counterexample in the design as built gives a case of the swath buffer testbench. Every load there is checked against the value that proc_clk holds in HOLD and against the side's free pointer before its reset, a loaded side must never see FOLLOW, and the lower free pointer must never fall within a swath.
 
 #. Case 7 resets the left side again 0 to 7 cycles after it has seen FOLLOW, eight times in one swath. The side resumes to the end of the swath, and ROWS_DROPPED_L equals the rows skipped (M9).
-#. Case 8 resets the right side 0 to 7 cycles after a row is freed. The side resumes to the end of the swath, ROWS_DROPPED_R must equal the rows skipped, and the lower free pointer must not fall (M10, both listed misses).
+#. Case 8 resets the right side 0 to 7 cycles after a row is freed, and once more in the last tx_clk cycle before F steps, at each of eight phases of tx_clk against proc_clk. The side resumes to the end of the swath, ROWS_DROPPED_R must equal the rows skipped, and the lower free pointer must not fall (M10).
+#. Case 9 covers a window that the exchange model cannot show, because it has no packets. It resets the left side 0 to 7 tx_clk cycles after the closing edge of a row, and 1 to 3 cycles before it, once per row over 24 rows. The testbench captures the lanes and requires ROWS_DROPPED_L to equal the rows whose packets are not complete on all eight lanes (*Interface*, Resets).
 
 The resampler unit cases of a short loss and of a loss past the tag's wrap, and case ``drop_non_owner``, cover the halo rules of the row model, and the host port's unit tests and case ``host_replay`` cover M4, M5 and M8.
 
 Running
 -------
 
-``make model`` needs rumur and a C compiler on the path. It writes the checker sources, binaries and logs to ``build/model/`` and the planted faults to ``build/model/fault/``. A model passes when its checker exits with status zero within ``MURPHI_TIME`` (300 s) and its log has the "No error found" line and a state count. The models run on ``MURPHI_THREADS`` threads (3). The target is not run in CI and takes about seven minutes in all, of which the faults take two. One model is run with ``make build/model/swath_order.pass``.
+``make model`` needs rumur and a C compiler on the path. It writes the checker sources, binaries and logs to ``build/model/`` and the planted faults to ``build/model/fault/``. A model passes when its checker exits with status zero within ``MURPHI_TIME`` (300 s) and its log has the "No error found" line and a state count. The models run on ``MURPHI_THREADS`` threads (3). The target is not run in CI and takes about nine minutes in all, of which the faults take three. One model is run with ``make build/model/swath_order.pass``.

@@ -18,7 +18,8 @@ parts:
 
 The row buffer holds two rows, so the along pass of row r + 1 runs while row r is filtered across. Each pass
 takes two cycles per pixel with two multipliers. The correction and the weight engine have one multiplier each,
-six in all. Five EBRs hold the two history copies, the two copies of the row buffer and the cubic table.
+six in all. Five EBRs hold the two history copies, the two copies of the row buffer and the cubic table, and a
+distributed RAM of 128 bits holds the strip's bad-column map in force.
 
 The multipliers of the correction and of both passes are ``dsp_multiply`` instances, which place the operand
 registers and the product register inside the MULT18X18D (input registers A and B and the output register, all
@@ -42,7 +43,8 @@ the far side of the die. Each is registered once before it enters arithmetic. Th
 (``stagger``, ``offset``, ``gain``, ``pixel_slope``, ``seam_dx_limit``, ``fill_value``, ``swath_rows``) and
 ``tbase`` are also taken into local registers first: the reset is asserted at once and released one cycle later,
 the settings change only when START copies the shadows, at least two cycles before ``swath_start``, and a line
-stamp is always older than the one cycle by which the local time base trails. The free-running beat and the
+stamp is always older than the one cycle by which the local time base trails. A byte of the bad-column map lands in
+a kept register of the strip and is written into the map RAM a cycle later. The free-running beat and the
 reset copy carry a keep attribute: they are alike in all sixteen resamplers, and synthesis otherwise merged them
 into one register whose nets spanned the die. The copies of the shared settings and of the time base are alike
 as well and are still merged into one copy for all sixteen.
@@ -116,6 +118,11 @@ that each strip has its own. A new owner is seen one cycle later than at the por
      - in
      - 6, 10, 16, 10, 10, 8, 24
      - active configuration of the swath
+   * - map_write, map_address, map_data
+     - in
+     - 1, 4, 8
+     - byte of the bad-column map in force for columns 8 map_address to 8 map_address + 7, from the register
+       bank's copy after START
    * - owner_left, owner_right
      - in
      - 1
@@ -444,7 +451,9 @@ W1 is never formed. Because W1 = 4096 - W0 - W2 - W3, the sum of the four produc
 
 so multiplier A forms W0 (t0 - t1) and W2 (t2 - t1), multiplier B forms 4096 t1 and W3 (t3 - t1), and one
 three-input adder takes both cycles' products, starting from the rounding constant 2^11. The clamped along
-pixel is written into the row buffer seven cycles after its first tap, on beat 1.
+pixel is written into the row buffer seven cycles after its first tap, on beat 1, with its column's bit of the
+map in force beside it. The map RAM is read asynchronously at word c >> 3 of the written column c, and bits 2 to 0
+of c choose the bit.
 
 A filled row takes the along pass for one cycle only: it writes its halo head words and passes to the seam
 unit.
@@ -453,13 +462,53 @@ The row's values (tag, base, u0, shift, flags, the fill decision and the halo he
 cycle, and only the state, the push pulse and the head word's write follow the take of the row, so the take
 enables none of the row registers. Outside IDLE they are read only after a take.
 
+Row buffer
+----------
+
+Each copy of the row buffer is one DP16KD of which 512 words of 18 bits are used. Half p, which alternates from
+row to row, holds along pixel m of its row at address 256 p + m + 8 (the place m + 8), for m = -6 to 133: the own pixels at 0 to 127, the
+left neighbour's halo pixels at -6 to -1 and the right neighbour's at 128 to 133. Both copies are written alike
+and read by the across pass, one tap of a pair from each.
+
+.. list-table:: Row buffer word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 17:11
+     - unused
+   * - 10
+     - bad, the pixel's column is marked in the map of the beamlet that produced it
+   * - 9:0
+     - along pixel
+
+The along pass writes the own pixels with the strip's own map bit, and the seam unit writes the halo pixels with
+bit 10 of their halo word, which carries the neighbour's bit. A bit therefore belongs to the row that it came
+with. A register of the halo bits per seam would not, because the halo of row r + 1 is copied while row r is
+still filtered across.
+
 Halo entries
 ------------
 
 A non-owner writes its halo slot for every row it completes, filled rows included. The head word goes out
 when the along pass starts the row. Pixel i nearest the seam (column i for the left seam, column 127 - i for the
-right one) goes out as word 2 + i in the cycle it is written into the row buffer, in bits 9 to 0. A filled row
-writes the head word only. ``next_row`` moves past the row one cycle after its last halo word.
+right one) goes out as word 2 + i in the cycle it is written into the row buffer, with the same bad bit. A filled
+row writes the head word only. ``next_row`` moves past the row one cycle after its last halo word.
+
+.. list-table:: Halo pixel word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 17:11
+     - zero
+   * - 10
+     - bad, from the non-owner's map in force
+   * - 9:0
+     - along pixel
+
+Bit 10 was unused in release 1.1, where a pixel word was written as eight zero bits above the pixel and the seam
+unit read bits 9 to 0 only. It stays zero in the head word.
 
 .. list-table:: Halo head word
    :header-rows: 1
@@ -549,14 +598,21 @@ column's interior pair. This relies on every engine pass writing exactly 24 word
 words of the first. The engine of row r + 1 writes the half of row r - 1, whose across pass has finished because
 the along pass of row r + 1 starts only after the across pass has taken row r.
 
-Once the sets are written, the unit applies the owner rule to each owned seam: while the neighbour is live and
-its ``next_row`` has not passed r, it waits. It then reads the head word again and the six pixel words, one on
-each beat 0, and writes each pixel of a found entry into the row buffer beside the row two cycles later, again
-on beat 0, where the along pass never writes (left pixel i at index -1 - i, right pixel i at 128 + i). When the
-entry is found now but was missing when the engine ran, as when the neighbour relocked or turned live meanwhile,
-the engine runs again for the row. A found entry never changes, because a head word is written once per row.
-The seam is degraded for the row when the row is filled, the entry is missing, or ``|dx8 - dx8_N|`` exceeds
-SEAM_DX_LIMIT.
+The halo copy of an owned seam applies the owner rule: while the neighbour is live and its ``next_row`` has not
+passed r, it waits. It then reads the head word again and the six pixel words, one on each beat 0, and writes
+each pixel of a found entry with its bad bit into the row buffer beside the row two cycles later, again on beat
+0, where the along pass never writes (left pixel i at index -1 - i, right pixel i at 128 + i).
+
+A copy reads through the halo read port of its own seam, which the engine uses only while it builds that seam's
+sets. The left seam's copy therefore starts once the engine has finished the left seam's six sets and runs while
+the engine builds the right seam's, on the left store's port. The right seam's copy starts once the engine and
+the left copy have both finished, so the two copies never write the row buffer in the same cycle. A resampler that
+owns one seam copies it after the engine, as the port is the engine's until then.
+
+When an entry is found by its copy but was missing when the engine ran, as when the neighbour relocked or turned
+live meanwhile, the engine runs again for the row once both copies have ended, and both copies follow it again. A
+found entry never changes, because a head word is written once per row. The seam is degraded for the row when
+the row is filled, the entry is missing, or ``|dx8 - dx8_N|`` exceeds SEAM_DX_LIMIT.
 
 The registers of the interior set and of the neighbours' dx8 are spread along the strip, so their enables are
 decoded a cycle ahead and come from flip-flops. The neighbour's dx8 is loaded on every poll of its head word,
@@ -598,6 +654,26 @@ filled row and every column of a missing neighbour. The two multipliers form two
 three-input adder takes both cycles of a column from the rounding constant 2^13. The clamped pixel is queued,
 and the queue holds 16 writes and sends each to its port.
 
+Every tap brings bit 10 of the place that it was read from, and a tap read at places 8 to 135 lies in the own
+segment, one read at places 2 to 7 or 136 to 141 in the neighbour's. A repeated pixel therefore carries the bit
+and the segment of the pixel that it repeats, as *Data path arithmetic* requires. For example, beamlet 5 owns
+seam 4 and fills row r, beamlet 4 marks its column 127 bad, and both dx8 are +320 (offset +1, phase 16). Output
+column 127 of segment 4 is column -1 of the owner's frame, with its taps at places 7 to 10. Places 8 to 10 belong
+to the filled owner, so all four taps read place 7, the halo pixel 4:127 with its bad bit, and the column is
+FILL_VALUE. Column 126 reads 4:126 and three copies of 4:127, and its bad taps all take the value of 4:126.
+
+The substitution takes one registered stage ahead of the multipliers. The first pair of a column is held for a
+cycle with its bits and places. When the second pair arrives, the stage forms the four substituted taps and the
+column's fill decision and registers them. The multipliers take the first substituted pair in the next cycle and
+the second in the cycle after, and the column's weights are delayed to match. A pair's row buffer words arrive
+three cycles after its issue, so the first pair of a column issued in cycle t arrives in t + 3, the second in
+t + 4, and the stage registers the taps at the end of t + 4. The first pair reaches its multiplier in t + 5 and
+the second in t + 6, where release 1.1 presented them in t + 3 and t + 4. Every operand therefore reaches its
+multiplier exactly two cycles later, and every later stage follows by the same two cycles. No column
+takes a cycle more, and the next row's first column does not wait for the stage, so a row is published exactly
+two cycles later and the row time is unchanged. A column of one cycle passes the stage unchanged, because its
+output is FILL_VALUE. A column whose window holds no good tap is queued as FILL_VALUE.
+
 The class of a column (frame, seam zone, filled, one cycle, last of the row) is decoded from the column before it
 and registered as the column advances, and at a take from the prepared row. The issue, the column count and the
 capture of the finished row's flags thus start at flip-flops. The row and flag data registers carry no reset, as
@@ -626,42 +702,112 @@ Cycle budget
    * - weight engine, owner of both seams
      - own phase 6, per seam 4 to read the head word and 9 to drain, 12 cycles a column or 20 when normalised
      - at most 6 + 2 x 13 + 9 x 20 + 3 x 12 = 248
-   * - halo reads and copies, owner of both seams
-     - per seam the head word and six pixel words on beat 0, after the owner rule
-     - 2 x 15 = 30
+   * - halo copy of the left seam
+     - head word and six pixel words on beat 0, after the owner rule, while the engine builds the right seam's
+       sets (at least 13 + 6 x 12 = 85 cycles)
+     - 15, not in series
+   * - halo copy of the right seam
+     - the same, after the engine
+     - 15
 
 At most nine of the twelve seam columns mix two segments, because the own zones together hold three such
-columns for every dx8. The engine and the copies run while the along pass of the same row works. In the worst
-case of nine normalised columns the engine takes up to 248 cycles and the two halo copies (30 cycles) follow it
-in series, so the row ends about 286 cycles after it starts, above the limit below (case
-``rate_nine``, known issue 19). A row is delayed further when the neighbour's row arrives late. The unit case ``rate`` feeds two rows per line with a 70 % random ready
-on the buffer ports, and measures the time between consecutive publications.
+columns for every dx8. The engine and the copies run while the along pass of the same row works, but the seam
+unit holds the row until the across pass takes it, and the along pass of the next row starts only then. The seam
+path of a row is therefore in series with the row time, while the along and across passes overlap.
 
-.. list-table:: Measured row time (case ``rate``)
+In release 1.1 both copies followed the engine. A resampler b that owns both seams, with staggers 0, 48 and 24 and
+dx8 of +320, +64 and -448 for beamlets b - 1, b and b + 1 (integer offsets +1, 0 and -2, all at phase 16), has
+nine normalised columns and took about 286 cycles a row: 248 in the engine, 30 in the copies and about 8 to hand
+the row to the across pass and start the next (*Design review*, D2). With the left copy under the engine's right
+seam, 15 cycles of copy stay in series, and the row takes about 248 + 15 + 8 = 271 cycles. The across pass needs
+269, so both paths now set the row time, and the worst row time T, the mean time between publications in this
+configuration with rows always waiting, is derived as 271 cycles.
+
+The resampler must keep 2 % of margin on T at the peak row rate and during position recovery. The margin covers
+the stamp uncertainty of two cycles in a line pitch (0.7 %) and the spread of the row time with the buffer's
+ready pattern.
+
+.. list-table:: Row time limits
    :header-rows: 1
 
-   * - resampler
-     - columns written
-     - mean
-     - largest
-   * - owner of both seams
-     - 134
-     - 269.0
-     - 273
-   * - owner of no seam
-     - 122
-     - 266.0
-     - 271
+   * - condition
+     - row period (cycles)
+     - worst row time T allowed
+   * - +5 % velocity, 1.05 rows per line
+     - 285.7
+     - 280.1
+   * - position recovery at +5 % with the reset SLEW_RATE, 1.07 rows per line
+     - 280.4
+     - 274.8
 
-The case ``rate_wide`` repeats it with the owner's dx8 at -1.5 px and its left neighbour's at +1.5 px, so
-that no column of the left seam zones sums to 4,096 and all six take the engine's longer path. The owner then takes 270.0 cycles a row on average
-and 279 at most. The limit is 280 cycles (1.07 rows per line at +5 % velocity). The largest interval follows the
-phase at which the lines complete, so it moves by a few cycles with the intake's timing while the mean does not.
-The case ``rate_nine`` reaches the engine's worst case with three resamplers, of which the middle one owns both
-seams at stagger 48 and dx8 +64 between neighbours at staggers 0 and 24 and dx8 +320 and -448, so every computed
-row normalises nine seam columns. Its limit is the row rate at +5 % velocity, 285.7 cycles. On the sources of this
-commit the unit testbench measures 286.0 cycles a row on average and 290 at most over 240 rows, above that limit
-and above the 280.4 cycles of position recovery, so the case is a listed miss.
+During recovery the row rate is the measured rate plus SLEW_RATE, 1.05 + s rows per line at +5 % velocity with
+s = 300 SLEW_RATE / 2^32. The resamplers keep up with the margin while 300 / (1.05 + s) >= 1.02 T. SLEW_LIMIT is
+the largest register value that meets it:
+
+| ``SLEW_LIMIT = floor(2^32 (1 / (1.02 T) - 1.05 / 300))``
+
+For the derived T = 271 it is 505,445 (0x0007B665, 0.0353 rows per line, a recovery row period of 276.4 cycles).
+T is entered once, as the mean of ``rate_nine`` rounded up to a tenth of a cycle, in the model's register layer
+(``model/la_model/regs.py``). ``make cubic-table`` writes the SLEW_LIMIT computed from it into
+``rtl/core/cubic_table.svh`` for the register bank, the model clamps a SLEW_RATE write with the same value, and
+``make model-test`` writes the include again and fails when it differs from the committed one. The measured T is
+@@RATE_NINE_MEAN@@ cycles and SLEW_LIMIT @@SLEW_LIMIT@@. A write of SLEW_RATE above SLEW_LIMIT stores
+SLEW_LIMIT, and a read returns the value stored. The reset value 0x00045E7B (0.02 rows per line) stays at or below
+SLEW_LIMIT while T is at most 274.8 cycles, which is the binding target for the resampler.
+
+A row time within these limits is needed for the latency bound of 20 us during a recovery, but it does not
+ensure it. Every row of ``position_drop`` must leave within 20 us of its last contributing line at every phase of
+the position clock (``make position-phases``), with the reset SLEW_RATE and with a SLEW_RATE written above
+SLEW_LIMIT (``position_drop_slew_limit``, *Verification*). Release 1.1 missed it. In ``position_drop`` (mixed
+staggers, an x offset of 0.3 px and no vibration) every beamlet has dx8 = 77, no seam column is normalised and
+the seam path of an owner of both seams takes 6 + 2 x 13 + 12 x 12 + 2 x 15 + 8 = 214 cycles, so the across pass
+sets the row time, as in ``rate`` (269.0 cycles on average and 273 at most, below both 274.8 and 280.4). Its
+rows still left 19.4 to 25.0 us after their last lines and missed the bound on 11 of 13 phases. The shorter seam
+path does not change this configuration, and the substitution stage adds two cycles to every row, so the row
+time does not explain these rows. Their cause must be found from the breakdown of each late row at a failing
+phase into the end of line k + 2, the take of that line, its position answer, the publication by each beamlet,
+completion and the start of each packet (*Reference model and cases*, Comparison). Until that cause is found and
+fixed, ``position_drop`` stays a listed miss with its figures, and so does its variant while it fails for the
+same reason. No latency figure is claimed for the recovery.
+
+The unit case ``rate`` feeds two rows per line with a 70 % random ready on the buffer ports, and measures the time
+between consecutive publications. ``rate_wide`` repeats it with the owner's dx8 at -1.5 px and its left
+neighbour's at +1.5 px, so that all six columns of the left seam zones are normalised. ``rate_nine`` runs three
+resamplers with the staggers and dx8 of the worst case above, so that nine columns are normalised on every row.
+Every rate case fails when the largest interval exceeds 280 cycles, the whole cycles within the 280.4 of a
+recovery at the reset SLEW_RATE, or when the mean exceeds the 274.8 allowed for T. ``rate_nine`` is also judged
+against the row period at +5 % velocity, 285.7 cycles, which it missed in release 1.1, and reports the two checks
+of the largest interval apart. The largest interval follows the phase at which the lines complete, so it moves
+by a few cycles with the intake's timing while the mean does not.
+
+.. list-table:: Measured row time (cycles)
+   :header-rows: 1
+
+   * - case
+     - resampler
+     - columns written
+     - release 1.1 mean, largest
+     - release 1.2 mean, largest
+   * - ``rate``
+     - owner of both seams
+     - 134
+     - 269.0, 273
+     - @@RATE_BOTH_MEAN@@, @@RATE_BOTH_LARGEST@@
+   * - ``rate``
+     - owner of no seam
+     - 122
+     - 266.0, 271
+     - @@RATE_NONE_MEAN@@, @@RATE_NONE_LARGEST@@
+   * - ``rate_wide``
+     - owner of both seams, six normalised columns
+     - 134
+     - 270.0, 279
+     - @@RATE_WIDE_MEAN@@, @@RATE_WIDE_LARGEST@@
+   * - ``rate_nine``
+     - owner of both seams, nine normalised columns
+     - 134
+     - 286.0, 290 (a listed miss)
+     - @@RATE_NINE_MEAN@@, @@RATE_NINE_LARGEST@@
 
 Stalls
 ------
@@ -681,6 +827,8 @@ Stalls
      - the weight engine waits
    * - owner rule, a live neighbour has not passed the row
      - the halo copy waits, and the across pass with it
+   * - the left seam's copy still running when the engine ends
+     - the right seam's copy waits
    * - a buffer port not ready
      - the queue fills, and columns stop issuing at 16 queued or in flight
    * - history slot still needed
@@ -703,7 +851,29 @@ once when line h + 2 arrives, and rows after them are computed as their lines ar
 Resources and timing
 --------------------
 
-Out of context the resampler uses 1,979 TRELLIS_COMB, 1,916 flip-flops, five EBRs, 36 distributed RAM cells
-and six multipliers, and closes at 150 MHz on seeds 1 and 2 (160.8 and 161.9 MHz), within the budget of 2,000
-TRELLIS_COMB in *Resources and area*. The figures, their breakdown per part and the cuts that reached them are
-in the run record of the out-of-context runs.
+Out of context the resampler of release 1.1 packs into 1,975 TRELLIS_COMB and closes at 150 MHz on four seeds
+(163.6 to 169.2 MHz) with Yosys 0.69 and nextpnr 0.11.1. Release 1.2 adds the
+map RAM (two TRELLIS_DPR16X4) with its landing register, the bad bit of the along pass and of the halo copy, the
+substitution stage and the left copy beside the engine, and must grow by less than a tenth at the same tool
+versions and options: at most 2,172 TRELLIS_COMB (1,975 + 197), closing at 150 MHz on four seeds. Every cell that
+the change adds to a strip counts. The map RAM itself takes about 12 cells, 4 LUTs that hold the words and 2
+cells under the write port for each TRELLIS_DPR16X4, and its read choice of eight to one a few more.
+
+.. list-table:: Out-of-context figures of release 1.2
+   :header-rows: 1
+
+   * - TRELLIS_COMB
+     - TRELLIS_FF
+     - distributed RAM cells
+     - DP16KD
+     - MULT18X18D
+     - Fmax, seeds 1 to 4 (MHz)
+   * - @@RESAMPLER_COMB@@
+     - @@RESAMPLER_FF@@
+     - @@RESAMPLER_DPR@@
+     - 5
+     - 6
+     - @@RESAMPLER_FMAX@@
+
+The figures, their breakdown per part and the cuts that reached them are in the run record of the out-of-context
+runs.

@@ -10,7 +10,7 @@ The formats on the pins are in *Link and packet formats*, the arithmetic in *Dat
 Operation
 ---------
 
-A swath starts with a write of START. The shadow registers take effect, seam ownership is fixed from the staggers, every resampler starts at row 0 with an empty history, and both transmit sides start at row 0. Each resampler takes lines from its FIFO, asks the interpolator for each line's position, and produces row r of its segment once its line k + 2 has arrived, where line k is the last one at or before row r. It may start row r only when both transmit sides have freed row r - 64. Rows leave once all sixteen resamplers have published them. The swath ends when both sides have sent SWATH_ROWS rows.
+A swath starts with a write of START. The shadow registers take effect, the bad-column maps are copied into the strips, seam ownership is fixed from the staggers, every resampler starts at row 0 with an empty history, and both transmit sides start at row 0. Each resampler takes lines from its FIFO, asks the interpolator for each line's position, and produces row r of its segment once its line k + 2 has arrived, where line k is the last one at or before row r. It may start row r only when both transmit sides have freed row r - 64. Rows leave once all sixteen resamplers have published them. The swath ends when both sides have sent SWATH_ROWS rows.
 
 Rates and cycle budget
 ----------------------
@@ -32,10 +32,10 @@ Rates and cycle budget
      - 1.05 rows per line at +5 % velocity
    * - row rate during position recovery
      - 1.07 rows per line, 280.4 cycles per row
-     - measured rate plus SLEW_RATE (0.02 rows per line)
+     - measured rate plus SLEW_RATE (0.02 rows per line at reset, never above SLEW_LIMIT)
    * - resampler row time
-     - at most 280 cycles
-     - 134 pixels at two cycles (a resampler owning both seams) plus at most 12 cycles per row
+     - at most 274.8 cycles, 271 derived
+     - the seam path of an owner of both seams with nine normalised columns, or 134 pixels at two cycles, with 2 % of margin on the recovery row rate
    * - lane packet
      - 1,088 bits, 2.176 us
      - 136 bytes at 500 Mb/s, 428.4 Mb/s at the peak row rate
@@ -43,7 +43,7 @@ Rates and cycle budget
      - up to 50.5 lines
      - 48 rows at -5 % velocity
 
-Two cycles per pixel hold at every legal setting because the along and across passes of a resampler overlap (the along pass of row r + 1 runs while row r is filtered across), and each pass needs at most 268 of the 280 cycles.
+Two cycles per pixel hold at every legal setting because the along and across passes of a resampler overlap (the along pass of row r + 1 runs while row r is filtered across), each pass needs at most 269 cycles, and the seam unit, which holds a row until the across pass takes it, finishes it at most 263 cycles after the row starts (*Correction and resampler*, Cycle budget).
 
 Swath buffer occupancy
 ----------------------
@@ -88,7 +88,7 @@ A row must leave within 20 us of the end of its last contributing line.
      - 2.5
    * - along pass
      - 2.4
-   * - across pass after the halo is written
+   * - across pass after the halo is written, with the two cycles of the substitution stage
      - 2.4
    * - completion pointer crossing
      - 0.1
@@ -111,10 +111,10 @@ Resources
      - planned use
      - device
    * - EBR
-     - 16 line FIFOs, 32 line history, 32 along-row buffers (which also hold the halo pixels), 15 seam stores (which also hold the normalisation table), 64 swath buffer, 2 host port: 161
+     - 16 line FIFOs, 80 in the resamplers (two line history copies, two row buffer copies, which also hold the halo pixels, and the cubic table each), 15 seam stores (which also hold the normalisation table), 64 swath buffer, 3 position interpolator, 1 counter unit, 2 host port, 2 bad-column maps: 183
      - 208
    * - MULT18X18D
-     - 16 x 6 (gain 1, along 2, across 2, normalisation 1) plus 3 in the interpolator: 99
+     - 16 x 6 (gain 1, along 2, across 2, normalisation 1) plus 4 in the position unit: 100
      - 156
    * - LVDS pairs
      - 39 (21 in, 18 out)

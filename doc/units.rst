@@ -47,7 +47,7 @@ The core (``line_assembler_core``) holds every unit below and is clocked by the 
    * - resampler
      - 16
      - proc_clk
-     - correction, line history, along pass, across pass with seams, row sequencer, fill mode, buffer and halo writes
+     - correction, line history, along pass, across pass with seams and bad-column substitution, row sequencer, fill mode, buffer and halo writes
    * - seam_store
      - 15
      - proc_clk
@@ -67,7 +67,8 @@ The core (``line_assembler_core``) holds every unit below and is clocked by the 
    * - regbank
      - 1
      - proc_clk
-     - register map, shadows, swath control, synchronized access to the other domains
+     - register map, shadows, bad-column maps and their copy to the strips, swath control, synchronized access
+       to the other domains
 
 Core ports
 ----------
@@ -141,7 +142,12 @@ Lane b of a side uses bits 4b + 3 to 4b of that side's 32-bit word, and bit 4b +
      - out
      - 7
      - proc_clk
-     - SOFT_RESET register bits
+     - SOFT_RESET register bits; bit 5 is the pending eth reset request, which goes to the host port
+   * - eth_reset_applied
+     - in
+     - 1
+     - asynchronous
+     - from ``clock_reset``, high while any source holds eth_tx_reset, which clears SOFT_RESET bit 5
 
 Line FIFO words
 ---------------
@@ -553,7 +559,7 @@ sample y_now is 0 and position_invalid is set.
 Halo entries
 ------------
 
-A halo entry holds a head word (a 2-bit row tag, the written and no-data marks, dx8 and the row flags) and six along pixels, one pixel to a word, the pixel nearest the seam first. The non-owner writes an entry for every row it completes, filled rows with the no-data mark and no pixels, so slot r mod 64 holds row r or row r - 64 and bits 7 to 6 of the row tell them apart (*Resources and area*, Halo slots). ``seam_store`` s joins segments s and s + 1 and has one write port (the non-owner) and one read port (the owner), both in proc_clk. It is one EBR organised as 1,024 words of 18 bits: RT[h] at address h for h = 64 to 512, and word w of slot s at 512 + 64 w + s for w = 1 to 7, the head word at w = 1. The layout and the timing are in *Correction and resampler*.
+A halo entry holds a head word (a 2-bit row tag, the written and no-data marks, dx8 and the row flags) and six along pixels, one pixel to a word with its bad bit, the pixel nearest the seam first. The non-owner writes an entry for every row it completes, filled rows with the no-data mark and no pixels, so slot r mod 64 holds row r or row r - 64 and bits 7 to 6 of the row tell them apart (*Resources and area*, Halo slots). ``seam_store`` s joins segments s and s + 1 and has one write port (the non-owner) and one read port (the owner), both in proc_clk. It is one EBR organised as 1,024 words of 18 bits: RT[h] at address h for h = 64 to 512, and word w of slot s at 512 + 64 w + s for w = 1 to 7, the head word at w = 1. The layout and the timing are in *Correction and resampler*.
 
 Swath buffer ports
 ------------------
@@ -648,7 +654,7 @@ Pointers
 
 Every resampler publishes an 8-bit tag P_b (rows below it are finished). The completion counter C is 24 bits wide and advances by one when every published tag lies ahead of C's tag, their difference modulo 256 read as a signed number and greater than zero. The test is registered twice, so C waits two cycles after each step and advances at most once every three proc_clk cycles. C stays the minimum of the published rows and returns to zero at swath start.
 
-Each transmit side keeps a 24-bit free pointer F (rows below it are sent or dropped) and returns it to proc_clk as a Gray code. The buffer sends the lower of the two free pointers to the core, which broadcasts the start limit min(F + 64, SWATH_ROWS) as a tag, and a resampler may start row r only when r lies behind it (*Resources and area*). Row r occupies slot r mod 64, which is bank r mod 4 of its segment at address 128 ((r div 4) mod 16) + c. Row numbers count from the swath start.
+Each transmit side keeps a 24-bit free pointer F (rows below it are sent or dropped) and returns it to proc_clk as a Gray code. F steps in the cycle after a row's closing edge (*Interface*, Resets), from a flag that the side registers at that edge. The flag, F, and F's value copy and Gray register carry no reset and start at zero with the configuration, so the side's reset leaves F at the last row freed and never stops a step that the closing edge has started. F's crossing restarts with a proc_clk reset and under the hold of a load, never with the side's reset, so proc_clk keeps seeing the side's last freed row while the side is in reset. The buffer sends the lower of the two free pointers to the core, which broadcasts the start limit min(F + 64, SWATH_ROWS) as a tag, and a resampler may start row r only when r lies behind it (*Resources and area*). Row r occupies slot r mod 64, which is bank r mod 4 of its segment at address 128 ((r div 4) mod 16) + c. Row numbers count from the swath start.
 
 Each side receives its own 24-bit Gray copy of C. The copy steps by one per proc_clk cycle until it reaches C, and the side sends a row once the copy is above it. The side decodes the copy in two tx_clk cycles after its synchronizer, first within each group of eight bits and then across the groups, and its valid flag waits for the same two cycles. In proc_clk the buffer keeps a mode per side:
 
@@ -662,17 +668,17 @@ Each side receives its own 24-bit Gray copy of C. The copy steps by one per proc
    * - COPY
      - the crossed free pointer, or its last value while the crossing restarts
      - follows C
-     - the side is seen in reset (FOLLOW), or a swath starts and the side has no load pending (HOLD)
+     - ten cycles after the side is first seen in reset (FOLLOW), or a swath starts and the side has no load pending (HOLD)
    * - FOLLOW
      - the copy of C, so the writers never wait for the side
-     - starts at the freed rows and follows C, and each step counts one dropped row
+     - starts at the freed rows, which are then the side's last freed row, and follows C, and each step counts one dropped row
      - the side is seen out of reset and no swath is starting (HOLD)
    * - HOLD
      - the copy of C
      - stands still
      - the side has loaded and its crossed free pointer equals the copy, or a swath has started meanwhile (COPY), or the side is seen in reset (FOLLOW)
 
-FOLLOW and HOLD are registered in proc_clk before their synchronizers, and HOLD reaches the side one cycle after the Gray register has taken the frozen copy. A side that sees HOLD waits three more tx_clk cycles, then loads its free pointer and its row counter from the crossed copy, all 24 bits, together with swath_rows and hold_run. Both Gray pointers move by one step at a time except under the hold input of their synchronizer: the copy of C jumps at swath start and when its side enters FOLLOW, and the free pointer when the side loads. While a crossing restarts, its far end shows no valid value.
+The ten cycles in COPY after the reset is seen let the crossed free pointer catch up. When a row's closing edge comes just before the reset asserts, F steps at most one tx_clk cycle after the reset, and the step reaches the freed rows at most three tx_clk and five proc_clk cycles after the reset asserts: F, its value copy and its Gray register in tx_clk, then two synchronizer stages, a cycle of late resolution, the decode and the freed rows in proc_clk. That is 3 x 8 + 5 x 8.889 = 68.4 ns, or 7.7 proc_clk cycles. proc_clk sees the reset one cycle after it asserts at the earliest and enters FOLLOW ten cycles after that, at least 11 cycles (97.8 ns) after the reset asserts, which leaves 3.3 cycles (29.3 ns) of margin. FOLLOW therefore starts at the side's last freed row and counts exactly the rows that the side did not send. The exchange model of *Protocol models* enters FOLLOW once the crossed free pointer equals the side's, so only this count covers the wait, and the swath buffer testbench checks it (case 8 of *Protocol models*, Tests). The freed rows take no value below the last in that time, so the lower free pointer never falls within a swath. FOLLOW and HOLD are registered in proc_clk before their synchronizers, and HOLD reaches the side one cycle after the Gray register has taken the frozen copy. A side that sees HOLD waits three more tx_clk cycles, then loads its free pointer and its row counter from the crossed copy, all 24 bits, together with swath_rows and hold_run. Both Gray pointers move by one step at a time except under the hold input of their synchronizer: the copy of C jumps at swath start and when its side enters FOLLOW, and the free pointer when the side loads. While a crossing restarts, its far end shows no valid value.
 
 Transmit side ports
 -------------------
@@ -702,7 +708,7 @@ Every port of ``tx_side`` is in its own tx_clk. The inputs that come from proc_c
      - loaded with the free pointer
    * - free (24), free_hold
      - out
-     - free pointer, and the hold input of its synchronizer, high in the cycle after a load
+     - free pointer, kept through the side's reset, and the hold input of its synchronizer, high in the cycle after a load
    * - resetting, loaded
      - out
      - the side has left reset once proc_clk follows it, and has loaded

@@ -70,7 +70,7 @@ Stimulus
 
 Each side sends its eight beamlets' words from ``beam.txt``, one line per word slot, most significant bit first, ten bits per word and so five clock periods per word. After the last slot the links send IDLE. A ``clock_stop`` event stops a forwarded clock (``left``, ``right`` or ``both`` sides) or the PHY receive clock (``rgmii``). A stopped beamlet clock freezes the side's data for every word whose start falls inside the stop, and those words are not sent. The position driver sends bits 79 to 40 of each ``pos.txt`` sample on lane 0 and bits 39 to 0 on lane 1 in step, and zeros after the last sample.
 
-``regs.txt`` is applied in order of time. A ``soft_reset`` event writes its mask to SOFT_RESET at its time and zero at its end. The proc bit clears itself, so a mask of only that bit gets no second write, and the access that asserted the reset may be cut by it. A ``start_at_done`` event makes the bus master watch ``swath_run`` and ``swath_sent`` of the register bank from the event's time on and issue a START in the last cycle of the swath (or the given number of cycles later), so the write takes effect in the first cycle without a swath. It needs the back door and an idle bus in that cycle.
+``regs.txt`` is applied in order of time. A ``soft_reset`` event writes its mask to SOFT_RESET at its time and zero at its end. The proc bit and bit 5 clear themselves, so a mask of only those bits gets no second write, and the access that asserted a proc reset may be cut by it. A ``start_at_done`` event makes the bus master watch ``swath_run`` and ``swath_sent`` of the register bank from the event's time on and issue a START in the last cycle of the swath (or the given number of cycles later), so the write takes effect in the first cycle without a swath. It needs the back door and an idle bus in that cycle.
 
 The testbench tracks each beamlet's stream as it is sent. A line starts at a SYNC word sent outside a line and takes the 131 words after it, and its end time is the end of its last bit. A line cut by a clock stop is not listed.
 
@@ -198,7 +198,7 @@ The row latency check is looser than the model's, which measures from line k + 2
      - ETH_DROPS_0
      - 0
 
-No register of the core lives in eth_tx, so the access after an eth_tx reset reads ETH_DROPS_0 through eth_rx. An access follows the end of every reset of the core and of both eth domains, the resets at power-up included. A reset that ends in the cycle in which another access completes gets its access one cycle later, because the register bank is still answering and cannot take it sooner. When two resets end in the same cycle, or one ends while the access after another is under way, only the first gets its access and the other is logged. For a domain named in a ``soft_reset`` event or reset by a ``clock_stop``, the first end of its reset after the event must get its access, and a bus busy with anything but another first-cycle access then fails the run. SOFT_RESET bit 5 names both eth domains, and a ``clock_stop`` of ``rgmii`` names eth rx, because the PHY receive clock's monitor holds eth_rx_reset.
+No register of the core lives in eth_tx, so the access after an eth_tx reset reads ETH_DROPS_0 through eth_rx. An access follows the end of every reset of the core and of both eth domains, the resets at power-up included. A reset that ends in the cycle in which another access completes gets its access one cycle later, because the register bank is still answering and cannot take it sooner. When two resets end in the same cycle, or one ends while the access after another is under way, only the first gets its access and the other is logged. For a domain named in a ``soft_reset`` event or reset by a ``clock_stop``, the first end of its reset after the event must get its access, and a bus busy with anything but another first-cycle access then fails the run. SOFT_RESET bit 5 names both eth domains, and a ``clock_stop`` of ``rgmii`` names eth rx, because the PHY receive clock's monitor holds eth_rx_reset. The access after a proc_clk reset reads ID, which the bank takes at once while it clears the bad-column maps.
 
 Ports in reset
 ^^^^^^^^^^^^^^
@@ -314,11 +314,20 @@ The cases of *Reference model and cases* are written by ``tests/gen_cases.py``, 
      - both forwarded clocks stop for 160 us at +5 % and every link relocks, 80 late rows allowed
      - A5, A7
    * - ``position_drop``
-     - the position link is lost for 60 us during a velocity ramp; the residual of every line placed after the return stays within 1/256 row of abs(R0) - SLEW_RATE (t - t_c), and POSITION_INVALID clears 1,200 cycles after the residual reaches zero, within 2 cycles
-     - R5, S5
+     - the position link is lost for 60 us during a velocity ramp; the residual of every line placed after the return stays within 1/256 row of abs(R0) - SLEW_RATE (t - t_c), POSITION_INVALID clears 1,200 cycles after the residual reaches zero, within 2 cycles, and every row leaves within 20 us. A listed miss of release 1.1 on its latency (known issue 6), which stays listed until the cause of its late rows is found (*Correction and resampler*, Cycle budget).
+     - R5, S5, D2
+   * - ``position_drop_slew_limit``
+     - the same with SLEW_RATE written above SLEW_LIMIT, which must read back as SLEW_LIMIT at the end, every line placed with SLEW_LIMIT and every row within 20 us
+     - D2
    * - ``bad_crc``
      - one bad line on each of two beamlets
      -
+   * - ``bad_columns``
+     - staggers 0 and 48 alternating, bad columns in the seam zones of owners and non-owners and inside every segment, and a filled owner whose neighbour's column 127 is bad (*Reference model and cases*)
+     - D3
+   * - ``bad_columns_swaths``
+     - two swaths without a reset, each with its own map, the second written during the first swath, and a map write and a PIXEL_SLOPE write requested right after the second START, which belong to no compared swath, with a cross-scan vibration so that seam columns mix two phases
+     - D3, D4
    * - ``reset_rx_left``, ``reset_rx_right``
      - receive reset of one side for 2 us at 180 us. The model expects that side's eight links lost and locked again, with their rows filled meanwhile.
      - R2, R3
@@ -329,7 +338,7 @@ The cases of *Reference model and cases* are written by ``tests/gen_cases.py``, 
      - transmit reset of one side for 5 us at 180 us. The model expects the rows completing meanwhile to be missing on all eight lanes of that side only, and every other row complete.
      - R3, R4
    * - ``reset_eth_tx``
-     - SOFT_RESET bit 5 for 2 us at 180 us, which resets eth_rx and eth_tx together. The swath and every link run on untouched.
+     - SOFT_RESET bit 5 written at 180 us through the back door, with the host port idle, which resets eth_rx and eth_tx together at once and clears the bit. The swath and every link run on untouched.
      - R3
    * - ``reset_eth_rx``
      - the PHY receive clock stops for 3 us at 180 us, so its monitor resets eth_rx alone until the clock has been stable for 10 us. The swath and every link run on untouched.
@@ -337,9 +346,9 @@ The cases of *Reference model and cases* are written by ``tests/gen_cases.py``, 
    * - ``reset_proc``
      - proc reset at 150 us. The swath is aborted and the lanes stay idle. The testbench writes every register again with the grid origin moved to the stage position and starts a second swath of 40 rows at 160 us.
      - R3, R4
-   * - ``host_arp``, ``host_registers``, ``host_bad_frames``, ``host_other_source``, ``host_replay``, ``host_mdio``
+   * - ``host_arp``, ``host_registers``, ``host_bad_frames``, ``host_other_source``, ``host_replay``, ``host_mdio``, ``host_soft_reset``
      - every register access goes over RGMII (``register_path`` is ``rgmii``), with the frames and steps of *Host port*
-     - R6
+     - R6, D1
    * - ``swaths_rgmii``
      - three swaths without a reset, each configured over RGMII while the one before runs, with new staggers (random, alternating 0 and 48, falling from 30 to 0), velocity (1.0, 1.05, 0.95), SWATH_ROWS, FILL_VALUE and Y_ORIGIN; beamlet 6 drops and relocks in the second swath
      - R1, R8
@@ -373,8 +382,10 @@ Running
      - the testbench on a behavioural stand-in with planted faults (below)
    * - ``make sim-reset-cases``
      - writes the reset cases into ``tests/cases/``
+   * - ``make position-phases``
+     - outside CI, ``position_drop`` and ``position_drop_slew_limit`` thirteen times each with the start of the position clock moved by 1 to 17 ns in steps of 4/3 ns (``clocks`` of ``case.json``), each with its comparison and the breakdown of every late row; every run must pass, latency included, and a run that misses is reported with its largest latency
 
-The soft resets of ``clock_reset`` have a unit testbench of their own (``tests/unit/cdc/tb_soft_reset.sv``, ``make unit-soft-reset``, part of ``make test``), which runs the unit with the models of ``sim/ecp5/`` in Icarus once the power-on reset is over and every monitored clock is stable. Each SOFT_RESET bit is set for 1, 3, 4 and 12 proc_clk cycles from each of the nine phases of proc_clk against osc_clk, and bits 2 and 5 run a second time with the forwarded clocks at other phases. pos_reset, eth_rx_reset and eth_tx_reset must assert within 40 ns of the bit rising, because a domain reset asserts with its copy, and must release no sooner than 80 ns and no later than 120 ns plus two cycles of their own clock after it falls. The resets of the other bits must assert in the same time step as the bit and release one to two cycles of their clock after it. No other domain reset may assert. The testbench fails on a copy of ``clock_reset`` in which bit 2 passes a two-flop synchronizer, because a request of one proc_clk cycle then leaves pos_reset low on seven of the nine phases.
+The soft resets of ``clock_reset`` have a unit testbench of their own (``tests/unit/cdc/tb_soft_reset.sv``, ``make unit-soft-reset``, part of ``make test``), which runs the unit with the models of ``sim/ecp5/`` in Icarus once the power-on reset is over and every monitored clock is stable. Each SOFT_RESET bit but bit 5 is set for 1, 3, 4 and 12 proc_clk cycles from each of the nine phases of proc_clk against osc_clk, and bit 2 runs a second time with the forwarded clocks at other phases. pos_reset must assert within 40 ns of the bit rising, because a domain reset asserts with its copy, and must release no sooner than 80 ns and no later than 120 ns plus two cycles of its own clock after it falls. eth_reset_go is raised at each of the nine phases of eth_tx_clk against osc_clk and falls with eth_tx_reset: both eth resets must assert within 160 ns of it rising and last four osc_clk cycles plus their release, eth_reset_applied must follow them, the request must not repeat, and reply_clear must stay low, while it must assert with a proc_clk reset and with an unlocked PLL_LL. A proc_clk reset 0 to 4 osc_clk cycles after eth_reset_go rises must leave exactly one eth request of four cycles, and an unlocked PLL_LL before eth_reset_go is seen must raise eth_reset_applied and reply_clear and give no request of the port. The resets of the other bits must assert in the same time step as the bit and release one to two cycles of their clock after it. No other domain reset may assert. The testbench fails on a copy of ``clock_reset`` in which bit 2 passes a two-flop synchronizer, because a request of one proc_clk cycle then leaves pos_reset low on seven of the nine phases.
 
 A case that fails for a known reason is listed in ``tests/listed_misses.tsv`` with a part of its failure message and the reason. ``make sim-ci`` and the resampler's unit testbench (``make unit-resampler``) count it as a miss only when its failure contains that text, fail on any other failure, and note a listed case that passes.
 
@@ -509,4 +520,4 @@ The checks of resets, lines and rows need the real design, so each was shown to 
 What is not covered
 -------------------
 
-Only the ``host_*`` cases drive the host port, so the other cases reach the registers through the core's bus by force, and the replay rule (R6) is left to ``host_replay`` and the host port's own tests. The eth resets run with the host port idle, so no frame is in flight when they start. The bus master offers no request while proc_clk is in reset, so check 4 sees only the bus's own outputs in a proc reset. A transmit reset during a START, two sides reset in the same case, a START ignored because it came one cycle too early, and a change of the conversion registers (Y_SCALE, X_ORIGIN, X_SCALE, POS_LATENCY) between swaths are not run. The DELAYF taps stay at zero, and the pins see no skew, jitter or duty-cycle error beyond the drift, so input timing margins are not tested here. A planted parity error (R11) is left to the lane framer's unit test, and a full line FIFO or swath buffer is not provoked. Verilator is a two-state simulator, so unknown values are checked only in the short Icarus run. The netlist run uses zero-delay cell models and three cases. Accesses in the first cycle after the resets at power-up are made only where the bus is free. The long case runs only in ``make sim-long``.
+Only the ``host_*`` cases drive the host port, so the other cases reach the registers through the core's bus by force, and the replay rule (R6) is left to ``host_replay`` and the host port's own tests. Apart from ``host_soft_reset``, whose reset follows a reply, the eth resets run with the host port idle, so no frame is in flight when they start. The bus master offers no request while proc_clk is in reset, so check 4 sees only the bus's own outputs in a proc reset. A transmit reset during a START, a loss of lock of a transmit PLL (after which ROWS_DROPPED is not defined), two sides reset in the same case, a START ignored because it came one cycle too early, and a change of the conversion registers (Y_SCALE, X_ORIGIN, X_SCALE, POS_LATENCY) between swaths are not run. The DELAYF taps stay at zero, and the pins see no skew, jitter or duty-cycle error beyond the drift, so input timing margins are not tested here. A planted parity error (R11) is left to the lane framer's unit test, and a full line FIFO or swath buffer is not provoked. Verilator is a two-state simulator, so unknown values are checked only in the short Icarus run. The netlist run uses zero-delay cell models and three cases. Accesses in the first cycle after the resets at power-up are made only where the bus is free. The long case runs only in ``make sim-long``.

@@ -6,7 +6,7 @@ import re
 import sys
 
 # budgets of Resources and area
-LIMITS = {"TRELLIS_COMB": 56000, "DP16KD": 190, "MULT18X18D": 156}
+LIMITS = {"TRELLIS_COMB": 60000, "DP16KD": 190, "MULT18X18D": 156}
 
 
 def packed(text):

@@ -58,6 +58,12 @@ keep_registers $out {
     {regbank*/c:$driver$late_*}                       7
     {regbank*/c:$driver$beamlet_group*.group_*}       32
 }
+# Each half of the die has its own copy of the bank's request for its map RAM, and each pair of strips its own
+# lane of the map copy, so that no net of the map spans the die.
+keep_registers $out {
+    {regbank*/c:$driver$map_half*_copy}               10
+    {regbank*/c:$driver$map_half*lane_*}              48
+}
 # The row progress broadcast, the register bank's line copies and its read copies of the shadows, with their own
 # write data and selects, are registers of their own per strip, page group or setting, so that no net spans the
 # die.

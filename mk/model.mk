@@ -47,6 +47,22 @@ murphi.load-ignores-reset-view.model := swath_exchange
 murphi.load-ignores-reset-view.edit := s/^    \& !proc\[s\].resetting$$/    \& true/
 murphi.load-ignores-reset-view.expect := follow seen by a running side
 
+murphi.follow-at-once.model := swath_exchange
+murphi.follow-at-once.edit := /^    \& (proc\[s\].mode = COPY -> proc\[s\].effective = tx\[s\].free \& !tx\[s\].closing)$$/d
+murphi.follow-at-once.expect := rows sent counted as dropped
+
+murphi.follow-before-step.model := swath_exchange
+murphi.follow-before-step.edit := s/^    \& (proc\[s\].mode = COPY -> proc\[s\].effective = tx\[s\].free \& !tx\[s\].closing)$$/    \& (proc[s].mode = COPY -> proc[s].effective = tx[s].free)/
+murphi.follow-before-step.expect := rows sent counted as dropped
+
+murphi.step-cut-by-reset.model := swath_exchange
+murphi.step-cut-by-reset.edit := s/^  tx\[s\].mode := RESETTING;$$/&\n  tx[s].closing := false;/
+murphi.step-cut-by-reset.expect := rows sent counted as dropped
+
+murphi.free-cleared-by-reset.model := swath_exchange
+murphi.free-cleared-by-reset.edit := s/^  tx\[s\].loaded := false;$$/&\n  tx[s].free := 0;/
+murphi.free-cleared-by-reset.expect := free pointer moved back
+
 murphi.publish-before-landing.model := swath_pipeline
 murphi.publish-before-landing.edit := s/^        if idle then$$/        if true then/; s/^        writer\[b\].publish := R_GAP;$$/        writer[b].publish := R_IDLE_WAIT;/; /^        writer\[b\].gap := 2;$$/d
 murphi.publish-before-landing.expect := row sent with a stale column
@@ -62,12 +78,6 @@ murphi.next-row-unblocked.expect := write carries the slot of another row
 murphi.pipeline-halo-tag-ignored.model := swath_pipeline
 murphi.pipeline-halo-tag-ignored.edit := s/^  return (r \/ SLOTS) % HALO_TAGS;/  return 0;/
 murphi.pipeline-halo-tag-ignored.expect := seam zones from the halo of another row
-
-# A finding in the design as built runs like a planted fault: the check is added by the edit and must fail
-# until the design is fixed, when the run fails and the finding is moved into the model.
-murphi.dropped-count.model := swath_exchange
-murphi.dropped-count.edit := s/^      proc\[s\].crossing := proc\[s\].effective;$$/      assert proc[s].effective = tx[s].free "rows sent counted as dropped";\n&/
-murphi.dropped-count.expect := rows sent counted as dropped
 
 murphi.key-sequence-only.model := host_replay
 murphi.key-sequence-only.edit := s/return sent\[i\].seq = sent\[j\].seq & sent\[i\].port = sent\[j\].port & sent\[i\].payload = sent\[j\].payload;/return sent[i].seq = sent[j].seq;/
@@ -101,11 +111,33 @@ murphi.peer-hands-back.model := host_replay
 murphi.peer-hands-back.edit := s/d != WRITE_B & d != HOST_TOOL &/d != WRITE_B \&/
 murphi.peer-hands-back.expect := write executed twice
 
+murphi.reply-cleared-by-own-reset.model := host_replay
+murphi.reply-cleared-by-own-reset.edit := /^rule "port resets at its own request"$$/,/^end;$$/s/^  lose_requests();$$/&\n  undefine cached;/
+murphi.reply-cleared-by-own-reset.expect := write executed twice
+
+murphi.go-kept-by-own-reset.model := host_replay
+murphi.go-kept-by-own-reset.edit := /^rule "port resets at its own request"$$/,/^end;$$/{/^  port.go := false;$$/d}
+murphi.go-kept-by-own-reset.expect := port reset twice for one request
+
+murphi.bit-kept-by-own-reset.model := host_replay
+murphi.bit-kept-by-own-reset.edit := /^rule "port resets at its own request"$$/,/^end;$$/{/^  port.requested := false;$$/d}
+murphi.bit-kept-by-own-reset.expect := port reset twice for one request
+
+murphi.bit-kept-by-other-reset.model := host_replay
+murphi.bit-kept-by-other-reset.edit := /^rule "eth_tx reset of another cause"$$/,/^end;$$/{/^  port.requested := false;$$/d}
+murphi.bit-kept-by-other-reset.expect := port reset twice for one request
+
+murphi.store-kept-by-proc-reset.model := host_replay
+murphi.store-kept-by-proc-reset.edit := /^rule "proc_clk reset"$$/,/^end;$$/s/^  clear_store();$$/  for j: request_t do executed[j] := false; endfor;/
+murphi.store-kept-by-proc-reset.expect := stored reply for a write that a reset undid
+
 MURPHI_FAULTS := owner-no-wait owner-waits-for-halo filled-row-no-head halo-tag-ignored free-check-one-side \
 	floor-counts-lost live-drops-mid-row completion-kept-at-follow hold-keeps-stepping load-ignores-reset-view \
 	publish-before-landing owner-wait-off-by-one next-row-unblocked pipeline-halo-tag-ignored \
 	key-sequence-only key-without-source key-for-current-host clear-after-store reply-by-sequence \
-	network-reorders tool-repeats-request peer-hands-back dropped-count
+	network-reorders tool-repeats-request peer-hands-back follow-at-once follow-before-step step-cut-by-reset \
+	free-cleared-by-reset reply-cleared-by-own-reset go-kept-by-own-reset bit-kept-by-own-reset \
+	bit-kept-by-other-reset store-kept-by-proc-reset
 
 .PHONY: model model-tools model-faults
 

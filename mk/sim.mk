@@ -14,7 +14,7 @@ SIM_RESET_CASES := reset_rx_left reset_rx_right reset_position reset_tx_left res
 SIM_CI_CASES := stagger_equal stagger_alternating stagger_ramp stagger_random stagger_neighbours_48 \
 	velocity_plus5 velocity_minus5 velocity_profile vibration flat_seams drop_laggard drop_laggard_permanent \
 	drop_non_owner drop_leader clock_stop_left clock_stop_right clock_stop_both position_drop clock_stop_position \
-	bad_crc \
+	position_drop_slew_limit bad_crc bad_columns bad_columns_swaths \
 	swaths_rgmii swaths_earliest $(SIM_RESET_CASES) $(HOST_CASES)
 SIM_SHORT_CASE := stagger_equal
 # the netlist runs the short case, a beamlet drop and a case configured over RGMII
@@ -26,7 +26,12 @@ SIM_NETLIST_JOBS ?= 0
 VERILATOR_O2 := --binary --timing -O2 -j 0 -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O2 -MAKEFLAGS OPT_GLOBAL=-O2
 VERILATOR_SIM := verilator $(VERILATOR_O2) --top-module tb_top -Irtl/core flow/lint.vlt tests/tb/tb.vlt
 
-.PHONY: sim sim-ci sim-long coverage sim-x sim-netlist sim-selftest sim-tools sim-reset-cases sim-cases-check
+# the position clock starts 1 to 17 ns into the run in steps of 4/3 ns
+POSITION_PHASE_CASES := position_drop position_drop_slew_limit
+POSITION_STARTS_PS := 1000,2333,3667,5000,6333,7667,9000,10333,11667,13000,14333,15667,17000
+
+.PHONY: sim sim-ci sim-long coverage sim-x sim-netlist sim-selftest sim-tools sim-reset-cases sim-cases-check \
+	position-phases
 
 sim-tools:
 	@for tool in verilator iverilog vvp yosys yosys-config $(PYTHON); do \
@@ -59,6 +64,11 @@ sim-cases-check:
 sim-ci: $(SIM_BUILD)/verilator/Vtb sim-cases-check
 	$(PYTHON) scripts/run_ci.py --sim $< --runs $(SIM_BUILD)/ci --jobs $(SIM_JOBS) --timeout $(SIM_TIMEOUT) \
 		$(SIM_CI_CASES)
+
+position-phases: $(SIM_BUILD)/verilator/Vtb
+	rm -rf $(SIM_BUILD)/phases
+	$(PYTHON) scripts/run_ci.py --sim $< --runs $(SIM_BUILD)/phases --jobs $(SIM_JOBS) --timeout $(SIM_TIMEOUT) \
+		--position-starts $(POSITION_STARTS_PS) $(POSITION_PHASE_CASES)
 
 sim-long: $(SIM_BUILD)/verilator/Vtb
 	rm -rf $(SIM_BUILD)/long

@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import sys
 from fractions import Fraction
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from la_model.regs import SLEW_LIMIT  # noqa: E402
 
 PHASES = 64
 UNITY = 4096
@@ -89,6 +93,12 @@ def write_svh(path):
     lines.append("    default: seam_reciprocal = 15'd0;")
     lines.append("  endcase")
     lines.append("endfunction")
+    lines.append("")
+
+    lines.append("// only the register bank reads the limit, the other includers take the tables")
+    lines.append("/* verilator lint_off UNUSEDPARAM */")
+    lines.append(f"localparam logic [31:0] SLEW_LIMIT = 32'h{SLEW_LIMIT:08x};")
+    lines.append("/* verilator lint_on UNUSEDPARAM */")
 
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")

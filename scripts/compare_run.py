@@ -13,11 +13,12 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from la_model import datapath, health, pos_rx  # noqa: E402
 from la_model.arith import wrap_signed  # noqa: E402
 from la_model.files import SAMPLE_NS, SLOT_NS, FormatError, completion_table, read_case, read_placements, \
-    read_run, read_starts  # noqa: E402
+    read_run, read_starts, read_writes  # noqa: E402
 from la_model.link_rx import LINE_WORDS, LinkReceiver  # noqa: E402
 from la_model.model import Model, ModelError  # noqa: E402
 from la_model.pos_rx import HUNT_SLOTS, LOSS_MISSES  # noqa: E402
-from la_model.regs import BEAMLETS, settings_of_swaths  # noqa: E402
+from la_model.regs import BEAMLETS, CONTROL, SLEW_RATE, SOFT_RESET, is_start, settings_of_swaths, \
+    value_at_end  # noqa: E402
 from la_model.timing import after_proc_reset, blocked_windows  # noqa: E402
 
 LATENCY_LIMIT_PS = 20_000_000
@@ -267,7 +268,7 @@ def check_samples(case, model, report):
 def check_rows(model, report, events, settings):
     rows = settings.swath_rows
     for b in range(BEAMLETS):
-        order = [row for beamlet, row, _ in model.run_rows if beamlet == b]
+        order = [row for beamlet, row, *_ in model.run_rows if beamlet == b]
         problem = None
         if order != sorted(order) or len(set(order)) != len(order):
             problem = f"beamlet {b}: rows not written once each in increasing order"
@@ -378,7 +379,47 @@ def check_queue(run, by_lane, rows, report, allowed):
     report.note(f"peak lane queue {peak} rows (the case allows {allowed})")
 
 
-def check_packets(case, model, run, report, settings):
+def answer_times(model, placements):
+    # time of the position answer of every line taken, paired as placed_lines pairs them
+    answers = defaultdict(list)
+    for b, low, _, _, time_ps in placements:
+        answers[(b, low)].append(time_ps)
+    times = {}
+    for b in range(BEAMLETS):
+        for line in model.lines[b]:
+            waiting = answers.get((b, line.stamp & 0xFFFF))
+            if waiting:
+                times[(b, line.slot)] = waiting.pop(0)
+    return times
+
+
+def breakdown(model, run, result, line_ends, answers, packet_end, latency):
+    # where a row's time went, per beamlet from the end of its contributing line to the take of that line, its
+    # position answer, the row's publication, the completion and the packet start on the beamlet's lane
+    def after(time_ps, origin):
+        return f"{(time_ps - origin) / 1e6:+.3f}" if time_ps is not None and origin is not None else "-"
+
+    row = result.row
+    completion = run.completion.get(row)
+    text = [f"row {row}: latency {latency / 1e6:.3f} us, completion at "
+            f"{completion / 1e6 if completion is not None else float('nan'):.3f} us; per beamlet in us after the "
+            f"end of line k + 2 (fill: newest line): taken, answered, published, completion, packet start"]
+    for segment in result.segments:
+        b = segment.beamlet
+        line = contributing_line(model, segment)
+        end = line_ends.get((b, line.slot)) if line is not None else None
+        start = packet_end.get((b, row))
+        start = start - PACKET_PS if start is not None else None
+        text.append(f"  beamlet {b:2d} {'fill  ' if segment.fill else 'normal'} line "
+                    f"#{line.number if line is not None else '-'} ended "
+                    f"{end / 1e6 if end is not None else float('nan'):.3f}: "
+                    f"{after(line.taken_ps if line is not None else None, end)} "
+                    f"{after(answers.get((b, line.slot)) if line is not None else None, end)} "
+                    f"{after(model.row_time[b].get(row), end)} {after(completion, end)} {after(start, end)}")
+    return "\n".join(text)
+
+
+def check_packets(case, model, run, report, settings, placements=(), show_breakdown=False):
     rows = settings.swath_rows
     line_ends = line_end_times(model, run)
     tx_reset_sides = set()
@@ -463,6 +504,15 @@ def check_packets(case, model, run, report, settings):
                     flat_bad.append((lane, row))
             report.check(True, f"lane {lane}")
 
+    packet_end = {(lane, row): end for lane in range(BEAMLETS) for row, end, _ in by_lane[lane]}
+    answers = answer_times(model, placements)
+    for row in range(rows):
+        ends = [end for end in contributing.get(row, []) if end is not None]
+        if (row in late or show_breakdown) and ends and not isinstance(results[row], ModelError):
+            latency = late.get(row, max((packet_end[(lane, row)] for lane in range(BEAMLETS)
+                                         if (lane, row) in packet_end), default=0) - max(ends))
+            report.note(breakdown(model, run, results[row], line_ends, answers, packet_end, latency))
+
     dropped_rows = {}
     for side in (0, 1):
         lanes = range(side * 8, side * 8 + 8)
@@ -474,7 +524,6 @@ def check_packets(case, model, run, report, settings):
         for lane in lanes:
             for row in sorted(missing_rows[lane] - dropped):
                 report.check(False, f"lane {lane}", f"row {row}: packet missing")
-    packet_end = {(lane, row): end for lane in range(BEAMLETS) for row, end, _ in by_lane[lane]}
     worst_live = [packet_end[(lane, row)] - start for row, start in live_only.items()
                   for lane in range(BEAMLETS) if (lane, row) in packet_end]
     if worst_live:
@@ -574,7 +623,7 @@ def clocks_present(case):
     return present
 
 
-def check_health(case, model, run, report, settings, matching, samples, dropped, count_from_ns, path):
+def check_health(case, model, run, report, settings, matching, samples, dropped, count_from_ns, path, slew_rate):
     try:
         values = health.read_registers(path)
     except FormatError as error:
@@ -595,7 +644,7 @@ def check_health(case, model, run, report, settings, matching, samples, dropped,
                     raise FormatError(f"{earlier}:{number}: unparsed line")
                 packets.append((int(fields[0]), int(fields[1]), bytes.fromhex(fields[2])))
     sides = side_records(case, packets, dropped, count_from_ns)
-    expected = health.expected_registers(settings, links, position, sides, clocks_present(case))
+    expected = health.expected_registers(settings, links, position, sides, clocks_present(case), slew_rate)
     for b, link in enumerate(links):
         if link.bad < 0:
             report.check(False, "registers", f"beamlet {b}: the receiver outcomes that match the run differ in "
@@ -604,6 +653,36 @@ def check_health(case, model, run, report, settings, matching, samples, dropped,
                 expected.pop(address)
     for message in health.check_registers(expected, values):
         report.check(message is None, "registers", message)
+
+
+def check_writes(case, taken, count_from_ns, report):
+    # writes.txt must hold every write of regs.txt and of the events, and one START per START of the case
+    wanted = [(address, data & 0xFFFFFFFF) for _, address, data in case.writes]
+    for time_ns, kind, args in case.events:
+        if time_ns < count_from_ns:
+            continue
+        if kind == "soft_reset":
+            wanted.append((SOFT_RESET, args[0]))
+            if args[0] & 0x3F:
+                wanted.append((SOFT_RESET, 0))
+        elif kind == "start_at_done":
+            wanted.append((CONTROL, 1))
+        elif kind == "write_after_start":
+            wanted.append((args[1], args[2] & 0xFFFFFFFF))
+    held = defaultdict(int)
+    for _, address, data in taken:
+        held[(address, data)] += 1
+    missing = []
+    for entry in wanted:
+        if held[entry] > 0:
+            held[entry] -= 1
+        else:
+            missing.append(entry)
+    report.check(not missing, "writes", f"{len(missing)} writes of the case are not in writes.txt, first "
+                                        f"{missing[0][0]:03x} {missing[0][1]:08x}" if missing else None)
+    starts = sum(1 for address, data in wanted if is_start(address, data))
+    taken_starts = sum(1 for _, address, data in taken if is_start(address, data))
+    report.check(starts == taken_starts, "writes", f"writes.txt holds {taken_starts} STARTs, the case makes {starts}")
 
 
 def run_start_ns(case, records, report):
@@ -626,7 +705,7 @@ def placed_lines(model, placements):
     # (t, placed y, POSITION_INVALID, beamlet, line) of every line taken, paired with its answer by beamlet
     # and the low half of its stamp; a line cut short leaves an answer without a line
     answers = defaultdict(list)
-    for b, low, y, invalid in placements:
+    for b, low, y, invalid, _ in placements:
         answers[(b, low)].append((wrap_signed(y, 40), bool(invalid)))
     placed, missing = [], []
     for b in range(BEAMLETS):
@@ -794,16 +873,22 @@ def main(argv):
                         help="rows the recovery residual may stray from its bound")
     parser.add_argument("--invalid-hold", type=int, default=INVALID_HOLD,
                         help="cycles POSITION_INVALID stays set after the residual reaches zero")
+    parser.add_argument("--breakdown", action="store_true",
+                        help="print the latency breakdown of every row, not only of the late ones")
     args = parser.parse_args(argv)
 
     try:
         case = read_case(args.case)
         # a proc reset aborts the swath: its records go to epochN and the registers start again from reset
         epoch, count_from_ns = after_proc_reset(case)
-        swaths = settings_of_swaths(case.writes, case.events)
         records = os.path.join(args.run, f"epoch{epoch}") if epoch else args.run
+        taken = [(time_ps // 1000, address, data)
+                 for time_ps, address, data in read_writes(os.path.join(records, "writes.txt"))]
+        swaths = settings_of_swaths(taken)
         run = read_run(records, os.path.join(args.run, "line_times.txt"), len(swaths))
+        placements = read_placements(os.path.join(records, "placements.txt"))
         report = Report(args.show)
+        check_writes(case, taken, count_from_ns, report)
         if len(swaths) > 1:
             parts, starts = split_swaths(run, swaths, records)
             for index, (time_ps, tbase) in enumerate(starts):
@@ -845,7 +930,8 @@ def main(argv):
         for message in model.errors:
             report.check(False, "rows", message)
         check_rows(model, report, events, model.settings)
-        latency, swath_dropped = check_packets(case, model, part, report, model.settings)
+        latency, swath_dropped = check_packets(case, model, part, report, model.settings, placements,
+                                               args.breakdown)
         if len(swaths) > 1:
             report.note(f"{model.settings.swath_rows} rows, {len(part.packets)} packets, worst latency "
                         f"{latency / 1e6:.3f} us")
@@ -854,7 +940,7 @@ def main(argv):
             dropped[side] |= swath_dropped[side]
     report.label = ""
     check_health(case, model, run, report, model.settings, matching, samples, dropped, count_from_ns,
-                 os.path.join(args.run, "registers.txt"))
+                 os.path.join(args.run, "registers.txt"), value_at_end(taken, SLEW_RATE))
     if len(swaths) > 1:
         report.check(not position_outages(case), "recovery", "the recovery check covers one swath")
     else:

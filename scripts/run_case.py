@@ -61,11 +61,13 @@ def last_times(path):
         for text in handle:
             fields = text.split()
             if fields and not fields[0].startswith("#"):
-                latest = max(latest, int(fields[0]) + int(fields[-1]))
+                # a clock stop and a soft reset last for their duration, the other events are moments
+                duration = int(fields[-1]) if fields[1] in ("clock_stop", "soft_reset") else 0
+                latest = max(latest, int(fields[0]) + duration)
     return latest
 
 
-def clock_plan(name, info):
+def clock_plan(name, info, starts=None):
     """Drift of every clock: offset and sinusoidal wander in ppm, wander period in us, phase, start.
 
     The plan follows from the case name, so a case always runs with the same clocks, and the two
@@ -90,17 +92,21 @@ def clock_plan(name, info):
         if clock not in plan or len(values) != 5:
             raise CaseError(f"case.json: bad clock entry {clock}")
         plan[clock] = [float(v) for v in values]
+    for clock, start_ps in (starts or {}).items():
+        if clock not in plan:
+            raise CaseError(f"no clock {clock} to start later")
+        plan[clock][4] = float(start_ps)
     return plan
 
 
-def write_bench(case, run, name, info, end_ns=None, extra=()):
+def write_bench(case, run, name, info, end_ns=None, extra=(), starts=None):
     beam_slots, pos_slots = count_slots(case)
     if end_ns is None:
         stimulus = max(beam_slots * 20 * (1 + 2e-4), pos_slots * 100 * (1 + 2e-4))
         end_ns = int(info.get("end_ns", max(stimulus, last_times(case)) + DRAIN_NS))
     lines = [f"case {case}", f"run {run}", f"beam_slots {beam_slots}", f"pos_slots {pos_slots}",
              f"end_ns {end_ns}"]
-    for clock, values in clock_plan(name, info).items():
+    for clock, values in clock_plan(name, info, starts).items():
         lines.append(f"clock {clock} " + " ".join(f"{v:.4f}" for v in values))
     # relock checks for the links that the case drops and expects back
     relocked = set(info.get("expect", {}).get("relocked", []))
@@ -124,16 +130,27 @@ def write_bench(case, run, name, info, end_ns=None, extra=()):
     return path, end_ns
 
 
-def compare(case, run):
+def compare(case, run, breakdown=False):
     script = os.path.join(ROOT, "scripts", "compare_run.py")
     if not os.path.isfile(script):
         return "scripts/compare_run.py is missing", ""
     log_path = os.path.join(run, "compare.log")
     with open(log_path, "w") as log:
-        process = subprocess.run([sys.executable, script, case, run], stdout=log, stderr=subprocess.STDOUT)
+        process = subprocess.run([sys.executable, script, case, run] + (["--breakdown"] if breakdown else []),
+                                 stdout=log, stderr=subprocess.STDOUT)
     if process.returncode != 0:
-        tail = open(log_path).read().strip().splitlines()[-1:]
-        return "model comparison failed" + (f": {tail[0]}" if tail else ""), ""
+        # the groups that failed name the reason, so that a listed miss matches only its own failure
+        lines = open(log_path).read().strip().splitlines()
+        groups = []
+        for text in lines:
+            if text.startswith("FAIL ") and ":" in text:
+                group = text[5:text.index(":")]
+                group = "lanes" if group.split()[-2:-1] == ["lane"] else group
+                if group not in groups:
+                    groups.append(group)
+        tail = lines[-1:]
+        return "model comparison failed" + (f" ({', '.join(groups)})" if groups else "") + \
+            (f": {tail[0]}" if tail else ""), ""
     return None, "model comparison passed"
 
 
@@ -171,6 +188,9 @@ def main():
     parser.add_argument("--plusarg", action="append", default=[], help="extra simulator plusarg")
     parser.add_argument("--no-compare", action="store_true", help="skip the model comparison (stand-in runs)")
     parser.add_argument("--rates", action="store_true", help="report the row, lane and line rates")
+    parser.add_argument("--clock-start", action="append", default=[], metavar="CLOCK=PS",
+                        help="start one clock of the case's plan at another time")
+    parser.add_argument("--breakdown", action="store_true", help="latency breakdown of every row in compare.log")
     arguments = parser.parse_args()
 
     started = time.time()
@@ -183,7 +203,11 @@ def main():
             shutil.rmtree(run)
         for epoch in range(1, 4):
             os.makedirs(os.path.join(run, f"epoch{epoch}"))
-        bench, end_ns = write_bench(case, run, name, info, arguments.end_ns, arguments.bench)
+        starts = {}
+        for text in arguments.clock_start:
+            clock, _, start_ps = text.partition("=")
+            starts[clock] = float(start_ps)
+        bench, end_ns = write_bench(case, run, name, info, arguments.end_ns, arguments.bench, starts)
     except (CaseError, ValueError, json.JSONDecodeError) as error:
         print(f"case {name}: FAIL ({error})")
         return 1
@@ -231,7 +255,7 @@ def main():
         measured = rates(run)
         print(f"case {name}: {measured}")
     if verdict is None and not arguments.no_compare:
-        verdict, compared = compare(case, run)
+        verdict, compared = compare(case, run, arguments.breakdown)
 
     seconds = time.time() - started
     summary = {"case": name, "pass": verdict is None, "reason": verdict or "", "wall_s": round(seconds, 1),

@@ -133,8 +133,8 @@ def observe_file(names, path):
               f"    if ({start} === 1'b1) $fdisplay(fd_starts, \"%0d %0d\", ps(proc_last), proc_count);",
               "    for (int b = 0; b < BEAMLETS; b++)",
               f"      if ({answer['answer_valid']}[b] === 1'b1)",
-              f"        $fdisplay(fd_placements, \"%0d %04h %010h %0d\", b, {answer['query_stamp']}[16*b+:16], "
-              f"{answer['answer_y']}, {answer['answer_invalid']});",
+              f"        $fdisplay(fd_placements, \"%0d %04h %010h %0d %0d\", b, {answer['query_stamp']}[16*b+:16], "
+              f"{answer['answer_y']}, {answer['answer_invalid']}, ps(proc_last));",
               "  end"]
     with open(path, "w") as handle:
         handle.write("// written by scripts/sim_netlist.py from the netlist\n")

@@ -43,6 +43,7 @@ HOST_DELAY_NS = 1000
 RAMP_NS = 15000
 EARLIEST_ARM_NS = 5000
 EARLIEST_START_NS = 200
+AFTER_START_ARM_NS = 1000
 
 # latency allowance
 LATE_GAP_ROWS = 4
@@ -234,6 +235,34 @@ def swath_at(info, t_ns):
     return numpy.maximum(numpy.searchsorted(taken, t_ns, side="right") - 1, 0)
 
 
+def map_words(bad_columns):
+    # BAD_COLUMNS_b_w of a map given as lists of columns keyed by the beamlet number
+    words = {}
+    for key, columns in bad_columns.items():
+        for column in columns:
+            address = regs.BAD_COLUMNS + regs.MAP_WORDS * int(key) + column // 32
+            words[address] = words.get(address, 0) | 1 << (column % 32)
+    return words
+
+
+def map_changes(before, after):
+    # the map words that a swath writes so that its map replaces the one before
+    old, new = map_words(before), map_words(after)
+    return [(address, new.get(address, 0)) for address in sorted(set(old) | set(new))
+            if old.get(address, 0) != new.get(address, 0)]
+
+
+def random_map(random):
+    # eight bad columns per beamlet, at least one in each seam zone
+    bad = {}
+    for b in range(16):
+        columns = {int(random.integers(0, 3)), int(random.integers(125, 128))}
+        while len(columns) < 8:
+            columns.add(int(random.integers(3, 125)))
+        bad[str(b)] = sorted(columns)
+    return bad
+
+
 def setting_writes(info, write):
     write(regs.SWATH_ROWS, info["swath_rows"])
     write(regs.Y_ORIGIN, Y_ORIGIN)
@@ -244,11 +273,13 @@ def setting_writes(info, write):
     write(regs.SEAM_DX_LIMIT, info.get("seam_dx_limit", 128))
     write(regs.FILL_VALUE, FILL_VALUE)
     write(regs.PIXEL_SLOPE, 492)
-    write(regs.SLEW_RATE, 0x00045E7B)
+    write(regs.SLEW_RATE, info.get("slew_rate", regs.SLEW_RATE_RESET))
     for b in range(16):
         write(regs.STAGGER + b, info["staggers"][b])
         write(regs.OFFSET + b, info["offsets"][b])
         write(regs.GAIN + b, info["gains"][b])
+    for address, data in map_changes({}, info.get("bad_columns", {})):
+        write(address, data)
 
 
 def build(info, out_dir):
@@ -355,23 +386,28 @@ def build(info, out_dir):
 
     events = [(stop["start_ns"], "clock_stop", (stop["side"], stop["duration_ns"])) for stop in info["clock_stops"]]
     # the settings of each later swath are written together while the swath before it runs
-    for swath in info.get("swaths", [])[1:]:
+    several = info.get("swaths", [])
+    for before, swath in zip(several, several[1:]):
         changes = [(regs.SWATH_ROWS, swath["swath_rows"]),
                    (regs.Y_ORIGIN, Y_ORIGIN + swath["origin_row"] * UNITS_PER_ROW),
                    (regs.FILL_VALUE, swath["fill_value"])]
         changes += [(regs.STAGGER + b, swath["staggers"][b]) for b in range(16)]
+        changes += map_changes(before.get("bad_columns", {}), swath.get("bad_columns", {}))
         writes += [(swath["writes_ns"], address, data) for address, data in changes]
         if swath["start"] == "done":
             events.append((swath["start_ns"], "start_at_done", (0,)))
         else:
             writes.append((swath["start_ns"], regs.CONTROL, 1))
+        # writes requested right after this START, which belong to the swath after it
+        for address, data in swath.get("after_start", []):
+            events.append((swath["writes_ns"] + AFTER_START_ARM_NS, "write_after_start", (0, address, data)))
     info.setdefault("start_ns", START_NS)
     info["pos_latency"] = POS_LATENCY
     info["stage_units_per_row"] = UNITS_PER_ROW
     info["stage_units_per_pixel"] = UNITS_PER_PIXEL
     if os.path.isdir(out_dir):
         shutil.rmtree(out_dir)
-    write_case(out_dir, info, writes, beam, pos, sorted(events))
+    write_case(out_dir, info, writes, beam, pos, sorted(events, key=lambda event: event[0]))
 
 
 def base(name, description, seed, staggers, **changes):
@@ -395,12 +431,16 @@ def base(name, description, seed, staggers, **changes):
     return info
 
 
-def swaths(name, description, seed, plan, **changes):
-    # plan: (rows, staggers, velocity factor, how START is given) of each swath
+def swaths(name, description, seed, plan, maps=None, **changes):
+    # plan holds (rows, staggers, velocity factor, how START is given) and maps the bad columns of each swath
     info = base(name, description, seed, plan[0][1], swath_rows=plan[0][0], **changes)
     info["swaths"] = [{"swath_rows": rows, "staggers": list(staggers), "velocity": velocity, "start": start,
                        "fill_value": FILL_VALUE + 0x20 * index}
                       for index, (rows, staggers, velocity, start) in enumerate(plan)]
+    if maps is not None:
+        for swath, bad in zip(info["swaths"], maps):
+            swath["bad_columns"] = bad
+        info["bad_columns"] = maps[0]
     return info
 
 
@@ -479,7 +519,42 @@ def catalogue():
                drops=[{"beamlet": 2, "swath": 1, "start_row": 14, "end_swath": 2, "end_row": 6}],
                expect={"lost": [2], "relocked": [2], "flat_output": None}),
     ]
+    cases += bad_column_cases(alternating, mixed)
     return {case["name"]: case for case in cases}
+
+
+def bad_column_cases(alternating, mixed):
+    random = numpy.random.default_rng(2025)
+    inner = [40, 60, 61, 80, 81, 82, 83]
+    seams = [0, 1, 2, 125, 126, 127]
+    fixed = {str(b): sorted(inner + (seams if b % 4 in (0, 1) else [])) for b in range(16)}
+    staggers = [[int(v) for v in random.integers(0, 49, size=16)] for _ in range(2)]
+    maps = [random_map(random) for _ in range(2)]
+    several = swaths("bad_columns_swaths", "two swaths of 40 rows without a reset, the second started at the "
+                     "earliest moment, each with eight random bad columns per beamlet and at least one in each "
+                     "seam zone, the second map written during the first swath, and a PIXEL_SLOPE and a map write "
+                     "requested right after the second START, which belong to no compared swath", 34,
+                     [(40, staggers[0], 1.0, "write"), (40, staggers[1], 1.0, "done")], maps=maps,
+                     vibration={"amplitude_px": 0.6, "frequency_hz": 1000.0, "phase": 0.9})
+    late_word = int(random.integers(1, 2**32))
+    several["swaths"][1]["after_start"] = [[regs.PIXEL_SLOPE, 300], [regs.BAD_COLUMNS + 12, late_word]]
+    final = dict(map_words(maps[1]))
+    final[regs.BAD_COLUMNS + 12] = late_word
+    several["bench"] = [f"expect {address:03x} {final.get(address, 0):08x} ffffffff"
+                        for address in range(regs.BAD_COLUMNS, regs.BAD_COLUMNS + 64)]
+    return [
+        base("bad_columns", "staggers 0 and 48 alternating with dx8 +320, bad columns 0 to 2 and 125 to 127 on "
+             "beamlets 0, 1, 4, 5, 8, 9, 12 and 13 and columns 40, 60, 61 and 80 to 83 on every beamlet, beamlet 5 "
+             "dropped from its row 20 to its row 60 so that the filled owner of seam 4 repeats the bad pixel "
+             "4:127", 33, alternating, x_offset_px=1.25, bad_columns=fixed,
+             drops=[{"beamlet": 5, "start_row": 20, "end_row": 60}],
+             expect={"lost": [5], "relocked": [5], "flat_output": None}),
+        several,
+        base("position_drop_slew_limit", "position_drop with SLEW_RATE written as 0x00100000, above SLEW_LIMIT, "
+             "so that the recovery runs at SLEW_LIMIT", 25, mixed,
+             velocity={"points": [[0, 0.95], [140000, 0.95], [200000, 1.05]]},
+             position_drops=[{"start_ns": 140000, "duration_ns": 60000}], slew_rate=0x00100000),
+    ]
 
 
 def long_case():

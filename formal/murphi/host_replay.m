@@ -9,7 +9,7 @@ const
 
 type
   machine_t: enum { TOOL, PEER };
-  payload_t: enum { READ, WRITE_A, WRITE_B, HOST_TOOL, HOST_PEER };
+  payload_t: enum { READ, WRITE_A, WRITE_B, HOST_TOOL, HOST_PEER, PORT_RESET };
   seq_t: 1 .. SEQUENCES;
   port_t: 0 .. PORTS - 1;
   request_t: 0 .. PEER_REQUEST;
@@ -46,6 +46,12 @@ type
     issued: 0 .. TOOL_REQUESTS;
   end;
 
+  -- SOFT_RESET bit 5 and eth_reset_go
+  port_reset_state: record
+    requested: boolean;
+    go: boolean;
+  end;
+
 var
   sent: array [request_t] of request_state;
   tool_requests: request_queue;
@@ -55,6 +61,8 @@ var
   host: machine_t;
   cached: request_t;
   executed: array [request_t] of boolean;
+  port: port_reset_state;
+  owed: boolean;
   tool: tool_state;
   peer_waiting: boolean;
   calm: boolean;
@@ -70,6 +78,11 @@ end;
 function writes(p: payload_t): boolean;
 begin
   return p != READ;
+end;
+
+function port_idle(): boolean;
+begin
+  return !port.requested & !port.go;
 end;
 
 function same_key(i: request_t; j: request_t): boolean;
@@ -91,6 +104,21 @@ begin
     n := n + peer_replies[i];
   endfor;
   return n;
+end;
+
+-- A request that can no longer reach the device has nothing left to check, so its mark is cleared to
+-- keep the states few.
+procedure forget_idle_requests();
+begin
+  for j: tool_request_t do
+    if executed[j] & (isundefined(tool.waiting) | tool.waiting != j)
+       & !exists k: place_t do k < tool_requests.count & tool_requests.item[k] = j endexists then
+      executed[j] := false;
+    endif;
+  endfor;
+  if executed[PEER_REQUEST] & !peer_waiting & peer_requests = 0 then
+    executed[PEER_REQUEST] := false;
+  endif;
 end;
 
 -- queues
@@ -168,6 +196,9 @@ begin
   endfor;
   host := TOOL;
   undefine cached;
+  port.requested := false;
+  port.go := false;
+  owed := false;
   tool.port := 0;
   tool.seq := 1;
   undefine tool.waiting;
@@ -214,6 +245,7 @@ ruleset p: port_t do
     tool.port := p;
     tool.seq := 1;
     undefine tool.waiting;
+    forget_idle_requests();
   end;
 endruleset;
 
@@ -231,13 +263,15 @@ begin
     undefine tool.waiting;
     tool.seq := tool.seq + 1;
   endif;
+  forget_idle_requests();
 end;
 
 -- another machine on the network, which may take over as host
 
 ruleset q: seq_t; p: port_t; d: payload_t do
   rule "peer sends its request"
-    isundefined(sent[PEER_REQUEST].seq) & d != WRITE_B & d != HOST_TOOL & peer_requests < CHANNEL
+    isundefined(sent[PEER_REQUEST].seq) & d != WRITE_B & d != HOST_TOOL & d != PORT_RESET
+    & peer_requests < CHANNEL
   ==>
   begin
     sent[PEER_REQUEST].seq := q;
@@ -265,6 +299,7 @@ ruleset i: request_t do
       assert i = PEER_REQUEST "reply taken for another request";
       peer_waiting := false;
     endif;
+    forget_idle_requests();
   end;
 endruleset;
 
@@ -276,7 +311,9 @@ begin
   -- replay check ahead of the host filter
   if !isundefined(cached) & source(cached) = source(j) & same_key(cached, j) then
     assert cached = j "stored reply sent for a different request";
+    assert !writes(sent[j].payload) | executed[j] "stored reply for a write that a reset undid";
     cover "request answered from the stored reply" true;
+    cover "retransmission after the port's own reset" sent[j].payload = PORT_RESET & !port.requested;
     push_reply(cached, j);
 
   elsif writes(sent[j].payload) & source(j) != host then
@@ -293,6 +330,12 @@ begin
           i != j & !isundefined(sent[i].seq) & sent[i].seq = sent[j].seq
           & sent[i].port = sent[j].port & sent[i].payload != sent[j].payload
         endexists;
+    endif;
+
+    -- the engine sees bit 5 before the reply has left
+    if sent[j].payload = PORT_RESET then
+      port.requested := true;
+      owed := true;
     endif;
 
     -- clear before the reply of this request is stored
@@ -313,21 +356,88 @@ begin
 end;
 
 rule "device takes a tool request"
-  tool_requests.count > 0 & tool_replies.count < CHANNEL
+  port_idle() & tool_requests.count > 0 & tool_replies.count < CHANNEL
 ==>
 var j: tool_request_t;
 begin
   j := tool_requests.item[0];
   drop_request(0);
   serve(j);
+  forget_idle_requests();
 end;
 
 rule "device takes a peer request"
-  peer_requests > 0 & peer_replies_in_flight() < CHANNEL
+  port_idle() & peer_requests > 0 & peer_replies_in_flight() < CHANNEL
 ==>
 begin
   peer_requests := peer_requests - 1;
   serve(PEER_REQUEST);
+  forget_idle_requests();
+end;
+
+-- port resets
+
+procedure lose_requests();
+begin
+  undefine tool_requests.item;
+  tool_requests.count := 0;
+  peer_requests := 0;
+end;
+
+-- replies to the host and writes executed before a reply_clear are forgotten
+procedure clear_store();
+begin
+  undefine cached;
+  for j: request_t do
+    executed[j] := false;
+  endfor;
+end;
+
+rule "engine raises eth_reset_go"
+  port.requested & !port.go
+==>
+begin
+  port.go := true;
+end;
+
+-- The eth resets clear eth_reset_go and the engine's copy of bit 5, and last longer than the bank takes
+-- to clear the bit. The link is down while the PHY is in reset, so every request in flight is lost.
+rule "port resets at its own request"
+  port.go
+==>
+begin
+  assert owed "port reset twice for one request";
+  owed := false;
+  port.go := false;
+  port.requested := false;
+  lose_requests();
+  forget_idle_requests();
+end;
+
+rule "eth_tx reset of another cause"
+  !calm
+==>
+begin
+  cover "eth_tx reset meets a pending request" port.requested | port.go;
+  owed := false;
+  port.go := false;
+  port.requested := false;
+  clear_store();
+end;
+
+-- registers return to their reset values, bit 5 and the host address included
+rule "proc_clk reset"
+  !calm
+==>
+begin
+  cover "proc_clk reset after eth_reset_go" port.go;
+  cover "proc_clk reset withdraws a pending request" port.requested & !port.go;
+  if !port.go then
+    owed := false;
+  endif;
+  port.requested := false;
+  host := TOOL;
+  clear_store();
 end;
 
 -- udp
@@ -338,6 +448,7 @@ ruleset k: place_t do
   ==>
   begin
     drop_request(k);
+    forget_idle_requests();
   end;
 
   rule "tool request duplicated"
@@ -367,6 +478,7 @@ rule "peer request lost"
 ==>
 begin
   peer_requests := peer_requests - 1;
+  forget_idle_requests();
 end;
 
 rule "peer request duplicated"

@@ -14,20 +14,25 @@ type
 
   tx_mode_t: enum { RESETTING, WAITING, RUN };
 
-  -- free keeps the side's last free pointer through a reset, for the order check
+  -- Closing, free and the free pointer's crossing carry no reset. No row below sent may be counted as
+  -- dropped, because it left the pins or, below a load, was counted already.
   tx_state: record
     mode: tx_mode_t;
     loaded: boolean;
+    closing: boolean;
     free: pointer_t;
+    sent: pointer_t;
     completion: pointer_t;
     view: proc_mode_t;
   end;
 
+  -- dropped counts the rows of ROWS_DROPPED since the side last loaded
   proc_state: record
     mode: proc_mode_t;
     crossing: pointer_t;
     effective: pointer_t;
     fresh: boolean;
+    dropped: pointer_t;
     resetting: boolean;
     loaded: boolean;
   end;
@@ -63,6 +68,27 @@ begin
   return published = ROWS & forall s: side_t do tx[s].mode = RUN & tx[s].free = ROWS endforall;
 end;
 
+function may_send(s: side_t): boolean;
+begin
+  return tx[s].mode = RUN & !isundefined(tx[s].completion) & tx[s].free < tx[s].completion & !tx[s].closing;
+end;
+
+-- the row counts as sent once its last crc nibble has passed to the serializers
+procedure close_row(s: side_t);
+begin
+  assert !isundefined(buffer[tx[s].free % SLOTS]) & buffer[tx[s].free % SLOTS] = tx[s].free
+         "row sent with a stale slot";
+  tx[s].sent := tx[s].free + 1;
+end;
+
+procedure reset_side(s: side_t);
+begin
+  tx[s].mode := RESETTING;
+  tx[s].loaded := false;
+  undefine tx[s].completion;
+  tx[s].view := COPY;
+end;
+
 startstate "swath start"
 begin
   published := 0;
@@ -71,13 +97,16 @@ begin
   for s: side_t do
     tx[s].mode := RUN;
     tx[s].loaded := false;
+    tx[s].closing := false;
     tx[s].free := 0;
+    tx[s].sent := 0;
     tx[s].completion := 0;
     tx[s].view := COPY;
     proc[s].mode := COPY;
     proc[s].crossing := 0;
     proc[s].effective := 0;
     undefine proc[s].fresh;
+    proc[s].dropped := 0;
     proc[s].resetting := false;
     proc[s].loaded := false;
   endfor;
@@ -125,10 +154,17 @@ ruleset s: side_t do
     !calm & tx[s].free < ROWS
   ==>
   begin
-    tx[s].mode := RESETTING;
-    tx[s].loaded := false;
-    undefine tx[s].completion;
-    tx[s].view := COPY;
+    reset_side(s);
+  end;
+
+  -- the reset asserts after a closing edge and before the step that it starts
+  rule "tx reset after a closing edge"
+    !calm & may_send(s)
+  ==>
+  begin
+    close_row(s);
+    tx[s].closing := true;
+    reset_side(s);
   end;
 
   -- resetting and loaded cross in one synchronizer
@@ -163,12 +199,15 @@ ruleset s: side_t do
     & !proc[s].resetting
   ==>
   begin
-    assert tx[s].completion >= tx[s].free "reset end moved the side back";
+    assert !tx[s].closing & tx[s].completion >= tx[s].free "reset end moved the side back";
     assert proc[s].mode = HOLD & tx[s].completion = proc[s].crossing "side loaded a value proc_clk does not hold";
+    assert proc[s].dropped = tx[s].completion - tx[s].free "rows skipped but not counted as dropped";
     cover "rows dropped in a tx reset" tx[s].completion > tx[s].free;
     tx[s].free := tx[s].completion;
     tx[s].loaded := true;
     tx[s].mode := RUN;
+    tx[s].sent := tx[s].free;
+    proc[s].dropped := 0;
   end;
 
   rule "tx loaded falls"
@@ -178,13 +217,23 @@ ruleset s: side_t do
     tx[s].loaded := false;
   end;
 
+  -- closing edge and step in one, as no reset comes between them
   rule "send row"
-    tx[s].mode = RUN & !isundefined(tx[s].completion) & tx[s].free < tx[s].completion
+    may_send(s)
   ==>
   begin
-    assert !isundefined(buffer[tx[s].free % SLOTS]) & buffer[tx[s].free % SLOTS] = tx[s].free
-           "row sent with a stale slot";
+    close_row(s);
     tx[s].free := tx[s].free + 1;
+  end;
+
+  -- the step that a closing edge starts is finished whatever the side's reset does
+  rule "free pointer steps"
+    tx[s].closing
+  ==>
+  begin
+    cover "row freed after proc_clk saw the reset" proc[s].resetting;
+    tx[s].free := tx[s].free + 1;
+    tx[s].closing := false;
   end;
 
   -- the crossing of C is held in FOLLOW and cleared by the side's reset
@@ -196,13 +245,11 @@ ruleset s: side_t do
     tx[s].completion := proc[s].crossing;
   end;
 
-  -- The free pointer's crossing restarts after a reset over a handshake that is longer than the crossing
-  -- of the reset state, so proc_clk follows the side before the copy shows a value again. Before its
-  -- load the side shows zero, which proc_clk ignores outside COPY.
+  -- The side's reset leaves the crossing running. Outside COPY only the copy of a loaded side matters, as
+  -- the freed rows are then the copy of C.
   rule "free pointer crosses to proc"
-    tx[s].mode = RUN
-    & (proc[s].mode = COPY -> proc[s].effective != tx[s].free)
-    & (proc[s].mode != COPY -> isundefined(proc[s].fresh) | !proc[s].fresh)
+    (proc[s].mode = COPY -> proc[s].effective != tx[s].free)
+    & (proc[s].mode != COPY -> tx[s].mode = RUN & (isundefined(proc[s].fresh) | !proc[s].fresh))
   ==>
   begin
     if proc[s].mode = COPY then
@@ -213,8 +260,10 @@ ruleset s: side_t do
     endif;
   end;
 
+  -- proc_clk waits ten cycles from COPY, in which the crossed free pointer catches up
   rule "proc sees side in reset"
     proc[s].resetting & proc[s].mode != FOLLOW
+    & (proc[s].mode = COPY -> proc[s].effective = tx[s].free & !tx[s].closing)
   ==>
   begin
     if proc[s].mode = COPY then
@@ -231,16 +280,18 @@ ruleset s: side_t do
     proc[s].mode != HOLD & proc[s].crossing < completion()
   ==>
   begin
+    if proc[s].mode = FOLLOW then
+      assert proc[s].crossing >= tx[s].sent "rows sent counted as dropped";
+      proc[s].dropped := proc[s].dropped + 1;
+    endif;
     proc[s].crossing := proc[s].crossing + 1;
     if proc[s].mode != COPY then
       proc[s].effective := proc[s].crossing;
     endif;
   end;
 
-  -- The free copy lags the side by at most the row it finished in the last few cycles, and FOLLOW lasts
-  -- at least five cycles, in which the crossing steps past that row.
   rule "proc sees side out of reset"
-    proc[s].mode = FOLLOW & !proc[s].resetting & proc[s].crossing >= tx[s].free
+    proc[s].mode = FOLLOW & !proc[s].resetting
   ==>
   begin
     proc[s].mode := HOLD;
@@ -256,7 +307,6 @@ ruleset s: side_t do
 
 endruleset;
 
--- environment
 -- environment
 
 rule "disturbances end"
@@ -281,7 +331,7 @@ cover "writer held by a side in HOLD"
 invariant "free pointer behind completion"
   forall s: side_t do
     (proc[s].mode = COPY | proc[s].effective = proc[s].crossing) & proc[s].crossing <= completion()
-    & proc[s].effective <= completion()
+    & proc[s].effective <= completion() & tx[s].sent <= completion()
   endforall;
 
 liveness "swath completes once disturbances end"

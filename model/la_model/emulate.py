@@ -8,7 +8,8 @@ from . import health, pos_rx
 from .files import SAMPLE_NS, SLOT_NS, Run, write_run
 from .link_rx import LINE_WORDS, LinkReceiver
 from .model import Model
-from .regs import BEAMLETS, settings_of_swaths
+from .regs import BAD_COLUMNS, BEAMLETS, CONTROL, MAP_WORDS, SLEW_RATE, SOFT_RESET, is_start, \
+    settings_of_swaths, value_at_end
 from .timing import SIDES, after_proc_reset, blocked_windows, sent_lines
 
 PROC_GHZ = 0.1125
@@ -29,6 +30,56 @@ RESTART_NS = 1000
 # a START made in the last cycle of a swath starts the next one 17 cycles later
 EARLIEST_START_NS = 17 / PROC_GHZ
 HEADER_NS = 2 * SLOT_NS
+LINE_TAKEN_NS = 500
+ANSWER_NS = 200
+# bus timing in cycles, a write completing 3 cycles after its take and the bus master resting a cycle before the
+# next request, and the map copy after START holding every map access until cycle 34
+WRITE_CYCLES = 5
+FIRST_REQUEST_CYCLES = 4
+MAP_COPY_CYCLES = 34
+
+
+def is_map(address):
+    return BAD_COLUMNS <= address < BAD_COLUMNS + MAP_WORDS * BEAMLETS
+
+
+def bus_requests(case):
+    # register writes of regs.txt and of the soft_reset events in the order in which the bus master makes them
+    requests = [(time_ns, address, data) for time_ns, address, data in case.writes]
+    for time_ns, kind, args in case.events:
+        if kind == "soft_reset":
+            requests.append((time_ns, SOFT_RESET, args[0]))
+            if args[0] & 0x3F:
+                requests.append((time_ns + args[1], SOFT_RESET, 0))
+    return sorted(requests, key=lambda entry: entry[0])
+
+
+def taken_writes(case, done_takes):
+    # every write with the time in ns at which an ideal bank takes it, START included, given the takes of the
+    # STARTs of start_at_done known so far
+    cycle = 1 / PROC_GHZ
+    taken = [(time_ns, address, data) for time_ns, address, data in bus_requests(case)]
+    taken += [(time_ns, CONTROL, 1) for time_ns in done_takes]
+    taken.sort(key=lambda entry: entry[0])
+    starts = [time_ns for time_ns, address, data in taken if is_start(address, data)]
+    pending = [(time_ns, args) for time_ns, kind, args in case.events if kind == "write_after_start"]
+    for start in starts:
+        follow = [args for time_ns, args in pending if time_ns <= start]
+        pending = [(time_ns, args) for time_ns, args in pending if time_ns > start]
+        moment = start + FIRST_REQUEST_CYCLES * cycle
+        for delay, address, data in follow:
+            moment += delay * cycle
+            taken.append((moment, address, data))
+            moment += WRITE_CYCLES * cycle
+    result = []
+    for time_ns, address, data in taken:
+        if is_map(address):
+            for start in starts:
+                if start <= time_ns < start + MAP_COPY_CYCLES * cycle:
+                    time_ns = start + MAP_COPY_CYCLES * cycle
+        result.append((time_ns, address, data))
+    result.sort(key=lambda entry: entry[0])
+    return result
 
 
 def stamp(random, ns):
@@ -41,8 +92,14 @@ def emulate(case, seed=1):
     random = numpy.random.default_rng(seed)
     epoch, restart_ns = after_proc_reset(case)
     keep_ns = restart_ns + RESTART_NS if epoch else 0
-    swaths = settings_of_swaths(case.writes, case.events)
-    settings = swaths[0]
+    # STARTs in regs.txt and at the end of a swath, in the order of the stimulus
+    sources = [(time_ns, None) for time_ns, address, data in case.writes if is_start(address, data)]
+    sources += [(time_ns, args[0]) for time_ns, kind, args in case.events if kind == "start_at_done"]
+    sources.sort(key=lambda entry: entry[0])
+    if not sources:
+        raise ValueError("regs.txt has no START write")
+    done_takes = []
+    settings = settings_of_swaths(taken_writes(case, done_takes))[0]
     slots = case.beam.shape[0]
     rx_windows, pos_windows = blocked_windows(case)
     blocked = {}
@@ -87,7 +144,8 @@ def emulate(case, seed=1):
                     if (epoch or index > 0) and not first:
                         first = 1
                     marked[index] = True
-                taken.append((begin, b, stamps[(b, line.slot)], line.number, line.crc_ok, first))
+                taken.append((begin, b, stamps[(b, line.slot)], line.number, line.crc_ok, first,
+                              ((line.slot + LINE_WORDS) * SLOT_NS + LINE_TAKEN_NS) * 1000))
         taken.sort()
         return [entry[1:] for entry in taken]
 
@@ -175,25 +233,30 @@ def emulate(case, seed=1):
     run = Run(path=None, lines=[], samples=samples, locked=locked, rows=[], packets=[], line_times=[])
     run.completion, run.starts = [], []
     starts_ns, packets, side_free = [], [], [0, 0]
-    for index, settings in enumerate(swaths):
+    for index, (queued_ns, delay) in enumerate(sources):
+        start_ns = queued_ns
         if index > 0:
             done = max(end for end, _, _ in packets)
-            queued = [time_ns for time_ns, address, data in case.writes if address == 0x001 and data & 1]
-            if settings.start_ns in queued and settings.start_ns < done:
-                raise ValueError(f"START {index + 1} at {settings.start_ns} ns comes before the swath before it "
+            if delay is None and queued_ns < done:
+                raise ValueError(f"START {index + 1} at {queued_ns} ns comes before the swath before it "
                                  f"ends at {done:.0f} ns")
-            if settings.start_ns not in queued:
-                settings.start_ns = done + EARLIEST_START_NS
+            if delay is not None:
+                done_takes.append(done + delay / PROC_GHZ)
+                start_ns = done + EARLIEST_START_NS + delay / PROC_GHZ
+        settings = settings_of_swaths(taken_writes(case, done_takes))[index]
+        settings.start_ns = start_ns
         starts_ns.append(settings.start_ns)
         run.starts.append((int(settings.start_ns * 1000),
                            TBASE_AT_ZERO + int((settings.start_ns - keep_ns) * PROC_GHZ)))
         run.lines = lines_taken(starts_ns)
         written = rows_written(Model(case, dataclasses.replace(run, rows=[]), settings), settings)
-        swath_rows = [(b, row, fill) for (b, row), (moment, fill) in sorted(written.items(), key=lambda kv: kv[1][0])]
+        swath_rows = [(b, row, fill, int(moment * 1000))
+                      for (b, row), (moment, fill) in sorted(written.items(), key=lambda kv: kv[1][0])]
         run.rows += swath_rows
         model = Model(case, dataclasses.replace(run, rows=swath_rows), settings)
         if index == 0:
-            run.placements = [(line.beamlet, line.stamp, line.placement.y, int(line.pos_invalid))
+            run.placements = [(line.beamlet, line.stamp, line.placement.y, int(line.pos_invalid),
+                               int(((line.slot + LINE_WORDS) * SLOT_NS + LINE_TAKEN_NS + ANSWER_NS) * 1000))
                               for b in range(BEAMLETS) for line in model.lines[b]]
         for row in range(settings.swath_rows):
             result = model.row(row)
@@ -205,6 +268,8 @@ def emulate(case, seed=1):
                 side_free[side] = end
                 for lane in range(side * 8, side * 8 + 8):
                     packets.append((end, lane, result.packet(lane)))
+    run.writes = [(int(round(time_ns * 1000)), address, data) for time_ns, address, data
+                  in taken_writes(case, done_takes) if time_ns >= restart_ns]
     packets.sort(key=lambda entry: (entry[0], entry[1]))
     run.packets = [(lane, int(round(end * 1000)), data) for end, lane, data in packets]
     rows = settings.swath_rows
@@ -220,13 +285,14 @@ def emulate(case, seed=1):
         reset_end = max([time_ns + args[1] for time_ns, kind, args in case.events
                          if kind == "soft_reset" and args[0] >> (3 + side) & 1] + [0])
         sent.append(sum(1 for lane, end, _ in run.packets if lane == 8 * side and end > reset_end * 1000))
-    run.registers = registers(settings, counts, counted, pos_errors, pos_losses, rows, sent)
+    run.registers = registers(settings, counts, counted, pos_errors, pos_losses, rows, sent,
+                              value_at_end(taken_writes(case, done_takes), SLEW_RATE))
     return run, epoch
 
 
-def registers(settings, counts, samples, pos_errors, pos_losses, rows, sent):
+def registers(settings, counts, samples, pos_errors, pos_losses, rows, sent, slew_rate):
     # the end-of-run readback of an ideal core after the stimulus has ended
-    values = {health.ERRORS: 0, health.BUFFER_FULL_STALLS: 0, health.STATUS: 0x3A,
+    values = {health.ERRORS: 0, health.BUFFER_FULL_STALLS: 0, health.STATUS: 0x3A, health.SLEW_RATE: slew_rate,
               health.SWATH_ROWS: settings.swath_rows, health.ROW_COMPLETE: rows,
               health.POS_SAMPLES: samples, health.POS_ERRORS: pos_errors, health.POS_LOSSES: pos_losses}
     for b in range(BEAMLETS):

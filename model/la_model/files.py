@@ -90,6 +90,7 @@ EVENT_KINDS = {
     "clock_stop": r"(left|right|rgmii|position)\s+(\d+)",
     "soft_reset": r"([0-9a-fA-F]{1,2})\s+(\d+)",
     "start_at_done": r"(\d+)",
+    "write_after_start": r"(\d+)\s+([0-9a-fA-F]{1,3})\s+([0-9a-fA-F]{1,8})",
 }
 
 
@@ -109,6 +110,8 @@ def read_events(path):
             args = (match[1], int(match[2]))
         elif parts[1] == "start_at_done":
             args = (int(match[1]),)
+        elif parts[1] == "write_after_start":
+            args = (int(match[1]), int(match[2], 16), int(match[3], 16))
         else:
             args = (int(match[1], 16), int(match[2]))
         events.append((int(parts[0]), parts[1], args))
@@ -159,6 +162,8 @@ def write_case(path, info, writes, beam, pos, events):
                 handle.write(f"{time_ns} clock_stop {args[0]} {args[1]}\n")
             elif kind == "start_at_done":
                 handle.write(f"{time_ns} start_at_done {args[0]}\n")
+            elif kind == "write_after_start":
+                handle.write(f"{time_ns} write_after_start {args[0]} {args[1]:03x} {args[2] & 0xFFFFFFFF:08x}\n")
             else:
                 handle.write(f"{time_ns} soft_reset {args[0]:02x} {args[1]}\n")
 
@@ -176,6 +181,7 @@ class Run:
     registers: dict = None
     starts: list = None
     placements: list = None
+    writes: list = None
 
 
 def completion_table(entries, path, start_ps=None):
@@ -200,9 +206,15 @@ def read_starts(path):
 
 
 def read_placements(path):
-    # beamlet, low half of the line stamp, placed y (40 bits) and POSITION_INVALID of every position answer
-    return _parse(path, r"(\d+)\s+([0-9a-fA-F]{4})\s+([0-9a-fA-F]{10})\s+([01])",
-                  lambda m: (int(m[1]), int(m[2], 16), int(m[3], 16), int(m[4])))
+    # beamlet, low half of the line stamp, placed y (40 bits), POSITION_INVALID and time of every position answer
+    return _parse(path, r"(\d+)\s+([0-9a-fA-F]{4})\s+([0-9a-fA-F]{10})\s+([01])\s+(\d+)",
+                  lambda m: (int(m[1]), int(m[2], 16), int(m[3], 16), int(m[4]), int(m[5])))
+
+
+def read_writes(path):
+    # time in ps, address and data of every register write that the bank took, in the order taken
+    return _parse(path, r"(\d+)\s+([0-9a-fA-F]{3})\s+([0-9a-fA-F]{8})",
+                  lambda m: (int(m[1]), int(m[2], 16), int(m[3], 16)))
 
 
 def read_run(path, line_times=None, swaths=1):
@@ -211,32 +223,33 @@ def read_run(path, line_times=None, swaths=1):
     return Run(
         path=path,
         lines=_parse(os.path.join(path, "lines.txt"),
-                     r"(\d+)\s+([0-9a-fA-F]{8})\s+(\d+)\s+([01])\s+([01])",
-                     lambda m: (int(m[1]), int(m[2], 16), int(m[3]), int(m[4]), int(m[5]))),
+                     r"(\d+)\s+([0-9a-fA-F]{8})\s+(\d+)\s+([01])\s+([01])\s+(\d+)",
+                     lambda m: (int(m[1]), int(m[2], 16), int(m[3]), int(m[4]), int(m[5]), int(m[6]))),
         samples=_parse(os.path.join(path, "samples.txt"),
                        r"([0-9a-fA-F]{8})\s+([0-9a-fA-F])\s+([0-9a-fA-F]{7})\s+([0-9a-fA-F]{6})",
                        lambda m: (int(m[1], 16), int(m[2], 16), int(m[3], 16), int(m[4], 16))),
         locked=_parse(os.path.join(path, "pos_locked.txt"), r"[0-9a-fA-F]{8}", lambda m: int(m[0], 16)),
-        rows=_parse(os.path.join(path, "rows.txt"), r"(\d+)\s+(\d+)\s+([01])",
-                    lambda m: (int(m[1]), int(m[2]), int(m[3]))),
+        rows=_parse(os.path.join(path, "rows.txt"), r"(\d+)\s+(\d+)\s+([01])\s+(\d+)",
+                    lambda m: (int(m[1]), int(m[2]), int(m[3]), int(m[4]))),
         packets=_parse(os.path.join(path, "packets.txt"), r"(\d+)\s+(\d+)\s+([0-9a-fA-F]{272})",
                        lambda m: (int(m[1]), int(m[2]), bytes.fromhex(m[3]))),
         line_times=_parse(line_times, r"(\d+)\s+(\d+)\s+(\d+)", lambda m: (int(m[1]), int(m[2]), int(m[3]))),
         completion=read_completion(os.path.join(path, "completion.txt"), swaths),
+        writes=read_writes(os.path.join(path, "writes.txt")),
     )
 
 
 def write_run(path, run):
     os.makedirs(path, exist_ok=True)
     with open(os.path.join(path, "lines.txt"), "w") as handle:
-        handle.write("".join(f"{b} {s & 0xFFFFFFFF:08x} {n} {c} {f}\n" for b, s, n, c, f in run.lines))
+        handle.write("".join(f"{b} {s & 0xFFFFFFFF:08x} {n} {c} {f} {t}\n" for b, s, n, c, f, t in run.lines))
     with open(os.path.join(path, "samples.txt"), "w") as handle:
         handle.write("".join(f"{s & 0xFFFFFFFF:08x} {c:x} {y & 0xFFFFFFF:07x} {x & 0xFFFFFF:06x}\n"
                              for s, c, y, x in run.samples))
     with open(os.path.join(path, "pos_locked.txt"), "w") as handle:
         handle.write("".join(f"{s & 0xFFFFFFFF:08x}\n" for s in run.locked))
     with open(os.path.join(path, "rows.txt"), "w") as handle:
-        handle.write("".join(f"{b} {r} {f}\n" for b, r, f in run.rows))
+        handle.write("".join(f"{b} {r} {f} {t}\n" for b, r, f, t in run.rows))
     with open(os.path.join(path, "packets.txt"), "w") as handle:
         handle.write("".join(f"{lane} {end} {data.hex()}\n" for lane, end, data in run.packets))
     with open(os.path.join(path, "line_times.txt"), "w") as handle:
@@ -251,8 +264,11 @@ def write_run(path, run):
             handle.write("".join(f"{time_ps} {tbase}\n" for time_ps, tbase in run.starts))
     if run.placements is not None:
         with open(os.path.join(path, "placements.txt"), "w") as handle:
-            handle.write("".join(f"{b} {low & 0xFFFF:04x} {y & 0xFFFFFFFFFF:010x} {invalid}\n"
-                                 for b, low, y, invalid in run.placements))
+            handle.write("".join(f"{b} {low & 0xFFFF:04x} {y & 0xFFFFFFFFFF:010x} {invalid} {t}\n"
+                                 for b, low, y, invalid, t in run.placements))
+    if run.writes is not None:
+        with open(os.path.join(path, "writes.txt"), "w") as handle:
+            handle.write("".join(f"{t} {address:03x} {data & 0xFFFFFFFF:08x}\n" for t, address, data in run.writes))
     if run.registers is not None:
         with open(os.path.join(path, "registers.txt"), "w") as handle:
             handle.write("".join(f"{address:03x} {value & 0xFFFFFFFF:08x} {status}\n"

@@ -8,6 +8,7 @@ ERRORS = 0x003
 STATUS = 0x002
 SWATH_ROWS = 0x004
 ROW_COMPLETE = 0x005
+SLEW_RATE = 0x010
 LINK_STATUS = 0x080
 LINE_COUNT = 0x090
 CRC_ERRORS = 0x0A0
@@ -77,7 +78,7 @@ class PositionRecord:
     locked_at_end: bool
 
 
-def expected_registers(settings, links, position, sides, clocks_at_end):
+def expected_registers(settings, links, position, sides, clocks_at_end, slew_rate):
     # expected end-of-run value of the link-health state and of every counter
     # sides: per transmit side (rows sent, rows dropped, in reset at the end)
     expected = {
@@ -85,6 +86,7 @@ def expected_registers(settings, links, position, sides, clocks_at_end):
         BUFFER_FULL_STALLS: Expected("BUFFER_FULL_STALLS", 0, 0),
         SWATH_ROWS: Expected("SWATH_ROWS", settings.swath_rows, settings.swath_rows),
         ROW_COMPLETE: Expected("ROW_COMPLETE", settings.swath_rows, settings.swath_rows),
+        SLEW_RATE: Expected("SLEW_RATE", slew_rate, slew_rate),
     }
     # bit 3 (position invalid) is left out, because the registers do not say whether it follows the link
     # state or the last line placed

@@ -31,6 +31,7 @@ class Line:
     x: int
     pos_invalid: bool
     placement: object
+    taken_ps: int = None
 
 
 @dataclass
@@ -84,7 +85,11 @@ def pair_lines(beam, beamlet, records):
 class Model:
     def __init__(self, case, run, settings=None):
         self.case = case
-        self.settings = settings or settings_at_start(case.writes)
+        if settings is None:
+            taken = [(time_ps // 1000, address, data) for time_ps, address, data in run.writes] \
+                if run.writes is not None else case.writes
+            settings = settings_at_start(taken)
+        self.settings = settings
         if self.settings.swath_rows == 0:
             raise ModelError("SWATH_ROWS is zero at START")
         self.placer = Placer(self.settings, run.samples, run.locked)
@@ -104,7 +109,8 @@ class Model:
                 placement = self.placer.place(record[1])
                 q = dp.correct(case.beam[slot + 2:slot + 130, b], offset, gain)
                 self.lines[b].append(Line(b, record[1], record[2], record[3], record[4], slot, q,
-                                          placement.y - stagger, placement.x, placement.invalid, placement))
+                                          placement.y - stagger, placement.x, placement.invalid, placement,
+                                          record[5] if len(record) > 5 else None))
             ys = [line.y for line in self.lines[b] if line.placement.mode != UNPLACED]
             if any(later < earlier for earlier, later in zip(ys, ys[1:])):
                 raise ModelError(f"beamlet {b}: line positions are not monotonic")
@@ -120,13 +126,16 @@ class Model:
                 starts.append(current)
             self.history_start.append(starts)
 
+        self.bad = [numpy.array(self.settings.bad(b), dtype=bool) for b in range(BEAMLETS)]
         self.row_mode = [dict() for _ in range(BEAMLETS)]
-        for b, row, fill in run.rows:
+        self.row_time = [dict() for _ in range(BEAMLETS)]
+        for b, row, fill, *time_ps in run.rows:
             if not 0 <= b < BEAMLETS:
                 raise ModelError(f"rows.txt: beamlet {b} out of range")
             if row in self.row_mode[b]:
                 self.errors.append(f"beamlet {b} wrote row {row} twice")
             self.row_mode[b][row] = bool(fill)
+            self.row_time[b][row] = time_ps[0] if time_ps else None
         self._segment_cache = {}
 
     def taps_for(self, b, row):
@@ -168,7 +177,7 @@ class Model:
                 flags |= dp.SHIFT_CLAMPED
             result.k, result.d, result.u0, result.dx8, result.flags = k, d, u0, dx8, flags
             result.along = along
-            result.pixels = dp.across_inner(along, dx8)
+            result.pixels = dp.across_inner(along, dx8, self.bad[b], settings.fill_value)
         self._segment_cache[key] = result
         return result
 
@@ -198,19 +207,19 @@ class Model:
             if segment.fill:
                 return (fill_value, {"rule": "fill"}) if detail else fill_value
             if detail:
-                value, info = dp.across_column(c, segment.along, segment.dx8, None, True)
+                value, info = dp.across_column(c, segment.along, segment.dx8, None, True, self.bad[b], fill_value)
                 info["rule"] = "own"
                 return value, info
             return int(segment.pixels[c])
 
         owner, other, halo, _ = self.seam_plan(seam, row)
         own = self.segment(owner, row)
+        near = self.segment(other, row)
         if b == owner:
             if own.fill:
                 rule, args = "fill", None
             elif halo:
-                near = self.segment(other, row)
-                rule, args = "seam", (segment.along, segment.dx8, (near.along, near.dx8))
+                rule, args = "seam", (segment.along, segment.dx8, (near.along, near.dx8, self.bad[other]))
             else:
                 rule, args = "fill taps", (segment.along, segment.dx8, None)
         else:
@@ -219,12 +228,13 @@ class Model:
             elif own.fill:
                 rule, args = "halo, owner filled", (segment.along, segment.dx8, None)
             else:
-                rule, args = "halo", (segment.along, segment.dx8, (own.along, own.dx8))
+                rule, args = "halo", (segment.along, segment.dx8, (own.along, own.dx8, self.bad[owner]))
         if args is None:
             return (fill_value, {"rule": rule}) if detail else fill_value
-        result = dp.across_column(c, args[0], args[1], args[2], detail)
+        result = dp.across_column(c, args[0], args[1], args[2], detail, self.bad[b], fill_value)
         if detail:
             result[1]["rule"] = rule
+            result[1]["neighbour_beamlet"] = other if b == owner else owner
         return result
 
     def row(self, row):
@@ -260,5 +270,14 @@ class Model:
                 text.append(f"  along[{m}] = {int(segment.along[m])}: uc {int(uc[m])} base "
                             f"{'k-1' if late[m] else 'k'} phase {int(phase[m])} q {taps}")
         value, info = self.zone_value(b, row, c, detail=True)
-        text.append(f"  output {value} by rule '{info.pop('rule')}' {info}")
+        rule = info.pop("rule")
+        taps = info.pop("taps", None)
+        if taps is not None:
+            other = info.pop("neighbour_beamlet", None)
+            bad, substituted = info.pop("bad"), info.pop("substituted")
+            text.append("  taps: " + ", ".join(
+                f"{b if source == 'own' else other}:{column} {kind} {tap_value} w {weight} "
+                f"{'bad ' if bad[j] else ''}-> {substituted[j] if substituted else 'none'}"
+                for j, (_, kind, tap_value, weight, source, column) in enumerate(taps)))
+        text.append(f"  output {value} by rule '{rule}' {info}")
         return "\n".join(text)

@@ -1098,3 +1098,8 @@ function automatic logic [14:0] seam_reciprocal(input logic [9:0] reciprocal_ind
     default: seam_reciprocal = 15'd0;
   endcase
 endfunction
+
+// only the register bank reads the limit, the other includers take the tables
+/* verilator lint_off UNUSEDPARAM */
+localparam logic [31:0] SLEW_LIMIT = 32'h0007b665;
+/* verilator lint_on UNUSEDPARAM */

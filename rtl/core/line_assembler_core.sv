@@ -30,7 +30,9 @@ module line_assembler_core (
   output logic         host_address_written,
 
   output logic [125:0] delay_tap,
-  output logic [6:0]   soft_reset
+  output logic [6:0]   soft_reset,
+  output logic         eth_reset_request,
+  input  logic         eth_reset_applied
 );
 
   // proc_clk reset tree
@@ -98,6 +100,9 @@ module line_assembler_core (
   logic [16*6-1:0]  stagger;
   logic [16*10-1:0] offset;
   logic [16*16-1:0] gain;
+  logic [15:0]      map_write;
+  logic [16*4-1:0]  map_address;
+  logic [16*8-1:0]  map_data;
 
   // receivers
   logic [15:0]      intake_reset;
@@ -448,6 +453,9 @@ module line_assembler_core (
       .seam_dx_limit            (seam_dx_limit),
       .fill_value               (fill_value),
       .swath_rows               (swath_rows),
+      .map_write                (map_write[BEAMLET]),
+      .map_address              (map_address[4*BEAMLET +: 4]),
+      .map_data                 (map_data[8*BEAMLET +: 8]),
       .owner_left               (BEAMLET > 0 && owner_is_right[LEFT]),
       .owner_right              (BEAMLET < 15 && !owner_is_right[BEAMLET < 15 ? BEAMLET : 14]),
       .swath_start              (start_copy),
@@ -734,6 +742,7 @@ module line_assembler_core (
     .gain             (gain),
     .delay_tap        (delay_tap),
     .soft_reset       (soft_reset),
+    .eth_reset_applied (eth_reset_applied),
     .own_mac          (own_mac),
     .own_ip           (own_ip),
     .host_ip          (host_ip),
@@ -761,8 +770,14 @@ module line_assembler_core (
     .eth_rx_clk       (eth_rx_clk),
     .eth_rx_reset     (bank_eth_rx_reset),
     .eth_stat_addr    (eth_stat_addr),
-    .eth_stat_data    (eth_stat_data)
+    .eth_stat_data    (eth_stat_data),
+    .map_write        (map_write),
+    .map_address      (map_address),
+    .map_data         (map_data)
   );
+
+  // SOFT_RESET bit 5 goes to the host port, which applies it after its reply
+  assign eth_reset_request = soft_reset[5];
 
   logic unused;
   assign unused = &{1'b0, swath_abort, bank_start_next, bank_abort_next, obs_sample, obs_sample_stamp,

@@ -3,7 +3,8 @@ module regbank #(
   parameter logic [31:0] OWN_IP = 32'hC0_A8_0A_02,
   parameter logic [31:0] HOST_IP = 32'hC0_A8_0A_01,
   parameter logic [47:0] HOST_MAC = 48'h02_00_00_4C_41_FE,
-  parameter int          TIMEOUT = 64
+  parameter int          TIMEOUT = 64,
+  parameter int          MAP_WORDS = 32
 ) (
   input  logic             proc_clk,
   input  logic             proc_reset,
@@ -39,6 +40,7 @@ module regbank #(
   output logic [16*16-1:0] gain,
   output logic [125:0]     delay_tap,
   output logic [6:0]       soft_reset,
+  input  logic             eth_reset_applied,
 
   output logic [47:0]      own_mac,
   output logic [31:0]      own_ip,
@@ -74,11 +76,20 @@ module regbank #(
   input  logic             eth_rx_clk,
   input  logic             eth_rx_reset,
   output logic [2:0]       eth_stat_addr,
-  input  logic [31:0]      eth_stat_data
+  input  logic [31:0]      eth_stat_data,
+
+  // bad-column maps in force, a byte a cycle to each strip after START
+  output logic [15:0]      map_write,
+  output logic [16*4-1:0]  map_address,
+  output logic [16*8-1:0]  map_data
 );
 
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_TIMEOUT = 2'd2;
+  // SLEW_LIMIT as generated into cubic_table.svh; the model tests hold the two equal
+  localparam logic [31:0] SLEW_LIMIT = 32'h0007B665;
+  localparam int SLEW_BITS = $clog2(SLEW_LIMIT + 1);
+  localparam int MAP_BITS = $clog2(MAP_WORDS);
 
   // reset by part
   // The bank's parts lie apart on the die: the shadows and active settings of each group of four beamlets
@@ -112,6 +123,12 @@ module regbank #(
   logic [7:0]  early_hit;
   logic [1:0]  address;
   logic [31:0] write_data;
+  // BAD_COLUMNS_b_w, b at bits 5:2 and w at bits 1:0 of map_index
+  logic        map_hit;
+  logic [5:0]  map_index;
+  logic        map_go;
+  logic [6:0]  map_read_pending;
+  logic [1:0][31:0] map_gathered;
 
   // pages 0 to 3, 4 to 6 and 13 to 15 take their line from copies of their own, because one address register
   // would drive some 500 multiplexer inputs spread over the bank
@@ -298,6 +315,7 @@ module regbank #(
   localparam logic [2:0] ANSWER = 3'd4;
   localparam logic [2:0] CHOOSE = 3'd5;
   localparam logic [2:0] COUNT = 3'd6;
+  localparam logic [2:0] MAP_READ = 3'd7;
 
   logic [2:0]  state;
 
@@ -367,6 +385,8 @@ module regbank #(
                     && !(reg_addr[11:2] == 10'h030 && reg_addr[1:0] != 2'b11)
                     && reg_addr[11:8] == 4'h0 && reg_addr[7:4] != 4'h1;
       control_hit <= reg_addr == 12'h001;
+      map_hit <= reg_addr[11:6] == 6'b001000;
+      map_index <= reg_addr[5:0];
       early_hit <= {reg_addr == 12'h105, reg_addr == 12'h104, reg_addr == 12'h103, reg_addr == 12'h102,
                     reg_addr == 12'h101, reg_addr == 12'h100, reg_addr == 12'h006, reg_addr == 12'h003};
     end
@@ -398,7 +418,8 @@ module regbank #(
             request_index <= remote_index;
             remote_valid[remote_domain] <= 1'b1;
             issued <= 1'b0;
-          end else begin
+          // a map access held by the copy or the clear stays here until map_go
+          end else if (!map_hit || map_go) begin
             state <= READ;
           end
         end
@@ -411,12 +432,21 @@ module regbank #(
             reg_ready <= 1'b1;
           end else if (counter_hit) begin
             state <= COUNT;
+          end else if (map_hit) begin
+            state <= MAP_READ;
           end else begin
             state <= CHOOSE;
           end
         end
 
         COUNT: state <= CHOOSE;
+
+        MAP_READ: begin
+          if (map_read_pending[6]) begin
+            state <= ANSWER;
+            reg_ready <= 1'b1;
+          end
+        end
 
         CHOOSE: begin
           state <= ANSWER;
@@ -457,6 +487,11 @@ module regbank #(
         reg_rdata <= group_chosen ? group_word[page_high] : counter_hit ? counter_word | linked_status : local_word;
         reg_status <= STATUS_OK;
       end
+      MAP_READ:
+        if (map_read_pending[6]) begin
+          reg_rdata <= map_gathered[0] | map_gathered[1];
+          reg_status <= STATUS_OK;
+        end
       WAIT:
         if (issued && remote_done[waiting_domain]) begin
           reg_rdata <= remote_error[waiting_domain] ? 32'd0 : remote_data[waiting_domain] | linked_status;
@@ -591,14 +626,16 @@ module regbank #(
   logic [15:0] gain_select;
   logic [17:0] delay_select;
   logic [9:0]  setting_select;
-  logic [31:0] late_data;
+  logic [27:0] late_data;
   logic [5:0]  late_stagger;
   logic [9:0]  late_slope;
+  logic [31:0] late_slew;
 
   always_ff @(posedge proc_clk) begin
-    late_data <= write_data;
+    late_data <= write_data[27:0];
     late_stagger <= (write_data > 32'd48) ? 6'd48 : write_data[5:0];
     late_slope <= (write_data > 32'd516) ? 10'd516 : write_data[9:0];
+    late_slew <= (write_data > SLEW_LIMIT) ? SLEW_LIMIT : 32'(write_data[SLEW_BITS-1:0]);
   end
 
   // The write word reaches the far shadows and taps through a tree: a kept copy per half of the die (groups 0
@@ -685,7 +722,7 @@ module regbank #(
       if (setting_select[8])
         shadow_pixel_slope <= late_slope;
       if (setting_select[9])
-        shadow_slew_rate <= late_data;
+        shadow_slew_rate <= late_slew;
     end
   end
 
@@ -776,6 +813,18 @@ module regbank #(
     end
   end
 
+  // SOFT_RESET bit 5 is a request that stays pending until the eth_tx reset is seen, whatever its cause, and a
+  // write with the bit clear does not withdraw it
+  logic eth_applied;
+
+  sync_bit eth_applied_sync (
+    .clk   (proc_clk),
+    .rst   (proc_reset),
+    .clear (1'b0),
+    .d     (eth_reset_applied),
+    .q     (eth_applied)
+  );
+
   // the read copies and the DELAY registers, in theirs
   always_ff @(posedge proc_clk or posedge read_reset) begin
     if (read_reset) begin
@@ -827,7 +876,11 @@ module regbank #(
         if (read_delay_select[i])
           delay[i] <= read_data[6:0];
       if (local_write && early_hit[1])
-        read_reset_request <= write_data[5:0];
+        read_reset_request[4:0] <= write_data[4:0];
+      if (eth_applied)
+        read_reset_request[5] <= 1'b0;
+      else if (local_write && early_hit[1] && write_data[5])
+        read_reset_request[5] <= 1'b1;
     end
   end
 
@@ -843,7 +896,11 @@ module regbank #(
       host_changed <= 1'b0;
     end else begin
       if (local_write && early_hit[1])
-        reset_request <= write_data[5:0];
+        reset_request[4:0] <= write_data[4:0];
+      if (eth_applied)
+        reset_request[5] <= 1'b0;
+      else if (local_write && early_hit[1] && write_data[5])
+        reset_request[5] <= 1'b1;
       if (local_write && early_hit[2])
         own_mac[47:32] <= write_data[15:0];
       if (local_write && early_hit[3])
@@ -982,6 +1039,228 @@ module regbank #(
           done <= 1'b1;
         end
       end
+    end
+  end
+
+  // bad-column maps
+  // A map access is taken only while neither the copy after START nor the clear after a reset uses the RAMs.
+  // The hold starts again with every START accepted, and runs from the bank's reset for the clear.
+  logic                map_hold;
+  logic [MAP_BITS-1:0] hold_count;
+
+  always_ff @(posedge proc_clk or posedge proc_reset) begin
+    if (proc_reset) begin
+      map_hold <= 1'b1;
+      hold_count <= '0;
+      map_go <= 1'b0;
+      map_read_pending <= 7'd0;
+    end else begin
+      if (start_accept) begin
+        map_hold <= 1'b1;
+        hold_count <= '0;
+      end else if (map_hold) begin
+        hold_count <= hold_count + 1'b1;
+        if (hold_count == MAP_BITS'(MAP_WORDS - 1))
+          map_hold <= 1'b0;
+      end
+
+      map_go <= !map_hold && ((state == IDLE && reg_valid && reg_addr[11:6] == 6'b001000)
+                              || (state == DECODE && map_hit && !map_go));
+      map_read_pending <= {map_read_pending[5:0], map_go && !address_write};
+    end
+  end
+
+  // Each half of the die has its map RAM beside its strips. The half takes the bank's request registers into
+  // copies of its own and decodes them there, so that no logic follows the nets that cross the die. Byte lane g
+  // of word 16 s + q holds columns 8q to 8q + 7 of beamlet 8h + 2g + s.
+  for (genvar h = 0; h < 2; h++) begin : map_half
+    logic reset;
+
+    reset_copy map_reset_copy (.clk(proc_clk), .reset_in(proc_reset), .reset_out(reset));
+
+    logic        start_copy;
+    logic        go_copy;
+    logic        write_copy;
+    logic [5:0]  index_copy;
+    logic [31:0] data_copy;
+
+    always_ff @(posedge proc_clk or posedge reset)
+      if (reset) begin
+        start_copy <= 1'b0;
+        go_copy <= 1'b0;
+      end else begin
+        start_copy <= start_accept;
+        go_copy <= map_go;
+      end
+
+    always_ff @(posedge proc_clk) begin
+      write_copy <= address_write;
+      index_copy <= map_index;
+      data_copy <= write_data;
+    end
+
+    logic read_now;
+    logic write_now;
+
+    assign read_now = go_copy && !write_copy && index_copy[5] == 1'(h);
+    assign write_now = go_copy && write_copy && index_copy[5] == 1'(h);
+
+    // read port, shared by the copy and the read-back
+    // The read address rests at zero, so the copy reads word 0 in the cycle of start_copy.
+    logic                copying;
+    logic                copy_read;
+    logic                reading;
+    logic [MAP_BITS-1:0] read_address;
+    logic [MAP_BITS-1:0] ram_read_address;
+
+    assign copy_read = start_copy || copying;
+    assign ram_read_address = read_now ? MAP_BITS'({index_copy[2:0], 2'b00}) : read_address;
+
+    always_ff @(posedge proc_clk or posedge reset) begin
+      if (reset) begin
+        copying <= 1'b0;
+        reading <= 1'b0;
+        read_address <= '0;
+      end else begin
+        if (read_now) begin
+          reading <= 1'b1;
+          read_address <= MAP_BITS'({index_copy[2:0], 2'b01});
+        end else if (copy_read) begin
+          copying <= read_address != MAP_BITS'(MAP_WORDS - 1);
+          read_address <= read_address + 1'b1;
+        end else if (reading) begin
+          reading <= read_address[1:0] != 2'd3;
+          read_address <= read_address[1:0] == 2'd3 ? '0 : read_address + 1'b1;
+        end
+      end
+    end
+
+    // write port, one byte a cycle, and the clear after a reset
+    logic                writing;
+    logic [1:0]          write_step;
+    logic                clearing;
+    logic [3:0]          ram_enable;
+    logic [MAP_BITS-1:0] ram_write_address;
+    logic [7:0]          ram_byte;
+
+    always_ff @(posedge proc_clk or posedge reset) begin
+      if (reset) begin
+        writing <= 1'b0;
+        write_step <= 2'd0;
+        clearing <= 1'b1;
+        ram_enable <= 4'hF;
+        ram_write_address <= '0;
+      end else begin
+        if (write_now || writing) begin
+          writing <= write_step != 2'd3;
+          write_step <= write_step + 2'd1;
+        end
+
+        if (clearing) begin
+          ram_write_address <= ram_write_address + 1'b1;
+          if (ram_write_address == MAP_BITS'(MAP_WORDS - 1)) begin
+            clearing <= 1'b0;
+            ram_enable <= 4'h0;
+          end
+        end else begin
+          ram_enable <= (write_now || writing) ? 4'(1) << index_copy[4:3] : 4'h0;
+          ram_write_address <= MAP_BITS'({index_copy[2:0], write_step});
+        end
+      end
+    end
+
+    always_ff @(posedge proc_clk)
+      if (clearing)
+        ram_byte <= 8'd0;
+      else
+        ram_byte <= data_copy[8*write_step +: 8];
+
+    // the RAM and its output register
+    (* ram_style = "block", no_rw_check *)
+    logic [31:0] memory [MAP_WORDS];
+    logic [31:0] ram_word;
+    logic [31:0] ram_out;
+
+    always_ff @(posedge proc_clk)
+      for (int byte_lane = 0; byte_lane < 4; byte_lane++)
+        if (ram_enable[byte_lane])
+          memory[ram_write_address][8*byte_lane +: 8] <= ram_byte;
+
+    always_ff @(posedge proc_clk) begin
+      ram_word <= memory[ram_read_address];
+      ram_out <= ram_word;
+    end
+
+    // which read each output word belongs to
+    logic [1:0]          copy_out;
+    logic [2:0]          gather_out;
+    logic [MAP_BITS-1:0] copy_word [2];
+
+    always_ff @(posedge proc_clk or posedge reset) begin
+      if (reset) begin
+        copy_out <= 2'd0;
+        gather_out <= 3'd0;
+      end else begin
+        copy_out <= {copy_out[0], copy_read};
+        gather_out <= {gather_out[1:0], read_now || reading};
+      end
+    end
+
+    always_ff @(posedge proc_clk) begin
+      copy_word[0] <= read_address;
+      copy_word[1] <= copy_word[0];
+    end
+
+    // read-back, the byte of the access's lane from each of its four words
+    // The word is cleared in the cycle in which the bank takes it, so the bank ors the words of both halves
+    // without a select.
+    logic [31:0] gather;
+
+    always_ff @(posedge proc_clk)
+      if (clearing || (gather_out[2] && !gather_out[1]))
+        gather <= 32'd0;
+      else if (gather_out[1])
+        gather <= {ram_out[8*index_copy[4:3] +: 8], gather[31:8]};
+
+    assign map_gathered[h] = gather;
+
+    // copy to the strips, a lane per pair of strips
+    for (genvar g = 0; g < 4; g++) begin : lane_pair
+      localparam int PAIR = 4*h + g;
+
+      logic       lane_valid;
+      logic [7:0] lane_byte;
+      logic [4:0] lane_word;
+
+      always_ff @(posedge proc_clk or posedge reset)
+        if (reset) lane_valid <= 1'b0;
+        else lane_valid <= copy_out[1];
+
+      always_ff @(posedge proc_clk) begin
+        lane_byte <= ram_out[8*g +: 8];
+        lane_word <= 5'(copy_word[1]);
+      end
+
+      // the pair's stage beside its strips, which picks the strip
+      logic       pair_reset;
+      logic [1:0] pair_write;
+      logic [7:0] pair_data;
+      logic [3:0] pair_address;
+
+      reset_copy pair_reset_copy (.clk(proc_clk), .reset_in(proc_reset), .reset_out(pair_reset));
+
+      always_ff @(posedge proc_clk or posedge pair_reset)
+        if (pair_reset) pair_write <= 2'b00;
+        else pair_write <= {lane_valid && lane_word[4], lane_valid && !lane_word[4]};
+
+      always_ff @(posedge proc_clk) begin
+        pair_data <= lane_byte;
+        pair_address <= lane_word[3:0];
+      end
+
+      assign map_write[2*PAIR +: 2] = pair_write;
+      assign map_address[8*PAIR +: 8] = {pair_address, pair_address};
+      assign map_data[16*PAIR +: 16] = {pair_data, pair_data};
     end
   end
 

@@ -35,6 +35,9 @@ module resampler #(
   input  logic [9:0]       seam_dx_limit,
   input  logic [7:0]       fill_value,
   input  logic [23:0]      swath_rows,
+  input  logic             map_write,
+  input  logic [3:0]       map_address,
+  input  logic [7:0]       map_data,
   input  logic             owner_left,
   input  logic             owner_right,
   input  logic             swath_start,
@@ -142,6 +145,20 @@ module resampler #(
     if (local_clear !== (local_reset || swath_start || swath_abort))
       $error("resampler: the sequencer's clear differs from its reset and swath pulses");
 `endif
+
+  // map bytes land here and reach the map RAM a cycle later
+  (* keep *) logic       map_write_landed;
+  (* keep *) logic [3:0] map_address_landed;
+  (* keep *) logic [7:0] map_data_landed;
+
+  always_ff @(posedge clk) begin
+    if (local_reset)
+      map_write_landed <= 1'b0;
+    else
+      map_write_landed <= map_write;
+    map_address_landed <= map_address;
+    map_data_landed <= map_data;
+  end
 
   always_ff @(posedge clk) begin
     local_tbase <= tbase;
@@ -345,17 +362,17 @@ module resampler #(
   logic [13:0] engine_weight;
   logic        rowbuf_write;
   logic [8:0]  rowbuf_write_address;
-  logic [9:0]  rowbuf_write_data;
+  logic [10:0] rowbuf_write_data;
   logic        along_write;
   logic [8:0]  along_write_address;
-  logic [9:0]  along_write_data;
+  logic [10:0] along_write_data;
   logic        copy_write;
   logic [8:0]  copy_write_address;
-  logic [9:0]  copy_write_data;
+  logic [10:0] copy_write_data;
   logic [8:0]  rowbuf_first_address;
   logic [8:0]  rowbuf_second_address;
-  logic [9:0]  rowbuf_first_data;
-  logic [9:0]  rowbuf_second_data;
+  logic [10:0] rowbuf_first_data;
+  logic [10:0] rowbuf_second_data;
 
   resampler_history history (
     .clk            (clk),
@@ -410,6 +427,9 @@ module resampler #(
     .flush              (flush),
     .beat               (beat),
     .pixel_slope        (local_pixel_slope),
+    .map_write          (map_write_landed),
+    .map_address        (map_address_landed),
+    .map_data           (map_data_landed),
     .owner_left         (owner_left),
     .owner_right        (owner_right),
     .link_ok            (link_ok),

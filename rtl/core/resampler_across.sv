@@ -30,8 +30,8 @@ module resampler_across #(
 
   output logic [8:0]  rowbuf_first_address,
   output logic [8:0]  rowbuf_second_address,
-  input  logic [9:0]  rowbuf_first_data,
-  input  logic [9:0]  rowbuf_second_data,
+  input  logic [10:0] rowbuf_first_data,
+  input  logic [10:0] rowbuf_second_data,
 
   output logic        own_write_valid,
   output logic [5:0]  own_write_slot,
@@ -282,17 +282,26 @@ module resampler_across #(
 
   logic        s2_valid;
   logic        s2_first;
+  logic        s2_second;
   logic        s2_end;
   logic        s2_fill;
   logic        s2_last;
   logic [1:0]  s2_frame;
   logic [6:0]  s2_column;
   logic [7:0]  s2_place;
+  logic [7:0]  place_next;
+  logic        s2_below;
+  logic        s2_above;
+  logic        s2_place_seven;
+  logic        s2_place_edge;
   logic [27:0] s2_weights;
   logic        s2_buffer;
   logic        s2_row_fill;
   logic        repeat_left;
   logic        repeat_right;
+
+  // the compares of the place are registered beside it, so that they add no level to the row buffer address
+  assign place_next = s1_column + {4'd0, place_offset};
 
   always_ff @(posedge clk) begin
     if (reset || flush)
@@ -300,12 +309,17 @@ module resampler_across #(
     else
       s2_valid <= s1_valid;
     s2_first <= s1_first;
+    s2_second <= s1_second;
     s2_end <= s1_end;
     s2_fill <= s1_fill;
     s2_last <= s1_last;
     s2_frame <= s1_frame;
     s2_column <= s1_column[6:0];
-    s2_place <= s1_column + {4'd0, place_offset};
+    s2_place <= place_next;
+    s2_below <= place_next[7:3] == 5'd0;
+    s2_above <= place_next[7] && place_next[3];
+    s2_place_seven <= place_next[2:0] == 3'd7;
+    s2_place_edge <= place_next == 8'd135;
     s2_weights <= s1_seam ? s1_set : s1_interior;
     s2_buffer <= s1_buffer;
     s2_row_fill <= s1_row_fill;
@@ -327,14 +341,14 @@ module resampler_across #(
   // places run from 2 to 141, m < 0 below place 8 and m > 127 from place 136; a repeat moves the first tap
   // to place 7, 8, 135 or 136, and the second tap takes the next place only when the first is neither
   // moved nor at that place already, so a moved pair reads one place twice
-  assign below = s2_place[7:3] == 5'd0;
-  assign above = s2_place[7] && s2_place[3];
+  assign below = s2_below;
+  assign above = s2_above;
   assign halo_left = s2_frame == LEFT && s2_row_fill && !below;
   assign halo_right = s2_frame == RIGHT && s2_row_fill && !above;
   assign own_left = s2_frame == OWN && repeat_left && below;
   assign own_right = s2_frame == OWN && repeat_right && above;
-  assign pair_apart = !(s2_frame == LEFT && s2_row_fill && (!below || s2_place[2:0] == 3'd7)) && !halo_right
-                   && !own_left && !(s2_frame == OWN && repeat_right && (above || s2_place == 8'd135));
+  assign pair_apart = !(s2_frame == LEFT && s2_row_fill && (!below || s2_place_seven)) && !halo_right
+                   && !own_left && !(s2_frame == OWN && repeat_right && (above || s2_place_edge));
 
   // each EBR of the row buffer holds the whole row, the first serving the first tap and the second the next
   always_comb begin
@@ -356,12 +370,15 @@ module resampler_across #(
   // stage 3: the row buffer data arrives
   logic        s3_valid;
   logic        s3_first;
+  logic        s3_second;
   logic        s3_end;
   logic        s3_fill;
   logic        s3_last;
   logic [1:0]  s3_frame;
   logic [6:0]  s3_column;
   logic [27:0] s3_weights;
+  logic [7:0]  s3_place [2];
+  logic [1:0]  s3_own;
 
   always_ff @(posedge clk) begin
     if (reset || flush)
@@ -369,33 +386,184 @@ module resampler_across #(
     else
       s3_valid <= s2_valid;
     s3_first <= s2_first;
+    s3_second <= s2_second;
     s3_end <= s2_end;
     s3_fill <= s2_fill;
     s3_last <= s2_last;
     s3_frame <= s2_frame;
     s3_column <= s2_column;
     s3_weights <= s2_weights;
+    s3_place[0] <= rowbuf_first_address[7:0];
+    s3_place[1] <= rowbuf_second_address[7:0];
   end
 
-  // stage 4: operands, stage 5: products, stage 6: sum of both cycles in one adder
+  // segment of each tap by the place it was read from, own at places 8 to 135, taken from copies of the
+  // addresses so that the address logic stays as it was
+  for (genvar e = 0; e < 2; e++) begin : segment
+    assign s3_own[e] = s3_place[e][7] ? s3_place[e][6:3] == 4'd0 : s3_place[e][6:3] != 4'd0;
+  end
+
+  // stages 4 and 5: bad-column substitution
+  // The row buffer's words arrive late in the cycle, so they are registered without logic, the first pair in
+  // stage 4 and the whole window in stage 5 once the second pair is in. In its first cycle stage 5 presents taps
+  // 0 and 3, chosen by the window's bad bits alone, and registers the choices for taps 2 and 1 with the means of
+  // their neighbours, which it presents in its second cycle. Multiplier B therefore takes tap 3 before tap 1,
+  // and its weights are swapped to match.
+  logic [9:0]  held_value [2];
+  logic [1:0]  held_bad;
+  logic [1:0]  held_own;
+  logic [9:0]  window [4];
+  logic [3:0]  window_bad;
+  // the segment boundary falls after tap 0, 1 or 2
+  logic [2:0]  window_apart;
+
+  always_ff @(posedge clk) begin
+    held_value[0] <= rowbuf_first_data[9:0];
+    held_value[1] <= rowbuf_second_data[9:0];
+    held_bad <= {rowbuf_second_data[10], rowbuf_first_data[10]};
+    held_own <= s3_own;
+    if (s3_second) begin
+      window[0] <= held_value[0];
+      window[1] <= held_value[1];
+      window[2] <= rowbuf_first_data[9:0];
+      window[3] <= rowbuf_second_data[9:0];
+      window_bad <= {rowbuf_second_data[10], rowbuf_first_data[10], held_bad};
+      window_apart <= {s3_own[1] != s3_own[0], s3_own[0] != held_own[1], held_own[1] != held_own[0]};
+    end
+  end
+
+  // A bad tap takes the nearest good tap of its own segment, the mean of two at the same distance, or else the
+  // nearest good tap of the other segment. Taps 0 and 3 have neighbours on one side only, so they take the first
+  // good tap inward whatever the segments. A choice is a tap index with a flag for the mean.
+  function automatic logic [2:0] tap_one_choice(input logic [3:0] bad, input logic [1:0] apart);
+    if (!bad[1])
+      return {1'b0, 2'd1};
+    if (apart[0])
+      return {1'b0, !bad[2] ? 2'd2 : !bad[3] ? 2'd3 : 2'd0};
+    if (apart[1])
+      return {1'b0, !bad[0] ? 2'd0 : !bad[2] ? 2'd2 : 2'd3};
+    if (!bad[0] && !bad[2])
+      return {1'b1, 2'd1};
+    return {1'b0, !bad[0] ? 2'd0 : !bad[2] ? 2'd2 : 2'd3};
+  endfunction
+
+  function automatic logic [2:0] tap_two_choice(input logic [3:0] bad, input logic [1:0] apart);
+    if (!bad[2])
+      return {1'b0, 2'd2};
+    if (apart[1])
+      return {1'b0, !bad[1] ? 2'd1 : !bad[0] ? 2'd0 : 2'd3};
+    if (apart[0])
+      return {1'b0, !bad[3] ? 2'd3 : !bad[1] ? 2'd1 : 2'd0};
+    if (!bad[1] && !bad[3])
+      return {1'b1, 2'd2};
+    return {1'b0, !bad[1] ? 2'd1 : !bad[3] ? 2'd3 : 2'd0};
+  endfunction
+
+  logic [2:0]  choice_one;
+  logic [2:0]  choice_two;
+  logic [9:0]  mean_low;
+  logic [9:0]  mean_high;
+  logic        window_empty;
+
+  always_ff @(posedge clk) begin
+    choice_one <= tap_one_choice(window_bad, window_apart[1:0]);
+    choice_two <= tap_two_choice(window_bad, window_apart[2:1]);
+    mean_low <= 10'(({1'b0, window[0]} + {1'b0, window[2]} + 11'd1) >> 1);
+    mean_high <= 10'(({1'b0, window[1]} + {1'b0, window[3]} + 11'd1) >> 1);
+    window_empty <= &window_bad;
+  end
+
+  // context of stages 4 and 5
+  logic        s4_valid;
+  logic        s4_first;
+  logic        s4_second;
+  logic        s4_end;
+  logic        s4_fill;
+  logic        s4_last;
+  logic [1:0]  s4_frame;
+  logic [6:0]  s4_column;
+  logic [27:0] s4_weights;
+  logic        s5_valid;
+  logic        s5_first;
+  logic        s5_second;
+  logic        s5_end;
+  logic        s5_fill;
+  logic        s5_last;
+  logic [1:0]  s5_frame;
+  logic [6:0]  s5_column;
+  logic [27:0] s5_weights;
+  logic [13:0] swapped_weight;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      s4_valid <= 1'b0;
+      s5_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+      s5_valid <= s4_valid;
+    end
+    s4_first <= s3_first;
+    s4_second <= s3_second;
+    s4_end <= s3_end;
+    s4_fill <= s3_fill;
+    s4_last <= s3_last;
+    s4_frame <= s3_frame;
+    s4_column <= s3_column;
+    s4_weights <= s3_weights;
+    s5_first <= s4_first;
+    s5_second <= s4_second;
+    s5_end <= s4_end;
+    s5_fill <= s4_fill;
+    s5_last <= s4_last;
+    s5_frame <= s4_frame;
+    s5_column <= s4_column;
+    s5_weights <= s4_weights;
+    // n3 of the second word first, then n1 of the first
+    swapped_weight <= s4_first ? s3_weights[27:14] : s5_weights[27:14];
+  end
+
+  // taps presented by stage 5
+  logic        present_inner;
+  logic [1:0]  pick_pair;
+  logic [1:0]  pick_high;
+  logic [1:0]  pick_low;
+  logic [9:0]  picked [2];
+  logic [9:0]  tap_value [2];
+
+  assign present_inner = s5_second;
+
+  always_comb begin
+    pick_pair[0] = present_inner ? choice_two[1] : window_bad[0] && window_bad[1];
+    pick_high[0] = present_inner ? choice_two[0] : window_bad[2];
+    pick_low[0] = present_inner ? choice_two[0] : window_bad[0];
+    pick_pair[1] = present_inner ? choice_one[1] : !(window_bad[3] && window_bad[2]);
+    pick_high[1] = present_inner ? choice_one[0] : !window_bad[3];
+    pick_low[1] = present_inner ? choice_one[0] : !window_bad[1];
+    for (int e = 0; e < 2; e++)
+      picked[e] = pick_pair[e] ? (pick_high[e] ? window[3] : window[2]) : (pick_low[e] ? window[1] : window[0]);
+    tap_value[0] = present_inner && choice_two[2] ? mean_high : picked[0];
+    tap_value[1] = present_inner && choice_one[2] ? mean_low : picked[1];
+  end
+
+  // stage 6: operands, stage 7: products, stage 8: sum of both cycles in one adder
   logic signed [10:0] pixel_operand [2];
   logic signed [13:0] weight [2];
   logic signed [24:0] product [2];
   logic signed [26:0] sum;
-  logic [3:0]  s4_first;
-  logic [3:0]  s4_end;
-  logic [3:0]  s4_fill;
-  logic [3:0]  s4_last;
-  logic [3:0]  s4_valid;
-  logic [1:0]  s4_frame [4];
-  logic [6:0]  s4_column [4];
+  logic [3:0]  s6_first;
+  logic [3:0]  s6_end;
+  logic [3:0]  s6_fill;
+  logic [3:0]  s6_last;
+  logic [3:0]  s6_valid;
+  logic [1:0]  s6_frame [4];
+  logic [6:0]  s6_column [4];
 
   // the operand and product registers are those of the multipliers
-  assign pixel_operand[0] = $signed({1'b0, rowbuf_first_data});
-  assign pixel_operand[1] = $signed({1'b0, rowbuf_second_data});
+  assign weight[0] = $signed(s5_weights[13:0]);
+  assign weight[1] = $signed(swapped_weight);
 
   for (genvar e = 0; e < 2; e++) begin : multiplier
-    assign weight[e] = $signed(s3_weights[14*e +: 14]);
+    assign pixel_operand[e] = $signed({1'b0, tap_value[e]});
 
     dsp_multiply #(.A_WIDTH(14), .B_WIDTH(11)) multiply (
       .clk     (clk),
@@ -406,27 +574,28 @@ module resampler_across #(
   end
 
   always_ff @(posedge clk)
-    sum <= (s4_first[1] ? 27'sd8192 : sum) + 27'(product[0]) + 27'(product[1]);
+    sum <= (s6_first[1] ? 27'sd8192 : sum) + 27'(product[0]) + 27'(product[1]);
 
-  // context of stages 4 to 7, index 0 is stage 4
+  // context of stages 6 to 9, index 0 is stage 6; a window without a good tap fills its column, and only the
+  // column's last cycle reads the flag
   always_ff @(posedge clk) begin
     if (reset || flush)
-      s4_valid <= 4'd0;
+      s6_valid <= 4'd0;
     else
-      s4_valid <= {s4_valid[2:0], s3_valid};
-    s4_first <= {s4_first[2:0], s3_first};
-    s4_end <= {s4_end[2:0], s3_end};
-    s4_fill <= {s4_fill[2:0], s3_fill};
-    s4_last <= {s4_last[2:0], s3_last};
-    s4_frame[0] <= s3_frame;
-    s4_column[0] <= s3_column;
+      s6_valid <= {s6_valid[2:0], s5_valid};
+    s6_first <= {s6_first[2:0], s5_first};
+    s6_end <= {s6_end[2:0], s5_end};
+    s6_fill <= {s6_fill[2:0], s5_fill || window_empty};
+    s6_last <= {s6_last[2:0], s5_last};
+    s6_frame[0] <= s5_frame;
+    s6_column[0] <= s5_column;
     for (int i = 1; i < 4; i++) begin
-      s4_frame[i] <= s4_frame[i - 1];
-      s4_column[i] <= s4_column[i - 1];
+      s6_frame[i] <= s6_frame[i - 1];
+      s6_column[i] <= s6_column[i - 1];
     end
   end
 
-  // stage 6: the sum holds 2^13 from its first cycle, so the pixel is its clamped top
+  // stage 8: the sum holds 2^13 from its first cycle, so the pixel is its clamped top
   logic [7:0]  clamped;
   logic [7:0]  pixel;
   logic        output_valid;
@@ -434,11 +603,11 @@ module resampler_across #(
   always_ff @(posedge clk)
     clamped <= sum[26] ? 8'd0 : (sum[25:22] != 4'd0) ? 8'd255 : sum[21:14];
 
-  assign pixel = s4_fill[3] ? fill_value : clamped;
-  assign output_valid = s4_valid[3] && s4_end[3];
+  assign pixel = s6_fill[3] ? fill_value : clamped;
+  assign output_valid = s6_valid[3] && s6_end[3];
 
   logic unused_low;
-  assign unused_low = &{1'b0, sum[12:0], s4_first[3:2], s4_first[0]};
+  assign unused_low = &{1'b0, sum[12:0], s6_first[3:2], s6_first[0]};
 
   // write queue
   // a row's pixels leave only after the row before it is published, so their slot is the published count
@@ -473,7 +642,7 @@ module resampler_across #(
 
   always_ff @(posedge clk) begin
     if (output_valid)
-      queue[queue_write] <= {s4_frame[3], s4_column[3], pixel, s4_last[3]};
+      queue[queue_write] <= {s6_frame[3], s6_column[3], pixel, s6_last[3]};
   end
 
   // counts of one step up or down, in LUTs

@@ -6,6 +6,9 @@ module resampler_along #(
   input  logic        flush,
   input  logic        beat,
   input  logic [9:0]  pixel_slope,
+  input  logic        map_write,
+  input  logic [3:0]  map_address,
+  input  logic [7:0]  map_data,
   input  logic        owner_left,
   input  logic        owner_right,
   input  logic        link_ok,
@@ -40,7 +43,7 @@ module resampler_along #(
 
   output logic        rowbuf_write,
   output logic [8:0]  rowbuf_address,
-  output logic [9:0]  rowbuf_data,
+  output logic [10:0] rowbuf_data,
 
   output logic        left_halo_write,
   output logic [9:0]  left_halo_address,
@@ -281,10 +284,31 @@ module resampler_along #(
       write_column <= write_column + 7'd1;
   end
 
+  // bad-column map in force, one byte for every eight columns
+  // The map powers up all good, so a strip that has seen no copy marks no column. The bit of the column being
+  // written is registered a cycle ahead, which is exact because write_column steps at least a cycle before
+  // every write.
+  logic [7:0] bad_map [16];
+  logic [7:0] map_word;
+  logic       write_bad;
+
+  initial
+    for (int i = 0; i < 16; i++)
+      bad_map[i] = 8'd0;
+
+  always_ff @(posedge clk)
+    if (map_write)
+      bad_map[map_address] <= map_data;
+
+  assign map_word = bad_map[write_column[6:3]];
+
+  always_ff @(posedge clk)
+    write_bad <= map_word[write_column[2:0]];
+
   assign rowbuf_write = stage[6];
   // place m + 8, with the carry into bit 7 found by a compare
   assign rowbuf_address = {buffer, write_column[6:3] == 4'hF, write_column[6:3] + 4'd1, write_column[2:0]};
-  assign rowbuf_data = value;
+  assign rowbuf_data = {write_bad, value};
 
   // halo entries
   // the head word goes out when the row starts, filled rows included, and pixel i nearest the seam as word
@@ -314,7 +338,7 @@ module resampler_along #(
   assign pixel_index = write_column[6] ? ~write_column[2:0] : write_column[2:0];
   assign halo_word = head_write ? 3'd1 : pixel_index + 3'd2;
   assign halo_address = {1'b1, halo_word, row};
-  assign halo_data = head_write ? head_word : {8'd0, value};
+  assign halo_data = head_write ? head_word : {7'd0, write_bad, value};
 
   always_comb begin
     left_halo_write = HALO_LEFT && !owner_left && (head_write || pixel_left);

@@ -1,20 +1,21 @@
 module resampler_row_buffer (
-  input  logic       clk,
-  input  logic       write,
-  input  logic [8:0] write_address,
-  input  logic [9:0] write_data,
-  input  logic [8:0] first_address,
-  input  logic [8:0] second_address,
-  output logic [9:0] first_data,
-  output logic [9:0] second_data
+  input  logic        clk,
+  input  logic        write,
+  input  logic [8:0]  write_address,
+  input  logic [10:0] write_data,
+  input  logic [8:0]  first_address,
+  input  logic [8:0]  second_address,
+  output logic [10:0] first_data,
+  output logic [10:0] second_data
 );
 
-  // two rows of along pixels with the halo pixels on either side, at index m + 8 for m = -6 to 133; both
-  // EBRs hold the same words, so that the two taps of a pair are read in one cycle, one from each
+  // two rows of along pixels with the halo pixels on either side, at index m + 8 for m = -6 to 133, each
+  // with its bad bit in bit 10; both EBRs hold the same words, so that the two taps of a pair are read in one
+  // cycle, one from each
   (* ram_style = "block", no_rw_check *)
-  logic [9:0] copy_a [0:511];
+  logic [10:0] copy_a [0:511];
   (* ram_style = "block", no_rw_check *)
-  logic [9:0] copy_b [0:511];
+  logic [10:0] copy_b [0:511];
 
   always_ff @(posedge clk) begin
     if (write) begin

@@ -33,7 +33,7 @@ module resampler_seams (
 
   output logic        rowbuf_write,
   output logic [8:0]  rowbuf_write_address,
-  output logic [9:0]  rowbuf_write_data,
+  output logic [10:0] rowbuf_write_data,
 
   output logic        set_write,
   output logic        set_half,
@@ -58,11 +58,15 @@ module resampler_seams (
   localparam logic [2:0] HEAD = 3'd1;
 
   typedef enum logic [3:0] {
-    S_EMPTY, S_INTERIOR, S_SIDE, S_POLL, S_TAP, S_CHECK, S_RECIPROCAL, S_SCALE, S_DRAIN, S_PAD, S_OWNER,
-    S_WORDS, S_DECIDE, S_READY
+    S_EMPTY, S_INTERIOR, S_SIDE, S_POLL, S_TAP, S_CHECK, S_RECIPROCAL, S_SCALE, S_DRAIN, S_PAD, S_COPIES,
+    S_READY
   } state_t;
 
+  // halo copies, run beside the engine
+  typedef enum logic [1:0] {C_IDLE, C_OWNER, C_WORDS, C_DECIDE} copy_t;
+
   state_t      state;
+  copy_t       copy_state;
   logic [3:0]  step;
   logic [9:0]  p_shift;
   logic        side;
@@ -91,28 +95,49 @@ module resampler_seams (
   assign last_side = side || !owner_right_seen;
   assign both = owner_left_seen && owner_right_seen;
 
+  // A copy serves the left seam while its copy is pending and the right seam after it, so the side of the
+  // copy is the pending flag itself.
+  logic       left_pending;
+  logic       right_pending;
+  logic       copy_side;
+  logic       poll_live;
   logic       neighbour_live;
   logic [7:0] neighbour_gap;
   logic       neighbour_behind;
 
-  assign neighbour_live = side ? right_live_seen : left_live_seen;
-  assign neighbour_gap = (side ? right_next_seen : left_next_seen) - p_tag;
+  assign copy_side = !left_pending;
+  assign poll_live = side ? right_live_seen : left_live_seen;
+  assign neighbour_live = copy_side ? right_live_seen : left_live_seen;
+  assign neighbour_gap = (copy_side ? right_next_seen : left_next_seen) - p_tag;
   assign neighbour_behind = neighbour_live && (neighbour_gap[7] || neighbour_gap == 8'd0);
 
-  // halo port: RT[h] at address h, halo word w of slot s at {1, w, s} with the head word at w = 1; the left
+  // halo ports: RT[h] at address h, halo word w of slot s at {1, w, s} with the head word at w = 1; the left
   // store sits in the neighbour strip, so both words are registered before the side is chosen
-  logic        halo_read;
+  // The engine reads the port of its side and a copy the port of its own, so both can run at once. They share
+  // the address, and every read of a copy gives way to an engine read, whose flags are registered in the state
+  // machine a cycle ahead.
+  logic        poll_read;
+  logic        reciprocal_read;
+  logic        engine_read;
+  logic        head_read;
+  logic        copy_read;
+  logic        copy_port_read;
+  logic [2:0]  copy_word_index;
   logic [9:0]  halo_address;
   logic [17:0] left_halo_word;
   logic [17:0] right_halo_word;
   logic [17:0] halo_word;
+  logic [17:0] copy_word;
   logic        head_tagged;
+  logic        copy_tagged;
   // the address of RT[h], loaded in S_CHECK, so that the halo address, which reaches the neighbour's store,
   // starts at a flip-flop and its carry chain and not at the sum's clamp
   logic [9:0]  reciprocal_address;
 
-  assign left_halo_read = halo_read && !side;
-  assign right_halo_read = halo_read && side;
+  assign engine_read = poll_read || reciprocal_read;
+  assign copy_port_read = head_read || copy_read;
+  assign left_halo_read = (engine_read && !side) || (copy_port_read && !copy_side);
+  assign right_halo_read = (engine_read && side) || (copy_port_read && copy_side);
   assign left_halo_address = halo_address;
   assign right_halo_address = halo_address;
 
@@ -122,15 +147,16 @@ module resampler_seams (
   end
 
   assign halo_word = side ? right_halo_word : left_halo_word;
+  assign copy_word = copy_side ? right_halo_word : left_halo_word;
 
   assign head_tagged = halo_word[17] && halo_word[15:14] == p_tag[7:6];
+  assign copy_tagged = copy_word[17] && copy_word[15:14] == p_tag[7:6];
 
   // per-side state
-  // the found shift is held for one side only, because S_DECIDE follows that side's own S_WORDS
   logic        early_found [2];
   logic [9:0]  early_shift [2];
   logic        found [2];
-  logic [9:0]  found_shift;
+  logic        rerun_needed;
 
   // tap j of seam column k lies k - 4 + offset + j from the seam; own pixels lie at or above zero on the
   // left seam and below zero on the right one
@@ -312,35 +338,49 @@ module resampler_seams (
   assign high_weight = scale_pivot == {emit_high, 1'b1} ? pivot_weight : normalised[2];
 
   logic unused;
-  assign unused = &{1'b0, product[29:26], reciprocal_interpolated[3:0], product[3:0], halo_word[10], position[2:0], reciprocal_high[14:8]};
+  assign unused = &{1'b0, product[29:26], reciprocal_interpolated[3:0], product[3:0], halo_word[13:10], position[2:0],
+                    reciprocal_high[14:8], copy_word[13:11]};
 
-  // halo copy: pixel word 2 + i is read on beat 0 and written into the row buffer two cycles later, on
-  // beat 0 again, where the along pass never writes
+  // halo copy: the head word, then pixel word 2 + i read on beat 0 and written into the row buffer two cycles
+  // later, on beat 0 again, where the along pass never writes
+  logic       head_pending;
+  logic [1:0] head_valid;
   logic [2:0] copy_issued;
-  logic       copy_read;
   logic [1:0] copy_valid;
   logic [2:0] copy_index [2];
+  logic       copy_start;
+  logic       copies_end;
 
-  assign copy_read = state == S_WORDS && step != 4'd0 && !beat && copy_issued != 3'd6;
+  assign head_read = copy_state == C_WORDS && head_pending && !engine_read;
+  assign copy_read = copy_state == C_WORDS && !head_pending && !beat && copy_issued != 3'd6 && !engine_read;
+  assign copy_word_index = copy_state == C_WORDS && !head_pending && !engine_read ? copy_issued + 3'd2 : HEAD;
 
   always_ff @(posedge clk) begin
+    head_valid <= {head_valid[0], head_read};
     copy_valid <= {copy_valid[0], copy_read};
     copy_index[0] <= copy_issued;
     copy_index[1] <= copy_index[0];
   end
 
-  assign rowbuf_write = copy_valid[1] && found[side];
-  assign rowbuf_write_address = {p_buffer, side ? 8'd136 + 8'(copy_index[1]) : 8'd7 - 8'(copy_index[1])};
-  assign rowbuf_write_data = halo_word[9:0];
+  assign rowbuf_write = copy_valid[1] && found[copy_side];
+  assign rowbuf_write_address = {p_buffer, copy_side ? 8'd136 + 8'(copy_index[1]) : 8'd7 - 8'(copy_index[1])};
+  assign rowbuf_write_data = copy_word[10:0];
 
-  // shift difference against SEAM_DX_LIMIT: limit - |d| is limit + d for a negative d and limit + ~d + 1
-  // otherwise
+  // the left copy starts once the engine has left the left seam, the right one once the engine and the left
+  // copy have ended, and the last decision ends the copies
+  assign copy_start = copy_state == C_IDLE
+                   && (left_pending ? side || state == S_COPIES : right_pending && state == S_COPIES);
+  assign copies_end = copy_state == C_DECIDE && (copy_side || !right_pending);
+
+  // shift difference against SEAM_DX_LIMIT, taken with the copy's head word: limit - |d| is limit + d for a
+  // negative d and limit + ~d + 1 otherwise
   logic signed [10:0] shift_difference;
   logic signed [11:0] margin;
   logic        wide;
 
   always_ff @(posedge clk) begin
-    shift_difference <= $signed({p_shift[9], p_shift}) - $signed({found_shift[9], found_shift});
+    if (head_valid[1])
+      shift_difference <= $signed({p_shift[9], p_shift}) - $signed({copy_word[9], copy_word[9:0]});
     margin <= $signed({2'b00, seam_dx_limit})
             + (shift_difference[10] ? 12'(shift_difference) : 12'(~shift_difference))
             + 12'(!shift_difference[10]);
@@ -362,53 +402,98 @@ module resampler_seams (
   assign set_write = emit[0] || emit_high || state == S_PAD;
   assign set_data = {high_weight, low_weight};
 
-  always_comb begin
-    halo_read = 1'b0;
-    halo_address = {1'b1, HEAD, p_tag[5:0]};
-    case (state)
-      S_POLL: halo_read = !rerun && step == 4'd0;
-      S_RECIPROCAL: begin
-        halo_read = step <= 4'd1;
-        halo_address = reciprocal_address + 10'(step[0]);
-      end
-      S_WORDS: begin
-        halo_read = step == 4'd0 || copy_read;
-        if (step != 4'd0)
-          halo_address = {1'b1, copy_issued + 3'd2, p_tag[5:0]};
-      end
-      default: ;
-    endcase
-  end
+  assign halo_address = reciprocal_read ? reciprocal_address + 10'(step[0]) : {1'b1, copy_word_index, p_tag[5:0]};
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!reset && engine_read !== ((state == S_POLL && !rerun && step == 4'd0)
+                                   || (state == S_RECIPROCAL && step <= 4'd1)))
+      $error("resampler_seams: the engine's read flags do not follow its state (state %0d, step %0d)", state, step);
+
+  always @(posedge clk)
+    if (!reset && copy_port_read && engine_read)
+      $error("resampler_seams: a halo copy read in the cycle of an engine read");
+`endif
 
   // The interior set and the neighbour shifts load on strobes decoded a cycle ahead, because their registers are
   // spread along the strip. A shift is loaded on every poll, and the last poll of a side is the one that starts
-  // the engine. A neighbour found only by the halo copy gives its shift in S_DECIDE, before the second engine
-  // run reads it.
+  // the engine. A neighbour missing then is loaded from the copy's head word, before a second engine run reads
+  // it, and a word without an entry only leaves a shift that no set uses.
   logic [3:0] interior_load;
   logic [1:0] shift_load;
-  logic       shift_polled;
 
   always_ff @(posedge clk) begin
     interior_load <= {interior_load[2:0], state == S_INTERIOR && step == 4'd1};
-    shift_polled <= state == S_POLL;
     for (int s = 0; s < 2; s++)
-      shift_load[s] <= side == 1'(s) && ((state == S_POLL && step == 4'd1)
-                    || (state == S_WORDS && copy_issued == 3'd6 && copy_valid == 2'd0 && found[s] && !early_found[s]));
+      shift_load[s] <= (side == 1'(s) && state == S_POLL && step == 4'd1)
+                    || (copy_side == 1'(s) && head_valid[0] && !early_found[s]);
 
     for (int j = 0; j < 4; j++)
       if (interior_load[j])
         p_interior[14*j +: 14] <= weight_seen;
-    for (int s = 0; s < 2; s++)
-      if (shift_load[s])
-        early_shift[s] <= shift_polled ? halo_word[9:0] : found_shift;
+    if (shift_load[0])
+      early_shift[0] <= left_halo_word[9:0];
+    if (shift_load[1])
+      early_shift[1] <= right_halo_word[9:0];
   end
 
   // the data registers load on the state alone, and a reset or flush clears only the control registers after
   // the case, so that neither pulse reaches their enables
+  // The copies come first, so that a new engine run, which the last copy's decision can start, overrides their
+  // pending flags and the rerun flag in the same cycle.
   always_ff @(posedge clk) begin
     step <= step + 4'd1;
     if (along_done)
       done_seen <= 1'b1;
+
+    case (copy_state)
+      // owner rule: wait while a live neighbour has not passed the row
+      C_IDLE, C_OWNER: begin
+        copy_issued <= 3'd0;
+        head_pending <= 1'b1;
+        if ((copy_start || copy_state == C_OWNER) && !neighbour_behind)
+          copy_state <= C_WORDS;
+        else if (copy_start)
+          copy_state <= C_OWNER;
+      end
+
+      // the head word, then the six pixel words, each registered two cycles after its read
+      C_WORDS: begin
+        if (head_read)
+          head_pending <= 1'b0;
+        if (head_valid[1])
+          found[copy_side] <= copy_tagged && !copy_word[16];
+        if (copy_read)
+          copy_issued <= copy_issued + 3'd1;
+        if (copy_issued == 3'd6 && copy_valid == 2'd0)
+          copy_state <= C_DECIDE;
+      end
+
+      // an entry that was missing when the engine ran, from a neighbour that came back or turned live
+      // since, gives another engine run once the copies end; a head word is written once per row, so a found
+      // entry never changes
+      C_DECIDE: begin
+        if (found[copy_side] && !early_found[copy_side]) begin
+          early_found[copy_side] <= 1'b1;
+          rerun_needed <= 1'b1;
+        end
+        if (copy_side) begin
+          p_degraded_right <= p_fill || !found[1] || wide;
+          right_pending <= 1'b0;
+        end else begin
+          p_degraded_left <= p_fill || !found[0] || wide;
+          left_pending <= 1'b0;
+        end
+        copy_state <= C_IDLE;
+      end
+
+      default: copy_state <= C_IDLE;
+    endcase
+
+    // the engine reads the head word at step 0 of S_POLL and RT[h] and RT[h + 1] at steps 0 and 1 of
+    // S_RECIPROCAL, flagged in the branch that enters them
+    poll_read <= 1'b0;
+    reciprocal_read <= 1'b0;
 
     case (state)
       S_EMPTY: begin
@@ -434,6 +519,8 @@ module resampler_seams (
       S_INTERIOR: begin
         if (step == 4'd5) begin
           side <= !owner_left_seen;
+          left_pending <= owner_left_seen;
+          right_pending <= owner_right_seen;
           if (owner_left_seen || owner_right_seen)
             state <= S_SIDE;
           else
@@ -442,6 +529,7 @@ module resampler_seams (
       end
 
       S_SIDE: begin
+        poll_read <= !rerun;
         state <= S_POLL;
         step <= 4'd0;
         column <= 3'd0;
@@ -455,9 +543,11 @@ module resampler_seams (
           state <= S_TAP;
           step <= 4'd0;
         end else if (step == 4'd2) begin
-          if (head_tagged || !neighbour_live) begin
+          if (head_tagged || !poll_live) begin
             early_found[side] <= head_tagged && !halo_word[16];
             state <= S_TAP;
+          end else begin
+            poll_read <= 1'b1;
           end
           step <= 4'd0;
         end
@@ -475,14 +565,18 @@ module resampler_seams (
         fraction <= sum_clamped[3:0];
         reciprocal_address <= {1'b0, sum_clamped[12:4]};
         reciprocal <= 15'd4096;
-        if (sum_unity)
+        if (sum_unity) begin
           state <= S_SCALE;
-        else
+        end else begin
+          reciprocal_read <= 1'b1;
           state <= S_RECIPROCAL;
+        end
       end
 
       // RT[h] and RT[h + 1] come back two cycles after their reads; NR = RT[h] - ((step * l + 7) >> 4)
       S_RECIPROCAL: begin
+        if (step == 4'd0)
+          reciprocal_read <= 1'b1;
         if (step == 4'd2)
           reciprocal_low <= halo_word[14:0];
         if (step == 4'd3)
@@ -515,12 +609,10 @@ module resampler_seams (
           if (!last_side) begin
             side <= 1'b1;
             state <= S_SIDE;
+          end else if (both) begin
+            state <= S_COPIES;
           end else begin
-            side <= !owner_left_seen;
-            if (both)
-              state <= S_OWNER;
-            else
-              state <= S_PAD;
+            state <= S_PAD;
           end
         end
       end
@@ -528,49 +620,23 @@ module resampler_seams (
       // the across pass reads 24 set words per row, so a resampler that owns one seam pads them
       S_PAD: begin
         if (step == 4'd11)
-          state <= S_OWNER;
+          state <= S_COPIES;
       end
 
-      // owner rule: wait while a live neighbour has not passed the row
-      S_OWNER: begin
-        step <= 4'd0;
-        copy_issued <= 3'd0;
-        if (!neighbour_behind)
-          state <= S_WORDS;
-      end
-
-      // the head word, then the six pixel words, each registered two cycles after its read
-      S_WORDS: begin
-        if (step == 4'd2) begin
-          found[side] <= head_tagged && !halo_word[16];
-          found_shift <= halo_word[9:0];
-        end
-        if (copy_read)
-          copy_issued <= copy_issued + 3'd1;
-        if (step == 4'd15)
-          step <= 4'd15;
-        if (copy_issued == 3'd6 && copy_valid == 2'd0)
-          state <= S_DECIDE;
-      end
-
-      // an entry that was missing when the engine ran, from a neighbour that came back or turned live
-      // since, gives another set; a head word is written once per row, so a found entry never changes
-      S_DECIDE: begin
-        if (found[side] && !early_found[side]) begin
-          early_found[side] <= 1'b1;
-          rerun <= 1'b1;
-          side <= !owner_left_seen;
-          state <= S_SIDE;
-        end else if (side) begin
-          p_degraded_right <= p_fill || !found[1] || wide;
-          state <= S_READY;
-        end else begin
-          p_degraded_left <= p_fill || !found[0] || wide;
-          side <= 1'b1;
-          if (owner_right_seen)
-            state <= S_OWNER;
-          else
+      // the engine runs again for the row when a copy found an entry that the engine missed, and both copies
+      // follow it again
+      S_COPIES: begin
+        if (copies_end) begin
+          if (rerun_needed || (found[copy_side] && !early_found[copy_side])) begin
+            rerun <= 1'b1;
+            rerun_needed <= 1'b0;
+            side <= !owner_left_seen;
+            left_pending <= owner_left_seen;
+            right_pending <= owner_right_seen;
+            state <= S_SIDE;
+          end else begin
             state <= S_READY;
+          end
         end
       end
 
@@ -584,10 +650,16 @@ module resampler_seams (
 
     if (reset || flush) begin
       state <= S_EMPTY;
+      copy_state <= C_IDLE;
+      poll_read <= 1'b0;
+      reciprocal_read <= 1'b0;
       set_half <= 1'b0;
       done_seen <= 1'b0;
       found[0] <= 1'b0;
       found[1] <= 1'b0;
+      left_pending <= 1'b0;
+      right_pending <= 1'b0;
+      rerun_needed <= 1'b0;
     end
   end
 

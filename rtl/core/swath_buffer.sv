@@ -241,6 +241,8 @@ module swath_buffer (
     logic [23:0] crossing;
     logic [23:0] effective;
     logic [31:0] dropped;
+    logic [3:0]  reset_age;
+    logic        follow_due;
 
     // crossings
     sync_bit #(.WIDTH(2)) state_sync (
@@ -259,9 +261,19 @@ module swath_buffer (
       .q     ({tx_run[s], tx_follow[s], tx_hold_request[s]})
     );
 
+    // The side's reset must not restart the crossing of F, so its source end is reset only until the side first
+    // leaves reset after configuration, and later only a proc_clk reset or a load restarts it.
+    /* verilator lint_off PROCASSINIT */
+    logic free_start = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge tx_clk[s])
+      if (!tx_reset[s])
+        free_start <= 1'b0;
+
     sync_gray #(.WIDTH(24)) free_sync (
       .src_clk   (tx_clk[s]),
-      .src_rst   (tx_reset[s]),
+      .src_rst   (free_start),
       .src_hold  (tx_free_hold[s]),
       .src_value (tx_free[24*s +: 24]),
       .dst_clk   (proc_clk),
@@ -296,6 +308,22 @@ module swath_buffer (
         effective <= free;
     end
 
+    // reset wait
+    // A row that closed just before the reset can still step F, and the step reaches the freed rows within eight
+    // cycles of the reset, so FOLLOW starts ten cycles after the reset is first seen.
+    always_ff @(posedge proc_clk or posedge proc_reset) begin
+      if (proc_reset) begin
+        reset_age <= 4'd0;
+        follow_due <= 1'b0;
+      end else if (mode == COPY && resetting) begin
+        reset_age <= reset_age + 4'd1;
+        follow_due <= reset_age == 4'd8;
+      end else begin
+        reset_age <= 4'd0;
+        follow_due <= 1'b0;
+      end
+    end
+
     // side modes
     always_ff @(posedge proc_clk or posedge proc_reset) begin
       if (proc_reset) begin
@@ -308,7 +336,7 @@ module swath_buffer (
 
         case (mode)
           COPY: begin
-            if (resetting) begin
+            if (follow_due) begin
               mode <= FOLLOW;
               restart <= 1'b0;
             end else if (restart && !starting && !loaded) begin
@@ -364,7 +392,7 @@ module swath_buffer (
         drop_step <= 1'b0;
         if (starting || restart) begin
           crossing <= 24'd0;
-        end else if (mode == COPY && resetting) begin
+        end else if (mode == COPY && follow_due) begin
           crossing <= effective;
         end else if (mode != HOLD && crossing != completion) begin
           crossing <= crossing + 24'd1;

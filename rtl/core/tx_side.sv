@@ -47,6 +47,7 @@ module tx_side (
   logic [31:0] parity_errors;
   logic [7:0]  lane_parity;
   logic        row_finished;
+  logic        row_counted;
   logic [7:0]  finished_parity;
 
   logic        phase;
@@ -81,7 +82,6 @@ module tx_side (
       load_delay <= 4'd0;
       hold_age <= 2'd0;
       running <= 1'b0;
-      free <= 24'd0;
     end else begin
       load_delay <= {load_delay[2:0], load};
 
@@ -96,12 +96,8 @@ module tx_side (
       if (running && !run)
         running <= 1'b0;
 
-      if (load) begin
-        free <= completion;
+      if (load)
         running <= hold_run;
-      end else if (row_finished && !load_delay[0]) begin
-        free <= free + 24'd1;
-      end
 
       if (load_delay[3])
         loaded <= 1'b1;
@@ -114,15 +110,31 @@ module tx_side (
     if (load)
       rows <= swath_rows;
 
-  // The free pointer and the counters follow row_done a cycle later, so that row_done drives only the lanes and
-  // the sequencing beside them. The next start waits for hold_off, by which time the row test has seen the new
-  // pointer, and a load in the cycle of row_done still takes precedence.
-  always_ff @(posedge clk or posedge side_reset)
-    if (side_reset) row_finished <= 1'b0;
-    else row_finished <= row_done;
+  // free pointer
+  // A row is sent at the edge at which the lanes pass its last CRC nibble to the serializers, the one that ends the
+  // closing cycle, so row_finished is registered at that edge and F steps a cycle later. Neither takes the side's
+  // reset, so a reset that asserts after that edge still frees the row.
+  initial begin
+    row_finished = 1'b0;
+    free = 24'd0;
+  end
 
-  // A lane's parity flag changes only as its packet closes, before row_done, so the copy loads on every cycle and
-  // row_done does not reach the lanes' far ends.
+  always_ff @(posedge clk)
+    row_finished <= closing;
+
+  always_ff @(posedge clk)
+    if (load)
+      free <= completion;
+    else if (row_finished && !load_delay[0])
+      free <= free + 24'd1;
+
+  // The counters follow row_finished a cycle later, once the copy of the lanes' parity flags holds the closed
+  // packet. A lane's flag changes only as its packet closes, so the copy loads on every cycle and nothing of the
+  // sequencer reaches the lanes' far ends.
+  always_ff @(posedge clk or posedge side_reset)
+    if (side_reset) row_counted <= 1'b0;
+    else row_counted <= row_finished;
+
   always_ff @(posedge clk)
     finished_parity <= lane_parity;
 
@@ -153,7 +165,7 @@ module tx_side (
       else if (load || row_done || !running)
         sending <= 1'b0;
 
-      if (row_finished) begin
+      if (row_counted) begin
         rows_sent <= rows_sent + 32'd1;
         parity_errors <= parity_errors + 32'($countones(finished_parity));
       end

@@ -5,12 +5,14 @@ module host_engine
   input  logic        reset,
 
   input  logic        config_valid,
-  input  logic        config_restart,
   input  logic [47:0] own_mac,
   input  logic [31:0] own_ip,
   input  logic [47:0] host_mac,
   input  logic [31:0] host_ip,
   input  logic        host_address_written,
+  input  logic        reply_clear,
+  input  logic        eth_reset_request,
+  output logic        eth_reset_go,
 
   input  logic        pending,
   input  logic        slot,
@@ -87,6 +89,7 @@ module host_engine
   logic [23:0]  reply_sum;
   logic         reply_high;
   logic         phy_reset_wanted, last_entry;
+  logic         eth_reset_wanted;
 
   // replay cache
   logic         cache_valid, hit;
@@ -192,8 +195,9 @@ module host_engine
       mdio_start       <= 1'b0;
       phy_reset_start  <= 1'b0;
       send_start       <= 1'b0;
-      cache_valid      <= 1'b0;
       phy_reset_wanted <= 1'b0;
+      eth_reset_wanted <= 1'b0;
+      eth_reset_go     <= 1'b0;
       step             <= '0;
       issuing          <= 1'b0;
       step_valid       <= 1'b0;
@@ -202,6 +206,9 @@ module host_engine
       take_field       <= 1'b0;
       take_entry       <= 1'b0;
       mdio_command     <= '0;
+      // the stored request and reply outlive an eth reset that the port asked for
+      if (reply_clear)
+        cache_valid <= 1'b0;
     end else begin
       take_field      <= state == FETCH && read_valid;
       take_entry      <= state == ENTRY_READ && read_valid;
@@ -212,16 +219,23 @@ module host_engine
       phy_reset_start <= 1'b0;
       send_start      <= 1'b0;
 
+      // reply_clear withdraws the request until eth_reset_go has risen, and from then on only the eth_tx reset
+      // clears it
+      eth_reset_wanted <= (eth_reset_request && !reply_clear) || eth_reset_go;
+
       if (queue_clear)
         abort <= 1'b1;
 
       case (state)
-        // a phy reset starts only once the reply of its request is on the wire
+        // A phy or eth reset starts only once the reply of its request is on the wire. Once eth_reset_go is
+        // high, no frame is taken until the eth_tx reset that it asks for.
         IDLE:
           if (phy_reset_wanted) begin
             phy_reset_start  <= 1'b1;
             phy_reset_wanted <= 1'b0;
-          end else if (pending && config_valid)
+          end else if (eth_reset_wanted)
+            eth_reset_go <= 1'b1;
+          else if (pending && config_valid)
             state <= TAKE;
 
         // The descriptor has settled for a cycle before it is taken. The own
@@ -466,7 +480,7 @@ module host_engine
       if (reply_write)
         reply_sum <= reply_sum + (reply_high ? {8'd0, reply_data, 8'd0} : {16'd0, reply_data});
 
-      if (host_address_written || config_restart)
+      if (host_address_written || reply_clear)
         cache_valid <= 1'b0;
     end
 

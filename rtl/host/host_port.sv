@@ -21,6 +21,8 @@ module host_port #(
   output logic        mdio_enable,
   input  logic        mdio_in,
   output logic        phy_reset_n,
+  output logic        eth_reset_go,
+  input  logic        reply_clear,
 
   input  logic        proc_clk,
   input  logic        proc_reset,
@@ -29,6 +31,7 @@ module host_port #(
   input  logic [47:0] host_mac,
   input  logic [31:0] host_ip,
   input  logic        host_address_written,
+  input  logic        eth_reset_request,
   output logic        reg_valid,
   output logic        reg_write,
   output logic [11:0] reg_addr,
@@ -41,7 +44,7 @@ module host_port #(
   // unit resets
   // Every unit takes the eth domain resets through a copy of its own, so that the reset comes from nearby.
   logic mac_reset, filter_reset, rx_config_reset, rx_link_reset;
-  logic engine_reset, sender_reset, mdio_reset, tx_config_reset, tx_link_reset;
+  logic engine_reset, sender_reset, mdio_reset, tx_config_reset, tx_link_reset, reply_reset;
 
   reset_copy mac_reset_copy (.clk(eth_rx_clk), .reset_in(eth_rx_reset), .reset_out(mac_reset));
   reset_copy filter_reset_copy (.clk(eth_rx_clk), .reset_in(eth_rx_reset), .reset_out(filter_reset));
@@ -52,6 +55,7 @@ module host_port #(
   reset_copy mdio_reset_copy (.clk(eth_tx_clk), .reset_in(eth_tx_reset), .reset_out(mdio_reset));
   reset_copy tx_config_reset_copy (.clk(eth_tx_clk), .reset_in(eth_tx_reset), .reset_out(tx_config_reset));
   reset_copy tx_link_reset_copy (.clk(eth_tx_clk), .reset_in(eth_tx_reset), .reset_out(tx_link_reset));
+  reset_copy reply_reset_copy (.clk(eth_tx_clk), .reset_in(reply_clear), .reset_out(reply_reset));
 
   // own address into the receive domain, own and host address into the
   // transmit domain, where the engine filters the writes
@@ -95,6 +99,17 @@ module host_port #(
     .dst_clk   (eth_tx_clk),
     .dst_rst   (tx_link_reset),
     .dst_pulse (host_written_tx)
+  );
+
+  // SOFT_RESET bit 5, restarted by the eth_tx reset, so that it is sampled again only after the bank has cleared it
+  logic eth_reset_seen;
+
+  sync_bit eth_request_sync (
+    .clk   (eth_tx_clk),
+    .rst   (tx_link_reset),
+    .clear (1'b0),
+    .d     (eth_reset_request),
+    .q     (eth_reset_seen)
   );
 
   // receive
@@ -256,12 +271,14 @@ module host_port #(
     .clk                  (eth_tx_clk),
     .reset                (engine_reset),
     .config_valid         (tx_config_valid),
-    .config_restart       (tx_config_restart),
     .own_mac              (tx_own_mac),
     .own_ip               (tx_own_ip),
     .host_mac             (tx_host_mac),
     .host_ip              (tx_host_ip),
     .host_address_written (host_written_tx),
+    .reply_clear          (reply_reset),
+    .eth_reset_request    (eth_reset_seen),
+    .eth_reset_go         (eth_reset_go),
     .pending              (pending),
     .slot                 (request_slot),
     .descriptor           (tx_descriptor),
@@ -364,10 +381,11 @@ module host_port #(
     .dst_pulse (source_drop_rx)
   );
 
-  // A pulse offered during a restart of its crossing is dropped. For
-  // host_address_written that restart clears the stored reply anyway, and a
-  // refused write lost that way goes uncounted.
+  // A pulse offered during a restart of its crossing is dropped. No host_address_written can come during an eth
+  // reset that the port asked for, because the port is the only bus master and has no access open then. Every
+  // other restart clears the stored reply anyway, and a refused write lost that way goes uncounted.
   logic unused;
-  assign unused = &{1'b0, host_written_ready, source_drop_ready, rx_config_restart, far_write_data[33:32]};
+  assign unused = &{1'b0, host_written_ready, source_drop_ready, rx_config_restart, tx_config_restart,
+                    far_write_data[33:32]};
 
 endmodule

@@ -5,6 +5,7 @@ module clock_reset (
     input  logic       eth_rx_clk,
     input  logic [1:0] rx_sequence_active,
     input  logic [6:0] soft_reset,
+    input  logic       eth_reset_go = 1'b0,
     output logic       osc_global,
     output logic       proc_clk,
     output logic [1:0] edge_clk,
@@ -18,6 +19,8 @@ module clock_reset (
     output logic       pos_reset,
     output logic       eth_rx_reset,
     output logic       eth_tx_reset,
+    output logic       eth_reset_applied,
+    output logic       reply_clear,
     output logic [3:0] clock_present,
     output logic [2:0] pll_locked
 );
@@ -231,29 +234,69 @@ module clock_reset (
   logic eth_tx_hold = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
-  // The position and eth bits of SOFT_RESET join the power-on copies through reset synchronizers in osc_clk,
+  // SOFT_RESET bit 2 joins the power-on copy of the position synchronizer through a reset synchronizer in osc_clk,
   // because the proc_clk net from the register bank to the pos_clk synchronizer reached 5.2 ns against one
-  // pos_clk period. The synchronizers assert asynchronously, so a request of a single proc_clk cycle is held.
-  logic [1:0] soft_seen;
+  // pos_clk period. The synchronizer asserts asynchronously, so a request of a single proc_clk cycle is held.
+  logic soft_seen;
 
   io_reset_sync soft_pos_sync (
       .clk      (osc_global),
       .reset_in (soft_reset[2]),
-      .reset_out(soft_seen[0])
+      .reset_out(soft_seen)
   );
 
-  io_reset_sync soft_eth_sync (
-      .clk      (osc_global),
-      .reset_in (soft_reset[5]),
-      .reset_out(soft_seen[1])
+  // eth reset of the host port
+  // A rise of eth_reset_go holds both eth copies for four oscillator cycles. The port keeps eth_reset_go high
+  // until the eth_tx reset clears it, so each request gives one rise. A rise seen while eth_tx_hold is already
+  // high is dropped, because the reset under way takes the place of the request.
+  logic go_seen, go_last, go_rise, eth_request;
+  logic [1:0] eth_request_count;
+
+  io_bit_sync soft_eth_sync (
+      .clk(osc_global),
+      .d  (eth_reset_go),
+      .q  (go_seen)
   );
+
+  assign go_rise = go_seen && !go_last && !eth_tx_hold;
+
+  always_ff @(posedge osc_global)
+    if (power_on) begin
+      go_last <= 1'b0;
+      eth_request_count <= '0;
+    end else begin
+      go_last <= go_seen;
+      if (go_rise) eth_request_count <= 2'd3;
+      else if (eth_request_count != '0) eth_request_count <= eth_request_count - 2'd1;
+    end
+
+  assign eth_request = go_rise || eth_request_count != '0;
 
   always_ff @(posedge osc_global) begin
     proc_hold   <= power_on || !pll_locked[0];
-    pos_hold    <= power_on || !clock_stable[2] || soft_seen[0];
-    eth_rx_hold <= power_on || !clock_stable[3] || soft_seen[1];
-    eth_tx_hold <= power_on || !pll_locked[1] || soft_seen[1];
+    pos_hold    <= power_on || !clock_stable[2] || soft_seen;
+    eth_rx_hold <= power_on || !clock_stable[3] || eth_request;
+    eth_tx_hold <= power_on || !pll_locked[1] || eth_request;
   end
+
+  // The register bank clears SOFT_RESET bit 5 on any eth_tx reset, so a reset of another cause that meets a
+  // pending request takes its place.
+  assign eth_reset_applied = eth_tx_hold;
+
+  // stored reply of the host port
+  // Every source of eth_tx_reset but the port's own request clears the stored reply, and so does every source of
+  // proc_reset. The copy is kept apart from eth_tx_hold for that reason.
+  /* verilator lint_off PROCASSINIT */
+  logic reply_hold = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge osc_global) reply_hold <= power_on || !pll_locked[0] || !pll_locked[1];
+
+  io_reset_sync reply_clear_sync (
+      .clk      (eth_tx_clk),
+      .reset_in (reply_hold || soft_reset[6]),
+      .reset_out(reply_clear)
+  );
 
   // domain resets
   io_reset_sync proc_reset_sync (
@@ -303,5 +346,8 @@ module clock_reset (
       .reset_in (eth_tx_hold),
       .reset_out(eth_tx_reset)
   );
+
+  logic unused;
+  assign unused = soft_reset[5];
 
 endmodule

@@ -44,6 +44,10 @@ module line_assembler_top (
   logic [3:0]   pos_bits;
   logic [125:0] delay_tap;
   logic [6:0]   soft_reset;
+  logic         eth_reset_request;
+  logic         eth_reset_applied;
+  logic         eth_reset_go;
+  logic         reply_clear;
 
   // clocks and resets
   clock_reset clocks (
@@ -54,6 +58,7 @@ module line_assembler_top (
     .eth_rx_clk         (eth_rx_clk),
     .rx_sequence_active (rx_sequence_active),
     .soft_reset         (soft_reset),
+    .eth_reset_go       (eth_reset_go),
     .proc_clk           (proc_clk),
     .edge_clk           (edge_clk),
     .edge_clk_90        (edge_clk_90),
@@ -66,6 +71,8 @@ module line_assembler_top (
     .pos_reset          (pos_reset),
     .eth_rx_reset       (eth_rx_reset),
     .eth_tx_reset       (eth_tx_reset),
+    .eth_reset_applied  (eth_reset_applied),
+    .reply_clear        (reply_clear),
     .clock_present      (clock_present),
     .pll_locked         (pll_locked)
   );
@@ -178,6 +185,8 @@ module line_assembler_top (
     .mdio_enable          (mdio_enable),
     .mdio_in              (mdio),
     .phy_reset_n          (phy_reset_n),
+    .eth_reset_go         (eth_reset_go),
+    .reply_clear          (reply_clear),
     .proc_clk             (proc_clk),
     .proc_reset           (proc_reset),
     .own_mac              (own_mac),
@@ -185,6 +194,7 @@ module line_assembler_top (
     .host_mac             (host_mac),
     .host_ip              (host_ip),
     .host_address_written (host_address_written),
+    .eth_reset_request    (eth_reset_request),
     .reg_valid            (host_valid),
     .reg_write            (host_write),
     .reg_addr             (host_addr),
@@ -224,7 +234,9 @@ module line_assembler_top (
     .host_ip              (host_ip),
     .host_address_written (host_address_written),
     .delay_tap            (delay_tap),
-    .soft_reset           (soft_reset)
+    .soft_reset           (soft_reset),
+    .eth_reset_request    (eth_reset_request),
+    .eth_reset_applied    (eth_reset_applied)
   );
 
   logic unused;

@@ -40,6 +40,9 @@ class TopPort(frames.Port):
             return self.drops[address - DROPS]
         if address == 0x000:
             return ID_VALUE
+        if address == regs.SOFT_RESET:
+            # the proc bit and the eth bit clear themselves
+            return self.registers.get(address, 0) & ~0x60
         if address in self.registers:
             return self.registers[address]
         if 0x100 <= address <= 0x105:
@@ -158,6 +161,21 @@ def mdio_case(s):
     s.step("accesses", 0)
 
 
+def soft_reset_case(s):
+    s.test("SOFT_RESET bit 5 resets both eth domains after its reply, and the retransmission of the lost reply is "
+           "answered from the stored reply")
+    reset = s.host(70, 2, [(regs.SOFT_RESET, 0x20)])
+    s.send(reset, "soft_reset")
+    s.step("reset_after_reply", 0.3)
+    s.step("accesses", 1)
+    # the host takes the reply as lost and sends the request again once the port has restarted
+    s.step("wait", 10)
+    s.send(reset, "retransmission")
+    s.step("accesses", 0)
+    s.send(s.host(71, 1, [(regs.SOFT_RESET, 0), (0x000, 0)]), "read_back")
+    s.step("accesses", 2)
+
+
 # every case runs the same swath, and the first one holds its stimulus
 SEED = 40
 CASES = {
@@ -169,6 +187,8 @@ CASES = {
                           other_source_case),
     "host_replay": ("stored reply for a retransmission, a restarted tool and a write of HOST_IP", replay_case),
     "host_mdio": ("MDIO write and read against the PHY model", mdio_case),
+    "host_soft_reset": ("SOFT_RESET bit 5 after its reply, and the retransmission answered from the stored reply",
+                        soft_reset_case),
 }
 STIMULUS = "host_arp"
 

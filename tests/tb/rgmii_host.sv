@@ -12,6 +12,7 @@ module rgmii_host #(
     input  logic       mdc,
     inout  wire        mdio,
     input  logic       phy_reset_n,
+    input  logic       eth_tx_reset,
     input  int         core_accesses
 );
 
@@ -81,6 +82,8 @@ module rgmii_host #(
   // PHY transmit side, both TXC edges
   logic [7:0] captured[RING][FRAME_BYTES];
   int captured_length[RING];
+  real captured_end[RING];
+  real byte_time = 0.0;
   int captured_count = 0;
   int consumed = 0;
   logic [3:0] low_nibble;
@@ -106,11 +109,13 @@ module rgmii_host #(
         if ({rgmii_txd, low_nibble} == 8'hD5) past_lead = 1'b1;
       end else if (position < FRAME_BYTES) begin
         captured[captured_count%RING][position] = {rgmii_txd, low_nibble};
+        byte_time = $realtime;
         position++;
       end
     end else if (in_frame) begin
       in_frame = 1'b0;
       captured_length[captured_count%RING] = position;
+      captured_end[captured_count%RING] = byte_time;
       captured_count++;
     end
   end
@@ -344,6 +349,11 @@ module rgmii_host #(
     end
   end
 
+  // the last rise of eth_tx_reset, for the reset that SOFT_RESET bit 5 asks for after its reply
+  real reset_rose = -1.0;
+
+  always @(posedge eth_tx_reset) reset_rose = $realtime;
+
   // prepared frames of a case: steps and files written by tests/cases/host_cases.py
   int step_count = 0;
   bit steps_done = 1'b0;
@@ -451,6 +461,24 @@ module rgmii_host #(
             error($sformatf("ETH_DROPS %0d rose by %0d, expected %0d", i, entry_data[i] - drops_base[i], delta[i]));
         // the read itself is an access of eight entries
         accesses_seen = core_accesses;
+      end else if (key == "reset_after_reply") begin
+        real reply_end, deadline;
+        n = $sscanf(text, "%s %f", key, amount);
+        if (consumed == 0) begin
+          error("reset_after_reply: no reply taken yet");
+        end else begin
+          reply_end = captured_end[(consumed - 1) % RING];
+          deadline = $realtime + 10.0e6;
+          while (reset_rose <= reply_end && $realtime < deadline) @(posedge rgmii_rxc);
+          if (reset_rose <= reply_end)
+            error("eth_tx_reset did not assert within 10 us of the end of the reply");
+          else if (reset_rose - reply_end > amount * 1.0e6)
+            error($sformatf("eth_tx_reset asserted %0.3f us after the last byte of the reply, limit %0.3f us",
+                            (reset_rose - reply_end) / 1.0e6, amount));
+          else
+            $display("%0.3f us: host model: eth_tx_reset asserted %0.3f us after the last byte of the reply",
+                     $realtime / 1.0e6, (reset_rose - reply_end) / 1.0e6);
+        end
       end else if (key == "phy_reset") begin
         n = $sscanf(text, "%s %d", key, value);
         if (phy_reset_n !== 1'(value)) error($sformatf("phy_reset_n is %b, expected %0d", phy_reset_n, value));

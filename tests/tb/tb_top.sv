@@ -37,6 +37,7 @@ module tb_top;
   localparam logic [11:0] CONTROL = 12'h001;
   localparam logic [11:0] ERRORS = 12'h003;
   localparam logic [11:0] SOFT_RESET = 12'h006;
+  localparam logic [11:0] SLEW_RATE = 12'h010;
   localparam logic [11:0] LINE_COUNT = 12'h090;
   localparam logic [11:0] POS_SAMPLES = 12'h0C0;
   localparam logic [11:0] ROWS_SENT_L = 12'h0D0;
@@ -86,8 +87,9 @@ module tb_top;
       .phy_reset_n  (phy_reset_n)
   );
 
-  // host and PHY
+  // host and PHY, with the eth resets as the reset port checks see them
   int core_accesses = 0;
+  logic [1:0] eth_reset = 2'b11;
 
   rgmii_host host (
       .rgmii_rxc   (rgmii_rxc),
@@ -99,6 +101,7 @@ module tb_top;
       .mdc         (mdc),
       .mdio        (mdio),
       .phy_reset_n (phy_reset_n),
+      .eth_tx_reset(eth_reset[1]),
       .core_accesses(core_accesses)
   );
 
@@ -116,7 +119,7 @@ module tb_top;
   bit failed = 1'b0;
   int result_fd;
   int fd_packets = 0, fd_lines = 0, fd_samples = 0, fd_locked = 0, fd_rows = 0, fd_completion = 0;
-  int fd_starts = 0, fd_placements = 0;
+  int fd_starts = 0, fd_placements = 0, fd_writes = 0;
   int fd_line_times, fd_registers;
   bit swath_idle = 1'b0;
   int late_allowed = 0;
@@ -175,6 +178,18 @@ module tb_top;
   real early_from[0:MAX_EVENTS-1];
   int early_delay[0:MAX_EVENTS-1];
 
+  // writes requested a given number of cycles after the reg_ready of the next START, in the order of the file
+  int after_count = 0;
+  int after_armed = 0;
+  int after_issued = 0;
+  real after_from[0:MAX_EVENTS-1];
+  int after_delay[0:MAX_EVENTS-1];
+  logic [11:0] after_addr[0:MAX_EVENTS-1];
+  logic [31:0] after_data[0:MAX_EVENTS-1];
+  longint after_due[0:MAX_EVENTS-1];
+  bit after_busy = 1'b0;
+  longint bus_cycle = 0;
+
   // such a swath must start after 16 quiet cycles, or one more where the start pulse is registered
   localparam int EARLY_QUIET_MIN = 16;
   localparam int EARLY_QUIET_MAX = 17;
@@ -222,7 +237,6 @@ module tb_top;
   int port_edges[0:PORTS-1];
   int port_instances[0:PORTS-1];
   real port_count_from = 1.0e30;
-  logic [1:0] eth_reset = 2'b11;
 
   initial
     for (int p = 0; p < PORTS; p++) begin
@@ -438,6 +452,15 @@ module tb_top;
         early_from[early_count] = start;
         early_delay[early_count] = duration;
         early_count++;
+      end else if (kind == "write_after_start") begin
+        logic [31:0] address, data;
+        n = $sscanf(text, "%d %s %d %h %h", time_ns, kind, duration, address, data);
+        if (n != 5 || duration < 0) fail($sformatf("events.txt:%0d: bad write_after_start", line_number));
+        after_from[after_count] = start;
+        after_delay[after_count] = duration;
+        after_addr[after_count] = address[11:0];
+        after_data[after_count] = data;
+        after_count++;
       end else begin
         fail($sformatf("events.txt:%0d: unknown event %s", line_number, kind));
       end
@@ -531,6 +554,7 @@ module tb_top;
       $fclose(fd_completion);
       $fclose(fd_starts);
       $fclose(fd_placements);
+      $fclose(fd_writes);
     end
     fd_packets = $fopen({folder, "/packets.txt"}, "w");
     fd_lines = $fopen({folder, "/lines.txt"}, "w");
@@ -540,8 +564,9 @@ module tb_top;
     fd_completion = $fopen({folder, "/completion.txt"}, "w");
     fd_starts = $fopen({folder, "/starts.txt"}, "w");
     fd_placements = $fopen({folder, "/placements.txt"}, "w");
+    fd_writes = $fopen({folder, "/writes.txt"}, "w");
     if (fd_packets == 0 || fd_lines == 0 || fd_samples == 0 || fd_locked == 0 || fd_rows == 0 || fd_completion == 0 ||
-        fd_starts == 0 || fd_placements == 0)
+        fd_starts == 0 || fd_placements == 0 || fd_writes == 0)
       fail({"cannot write run files in ", folder});
   endtask
 
@@ -562,6 +587,21 @@ module tb_top;
     end
     proc_period = $realtime - proc_last;
     proc_last = $realtime;
+  end
+
+  // Every write taken by the bank, START included, timed at its take. A write of any register completes three
+  // cycles after it is taken, so the take is the edge three cycles before the one that sees its reg_ready. The
+  // back door drops reg_valid at the falling edge after reg_ready and holds the other request lines, so only
+  // reg_ready and reg_write are looked at.
+  real proc_edge[0:3];
+
+  initial for (int e = 0; e < 4; e++) proc_edge[e] = 0.0;
+
+  always @(posedge dut.core.proc_clk) begin
+    for (int e = 3; e > 0; e--) proc_edge[e] = proc_edge[e-1];
+    proc_edge[0] = $realtime;
+    if (dut.core.reg_ready === 1'b1 && dut.core.reg_write === 1'b1)
+      $fdisplay(fd_writes, "%0d %03h %08h", ps(proc_edge[3]), dut.core.reg_addr, dut.core.reg_wdata);
   end
 
   function automatic real tbase_at_now();
@@ -885,7 +925,7 @@ module tb_top;
                          input logic first);
     int k;
     bit found;
-    $fdisplay(fd_lines, "%0d %08h %0d %0d %0d", b, stamp, number, crc_ok, first);
+    $fdisplay(fd_lines, "%0d %08h %0d %0d %0d %0d", b, stamp, number, crc_ok, first, ps(proc_last));
     lines_seen++;
     found = 1'b0;
     for (int i = sent_head[b]; i != sent_tail[b]; i++) if (sent_number[b][i%RING] == int'(number)) found = 1'b1;
@@ -919,7 +959,7 @@ module tb_top;
 
   task automatic on_row(input int b, input logic [23:0] row, input logic fill);
     int k;
-    $fdisplay(fd_rows, "%0d %0d %0d", b, row, fill);
+    $fdisplay(fd_rows, "%0d %0d %0d %0d", b, row, fill, ps(proc_last));
     if (start_cycle >= 0 && first_row_cycles < 0) begin
       first_row_cycles = proc_count - start_cycle;
       if (first_row_cycles < longint'(CLEAR_CYCLES))
@@ -1018,8 +1058,8 @@ module tb_top;
     end
     for (int b = 0; b < BEAMLETS; b++)
       if (dut.core.answer_valid[b] === 1'b1)
-        $fdisplay(fd_placements, "%0d %04h %010h %0d", b, dut.core.query_stamp[16*b+:16], dut.core.answer_y,
-                  dut.core.answer_invalid);
+        $fdisplay(fd_placements, "%0d %04h %010h %0d %0d", b, dut.core.query_stamp[16*b+:16], dut.core.answer_y,
+                  dut.core.answer_invalid, ps(proc_last));
   end
 `endif
 
@@ -1399,6 +1439,14 @@ module tb_top;
                      value, status));
   endtask
 
+  // the writes that follow a START count their delay from the first cycle in which the bus master can request
+  task automatic arm_after_start();
+    while (after_armed < after_count && after_from[after_armed] <= $realtime) begin
+      after_due[after_armed] = bus_cycle + 1 + longint'(after_delay[after_armed]);
+      after_armed++;
+    end
+  endtask
+
   task automatic bus_complete(input logic [31:0] value, input logic [1:0] status);
     int r;
     bus_busy = 1'b0;
@@ -1418,6 +1466,13 @@ module tb_top;
       if (status != 2'd0) fail($sformatf("the START written at the end of a swath returned status %0d", status));
       clear_rows();
       swath_idle = 1'b0;
+      arm_after_start();
+      return;
+    end
+    if (after_busy) begin
+      after_busy = 1'b0;
+      if (status != 2'd0)
+        fail($sformatf("write of %08h to %03h after START returned status %0d", bus_wdata, bus_addr, status));
       return;
     end
     r = bus_request;
@@ -1441,6 +1496,7 @@ module tb_top;
         if (bus_addr == CONTROL && bus_wdata[0]) begin
           clear_rows();
           swath_idle = 1'b0;
+          arm_after_start();
         end
       end
     endcase
@@ -1450,6 +1506,7 @@ module tb_top;
     logic now_reset[0:FIRST_DOMAINS-1];
     bit fell, required;
     for (int d = 0; d < FIRST_DOMAINS; d++) now_reset[d] = domain_reset(d) !== 1'b0;
+    bus_cycle++;
 
     // A proc reset clears ERRORS and drops the access in progress. Only the SOFT_RESET write
     // that caused it may be cut, because holding reg_valid would repeat it after the reset.
@@ -1525,6 +1582,13 @@ module tb_top;
     end
 `endif
 
+    if (!bus_busy && !bus_gap && !now_reset[5] && first_domain < 0 && after_issued < after_armed &&
+        bus_cycle >= after_due[after_issued]) begin
+      after_busy = 1'b1;
+      bus_start(1'b1, after_addr[after_issued], after_data[after_issued]);
+      after_issued++;
+    end
+
     if (!bus_busy && !bus_gap && !now_reset[5] && queue_head != queue_tail) begin
       bus_request = queue_index[queue_head%MAX_REQUESTS];
       queue_head++;
@@ -1544,6 +1608,7 @@ module tb_top;
       for (int d = 0; d < FIRST_DOMAINS; d++)
         if (mandatory_first[d] != 0) fail("the case resets a domain, and its first-cycle access needs +backdoor");
       if (early_count != 0) fail("a START in the last cycle of a swath needs +backdoor");
+      if (after_count != 0) fail("a write after START needs +backdoor");
       host.acquire();
       host.wait_ready(100.0e6);
       host.release_link();
@@ -1615,6 +1680,7 @@ module tb_top;
     add_request($realtime, REQ_FINAL, 1'b0, ERRORS, '0);
     add_request($realtime, REQ_FINAL, 1'b0, BUFFER_FULL_STALLS, '0);
     for (int a = 2; a <= 5; a++) if (a != 3) add_request($realtime, REQ_FINAL, 1'b0, 12'(a), '0);
+    add_request($realtime, REQ_FINAL, 1'b0, SLEW_RATE, '0);
     for (int b = 0; b < BEAMLETS; b++) begin
       add_request($realtime, REQ_FINAL, 1'b0, FIFO_OVERFLOWS + 12'(b), '0);
       add_request($realtime, REQ_FINAL, 1'b0, 12'h080 + 12'(b), '0);
@@ -1625,6 +1691,13 @@ module tb_top;
     for (int a = 'hC0; a <= 'hC2; a++) add_request($realtime, REQ_FINAL, 1'b0, 12'(a), '0);
     for (int a = 'hD0; a <= 'hD5; a++) add_request($realtime, REQ_FINAL, 1'b0, 12'(a), '0);
     for (int a = 0; a < 8; a++) add_request($realtime, REQ_FINAL, 1'b0, ETH_DROPS + 12'(a), '0);
+    // every register that the bench file expects is read too
+    for (int e = 0; e < expect_count; e++) begin
+      bit listed;
+      listed = 1'b0;
+      for (int r = first; r < request_count; r++) if (request_addr[r] == expect_addr[e]) listed = 1'b1;
+      if (!listed) add_request($realtime, REQ_FINAL, 1'b0, expect_addr[e], '0);
+    end
     // a four-state run reads only what it checks, because Icarus is slow
     if (xcheck) begin
       request_count = first + 2;
@@ -1742,6 +1815,8 @@ module tb_top;
     if (early_next != early_count || early_pending)
       fail($sformatf("%0d of %0d STARTs due at the end of a swath were made and taken", early_next - early_pending,
                      early_count));
+    if (after_issued != after_count)
+      fail($sformatf("%0d of %0d writes due after a START were made", after_issued, after_count));
     check_rows_after_reset();
     check_owed_lines();
     for (int e = 0; e < relock_count; e++)
@@ -1784,6 +1859,7 @@ module tb_top;
     $fclose(fd_completion);
     $fclose(fd_starts);
     $fclose(fd_placements);
+    $fclose(fd_writes);
     $fclose(fd_registers);
     result_fd = $fopen({run_dir, "/result.txt"}, "w");
     $fdisplay(result_fd, "PASS");

@@ -159,7 +159,7 @@ def test_proc_reset_needs_the_records_after_it(runs, tmp_path):
     shutil.copytree(path, target)
     shutil.rmtree(os.path.join(target, "epoch1"))
     code, output = compare("reset_proc", target)
-    assert code == 2 and "epoch1/lines.txt: missing" in output
+    assert code == 2 and "epoch1/writes.txt: missing" in output
 
 
 def test_history_restarts_at_the_second_start(runs, tmp_path):
@@ -168,8 +168,9 @@ def test_history_restarts_at_the_second_start(runs, tmp_path):
     shutil.copytree(path, target)
     lines_path = os.path.join(target, "epoch1", "lines.txt")
     lines = open(lines_path).read().splitlines()
-    index = next(i for i, text in enumerate(lines) if text.startswith("3 ") and text.endswith(" 1"))
-    lines[index] = lines[index][:-1] + "0"
+    index = next(i for i, text in enumerate(lines) if text.split()[0] == "3" and text.split()[4] == "1")
+    fields = lines[index].split()
+    lines[index] = " ".join(fields[:4] + ["0"] + fields[5:])
     with open(lines_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     code, output = compare("reset_proc", target)
@@ -330,6 +331,10 @@ def test_transmit_reset_may_drop_rows(runs, tmp_path):
     kept = [text for text in open(registers).read().splitlines() if text[:3] not in ("0d0", "0d2")]
     with open(registers, "w") as handle:
         handle.write("\n".join(kept + [f"0d0 {sent:08x} 0", "0d2 00000003 0"]) + "\n")
+    writes = os.path.join(target, "writes.txt")
+    taken = open(writes).read().splitlines() + ["100000000 006 00000008", "103000000 006 00000000"]
+    with open(writes, "w") as handle:
+        handle.write("\n".join(sorted(taken, key=lambda text: int(text.split()[0]))) + "\n")
     case = case_with_event(tmp_path, "stagger_random", "100000 soft_reset 08 3000")
     process = subprocess.run([sys.executable, COMPARE, case, target], capture_output=True, text=True)
     assert process.returncode == 0 and "rows 40 to 42 dropped" in process.stdout, process.stdout[-1000:]
@@ -349,21 +354,108 @@ def test_latency_allowances(name, allowance):
         assert json.load(handle).get("latency_allowance") == allowance
 
 
+def edit_writes(source, target, edit):
+    shutil.copytree(source, target)
+    path = os.path.join(target, "writes.txt")
+    lines = edit(open(path).read().splitlines())
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def test_each_swath_has_its_own_settings(runs, tmp_path):
     # the second swath compared with a stagger of the first one fails in that swath alone
     _, path = runs("swaths_earliest")
     target = str(tmp_path / "swaths_earliest")
-    shutil.copytree(os.path.join(CASES, "swaths_earliest"), target)
-    regs_path = os.path.join(target, "regs.txt")
-    lines = open(regs_path).read().splitlines()
-    index = next(i for i, text in enumerate(lines) if text.split()[1] == "025" and int(text.split()[0]) > 20000)
-    lines[index] = lines[index].rsplit(" ", 1)[0] + " 00000006"
-    with open(regs_path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    process = subprocess.run([sys.executable, COMPARE, target, path], capture_output=True, text=True)
+
+    def edit(lines):
+        starts = [i for i, text in enumerate(lines) if text.split()[1:] == ["001", "00000001"]]
+        index = next(i for i, text in enumerate(lines) if text.split()[1] == "025" and starts[0] < i < starts[1])
+        lines[index] = lines[index].rsplit(" ", 1)[0] + " 00000006"
+        return lines
+    edit_writes(path, target, edit)
+    code, output = compare("swaths_earliest", target)
+    # the edited write is no longer the one of the case, and every packet that differs lies in the second swath
+    failures = [line for line in output.splitlines() if line.startswith("FAIL") and not line.startswith("FAIL writes")]
+    assert code == 1 and failures, output[-1500:]
+    assert all(line.startswith("FAIL swath 2 lane ") for line in failures), failures
+
+
+def test_writes_are_assigned_by_take_order(runs, tmp_path):
+    # a comparison that gives a swath the writes taken before its swath_start pulse takes the PIXEL_SLOPE write
+    # that follows the second START into the second swath, and fails there
+    _, path = runs("bad_columns_swaths")
+    code, output = compare("bad_columns_swaths", path)
+    assert code == 0, output[-1500:]
+    script = open(COMPARE).read()
+    anchor = "        swaths = settings_of_swaths(taken)\n"
+    assert script.count(anchor) == 1
+    planted = script.replace(anchor, anchor + """        pulses = [time_ps // 1000 for time_ps, _ in read_starts(os.path.join(records, "starts.txt"))]
+        kept = [write for write in taken if not (write[1] == CONTROL and write[2] & 1)]
+        swaths = settings_of_swaths(sorted(kept + [(t, CONTROL, 1) for t in pulses]))
+""")
+    copy = tmp_path / "compare_run.py"
+    copy.write_text(planted)
+    process = subprocess.run([sys.executable, str(copy), os.path.join(CASES, "bad_columns_swaths"), path],
+                             capture_output=True, text=True,
+                             env=dict(os.environ, PYTHONPATH=os.path.join(ROOT, "model")))
     failures = [line for line in process.stdout.splitlines() if line.startswith("FAIL")]
     assert process.returncode == 1 and failures, process.stdout[-1500:]
-    assert all(line.startswith("FAIL swath 2 lane ") for line in failures), failures
+    assert all(line.startswith("FAIL swath 2 lane ") for line in failures), failures[:5]
+
+
+def test_maps_reach_the_packets(runs, tmp_path):
+    # without its map writes the model filters the bad columns and differs from the run
+    _, path = runs("bad_columns")
+    target = str(tmp_path / "no_maps")
+    edit_writes(path, target, lambda lines: [text for text in lines if not text.split()[1].startswith("2")])
+    code, output = compare("bad_columns", target)
+    assert code == 1 and "FAIL lane " in output and "(pixel " in output, output[-1500:]
+
+
+def test_writes_must_hold_the_case(runs, tmp_path):
+    _, path = runs("stagger_random")
+    target = str(tmp_path / "short")
+    edit_writes(path, target, lambda lines: [text for text in lines if text.split()[1] != "035"])
+    code, output = compare("stagger_random", target)
+    assert code == 1 and "1 writes of the case are not in writes.txt, first 035" in output, output[-800:]
+    target = str(tmp_path / "missing")
+    shutil.copytree(path, target)
+    os.remove(os.path.join(target, "writes.txt"))
+    code, output = compare("stagger_random", target)
+    assert code == 2 and "writes.txt: missing" in output
+
+
+def test_slew_rate_reads_back_as_the_limit(runs, tmp_path):
+    _, path = runs("position_drop_slew_limit")
+    code, output = compare("position_drop_slew_limit", path)
+    assert code == 0, output[-1500:]
+    target = str(tmp_path / "unclamped")
+    shutil.copytree(path, target)
+    registers = os.path.join(target, "registers.txt")
+    lines = [text for text in open(registers).read().splitlines() if not text.startswith("010 ")]
+    with open(registers, "w") as handle:
+        handle.write("\n".join(lines + ["010 00100000 0"]) + "\n")
+    code, output = compare("position_drop_slew_limit", target)
+    assert code == 1 and "SLEW_RATE (010) reads 00100000, model expects 0007b665" in output, output[-800:]
+
+
+def test_late_row_breakdown(runs, tmp_path):
+    _, path = runs("stagger_random")
+    target = str(tmp_path / "late")
+
+    def delay(lines):
+        lane, end, data = lines[800].split()
+        lines[800] = f"{lane} {int(end) + 30_000_000} {data}"
+        return lines
+    corrupted_copy(path, target, delay)
+    code, output = compare("stagger_random", target)
+    row = int(open(os.path.join(target, "packets.txt")).read().splitlines()[800].split()[2][4:10], 16)
+    assert code == 1 and f"row {row}: latency " in output, output[-1500:]
+    breakdown = output.split(f"row {row}: latency ")[1].splitlines()[1:17]
+    assert [text.split()[1] for text in breakdown] == [str(b) for b in range(16)], breakdown
+    process = subprocess.run([sys.executable, COMPARE, os.path.join(CASES, "stagger_random"), path, "--breakdown"],
+                             capture_output=True, text=True)
+    assert process.returncode == 0 and process.stdout.count(": latency ") == 100
 
 
 def test_every_start_is_recorded(runs, tmp_path):

@@ -10,7 +10,10 @@ from la_model.regs import settings_at_start  # noqa: E402
 def settings(pos_latency=0, slew=0x00045E7B):
     writes = [(0, 0x004, 10), (1, 0x009, 1 << 16), (2, 0x00B, 1 << 16), (3, 0x00C, pos_latency & 0xFFFF),
               (4, 0x010, slew), (5, 0x001, 1)]
-    return settings_at_start(writes)
+    result = settings_at_start(writes)
+    # the placement arithmetic is also tried at rates above SLEW_LIMIT, which a register write would clamp
+    result.slew_rate = slew
+    return result
 
 
 def sample(stamp, rows, pixels=0.0):

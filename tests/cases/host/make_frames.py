@@ -23,11 +23,13 @@ DROP_FCS, DROP_IPV4, DROP_UDP, DROP_REQUEST, DROP_SOURCE, DROP_OTHER, DROP_OVERR
 SLOW_ADDRESS = 0x0C5
 EXPIRED_ADDRESS = 0x0C6
 MDIO_COMMAND, MDIO_DATA, PHY_RESET = 0x118, 0x119, 0x11A
+SOFT_RESET = 0x006
+ETH_RESET = 0x20
 
 
 def initial_value(address):
     fixed = {
-        0x100: 0x0200, 0x101: 0x004C4101, 0x102: 0xC0A80A02,
+        SOFT_RESET: 0, 0x100: 0x0200, 0x101: 0x004C4101, 0x102: 0xC0A80A02,
         0x103: 0xC0A80A01, 0x104: 0x0200, 0x105: 0x004C41FE,
     }
     return fixed.get(address, 0x5A000000 ^ (address << 16) ^ address)
@@ -122,6 +124,15 @@ class Port:
         self.registers = {}
         self.cache = None
 
+    def eth_reset(self, requested=True):
+        """An eth_tx reset, with eth_rx as well when the port requested it. Only
+        the port's own request keeps the stored reply."""
+        self.registers[SOFT_RESET] = self.registers.get(SOFT_RESET, 0) & ~ETH_RESET
+        if requested:
+            self.drops = [0] * 8
+        else:
+            self.cache = None
+
     def reply_frame(self, peer_mac, peer_ip, peer_port, payload, source_mac, source_ip):
         segment = udp(source_ip, peer_ip, PORT, peer_port, payload)
         return ethernet(peer_mac, source_mac, 0x0800, ipv4(source_ip, peer_ip, segment, ident=0))
@@ -201,6 +212,9 @@ class Port:
                 elif address == MDIO_COMMAND:
                     self.mdio_command = data & 0x7FFFFFF
                     management_started = True
+                elif address == SOFT_RESET:
+                    # a write with bit 5 clear leaves a pending eth reset request
+                    self.registers[address] = data | (self.registers.get(address, 0) & ETH_RESET)
                 elif address not in (MDIO_DATA, PHY_RESET):
                     self.registers[address] = data
                 entries.append((address, data))
@@ -528,6 +542,84 @@ def scenario(folder):
     s.step("expect_status", 1, 60)
     s.step("wait", 2)
     s.send(host_request(p, 96, 1, entries), "long_after")
+
+    s.test("eth_reset")
+    # The reset follows the reply and comes before the frame queued behind the request, which the eth_rx reset
+    # then drops.
+    soft = host_request(p, 100, 2, [(SOFT_RESET, ETH_RESET)])
+    s.step("send_only", s.write(soft, "soft_reset"), -1)
+    reply = p.receive(soft)
+    s.step("send_only", s.write(host_request(p, 101, 2, [(0x031, 0x77)]), "queued_behind"), -1)
+    s.expect(reply, "soft_reset")
+    s.step("wait", 2)
+    s.step("eth_resets", 1, 1, 1)
+    p.eth_reset()
+    s.step("core", SOFT_RESET, 0)
+    s.step("core", 0x031, initial_value(0x031))
+    s.step("accesses", 1)
+    s.step("wait", 15)
+    s.drops()
+    # the stored reply outlives the reset
+    s.send(soft, "soft_reset_again")
+    s.step("accesses", 0)
+    s.step("wait", 2)
+    s.step("eth_resets", 0, 0, 0)
+    s.send(host_request(p, 102, 1, [(SOFT_RESET, 0), (0x031, 0)]), "after_eth_reset")
+    s.step("accesses", 2)
+    # an eth_tx reset of another cause clears it
+    frame = host_request(p, 103, 2, [(0x032, 0x5)])
+    s.send(frame, "stored")
+    s.step("hold", "tx")
+    s.step("release", "tx")
+    p.eth_reset(requested=False)
+    s.step("wait", 15)
+    s.step("eth_resets", 1, 0, 0)
+    s.send(frame, "stored_cleared")
+    s.step("accesses", 2)
+    # Such a reset between the reply and eth_reset_go takes the place of the request and clears the stored
+    # reply, so the retransmission executes and resets the port once.
+    soft = host_request(p, 104, 2, [(SOFT_RESET, ETH_RESET)])
+    s.step("reset_after_reply", s.write(soft, "soft_reset_cut"), "tx", 2)
+    s.expect(p.receive(soft), "soft_reset_cut")
+    p.eth_reset(requested=False)
+    s.step("wait", 15)
+    s.step("eth_resets", 1, 0, 0)
+    s.step("core", SOFT_RESET, 0)
+    s.step("accesses", 1)
+    s.send(soft, "soft_reset_cut_again")
+    s.step("wait", 2)
+    s.step("eth_resets", 1, 1, 1)
+    p.eth_reset()
+    s.step("accesses", 1)
+    s.step("wait", 15)
+    # a proc_clk reset a few cycles before eth_reset_go would rise withdraws the request
+    soft = host_request(p, 105, 2, [(SOFT_RESET, ETH_RESET)])
+    s.step("reset_after_reply", s.write(soft, "soft_reset_withdrawn"), "proc", 8)
+    s.expect(p.receive(soft), "soft_reset_withdrawn")
+    p.proc_reset()
+    s.step("wait", 15)
+    s.step("eth_resets", 0, 0, 0)
+    s.step("core", SOFT_RESET, 0)
+    s.send(soft, "soft_reset_withdrawn_again")
+    s.step("wait", 2)
+    s.step("eth_resets", 1, 1, 1)
+    p.eth_reset()
+    s.step("accesses", 2)
+    s.step("wait", 15)
+    # and one after it leaves the reset as requested
+    soft = host_request(p, 106, 2, [(SOFT_RESET, ETH_RESET)])
+    s.step("reset_after_reply", s.write(soft, "soft_reset_late_proc"), "proc", "go")
+    s.expect(p.receive(soft), "soft_reset_late_proc")
+    p.proc_reset()
+    p.eth_reset()
+    s.step("wait", 15)
+    s.step("eth_resets", 1, 1, 1)
+    s.step("core", SOFT_RESET, 0)
+    s.send(soft, "soft_reset_late_proc_again")
+    s.step("wait", 2)
+    s.step("eth_resets", 1, 1, 1)
+    p.eth_reset()
+    s.step("accesses", 2)
 
     return s
 

@@ -547,6 +547,195 @@ module swath_buffer_tb;
     endtask
   end
 
+  // lanes as the serializers take them
+  // The side's reset does not reach the serializers, so this capture ignores the reset. A packet is complete only
+  // when all 136 bytes arrive intact, and a run of 16 zero nibbles ends a cut packet.
+  localparam int PIN_ROWS = 1024;
+
+  int     pin_complete [16][PIN_ROWS];
+  int     pin_row [16];
+  longint closing_time [2];
+  int     closing_mispredicted = 0;
+  int     step_row [2] = '{-1, -1};
+  int     step_phase [2] = '{0, 0};
+  int     step_violations = 0;
+  event   packet_started [2];
+
+  function automatic longint tx_period(input int s);
+    return s == 0 ? 64'd8000 : 64'd8006;
+  endfunction
+
+  task automatic clear_pins;
+    for (int l = 0; l < 16; l++)
+      for (int r = 0; r < PIN_ROWS; r++)
+        pin_complete[l][r] = 0;
+  endtask
+
+  function automatic int rows_complete(input int s, input int rows);
+    int count;
+    bit all;
+    count = 0;
+    for (int r = 0; r < rows; r++) begin
+      all = 1'b1;
+      for (int l = 8 * s; l < 8 * s + 8; l++)
+        if (pin_complete[l][r] == 0) all = 1'b0;
+      if (all) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int rows_repeated(input int s, input int rows);
+    int count;
+    count = 0;
+    for (int r = 0; r < rows; r++)
+      for (int l = 8 * s; l < 8 * s + 8; l++)
+        if (pin_complete[l][r] > 1) count++;
+    return count;
+  endfunction
+
+  function automatic bit row_complete(input int s, input int r);
+    if (r < 0 || r >= PIN_ROWS) return 1'b0;
+    for (int l = 8 * s; l < 8 * s + 8; l++)
+      if (pin_complete[l][r] == 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  for (genvar lane = 0; lane < 16; lane++) begin : pins
+    logic [7:0]  bytes [136];
+    int          count;
+    int          zeros;
+    logic [15:0] window;
+    logic [3:0]  high;
+    logic [3:0]  nibble;
+    bit          odd;
+    bit          capturing;
+    longint      expected_close;
+
+    initial begin
+      capturing = 1'b0;
+      window = 16'h0000;
+    end
+
+    always @(posedge tx_clk[lane / 8]) begin
+      nibble = bits[4*lane +: 4];
+      if (!capturing) begin
+        window = {window[11:0], nibble};
+        if (window[7:0] == 8'hB5) begin
+          bytes[0] = 8'hB5;
+          count = 1;
+          odd = 1'b0;
+          zeros = 0;
+          capturing = 1'b1;
+          pin_row[lane] = -1;
+          expected_close = $time + 270 * tx_period(lane / 8);
+          if (lane % 8 == 0) begin
+            closing_time[lane / 8] = expected_close;
+            -> packet_started[lane / 8];
+          end
+        end
+      end else begin
+        zeros = nibble == 4'h0 ? zeros + 1 : 0;
+        if (zeros >= 16) begin
+          capturing = 1'b0;
+          window = 16'h0000;
+        end else if (!odd) begin
+          high = nibble;
+          odd = 1'b1;
+        end else begin
+          bytes[count] = {high, nibble};
+          count++;
+          odd = 1'b0;
+          if (count == 5)
+            pin_row[lane] = {bytes[2], bytes[3], bytes[4]};
+          if (count == 136) begin
+            capturing = 1'b0;
+            window = 16'h0000;
+            if ($time != expected_close) closing_mispredicted++;
+            if (intact() && pin_row[lane] < PIN_ROWS) begin
+              pin_complete[lane][pin_row[lane]]++;
+              if (lane % 8 == 0) begin
+                step_row[lane / 8] = pin_row[lane];
+                step_phase[lane / 8] = 1;
+              end
+            end
+          end
+        end
+      end
+    end
+
+    function automatic bit intact();
+      logic [15:0] crc;
+      crc = 16'hFFFF;
+      for (int i = 0; i < 134; i++)
+        crc = crc16(crc, bytes[i]);
+      if (bytes[1] != 8'h4C || {bytes[134], bytes[135]} != crc) return 1'b0;
+      for (int c = 0; c < 128; c++)
+        if (bytes[5 + c] != pixel_of(pin_row[lane], lane, c)) return 1'b0;
+      return 1'b1;
+    endfunction
+  end
+
+  // the free pointer steps in the cycle after the closing edge
+  for (genvar s = 0; s < 2; s++) begin : free_step
+    always @(negedge tx_clk[s])
+      case (step_phase[s])
+        1: begin
+          if (int'(tx_free[24*s +: 24]) != step_row[s]) begin
+            step_violations++;
+            if (step_violations <= 10)
+              $display("FAIL %0t: side %0d free pointer %0d at the closing edge of row %0d", $time, s,
+                       tx_free[24*s +: 24], step_row[s]);
+          end
+          step_phase[s] = 2;
+        end
+        2: begin
+          if (int'(tx_free[24*s +: 24]) != step_row[s] + 1) begin
+            step_violations++;
+            if (step_violations <= 10)
+              $display("FAIL %0t: side %0d free pointer %0d a cycle after the closing edge of row %0d", $time, s,
+                       tx_free[24*s +: 24], step_row[s]);
+          end
+          step_phase[s] = 0;
+        end
+        default: ;
+      endcase
+  end
+
+  // The reset asserts 1 ns after the tx_clk edge that lies offset cycles after the closing edge of the side's
+  // next packet, or before it for a negative offset. With a phase bin, packets are passed over until the reset
+  // falls into that eighth of the proc_clk period.
+  function automatic int proc_phase_bin(input longint at);
+    return int'(((at - PROC_HALF) % (2 * PROC_HALF)) * 8 / (2 * PROC_HALF));
+  endfunction
+
+  task automatic reset_at_closing(input int s, input int offset, input int phase_bin, input int last_row,
+                                  output int row, output bit done);
+    longint at;
+    bit found;
+    done = 1'b0;
+    found = 1'b0;
+    row = -1;
+    while (!found) begin
+      @(packet_started[s]);
+      at = closing_time[s] + offset * tx_period(s) + 1000;
+      found = phase_bin < 0 || proc_phase_bin(at) == phase_bin;
+      #(20 * tx_period(s));
+      if (pin_row[8 * s] < 0 || pin_row[8 * s] >= last_row)
+        return;
+    end
+    row = pin_row[8 * s];
+    #(at - $time);
+    tx_reset[s] = 1'b1;
+    flush[s] = 1'b1;
+    wait_proc(20);
+    tx_reset[s] = 1'b0;
+    flush[s] = 1'b0;
+    reset_lanes(s, -1);
+    wait (tx_loaded[s]);
+    repeat (600) @(posedge tx_clk[s]);
+    done = 1'b1;
+  endtask
+
   // the lower free pointer never falls within a swath
   int free_violations = 0;
   logic [23:0] free_before = '0;
@@ -614,6 +803,11 @@ module swath_buffer_tb;
   int dropped_before;
   int left_before;
   int left_rows;
+  int dropped_total;
+  int expected_total;
+
+  localparam int CASE8_ROWS = 240;
+  localparam int CASE9_ROWS = 320;
 
   initial begin
     owner_is_right = '0;
@@ -769,31 +963,95 @@ module swath_buffer_tb;
           $sformatf("ROWS_DROPPED_L %0d equals the rows skipped by the double resets (%0d)",
                     int'(rows_dropped[31:0]) - dropped_before, expected_dropped[0]));
 
-    // 8: tx right reset zero to seven tx_clk cycles after a row is freed, before the free pointer has crossed
-    start_swath(400);
-    wait (writer_row[8] > 40);
-    dropped_before = int'(rows_dropped[63:32]);
-    expected_dropped[1] = 0;
-    for (int delay = 0; delay < 8; delay++) begin
-      @(posedge side[1].transmit.row_finished);
-      repeat (delay) @(posedge tx_clk[1]);
-      tx_reset[1] = 1'b1;
-      flush[1] = 1'b1;
-      wait_proc(20);
-      tx_reset[1] = 1'b0;
-      flush[1] = 1'b0;
-      reset_lanes(1, -1);
-      wait (side[1].transmit.loaded);
-      repeat (600) @(posedge tx_clk[1]);
+    // 8: tx right reset in the last cycle before the free pointer steps and 0 to 7 cycles after, at eight phases
+    dropped_total = 0;
+    expected_total = 0;
+    for (int phase = 0; phase < 8; phase++) begin
+      int resets_done;
+      int rows_kept;
+      int dropped;
+      int expected;
+      int row;
+      bit done;
+      start_swath(CASE8_ROWS);
+      clear_pins();
+      wait (writer_row[8] > 40);
+      dropped_before = int'(rows_dropped[63:32]);
+      resets_done = 0;
+      rows_kept = 0;
+      for (int offset = 0; offset <= 8; offset++) begin
+        reset_at_closing(1, offset, phase, CASE8_ROWS - 30, row, done);
+        if (done) begin
+          resets_done++;
+          if (row_complete(1, row)) rows_kept++;
+          else $display("case 8 phase %0d: row %0d reset %0d cycles after its closing edge is not complete", phase,
+                        row, offset);
+        end
+      end
+      wait_sent(800000, $sformatf("swath 8 phase %0d sent", phase));
+      for (int l = 8; l < 16; l++)
+        check(next_row[l] == CASE8_ROWS,
+              $sformatf("swath 8 phase %0d lane %0d resumed to the end after resets at row ends", phase, l));
+      check(resets_done == 9, $sformatf("case 8 phase %0d reset the right side at all nine offsets (%0d)", phase,
+                                        resets_done));
+      check(rows_kept == resets_done,
+            $sformatf("case 8 phase %0d: every row that closed before its reset is complete on the lanes (%0d of %0d)",
+                      phase, rows_kept, resets_done));
+      dropped = int'(rows_dropped[63:32]) - dropped_before;
+      expected = CASE8_ROWS - rows_complete(1, CASE8_ROWS);
+      $display("case 8 phase %0d: ROWS_DROPPED_R counted %0d, the lanes miss %0d rows", phase, dropped, expected);
+      check(dropped == expected,
+            $sformatf("case 8 phase %0d: ROWS_DROPPED_R %0d equals the rows not complete on the lanes (%0d)", phase,
+                      dropped, expected));
+      check(rows_repeated(1, CASE8_ROWS) == 0, $sformatf("case 8 phase %0d: no row sent twice", phase));
+      dropped_total += dropped;
+      expected_total += expected;
     end
-    wait_sent(800000, "swath 8 sent");
-    for (int l = 8; l < 16; l++)
-      check(next_row[l] == 400, $sformatf("swath 8 lane %0d resumed to the end after resets at row ends", l));
-    $display("ROWS_DROPPED_R counted %0d, the resets skipped %0d", int'(rows_dropped[63:32]) - dropped_before,
-             expected_dropped[1]);
-    check(int'(rows_dropped[63:32]) - dropped_before == expected_dropped[1],
-          "ROWS_DROPPED_R equals the rows skipped by resets at row ends");
+    check(dropped_total == expected_total, "ROWS_DROPPED_R equals the rows skipped by resets at row ends");
 
+    // 9: tx left reset 0 to 7 cycles after the closing edge of a row or 1 to 3 before it, on 24 rows
+    begin
+      int offsets [11] = '{-3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7};
+      int resets_done;
+      int wrong_outcome;
+      int dropped;
+      int expected;
+      int row;
+      bit done;
+      start_swath(CASE9_ROWS);
+      clear_pins();
+      wait (writer_row[0] > 40 && writer_row[15] > 40);
+      dropped_before = int'(rows_dropped[31:0]);
+      resets_done = 0;
+      wrong_outcome = 0;
+      for (int k = 0; k < 24; k++) begin
+        reset_at_closing(0, offsets[k % 11], -1, CASE9_ROWS - 30, row, done);
+        if (done) begin
+          resets_done++;
+          if (row_complete(0, row) != (offsets[k % 11] >= 0)) begin
+            wrong_outcome++;
+            $display("FAIL %0t: case 9 row %0d with a reset %0d cycles after its closing edge is %s on the lanes",
+                     $time, row, offsets[k % 11], row_complete(0, row) ? "complete" : "cut");
+          end
+        end
+      end
+      wait_sent(800000, "swath 9 sent");
+      for (int l = 0; l < 8; l++)
+        check(next_row[l] == CASE9_ROWS, $sformatf("swath 9 lane %0d resumed to the end after resets at closing edges", l));
+      check(resets_done == 24, $sformatf("case 9 reset the left side on 24 rows (%0d)", resets_done));
+      check(wrong_outcome == 0, "case 9: a reset after the closing edge leaves the row complete and one before it cuts it");
+      dropped = int'(rows_dropped[31:0]) - dropped_before;
+      expected = CASE9_ROWS - rows_complete(0, CASE9_ROWS);
+      $display("case 9: ROWS_DROPPED_L counted %0d, the lanes miss %0d rows", dropped, expected);
+      check(dropped == expected,
+            $sformatf("case 9: ROWS_DROPPED_L %0d equals the rows not complete on all eight lanes (%0d)", dropped,
+                      expected));
+      check(rows_repeated(0, CASE9_ROWS) == 0, "case 9: no row sent twice");
+    end
+
+    check(closing_mispredicted == 0, $sformatf("every packet closes 270 tx_clk cycles after its start flag (%0d did not)",
+                                               closing_mispredicted));
+    check(step_violations == 0, "the free pointer steps in the cycle after the closing edge of every row");
     check(exchange_violations == 0, "every load takes the value proc_clk holds, and no FOLLOW after a load");
     check(free_violations == 0, "the lower free pointer never falls within a swath");
     $display("shortest packet period %0d tx_clk cycles", shortest_period);
@@ -808,7 +1066,7 @@ module swath_buffer_tb;
   end
 
   initial begin
-    #(64'd8_000_000_000);
+    #(64'd40_000_000_000);
     $display("FAIL: time limit");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

@@ -30,11 +30,11 @@ def check(path, *extra):
 def test_a_design_within_its_budgets_passes(tmp_path):
     result = check(log(tmp_path))
     assert result.returncode == 0, result.stderr
-    assert "TRELLIS_COMB     55452  budget   56000  within" in result.stdout
+    assert "TRELLIS_COMB     55452  budget   60000  within" in result.stdout
 
 
-def test_a_design_over_56000_cells_fails(tmp_path):
-    assert check(log(tmp_path, comb=56001)).returncode == 1
+def test_a_design_over_60000_cells_fails(tmp_path):
+    assert check(log(tmp_path, comb=60001)).returncode == 1
 
 
 def test_too_many_block_rams_fail(tmp_path):

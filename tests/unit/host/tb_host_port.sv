@@ -48,12 +48,39 @@ module tb_host_port;
   end
 
   // resets
+  // The holds stand for the other causes of each domain reset. As in clock_reset, eth_reset_go passes two
+  // oscillator flops and holds both eth resets for four oscillator cycles from its rise, unless an eth_tx reset
+  // is already under way, and reply_clear follows every cause of eth_tx_reset and proc_reset but the port's own
+  // request.
   logic rx_hold = 1'b1, tx_hold = 1'b1, proc_hold = 1'b1;
-  logic eth_rx_clk, eth_rx_reset, eth_tx_reset, proc_reset;
+  logic eth_rx_clk, eth_rx_reset, eth_tx_reset, proc_reset, reply_clear;
+  logic osc_clk = 1'b0;
+  logic eth_reset_go, go_rise, eth_request, eth_request_hold = 1'b0, eth_reset_applied;
+  logic [1:0] go_stage = '0;
+  logic       go_last = 1'b0;
+  logic [1:0] eth_request_count = '0;
 
-  reset_sync rx_reset_sync   (.clk(eth_rx_clk), .rst_in(rx_hold),   .rst_out(eth_rx_reset));
-  reset_sync tx_reset_sync   (.clk(eth_tx_clk), .rst_in(tx_hold),   .rst_out(eth_tx_reset));
-  reset_sync proc_reset_sync (.clk(proc_clk),   .rst_in(proc_hold), .rst_out(proc_reset));
+  always #20000 osc_clk = !osc_clk;
+
+  assign go_rise     = go_stage[1] && !go_last && !eth_reset_applied;
+  assign eth_request = go_rise || eth_request_count != '0;
+
+  always @(posedge osc_clk) begin
+    go_stage         <= {go_stage[0], eth_reset_go};
+    go_last          <= go_stage[1];
+    eth_request_hold <= eth_request;
+    if (go_rise)
+      eth_request_count <= 2'd3;
+    else if (eth_request_count != '0)
+      eth_request_count <= eth_request_count - 2'd1;
+  end
+
+  assign eth_reset_applied = tx_hold || eth_request_hold;
+
+  reset_sync rx_reset_sync    (.clk(eth_rx_clk), .rst_in(rx_hold || eth_request_hold), .rst_out(eth_rx_reset));
+  reset_sync tx_reset_sync    (.clk(eth_tx_clk), .rst_in(eth_reset_applied),          .rst_out(eth_tx_reset));
+  reset_sync proc_reset_sync  (.clk(proc_clk),   .rst_in(proc_hold),                  .rst_out(proc_reset));
+  reset_sync reply_clear_sync (.clk(eth_tx_clk), .rst_in(tx_hold || proc_hold),       .rst_out(reply_clear));
 
   task automatic set_hold(input string domain, input bit level);
     if (domain == "rx")
@@ -104,6 +131,7 @@ module tb_host_port;
   logic [11:0] reg_addr;
   logic [31:0] reg_wdata, reg_rdata = '0;
   logic [1:0]  reg_status = '0;
+  logic        eth_reset_request;
 
   assign host_address_written = host_event || core_event;
 
@@ -125,6 +153,8 @@ module tb_host_port;
     .mdio_enable          (mdio_enable),
     .mdio_in              (mdio_line),
     .phy_reset_n          (phy_reset_n),
+    .eth_reset_go         (eth_reset_go),
+    .reply_clear          (reply_clear),
     .proc_clk             (proc_clk),
     .proc_reset           (proc_reset),
     .own_mac              (own_mac),
@@ -132,6 +162,7 @@ module tb_host_port;
     .host_mac             (host_mac),
     .host_ip              (host_ip),
     .host_address_written (host_address_written),
+    .eth_reset_request    (eth_reset_request),
     .reg_valid            (reg_valid),
     .reg_write            (reg_write),
     .reg_addr             (reg_addr),
@@ -141,7 +172,7 @@ module tb_host_port;
     .reg_status           (reg_status)
   );
 
-  // register bank stand-in, with the address registers wired as in the core
+  // register bank stand-in, with the address registers and SOFT_RESET bit 5 as in the core
   logic [31:0] core [4096];
   int          accesses = 0, accesses_seen = 0;
   int          bus_wait = -1;
@@ -149,6 +180,7 @@ module tb_host_port;
 
   function automatic logic [31:0] initial_value(input int address);
     case (address)
+      'h006:   return 32'h0;
       'h100:   return 32'h0200;
       'h101:   return 32'h004C4101;
       'h102:   return 32'hC0A80A02;
@@ -167,6 +199,14 @@ module tb_host_port;
   assign own_ip   = core['h102];
   assign host_ip  = core['h103];
   assign host_mac = {core['h104][15:0], core['h105]};
+
+  // bit 5 is set by a write and cleared once proc_clk sees eth_reset_applied
+  logic [1:0] applied_stage = '0;
+
+  assign eth_reset_request = core['h006][5];
+
+  always @(posedge proc_clk)
+    applied_stage <= {applied_stage[0], eth_reset_applied};
 
   always @(posedge proc_clk)
     if (proc_reset) begin
@@ -197,7 +237,7 @@ module tb_host_port;
         reg_status <= reg_addr == EXPIRED_ADDRESS ? 2'd2 : 2'd0;
         reg_rdata  <= reg_write || reg_addr == EXPIRED_ADDRESS ? 32'd0 : core[reg_addr];
         if (reg_write) begin
-          core[reg_addr] = reg_wdata;
+          core[reg_addr] = reg_addr == 'h006 ? reg_wdata | (core['h006] & 32'h20) : reg_wdata;
           if (reg_addr >= 'h103 && reg_addr <= 'h105)
             core_event <= 1'b1;
         end
@@ -206,6 +246,8 @@ module tb_host_port;
         bus_answered = 1'b1;
       end else if (reg_valid === 1'b1)
         bus_wait = reg_addr == SLOW_ADDRESS ? SLOW_CYCLES : $urandom_range(4);
+      if (applied_stage[1])
+        core['h006] = core['h006] & ~32'h20;
     end
 
   // ETH_DROPS through a handshake into eth_rx_clk, as the register bank reads them
@@ -343,6 +385,31 @@ module tb_host_port;
       captured_count++;
     end
   end
+
+  // eth resets and requests, and the idle cycles before each request
+  int tx_resets = 0, rx_resets = 0, go_rises = 0, idle_cycles = 0;
+  int tx_resets_seen = 0, rx_resets_seen = 0, go_rises_seen = 0;
+  realtime reply_end = 0;
+
+  always @(posedge eth_tx_reset) tx_resets++;
+  always @(posedge eth_rx_reset) rx_resets++;
+  always @(negedge tx_en) reply_end = $realtime;
+
+  always @(posedge eth_tx_clk)
+    idle_cycles <= tx_en === 1'b1 ? 0 : idle_cycles + 1;
+
+  // The request must follow the whole reply on the pins, and come at most 14 cycles (the 12 idle cycles and 16 ns
+  // in the engine) after the last reply byte.
+  always @(posedge eth_reset_go) begin
+    go_rises++;
+    check(tx_en === 1'b0 && rgmii_tx_ctl === 1'b0 && !in_frame, "eth_reset_go rises while a frame is sent");
+    check(idle_cycles <= 14, $sformatf("eth_reset_go rises %0d cycles after the last reply byte", idle_cycles));
+  end
+
+  always @(posedge eth_tx_reset)
+    if (eth_request_hold === 1'b1)
+      check($realtime - reply_end <= 300000.0,
+            $sformatf("eth resets assert %0.1f ns after the last reply byte", ($realtime - reply_end) / 1000.0));
 
   task automatic expect_frame(input string file_name, input int timeout_us);
     int index, length, first_wrong;
@@ -514,13 +581,13 @@ module tb_host_port;
       @(posedge proc_clk);
     // an xor over the outputs is unknown when any bit is
     controls_known = (^{reg_valid, tx_en, tx_er, rgmii_tx_ctl, rgmii_txc, mdc, mdio_enable, phy_reset_n,
-                        stat_data}) !== 1'bx;
+                        eth_reset_go, stat_data}) !== 1'bx;
   end
 
   // steps
   initial begin
     int    handle, count, number, other, third, seed;
-    string command, file_name, domain;
+    string command, file_name, domain, trigger;
     int    expected [8];
     logic [31:0] value;
     bit    ok;
@@ -550,6 +617,9 @@ module tb_host_port;
         close_test();
         current_test = file_name;
         accesses_seen = accesses;
+        tx_resets_seen = tx_resets;
+        rx_resets_seen = rx_resets;
+        go_rises_seen  = go_rises;
       end else if (command == "send" || command == "send_only") begin
         count = $fscanf(handle, "%s %d", file_name, number);
         load(file_name);
@@ -630,6 +700,40 @@ module tb_host_port;
         #(20 * 1000000);
         check(captured_count == consumed + 1, "reply cut by the reset not seen");
         consumed = captured_count;
+      end else if (command == "eth_resets") begin
+        count = $fscanf(handle, "%d %d %d", number, other, third);
+        check(tx_resets - tx_resets_seen == number && rx_resets - rx_resets_seen == other &&
+              go_rises - go_rises_seen == third,
+              $sformatf("%0d eth_tx resets, %0d eth_rx resets and %0d requests, expected %0d, %0d and %0d",
+                        tx_resets - tx_resets_seen, rx_resets - rx_resets_seen, go_rises - go_rises_seen,
+                        number, other, third));
+        tx_resets_seen = tx_resets;
+        rx_resets_seen = rx_resets;
+        go_rises_seen  = go_rises;
+      end else if (command == "reset_after_reply") begin
+        // a reset of another cause a number of cycles after the reply has left, or as eth_reset_go rises
+        count = $fscanf(handle, "%s %s %s", file_name, domain, trigger);
+        load(file_name);
+        send_frame(-1);
+        fork
+          begin : wait_trigger
+            wait (tx_en === 1'b1);
+            if (trigger == "go")
+              @(posedge eth_reset_go);
+            else begin
+              wait (tx_en === 1'b0);
+              repeat (trigger.atoi())
+                @(posedge eth_tx_clk);
+            end
+          end
+          begin
+            #(20 * 1000000);
+            check(1'b0, {"no ", trigger, " to reset after"});
+            disable wait_trigger;
+          end
+        join_any
+        disable fork;
+        pulse_reset(domain, 16);
       end else if (command == "late_reset") begin
         count = $fscanf(handle, "%s %d %s", file_name, number, domain);
         load(file_name);

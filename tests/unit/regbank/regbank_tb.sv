@@ -81,6 +81,55 @@ module regbank_tb;
   always #(4001) eth_rx_clk = ~eth_rx_clk;
   always @(posedge eth_rx_clk) eth_stat_data <= 32'h4000_0000 + 32'(eth_stat_addr);
 
+  // eth_tx_hold, high from the configuration to the end of the power-on reset
+  logic osc_clk = 1'b0;
+  logic eth_reset_applied = 1'b1;
+
+  always #(20000) osc_clk = ~osc_clk;
+
+  // bad-column map ports and a model of the sixteen strip RAMs
+  logic [15:0]     map_write;
+  logic [16*4-1:0] map_address;
+  logic [16*8-1:0] map_data;
+
+  localparam longint PROC_PERIOD = 8888;
+
+  logic [7:0]  strip_map [16][16];
+  int          strip_bytes [16];
+  int          strip_first [16];
+  int          strip_disorder [16];
+  bit          copy_open = 1'b0;
+  longint      copy_opened = 0;
+  int          stray_bytes = 0;
+  bit          stray_watch = 1'b0;
+  int          copy_offset = -1;
+  logic [31:0] map_expect [64];
+  logic [31:0] map_snapshot [64];
+
+  initial
+    for (int i = 0; i < 64; i++)
+      map_expect[i] = 32'd0;
+
+  // A byte is sampled at the falling edge inside its cycle. Cycle k of a copy is the one whose falling edge lies
+  // k periods after the falling edge at which START was requested.
+  always @(negedge proc_clk)
+    for (int b = 0; b < 16; b++)
+      if (map_write[b] === 1'b1) begin
+        longint offset;
+        offset = ($time - copy_opened) / PROC_PERIOD;
+        if (!copy_open || offset > 40) begin
+          if (stray_watch) stray_bytes++;
+          if (stray_watch) $display("FAIL %0t: strip %0d took map byte %0d outside a copy", $time, b, map_address[4*b +: 4]);
+        end else begin
+          if (strip_bytes[b] == 0)
+            strip_first[b] = int'(offset);
+          if (map_address[4*b +: 4] != 4'(strip_bytes[b]) || offset != longint'(strip_first[b] + strip_bytes[b]))
+            strip_disorder[b]++;
+          strip_bytes[b]++;
+        end
+        strip_map[b][map_address[4*b +: 4]] = map_data[8*b +: 8];
+      end
+
   // receive side scan ports
   // the narrow counters have no reset and start at arbitrary values, which the first scan after a proc reset
   // must record without counting
@@ -183,6 +232,122 @@ module regbank_tb;
     access(1'b0, addr, 32'd0, value, status);
   endtask
 
+  // A request is raised at the present falling edge and dropped with ready, so that the next one can follow in
+  // the cycle after ready. cycles counts from the cycle of the request to the cycle of ready.
+  task automatic request(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                         output logic [31:0] value, output logic [1:0] status, output int cycles);
+    reg_valid = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = data;
+    cycles = 0;
+    do begin
+      @(negedge proc_clk);
+      cycles++;
+    end while (!reg_ready && cycles < 500);
+    value = reg_rdata;
+    status = reg_status;
+    reg_valid = 1'b0;
+  endtask
+
+  // bad-column maps
+  function automatic logic [11:0] map_register(input int index);
+    return 12'h200 + 12'(index);
+  endfunction
+
+  function automatic logic [7:0] strip_byte(input int b, input int q);
+    return map_snapshot[4 * b + q / 4][8 * (q % 4) +: 8];
+  endfunction
+
+  task automatic write_map(input int index, input logic [31:0] data);
+    write_register(map_register(index), data);
+    check(bus_cycles == 3, $sformatf("map write %03h answered after %0d cycles", map_register(index), bus_cycles));
+    map_expect[index] = data;
+  endtask
+
+  task automatic read_maps(input string what);
+    logic [31:0] value;
+    logic [1:0] status;
+    int wrong;
+    int slow;
+    wrong = 0;
+    slow = 0;
+    for (int i = 0; i < 64; i++) begin
+      read_status(map_register(i), value, status);
+      if (value !== map_expect[i] || status != 2'd0) begin
+        wrong++;
+        if (wrong <= 4)
+          $display("%s: %03h reads %08h status %0d, expected %08h", what, map_register(i), value, status,
+                   map_expect[i]);
+      end
+      if (bus_cycles != 9) slow++;
+    end
+    check(wrong == 0, $sformatf("%s: every map register reads as written (%0d differ)", what, wrong));
+    check(slow == 0, $sformatf("%s: every map read answered after 9 cycles (%0d not)", what, slow));
+  endtask
+
+  // effective START in cycle 0
+  task automatic start_copy(input string what);
+    logic [31:0] value;
+    logic [1:0] status;
+    int cycles;
+    for (int i = 0; i < 64; i++)
+      map_snapshot[i] = map_expect[i];
+    for (int b = 0; b < 16; b++) begin
+      strip_bytes[b] = 0;
+      strip_first[b] = -1;
+      strip_disorder[b] = 0;
+    end
+    copy_opened = $time;
+    copy_open = 1'b1;
+    request(1'b1, 12'h001, 32'h1, value, status, cycles);
+    check(cycles == 3 && status == 2'd0, $sformatf("%s: START answered after %0d cycles", what, cycles));
+  endtask
+
+  task automatic wait_copy;
+    while (($time - copy_opened) / PROC_PERIOD < 48) @(negedge proc_clk);
+  endtask
+
+  // Each strip takes its 16 bytes in word order, one a cycle, and the strips of odd beamlets start 16 cycles
+  // after the others. The first byte may leave the bank in cycles 3 to 8, so that the last one is in its strip
+  // by cycle 40.
+  task automatic check_copy(input string what);
+    int wrong_bytes;
+    int wrong_order;
+    int first;
+    wait_copy;
+    copy_open = 1'b0;
+    wrong_bytes = 0;
+    wrong_order = 0;
+    first = strip_first[0];
+    for (int b = 0; b < 16; b++) begin
+      if (strip_bytes[b] != 16 || strip_disorder[b] != 0 || strip_first[b] != first + 16 * (b % 2))
+        wrong_order++;
+      for (int q = 0; q < 16; q++)
+        if (strip_map[b][q] !== strip_byte(b, q)) begin
+          wrong_bytes++;
+          if (wrong_bytes <= 4)
+            $display("%s: strip %0d word %0d holds %02h, expected %02h", what, b, q, strip_map[b][q],
+                     strip_byte(b, q));
+        end
+    end
+    check(wrong_bytes == 0, $sformatf("%s: the strips hold the maps written before START (%0d bytes differ)", what,
+                                      wrong_bytes));
+    check(wrong_order == 0 && first >= 3 && first <= 8,
+          $sformatf("%s: one byte a cycle to every strip from cycle %0d, odd beamlets 16 cycles later (%0d strips not)",
+                    what, first, wrong_order));
+    if (copy_offset < 0 && wrong_order == 0) begin
+      copy_offset = first;
+      $display("map copy: first byte on the strip ports in cycle %0d after START is taken", first);
+    end
+    check(first == copy_offset, $sformatf("%s: the copy starts in cycle %0d, as every copy before it", what, first));
+  endtask
+
+  task automatic abort_swath;
+    write_register(12'h001, 32'h2);
+    repeat (20) @(negedge proc_clk);
+  endtask
+
   // swath start pulses
   int starts = 0;
   longint start_cycle = 0;
@@ -230,6 +395,12 @@ module regbank_tb;
     proc_reset = 1'b0;
     rx_reset = 2'b00;
     tx_reset = 2'b00;
+    fork
+      begin
+        repeat (3) @(posedge osc_clk);
+        eth_reset_applied = 1'b0;
+      end
+    join_none
     expect_read(12'h090, 32'd0, "LINE_COUNT_0 right after the reset");
     expect_read(12'h089, 32'd0, "LINK_STATUS_9 right after the reset");
     repeat (40) @(negedge proc_clk);
@@ -253,6 +424,7 @@ module regbank_tb;
     expect_read(12'h103, 32'h0A000001, "HOST_IP");
     expect_read(12'h105, 32'h00000001, "HOST_MAC_LO");
     expect_read(12'h7FF, 32'd0, "unmapped address");
+    check(bus_cycles == 4, $sformatf("unmapped read answered after %0d cycles", bus_cycles));
     check(y_scale == 18'h10000 && pixel_slope == 10'd492 && gain[16*15 +: 16] == 16'h4000, "active reset values");
 
     // widths and clamps
@@ -593,10 +765,16 @@ module regbank_tb;
     join
     check(host_ip == 32'h0A00_0002, "HOST_IP output");
 
+    // maps after power-up
+    read_maps("after power-up");
+    expect_read(12'h240, 32'd0, "0x240 above the maps is unmapped");
+
     // soft resets
     write_register(12'h006, 32'h3F);
     check(soft_reset == 7'h3F, "SOFT_RESET level bits");
     write_register(12'h006, 32'h00);
+    check(soft_reset == 7'h20, $sformatf("a write with bit 5 clear leaves the eth request pending (%02h)", soft_reset));
+    expect_read(12'h006, 32'h20, "SOFT_RESET bit 5 pending");
     write_register(12'h004, 32'd77);
     fork
       write_register(12'h006, 32'h40);
@@ -623,10 +801,14 @@ module regbank_tb;
       end
     join
     check(soft_cycles == 16, $sformatf("SOFT_RESET bit 6 lasted %0d cycles", soft_cycles));
+    for (int i = 0; i < 64; i++)
+      map_expect[i] = 32'd0;
     expect_read(12'h093, 32'd0, "LINE_COUNT_3 in the first cycle after the proc reset");
     expect_read(12'h089, 32'h001, "LINK_STATUS_9 without offset before the first scan");
     repeat (5) @(negedge proc_clk);
     expect_read(12'h004, 32'd0, "proc reset restores SWATH_ROWS");
+    check(soft_reset[5] == 1'b0, "a proc reset through bit 6 clears the eth request");
+    expect_read(12'h006, 32'd0, "SOFT_RESET after the proc reset");
     expect_read(12'h103, 32'h0A00_0001, "proc reset restores HOST_IP");
     wait_scan;
     expect_read(12'h093, 32'd0, "the first scan after the proc reset counts nothing");
@@ -637,6 +819,11 @@ module regbank_tb;
 
     // no write reaches a register through an alias with address bits 11:9 set or through an unmapped
     // neighbour, and an unmapped address reads zero
+    // Bit 9 of a page-0 address below 0x040 selects a map register, so those markers must land in the maps, and
+    // a rewrite of page 0 must leave every map register holding the last value written to its own address.
+    read_maps("after the proc reset");
+    for (int i = 0; i < 64; i++)
+      write_map(i, $urandom);
     begin
       logic [11:0] mapped [82];
       logic [31:0] kept [82];
@@ -663,8 +850,11 @@ module regbank_tb;
         read_status(mapped[i], kept[i], status);
       end
       for (int i = 0; i < count_mapped; i++)
-        for (int bit_index = 9; bit_index < 12; bit_index++)
+        for (int bit_index = 9; bit_index < 12; bit_index++) begin
           write_register(mapped[i] | (12'd1 << bit_index), 32'h5A5A_5A5A ^ 32'(i));
+          if ((mapped[i] | (12'd1 << bit_index)) >= 12'h200 && (mapped[i] | (12'd1 << bit_index)) < 12'h240)
+            map_expect[(mapped[i] | (12'd1 << bit_index)) - 12'h200] = 32'h5A5A_5A5A ^ 32'(i);
+        end
       for (int i = 0; i < count_spare; i++)
         write_register(spare[i], 32'hA5A5_A5A5 ^ 32'(i));
 
@@ -687,8 +877,335 @@ module regbank_tb;
         read_status(spare[i], value, status);
         if (value !== 32'd0 || status != 2'd0) wrong_spare++;
       end
+      for (int i = 0; i < count_mapped; i++)
+        for (int bit_index = 9; bit_index < 11; bit_index++)
+          if ((mapped[i] | (12'd1 << bit_index)) >= 12'h240) begin
+            read_status(mapped[i] | (12'd1 << bit_index), value, status);
+            if (value !== 32'd0 || status != 2'd0) wrong_spare++;
+          end
       check(wrong_spare == 0, $sformatf("unmapped addresses read zero with status ok (%0d did not)", wrong_spare));
+      read_maps("map registers after the alias markers");
+
+      // page 0 written again with the values it holds
+      for (int i = 0; i < count_mapped; i++)
+        if (mapped[i] < 12'h100)
+          write_register(mapped[i], kept[i]);
+      wrong_kept = 0;
+      for (int i = 0; i < count_mapped; i++) begin
+        read_status(mapped[i], value, status);
+        if (value !== kept[i] || status != 2'd0) wrong_kept++;
+      end
+      check(wrong_kept == 0, $sformatf("page 0 reads back after it is written again (%0d changed)", wrong_kept));
+      read_maps("map registers after page 0 is written again");
     end
+
+    // map read-back
+    abort_swath;
+    stray_watch = 1'b1;
+    for (int i = 0; i < 64; i++)
+      write_map(i, $urandom);
+    read_maps("read-back");
+    begin
+      logic [31:0] value;
+      logic [1:0] status;
+      int cycles;
+      @(negedge proc_clk);
+      request(1'b1, map_register(37), 32'hC0DE_0025, value, status, cycles);
+      map_expect[37] = 32'hC0DE_0025;
+      @(negedge proc_clk);
+      request(1'b0, map_register(37), 32'd0, value, status, cycles);
+      check(value == 32'hC0DE_0025 && cycles == 9,
+            $sformatf("a map read in the cycle after the write's ready returns the new value (%08h after %0d cycles)",
+                      value, cycles));
+    end
+
+    // map copy after START
+    @(negedge proc_clk);
+    start_copy("first swath");
+    check_copy("first swath");
+    check(swath_run, "the first map swath runs");
+
+    // map writes during a swath
+    for (int i = 0; i < 64; i++)
+      write_map(i, $urandom);
+    read_maps("read-back during a swath");
+    begin
+      logic [31:0] value;
+      logic [1:0] status;
+      int cycles;
+      int stray_before;
+      stray_before = stray_bytes;
+      @(negedge proc_clk);
+      request(1'b1, 12'h001, 32'h1, value, status, cycles);
+      repeat (60) @(negedge proc_clk);
+      check(stray_bytes == stray_before && swath_run, "a START ignored during a swath copies no map");
+      @(negedge proc_clk);
+      swath_sent = 1'b1;
+      @(negedge proc_clk);
+      swath_sent = 1'b0;
+      repeat (20) @(negedge proc_clk);
+      @(negedge proc_clk);
+      start_copy("second swath");
+      check_copy("second swath");
+      @(negedge proc_clk);
+      request(1'b1, 12'h001, 32'h3, value, status, cycles);
+      repeat (60) @(negedge proc_clk);
+      check(stray_bytes == stray_before && !swath_run, "START with ABORT in one write copies no map during a swath");
+      @(negedge proc_clk);
+      request(1'b1, 12'h001, 32'h3, value, status, cycles);
+      repeat (60) @(negedge proc_clk);
+      check(stray_bytes == stray_before && !swath_run, "START with ABORT in one write copies no map without a swath");
+    end
+
+    // map write just before START, first word of each half
+    for (int index = 0; index < 64; index += 32) begin
+      logic [31:0] value;
+      logic [1:0] status;
+      int cycles;
+      abort_swath;
+      @(negedge proc_clk);
+      request(1'b1, map_register(index), 32'h1234_5678 ^ 32'(index), value, status, cycles);
+      map_expect[index] = 32'h1234_5678 ^ 32'(index);
+      @(negedge proc_clk);
+      start_copy($sformatf("BAD_COLUMNS_%0d_0 written just before START", index / 4));
+      check_copy($sformatf("BAD_COLUMNS_%0d_0 written just before START", index / 4));
+    end
+
+    // START after ABORT during the copy
+    begin
+      logic [31:0] value;
+      logic [1:0] status;
+      int cycles;
+      int stray_before;
+      abort_swath;
+      @(negedge proc_clk);
+      start_copy("START after ABORT during the copy");
+      @(negedge proc_clk);
+      request(1'b1, 12'h001, 32'h2, value, status, cycles);
+      @(negedge proc_clk);
+      request(1'b1, 12'h001, 32'h1, value, status, cycles);
+      check_copy("START after ABORT during the copy");
+      stray_before = stray_bytes;
+      repeat (60) @(negedge proc_clk);
+      check(stray_bytes == stray_before, "the second START starts no second copy");
+    end
+
+    // access in every cycle of the copy
+    for (int kind = 0; kind < 4; kind++)
+      for (int at = 4; at <= 36; at++) begin
+        logic [31:0] value;
+        logic [1:0] status;
+        logic [31:0] expected;
+        int cycles;
+        int expected_cycles;
+        int index;
+        string what;
+        index = (at * 7 + kind * 13) % 64;
+        abort_swath;
+        if (kind == 3)
+          write_register(12'h00E, 32'(at));
+        @(negedge proc_clk);
+        start_copy("copy with an access");
+        repeat (at - 3) @(negedge proc_clk);
+        case (kind)
+          0: begin
+            what = "map read";
+            request(1'b0, map_register(index), 32'd0, value, status, cycles);
+            expected = map_expect[index];
+            expected_cycles = (at > 34 ? at : 34) + 9 - at;
+          end
+          1: begin
+            what = "map write";
+            request(1'b1, map_register(index), 32'hBAD0_0000 + 32'(at), value, status, cycles);
+            expected = 32'd0;
+            expected_cycles = (at > 34 ? at : 34) + 3 - at;
+          end
+          2: begin
+            what = "ID read";
+            request(1'b0, 12'h000, 32'd0, value, status, cycles);
+            expected = 32'h4C413031;
+            expected_cycles = 4;
+          end
+          default: begin
+            what = "FILL_VALUE read";
+            request(1'b0, 12'h00E, 32'd0, value, status, cycles);
+            expected = 32'(at);
+            expected_cycles = 4;
+          end
+        endcase
+        check(cycles == expected_cycles && value == expected && status == 2'd0,
+              $sformatf("%s requested in cycle %0d of the copy: %08h status %0d after %0d cycles, expected %08h after %0d",
+                        what, at, value, status, cycles, expected, expected_cycles));
+        check_copy($sformatf("copy with a %s in cycle %0d", what, at));
+        if (kind == 1)
+          map_expect[index] = 32'hBAD0_0000 + 32'(at);
+      end
+    read_maps("after the writes held by the copy");
+    abort_swath;
+    @(negedge proc_clk);
+    start_copy("swath after the writes held by the copy");
+    check_copy("swath after the writes held by the copy");
+
+    // SLEW_RATE clamp
+    begin
+      logic [31:0] slew_limit;
+      logic [31:0] written [7];
+      slew_limit = dut.SLEW_LIMIT;
+      $display("SLEW_LIMIT %08h", slew_limit);
+      check(slew_limit >= 32'h00045E7B, "the SLEW_RATE reset value lies at or below SLEW_LIMIT");
+      written = '{32'd0, slew_limit - 32'd1, slew_limit, slew_limit + 32'd1, 32'h8000_0000, 32'hFFFF_FFFF,
+                  32'h0001_2345};
+      for (int i = 0; i < 7; i++) begin
+        write_register(12'h010, written[i]);
+        expect_read(12'h010, written[i] > slew_limit ? slew_limit : written[i],
+                    $sformatf("SLEW_RATE written as %08h", written[i]));
+      end
+      abort_swath;
+      write_register(12'h010, 32'hFFFF_FFFF);
+      @(negedge proc_clk);
+      start_copy("SLEW_RATE above the limit");
+      check_copy("SLEW_RATE above the limit");
+      check(slew_rate == slew_limit, $sformatf("START applies SLEW_RATE as stored (%08h)", slew_rate));
+      abort_swath;
+      write_register(12'h010, 32'h0001_2345);
+      @(negedge proc_clk);
+      start_copy("SLEW_RATE below the limit");
+      check_copy("SLEW_RATE below the limit");
+      check(slew_rate == 32'h0001_2345, $sformatf("START applies SLEW_RATE below the limit (%08h)", slew_rate));
+      abort_swath;
+    end
+
+    // SOFT_RESET bit 5 until eth_reset_applied
+    for (int pulse = 0; pulse < 10; pulse++) begin
+      longint rose;
+      longint fell;
+      int osc_cycles;
+      osc_cycles = pulse < 8 ? 1 : pulse == 8 ? 4 : 50;
+      write_register(12'h006, 32'h20);
+      check(soft_reset == 7'h20, $sformatf("SOFT_RESET bit 5 sets the eth request (%02h)", soft_reset));
+      repeat (200 + pulse) @(negedge proc_clk);
+      write_register(12'h006, 32'h10);
+      expect_read(12'h006, 32'h30, "bit 5 stays pending through a write of bit 4");
+      write_register(12'h006, 32'h00);
+      expect_read(12'h006, 32'h20, "bit 5 stays pending through a write of zero");
+      check(soft_reset == 7'h20, "the eth request waits for eth_reset_applied");
+      @(posedge osc_clk);
+      eth_reset_applied = 1'b1;
+      rose = $time;
+      fork
+        begin
+          repeat (osc_cycles) @(posedge osc_clk);
+          eth_reset_applied = 1'b0;
+        end
+        begin
+          while (soft_reset[5] !== 1'b0 && $time - rose < 1000000) @(posedge proc_clk or negedge proc_clk);
+          fell = $time;
+        end
+      join
+      $display("eth_reset_applied of %0d osc_clk cycles cleared bit 5 after %0d ps", osc_cycles, fell - rose);
+      check(fell - rose <= 100000,
+            $sformatf("eth_reset_applied of %0d osc_clk cycles clears bit 5 within 0.1 us (%0d ps)", osc_cycles,
+                      fell - rose));
+      repeat (20) @(negedge proc_clk);
+      expect_read(12'h006, 32'h00, "SOFT_RESET after eth_reset_applied");
+      check(soft_reset == 7'h00, "no eth request after eth_reset_applied");
+    end
+    begin
+      @(posedge osc_clk);
+      eth_reset_applied = 1'b1;
+      repeat (10) @(posedge osc_clk);
+      eth_reset_applied = 1'b0;
+      repeat (20) @(negedge proc_clk);
+      check(soft_reset == 7'h00, "eth_reset_applied without a request sets nothing");
+      write_register(12'h006, 32'h20);
+      repeat (100) @(negedge proc_clk);
+      check(soft_reset == 7'h20, "a request after an eth reset of another cause is pending");
+      @(negedge proc_clk);
+      proc_reset = 1'b1;
+      @(negedge proc_clk);
+      check(soft_reset == 7'h00, "a proc reset clears the eth request at once");
+      repeat (3) @(negedge proc_clk);
+      proc_reset = 1'b0;
+      for (int i = 0; i < 64; i++)
+        map_expect[i] = 32'd0;
+      repeat (40) @(negedge proc_clk);
+      expect_read(12'h006, 32'h00, "SOFT_RESET after a proc reset with the eth request pending");
+      check(soft_reset[5] == 1'b0, "no eth request after the proc reset");
+    end
+
+    // map clear after a proc reset
+    read_maps("after a proc reset");
+    for (int kind = 0; kind < 3; kind++)
+      for (int at = 0; at <= 34; at++) begin
+        logic [31:0] value;
+        logic [1:0] status;
+        logic [31:0] expected;
+        int cycles;
+        int expected_cycles;
+        int index;
+        string what;
+        index = (at * 5 + kind * 11) % 64;
+        @(negedge proc_clk);
+        proc_reset = 1'b1;
+        repeat (3) @(negedge proc_clk);
+        for (int i = 0; i < 64; i++)
+          map_expect[i] = 32'd0;
+        proc_reset = 1'b0;
+        repeat (at) @(negedge proc_clk);
+        case (kind)
+          0: begin
+            what = "map read";
+            request(1'b0, map_register(index), 32'd0, value, status, cycles);
+            expected = 32'd0;
+            expected_cycles = (at > 32 ? at : 32) + 9 - at;
+          end
+          1: begin
+            what = "map write";
+            request(1'b1, map_register(index), 32'h0C1E_A000 + 32'(at), value, status, cycles);
+            expected = 32'd0;
+            expected_cycles = (at > 32 ? at : 32) + 3 - at;
+          end
+          default: begin
+            what = "ID read";
+            request(1'b0, 12'h000, 32'd0, value, status, cycles);
+            expected = 32'h4C413031;
+            expected_cycles = 4;
+          end
+        endcase
+        check(cycles == expected_cycles && value == expected && status == 2'd0,
+              $sformatf("%s requested in cycle %0d after a proc reset: %08h status %0d after %0d cycles, expected %08h after %0d",
+                        what, at, value, status, cycles, expected, expected_cycles));
+        if (kind == 1) begin
+          map_expect[index] = 32'h0C1E_A000 + 32'(at);
+          repeat (40) @(negedge proc_clk);
+          read_status(map_register(index), value, status);
+          check(value == map_expect[index], $sformatf("a map write requested in cycle %0d after a proc reset survives the clear (%08h)",
+                                                      at, value));
+        end
+      end
+    repeat (40) @(negedge proc_clk);
+    read_maps("after the accesses in the clear");
+
+    // START in the first cycle after a proc reset
+    begin
+      logic [31:0] value;
+      logic [1:0] status;
+      int cycles;
+      @(negedge proc_clk);
+      proc_reset = 1'b1;
+      repeat (3) @(negedge proc_clk);
+      for (int i = 0; i < 64; i++)
+        map_expect[i] = 32'd0;
+      proc_reset = 1'b0;
+      start_copy("START in the first cycle after a proc reset");
+      @(negedge proc_clk);
+      request(1'b0, map_register(63), 32'd0, value, status, cycles);
+      check(cycles == 39 && value == 32'd0,
+            $sformatf("map read in cycle 4 after START in the first cycle after a proc reset: %0d cycles", cycles));
+      check_copy("START in the first cycle after a proc reset");
+      abort_swath;
+    end
+    check(stray_bytes == 0, $sformatf("no map byte reaches a strip outside a copy (%0d did)", stray_bytes));
 
     check(extra_ready == 0, "ready is one cycle and a held request is not repeated");
     check(starts > 0 && pulse_mismatches == 0,
@@ -698,7 +1215,7 @@ module regbank_tb;
   end
 
   initial begin
-    #(64'd2_000_000_000);
+    #(64'd8_000_000_000);
     $display("FAIL: time limit");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

@@ -86,34 +86,117 @@ def normalised_set(weights):
     return scaled
 
 
-def across_column(c, own, dx8, neighbour):
-    """neighbour is None (own pixel nearest the edge repeated) or (along, dx8) of the neighbour segment."""
+def no_bad_columns(segment, column):
+    return False
+
+
+def substitute(pixels, sources, bad, tally=None):
+    """Taps after the bad-column rules, or None when no tap of the window is good. A source is (segment,
+    column, repeated), the column being that of the pixel read, also where a place repeats another."""
+    good = [not bad(segment, column) for segment, column, _ in sources]
+    count = tally if tally is not None else {}
+    if not any(good):
+        count["no_good_tap"] = count.get("no_good_tap", 0) + 1
+        return None
+    taps = []
+    for j in range(4):
+        if good[j]:
+            taps.append(pixels[j])
+            continue
+        count[f"bad_tap_{j}"] = count.get(f"bad_tap_{j}", 0) + 1
+        if sources[j][2]:
+            count["repeated"] = count.get("repeated", 0) + 1
+        if len({segment for segment, _, _ in sources}) > 1:
+            count["two_segments"] = count.get("two_segments", 0) + 1
+        same = [k for k in range(4) if good[k] and sources[k][0] == sources[j][0]]
+        pool = same or [k for k in range(4) if good[k]]
+        distance = min(abs(j - k) for k in pool)
+        nearest = [k for k in pool if abs(j - k) == distance]
+        if len(nearest) == 2 and not same:
+            raise Failure(f"taps {sources}: a bad tap has two nearest good taps of the other segment")
+        if len(nearest) == 2:
+            taps.append((pixels[nearest[0]] + pixels[nearest[1]] + 1) >> 1)
+            kind = "mean"
+        else:
+            taps.append(pixels[nearest[0]])
+            kind = "nearest" if same else "other_segment"
+        count[kind] = count.get(kind, 0) + 1
+    return taps
+
+
+def across_column(c, frame, neighbour, bad=no_bad_columns, fill_value=0, tally=None):
+    """frame and neighbour are (segment, along, dx8); neighbour None repeats the frame's pixel nearest the
+    edge into the neighbour's places. A window with no good tap gives fill_value."""
+    segment, own, dx8 = frame
     s = (c << 8) + dx8
     i, phase = s >> 8, (s & 255) >> 2
-    pixels, weights = [], []
+    pixels, weights, sources = [], [], []
     for m in range(i - 1, i + 3):
         if 0 <= m < PIXELS:
-            pixel, weight = own[m], CUBIC[phase][m - i + 1]
+            pixel, weight, source = own[m], CUBIC[phase][m - i + 1], (segment, m, False)
         elif neighbour is None:
-            pixel, weight = own[0 if m < 0 else PIXELS - 1], CUBIC[phase][m - i + 1]
+            edge = 0 if m < 0 else PIXELS - 1
+            pixel, weight, source = own[edge], CUBIC[phase][m - i + 1], (segment, edge, True)
         else:
-            sn = (c << 8) + neighbour[1]
+            other, along, dx8_n = neighbour
+            if other != (segment - 1 if m < 0 else segment + 1):
+                raise Failure(f"segment {segment} column {c}: tap {m} does not lie in neighbour {other}")
+            sn = (c << 8) + dx8_n
             i_n, phase_n = sn >> 8, (sn & 255) >> 2
             j = m - i_n + 1
             weight = CUBIC[phase_n][j] if 0 <= j <= 3 else 0
-            pixel = neighbour[0][m + PIXELS if m < 0 else m - PIXELS]
+            column = m + PIXELS if m < 0 else m - PIXELS
+            pixel, source = along[column], (other, column, False)
         pixels.append(pixel)
         weights.append(weight)
-    acc = sum(n * a for n, a in zip(normalised_set(weights), pixels))
+        sources.append(source)
+    taps = substitute(pixels, sources, bad, tally)
+    if taps is None:
+        return fill_value
+    acc = sum(n * a for n, a in zip(normalised_set(weights), taps))
     return clamp((acc + 2**13) >> 14, 0, 255)
+
+
+def selftest():
+    """The worked examples of the bad-column rules in the specification, through the model's own functions."""
+    problems = []
+    fill = 0x5A
+    interior = [0] * PIXELS
+    interior[40:44] = [400, 520, 600, 640]
+    for columns, want in (((), 136), ((41,), 132), ((41, 42), 112), ((40, 41, 42, 43), fill)):
+        got = across_column(41, (7, interior, 64), None, lambda segment, column: column in columns, fill)
+        if got != want:
+            problems.append(f"interior column 41 with bad {columns}: {got}, the specification gives {want}")
+    own = [0] * PIXELS
+    own[0:3] = [420, 440, 460]
+    left = [0] * PIXELS
+    left[127] = 300
+    for marked, want in (((), 94), (((7, 0),), 97), (((6, 127),), 105)):
+        got = across_column(0, (7, own, 0), (6, left, -128), lambda segment, column: (segment, column) in marked, fill)
+        if got != want:
+            problems.append(f"seam column 0 with bad {marked}: {got}, the specification gives {want}")
+    sources = [(7, column, False) for column in range(40, 44)]
+    taps = substitute([400, 0, 601, 640], sources, lambda segment, column: column == 41)
+    if taps[1] != 501:
+        problems.append(f"the mean of 400 and 601 is {taps[1]}, rounded half up it is 501")
+    halo = list(range(300, 300 + PIXELS))
+    repeated = lambda segment, column: (segment, column) == (4, 127)
+    got = across_column(127, (4, halo, 320), None, repeated, fill)
+    if got != fill:
+        problems.append(f"column 127 of a filled owner's neighbour: {got}, the specification gives FILL_VALUE")
+    got = across_column(126, (4, halo, 320), None, repeated, fill)
+    if got != (UNITY * halo[126] + 2**13) >> 14:
+        problems.append(f"column 126 of a filled owner's neighbour: {got}, not four taps of pixel 4:126")
+    return problems
 
 
 # stimulus
 
 class Line:
-    def __init__(self, cycle, pixels, y, x, crc_ok=True, first=False, pos_invalid=False, number=0):
+    def __init__(self, cycle, pixels, y, x, crc_ok=True, first=False, pos_invalid=False, number=0, swath=0):
         self.cycle, self.pixels, self.y, self.x = cycle, pixels, y, x
         self.crc_ok, self.first, self.pos_invalid, self.number = crc_ok, first, pos_invalid, number
+        self.swath = swath
 
     def words(self):
         header = (1 << 16) | (self.cycle & 0xFFFF)
@@ -180,7 +263,74 @@ CASES = {
     "rate_nine": dict(units=3, index=9, rows=240, stagger=(0, 48, 24), offset=(0, 0, 0), gain=(16384, 16384, 16384),
                       owners=(0, 3, 0), velocity=2.0, shift=(1.25, 0.25, -1.75), ready=70, delay=2, pattern="random",
                       outer=(0, 0), measure=True, stalls=True, normalised=9, row_limit=285.7, recovery_limit=280.4),
+    # bad columns inside a segment, with the shift swept over every offset and phase: single ones, which each
+    # window meets at all four taps, a pair, a run of three, every other column and a run of four
+    "bad_interior": dict(units=1, index=7, rows=48, stagger=(9, 0), offset=(12, 0), gain=(16700, 16384), owners=(0, 0),
+                         velocity=1.0, drift=(1.9, 0.0), ready=80, delay=4, pattern="random",
+                         bad_columns={0: (20, 40, 60, 61, 80, 81, 82, 100, 102, 110, 111, 112, 113)},
+                         expect=("bad_tap_0", "bad_tap_1", "bad_tap_2", "bad_tap_3", "nearest", "mean",
+                                 "no_good_tap")),
+    # the middle resampler owns both seams at stagger 48 between neighbours at 0 and 24, which own the outer
+    # seams without a neighbour; the three cases mark columns 0 to 2 and 125 to 127 of owner and non-owners
+    "bad_seams_0": dict(units=3, index=4, rows=40, stagger=(0, 48, 24), offset=(0, 0, 0), gain=(16384, 16384, 16384),
+                        owners=(1, 3, 2), velocity=1.0, drift=(1.6, -0.9, 1.3), ready=75, delay=3, pattern="random",
+                        outer=(0, 0), bad_columns={0: (1, 125), 1: (0, 127), 2: (2, 126)},
+                        expect=("two_segments", "nearest", "mean", "other_segment")),
+    "bad_seams_1": dict(units=3, index=4, rows=40, stagger=(0, 48, 24), offset=(0, 0, 0), gain=(16384, 16384, 16384),
+                        owners=(1, 3, 2), velocity=1.0, drift=(1.6, -0.9, 1.3), ready=75, delay=3, pattern="random",
+                        outer=(0, 0), bad_columns={0: (0, 126), 1: (1, 126), 2: (1, 127)},
+                        expect=("two_segments", "repeated", "nearest", "mean", "no_good_tap")),
+    "bad_seams_2": dict(units=3, index=4, rows=40, stagger=(0, 48, 24), offset=(0, 0, 0), gain=(16384, 16384, 16384),
+                        owners=(1, 3, 2), velocity=1.0, drift=(1.6, -0.9, 1.3), ready=75, delay=3, pattern="random",
+                        outer=(0, 0), bad_columns={0: (2, 127), 1: (2, 125), 2: (0, 125)},
+                        expect=("two_segments", "nearest", "mean", "other_segment")),
+    # runs across both seams: windows with no good tap of their own segment, and with no good tap at all
+    "bad_seam_runs": dict(units=3, index=4, rows=40, stagger=(0, 48, 24), offset=(0, 0, 0), gain=(16384, 16384, 16384),
+                          owners=(1, 3, 2), velocity=1.0, drift=(1.6, -0.9, 1.3), ready=75, delay=3, pattern="random",
+                          outer=(0, 0), bad_columns={0: (124, 125, 126, 127), 1: (0, 1, 2, 126, 127), 2: (0,)},
+                          expect=("two_segments", "other_segment", "no_good_tap")),
+    # the swath edges, where the edge pixel is repeated with its bad bit
+    "bad_left_edge": dict(units=1, index=0, rows=40, stagger=(3, 0), offset=(0, 0), gain=(16384, 16384), owners=(0, 0),
+                          velocity=1.0, drift=(1.9, 0.0), ready=80, delay=3, pattern="random", bad_columns={0: (0,)},
+                          expect=("repeated", "nearest", "no_good_tap")),
+    "bad_right_edge": dict(units=1, index=15, rows=40, stagger=(20, 0), offset=(0, 0), gain=(16384, 16384),
+                           owners=(0, 0), velocity=1.0, drift=(1.9, 0.0), ready=80, delay=3, pattern="random",
+                           bad_columns={0: (127,)}, expect=("repeated", "nearest", "no_good_tap")),
+    # beamlet 5 owns seam 4 and is filled while beamlet 4 marks its column 127 bad, both at dx8 +320, so
+    # column 127 of segment 4 reads four copies of the bad halo pixel
+    "bad_filled_owner": dict(units=2, index=4, rows=80, stagger=(0, 10), offset=(0, 0), gain=(16384, 16384),
+                             owners=(0, 1), velocity=1.0, shift=(1.25, 1.25), ready=80, delay=4, pattern="random",
+                             outer=(1, 1), loss=(1, 20, 50), bad_columns={0: (127,)},
+                             expect=("other_segment", "filled_owner_nearest", "filled_owner_no_good_tap")),
+    # two swaths, each with the map that its own START copies; the second map reaches the strips only with
+    # the second START, and its copy runs across the second swath_start
+    "bad_map_swaths": dict(units=2, index=2, rows=32, stagger=(0, 6), offset=(0, 0), gain=(16384, 16384),
+                           owners=(0, 1), velocity=1.0, drift=(0.8, -1.1), ready=80, delay=3, pattern="random",
+                           outer=(1, 1), swaths=2, bad_columns={0: (30, 125, 126), 1: (1, 70, 71)},
+                           second_bad_columns={0: (50, 127), 1: (0, 2, 90)},
+                           expect=("two_segments", "nearest", "mean")),
 }
+
+# The register bank takes START this many cycles before swath_start. Its copy gives the strip of beamlet b
+# byte a of the map as an event COPY_FIRST + 16 (b mod 2) + a cycles after the take, which the bench presents
+# a cycle later, so the bytes of an even strip run across swath_start and those of an odd one follow it.
+START_LEAD = 17
+COPY_FIRST = 7
+
+
+def column_mask(columns):
+    return sum(1 << column for column in set(columns))
+
+
+def map_events(index, units, masks, swath_start):
+    take = swath_start - START_LEAD
+    events = []
+    for u in range(units):
+        half = (index + u) % 2
+        for address in range(16):
+            cycle = take + COPY_FIRST + 16 * half + address
+            events.append((cycle, f"M {u} {cycle} {address} {masks[u] >> 8 * address & 255}"))
+    return events
 
 
 def generate(name, directory, seed):
@@ -190,32 +340,52 @@ def generate(name, directory, seed):
     units = case["units"]
     start = 100
     first_cycle = 400
-
-    # line times from 133 and 134 word gaps
     stagger_span = max(case["stagger"][:units]) - min(case["stagger"][:units])
     count = int((case["rows"] + stagger_span) / case["velocity"]) + 14
-    gaps = []
-    for n in range(count):
-        gaps.append(134 if (n % 3 == 2) != (rng.random() < 0.1) else 133)
-    if case.get("gaps") == "u_clamp":
-        gaps = [133 if n % 3 else 134 for n in range(count)]
-    times = [first_cycle]
-    for gap in gaps[:-1]:
-        times.append(times[-1] + gap * SLOT_CYCLES)
 
-    # one stage position for all beamlets, so a larger stagger reaches a row later
-    stage = []
-    y = -5 * 65536 + (min(case["stagger"][:units]) << 16) + rng.randrange(0, 65536)
-    for n in range(count):
+    def timeline(first):
+        # line times from 133 and 134 word gaps
+        gaps = []
+        for n in range(count):
+            gaps.append(134 if (n % 3 == 2) != (rng.random() < 0.1) else 133)
         if case.get("gaps") == "u_clamp":
-            # a row 1.004 rows after a line that is followed by a 134-word gap, then a jump that clamps u
-            if n == count // 3:
-                assert gaps[n] == 134
-                y = (y & ~0xFFFF) + 65536 + 65536 - int(0.004 * 65536)
-            if n == 2 * count // 3:
-                y += 2 * 65536
-        stage.append(y)
-        y += int(case["velocity"] * gaps[n] / Fraction(400, 3) * 65536) + rng.randrange(-40, 40)
+            gaps = [133 if n % 3 else 134 for n in range(count)]
+        times = [first]
+        for gap in gaps[:-1]:
+            times.append(times[-1] + gap * SLOT_CYCLES)
+
+        # one stage position for all beamlets, so a larger stagger reaches a row later
+        stage = []
+        y = -5 * 65536 + (min(case["stagger"][:units]) << 16) + rng.randrange(0, 65536)
+        for n in range(count):
+            if case.get("gaps") == "u_clamp":
+                # a row 1.004 rows after a line that is followed by a 134-word gap, then a jump that clamps u
+                if n == count // 3:
+                    assert gaps[n] == 134
+                    y = (y & ~0xFFFF) + 65536 + 65536 - int(0.004 * 65536)
+                if n == 2 * count // 3:
+                    y += 2 * 65536
+            stage.append(y)
+            y += int(case["velocity"] * gaps[n] / Fraction(400, 3) * 65536) + rng.randrange(-40, 40)
+        return times, stage
+
+    # A second swath starts well after the last line of the first, which every row needs less than ten lines
+    # before, and its lines start 100 cycles after its swath_start with the stage back at its first row.
+    times, stage = timeline(first_cycle)
+    timelines = [(0, times, stage)]
+    swath_starts = [start]
+    line_swath = [0] * count
+    if case.get("swaths", 1) == 2:
+        if case.get("loss") or case.get("measure"):
+            raise SystemExit(f"{name}: a case of two swaths has no link loss and no row time")
+        swath_starts.append(int(times[-1]) + 600)
+        second_times, second_stage = timeline(swath_starts[1] + 100)
+        timelines.append((swath_starts[1], second_times, second_stage))
+        times, stage = times + second_times, stage + second_stage
+        line_swath += [1] * count
+    masks = [[column_mask(case.get("bad_columns", {}).get(u, ())) for u in range(units)]]
+    if len(swath_starts) == 2:
+        masks.append([column_mask(case.get("second_bad_columns", {}).get(u, ())) for u in range(units)])
 
     lines = []
     statuses = []
@@ -235,7 +405,8 @@ def generate(name, directory, seed):
                 pixels = [rng.randrange(0, 1024) for _ in range(PIXELS)]
             bad = n in case.get("bad_lines", {}) and case["bad_lines"][n] == u
             invalid = n in case.get("invalid_lines", {}) and case["invalid_lines"][n] == u
-            unit_lines.append(Line(cycle, pixels, y, x, crc_ok=not bad, pos_invalid=invalid, number=n))
+            unit_lines.append(Line(cycle, pixels, y, x, crc_ok=not bad, pos_invalid=invalid, number=n,
+                                   swath=line_swath[n]))
         loss = case.get("loss")
         if loss and loss[0] == u:
             lost_from, resume = loss[1], loss[2]
@@ -258,7 +429,7 @@ def generate(name, directory, seed):
     third = (case["stagger"][2], case["offset"][2], case["gain"][2]) if units == 3 else (0, 0, 16384)
     config = [case["rows"], 492, 128, 0x5A, case["stagger"][0], case["offset"][0], case["gain"][0],
               case["stagger"][1], case["offset"][1], case["gain"][1], owner_bits, case["ready"], case["delay"],
-              start, outer[0] | outer[1] << 1, 0, *third]
+              start, outer[0] | outer[1] << 1, 0, *third, swath_starts[1] if len(swath_starts) == 2 else 0]
     with open(os.path.join(directory, "config.txt"), "w") as handle:
         handle.write("\n".join(str(v) for v in config) + "\n")
 
@@ -270,17 +441,20 @@ def generate(name, directory, seed):
                                        f"{line.x & (2**26 - 1):07x} {int(line.pos_invalid)}"))
     for u, cycle, locked, lost in statuses:
         events.append((cycle, f"S {u} {cycle} {locked} {lost}"))
-    for cycle, y in line_ticks(times, stage):
+    ticks = line_ticks(timelines)
+    for cycle, y in ticks:
         events.append((cycle, f"T {cycle} {y & (2**40 - 1):010x}"))
+    for swath, swath_start in enumerate(swath_starts):
+        events += map_events(case["index"], units, masks[swath], swath_start)
     with open(os.path.join(directory, "stimulus.txt"), "w") as handle:
         for _, text in sorted(events, key=lambda e: e[0]):
             handle.write(text + "\n")
 
-    description = dict(name=name, case=case, owner_bits=owner_bits, config=config, ticks=line_ticks(times, stage),
+    description = dict(name=name, case=case, owner_bits=owner_bits, config=config, ticks=ticks,
                        lines=[[dict(cycle=l.cycle, pixels=l.pixels, y=l.y, x=l.x, crc_ok=l.crc_ok, first=l.first,
-                                    pos_invalid=l.pos_invalid, number=l.number) for l in unit_lines]
+                                    pos_invalid=l.pos_invalid, number=l.number, swath=l.swath) for l in unit_lines]
                               for unit_lines in lines],
-                       statuses=statuses)
+                       statuses=statuses, swath_starts=swath_starts, maps=masks)
     with open(os.path.join(directory, "case.json"), "w") as handle:
         json.dump(description, handle)
 
@@ -289,11 +463,13 @@ LINE_PITCH = 300
 TICKS = 4000
 
 
-def line_ticks(times, stage):
-    """Stage position broadcast once per line pitch, interpolated between lines and extended past the last."""
+def line_ticks(timelines):
+    """Stage position broadcast once per line pitch, interpolated between the lines of the swath under way
+    and extended before its first line and past its last."""
     ticks = []
     for n in range(1, TICKS + 1):
         cycle = n * LINE_PITCH
+        times, stage = [(t, s) for begin, t, s in timelines if begin <= cycle][-1]
         k = clamp(bisect.bisect_right(times, cycle) - 1, 0, len(times) - 2)
         slope = Fraction(stage[k + 1] - stage[k]) / Fraction(times[k + 1] - times[k])
         ticks.append((cycle, int(stage[k] + slope * (cycle - times[k]))))
@@ -329,6 +505,33 @@ def check(directory):
     with open(os.path.join(directory, "case.json")) as handle:
         description = json.load(handle)
     case = description["case"]
+    records = read_log(os.path.join(directory, "dut.log"))
+    swath_starts = description["swath_starts"]
+    seen_starts = [int(r[1]) for r in records if r[0] == "SS"]
+    if seen_starts != swath_starts:
+        raise Failure(f"swath starts at cycles {seen_starts}, the case has {swath_starts}")
+
+    # records are split at the second swath_start, which follows the end of the first swath
+    errors, summary, tally = [], dict(case=description["name"]), {}
+    for swath, begin in enumerate(swath_starts):
+        end = swath_starts[swath + 1] if swath + 1 < len(swath_starts) else None
+        part = [r for r in records if r[0] != "END" and (swath == 0 or int(r[1]) >= begin)
+                and (end is None or int(r[1]) < end)]
+        swath_errors, swath_summary = check_swath(description, part, swath, tally)
+        prefix = f"swath {swath + 1}: " if len(swath_starts) > 1 else ""
+        errors += [prefix + error for error in swath_errors]
+        for key, value in swath_summary.items():
+            summary[f"swath{swath + 1}_{key}" if prefix else key] = value
+    if tally:
+        summary["substitutions"] = ",".join(f"{key}={tally[key]}" for key in sorted(tally))
+    missing = [key for key in case.get("expect", ()) if not tally.get(key)]
+    if missing:
+        errors.append(f"the case reaches no bad tap of the kinds {', '.join(missing)}")
+    return errors, summary
+
+
+def check_swath(description, records, swath, tally):
+    case = description["case"]
     config = description["config"]
     units = case["units"]
     index_a = case["index"]
@@ -337,13 +540,16 @@ def check(directory):
     owner_bits = description["owner_bits"]
     owner_left = [bool(owner_bits >> (2 * u) & 1) for u in range(units)]
     owner_right = [bool(owner_bits >> (2 * u + 1) & 1) for u in range(units)]
-    records = read_log(os.path.join(directory, "dut.log"))
+    masks = description["maps"][swath]
     errors = []
+
+    def bad(segment, column):
+        return bool(masks[segment - index_a] >> column & 1)
 
     # lines as read, paired with the stimulus by order
     lines = []
     for u in range(units):
-        stimulus = description["lines"][u]
+        stimulus = [line for line in description["lines"][u] if line["swath"] == swath]
         observed = [r for r in records if r[0] == "OL" and int(r[2]) == u]
         if len(observed) > len(stimulus):
             raise Failure(f"unit {u}: {len(observed)} lines observed, {len(stimulus)} sent")
@@ -464,6 +670,16 @@ def check(directory):
             degraded = True
         return owner, other, halo, degraded
 
+    def frame(u, row):
+        return index_a + u, segments[u][row]["along"], segments[u][row]["dx8"]
+
+    def across(c, own, neighbour, context=""):
+        counted = {}
+        pixel = across_column(c, own, neighbour, bad, fill_value, counted)
+        for key, count in counted.items():
+            tally[context + key] = tally.get(context + key, 0) + count
+        return pixel
+
     def value(segment, row, c):
         u = unit_of(segment)
         seam = None
@@ -472,24 +688,19 @@ def check(directory):
         elif c >= 125 and segment < 15:
             seam = segment
         if seam is None:
-            own = segments[u][row]
-            return fill_value if own["fill"] else across_column(c, own["along"], own["dx8"], None)
+            return fill_value if segments[u][row]["fill"] else across(c, frame(u, row), None)
         owner, other, halo, _ = seam_plan(seam, row)
         if u == owner:
-            own = segments[u][row]
-            if own["fill"]:
+            if segments[u][row]["fill"]:
                 return fill_value
             if halo:
-                near = segments[other][row]
-                return across_column(c, own["along"], own["dx8"], (near["along"], near["dx8"]))
-            return across_column(c, own["along"], own["dx8"], None)
+                return across(c, frame(u, row), frame(other, row))
+            return across(c, frame(u, row), None)
         if not halo:
             return fill_value
-        mine = segments[u][row]
-        far = segments[owner][row]
-        if far["fill"]:
-            return across_column(c, mine["along"], mine["dx8"], None)
-        return across_column(c, mine["along"], mine["dx8"], (far["along"], far["dx8"]))
+        if segments[owner][row]["fill"]:
+            return across(c, frame(u, row), None, "filled_owner_")
+        return across(c, frame(u, row), frame(owner, row))
 
     checked = 0
     for u in range(units):
@@ -544,8 +755,8 @@ def check(directory):
                 errors.append(f"unit {u} row {row}: seam flag writes {seen['seams']}, expected {want_seams}")
 
     # halo entries of non-owned seams: the head word (here word 0) when the row starts, then pixel i nearest
-    # the seam as word i + 1 of a computed row; the head holds the written and no-data marks, bits 7 and 6
-    # of the row, the flags and dx8
+    # the seam as word i + 1 of a computed row with its bad bit; the head holds the written and no-data
+    # marks, bits 7 and 6 of the row, the flags and dx8
     halo_writes = {}
     for record in records:
         if record[0] == "H":
@@ -585,8 +796,9 @@ def check(directory):
                 elif fill and entry["pixels"]:
                     problem = "pixel words written for a filled row"
                 elif not fill:
-                    near = seg["along"][0:6] if side == 0 else seg["along"][127:121:-1]
-                    words = {i + 1: pixel for i, pixel in enumerate(near)}
+                    near = range(6) if side == 0 else range(127, 121, -1)
+                    words = {i + 1: seg["along"][column] | bad(segment, column) << 10
+                             for i, column in enumerate(near)}
                     if entry["pixels"] != words:
                         problem = f"pixel words {entry['pixels']}, expected {words}"
                 if problem:
@@ -598,7 +810,7 @@ def check(directory):
         errors += pacing_errors(description, records)
 
     # row time under saturation
-    summary = dict(case=description["name"], checked=checked, rows=[len(m) for m in modes])
+    summary = dict(checked=checked, rows=[len(m) for m in modes])
     fractions = [seg["u0"] for u in range(units) for seg in segments[u].values() if not seg["fill"]]
     if case.get("gaps") == "u_clamp":
         summary["u0_clamped"] = sum(1 for u0 in fractions if u0 == 65535)

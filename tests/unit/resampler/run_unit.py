@@ -2,6 +2,7 @@
 """Runs the resampler unit cases in Icarus, or each case against its planted fault, which it must catch."""
 import argparse
 import concurrent.futures
+import glob
 import os
 import shutil
 import subprocess
@@ -14,9 +15,8 @@ sys.path.insert(0, os.path.join(ROOT, "scripts"))
 import resampler_case  # noqa: E402
 from run_ci import listed_misses  # noqa: E402
 
-SOURCES = ["resampler.sv", "resampler_intake.sv", "resampler_sequencer.sv", "resampler_along.sv",
-           "resampler_seams.sv", "resampler_across.sv", "resampler_history.sv", "resampler_row_buffer.sv",
-           "resampler_weights.sv", "seam_store.sv"]
+SOURCES = ["resampler.sv"] + sorted(os.path.basename(path) for path in
+                                   glob.glob(os.path.join(ROOT, "rtl", "core", "resampler_*.sv"))) + ["seam_store.sv"]
 INCLUDES = ["cubic_table.svh"]
 LIBRARY = [os.path.join(ROOT, "rtl", "lib", "dsp_multiply.sv")]
 
@@ -49,6 +49,24 @@ FAULTS = {
              "assign take = !active && prepared && !pending;", "row overlap (row time)"),
     "rate_nine": ("resampler_seams.sv", "if (sum_unity)", "if (sum_unity || side)",
                   "normalisation of the right seam (shortens the row)"),
+    "bad_interior": ("resampler_across.sv", "+ 11'd1) >> 1", "+ 11'd0) >> 1", "rounding of the mean of two taps"),
+    "bad_seams_0": ("resampler_seams.sv", "assign rowbuf_write_data = halo_word[10:0];",
+                    "assign rowbuf_write_data = {1'b0, halo_word[9:0]};", "bad bit of a copied halo pixel"),
+    "bad_seams_1": ("resampler_along.sv", "assign halo_data = head_write ? head_word : {7'd0, bad, value};",
+                    "assign halo_data = head_write ? head_word : {8'd0, value};", "bad bit of a halo pixel word"),
+    "bad_seams_2": ("resampler_along.sv", "assign rowbuf_data = {bad, value};", "assign rowbuf_data = {1'b0, value};",
+                    "own bad bit of an along pixel"),
+    "bad_seam_runs": ("resampler_across.sv", "assign no_good_tap = !(|good);", "assign no_good_tap = 1'b0;",
+                      "fill decision of a window without a good tap"),
+    "bad_left_edge": ("resampler_along.sv", "map_word[write_column[2:0]]", "map_word[write_column[2:0] + 3'd1]",
+                      "bit of the map word chosen by the column"),
+    "bad_right_edge": ("resampler_row_buffer.sv", "copy_a[write_address] <= write_data;",
+                       "copy_a[write_address] <= {1'b0, write_data[9:0]};", "bad bit in the first row buffer copy"),
+    "bad_filled_owner": ("resampler_row_buffer.sv", "copy_b[write_address] <= write_data;",
+                         "copy_b[write_address] <= {1'b0, write_data[9:0]};", "bad bit in the second row buffer copy"),
+    "bad_map_swaths": ("resampler.sv", "map[map_landed_address] <= map_landed_data;",
+                       "map[map_landed_address] <= map[map_landed_address] | map_landed_data;",
+                       "map in force kept from the swath before"),
 }
 
 
@@ -87,6 +105,7 @@ def run_case(name, rtl, build):
 
 
 def planted(name, build):
+    """A copy of the sources with the case's fault, or None when its text is not found exactly once."""
     source, text, replacement, _ = FAULTS[name]
     rtl = os.path.join(build, f"{name}_rtl")
     shutil.rmtree(rtl, ignore_errors=True)
@@ -97,7 +116,7 @@ def planted(name, build):
     with open(path) as handle:
         content = handle.read()
     if content.count(text) != 1:
-        raise SystemExit(f"planted fault for {name}: '{text}' is not found exactly once in {source}")
+        return None
     with open(path, "w") as handle:
         handle.write(content.replace(text, replacement))
     return rtl
@@ -125,7 +144,13 @@ def main(argv):
     def one(name):
         if args.faults:
             build = os.path.join(args.build, "faults", name)
-            ok, detail, problems = run_case(name, planted(name, build), build)
+            if name not in FAULTS:
+                return "fail", f"FAIL {name}: the case has no planted fault"
+            rtl = planted(name, build)
+            if rtl is None:
+                source, text = FAULTS[name][:2]
+                return "fail", f"FAIL {name}: the planted fault's text '{text}' is not found exactly once in {source}"
+            ok, detail, problems = run_case(name, rtl, build)
             caught = ok is False and not only_listed(name, problems)
             text = f"planted fault in {FAULTS[name][3]} {'caught' if caught else 'not caught'}: {detail}"
             return ("pass", f"PASS {name}: {text}") if caught else ("fail", f"FAIL {name}: {text}")
@@ -139,6 +164,10 @@ def main(argv):
         return "fail", f"FAIL {name}: {detail}"
 
     verdicts = []
+    if not args.faults:
+        problems = resampler_case.selftest()
+        print(f"FAIL model: {problems[0]}" if problems else "PASS model: the worked examples of the bad-column rules")
+        verdicts.append("fail" if problems else "pass")
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for verdict, text in pool.map(one, names):
             print(text)

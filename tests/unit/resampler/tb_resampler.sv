@@ -19,7 +19,7 @@ module tb_resampler;
   always #4.444 clk = !clk;
 
   // configuration, in the order of config.txt
-  int   config_value [19];
+  int   config_value [20];
   logic [23:0] swath_rows;
   logic [9:0]  pixel_slope;
   logic [9:0]  seam_dx_limit;
@@ -32,6 +32,7 @@ module tb_resampler;
   int          ready_percent;
   int          answer_delay;
   int          start_cycle;
+  int          second_start;
   int          outer_live;
 
   // per-unit stimulus
@@ -48,6 +49,12 @@ module tb_resampler;
   logic        status_locked [3][64];
   logic        status_lost [3][64];
   int          status_count [3];
+
+  // bad-column map bytes as the register bank's copy delivers them after each START
+  longint      map_cycle [3][64];
+  logic [3:0]  map_byte_address [3][64];
+  logic [7:0]  map_byte [3][64];
+  int          map_count [3];
 
   string case_dir;
   integer log_file;
@@ -66,6 +73,8 @@ module tb_resampler;
     int locked;
     int lost;
     logic [17:0] word;
+    int address;
+    int data;
 
     if (!$value$plusargs("case=%s", case_dir)) begin
       $display("FATAL: no +case=");
@@ -78,7 +87,7 @@ module tb_resampler;
       $display("FATAL: cannot open %s", path);
       $finish;
     end
-    for (int i = 0; i < 19; i++)
+    for (int i = 0; i < 20; i++)
       code = $fscanf(handle, "%d", config_value[i]);
     $fclose(handle);
     swath_rows = 24'(config_value[0]);
@@ -101,11 +110,13 @@ module tb_resampler;
     answer_delay = config_value[12];
     start_cycle = config_value[13];
     outer_live = config_value[14];
+    second_start = config_value[19];
 
     tick_count = 0;
     for (int k = 0; k < 3; k++) begin
       line_count[k] = 0;
       status_count[k] = 0;
+      map_count[k] = 0;
     end
 
     path = {case_dir, "/stimulus.txt"};
@@ -138,6 +149,13 @@ module tb_resampler;
         status_locked[u][n] = locked[0];
         status_lost[u][n] = lost[0];
         status_count[u] = n + 1;
+      end else if (tag == "M") begin
+        code = $fscanf(handle, "%d %d %d %d", u, at, address, data);
+        n = map_count[u];
+        map_cycle[u][n] = at;
+        map_byte_address[u][n] = 4'(address);
+        map_byte[u][n] = 8'(data);
+        map_count[u] = n + 1;
       end else if (tag == "T") begin
         code = $fscanf(handle, "%d %h", at, y);
         tick_cycle[tick_count] = at;
@@ -231,7 +249,13 @@ module tb_resampler;
       if (!reset && !swath_start && !obs_row[k] && published[k] != 8'(published_rows[k]))
         $display("ERROR: unit %0d published tag %0d, %0d rows published", k, published[k], published_rows[k]);
 
-  assign swath_start = cycle == longint'(start_cycle);
+  assign swath_start = cycle == longint'(start_cycle) || (second_start != 0 && cycle == longint'(second_start));
+
+  // a START is taken 17 cycles before its swath_start, and only once the swath before it is complete
+  always @(posedge clk)
+    if (second_start != 0 && cycle + 17 == longint'(second_start) && completion_rows < longint'(swath_rows))
+      $display("ERROR: second START at cycle %0d while %0d of %0d rows are complete", cycle, completion_rows,
+               swath_rows);
 
   // seam stores between neighbouring units and the outer stores
   logic        halo_write [3][2];
@@ -325,6 +349,9 @@ module tb_resampler;
   logic obs_row_fill [3];
   logic buffer_full [3];
   logic history_overflow [3];
+  logic map_write [3];
+  logic [3:0] map_address [3];
+  logic [7:0] map_data [3];
 
   for (genvar k = 0; k < UNITS; k++) begin : unit
     localparam int INDEX = INDEX_A + k;
@@ -387,11 +414,15 @@ module tb_resampler;
       .seam_dx_limit            (seam_dx_limit),
       .fill_value               (fill_value),
       .swath_rows               (swath_rows),
+      .map_write                (map_write[k]),
+      .map_address              (map_address[k]),
+      .map_data                 (map_data[k]),
       .owner_left               (owner_left[k]),
       .owner_right              (owner_right[k]),
       .swath_start              (swath_start),
       .swath_abort              (1'b0),
-      .swath_pulse_next         (cycle + 1 == longint'(start_cycle)),
+      .swath_pulse_next         (cycle + 1 == longint'(start_cycle)
+                                 || (second_start != 0 && cycle + 1 == longint'(second_start))),
       .start_limit              (start_limit),
       .published                (published[k]),
       .live                     (live[k]),
@@ -448,6 +479,21 @@ module tb_resampler;
       .buffer_full              (buffer_full[k]),
       .history_overflow         (history_overflow[k])
     );
+
+    // map bytes from registers, as from the strip's lane of the copy
+    int next_map = 0;
+
+    initial map_write[k] = 1'b0;
+
+    always @(posedge clk) begin
+      map_write[k] <= 1'b0;
+      if (next_map < map_count[k] && map_cycle[k][next_map] == cycle) begin
+        map_write[k] <= 1'b1;
+        map_address[k] <= map_byte_address[k][next_map];
+        map_data[k] <= map_byte[k][next_map];
+        next_map <= next_map + 1;
+      end
+    end
 
     // line FIFO
     logic [17:0] fifo [0:16383];
@@ -572,8 +618,12 @@ module tb_resampler;
   end
 
   // log
+  bit first_swath_done = 1'b0;
+
   always @(posedge clk) begin
     if (!reset) begin
+      if (swath_start)
+        $fdisplay(log_file, "SS %0d", cycle);
       for (int k = 0; k < UNITS; k++) begin
         // a publish is logged ahead of a write accepted in the same cycle, which belongs to the next row
         if (obs_row[k])
@@ -596,7 +646,12 @@ module tb_resampler;
         if (history_overflow[k])
           $fdisplay(log_file, "HO %0d %0d", cycle, k);
       end
-      if (completion_rows >= longint'(swath_rows) && swath_rows != 0) begin
+      if (completion_rows >= longint'(swath_rows) && swath_rows != 0 && second_start != 0
+          && cycle <= longint'(second_start)) begin
+        if (!first_swath_done)
+          $fdisplay(log_file, "SE %0d", cycle);
+        first_swath_done <= 1'b1;
+      end else if (completion_rows >= longint'(swath_rows) && swath_rows != 0) begin
         $fdisplay(log_file, "END %0d", cycle);
         $fclose(log_file);
         $finish;
