@@ -206,11 +206,11 @@ POS_LATENCY is written as -14 cycles, from an assumed line stamp 40 ns after the
    * - ``bad_columns``
      - staggers 0 and 48 alternating, x offset 1.25 px (dx8 +320), bad columns 0 to 2 and 125 to 127 on beamlets 0, 1, 4, 5, 8, 9, 12 and 13 (non-owners 0, 4, 8, 12 and owners 1, 5, 9, 13), columns 40, 60 and 61, and 80 to 83 bad on every beamlet, beamlet 5 dropped from its row 20 to its row 60, so that the filled owner of seam 4 repeats the bad pixel 4:127
      - D3, a filled owner
-     - @@BAD_COLUMNS_US@@
+     - 512
    * - ``bad_columns_swaths``
      - two swaths of 40 rows without a reset, the second started by ``start_at_done 0``, random staggers, 0.6 px at 1 kHz across the scan, eight random bad columns per beamlet in each swath with at least one in each seam zone, the second map written halfway through the first swath, and after the second START a write of BAD_COLUMNS_3_0 and one of PIXEL_SLOPE by ``write_after_start 0``, which belong to no compared swath: the map write waits for the copy, and the PIXEL_SLOPE write is taken before swath_start. A copy of the comparison that assigns writes to swaths by ``starts.txt`` must fail on the run
      - D3, D4, the map of each START
-     - @@BAD_COLUMNS_SWATHS_US@@
+     - 624
    * - ``swaths_rgmii``
      - three swaths of 20, 24 and 16 rows without a reset, configured over RGMII: staggers random 0 to 10 at nominal velocity, alternating 0 and 48 at +5 %, falling from 30 to 0 at -5 %; beamlet 6 drops in the second swath and returns
      - back-to-back swaths, shadow writes during a swath

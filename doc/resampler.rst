@@ -750,8 +750,9 @@ For the derived T = 271 it is 505,445 (0x0007B665, 0.0353 rows per line, a recov
 T is entered once, as the mean of ``rate_nine`` rounded up to a tenth of a cycle, in the model's register layer
 (``model/la_model/regs.py``). ``make cubic-table`` writes the SLEW_LIMIT computed from it into
 ``rtl/core/cubic_table.svh`` for the register bank, the model clamps a SLEW_RATE write with the same value, and
-``make model-test`` writes the include again and fails when it differs from the committed one. The measured T is
-@@RATE_NINE_MEAN@@ cycles and SLEW_LIMIT @@SLEW_LIMIT@@. A write of SLEW_RATE above SLEW_LIMIT stores
+``make model-test`` writes the include again and fails when it differs from the committed one. The unit
+testbench measures 269.0 cycles for ``rate_nine``, below the derived 271, and the committed T stays 271 until the
+next change of the resampler, so SLEW_LIMIT is 505,445, below the 620,968 that 269.0 would give. A write of SLEW_RATE above SLEW_LIMIT stores
 SLEW_LIMIT, and a read returns the value stored. The reset value 0x00045E7B (0.02 rows per line) stays at or below
 SLEW_LIMIT while T is at most 274.8 cycles, which is the binding target for the resampler.
 
@@ -792,22 +793,22 @@ by a few cycles with the intake's timing while the mean does not.
      - owner of both seams
      - 134
      - 269.0, 273
-     - @@RATE_BOTH_MEAN@@, @@RATE_BOTH_LARGEST@@
+     - 269.0, 274
    * - ``rate``
      - owner of no seam
      - 122
      - 266.0, 271
-     - @@RATE_NONE_MEAN@@, @@RATE_NONE_LARGEST@@
+     - 265.9, 271
    * - ``rate_wide``
      - owner of both seams, six normalised columns
      - 134
      - 270.0, 279
-     - @@RATE_WIDE_MEAN@@, @@RATE_WIDE_LARGEST@@
+     - 269.0, 274
    * - ``rate_nine``
      - owner of both seams, nine normalised columns
      - 134
      - 286.0, 290 (a listed miss)
-     - @@RATE_NINE_MEAN@@, @@RATE_NINE_LARGEST@@
+     - 269.0, 274
 
 Stalls
 ------
@@ -868,12 +869,12 @@ cells under the write port for each TRELLIS_DPR16X4, and its read choice of eigh
      - DP16KD
      - MULT18X18D
      - Fmax, seeds 1 to 4 (MHz)
-   * - @@RESAMPLER_COMB@@
-     - @@RESAMPLER_FF@@
-     - @@RESAMPLER_DPR@@
+   * - 2,145
+     - 2,254
+     - 38
      - 5
      - 6
-     - @@RESAMPLER_FMAX@@
+     - 173.3, 171.7, 167.4, 167.6
 
 The figures, their breakdown per part and the cuts that reached them are in the run record of the out-of-context
 runs.

@@ -385,7 +385,7 @@ Running
    * - ``make position-phases``
      - outside CI, ``position_drop`` and ``position_drop_slew_limit`` thirteen times each with the start of the position clock moved by 1 to 17 ns in steps of 4/3 ns (``clocks`` of ``case.json``), each with its comparison and the breakdown of every late row; every run must pass, latency included, and a run that misses is reported with its largest latency
 
-The soft resets of ``clock_reset`` have a unit testbench of their own (``tests/unit/cdc/tb_soft_reset.sv``, ``make unit-soft-reset``, part of ``make test``), which runs the unit with the models of ``sim/ecp5/`` in Icarus once the power-on reset is over and every monitored clock is stable. Each SOFT_RESET bit but bit 5 is set for 1, 3, 4 and 12 proc_clk cycles from each of the nine phases of proc_clk against osc_clk, and bit 2 runs a second time with the forwarded clocks at other phases. pos_reset must assert within 40 ns of the bit rising, because a domain reset asserts with its copy, and must release no sooner than 80 ns and no later than 120 ns plus two cycles of its own clock after it falls. eth_reset_go is raised at each of the nine phases of eth_tx_clk against osc_clk and falls with eth_tx_reset: both eth resets must assert within 160 ns of it rising and last four osc_clk cycles plus their release, eth_reset_applied must follow them, the request must not repeat, and reply_clear must stay low, while it must assert with a proc_clk reset and with an unlocked PLL_LL. A proc_clk reset 0 to 4 osc_clk cycles after eth_reset_go rises must leave exactly one eth request of four cycles, and an unlocked PLL_LL before eth_reset_go is seen must raise eth_reset_applied and reply_clear and give no request of the port. The resets of the other bits must assert in the same time step as the bit and release one to two cycles of their clock after it. No other domain reset may assert. The testbench fails on a copy of ``clock_reset`` in which bit 2 passes a two-flop synchronizer, because a request of one proc_clk cycle then leaves pos_reset low on seven of the nine phases.
+The soft resets of ``clock_reset`` have a unit testbench of their own (``tests/unit/cdc/tb_soft_reset.sv``, ``make unit-soft-reset``, part of ``make test``), which runs the unit with the models of ``sim/ecp5/`` in Icarus once the power-on reset is over and every monitored clock is stable. Each SOFT_RESET bit is set for 1, 3, 4 and 12 proc_clk cycles from each of the nine phases of proc_clk against osc_clk, bit 5 to show that it resets no domain by itself, and bit 2 runs a second time with the forwarded clocks at other phases. pos_reset must assert within 40 ns of the bit rising, because a domain reset asserts with its copy, and must release no sooner than 80 ns and no later than 120 ns plus two cycles of its own clock after it falls. eth_reset_go is raised at each of the five phases of eth_tx_clk against osc_clk, four times each, and falls with eth_tx_reset: both eth resets must assert within 160 ns of it rising and last four osc_clk cycles plus their release, eth_reset_applied must follow them, the request must not repeat, and reply_clear must stay low, while it must assert with a proc_clk reset and with an unlocked PLL_LL. A proc_clk reset 0 to 4 osc_clk cycles after eth_reset_go rises must leave exactly one eth request of four cycles, and an unlocked PLL_LL before eth_reset_go is seen must raise eth_reset_applied and reply_clear and give no request of the port. The resets of the other bits must assert in the same time step as the bit and release one to two cycles of their clock after it. No other domain reset may assert. The testbench fails on a copy of ``clock_reset`` in which bit 2 passes a two-flop synchronizer, because a request of one proc_clk cycle then leaves pos_reset low on seven of the nine phases.
 
 A case that fails for a known reason is listed in ``tests/listed_misses.tsv`` with a part of its failure message and the reason. ``make sim-ci`` and the resampler's unit testbench (``make unit-resampler``) count it as a miss only when its failure contains that text, fail on any other failure, and note a listed case that passes.
 

@@ -22,6 +22,10 @@ POSITION_INVALID = 2
 SHIFT_CLAMPED = 4
 
 
+# the largest mean row time at which the reset SLEW_RATE keeps 2 % of margin (Correction and resampler, Cycle budget)
+MEAN_LIMIT = 274.8
+
+
 def round_half_away(value):
     magnitude = abs(value)
     whole = int(magnitude)
@@ -830,6 +834,12 @@ def check_swath(description, records, swath, tally):
                 summary[f"above_recovery_{u}"] = max(steady) > case["recovery_limit"]
             if max(steady) > limit:
                 errors.append(f"unit {u}: {max(steady)} cycles between rows at saturation, the limit is {limit}")
+            if max(steady) > case.get("recovery_limit", 280.4):
+                errors.append(f"unit {u}: {max(steady)} cycles between rows at saturation, above the "
+                              f"{case.get('recovery_limit', 280.4)} of position recovery")
+            if sum(steady) / len(steady) > MEAN_LIMIT:
+                errors.append(f"unit {u}: {sum(steady) / len(steady):.2f} cycles a row on average at saturation, "
+                              f"the limit is {MEAN_LIMIT}")
     return errors, summary
 
 
