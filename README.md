@@ -8,6 +8,8 @@ Program release 1.1. It is commit 9715f09, and its bitstream is that of the comm
 
 Release 1.1 has the function of release 1.0 unchanged: sixteen beamlet links with training, loss and relock, correction and resampling along and across the scan, the shared swath buffer, the sixteen output lanes, the position link and interpolator with extrapolation and recovery, back-to-back swaths, the RGMII host port with ARP, checksum filtering and host address checks, and the board hand-off (`doc/handoff.rst`).
 
+The sources on `main` are those of release 1.2 in progress: bad-column substitution through the cross-scan interpolator and the fixes of the review's cases D1, D2 and E3 (SOFT_RESET bit 5, the seam path, ROWS_DROPPED). Their first full-size run meets no clock set on any seed (`runs/full-eleventh`), so `make full` fails on them and they are not an image to program.
+
 Release 1.0 is commit a88fb11, bitstream SHA-256 c949ae5460d5be1205bd37777875cb936f8847c9fe23373834799a854365b5b3. It misses proc_clk, which reaches 96.2 MHz on its committed seed 4 (`runs/release-1.0`).
 
 ## Build and test
@@ -16,7 +18,7 @@ Release 1.0 is commit a88fb11, bitstream SHA-256 c949ae5460d5be1205bd37777875cb9
 bash .ci/run
 ```
 
-The script installs the Debian packages it uses, checks that the FPGA tools are on PATH and runs `make ci`. CI lints the whole design in Verilator, runs every unit testbench, the reference model's tests, the pin plan check and the crossing checks of the elaborated design, runs the 36 short top-level cases against the model, synthesizes the whole design and packs it with the floorplan within the area budget (56,000 TRELLIS_COMB, 190 DP16KD and 156 MULT18X18D), packs the I/O ring, and fails unless the planted-fault check catches every active fault. Place and route of the whole design is not part of CI, because one seed takes 13 to 28 minutes and the rest of CI 9 to 12 (`runs/full-third`, `runs/full-fourth`), which would pass the twenty minutes that CI aims at.
+The script installs the Debian packages it uses, checks that the FPGA tools are on PATH and runs `make ci`. CI lints the whole design in Verilator, runs every unit testbench, the reference model's tests, the pin plan check and the crossing checks of the elaborated design, runs the 40 short top-level cases against the model, synthesizes the whole design and packs it with the floorplan within the area budget (60,000 TRELLIS_COMB since the bad-column change, 190 DP16KD and 156 MULT18X18D), packs the I/O ring, and fails unless the planted-fault check catches every active fault. Place and route of the whole design is not part of CI, because one seed takes 13 to 28 minutes and the rest of CI 9 to 12 (`runs/full-third`, `runs/full-fourth`), which would pass the twenty minutes that CI aims at.
 
 A release runs these targets from a clean checkout:
 
@@ -35,11 +37,10 @@ A release runs these targets from a clean checkout:
 
 ## Open items
 
-- Bad-column substitution is not built. It is planned for release 1.2 (known issue 15).
-- `position_drop` leaves rows later than 20 us after their last line (known issue 6), and a resampler that owns both seams can fall behind the row rate at +5 % (known issue 19).
-- A host write of SOFT_RESET bit 5 holds the host port in reset, and its reply is lost (known issues 17 and 20).
-- ROWS_DROPPED counts a row that was sent just before a transmit reset (known issue 5).
-- Two units miss their own area budgets, and three seeds of six miss a clock (known issues 1 and 2).
+- Release 1.2 is built but not closed: on its first run proc_clk reaches 83.5 to 106.6 MHz and pos_link_clk 168.1 to 199.1 MHz (known issue 22).
+- `position_drop` leaves rows later than 20 us after their last line, and its variant at SLEW_LIMIT differs from the model in one pixel (known issues 6 and 21).
+- In release 1.1: bad-column substitution is missing, a host write of SOFT_RESET bit 5 holds the host port in reset, ROWS_DROPPED counts a row sent just before a transmit reset, and a resampler that owns both seams can fall behind the row rate; `main` fixes each (known issues 5, 15, 17, 19 and 20).
+- Two units miss their own area budgets, and three seeds of six miss a clock in release 1.1 (known issues 1 and 2).
 - Rows that wait on a dropped stagger-48 beamlet cannot leave within 20 us, where the requirement conflicts with itself (known issue 4).
 
 The specification is in `doc/` (reStructuredText). `spec.rst` comes first, then the formats, the data path arithmetic, the units, the registers, the pin, clock and crossing plans, the interface, the external interface timing, the design review, the model, the protocol models and the verification plan. `handoff.rst` collects what the board layout and the system integration build to.
@@ -96,7 +97,7 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 2. **Three seeds of six miss a clock.** The committed seed 6 and seeds 2 and 4 meet every clock with no hold violation, which is what the requirement asks for (`runs/release-1.1`). On netlist Z20 (`runs/full-tenth`) the other three seeds miss by small margins: seed 1 reaches 106.3 MHz on proc_clk with 14 endpoints above the period (the counter unit's choice of a link's state, read through a register that synthesis merged with the bank's line copy) and also misses eth_tx_clk at 106.9 MHz (the host address crossing's pulse into the engine's address cache over 6.4 ns of route), seed 3 reaches 106.3 MHz with 2 endpoints (a resampler intake's header take into the enable of its query stamp) and seed 5 109.0 MHz with 1 endpoint (the counter unit's choice of the latest count). The margin on proc_clk is thin. On the three netlists before Z20 one seed, none and none met every clock, and each change moved the worst path of a seed into another unit. The static placer, which the flow needs for the block RAMs (`flow/pnr.sh`), takes no region constraints, so the floorplan fixes only block RAMs and multipliers, and HeAP placements left router2 diverging (known issue 12). nextpnr's experimental `--tmg-ripup` raised one seed from 100.8 to 109.7 MHz, but router2 did not finish on seven other runs, so the flow does not use it (`runs/full-sixth`).
 3. **The routed crossing check bounds every routed endpoint, with two simplifications.** It reads nextpnr's detailed net timings and holds every arrival at a capture of a listed crossing, plus the largest setup time of the report, to that crossing's bound, and fails a crossing with no routed endpoint, such as a synchronizer stage that synthesis renamed (*Clock domain crossings*, Routed-delay check). nextpnr names only the first launching clock of a net, so an endpoint reached from several clocks is held to the crossing bound for each of its arrivals, its own domain's included; these are the first stages of the synchronizers with a synchronous clear (`sync_bit` in the FIFOs, handshakes and host crossings), which keep a LUT in front of the stage. Four crossings pass through RAM (`row_pixels`, `row_flags`, `host_frame_descriptor`, `host_frame_bytes`) and the PLL lock has no timing arc, so they have no routed path, and the RAM words are bounded by their pointers and qualifiers. The first run of this check, on the six seeds of Z20, found the first stage of the transmit sides' register address named after the lanes' `stat_addr`, a path that the earlier worst-path check never saw, and passed once that name was listed. The earlier check failed on four seeds of netlist Y, on one seed of Z10 (SOFT_RESET into the pos_clk synchronizer, 5.17 ns against 5.00) and on seed 5 of Z17 (a renamed link-state stage) (`runs/full-tenth`, `runs/full-eighth`).
 4. **R1 and A6, latency after a stagger-48 laggard drops.** Rows waiting on the laggard when it drops cannot leave within 20 us of their last live line. The cases count them and fail above the figures derived in *Reference model and cases*: `drop_laggard` allows 36 late rows and a lane queue of 3, `drop_laggard_permanent` 121 and 2, `clock_stop_both` 80 and 3, and all three pass. The requirement's latency figure and its stagger and relock rules conflict at this point (design review, R1 and A6).
-5. **ROWS_DROPPED counts a row sent just before a transmit reset** (design review M10). When a side is reset within a few cycles after it frees a row, proc_clk starts counting from its older copy of the free pointer, so the count includes rows that were sent, and the lower free pointer falls by one row for a cycle. Case 8 of the swath buffer testbench counts 8 for 4 skipped rows. Both of its checks are listed misses, and `make model` keeps the check as the finding dropped-count. The Murphi models leave out swath start and abort, proc_clk reset, link loss in the write-path model and the design's queue depths (*Protocol models*). The fix is planned for release 1.2.
+5. **ROWS_DROPPED counts a row sent just before a transmit reset in release 1.1** (design review M10, E3). When a side is reset within a few cycles after it frees a row, proc_clk starts counting from its older copy of the free pointer. On `main` a row counts as sent at its closing edge, the free pointer steps from a flag registered there and is kept through the side's reset, and proc_clk enters FOLLOW ten cycles after it sees the reset; cases 8 and 9 of the swath buffer testbench and the fixed exchange model pass (`runs/full-eleventh`). After a transmit PLL loses lock the count is not defined.
 6. **`position_drop` misses its latency and is a listed miss.** In release 1.1 its worst row leaves 22.209 us after its last line against 20 us, with 15 late rows (`runs/release-1.1`), and every packet is still bit-exact. The figure depends on the phase of the position clock more than on the link. With the start of the position clock moved by 1 to 17 ns, the earlier position link (pos_rx in pos_clk) gave 16.8 to 24.6 us and failed on 10 of 13 phases, and the present one gave 19.4 to 25.0 us and failed on 11 of 13. The late rows are those of the recovery. In this case every beamlet has the same dx8, no seam column is normalised and the resamplers take about 269 cycles a row against the 280.4 of the recovery rate of 1.07 rows per line, so the row time alone does not explain them; a per-row breakdown of the latency at a failing phase is needed to find the cause. Release 1.2 is planned to derive SLEW_RATE's reset value and an enforced limit from the measured worst row time, and the latency bound must then hold at every phase of the position clock. The recovery check measures the residual against the samples that the core took, so a conversion error common to both is caught only by the bit-exact comparison.
 7. **External interface budgets use assumed figures** (*External interface timing*). The RGMII receive budget closes with a 100-tap input delay on the data, with the insertion delay of RXC assumed, because nextpnr does not report it.
 8. **The swath buffer relies on RSTB clearing a block RAM's output latch** when a side changes its read bank. The behavioural model assumes it and silicon is not checked. A side changes bank only while it reads unused columns, so either behaviour gives the same data.
@@ -106,9 +107,11 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 12. **The flow depends on the floorplan.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist tried, the last on three seeds of Z16 (20,000 to 46,000 overused wires after about 70 minutes, `runs/full-tenth`). All six seeds of Z20 routed with the static placer. A box holding the position link's capture side beside its pins made the static placer's strict legalisation fail on five seeds of six ("Unable to find legal placement for all cells"), so the capture side is placed freely and still meets 223 to 318 MHz (`runs/full-fifth`).
 13. **The netlist smoke test runs three cases.** `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` run on the netlist, and the position drop, clock-stop, reset and other host cases do not. The reset-port checks bind to RTL modules and do not run on the netlist, and `make sim-netlist` synthesizes the design again on every run.
 14. **The full-size proof of the register access bound takes 10 to 35 minutes** and is not part of CI. `make test` runs the small proof (`TIMEOUT` 12) and its failing twin, and `make regbank-proof` the full-size pair, which passed on the sources of commit 4e23219 and of release 1.0 (`runs/regbank-timer`).
-15. **Not built yet:** bad-column substitution, which the requirements place after the first release. It is planned for release 1.2 and was reviewed in rows D3 to D5 of *Design review*.
+15. **Bad-column substitution is not in release 1.1.** It is built on `main` (*Data path arithmetic*, Bad columns; *Registers*, Bad-column maps) and passes the nine unit cases written from the specification and the top-level cases `bad_columns` and `bad_columns_swaths` against the model, but it is not closed at full size (known issue 22). The long run at +5 % with eight bad columns per beamlet and a netlist smoke case with bad columns have not been run.
 16. **Registers kept apart by name.** `flow/synth.tcl` keeps the resamplers' broadcast copies, the reset copies and the register bank's DELAY registers and delay taps from merging with a `keep` attribute set by name pattern, and stops when a pattern matches fewer flip-flop cells than the count beside it (a renamed `fill_tick_seen` stopped it at 176 of 192). The counts are minimums, so a rename that comes with a new register of a matching name is not caught, and a register kept but merged after proc is not checked in the netlist. A register that is not kept still merges into a kept one with the same input. On Z20 the counter unit's read address bits merged into the bank's kept line copy for LINK_STATUS, whose net then reached the counter unit (the worst path of seed 1).
-17. **A host that writes SOFT_RESET bit 5 holds both eth domains in reset** (design review C27). The host port is the only bus master of the image, bit 5 is a level by the register map, and only a proc_clk reset clears it, which the host can no longer request through the held port. A PLL_UL unlock or a power cycle clears it. The host must not write bit 5. The write is not answered either (known issue 20). The fix of both is planned for release 1.2.
+17. **In release 1.1 a host that writes SOFT_RESET bit 5 holds both eth domains in reset** (design review C27). On `main` bit 5 is a request that the host port applies after the reply to it has left, and the eth resets clear it; the host unit case `eth_reset`, the soft reset testbench and the host replay model cover it.
 18. **Equivalence checks run once and not kept.** The sequencer's equivalence with its earlier form was shown by a k-induction proof, and the counter unit's and the line FIFO room flag's by side-by-side simulations, each run once and not committed (design review C28, C32, C33). No committed case brings a line FIFO to its room threshold of 893 words, where the flag decided on a three-cycle-old level can refuse a line that the earlier flag accepted by one cycle of reads. The side-by-side simulations of the register bank before and after its write stages and one-hot decode (every port equal over every address and 118,000 random accesses with resets) and the random model of the sequencer's clear were also run once and not committed (design review C34, C36, C42). The one-hot decode's equivalence is kept only as the testbench's alias and neighbour checks.
-19. **A resampler that owns both seams can fall behind the row rate** (design review D2). With the staggers 0, 48 and 24 and dx8 of +320, +64 and -448 on the left neighbour, the owner and the right neighbour (integer offsets +1, 0 and -2, each at phase 16), nine seam columns are normalised. The weight engine then takes 6 + 2 x 13 + 9 x 20 + 3 x 12 = 248 cycles, and the two halo copies follow it in series, so a row takes about 286 cycles against the 285.7 of a row at +5 % velocity. The case `rate_nine` of the resampler testbench measures 286.0 cycles a row on average and 290 at most over 240 rows (`make unit-resampler`), so it is a listed miss. Release 1.2 is planned to shorten the seam path.
-20. **A SOFT_RESET write of bit 5 cuts off its own reply** (design review D1). The eth resets assert within 40 ns of the write, before the reply can leave, and they clear the stored reply. A host that retransmits the unanswered request, once the port is back (known issue 17), has it executed again and resets the port again. A bit 5 that merely cleared itself would therefore reset the port on every retry. Release 1.2 is planned to apply bit 5 after its reply has left, as PHY_RESET is, and to keep the stored request and reply through a reset that the port requested, so that a retransmission is answered from the store.
+19. **In release 1.1 a resampler that owns both seams falls behind the row rate** (design review D2). With staggers 0, 48 and 24 and dx8 of +320, +64 and -448, nine seam columns are normalised, and `rate_nine` measures 286.0 cycles a row on average and 290 at most against 285.7 on the release 1.1 sources. On `main` the left seam's halo copy runs beside the engine, and the case measures 269.0 and 274, within the mean of 274.8 and the 280.4 of position recovery. SLEW_LIMIT uses the derived row time of 271 cycles, not the measured 269.0.
+20. **In release 1.1 a SOFT_RESET write of bit 5 cuts off its own reply** (design review D1), and a retransmission resets the port again. On `main` the stored request and reply survive a reset that the port requested, so a retransmission is answered from the store (known issue 17).
+21. **`position_drop` at other position clock phases, and at SLEW_LIMIT.** `make position-phases` on the release 1.1 sources missed 20 us on 9 of 13 phases (18.9 to 23.3 us), and at the 1.00 ns phase line 552 of beamlet 12 never reached its resampler, a failure other than latency whose cause is not found. The latency breakdown at 2.33 ns puts the delay at the take of line k + 2: beamlet 9 publishes rows every 306 to 374 cycles during the recovery against 269 elsewhere, which points at a stall inside the resamplers during recovery, not yet found. `position_drop_slew_limit` (SLEW_RATE written above SLEW_LIMIT) fails on the R1 sources on one pixel of lane 4 row 43, one count from the model, and on one line 9 cycles after the return that exceeds the recovery bound by 0.0053 rows; it is a listed miss. `make position-phases` has not been run on the release 1.2 sources.
+22. **Release 1.2 is not closed.** Netlist R1 packs 59,134 TRELLIS_COMB, 183 DP16KD and 100 MULT18X18D within the budget of 60,000, 190 and 156, but no seed meets every clock: proc_clk fails in the resamplers' seam unit, where the halo copy now shares the store port with the weight engine, and pos_link_clk and on one seed eth_tx_clk fail on reset exchange flags into the enables of a FIFO count and a result word (`runs/full-eleventh`). This is the first of the three rounds that the release allows before it is released with the best figures.

@@ -15,6 +15,7 @@ Each folder holds the record of a run that decided something, with the figures o
 | `full-eighth` | eighth closure round and the area of its changes | netlists Z10 to Z13, Z12 at faef138 |
 | `full-ninth` | ninth closure round, the first seed to meet every clock, and the trials Z15 and Z16 | netlist Z14 (7c30b4c) |
 | `full-tenth` | tenth closure round, three seeds meeting every clock, and HeAP on Z16 | netlists Z17 to Z20, Z20 at 7f28501 |
+| `full-eleventh` | first closure round of release 1.2 (bad-column substitution and the fixes of D1, D2 and E3), no seed met | netlist R1 (145c22b) |
 | `handoff-seed6` | seed 6 of netlist Y rebuilt twice for the hand-off's SHA-256 | a8129f5 (sources of ebb8038, netlist Y) |
 | `ioring-first` | first placement of the I/O ring on the committed pinout, seeds 1 to 4 | landed with 6c3b14e |
 | `ioring-host` | the I/O ring with the host port and the RGMII receive delays, seeds 1 to 4 | landed with 6b00f1c |
