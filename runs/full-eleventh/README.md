@@ -73,4 +73,4 @@ result word.
 ## Not run
 
 The bitstreams of R1 (release mode stops a seed that misses a clock before ecppack), seed 4 to the end, the long run, coverage, the four-state run and the netlist smoke test on the R1 sources, `make position-phases`
-on them, and a fresh-clone `.ci/run` of the final commit.
+on them. `.ci/run` passed in a fresh clone of commit de0d18a with an empty HOME in 657 s.
