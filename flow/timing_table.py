@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Achieved frequency of every clock, hold, the routed crossing check and the bitstream of each seed, in one table.
 
-Passes when the committed seed and at least one other seed meet every clock and hold, pass the routed crossing
-check and have a bitstream. A run whose log lacks the final timing report, a clock that the table does not know,
+The first three seeds after the committed one are counted, and any further seeds are shown but not counted. Passes
+when the committed seed and at least one counted seed meet every clock and hold, pass the routed crossing check and
+have a bitstream, and fails with fewer than three counted seeds. A run whose log lacks the final timing report, a clock that the table does not know,
 a clock constrained below its frequency in Clocks and resets, a known clock missing from a run, a crossing check
 without its closing line and a missing bitstream all count as misses.
 """
@@ -25,6 +26,7 @@ TARGETS = {
     "osc_global": 25.0,
 }
 ROUNDING = 0.05
+COUNTED = 3
 
 FREQUENCY = re.compile(r"(?:Info|ERROR|Warning): Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz "
                        r"\((PASS|FAIL) at ([0-9.]+) MHz\)")
@@ -102,7 +104,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--committed", required=True, help="run folder of the committed seed")
     parser.add_argument("--table", help="also write the table to this file")
-    parser.add_argument("others", nargs="*", help="run folders of the other seeds")
+    parser.add_argument("others", nargs="*", help="run folders of the other seeds, the counted ones first")
     arguments = parser.parse_args()
 
     runs = [read_run(arguments.committed)] + [read_run(folder) for folder in arguments.others]
@@ -117,6 +119,8 @@ def main():
     lines.append(f"{'crossing check':<24}" + "".join(f"{run['crossing_check']:>10}" for run in runs))
     lines.append(f"{'bitstream SHA-256':<24}" + "".join(f"{run['bitstream']:>10}" for run in runs))
     lines.append(f"{'result':<24}" + "".join(f"{'met' if not run['problems'] else 'MISSED':>10}" for run in runs))
+    lines.append(f"{'counted':<24}" + "".join(f"{'yes' if index <= COUNTED else 'shown':>10}"
+                                              for index in range(len(runs))))
     crossings = sorted({key for run in runs for key in run["crossings"]})
     if crossings:
         lines.append("")
@@ -131,22 +135,25 @@ def main():
         for problem in run["problems"]:
             lines.append(f"{run['name']}: {problem}")
 
-    met = [run["name"] for run in runs if not run["problems"]]
-    if runs[0]["name"] in met and len(met) > 1:
-        lines.append(f"release bar: met by {met[0]} (committed) and {', '.join(met[1:])}")
+    counted = runs[1:1 + COUNTED]
+    met = [run["name"] for run in counted if not run["problems"]]
+    passed = not runs[0]["problems"] and len(counted) == COUNTED and bool(met)
+    if len(counted) < COUNTED:
+        lines.append(f"release bar: missed, {len(counted)} counted seeds given where {COUNTED} are needed")
+    elif passed:
+        lines.append(f"release bar: met by {runs[0]['name']} (committed) and {', '.join(met)}")
     else:
-        lines.append("release bar: missed, the committed seed and at least one other must meet it")
+        lines.append(f"release bar: missed, the committed seed and at least one of "
+                     f"{', '.join(run['name'] for run in counted)} must meet it")
     table = "\n".join(lines)
     print(table)
     if arguments.table:
         Path(arguments.table).write_text(table + "\n")
 
-    committed_met = not runs[0]["problems"]
-    other_met = any(not run["problems"] for run in runs[1:])
-    if committed_met and other_met:
+    if passed:
         return 0
-    print("timing_table: the committed seed and at least one other seed must meet every clock and hold, pass the "
-          "routed crossing check and have a bitstream", file=sys.stderr)
+    print(f"timing_table: the committed seed and at least one of the {COUNTED} counted seeds must meet every clock "
+          "and hold, pass the routed crossing check and have a bitstream", file=sys.stderr)
     return 1
 
 

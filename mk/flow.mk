@@ -1,7 +1,8 @@
 FULL_BUILD := $(BUILD)/full
 CORE_BUILD := $(BUILD)/core
-# the first seed is the committed one; on netlist Z20 seeds 6, 2 and 4 meet every clock and seed 6 has the most
-# margin (Z14 committed seed 1, Z8 to Z13 seed 3, release 1.0 seed 4 of netlist Z5)
+# the first seed is the committed one and the next three are counted, the last two only shown; on netlist Z20
+# seeds 6, 2 and 4 meet every clock and seed 6 has the most margin (Z14 committed seed 1, Z8 to Z13 seed 3,
+# release 1.0 seed 4 of netlist Z5)
 FULL_SEEDS := 6 1 3 2 4 5
 # release stops a seed on a missed clock; quick routes it anyway and writes its picture and bitstream
 FULL_MODE ?= release
@@ -45,7 +46,8 @@ pack-quick: $(FULL_NETLIST)
 
 # the runs go side by side because nextpnr uses one core
 # each seed gets the routed crossing check and its bitstream's SHA-256; the timing table judges every seed on its
-# clocks, hold, crossing check and bitstream, and passes when the committed seed and one other meet them all
+# clocks, hold, crossing check and bitstream, and passes when the committed seed and one of the three counted
+# seeds meet them all
 full: $(FULL_NETLIST)
 	for seed in $(FULL_SEEDS); do \
 		flow/pnr.sh $(FULL_MODE) $$seed $(FULL_NETLIST) $(FULL_BUILD)/seed$$seed > $(FULL_BUILD)/seed$$seed.out 2>&1 & \

@@ -44,24 +44,37 @@ def table(committed, *others):
     return subprocess.run(command + [str(other) for other in others], capture_output=True, text=True).returncode
 
 
+def good_runs(folder, count=3):
+    names = [folder / f"good{index}" for index in range(count)]
+    for name in names:
+        write_run(name)
+    return names
+
+
 def test_committed_and_one_other_met(tmp_path):
     write_run(tmp_path / "seed1")
     write_run(tmp_path / "seed2", achieved={"$glbnet$proc_clk": 100.0})
     write_run(tmp_path / "seed3")
-    assert table(tmp_path / "seed1", tmp_path / "seed2", tmp_path / "seed3") == 0
+    write_run(tmp_path / "seed4", achieved={"$glbnet$eth_tx_clk": 120.0})
+    assert table(tmp_path / "seed1", tmp_path / "seed2", tmp_path / "seed3", tmp_path / "seed4") == 0
+
+
+def test_fewer_than_three_counted_seeds(tmp_path):
+    write_run(tmp_path / "seed1")
+    assert table(tmp_path / "seed1", *good_runs(tmp_path, 2)) == 1
 
 
 def test_committed_seed_missed(tmp_path):
     write_run(tmp_path / "seed1", achieved={"$glbnet$tx_clk[1]": 120.0})
-    write_run(tmp_path / "seed2")
-    assert table(tmp_path / "seed1", tmp_path / "seed2") == 1
+    assert table(tmp_path / "seed1", *good_runs(tmp_path)) == 1
 
 
 def test_every_other_seed_missed(tmp_path):
     write_run(tmp_path / "seed1")
     write_run(tmp_path / "seed2", achieved={"osc_global": 20.0})
     write_run(tmp_path / "seed3", extra="ERROR: Hold/min time violation for clock 'osc_global':")
-    assert table(tmp_path / "seed1", tmp_path / "seed2", tmp_path / "seed3") == 1
+    write_run(tmp_path / "seed4", achieved={"$glbnet$proc_clk": 100.0})
+    assert table(tmp_path / "seed1", tmp_path / "seed2", tmp_path / "seed3", tmp_path / "seed4") == 1
 
 
 def test_six_seeds_with_misses_pass_on_the_bar(tmp_path):
@@ -82,38 +95,53 @@ def test_six_seeds_with_misses_pass_on_the_bar(tmp_path):
     assert "seed5: 1 hold violation lines" in text
     assert text.count("MISSED") == 4 and text.count("       met") == 2
     assert "release bar: met by seed6 (committed) and seed2" in text
+    assert text.split("counted")[1].split()[:6] == ["yes", "yes", "yes", "yes", "shown", "shown"]
+
+
+def test_only_a_shown_seed_met(tmp_path):
+    # the three other seeds after the committed one count, the rest are only shown
+    write_run(tmp_path / "seed6")
+    for name in ("seed1", "seed3", "seed2", "seed5"):
+        write_run(tmp_path / name, achieved={"$glbnet$proc_clk": 110.0})
+    write_run(tmp_path / "seed4")
+    seeds = [tmp_path / name for name in ("seed6", "seed1", "seed3", "seed2", "seed4", "seed5")]
+    table_file = tmp_path / "timing.txt"
+    command = [sys.executable, str(ROOT / "flow/timing_table.py"), "--committed", str(seeds[0]), "--table",
+               str(table_file)] + [str(seed) for seed in seeds[1:]]
+    assert subprocess.run(command, capture_output=True, text=True).returncode == 1
+    assert "release bar: missed" in table_file.read_text()
 
 
 def test_crossing_check_or_bitstream_missed(tmp_path):
     write_run(tmp_path / "seed1", crossing="failed")
     write_run(tmp_path / "seed2")
     write_run(tmp_path / "seed3", bitstream=False)
-    assert table(tmp_path / "seed1", tmp_path / "seed2") == 1
-    assert table(tmp_path / "seed2", tmp_path / "seed3") == 1
-    assert table(tmp_path / "seed2", tmp_path / "seed1", tmp_path / "seed3") == 1
+    write_run(tmp_path / "seed4", crossing=None)
+    assert table(tmp_path / "seed1", *good_runs(tmp_path)) == 1
+    assert table(tmp_path / "seed3", *good_runs(tmp_path)) == 1
+    assert table(tmp_path / "seed2", tmp_path / "seed1", tmp_path / "seed3", tmp_path / "seed4") == 1
 
 
 def test_clock_constrained_too_low(tmp_path):
     write_run(tmp_path / "seed1", constraint={"$glbnet$proc_clk": 12.0})
-    write_run(tmp_path / "seed2")
-    assert table(tmp_path / "seed1", tmp_path / "seed2") == 1
+    assert table(tmp_path / "seed1", *good_runs(tmp_path)) == 1
 
 
 def test_unknown_or_missing_clock(tmp_path):
     write_run(tmp_path / "seed1", extra="Info: Max frequency for clock 'mystery': 300.00 MHz (PASS at 12.00 MHz)")
     write_run(tmp_path / "seed2", drop="$glbnet$rx_clk[1]")
     write_run(tmp_path / "seed3")
-    assert table(tmp_path / "seed1", tmp_path / "seed3") == 1
-    assert table(tmp_path / "seed3", tmp_path / "seed2") == 1
+    write_run(tmp_path / "seed4", drop="$glbnet$proc_clk")
+    assert table(tmp_path / "seed1", *good_runs(tmp_path)) == 1
+    assert table(tmp_path / "seed3", tmp_path / "seed2", tmp_path / "seed1", tmp_path / "seed4") == 1
 
 
 def test_missing_or_unrouted_log(tmp_path):
-    write_run(tmp_path / "seed2")
-    assert table(tmp_path / "seed1", tmp_path / "seed2") == 1
+    assert table(tmp_path / "seed1", *good_runs(tmp_path)) == 1
     (tmp_path / "seed3").mkdir()
     (tmp_path / "seed3" / "pnr.log").write_text("Info: Max frequency for clock 'osc_global': 90.00 MHz "
                                                 "(PASS at 25.00 MHz)\nERROR: placement failed\n")
-    assert table(tmp_path / "seed3", tmp_path / "seed2") == 1
+    assert table(tmp_path / "seed3", *good_runs(tmp_path)) == 1
 
 
 def test_utilisation(tmp_path):

@@ -24,7 +24,7 @@ A release runs these targets from a clean checkout:
 
 | target | what it runs |
 | --- | --- |
-| `make full` | place and route of the whole design with the floorplan on the committed seed 6 and seeds 1, 3, 2, 4 and 5 side by side, the routed crossing check, the SHA-256 of each bitstream and the timing table per clock; `FULL_MODE=quick` lets a seed that misses a clock finish with its placement picture and bitstream |
+| `make full` | place and route of the whole design with the floorplan on the committed seed 6, the three counted seeds 1, 3 and 2 and the shown seeds 4 and 5 side by side, the routed crossing check, the SHA-256 of each bitstream and the timing table per clock, which passes when the committed seed and one counted seed meet every clock, hold, the crossing check and have a bitstream; `FULL_MODE=quick` lets a seed that misses a clock finish with its placement picture and bitstream |
 | `make sim-long` | the 1,000-line case at +5 % velocity in Verilator, with the measured rates |
 | `make coverage` | line coverage of the RTL from the CI cases (bar 90 %) |
 | `make sim-x` | a short four-state run in Icarus, no X on any output after reset |
