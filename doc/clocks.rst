@@ -306,8 +306,8 @@ link, the counter unit and the time base). Every path of the tree runs from one 
 and spans at most half the die. All leaves are at the same depth, so every core unit enters reset with proc_reset
 and leaves it on the same cycle, five proc_clk cycles after the last source ends. The host port's proc_clk units
 take proc_reset directly and leave reset three cycles earlier. The host port holds reg_valid until reg_ready, and
-the register bank holds its bus in IDLE during its reset, so a request made in those cycles waits and is served
-after the bank leaves reset. Inside the bank, the common shadows, the common active settings, the shadow and active
+the register bank holds its bus in IDLE during its reset, so a request made in the cycles between the host port's
+release and the bank's waits and is served after the bank leaves reset. Inside the bank, the common shadows, the common active settings, the shadow and active
 settings of each group of four beamlets, the read copies with the DELAY registers, the host addresses and each
 delay tap take the bank's reset through a further copy of their own, kept beside them, and leave reset a cycle after the bank's bus; a write reaches them two cycles after its request is
 taken at the earliest, and four cycles in a group's shadows and in a delay tap, which take it through a copy per half of the die and a write stage of their own.

@@ -158,7 +158,7 @@ The owner, at row r, computes both seam zones from its own along pixels and the 
 
 When |dx8 - dx8_N| > SEAM_DX_LIMIT the seam columns are still computed as above and SEAM_DEGRADED is set on both segments of the seam for that row.
 
-An owner that writes row r in fill mode writes FILL_VALUE to its own zone. It still writes the non-owner's zone: from the halo entry when it is tagged r, with the halo pixel nearest the seam repeated into the owner's positions and weighted as the non-owner's own taps, and FILL_VALUE when it is not. SEAM_DEGRADED is set on both segments in either case.
+An owner that writes row r in fill mode writes FILL_VALUE to its own zone. It still writes the non-owner's zone: from the halo entry when it is tagged r, with the halo pixel nearest the seam repeated into the owner's positions and weighted as the non-owner's own taps, and FILL_VALUE when it is not. SEAM_DEGRADED is set on both segments in either case. It waits by rule 1 as in normal mode.
 
 Bad columns
 -----------

@@ -88,7 +88,7 @@ Between packets the lane sends IDLE bytes (0x00). A packet is 1,088 bits, 2.176 
      - set when
    * - 0
      - SEGMENT_INVALID
-     - the segment's pixels are fill values (link lost or recovering) or a contributing line had a bad CRC
+     - the segment's pixels are fill values (link lost or recovering) or one of the segment's own lines k - 2 to k + 2 had a bad CRC
    * - 1
      - SEAM_DEGRADED
      - a seam of this segment was computed with fill taps or with a cross-scan shift difference above SEAM_DX_LIMIT

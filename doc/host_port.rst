@@ -130,7 +130,7 @@ The reset values of the address registers are build parameters of the register b
 Receive and drop causes
 -----------------------
 
-A frame begins after one or more preamble bytes (0x55) and the SFD (0xD5) with RX_DV high, and ends when RX_DV falls. Bytes are counted from the first destination address byte, and the FCS is checked over every byte including the FCS itself. A frame is taken when it reaches the own MAC address, or the broadcast address for ARP, and passes the checks below. Every other frame is dropped and counted once, under the first cause that applies in the order of the table. The cause numbers are the ETH_DROPS offsets.
+A frame begins after one or more preamble bytes (0x55) and the SFD (0xD5) with RX_DV high, and ends when RX_DV falls. Bytes are counted from the first destination address byte, and the FCS is checked over every byte including the FCS itself. A frame is taken when it reaches the own MAC address, or the broadcast address for ARP, and passes the checks below. Every other frame is dropped and counted once, under the first cause that applies in this order: runt (7), FCS (0), destination MAC address (5), an ARP packet that is not a request for the own IP address (5), an ethertype other than ARP and IPv4 (5), IPv4 header (1), protocol, destination IP address and UDP port (5), UDP (2), bad request (3), overrun (6). The cause numbers are the ETH_DROPS offsets.
 
 .. list-table:: Drop causes
    :header-rows: 1
@@ -155,7 +155,7 @@ A frame begins after one or more preamble bytes (0x55) and the SFD (0xD5) with R
      - UDP length under 8 or other than the IPv4 total length less 20, or a non-zero checksum that fails over the pseudo-header, header and payload (a zero checksum is not checked)
    * - 3
      - bad request
-     - payload under 8 bytes or magic other than 0x4C41 (dropped), or an operation other than 1 and 2, a count outside 1 to 64, a payload length other than 8 + 8 x count, a non-zero status field or an entry address above 0xFFF (answered with status 3)
+     - payload under 8 bytes or magic other than 0x4C41 (dropped), or an operation other than 1 and 2, a count outside 1 to 64, a payload length other than 8 + 8 x count, a non-zero status field or an entry address above 0xFFF (answered with status 3 and counted)
    * - 6
      - overrun
      - a frame that would be taken while both slots were in use at its start, or while the crossing into eth_tx_clk was restarting

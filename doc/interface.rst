@@ -182,7 +182,7 @@ The host port is the only master of the bus in the top level. It holds reg_valid
 Swath control
 -------------
 
-A write of CONTROL bit 0 (START) while no swath is active copies every shadow register to its active copy by the cycle of its reg_ready, and starts the swath once the previous one has been inactive for 16 proc_clk cycles. Both transmit sides then restart at row 0. A swath ends when both sides have sent (or, in reset, freed) SWATH_ROWS rows, and STATUS then shows bit 1 (done) until the next START. CONTROL bit 1 (ABORT) ends an active swath at once: the resamplers stop, and both sides stop their lanes within 5 tx_clk cycles and send IDLE.
+A write of CONTROL bit 0 (START) while no swath is active copies every shadow register to its active copy by the cycle of its reg_ready, and starts the swath once the previous one has been inactive for 16 proc_clk cycles. Both transmit sides then restart at row 0. A swath ends when both sides have sent (or, in reset, freed) SWATH_ROWS rows, and STATUS then shows bit 1 (done) until the next START. CONTROL bit 1 (ABORT) ends an active swath at once: the resamplers stop, and both sides stop their lanes within 5 tx_clk cycles and send IDLE. ABORT leaves bit 1 clear. With SWATH_ROWS 0 the swath ends at once and no row is sent.
 
 Resets
 ------

@@ -1,7 +1,7 @@
 Registers
 =========
 
-Registers are 32 bits wide at word addresses on the register bus in proc_clk. Unused bits read as zero and ignore writes. A read of an unmapped address returns zero with status ok. Registers marked *shadow* are written into a shadow copy that takes effect at the next swath start, so a write during a swath never changes the swath in progress. Registers in another clock domain are reached through a synchronized handshake. An access to a domain that is in reset or has no clock returns status 2 (timeout) within 65 proc_clk cycles of the request. A local write completes three cycles after it is taken, and a local read four, except a read of LINK_STATUS_b or of a link counter, which takes five, and a read of a bad-column map register, which takes nine: the bank starts the counter unit's read and the map RAM's reads from registers, so that the requester's signals do not cross the die to those block RAMs. A map access that is requested while the bank copies or clears the bad-column maps waits until they are done, at most 32 cycles (*Bad-column maps* below), and every access still completes within 65 proc_clk cycles of its request. ROWS_DROPPED_L and ROWS_DROPPED_R are counted in proc_clk. LINK_STATUS_b and the link counters are kept in proc_clk by the counter unit (see *Link counters* below), so they are read as local registers even while their receive side is in reset or has no clock. POS_SAMPLES, POS_ERRORS and POS_LOSSES are kept in proc_clk by the position link and are read as local registers too (see *Position counters* below).
+Registers are 32 bits wide at word addresses on the register bus in proc_clk. Bits above a register's width ignore writes and read as zero, except in Y_ORIGIN and X_ORIGIN, which read back sign-extended. A read of an unmapped address returns zero with status ok. Registers marked *shadow* are written into a shadow copy that takes effect at the next swath start, so a write during a swath never changes the swath in progress. Registers in another clock domain are reached through a synchronized handshake. An access to a domain that is in reset or has no clock returns status 2 (timeout) within 65 proc_clk cycles of the request. A local write completes three cycles after it is taken, and a local read four, except a read of LINK_STATUS_b or of a link counter, which takes five, and a read of a bad-column map register, which takes nine: the bank starts the counter unit's read and the map RAM's reads from registers, so that the requester's signals do not cross the die to those block RAMs. A map access that is requested while the bank copies or clears the bad-column maps waits until they are done, at most 32 cycles (*Bad-column maps* below), and every access still completes within 65 proc_clk cycles of its request. ROWS_DROPPED_L and ROWS_DROPPED_R are counted in proc_clk. LINK_STATUS_b and the link counters are kept in proc_clk by the counter unit (see *Link counters* below), so they are read as local registers even while their receive side is in reset or has no clock. POS_SAMPLES, POS_ERRORS and POS_LOSSES are kept in proc_clk by the position link and are read as local registers too (see *Position counters* below).
 
 .. list-table:: Register map
    :header-rows: 1
@@ -50,7 +50,7 @@ Registers are 32 bits wide at word addresses on the register bus in proc_clk. Un
      - Y_ORIGIN
      - RW shadow
      - 0
-     - 28-bit signed
+     - 28-bit signed, read back sign-extended
    * - 0x009
      - Y_SCALE
      - RW shadow
@@ -60,7 +60,7 @@ Registers are 32 bits wide at word addresses on the register bus in proc_clk. Un
      - X_ORIGIN
      - RW shadow
      - 0
-     - 24-bit signed
+     - 24-bit signed, read back sign-extended
    * - 0x00B
      - X_SCALE
      - RW shadow
@@ -70,12 +70,12 @@ Registers are 32 bits wide at word addresses on the register bus in proc_clk. Un
      - POS_LATENCY
      - RW shadow
      - 0
-     - cycles subtracted from a line stamp, 16 bits
+     - cycles subtracted from a line stamp, 16-bit two's complement, read back with zeros above bit 15
    * - 0x00D
      - SEAM_DX_LIMIT
      - RW shadow
      - 128
-     - Q.8 pixels (0.5)
+     - Q.8 pixels (0.5), 10 bits
    * - 0x00E
      - FILL_VALUE
      - RW shadow
@@ -115,7 +115,7 @@ Registers are 32 bits wide at word addresses on the register bus in proc_clk. Un
      - LINK_STATUS_b
      - RO
      -
-     - bit 0 locked, bit 1 lost, bit 2 recovering (rows still filled), bits 11:8 bit offset
+     - bit 0 locked, bit 1 lost, bit 2 recovering: set from the relock until the link's resampler computes a row, also after the swath ends, bits 11:8 bit offset
    * - 0x090 + b
      - LINE_COUNT_b
      - RO
@@ -222,7 +222,7 @@ MDIO_COMMAND, MDIO_DATA and PHY_RESET are kept in the host port and are answered
 Link counters
 -------------
 
-LINE_COUNT_b, CRC_ERRORS_b, LOSS_COUNT_b and FIFO_OVERFLOWS_b are 32-bit counters that wrap. A line is counted once, at its last word, as good or as a CRC error, and only while the link is locked. A loss is counted each time the locked link is declared lost, and an overflow for each line start that finds no room in the line FIFO.
+LINE_COUNT_b, CRC_ERRORS_b, LOSS_COUNT_b and FIFO_OVERFLOWS_b are 32-bit counters that wrap. A line is counted once, at its last word, as good or as a CRC error, and only while the link is locked. A loss is counted each time the locked link is declared lost, and an overflow for each line start that finds no room in the line FIFO. The line that completes the lock is not counted. A receive reset or a stopped receive clock counts no loss.
 
 The counters are cleared by a proc_clk reset and by nothing else. A receive reset or a stopped receive clock leaves them at their value, and the counting goes on after it without a lost or repeated event. A counter trails its events by at most one scan, about 3.5 us while both receive clocks run. After a proc_clk reset every counter reads zero, including in the first cycle after the reset, and counts the events that follow the first read of its link (the first scan ends a few microseconds after both the proc_clk reset and the receive reset are over). ERRORS bit 1 is set by the same scan that counts an overflow.
 
