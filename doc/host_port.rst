@@ -106,6 +106,11 @@ Ports
      - 1, 32, 2
      - proc_clk
      - completion from the core (status 0 ok, 1 refused, 2 timeout)
+   * - reg_pending
+     - out
+     - 1
+     - proc_clk
+     - high from an access's arrival at the proc_clk end of the crossing until the eth_tx_clk side has taken its answer
 
 In ``line_assembler_top`` the port sits between ``rgmii_io`` and the core. Its register bus is the core's only one, the host_config inputs and host_address_written come from the register bank, and stat_addr and stat_data are the far end of the register bank's sixth counter handshake, which runs in eth_rx_clk and eth_rx_reset. ``mdio`` is driven through the tristate buffer of its LVCMOS25 pin by mdio_out and mdio_enable. eth_rx_clk is ``rgmii_rxc`` as ``rgmii_io`` passes it on, and eth_tx_clk and its 90 degree copy come from PLL_LL (*Clocks and resets*).
 

@@ -136,6 +136,10 @@ Register bus
      - out
      - 2
      - 0 ok, 2 timeout, valid with reg_ready (the core never answers 1, which the host port reports for an access refused while proc_clk is in reset)
+   * - reg_pending
+     - in
+     - 1
+     - the master has not yet taken the answer of its access, which holds back the reset of a SOFT_RESET bit 6 write
 
 The bus takes a request in the first cycle in which reg_valid is high and no access is in progress, and registers it. reg_valid may stay high in the cycle of reg_ready, and the bus does not take it again. A write of CONTROL, ERRORS, SOFT_RESET or a host address takes effect at the end of the cycle after the one in which it is taken, one cycle before reg_ready. A write of any other register takes effect a cycle later, with reg_ready, because its decode is registered, except that a write of STAGGER_b, OFFSET_b or GAIN_b reaches its shadow, and a write of DELAY_i reaches delay_tap, two cycles after reg_ready, through the copies that carry the write across the die. A read of a register in proc_clk returns its value at the end of the cycle after the one in which it is taken.
 
@@ -214,7 +218,7 @@ Each clock domain can be reset alone through SOFT_RESET or by its own clock and 
      - The engine, the transmitter and the MDIO master restart, the stored reply is cleared unless the port requested the reset (SOFT_RESET bit 5), and a reply under way is cut, so the host sees a frame with a bad FCS. A request whose access is still open in the core gets no reply, and the next request gets its own data. phy_reset_n goes low.
      - The PHY reset pulse of 10 ms starts again, and requests are served again at once.
 
-A SOFT_RESET write of bit 6 is answered with reg_ready before the reset starts. The proc_clk reset starts two cycles after reg_ready, lasts while the 16-cycle request is high, and ends two cycles after the request clears. Bits 0 to 4 are levels, and a proc_clk reset clears them. Bits 0, 1, 3 and 4 assert their resets asynchronously in the cycle after the write. Bit 2 reaches the position reset through osc_clk, at most 40 ns after the bit is set, so an access that must find that domain in reset follows the write by at least five proc_clk cycles (*Clocks and resets*). Bit 5 requests one reset of both eth domains, which the host port applies only after the reply to the request that wrote it has left, and it clears itself when proc_clk sees an eth_tx reset of any cause (*Host port*, Eth reset).
+A SOFT_RESET write of bit 6 is answered with reg_ready before the reset starts, and the reset waits until the master has taken the answer. The host port holds reg_pending high from the arrival of an access at its proc_clk end until its eth_tx_clk side has taken the answer, so the reply carries the write's own status. The 16-cycle request starts three cycles after reg_pending is first low after the write (two cycles after reg_ready when reg_pending is already low), the proc_clk reset starts with it and ends two cycles after the request clears. Bits 0 to 4 are levels, and a proc_clk reset clears them. Bits 0, 1, 3 and 4 assert their resets asynchronously in the cycle after the write. Bit 2 reaches the position reset through osc_clk, at most 40 ns after the bit is set, so an access that must find that domain in reset follows the write by at least five proc_clk cycles (*Clocks and resets*). Bit 5 requests one reset of both eth domains, which the host port applies only after the reply to the request that wrote it has left, and it clears itself when proc_clk sees an eth_tx reset of any cause (*Host port*, Eth reset).
 
 A side's ROWS_DROPPED counts every row of a swath that proc_clk frees for the side without the side having sent it: the rows that complete while the side is in reset, the rows below the row at which it resumes, and the row whose packets its reset cut. A row counts as sent at its closing edge, the tx_clk edge at which the lanes' output registers pass the row's last CRC nibble to the output serializers (ODDRX2F). The side's reset does not reach the serializers, so that nibble leaves the pins in the next tx_clk cycle whatever the reset does. A reset that asserts after the closing edge leaves the packets complete on the pins, and the row is never counted. A reset that asserts before it cuts the packets, and the row is counted. A reset that asserts at the closing edge itself, inside the recovery time of its flip-flops, can give either outcome. A row is never counted twice. The free pointer steps in the cycle after the closing edge and the side's reset does not clear it, so the rule needs tx_clk to run for one cycle after the reset asserts, as it does for SOFT_RESET bits 3 and 4. When the side's PLL loses lock, tx_clk can run out of frequency for up to 120 ns before the side's reset asserts, and the count is then not defined for the rows that end in that time.
 

@@ -133,6 +133,11 @@ Lane b of a side uses bits 4b + 3 to 4b of that side's 32-bit word, and bit 4b +
      -
      - proc_clk
      - one-cycle completion with read data and status (0 ok, 2 timeout, 1 refused)
+   * - reg_pending
+     - in
+     -
+     - proc_clk
+     - the master has not yet taken the answer of its access
    * - delay_tap
      - out
      - 126

@@ -42,7 +42,7 @@ module counter_unit (
   for (genvar side = 0; side < 2; side++) begin : crossing
     logic        far_request;
     logic [2:0]  far_link;
-    logic        unused_write, unused_timeout;
+    logic        unused_write, unused_timeout, unused_busy;
     logic [19:0] unused_data;
 
     sync_handshake #(
@@ -68,13 +68,14 @@ module counter_unit (
       .dst_address    (far_link),
       .dst_write_data (unused_data),
       .dst_response   (far_request),
-      .dst_read_data  (scan_counts[20*side +: 20])
+      .dst_read_data  (scan_counts[20*side +: 20]),
+      .dst_busy       (unused_busy)
     );
 
     assign scan_link[3*side +: 3] = far_link;
 
     logic unused;
-    assign unused = &{1'b0, unused_write, unused_timeout, unused_data};
+    assign unused = &{1'b0, unused_write, unused_timeout, unused_busy, unused_data};
   end
 
   // accumulated counts

@@ -16,6 +16,7 @@ module regbank #(
   output logic             reg_ready,
   output logic [31:0]      reg_rdata,
   output logic [1:0]       reg_status,
+  input  logic             reg_pending,
 
   output logic             swath_start,
   output logic             swath_abort,
@@ -207,6 +208,7 @@ module regbank #(
     logic        unused_write;
     logic [31:0] unused_data;
     logic        unused_timeout;
+    logic        unused_busy;
 
     if (d < 3) begin : tx
       assign clk = tx_clk[d-1];
@@ -243,14 +245,15 @@ module regbank #(
       .dst_address    (far_address),
       .dst_write_data (unused_data),
       .dst_response   (request),
-      .dst_read_data  (data)
+      .dst_read_data  (data),
+      .dst_busy       (unused_busy)
     );
 
     logic unused;
     if (d == 3) begin : narrow
-      assign unused = &{1'b0, unused_write, unused_data, unused_timeout, far_address[5:3]};
+      assign unused = &{1'b0, unused_write, unused_data, unused_timeout, unused_busy, far_address[5:3]};
     end else begin : narrow
-      assign unused = &{1'b0, unused_write, unused_data, unused_timeout, far_address[5:1]};
+      assign unused = &{1'b0, unused_write, unused_data, unused_timeout, unused_busy, far_address[5:1]};
     end
   end
 
@@ -918,15 +921,25 @@ module regbank #(
   end
 
   // proc_clk soft reset
-  // the pulse starts three cycles after the write, so its ready reaches the requester first, and the counter
-  // has no reset, so the pulse outlives the reset that it causes
+  // The pulse waits until the requester has taken the answer across its crossing (reg_pending low), because the
+  // reset clears the crossing's far end and would otherwise turn a finished write into a refused one. It then
+  // starts three cycles later. Neither register has a reset, so the pulse outlives the reset that it causes.
   logic [4:0] proc_reset_count;
+  logic       proc_reset_pending;
 
-  initial proc_reset_count = 5'd0;
+  initial begin
+    proc_reset_count   = 5'd0;
+    proc_reset_pending = 1'b0;
+  end
 
   always_ff @(posedge proc_clk) begin
     if (local_write && early_hit[1] && write_data[6] && proc_reset_count == 5'd0)
-      proc_reset_count <= 5'd19;
+      proc_reset_pending <= 1'b1;
+    else if (!reg_pending)
+      proc_reset_pending <= 1'b0;
+
+    if (proc_reset_pending && !reg_pending)
+      proc_reset_count <= 5'd18;
     else if (proc_reset_count != 5'd0)
       proc_reset_count <= proc_reset_count - 5'd1;
   end

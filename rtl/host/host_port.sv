@@ -38,7 +38,8 @@ module host_port #(
   output logic [31:0] reg_wdata,
   input  logic        reg_ready,
   input  logic [31:0] reg_rdata,
-  input  logic [1:0]  reg_status
+  input  logic [1:0]  reg_status,
+  output logic        reg_pending
 );
 
   // unit resets
@@ -234,7 +235,8 @@ module host_port #(
     .dst_address    (far_address),
     .dst_write_data (far_write_data),
     .dst_response   (far_response),
-    .dst_read_data  (far_read_data)
+    .dst_read_data  (far_read_data),
+    .dst_busy       (reg_pending)
   );
 
   host_bus_master bus_master (

@@ -23,7 +23,8 @@ module sync_handshake #(
   output logic [ADDRESS_WIDTH-1:0] dst_address,
   output logic [DATA_WIDTH-1:0]    dst_write_data,
   input  logic                     dst_response,
-  input  logic [DATA_WIDTH-1:0]    dst_read_data
+  input  logic [DATA_WIDTH-1:0]    dst_read_data,
+  output logic                     dst_busy
 );
 
   logic src_clear, src_freeze, src_zero;
@@ -223,6 +224,9 @@ module sync_handshake #(
   always_ff @(posedge dst_clk)
     if (dst_state == FAR_BUSY && dst_response && !dst_clear)
       result <= dst_read_data;
+
+  // from the request's arrival until the requester has taken the answer
+  assign dst_busy = active;
 
   // single-bit flags need no freeze or zero
   logic unused;

@@ -159,6 +159,7 @@ module line_assembler_top (
   logic        host_ready;
   logic [31:0] host_rdata;
   logic [1:0]  host_status;
+  logic        host_pending;
   logic [47:0] own_mac;
   logic [31:0] own_ip;
   logic [47:0] host_mac;
@@ -201,7 +202,8 @@ module line_assembler_top (
     .reg_wdata            (host_wdata),
     .reg_ready            (host_ready),
     .reg_rdata            (host_rdata),
-    .reg_status           (host_status)
+    .reg_status           (host_status),
+    .reg_pending          (host_pending)
   );
 
   line_assembler_core core (
@@ -228,6 +230,7 @@ module line_assembler_top (
     .reg_ready            (host_ready),
     .reg_rdata            (host_rdata),
     .reg_status           (host_status),
+    .reg_pending          (host_pending),
     .own_mac              (own_mac),
     .own_ip               (own_ip),
     .host_mac             (host_mac),

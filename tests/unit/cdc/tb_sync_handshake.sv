@@ -24,6 +24,8 @@ module tb_sync_handshake;
   logic [3:0]  dst_address;
   logic [31:0] dst_write_data, dst_read_data;
 
+  logic dst_busy;
+
   sync_handshake #(.ADDRESS_WIDTH(4), .DATA_WIDTH(32), .TIMEOUT(TIMEOUT)) dut (.*);
 
   // far register file, answering after a random delay

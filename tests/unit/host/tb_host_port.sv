@@ -169,7 +169,8 @@ module tb_host_port;
     .reg_wdata            (reg_wdata),
     .reg_ready            (reg_ready),
     .reg_rdata            (reg_rdata),
-    .reg_status           (reg_status)
+    .reg_status           (reg_status),
+    .reg_pending          ()
   );
 
   // register bank stand-in, with the address registers and SOFT_RESET bit 5 as in the core
@@ -278,7 +279,8 @@ module tb_host_port;
     .dst_address    (far_address),
     .dst_write_data (far_write_data),
     .dst_response   (far_response),
-    .dst_read_data  (stat_data)
+    .dst_read_data  (stat_data),
+    .dst_busy       ()
   );
 
   always @(posedge eth_rx_clk) begin

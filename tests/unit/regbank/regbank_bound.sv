@@ -34,7 +34,8 @@ module regbank_bound #(
   input  logic             eth_rx_clk,
   input  logic             eth_rx_reset,
   input  logic [31:0]      eth_stat_data,
-  input  logic             eth_reset_applied
+  input  logic             eth_reset_applied,
+  input  logic             reg_pending
 );
 
   logic             reg_ready;

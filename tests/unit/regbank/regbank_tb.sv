@@ -85,6 +85,9 @@ module regbank_tb;
   logic osc_clk = 1'b0;
   logic eth_reset_applied = 1'b1;
 
+  // the requester's crossing holds its far end busy until the answer has been taken
+  logic reg_pending = 1'b0;
+
   always #(20000) osc_clk = ~osc_clk;
 
   // bad-column map ports and a model of the sixteen strip RAMs
@@ -809,6 +812,32 @@ module regbank_tb;
     expect_read(12'h004, 32'd0, "proc reset restores SWATH_ROWS");
     check(soft_reset[5] == 1'b0, "a proc reset through bit 6 clears the eth request");
     expect_read(12'h006, 32'd0, "SOFT_RESET after the proc reset");
+
+    // the proc reset waits while the requester has not taken the answer
+    fork
+      begin
+        reg_pending = 1'b1;
+        write_register(12'h006, 32'h40);
+        repeat (40) begin
+          @(posedge proc_clk);
+          #1;
+          check(!soft_reset[6], "no proc reset while the answer is pending");
+        end
+        reg_pending = 1'b0;
+        gap_cycles = 0;
+        while (!soft_reset[6] && gap_cycles < 10) begin
+          @(posedge proc_clk);
+          #1;
+          gap_cycles++;
+        end
+        check(gap_cycles == 3, $sformatf("proc reset request %0d cycles after reg_pending fell", gap_cycles));
+        proc_reset = 1'b1;
+        while (soft_reset[6]) @(posedge proc_clk);
+        #1;
+        proc_reset = 1'b0;
+      end
+    join
+    repeat (5) @(negedge proc_clk);
     expect_read(12'h103, 32'h0A00_0001, "proc reset restores HOST_IP");
     wait_scan;
     expect_read(12'h093, 32'd0, "the first scan after the proc reset counts nothing");
