@@ -356,6 +356,16 @@ The cases of *Reference model and cases* are written by ``tests/gen_cases.py``, 
      - three swaths without a reset, the second and third started in the last cycle of the swath before, with new staggers, velocity and settings; beamlet 2 drops in the second swath and relocks in the third, so it is down at the third START
      - R1, R2
 
+   * - ``swath_origin_latency``
+     - POS_LATENCY +2700 (nine line pitches), staggers 0 to 30, the stage from 0.95 to 1.05 rows per line, configured over RGMII, with Y_ORIGIN written in the request that clears ERRORS and gives START, so the first lines of the swath lie between samples that arrived before START
+     -
+   * - ``swaths_grid_latency``
+     - two swaths without a reset at POS_LATENCY +1500 with a 0.4 px vibration, the second with Y_SCALE 266, X_ORIGIN 0.9 px lower and X_SCALE 248
+     -
+   * - ``position_drop_origin``
+     - the position link is lost for 22 us during a velocity ramp and back 18 us before the START that writes Y_ORIGIN, at POS_LATENCY +2700, so the extrapolation and the recovery reach the first lines of the swath. The recovery check takes the position answers from START on.
+     -
+
 The model does not cover an aborted swath. For ``reset_proc`` the testbench writes the records after the reset into ``epoch1/``, and the comparison takes the register writes after the reset and the records of ``epoch1/``, as *Reference model and cases* states. The aborted swath itself is checked by the testbench alone.
 
 Running

@@ -701,12 +701,13 @@ def run_start_ns(case, records, report):
     return time_ps // 1000
 
 
-def placed_lines(model, placements):
+def placed_lines(model, placements, from_ps=0):
     # (t, placed y, POSITION_INVALID, beamlet, line) of every line taken, paired with its answer by beamlet
-    # and the low half of its stamp; a line cut short leaves an answer without a line
+    # and the low half of its stamp; a line cut short leaves an answer without a line, and a line answered
+    # before from_ps is left out
     answers = defaultdict(list)
-    for b, low, y, invalid, _ in placements:
-        answers[(b, low)].append((wrap_signed(y, 40), bool(invalid)))
+    for b, low, y, invalid, time_ps in placements:
+        answers[(b, low)].append((wrap_signed(y, 40), bool(invalid), time_ps))
     placed, missing = [], []
     for b in range(BEAMLETS):
         for line in model.lines[b]:
@@ -714,7 +715,9 @@ def placed_lines(model, placements):
             if not waiting:
                 missing.append(line)
                 continue
-            y, invalid = waiting.pop(0)
+            y, invalid, time_ps = waiting.pop(0)
+            if time_ps < from_ps:
+                continue
             placed.append((wrap_signed(line.stamp - model.settings.pos_latency, 32), y, invalid, b, line))
     placed.sort(key=lambda entry: entry[0])
     return placed, missing
@@ -733,6 +736,7 @@ def check_recovery(case, model, records, report, slack_rows, hold_cycles):
         return
     try:
         placements = read_placements(os.path.join(records, "placements.txt"))
+        starts = read_starts(os.path.join(records, "starts.txt"))
     except FormatError as error:
         report.check(False, "recovery", str(error))
         return
@@ -740,7 +744,9 @@ def check_recovery(case, model, records, report, slack_rows, hold_cycles):
     if len(placer.runs) < 2:
         report.check(False, "recovery", "no position run started after the link was lost")
         return
-    placed, missing = placed_lines(model, placements)
+    # The core answers a line before START in the grid of the swath before, so the lines of an outage
+    # that ends shortly before START are judged by their answers from START on.
+    placed, missing = placed_lines(model, placements, starts[0][0] if starts else 0)
     slack = slack_rows * 65536
     slew = settings.slew_rate / 65536
 

@@ -209,8 +209,9 @@ def plan_swaths(info):
     queued = taken = info["start_ns"]
     for index, swath in enumerate(swaths):
         stage = Stage(dict(info, velocity={"points": points}, duration_ns=4e6), start_row)
-        origin = 0 if index == 0 else int(round(float(stage.y(taken)))) - min(swath["staggers"]) + 12
-        last_row = origin + swath["swath_rows"] + 2 + max(swath["staggers"])
+        ratio = row_ratio(swath)
+        origin = 0 if index == 0 else int(round(float(stage.y(taken)) + (12 - min(swath["staggers"])) / ratio))
+        last_row = origin + (swath["swath_rows"] + 2 + max(swath["staggers"])) / ratio
         done = int(stage.time_at_row(last_row)) + DONE_NS
         swath.update(origin_row=origin, start_ns=int(queued), taken_ns=int(taken), end_ns=done)
         if index + 1 == len(swaths):
@@ -227,6 +228,19 @@ def plan_swaths(info):
     info["staggers"] = list(swaths[0]["staggers"])
     info["swath_rows"] = swaths[0]["swath_rows"]
     return start_row
+
+
+def row_ratio(swath):
+    # output rows per stage row of a swath
+    return swath.get("y_scale", SCALE) / SCALE
+
+
+def swath_grid(swath, b, rows, x_px, wafer_columns):
+    # output rows and columns that beamlet b sees in the grid of a swath
+    if "y_scale" not in swath:
+        return rows - swath["staggers"][b] - swath["origin_row"], wafer_columns
+    shift = (x_px * UNITS_PER_PIXEL + X_ORIGIN - swath["x_origin"]) * swath["x_scale"] / 2**18
+    return (rows - swath["origin_row"]) * row_ratio(swath) - swath["staggers"][b], wafer_columns + x_px - shift
 
 
 def swath_at(info, t_ns):
@@ -265,11 +279,12 @@ def random_map(random):
 
 def setting_writes(info, write):
     write(regs.SWATH_ROWS, info["swath_rows"])
-    write(regs.Y_ORIGIN, Y_ORIGIN)
+    if not info.get("origin_with_start"):
+        write(regs.Y_ORIGIN, Y_ORIGIN)
     write(regs.Y_SCALE, SCALE)
     write(regs.X_ORIGIN, X_ORIGIN)
     write(regs.X_SCALE, SCALE)
-    write(regs.POS_LATENCY, POS_LATENCY)
+    write(regs.POS_LATENCY, info.get("pos_latency", POS_LATENCY))
     write(regs.SEAM_DX_LIMIT, info.get("seam_dx_limit", 128))
     write(regs.FILL_VALUE, FILL_VALUE)
     write(regs.PIXEL_SLOPE, 492)
@@ -333,11 +348,12 @@ def build(info, out_dir):
         if not several:
             return scene(stage.y(times) - staggers[b], wafer_columns)
         rows = stage.y(times)
+        shifts = stage.x(times)
         current = swath_at(info, times)
         values = numpy.zeros(numpy.shape(times))
         for index, swath in enumerate(info["swaths"]):
             mask = current == index
-            values[mask] = scenes[index](rows[mask] - swath["staggers"][b] - swath["origin_row"], wafer_columns[mask])
+            values[mask] = scenes[index](*swath_grid(swath, b, rows[mask], shifts[mask], wafer_columns[mask]))
         return values
 
     columns = numpy.arange(128)
@@ -365,8 +381,11 @@ def build(info, out_dir):
                 noise = random.integers(0, 1023, size=last - first)
                 beam[first:last, b] = noise + (noise >= SYNC)
 
+    # A POS_LATENCY above that of the receive latencies stands for lines that reach the core later than their
+    # scan, so each sample carries the position of that much later and every line is placed where it was scanned.
+    pos_latency = info.get("pos_latency", POS_LATENCY)
     samples = info["duration_ns"] // SAMPLE_NS
-    sample_times = numpy.arange(samples) * SAMPLE_NS
+    sample_times = numpy.arange(samples) * SAMPLE_NS + (pos_latency - POS_LATENCY) * 1000 / PROC_MHZ
     y_units = numpy.rint(stage.y(sample_times) * UNITS_PER_ROW).astype(numpy.int64) + Y_ORIGIN
     x_units = numpy.rint(stage.x(sample_times) * UNITS_PER_PIXEL).astype(numpy.int64) + X_ORIGIN
     pos = [encode(i % 16, int(y), int(x)) for i, (y, x) in enumerate(zip(y_units, x_units))]
@@ -382,7 +401,11 @@ def build(info, out_dir):
         writes.append((1000 + 100 * len(writes), address, data & 0xFFFFFFFF))
 
     setting_writes(info, write)
-    writes.append((info.get("start_ns", START_NS), regs.CONTROL, 1))
+    start_ns = info.get("start_ns", START_NS)
+    if info.get("origin_with_start"):
+        # one request moves the grid, clears ERRORS and starts the swath
+        writes += [(start_ns, regs.Y_ORIGIN, Y_ORIGIN), (start_ns, regs.ERRORS, 0xF)]
+    writes.append((start_ns, regs.CONTROL, 1))
 
     events = [(stop["start_ns"], "clock_stop", (stop["side"], stop["duration_ns"])) for stop in info["clock_stops"]]
     # the settings of each later swath are written together while the swath before it runs
@@ -392,6 +415,9 @@ def build(info, out_dir):
                    (regs.Y_ORIGIN, Y_ORIGIN + swath["origin_row"] * UNITS_PER_ROW),
                    (regs.FILL_VALUE, swath["fill_value"])]
         changes += [(regs.STAGGER + b, swath["staggers"][b]) for b in range(16)]
+        if "y_scale" in swath:
+            changes += [(regs.Y_SCALE, swath["y_scale"]), (regs.X_ORIGIN, swath["x_origin"]),
+                        (regs.X_SCALE, swath["x_scale"])]
         changes += map_changes(before.get("bad_columns", {}), swath.get("bad_columns", {}))
         writes += [(swath["writes_ns"], address, data) for address, data in changes]
         if swath["start"] == "done":
@@ -402,7 +428,7 @@ def build(info, out_dir):
         for address, data in swath.get("after_start", []):
             events.append((swath["writes_ns"] + AFTER_START_ARM_NS, "write_after_start", (0, address, data)))
     info.setdefault("start_ns", START_NS)
-    info["pos_latency"] = POS_LATENCY
+    info["pos_latency"] = pos_latency
     info["stage_units_per_row"] = UNITS_PER_ROW
     info["stage_units_per_pixel"] = UNITS_PER_PIXEL
     if os.path.isdir(out_dir):
@@ -520,7 +546,33 @@ def catalogue():
                expect={"lost": [2], "relocked": [2], "flat_output": None}),
     ]
     cases += bad_column_cases(alternating, mixed)
+    cases += latency_cases(small, mixed_small)
     return {case["name"]: case for case in cases}
+
+
+def latency_cases(small, mixed_small):
+    # POS_LATENCY of several line pitches, so the first lines of a swath are placed between samples that
+    # arrived before its START
+    rising = [2 * b for b in range(16)]
+    several = swaths("swaths_grid_latency", "two swaths without a reset at POS_LATENCY +1500 (five line pitches) "
+                     "with a 0.4 px cross-scan vibration; the second swath writes Y_SCALE 266, X_ORIGIN 0.9 px "
+                     "lower and X_SCALE 248 with its other settings, 1.04 rows per line", 36,
+                     [(24, small, 0.96, "write"), (24, mixed_small, 1.0, "write")], pos_latency=1500,
+                     vibration={"amplitude_px": 0.4, "frequency_hz": 1000.0, "phase": 0.5})
+    several["swaths"][1].update(y_scale=266, x_origin=X_ORIGIN - 922, x_scale=248)
+    return [
+        base("swath_origin_latency", "POS_LATENCY +2700 (nine line pitches), staggers 0 to 30, stage from 0.95 "
+             "to 1.05 rows per line, configured over RGMII; Y_ORIGIN is written in the request that clears "
+             "ERRORS and gives START", 35, rising, swath_rows=40, pos_latency=2700, origin_with_start=True,
+             velocity={"points": [[0, 0.95], [300000, 1.05]]}, register_path="rgmii", start_ns=RGMII_START_NS),
+        several,
+        base("position_drop_origin", "position link lost for 22 us while the stage ramps from 5 % slow to 5 % "
+             "fast and back 18 us before the START that writes Y_ORIGIN, POS_LATENCY +2700, so that the "
+             "extrapolation and the recovery reach the first lines of the swath", 37, mixed_small,
+             swath_rows=40, pos_latency=2700, origin_with_start=True, start_ns=90000,
+             velocity={"points": [[0, 0.95], [50000, 0.95], [72000, 1.05]]},
+             position_drops=[{"start_ns": 50000, "duration_ns": 22000}]),
+    ]
 
 
 def bad_column_cases(alternating, mixed):

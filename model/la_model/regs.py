@@ -5,6 +5,7 @@ from fractions import Fraction
 from .arith import wrap_signed
 
 CONTROL = 0x001
+ERRORS = 0x003
 SWATH_ROWS = 0x004
 SOFT_RESET = 0x006
 Y_ORIGIN = 0x008
