@@ -530,4 +530,4 @@ The checks of resets, lines and rows need the real design, so each was shown to 
 What is not covered
 -------------------
 
-Only the ``host_*`` cases drive the host port, so the other cases reach the registers through the core's bus by force, and the replay rule (R6) is left to ``host_replay`` and the host port's own tests. Apart from ``host_soft_reset``, whose reset follows a reply, the eth resets run with the host port idle, so no frame is in flight when they start. The bus master offers no request while proc_clk is in reset, so check 4 sees only the bus's own outputs in a proc reset. A transmit reset during a START, a loss of lock of a transmit PLL (after which ROWS_DROPPED is not defined), two sides reset in the same case, a START ignored because it came one cycle too early, and a change of the conversion registers (Y_SCALE, X_ORIGIN, X_SCALE, POS_LATENCY) between swaths are not run. The DELAYF taps stay at zero, and the pins see no skew, jitter or duty-cycle error beyond the drift, so input timing margins are not tested here. A planted parity error (R11) is left to the lane framer's unit test, and a full line FIFO or swath buffer is not provoked. Verilator is a two-state simulator, so unknown values are checked only in the short Icarus run. The netlist run uses zero-delay cell models and three cases. Accesses in the first cycle after the resets at power-up are made only where the bus is free. The long case runs only in ``make sim-long``.
+Only the ``host_*`` cases drive the host port, so the other cases reach the registers through the core's bus by force, and the replay rule (R6) is left to ``host_replay`` and the host port's own tests. Apart from ``host_soft_reset``, whose reset follows a reply, the eth resets run with the host port idle, so no frame is in flight when they start. The bus master offers no request while proc_clk is in reset, so check 4 sees only the bus's own outputs in a proc reset. A transmit reset during a START, a loss of lock of a transmit PLL (after which ROWS_DROPPED is not defined), two sides reset in the same case and a START ignored because it came one cycle too early are not run. A change of the conversion registers between swaths runs only in ``swaths_grid_latency``, a listed miss. The DELAYF taps stay at zero, and the pins see no skew, jitter or duty-cycle error beyond the drift, so input timing margins are not tested here. A planted parity error (R11) is left to the lane framer's unit test, and a full line FIFO or swath buffer is not provoked. Verilator is a two-state simulator, so unknown values are checked only in the short Icarus run. The netlist run uses zero-delay cell models and three cases. Accesses in the first cycle after the resets at power-up are made only where the bus is free. The long case runs only in ``make sim-long``.
