@@ -436,6 +436,8 @@ The cases ``host_*`` are written by ``tests/cases/host_cases.py``. They run a 24
      - clause 22 write seen by the PHY model and a read of its register through MDIO_COMMAND and MDIO_DATA
    * - host_soft_reset
      - a write of SOFT_RESET bit 5 whose reply the host model drops, eth_tx_reset asserted within 0.3 us of the last FCS byte of that reply on the pins, the retransmission after the reset answered from the stored reply byte for byte with no core access, then reads of SOFT_RESET (bit 5 clear) and ID answered
+   * - host_proc_reset
+     - FILL_VALUE written to 0x5A, then a write of SOFT_RESET = 0x40 whose reply is expected byte for byte with status 0 and the data written, then 1 us later a read of FILL_VALUE answered with status 0 and the value 0, one core access each
 
 Each of these checks was seen to fail once: a reply file with one byte changed, a counter rise of 0 where 1 is due, and a PHY register value that the PHY model does not hold.
 

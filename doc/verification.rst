@@ -96,6 +96,8 @@ The run folder holds the files of *Reference model and cases* (``lines.txt``, ``
      - ``PASS``, or ``FAIL`` with the first failure
    * - ``epoch1/``
      - the observation, packet and completion records after a proc reset
+   * - ``proc_resets.txt``
+     - the first and last proc_clk edge (ps) of every proc reset after power-on, from which the comparison times a reset that the host steps request
    * - ``compare.log``, ``summary.json``
      - model comparison and run summary
 
@@ -349,6 +351,9 @@ The cases of *Reference model and cases* are written by ``tests/gen_cases.py``, 
    * - ``host_arp``, ``host_registers``, ``host_bad_frames``, ``host_other_source``, ``host_replay``, ``host_mdio``, ``host_soft_reset``
      - every register access goes over RGMII (``register_path`` is ``rgmii``), with the frames and steps of *Host port*
      - R6, D1
+   * - ``host_proc_reset``
+     - SOFT_RESET bit 6 written over RGMII as soon as the port answers, before any setting, and a swath of one row configured and started over RGMII from 50 us on, with the grid origin moved to the stage position. ``case.json`` sets ``host_proc_resets`` to 1, so the comparison takes the reset from ``proc_resets.txt`` and the records of ``epoch1/``.
+     - C4
    * - ``swaths_rgmii``
      - three swaths without a reset, each configured over RGMII while the one before runs, with new staggers (random, alternating 0 and 48, falling from 30 to 0), velocity (1.0, 1.05, 0.95), SWATH_ROWS, FILL_VALUE and Y_ORIGIN; beamlet 6 drops and relocks in the second swath
      - R1, R8

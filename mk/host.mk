@@ -4,7 +4,8 @@ HOST_LIB := $(sort $(wildcard rtl/lib/*.sv))
 HOST_TB := rtl/io/rgmii_io.sv sim/ecp5/delayg.v sim/ecp5/iddrx1f.v sim/ecp5/oddrx1f.v tests/unit/host/tb_host_port.sv
 HOST_FRAMES := $(HOST_BUILD)/frames
 
-HOST_CASES := host_arp host_registers host_bad_frames host_other_source host_replay host_mdio host_soft_reset
+HOST_CASES := host_arp host_registers host_bad_frames host_other_source host_replay host_mdio host_soft_reset \
+	host_proc_reset
 
 .PHONY: unit-host unit-host-faults lint-host ooc-host host-cases host-cases-check
 

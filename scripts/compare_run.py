@@ -685,6 +685,28 @@ def check_writes(case, taken, count_from_ns, report):
     report.check(starts == taken_starts, "writes", f"writes.txt holds {taken_starts} STARTs, the case makes {starts}")
 
 
+def host_proc_resets(case, run):
+    # A proc reset that the host steps request has no event to time it, so its times come from the run. The
+    # case names how many there are, and every write of regs.txt must be due after the last one.
+    wanted = case.info.get("host_proc_resets", 0)
+    path = os.path.join(run, "proc_resets.txt")
+    if not os.path.isfile(path):
+        raise FormatError(f"{path}: missing")
+    resets = []
+    with open(path) as handle:
+        for number, text in enumerate(handle, 1):
+            fields = text.split()
+            if len(fields) != 2 or not all(field.isdigit() for field in fields):
+                raise FormatError(f"{path}:{number}: cannot parse '{text.strip()[:80]}'")
+            resets.append((int(fields[0]) // 1000, int(fields[1]) // 1000))
+    if len(resets) != wanted:
+        raise FormatError(f"{path}: {len(resets)} proc resets in the run, the host steps make {wanted}")
+    early = [write for write in case.writes if write[0] <= resets[-1][0]]
+    if early:
+        raise FormatError(f"regs.txt: a write due at {early[0][0]} ns, before the proc reset at {resets[-1][0]} ns")
+    return len(resets), resets[-1][1]
+
+
 def run_start_ns(case, records, report):
     # Over RGMII, START reaches the core some microseconds after the request was queued, so the time
     # the core took it comes from the run. The back door writes it at the time of regs.txt.
@@ -881,6 +903,8 @@ def main(argv):
         case = read_case(args.case)
         # a proc reset aborts the swath: its records go to epochN and the registers start again from reset
         epoch, count_from_ns = after_proc_reset(case)
+        if case.info.get("host_proc_resets"):
+            epoch, count_from_ns = host_proc_resets(case, args.run)
         records = os.path.join(args.run, f"epoch{epoch}") if epoch else args.run
         taken = [(time_ps // 1000, address, data)
                  for time_ps, address, data in read_writes(os.path.join(records, "writes.txt"))]

@@ -14,6 +14,7 @@ sys.path.insert(0, os.path.join(HERE, ".."))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 import gen_cases  # noqa: E402
+import gen_reset_cases  # noqa: E402
 import make_frames as frames  # noqa: E402
 from la_model import regs  # noqa: E402
 from la_model.files import read_regs  # noqa: E402
@@ -47,15 +48,17 @@ class TopPort(frames.Port):
             return self.registers[address]
         if 0x100 <= address <= 0x105:
             return frames.initial_value(address)
+        if address in regs.RESET_VALUES:
+            return regs.RESET_VALUES[address]
         raise ValueError(f"no model value for register {address:03x}")
 
 
 class Steps(frames.Scenario):
-    def __init__(self, folder, writes):
+    def __init__(self, folder, writes, at_ns=STEPS_NS):
         super().__init__(folder)
         self.port = TopPort()
         self.port.registers = {address: data for _, address, data in writes if address != regs.CONTROL}
-        self.step("at", STEPS_NS)
+        self.step("at", at_ns)
 
     def write(self, frame, name):
         self.count += 1
@@ -176,6 +179,34 @@ def soft_reset_case(s):
     s.step("accesses", 2)
 
 
+def proc_reset_case(s):
+    s.test("SOFT_RESET bit 6 answered with status 0 and the data written, and FILL_VALUE read back at its reset "
+           "value")
+    s.send(s.host(80, 2, [(regs.FILL_VALUE, 0x5A)]), "fill_value")
+    s.step("accesses", 1)
+    s.send(s.host(81, 2, [(regs.SOFT_RESET, 0x40)]), "proc_reset")
+    s.step("accesses", 1)
+    s.port.proc_reset()
+    s.step("wait", 1)
+    s.send(s.host(82, 1, [(regs.FILL_VALUE, 0)]), "read_back")
+    s.step("accesses", 1)
+
+
+def after_steps(folder, writes):
+    """The swath of PROC_RESET_CASE, configured once its steps are over. Its grid origin moves with the stage,
+    and it has a single row, so that it ends within the shared stimulus."""
+    shift = (gen_reset_cases.stage_y(os.path.join(folder, "pos.txt"), CONFIG_NS)
+             - gen_reset_cases.stage_y(os.path.join(folder, "pos.txt"), gen_cases.START_NS))
+    moved = []
+    for _, address, data in writes:
+        if address == regs.Y_ORIGIN:
+            data = (data + shift) & 0xFFFFFFF
+        elif address == regs.SWATH_ROWS:
+            data = PROC_RESET_ROWS
+        moved.append((CONFIG_NS + 100 * len(moved), address, data))
+    return moved
+
+
 # every case runs the same swath, and the first one holds its stimulus
 SEED = 40
 CASES = {
@@ -189,8 +220,17 @@ CASES = {
     "host_mdio": ("MDIO write and read against the PHY model", mdio_case),
     "host_soft_reset": ("SOFT_RESET bit 5 after its reply, and the retransmission answered from the stored reply",
                         soft_reset_case),
+    "host_proc_reset": ("SOFT_RESET bit 6 over RGMII answered with status 0, and the reset applied",
+                        proc_reset_case),
 }
 STIMULUS = "host_arp"
+
+# The proc reset would undo a swath set up before it, so that case runs its steps as soon as the port answers
+# and sends the settings and START later.
+PROC_RESET_CASE = "host_proc_reset"
+PROC_RESET_STEPS_NS = 20000
+CONFIG_NS = 50000
+PROC_RESET_ROWS = 1
 
 
 def build(name, out):
@@ -210,11 +250,16 @@ def build(name, out):
 
     # the writes that keep a reset value are left out, so that START reaches the core before the links lock
     writes = [(t, a, d) for t, a, d in read_regs(os.path.join(folder, "regs.txt")) if RESET_VALUES.get(a) != d]
+    if name == PROC_RESET_CASE:
+        writes = after_steps(folder, writes)
     with open(os.path.join(folder, "regs.txt"), "w") as handle:
         handle.write(f"# written by tests/cases/host_cases.py\n")
         handle.writelines(f"{t} {a:03x} {d:08x}\n" for t, a, d in writes)
 
-    s = Steps(folder, writes)
+    if name == PROC_RESET_CASE:
+        s = Steps(folder, [], PROC_RESET_STEPS_NS)
+    else:
+        s = Steps(folder, writes)
     steps(s)
     with open(os.path.join(folder, "host_steps.txt"), "w") as handle:
         handle.write("\n".join(s.lines) + "\n")
@@ -223,6 +268,8 @@ def build(name, out):
         info = json.load(handle)
     info["register_path"] = "rgmii"
     info["end_ns"] = info["duration_ns"] + TAIL_NS
+    if name == PROC_RESET_CASE:
+        info["host_proc_resets"] = 1
     with open(os.path.join(folder, "case.json"), "w") as handle:
         json.dump(info, handle, indent=1)
         handle.write("\n")

@@ -120,7 +120,7 @@ module tb_top;
   int result_fd;
   int fd_packets = 0, fd_lines = 0, fd_samples = 0, fd_locked = 0, fd_rows = 0, fd_completion = 0;
   int fd_starts = 0, fd_placements = 0, fd_writes = 0;
-  int fd_line_times, fd_registers;
+  int fd_line_times, fd_registers, fd_proc_resets;
   bit swath_idle = 1'b0;
   int late_allowed = 0;
 
@@ -526,7 +526,8 @@ module tb_top;
     open_records(run_dir);
     fd_line_times = $fopen({run_dir, "/line_times.txt"}, "w");
     fd_registers = $fopen({run_dir, "/registers.txt"}, "w");
-    if (fd_line_times == 0 || fd_registers == 0) fail({"cannot write run files in ", run_dir});
+    fd_proc_resets = $fopen({run_dir, "/proc_resets.txt"}, "w");
+    if (fd_line_times == 0 || fd_registers == 0 || fd_proc_resets == 0) fail({"cannot write run files in ", run_dir});
     $display("case %s: %0d word slots, %0d position slots, %0d register requests, %0d events, end at %0.1f us",
              case_dir, beam_slots, pos_slots, request_count, event_count, end_ps / 1.0e6);
     configured = 1'b1;
@@ -539,6 +540,7 @@ module tb_top;
   real proc_period = 0.0;
   int proc_epoch = 0;
   real proc_release = 0.0;
+  real proc_asserted = 0.0;
   bit proc_in_reset = 1'b1;
   longint start_cycle = -1;
   longint first_row_cycles = -1;
@@ -575,6 +577,7 @@ module tb_top;
       proc_count = 0;
       if (!proc_in_reset) begin
         proc_epoch++;
+        proc_asserted = $realtime;
         swath_idle = 1'b1;
         start_cycle = -1;
         open_records($sformatf("%s/epoch%0d", run_dir, proc_epoch));
@@ -582,6 +585,9 @@ module tb_top;
       proc_in_reset = 1'b1;
     end else begin
       proc_count = proc_count + 1;
+      // every proc_clk reset after power-on, as the first and last edge that see it
+      if (proc_in_reset && proc_epoch > 0)
+        $fdisplay(fd_proc_resets, "%0d %0d", ps(proc_asserted), ps(proc_last));
       if (proc_in_reset) proc_release = $realtime;
       proc_in_reset = 1'b0;
     end
@@ -1861,6 +1867,7 @@ module tb_top;
     $fclose(fd_placements);
     $fclose(fd_writes);
     $fclose(fd_registers);
+    $fclose(fd_proc_resets);
     result_fd = $fopen({run_dir, "/result.txt"}, "w");
     $fdisplay(result_fd, "PASS");
     $fclose(result_fd);
