@@ -189,7 +189,7 @@ The rules below are those of the Murphi model of the replay rule, which includes
 * Requests are served one at a time in arrival order.
 * A request whose sequence number, UDP source port, payload CRC-16 and source MAC and IP address equal those of the stored request is answered with the stored reply and not executed. This check comes before the host filter.
 * A request from the host clears the stored reply when it begins to execute and stores its own reply when it has finished. This also holds for a request that writes HOST_IP or HOST_MAC: the write clears the stored reply, and the reply of that request is then stored for the host that sent it, so a retransmission of a host handover is still answered after the host has changed.
-* host_address_written, a reset of proc_clk and a reset of eth_tx_clk clear the stored reply, except an eth reset that the port requested itself through SOFT_RESET bit 5, which keeps the stored request and its reply.
+* host_address_written, a reset of proc_clk and a reset of eth_tx_clk clear the stored reply, except an eth reset that the port requested itself through SOFT_RESET bit 5, which keeps the stored request and its reply. Whether the reply of a request that writes SOFT_RESET bit 6 is stored before or after the reset that the write causes is free, so a retransmission of such a request may be executed again and reset proc_clk once more.
 * Replies to other sources and replies with status 3 are never stored.
 
 A host tool that restarts at sequence number 1 with new content differs in the payload CRC, and one that restarts on a new UDP port differs in the port, so both are executed. A restarted tool that repeats exactly the content and port of the last executed request is answered from the stored reply, as a retransmission would be.
