@@ -91,6 +91,8 @@ def emulate(case, seed=1):
     # returns the run and the epoch folder its records go to (0: the run folder itself)
     random = numpy.random.default_rng(seed)
     epoch, restart_ns = after_proc_reset(case)
+    if case.info.get("host_proc_resets"):
+        epoch, restart_ns = case.info["host_proc_resets"], host_reset_times(case)[-1][1]
     keep_ns = restart_ns + RESTART_NS if epoch else 0
     # STARTs in regs.txt and at the end of a swath, in the order of the stimulus
     sources = [(time_ns, None) for time_ns, address, data in case.writes if is_start(address, data)]
@@ -309,6 +311,13 @@ def registers(settings, counts, samples, pos_errors, pos_losses, rows, sent, sle
     return {address: (value, 0) for address, value in values.items()}
 
 
+def host_reset_times(case):
+    # proc resets that the host steps request end well before the first write of regs.txt
+    first_ns = min(time_ns for time_ns, _, _ in case.writes)
+    count = case.info["host_proc_resets"]
+    return [(first_ns - 20000 + 1000 * index, first_ns - 19800 + 1000 * index) for index in range(count)]
+
+
 def write_emulated(case, path, seed=1):
     # records after a proc reset go to epochN, the line times and registers stay in the run folder
     run, epoch = emulate(case, seed)
@@ -317,4 +326,8 @@ def write_emulated(case, path, seed=1):
     if epoch:
         for name in ("line_times.txt", "registers.txt"):
             os.replace(os.path.join(records, name), os.path.join(path, name))
+    if case.info.get("host_proc_resets"):
+        with open(os.path.join(path, "proc_resets.txt"), "w") as handle:
+            for begin_ns, end_ns in host_reset_times(case):
+                handle.write(f"{begin_ns * 1000} {end_ns * 1000}\n")
     return run
