@@ -8,7 +8,7 @@ Program release 1.1. It is commit 9715f09, and its bitstream is that of the comm
 
 Release 1.1 has the function of release 1.0 unchanged: sixteen beamlet links with training, loss and relock, correction and resampling along and across the scan, the shared swath buffer, the sixteen output lanes, the position link and interpolator with extrapolation and recovery, back-to-back swaths, the RGMII host port with ARP, checksum filtering and host address checks, and the board hand-off (`doc/handoff.rst`).
 
-The sources on `main` are those of release 1.2 in progress: bad-column substitution through the cross-scan interpolator and the fixes of the review's cases D1, D2 and E3 (SOFT_RESET bit 5, the seam path, ROWS_DROPPED). Their first full-size run meets no clock set on any seed (`runs/full-eleventh`), so `make full` fails on them and they are not an image to program.
+The sources on `main` are those of release 1.2 in progress: bad-column substitution through the cross-scan interpolator and the fixes of the review's cases D1, D2 and E3 (SOFT_RESET bit 5, the seam path, ROWS_DROPPED), and since then the fix of SOFT_RESET bit 6's reply (known issue 24). Their first full-size run meets no clock set on any seed (`runs/full-eleventh`), so `make full` fails on them and they are not an image to program. `.ci/run` passed on commit 930a99a in a fresh clone with an empty HOME in 531 s, with 39 of the 44 short cases equal to the model and the five listed misses of known issues 6, 21 and 23.
 
 Release 1.0 is commit a88fb11, bitstream SHA-256 c949ae5460d5be1205bd37777875cb936f8847c9fe23373834799a854365b5b3. It misses proc_clk, which reaches 96.2 MHz on its committed seed 4 (`runs/release-1.0`).
 
@@ -18,7 +18,7 @@ Release 1.0 is commit a88fb11, bitstream SHA-256 c949ae5460d5be1205bd37777875cb9
 bash .ci/run
 ```
 
-The script installs the Debian packages it uses, checks that the FPGA tools are on PATH and runs `make ci`. CI lints the whole design in Verilator, runs every unit testbench, the reference model's tests, the pin plan check and the crossing checks of the elaborated design, runs the 40 short top-level cases against the model, synthesizes the whole design and packs it with the floorplan within the area budget (60,000 TRELLIS_COMB since the bad-column change, 190 DP16KD and 156 MULT18X18D), packs the I/O ring, and fails unless the planted-fault check catches every active fault. Place and route of the whole design is not part of CI, because one seed takes 13 to 28 minutes and the rest of CI 9 to 12 (`runs/full-third`, `runs/full-fourth`), which would pass the twenty minutes that CI aims at.
+The script installs the Debian packages it uses, checks that the FPGA tools are on PATH and runs `make ci`. CI lints the whole design in Verilator, runs every unit testbench, the reference model's tests, the pin plan check and the crossing checks of the elaborated design, runs the 44 short top-level cases against the model (five of them listed misses), synthesizes the whole design and packs it with the floorplan within the area budget (60,000 TRELLIS_COMB since the bad-column change, 190 DP16KD and 156 MULT18X18D), packs the I/O ring, and fails unless the planted-fault check catches every active fault. Place and route of the whole design is not part of CI, because one seed takes 13 to 28 minutes and the rest of CI 9 to 12 (`runs/full-third`, `runs/full-fourth`), which would pass the twenty minutes that CI aims at.
 
 A release runs these targets from a clean checkout:
 
