@@ -528,6 +528,34 @@ recovering run, and divides one quotient bit per cycle, 57 cycles in all. At the
 extrapolates the ended run to t_c for R0 and finds t_z by a 24-step division, about 40 cycles. Lines wait
 during both.
 
+Every position that a swath uses is in that swath's frame, the Y_ORIGIN, Y_SCALE, X_ORIGIN, X_SCALE and SLEW_RATE
+that the register bank makes active at its START, whatever POS_LATENCY is. The raw y and x of every entry, x
+sign-extended, are kept beside the history in a fourth block RAM at the same addresses. The bank marks the cycle in
+which START makes its settings active with ``frame_load``. From the next cycle on the unit takes no line and no
+line-pitch tick until its window and run state are in the new frame, and a line or tick being placed at that cycle is
+answered in the old frame. The time t of the queue head and of a line that waits for its sample b is formed when the
+line reaches the head of the queue, so a line that reached it before ``frame_load`` keeps the POS_LATENCY of the
+swath before. Such a line reached its resampler before swath_start and enters no row of the new swath. A sample that
+was in the converter at ``frame_load`` is committed first, and every later sample is converted with the new settings.
+Entries are converted again by a pipeline of their own with two multipliers: it reads the two words of an entry in
+the first two cycles of every three, and writes the new y and x seven cycles after the read, keeping t, RG[g] and the
+gap flag.
+
+The run state is taken again before the window. When the current run relocked after a previous run that did not
+recover itself, and the current run holds at most 235 entries, the last entry of the previous run and its window
+sample are rewritten first, and the previous run's loss is taken again on the current run's registers, which then
+hand its v, base and x to the previous run's. Next the first entry of the current run, its window sample and the
+newest entry are rewritten. The newest entry becomes the current run's base again, and the first entry's y gives R0
+and t_z as at the first sample of a run. A current run that has ended then takes its loss again. Last the whole
+window is rewritten, oldest first, 756 cycles for 252 entries, and a commit is taken only in the third cycle of each
+three, so that its two writes fall between those of the rewrite. No commit is taken while the few entries are
+rewritten, and no run starts while the run state is taken again, so the first sample of a run waits at most about 190
+cycles (17 sample periods) in the converter, within the 18 samples that the sample FIFO, its head and the converter
+hold. Jobs resume at most about 1,300 cycles after ``frame_load``: up to 279 for a line being placed, 71 for the
+previous run, about 62 for R0 and t_z, 57 for the loss of an ended run and 764 for the window. When the previous run
+was recovering itself, or the current run holds more than 235 entries, the previous run's v and base and the current
+run's R0 and t_z stay in the old frame (see *Known issues* in the README).
+
 A reset of the position domain drops the lock while the last sample taken before it may still be in the
 converter. The loss therefore starts only when no sample stamped before the loss is being converted or waits to
 be committed, and such a sample is committed to the ending run. No sample is committed while the loss is

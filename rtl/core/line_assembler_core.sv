@@ -98,6 +98,7 @@ module line_assembler_core (
   logic [7:0]       fill_value;
   logic [9:0]       pixel_slope;
   logic [31:0]      slew_rate;
+  logic             frame_load;
   logic [16*6-1:0]  stagger;
   logic [16*10-1:0] offset;
   logic [16*16-1:0] gain;
@@ -219,6 +220,7 @@ module line_assembler_core (
     .pos_latency        (pos_latency),
     .slew_rate          (slew_rate),
     .tbase              (tbase),
+    .frame_load         (frame_load),
     .query_valid        (query_valid),
     .query_stamp        (query_stamp),
     .query_ready        (query_ready),
@@ -739,6 +741,7 @@ module line_assembler_core (
     .fill_value       (fill_value),
     .pixel_slope      (pixel_slope),
     .slew_rate        (slew_rate),
+    .frame_load       (frame_load),
     .stagger          (stagger),
     .offset           (offset),
     .gain             (gain),

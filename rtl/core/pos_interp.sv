@@ -14,6 +14,7 @@ module pos_interp (
     input  logic [15:0]      pos_latency,
     input  logic [31:0]      slew_rate,
     input  logic [31:0]      tbase,
+    input  logic             frame_load,
 
     input  logic [15:0]      query_valid,
     input  logic [16*16-1:0] query_stamp,
@@ -192,6 +193,17 @@ module pos_interp (
     end
   end
 
+  // A START that loads the conversion settings and SLEW_RATE (frame_load) puts the unit into the new frame before
+  // any further line or tick is placed. The run state is taken again first, from the entries that it needs, and
+  // then the whole window is rewritten while commits go on.
+  typedef enum logic [2:0] {F_IDLE, F_LIST_A, F_PREV, F_LIST_B, F_JOBS, F_SWEEP} frame_step_t;
+
+  frame_step_t frame_step;
+  logic        frame_pending, frame_busy, stale_sample, plan_prev, prev_mode, frame_copy;
+  logic        redo_prev, redo_residual, redo_loss;
+
+  assign frame_busy = frame_pending || frame_step != F_IDLE;
+
   // sample conversion
   logic        convert_busy, convert_done, convert_take, convert_kept;
   logic [31:0] convert_t;
@@ -249,6 +261,28 @@ module pos_interp (
     read_word <= read_raw;
   end
 
+  // raw positions beside the history, y in word 2i and x sign-extended in word 2i + 1
+  (* no_rw_check *)
+  logic [27:0] raw_history [512];
+  logic [27:0] raw_read, raw_word;
+  logic        raw_write_enable;
+  logic [27:0] raw_write_word;
+
+  always_ff @(posedge proc_clk)
+    if (raw_write_enable)
+      raw_history[write_address] <= raw_write_word;
+
+  always_ff @(posedge proc_clk) begin
+    raw_read <= raw_history[read_address];
+    raw_word <= raw_read;
+  end
+
+  logic        rewriting, rewrite_issue, probe_half, commit_open;
+  logic [6:0]  rewrite_valid;
+  logic [8:0]  rewrite_address [7];
+  logic [1:0]  rewrite_tag [7];
+  logic [71:0] rewrite_word;
+
   logic [31:0] word_t;
   logic [39:0] word_y;
   logic [25:0] word_x;
@@ -273,7 +307,7 @@ module pos_interp (
 
   logic [7:0]  newest;
   logic        cur_lost, loss_pending;
-  assign loss_pending = cur_lost && !cur_ended;
+  assign loss_pending = (cur_lost && !cur_ended) || redo_loss;
 
   // A reset of the position domain drops the lock at once, while the last sample taken before it may still
   // be converting. Such a sample still belongs to the run that is ending, so the loss waits for it. No sample
@@ -322,7 +356,7 @@ module pos_interp (
   assign run_over     = !cur_exists || cur_ended;
   assign convert_kept = commit_step[0];
   assign fast_commit  = convert_done && !commit_busy && cur_exists && !cur_ended && !loss_running
-                        && (!cur_lost || sample_before_loss);
+                        && (!cur_lost || sample_before_loss) && commit_open;
   assign convert_drop = convert_done && !commit_busy && cur_ended && sample_before_loss;
   assign convert_take = fast_commit || start_commit || convert_drop;
 
@@ -343,14 +377,17 @@ module pos_interp (
     end
     rg_read          <= reciprocals[commit_gap_index];
     commit_rg        <= rg_read;
-    write_enable     <= commit_step[0] || commit_step[3];
-    write_address    <= {commit_index, commit_step[3]};
-    write_word       <= commit_step[3] ? {commit_x, commit_rg, commit_gap_ok, 24'd0} : {commit_t, commit_y};
+    write_enable     <= commit_step[0] || commit_step[3] || rewrite_valid[6];
+    write_address    <= rewrite_valid[6] ? rewrite_address[6] : {commit_index, commit_step[3]};
+    write_word       <= rewrite_valid[6] ? rewrite_word : commit_step[3] ? {commit_x, commit_rg, commit_gap_ok, 24'd0}
+                                                                         : {commit_t, commit_y};
+    raw_write_enable <= commit_step[0] || commit_step[3];
+    raw_write_word   <= commit_step[3] ? {{4{commit_x_raw[23]}}, commit_x_raw} : commit_y_raw;
   end
 
   // sequencer
   typedef enum logic [3:0] {
-    IDLE, LOSS, START, DECIDE, SEARCH, LOAD, ARITH, EXTRAP, RESIDUAL, SETTLE, ANSWER, GUESS
+    IDLE, LOSS, START, DECIDE, SEARCH, LOAD, ARITH, EXTRAP, RESIDUAL, SETTLE, ANSWER, GUESS, REDO
   } state_t;
 
   state_t      state;
@@ -537,7 +574,10 @@ module pos_interp (
   logic [38:0] loss_quotient;
   logic [10:0] loss_trial;
   logic        loss_dividing;
-  assign window_back = (cur_count > 8'd16) ? 8'd16 : cur_count - 8'd1;
+  logic [7:0]  prev_back;
+  logic [31:0] loss_t_b;
+  logic [23:0] cur_gap_span;
+  assign window_back = prev_mode ? prev_back + cur_count : (cur_count > 8'd16) ? 8'd16 : cur_count - 8'd1;
 
   logic [7:0] window_index, pair_next;
 
@@ -545,6 +585,8 @@ module pos_interp (
   // a loss starts at least two cycles after a commit, so the run's span can be taken a cycle early
   always_ff @(posedge proc_clk) begin
     run_elapsed  <= cur_t_b - cur_t_c;
+    loss_t_b     <= prev_mode ? prev_t_b : cur_t_b;
+    prev_back    <= (prev_count > 8'd16) ? 8'd16 : prev_count - 8'd1;
     window_index <= newest - window_back;
     pair_next    <= pair_index + 8'(!pair_single);
   end
@@ -614,7 +656,7 @@ module pos_interp (
   always_ff @(posedge proc_clk) begin
     run_r0            <= route_prev ? prev_r0 : cur_r0;
     run_negative      <= route_prev ? prev_r0_negative : cur_r0_negative;
-    plain_loss        <= in_loss && !cur_recovering;
+    plain_loss        <= in_loss && !(cur_recovering && !prev_mode);
     extrap_select     <= in_extrap;
     remaining         <= remaining_next[39:0];
     residual_keep     <= !remaining_next[40] && !plain_loss;
@@ -625,20 +667,100 @@ module pos_interp (
 
   // read address
   always_comb begin
-    read_address = {probe, 1'b0};
+    read_address = {probe, probe_half};
     if (state == LOSS)
       read_address = {window_index, 1'b0};
     else if (state == LOAD)
       read_address = {(step[0] ^ step[1]) ? pair_next : pair_index, step[0]};
   end
 
-  // a run starts only between commits, and a line is not taken in the cycle of a run state update or the
-  // cycle after, when the window bounds still follow the old count
-  logic idle_free;
-  assign idle_free    = state == IDLE && !loss_pending && !commit_late;
-  assign start_commit = idle_free && !commit_busy && convert_done && run_over && !sample_before_loss;
-  assign tick_take    = idle_free && !start_commit && tick_pending;
-  assign head_take    = idle_free && !start_commit && !tick_pending && !parked && head_ready[3];
+  // rewrite of history entries in the new frame
+  // An entry is read in the first two cycles of every three, y then x, and written seven cycles after its read. A
+  // commit is taken only in the third cycle, so that its two writes, three cycles apart, fall between them.
+  logic        rewrite_end, list_b, sweep;
+  logic [2:0]  rewrite_slot;
+  logic [8:0]  rewrite_left, window_entries;
+  logic [1:0]  list_index;
+  logic [7:0]  list_next;
+  logic [28:0] rewrite_difference;
+  logic [17:0] rewrite_scale;
+  logic [28:0] rewrite_extra [2];
+  logic [47:0] rewrite_keep [5];
+  logic signed [35:0] rewrite_low_product, rewrite_high_product;
+  logic [30:0] rewrite_part;
+  logic [33:0] rewrite_low;
+  logic [47:0] rewrite_total;
+  logic        rewrite_half;
+
+  // the plan and the window follow the run counts a cycle late, and no rewrite starts in the cycle after a commit
+  logic plan_ready;
+
+  always_ff @(posedge proc_clk) begin
+    window_entries <= (both_entries > 9'(DEPTH)) ? 9'(DEPTH) : both_entries;
+    plan_ready     <= cur_exists && prev_valid && cur_recovering && !prev_recovering
+                      && 9'(cur_count) + 9'(prev_back) <= 9'(DEPTH - 8'd1);
+  end
+  assign rewrite_end    = rewriting && rewrite_left == '0 && !rewrite_issue && rewrite_valid == '0;
+  assign rewrite_half   = rewrite_address[1][0];
+
+  // A list reads the last entry of the previous run and its window sample (list A), or the first entry of the
+  // current run, its window sample and the newest entry (list B). The tags mark the entries whose new values the
+  // run state takes: bit 0 the base, bit 1 the first sample's y for the residual.
+  assign list_next = (list_index == 2'd0) ? window_index : newest;
+
+  always_ff @(posedge proc_clk) begin
+    rewrite_address[0] <= {probe, probe_half};
+    rewrite_tag[0]     <= {!sweep && list_b && list_index == 2'd0,
+                           !sweep && (list_b ? list_index == 2'd2 : list_index == 2'd0)};
+    for (int k = 1; k < 7; k++) begin
+      rewrite_address[k] <= rewrite_address[k - 1];
+      rewrite_tag[k]     <= rewrite_tag[k - 1];
+    end
+
+    rewrite_difference <= {raw_word[27], raw_word}
+                          - (rewrite_half ? {{5{x_origin[23]}}, x_origin} : {y_origin[27], y_origin});
+    rewrite_scale      <= rewrite_half ? x_scale : y_scale;
+    rewrite_keep[0]    <= read_word[71:24];
+    for (int k = 1; k < 5; k++)
+      rewrite_keep[k] <= rewrite_keep[k - 1];
+
+    // the top bit of the scale adds the whole difference, as in the converter
+    rewrite_extra[0] <= rewrite_scale[17] ? rewrite_difference : '0;
+    rewrite_extra[1] <= rewrite_extra[0];
+    rewrite_part     <= 31'(rewrite_high_product[29:0]) + {{2{rewrite_extra[1][28]}}, rewrite_extra[1]};
+    rewrite_low      <= rewrite_low_product[33:0];
+    rewrite_total    <= {rewrite_part, 17'd0} + {14'd0, rewrite_low};
+  end
+
+  dsp_multiply #(.A_WIDTH(18), .B_WIDTH(18)) rewrite_low_multiply (
+    .clk(proc_clk), .a({1'b0, rewrite_difference[16:0]}), .b({1'b0, rewrite_scale[16:0]}),
+    .product(rewrite_low_product)
+  );
+
+  dsp_multiply #(.A_WIDTH(18), .B_WIDTH(18)) rewrite_high_multiply (
+    .clk(proc_clk), .a({{6{rewrite_difference[28]}}, rewrite_difference[28:17]}), .b({1'b0, rewrite_scale[16:0]}),
+    .product(rewrite_high_product)
+  );
+
+  assign rewrite_word = rewrite_address[6][0] ? {rewrite_total[27:2], rewrite_keep[4][21:0], 24'd0}
+                                              : {rewrite_keep[4][47:16], rewrite_total[41:2]};
+
+  // A run starts only between commits, and a line is not taken in the cycle of a run state update or the
+  // cycle after, when the window bounds still follow the old count. While the run state is taken again no run
+  // starts, and the sample waits in the converter.
+  logic idle_free, plan_now, rewrite_go, list_b_go, sweep_go;
+  assign idle_free    = state == IDLE && !loss_pending && !commit_late && !redo_prev && !redo_residual;
+  assign start_commit = idle_free && !commit_busy && convert_done && run_over && !sample_before_loss && commit_open;
+  assign tick_take    = idle_free && !start_commit && !frame_busy && tick_pending;
+  assign head_take    = idle_free && !start_commit && !frame_busy && !tick_pending && !parked && head_ready[3];
+
+  // the previous run is taken again when it did not recover itself and its window sample lies in the window
+  assign plan_now  = plan_ready;
+  assign rewrite_go = frame_pending && frame_step == F_IDLE && idle_free && !commit_busy && !stale_sample
+                      && !convert_done;
+  assign list_b_go  = frame_step == F_PREV && !redo_prev && !frame_copy && state == IDLE && !rewriting;
+  assign sweep_go   = frame_step == F_JOBS && !redo_residual && !redo_loss && state == IDLE && !loss_pending
+                      && !commit_busy && !commit_late && !convert_done && !rewriting;
 
   logic pair_hit, is_hit;
   logic [31:0] next_t, next_pair_e;
@@ -788,6 +910,21 @@ module pos_interp (
       position_invalid <= 1'b1;
       obs_sample       <= 1'b0;
       obs_locked       <= 1'b0;
+      frame_step       <= F_IDLE;
+      frame_pending    <= 1'b0;
+      stale_sample     <= 1'b0;
+      plan_prev        <= 1'b0;
+      prev_mode        <= 1'b0;
+      frame_copy       <= 1'b0;
+      redo_prev        <= 1'b0;
+      redo_residual    <= 1'b0;
+      redo_loss        <= 1'b0;
+      rewriting        <= 1'b0;
+      rewrite_issue    <= 1'b0;
+      rewrite_valid    <= '0;
+      rewrite_left     <= '0;
+      commit_open      <= 1'b1;
+      probe_half       <= 1'b0;
     end else begin
       answer_valid <= '0;
       line_tick    <= 1'b0;
@@ -796,6 +933,7 @@ module pos_interp (
       tail         <= tail_next;
       obs_sample   <= 1'b0;
       obs_locked   <= 1'b0;
+      frame_copy   <= 1'b0;
       step         <= step + 6'd1;
       phase        <= phase << 1;
       settle_write <= 1'b0;
@@ -842,8 +980,21 @@ module pos_interp (
         IDLE: begin
           step  <= '0;
           phase <= 17'd1;
-          if (loss_pending) begin
-            if (!commit_busy && !((convert_done || convert_busy) && sample_before_loss)) begin
+          if (redo_prev) begin
+            // the previous run's loss in the new frame, on the current run's registers
+            if (!commit_busy) begin
+              loss_running <= 1'b1;
+              route_prev   <= 1'b0;
+              state        <= LOSS;
+            end
+          end else if (redo_residual) begin
+            if (!commit_busy) begin
+              redo_residual <= 1'b0;
+              state         <= REDO;
+            end
+          end else if (loss_pending) begin
+            if (!commit_busy && !rewriting && !((convert_done || convert_busy) && sample_before_loss)) begin
+              redo_loss    <= 1'b0;
               loss_running <= 1'b1;
               route_prev   <= 1'b0;
               state        <= LOSS;
@@ -852,6 +1003,8 @@ module pos_interp (
             state <= IDLE;
           end else if (start_commit) begin
             state <= START;
+          end else if (frame_busy) begin
+            state <= IDLE;
           end else if (tick_pending) begin
             job_tick <= 1'b1;
             state    <= DECIDE;
@@ -873,7 +1026,13 @@ module pos_interp (
           if (second_last_step)
             loss_dividing <= 1'b0;
           if (last_step) begin
-            cur_ended    <= 1'b1;
+            if (prev_mode) begin
+              redo_prev  <= 1'b0;
+              prev_mode  <= 1'b0;
+              frame_copy <= 1'b1;
+            end else begin
+              cur_ended <= 1'b1;
+            end
             loss_running <= 1'b0;
             wake         <= 1'b1;
             state        <= IDLE;
@@ -898,6 +1057,15 @@ module pos_interp (
             job_residual <= 1'b1;
             state        <= EXTRAP;
           end
+        end
+
+        // the residual of the run that relocked, taken again in the new frame as in START
+        REDO: begin
+          step         <= '0;
+          phase        <= 17'd1;
+          job_tick     <= 1'b0;
+          job_residual <= 1'b1;
+          state        <= EXTRAP;
         end
 
         DECIDE: begin
@@ -1041,6 +1209,7 @@ module pos_interp (
             if (phase[2]) begin
               if (settle_zero || settle_over) begin
                 cur_settles  <= settle_zero;
+                settle_write <= settle_zero;
                 wake         <= 1'b1;
                 job_residual <= 1'b0;
                 state        <= IDLE;
@@ -1089,6 +1258,76 @@ module pos_interp (
 
       if (tail[2])
         tail_finish <= 1'b1;
+
+      // frame change
+      // A sample that was being converted at the change is committed before the rewrite starts.
+      if (frame_load)
+        frame_pending <= 1'b1;
+      else if (rewrite_go)
+        frame_pending <= 1'b0;
+      if (frame_load)
+        stale_sample <= (convert_busy || convert_done) && !convert_take;
+      else if (convert_take)
+        stale_sample <= 1'b0;
+      rewrite_valid <= {rewrite_valid[5:0], rewrite_issue};
+
+      if (rewrite_go || list_b_go) begin
+        plan_prev     <= rewrite_go ? plan_now : plan_prev;
+        prev_mode     <= rewrite_go && plan_now;
+        if (rewrite_go && plan_now)
+          frame_step <= F_LIST_A;
+        else
+          frame_step <= F_LIST_B;
+        list_b        <= !(rewrite_go && plan_now);
+        sweep         <= 1'b0;
+        rewriting     <= 1'b1;
+        rewrite_slot  <= 3'b001;
+        rewrite_issue <= 1'b1;
+        rewrite_left  <= (rewrite_go && plan_now) ? 9'd2 : 9'd3;
+        list_index    <= '0;
+        probe         <= (rewrite_go && plan_now) ? cur_oldest - 8'd1 : cur_oldest;
+        probe_half    <= 1'b0;
+        commit_open   <= 1'b0;
+      end else if (sweep_go) begin
+        frame_step    <= F_SWEEP;
+        sweep         <= 1'b1;
+        rewriting     <= 1'b1;
+        rewrite_slot  <= 3'b001;
+        rewrite_issue <= window_entries != '0;
+        rewrite_left  <= window_entries;
+        probe         <= newest - window_entries[7:0] + 8'd1;
+        probe_half    <= 1'b0;
+        commit_open   <= 1'b0;
+      end else if (rewrite_end) begin
+        rewriting <= 1'b0;
+        case (frame_step)
+          F_LIST_A: begin
+            frame_step <= F_PREV;
+            redo_prev  <= 1'b1;
+          end
+          F_LIST_B: begin
+            frame_step    <= F_JOBS;
+            redo_residual <= plan_prev;
+            redo_loss     <= cur_exists && cur_ended;
+            commit_open   <= 1'b1;
+          end
+          default: begin
+            frame_step  <= F_IDLE;
+            commit_open <= 1'b1;
+            pair_valid  <= 1'b0;
+          end
+        endcase
+      end else if (rewriting) begin
+        rewrite_slot  <= {rewrite_slot[1:0], rewrite_slot[2]};
+        commit_open   <= sweep && rewrite_slot[1];
+        probe_half    <= rewrite_slot[0];
+        rewrite_issue <= !rewrite_slot[1] && rewrite_left != '0;
+        if (rewrite_slot[1] && rewrite_left != '0) begin
+          probe        <= sweep ? probe + 8'd1 : list_next;
+          list_index   <= list_index + 2'd1;
+          rewrite_left <= rewrite_left - 9'd1;
+        end
+      end
 
       // commit of a converted sample, the state changes once both words are written
       // busy and late are registered from the next commit_step, to keep them off the take
@@ -1160,7 +1399,7 @@ module pos_interp (
         if (phase[0])
           operand_span <= span_loss;
         if (phase[2]) begin
-          window_span    <= cur_t_b - word_t;
+          window_span    <= loss_t_b - word_t;
           window_y       <= word_y;
           window_elapsed <= word_t - cur_t_c;
         end
@@ -1282,6 +1521,14 @@ module pos_interp (
         end
       end
 
+      REDO: begin
+        cur_r0_negative <= 1'b0;
+        cur_r0          <= '0;
+        ext_v           <= cur_v;
+        ext_x_b         <= cur_x_b;
+        operand_span    <= cur_gap_span;
+      end
+
       EXTRAP:
         if (phase[0] && !job_residual)
           operand_span <= span_extrap;
@@ -1300,6 +1547,7 @@ module pos_interp (
       SETTLE:
         if (phase[0]) begin
           settle_zero      <= cur_r0 == '0;
+          settle_round     <= 1'b0;
           settle_remainder <= {2'b0, cur_r0[39:9]};
           settle_numerator <= cur_r0[8:0];
           settle_quotient  <= '0;
@@ -1321,19 +1569,25 @@ module pos_interp (
     endcase
 
     // run start
+    // the gap of a run's first sample is taken to the last sample of the run before
+    if (starting)
+      cur_gap_span <= commit_gap_span;
     if (starting)
       cur_t_c <= commit_t;
     if (starting)
       cur_t_z <= commit_t;
     else if (settle_write)
       cur_t_z <= 32'(({cur_t_c, 1'b1} + {8'd0, settle_quotient, settle_round}) >> 1);
+    // the previous run's loss taken again leaves its base and v in the current run's registers
+    if (starting_run || frame_copy) begin
+      prev_base <= cur_base;
+      prev_x_b  <= cur_x_b;
+      prev_v    <= cur_v;
+    end
     if (starting_run) begin
       prev_t_c         <= cur_t_c;
       prev_t_b         <= cur_t_b;
       prev_t_z         <= cur_t_z;
-      prev_base        <= cur_base;
-      prev_x_b         <= cur_x_b;
-      prev_v           <= cur_v;
       prev_r0          <= cur_r0;
       prev_r0_negative <= cur_r0_negative;
       prev_recovering  <= cur_recovering;
@@ -1376,6 +1630,16 @@ module pos_interp (
       answer_invalid <= tail_invalid;
     end
 
+    // new values of the listed entries; no commit is taken while a list is rewritten
+    if (rewrite_valid[6] && rewrite_tag[6][0]) begin
+      if (rewrite_address[6][0])
+        cur_x_b <= rewrite_total[27:2];
+      else
+        cur_base <= rewrite_total[41:2];
+    end
+    if (rewrite_valid[6] && rewrite_tag[6][1] && !rewrite_address[6][0])
+      residual <= rewrite_total[41:2];
+
     // committed sample
     if (commit_step[4]) begin
       cur_t_b            <= commit_t;
@@ -1391,6 +1655,7 @@ module pos_interp (
   logic unused;
   assign unused = &{1'b0, probe_difference[30:0], next_pair_b[30:0], y_acc[37:23], x_acc[37:23], y_limbs[15:0],
                     x_limbs[32:0], fraction_total[3:0], loss_remainder[10],
-                    guess_scaled[9:0]};
+                    guess_scaled[9:0], rewrite_total[47:42], rewrite_total[1:0], rewrite_low_product[35:34],
+                    rewrite_high_product[35:30], rewrite_keep[4][15:0]};
 
 endmodule

@@ -36,6 +36,8 @@ module regbank #(
   output logic [7:0]       fill_value,
   output logic [9:0]       pixel_slope,
   output logic [31:0]      slew_rate,
+  // one cycle with the first values of the conversion settings and SLEW_RATE after START
+  output logic             frame_load,
   output logic [16*6-1:0]  stagger,
   output logic [16*10-1:0] offset,
   output logic [16*16-1:0] gain,
@@ -1290,7 +1292,9 @@ module regbank #(
       fill_value <= 8'd0;
       pixel_slope <= 10'd492;
       slew_rate <= 32'h00045E7B;
+      frame_load <= 1'b0;
     end else begin
+      frame_load <= start_taken;
       if (start_taken) begin
         swath_rows <= shadow_swath_rows;
         y_origin <= shadow_y_origin;

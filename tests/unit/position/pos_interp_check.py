@@ -4,6 +4,7 @@
 Runs are taken from the testbench's own restart markers, so the run detection is checked, not trusted.
 """
 
+import bisect
 import sys
 
 SPAN_MAX = (1 << 24) - 1
@@ -19,6 +20,17 @@ WINDOW_ENTRIES = 252
 PLACE_LIMIT = 279
 PREVIOUS_LIMIT = 274
 OLDEST_LIMIT = 11
+# A change of the frame settings without a reset (marker N, with the first cycle in which the unit's inputs hold
+# the new settings). The unit takes no line and no tick from the cycle after the change until the window and the
+# run state are in the new frame, and a line or tick being placed at the change is answered in the old frame. A
+# placement takes at most 279 cycles, and the testbench sees the take of a line a cycle after the unit decides it,
+# so an answer or tick up to PLACE_LIMIT + 1 cycles after the change may be in either frame; every later one must
+# be in the new frame exactly: every sample converted with the new settings, and the runs, R0, t_z and the
+# extrapolation velocities derived again from them with the new SLEW_RATE. Jobs resume at most about FRAME_RESUME
+# cycles after the change, measured to the first answer of a line asked after the change.
+OLD_FRAME_WINDOW = PLACE_LIMIT + 1
+FRAME_RESUME = 1300
+REDO_CURRENT = 235
 
 
 def wrap(value, width):
@@ -35,17 +47,37 @@ def reciprocal(gap):
 
 
 class Section:
-    def __init__(self, y_origin, y_scale, x_origin, x_scale, slew):
-        self.y_origin, self.y_scale = y_origin, y_scale
-        self.x_origin, self.x_scale = x_origin, x_scale
-        self.slew = slew
-        self.samples = []
+    """The trace from one reset to the next: raw samples, answers and ticks, and the frames in force."""
+
+    def __init__(self, *settings):
+        self.frames = [settings]
+        self.changes = []
+        self.raw = []
         self.restarts = []
         self.locks = []
         self.answers = []
         self.ticks = []
         self.sample_cycles = []
         self.probes = []
+
+    def models(self):
+        return [Model(settings, self.raw, self.restarts, self.sample_cycles) for settings in self.frames]
+
+
+class Model:
+    """Every sample of a section converted with one frame's settings, and the runs derived from them.
+
+    keep_recovery names runs whose (R0, settles, t_z, t_c) are taken from the model old, and keep_loss runs whose
+    extrapolation is taken from it: the run state that the specification leaves in the old frame after a change.
+    """
+
+    def __init__(self, settings, raw, restarts, sample_cycles, old=None, keep_recovery=(), keep_loss=()):
+        self.y_origin, self.y_scale, self.x_origin, self.x_scale, self.slew = settings
+        self.restarts = restarts
+        self.sample_cycles = sample_cycles
+        self.old, self.keep_recovery, self.keep_loss = old, set(keep_recovery), set(keep_loss)
+        self.samples = [(t,) + self.convert(y, x) for t, y, x in raw]
+        self.build_runs()
 
     def convert(self, y_raw, x_raw):
         y = wrap(((wrap(y_raw, 28) - self.y_origin) * self.y_scale) >> 2, 40)
@@ -62,6 +94,9 @@ class Section:
             self.runs.append(self.samples[bounds[k]:bounds[k + 1]])
         self.recovery = [None]
         for k in range(1, len(self.runs)):
+            if k in self.keep_recovery:
+                self.recovery.append(self.old.recovery[k])
+                continue
             t_c, y_c, _ = self.runs[k][0]
             r0 = wrap(y_c - self.extrapolate(k - 1, t_c)[0], 40)
             if r0 == 0:
@@ -82,6 +117,8 @@ class Section:
 
     def extrapolate(self, k, t, last=None):
         # from the placed positions of b and w, which differ from the samples in a recovering run
+        if k in self.keep_loss:
+            return self.old.extrapolate(k, t, last)
         run = self.runs[k] if last is None else self.runs[k][:last + 1]
         t_b, y_b, x_b = run[-1]
         t_w, y_w, _ = run[max(0, len(run) - 1 - WINDOW)]
@@ -125,20 +162,50 @@ class Section:
             first += len(run)
         raise ValueError(f"sample {index} is in no run")
 
+    def run_at(self, t):
+        # the run that places a line at t, or None before the first sample
+        return max((i for i, run in enumerate(self.runs) if run and run[0][0] <= t), default=None)
+
     def newest(self, cycle):
-        # index of the newest sample committed by the end of this cycle
-        return sum(1 for committed in self.sample_cycles if committed <= cycle) - 1
+        # index of the newest sample committed by the end of this cycle (the cycles are logged in order)
+        return bisect.bisect_right(self.sample_cycles, cycle) - 1
+
+    def allowed(self, t, first_cycle, done):
+        """Answers allowed for a line at t placed between these cycles, by the window rule of the probes."""
+        expected = self.place(t)
+        if expected is None:
+            return None, "before every sample"
+        k = self.run_at(t)
+        oldest = [self.samples[j] for j in sorted(self.oldest_candidates(k, first_cycle, done))]
+        from_oldest = [(y, x, True) for (t_j, y, x) in oldest if t < t_j]
+        if t >= self.runs[k][-1][0] or t >= max(s[0] for s in oldest):
+            return [expected], "placed"
+        if t < min(s[0] for s in oldest):
+            return from_oldest, "older than the window"
+        return [expected] + from_oldest, "at the edge of the window"
+
+    def case(self, t, answer, done):
+        # the case of a line answered in this cycle, for the coverage of the sections with a change of the frame
+        k = self.run_at(t)
+        if k is None:
+            return "before every sample"
+        newest_run, _ = self.run_of(max(self.newest(done), 0))
+        if t >= self.runs[k][-1][0]:
+            return "extrapolated after an ended run" if k == newest_run else "extrapolated between runs"
+        if k < newest_run and k > 0:
+            return "previous run, recovering" if answer[2] else "previous run, settled"
+        if k < newest_run:
+            return "previous run"
+        if k > 0:
+            return "recovering" if answer[2] else "settled after a relock"
+        return "interpolated"
 
     def oldest_candidates(self, run, take, answer):
         # the oldest entry that the placement may reach in a cycle of the placement: the window of the run,
         # or the depth of 251 behind the newest sample where a backward search ends
-        found = set()
-        for cycle in range(take, answer + 1):
-            newest = self.newest(cycle)
-            newest_run, _ = self.run_of(newest)
-            first = sum(len(r) for r in self.runs[:run])
-            found.add(max(first, newest - (WINDOW_ENTRIES - 1)))
-        return found
+        first = sum(len(r) for r in self.runs[:run])
+        return {max(first, newest - (WINDOW_ENTRIES - 1))
+                for newest in range(self.newest(take), self.newest(answer) + 1)}
 
     def probe(self, t, answer, take, done):
         # (ok, message, path, limit) of a line placed by itself
@@ -195,6 +262,135 @@ def unwrap(value, reference):
         value += 1 << 32
     return value
 
+CYCLE_ZERO = 0xFFFF0000  # tbase in cycle 0 of the testbench
+
+
+def frame_guard(section, models, i):
+    """A model of frame i that keeps in the old frame what the specification does not take again after change i.
+
+    The residual R0 of the current run's previous run is not taken again. The previous run's v and base and the
+    current run's R0 and t_z are taken again only when the current run holds at most 235 entries or both fit in
+    252; otherwise they stay in the old frame (slew_rate is then the new one). The test is built so that no answer
+    after a change depends on these; the guard checks that, so that the exact new frame is the only answer.
+    """
+    old, new = models[i - 1], models[i]
+    change = section.changes[i - 1]
+    newest = new.newest(change)
+    current, first = new.run_of(max(newest, 0))
+    # a run that starts during the rewrite has the run that ended before it as its previous run
+    resumed, _ = new.run_of(max(new.newest(change + FRAME_RESUME), 0))
+    keep_recovery, keep_loss = set(range(1, resumed)), set()
+    if resumed == current >= 1:
+        held = newest - first + 1
+        if held > REDO_CURRENT and len(new.runs[current - 1]) + held > WINDOW_ENTRIES:
+            keep_recovery.add(current)
+            keep_loss.add(current - 1)
+    return Model(section.frames[i], section.raw, section.restarts, section.sample_cycles, old, keep_recovery,
+                 keep_loss)
+
+
+def check_frames(number, section, models, check, frame_cases):
+    """Answers and ticks of a section in which the frame settings change without a reset."""
+    changes = section.changes
+    guards = [None] + [frame_guard(section, models, i) for i in range(1, len(models))]
+    first_sample = models[0].samples[0][0] if models[0].samples else None
+
+    def frames_at(cycle):
+        # the frame in force in this cycle, and the frames allowed for an answer or tick in it
+        i = bisect.bisect_left(changes, cycle)
+        if i > 0 and cycle - changes[i - 1] <= OLD_FRAME_WINDOW:
+            return i, [i - 1, i]
+        return i, [i]
+
+    reports = [{"new": 0, "old": 0, "oldest": 0, "cases": {}, "resume": None, "tick": None, "ticks": 0,
+                "design": 0} for _ in changes]
+    for resampler, t, y, x, invalid, asked, done in section.answers:
+        answer = (y, x, invalid)
+        i, frames = frames_at(done)
+        options = [(j,) + models[j].allowed(t, asked, done) for j in frames]
+        if options[-1][1] is None:
+            check(invalid, f"section {number}: line at t={t} before every sample answered valid in cycle {done}")
+            continue
+        matched = [j for j, allowed, _ in options if answer in allowed]
+        expected = "; ".join(f"frame {j} ({path}) {allowed}" for j, allowed, path in options)
+        check(matched, f"section {number}: resampler {resampler} t={t} asked in cycle {asked}, answered in cycle "
+                       f"{done} (frame {i}): got {answer}, expected {expected}")
+        if i == 0:
+            continue
+        report = reports[i - 1]
+        if report["resume"] is None and asked >= changes[i - 1]:
+            report["resume"] = done - changes[i - 1]
+        if i in matched:
+            report["new"] += 1
+        elif matched:
+            report["old"] += 1
+        if len(frames) == 1:
+            path = options[-1][2]
+            if path == "older than the window":
+                report["oldest"] += 1
+            else:
+                case = models[i].case(t, answer, done)
+                report["cases"][case] = report["cases"].get(case, 0) + 1
+                frame_cases[case] = frame_cases.get(case, 0) + 1
+            if guards[i].allowed(t, asked, done)[0] != options[-1][1]:
+                report["design"] += 1
+                check(False, f"section {number}: test design: the line at t={t} answered in cycle {done} depends on "
+                             f"run state that the specification leaves in the old frame after change {i}")
+
+    for t, ended, newest, y, invalid, latency, cycle in section.ticks:
+        i, frames = frames_at(cycle)
+        if i > 0:
+            report = reports[i - 1]
+            report["ticks"] += 1
+            if report["tick"] is None:
+                report["tick"] = cycle - changes[i - 1]
+        if first_sample is None or newest < first_sample:
+            check(y == 0 and invalid, f"section {number}: y_now {y} before any sample")
+            continue
+        options = [(j, models[j].tick(t, ended, newest)) for j in frames]
+        check((y, invalid) in [e for _, e in options],
+              f"section {number}: y_now at t={t} newest={newest} ended={ended} in cycle {cycle} (frame {i}) is "
+              f"{(y, invalid)}, expected " + "; ".join(f"frame {j} {e}" for j, e in options))
+        if i > 0 and len(frames) == 1 and guards[i].tick(t, ended, newest) != options[-1][1]:
+            reports[i - 1]["design"] += 1
+            check(False, f"section {number}: test design: y_now at t={t} in cycle {cycle} depends on run state that "
+                         f"the specification leaves in the old frame after change {i}")
+
+    # The request cycles, t_now + POS_LATENCY, lie one line pitch apart. The counter keeps its phase, but the
+    # specification does not say whether a request made while the unit takes no tick is kept, so across a change
+    # a pitch may be a multiple of the line pitch when each request missing lies between a line pitch before the
+    # change and FRAME_RESUME cycles after it.
+    ticks = section.ticks
+    for earlier, later in zip(ticks, ticks[1:]):
+        first, last = earlier[0] + earlier[5], later[0] + later[5]
+        missing = [first + LINE_PITCH * j - CYCLE_ZERO for j in range(1, (last - first) // LINE_PITCH)]
+        check(last - first >= LINE_PITCH and (last - first) % LINE_PITCH == 0 and
+              all(any(c - LINE_PITCH <= m <= c + FRAME_RESUME for c in changes) for m in missing),
+              f"section {number}: ticks requested {last - first} cycles apart, in cycles {first - CYCLE_ZERO} and "
+              f"{last - CYCLE_ZERO}")
+
+    for i, (change, report) in enumerate(zip(changes, reports), 1):
+        old, new = section.frames[i - 1], section.frames[i]
+        names = ("y_origin", "y_scale", "x_origin", "x_scale", "slew_rate")
+        changed = ", ".join(f"{n} {a} to {b}" for n, a, b in zip(names, old, new) if a != b)
+        model = models[i]
+        newest = model.newest(change)
+        current, first = model.run_of(max(newest, 0))
+        starts = [sum(len(r) for r in model.runs[:k]) for k in range(1, len(model.runs))]
+        relock = [section.sample_cycles[s] - change for s in starts
+                  if change < section.sample_cycles[s] <= change + FRAME_RESUME]
+        print(f"frame change {i} in cycle {change}: {changed}; run {current} holds {newest - first + 1} entries"
+              + (f", a run starts {relock[0]} cycles after the change" if relock else ""))
+        print(f"  answers in the new frame {report['new']} (of them older than the window {report['oldest']}),"
+              f" in the old frame within {OLD_FRAME_WINDOW} cycles {report['old']}, ticks {report['ticks']}")
+        print("  lines checked in the new frame only, by case: "
+              + ", ".join(f"{name} {count}" for name, count in sorted(report["cases"].items())))
+        print(f"  first answer of a line asked after the change {report['resume']} cycles after it, first tick "
+              f"{report['tick']} (bound {FRAME_RESUME})")
+        check(report["resume"] is not None and report["resume"] <= FRAME_RESUME,
+              f"section {number}: jobs resume {report['resume']} cycles after change {i}, bound {FRAME_RESUME}")
+        check(report["new"] > 0, f"section {number}: no answer in the new frame after change {i}")
+
 
 def main(path):
     sections = []
@@ -210,26 +406,31 @@ def main(path):
             kind, values = fields[0], [int(v) for v in fields[1:]]
             if kind == "C":
                 sections.append(Section(*values))
+            elif kind == "N":
+                sections[-1].changes.append(values[0])
+                sections[-1].frames.append(tuple(values[1:]))
             elif kind == "S":
                 reference = unwrap(values[0], reference)
-                sections[-1].samples.append((reference,) + sections[-1].convert(values[1], values[2]))
+                sections[-1].raw.append((reference, values[1], values[2]))
                 sections[-1].sample_cycles.append(values[3])
             elif kind == "R":
                 sections[-1].restarts.append(unwrap(values[0], reference))
             elif kind == "L":
                 sections[-1].locks.append(unwrap(values[0], reference))
             elif kind == "A":
-                resampler, stamp, latency, y, x, invalid = values
+                # the cycles in which the line was asked for and answered
+                resampler, stamp, latency, y, x, invalid, asked, done = values
                 t = unwrap(stamp, reference) - latency
-                sections[-1].answers.append((resampler, t, wrap(y, 40), wrap(x, 26), bool(invalid)))
+                sections[-1].answers.append((resampler, t, wrap(y, 40), wrap(x, 26), bool(invalid), asked, done))
             elif kind == "Q":
                 resampler, stamp, latency, y, x, invalid, take, done = values
                 t = unwrap(stamp, reference) - latency
                 sections[-1].probes.append((resampler, t, (wrap(y, 40), wrap(x, 26), bool(invalid)), take, done))
             elif kind == "Y":
-                t, ended, newest, y, invalid, latency = values
+                # with the cycle of line_tick
+                t, ended, newest, y, invalid, latency, cycle = values
                 sections[-1].ticks.append((unwrap(t, reference), ended, unwrap(newest, reference),
-                                           wrap(y, 40), bool(invalid), latency))
+                                           wrap(y, 40), bool(invalid), latency, cycle))
             elif kind == "T":
                 throughput.append(values)
             elif kind == "F":
@@ -251,11 +452,17 @@ def main(path):
 
     probed = {}
     modes = {"interpolated": 0, "extrapolated": 0, "recovering": 0, "settled": 0, "ticks": 0}
+    frame_cases = {}
     for number, section in enumerate(sections):
-        section.build_runs()
-        check(section.locks == [run[0][0] for run in section.runs[1:]],
+        models = section.models()
+        model = models[0]
+        check(section.locks == [run[0][0] for run in model.runs[1:]],
               f"section {number}: lock stamps {section.locks} against run starts")
-        for resampler, t, y, x, invalid in section.answers:
+        if section.changes:
+            check_frames(number, section, models, check, frame_cases)
+            continue
+        trace, section = section, model
+        for resampler, t, y, x, invalid, _, _ in trace.answers:
             expected = section.place(t)
             if expected is None:
                 check(invalid, f"section {number}: line before every sample answered valid")
@@ -272,7 +479,7 @@ def main(path):
             else:
                 modes["interpolated"] += 1
 
-        for resampler, t, answer, take, done in section.probes:
+        for resampler, t, answer, take, done in trace.probes:
             ok, message, path, limit = section.probe(t, answer, take, done)
             check(ok, f"section {number}: resampler {resampler} {message}")
             check(0 < done - take <= limit, f"section {number}: resampler {resampler} t={t} ({path}) placed in "
@@ -280,10 +487,10 @@ def main(path):
             probed.setdefault(path, []).append(done - take)
 
         # the request cycles, t_now + POS_LATENCY, lie exactly one line pitch apart
-        pitches = {(later[0] + later[5]) - (earlier[0] + earlier[5])
-                   for earlier, later in zip(section.ticks, section.ticks[1:])}
+        ticks = trace.ticks
+        pitches = {(later[0] + later[5]) - (earlier[0] + earlier[5]) for earlier, later in zip(ticks, ticks[1:])}
         check(pitches <= {LINE_PITCH}, f"section {number}: ticks {sorted(pitches)} cycles apart, not {LINE_PITCH}")
-        for t, ended, newest, y, invalid, _ in section.ticks:
+        for t, ended, newest, y, invalid, _, _ in ticks:
             if not section.samples or newest < section.samples[0][0]:
                 check(y == 0 and invalid, f"section {number}: y_now {y} before any sample")
                 continue
@@ -302,6 +509,10 @@ def main(path):
         check(answered > 0 and cycles <= MAX_CYCLES_PER_QUERY * answered, f"throughput {answered} in {cycles}")
         print(f"saturated queries {ages} cycles old: {cycles / max(answered, 1):.2f} cycles per answer")
     check(len(probed.get("older than the entries reached", [])) >= 20, "too few lines older than the window")
+    # the cases that the changes of the frame must reach, each answered in the new frame
+    for case in ("interpolated", "previous run", "extrapolated between runs", "recovering", "settled after a relock",
+                 "extrapolated after an ended run"):
+        check(frame_cases.get(case, 0) > 0, f"no line {case} after a change of the frame")
     for path, times in sorted(probed.items()):
         print(f"lines placed alone, {path}: {len(times)}, placement {min(times)} to {max(times)} cycles")
     print("answers by case: " + ", ".join(f"{name} {count}" for name, count in modes.items()))

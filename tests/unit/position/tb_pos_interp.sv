@@ -23,6 +23,7 @@ module tb_pos_interp;
   logic         answer_invalid, position_invalid, line_tick;
   logic         obs_sample, obs_locked;
   logic [31:0]  obs_sample_stamp, obs_locked_stamp;
+  logic         frame_load = 1'b0;
   logic [3:0]   obs_sample_counter;
   logic [27:0]  obs_sample_y;
   logic [23:0]  obs_sample_x;
@@ -31,7 +32,7 @@ module tb_pos_interp;
     .proc_clk(clk), .proc_reset(reset),
     .sample_data(sample_data), .sample_empty(sample_empty), .sample_read(sample_read), .pos_locked(pos_locked),
     .y_origin(y_origin), .y_scale(y_scale), .x_origin(x_origin), .x_scale(x_scale),
-    .pos_latency(pos_latency), .slew_rate(slew_rate), .tbase(tbase),
+    .pos_latency(pos_latency), .slew_rate(slew_rate), .tbase(tbase), .frame_load(frame_load),
     .query_valid(query_valid), .query_stamp(query_stamp), .query_ready(query_ready),
     .answer_valid(answer_valid), .answer_y(answer_y), .answer_x(answer_x), .answer_invalid(answer_invalid),
     .y_now(y_now), .position_invalid(position_invalid), .line_tick(line_tick),
@@ -161,6 +162,7 @@ module tb_pos_interp;
   // line-pitch ticks: the time asked for, whether the run had ended, and the newest sample used
   // A tick waits for the line being placed, which takes up to 279 cycles when the line is searched in the
   // whole window, so the lines placed alone widen the allowed gap to a line pitch plus or minus that.
+  localparam int LINE_PITCH = 300;
   int   tick_gap_min = 200;
   int   tick_gap_max = 400;
   int   tick_count = 0;
@@ -168,14 +170,31 @@ module tb_pos_interp;
   int   tick_gap_errors = 0;
   logic y_now_seen = 1'b0;
 
+  // A change of the frame settings without a reset, as at START (*Units*, Position interpolator): the first cycle
+  // in which the unit's inputs hold the new settings. The unit takes no tick from the cycle after the change until
+  // the window and the run state are in the new frame, at most about FRAME_RESUME cycles after it, and then serves
+  // the tick that waits at once. So only around a change, and only that far, the gap check is relaxed: a gap that
+  // overlaps the stall may reach a line pitch plus the stall, and the gap after a tick served in the stall's
+  // aftermath (within FRAME_RESUME plus a placement of 279 cycles of the change) may be as short as one cycle,
+  // because the counter's next request keeps its own phase. Every other gap keeps tick_gap_min and tick_gap_max.
+  localparam int FRAME_RESUME = 1300;
+  int   frame_change = -1_000_000;
+  int   gap_low, gap_high;
+
   always @(posedge clk) begin
     if (line_tick) begin
-      $fdisplay(log_file, "Y %0d %0d %0d %0d %0d %0d", dut.tick_t, dut.cur_ended,
-                dut.cur_ended ? dut.cur_t_b : dut.pair_t_b, y_now, position_invalid, $signed(pos_latency));
-      if (last_tick_cycle >= 0 && (cycle - last_tick_cycle < tick_gap_min || cycle - last_tick_cycle > tick_gap_max))
+      $fdisplay(log_file, "Y %0d %0d %0d %0d %0d %0d %0d", dut.tick_t, dut.cur_ended,
+                dut.cur_ended ? dut.cur_t_b : dut.pair_t_b, y_now, position_invalid, $signed(pos_latency), cycle);
+      gap_low = tick_gap_min;
+      gap_high = tick_gap_max;
+      if (last_tick_cycle < frame_change + FRAME_RESUME && cycle > frame_change)
+        gap_high = LINE_PITCH + FRAME_RESUME;
+      if (last_tick_cycle > frame_change && last_tick_cycle <= frame_change + FRAME_RESUME + 279)
+        gap_low = 1;
+      if (last_tick_cycle >= 0 && (cycle - last_tick_cycle < gap_low || cycle - last_tick_cycle > gap_high))
       begin
         tick_gap_errors++;
-        $display("FAIL: line ticks %0d cycles apart", cycle - last_tick_cycle);
+        $display("FAIL: line ticks %0d cycles apart in cycle %0d", cycle - last_tick_cycle, cycle);
       end
       last_tick_cycle = cycle;
       tick_count++;
@@ -237,8 +256,9 @@ module tb_pos_interp;
             $fdisplay(log_file, "Q %0d %0d %0d %0d %0d %0d %0d %0d", b, outstanding[b][outstanding_head[b] % QUEUE],
                       $signed(pos_latency), answer_y, answer_x, answer_invalid, take_cycle, cycle);
           else
-            $fdisplay(log_file, "A %0d %0d %0d %0d %0d %0d", b, outstanding[b][outstanding_head[b] % QUEUE],
-                      $signed(pos_latency), answer_y, answer_x, answer_invalid);
+            $fdisplay(log_file, "A %0d %0d %0d %0d %0d %0d %0d %0d", b, outstanding[b][outstanding_head[b] % QUEUE],
+                      $signed(pos_latency), answer_y, answer_x, answer_invalid,
+                      asked[b][outstanding_head[b] % QUEUE], cycle);
           if (line_enable == 3 && cycle - asked[b][outstanding_head[b] % QUEUE] > worst_latency)
             worst_latency = cycle - asked[b][outstanding_head[b] % QUEUE];
           outstanding_head[b]++;
@@ -358,14 +378,7 @@ module tb_pos_interp;
     stage_running = 1'b0;
     wait_cycles(48);
     pos_locked = 1'b0;
-    for (int k = 0; k < cycles; k++) begin
-      @(posedge clk);
-      stage_phase = stage_phase + 4;
-      if (stage_phase >= 45) begin
-        stage_phase = stage_phase - 45;
-        stage_y = stage_y + step;
-      end
-    end
+    coast(cycles, step);
     stage_running = 1'b1;
     wait_cycles(12);
     pos_locked = 1'b1;
@@ -378,14 +391,7 @@ module tb_pos_interp;
     while (pushed_count == count) @(posedge clk);
     stage_running = 1'b0;
     pos_locked = 1'b0;
-    for (int k = 0; k < cycles; k++) begin
-      @(posedge clk);
-      stage_phase = stage_phase + 4;
-      if (stage_phase >= 45) begin
-        stage_phase = stage_phase - 45;
-        stage_y = stage_y + step;
-      end
-    end
+    coast(cycles, step);
     stage_running = 1'b1;
     wait_cycles(12);
     pos_locked = 1'b1;
@@ -407,6 +413,49 @@ module tb_pos_interp;
     wait_cycles(30);
     pos_locked = 1'b1;
   endtask
+
+  // the stage moves on while no sample is sent
+  task automatic coast(input int cycles, input longint step);
+    for (int k = 0; k < cycles; k++) begin
+      @(posedge clk);
+      stage_phase = stage_phase + 4;
+      if (stage_phase >= 45) begin
+        stage_phase = stage_phase - 45;
+        stage_y = stage_y + step;
+      end
+    end
+  endtask
+
+  // The frame settings change while the unit runs, without a reset, as the register bank makes them active at
+  // START. The change is logged with the first cycle in which the unit's inputs hold it. In the next cycle one
+  // line of each resampler is added at the given ages, so that lines wait while the unit takes none, and the first
+  // answer after the change shows when its jobs resume.
+  task automatic change_frame(input logic [27:0] new_y_origin, input logic [17:0] new_y_scale,
+                              input logic [23:0] new_x_origin, input logic [17:0] new_x_scale,
+                              input logic [31:0] new_slew, input int ages[]);
+    y_origin = new_y_origin;
+    y_scale = new_y_scale;
+    x_origin = new_x_origin;
+    x_scale = new_x_scale;
+    slew_rate = new_slew;
+    frame_load = 1'b1;
+    frame_change = cycle + 1;
+    $fdisplay(log_file, "N %0d %0d %0d %0d %0d %0d", frame_change, $signed(y_origin), y_scale, $signed(x_origin),
+              x_scale, slew_rate);
+    @(posedge clk);
+    frame_load <= 1'b0;
+    foreach (ages[k]) add_line(k % 16, tbase - ages[k]);
+  endtask
+
+  task automatic add_lines(input int ages[]);
+    foreach (ages[k]) add_line(k % 16, tbase - ages[k]);
+  endtask
+
+  // ages of the stamps of the lines added at a change; a line's time lies POS_LATENCY before its stamp
+  int frame_ages_full[] = '{0, 5, 10, 15, 20, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 75};
+  int frame_ages_relock[] = '{0, 200};
+  int frame_ages_between[] = '{0, 10, 20, 30, 40, 50};
+  int frame_ages_lost[] = '{0, 50, 100, 150, 200, 250, 300, 350, 400, 450, 500, 550, 600, 650, 700, 750};
 
   // lines of every resampler for a while, then every answer
   task automatic lines_for(input int cycles);
@@ -544,6 +593,62 @@ module tb_pos_interp;
     probe_ages(previous_ages, 5);
     probing = 0;
 
+    // The frame settings change without a reset while lines go on at a POS_LATENCY of nine line pitches, so that
+    // the lines placed after a change lie before it in time, between samples converted before it.
+    start_run(32'h0004_5E7B);
+    tick_gap_min = 300 - 279;
+    tick_gap_max = 300 + 279;
+    wait_tick();
+    pos_latency = 16'd2700;
+    line_enable = 1;
+    wait_cycles(4500);
+
+    // 1. Y_ORIGIN alone, in a locked run whose window is full
+    change_frame(-28'sd3_000_000, y_scale, x_origin, x_scale, slew_rate, frame_ages_full);
+    wait_cycles(3500);
+
+    // 2. Y_SCALE, X_ORIGIN and X_SCALE together, X_SCALE with its top bit set
+    change_frame(y_origin, 18'd301, 24'h00_1000, 18'h2_0C00, slew_rate, frame_ages_full);
+    wait_cycles(3500);
+
+    // 3. a faster stage during a loss, and 178 samples after the relock SLEW_RATE, Y_SCALE and X_ORIGIN change,
+    //    so that the run before the loss is taken again. A line whose time lies before the first sample of the
+    //    current run is a line of the previous run, searched back through the current run, so at this latency the
+    //    lines of the resamplers stop until their time lies after the relock, or those searches would swamp the
+    //    unit. Two lines added at the change lie in the previous run, six added 400 cycles later in its
+    //    extrapolation, and the lines of the resamplers from 710 cycles after the change in the recovery.
+    line_enable = 0;
+    outage(600, 52);
+    wait_cycles(2000);
+    change_frame(y_origin, 18'd250, 24'hFF_8000, x_scale, 32'h0010_0000, frame_ages_relock);
+    wait_cycles(400);
+    add_lines(frame_ages_between);
+    wait_cycles(310);
+    line_enable = 1;
+    wait_cycles(6500);
+
+    // 4. a change while the link is lost and the run has ended, so that the lines are extrapolated
+    stage_running = 1'b0;
+    wait_cycles(48);
+    pos_locked = 1'b0;
+    coast(3300, 45);
+    change_frame(28'sd500_000, 18'd280, x_origin, 18'd650, slew_rate, frame_ages_lost);
+    coast(2500, 45);
+
+    // 5. a change in the same loss, and the link relocks 400 cycles later, while the window is rewritten; the
+    //    lines of the resamplers stop again until their time lies after the relock
+    line_enable = 0;
+    change_frame(y_origin, 18'd262, 24'hFF_1234, 18'd700, 32'h0004_5E7B, frame_ages_lost);
+    coast(400, 47);
+    stage_running = 1'b1;
+    wait_cycles(12);
+    pos_locked = 1'b1;
+    wait_cycles(2710);
+    line_enable = 1;
+    wait_cycles(4000);
+    line_enable = 0;
+    drain();
+
     $fdisplay(log_file, "E %0d %0d", errors + tick_gap_errors, order_errors);
     $fclose(log_file);
     $display("pos_interp trace: %0d answers, %0d samples", answers, observed_count);
@@ -551,6 +656,23 @@ module tb_pos_interp;
   end
 
   // a stalled design must not hang the run
+  // Lines that get no answer for 20,000 cycles end the run at once, so that the trace up to the stall is checked.
+  int   last_answer_cycle = 0;
+  logic lines_wait;
+
+  always @(posedge clk) begin
+    lines_wait = 1'b0;
+    for (int b = 0; b < 16; b++)
+      if (pending_head[b] != pending_tail[b] || outstanding_head[b] != outstanding_tail[b]) lines_wait = 1'b1;
+    if (answer_valid != '0 || !lines_wait) last_answer_cycle = cycle;
+    if (cycle - last_answer_cycle > 20000) begin
+      $display("FAIL: no answer from cycle %0d to %0d while lines wait", last_answer_cycle, cycle);
+      $fdisplay(log_file, "E 1 1");
+      $fclose(log_file);
+      $finish;
+    end
+  end
+
   initial begin
     #20ms;
     $display("FAIL: time-out");

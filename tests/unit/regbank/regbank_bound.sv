@@ -56,6 +56,7 @@ module regbank_bound #(
   logic [7:0]       fill_value;
   logic [9:0]       pixel_slope;
   logic [31:0]      slew_rate;
+  logic             frame_load;
   logic [16*6-1:0]  stagger;
   logic [16*10-1:0] offset;
   logic [16*16-1:0] gain;

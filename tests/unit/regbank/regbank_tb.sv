@@ -42,6 +42,7 @@ module regbank_tb;
   logic [7:0]  fill_value;
   logic [9:0]  pixel_slope;
   logic [31:0] slew_rate;
+  logic        frame_load;
   logic [16*6-1:0] stagger;
   logic [16*10-1:0] offset;
   logic [16*16-1:0] gain;
@@ -290,6 +291,18 @@ module regbank_tb;
   endtask
 
   // effective START in cycle 0
+  // frame_load marks the cycle in which the active conversion settings and SLEW_RATE take their new values
+  int frame_loads = 0;
+  logic [119:0] frame_before;
+
+  always @(posedge proc_clk) begin
+    frame_before <= {y_origin, y_scale, x_origin, x_scale, slew_rate};
+    if (frame_load)
+      frame_loads++;
+    if (!frame_load && frame_before !== {y_origin, y_scale, x_origin, x_scale, slew_rate} && !proc_reset)
+      check(1'b0, "the conversion settings changed without frame_load");
+  end
+
   task automatic start_copy(input string what);
     logic [31:0] value;
     logic [1:0] status;
@@ -303,9 +316,11 @@ module regbank_tb;
     end
     copy_opened = $time;
     copy_open = 1'b1;
+    frame_loads = 0;
     request(1'b1, 12'h001, 32'h1, value, status, cycles);
     check(cycles == 3 && status == 2'd0, $sformatf("%s: START answered after %0d cycles", what, cycles));
   endtask
+
 
   task automatic wait_copy;
     while (($time - copy_opened) / PROC_PERIOD < 48) @(negedge proc_clk);
@@ -319,6 +334,7 @@ module regbank_tb;
     int wrong_order;
     int first;
     wait_copy;
+    check(frame_loads >= 1, $sformatf("%s: frame_load pulsed %0d times", what, frame_loads));
     copy_open = 1'b0;
     wrong_bytes = 0;
     wrong_order = 0;
