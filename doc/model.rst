@@ -296,7 +296,7 @@ writes after the reset, the START among them, and the records of ``epochN/``. Th
 reset values, the beamlet receivers are not reset, the position link hunts again, and the counters count from
 the end of the reset. The aborted swath is checked by the testbench alone.
 
-Settings are assigned to swaths by take order. ``writes.txt`` must hold every write of ``regs.txt`` and of the case's events, and a swath takes the shadow values and bad-column maps of the writes listed before the take of its START, never by the times of ``regs.txt`` or of ``starts.txt``. A write can be taken after START and before its swath_start pulse, and it belongs to the next swath. A case of several swaths is compared swath by swath. The START times come from ``starts.txt``, which must hold one line per START of the case. The rows of a beamlet in ``rows.txt`` begin a new swath where a row number does not rise, a packet belongs to the swath in which it started and a completion to the swath in which it happened. Every line taken is placed with the registers of the swath being compared. The core converts the samples that arrived before a START with the registers of the swath before, so where POS_LATENCY places the first lines of a swath between such samples (from about two line pitches on), they get other positions in the core than in the model, and the rows that they enter differ (known issue 23 of the README). The lines, samples and register checks run once over the whole run, the first line of every START is checked as below, and the rows, packet, latency and queue checks run for each swath, with the swath named in every failure. The recovery check covers one swath, and a case of several swaths with a position drop fails.
+Settings are assigned to swaths by take order. ``writes.txt`` must hold every write of ``regs.txt`` and of the case's events, and a swath takes the shadow values and bad-column maps of the writes listed before the take of its START, never by the times of ``regs.txt`` or of ``starts.txt``. A write can be taken after START and before its swath_start pulse, and it belongs to the next swath. A case of several swaths is compared swath by swath. The START times come from ``starts.txt``, which must hold one line per START of the case. The rows of a beamlet in ``rows.txt`` begin a new swath where a row number does not rise, a packet belongs to the swath in which it started and a completion to the swath in which it happened. Every line taken is placed with the registers of the swath being compared, as the core converts the samples that it keeps at a START again with the new registers (*Units and internal interfaces*, Position interpolator). The lines, samples and register checks run once over the whole run, the first line of every START is checked as below, and the rows, packet, latency and queue checks run for each swath, with the swath named in every failure. The recovery check covers one swath, and a case of several swaths with a position drop fails.
 
 .. list-table:: Checks
    :header-rows: 1

@@ -36,6 +36,8 @@ NORMAL_QUEUE_ROWS = 2
 PACKET_PS = 1088 * 2000
 LINE_SLOTS = 134
 PROC_MHZ = 112.5
+WINDOW_ENTRIES = 252
+WINDOW_MARGIN = 4
 
 # position recovery: the residual follows the specification's R(t) within RESIDUAL_SLACK rows, and
 # POSITION_INVALID ends INVALID_HOLD cycles after the residual reaches zero, within CLEAR_SLACK cycles
@@ -723,14 +725,19 @@ def run_start_ns(case, records, report):
     return time_ps // 1000
 
 
-def placed_lines(model, placements, from_ps=0):
+def placed_lines(model, placements, from_stamp=None, start=None):
     # (t, placed y, POSITION_INVALID, beamlet, line) of every line taken, paired with its answer by beamlet
-    # and the low half of its stamp; a line cut short leaves an answer without a line, and a line answered
-    # before from_ps is left out
+    # and the low half of its stamp; a line cut short leaves an answer without a line, and a line stamped
+    # before from_stamp is left out
+    # With start, the (time in ps, tbase) of START, a line inside a run that is older than the core's window of
+    # the newest WINDOW_ENTRIES samples when it is answered is left out and counted, because the core answers it
+    # from the window's oldest entry (README known issue 9); WINDOW_MARGIN samples of slack cover the commit
+    # delay. A line between two runs is extrapolated and needs no entry.
     answers = defaultdict(list)
     for b, low, y, invalid, time_ps in placements:
         answers[(b, low)].append((wrap_signed(y, 40), bool(invalid), time_ps))
-    placed, missing = [], []
+    placed, missing, old = [], [], 0
+    stamps = model.placer.stamps
     for b in range(BEAMLETS):
         for line in model.lines[b]:
             waiting = answers.get((b, line.stamp & 0xFFFF))
@@ -738,11 +745,21 @@ def placed_lines(model, placements, from_ps=0):
                 missing.append(line)
                 continue
             y, invalid, time_ps = waiting.pop(0)
-            if time_ps < from_ps:
+            if from_stamp is not None and wrap_signed(line.stamp - from_stamp, 32) < 0:
                 continue
-            placed.append((wrap_signed(line.stamp - model.settings.pos_latency, 32), y, invalid, b, line))
+            t = wrap_signed(line.stamp - model.settings.pos_latency, 32)
+            if start is not None:
+                answered = start[1] + round((time_ps - start[0]) * PROC_MHZ / 1e6)
+                newest = bisect.bisect_right(stamps, answered) - 1
+                oldest = newest - (WINDOW_ENTRIES - 1) + WINDOW_MARGIN
+                run = bisect.bisect_right(model.placer.run_starts, t) - 1
+                inside = run >= 0 and t <= stamps[model.placer.runs[run][1]]
+                if inside and oldest > 0 and t < stamps[min(oldest, newest)]:
+                    old += 1
+                    continue
+            placed.append((t, y, invalid, b, line))
     placed.sort(key=lambda entry: entry[0])
-    return placed, missing
+    return placed, missing, old
 
 
 def position_outages(case):
@@ -766,9 +783,14 @@ def check_recovery(case, model, records, report, slack_rows, hold_cycles):
     if len(placer.runs) < 2:
         report.check(False, "recovery", "no position run started after the link was lost")
         return
-    # The core answers a line before START in the grid of the swath before, so the lines of an outage
-    # that ends shortly before START are judged by their answers from START on.
-    placed, missing = placed_lines(model, placements, starts[0][0] if starts else 0)
+    # A line stamped before START can be placed with the grid and POS_LATENCY of the swath before, and its
+    # answer can come after START, so the lines of an outage that ends shortly before START are judged by the
+    # lines stamped from START on.
+    placed, missing, old = placed_lines(model, placements, starts[0][1] if starts else None,
+                                        starts[0] if starts else None)
+    if old:
+        report.note(f"{old} lines stamped from START on were older than the window of {WINDOW_ENTRIES} samples "
+                    f"when they were answered and are left out of the recovery check")
     slack = slack_rows * 65536
     slew = settings.slew_rate / 65536
 

@@ -1499,6 +1499,9 @@ module tb_top;
       default: begin
         if (status != 2'd0)
           fail($sformatf("write of %08h to %03h returned status %0d", bus_wdata, bus_addr, status));
+        // ERRORS clears the bits written as one, the timeout bit among them
+        if (bus_addr == ERRORS && bus_wdata[3])
+          timeout_seen = 1'b0;
         if (bus_addr == CONTROL && bus_wdata[0]) begin
           clear_rows();
           swath_idle = 1'b0;
