@@ -18,7 +18,7 @@ Release 1.0 is commit a88fb11, bitstream SHA-256 c949ae5460d5be1205bd37777875cb9
 bash .ci/run
 ```
 
-The script installs the Debian packages it uses, checks that the FPGA tools are on PATH and runs `make ci`. CI lints the whole design in Verilator, runs every unit testbench, the reference model's tests, the pin plan check and the crossing checks of the elaborated design, runs the 44 short top-level cases against the model (five of them listed misses), synthesizes the whole design and packs it with the floorplan within the area budget (60,000 TRELLIS_COMB since the bad-column change, 190 DP16KD and 156 MULT18X18D), packs the I/O ring, and fails unless the planted-fault check catches every active fault. Place and route of the whole design is not part of CI, because one seed takes 13 to 28 minutes and the rest of CI 9 to 12 (`runs/full-third`, `runs/full-fourth`), which would pass the twenty minutes that CI aims at.
+The script installs the Debian packages it uses, checks that the FPGA tools are on PATH and runs `make ci`. CI lints the whole design in Verilator, runs every unit testbench, the reference model's tests, the pin plan check and the crossing checks of the elaborated design, runs the 44 short top-level cases against the model (two of them listed misses), synthesizes the whole design and packs it with the floorplan within the area budget (60,000 TRELLIS_COMB since the bad-column change, 190 DP16KD and 156 MULT18X18D), packs the I/O ring, and fails unless the planted-fault check catches every active fault. Place and route of the whole design is not part of CI, because one seed takes 13 to 28 minutes and the rest of CI 9 to 12 (`runs/full-third`, `runs/full-fourth`), which would pass the twenty minutes that CI aims at.
 
 A release runs these targets from a clean checkout:
 
@@ -42,7 +42,7 @@ A release runs these targets from a clean checkout:
 - In release 1.1: bad-column substitution is missing, a host write of SOFT_RESET bit 5 holds the host port in reset, ROWS_DROPPED counts a row sent just before a transmit reset, and a resampler that owns both seams can fall behind the row rate; `main` fixes each (known issues 5, 15, 17, 19 and 20).
 - Two units miss their own area budgets, and three seeds of six miss a clock in release 1.1 (known issues 1 and 2).
 - Rows that wait on a dropped stagger-48 beamlet cannot leave within 20 us, where the requirement conflicts with itself (known issue 4).
-- With a positive POS_LATENCY of a few line pitches the first lines of a swath are placed between samples in the previous swath's frame, in release 1.1 and on `main` (known issue 23).
+- In release 1.1, with a positive POS_LATENCY of a few line pitches, the first lines of a swath are placed between samples in the previous swath's frame; `main` converts the kept samples again at START, with two limits after a relock (known issue 23).
 - In release 1.1 a host write of SOFT_RESET bit 6 is executed but answered as refused; `main` fixes it, and the fix has not had a full-size run (known issue 24).
 
 The specification is in `doc/` (reStructuredText). `spec.rst` comes first, then the formats, the data path arithmetic, the units, the registers, the pin, clock and crossing plans, the interface, the external interface timing, the design review, the model, the protocol models and the verification plan. `handoff.rst` collects what the board layout and the system integration build to.
@@ -103,8 +103,8 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 6. **`position_drop` misses its latency and is a listed miss.** In release 1.1 its worst row leaves 22.209 us after its last line against 20 us, with 15 late rows (`runs/release-1.1`), and every packet is still bit-exact. The figure depends on the phase of the position clock more than on the link. With the start of the position clock moved by 1 to 17 ns, the earlier position link (pos_rx in pos_clk) gave 16.8 to 24.6 us and failed on 10 of 13 phases, and the present one gave 19.4 to 25.0 us and failed on 11 of 13. The late rows are those of the recovery. In this case every beamlet has the same dx8, no seam column is normalised and the resamplers take about 269 cycles a row against the 280.4 of the recovery rate of 1.07 rows per line, so the row time alone does not explain them; a per-row breakdown of the latency at a failing phase is needed to find the cause. Release 1.2 is planned to derive SLEW_RATE's reset value and an enforced limit from the measured worst row time, and the latency bound must then hold at every phase of the position clock. The recovery check measures the residual against the samples that the core took, so a conversion error common to both is caught only by the bit-exact comparison.
 7. **External interface budgets use assumed figures** (*External interface timing*). The RGMII receive budget closes with a 100-tap input delay on the data, with the insertion delay of RXC assumed, because nextpnr does not report it.
 8. **The swath buffer relies on RSTB clearing a block RAM's output latch** when a side changes its read bank. The behavioural model assumes it and silicon is not checked. A side changes bank only while it reads unused columns, so either behaviour gives the same data.
-9. **Lines older than the window.** A line older than the 252-entry window of its run (about 2,830 cycles at 10 MS/s), or older than the entries of the previous run that its search reaches, is answered with the oldest entry searched and POSITION_INVALID, where the model, which keeps every sample, would place it. The placement-time bound of *Units and internal interfaces*, Position interpolator (279 cycles from the take) is derived from the RTL, and the position unit test asks for lines of 100 to 30,000 cycles of age and for lines of the previous run and checks the answer, POSITION_INVALID and that bound, but no top-level case reaches such a line.
-10. **Back-to-back swaths**: the start limit of the swath before reaches a strip three registers after START, and each sequencer ignores it for four cycles after its own START copy (review C7). `swaths_rgmii` and `swaths_earliest` run three swaths each without a reset, the second with its STARTs in the last cycle of the swath before and a link down at the third START, and both pass bit-exactly. Their first row of a swath is written 4,622 to 5,325 cycles after swath_start, and the testbench fails any row within 64 cycles. No row is filled before the second line-pitch tick after START and a computed row needs lines taken after START, so no case reaches the stale limit. The samples in the position history at START were converted with the registers of the swath before, and from a POS_LATENCY of about two line pitches on the first lines of a swath are placed between them, which known issue 23 describes.
+9. **Lines older than the window.** A line older than the 252-entry window of its run (about 2,830 cycles at 10 MS/s), or older than the entries of the previous run that its search reaches, is answered with the oldest entry searched and POSITION_INVALID, where the model, which keeps every sample, would place it. The placement-time bound of *Units and internal interfaces*, Position interpolator (279 cycles from the take) is derived from the RTL, and the position unit test asks for lines of 100 to 30,000 cycles of age and for lines of the previous run and checks the answer, POSITION_INVALID and that bound. A large POS_LATENCY brings lines close to this age: a line of the previous run is searched back from the newest entry (13 + n cycles), so after a relock at POS_LATENCY +2700 the answers fall behind the line rate, and the placements held while START converts the window again (up to about 1,300 cycles) add to the wait. In `position_drop_origin` 104 lines stamped after START were older than the window when answered and got the oldest entry with POSITION_INVALID; none of them enters a row, every row equals the model, and the comparison's recovery check leaves them out and counts them. In the position unit test such lines kept coming 7,400 cycles behind after a relock, so its frame section holds the resamplers' lines until their time lies after the relock.
+10. **Back-to-back swaths**: the start limit of the swath before reaches a strip three registers after START, and each sequencer ignores it for four cycles after its own START copy (review C7). `swaths_rgmii` and `swaths_earliest` run three swaths each without a reset, the second with its STARTs in the last cycle of the swath before and a link down at the third START, and both pass bit-exactly. Their first row of a swath is written 4,622 to 5,325 cycles after swath_start, and the testbench fails any row within 64 cycles. No row is filled before the second line-pitch tick after START and a computed row needs lines taken after START, so no case reaches the stale limit. The samples kept in the position history at START are converted again with the registers of the new swath (known issue 23).
 11. **28 of the 36 cases are configured through the register back door** (`+backdoor`): the other four stagger cases, the velocity, vibration, seam, beamlet drop, clock-stop, `position_drop` and `bad_crc` cases, the eight reset cases, which need an access in the first cycle after a reset, and `swaths_earliest`, which needs a START in the last cycle of a swath. `stagger_neighbours_48`, `swaths_rgmii` and the six host cases configure the design over RGMII, with every write reply expected byte for byte, and the model takes START's time from the run. `stagger_neighbours_48` relies on its configuration finishing by about 44 us. A slower host port would fill its first two rows on beamlets 3 and 7, which the comparison follows but which weakens the case.
 12. **The flow depends on the floorplan.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist tried, the last on three seeds of Z16 (20,000 to 46,000 overused wires after about 70 minutes, `runs/full-tenth`). All six seeds of Z20 routed with the static placer. A box holding the position link's capture side beside its pins made the static placer's strict legalisation fail on five seeds of six ("Unable to find legal placement for all cells"), so the capture side is placed freely and still meets 223 to 318 MHz (`runs/full-fifth`).
 13. **The netlist smoke test runs three cases.** `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` run on the netlist, and the position drop, clock-stop, reset and other host cases do not. The reset-port checks bind to RTL modules and do not run on the netlist, and `make sim-netlist` synthesizes the design again on every run.
@@ -117,5 +117,5 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 20. **In release 1.1 a SOFT_RESET write of bit 5 cuts off its own reply** (design review D1), and a retransmission resets the port again. On `main` the stored request and reply survive a reset that the port requested, so a retransmission is answered from the store (known issue 17).
 21. **`position_drop` at other position clock phases, and at SLEW_LIMIT.** `make position-phases` on the release 1.1 sources missed 20 us on 9 of 13 phases (18.9 to 23.3 us), and at the 1.00 ns phase line 552 of beamlet 12 never reached its resampler, a failure other than latency whose cause is not found. The latency breakdown at 2.33 ns puts the delay at the take of line k + 2: beamlet 9 publishes rows every 306 to 374 cycles during the recovery against 269 elsewhere, which points at a stall inside the resamplers during recovery, not yet found. `position_drop_slew_limit` (SLEW_RATE written above SLEW_LIMIT) fails on the R1 sources on one pixel of lane 4 row 43, one count from the model, and on one line 9 cycles after the return that exceeds the recovery bound by 0.0053 rows; it is a listed miss. `make position-phases` has not been run on the release 1.2 sources.
 22. **Release 1.2 is not closed.** Netlist R1 packs 59,134 TRELLIS_COMB, 183 DP16KD and 100 MULT18X18D within the budget of 60,000, 190 and 156, but no seed meets every clock: proc_clk fails in the resamplers' seam unit, where the halo copy now shares the store port with the weight engine, and pos_link_clk and on one seed eth_tx_clk fail on reset exchange flags into the enables of a FIFO count and a result word (`runs/full-eleventh`). This is the first of the three rounds that the release allows before it is released with the best figures.
-23. **Positions before START stay in the previous swath's frame.** The interpolator converts each position sample as it arrives with the active Y_ORIGIN, Y_SCALE, X_ORIGIN and X_SCALE, which take the shadow values only at START, so its history at START holds the previous swath's frame. With a positive POS_LATENCY of a few line pitches the first lines of a swath are placed between such samples: their rows differ from the model, rows are filled, the resamplers' intakes wait behind the history protection and the line FIFOs overflow. The cases `swath_origin_latency` (POS_LATENCY +2700 and a new Y_ORIGIN written with START), `swaths_grid_latency` (a change of Y_SCALE, X_ORIGIN and X_SCALE between two swaths at +1500) and `position_drop_origin` (a position recovery that spans such a START) show it and are listed misses; on the sources of this commit each stops at a row more than 20 us late (20.5, 20.9 and 20.67 us), and with the latency limit lifted lines were refused on one beamlet in each. The fix needs the raw samples of the window kept beside the history and converted again with the new registers after START, with the line and tick jobs held meanwhile (about 764 proc_clk cycles for a full window, since the sample FIFO of 17 samples does not allow a stall), and the loss velocity, residual and settle time of the kept runs derived again in the new frame. It is not built on `main`.
+23. **In release 1.1 positions before START stay in the previous swath's frame.** Its interpolator converts each position sample once, as it arrives, with the active Y_ORIGIN, Y_SCALE, X_ORIGIN and X_SCALE, so with a positive POS_LATENCY of a few line pitches the first lines of a swath are placed between samples of the previous swath's frame: rows differ from the model, rows are filled and the line FIFOs overflow. On `main` the register bank marks START's load of these settings and SLEW_RATE with `frame_load`, and the interpolator keeps the raw samples beside its history, takes its run state again from the entries it needs and converts its whole window of 252 entries again before it places another line or tick (*Units and internal interfaces*, Position interpolator). `swath_origin_latency`, `swaths_grid_latency` and `position_drop_origin` now equal the model with ERRORS, FIFO_OVERFLOWS and BUFFER_FULL_STALLS zero, and the position unit test changes the settings five times without a reset and checks every answer in the new frame (7,003 checks). Two limits remain after a relock: when the previous run was itself recovering, or the current run holds more than 235 entries at START, the previous run's v and base and the current run's R0 and t_z stay in the old frame, so lines of the previous run's extrapolation and of the current run's recovery are placed in a mix of frames; the residual R0 of a run before the previous one is not kept. A line taken by its resampler before swath_start keeps the old POS_LATENCY and enters no row. The change costs 687 TRELLIS_COMB out of context (4,394 to 5,081), one DP16KD and two MULT18X18D, and the interpolator meets 158.3 to 171.0 MHz on four seeds against 150.
 24. **In release 1.1 a host write of SOFT_RESET bit 6 is answered with status 1** although it is executed: the proc_clk reset started in the cycle in which the host port's crossing raised its answer, cleared it, and the port took the access as refused. On `main` the reset waits until the port's eth_tx_clk side has taken the answer (reg_pending), and the case `host_proc_reset` writes bit 6 over RGMII and expects status 0 byte for byte. This change, the count of three fixed seeds in `make full` and known issue 23 have not had a full-size run.
