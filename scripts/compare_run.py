@@ -730,9 +730,9 @@ def placed_lines(model, placements, from_stamp=None, start=None):
     # and the low half of its stamp; a line cut short leaves an answer without a line, and a line stamped
     # before from_stamp is left out
     # With start, the (time in ps, tbase) of START, a line inside a run that is older than the core's window of
-    # the newest WINDOW_ENTRIES samples when it is answered is left out and counted, because the core answers it
-    # from the window's oldest entry (README known issue 9); WINDOW_MARGIN samples of slack cover the commit
-    # delay. A line between two runs is extrapolated and needs no entry.
+    # the newest WINDOW_ENTRIES samples when it is answered, and answered with POSITION_INVALID, is left out and
+    # counted, because the core answers it from the window's oldest entry (README known issue 9); WINDOW_MARGIN
+    # samples of slack cover the commit delay. A line between two runs is extrapolated and needs no entry.
     answers = defaultdict(list)
     for b, low, y, invalid, time_ps in placements:
         answers[(b, low)].append((wrap_signed(y, 40), bool(invalid), time_ps))
@@ -754,7 +754,7 @@ def placed_lines(model, placements, from_stamp=None, start=None):
                 oldest = newest - (WINDOW_ENTRIES - 1) + WINDOW_MARGIN
                 run = bisect.bisect_right(model.placer.run_starts, t) - 1
                 inside = run >= 0 and t <= stamps[model.placer.runs[run][1]]
-                if inside and oldest > 0 and t < stamps[min(oldest, newest)]:
+                if inside and invalid and oldest > 0 and t < stamps[min(oldest, newest)]:
                     old += 1
                     continue
             placed.append((t, y, invalid, b, line))
@@ -790,7 +790,7 @@ def check_recovery(case, model, records, report, slack_rows, hold_cycles):
                                         starts[0] if starts else None)
     if old:
         report.note(f"{old} lines stamped from START on were older than the window of {WINDOW_ENTRIES} samples "
-                    f"when they were answered and are left out of the recovery check")
+                    f"when they were answered with POSITION_INVALID and are left out of the recovery check")
     slack = slack_rows * 65536
     slew = settings.slew_rate / 65536
 

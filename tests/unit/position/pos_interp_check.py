@@ -68,7 +68,7 @@ class Model:
     """Every sample of a section converted with one frame's settings, and the runs derived from them.
 
     keep_recovery names runs whose (R0, settles, t_z, t_c) are taken from the model old, and keep_loss runs whose
-    extrapolation is taken from it: the run state that the specification leaves in the old frame after a change.
+    extrapolation is taken from it: the run state that the unit leaves in the old frame after a change.
     """
 
     def __init__(self, settings, raw, restarts, sample_cycles, old=None, keep_recovery=(), keep_loss=()):
@@ -266,11 +266,12 @@ CYCLE_ZERO = 0xFFFF0000  # tbase in cycle 0 of the testbench
 
 
 def frame_guard(section, models, i):
-    """A model of frame i that keeps in the old frame what the specification does not take again after change i.
+    """A model of frame i that keeps in the old frame what the unit does not take again after change i.
 
     The residual R0 of the current run's previous run is not taken again. The previous run's v and base and the
-    current run's R0 and t_z are taken again only when the current run holds at most 235 entries or both fit in
-    252; otherwise they stay in the old frame (slew_rate is then the new one). The test is built so that no answer
+    current run's R0 and t_z are taken again only when the previous run did not recover itself and the current run
+    holds at most 235 entries or both fit in 252; otherwise they stay in the old frame (slew_rate is then the new
+    one). The test is built so that no answer
     after a change depends on these; the guard checks that, so that the exact new frame is the only answer.
     """
     old, new = models[i - 1], models[i]
@@ -282,7 +283,7 @@ def frame_guard(section, models, i):
     keep_recovery, keep_loss = set(range(1, resumed)), set()
     if resumed == current >= 1:
         held = newest - first + 1
-        if held > REDO_CURRENT and len(new.runs[current - 1]) + held > WINDOW_ENTRIES:
+        if current >= 2 or (held > REDO_CURRENT and len(new.runs[current - 1]) + held > WINDOW_ENTRIES):
             keep_recovery.add(current)
             keep_loss.add(current - 1)
     return Model(section.frames[i], section.raw, section.restarts, section.sample_cycles, old, keep_recovery,
@@ -335,7 +336,7 @@ def check_frames(number, section, models, check, frame_cases):
             if guards[i].allowed(t, asked, done)[0] != options[-1][1]:
                 report["design"] += 1
                 check(False, f"section {number}: test design: the line at t={t} answered in cycle {done} depends on "
-                             f"run state that the specification leaves in the old frame after change {i}")
+                             f"run state that the unit leaves in the old frame after change {i}")
 
     for t, ended, newest, y, invalid, latency, cycle in section.ticks:
         i, frames = frames_at(cycle)
@@ -354,10 +355,10 @@ def check_frames(number, section, models, check, frame_cases):
         if i > 0 and len(frames) == 1 and guards[i].tick(t, ended, newest) != options[-1][1]:
             reports[i - 1]["design"] += 1
             check(False, f"section {number}: test design: y_now at t={t} in cycle {cycle} depends on run state that "
-                         f"the specification leaves in the old frame after change {i}")
+                         f"the unit leaves in the old frame after change {i}")
 
-    # The request cycles, t_now + POS_LATENCY, lie one line pitch apart. The counter keeps its phase, but the
-    # specification does not say whether a request made while the unit takes no tick is kept, so across a change
+    # The request cycles, t_now + POS_LATENCY, lie one line pitch apart. The counter keeps its phase, and a
+    # request made while the unit takes no tick may be replaced by the next one, so across a change
     # a pitch may be a multiple of the line pitch when each request missing lies between a line pitch before the
     # change and FRAME_RESUME cycles after it.
     ticks = section.ticks

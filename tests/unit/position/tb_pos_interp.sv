@@ -170,7 +170,7 @@ module tb_pos_interp;
   int   tick_gap_errors = 0;
   logic y_now_seen = 1'b0;
 
-  // A change of the frame settings without a reset, as at START (*Units*, Position interpolator): the first cycle
+  // A change of the frame settings without a reset, as at START: the first cycle
   // in which the unit's inputs hold the new settings. The unit takes no tick from the cycle after the change until
   // the window and the run state are in the new frame, at most about FRAME_RESUME cycles after it, and then serves
   // the tick that waits at once. So only around a change, and only that far, the gap check is relaxed: a gap that

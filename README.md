@@ -103,7 +103,7 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 6. **`position_drop` misses its latency and is a listed miss.** In release 1.1 its worst row leaves 22.209 us after its last line against 20 us, with 15 late rows (`runs/release-1.1`), and every packet is still bit-exact. The figure depends on the phase of the position clock more than on the link. With the start of the position clock moved by 1 to 17 ns, the earlier position link (pos_rx in pos_clk) gave 16.8 to 24.6 us and failed on 10 of 13 phases, and the present one gave 19.4 to 25.0 us and failed on 11 of 13. The late rows are those of the recovery. In this case every beamlet has the same dx8, no seam column is normalised and the resamplers take about 269 cycles a row against the 280.4 of the recovery rate of 1.07 rows per line, so the row time alone does not explain them; a per-row breakdown of the latency at a failing phase is needed to find the cause. Release 1.2 is planned to derive SLEW_RATE's reset value and an enforced limit from the measured worst row time, and the latency bound must then hold at every phase of the position clock. The recovery check measures the residual against the samples that the core took, so a conversion error common to both is caught only by the bit-exact comparison.
 7. **External interface budgets use assumed figures** (*External interface timing*). The RGMII receive budget closes with a 100-tap input delay on the data, with the insertion delay of RXC assumed, because nextpnr does not report it.
 8. **The swath buffer relies on RSTB clearing a block RAM's output latch** when a side changes its read bank. The behavioural model assumes it and silicon is not checked. A side changes bank only while it reads unused columns, so either behaviour gives the same data.
-9. **Lines older than the window.** A line older than the 252-entry window of its run (about 2,830 cycles at 10 MS/s), or older than the entries of the previous run that its search reaches, is answered with the oldest entry searched and POSITION_INVALID, where the model, which keeps every sample, would place it. The placement-time bound of *Units and internal interfaces*, Position interpolator (279 cycles from the take) is derived from the RTL, and the position unit test asks for lines of 100 to 30,000 cycles of age and for lines of the previous run and checks the answer, POSITION_INVALID and that bound. A large POS_LATENCY brings lines close to this age: a line of the previous run is searched back from the newest entry (13 + n cycles), so after a relock at POS_LATENCY +2700 the answers fall behind the line rate, and the placements held while START converts the window again (up to about 1,300 cycles) add to the wait. In `position_drop_origin` 104 lines stamped after START were older than the window when answered and got the oldest entry with POSITION_INVALID; none of them enters a row, every row equals the model, and the comparison's recovery check leaves them out and counts them. In the position unit test such lines kept coming 7,400 cycles behind after a relock, so its frame section holds the resamplers' lines until their time lies after the relock.
+9. **Lines older than the window.** A line older than the 252-entry window of its run (about 2,830 cycles at 10 MS/s), or older than the entries of the previous run that its search reaches, is answered with the oldest entry searched and POSITION_INVALID, where the model, which keeps every sample, would place it. The placement-time bound of *Units and internal interfaces*, Position interpolator (279 cycles from the take) is derived from the RTL, and the position unit test asks for lines of 100 to 30,000 cycles of age and for lines of the previous run and checks the answer, POSITION_INVALID and that bound. A large POS_LATENCY brings lines close to this age: a line of the previous run is searched back from the newest entry (13 + n cycles), so after a relock at POS_LATENCY +2700 the answers fall behind the line rate, and the placements held while START converts the window again (up to about 1,300 cycles) add to the wait. In `position_drop_origin` 85 lines stamped after START were older than the window when answered and got the oldest entry with POSITION_INVALID; none of them enters a row, every row equals the model, and the comparison's recovery check leaves them out and counts them. In the position unit test such lines kept coming 7,400 cycles behind after a relock, so its frame section holds the resamplers' lines until their time lies after the relock.
 10. **Back-to-back swaths**: the start limit of the swath before reaches a strip three registers after START, and each sequencer ignores it for four cycles after its own START copy (review C7). `swaths_rgmii` and `swaths_earliest` run three swaths each without a reset, the second with its STARTs in the last cycle of the swath before and a link down at the third START, and both pass bit-exactly. Their first row of a swath is written 4,622 to 5,325 cycles after swath_start, and the testbench fails any row within 64 cycles. No row is filled before the second line-pitch tick after START and a computed row needs lines taken after START, so no case reaches the stale limit. The samples kept in the position history at START are converted again with the registers of the new swath (known issue 23).
 11. **28 of the 36 cases are configured through the register back door** (`+backdoor`): the other four stagger cases, the velocity, vibration, seam, beamlet drop, clock-stop, `position_drop` and `bad_crc` cases, the eight reset cases, which need an access in the first cycle after a reset, and `swaths_earliest`, which needs a START in the last cycle of a swath. `stagger_neighbours_48`, `swaths_rgmii` and the six host cases configure the design over RGMII, with every write reply expected byte for byte, and the model takes START's time from the run. `stagger_neighbours_48` relies on its configuration finishing by about 44 us. A slower host port would fill its first two rows on beamlets 3 and 7, which the comparison follows but which weakens the case.
 12. **The flow depends on the floorplan.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist tried, the last on three seeds of Z16 (20,000 to 46,000 overused wires after about 70 minutes, `runs/full-tenth`). All six seeds of Z20 routed with the static placer. A box holding the position link's capture side beside its pins made the static placer's strict legalisation fail on five seeds of six ("Unable to find legal placement for all cells"), so the capture side is placed freely and still meets 223 to 318 MHz (`runs/full-fifth`).
