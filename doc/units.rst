@@ -546,15 +546,20 @@ recover itself, and the current run holds at most 235 entries, the last entry of
 sample are rewritten first, and the previous run's loss is taken again on the current run's registers, which then
 hand its v, base and x to the previous run's. Next the first entry of the current run, its window sample and the
 newest entry are rewritten. The newest entry becomes the current run's base again, and the first entry's y gives R0
-and t_z as at the first sample of a run. A current run that has ended then takes its loss again. Last the whole
-window is rewritten, oldest first, 756 cycles for 252 entries, and a commit is taken only in the third cycle of each
-three, so that its two writes fall between those of the rewrite. No commit is taken while the few entries are
-rewritten, and no run starts while the run state is taken again, so the first sample of a run waits at most about 190
-cycles (17 sample periods) in the converter, within the 18 samples that the sample FIFO, its head and the converter
-hold. Jobs resume at most about 1,300 cycles after ``frame_load``: up to 279 for a line being placed, 71 for the
-previous run, about 62 for R0 and t_z, 57 for the loss of an ended run and 764 for the window. When the previous run
-was recovering itself, or the current run holds more than 235 entries, the previous run's v and base and the current
-run's R0 and t_z stay in the old frame (see *Known issues* in the README).
+and t_z as at the first sample of a run. A current run that has ended then takes its loss again. A loss of the
+current run that is declared during this time waits until R0 and t_z are taken again, and when samples were committed
+after the second list, that list is read again before the loss, so that the loss reads its window sample in the new
+frame. Last the whole window is rewritten, oldest first, 756 cycles for 252 entries, and a commit is taken only in
+the third cycle of each three, so that its two writes fall between those of the rewrite. No commit is taken while the
+few entries are rewritten, and no run starts while the run state is taken again, so the first sample of a run waits
+at most about 190 cycles (17 sample periods) in the converter, within the 18 samples that the sample FIFO, its head
+and the converter hold. Jobs resume at most about 1,300 cycles after ``frame_load``: up to 279 for a line being
+placed, 71 for the previous run, about 62 for R0 and t_z, 57 for the loss of an ended run and 764 for the window.
+When the previous run was recovering itself, or the current run holds more than 235 entries, the previous run's v and
+base and the current run's R0 and t_z stay in the old frame. A run that starts after ``frame_load`` but before the
+run state is taken again, while a line is still being placed, has its first sample converted with the new settings
+and the extrapolation of the run before it in the old frame, so when the run before it was recovering its R0 carries
+the whole change of the frame (see *Known issues* in the README for these limits).
 
 A reset of the position domain drops the lock while the last sample taken before it may still be in the
 converter. The loss therefore starts only when no sample stamped before the loss is being converted or waits to

@@ -748,7 +748,8 @@ module pos_interp (
   // A run starts only between commits, and a line is not taken in the cycle of a run state update or the
   // cycle after, when the window bounds still follow the old count. While the run state is taken again no run
   // starts, and the sample waits in the converter.
-  logic idle_free, plan_now, rewrite_go, list_b_go, sweep_go;
+  logic idle_free, plan_now, rewrite_go, list_b_go, sweep_go, frame_early, loss_ready, relist_go;
+  logic [7:0] list_newest;
   assign idle_free    = state == IDLE && !loss_pending && !commit_late && !redo_prev && !redo_residual;
   assign start_commit = idle_free && !commit_busy && convert_done && run_over && !sample_before_loss && commit_open;
   assign tick_take    = idle_free && !start_commit && !frame_busy && tick_pending;
@@ -758,7 +759,14 @@ module pos_interp (
   assign plan_now  = plan_ready;
   assign rewrite_go = frame_pending && frame_step == F_IDLE && idle_free && !commit_busy && !stale_sample
                       && !convert_done;
-  assign list_b_go  = frame_step == F_PREV && !redo_prev && !frame_copy && state == IDLE && !rewriting;
+  // A loss of the current run waits for the run state taken again, and when samples were committed after list B
+  // its window sample may not be rewritten yet, so list B is read again before it.
+  assign frame_early = frame_step == F_LIST_A || frame_step == F_PREV || frame_step == F_LIST_B;
+  assign loss_ready  = !commit_busy && !rewriting && !((convert_done || convert_busy) && sample_before_loss);
+  assign relist_go   = frame_step == F_JOBS && state == IDLE && !redo_residual && cur_lost && !cur_ended
+                       && newest != list_newest && loss_ready && !commit_late;
+  assign list_b_go  = (frame_step == F_PREV && !redo_prev && !frame_copy && state == IDLE && !rewriting)
+                      || relist_go;
   assign sweep_go   = frame_step == F_JOBS && !redo_residual && !redo_loss && state == IDLE && !loss_pending
                       && !commit_busy && !commit_late && !convert_done && !rewriting;
 
@@ -993,7 +1001,7 @@ module pos_interp (
               state         <= REDO;
             end
           end else if (loss_pending) begin
-            if (!commit_busy && !rewriting && !((convert_done || convert_busy) && sample_before_loss)) begin
+            if (loss_ready && !frame_early && !relist_go) begin
               redo_loss    <= 1'b0;
               loss_running <= 1'b1;
               route_prev   <= 1'b0;
@@ -1288,6 +1296,7 @@ module pos_interp (
         probe         <= (rewrite_go && plan_now) ? cur_oldest - 8'd1 : cur_oldest;
         probe_half    <= 1'b0;
         commit_open   <= 1'b0;
+        list_newest   <= newest;
       end else if (sweep_go) begin
         frame_step    <= F_SWEEP;
         sweep         <= 1'b1;
@@ -1524,8 +1533,8 @@ module pos_interp (
       REDO: begin
         cur_r0_negative <= 1'b0;
         cur_r0          <= '0;
-        ext_v           <= cur_v;
-        ext_x_b         <= cur_x_b;
+        ext_v           <= prev_v;
+        ext_x_b         <= prev_x_b;
         operand_span    <= cur_gap_span;
       end
 
