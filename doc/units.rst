@@ -583,6 +583,17 @@ its y and x and POSITION_INVALID, within 11 cycles in the current run, and every
 274 in the previous run, from its take off the arrival queue to its answer. While these lines are placed, line
 ticks may lie 300 plus or minus 279 cycles apart, because a tick waits for the line being placed.
 
+Last, the testbench changes the settings seven times without a reset while lines go on at a POS_LATENCY of 2,700
+cycles, so that the lines placed after a change lie before it, between samples converted before it: Y_ORIGIN alone in
+a run whose window is full, Y_SCALE, X_ORIGIN and X_SCALE together, SLEW_RATE, Y_SCALE and X_ORIGIN 178 samples after
+a relock, with lines in the previous run's extrapolation and in the recovery, twice while the link is lost, the
+second time with the link back 400 cycles after the change, during the rewrite, then a loss 45 cycles after a change
+in a run that relocked 170 samples before it, while the run before is taken again, and a loss with a sample still
+converting just after a change in the first run of a section. The check converts every sample with the new settings
+and derives the runs, R0, t_z and the velocities again. It takes the old frame only for an answer or tick within 280
+cycles of the change, holds the first answer of a line asked after the change to 1,300 cycles, and lets the tick gap
+across a change reach a line pitch plus 1,300 cycles.
+
 Line-pitch tick
 ---------------
 

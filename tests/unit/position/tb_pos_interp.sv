@@ -649,6 +649,40 @@ module tb_pos_interp;
     line_enable = 0;
     drain();
 
+    // 6. the link is lost 45 cycles after a change in a run that relocked 170 samples before it, while the run
+    //    before is taken again, and relocks 1,500 cycles later; lines lie in the extrapolation and the recovery
+    start_run(32'h0004_5E7B);
+    wait_cycles(3000);
+    outage(600, 52);
+    wait_cycles(1900);
+    change_frame(28'sd1_500_000, 18'd270, x_origin, x_scale, slew_rate, frame_ages_relock);
+    wait_cycles(44);
+    stage_running = 1'b0;
+    pos_locked = 1'b0;
+    coast(1500, 45);
+    stage_running = 1'b1;
+    wait_cycles(12);
+    pos_locked = 1'b1;
+    wait_cycles(600);
+    add_lines(frame_ages_lost);
+    wait_cycles(2700);
+    add_lines(frame_ages_lost);
+    wait_cycles(1500);
+    add_lines(frame_ages_lost);
+    drain();
+
+    // 7. the first run of a section loses its link with a sample still converting just after a change, so the
+    //    loss waits for that sample's commit; lines lie in the extrapolation
+    start_run(32'h0004_5E7B);
+    wait_cycles(3500);
+    change_frame(-28'sd2_000_000, 18'd290, x_origin, x_scale, slew_rate, frame_ages_full);
+    outage_converting(3000, 45);
+    wait_cycles(300);
+    add_lines(frame_ages_lost);
+    wait_cycles(1500);
+    add_lines(frame_ages_lost);
+    drain();
+
     $fdisplay(log_file, "E %0d %0d", errors + tick_gap_errors, order_errors);
     $fclose(log_file);
     $display("pos_interp trace: %0d answers, %0d samples", answers, observed_count);

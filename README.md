@@ -117,5 +117,5 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 20. **In release 1.1 a SOFT_RESET write of bit 5 cuts off its own reply** (design review D1), and a retransmission resets the port again. On `main` the stored request and reply survive a reset that the port requested, so a retransmission is answered from the store (known issue 17).
 21. **`position_drop` at other position clock phases, and at SLEW_LIMIT.** `make position-phases` on the release 1.1 sources missed 20 us on 9 of 13 phases (18.9 to 23.3 us), and at the 1.00 ns phase line 552 of beamlet 12 never reached its resampler, a failure other than latency whose cause is not found. The latency breakdown at 2.33 ns puts the delay at the take of line k + 2: beamlet 9 publishes rows every 306 to 374 cycles during the recovery against 269 elsewhere, which points at a stall inside the resamplers during recovery, not yet found. `position_drop_slew_limit` (SLEW_RATE written above SLEW_LIMIT) fails on the R1 sources on one pixel of lane 4 row 43, one count from the model, and on one line 9 cycles after the return that exceeds the recovery bound by 0.0053 rows; it is a listed miss. On the sources of commit 973abf6 `make position-phases` gave `position_drop` passing on 4 of 13 phases (18.9 to 19.7 us) and failing on 9 (20.4 to 23.3 us), again with line 552 of beamlet 12 lost at 1.00 ns, and `position_drop_slew_limit` failing on all 13 (`runs/full-twelfth`).
 22. **Release 1.2 is not closed.** Netlist R1 packs 59,134 TRELLIS_COMB, 183 DP16KD and 100 MULT18X18D within the budget of 60,000, 190 and 156, but no seed meets every clock: proc_clk fails in the resamplers' seam unit, where the halo copy now shares the store port with the weight engine, and pos_link_clk and on one seed eth_tx_clk fail on reset exchange flags into the enables of a FIFO count and a result word (`runs/full-eleventh`). This is the first of the three rounds that the release allows before it is released with the best figures. The second full-size runs (`runs/full-twelfth`) carried the fixes of known issues 23 and 24 and no change for timing, so they are not a closure round. Netlist R1b, the sources before the position frame change, packs 59,164 TRELLIS_COMB, routes on all six seeds and reaches 101.1 to 106.5 MHz on proc_clk, and tx_clk[1] fails on five seeds on the lane framer's `sending` flag (6.6 to 8.0 ns of routing). Netlist R2 adds 713 cells for the position frame (59,877, 71.6 % of the device): router2 did not converge on seeds 2, 3 and 4, proc_clk reaches 94.3 to 98.0 MHz on seeds 6, 1 and 5 (the interpolator's accumulator into its y sum, a resampler's intake and the seam unit, 8.3 to 9.2 ns of routing), seed 1 also misses tx_clk[1] and eth_tx_clk, and the routed crossing check fails on seed 6 on `reply_clear` into eth_tx_clk (8.18 ns against 8.00). No hold violation was reported.
-23. **In release 1.1 positions before START stay in the previous swath's frame.** Its interpolator converts each position sample once, as it arrives, with the active Y_ORIGIN, Y_SCALE, X_ORIGIN and X_SCALE, so with a positive POS_LATENCY of a few line pitches the first lines of a swath are placed between samples of the previous swath's frame: rows differ from the model, rows are filled and the line FIFOs overflow. On `main` the register bank marks START's load of these settings and SLEW_RATE with `frame_load`, and the interpolator keeps the raw samples beside its history, takes its run state again from the entries it needs and converts its whole window of 252 entries again before it places another line or tick (*Units and internal interfaces*, Position interpolator). `swath_origin_latency`, `swaths_grid_latency` and `position_drop_origin` now equal the model with ERRORS, FIFO_OVERFLOWS and BUFFER_FULL_STALLS zero, and the position unit test changes the settings five times without a reset and checks every answer and tick taken after a change in the new frame (the unit test passes 7,003 checks). Two limits remain after a relock: when the previous run was itself recovering, or the current run holds more than 235 entries at START, the previous run's v and base and the current run's R0 and t_z stay in the old frame, so lines of the previous run's extrapolation and of the current run's recovery are placed in a mix of frames; the residual R0 of a run before the previous one is not kept. A line taken by its resampler before swath_start keeps the old POS_LATENCY and enters no row. The change costs 687 TRELLIS_COMB out of context (4,394 to 5,081) and 713 in the whole design, one DP16KD and two MULT18X18D, and the interpolator meets 158.3 to 171.0 MHz on four seeds against 150 (`runs/full-twelfth`).
+23. **In release 1.1 positions before START stay in the previous swath's frame.** Its interpolator converts each position sample once, as it arrives, with the active Y_ORIGIN, Y_SCALE, X_ORIGIN and X_SCALE, so with a positive POS_LATENCY of a few line pitches the first lines of a swath are placed between samples of the previous swath's frame: rows differ from the model, rows are filled and the line FIFOs overflow. On `main` the register bank marks START's load of these settings and SLEW_RATE with `frame_load`, and the interpolator keeps the raw samples beside its history, takes its run state again from the entries it needs and converts its whole window of 252 entries again before it places another line or tick (*Units and internal interfaces*, Position interpolator). `swath_origin_latency`, `swaths_grid_latency` and `position_drop_origin` now equal the model with ERRORS, FIFO_OVERFLOWS and BUFFER_FULL_STALLS zero, and the position unit test changes the settings seven times without a reset, two of them with a loss of the link just after the change, and checks every answer and tick taken after a change in the new frame (the unit test passes 7,235 checks). Two limits remain after a relock: when the previous run was itself recovering, or the current run holds more than 235 entries at START, the previous run's v and base and the current run's R0 and t_z stay in the old frame, so lines of the previous run's extrapolation and of the current run's recovery are placed in a mix of frames; the residual R0 of a run before the previous one is not kept. When the link relocks after START but before the interpolator starts to take its run state again (while a line of up to 279 cycles is still being placed), the new run's R0 is taken from a first sample converted with the new settings and an extrapolation in the old frame. If the run before it was recovering, so that it is not taken again, R0 carries the whole change of the frame: in a unit simulation with Y_ORIGIN moved by 3,000,000 it came to 4,190 rows and never settled, so every line of that run is flagged POSITION_INVALID and placed off until the next relock. No case covers it. While the run state is taken again no run starts, and the first sample of a run can wait up to about 190 cycles; a simulation of a relock at that point measured 184 cycles with the sample FIFO at 17 of its 17 places, less than one sample of margin. A line taken by its resampler before swath_start keeps the old POS_LATENCY and enters no row. The change costs 687 TRELLIS_COMB out of context (4,394 to 5,081) and 713 in the whole design, one DP16KD and two MULT18X18D, and the interpolator meets 158.3 to 171.0 MHz on four seeds against 150 (`runs/full-twelfth`).
 24. **In release 1.1 a host write of SOFT_RESET bit 6 is answered with status 1** although it is executed: the proc_clk reset started in the cycle in which the host port's crossing raised its answer, cleared it, and the port took the access as refused. On `main` the reset waits until the port's eth_tx_clk side has taken the answer (reg_pending), and the case `host_proc_reset` writes bit 6 over RGMII and expects status 0 byte for byte. This change, the count of three fixed seeds in `make full` and the fix of known issue 23 had their full-size runs in `runs/full-twelfth`, which close no seed (known issue 22).
