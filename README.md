@@ -8,7 +8,7 @@ Program release 1.1. It is commit 9715f09, and its bitstream is that of the comm
 
 Release 1.1 has the function of release 1.0 unchanged: sixteen beamlet links with training, loss and relock, correction and resampling along and across the scan, the shared swath buffer, the sixteen output lanes, the position link and interpolator with extrapolation and recovery, back-to-back swaths, the RGMII host port with ARP, checksum filtering and host address checks, and the board hand-off (`doc/handoff.rst`).
 
-The sources on `main` are those of release 1.2 in progress: bad-column substitution through the cross-scan interpolator and the fixes of the review's cases D1, D2 and E3 (SOFT_RESET bit 5, the seam path, ROWS_DROPPED), and since then the fixes of SOFT_RESET bit 6's reply (known issue 24) and of the position frame at START (known issue 23). No seed of their full-size runs meets every clock (`runs/full-eleventh`, `runs/full-twelfth`): on netlist R2, the RTL of commit 973abf6, proc_clk reaches 94.3 to 98.0 MHz on the three seeds that routed and router2 did not converge on the other three, so `make full` fails on them and they are not an image to program. `.ci/run` passed on commit 12d02e0 in a fresh clone with an empty HOME in 697 s, with 42 of the 44 short cases equal to the model and the two listed misses of known issues 6 and 21.
+The sources on `main` are those of release 1.2 in progress: bad-column substitution through the cross-scan interpolator and the fixes of the review's cases D1, D2 and E3 (SOFT_RESET bit 5, the seam path, ROWS_DROPPED), and since then the fixes of SOFT_RESET bit 6's reply (known issue 24) and of the position frame at START (known issue 23). No seed of their full-size runs meets every clock (`runs/full-eleventh`, `runs/full-twelfth`). On netlist R3, the RTL of commit 17f1a61 and of `main`, proc_clk reaches 85.4 to 106.6 MHz on the four seeds that routed, and router2 did not converge on the other two. `make full` therefore fails on these sources, and they are not an image to program. `.ci/run` passed on commit 17f1a61 in a fresh clone with an empty HOME in 673 s, with 42 of the 44 short cases equal to the model and the two listed misses of known issues 6 and 21.
 
 Release 1.0 is commit a88fb11, bitstream SHA-256 c949ae5460d5be1205bd37777875cb936f8847c9fe23373834799a854365b5b3. It misses proc_clk, which reaches 96.2 MHz on its committed seed 4 (`runs/release-1.0`).
 
@@ -37,7 +37,7 @@ A release runs these targets from a clean checkout:
 
 ## Open items
 
-- Release 1.2 is built but not closed: on netlist R2 proc_clk reaches 94.3 to 98.0 MHz, router2 does not converge on three seeds of six, and seed 6 misses the routed crossing bound of `reply_clear` by 0.18 ns (known issue 22).
+- Release 1.2 is built but not closed. On netlist R3 proc_clk reaches 85.4 to 106.6 MHz, and router2 does not converge on two seeds of six (known issue 22).
 - `position_drop` leaves rows later than 20 us after their last line, and its variant at SLEW_LIMIT differs from the model in one pixel (known issues 6 and 21).
 - In release 1.1: bad-column substitution is missing, a host write of SOFT_RESET bit 5 holds the host port in reset, ROWS_DROPPED counts a row sent just before a transmit reset, and a resampler that owns both seams can fall behind the row rate; `main` fixes each (known issues 5, 15, 17, 19 and 20).
 - Two units miss their own area budgets, and three seeds of six miss a clock in release 1.1 (known issues 1 and 2).
@@ -95,9 +95,9 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 
 ## Known issues
 
-1. **Two units miss their own area budgets**, while the whole design meets its 56,000 (55,824 TRELLIS_COMB, `runs/release-1.1`). Out of context on the release sources the position receiver, link and interpolator take 953 + 4,394 = 5,347 against 3,300, and `make ooc-position` fails on this budget; the interpolator grew with the retiming for the whole-design placement, and the framing in proc_clk with a parallel CRC, the 16-way stamp choice and the previous run's operands stay (the cuts tried and why they did not pay are in `runs/ooc-position`). On `main` the conversion of the window at START raises the interpolator to 5,081, 953 + 5,081 = 6,034 (`runs/full-twelfth`). The register bank and the counter unit take 1,916 + 429 = 2,345 against 2,200; the bank grew from 1,906 at commit ebb8038 with the stall sum, the read choice by page group, the local read of the position counters and the read copies, and which of them took the cells was not measured. The resampler has 25 cells of margin (1,975 against 2,000), and the whole design 176.
+1. **Two units miss their own area budgets**, while the whole design meets its 56,000 (55,824 TRELLIS_COMB, `runs/release-1.1`). Out of context on the release sources the position receiver, link and interpolator take 953 + 4,394 = 5,347 against 3,300, and `make ooc-position` fails on this budget; the interpolator grew with the retiming for the whole-design placement, and the framing in proc_clk with a parallel CRC, the 16-way stamp choice and the previous run's operands stay (the cuts tried and why they did not pay are in `runs/ooc-position`). On `main` the conversion of the window at START raises the interpolator to 5,097, so the unit takes 953 + 5,097 = 6,050 (`runs/full-twelfth`). The register bank and the counter unit take 1,916 + 429 = 2,345 against 2,200; the bank grew from 1,906 at commit ebb8038 with the stall sum, the read choice by page group, the local read of the position counters and the read copies, and which of them took the cells was not measured. The resampler has 25 cells of margin (1,975 against 2,000), and the whole design 176.
 2. **Three seeds of six miss a clock.** The committed seed 6 and seeds 2 and 4 meet every clock with no hold violation, which is what the requirement asks for (`runs/release-1.1`). On netlist Z20 (`runs/full-tenth`) the other three seeds miss by small margins: seed 1 reaches 106.3 MHz on proc_clk with 14 endpoints above the period (the counter unit's choice of a link's state, read through a register that synthesis merged with the bank's line copy) and also misses eth_tx_clk at 106.9 MHz (the host address crossing's pulse into the engine's address cache over 6.4 ns of route), seed 3 reaches 106.3 MHz with 2 endpoints (a resampler intake's header take into the enable of its query stamp) and seed 5 109.0 MHz with 1 endpoint (the counter unit's choice of the latest count). The margin on proc_clk is thin. On the three netlists before Z20 one seed, none and none met every clock, and each change moved the worst path of a seed into another unit. The static placer, which the flow needs for the block RAMs (`flow/pnr.sh`), takes no region constraints, so the floorplan fixes only block RAMs and multipliers, and HeAP placements left router2 diverging (known issue 12). nextpnr's experimental `--tmg-ripup` raised one seed from 100.8 to 109.7 MHz, but router2 did not finish on seven other runs, so the flow does not use it (`runs/full-sixth`).
-3. **The routed crossing check bounds every routed endpoint, with two simplifications.** It reads nextpnr's detailed net timings and holds every arrival at a capture of a listed crossing, plus the largest setup time of the report, to that crossing's bound, and fails a crossing with no routed endpoint, such as a synchronizer stage that synthesis renamed (*Clock domain crossings*, Routed-delay check). nextpnr names only the first launching clock of a net, so an endpoint reached from several clocks is held to the crossing bound for each of its arrivals, its own domain's included; these are the first stages of the synchronizers with a synchronous clear (`sync_bit` in the FIFOs, handshakes and host crossings), which keep a LUT in front of the stage. Four crossings pass through RAM (`row_pixels`, `row_flags`, `host_frame_descriptor`, `host_frame_bytes`) and the PLL lock has no timing arc, so they have no routed path, and the RAM words are bounded by their pointers and qualifiers. The first run of this check, on the six seeds of Z20, found the first stage of the transmit sides' register address named after the lanes' `stat_addr`, a path that the earlier worst-path check never saw, and passed once that name was listed. On netlist R2 it failed on seed 6 on `reply_clear` into eth_tx_clk, 8.18 ns against 8.00 (`runs/full-twelfth`). The earlier check failed on four seeds of netlist Y, on one seed of Z10 (SOFT_RESET into the pos_clk synchronizer, 5.17 ns against 5.00) and on seed 5 of Z17 (a renamed link-state stage) (`runs/full-tenth`, `runs/full-eighth`).
+3. **The routed crossing check bounds every routed endpoint, with two simplifications.** It reads nextpnr's detailed net timings and holds every arrival at a capture of a listed crossing, plus the largest setup time of the report, to that crossing's bound, and fails a crossing with no routed endpoint, such as a synchronizer stage that synthesis renamed (*Clock domain crossings*, Routed-delay check). nextpnr names only the first launching clock of a net, so an endpoint reached from several clocks is held to the crossing bound for each of its arrivals, its own domain's included; these are the first stages of the synchronizers with a synchronous clear (`sync_bit` in the FIFOs, handshakes and host crossings), which keep a LUT in front of the stage. Four crossings pass through RAM (`row_pixels`, `row_flags`, `host_frame_descriptor`, `host_frame_bytes`) and the PLL lock has no timing arc, so they have no routed path, and the RAM words are bounded by their pointers and qualifiers. The first run of this check, on the six seeds of Z20, found the first stage of the transmit sides' register address named after the lanes' `stat_addr`, a path that the earlier worst-path check never saw, and passed once that name was listed. On netlist R2 it failed on seed 6 for `reply_clear` into eth_tx_clk, 8.18 ns against 8.00, and it passed on every routed seed of R3 (`runs/full-twelfth`). The earlier check failed on four seeds of netlist Y, on one seed of Z10 (SOFT_RESET into the pos_clk synchronizer, 5.17 ns against 5.00) and on seed 5 of Z17 (a renamed link-state stage) (`runs/full-tenth`, `runs/full-eighth`).
 4. **R1 and A6, latency after a stagger-48 laggard drops.** Rows waiting on the laggard when it drops cannot leave within 20 us of their last live line. The cases count them and fail above the figures derived in *Reference model and cases*: `drop_laggard` allows 36 late rows and a lane queue of 3, `drop_laggard_permanent` 121 and 2, `clock_stop_both` 80 and 3, and all three pass. The requirement's latency figure and its stagger and relock rules conflict at this point (design review, R1 and A6).
 5. **ROWS_DROPPED counts a row sent just before a transmit reset in release 1.1** (design review M10, E3). When a side is reset within a few cycles after it frees a row, proc_clk starts counting from its older copy of the free pointer. On `main` a row counts as sent at its closing edge, the free pointer steps from a flag registered there and is kept through the side's reset, and proc_clk enters FOLLOW ten cycles after it sees the reset; cases 8 and 9 of the swath buffer testbench and the fixed exchange model pass (`runs/full-eleventh`). After a transmit PLL loses lock the count is not defined.
 6. **`position_drop` misses its latency and is a listed miss.** In release 1.1 its worst row leaves 22.209 us after its last line against 20 us, with 15 late rows (`runs/release-1.1`), and every packet is still bit-exact. The figure depends on the phase of the position clock more than on the link. With the start of the position clock moved by 1 to 17 ns, the earlier position link (pos_rx in pos_clk) gave 16.8 to 24.6 us and failed on 10 of 13 phases, and the present one gave 19.4 to 25.0 us and failed on 11 of 13. The late rows are those of the recovery. In this case every beamlet has the same dx8, no seam column is normalised and the resamplers take about 269 cycles a row against the 280.4 of the recovery rate of 1.07 rows per line, so the row time alone does not explain them; a per-row breakdown of the latency at a failing phase is needed to find the cause. Release 1.2 is planned to derive SLEW_RATE's reset value and an enforced limit from the measured worst row time, and the latency bound must then hold at every phase of the position clock. The recovery check measures the residual against the samples that the core took, so a conversion error common to both is caught only by the bit-exact comparison.
@@ -115,7 +115,7 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 18. **Equivalence checks run once and not kept.** The sequencer's equivalence with its earlier form was shown by a k-induction proof, and the counter unit's and the line FIFO room flag's by side-by-side simulations, each run once and not committed (design review C28, C32, C33). No committed case brings a line FIFO to its room threshold of 893 words, where the flag decided on a three-cycle-old level can refuse a line that the earlier flag accepted by one cycle of reads. The side-by-side simulations of the register bank before and after its write stages and one-hot decode (every port equal over every address and 118,000 random accesses with resets) and the random model of the sequencer's clear were also run once and not committed (design review C34, C36, C42). The one-hot decode's equivalence is kept only as the testbench's alias and neighbour checks.
 19. **In release 1.1 a resampler that owns both seams falls behind the row rate** (design review D2). With staggers 0, 48 and 24 and dx8 of +320, +64 and -448, nine seam columns are normalised, and `rate_nine` measures 286.0 cycles a row on average and 290 at most against 285.7 on the release 1.1 sources. On `main` the left seam's halo copy runs beside the engine, and the case measures 269.0 and 274, within the mean of 274.8 and the 280.4 of position recovery. SLEW_LIMIT uses the derived row time of 271 cycles, not the measured 269.0.
 20. **In release 1.1 a SOFT_RESET write of bit 5 cuts off its own reply** (design review D1), and a retransmission resets the port again. On `main` the stored request and reply survive a reset that the port requested, so a retransmission is answered from the store (known issue 17).
-21. **`position_drop` at other position clock phases, and at SLEW_LIMIT.** `make position-phases` on the release 1.1 sources missed 20 us on 9 of 13 phases (18.9 to 23.3 us), and at the 1.00 ns phase line 552 of beamlet 12 never reached its resampler, a failure other than latency whose cause is not found. The latency breakdown at 2.33 ns puts the delay at the take of line k + 2: beamlet 9 publishes rows every 306 to 374 cycles during the recovery against 269 elsewhere, which points at a stall inside the resamplers during recovery, not yet found. `position_drop_slew_limit` (SLEW_RATE written above SLEW_LIMIT) fails on the R1 sources on one pixel of lane 4 row 43, one count from the model, and on one line 9 cycles after the return that exceeds the recovery bound by 0.0053 rows; it is a listed miss. On the sources of commit 973abf6 `make position-phases` gave `position_drop` passing on 4 of 13 phases (18.9 to 19.7 us) and failing on 9 (20.4 to 23.3 us), again with line 552 of beamlet 12 lost at 1.00 ns, and `position_drop_slew_limit` failing on all 13 (`runs/full-twelfth`).
-22. **Release 1.2 is not closed.** Netlist R1 packs 59,134 TRELLIS_COMB, 183 DP16KD and 100 MULT18X18D within the budget of 60,000, 190 and 156, but no seed meets every clock: proc_clk fails in the resamplers' seam unit, where the halo copy now shares the store port with the weight engine, and pos_link_clk and on one seed eth_tx_clk fail on reset exchange flags into the enables of a FIFO count and a result word (`runs/full-eleventh`). This is the first of the three rounds that the release allows before it is released with the best figures. The second full-size runs (`runs/full-twelfth`) carried the fixes of known issues 23 and 24 and no change for timing, so they are not a closure round. Netlist R1b, the sources before the position frame change, packs 59,164 TRELLIS_COMB, routes on all six seeds and reaches 101.1 to 106.5 MHz on proc_clk, and tx_clk[1] fails on five seeds on the lane framer's `sending` flag (6.6 to 8.0 ns of routing). Netlist R2 adds 713 cells for the position frame (59,877, 71.6 % of the device): router2 did not converge on seeds 2, 3 and 4, proc_clk reaches 94.3 to 98.0 MHz on seeds 6, 1 and 5 (the interpolator's accumulator into its y sum, a resampler's intake and the seam unit, 8.3 to 9.2 ns of routing), seed 1 also misses tx_clk[1] and eth_tx_clk, and the routed crossing check fails on seed 6 on `reply_clear` into eth_tx_clk (8.18 ns against 8.00). No hold violation was reported.
-23. **In release 1.1 positions before START stay in the previous swath's frame.** Its interpolator converts each position sample once, as it arrives, with the active Y_ORIGIN, Y_SCALE, X_ORIGIN and X_SCALE, so with a positive POS_LATENCY of a few line pitches the first lines of a swath are placed between samples of the previous swath's frame: rows differ from the model, rows are filled and the line FIFOs overflow. On `main` the register bank marks START's load of these settings and SLEW_RATE with `frame_load`, and the interpolator keeps the raw samples beside its history, takes its run state again from the entries it needs and converts its whole window of 252 entries again before it places another line or tick (*Units and internal interfaces*, Position interpolator). `swath_origin_latency`, `swaths_grid_latency` and `position_drop_origin` now equal the model with ERRORS, FIFO_OVERFLOWS and BUFFER_FULL_STALLS zero, and the position unit test changes the settings seven times without a reset, two of them with a loss of the link just after the change, and checks every answer and tick taken after a change in the new frame (the unit test passes 7,235 checks). Two limits remain after a relock: when the previous run was itself recovering, or the current run holds more than 235 entries at START, the previous run's v and base and the current run's R0 and t_z stay in the old frame, so lines of the previous run's extrapolation and of the current run's recovery are placed in a mix of frames; the residual R0 of a run before the previous one is not kept. When the link relocks after START but before the interpolator starts to take its run state again (while a line of up to 279 cycles is still being placed), the new run's R0 is taken from a first sample converted with the new settings and an extrapolation in the old frame. If the run before it was recovering, so that it is not taken again, R0 carries the whole change of the frame: in a unit simulation with Y_ORIGIN moved by 3,000,000 it came to 4,190 rows and never settled, so every line of that run is flagged POSITION_INVALID and placed off until the next relock. No case covers it. While the run state is taken again no run starts, and the first sample of a run can wait up to about 190 cycles; a simulation of a relock at that point measured 184 cycles with the sample FIFO at 17 of its 17 places, less than one sample of margin. A line taken by its resampler before swath_start keeps the old POS_LATENCY and enters no row. The change costs 687 TRELLIS_COMB out of context (4,394 to 5,081) and 713 in the whole design, one DP16KD and two MULT18X18D, and the interpolator meets 158.3 to 171.0 MHz on four seeds against 150 (`runs/full-twelfth`).
+21. **`position_drop` at other position clock phases, and at SLEW_LIMIT.** `make position-phases` on the release 1.1 sources missed 20 us on 9 of 13 phases (18.9 to 23.3 us), and at the 1.00 ns phase line 552 of beamlet 12 never reached its resampler, a failure other than latency whose cause is not found. The latency breakdown at 2.33 ns puts the delay at the take of line k + 2: beamlet 9 publishes rows every 306 to 374 cycles during the recovery against 269 elsewhere, which points at a stall inside the resamplers during recovery, not yet found. `position_drop_slew_limit` (SLEW_RATE written above SLEW_LIMIT) fails on the R1 sources on one pixel of lane 4 row 43, one count from the model, and on one line 9 cycles after the return that exceeds the recovery bound by 0.0053 rows; it is a listed miss. On the sources of commits 973abf6 and 17f1a61 `make position-phases` gave `position_drop` passing on 4 of 13 phases (18.9 to 19.7 us) and failing on 9 (20.4 to 23.3 us), again with line 552 of beamlet 12 lost at 1.00 ns, and `position_drop_slew_limit` failing on all 13 (`runs/full-twelfth`).
+22. **Release 1.2 is not closed.** Netlist R1 packs 59,134 TRELLIS_COMB, 183 DP16KD and 100 MULT18X18D within the budget of 60,000, 190 and 156, but no seed meets every clock: proc_clk fails in the resamplers' seam unit, where the halo copy now shares the store port with the weight engine, and pos_link_clk and on one seed eth_tx_clk fail on reset exchange flags into the enables of a FIFO count and a result word (`runs/full-eleventh`). This is the first of the three rounds that the release allows before it is released with the best figures. The full-size runs of `runs/full-twelfth` carried the fixes of known issues 23 and 24 and no change for timing, so they are not a closure round. Netlist R1b, the sources before the position frame change, packs 59,164 TRELLIS_COMB and routes on all six seeds. On R1b proc_clk reaches 101.1 to 106.5 MHz, and tx_clk[1] fails on five seeds on the lane framer's `sending` flag (6.6 to 8.0 ns of routing). The position frame change adds 717 cells. Netlist R3 packs 59,881 (71.6 % of the device), and router2 diverged on two of its six seeds (three of six on R2, an earlier form of the change). On the four routed seeds of R3 proc_clk reaches 85.4 to 106.6 MHz: seed 6 in the seam unit, and the others in a resampler intake, the position receiver's CRC and a weight table's output, with 5.6 to 10.0 ns of routing. Seed 6 of R3 also misses pos_link_clk, on the word FIFO's reset exchange (191.5 MHz). Seed 2 misses rx_clk[1], and seed 4 misses rgmii_rxc. On R2 the routed crossing check failed once, on seed 6, for `reply_clear` into eth_tx_clk (8.18 ns against 8.00). It passed on every routed seed of R3. No hold violation was reported.
+23. **In release 1.1 positions before START stay in the previous swath's frame.** Its interpolator converts each position sample once, as it arrives, with the active Y_ORIGIN, Y_SCALE, X_ORIGIN and X_SCALE, so with a positive POS_LATENCY of a few line pitches the first lines of a swath are placed between samples of the previous swath's frame: rows differ from the model, rows are filled and the line FIFOs overflow. On `main` the register bank marks START's load of these settings and SLEW_RATE with `frame_load`, and the interpolator keeps the raw samples beside its history, takes its run state again from the entries it needs and converts its whole window of 252 entries again before it places another line or tick (*Units and internal interfaces*, Position interpolator). `swath_origin_latency`, `swaths_grid_latency` and `position_drop_origin` now equal the model with ERRORS, FIFO_OVERFLOWS and BUFFER_FULL_STALLS zero, and the position unit test changes the settings seven times without a reset, two of them with a loss of the link just after the change, and checks every answer and tick taken after a change in the new frame (the unit test passes 7,235 checks). Two limits remain after a relock: when the previous run was itself recovering, or the current run holds more than 235 entries at START, the previous run's v and base and the current run's R0 and t_z stay in the old frame, so lines of the previous run's extrapolation and of the current run's recovery are placed in a mix of frames; the residual R0 of a run before the previous one is not kept. When the link relocks after START but before the interpolator starts to take its run state again (while a line of up to 279 cycles is still being placed), the new run's R0 is taken from a first sample converted with the new settings and an extrapolation in the old frame. If the run before it was recovering, so that it is not taken again, R0 carries the whole change of the frame: in a unit simulation with Y_ORIGIN moved by 3,000,000 it came to 4,190 rows and never settled, so every line of that run is flagged POSITION_INVALID and placed off until the next relock. No case covers it. While the run state is taken again no run starts, and the first sample of a run can wait up to about 190 cycles; a simulation of a relock at that point measured 184 cycles with the sample FIFO at 17 of its 17 places, less than one sample of margin. A line taken by its resampler before swath_start keeps the old POS_LATENCY and enters no row. The change costs 703 TRELLIS_COMB out of context (4,394 to 5,097), 717 in the whole design, one DP16KD and two MULT18X18D. The interpolator meets 157.7 to 172.0 MHz on four seeds against 150 (`runs/full-twelfth`, commit 17f1a61).
 24. **In release 1.1 a host write of SOFT_RESET bit 6 is answered with status 1** although it is executed: the proc_clk reset started in the cycle in which the host port's crossing raised its answer, cleared it, and the port took the access as refused. On `main` the reset waits until the port's eth_tx_clk side has taken the answer (reg_pending), and the case `host_proc_reset` writes bit 6 over RGMII and expects status 0 byte for byte. This change, the count of three fixed seeds in `make full` and the fix of known issue 23 had their full-size runs in `runs/full-twelfth`, which close no seed (known issue 22).

@@ -16,7 +16,7 @@ Each folder holds the record of a run that decided something, with the figures o
 | `full-ninth` | ninth closure round, the first seed to meet every clock, and the trials Z15 and Z16 | netlist Z14 (7c30b4c) |
 | `full-tenth` | tenth closure round, three seeds meeting every clock, and HeAP on Z16 | netlists Z17 to Z20, Z20 at 7f28501 |
 | `full-eleventh` | first closure round of release 1.2 (bad-column substitution and the fixes of D1, D2 and E3), no seed met | netlist R1 (145c22b) |
-| `full-twelfth` | release 1.2 with the fixes of SOFT_RESET bit 6's reply and of the position frame at START, no seed met, and the release checks of that commit | netlists R1b (944e723) and R2 (973abf6) |
+| `full-twelfth` | release 1.2 with the fixes of SOFT_RESET bit 6's reply and of the position frame at START, no seed met, and the release checks of that commit | netlists R1b (944e723), R2 (973abf6) and R3 (17f1a61) |
 | `handoff-seed6` | seed 6 of netlist Y rebuilt twice for the hand-off's SHA-256 | a8129f5 (sources of ebb8038, netlist Y) |
 | `ioring-first` | first placement of the I/O ring on the committed pinout, seeds 1 to 4 | landed with 6c3b14e |
 | `ioring-host` | the I/O ring with the host port and the RGMII receive delays, seeds 1 to 4 | landed with 6b00f1c |
@@ -50,4 +50,4 @@ The tenth round carried the register bank's writes across the die through copies
 
 Release 1.1 is netlist Z20 with seed 6 (`release-1.1`).
 
-Release 1.2 added bad-column substitution and the fixes of the review's cases D1, D2 and E3 (netlist R1), and no seed met every clock in its first closure round (`full-eleventh`). The fixes of SOFT_RESET bit 6's reply and of the position frame at START then had their full-size runs without a change for timing (netlists R1b and R2, `full-twelfth`): R2, 713 cells larger than R1b, left router2 diverging on three seeds of six.
+Release 1.2 added bad-column substitution and the fixes of the review's cases D1, D2 and E3 (netlist R1), and no seed met every clock in its first closure round (`full-eleventh`). The fixes of SOFT_RESET bit 6's reply and of the position frame at START then had their full-size runs without a change for timing (netlists R1b to R3, `full-twelfth`). R3, 717 cells larger than R1b, left router2 diverging on two seeds of six, and proc_clk reached 85.4 to 106.6 MHz on the other four.
