@@ -618,3 +618,36 @@ and the tests that cover them are planned with its RTL.
      - The bank testbench's alias check writes markers to page-0 addresses with bit 9 set (0x204, 0x208 to 0x210, 0x220 to 0x23F), which are map registers in 1.2, and reads back only page 0, so a map decode that ignores bit 9 (STAGGER_0 at 0x020 also writing BAD_COLUMNS_8_0) goes unseen.
      - The check writes page 0 again after the markers and reads back the settings and all 64 map registers, each of which must hold the last value written to its own address.
      - Bank testbench alias check, with a planted map select that ignores bit 9, which must fail (planned)
+
+Position frame at START
+-----------------------
+
+The conversion of the position window at START (*Units and internal interfaces*, Position interpolator) was
+reviewed as built at commit 973abf6. The reviewer had no part in the change and had the requirements, the
+specification, the RTL and the README's limits. They worked the cases below by hand and checked each in a
+simulation of the unit alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - serious
+     - The current run relocked after a run that did not recover, and its link is lost just after frame_load. The previous run's loss is taken again. In the cycle after it, the current run's loss starts before the second list, on the previous run's base in the current run's registers. The residual then reads that wrong v, and R0 came to about 470 rows against 55.
+     - A loss declared during the sequence waits until R0 and t_z are taken again. The residual reads the previous run's v and x from the previous run's registers.
+     - section 7 of the position unit test: 23 failures on 973abf6, none on 17f1a61
+   * - F2
+     - serious
+     - The link is lost just after frame_load with a sample still converting. That sample is committed after the second list, so the loss reads a window sample that has not been rewritten. v clamped at 0.71 rows per cycle against about 1 row per line.
+     - When samples were committed after the second list, it is read again before the loss.
+     - section 8 of the position unit test: 38 failures on 973abf6, none on 17f1a61
+   * - F3
+     - minor
+     - The link relocks after frame_load while a line is still being placed, and the run before was recovering itself. The new run's R0 takes its first sample in the new frame and the extrapolation in the old one. With Y_ORIGIN moved by 3,000,000, R0 came to 4,190 rows and never settled.
+     - None. Holding the relock's first sample until the run state is taken again would add up to 279 cycles to its wait and overflow the sample FIFO. README known issue 23 states the limit.
+     - none
