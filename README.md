@@ -38,6 +38,7 @@ A release runs these targets from a clean checkout:
 ## Open items
 
 - Release 1.2 is built but not closed. On netlist R3 proc_clk reaches 85.4 to 106.6 MHz, and router2 does not converge on two seeds of six (known issue 22).
+- The full-size proof of the register access bound is undecided on the sources of `main` (known issue 14).
 - `position_drop` leaves rows later than 20 us after their last line, and its variant at SLEW_LIMIT differs from the model in one pixel (known issues 6 and 21).
 - In release 1.1: bad-column substitution is missing, a host write of SOFT_RESET bit 5 holds the host port in reset, ROWS_DROPPED counts a row sent just before a transmit reset, and a resampler that owns both seams can fall behind the row rate; `main` fixes each (known issues 5, 15, 17, 19 and 20).
 - Two units miss their own area budgets, and three seeds of six miss a clock in release 1.1 (known issues 1 and 2).
@@ -108,7 +109,7 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 11. **28 of the 36 cases are configured through the register back door** (`+backdoor`): the other four stagger cases, the velocity, vibration, seam, beamlet drop, clock-stop, `position_drop` and `bad_crc` cases, the eight reset cases, which need an access in the first cycle after a reset, and `swaths_earliest`, which needs a START in the last cycle of a swath. `stagger_neighbours_48`, `swaths_rgmii` and the six host cases configure the design over RGMII, with every write reply expected byte for byte, and the model takes START's time from the run. `stagger_neighbours_48` relies on its configuration finishing by about 44 us. A slower host port would fill its first two rows on beamlets 3 and 7, which the comparison follows but which weakens the case.
 12. **The flow depends on the floorplan.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist tried, the last on three seeds of Z16 (20,000 to 46,000 overused wires after about 70 minutes, `runs/full-tenth`). All six seeds of Z20 routed with the static placer. A box holding the position link's capture side beside its pins made the static placer's strict legalisation fail on five seeds of six ("Unable to find legal placement for all cells"), so the capture side is placed freely and still meets 223 to 318 MHz (`runs/full-fifth`).
 13. **The netlist smoke test runs three cases.** `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` run on the netlist, and the position drop, clock-stop, reset and other host cases do not. The reset-port checks bind to RTL modules and do not run on the netlist, and `make sim-netlist` synthesizes the design again on every run.
-14. **The full-size proof of the register access bound takes 10 to 35 minutes** and is not part of CI. `make test` runs the small proof (`TIMEOUT` 12) and its failing twin, and `make regbank-proof` the full-size pair, which passed on the sources of commit 4e23219 and of release 1.0 (`runs/regbank-timer`).
+14. **The full-size proof of the register access bound took 10 to 35 minutes on release 1.0 and is undecided on `main`** and is not part of CI. `make test` runs the small proof (`TIMEOUT` 12) and its failing twin, and `make regbank-proof` the full-size pair, which passed on the sources of commit 4e23219 and of release 1.0 (`runs/regbank-timer`). On the sources of 973abf6, whose register bank has the `reg_pending` input of SOFT_RESET bit 6 and `frame_load`, the full-size proof was not decided. After 3 h 30 min its engine still timed out on the access bound in frame 131, and the run was left unfinished (`runs/full-twelfth`). The small proof and its failing twin pass in CI.
 15. **Bad-column substitution is not in release 1.1.** It is built on `main` (*Data path arithmetic*, Bad columns; *Registers*, Bad-column maps) and passes the nine unit cases written from the specification and the top-level cases `bad_columns` and `bad_columns_swaths` against the model, but it is not closed at full size (known issue 22). The long run at +5 % with eight bad columns per beamlet and a netlist smoke case with bad columns have not been run.
 16. **Registers kept apart by name.** `flow/synth.tcl` keeps the resamplers' broadcast copies, the reset copies and the register bank's DELAY registers and delay taps from merging with a `keep` attribute set by name pattern, and stops when a pattern matches fewer flip-flop cells than the count beside it (a renamed `fill_tick_seen` stopped it at 176 of 192). The counts are minimums, so a rename that comes with a new register of a matching name is not caught, and a register kept but merged after proc is not checked in the netlist. A register that is not kept still merges into a kept one with the same input. On Z20 the counter unit's read address bits merged into the bank's kept line copy for LINK_STATUS, whose net then reached the counter unit (the worst path of seed 1).
 17. **In release 1.1 a host that writes SOFT_RESET bit 5 holds both eth domains in reset** (design review C27). On `main` bit 5 is a request that the host port applies after the reply to it has left, and the eth resets clear it; the host unit case `eth_reset`, the soft reset testbench and the host replay model cover it.

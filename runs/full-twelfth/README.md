@@ -136,4 +136,4 @@ Checks of 973abf6, for the parts that 17f1a61 does not change:
 | `make model` | four models without error, every planted fault reported |
 | `make ioring` | every clock met; ring and input delay checks passed |
 | units out of context | receive side, resampler, swath buffer, transmit side, register bank and host port met their clocks a third above target on every seed run |
-| `make regbank-proof` | REGBANK |
+| `make regbank-proof` | not decided: after 3 h 30 min of engine time, in its fourth pass, the PDR engine still timed out on the access bound in frame 131, so this is not a pass. The regbank's proof input `reg_pending`, added for SOFT_RESET bit 6, is new since the last full-size pass |
