@@ -53,9 +53,11 @@ in the same run, or the first sample of the run when the run holds fewer than 17
 | ``x_line = x_b``
 
 The window spans about 180 cycles, so the stamp uncertainty of two cycles moves v by about 1 %, where a single
-pair 11 cycles apart moved it by up to 18 %. The division is done once per loss. When the run that ended was
-itself recovering, y_b and y_w are taken less their residual R(t_b) and R(t_w), so the extrapolation starts from
-the placed position and not from the raw measurement.
+pair 11 cycles apart moved it by up to 18 %. The division is done once per loss. y_b and y_w are the converted
+samples, also when the run that ended was recovering. The residual of one run therefore depends on no run before
+the one that ended, and START can take every residual again from the kept samples of the last three runs. A line
+after the loss of a recovering run moves by R(t_b) against the last line placed in that run, and it carries
+POSITION_INVALID as every extrapolated line does.
 
 The position unit also extrapolates y to the current time once every 300 proc_clk cycles (a line pitch), by the
 rule above while the link is lost and by the interpolation of the newest pair otherwise, and broadcasts it as

@@ -649,5 +649,51 @@ simulation of the unit alone.
    * - F3
      - minor
      - The link relocks after frame_load while a line is still being placed, and the run before was recovering itself. The new run's R0 takes its first sample in the new frame and the extrapolation in the old one. With Y_ORIGIN moved by 3,000,000, R0 came to 4,190 rows and never settled.
-     - None. Holding the relock's first sample until the run state is taken again would add up to 279 cycles to its wait and overflow the sample FIFO. README known issue 23 states the limit.
+     - The run state is now taken again from raw samples kept with each run, planned again when a run starts before the jobs are done, so the new run's R0 is taken in the new frame whatever the relock's timing (section below).
+     - section 10 of the position unit test (the first sample from 10 cycles before to 10 after frame_load) and `position_relock_at_start`
+
+Run state from kept samples
+---------------------------
+
+The run state taken again from raw samples kept with each run, the extrapolation from the converted y_b and y_w, and
+the guessed pair of a line of the previous run (*Units and internal interfaces*, Position interpolator) were reviewed
+in their first form, which kept the samples in registers. The reviewer had no part in the change and had the
+requirements, the specification, the RTL and the model. They worked the races between frame_load, a relock, a loss,
+commits, the rewrite and a second START through the RTL, recomputed the stated bounds, and checked each case in a
+simulation of the unit alone. The form on main keeps the samples in a distributed RAM and has the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - serious
+     - START, then a glitch of the position link (four samples missed, relock about 20 cycles later) while the window is rewritten. The loss waited for the end of the 756-cycle rewrite, and the relock's first sample waited behind it. The sample queue of the review's testbench peaked at 66, 57 and 40 samples for glitches 6, 106 and 306 cycles after START, against the 18 that the link holds.
+     - A loss or another frame_load stops the rewrite within eight cycles. The loss is taken, and the rewrite starts again from the oldest entry. The same three glitches peak at 3 to 4 samples.
+     - the review's testbench, run on the form on main
+   * - G2
+     - minor
+     - The link is lost one cycle after START and relocks about 300 cycles later. The loss was taken again although it came after frame_load, and the relock planned every job again. Jobs resumed 1,343 cycles after START against the stated 1,300.
+     - A loss taken after frame_load is not taken again. The bound is derived again as about 1,650 cycles, with the jobs planned twice. The same case resumes after 1,106 cycles.
+     - the review's testbench; the position unit test holds every first answer to 1,650 cycles
+   * - G3
+     - minor
+     - A second START 20 to 800 cycles after the first. The unit finished the jobs and the rewrite of the first before it began again, and the first answer came 1,385 to 2,028 cycles after the second START.
+     - Another frame_load stops the rewrite and plans the jobs again at once. The first answer comes 1,239 to 1,297 cycles after the second START.
+     - the review's testbench
+   * - G4
+     - minor
+     - A recovering line of the previous run is being placed when START changes SLEW_RATE. The arithmetic read SLEW_RATE as it changed, so the answer was in neither frame, where the specification answers a line placed across frame_load in the old frame. This predates the change.
+     - SLEW_RATE is taken into a register of the unit when the jobs are planned.
      - none
+   * - G5
+     - minor
+     - A line of the previous run is now placed in up to 278 cycles (25 + n or 29 + n with n at most 249), where the unit test held it to 274, so a correct placement could fail the check. The unit test also logged tick_t at the answer of a tick, which the next request can already have changed.
+     - Every line is held to 279 cycles. The testbench records the time of a tick when its job is taken.
+     - the position unit test
+

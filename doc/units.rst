@@ -422,22 +422,22 @@ The window of a run is its newest 252 entries, or all of them while it holds few
 255 behind the newest sample, so the entries between the window and that one keep what a search reads intact
 while samples are committed during the search.
 
-A line of the current run is read first at a guessed pair. The guess counts back from the newest sample one entry
-per 11.25 cycles, the 10 MS/s sample period, as ``(t_newest - t) * 91 >> 10`` entries. A line 2,870 cycles or
-more behind the newest sample, and a guess outside the window, are read at the oldest entry of the window
-instead. The guess for the queue head is formed over four cycles while the line before it is placed, and the head
-is not taken before its guess is ready. A line that waited for its sample b is read first at the two newest
-entries. Both entries of the pair are read in six cycles, and the read checks the guess. When t lies before the
-first entry, the search goes on backward from the entry before it down to the oldest entry of the window, and
-when t lies at or after the second entry, forward from the entry after it, one entry per cycle, and the pair is
-then read again. A line of the previous run is searched backward from the newest entry down to the first entry
-of the previous run, at most 252 entries. A backward search also ends at the first entry that it reads 251 or
-more entries behind the newest sample of that cycle.
+A line is read first at a guessed pair. The guess counts back from the last sample of the line's run one entry
+per 11.25 cycles, the 10 MS/s sample period, as ``(t_b - t) * 91 >> 10`` entries, where t_b is the newest sample
+for a line of the current run and the last sample of the previous run for a line of that run. A line 2,870 cycles
+or more behind t_b, and a guess outside the run's entries in the window, are read at the oldest entry of those
+entries instead. The guess for the queue head is formed over four cycles while the line before it is placed, for
+both runs at once on a multiplier each, and the head is not taken before its guess is ready. A line that waited for its sample b is
+read first at the two newest entries. Both entries of the pair are read in six cycles, and the read checks the
+guess. When t lies before the first entry, the search goes on backward from the entry before it down to the
+oldest entry of the run in the window, and when t lies at or after the second entry, forward from the entry
+after it up to the run's last entry, one entry per cycle, and the pair is then read again. A backward search
+also ends at the first entry that it reads 251 or more entries behind the newest sample of that cycle.
 
 A line that lies before every entry searched is answered with the y and x of the oldest entry searched, and
-POSITION_INVALID is set. This holds for a line older than the window of the current run, which is answered from
-the first read without a search, for a line of the previous run older than the entries of that run still
-searched, and for a line before the first sample after reset. A line of the previous run that lies after its
+POSITION_INVALID is set. This holds for a line older than the window of its run, which is answered from the
+first read without a search, for a line of the previous run when no entry of that run is left in the window,
+and for a line before the first sample after reset. A line of the previous run that lies after its
 last sample is extrapolated, and any other line of the previous run is interpolated by the rules of that run.
 
 An interpolation without recovery leaves the pipeline after its last operands have gone into the
@@ -472,22 +472,16 @@ n of entries read by the search up to the one that decides it.
    * - guessed pair, interpolated
      - 16
      - 20
-   * - current run, n entries searched, answered from the oldest entry
+   * - n entries searched, answered from the oldest entry
      - 20 + n
      - 20 + n
-   * - current run, n entries searched, interpolated
+   * - n entries searched, interpolated
      - 25 + n
      - 29 + n
-   * - previous run, n entries searched, answered from the oldest entry
-     - 13 + n
-     - 13 + n
-   * - previous run, n entries searched, interpolated
-     - 18 + n
-     - 22 + n
 
-A search of the current run reads at most 250 entries, because the guessed pair lies inside a window of 252,
-and a search of the previous run at most 252. Every line is therefore placed within 279 cycles (a recovering
-line whose pair is found at the far end of the current window), and a line of the previous run within 274.
+A search reads at most 250 entries, because the guessed pair lies inside its run's entries in a window of 252.
+Every line is therefore placed within 279 cycles (a recovering line whose pair is found at the far end of its
+run's entries).
 Commits go on during a placement. The time that a line waits for its sample b, for the lines ahead of it in the
 queue, for a line-pitch tick, for the start of a run and for a loss is not part of this bound. The bound is the
 interpolator's; its answer reaches the strips a cycle later through the copy per group of four strips (*Signals
@@ -496,7 +490,8 @@ between units*).
 The placement takes three 18 x 18 multipliers besides the one of the conversion. One forms e RG[g]. The two
 others are serial multiply-accumulate units that build each wide product from 17-bit limbs, one diagonal of
 partial products per shift: dy f and v min(t - t_b, 2^24 - 1) on the first, dx f and SLEW_RATE min(t - t_c,
-2^24 - 1) on the second.
+2^24 - 1) on the second. Two more form the guesses of the queue head, one for each run, and the two of the
+rewrite pipeline convert entries and the samples of a loss, eight in all.
 
 Every multiplier of the unit, the conversion's included, is a signed MULT18X18D that holds its operand and product
 registers, so a product is ready two cycles after its operands. The conversion presents its operands straight from
@@ -523,9 +518,9 @@ none of their enables. They can load while proc_reset is asserted, and each is w
 so answer_y, answer_x, answer_invalid and the data of obs_sample and obs_locked can change during a reset while
 answer_valid, obs_sample and obs_locked stay low.
 
-When the link is declared lost, the unit reads the window sample, forms the placed positions of b and w in a
-recovering run, and divides one quotient bit per cycle, 57 cycles in all. At the first sample of the next run it
-extrapolates the ended run to t_c for R0 and finds t_z by a 24-step division, about 40 cycles. Lines wait
+When the link is declared lost, the unit reads the window sample, converts the raw y of b and w and the raw x of b
+with the active settings, and divides one quotient bit per cycle, 57 cycles in all. At the first sample of the next
+run it extrapolates the ended run to t_c for R0 and finds t_z by a 24-step division, about 40 cycles. Lines wait
 during both.
 
 Every position that a swath uses is in that swath's frame, the Y_ORIGIN, Y_SCALE, X_ORIGIN, X_SCALE and SLEW_RATE
@@ -535,31 +530,42 @@ which START makes its settings active with ``frame_load``. From the next cycle o
 line-pitch tick until its window and run state are in the new frame, and a line or tick being placed at that cycle is
 answered in the old frame. The time t of the queue head and of a line that waits for its sample b is formed when the
 line reaches the head of the queue, so a line that reached it before ``frame_load`` keeps the POS_LATENCY of the
-swath before. Such a line reached its resampler before swath_start and enters no row of the new swath. A sample that
-was in the converter at ``frame_load`` is committed first, and every later sample is converted with the new settings.
-Entries are converted again by a pipeline of their own with two multipliers: it reads the two words of an entry in
-the first two cycles of every three, and writes the new y and x seven cycles after the read, keeping t, RG[g] and the
-gap flag.
+swath before. Such a line reached its resampler before swath_start and enters no row of the new swath. Every sample
+converted after ``frame_load`` is converted with the new settings.
 
-The run state is taken again before the window. When the current run relocked after a previous run that did not
-recover itself, and the current run holds at most 235 entries, the last entry of the previous run and its window
-sample are rewritten first, and the previous run's loss is taken again on the current run's registers, which then
-hand its v, base and x to the previous run's. Next the first entry of the current run, its window sample and the
-newest entry are rewritten. The newest entry becomes the current run's base again, and the first entry's y gives R0
-and t_z as at the first sample of a run. A current run that has ended then takes its loss again. A loss of the
-current run that is declared during this time waits until R0 and t_z are taken again, and when samples were committed
-after the second list, that list is read again before the loss, so that the loss reads its window sample in the new
-frame. Last the whole window is rewritten, oldest first, 756 cycles for 252 entries, and a commit is taken only in
-the third cycle of each three, so that its two writes fall between those of the rewrite. No commit is taken while the
-few entries are rewritten, and no run starts while the run state is taken again, so the first sample of a run waits
-at most about 190 cycles (17 sample periods) in the converter, within the 18 samples that the sample FIFO, its head
-and the converter hold. Jobs resume at most about 1,300 cycles after ``frame_load``: up to 279 for a line being
-placed, 71 for the previous run, about 62 for R0 and t_z, 57 for the loss of an ended run and 764 for the window.
-When the previous run was recovering itself, or the current run holds more than 235 entries, the previous run's v and
-base and the current run's R0 and t_z stay in the old frame. A run that starts after ``frame_load`` but before the
-run state is taken again, while a line is still being placed, has its first sample converted with the new settings
-and the extrapolation of the run before it in the old frame, so when the run before it was recovering its R0 carries
-the whole change of the frame (see *Known issues* in the README for these limits).
+The run state is taken again from raw samples that the unit keeps with each run, so it needs no entry of the
+history and holds for any run length and any number of earlier losses. Each run has a slot of four 39-bit words in
+a distributed RAM, four slots in all: the y of its first sample c, the y and the x of its newest sample (b once the
+run has ended), written at every commit, and at its loss the y of the window sample w with the span t_b - t_w and
+the flag that it lies from 1 to 1,023. A run starts in the slot after that of the run before it, so the previous
+run and the run before that keep theirs.
+
+Once the line being placed at ``frame_load`` is answered, the unit plans the jobs of the new frame from the runs that
+exist, and it plans them again when a run starts before they are done, because the start moves every run one slot
+back, and when another ``frame_load`` comes. The jobs run one at a time, in this order:
+
+#. a current run that ended before ``frame_load`` takes its loss again;
+#. when the previous run was itself recovering, the loss of the run before it is taken from that run's slot, and the
+   previous run's R0 and t_z from its first sample, on the current run's registers, which are then copied;
+#. the previous run's loss is taken from its slot, and the current run's R0 and t_z from the current run's first
+   sample.
+
+A loss of the current run and the first sample of a run go ahead of these jobs, and commits go on during the jobs of
+earlier runs. Every loss, at any time, reads its words from the slot and converts them on the pipeline that rewrites
+the entries (below), entered beside the raw history word, so a loss after ``frame_load`` is in the new frame. The
+loss writes w and the span into the slot first. SLEW_RATE is taken into a register of the unit when the jobs are
+planned, so a line placed across ``frame_load`` keeps the old rate with the old R0.
+
+Last the whole window is rewritten, oldest first, once the sample that was converting at ``frame_load`` has been
+committed. An entry is read in the first two cycles of every three, y then x, and written seven cycles after its read
+with the new y and x, keeping t, RG[g] and the gap flag, and a commit is taken only in the third cycle of each three,
+so that its two writes fall between those of the rewrite. 252 entries take 756 cycles. A loss of the link, or
+another ``frame_load``, stops the rewrite within eight cycles. The loss is then taken, or the jobs planned again, and
+the rewrite starts again from the oldest entry, so the first sample of a run waits at most about 70 cycles behind a
+loss. Jobs resume at most about 1,650 cycles after ``frame_load``: up to 279 for a line being placed, 57 for the loss
+of an ended run, about 100 for each of the two earlier runs, twice when a run starts during the jobs with its own
+job of about 45 cycles, and 764 for the window. A loss during the rewrite adds about 65 cycles and the time the
+rewrite had taken.
 
 A reset of the position domain drops the lock while the last sample taken before it may still be in the
 converter. The loss therefore starts only when no sample stamped before the loss is being converted or waits to
@@ -579,8 +585,8 @@ old, among them the ages of 3,276 to 4,097 cycles where a guess of 80 or 91 time
 random age between 2,800 and 4,200 cycles, and after a loss and 133 samples of the next run, 12 lines of the
 previous run from 1,600 to 6,000 cycles old. The check takes as the oldest entry reached the entry 251 behind the
 newest sample in any cycle of the placement, or the first of the run. A line older than it must be answered with
-its y and x and POSITION_INVALID, within 11 cycles in the current run, and every line is held to 279 cycles, or
-274 in the previous run, from its take off the arrival queue to its answer. While these lines are placed, line
+its y and x and POSITION_INVALID, within 11 cycles in the current run, and every line is held to 279 cycles from
+its take off the arrival queue to its answer. While these lines are placed, line
 ticks may lie 300 plus or minus 279 cycles apart, because a tick waits for the line being placed.
 
 Last, the testbench changes the settings seven times without a reset while lines go on at a POS_LATENCY of 2,700
@@ -589,10 +595,16 @@ a run whose window is full, Y_SCALE, X_ORIGIN and X_SCALE together, SLEW_RATE, Y
 a relock, with lines in the previous run's extrapolation and in the recovery, twice while the link is lost, the
 second time with the link back 400 cycles after the change, during the rewrite, then a loss 45 cycles after a change
 in a run that relocked 170 samples before it, while the run before is taken again, and a loss with a sample still
-converting just after a change in the first run of a section. The check converts every sample with the new settings
-and derives the runs, R0, t_z and the velocities again. It takes the old frame only for an answer or tick within 280
-cycles of the change, holds the first answer of a line asked after the change to 1,300 cycles, and lets the tick gap
-across a change reach a line pitch plus 1,300 cycles.
+converting just after a change in the first run of a section. Three more sections relock around a change: a change
+50 samples after a second relock, the run between the two losses still recovering when it was lost; a relock at the
+change after a 1,600-cycle loss with sixteen resamplers asking at the line rate; and 21 sections after a reset each,
+in which the first sample of the run after a second loss is committed from 10 cycles before to 10 cycles after the
+change. The check converts every sample with the new settings and derives the runs, R0, t_z and the velocities
+again. It takes the old frame only for an answer or tick within 280 cycles of the change, holds the first answer of
+a line asked after the change to 1,650 cycles, and lets the tick gap across a change reach a line pitch plus 1,650
+cycles. At the line rate, from 7,000 cycles after the change no line may wait 1,650 cycles or more, every line asked
+from then on is answered within a line pitch, and no line whose t lies in the window a line pitch after its query
+is answered from the oldest entry.
 
 Line-pitch tick
 ---------------

@@ -806,16 +806,24 @@ def check_recovery(case, model, records, report, slack_rows, hold_cycles):
 
         # extrapolated position at the return, from the answers of the outage
         outage = [(t - t_c, y) for t, y, _, _, _ in placed if t_b < t < t_c]
-        if len(outage) < 2:
+        before_swath = len(outage) < 2 and placed and placed[0][0] >= t_c
+        if before_swath:
+            # The outage ended before the first line that the swath placed, so no answer shows its extrapolation.
+            # The model's extrapolation stands in for it, and the residual of the lines after it is still judged.
+            y_ext = placer._extrapolate(index - 1, t_c)[0]
+            report.note(f"run from {t_c:08x}: its outage ended before the first line of the swath, so the "
+                        f"residual is judged against the model's extrapolation")
+        elif len(outage) < 2:
             report.check(False, "recovery", f"run from {t_c:08x}: {len(outage)} lines placed during the outage, "
                                             f"at least two are needed for the extrapolated position")
             continue
-        times = numpy.array([t for t, _ in outage], dtype=float)
-        values = numpy.array([y for _, y in outage], dtype=float)
-        slope, y_ext = numpy.polyfit(times, values, 1)
-        scatter = float(numpy.max(numpy.abs(values - (slope * times + y_ext))))
-        report.check(scatter <= slack, "recovery", f"the placements of the outage lie up to {scatter / 65536:.5f} "
-                                                   f"rows off one straight line")
+        else:
+            times = numpy.array([t for t, _ in outage], dtype=float)
+            values = numpy.array([y for _, y in outage], dtype=float)
+            slope, y_ext = numpy.polyfit(times, values, 1)
+            scatter = float(numpy.max(numpy.abs(values - (slope * times + y_ext))))
+            report.check(scatter <= slack, "recovery", f"the placements of the outage lie up to "
+                                                       f"{scatter / 65536:.5f} rows off one straight line")
         r0 = placer.values[first][0] - y_ext
         settle = int(numpy.ceil(abs(r0) / slew))
         figure = settle + hold_cycles
@@ -865,7 +873,10 @@ def check_recovery(case, model, records, report, slack_rows, hold_cycles):
         late = [entry for entry in recovering if entry[1] and entry[0] >= figure + CLEAR_SLACK]
         early = [entry for entry in recovering if not entry[1] and entry[0] < figure - CLEAR_SLACK]
         cleared = min((entry[0] for entry in recovering if not entry[1]), default=None)
-        report.check(cleared is not None, "recovery", "POSITION_INVALID never cleared after the return")
+        if not recovering and before_swath:
+            report.note(f"run from {t_c:08x}: no line of the swath was placed in it")
+        else:
+            report.check(cleared is not None, "recovery", "POSITION_INVALID never cleared after the return")
         report.check(not late, "recovery",
                      f"POSITION_INVALID still set on {len(late)} lines placed at or after {figure} cycles from the "
                      f"return ({settle} to zero residual and {hold_cycles}), first beamlet {late[0][2]} line "

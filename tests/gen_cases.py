@@ -281,7 +281,7 @@ def setting_writes(info, write):
     write(regs.SWATH_ROWS, info["swath_rows"])
     if not info.get("origin_with_start"):
         write(regs.Y_ORIGIN, Y_ORIGIN)
-    write(regs.Y_SCALE, SCALE)
+    write(regs.Y_SCALE, (1 << 18) // info.get("units_per_row", UNITS_PER_ROW))
     write(regs.X_ORIGIN, X_ORIGIN)
     write(regs.X_SCALE, SCALE)
     write(regs.POS_LATENCY, info.get("pos_latency", POS_LATENCY))
@@ -386,7 +386,8 @@ def build(info, out_dir):
     pos_latency = info.get("pos_latency", POS_LATENCY)
     samples = info["duration_ns"] // SAMPLE_NS
     sample_times = numpy.arange(samples) * SAMPLE_NS + (pos_latency - POS_LATENCY) * 1000 / PROC_MHZ
-    y_units = numpy.rint(stage.y(sample_times) * UNITS_PER_ROW).astype(numpy.int64) + Y_ORIGIN
+    units_per_row = info.get("units_per_row", UNITS_PER_ROW)
+    y_units = numpy.rint(stage.y(sample_times) * units_per_row).astype(numpy.int64) + Y_ORIGIN
     x_units = numpy.rint(stage.x(sample_times) * UNITS_PER_PIXEL).astype(numpy.int64) + X_ORIGIN
     pos = [encode(i % 16, int(y), int(x)) for i, (y, x) in enumerate(zip(y_units, x_units))]
     for drop in info["position_drops"]:
@@ -429,7 +430,7 @@ def build(info, out_dir):
             events.append((swath["writes_ns"] + AFTER_START_ARM_NS, "write_after_start", (0, address, data)))
     info.setdefault("start_ns", START_NS)
     info["pos_latency"] = pos_latency
-    info["stage_units_per_row"] = UNITS_PER_ROW
+    info["stage_units_per_row"] = units_per_row
     info["stage_units_per_pixel"] = UNITS_PER_PIXEL
     if os.path.isdir(out_dir):
         shutil.rmtree(out_dir)
@@ -547,6 +548,7 @@ def catalogue():
     ]
     cases += bad_column_cases(alternating, mixed)
     cases += latency_cases(small, mixed_small)
+    cases += relock_cases(mixed_small)
     return {case["name"]: case for case in cases}
 
 
@@ -572,6 +574,28 @@ def latency_cases(small, mixed_small):
              swath_rows=40, pos_latency=2700, origin_with_start=True, start_ns=90000,
              velocity={"points": [[0, 0.95], [50000, 0.95], [72000, 1.05]]},
              position_drops=[{"start_ns": 50000, "duration_ns": 22000}]),
+    ]
+
+
+def relock_cases(mixed_small):
+    # Outages of the position link before a START that moves Y_ORIGIN, at 256 stage units a row (Y_SCALE 1024),
+    # configured over RGMII. The START of the second and third case is timed so that frame_load falls within 8
+    # cycles before and 4 after the commit of the first sample of the run that follows the second outage.
+    first = {"start_ns": 95800, "duration_ns": 15000}
+    common = dict(swath_rows=40, origin_with_start=True, units_per_row=256, register_path="rgmii")
+    return [
+        base("position_relock_second_start", "position link lost from 95.8 to 110.8 us and from 190.8 to 206.8 us, "
+             "START with Y_ORIGIN about 6 us after the second outage at POS_LATENCY +2700, so that the first lines "
+             "of the swath lie in the recovery of the run before and in both extrapolations", 38, mixed_small,
+             pos_latency=2700, start_ns=212800,
+             position_drops=[first, {"start_ns": 190800, "duration_ns": 16000}], **common),
+        base("position_relock_at_start", "position link lost from 95.8 to 110.8 us and from 190.75 to 205.35 us, "
+             "START with Y_ORIGIN at POS_LATENCY 0, its frame_load aimed at the commit of the first sample after "
+             "the second outage", 39, mixed_small, pos_latency=0, start_ns=206150,
+             position_drops=[first, {"start_ns": 190750, "duration_ns": 14600}], **common),
+        base("position_relock_at_start_latency", "position_relock_at_start at POS_LATENCY +2700, so that the first "
+             "lines of the swath are searched in the run before the relock", 40, mixed_small, pos_latency=2700,
+             start_ns=206150, position_drops=[first, {"start_ns": 190750, "duration_ns": 14600}], **common),
     ]
 
 

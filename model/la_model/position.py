@@ -84,9 +84,6 @@ class Placer:
         left = max(0, abs(r0) - ((self.settings.slew_rate * min(t - self.run_starts[run], ELAPSED_MAX)) >> 16))
         return left if r0 >= 0 else -left
 
-    def placed_y(self, run, index):
-        return self.values[index][0] - self.remaining(run, self.stamps[index])
-
     def velocity(self, run):
         # rows per cycle, Q.32, from the last sample of the run and the window sample 16 before it
         first, last = self.runs[run]
@@ -94,14 +91,14 @@ class Placer:
         span = self.stamps[last] - self.stamps[window]
         if not 1 <= span <= SPAN_MAX:
             return 0, window
-        dy = self.placed_y(run, last) - self.placed_y(run, window)
+        dy = self.values[last][0] - self.values[window][0]
         magnitude = (min(abs(dy), 2**23 - 1) << 16) // span
         return (magnitude if dy >= 0 else -magnitude), window
 
     def _extrapolate(self, run, t):
         _, last = self.runs[run]
         v, _ = self.velocity(run)
-        y_b = self.placed_y(run, last)
+        y_b = self.values[last][0]
         return y_b + ((v * min(t - self.stamps[last], ELAPSED_MAX)) >> 16), self.values[last][1]
 
     def y_now(self, t):

@@ -63,6 +63,8 @@ module pos_interp (
     return d[40] ? 24'h80_0000 : 24'h7F_FFFF;
   endfunction
 
+  logic [31:0] slew_held;
+
   // time base and line time of a stamp taken now
   logic [31:0] time_now;
   logic [15:0] time_low;
@@ -194,15 +196,17 @@ module pos_interp (
   end
 
   // A START that loads the conversion settings and SLEW_RATE (frame_load) puts the unit into the new frame before
-  // any further line or tick is placed. The run state is taken again first, from the entries that it needs, and
-  // then the whole window is rewritten while commits go on.
-  typedef enum logic [2:0] {F_IDLE, F_LIST_A, F_PREV, F_LIST_B, F_JOBS, F_SWEEP} frame_step_t;
+  // any further line or tick is placed. The run state is taken again first, from raw samples kept with each run,
+  // and then the whole window is rewritten while commits go on.
+  typedef enum logic [1:0] {F_IDLE, F_JOBS, F_SWEEP} frame_step_t;
 
   frame_step_t frame_step;
-  logic        frame_pending, frame_busy, stale_sample, plan_prev, prev_mode, frame_copy;
-  logic        redo_prev, redo_residual, redo_loss;
+  logic        frame_pending, frame_busy, stale_sample;
+  logic        redo_cur_loss, redo_old_loss, redo_prev_loss, redo_old_residual, redo_cur_residual, redo_old;
+  logic        redo_any;
 
   assign frame_busy = frame_pending || frame_step != F_IDLE;
+  assign redo_any   = redo_cur_loss || redo_old_loss || redo_prev_loss || redo_old_residual || redo_cur_residual;
 
   // sample conversion
   logic        convert_busy, convert_done, convert_take, convert_kept;
@@ -272,16 +276,42 @@ module pos_interp (
     if (raw_write_enable)
       raw_history[write_address] <= raw_write_word;
 
+  logic        rewriting, rewrite_issue, probe_half, commit_open;
+  logic [6:0]  rewrite_valid;
+  logic [8:0]  rewrite_address [7];
+  logic [71:0] rewrite_word;
+
   always_ff @(posedge proc_clk) begin
     raw_read <= raw_history[read_address];
     raw_word <= raw_read;
   end
 
-  logic        rewriting, rewrite_issue, probe_half, commit_open;
-  logic [6:0]  rewrite_valid;
-  logic [8:0]  rewrite_address [7];
-  logic [1:0]  rewrite_tag [7];
-  logic [71:0] rewrite_word;
+  // Raw samples of each run, for a loss and a residual taken again in a new frame, four words per run in a
+  // distributed RAM: the first sample's y, the newest sample's y and x, and at the loss the window sample's y
+  // with t_b - t_w. The current run has slot run_slot, the previous run the slot before it.
+  logic [38:0] records [16];
+  logic [1:0]  run_slot, record_field;
+  logic        record_write, record_loss_write, record_loss_next;
+  logic [3:0]  record_read;
+  logic [38:0] record_word;
+  logic [10:0] loss_span;
+  logic [27:0] loss_raw_w;
+
+  always_ff @(posedge proc_clk)
+    if (record_write)
+      records[{run_slot, record_field}] <= record_loss_write ? {loss_span, loss_raw_w} : {11'd0, raw_write_word};
+
+  always_ff @(posedge proc_clk)
+    record_word <= records[record_read];
+
+  // A loss converts the words of its run on the rewrite pipeline, entered beside the raw history word: y_w, y_b,
+  // x_b and the y of the next run's first sample.
+  logic [3:0]  record_inject;
+  logic [27:0] convert_raw;
+  logic        convert_half;
+  assign convert_raw  = (record_inject != '0) ? record_word[27:0] : raw_word;
+  assign convert_half = (record_inject != '0) ? record_inject[2] : rewrite_address[1][0];
+
 
   logic [31:0] word_t;
   logic [39:0] word_y;
@@ -305,9 +335,11 @@ module pos_interp (
   logic [40:0] prev_v;
   logic [7:0]  prev_count;
 
+  logic [23:0] prev_gap_span;
+
   logic [7:0]  newest;
   logic        cur_lost, loss_pending;
-  assign loss_pending = (cur_lost && !cur_ended) || redo_loss;
+  assign loss_pending = cur_lost && !cur_ended;
 
   // A reset of the position domain drops the lock at once, while the last sample taken before it may still
   // be converting. Such a sample still belongs to the run that is ending, so the loss waits for it. No sample
@@ -383,6 +415,7 @@ module pos_interp (
                                                                          : {commit_t, commit_y};
     raw_write_enable <= commit_step[0] || commit_step[3];
     raw_write_word   <= commit_step[3] ? {{4{commit_x_raw[23]}}, commit_x_raw} : commit_y_raw;
+
   end
 
   // sequencer
@@ -436,11 +469,10 @@ module pos_interp (
   logic [7:0]  return_index [3];
   logic        return_before;
   logic [31:0] probe_difference;
-  logic [7:0]  top, bottom;
+  logic [7:0]  top, bottom, top_prev, bottom_prev;
   logic [7:0]  probe_depth;
   logic        probe_last;
   logic [8:0]  both_entries;
-  logic [7:0]  prev_last;
   logic        cur_window;
   assign probe_difference = work_t - word_t;
   assign both_entries     = 9'(cur_count) + 9'(prev_count);
@@ -448,12 +480,20 @@ module pos_interp (
   assign probe_last       = probes_left == 8'd1 || (!forward && probe_depth >= DEPTH - 8'd1);
 
   // window bounds follow the run counts a cycle late, so no line is taken in the cycle after a commit
-  logic [7:0] cur_last_next, prev_last_next, cur_oldest;
+  // the previous run's entries in the window lie from prev_oldest to prev_newest, prev_span apart, when
+  // prev_inside is set
+  logic [7:0] cur_last_next, prev_last_next, cur_oldest, prev_oldest, prev_newest;
+  logic [8:0] prev_span;
+  logic       prev_inside;
+  assign prev_inside = !prev_span[8];
 
   always_ff @(posedge proc_clk) begin
     cur_last_next  <= cur_count - 8'd1;
     prev_last_next <= (both_entries > 9'(DEPTH)) ? DEPTH - 8'd1 : both_entries[7:0] - 8'd1;
     cur_oldest     <= newest - cur_count + 8'd1;
+    prev_oldest    <= newest - prev_last_next;
+    prev_newest    <= newest - cur_count;
+    prev_span      <= {1'b0, prev_last_next} - {1'b0, cur_count};
   end
 
   // arithmetic operands
@@ -467,7 +507,7 @@ module pos_interp (
   logic        recover, hold_invalid, run_negative;
   logic [39:0] run_r0;
   logic [39:0] y_sum;
-  logic        sum_base, sum_window, sum_pair;
+  logic        sum_base, sum_pair;
   logic        answer_placed, answer_line, answer_extrap, answer_pair, answer_none;
   logic [40:0] remaining_next;
   logic [39:0] residual_term;
@@ -491,10 +531,9 @@ module pos_interp (
   // multiplier schedule: extrapolation v * span on y, recovery slew * span and dx * f on x
   // The operands go straight into the multipliers' input registers, so every operation and operand select is a
   // flag decoded from the one-hot phase a cycle ahead. Each state holds its phase from its first step on.
-  logic in_extrap, in_arith, in_loss, dx_early, dx_late;
+  logic in_extrap, in_arith, dx_early, dx_late;
   assign in_extrap     = state == EXTRAP;
   assign in_arith      = state == ARITH;
-  assign in_loss       = state == LOSS;
   assign dx_early      = in_arith && !recover;
   assign dx_late       = in_arith && recover;
 
@@ -514,12 +553,11 @@ module pos_interp (
     y_fraction <= in_arith && (phase[0] || phase[1]);
 
     // SLEW_RATE * span in a recovering line and for t_b and t_w in a loss, and dx * f
-    x_load      <= ((dx_late || in_loss) && (phase[0] || phase[4])) || (dx_early && phase[0]);
-    x_shift     <= (dx_late && (phase[1] || phase[3] || phase[5])) || (dx_early && phase[1])
-                   || (in_loss && (phase[1] || phase[3] || phase[5] || phase[7]));
-    x_add       <= (dx_late && phase[2]) || (in_loss && (phase[2] || phase[6]));
-    x_slew_high <= (dx_late && (phase[1] || phase[3])) || (in_loss && (phase[1] || phase[3] || phase[5] || phase[7]));
-    x_high      <= (dx_late && (phase[2] || phase[3])) || (in_loss && (phase[2] || phase[3] || phase[6] || phase[7]));
+    x_load      <= (dx_late && (phase[0] || phase[4])) || (dx_early && phase[0]);
+    x_shift     <= (dx_late && (phase[1] || phase[3] || phase[5])) || (dx_early && phase[1]);
+    x_add       <= dx_late && phase[2];
+    x_slew_high <= dx_late && (phase[1] || phase[3]);
+    x_high      <= dx_late && (phase[2] || phase[3]);
     x_dx_low    <= (dx_early && phase[0]) || (dx_late && phase[4]);
     x_dx_high   <= (dx_early && phase[1]) || (dx_late && phase[5]);
     x_fraction  <= (dx_early && (phase[0] || phase[1])) || (dx_late && (phase[4] || phase[5]));
@@ -540,7 +578,7 @@ module pos_interp (
       y_a = {{11{pair_dy[23]}}, pair_dy[23:17]};
     y_b = y_fraction ? fraction_operand : y_high ? span_high : span_low;
 
-    x_a = x_slew_high ? {3'd0, slew_rate[31:17]} : {1'b0, slew_rate[16:0]};
+    x_a = x_slew_high ? {3'd0, slew_held[31:17]} : {1'b0, slew_held[16:0]};
     if (x_dx_low)
       x_a = {1'b0, pair_dx[16:0]};
     if (x_dx_high)
@@ -562,10 +600,10 @@ module pos_interp (
 
   // loss: velocity from the window sample by long division
   logic [7:0]  window_back;
-  logic [31:0] run_elapsed;
   logic [31:0] window_span;
-  logic [39:0] window_y;
-  logic [31:0] window_elapsed;
+  logic [39:0] loss_y_w, loss_y_b;
+  logic [25:0] loss_x_b;
+  logic        loss_record, loss_from_old;
   logic [40:0] window_dy;
   logic [22:0] window_dy_negated, window_low;
   logic        window_ok, window_negative, window_large;
@@ -574,19 +612,16 @@ module pos_interp (
   logic [38:0] loss_quotient;
   logic [10:0] loss_trial;
   logic        loss_dividing;
-  logic [7:0]  prev_back;
-  logic [31:0] loss_t_b;
+  logic [10:0] loss_d;
+  logic [1:0]  loss_slot;
   logic [23:0] cur_gap_span;
-  assign window_back = prev_mode ? prev_back + cur_count : (cur_count > 8'd16) ? 8'd16 : cur_count - 8'd1;
+  assign loss_span = {window_span[31:10] == '0 && window_span[9:0] != '0, window_span[9:0]};
+  assign window_back = (cur_count > 8'd16) ? 8'd16 : cur_count - 8'd1;
 
   logic [7:0] window_index, pair_next;
 
   // the second entry of a pair is addressed from the second read of a load on
-  // a loss starts at least two cycles after a commit, so the run's span can be taken a cycle early
   always_ff @(posedge proc_clk) begin
-    run_elapsed  <= cur_t_b - cur_t_c;
-    loss_t_b     <= prev_mode ? prev_t_b : cur_t_b;
-    prev_back    <= (prev_count > 8'd16) ? 8'd16 : prev_count - 8'd1;
     window_index <= newest - window_back;
     pair_next    <= pair_index + 8'(!pair_single);
   end
@@ -599,14 +634,15 @@ module pos_interp (
   logic [32:0] settle_trial;
   logic        settle_zero, settle_over, settle_round;
   logic [39:0] residual;
-  assign settle_trial = {settle_remainder[31:0], settle_numerator[8]} - {1'b0, slew_rate};
+  logic        settle_end, old_copy_next, old_copy;
+  assign settle_trial = {settle_remainder[31:0], settle_numerator[8]} - {1'b0, slew_held};
 
   // y less R(t) on one adder, R(t) inverted with a carry in when it is subtracted; an extrapolation adds its
   // term to the base on the same adder
   // The term is formed a cycle after the subtraction R0 - R(t), so that the borrow, which clears R(t) once it
   // passes R0, does not fan out to the term behind the carry chain. The placed y follows a cycle later.
   logic [39:0] answer_sum, remaining;
-  logic        plain_loss, residual_keep, residual_flip, extrap_select;
+  logic        residual_keep, residual_flip, extrap_select;
   assign remaining_next = {1'b0, run_r0} - {1'b0, recovery_term};
 
   // Every y answer leaves one adder. Its operands are cleared by the flags that select them, so that no select
@@ -616,7 +652,7 @@ module pos_interp (
   logic        answer_placed_next, answer_pair_next, answer_none_next, tail_start;
   logic [2:0]  tail_next;
   assign y_term_wide        = {{16{y_term[23]}}, y_term};
-  assign answer_placed_next = (in_loss && (phase[8] || phase[12])) || (in_arith && phase[8]) || (in_extrap && phase[9]);
+  assign answer_placed_next = (in_arith && phase[8]) || (in_extrap && phase[9]);
   assign answer_pair_next   = state == LOAD && phase[4];
   assign answer_none_next   = state == DECIDE && !cur_exists;
   assign tail_start         = in_arith && phase[2] && !recover;
@@ -656,14 +692,22 @@ module pos_interp (
   always_ff @(posedge proc_clk) begin
     run_r0            <= route_prev ? prev_r0 : cur_r0;
     run_negative      <= route_prev ? prev_r0_negative : cur_r0_negative;
-    plain_loss        <= in_loss && !(cur_recovering && !prev_mode);
     extrap_select     <= in_extrap;
     remaining         <= remaining_next[39:0];
-    residual_keep     <= !remaining_next[40] && !plain_loss;
-    residual_flip     <= !remaining_next[40] && !plain_loss && !run_negative;
+    residual_keep     <= !remaining_next[40];
+    residual_flip     <= !remaining_next[40] && !run_negative;
     residual_subtract <= !extrap_select && residual_flip;
     residual_term     <= extrap_select ? extrap_term : (remaining & {40{residual_keep}}) ^ {40{residual_flip}};
   end
+
+  // the raw words of the run: y and x of every commit, the y of its first sample again, and the window sample
+  // with its span at the loss
+  always_ff @(posedge proc_clk) begin
+    record_loss_write <= record_loss_next;
+    record_write      <= commit_step[0] || commit_step[3] || (commit_step[1] && commit_new) || record_loss_next;
+    record_field      <= commit_step[3] ? 2'd2 : commit_step[0] ? 2'd1 : (commit_step[1] && commit_new) ? 2'd0 : 2'd3;
+  end
+  assign record_loss_next = state == LOSS && phase[2] && !loss_record;
 
   // read address
   always_comb begin
@@ -677,11 +721,9 @@ module pos_interp (
   // rewrite of history entries in the new frame
   // An entry is read in the first two cycles of every three, y then x, and written seven cycles after its read. A
   // commit is taken only in the third cycle, so that its two writes, three cycles apart, fall between them.
-  logic        rewrite_end, list_b, sweep;
+  logic        rewrite_end;
   logic [2:0]  rewrite_slot;
   logic [8:0]  rewrite_left, window_entries;
-  logic [1:0]  list_index;
-  logic [7:0]  list_next;
   logic [28:0] rewrite_difference;
   logic [17:0] rewrite_scale;
   logic [28:0] rewrite_extra [2];
@@ -690,36 +732,21 @@ module pos_interp (
   logic [30:0] rewrite_part;
   logic [33:0] rewrite_low;
   logic [47:0] rewrite_total;
-  logic        rewrite_half;
 
-  // the plan and the window follow the run counts a cycle late, and no rewrite starts in the cycle after a commit
-  logic plan_ready;
-
-  always_ff @(posedge proc_clk) begin
+  // the window follows the run counts a cycle late, and no rewrite starts in the cycle after a commit
+  always_ff @(posedge proc_clk)
     window_entries <= (both_entries > 9'(DEPTH)) ? 9'(DEPTH) : both_entries;
-    plan_ready     <= cur_exists && prev_valid && cur_recovering && !prev_recovering
-                      && 9'(cur_count) + 9'(prev_back) <= 9'(DEPTH - 8'd1);
-  end
-  assign rewrite_end    = rewriting && rewrite_left == '0 && !rewrite_issue && rewrite_valid == '0;
-  assign rewrite_half   = rewrite_address[1][0];
 
-  // A list reads the last entry of the previous run and its window sample (list A), or the first entry of the
-  // current run, its window sample and the newest entry (list B). The tags mark the entries whose new values the
-  // run state takes: bit 0 the base, bit 1 the first sample's y for the residual.
-  assign list_next = (list_index == 2'd0) ? window_index : newest;
+  assign rewrite_end = rewriting && rewrite_left == '0 && !rewrite_issue && rewrite_valid == '0;
 
   always_ff @(posedge proc_clk) begin
     rewrite_address[0] <= {probe, probe_half};
-    rewrite_tag[0]     <= {!sweep && list_b && list_index == 2'd0,
-                           !sweep && (list_b ? list_index == 2'd2 : list_index == 2'd0)};
-    for (int k = 1; k < 7; k++) begin
+    for (int k = 1; k < 7; k++)
       rewrite_address[k] <= rewrite_address[k - 1];
-      rewrite_tag[k]     <= rewrite_tag[k - 1];
-    end
 
-    rewrite_difference <= {raw_word[27], raw_word}
-                          - (rewrite_half ? {{5{x_origin[23]}}, x_origin} : {y_origin[27], y_origin});
-    rewrite_scale      <= rewrite_half ? x_scale : y_scale;
+    rewrite_difference <= {convert_raw[27], convert_raw}
+                          - (convert_half ? {{5{x_origin[23]}}, x_origin} : {y_origin[27], y_origin});
+    rewrite_scale      <= convert_half ? x_scale : y_scale;
     rewrite_keep[0]    <= read_word[71:24];
     for (int k = 1; k < 5; k++)
       rewrite_keep[k] <= rewrite_keep[k - 1];
@@ -746,29 +773,31 @@ module pos_interp (
                                               : {rewrite_keep[4][47:16], rewrite_total[41:2]};
 
   // A run starts only between commits, and a line is not taken in the cycle of a run state update or the
-  // cycle after, when the window bounds still follow the old count. While the run state is taken again no run
-  // starts, and the sample waits in the converter.
-  logic idle_free, plan_now, rewrite_go, list_b_go, sweep_go, frame_early, loss_ready, relist_go;
-  logic [7:0] list_newest;
-  assign idle_free    = state == IDLE && !loss_pending && !commit_late && !redo_prev && !redo_residual;
+  // cycle after, when the window bounds still follow the old count.
+  logic idle_free, frame_plan, sweep_go, loss_ready, sweep_stop;
+  logic loss_fresh;
+
+  // SLEW_RATE is taken when the jobs of a frame are planned, so that a line placed across frame_load keeps the old
+  // rate with the old R0
+  always_ff @(posedge proc_clk)
+    if (proc_reset || frame_plan)
+      slew_held <= slew_rate;
+
+  assign idle_free    = state == IDLE && !loss_pending && !commit_late;
   assign start_commit = idle_free && !commit_busy && convert_done && run_over && !sample_before_loss && commit_open;
   assign tick_take    = idle_free && !start_commit && !frame_busy && tick_pending;
   assign head_take    = idle_free && !start_commit && !frame_busy && !tick_pending && !parked && head_ready[3];
 
-  // the previous run is taken again when it did not recover itself and its window sample lies in the window
-  assign plan_now  = plan_ready;
-  assign rewrite_go = frame_pending && frame_step == F_IDLE && idle_free && !commit_busy && !stale_sample
-                      && !convert_done;
-  // A loss of the current run waits for the run state taken again, and when samples were committed after list B
-  // its window sample may not be rewritten yet, so list B is read again before it.
-  assign frame_early = frame_step == F_LIST_A || frame_step == F_PREV || frame_step == F_LIST_B;
+  // The jobs of the new frame are planned once the job being placed has ended, and planned again when a run
+  // starts before they are done. The window is rewritten after them, once the sample that was converting at
+  // the change has been committed, so that its entry is rewritten too.
+  assign frame_plan  = frame_pending && frame_step != F_SWEEP && idle_free && !start_commit;
   assign loss_ready  = !commit_busy && !rewriting && !((convert_done || convert_busy) && sample_before_loss);
-  assign relist_go   = frame_step == F_JOBS && state == IDLE && !redo_residual && cur_lost && !cur_ended
-                       && newest != list_newest && loss_ready && !commit_late;
-  assign list_b_go  = (frame_step == F_PREV && !redo_prev && !frame_copy && state == IDLE && !rewriting)
-                      || relist_go;
-  assign sweep_go   = frame_step == F_JOBS && !redo_residual && !redo_loss && state == IDLE && !loss_pending
-                      && !commit_busy && !commit_late && !convert_done && !rewriting;
+  assign sweep_stop  = loss_pending || frame_pending;
+  assign settle_end  = state == SETTLE && !phase[0] && !phase[1]
+                       && ((phase[2] && (settle_zero || settle_over)) || (!phase[2] && last_step));
+  assign sweep_go    = frame_step == F_JOBS && !frame_pending && !redo_any && state == IDLE && !loss_pending
+                       && !commit_busy && !commit_late && !convert_done && !stale_sample && !rewriting;
 
   logic pair_hit, is_hit;
   logic [31:0] next_t, next_pair_e;
@@ -827,40 +856,64 @@ module pos_interp (
   // The time that a product spans is clamped a cycle before it is taken, for each state that takes it. The
   // route of a job is still being decided in DECIDE, so that cycle reads the decision in place of route_prev.
   logic        route_next;
-  logic [23:0] span_line, span_extrap, span_loss;
+  logic [23:0] span_line, span_extrap;
   assign route_next = (state == DECIDE) ? decide_prev : route_prev;
 
   always_ff @(posedge proc_clk) begin
     span_line   <= span(route_next ? d_prev_c : d_cur_c);
     span_extrap <= span(route_next ? d_prev_b : d_cur_b);
-    span_loss   <= span((in_loss && phase[3]) ? window_elapsed : run_elapsed);
   end
 
   // first guess of the pair of the queue head, one entry per 11.25 cycles (10 MS/s, 91 / 1024 per cycle)
   // back from the newest sample; the pair read checks the guess, and the head waits four cycles for it
   logic [31:0] guess_time;
-  logic [18:0] guess_high;
-  logic [17:0] guess_low;
+  logic signed [20:0] guess_product, guess_product_prev;
   logic [18:0] guess_scaled;
   logic [7:0]  guess_top [3];
   logic [2:0]  guess_far, guess_after;
   logic [7:0]  guess_index, guess_pick;
+  logic [31:0] guess_time_prev;
+  logic [18:0] guess_scaled_prev;
+  logic [7:0]  guess_top_prev [3];
+  logic [2:0]  guess_far_prev;
+  logic [7:0]  guess_index_prev, guess_pick_prev;
 
   always_ff @(posedge proc_clk) begin
     guess_time     <= cur_t_b - head_t;
     guess_top[0]   <= newest;
-    guess_high     <= {1'b0, guess_time[11:0], 6'd0} + {3'd0, guess_time[11:0], 4'd0};
-    guess_low      <= {3'd0, guess_time[11:0], 3'd0} + {5'd0, guess_time[11:0], 1'b0} + {6'd0, guess_time[11:0]};
     guess_far[0]   <= guess_time[31:12] != '0;
     guess_after[0] <= guess_time[31];
     guess_top[1]   <= guess_top[0];
-    guess_scaled   <= guess_high + {1'b0, guess_low};
     guess_far[1]   <= guess_far[0];
     guess_top[2]   <= guess_top[1];
     guess_after[1] <= guess_after[0];
     guess_index    <= guess_top[2] + ~guess_scaled[17:10];
     guess_far[2]   <= guess_far[1] || guess_scaled[18] || guess_scaled[17:10] == 8'hFF;
     guess_after[2] <= guess_after[1];
+  end
+
+  // (t_b - t) * 91 on a multiplier each, two cycles as the adders were
+  dsp_multiply #(.A_WIDTH(13), .B_WIDTH(8)) guess_multiply (
+    .clk(proc_clk), .a({1'b0, guess_time[11:0]}), .b(8'sd91), .product(guess_product)
+  );
+
+  dsp_multiply #(.A_WIDTH(13), .B_WIDTH(8)) guess_multiply_prev (
+    .clk(proc_clk), .a({1'b0, guess_time_prev[11:0]}), .b(8'sd91), .product(guess_product_prev)
+  );
+
+  assign guess_scaled      = guess_product[18:0];
+  assign guess_scaled_prev = guess_product_prev[18:0];
+
+  // the same guess for a line of the previous run, back from that run's last sample
+  always_ff @(posedge proc_clk) begin
+    guess_time_prev   <= prev_t_b - head_t;
+    guess_top_prev[0] <= newest - cur_count;
+    guess_far_prev[0] <= guess_time_prev[31:12] != '0;
+    guess_top_prev[1] <= guess_top_prev[0];
+    guess_far_prev[1] <= guess_far_prev[0];
+    guess_top_prev[2] <= guess_top_prev[1];
+    guess_index_prev  <= guess_top_prev[2] + ~guess_scaled_prev[17:10];
+    guess_far_prev[2] <= guess_far_prev[1] || guess_scaled_prev[18] || guess_scaled_prev[17:10] == 8'hFF;
   end
   logic [7:0] return_pair;
   assign decide_prev = !job_tick && prev_valid && before_cur_c;
@@ -908,7 +961,6 @@ module pos_interp (
       answer_pair      <= 1'b0;
       answer_none      <= 1'b0;
       sum_base         <= 1'b0;
-      sum_window       <= 1'b0;
       sum_pair         <= 1'b0;
       return_valid     <= '0;
       answer_valid     <= '0;
@@ -921,12 +973,19 @@ module pos_interp (
       frame_step       <= F_IDLE;
       frame_pending    <= 1'b0;
       stale_sample     <= 1'b0;
-      plan_prev        <= 1'b0;
-      prev_mode        <= 1'b0;
-      frame_copy       <= 1'b0;
-      redo_prev        <= 1'b0;
-      redo_residual    <= 1'b0;
-      redo_loss        <= 1'b0;
+      redo_cur_loss     <= 1'b0;
+      redo_old_loss     <= 1'b0;
+      redo_prev_loss    <= 1'b0;
+      redo_old_residual <= 1'b0;
+      redo_cur_residual <= 1'b0;
+      redo_old          <= 1'b0;
+      old_copy_next     <= 1'b0;
+      old_copy          <= 1'b0;
+      loss_fresh        <= 1'b0;
+      loss_record       <= 1'b0;
+      loss_from_old     <= 1'b0;
+      record_inject     <= '0;
+      run_slot          <= '0;
       rewriting        <= 1'b0;
       rewrite_issue    <= 1'b0;
       rewrite_valid    <= '0;
@@ -941,7 +1000,6 @@ module pos_interp (
       tail         <= tail_next;
       obs_sample   <= 1'b0;
       obs_locked   <= 1'b0;
-      frame_copy   <= 1'b0;
       step         <= step + 6'd1;
       phase        <= phase << 1;
       settle_write <= 1'b0;
@@ -983,26 +1041,15 @@ module pos_interp (
       end
 
       return_valid <= {return_valid[1:0], state == SEARCH && probing};
+      record_inject <= {4{state == LOSS}} & {phase[7], phase[6], phase[5], phase[4]};
 
       case (state)
         IDLE: begin
           step  <= '0;
           phase <= 17'd1;
-          if (redo_prev) begin
-            // the previous run's loss in the new frame, on the current run's registers
-            if (!commit_busy) begin
-              loss_running <= 1'b1;
-              route_prev   <= 1'b0;
-              state        <= LOSS;
-            end
-          end else if (redo_residual) begin
-            if (!commit_busy) begin
-              redo_residual <= 1'b0;
-              state         <= REDO;
-            end
-          end else if (loss_pending) begin
-            if (loss_ready && !frame_early && !relist_go) begin
-              redo_loss    <= 1'b0;
+          if (loss_pending) begin
+            if (loss_ready) begin
+              loss_record  <= 1'b0;
               loss_running <= 1'b1;
               route_prev   <= 1'b0;
               state        <= LOSS;
@@ -1011,6 +1058,32 @@ module pos_interp (
             state <= IDLE;
           end else if (start_commit) begin
             state <= START;
+          end else if (redo_cur_loss) begin
+            // the jobs of a new frame, each from raw samples kept with the runs
+            if (!commit_busy) begin
+              redo_cur_loss <= 1'b0;
+              loss_record   <= 1'b0;
+              route_prev    <= 1'b0;
+              state         <= LOSS;
+            end
+          end else if (redo_old_loss) begin
+            redo_old_loss <= 1'b0;
+            loss_record   <= 1'b1;
+            loss_from_old <= 1'b1;
+            state         <= LOSS;
+          end else if (redo_old_residual) begin
+            redo_old_residual <= 1'b0;
+            redo_old          <= 1'b1;
+            state             <= REDO;
+          end else if (redo_prev_loss) begin
+            redo_prev_loss <= 1'b0;
+            loss_record    <= 1'b1;
+            loss_from_old  <= 1'b0;
+            state          <= LOSS;
+          end else if (redo_cur_residual) begin
+            redo_cur_residual <= 1'b0;
+            redo_old          <= 1'b0;
+            state             <= REDO;
           end else if (frame_busy) begin
             state <= IDLE;
           end else if (tick_pending) begin
@@ -1034,13 +1107,8 @@ module pos_interp (
           if (second_last_step)
             loss_dividing <= 1'b0;
           if (last_step) begin
-            if (prev_mode) begin
-              redo_prev  <= 1'b0;
-              prev_mode  <= 1'b0;
-              frame_copy <= 1'b1;
-            end else begin
+            if (!loss_record)
               cur_ended <= 1'b1;
-            end
             loss_running <= 1'b0;
             wake         <= 1'b1;
             state        <= IDLE;
@@ -1056,6 +1124,7 @@ module pos_interp (
           cur_settles    <= 1'b1;
           cur_lost       <= 1'b0;
           cur_recovering <= cur_exists;
+          redo_old       <= 1'b0;
           state          <= IDLE;
           if (cur_exists) begin
             obs_locked   <= 1'b1;
@@ -1082,11 +1151,6 @@ module pos_interp (
           route_prev  <= decide_prev;
           pair_single <= 1'b0;
           verify      <= 1'b0;
-          // a line of the previous run is searched from the newest entry, so no pair window is kept for it
-          forward     <= 1'b0;
-          probe       <= top;
-          probes_left <= prev_last + 8'd1;
-          probing     <= prev_last != 8'hFF;
 
           if (!cur_exists) begin
             state <= ANSWER;
@@ -1113,16 +1177,14 @@ module pos_interp (
           end else if (!decide_prev && cur_window && before_pair_a && cur_at_oldest) begin
             pair_old <= 1'b1;
             state    <= LOAD;
-          end else if (!decide_prev) begin
-            state <= GUESS;
           end else begin
-            state <= SEARCH;
+            state <= GUESS;
           end
         end
 
         // the guess takes its own cycle, so that the pair index does not wait for the decision above
         GUESS: begin
-          pair_index <= guess_pick;
+          pair_index <= route_prev ? guess_pick_prev : guess_pick;
           pair_old   <= 1'b0;
           verify     <= 1'b1;
           step       <= '0;
@@ -1251,6 +1313,12 @@ module pos_interp (
         prev_valid <= 1'b1;
         prev_count <= cur_count;
       end
+      if (starting_run || old_copy)
+        prev_settles <= cur_settles;
+
+      // the copy waits two cycles, until t_z is written
+      old_copy_next <= settle_end && redo_old;
+      old_copy      <= old_copy_next;
 
       // results, written from flags set a cycle ahead
       answer_placed <= answer_placed_next;
@@ -1260,46 +1328,41 @@ module pos_interp (
       answer_none   <= answer_none_next;
 
       // base of the placed y
-      sum_base   <= (in_extrap || in_loss) && phase[0];
-      sum_window <= in_loss && phase[9];
+      sum_base   <= in_extrap && phase[0];
       sum_pair   <= in_arith && phase[4];
 
       if (tail[2])
         tail_finish <= 1'b1;
 
       // frame change
-      // A sample that was being converted at the change is committed before the rewrite starts.
+      // The run state is taken again by jobs planned from the runs that exist, and planned again when a run
+      // starts before they are done, because the start moves each run's kept samples one run back.
       if (frame_load)
         frame_pending <= 1'b1;
-      else if (rewrite_go)
+      else if (frame_plan)
         frame_pending <= 1'b0;
+      // a loss taken after frame_load is already in the new frame
+      if (frame_load)
+        loss_fresh <= 1'b0;
+      else if (state == IDLE && loss_pending && loss_ready)
+        loss_fresh <= 1'b1;
       if (frame_load)
         stale_sample <= (convert_busy || convert_done) && !convert_take;
       else if (convert_take)
         stale_sample <= 1'b0;
       rewrite_valid <= {rewrite_valid[5:0], rewrite_issue};
 
-      if (rewrite_go || list_b_go) begin
-        plan_prev     <= rewrite_go ? plan_now : plan_prev;
-        prev_mode     <= rewrite_go && plan_now;
-        if (rewrite_go && plan_now)
-          frame_step <= F_LIST_A;
-        else
-          frame_step <= F_LIST_B;
-        list_b        <= !(rewrite_go && plan_now);
-        sweep         <= 1'b0;
-        rewriting     <= 1'b1;
-        rewrite_slot  <= 3'b001;
-        rewrite_issue <= 1'b1;
-        rewrite_left  <= (rewrite_go && plan_now) ? 9'd2 : 9'd3;
-        list_index    <= '0;
-        probe         <= (rewrite_go && plan_now) ? cur_oldest - 8'd1 : cur_oldest;
-        probe_half    <= 1'b0;
-        commit_open   <= 1'b0;
-        list_newest   <= newest;
-      end else if (sweep_go) begin
+      if (frame_plan || (starting_run && frame_step == F_JOBS)) begin
+        frame_step        <= F_JOBS;
+        redo_cur_loss     <= frame_plan && cur_exists && cur_ended && !loss_fresh;
+        redo_old_loss     <= frame_plan ? prev_valid && prev_recovering : cur_recovering;
+        redo_old_residual <= frame_plan ? prev_valid && prev_recovering : cur_recovering;
+        redo_prev_loss    <= frame_plan ? prev_valid : 1'b1;
+        redo_cur_residual <= frame_plan ? prev_valid : 1'b1;
+      end
+
+      if (sweep_go) begin
         frame_step    <= F_SWEEP;
-        sweep         <= 1'b1;
         rewriting     <= 1'b1;
         rewrite_slot  <= 3'b001;
         rewrite_issue <= window_entries != '0;
@@ -1308,35 +1371,37 @@ module pos_interp (
         probe_half    <= 1'b0;
         commit_open   <= 1'b0;
       end else if (rewrite_end) begin
-        rewriting <= 1'b0;
-        case (frame_step)
-          F_LIST_A: begin
-            frame_step <= F_PREV;
-            redo_prev  <= 1'b1;
-          end
-          F_LIST_B: begin
-            frame_step    <= F_JOBS;
-            redo_residual <= plan_prev;
-            redo_loss     <= cur_exists && cur_ended;
-            commit_open   <= 1'b1;
-          end
-          default: begin
-            frame_step  <= F_IDLE;
-            commit_open <= 1'b1;
-            pair_valid  <= 1'b0;
-          end
-        endcase
+        rewriting   <= 1'b0;
+        frame_step  <= F_IDLE;
+        commit_open <= 1'b1;
+        pair_valid  <= 1'b0;
+      end else if (rewriting && sweep_stop) begin
+        // A loss or another frame_load stops the rewrite, which starts again from the oldest entry once the
+        // loss has been taken or the new jobs are done. The entries written meanwhile keep their t.
+        rewrite_issue <= 1'b0;
+        commit_open   <= 1'b0;
+        if (rewrite_valid == '0 && !rewrite_issue) begin
+          rewriting   <= 1'b0;
+          commit_open <= 1'b1;
+          if (frame_pending)
+            frame_step <= F_IDLE;
+          else
+            frame_step <= F_JOBS;
+        end
       end else if (rewriting) begin
         rewrite_slot  <= {rewrite_slot[1:0], rewrite_slot[2]};
-        commit_open   <= sweep && rewrite_slot[1];
+        commit_open   <= rewrite_slot[1];
         probe_half    <= rewrite_slot[0];
         rewrite_issue <= !rewrite_slot[1] && rewrite_left != '0;
         if (rewrite_slot[1] && rewrite_left != '0) begin
-          probe        <= sweep ? probe + 8'd1 : list_next;
-          list_index   <= list_index + 2'd1;
+          probe        <= probe + 8'd1;
           rewrite_left <= rewrite_left - 9'd1;
         end
       end
+
+      // a run's raw words go to a slot of its own, from its first commit on
+      if (start_commit)
+        run_slot <= run_slot + 2'd1;
 
       // commit of a converted sample, the state changes once both words are written
       // busy and late are registered from the next commit_step, to keep them off the take
@@ -1369,7 +1434,8 @@ module pos_interp (
       IDLE: begin
         top           <= newest;
         bottom        <= cur_oldest;
-        prev_last     <= prev_last_next;
+        top_prev      <= prev_newest;
+        bottom_prev   <= prev_oldest;
         cur_window    <= pair_valid && !pair_prev && 8'(pair_index - cur_oldest) < cur_last_next;
         before_cur_c  <= next_cur_c[31];
         before_cur_b  <= next_cur_b[31];
@@ -1385,6 +1451,8 @@ module pos_interp (
         cur_at_oldest <= pair_index == cur_oldest;
         guess_pick    <= (parked || guess_after[2]) ? newest - 8'd1 :
                          (guess_far[2] || 8'(guess_index - cur_oldest) >= cur_last_next) ? cur_oldest : guess_index;
+        guess_pick_prev <= (!prev_inside || guess_far_prev[2] || 8'(guess_index_prev - prev_oldest) >= prev_span[7:0])
+                           ? prev_oldest : guess_index_prev;
         e_high        <= next_pair_e[30:6];
         fraction_e    <= next_pair_e[5:0];
 
@@ -1402,27 +1470,40 @@ module pos_interp (
         end
       end
 
-      // the window sample, both ends less their residual in a recovering run, then (|dy| << 16) / D
+      // the raw samples b and w of the run, and c of the run after it, converted in the frame now active, then
+      // (|y_b - y_w| << 16) / D
       LOSS: begin
-        // cur_base is y_b until the loss itself moves it at step 10
         if (phase[0])
-          operand_span <= span_loss;
+          loss_slot <= run_slot - {loss_record && loss_from_old, loss_record && !loss_from_old};
         if (phase[2]) begin
-          window_span    <= loss_t_b - word_t;
-          window_y       <= word_y;
-          window_elapsed <= word_t - cur_t_c;
+          window_span <= cur_t_b - word_t;
+          loss_raw_w  <= raw_word;
         end
+        if (phase[3])
+          record_read <= {loss_slot, 2'd3};
         if (phase[4])
-          operand_span <= span_loss;
+          record_read <= {loss_slot, 2'd1};
+        if (phase[5]) begin
+          record_read <= {loss_slot, 2'd2};
+          loss_d      <= record_word[38:28];
+        end
+        if (phase[6])
+          record_read <= {loss_slot + 2'd1, 2'd0};
         if (phase[10])
-          cur_base <= answer_y;
+          loss_y_w <= rewrite_total[41:2];
+        if (phase[11])
+          loss_y_b <= rewrite_total[41:2];
+        if (phase[12])
+          loss_x_b <= rewrite_total[27:2];
+        if (phase[13] && loss_record)
+          residual <= rewrite_total[41:2];
 
         // |dy| from both differences, as the sign, a saturation flag and the low bits of either
         if (phase[14]) begin
-          window_ok         <= window_span[31:10] == '0 && window_span[9:0] != '0;
-          divisor           <= window_span[9:0];
-          window_dy         <= {cur_base[39], cur_base} - {answer_y[39], answer_y};
-          window_dy_negated <= answer_y[22:0] - cur_base[22:0];
+          window_ok         <= loss_d[10];
+          divisor           <= loss_d[9:0];
+          window_dy         <= {loss_y_b[39], loss_y_b} - {loss_y_w[39], loss_y_w};
+          window_dy_negated <= loss_y_w[22:0] - loss_y_b[22:0];
         end
         if (phase[15]) begin
           window_negative <= window_dy[40];
@@ -1443,11 +1524,17 @@ module pos_interp (
             loss_quotient  <= {loss_quotient[37:0], 1'b0};
           end
         end
+        // a loss taken again for an earlier run leaves its v, base and x in the previous run's registers
         if (last_step) begin
-          if (!window_ok)
-            cur_v <= '0;
-          else
-            cur_v <= window_negative ? -{2'b0, loss_quotient} : {2'b0, loss_quotient};
+          if (loss_record) begin
+            prev_v    <= !window_ok ? '0 : window_negative ? -{2'b0, loss_quotient} : {2'b0, loss_quotient};
+            prev_base <= loss_y_b;
+            prev_x_b  <= loss_x_b;
+          end else begin
+            cur_v    <= !window_ok ? '0 : window_negative ? -{2'b0, loss_quotient} : {2'b0, loss_quotient};
+            cur_base <= loss_y_b;
+            cur_x_b  <= loss_x_b;
+          end
         end
       end
 
@@ -1474,6 +1561,13 @@ module pos_interp (
         ext_v             <= decide_prev ? prev_v : cur_v;
         ext_x_b           <= decide_prev ? prev_x_b : cur_x_b;
       end
+
+      // a line of the previous run is read and searched inside that run's entries
+      GUESS:
+        if (route_prev) begin
+          top    <= top_prev;
+          bottom <= bottom_prev;
+        end
 
       // both entries of the pair, four words, and the pair terms as they arrive
       LOAD: begin
@@ -1531,11 +1625,9 @@ module pos_interp (
       end
 
       REDO: begin
-        cur_r0_negative <= 1'b0;
-        cur_r0          <= '0;
-        ext_v           <= prev_v;
-        ext_x_b         <= prev_x_b;
-        operand_span    <= cur_gap_span;
+        ext_v        <= prev_v;
+        ext_x_b      <= prev_x_b;
+        operand_span <= redo_old ? prev_gap_span : cur_gap_span;
       end
 
       EXTRAP:
@@ -1583,25 +1675,26 @@ module pos_interp (
       cur_gap_span <= commit_gap_span;
     if (starting)
       cur_t_c <= commit_t;
+    // the previous run's R0 and t_z are taken again on the current run's registers and then copied
     if (starting)
       cur_t_z <= commit_t;
     else if (settle_write)
-      cur_t_z <= 32'(({cur_t_c, 1'b1} + {8'd0, settle_quotient, settle_round}) >> 1);
-    // the previous run's loss taken again leaves its base and v in the current run's registers
-    if (starting_run || frame_copy) begin
-      prev_base <= cur_base;
-      prev_x_b  <= cur_x_b;
-      prev_v    <= cur_v;
-    end
-    if (starting_run) begin
-      prev_t_c         <= cur_t_c;
-      prev_t_b         <= cur_t_b;
+      cur_t_z <= 32'(({redo_old ? prev_t_c : cur_t_c, 1'b1} + {8'd0, settle_quotient, settle_round}) >> 1);
+    if (starting_run || old_copy) begin
       prev_t_z         <= cur_t_z;
       prev_r0          <= cur_r0;
       prev_r0_negative <= cur_r0_negative;
-      prev_recovering  <= cur_recovering;
-      prev_settles     <= cur_settles;
     end
+    if (starting_run) begin
+      prev_base       <= cur_base;
+      prev_x_b        <= cur_x_b;
+      prev_v          <= cur_v;
+      prev_t_c        <= cur_t_c;
+      prev_t_b        <= cur_t_b;
+      prev_recovering <= cur_recovering;
+    end
+    if (starting_run)
+      prev_gap_span <= cur_gap_span;
 
     // results
     for (int g = 0; g < 4; g++)
@@ -1628,8 +1721,6 @@ module pos_interp (
     // base of the placed y
     if (sum_pair)
       y_sum <= pair_y_a + {{16{y_term[23]}}, y_term};
-    else if (sum_window)
-      y_sum <= window_y;
     else if (sum_base)
       y_sum <= (route_prev || job_residual) ? prev_base : cur_base;
 
@@ -1638,16 +1729,6 @@ module pos_interp (
       answer_x       <= pair_x_a + {{2{x_term[23]}}, x_term};
       answer_invalid <= tail_invalid;
     end
-
-    // new values of the listed entries; no commit is taken while a list is rewritten
-    if (rewrite_valid[6] && rewrite_tag[6][0]) begin
-      if (rewrite_address[6][0])
-        cur_x_b <= rewrite_total[27:2];
-      else
-        cur_base <= rewrite_total[41:2];
-    end
-    if (rewrite_valid[6] && rewrite_tag[6][1] && !rewrite_address[6][0])
-      residual <= rewrite_total[41:2];
 
     // committed sample
     if (commit_step[4]) begin
@@ -1664,7 +1745,8 @@ module pos_interp (
   logic unused;
   assign unused = &{1'b0, probe_difference[30:0], next_pair_b[30:0], y_acc[37:23], x_acc[37:23], y_limbs[15:0],
                     x_limbs[32:0], fraction_total[3:0], loss_remainder[10],
-                    guess_scaled[9:0], rewrite_total[47:42], rewrite_total[1:0], rewrite_low_product[35:34],
+                    guess_scaled[9:0], guess_scaled_prev[9:0], guess_product[20:19], guess_product_prev[20:19],
+                    rewrite_total[47:42], rewrite_total[1:0], rewrite_low_product[35:34],
                     rewrite_high_product[35:30], rewrite_keep[4][15:0]};
 
 endmodule

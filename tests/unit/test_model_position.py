@@ -106,8 +106,8 @@ def test_extrapolation_and_recovery():
     assert not placer.place(500 + settle + 1200).invalid
 
 
-def test_second_loss_extrapolates_from_the_placed_position():
-    # the second run ends while its residual is still large, so y_b and y_w are taken less R(t)
+def test_second_loss_extrapolates_from_the_converted_samples():
+    # the second run ends while its residual is still large, and y_b and y_w are still the converted samples
     samples = [sample(100 + 11 * i, 0.1 * i) for i in range(20)]
     samples += [sample(1000 + 11 * i, 30 + 0.1 * i) for i in range(20)]
     samples += [sample(3000 + 11 * i, 60 + 0.1 * i) for i in range(5)]
@@ -116,17 +116,21 @@ def test_second_loss_extrapolates_from_the_placed_position():
     r0 = placer.residual[1][0]
     assert r0 > 20 * 65536
 
-    def residual(t):
-        return r0 - ((slew * (t - 1000)) >> 16)
     last, window = 39, 23
     t_b, t_w = samples[last][0], samples[window][0]
-    y_b = placer.values[last][0] - residual(t_b)
-    y_w = placer.values[window][0] - residual(t_w)
+    y_b, y_w = placer.values[last][0], placer.values[window][0]
     v = ((y_b - y_w) << 16) // (t_b - t_w)
     assert placer.velocity(1) == (v, window)
     assert placer.place(2500).y == y_b + ((v * (2500 - t_b)) >> 16)
-    # the raw samples would have started from y_b + R(t_b), 20 rows away
-    assert placer.values[last][0] - placer.place(t_b + 1).y > 20 * 65536
+
+    # the first line after the loss moves by R(t_b), over 20 rows, against the last line placed in the run
+    r_b = r0 - ((slew * (t_b - 1000)) >> 16)
+    assert placer.place(t_b - 1).y < y_b - r_b + 65536
+    assert placer.place(t_b + 1).y - placer.place(t_b - 1).y > 20 * 65536
+
+    # the residual of the third run depends only on the run that ended before it
+    y_ext = y_b + ((v * (3000 - t_b)) >> 16)
+    assert placer.residual[2][0] == placer.values[40][0] - y_ext
 
 
 def test_position_broadcast():

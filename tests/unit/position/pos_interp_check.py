@@ -14,24 +14,32 @@ WINDOW = 16
 LINE_PITCH = 300
 LINE_CYCLES = 286
 # placement of one line, from its take off the arrival queue to its answer: a run's window is its newest 252
-# entries, every line is placed within 279 cycles (274 for the previous run), and a line older than the window
-# is answered from the window's oldest entry without a search in 11
+# entries, every line of either run is placed within 279 cycles, and a line older than the window is answered
+# from the window's oldest entry without a search in 11
 WINDOW_ENTRIES = 252
 PLACE_LIMIT = 279
-PREVIOUS_LIMIT = 274
 OLDEST_LIMIT = 11
 # A change of the frame settings without a reset (marker N, with the first cycle in which the unit's inputs hold
 # the new settings). The unit takes no line and no tick from the cycle after the change until the window and the
 # run state are in the new frame, and a line or tick being placed at the change is answered in the old frame. A
 # placement takes at most 279 cycles, and the testbench sees the take of a line a cycle after the unit decides it,
-# so an answer or tick up to PLACE_LIMIT + 1 cycles after the change may be in either frame; every later one must
-# be in the new frame exactly: every sample converted with the new settings, and the runs, R0, t_z and the
-# extrapolation velocities derived again from them with the new SLEW_RATE. Jobs resume at most about FRAME_RESUME
-# cycles after the change, measured to the first answer of a line asked after the change.
+# so an answer or tick up to PLACE_LIMIT + 1 cycles after the change may be in either frame. Every later one must
+# be in the new frame exactly, whatever the earlier outages, the run lengths and the timing of a relock against the
+# change: every sample converted with the new settings, and the runs, R0, t_z and the extrapolation velocities
+# derived again from them with the new SLEW_RATE. Jobs resume at most about FRAME_RESUME cycles after the change,
+# measured to the first answer of a line asked after the change.
 OLD_FRAME_WINDOW = PLACE_LIMIT + 1
-FRAME_RESUME = 1300
-REDO_CURRENT = 235
-
+FRAME_RESUME = 1650
+# cycles from the push of a sample into the FIFO to its commit while the converter is free, and how far before a
+# change a run start is still reported with it
+COMMIT_LATENCY = 15
+RELOCK_NEAR = 20
+# Line rate after a change (marker W). At most 16 x (FRAME_RESUME + 200) / 286, about 104 lines, wait when jobs
+# resume, and at the saturated rate of 12.96 cycles an answer against 16 lines per 286 cycles the backlog is gone
+# some 4,900 cycles later. So from PACE_SETTLE cycles after the change no line may wait FRAME_RESUME cycles or
+# more, and a line asked from then on is answered within a line pitch. A line whose t still lies inside the window
+# a line pitch after its query is never answered from the window's oldest entry.
+PACE_SETTLE = 7000
 
 def wrap(value, width):
     value &= (1 << width) - 1
@@ -59,23 +67,19 @@ class Section:
         self.ticks = []
         self.sample_cycles = []
         self.probes = []
+        self.paced = False
 
     def models(self):
         return [Model(settings, self.raw, self.restarts, self.sample_cycles) for settings in self.frames]
 
 
 class Model:
-    """Every sample of a section converted with one frame's settings, and the runs derived from them.
+    """Every sample of a section converted with one frame's settings, and the runs derived from them."""
 
-    keep_recovery names runs whose (R0, settles, t_z, t_c) are taken from the model old, and keep_loss runs whose
-    extrapolation is taken from it: the run state that the unit leaves in the old frame after a change.
-    """
-
-    def __init__(self, settings, raw, restarts, sample_cycles, old=None, keep_recovery=(), keep_loss=()):
+    def __init__(self, settings, raw, restarts, sample_cycles):
         self.y_origin, self.y_scale, self.x_origin, self.x_scale, self.slew = settings
         self.restarts = restarts
         self.sample_cycles = sample_cycles
-        self.old, self.keep_recovery, self.keep_loss = old, set(keep_recovery), set(keep_loss)
         self.samples = [(t,) + self.convert(y, x) for t, y, x in raw]
         self.build_runs()
 
@@ -94,9 +98,6 @@ class Model:
             self.runs.append(self.samples[bounds[k]:bounds[k + 1]])
         self.recovery = [None]
         for k in range(1, len(self.runs)):
-            if k in self.keep_recovery:
-                self.recovery.append(self.old.recovery[k])
-                continue
             t_c, y_c, _ = self.runs[k][0]
             r0 = wrap(y_c - self.extrapolate(k - 1, t_c)[0], 40)
             if r0 == 0:
@@ -116,14 +117,10 @@ class Model:
         return left if r0 >= 0 else -left
 
     def extrapolate(self, k, t, last=None):
-        # from the placed positions of b and w, which differ from the samples in a recovering run
-        if k in self.keep_loss:
-            return self.old.extrapolate(k, t, last)
+        # from the converted samples b and w, also in a recovering run
         run = self.runs[k] if last is None else self.runs[k][:last + 1]
         t_b, y_b, x_b = run[-1]
         t_w, y_w, _ = run[max(0, len(run) - 1 - WINDOW)]
-        y_b = wrap(y_b - self.residual(k, t_b), 40)
-        y_w = wrap(y_w - self.residual(k, t_w), 40)
         v = 0
         if 1 <= t_b - t_w <= 1023:
             dy = y_b - y_w
@@ -214,7 +211,7 @@ class Model:
         k = max((i for i, run in enumerate(self.runs) if run and run[0][0] <= t), default=0)
         if k < newest_run - 1:
             return False, f"t={t} lies before the runs that the test places in", "none", 0
-        limit = PLACE_LIMIT if k == newest_run else PREVIOUS_LIMIT
+        limit = PLACE_LIMIT
         expected = self.place(t)
         candidates = sorted(self.oldest_candidates(k, take, done))
         oldest = [self.samples[j] for j in candidates]
@@ -265,35 +262,9 @@ def unwrap(value, reference):
 CYCLE_ZERO = 0xFFFF0000  # tbase in cycle 0 of the testbench
 
 
-def frame_guard(section, models, i):
-    """A model of frame i that keeps in the old frame what the unit does not take again after change i.
-
-    The residual R0 of the current run's previous run is not taken again. The previous run's v and base and the
-    current run's R0 and t_z are taken again only when the previous run did not recover itself and the current run
-    holds at most 235 entries or both fit in 252; otherwise they stay in the old frame (slew_rate is then the new
-    one). The test is built so that no answer
-    after a change depends on these; the guard checks that, so that the exact new frame is the only answer.
-    """
-    old, new = models[i - 1], models[i]
-    change = section.changes[i - 1]
-    newest = new.newest(change)
-    current, first = new.run_of(max(newest, 0))
-    # a run that starts during the rewrite has the run that ended before it as its previous run
-    resumed, _ = new.run_of(max(new.newest(change + FRAME_RESUME), 0))
-    keep_recovery, keep_loss = set(range(1, resumed)), set()
-    if resumed == current >= 1:
-        held = newest - first + 1
-        if current >= 2 or (held > REDO_CURRENT and len(new.runs[current - 1]) + held > WINDOW_ENTRIES):
-            keep_recovery.add(current)
-            keep_loss.add(current - 1)
-    return Model(section.frames[i], section.raw, section.restarts, section.sample_cycles, old, keep_recovery,
-                 keep_loss)
-
-
 def check_frames(number, section, models, check, frame_cases):
     """Answers and ticks of a section in which the frame settings change without a reset."""
     changes = section.changes
-    guards = [None] + [frame_guard(section, models, i) for i in range(1, len(models))]
     first_sample = models[0].samples[0][0] if models[0].samples else None
 
     def frames_at(cycle):
@@ -303,8 +274,8 @@ def check_frames(number, section, models, check, frame_cases):
             return i, [i - 1, i]
         return i, [i]
 
-    reports = [{"new": 0, "old": 0, "oldest": 0, "cases": {}, "resume": None, "tick": None, "ticks": 0,
-                "design": 0} for _ in changes]
+    reports = [{"new": 0, "old": 0, "oldest": 0, "cases": {}, "resume": None, "tick": None, "ticks": 0}
+               for _ in changes]
     for resampler, t, y, x, invalid, asked, done in section.answers:
         answer = (y, x, invalid)
         i, frames = frames_at(done)
@@ -333,10 +304,6 @@ def check_frames(number, section, models, check, frame_cases):
                 case = models[i].case(t, answer, done)
                 report["cases"][case] = report["cases"].get(case, 0) + 1
                 frame_cases[case] = frame_cases.get(case, 0) + 1
-            if guards[i].allowed(t, asked, done)[0] != options[-1][1]:
-                report["design"] += 1
-                check(False, f"section {number}: test design: the line at t={t} answered in cycle {done} depends on "
-                             f"run state that the unit leaves in the old frame after change {i}")
 
     for t, ended, newest, y, invalid, latency, cycle in section.ticks:
         i, frames = frames_at(cycle)
@@ -352,10 +319,6 @@ def check_frames(number, section, models, check, frame_cases):
         check((y, invalid) in [e for _, e in options],
               f"section {number}: y_now at t={t} newest={newest} ended={ended} in cycle {cycle} (frame {i}) is "
               f"{(y, invalid)}, expected " + "; ".join(f"frame {j} {e}" for j, e in options))
-        if i > 0 and len(frames) == 1 and guards[i].tick(t, ended, newest) != options[-1][1]:
-            reports[i - 1]["design"] += 1
-            check(False, f"section {number}: test design: y_now at t={t} in cycle {cycle} depends on run state that "
-                         f"the unit leaves in the old frame after change {i}")
 
     # The request cycles, t_now + POS_LATENCY, lie one line pitch apart. The counter keeps its phase, and a
     # request made while the unit takes no tick may be replaced by the next one, so across a change
@@ -378,10 +341,11 @@ def check_frames(number, section, models, check, frame_cases):
         newest = model.newest(change)
         current, first = model.run_of(max(newest, 0))
         starts = [sum(len(r) for r in model.runs[:k]) for k in range(1, len(model.runs))]
-        relock = [section.sample_cycles[s] - change for s in starts
-                  if change < section.sample_cycles[s] <= change + FRAME_RESUME]
+        relock = [(model.samples[s][0] - CYCLE_ZERO + COMMIT_LATENCY - change, section.sample_cycles[s] - change)
+                  for s in starts if -RELOCK_NEAR <= section.sample_cycles[s] - change <= FRAME_RESUME]
         print(f"frame change {i} in cycle {change}: {changed}; run {current} holds {newest - first + 1} entries"
-              + (f", a run starts {relock[0]} cycles after the change" if relock else ""))
+              + (f", the first sample of a run is due {relock[0][0]} and committed {relock[0][1]} cycles after "
+                 f"the change" if relock else ""))
         print(f"  answers in the new frame {report['new']} (of them older than the window {report['oldest']}),"
               f" in the old frame within {OLD_FRAME_WINDOW} cycles {report['old']}, ticks {report['ticks']}")
         print("  lines checked in the new frame only, by case: "
@@ -391,6 +355,43 @@ def check_frames(number, section, models, check, frame_cases):
         check(report["resume"] is not None and report["resume"] <= FRAME_RESUME,
               f"section {number}: jobs resume {report['resume']} cycles after change {i}, bound {FRAME_RESUME}")
         check(report["new"] > 0, f"section {number}: no answer in the new frame after change {i}")
+
+
+def check_pace(number, section, models, check):
+    """Line rate and the window after each change of a section marked W."""
+    for i, change in enumerate(section.changes, 1):
+        model = models[i]
+        settle = change + PACE_SETTLE
+        answers = [a for a in section.answers if a[6] > change + OLD_FRAME_WINDOW]
+        aged = [done for *_, asked, done in answers if done - asked >= FRAME_RESUME]
+        clear = max(aged, default=change) - change
+        print(f"  line rate: lines waited {FRAME_RESUME} cycles or more until {clear} cycles after the change "
+              f"(bound {PACE_SETTLE}), worst wait {max((a[6] - a[5] for a in answers), default=0)} cycles")
+        check(clear <= PACE_SETTLE, f"section {number}: a line waited {FRAME_RESUME} cycles or more {clear} cycles "
+                                    f"after change {i}, bound {PACE_SETTLE}")
+        later = [a for a in answers if a[5] >= settle]
+        slow = [a for a in later if a[6] - a[5] > LINE_PITCH]
+        print(f"  lines asked from {PACE_SETTLE} cycles after the change: {len(later)}, answered later than "
+              f"{LINE_PITCH} cycles {len(slow)}")
+        check(later and not slow, f"section {number}: of {len(later)} lines asked from {PACE_SETTLE} cycles after "
+                                  f"change {i}, {len(slow)} waited more than {LINE_PITCH} cycles" +
+                                  (f", the first asked in cycle {slow[0][5]} and answered in {slow[0][6]}"
+                                   if slow else ""))
+        oldest_answers = 0
+        for resampler, t, y, x, invalid, asked, done in answers:
+            k = model.run_at(t)
+            if k is None:
+                continue
+            entry = min(model.oldest_candidates(k, asked + LINE_PITCH, asked + LINE_PITCH))
+            expected = model.place(t)
+            if t >= model.samples[entry][0] and (y, x, invalid) != expected:
+                oldest_answers += 1
+                if oldest_answers <= 5:
+                    check(False, f"section {number}: resampler {resampler} t={t} asked in cycle {asked} lies inside "
+                                 f"the window a line pitch later, answered in cycle {done} with {(y, x, invalid)}, "
+                                 f"expected {expected}")
+        print(f"  lines inside the window a line pitch after their query, not answered as placed: {oldest_answers}")
+        check(oldest_answers == 0, f"section {number}: {oldest_answers} lines inside the window not placed")
 
 
 def main(path):
@@ -407,6 +408,8 @@ def main(path):
             kind, values = fields[0], [int(v) for v in fields[1:]]
             if kind == "C":
                 sections.append(Section(*values))
+            elif kind == "W":
+                sections[-1].paced = True
             elif kind == "N":
                 sections[-1].changes.append(values[0])
                 sections[-1].frames.append(tuple(values[1:]))
@@ -461,6 +464,8 @@ def main(path):
               f"section {number}: lock stamps {section.locks} against run starts")
         if section.changes:
             check_frames(number, section, models, check, frame_cases)
+            if section.paced:
+                check_pace(number, section, models, check)
             continue
         trace, section = section, model
         for resampler, t, y, x, invalid, _, _ in trace.answers:

@@ -177,13 +177,26 @@ module tb_pos_interp;
   // overlaps the stall may reach a line pitch plus the stall, and the gap after a tick served in the stall's
   // aftermath (within FRAME_RESUME plus a placement of 279 cycles of the change) may be as short as one cycle,
   // because the counter's next request keeps its own phase. Every other gap keeps tick_gap_min and tick_gap_max.
-  localparam int FRAME_RESUME = 1300;
+  localparam int FRAME_RESUME = 1650;
   int   frame_change = -1_000_000;
   int   gap_low, gap_high;
 
+  // the time of a tick is taken with its job, because the next request can load tick_t before the answer
+  logic [31:0] tick_times [$];
+  logic [31:0] tick_time;
+
+  always @(posedge clk)
+    if (!reset && dut.tick_take)
+      tick_times.push_back(dut.tick_t);
+
   always @(posedge clk) begin
     if (line_tick) begin
-      $fdisplay(log_file, "Y %0d %0d %0d %0d %0d %0d %0d", dut.tick_t, dut.cur_ended,
+      tick_time = '1;
+      if (tick_times.size() > 0) begin
+        tick_time = tick_times[0];
+        tick_times.delete(0);
+      end
+      $fdisplay(log_file, "Y %0d %0d %0d %0d %0d %0d %0d", tick_time, dut.cur_ended,
                 dut.cur_ended ? dut.cur_t_b : dut.pair_t_b, y_now, position_invalid, $signed(pos_latency), cycle);
       gap_low = tick_gap_min;
       gap_high = tick_gap_max;
@@ -368,6 +381,8 @@ module tb_pos_interp;
       errors++;
       $display("FAIL: %0d samples pushed, %0d taken before the reset", pushed_count, observed_count);
     end
+    // a tick taken before the reset is never answered
+    tick_times.delete();
     reset = 1'b0;
     $fdisplay(log_file, "C %0d %0d %0d %0d %0d", $signed(y_origin), y_scale, $signed(x_origin), x_scale, slew_rate);
   endtask
@@ -445,6 +460,23 @@ module tb_pos_interp;
     @(posedge clk);
     frame_load <= 1'b0;
     foreach (ages[k]) add_line(k % 16, tbase - ages[k]);
+  endtask
+
+  // The link relocks at a change of the frame: the first sample of the new run is pushed, and frame_load is timed
+  // so that the sample, committed 15 cycles after its push while the converter is free, would be committed offset
+  // cycles after the change. A line 2,000 cycles old asked at the push is searched back into the run before, so
+  // that it is still being placed at the change.
+  task automatic relock_at_change(input int offset, input logic [27:0] new_y_origin, input logic [17:0] new_y_scale,
+                                  input logic [23:0] new_x_origin, input logic [17:0] new_x_scale,
+                                  input logic [31:0] new_slew, input int ages[]);
+    int count;
+    count = pushed_count;
+    stage_running = 1'b1;
+    while (pushed_count == count) @(negedge clk);
+    pos_locked = 1'b1;
+    add_line(15, tbase - 2000);
+    repeat (13 - offset) @(negedge clk);
+    change_frame(new_y_origin, new_y_scale, new_x_origin, new_x_scale, new_slew, ages);
   endtask
 
   task automatic add_lines(input int ages[]);
@@ -682,6 +714,64 @@ module tb_pos_interp;
     wait_cycles(1500);
     add_lines(frame_ages_lost);
     drain();
+
+    // 8. a change 50 samples after a second relock at POS_LATENCY 2700; the run between the outages is still
+    //    recovering when its link is lost, so that lines lie in its recovery, in the extrapolation after it and in
+    //    the recovery of the current run, whose R0 comes from that extrapolation
+    start_run(32'h0004_5E7B);
+    wait_tick();
+    pos_latency = 16'd2700;
+    line_enable = 1;
+    wait_cycles(4000);
+    outage(600, 60);
+    wait_cycles(4000);
+    outage(600, 45);
+    wait_cycles(560);
+    change_frame(28'sd2_500_000, 18'd280, 24'hFF_9000, x_scale, slew_rate, frame_ages_full);
+    wait_cycles(7000);
+    line_enable = 0;
+    drain();
+
+    // 9. the link relocks at a change after a 1,600-cycle outage, at POS_LATENCY 2700 with sixteen resamplers
+    //    asking at the line rate, so that the lines asked first after the change lie in the run before the relock
+    start_run(32'h0004_5E7B);
+    $fdisplay(log_file, "W");
+    wait_tick();
+    pos_latency = 16'd2700;
+    line_enable = 3;
+    wait_cycles(6000);
+    stage_running = 1'b0;
+    wait_cycles(48);
+    pos_locked = 1'b0;
+    coast(1550, 45);
+    relock_at_change(0, -28'sd1_000_000, 18'd290, x_origin, x_scale, slew_rate, frame_ages_relock);
+    wait_cycles(20000);
+    line_enable = 0;
+    drain();
+
+    // 10. the first sample after a second outage is committed from 10 cycles before to 10 cycles after the
+    //     change, one section each, with lines at POS_LATENCY 0; at an even offset the run before is still
+    //     recovering, at an odd one it has settled
+    for (int offset = -10; offset <= 10; offset++) begin
+      start_run(32'h0010_0000);
+      wait_tick();
+      pos_latency = 16'd0;
+      line_enable = 1;
+      wait_cycles(2000);
+      outage(600, offset % 2 == 0 ? 60 : 38);
+      wait_cycles(offset % 2 == 0 ? 2500 : 3200);
+      stage_running = 1'b0;
+      wait_cycles(48);
+      pos_locked = 1'b0;
+      coast(600, 45);
+      if (offset % 2 == 0)
+        relock_at_change(offset, -28'sd3_000_000, y_scale, x_origin, x_scale, slew_rate, frame_ages_between);
+      else
+        relock_at_change(offset, 28'sd800_000, 18'd301, 24'h00_1000, x_scale, slew_rate, frame_ages_between);
+      wait_cycles(3500);
+      line_enable = 0;
+      drain();
+    end
 
     $fdisplay(log_file, "E %0d %0d", errors + tick_gap_errors, order_errors);
     $fclose(log_file);
