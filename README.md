@@ -8,7 +8,7 @@ Program release 1.1. It is commit 9715f09, and its bitstream is that of the comm
 
 Release 1.1 has the function of release 1.0 unchanged: sixteen beamlet links with training, loss and relock, correction and resampling along and across the scan, the shared swath buffer, the sixteen output lanes, the position link and interpolator with extrapolation and recovery, back-to-back swaths, the RGMII host port with ARP, checksum filtering and host address checks, and the board hand-off (`doc/handoff.rst`).
 
-The sources on `main` are those of release 1.2 in progress: bad-column substitution through the cross-scan interpolator and the fixes of the review's cases D1, D2 and E3 (SOFT_RESET bit 5, the seam path, ROWS_DROPPED), and since then the fixes of SOFT_RESET bit 6's reply (known issue 24) and of the position frame at START (known issue 23). No seed of their full-size runs meets every clock (`runs/full-eleventh`, `runs/full-twelfth`). On netlist R3, the RTL of commit 17f1a61 and of `main`, proc_clk reaches 85.4 to 106.6 MHz on the four seeds that routed, and router2 did not converge on the other two. `make full` therefore fails on these sources, and they are not an image to program. `.ci/run` passed on commit 17f1a61 in a fresh clone with an empty HOME in 673 s, with 42 of the 44 short cases equal to the model and the two listed misses of known issues 6 and 21.
+The sources on `main` are those of release 1.2 in progress: bad-column substitution through the cross-scan interpolator and the fixes of the review's cases D1, D2 and E3 (SOFT_RESET bit 5, the seam path, ROWS_DROPPED), and since then the fixes of SOFT_RESET bit 6's reply (known issue 24) and of the position frame at START (known issue 23). No seed of their full-size runs meets every clock (`runs/full-eleventh`, `runs/full-twelfth`, `runs/full-thirteenth`). On netlist S1, the RTL of commit dca37d7, proc_clk reaches 71.7 to 107.5 MHz on the three seeds that routed, and router2 did not converge on the three counted seeds. `make full` therefore fails on these sources, and they are not an image to program. `.ci/run` passed on commit dca37d7 in a fresh clone with an empty HOME in 830 s, with 45 of the 47 short cases equal to the model and the two listed misses of known issues 6 and 21.
 
 Release 1.0 is commit a88fb11, bitstream SHA-256 c949ae5460d5be1205bd37777875cb936f8847c9fe23373834799a854365b5b3. It misses proc_clk, which reaches 96.2 MHz on its committed seed 4 (`runs/release-1.0`).
 
@@ -18,7 +18,7 @@ Release 1.0 is commit a88fb11, bitstream SHA-256 c949ae5460d5be1205bd37777875cb9
 bash .ci/run
 ```
 
-The script installs the Debian packages it uses, checks that the FPGA tools are on PATH and runs `make ci`. CI lints the whole design in Verilator, runs every unit testbench, the reference model's tests, the pin plan check and the crossing checks of the elaborated design, runs the 44 short top-level cases against the model (two of them listed misses), synthesizes the whole design and packs it with the floorplan within the area budget (60,000 TRELLIS_COMB since the bad-column change, 190 DP16KD and 156 MULT18X18D), packs the I/O ring, and fails unless the planted-fault check catches every active fault. Place and route of the whole design is not part of CI, because one seed takes 13 to 28 minutes and the rest of CI 9 to 12 (`runs/full-third`, `runs/full-fourth`), which would pass the twenty minutes that CI aims at.
+The script installs the Debian packages it uses, checks that the FPGA tools are on PATH and runs `make ci`. CI lints the whole design in Verilator, runs every unit testbench, the reference model's tests, the pin plan check and the crossing checks of the elaborated design, runs the 47 short top-level cases against the model (two of them listed misses), synthesizes the whole design and packs it with the floorplan within the area budget (60,000 TRELLIS_COMB since the bad-column change, 190 DP16KD and 156 MULT18X18D), packs the I/O ring, and fails unless the planted-fault check catches every active fault. Place and route of the whole design is not part of CI, because one seed takes 13 to 28 minutes and the rest of CI 9 to 12 (`runs/full-third`, `runs/full-fourth`), which would pass the twenty minutes that CI aims at.
 
 A release runs these targets from a clean checkout:
 
@@ -37,13 +37,13 @@ A release runs these targets from a clean checkout:
 
 ## Open items
 
-- Release 1.2 is built but not closed. On netlist R3 proc_clk reaches 85.4 to 106.6 MHz, and router2 does not converge on two seeds of six (known issue 22).
+- Release 1.2 is built but not closed. On netlist S1 proc_clk reaches 71.7 to 107.5 MHz, and router2 does not converge on the three counted seeds of six (known issue 22).
 - The full-size proof of the register access bound is undecided on the sources of `main` (known issue 14).
 - `position_drop` leaves rows later than 20 us after their last line, and its variant at SLEW_LIMIT differs from the model in one pixel (known issues 6 and 21).
 - In release 1.1: bad-column substitution is missing, a host write of SOFT_RESET bit 5 holds the host port in reset, ROWS_DROPPED counts a row sent just before a transmit reset, and a resampler that owns both seams can fall behind the row rate; `main` fixes each (known issues 5, 15, 17, 19 and 20).
 - Two units miss their own area budgets, and three seeds of six miss a clock in release 1.1 (known issues 1 and 2).
 - Rows that wait on a dropped stagger-48 beamlet cannot leave within 20 us, where the requirement conflicts with itself (known issue 4).
-- In release 1.1, with a positive POS_LATENCY of a few line pitches, the first lines of a swath are placed between samples in the previous swath's frame; `main` converts the kept samples again at START, with two limits after a relock (known issue 23).
+- In release 1.1, with a positive POS_LATENCY of a few line pitches, the first lines of a swath are placed between samples in the previous swath's frame; `main` takes the run state and the window again at START from kept raw samples, for any earlier losses and any timing of a relock (known issue 23).
 - In release 1.1 a host write of SOFT_RESET bit 6 is executed but answered as refused; `main` fixes it (known issue 24).
 
 The specification is in `doc/` (reStructuredText). `spec.rst` comes first, then the formats, the data path arithmetic, the units, the registers, the pin, clock and crossing plans, the interface, the external interface timing, the design review, the model, the protocol models and the verification plan. `handoff.rst` collects what the board layout and the system integration build to.
@@ -104,7 +104,7 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 6. **`position_drop` misses its latency and is a listed miss.** In release 1.1 its worst row leaves 22.209 us after its last line against 20 us, with 15 late rows (`runs/release-1.1`), and every packet is still bit-exact. The figure depends on the phase of the position clock more than on the link. With the start of the position clock moved by 1 to 17 ns, the earlier position link (pos_rx in pos_clk) gave 16.8 to 24.6 us and failed on 10 of 13 phases, and the present one gave 19.4 to 25.0 us and failed on 11 of 13. The late rows are those of the recovery. In this case every beamlet has the same dx8, no seam column is normalised and the resamplers take about 269 cycles a row against the 280.4 of the recovery rate of 1.07 rows per line, so the row time alone does not explain them; a per-row breakdown of the latency at a failing phase is needed to find the cause. Release 1.2 is planned to derive SLEW_RATE's reset value and an enforced limit from the measured worst row time, and the latency bound must then hold at every phase of the position clock. The recovery check measures the residual against the samples that the core took, so a conversion error common to both is caught only by the bit-exact comparison.
 7. **External interface budgets use assumed figures** (*External interface timing*). The RGMII receive budget closes with a 100-tap input delay on the data, with the insertion delay of RXC assumed, because nextpnr does not report it.
 8. **The swath buffer relies on RSTB clearing a block RAM's output latch** when a side changes its read bank. The behavioural model assumes it and silicon is not checked. A side changes bank only while it reads unused columns, so either behaviour gives the same data.
-9. **Lines older than the window.** A line older than the 252-entry window of its run (about 2,830 cycles at 10 MS/s), or older than the entries of the previous run that its search reaches, is answered with the oldest entry searched and POSITION_INVALID, where the model, which keeps every sample, would place it. The placement-time bound of *Units and internal interfaces*, Position interpolator (279 cycles from the take) is derived from the RTL, and the position unit test asks for lines of 100 to 30,000 cycles of age and for lines of the previous run and checks the answer, POSITION_INVALID and that bound. A large POS_LATENCY brings lines close to this age: a line of the previous run is searched back from the newest entry (13 + n cycles), so after a relock at POS_LATENCY +2700 the answers fall behind the line rate, and the placements held while START converts the window again (up to about 1,300 cycles) add to the wait. In `position_drop_origin` 85 lines stamped after START were older than the window when answered and got the oldest entry with POSITION_INVALID; none of them enters a row, every row equals the model, and the comparison's recovery check leaves them out and counts them. In the position unit test such lines kept coming 7,400 cycles behind after a relock, so its frame section holds the resamplers' lines until their time lies after the relock.
+9. **Lines older than the window.** A line older than the 252-entry window of its run (about 2,830 cycles at 10 MS/s) is answered with the oldest entry of that run in the window and POSITION_INVALID, where the model, which keeps every sample, would place it. The placement-time bound of *Units and internal interfaces*, Position interpolator (279 cycles from the take, for a line of either run) is derived from the RTL, and the position unit test asks for lines of 100 to 30,000 cycles of age and for lines of the previous run and checks the answer, POSITION_INVALID and that bound. A large POS_LATENCY brings lines close to this age, and the placements held while START takes the run state and the window again (up to about 1,650 cycles) add to the wait, after which the backlog drains at about 13 cycles an answer against 17.9 a line at the line rate. In the cases at POS_LATENCY +2700, 82 lines of `position_drop_origin`, 65 of `position_relock_second_start` and 52 of `position_relock_at_start_latency` stamped after START were older than the window when answered; they lie before row 0, every row equals the model, and the comparison's recovery check leaves them out and counts them (commit dca37d7). With row 0 less than about ten lines ahead of START such lines would enter rows. In the design review's unit simulation, lines waiting at START were answered 3,400 to 3,700 cycles after they were asked, beyond the 2,250 cycles of the 20 us row deadline had they entered rows; no case has shown a late row from it.
 10. **Back-to-back swaths**: the start limit of the swath before reaches a strip three registers after START, and each sequencer ignores it for four cycles after its own START copy (review C7). `swaths_rgmii` and `swaths_earliest` run three swaths each without a reset, the second with its STARTs in the last cycle of the swath before and a link down at the third START, and both pass bit-exactly. Their first row of a swath is written 4,622 to 5,325 cycles after swath_start, and the testbench fails any row within 64 cycles. No row is filled before the second line-pitch tick after START and a computed row needs lines taken after START, so no case reaches the stale limit. The samples kept in the position history at START are converted again with the registers of the new swath (known issue 23).
 11. **28 of the 36 cases are configured through the register back door** (`+backdoor`): the other four stagger cases, the velocity, vibration, seam, beamlet drop, clock-stop, `position_drop` and `bad_crc` cases, the eight reset cases, which need an access in the first cycle after a reset, and `swaths_earliest`, which needs a START in the last cycle of a swath. `stagger_neighbours_48`, `swaths_rgmii` and the six host cases configure the design over RGMII, with every write reply expected byte for byte, and the model takes START's time from the run. `stagger_neighbours_48` relies on its configuration finishing by about 44 us. A slower host port would fill its first two rows on beamlets 3 and 7, which the comparison follows but which weakens the case.
 12. **The flow depends on the floorplan.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist tried, the last on three seeds of Z16 (20,000 to 46,000 overused wires after about 70 minutes, `runs/full-tenth`). All six seeds of Z20 routed with the static placer. A box holding the position link's capture side beside its pins made the static placer's strict legalisation fail on five seeds of six ("Unable to find legal placement for all cells"), so the capture side is placed freely and still meets 223 to 318 MHz (`runs/full-fifth`).
@@ -117,6 +117,6 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 19. **In release 1.1 a resampler that owns both seams falls behind the row rate** (design review D2). With staggers 0, 48 and 24 and dx8 of +320, +64 and -448, nine seam columns are normalised, and `rate_nine` measures 286.0 cycles a row on average and 290 at most against 285.7 on the release 1.1 sources. On `main` the left seam's halo copy runs beside the engine, and the case measures 269.0 and 274, within the mean of 274.8 and the 280.4 of position recovery. SLEW_LIMIT uses the derived row time of 271 cycles, not the measured 269.0.
 20. **In release 1.1 a SOFT_RESET write of bit 5 cuts off its own reply** (design review D1), and a retransmission resets the port again. On `main` the stored request and reply survive a reset that the port requested, so a retransmission is answered from the store (known issue 17).
 21. **`position_drop` at other position clock phases, and at SLEW_LIMIT.** `make position-phases` on the release 1.1 sources missed 20 us on 9 of 13 phases (18.9 to 23.3 us), and at the 1.00 ns phase line 552 of beamlet 12 never reached its resampler, a failure other than latency whose cause is not found. The latency breakdown at 2.33 ns puts the delay at the take of line k + 2: beamlet 9 publishes rows every 306 to 374 cycles during the recovery against 269 elsewhere, which points at a stall inside the resamplers during recovery, not yet found. `position_drop_slew_limit` (SLEW_RATE written above SLEW_LIMIT) fails on the R1 sources on one pixel of lane 4 row 43, one count from the model, and on one line 9 cycles after the return that exceeds the recovery bound by 0.0053 rows; it is a listed miss. On the sources of commits 973abf6 and 17f1a61 `make position-phases` gave `position_drop` passing on 4 of 13 phases (18.9 to 19.7 us) and failing on 9 (20.4 to 23.3 us), again with line 552 of beamlet 12 lost at 1.00 ns, and `position_drop_slew_limit` failing on all 13 (`runs/full-twelfth`).
-22. **Release 1.2 is not closed.** Netlist R1 packs 59,134 TRELLIS_COMB, 183 DP16KD and 100 MULT18X18D within the budget of 60,000, 190 and 156, but no seed meets every clock: proc_clk fails in the resamplers' seam unit, where the halo copy now shares the store port with the weight engine, and pos_link_clk and on one seed eth_tx_clk fail on reset exchange flags into the enables of a FIFO count and a result word (`runs/full-eleventh`). This is the first of the three rounds that the release allows before it is released with the best figures. The full-size runs of `runs/full-twelfth` carried the fixes of known issues 23 and 24 and no change for timing, so they are not a closure round. Netlist R1b, the sources before the position frame change, packs 59,164 TRELLIS_COMB and routes on all six seeds. On R1b proc_clk reaches 101.1 to 106.5 MHz, and tx_clk[1] fails on five seeds on the lane framer's `sending` flag (6.6 to 8.0 ns of routing). The position frame change adds 717 cells. Netlist R3 packs 59,881 (71.6 % of the device), and router2 diverged on two of its six seeds (three of six on R2, an earlier form of the change). On the four routed seeds of R3 proc_clk reaches 85.4 to 106.6 MHz: seed 6 in the seam unit, and the others in a resampler intake, the position receiver's CRC and a weight table's output, with 5.6 to 10.0 ns of routing. Seed 6 of R3 also misses pos_link_clk, on the word FIFO's reset exchange (191.5 MHz). Seed 2 misses rx_clk[1], and seed 4 misses rgmii_rxc. On R2 the routed crossing check failed once, on seed 6, for `reply_clear` into eth_tx_clk (8.18 ns against 8.00). It passed on every routed seed of R3. No hold violation was reported.
-23. **In release 1.1 positions before START stay in the previous swath's frame.** Its interpolator converts each position sample once, as it arrives, with the active Y_ORIGIN, Y_SCALE, X_ORIGIN and X_SCALE, so with a positive POS_LATENCY of a few line pitches the first lines of a swath are placed between samples of the previous swath's frame: rows differ from the model, rows are filled and the line FIFOs overflow. On `main` the register bank marks START's load of these settings and SLEW_RATE with `frame_load`, and the interpolator keeps the raw samples beside its history, takes its run state again from the entries it needs and converts its whole window of 252 entries again before it places another line or tick (*Units and internal interfaces*, Position interpolator). `swath_origin_latency`, `swaths_grid_latency` and `position_drop_origin` now equal the model with ERRORS, FIFO_OVERFLOWS and BUFFER_FULL_STALLS zero, and the position unit test changes the settings seven times without a reset, two of them with a loss of the link just after the change, and checks every answer and tick taken after a change in the new frame (the unit test passes 7,235 checks). Two limits remain after a relock: when the previous run was itself recovering, or the current run holds more than 235 entries at START, the previous run's v and base and the current run's R0 and t_z stay in the old frame, so lines of the previous run's extrapolation and of the current run's recovery are placed in a mix of frames; the residual R0 of a run before the previous one is not kept. When the link relocks after START but before the interpolator starts to take its run state again (while a line of up to 279 cycles is still being placed), the new run's R0 is taken from a first sample converted with the new settings and an extrapolation in the old frame. If the run before it was recovering, so that it is not taken again, R0 carries the whole change of the frame: in a unit simulation with Y_ORIGIN moved by 3,000,000 it came to 4,190 rows and never settled, so every line of that run is flagged POSITION_INVALID and placed off until the next relock. No case covers it. While the run state is taken again no run starts, and the first sample of a run can wait up to about 190 cycles; a simulation of a relock at that point measured 184 cycles with the sample FIFO at 17 of its 17 places, less than one sample of margin. A line taken by its resampler before swath_start keeps the old POS_LATENCY and enters no row. The change costs 703 TRELLIS_COMB out of context (4,394 to 5,097), 717 in the whole design, one DP16KD and two MULT18X18D. The interpolator meets 157.7 to 172.0 MHz on four seeds against 150 (`runs/full-twelfth`, commit 17f1a61).
+22. **Release 1.2 is not closed.** Netlist R1 packs 59,134 TRELLIS_COMB, 183 DP16KD and 100 MULT18X18D within the budget of 60,000, 190 and 156, but no seed meets every clock: proc_clk fails in the resamplers' seam unit, where the halo copy now shares the store port with the weight engine, and pos_link_clk and on one seed eth_tx_clk fail on reset exchange flags into the enables of a FIFO count and a result word (`runs/full-eleventh`). This is the first of the three rounds that the release allows before it is released with the best figures. The full-size runs of `runs/full-twelfth` carried the fixes of known issues 23 and 24 and no change for timing, so they are not a closure round. Netlist R1b, the sources before the position frame change, packs 59,164 TRELLIS_COMB and routes on all six seeds. On R1b proc_clk reaches 101.1 to 106.5 MHz, and tx_clk[1] fails on five seeds on the lane framer's `sending` flag (6.6 to 8.0 ns of routing). The position frame change adds 717 cells. Netlist R3 packs 59,881 (71.6 % of the device), and router2 diverged on two of its six seeds (three of six on R2, an earlier form of the change). On the four routed seeds of R3 proc_clk reaches 85.4 to 106.6 MHz: seed 6 in the seam unit, and the others in a resampler intake, the position receiver's CRC and a weight table's output, with 5.6 to 10.0 ns of routing. Seed 6 of R3 also misses pos_link_clk, on the word FIFO's reset exchange (191.5 MHz). Seed 2 misses rx_clk[1], and seed 4 misses rgmii_rxc. On R2 the routed crossing check failed once, on seed 6, for `reply_clear` into eth_tx_clk (8.18 ns against 8.00). It passed on every routed seed of R3. No hold violation was reported. Netlist S1 (`runs/full-thirteenth`, commit dca37d7), with the run state taken at START from samples kept per run (known issue 23), packs 59,866 TRELLIS_COMB, 184 DP16KD and 104 MULT18X18D and carried no change for timing either. Router2 diverged on its three counted seeds 1, 3 and 2 (overuse 360 to 686 at iteration 30, 13,609 to 18,405 at 60 to 68). On the routed seeds 6, 4 and 5 proc_clk reaches 98.0, 71.7 and 107.5 MHz: on seed 6 the interpolator's `commit_busy` into `before_loss` (9.27 ns of routing), on seeds 4 and 5 the across pass of a resampler (12.16 and 8.20 ns). eth_tx_clk misses on seeds 6 and 5 (122.0 and 119.8 MHz), pos_link_clk on seed 6 (199.6) and rx_clk[0] on seed 5 (124.7). The crossing check passed on the routed seeds, with no hold violation. The next closure round starts from the router2 divergence at this fill, the across pass and the seam unit.
+23. **In release 1.1 positions before START stay in the previous swath's frame.** Its interpolator converts each position sample once, as it arrives, with the active Y_ORIGIN, Y_SCALE, X_ORIGIN and X_SCALE, so with a positive POS_LATENCY of a few line pitches the first lines of a swath are placed between samples of the previous swath's frame: rows differ from the model, rows are filled and the line FIFOs overflow. On `main` the register bank marks START's load of these settings and SLEW_RATE with `frame_load`. The interpolator keeps the raw samples beside its history and, for each run, the raw words that its loss and residual need, takes the run state of the current, previous and earlier run again from them and converts its whole window again before it places another line or tick (*Units and internal interfaces*, Position interpolator). An extrapolation after a loss now starts from the converted samples also when the ended run was recovering (*Data path arithmetic*, Lost position link), so a line after the loss of a recovering run moves by R(t_b); it carries POSITION_INVALID. `swath_origin_latency`, `swaths_grid_latency`, `position_drop_origin`, `position_relock_second_start`, `position_relock_at_start` and `position_relock_at_start_latency` equal the model with ERRORS, FIFO_OVERFLOWS and BUFFER_FULL_STALLS zero, and the position unit test passes 22,290 checks, among them relocks committed from 10 cycles before to 10 after the change (commit dca37d7). A line taken by its resampler before swath_start keeps the old POS_LATENCY and enters no row. Two STARTs closer than the time the unit takes for one (about 1,650 cycles) hold the answers for both, and the line ticks can then lie about 2,000 cycles apart. Out of context the interpolator takes 5,077 TRELLIS_COMB and 8 MULT18X18D and meets 161.8 to 169.5 MHz on four seeds against 150 (commit dca37d7).
 24. **In release 1.1 a host write of SOFT_RESET bit 6 is answered with status 1** although it is executed: the proc_clk reset started in the cycle in which the host port's crossing raised its answer, cleared it, and the port took the access as refused. On `main` the reset waits until the port's eth_tx_clk side has taken the answer (reg_pending), and the case `host_proc_reset` writes bit 6 over RGMII and expects status 0 byte for byte. This change, the count of three fixed seeds in `make full` and the fix of known issue 23 had their full-size runs in `runs/full-twelfth`, which close no seed (known issue 22).
