@@ -263,4 +263,6 @@ A proc_clk reset clears the maps. When the bank leaves reset it writes zero into
 
 The register bank's unit testbench writes every map register and reads it back, and compares the bytes that reach a model of the sixteen strip RAMs after each START with the maps written before that START. In separate runs it requests a map read, a map write or a read of another register in each cycle of the copy and of the clear after a reset, and checks the completion time of each against the figures above and the map in force against the order in which the writes were taken. Its alias check writes markers to the page-0 addresses with bit 9, 10 or 11 set, among them the map registers 0x204, 0x208 to 0x210 and 0x220 to 0x23F, then writes every setting of page 0 again and reads back both the settings and all 64 map registers, each of which must hold the last value written to its own address. A copy of the bank whose map select ignores address bit 9 must fail this check, because a write of STAGGER_0 (0x020) then also writes BAD_COLUMNS_8_0 (0x220). The testbench also checks that a write of SLEW_RATE above SLEW_LIMIT reads back as SLEW_LIMIT, and that SOFT_RESET bit 5 clears when eth_reset_applied rises, whether or not the port asked for the reset.
 
-The bound of 65 cycles from a request to reg_ready is also proved with sby. The small proof in ``make test`` builds the bank with a remote timeout of 12 cycles and maps of four words per half, so that its copy and clear take four cycles, and asserts 13 cycles. The full proof (``make regbank-proof``) builds it as released and asserts 65. In both, the harness can issue START, ABORT and a proc_clk reset at any cycle and any request in the first cycle after a reset, its counter of waiting cycles does not saturate below the bound it checks, and a failing twin that asserts one cycle less must find a counterexample.
+The bound of 65 cycles from a request to reg_ready is also proved with sby. The small proof in ``make test`` builds the bank with a remote timeout of 12 cycles and maps of four words per half, so that its copy and clear take four cycles, and asserts 13 cycles. The full proof (``make regbank-proof``) builds it as released and asserts 65. In both, the harness can issue START, ABORT and a proc_clk reset at any cycle and any request in the first cycle after a reset, its counter of waiting cycles does not saturate below the bound it checks, and a failing twin that asserts one cycle less must find a counterexample. Both proofs are k-inductions. The harness
+adds invariants that tie its count of waiting cycles to the bank's own state (the state of the access, the remote
+timer, the map hold and the map read stages), and each invariant is proved with the bounds.

@@ -106,7 +106,7 @@ unit-regbank:
 	-sby -f -d $(CORE_BUILD)/unit/regbank_small_tight tests/unit/regbank/regbank_bound.sby small_tight > /dev/null
 	grep -q '^FAIL ' $(CORE_BUILD)/unit/regbank_small_tight/status
 
-# the full-size proof of the register access bound (35 minutes on the release) and its failing twin, outside CI
+# the full-size proof of the register access bound (a k-induction of a few seconds) and its failing twin, outside CI
 regbank-proof:
 	mkdir -p $(CORE_BUILD)/unit
 	sby -f -d $(CORE_BUILD)/unit/regbank_full tests/unit/regbank/regbank_bound.sby full > $(CORE_BUILD)/unit/regbank_full.log

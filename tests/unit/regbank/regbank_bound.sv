@@ -142,4 +142,81 @@ module regbank_bound #(
     end
   end
 
+  // The invariants below are proved with the bounds. They tie the waiting count to the bank's own state, so that
+  // k-induction closes within a few steps instead of searching the whole wait.
+  logic       copy_hold;
+  logic [5:0] pending;
+  int         hold_end;
+
+  // A hold that a START began is told from the clear by its count running behind since_reset. A request made
+  // after the clear comes at least three cycles into such a hold, so it has waited three cycles less when the
+  // hold ends.
+  assign copy_hold = dut.map_hold && int'(dut.hold_count) != int'(since_reset);
+  assign hold_end = after_clear ? MAP_WORDS - 3 : MAP_WORDS;
+  assign pending = dut.map_read_pending[6:1];
+
+  always_comb
+    if (started && !proc_reset) begin
+      // sequencing
+      assert (reg_ready == (dut.state == dut.ANSWER));
+      assert (holding == (dut.state != dut.IDLE));
+      if (dut.state == dut.IDLE)
+        assert (waited == '0);
+
+      // decode of the held request
+      if (holding) begin
+        assert (dut.map_hit == (held_addr[11:6] == 6'b001000));
+        assert (!(dut.map_hit && (dut.remote_hit || dut.counter_hit || dut.control_hit)));
+      end
+      if (holding && after_clear)
+        assert (int'(since_reset) >= MAP_WORDS);
+
+      // other accesses
+      if (holding && !dut.map_hit) begin
+        assert (dut.state != dut.MAP_READ);
+        if (dut.state == dut.DECODE)
+          assert (waited == WIDTH'(1));
+        if (dut.state == dut.READ)
+          assert (waited == WIDTH'(2));
+        if (dut.state == dut.COUNT)
+          assert (waited == WIDTH'(3));
+        if (dut.state == dut.WAIT)
+          assert (dut.remote_hit && int'(waited) == int'(dut.timer) + 2);
+      end
+
+      // map accesses
+      if (holding && dut.map_hit) begin
+        assert (dut.state == dut.DECODE || dut.state == dut.READ || dut.state == dut.MAP_READ
+                || dut.state == dut.ANSWER);
+        if (dut.state == dut.DECODE && dut.map_hold && !dut.map_go)
+          assert (int'(waited) <= int'(dut.hold_count));
+        if (dut.state == dut.DECODE && !dut.map_hold && !dut.map_go)
+          assert (int'(waited) <= hold_end);
+        if (dut.state == dut.DECODE && dut.map_go)
+          assert (int'(waited) <= hold_end + 1);
+        if (dut.state == dut.READ)
+          assert (int'(waited) <= hold_end + 2);
+        if (dut.state == dut.MAP_READ) begin
+          assert (!dut.address_write && !dut.map_read_pending[0]);
+          assert (pending != 6'd0 && (pending & (pending - 6'd1)) == 6'd0);
+          for (int i = 1; i < 7; i++)
+            if (dut.map_read_pending[i])
+              assert (int'(waited) <= hold_end + 2 + i);
+        end
+      end
+      if (dut.map_go)
+        assert (dut.state == dut.DECODE && dut.map_hit);
+      if (dut.state == dut.READ)
+        assert (dut.map_read_pending == {6'd0, dut.map_hit && !dut.address_write});
+      else if (dut.state != dut.MAP_READ)
+        assert (dut.map_read_pending == 7'd0);
+
+      // hold after a START
+      if (copy_hold)
+        assert ((dut.state == dut.READ && dut.hold_count == '0 && dut.address_write && !dut.map_hit)
+                || (dut.state == dut.ANSWER && int'(dut.hold_count) == 1)
+                || (dut.state == dut.IDLE && int'(dut.hold_count) == 2 && answered)
+                || int'(waited) + 3 <= int'(dut.hold_count));
+    end
+
 endmodule
