@@ -8,7 +8,7 @@ Program release 1.1. It is commit 9715f09, and its bitstream is that of the comm
 
 Release 1.1 has the function of release 1.0 unchanged: sixteen beamlet links with training, loss and relock, correction and resampling along and across the scan, the shared swath buffer, the sixteen output lanes, the position link and interpolator with extrapolation and recovery, back-to-back swaths, the RGMII host port with ARP, checksum filtering and host address checks, and the board hand-off (`doc/handoff.rst`).
 
-The sources on `main` are those of release 1.2 in progress: bad-column substitution through the cross-scan interpolator and the fixes of the review's cases D1, D2 and E3 (SOFT_RESET bit 5, the seam path, ROWS_DROPPED), and since then the fixes of SOFT_RESET bit 6's reply (known issue 24) and of the position frame at START (known issue 23). No seed of their full-size runs meets every clock (`runs/full-eleventh`, `runs/full-twelfth`, `runs/full-thirteenth`). On netlist S1, the RTL of commit dca37d7, proc_clk reaches 71.7 to 107.5 MHz on the three seeds that routed, and router2 did not converge on the three counted seeds. `make full` therefore fails on these sources, and they are not an image to program. `.ci/run` passed on commit dca37d7 in a fresh clone with an empty HOME in 830 s, with 45 of the 47 short cases equal to the model and the two listed misses of known issues 6 and 21.
+The sources on `main` are those of release 1.2 in progress: bad-column substitution through the cross-scan interpolator and the fixes of the review's cases D1, D2 and E3 (SOFT_RESET bit 5, the seam path, ROWS_DROPPED), and since then the fixes of SOFT_RESET bit 6's reply (known issue 24) and of the position frame at START (known issue 23). No seed of their full-size runs meets every clock (`runs/full-eleventh`, `runs/full-twelfth`, `runs/full-thirteenth`). On netlist S1, the RTL of commit dca37d7, proc_clk reaches 71.7 to 107.5 MHz on the three seeds that routed, and router2 did not converge on the three counted seeds. `make full` therefore fails on these sources, and they are not an image to program. `.ci/run` passed on commit fe5207e, which changes only the proof harness of the register bank since dca37d7, in a fresh clone with an empty HOME in 596 s, with 45 of the 47 short cases equal to the model and the two listed misses of known issues 6 and 21.
 
 Release 1.0 is commit a88fb11, bitstream SHA-256 c949ae5460d5be1205bd37777875cb936f8847c9fe23373834799a854365b5b3. It misses proc_clk, which reaches 96.2 MHz on its committed seed 4 (`runs/release-1.0`).
 
@@ -33,12 +33,11 @@ A release runs these targets from a clean checkout:
 | `make model` | the Murphi models of the swath buffer rows, pointer exchange and write path and of the host replay rule (rumur) |
 | `make ioring` | place, route and pack of the I/O ring on the committed pinout |
 
-`build/` holds every product and is not committed. The tools are Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator, Icarus, sby and rumur, with Python 3 (numpy, pytest) from Debian.
+`build/` holds every product and is not committed. The tools are Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator, Icarus, sby with its ABC and Yices engines, and rumur, with Python 3 (numpy, pytest) from Debian.
 
 ## Open items
 
 - Release 1.2 is built but not closed. On netlist S1 proc_clk reaches 71.7 to 107.5 MHz, and router2 does not converge on the three counted seeds of six (known issue 22).
-- The full-size proof of the register access bound is undecided on the sources of `main` (known issue 14).
 - `position_drop` leaves rows later than 20 us after their last line, and its variant at SLEW_LIMIT differs from the model in one pixel (known issues 6 and 21).
 - In release 1.1: bad-column substitution is missing, a host write of SOFT_RESET bit 5 holds the host port in reset, ROWS_DROPPED counts a row sent just before a transmit reset, and a resampler that owns both seams can fall behind the row rate; `main` fixes each (known issues 5, 15, 17, 19 and 20).
 - Two units miss their own area budgets, and three seeds of six miss a clock in release 1.1 (known issues 1 and 2).
@@ -96,7 +95,7 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 
 ## Known issues
 
-1. **Two units miss their own area budgets**, while the whole design meets its 56,000 (55,824 TRELLIS_COMB, `runs/release-1.1`). Out of context on the release sources the position receiver, link and interpolator take 953 + 4,394 = 5,347 against 3,300, and `make ooc-position` fails on this budget; the interpolator grew with the retiming for the whole-design placement, and the framing in proc_clk with a parallel CRC, the 16-way stamp choice and the previous run's operands stay (the cuts tried and why they did not pay are in `runs/ooc-position`). On `main` the conversion of the window at START raises the interpolator to 5,097, so the unit takes 953 + 5,097 = 6,050 (`runs/full-twelfth`). The register bank and the counter unit take 1,916 + 429 = 2,345 against 2,200; the bank grew from 1,906 at commit ebb8038 with the stall sum, the read choice by page group, the local read of the position counters and the read copies, and which of them took the cells was not measured. The resampler has 25 cells of margin (1,975 against 2,000), and the whole design 176.
+1. **Two units miss their own area budgets**, while the whole design meets its 56,000 (55,824 TRELLIS_COMB, `runs/release-1.1`). Out of context on the release sources the position receiver, link and interpolator take 953 + 4,394 = 5,347 against 3,300, and `make ooc-position` fails on this budget; the interpolator grew with the retiming for the whole-design placement, and the framing in proc_clk with a parallel CRC, the 16-way stamp choice and the previous run's operands stay (the cuts tried and why they did not pay are in `runs/ooc-position`). On `main` the run state and window taken again at START bring the interpolator to 5,077, so the unit takes 953 + 5,077 = 6,030 (commit dca37d7, `runs/full-thirteenth`). The register bank and the counter unit take 1,916 + 429 = 2,345 against 2,200; the bank grew from 1,906 at commit ebb8038 with the stall sum, the read choice by page group, the local read of the position counters and the read copies, and which of them took the cells was not measured. The resampler has 25 cells of margin (1,975 against 2,000), and the whole design 176.
 2. **Three seeds of six miss a clock.** The committed seed 6 and seeds 2 and 4 meet every clock with no hold violation, which is what the requirement asks for (`runs/release-1.1`). On netlist Z20 (`runs/full-tenth`) the other three seeds miss by small margins: seed 1 reaches 106.3 MHz on proc_clk with 14 endpoints above the period (the counter unit's choice of a link's state, read through a register that synthesis merged with the bank's line copy) and also misses eth_tx_clk at 106.9 MHz (the host address crossing's pulse into the engine's address cache over 6.4 ns of route), seed 3 reaches 106.3 MHz with 2 endpoints (a resampler intake's header take into the enable of its query stamp) and seed 5 109.0 MHz with 1 endpoint (the counter unit's choice of the latest count). The margin on proc_clk is thin. On the three netlists before Z20 one seed, none and none met every clock, and each change moved the worst path of a seed into another unit. The static placer, which the flow needs for the block RAMs (`flow/pnr.sh`), takes no region constraints, so the floorplan fixes only block RAMs and multipliers, and HeAP placements left router2 diverging (known issue 12). nextpnr's experimental `--tmg-ripup` raised one seed from 100.8 to 109.7 MHz, but router2 did not finish on seven other runs, so the flow does not use it (`runs/full-sixth`).
 3. **The routed crossing check bounds every routed endpoint, with two simplifications.** It reads nextpnr's detailed net timings and holds every arrival at a capture of a listed crossing, plus the largest setup time of the report, to that crossing's bound, and fails a crossing with no routed endpoint, such as a synchronizer stage that synthesis renamed (*Clock domain crossings*, Routed-delay check). nextpnr names only the first launching clock of a net, so an endpoint reached from several clocks is held to the crossing bound for each of its arrivals, its own domain's included; these are the first stages of the synchronizers with a synchronous clear (`sync_bit` in the FIFOs, handshakes and host crossings), which keep a LUT in front of the stage. Four crossings pass through RAM (`row_pixels`, `row_flags`, `host_frame_descriptor`, `host_frame_bytes`) and the PLL lock has no timing arc, so they have no routed path, and the RAM words are bounded by their pointers and qualifiers. The first run of this check, on the six seeds of Z20, found the first stage of the transmit sides' register address named after the lanes' `stat_addr`, a path that the earlier worst-path check never saw, and passed once that name was listed. On netlist R2 it failed on seed 6 for `reply_clear` into eth_tx_clk, 8.18 ns against 8.00, and it passed on every routed seed of R3 (`runs/full-twelfth`). The earlier check failed on four seeds of netlist Y, on one seed of Z10 (SOFT_RESET into the pos_clk synchronizer, 5.17 ns against 5.00) and on seed 5 of Z17 (a renamed link-state stage) (`runs/full-tenth`, `runs/full-eighth`).
 4. **R1 and A6, latency after a stagger-48 laggard drops.** Rows waiting on the laggard when it drops cannot leave within 20 us of their last live line. The cases count them and fail above the figures derived in *Reference model and cases*: `drop_laggard` allows 36 late rows and a lane queue of 3, `drop_laggard_permanent` 121 and 2, `clock_stop_both` 80 and 3, and all three pass. The requirement's latency figure and its stagger and relock rules conflict at this point (design review, R1 and A6).
@@ -109,7 +108,7 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 11. **28 of the 36 cases are configured through the register back door** (`+backdoor`): the other four stagger cases, the velocity, vibration, seam, beamlet drop, clock-stop, `position_drop` and `bad_crc` cases, the eight reset cases, which need an access in the first cycle after a reset, and `swaths_earliest`, which needs a START in the last cycle of a swath. `stagger_neighbours_48`, `swaths_rgmii` and the six host cases configure the design over RGMII, with every write reply expected byte for byte, and the model takes START's time from the run. `stagger_neighbours_48` relies on its configuration finishing by about 44 us. A slower host port would fill its first two rows on beamlets 3 and 7, which the comparison follows but which weakens the case.
 12. **The flow depends on the floorplan.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist tried, the last on three seeds of Z16 (20,000 to 46,000 overused wires after about 70 minutes, `runs/full-tenth`). All six seeds of Z20 routed with the static placer. A box holding the position link's capture side beside its pins made the static placer's strict legalisation fail on five seeds of six ("Unable to find legal placement for all cells"), so the capture side is placed freely and still meets 223 to 318 MHz (`runs/full-fifth`).
 13. **The netlist smoke test runs three cases.** `stagger_equal`, `drop_non_owner` and `stagger_neighbours_48` run on the netlist, and the position drop, clock-stop, reset and other host cases do not. The reset-port checks bind to RTL modules and do not run on the netlist, and `make sim-netlist` synthesizes the design again on every run.
-14. **The full-size proof of the register access bound took 10 to 35 minutes on release 1.0 and is undecided on `main`** and is not part of CI. `make test` runs the small proof (`TIMEOUT` 12) and its failing twin, and `make regbank-proof` the full-size pair, which passed on the sources of commit 4e23219 and of release 1.0 (`runs/regbank-timer`). On the sources of 973abf6, whose register bank has the `reg_pending` input of SOFT_RESET bit 6 and `frame_load`, the full-size proof was not decided. After 3 h 30 min its engine still timed out on the access bound in frame 131, and the run was left unfinished (`runs/full-twelfth`). The small proof and its failing twin pass in CI.
+14. **The full-size proof of the register access bound is a k-induction on invariants of the harness.** On release 1.0 and 1.1 `abc pdr` proved it in 10 to 42 minutes. With the bad-column maps in the bank, a map read can wait in DECODE behind a map hold that a START restarts and then pass the seven map read stages, and PDR no longer decided it: after 3 h 30 min it still timed out on the access bound in frame 131 (`runs/full-twelfth`). The harness now asserts 22 invariants that tie its count of waiting cycles to the bank's state, timer, map hold and map read stages, and sby proves them with the bounds by k-induction in its smtbmc engine with Yices, in 2 s at full size (`make regbank-proof` passed with its failing twin in 23 s in a fresh clone of commit fe5207e, `runs/full-thirteenth`). The invariants name the bank's internal signals, so a change of its sequencing needs the harness to follow: a renamed signal stops elaboration, and a changed behaviour leaves the proof undecided, which the target fails. A bank with its timer raised by one cycle leaves the full-size proof undecided rather than failed; only the small size gives a counterexample trace for it, found by PDR at step 73. The full-size proof is not part of CI; `make test` runs the small proof and its failing twin.
 15. **Bad-column substitution is not in release 1.1.** It is built on `main` (*Data path arithmetic*, Bad columns; *Registers*, Bad-column maps) and passes the nine unit cases written from the specification and the top-level cases `bad_columns` and `bad_columns_swaths` against the model, but it is not closed at full size (known issue 22). The long run at +5 % with eight bad columns per beamlet and a netlist smoke case with bad columns have not been run.
 16. **Registers kept apart by name.** `flow/synth.tcl` keeps the resamplers' broadcast copies, the reset copies and the register bank's DELAY registers and delay taps from merging with a `keep` attribute set by name pattern, and stops when a pattern matches fewer flip-flop cells than the count beside it (a renamed `fill_tick_seen` stopped it at 176 of 192). The counts are minimums, so a rename that comes with a new register of a matching name is not caught, and a register kept but merged after proc is not checked in the netlist. A register that is not kept still merges into a kept one with the same input. On Z20 the counter unit's read address bits merged into the bank's kept line copy for LINK_STATUS, whose net then reached the counter unit (the worst path of seed 1).
 17. **In release 1.1 a host that writes SOFT_RESET bit 5 holds both eth domains in reset** (design review C27). On `main` bit 5 is a request that the host port applies after the reply to it has left, and the eth resets clear it; the host unit case `eth_reset`, the soft reset testbench and the host replay model cover it.

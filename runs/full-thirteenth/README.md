@@ -78,5 +78,29 @@ Each check ran from a fresh clone of dca37d7, beside the place and route run.
 | `make position-phases` | `position_drop` passes on 4 of 13 phases (18.9 to 19.7 us) and fails on 9 (20.4 to 23.3 us); at 1.00 ns line 552 of beamlet 12 never reached its resampler; `position_drop_slew_limit` fails on all 13, on lanes and recovery |
 
 Not rerun on dca37d7, because the commit does not change their inputs: `make model`, `make ioring` and the other
-units out of context (see `runs/full-twelfth`). The full-size proof of the register access bound is recorded
-separately below when it has run.
+units out of context (see `runs/full-twelfth`).
+
+## Register access bound
+
+Commit fe5207e changes only the proof harness of the register bank and `.ci/run`'s tool check. `make regbank-proof`
+in a fresh clone of it:
+
+```
+regbank_full: PASS (k-induction, smtbmc with Yices)
+regbank_full_tight: FAIL, the access bound at step 133
+rc=0 wall=23
+```
+
+`.ci/run` of fe5207e passed in a fresh clone with an empty HOME in 596 s: 45 of 47 short cases equal to the model with
+the two listed misses, faults F1 to F3 and F5 to F9 caught, and the small proof of the bound and its failing twin.
+
+Before, `abc pdr` timed out on the access bound in frame 131 in every pass, on the sources of 973abf6 for 3 h 30 min
+(`runs/full-twelfth`), and for 10 minutes each on the bank of 145c22b, on the present bank with reg_pending held
+low, and on the access bound alone. So neither reg_pending nor frame_load made it hard. On reduced sizes PDR
+decided the bank of 8335cd1, the last before the bad-column maps, at TIMEOUT 32 in 54 s, and the present bank at
+TIMEOUT 24 in 90 to 175 s, but not at TIMEOUT 32 within 900 s. It did decide at TIMEOUT 32 with map reads or STARTs
+taken away. A map read waiting behind a map hold that a START restarts, and then passing the seven map read stages,
+is therefore what PDR could not close. The harness now asserts 22 invariants that tie its waiting count to the
+bank's state, timer, map hold and map read stages, and each was shown to be needed at both sizes. With the timer
+of the bank raised by one cycle the full proof is left undecided (rc 4), and PDR finds a counterexample at the small
+size at step 73.
