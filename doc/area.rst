@@ -119,10 +119,10 @@ three or six columns from the halo entry, as *Data path arithmetic* says for an 
 Position broadcast
 ------------------
 
-The position unit extrapolates y to the current time once per line pitch (300 proc_clk cycles), whether or not a
-line has asked for its position, and broadcasts the result as y_now with a line-pitch tick. A lost resampler
-therefore keeps filling when every link is down. Line queries are served in arrival order, one at a time, and
-the sample history lives in block RAM.
+Once per line pitch (300 proc_clk cycles) the position unit places y_now, the position of a line stamped in that
+cycle, whether or not a line has asked for its position, and broadcasts it with a line-pitch tick. A lost resampler
+is therefore paced by where its own lines would lie at any POS_LATENCY, and it keeps filling when every link is
+down. Line queries are served in arrival order, one at a time, and the sample history lives in block RAM.
 
 Across weights per row
 ----------------------

@@ -59,13 +59,16 @@ the one that ended, and START can take every residual again from the kept sample
 after the loss of a recovering run moves by R(t_b) against the last line placed in that run, and it carries
 POSITION_INVALID as every extrapolated line does.
 
-The position unit also extrapolates y to the current time once every 300 proc_clk cycles (a line pitch), by the
-rule above while the link is lost and by the interpolation of the newest pair otherwise, and broadcasts it as
-``y_now`` with a line-pitch tick. Lost resamplers pace their fill by ``y_now`` (*Resources and area*).
-
 When the link is locked again, sample c is the first sample of the new run. The residual ``R0 = y_c - y_ext(t_c)`` is taken (y_c of sample c itself, y_ext from the old pair), and every line with ``t >= t_c`` is placed at ``y_line = y_meas(t) - R(t)`` with ``R(t) = sign(R0) * max(0, |R0| - ((SLEW_RATE * min(t - t_c, 2^24 - 1)) >>> 16))``, where ``y_meas(t)`` and ``x_line`` are interpolated in the new run. ``SLEW_RATE`` is unsigned Q.32 rows per cycle. Its reset value 0x00045E7B is 0.02 rows per 300-cycle line pitch, which limits the row rate during recovery to the measured rate plus 0.02 rows per line, 1.07 rows per line at +5 % velocity. A larger value is stored as SLEW_LIMIT, the largest rate that the resamplers sustain with margin (*Correction and resampler*, Cycle budget).
 
 POSITION_INVALID is set on every extrapolated line, on every line interpolated across a gap g outside 1 to 63, and on every line of a recovering run with ``t < t_z + 1200`` (four line pitches), where ``t_z`` is the first cycle at or after t_c at which R(t) is zero. The first run after reset has no residual.
+
+Once every 300 proc_clk cycles (a line pitch) the position unit places ``y_now``, the position of a line stamped
+in that cycle, at ``t_now = tbase - POS_LATENCY``, and broadcasts it with a line-pitch tick. y_now is placed by
+the rules of a line from the samples taken by then, with one exception that keeps the tick from waiting for a
+sample: when t_now lies at or after the first sample of the newest pair of a run that has not ended, y_now is the
+interpolation of that pair, with f saturating at 65,535. Before the first sample after reset y_now is 0. Lost
+resamplers pace their fill by y_now (*Resources and area*).
 
 Correction
 ----------
@@ -243,7 +246,7 @@ A row written in normal mode takes SEGMENT_INVALID when any of its lines k - 2 t
 Lost link and fill
 ------------------
 
-A lost beamlet's sequencer keeps running in fill mode. It writes FILL_VALUE to its columns with SEGMENT_INVALID, and a halo entry with the no-data mark for every seam it does not own. Its own position has passed row r when ``y_now`` less its stagger exceeds ``(r + 2) << 16``. It fills row r:
+A lost beamlet's sequencer keeps running in fill mode. It writes FILL_VALUE to its columns with SEGMENT_INVALID, and a halo entry with the no-data mark for every seam it does not own. Its own position is ``y_now`` less its stagger, where a line of its own stamped at the last line-pitch tick would lie, and it has passed row r when that exceeds ``(r + 2) << 16``. It fills row r:
 
 #. during the first 100 line-pitch ticks after the link went down, when its own position has passed r;
 #. after that, at the first fill tick (one every 256 cycles) at which r is below the live floor L (the row below which every live resampler has published) or its own position has passed r.

@@ -370,12 +370,13 @@ swath with the loss at L's row 30 gives 491. The lanes send a packet in 2.192 us
 so a lane never holds more than one filled row, and two when one line completes two rows at +5 %. A case that
 ends earlier allows every row from L's row at the loss to the end of the swath.
 
-When L relocks, it fills rows from its last line until its line h + 2 has arrived. From the end of the outage
-that takes at most a line to find SYNC, three lines to lock and three more to line h + 2, seven line pitches, so
-at most ``ceil(f (t_return - t_loss + 7 P) / P) + 3`` rows are late, where f is the velocity factor. The last 3
-are the rows that still need a line before h and are filled at once when line h + 2 arrives, since y_now lags
-the stage by up to one line pitch. These complete together, so a lane may hold 3 rows. A clock stop adds the
-receive release, the 10 us that the clock must run and up to 5 us more, to t_return.
+When L relocks, it fills rows from its last line until its line h + 2 has arrived. From the end of the outage that
+takes at most a line to find SYNC, three lines to lock and three more to line h + 2, seven line pitches, so at
+most ``ceil(f (t_return - t_loss + 7 P) / P) + 3`` rows are late, where f is the velocity factor. The last 3 are
+the rows that still need a line before h and are filled at once when line h + 2 arrives, since y_now, the position
+of a line stamped at the last line-pitch tick, lags the newest line by up to one line pitch. These complete
+together, so a lane may hold 3 rows. A clock stop adds the receive release, the 10 us that the clock must run and
+up to 5 us more, to t_return.
 
 A lost holder makes rows late only when its stagger exceeds every live stagger by more than four rows. With a
 gap of g rows each row waits g row periods, up to one line pitch for y_now and about 3.5 us to fill, complete and

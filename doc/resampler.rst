@@ -97,7 +97,8 @@ that each strip has its own. A new owner is seen one cycle later than at the por
    * - y_now, line_tick
      - in
      - 40, 1
-     - y extrapolated to the current time, and a one-cycle tick once per line pitch when it is updated
+     - position of a line stamped in the cycle of the last line-pitch request, and a one-cycle tick once per line
+       pitch when it is updated
    * - y_now_fraction
      - in
      - 1

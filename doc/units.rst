@@ -381,7 +381,8 @@ query outstanding.
      - shared by all resamplers, qualified by answer_valid[b]
    * - y_now (40), position_invalid
      - out
-     - position of the current time and its POSITION_INVALID, changed only with line_tick
+     - position of a line stamped in the request cycle of the tick, and its POSITION_INVALID, changed only with
+       line_tick
    * - y_now_fraction
      - out
      - y_now[15:0] is not zero, registered with y_now
@@ -495,12 +496,12 @@ rewrite pipeline convert entries and the samples of a loss, eight in all.
 
 Every multiplier of the unit, the conversion's included, is a signed MULT18X18D that holds its operand and product
 registers, so a product is ready two cycles after its operands. The conversion presents its operands straight from
-their selects, so its products keep their cycles. The multiplier of e RG[g] takes the registers of e and RG[g],
-and the pair read leaves time for its product. A line inside the pair used last goes from the idle state straight
-to the arithmetic, so while the sequencer is idle the multiplier takes e from the differences of the queue head
-and of a waiting line to the first sample of the pair, registered while they wait. The signed operands take 17
-bits of an unsigned value, so the conversion adds the top bit of Y_SCALE or X_SCALE times the whole difference
-with its offset, and e times the top four bits of RG[g] is added to the product of e RG[g].
+their selects, so its products keep their cycles. The multiplier of e RG[g] takes the registers of e and RG[g], and
+the pair read leaves time for its product. A line or tick inside the pair used last goes from the idle state
+straight to the arithmetic, so while the sequencer is idle the multiplier takes e from the differences of the queue
+head, of a pending tick and of a waiting line to the first sample of the pair, registered while they wait. The
+signed operands take 17 bits of an unsigned value, so the conversion adds the top bit of Y_SCALE or X_SCALE times
+the whole difference with its offset, and e times the top four bits of RG[g] is added to the product of e RG[g].
 
 Wide carry chains and their fan-out take separate cycles. The difference R0 - R(t) is registered before the borrow
 that clears R(t) gates the term, and the y of a recovering line is written with its x, in the last cycle of its
@@ -574,9 +575,9 @@ worked out. A sample stamped before the loss that is converted only after the ru
 neither joins the ended run nor starts the next one, and the gap of the next sample is taken to the last sample
 committed.
 
-In the unit testbench, sixteen resamplers with a line every 286 cycles (+5 %) get every answer within 200
-cycles of the query. Sixteen resamplers that each ask again at once after an answer get one answer per 12.22
-cycles for lines 60 to 120 cycles old and per 12.96 cycles for lines 60 to 2,460 cycles old, against the
+In the unit testbench, sixteen resamplers with a line every 286 cycles (+5 %) get every answer within 204
+cycles of the query. Sixteen resamplers that each ask again at once after an answer get one answer per 12.55
+cycles for lines 60 to 120 cycles old and per 13.04 cycles for lines 60 to 2,460 cycles old, against the
 testbench's bound of 16. Sixteen lines per 300-cycle pitch need one answer per 18.75 cycles, and the margin drains
 a backlog after a stall.
 
@@ -606,16 +607,37 @@ cycles. At the line rate, from 7,000 cycles after the change no line may wait 1,
 from then on is answered within a line pitch, and no line whose t lies in the window a line pitch after its query
 is answered from the oldest entry.
 
+Three sections after a reset each, at a POS_LATENCY of +1,500, +2,700 and -14 cycles with lines of every
+resampler, check y_now before the first sample and with t_now before it, inside the run, across a loss of 600
+cycles with t_now inside the ended run and one of 3,300 cycles with t_now after it, between the runs and in the
+recovery after each relock. The check takes the newest sample and whether the run had ended from the cycle in
+which the tick was taken, requires the newest sample to be the last one committed by then, and holds each tick to
+the answer of a line at t_now, under the same window rule, or to the newest pair as above. It requires every path
+that the latency allows to be reached.
+
 Line-pitch tick
 ---------------
 
 A counter started by proc_reset requests a new y_now every 300 cycles and records ``t_now = tbase -
 POS_LATENCY`` of the request cycle, the time of a line stamped in that cycle. The request is served before the
-next line. When the current run has ended, y_now is the extrapolation at t_now, and a t_now before t_b gives the
-base position. Otherwise y_now is the interpolation of the two newest samples of the current run at t_now, less
-R(t_now) in a recovering run. There f is 0 for t_now before t_a and saturates at 65,535 beyond t_b, and a run of
-one sample gives that sample's y. position_invalid follows the rules of a line placed at t_now. Before the first
-sample y_now is 0 and position_invalid is set.
+next line, and y_now is placed at t_now as that line would be, on the same path and with its POSITION_INVALID
+(*Placement of one line* above), whether t_now lies inside the run, in the previous run, in a recovery or after
+an ended run. A tick never waits for a sample. When t_now lies at or after the first sample of the newest pair of
+a run that has not ended, y_now is the interpolation of that pair, less R(t_now) in a recovering run, with f
+saturating at 65,535 beyond t_b, and a run of one sample gives that sample's y with position_invalid set. Before
+the first sample is committed, and for a t_now before the first sample after reset, y_now is 0 and
+position_invalid is set.
+
+The tick forms the guess of its pair on the two multipliers of the queue head's guess in the four cycles after
+its request, and it is taken once the guess is ready. The queue head's guess is then formed again, which the head
+waits for as before. A tick before the first sample writes its zero in the cycle after DECIDE, so no tick is
+taken in the cycle after an interpolation has left its last steps to the tail.
+
+A tick waits up to 279 cycles for the line being placed and is then placed in 4 to 279 cycles as a line is, so line
+ticks lie 300 plus or minus 554 cycles apart. The guess mostly finds the pair or its neighbour, and in the unit
+testbench every tick is placed within 30 cycles of its take. Unless a loss, the start of a run or the jobs of a new
+frame come first, a tick is taken within 300 cycles of its request, before the next request, so the requests stay
+exactly 300 cycles apart.
 
 Halo entries
 ------------

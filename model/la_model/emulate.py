@@ -186,9 +186,10 @@ def emulate(case, seed=1):
     horizon = case.beam.shape[0] * SLOT_NS
 
     def rows_written(model, settings):
-        # y_now once per line pitch, in ns of the stimulus
+        # y_now once per line pitch, in ns of the stimulus, placed at the time of a line stamped with the tick
         tick_ns = numpy.arange(settings.start_ns, case.beam.shape[0] * SLOT_NS, LINE_PITCH_NS)
-        now = [model.placer.y_now(TBASE_AT_ZERO + int((t - keep_ns) * PROC_GHZ)) for t in tick_ns]
+        tick_cycles = [TBASE_AT_ZERO + int((t - keep_ns) * PROC_GHZ) for t in tick_ns]
+        now = [model.placer.y_now(cycle - settings.pos_latency, cycle) for cycle in tick_cycles]
         reach = numpy.maximum.accumulate(numpy.array([-2**40 if y is None else y for y in now]))
 
         def normal_time(b, row):

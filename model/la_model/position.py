@@ -101,22 +101,29 @@ class Placer:
         y_b = self.values[last][0]
         return y_b + ((v * min(t - self.stamps[last], ELAPSED_MAX)) >> 16), self.values[last][1]
 
-    def y_now(self, t):
-        # the position broadcast at cycle t: extrapolated once the run has ended in a loss, else the newest pair
-        index = bisect.bisect_right(self.stamps, t) - 1
-        if index < 0:
+    def y_now(self, t, cycle):
+        # the position broadcast for the tick requested at tbase cycle, at t = cycle - POS_LATENCY, from the samples
+        # taken by then: placed as a line, except that from the first sample of the newest pair on, in a run that
+        # has not ended in a loss, it is that pair's interpolation with f saturating; None before the first sample
+        index = bisect.bisect_right(self.stamps, cycle) - 1
+        if index < 0 or t < self.stamps[0]:
             return None
         run = bisect.bisect_right(self.run_starts, self.stamps[index]) - 1
         first, last = self.runs[run]
-        if index == last and t - self.stamps[last] > LOSS_CYCLES:
+        ended = index == last and cycle - self.stamps[last] > LOSS_CYCLES
+        if ended and t >= self.stamps[last]:
             return self._extrapolate(run, t)[0]
-        if index == first:
-            return self.values[index][0] - self.remaining(run, t)
-        y, _, _ = self._pair(index - 1, t)
-        return y - self.remaining(run, t)
+        if not ended and t >= self.stamps[max(index - 1, first)]:
+            if index == first:
+                return self.values[index][0] - self.remaining(run, t)
+            y, _, _ = self._pair(index - 1, t)
+            return y - self.remaining(run, t)
+        return self.place_at(t).y
 
     def place(self, stamp):
-        t = stamp - self.settings.pos_latency
+        return self.place_at(stamp - self.settings.pos_latency)
+
+    def place_at(self, t):
         run = bisect.bisect_right(self.run_starts, t) - 1
         if run < 0:
             # the core answers a line that comes before its first sample with zero and POSITION_INVALID

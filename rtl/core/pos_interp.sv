@@ -74,6 +74,33 @@ module pos_interp (
     time_low <= tbase[15:0];
   end
 
+  // line-pitch tick
+  // A tick is taken once the guess of its pair, formed on the multipliers of the queue head's guess, is ready
+  // four cycles after the request, and the head's guess is formed again after the tick.
+  logic [8:0]  tick_count;
+  logic        tick_pending;
+  logic [31:0] tick_t;
+  logic        tick_take;
+  logic [3:0]  tick_ready;
+
+  always_ff @(posedge proc_clk) begin
+    if (tick_count == 9'(LINE_PITCH - 1))
+      tick_t <= time_now;
+    if (proc_reset) begin
+      tick_count   <= '0;
+      tick_pending <= 1'b0;
+      tick_ready   <= '0;
+    end else begin
+      tick_count <= (tick_count == 9'(LINE_PITCH - 1)) ? '0 : tick_count + 9'd1;
+      if (tick_count == 9'(LINE_PITCH - 1))
+        tick_pending <= 1'b1;
+      else if (tick_take)
+        tick_pending <= 1'b0;
+      tick_ready <= (tick_pending && !tick_take && tick_count != 9'(LINE_PITCH - 1)) ? {tick_ready[2:0], 1'b1}
+                                                                                     : 4'd0;
+    end
+  end
+
   // query intake, one request taken per cycle, lowest resampler first
   // the choice is registered and the stamp taken a cycle later with the acknowledge, while the
   // request is still held; a chosen request stays masked until its valid has been seen low
@@ -158,7 +185,7 @@ module pos_interp (
     end else begin
       if (enqueue)
         queue_write <= queue_write + 5'd1;
-      head_ready <= head_take ? 4'd0 : {head_ready[2:0], head_state == 2'd2};
+      head_ready <= (head_take || tick_pending) ? 4'd0 : {head_ready[2:0], head_state == 2'd2};
       case (head_state)
         2'd0:
           if (queue_write != queue_read) begin
@@ -171,27 +198,6 @@ module pos_interp (
           if (head_take)
             head_state <= 2'd0;
       endcase
-    end
-  end
-
-  // line-pitch tick
-  logic [8:0]  tick_count;
-  logic        tick_pending;
-  logic [31:0] tick_t;
-  logic        tick_take;
-
-  always_ff @(posedge proc_clk) begin
-    if (tick_count == 9'(LINE_PITCH - 1))
-      tick_t <= time_now;
-    if (proc_reset) begin
-      tick_count   <= '0;
-      tick_pending <= 1'b0;
-    end else begin
-      tick_count <= (tick_count == 9'(LINE_PITCH - 1)) ? '0 : tick_count + 9'd1;
-      if (tick_count == 9'(LINE_PITCH - 1))
-        tick_pending <= 1'b1;
-      else if (tick_take)
-        tick_pending <= 1'b0;
     end
   end
 
@@ -433,7 +439,7 @@ module pos_interp (
   logic [3:0]  tail_id;
   logic [3:0]  query_id;
   logic [31:0] query_t, work_t;
-  logic        route_prev, decide_prev;
+  logic        route_prev, decide_prev, tick_unplaced;
   logic        starting, starting_run, settle_write;
 
   // time of the job against the run and pair stamps; the before_* flags hold the sign of t - stamp
@@ -654,7 +660,7 @@ module pos_interp (
   assign y_term_wide        = {{16{y_term[23]}}, y_term};
   assign answer_placed_next = (in_arith && phase[8]) || (in_extrap && phase[9]);
   assign answer_pair_next   = state == LOAD && phase[4];
-  assign answer_none_next   = state == DECIDE && !cur_exists;
+  assign answer_none_next   = state == DECIDE && (!cur_exists || tick_unplaced);
   assign tail_start         = in_arith && phase[2] && !recover;
   assign tail_next          = tail_start ? 3'd1 : {tail[1:0], 1'b0};
 
@@ -785,7 +791,9 @@ module pos_interp (
 
   assign idle_free    = state == IDLE && !loss_pending && !commit_late;
   assign start_commit = idle_free && !commit_busy && convert_done && run_over && !sample_before_loss && commit_open;
-  assign tick_take    = idle_free && !start_commit && !frame_busy && tick_pending;
+  // A tick before the first sample is answered with zero from DECIDE, so it is not taken in the cycle after a tail
+  // starts, when its write would meet the tail's.
+  assign tick_take    = idle_free && !start_commit && !frame_busy && tick_pending && tick_ready[3] && !tail[0];
   assign head_take    = idle_free && !start_commit && !frame_busy && !tick_pending && !parked && head_ready[3];
 
   // The jobs of the new frame are planned once the job being placed has ended, and planned again when a run
@@ -829,17 +837,18 @@ module pos_interp (
     next_t <= (tick_count == 9'(LINE_PITCH - 1)) ? time_now : tick_pending ? tick_t : next_query ? query_t : head_t;
 
   // The product of e and RG[g] is ready two cycles after their registers, which a pair read leaves time for.
-  // A line in the pair used last is taken from IDLE straight into the arithmetic, so while the sequencer is
-  // idle the multiplier takes e from the low bits of the differences of the queue head and of a parked line,
-  // registered while they wait.
-  logic [5:0] head_e, parked_e, multiplied_e;
+  // A line or tick in the pair used last is taken from IDLE straight into the arithmetic, so while the sequencer
+  // is idle the multiplier takes e from the low bits of the differences of the queue head, a pending tick and a
+  // parked line, registered while they wait.
+  logic [5:0] head_e, parked_e, tick_e, multiplied_e;
 
   always_ff @(posedge proc_clk) begin
     head_e   <= head_t[5:0] - pair_t_a[5:0];
     parked_e <= query_t[5:0] - pair_t_a[5:0];
+    tick_e   <= tick_t[5:0] - pair_t_a[5:0];
   end
 
-  assign multiplied_e = (state == IDLE) ? (parked ? parked_e : head_e) : fraction_e;
+  assign multiplied_e = (state == IDLE) ? (tick_pending ? tick_e : parked ? parked_e : head_e) : fraction_e;
 
   dsp_multiply #(.A_WIDTH(7), .B_WIDTH(18)) fraction_multiply (
     .clk(proc_clk), .a({1'b0, multiplied_e}), .b({1'b0, pair_rg[16:0]}), .product(fraction_product)
@@ -864,9 +873,9 @@ module pos_interp (
     span_extrap <= span(route_next ? d_prev_b : d_cur_b);
   end
 
-  // first guess of the pair of the queue head, one entry per 11.25 cycles (10 MS/s, 91 / 1024 per cycle)
-  // back from the newest sample; the pair read checks the guess, and the head waits four cycles for it
-  logic [31:0] guess_time;
+  // first guess of the pair of the queue head or of a pending tick, one entry per 11.25 cycles (10 MS/s, 91 / 1024
+  // per cycle) back from the newest sample; the pair read checks the guess, and the job waits four cycles for it
+  logic [31:0] guess_time, guess_target;
   logic signed [20:0] guess_product, guess_product_prev;
   logic [18:0] guess_scaled;
   logic [7:0]  guess_top [3];
@@ -878,8 +887,10 @@ module pos_interp (
   logic [2:0]  guess_far_prev;
   logic [7:0]  guess_index_prev, guess_pick_prev;
 
+  assign guess_target = tick_pending ? tick_t : head_t;
+
   always_ff @(posedge proc_clk) begin
-    guess_time     <= cur_t_b - head_t;
+    guess_time     <= cur_t_b - guess_target;
     guess_top[0]   <= newest;
     guess_far[0]   <= guess_time[31:12] != '0;
     guess_after[0] <= guess_time[31];
@@ -906,7 +917,7 @@ module pos_interp (
 
   // the same guess for a line of the previous run, back from that run's last sample
   always_ff @(posedge proc_clk) begin
-    guess_time_prev   <= prev_t_b - head_t;
+    guess_time_prev   <= prev_t_b - guess_target;
     guess_top_prev[0] <= newest - cur_count;
     guess_far_prev[0] <= guess_time_prev[31:12] != '0;
     guess_top_prev[1] <= guess_top_prev[0];
@@ -916,7 +927,8 @@ module pos_interp (
     guess_far_prev[2] <= guess_far_prev[1] || guess_scaled_prev[18] || guess_scaled_prev[17:10] == 8'hFF;
   end
   logic [7:0] return_pair;
-  assign decide_prev = !job_tick && prev_valid && before_cur_c;
+  assign decide_prev   = prev_valid && before_cur_c;
+  assign tick_unplaced = job_tick && !prev_valid && before_cur_c;
   assign pair_hit    = pair_valid && pair_prev == decide_prev && !before_pair_a && before_pair_b;
   assign is_hit      = forward ? return_before : !return_before;
   assign return_pair = forward ? return_index[2] - 8'd1 : return_index[2];
@@ -1087,8 +1099,10 @@ module pos_interp (
           end else if (frame_busy) begin
             state <= IDLE;
           end else if (tick_pending) begin
-            job_tick <= 1'b1;
-            state    <= DECIDE;
+            if (tick_ready[3] && !tail[0]) begin
+              job_tick <= 1'b1;
+              state    <= DECIDE;
+            end
           end else if (parked) begin
             if (wake) begin
               job_tick <= 1'b0;
@@ -1152,20 +1166,17 @@ module pos_interp (
           pair_single <= 1'b0;
           verify      <= 1'b0;
 
-          if (!cur_exists) begin
+          if (!cur_exists || tick_unplaced) begin
             state <= ANSWER;
-          end else if (job_tick) begin
+          end else if (!decide_prev && !before_cur_b) begin
             if (cur_ended) begin
-              state        <= EXTRAP;
-            end else begin
+              state <= EXTRAP;
+            end else if (job_tick) begin
+              // a tick never waits for a sample, it takes the newest pair with f saturating
               pair_index  <= (cur_count == 8'd1) ? top : top - 8'd1;
               pair_single <= cur_count == 8'd1;
               pair_old    <= 1'b0;
               state       <= LOAD;
-            end
-          end else if (!decide_prev && !before_cur_b) begin
-            if (cur_ended) begin
-              state        <= EXTRAP;
             end else begin
               parked <= 1'b1;
               state  <= IDLE;
@@ -1449,7 +1460,7 @@ module pos_interp (
         d_prev_c      <= next_prev_c;
         d_prev_b      <= next_prev_b;
         cur_at_oldest <= pair_index == cur_oldest;
-        guess_pick    <= (parked || guess_after[2]) ? newest - 8'd1 :
+        guess_pick    <= ((parked && !tick_pending) || guess_after[2]) ? newest - 8'd1 :
                          (guess_far[2] || 8'(guess_index - cur_oldest) >= cur_last_next) ? cur_oldest : guess_index;
         guess_pick_prev <= (!prev_inside || guess_far_prev[2] || 8'(guess_index_prev - prev_oldest) >= prev_span[7:0])
                            ? prev_oldest : guess_index_prev;

@@ -136,10 +136,43 @@ def test_second_loss_extrapolates_from_the_converted_samples():
 def test_position_broadcast():
     samples = [sample(100 + 11 * i, 0.1 * i) for i in range(30)]
     placer = Placer(settings(), samples, [100])
-    assert placer.y_now(50) is None
-    between = placer.y_now(100 + 11 * 10 + 5)
+    assert placer.y_now(50, 50) is None
+    between = placer.y_now(100 + 11 * 10 + 5, 100 + 11 * 10 + 5)
     assert between == placer._pair(9, 100 + 11 * 10 + 5)[0]
     last = samples[-1][0]
-    assert placer.y_now(last + 57) == placer._pair(28, last + 57)[0]
-    assert placer.y_now(last + 300) == placer._extrapolate(0, last + 300)[0]
-    assert placer.y_now(last + 300) > placer.values[-1][0]
+    assert placer.y_now(last + 57, last + 57) == placer._pair(28, last + 57)[0]
+    assert placer.y_now(last + 300, last + 300) == placer._extrapolate(0, last + 300)[0]
+    assert placer.y_now(last + 300, last + 300) > placer.values[-1][0]
+
+
+def test_position_broadcast_at_a_positive_latency():
+    # y_now is the position of a line stamped with the tick, behind the newest sample by POS_LATENCY
+    samples = [sample(100 + 11 * i, 0.1 * i) for i in range(400)]
+    samples += [sample(6000 + 11 * i, 50 + 0.1 * i) for i in range(100)]
+    placer = Placer(settings(pos_latency=2700), samples, [100, 6000])
+    assert placer.y_now(3000 - 2700, 3000) == placer.place(3000).y == placer._pair(18, 300)[0]
+    assert placer.y_now(3000 - 2700, 3000) < placer.values[262][0] - 200 * 65536 // 10
+    assert placer.y_now(2500 - 2700, 2500) is None
+
+    # inside the ended run and after it, while the link is lost, then in that run after the relock
+    last = samples[399][0]
+    assert placer.y_now(last + 200 - 2700, last + 200) == placer.place(last + 200).y
+    assert placer.y_now(5900 - 2700, 5900) == placer.place_at(5900 - 2700).y
+    assert placer.y_now(last + 100, 8000) == placer._extrapolate(0, last + 100)[0]
+    assert placer.y_now(5000, 8000) == placer.place_at(5000).y
+
+    # a recovering run, from the newest pair on while the run goes on
+    assert placer.y_now(6000 + 11 * 50 + 3, 9000) == placer.place_at(6000 + 11 * 50 + 3).y
+    assert placer.place_at(6000 + 11 * 50 + 3).mode == "recovering"
+    newest = placer.y_now(6000 + 11 * 60 + 5, 6000 + 11 * 60 + 7)
+    assert newest == placer._pair(459, 6000 + 11 * 60 + 5)[0] - placer.remaining(1, 6000 + 11 * 60 + 5)
+
+
+def test_position_broadcast_at_a_negative_latency():
+    # t_now after the newest sample saturates f on the newest pair, and extrapolates once the run has ended
+    samples = [sample(100 + 11 * i, 0.1 * i) for i in range(30)]
+    placer = Placer(settings(pos_latency=-14), samples, [100])
+    newest = samples[20][0]
+    assert placer.y_now(newest + 14, newest) == placer._pair(19, newest + 14)[0] == placer.values[20][0] - 1
+    last = samples[-1][0]
+    assert placer.y_now(last + 314, last + 300) == placer._extrapolate(0, last + 314)[0]

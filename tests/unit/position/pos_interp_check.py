@@ -130,9 +130,10 @@ class Model:
                 v = -v
         return wrap(y_b + ((v * clamp(t - t_b, 0, SPAN_MAX)) >> 16), 40), x_b, True
 
-    def interpolate(self, k, a, t):
+    def interpolate(self, k, a, t, b=None):
+        # the pair a, a + 1 of run k, or a and b when b is given (b == a for a run of one sample so far)
         run = self.runs[k]
-        (t_a, y_a, x_a), (t_b, y_b, x_b) = run[a], run[min(a + 1, len(run) - 1)]
+        (t_a, y_a, x_a), (t_b, y_b, x_b) = run[a], run[min(a + 1, len(run) - 1) if b is None else b]
         gap = t_b - t_a
         gap_ok = 1 <= gap <= 63
         e = max(t - t_a, 0)
@@ -228,14 +229,47 @@ class Model:
         message = f"t={t} ({path}, run {k} of {newest_run}) answer {answer}, expected one of {allowed}"
         return ok, message, path, limit
 
-    def tick(self, t, ended, newest):
-        # the newest pair of the run that holds the newest sample, or its extrapolation once lost
-        k = max(i for i, run in enumerate(self.runs) if run and run[0][0] <= newest)
-        b = [s[0] for s in self.runs[k]].index(newest)
-        if ended:
-            return self.extrapolate(k, t, b)[0::2]
-        y, _, invalid = self.interpolate(k, max(b - 1, 0), t)
-        return y, invalid
+    def tick(self, t, ended, newest, take, done):
+        """(y, invalid) allowed for y_now at t_now, and the path, from the run state that the tick was taken with.
+
+        y_now is placed at t_now as a line, with one exception: from the first sample of the newest pair on, in a
+        run that has not ended, it is the newest pair's interpolation with f saturating. Before the first sample
+        after reset it is 0. None in place of the list allows any y with invalid set, as for a line.
+        """
+        if take < 0:
+            return [], "answered without a take"
+        index = self.newest(take)
+        if index < 0:
+            return [(0, True)], "no sample yet"
+        if self.samples[index][0] != newest:
+            return [], f"taken with newest sample {newest}, committed {self.samples[index][0]}"
+        k, first = self.run_of(index)
+        run, b = self.runs[k], index - first
+        if ended and b != len(run) - 1:
+            return [], f"run {k} ended before its last sample"
+        if k == 0 and t < run[0][0]:
+            return [(0, True)], "before the first sample"
+        if not ended and t >= run[max(b - 1, 0)][0]:
+            y, _, invalid = self.interpolate(k, max(b - 1, 0), t, b)
+            return [(y, invalid)], "newest pair" + self.recovering(k, t)
+        if ended and t >= run[b][0]:
+            y, _, invalid = self.extrapolate(k, t)
+            return [(y, invalid)], "after the ended run"
+        allowed, path = self.allowed(t, take, done)
+        if allowed is None:
+            return None, path
+        k_t = self.run_at(t)
+        if k_t < k:
+            path = ("between the runs" if t >= self.runs[k_t][-1][0] else "previous run") + f", {path}"
+        else:
+            path = ("inside the ended run" if ended else "inside the run") + f", {path}"
+        return [(y, invalid) for y, _, invalid in allowed], path + self.recovering(k_t, t)
+
+    def recovering(self, k, t):
+        if k == 0 or t >= self.runs[k][-1][0]:
+            return ""
+        _, settles, t_z, _ = self.recovery[k]
+        return ", recovering" if not settles or t < t_z + HOLD else ""
 
     def place(self, t):
         k = None
@@ -265,7 +299,6 @@ CYCLE_ZERO = 0xFFFF0000  # tbase in cycle 0 of the testbench
 def check_frames(number, section, models, check, frame_cases):
     """Answers and ticks of a section in which the frame settings change without a reset."""
     changes = section.changes
-    first_sample = models[0].samples[0][0] if models[0].samples else None
 
     def frames_at(cycle):
         # the frame in force in this cycle, and the frames allowed for an answer or tick in it
@@ -305,20 +338,18 @@ def check_frames(number, section, models, check, frame_cases):
                 report["cases"][case] = report["cases"].get(case, 0) + 1
                 frame_cases[case] = frame_cases.get(case, 0) + 1
 
-    for t, ended, newest, y, invalid, latency, cycle in section.ticks:
+    for t, ended, newest, y, invalid, latency, cycle, take in section.ticks:
         i, frames = frames_at(cycle)
         if i > 0:
             report = reports[i - 1]
             report["ticks"] += 1
             if report["tick"] is None:
                 report["tick"] = cycle - changes[i - 1]
-        if first_sample is None or newest < first_sample:
-            check(y == 0 and invalid, f"section {number}: y_now {y} before any sample")
-            continue
-        options = [(j, models[j].tick(t, ended, newest)) for j in frames]
-        check((y, invalid) in [e for _, e in options],
-              f"section {number}: y_now at t={t} newest={newest} ended={ended} in cycle {cycle} (frame {i}) is "
-              f"{(y, invalid)}, expected " + "; ".join(f"frame {j} {e}" for j, e in options))
+        options = [(j,) + models[j].tick(t, ended, newest, take, cycle) for j in frames]
+        matched = [j for j, allowed, _ in options if (invalid if allowed is None else (y, invalid) in allowed)]
+        check(matched, f"section {number}: y_now at t={t} newest={newest} ended={ended} taken in cycle {take}, "
+                       f"in cycle {cycle} (frame {i}) is {(y, invalid)}, expected "
+                       + "; ".join(f"frame {j} ({path}) {allowed}" for j, allowed, path in options))
 
     # The request cycles, t_now + POS_LATENCY, lie one line pitch apart. The counter keeps its phase, and a
     # request made while the unit takes no tick may be replaced by the next one, so across a change
@@ -431,10 +462,10 @@ def main(path):
                 t = unwrap(stamp, reference) - latency
                 sections[-1].probes.append((resampler, t, (wrap(y, 40), wrap(x, 26), bool(invalid)), take, done))
             elif kind == "Y":
-                # with the cycle of line_tick
-                t, ended, newest, y, invalid, latency, cycle = values
+                # with the cycles of line_tick and of the take, and the run state at the take
+                t, ended, newest, y, invalid, latency, cycle, take = values
                 sections[-1].ticks.append((unwrap(t, reference), ended, unwrap(newest, reference),
-                                           wrap(y, 40), bool(invalid), latency, cycle))
+                                           wrap(y, 40), bool(invalid), latency, cycle, take))
             elif kind == "T":
                 throughput.append(values)
             elif kind == "F":
@@ -457,6 +488,7 @@ def main(path):
     probed = {}
     modes = {"interpolated": 0, "extrapolated": 0, "recovering": 0, "settled": 0, "ticks": 0}
     frame_cases = {}
+    tick_paths = {}
     for number, section in enumerate(sections):
         models = section.models()
         model = models[0]
@@ -496,14 +528,14 @@ def main(path):
         ticks = trace.ticks
         pitches = {(later[0] + later[5]) - (earlier[0] + earlier[5]) for earlier, later in zip(ticks, ticks[1:])}
         check(pitches <= {LINE_PITCH}, f"section {number}: ticks {sorted(pitches)} cycles apart, not {LINE_PITCH}")
-        for t, ended, newest, y, invalid, _, _ in ticks:
-            if not section.samples or newest < section.samples[0][0]:
-                check(y == 0 and invalid, f"section {number}: y_now {y} before any sample")
-                continue
-            expected = section.tick(t, ended, newest)
-            check((y, invalid) == expected, f"section {number}: y_now at t={t} newest={newest} ended={ended}"
-                                            f" is {(y, invalid)}, expected {expected}")
+        for t, ended, newest, y, invalid, latency, cycle, take in ticks:
+            allowed, path = section.tick(t, ended, newest, take, cycle)
+            ok = invalid if allowed is None else (y, invalid) in allowed
+            check(ok, f"section {number}: y_now at t={t} (POS_LATENCY {latency}, {path}) newest={newest} "
+                      f"ended={ended} taken in cycle {take} is {(y, invalid)}, expected {allowed}")
             modes["ticks"] += 1
+            paths = tick_paths.setdefault(latency, {})
+            paths[path] = paths.get(path, 0) + 1
 
     check(end is not None and end == [0, 0], f"testbench errors {end}")
     check(flow is not None and flow[0] > 0 and flow[2] <= LINE_CYCLES,
@@ -519,6 +551,19 @@ def main(path):
     for case in ("interpolated", "previous run", "extrapolated between runs", "recovering", "settled after a relock",
                  "extrapolated after an ended run"):
         check(frame_cases.get(case, 0) > 0, f"no line {case} after a change of the frame")
+    # the paths of a tick that the sections at a positive and a negative POS_LATENCY must reach
+    for latency in (1500, 2700, -14):
+        paths = tick_paths.get(latency, {})
+        print(f"ticks at POS_LATENCY {latency}: " + ", ".join(f"{p} {n}" for p, n in sorted(paths.items())))
+        wanted = [("no sample yet", ""), ("after the ended run", "")]
+        if latency > 0:
+            wanted += [("before the first sample", ""), ("inside the run", ""), ("inside the run", ", recovering"),
+                       ("inside the ended run", ""), ("between the runs", ""), ("previous run", "")]
+        else:
+            wanted += [("newest pair", ""), ("newest pair", ", recovering")]
+        for start, end in wanted:
+            check(any(path.startswith(start) and path.endswith(end) for path in paths),
+                  f"no tick at POS_LATENCY {latency} in the path {start}{end}")
     for path, times in sorted(probed.items()):
         print(f"lines placed alone, {path}: {len(times)}, placement {min(times)} to {max(times)} cycles")
     print("answers by case: " + ", ".join(f"{name} {count}" for name, count in modes.items()))

@@ -159,10 +159,13 @@ module tb_pos_interp;
   final $display("answer flag copies compared in %0d cycles, %0d of them writes", answer_copy_cycles,
                  answer_copy_writes);
 
-  // line-pitch ticks: the time asked for, whether the run had ended, and the newest sample used
+  // line-pitch ticks: the time asked for, and whether the run had ended and its newest sample when the tick was
+  // taken
   // A tick waits for the line being placed, which takes up to 279 cycles when the line is searched in the
-  // whole window, so the lines placed alone widen the allowed gap to a line pitch plus or minus that.
+  // whole window, so the lines placed alone widen the allowed gap to a line pitch plus or minus that. A tick
+  // whose own pair is searched widens it by its own placement, up to TICK_SPREAD in all.
   localparam int LINE_PITCH = 300;
+  localparam int TICK_SPREAD = 554;
   int   tick_gap_min = 200;
   int   tick_gap_max = 400;
   int   tick_count = 0;
@@ -183,21 +186,39 @@ module tb_pos_interp;
 
   // the time of a tick is taken with its job, because the next request can load tick_t before the answer
   logic [31:0] tick_times [$];
-  logic [31:0] tick_time;
+  logic [31:0] tick_newest [$];
+  logic        tick_ended [$];
+  int          tick_takes [$];
+  logic [31:0] tick_time, tick_base;
+  logic        tick_lost;
+  int          tick_take_cycle;
 
   always @(posedge clk)
-    if (!reset && dut.tick_take)
+    if (!reset && dut.tick_take) begin
       tick_times.push_back(dut.tick_t);
+      tick_newest.push_back(dut.cur_t_b);
+      tick_ended.push_back(dut.cur_ended);
+      tick_takes.push_back(cycle);
+    end
 
   always @(posedge clk) begin
     if (line_tick) begin
       tick_time = '1;
+      tick_base = '1;
+      tick_lost = 1'b0;
+      tick_take_cycle = -1;
       if (tick_times.size() > 0) begin
         tick_time = tick_times[0];
+        tick_base = tick_newest[0];
+        tick_lost = tick_ended[0];
+        tick_take_cycle = tick_takes[0];
         tick_times.delete(0);
+        tick_newest.delete(0);
+        tick_ended.delete(0);
+        tick_takes.delete(0);
       end
-      $fdisplay(log_file, "Y %0d %0d %0d %0d %0d %0d %0d", tick_time, dut.cur_ended,
-                dut.cur_ended ? dut.cur_t_b : dut.pair_t_b, y_now, position_invalid, $signed(pos_latency), cycle);
+      $fdisplay(log_file, "Y %0d %0d %0d %0d %0d %0d %0d %0d", tick_time, tick_lost, tick_base, y_now,
+                position_invalid, $signed(pos_latency), cycle, tick_take_cycle);
       gap_low = tick_gap_min;
       gap_high = tick_gap_max;
       if (last_tick_cycle < frame_change + FRAME_RESUME && cycle > frame_change)
@@ -383,6 +404,9 @@ module tb_pos_interp;
     end
     // a tick taken before the reset is never answered
     tick_times.delete();
+    tick_newest.delete();
+    tick_ended.delete();
+    tick_takes.delete();
     reset = 1'b0;
     $fdisplay(log_file, "C %0d %0d %0d %0d %0d", $signed(y_origin), y_scale, $signed(x_origin), x_scale, slew_rate);
   endtask
@@ -488,6 +512,8 @@ module tb_pos_interp;
   int frame_ages_relock[] = '{0, 200};
   int frame_ages_between[] = '{0, 10, 20, 30, 40, 50};
   int frame_ages_lost[] = '{0, 50, 100, 150, 200, 250, 300, 350, 400, 450, 500, 550, 600, 650, 700, 750};
+
+  int tick_latencies[] = '{1500, 2700, -14};
 
   // lines of every resampler for a while, then every answer
   task automatic lines_for(input int cycles);
@@ -769,6 +795,28 @@ module tb_pos_interp;
       else
         relock_at_change(offset, 28'sd800_000, 18'd301, 24'h00_1000, x_scale, slew_rate, frame_ages_between);
       wait_cycles(3500);
+      line_enable = 0;
+      drain();
+    end
+
+    // 11. y_now at POS_LATENCY +1500, +2700 and -14, a section each, with lines of every resampler: ticks before
+    //     the first sample and with t_now before it, inside the run, across a short loss with t_now inside the
+    //     ended run and a long one with t_now after it, between the runs and in the recovery after each relock
+    foreach (tick_latencies[i]) begin
+      restart(32'h0004_5E7B);
+      pos_latency = 16'(tick_latencies[i]);
+      tick_gap_min = LINE_PITCH - TICK_SPREAD;
+      tick_gap_max = LINE_PITCH + TICK_SPREAD;
+      wait_cycles(700);
+      stage_running = 1'b1;
+      wait_cycles(30);
+      pos_locked = 1'b1;
+      line_enable = 1;
+      wait_cycles(5000);
+      outage(600, 52);
+      wait_cycles(6000);
+      outage(3300, 38);
+      wait_cycles(8000);
       line_enable = 0;
       drain();
     end
