@@ -117,11 +117,15 @@ Slot s of ``beam.txt`` is sent from ``20 s`` ns and slot i of ``pos.txt`` from `
    * - ``clock_stops``, ``position_drops``, ``bad_crc_lines``
      - the clock stops written to ``events.txt``, position slots replaced by random bits, lines sent with one bit flipped after the CRC
    * - ``expect``
-     - ``lost`` and ``relocked``: the beamlets whose links the receiver model loses and locks again after START, ``flat_output``: the eight-bit output level of a flat case, or null
+     - ``lost`` and ``relocked``: the beamlets whose links the receiver model loses and locks again after START, ``flat_output``: the eight-bit output level of a flat case, or null, and optionally ``position_valid``: true when no row may carry POSITION_INVALID
    * - ``latency_allowance``
      - ``late_rows``: rows that may leave more than 20 us after their last contributing line, ``queue_rows``: the deepest lane queue allowed (below). Without the key no row may be late and the queue may hold 2 rows.
    * - ``pos_latency``, ``stage_units_per_row``, ``stage_units_per_pixel``
      - the values the generator assumed
+   * - ``setup_start_ns``
+     - time of a START with SWATH_ROWS 0 that makes the settings active before the swath, whose SWATH_ROWS is written 5 us before its own START
+   * - ``origin``, ``y_origin``, ``origin_row``
+     - how the generator chose Y_ORIGIN (``line_after_start``: row 0 at beamlet 0's line stamped nearest that many line pitches after the expected take of START, ``sample_at_start``: row 0 at the newest sample then), the value written, and row 0 in rows of the default grid
    * - ``bad_columns``
      - the bad columns of each beamlet that the case writes before its first START, as lists keyed by the beamlet number, for the reader; the model takes the maps from ``regs.txt``
    * - ``swaths``
@@ -296,7 +300,7 @@ writes after the reset, the START among them, and the records of ``epochN/``. Th
 reset values, the beamlet receivers are not reset, the position link hunts again, and the counters count from
 the end of the reset. The aborted swath is checked by the testbench alone.
 
-Settings are assigned to swaths by take order. ``writes.txt`` must hold every write of ``regs.txt`` and of the case's events, and a swath takes the shadow values and bad-column maps of the writes listed before the take of its START, never by the times of ``regs.txt`` or of ``starts.txt``. A write can be taken after START and before its swath_start pulse, and it belongs to the next swath. A case of several swaths is compared swath by swath. The START times come from ``starts.txt``, which must hold one line per START of the case. The rows of a beamlet in ``rows.txt`` begin a new swath where a row number does not rise, a packet belongs to the swath in which it started and a completion to the swath in which it happened. Every line taken is placed with the registers of the swath being compared, as the core converts the samples that it keeps at a START again with the new registers (*Units and internal interfaces*, Position interpolator). The lines, samples and register checks run once over the whole run, the first line of every START is checked as below, and the rows, packet, latency and queue checks run for each swath, with the swath named in every failure. The recovery check covers one swath, and a case of several swaths with a position drop fails.
+Settings are assigned to swaths by take order. ``writes.txt`` must hold every write of ``regs.txt`` and of the case's events, and a swath takes the shadow values and bad-column maps of the writes listed before the take of its START, never by the times of ``regs.txt`` or of ``starts.txt``. A write can be taken after START and before its swath_start pulse, and it belongs to the next swath. A case of several swaths is compared swath by swath. A swath of SWATH_ROWS 0 among them only makes its settings active: it takes no row of ``rows.txt``, and no row, packet or completion may fall between its START and the next. The START times come from ``starts.txt``, which must hold one line per START of the case. The rows of a beamlet in ``rows.txt`` begin a new swath where a row number does not rise, a packet belongs to the swath in which it started and a completion to the swath in which it happened. Every line taken is placed with the registers of the swath being compared, as the core converts the samples that it keeps at a START again with the new registers (*Units and internal interfaces*, Position interpolator). The lines, samples and register checks run once over the whole run, the first line of every START is checked as below, and the rows, packet, latency and queue checks run for each swath, with the swath named in every failure. The recovery check covers one swath, and a case of several swaths with a position drop fails.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -324,19 +328,32 @@ Settings are assigned to swaths by take order. ``writes.txt`` must hold every wr
      - every sample taken is a good sample of ``pos.txt``, in order, 11.25 cycles per slot within 4 cycles and 300 ppm, each run starts after a hunt of at most 42 slots, holds every good sample and ends where four bad samples in a row lose the link
    * - rows
      - one per beamlet
-     - every row from 0 to SWATH_ROWS - 1 was written once, in order, a normal row has lines k - 2 to k + 2 since the last lock, and a fill row either lacks them or its link was lost within three line pitches after its line k + 2
+     - every row from 0 to SWATH_ROWS - 1 was written once, in order, a normal row has lines k - 2 to k + 2 since the last lock, and a fill row either lacks them or was written before the first line of their history was taken or after its link was lost (below)
    * - registers
      - one per register read
      - the read returned status 0 and the value that the model expects (below)
    * - flat
      - one when ``flat_output`` is set
      - every pixel of every packet without SEGMENT_INVALID equals the level
+   * - position
+     - one when ``position_valid`` is set
+     - no packet carries POSITION_INVALID
 
 A line taken before START belongs to no row. A link that was up at a START restarts its history at one of the
 first two lines taken after that START, which must carry the first flag, because the resampler marks the first line
 whose header it takes after ``swath_start``. Such a link writes its first rows in fill mode until its line h + 2
-has arrived, paced by ``y_now``, which at that point can still come from samples converted with the registers of
-the previous swath. The rows check therefore accepts fill rows of such a link before its first computed row.
+has arrived, paced by ``y_now``.
+
+A filled row whose lines k - 2 to k + 2 lie in one history fails the rows check when the resampler published it
+(``rows.txt``) after the first line of that history was taken (``lines.txt``) and the receiver model saw no loss of
+the link from that take to 0.5 us after the publication. The resampler must then wait for line k + 2 and compute
+the row, so the check does not ask whether line k + 2 had arrived. A row filled while its link was down, or before
+the first line of the history was taken, passes. The 0.5 us cover the drift of the word grid, on which the
+receiver model places a loss at the word that causes it, against the core, which declares it after that word.
+The publication can follow the decision to fill by several row times, because an owner waits for its neighbour, but the
+rule needs no margin for it: a sequencer paced by the position of its own lines fills row r only after a line
+beyond row r + 2 has been stamped, when lines k - 2 to k + 2 have been stamped already, so a history that holds
+them had begun and its line h + 2, which ends the pacing, had been taken.
 
 The last contributing line of a row is the latest of the lines k + 2 of the segments written in normal mode (these include the halos that the owners used). A segment written in fill mode contributes its newest line taken at or before row r + 2, so a row that waited for a link that then dropped is measured from that link's last line. A line's end time is the ``line_times.txt`` entry of its beamlet and number nearest its nominal end, within 5 us. A lane queue holds a row from its time in ``completion.txt`` to the start of its packet on that lane, 2.176 us (1,088 bits) before the packet's end.
 

@@ -370,6 +370,15 @@ The cases of *Reference model and cases* are written by ``tests/gen_cases.py``, 
    * - ``position_drop_origin``
      - the position link is lost for 22 us during a velocity ramp and back 18 us before the START that writes Y_ORIGIN, at POS_LATENCY +2700, so the extrapolation and the recovery reach the first lines of the swath. The recovery check takes the lines stamped from START on, and leaves out a line inside a run that was older than the window of 252 samples when it was answered, which the core answers from the oldest entry (README known issue 9).
      -
+   * - ``swath_start_latency_window``
+     - POS_LATENCY +2700, staggers 0 to 3 (four beamlets each), Y_ORIGIN and the stage from 0.95 to 1.05 rows per line, configured over RGMII. A START with SWATH_ROWS 0 at 50 us makes the settings active, and 55 us later SWATH_ROWS 40 is written and a second request writes the same Y_ORIGIN, clears ERRORS and gives START. Y_ORIGIN puts row 0 at the position of beamlet 0's line stamped nearest three line pitches after START, so the first lines of every history, which START holds, enter rows. No row may carry POSITION_INVALID (``position_valid`` in ``expect``).
+     -
+   * - ``drop_relock_latency``
+     - POS_LATENCY +2700, staggers 2b with beamlet 5 at 25, the stage from 0.95 to 1.05 rows per line, START at 50 us and row 0 at beamlet 0's line stamped nearest ten line pitches after it. Beamlet 5 drops for 12 line times from the moment at which every lane has sent 12 rows and relocks, and every row whose lines k - 2 to k + 2 follow the relock must be computed (*Data path arithmetic*, Lost link and fill).
+     - R1
+   * - ``swath_start_latency_fill``
+     - the settings and STARTs of ``swath_start_latency_window`` with Y_ORIGIN at the raw Y of the newest sample at START, so that the lines of row 0 arrive about 9 to 11 line pitches after START, as the samples carry the stage position of 2,700 cycles later. Every row from the first one whose lines k - 2 to k + 2 lie in its link's history must be computed.
+     -
 
 The model does not cover an aborted swath. For ``reset_proc`` the testbench writes the records after the reset into ``epoch1/``, and the comparison takes the register writes after the reset and the records of ``epoch1/``, as *Reference model and cases* states. The aborted swath itself is checked by the testbench alone.
 

@@ -4,7 +4,8 @@ MODEL_CASES := stagger_equal stagger_alternating stagger_ramp stagger_random sta
 	drop_leader clock_stop_left clock_stop_right clock_stop_both drop_laggard_permanent position_drop \
 	position_drop_slew_limit clock_stop_position bad_crc bad_columns bad_columns_swaths swaths_rgmii swaths_earliest \
 	swath_origin_latency swaths_grid_latency position_drop_origin position_relock_second_start \
-	position_relock_at_start position_relock_at_start_latency
+	position_relock_at_start position_relock_at_start_latency swath_start_latency_window drop_relock_latency \
+	swath_start_latency_fill
 
 .PHONY: cases cubic-table model-test cases-check cubic-table-check long-case long-model
 

@@ -29,7 +29,9 @@ DRIFT = 300e-6
 START_LINES = 3
 FLUSH_NS = 3000
 POS_FLUSH_SLOTS = 5
-LOSS_REACH_SLOTS = 3 * 134
+# The receiver model places a loss at the word that causes it, and the core declares it after that word. The
+# slack covers the drift of the word grid against the core's time.
+LOSS_SLACK_PS = 500_000
 END_TIME_SLACK_PS = 5_000_000
 STIMULUS_TAIL_SLOTS = 300
 NORMAL_QUEUE_ROWS = 2
@@ -279,26 +281,39 @@ def check_rows(model, report, events, settings):
             extra = sorted(set(order) - set(range(rows)))
             problem = f"beamlet {b}: rows missing {missing[:5]} extra {extra[:5]}"
         else:
-            loss_slots = [slot for slot, kind in events[b] if kind in ("lost", "reset")]
-            # a link that was up at START restarts its history then, and the rows before its first
-            # computed row follow the fill events, which the records do not time
+            losses_ps = [slot * SLOT_NS * 1000 for slot, kind in events[b] if kind in ("lost", "reset")]
             lines = model.lines[b]
-            up_at_start = bool(lines) and lines[0].slot < settings.start_ns // SLOT_NS - LINE_SLOTS
-            first_normal = next((row for row in range(rows) if not model.row_mode[b][row]), rows)
+            wrong = []
             for row in range(rows):
                 k = model.taps_for(b, row)
-                if model.row_mode[b][row]:
-                    if k is None or (up_at_start and row < first_normal):
-                        continue
-                    slot = model.lines[b][k + 2].slot
-                    if not any(slot <= loss <= slot + LOSS_REACH_SLOTS for loss in loss_slots):
-                        problem = f"beamlet {b}: row {row} filled although lines " \
-                                  f"#{model.lines[b][k - 2].number} to #{model.lines[b][k + 2].number} were taken " \
-                                  f"and the link was not lost"
+                if not model.row_mode[b][row]:
+                    if k is None:
+                        problem = f"beamlet {b}: row {row} written in normal mode without lines k-2 to k+2 " \
+                                  f"since lock"
                         break
-                elif k is None:
-                    problem = f"beamlet {b}: row {row} written in normal mode without lines k-2 to k+2 since lock"
+                    continue
+                if k is None:
+                    continue
+                # A filled row is wrong once the history that holds its lines k - 2 to k + 2 had begun when the
+                # row was written and the link has not been lost since. Rows filled while the link was down
+                # are written before the first line of the next history is taken.
+                first = lines[model.history_start[b][k + 2]]
+                written = model.row_time[b][row]
+                if written is None or first.taken_ps is None:
+                    problem = f"beamlet {b}: row {row} or line #{first.number} has no time in the records"
                     break
+                if written <= first.taken_ps:
+                    continue
+                if not any(first.taken_ps <= loss <= written + LOSS_SLACK_PS for loss in losses_ps):
+                    wrong.append((row, k, first, written))
+            if wrong and problem is None:
+                row, k, first, written = wrong[0]
+                problem = f"beamlet {b}: {len(wrong)} rows filled although lines k-2 to k+2 lie in the link's " \
+                          f"history and it was not lost before they were written, rows " \
+                          f"{[entry[0] for entry in wrong][:10]}; row {row} filled at {written / 1e6:.3f} us, " \
+                          f"{(written - first.taken_ps) / 1e6:.3f} us after the history began with line " \
+                          f"#{first.number}, lines #{lines[k - 2].number} to #{lines[k + 2].number} taken up to " \
+                          f"{lines[k + 2].taken_ps / 1e6:.3f} us"
         report.check(problem is None, "rows", problem)
 
 
@@ -541,6 +556,13 @@ def check_packets(case, model, run, report, settings, placements=(), show_breakd
         report.note(f"{len(late)} rows over 20 us (the case allows {allowed_late}), worst "
                     f"{max(late.values()) / 1e6:.3f} us")
     check_queue(run, by_lane, rows, report, allowance.get("queue_rows", NORMAL_QUEUE_ROWS))
+    if case.info.get("expect", {}).get("position_valid"):
+        marked = sorted((row, lane) for lane in range(BEAMLETS) for row, _, data in by_lane[lane]
+                        if data[133] & datapath.POSITION_INVALID)
+        rows_marked = sorted({row for row, _ in marked})
+        report.check(not marked, "position", f"{len(marked)} packets of rows {rows_marked[:8]} carry "
+                                             f"POSITION_INVALID, which the case allows on no row, first lane "
+                                             f"{marked[0][1]} row {marked[0][0]}" if marked else None)
     if flat_level is not None:
         report.check(not flat_bad, "flat", f"pixels differ from the flat level {flat_level} in "
                                            f"{len(flat_bad)} packets, first lane {flat_bad[0][0]} row {flat_bad[0][1]}"
@@ -903,15 +925,18 @@ def split_swaths(run, swaths, records):
     def index_at(time_ps):
         return max(bisect.bisect_right(times, time_ps) - 1, 0)
 
+    # a swath of SWATH_ROWS 0 ends at once and takes no row of rows.txt
     rows = [[] for _ in swaths]
+    holding = [index for index, settings in enumerate(swaths) if settings.swath_rows > 0]
     for b in range(BEAMLETS):
-        index, previous = 0, None
+        position, previous = 0, None
         for entry in (entry for entry in run.rows if entry[0] == b):
             if previous is not None and entry[1] <= previous:
-                index += 1
-            if index >= len(swaths):
-                raise FormatError(f"rows.txt: beamlet {b} starts more runs of rows than the {len(swaths)} swaths")
-            rows[index].append(entry)
+                position += 1
+            if position >= len(holding):
+                raise FormatError(f"rows.txt: beamlet {b} starts more runs of rows than the {len(holding)} swaths "
+                                  f"with rows")
+            rows[holding[position]].append(entry)
             previous = entry[1]
     packets = [[] for _ in swaths]
     for entry in run.packets:
@@ -968,28 +993,42 @@ def main(argv):
         print("0 passed, 1 failed")
         return 1
     try:
-        models = [Model(case, part, settings) for part, settings in zip(parts, swaths)]
+        # a swath of SWATH_ROWS 0 among several only makes its settings active, and has no model
+        models = [None if len(swaths) > 1 and settings.swath_rows == 0 else Model(case, part, settings)
+                  for part, settings in zip(parts, swaths)]
+        if not any(models):
+            raise ModelError("no swath with rows")
     except (ModelError, ValueError) as error:
         print(f"FAIL model: {error}")
         print("0 passed, 1 failed")
         return 1
     for model, part in zip(models, parts):
-        model.run_samples = run.samples
-        model.run_locked = run.locked
-        model.run_rows = part.rows
-    model = models[0]
+        if model is not None:
+            model.run_samples = run.samples
+            model.run_locked = run.locked
+            model.run_rows = part.rows
+    model = next(model for model in models if model is not None)
 
     settings = model.settings
     if len(swaths) == 1 and start_ns is not None:
         settings.start_ns = start_ns
     start_slots = [swath.start_ns // SLOT_NS for swath in swaths]
     events, matching = check_lines(case, model, report, settings, start_slots)
-    check_expected_losses(case, events, report, settings)
+    check_expected_losses(case, events, report, swaths[0])
     samples = check_samples(case, model, report)
     worst, dropped = 0, {0: set(), 1: set()}
     for index, (model, part) in enumerate(zip(models, parts)):
         if len(swaths) > 1:
             report.label = f"swath {index + 1} "
+        if model is None:
+            until = swaths[index + 1].start_ns if index + 1 < len(swaths) else None
+            inside = [entry for entry in run.rows
+                      if entry[3] >= swaths[index].start_ns * 1000 and (until is None or entry[3] < until * 1000)]
+            report.check(not inside and not part.packets and not part.completion, "rows",
+                         f"SWATH_ROWS 0, but {len(inside)} rows, {len(part.packets)} packets and "
+                         f"{len(part.completion)} completions are recorded in the swath")
+            report.note("SWATH_ROWS 0, no row")
+            continue
         for message in model.errors:
             report.check(False, "rows", message)
         check_rows(model, report, events, model.settings)
@@ -1002,6 +1041,7 @@ def main(argv):
         for side in dropped:
             dropped[side] |= swath_dropped[side]
     report.label = ""
+    model = [model for model in models if model is not None][-1]
     check_health(case, model, run, report, model.settings, matching, samples, dropped, count_from_ns,
                  os.path.join(args.run, "registers.txt"), value_at_end(taken, SLEW_RATE))
     if len(swaths) > 1:

@@ -44,6 +44,10 @@ RAMP_NS = 15000
 EARLIEST_ARM_NS = 5000
 EARLIEST_START_NS = 200
 AFTER_START_ARM_NS = 1000
+# a swath whose settings a START of SWATH_ROWS 0 made active gets its SWATH_ROWS this long before its own START
+ROWS_WRITE_NS = 5000
+# from the take of line k + 2 of a row's last segment to the end of its packets
+ROW_OUT_NS = 6000
 
 # latency allowance
 LATE_GAP_ROWS = 4
@@ -278,9 +282,9 @@ def random_map(random):
 
 
 def setting_writes(info, write):
-    write(regs.SWATH_ROWS, info["swath_rows"])
-    if not info.get("origin_with_start"):
-        write(regs.Y_ORIGIN, Y_ORIGIN)
+    write(regs.SWATH_ROWS, 0 if "setup_start_ns" in info else info["swath_rows"])
+    if not info.get("origin_with_start") or "setup_start_ns" in info:
+        write(regs.Y_ORIGIN, info.get("y_origin", Y_ORIGIN))
     write(regs.Y_SCALE, (1 << 18) // info.get("units_per_row", UNITS_PER_ROW))
     write(regs.X_ORIGIN, X_ORIGIN)
     write(regs.X_SCALE, SCALE)
@@ -295,6 +299,44 @@ def setting_writes(info, write):
         write(regs.GAIN + b, info["gains"][b])
     for address, data in map_changes({}, info.get("bad_columns", {})):
         write(address, data)
+
+
+def start_taken_ns(info):
+    # expected take of the swath's START
+    delay = HOST_DELAY_NS if info.get("register_path") == "rgmii" else 0
+    return info.get("start_ns", START_NS) + delay
+
+
+def sample_shift_ns(info):
+    # each sample carries the stage position of this much later, see the samples in build
+    return (info.get("pos_latency", POS_LATENCY) - POS_LATENCY) * 1000 / PROC_MHZ
+
+
+def newest_sample(info):
+    # index of the newest sample that the core holds when it takes START
+    return int((start_taken_ns(info) - SAMPLE_NS - SAMPLE_STAMP_NS) // SAMPLE_NS)
+
+
+def origin_estimate(info, stage):
+    # row 0 in stage rows before the lines are drawn, good to half a row
+    origin = info["origin"]
+    if "line_after_start" in origin:
+        pitches = origin["line_after_start"]
+        return float(stage.y(start_taken_ns(info) + pitches * LINE_PITCH_NS)) - info["staggers"][0]
+    return float(stage.y(newest_sample(info) * SAMPLE_NS + sample_shift_ns(info)))
+
+
+def origin_register(info, stage, first_starts, y_units):
+    # Y_ORIGIN that puts row 0 at the position of beamlet 0's line stamped nearest the given number of line
+    # pitches after START, or at the position of the newest sample at START
+    origin = info["origin"]
+    if "sample_at_start" in origin:
+        return int(y_units[newest_sample(info)])
+    wanted = start_taken_ns(info) + origin["line_after_start"] * LINE_PITCH_NS
+    stamps = first_starts * SLOT_NS + LINE_STAMP_NS
+    line = first_starts[int(numpy.argmin(numpy.abs(stamps - wanted)))]
+    rows = float(stage.y((line + 2) * SLOT_NS)) - info["staggers"][0]
+    return Y_ORIGIN + int(numpy.rint(rows * info.get("units_per_row", UNITS_PER_ROW)))
 
 
 def build(info, out_dir):
@@ -320,9 +362,18 @@ def build(info, out_dir):
         end_row = max(staggers) + info["swath_rows"] + 6
     probe = dict(info, duration_ns=4e6)
     stage = Stage(probe, start_row)
-    info["duration_ns"] = int(stage.time_at_row(end_row) + TAIL_NS)
+    origin_row = origin_estimate(info, stage) if "origin" in info else 0.0
+    info["duration_ns"] = int(stage.time_at_row(end_row + origin_row) + TAIL_NS)
     stage = Stage(info, start_row)
     for drop in info["drops"]:
+        if "sent_rows" in drop:
+            # the drop starts once every lane has sent the given number of rows
+            last = origin_row + drop.pop("sent_rows") + 2 + max(staggers)
+            start_ns = stage.time_at_row(last) + ROW_OUT_NS
+            row = int(numpy.floor(stage.y(start_ns) - origin_row - staggers[drop["beamlet"]]))
+            end_ns = int(start_ns + drop.pop("duration_ns"))
+            drop.update(start_row=row, start_ns=int(start_ns), end_ns=end_ns)
+            continue
         if several:
             # rows of a drop count in the swaths it names
             for key, swath_key, row_key in (("start_ns", "swath", "start_row"), ("end_ns", "end_swath", "end_row")):
@@ -357,8 +408,11 @@ def build(info, out_dir):
         return values
 
     columns = numpy.arange(128)
+    first_starts = None
     for b in range(16):
         starts = line_starts(random, slots)
+        if first_starts is None:
+            first_starts = starts
         times = (starts[:, None] + 2 + columns[None, :]) * SLOT_NS
         wafer_columns = 128 * b + columns[None, :] - stage.x(times)
         raw = encode_raw(view(b, times, wafer_columns), info["offsets"][b], info["gains"][b])
@@ -396,6 +450,10 @@ def build(info, out_dir):
         for i in range(first, min(last, samples)):
             pos[i] = int(random.integers(0, 2**63)) << 17
 
+    if "origin" in info:
+        info["y_origin"] = origin_register(info, stage, first_starts, y_units)
+        info["origin_row"] = round((info["y_origin"] - Y_ORIGIN) / units_per_row, 4)
+
     writes = []
 
     def write(address, data):
@@ -403,9 +461,12 @@ def build(info, out_dir):
 
     setting_writes(info, write)
     start_ns = info.get("start_ns", START_NS)
+    if "setup_start_ns" in info:
+        writes += [(info["setup_start_ns"], regs.CONTROL, 1),
+                   (start_ns - ROWS_WRITE_NS, regs.SWATH_ROWS, info["swath_rows"])]
     if info.get("origin_with_start"):
         # one request moves the grid, clears ERRORS and starts the swath
-        writes += [(start_ns, regs.Y_ORIGIN, Y_ORIGIN), (start_ns, regs.ERRORS, 0xF)]
+        writes += [(start_ns, regs.Y_ORIGIN, info.get("y_origin", Y_ORIGIN)), (start_ns, regs.ERRORS, 0xF)]
     writes.append((start_ns, regs.CONTROL, 1))
 
     events = [(stop["start_ns"], "clock_stop", (stop["side"], stop["duration_ns"])) for stop in info["clock_stops"]]
@@ -549,6 +610,7 @@ def catalogue():
     cases += bad_column_cases(alternating, mixed)
     cases += latency_cases(small, mixed_small)
     cases += relock_cases(mixed_small)
+    cases += start_latency_cases()
     return {case["name"]: case for case in cases}
 
 
@@ -596,6 +658,36 @@ def relock_cases(mixed_small):
         base("position_relock_at_start_latency", "position_relock_at_start at POS_LATENCY +2700, so that the first "
              "lines of the swath are searched in the run before the relock", 40, mixed_small, pos_latency=2700,
              start_ns=206150, position_drops=[first, {"start_ns": 190750, "duration_ns": 14600}], **common),
+    ]
+
+
+def start_latency_cases():
+    # POS_LATENCY +2700 with row 0 close ahead of the stage at START, so that the first lines of a history and
+    # the fill paced by y_now reach rows
+    quarters = [b // 4 for b in range(16)]
+    ramp = {"points": [[0, 0.95], [300000, 1.05]]}
+    setup = dict(swath_rows=40, pos_latency=2700, origin_with_start=True, register_path="rgmii", velocity=ramp,
+                 setup_start_ns=RGMII_START_NS, start_ns=RGMII_START_NS + 60000)
+    laggard = [25 if b == 5 else 2 * b for b in range(16)]
+    return [
+        base("swath_start_latency_window", "POS_LATENCY +2700, staggers 0 to 3 and Y_ORIGIN made active over RGMII "
+             "by a START with SWATH_ROWS 0 at 50 us, stage from 0.95 to 1.05 rows per line, and a swath of 40 rows "
+             "started 60 us later by a request that writes the same Y_ORIGIN and clears ERRORS, with row 0 at the "
+             "position of beamlet 0's line stamped nearest three line pitches after that START, so that the first "
+             "lines of every history enter rows, and no row may carry POSITION_INVALID", 41, quarters,
+             origin={"line_after_start": 3},
+             expect={"lost": [], "relocked": [], "flat_output": None, "position_valid": True}, **setup),
+        base("drop_relock_latency", "POS_LATENCY +2700, staggers 2b with beamlet 5 at 25, stage from 0.95 to 1.05 "
+             "rows per line, START at 50 us with row 0 at the position of beamlet 0's line stamped nearest ten line "
+             "pitches after it, and beamlet 5 dropped for 32 us (12 line times) from the time at which the stage "
+             "lets every lane send 12 rows, after which it relocks", 42, laggard, swath_rows=60, pos_latency=2700,
+             start_ns=RGMII_START_NS, velocity=ramp, origin={"line_after_start": 10},
+             drops=[{"beamlet": 5, "sent_rows": 12, "duration_ns": 32000}],
+             expect={"lost": [5], "relocked": [5], "flat_output": None}),
+        base("swath_start_latency_fill", "the settings and STARTs of swath_start_latency_window with Y_ORIGIN at the "
+             "raw Y of the newest sample at the swath's START, so that the lines of row 0 arrive about 9 to 11 line "
+             "pitches after START and every row from 0 on must be computed", 43, quarters,
+             origin={"sample_at_start": True}, **setup),
     ]
 
 

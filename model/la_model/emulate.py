@@ -238,7 +238,8 @@ def emulate(case, seed=1):
     for index, (queued_ns, delay) in enumerate(sources):
         start_ns = queued_ns
         if index > 0:
-            done = max(end for end, _, _ in packets)
+            # a swath of SWATH_ROWS 0 ends as it starts
+            done = max((end for end, _, _ in packets), default=starts_ns[-1])
             if delay is None and queued_ns < done:
                 raise ValueError(f"START {index + 1} at {queued_ns} ns comes before the swath before it "
                                  f"ends at {done:.0f} ns")
@@ -251,12 +252,14 @@ def emulate(case, seed=1):
         run.starts.append((int(settings.start_ns * 1000),
                            TBASE_AT_ZERO + int((settings.start_ns - keep_ns) * PROC_GHZ)))
         run.lines = lines_taken(starts_ns)
+        if settings.swath_rows == 0:
+            continue
         written = rows_written(Model(case, dataclasses.replace(run, rows=[]), settings), settings)
         swath_rows = [(b, row, fill, int(moment * 1000))
                       for (b, row), (moment, fill) in sorted(written.items(), key=lambda kv: kv[1][0])]
         run.rows += swath_rows
         model = Model(case, dataclasses.replace(run, rows=swath_rows), settings)
-        if index == 0:
+        if run.placements is None:
             run.placements = [(line.beamlet, line.stamp, line.placement.y, int(line.pos_invalid),
                                int(((line.slot + LINE_WORDS) * SLOT_NS + LINE_TAKEN_NS + ANSWER_NS) * 1000))
                               for b in range(BEAMLETS) for line in model.lines[b]]

@@ -476,3 +476,71 @@ def test_swath_rows_restart_at_each_start(runs):
     assert code == 0 and "60 rows in 3 swaths" in output
     for swath, rows in ((1, 20), (2, 24), (3, 16)):
         assert f"swath {swath} {rows} rows, {16 * rows} packets" in output, output[-1500:]
+
+
+def edit_rows(source, target, edit):
+    shutil.copytree(source, target)
+    path = os.path.join(target, "rows.txt")
+    entries = [text.split() for text in open(path).read().splitlines()]
+    edit(entries)
+    with open(path, "w") as handle:
+        handle.write("".join(" ".join(fields) + "\n" for fields in entries))
+
+
+def test_fill_inside_a_history_fails(runs, tmp_path):
+    # the first row that the laggard computes after its relock, filled instead
+    case, path = runs("drop_laggard")
+    model = Model(case, read_run(path))
+    first = next(i for i, line in enumerate(model.lines[5]) if line.first and i > 0)
+    row = next(r for r in range(model.settings.swath_rows)
+               if not model.row_mode[5][r] and model.taps_for(5, r) is not None and model.taps_for(5, r) > first)
+
+    def fill(entries):
+        for fields in entries:
+            if fields[:2] == ["5", str(row)]:
+                fields[2] = "1"
+    target = str(tmp_path / "filled")
+    edit_rows(path, target, fill)
+    code, output = compare("drop_laggard", target)
+    assert code == 1 and f"FAIL rows: beamlet 5: 1 rows filled although lines k-2 to k+2 lie in the link's " \
+        f"history and it was not lost before they were written, rows [{row}]" in output, output[-1500:]
+
+    # the same row filled before the first line of that history was taken, as while the link is down
+    def early(entries):
+        fill(entries)
+        for fields in entries:
+            if fields[:2] == ["5", str(row)]:
+                fields[3] = str(model.lines[5][first].taken_ps - 1000)
+    target = str(tmp_path / "early")
+    edit_rows(path, target, early)
+    code, output = compare("drop_laggard", target)
+    assert code == 1 and "FAIL rows" not in output and f"lane 5 row {row}" in output, output[-1500:]
+
+
+def test_position_invalid_fails_where_the_case_allows_none(runs, tmp_path):
+    _, path = runs("swath_start_latency_window")
+    target = str(tmp_path / "flagged")
+    corrupted_copy(path, target, lambda lines: flip(lines, 300, 133, dp.POSITION_INVALID))
+    code, output = compare("swath_start_latency_window", target)
+    row = int(open(os.path.join(target, "packets.txt")).read().splitlines()[300].split()[2][4:10], 16)
+    assert code == 1 and f"FAIL swath 2 position: 1 packets of rows [{row}] carry POSITION_INVALID" in output, \
+        output[-1500:]
+    allowed = case_copy(tmp_path, "swath_start_latency_window", lambda info: info["expect"].pop("position_valid"))
+    process = subprocess.run([sys.executable, COMPARE, allowed, target], capture_output=True, text=True)
+    assert process.returncode == 1 and "position:" not in process.stdout, process.stdout[-1500:]
+
+
+def test_swath_without_rows_sends_nothing(runs, tmp_path):
+    # a packet sent between the START of SWATH_ROWS 0 and the next START
+    _, path = runs("swath_start_latency_window")
+    code, output = compare("swath_start_latency_window", path)
+    assert code == 0 and "swath 1 SWATH_ROWS 0, no row" in output, output[-1500:]
+    first, second = [int(text.split()[0]) for text in open(os.path.join(path, "starts.txt")).read().splitlines()]
+    target = str(tmp_path / "early")
+
+    def early(lines):
+        lane, _, data = lines[0].split()
+        return [f"{lane} {(first + second) // 2} {data}"] + lines
+    corrupted_copy(path, target, early)
+    code, output = compare("swath_start_latency_window", target)
+    assert code == 1 and "FAIL swath 1 rows: SWATH_ROWS 0, but 0 rows, 1 packets" in output, output[-1500:]
