@@ -13,7 +13,7 @@ The testbench records every stamp, checks that it lies within two proc_clk cycle
 Position samples
 ----------------
 
-Each good sample i gives a stamp ``t_i`` and raw positions ``Y_i`` (28 bits) and ``X_i`` (24 bits). Both are converted on arrival with the active registers, and the samples still kept are converted again when START changes them, so every position that a swath uses, of lines, of y_now and of the run state, is taken with that swath's registers.
+Each good sample i gives a stamp ``t_i`` and raw positions ``Y_i`` (28 bits) and ``X_i`` (24 bits). Both are converted on arrival with the active registers, and the samples that the interpolator keeps for the new swath are converted again when START changes them, so every position that a swath uses, of lines, of y_now and of the run state, is taken with that swath's registers.
 
 | ``y_i = ((Y_i - Y_ORIGIN) * Y_SCALE) >>> 2``, rows, Q24.16 (40 bits)
 | ``x_i = ((X_i - X_ORIGIN) * X_SCALE) >>> 2``, pixels, Q9.16 (26 bits)

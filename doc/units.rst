@@ -393,10 +393,10 @@ Position interpolator
 ---------------------
 
 Each sample is converted as it leaves the sample FIFO, with one multiplier used four times, and its stamp is
-extended to 32 bits against tbase. The converted sample is written into a history of 256 entries held in two
-block RAMs as 512 words of 72 bits: entry i holds t and y in word 2i, and x, RG[g] of the gap to the sample
+extended to 32 bits against tbase. The converted sample is written into a history of 512 entries held in four
+block RAMs as 1,024 words of 72 bits: entry i holds t and y in word 2i, and x, RG[g] of the gap to the sample
 before it and the flag that g lies from 1 to 63 in word 2i + 1. The gap is taken to the last sample committed,
-and RG[g] is read from a 64-entry table in a third block RAM. The run state is updated only after both words
+and RG[g] is read from a 64-entry table in a block RAM of its own. The run state is updated only after both words
 are written, so a search never reads an entry that is being written.
 
 Requests are acknowledged one per cycle, the lowest resampler first among those seen in the same cycle, into a
@@ -418,13 +418,15 @@ first and newest stamp, the newest sample, the extrapolation velocity v and base
    * - elsewhere in a run
      - the pair is searched in the history, then interpolated
 
-The window of a run is its newest 252 entries, or all of them while it holds fewer. A commit writes the entry
-255 behind the newest sample, so the entries between the window and that one keep what a search reads intact
-while samples are committed during the search.
+The window holds the newest 508 entries of the current and the previous run, and the window of a run is its
+entries among them. After a START the window holds only the newest 252 entries at ``frame_load`` and those
+committed since, so it grows by one entry with each commit until it holds 508 again (below). A commit writes the
+entry 511 behind the newest sample, so the entries between the window and that one keep what a search reads
+intact while samples are committed during the search.
 
 A line is read first at a guessed pair. The guess counts back from the last sample of the line's run one entry
 per 11.25 cycles, the 10 MS/s sample period, as ``(t_b - t) * 91 >> 10`` entries, where t_b is the newest sample
-for a line of the current run and the last sample of the previous run for a line of that run. A line 2,870 cycles
+for a line of the current run and the last sample of the previous run for a line of that run. A line 5,751 cycles
 or more behind t_b, and a guess outside the run's entries in the window, are read at the oldest entry of those
 entries instead. The guess for the queue head is formed over four cycles while the line before it is placed, for
 both runs at once on a multiplier each, and the head is not taken before its guess is ready. A line that waited for its sample b is
@@ -432,7 +434,7 @@ read first at the two newest entries. Both entries of the pair are read in six c
 guess. When t lies before the first entry, the search goes on backward from the entry before it down to the
 oldest entry of the run in the window, and when t lies at or after the second entry, forward from the entry
 after it up to the run's last entry, one entry per cycle, and the pair is then read again. A backward search
-also ends at the first entry that it reads 251 or more entries behind the newest sample of that cycle.
+also ends at the first entry that it reads 507 or more entries behind the newest sample of that cycle.
 
 A line that lies before every entry searched is answered with the y and x of the oldest entry searched, and
 POSITION_INVALID is set. This holds for a line older than the window of its run, which is answered from the
@@ -479,9 +481,12 @@ n of entries read by the search up to the one that decides it.
      - 25 + n
      - 29 + n
 
-A search reads at most 250 entries, because the guessed pair lies inside its run's entries in a window of 252.
-Every line is therefore placed within 279 cycles (a recovering line whose pair is found at the far end of its
-run's entries).
+A search reads at most 506 entries, because the guessed pair lies inside its run's entries in a window of 508.
+Every line is therefore placed within 535 cycles (a recovering line whose pair is found at the far end of its
+run's entries). While the stage controller sends every sample, the guess lies within an entry or two of the pair.
+A search of more than about 270 entries takes a guess that is that far off, with samples missing inside a run,
+and a placement that then lasts more than a line pitch holds the waiting line-pitch request until the next
+request replaces it.
 Commits go on during a placement. The time that a line waits for its sample b, for the lines ahead of it in the
 queue, for a line-pitch tick, for the start of a run and for a loss is not part of this bound. The bound is the
 interpolator's; its answer reaches the strips a cycle later through the copy per group of four strips (*Signals
@@ -525,12 +530,16 @@ during both.
 
 Every position that a swath uses is in that swath's frame, the Y_ORIGIN, Y_SCALE, X_ORIGIN, X_SCALE and SLEW_RATE
 that the register bank makes active at its START, whatever POS_LATENCY is. The raw y and x of every entry, x
-sign-extended, are kept beside the history in a fourth block RAM at the same addresses. The bank marks the cycle in
+sign-extended, are kept beside the history in two more block RAMs at the same addresses. The bank marks the cycle in
 which START makes its settings active with ``frame_load``. From the next cycle on the unit takes no line and no
 line-pitch tick until its window and run state are in the new frame, and a line or tick being placed at that cycle is
-answered in the old frame. The time t of the queue head and of a line that waits for its sample b is formed when the
-line reaches the head of the queue, so a line that reached it before ``frame_load`` keeps the POS_LATENCY of the
-swath before. Such a line reached its resampler before swath_start and enters no row of the new swath. Every sample
+answered in the old frame. ``frame_load`` also cuts the window back to its newest 252 entries, so every older entry,
+which is not converted again, leaves it. The count of the current run and the count of the window are cut as soon
+as no commit is in flight, a few cycles later, because a run start copies its counts several cycles before the first
+sample of the run is committed, and an entry committed meanwhile stays in the window with the 252. The window then
+grows by one entry with each commit up to 508. The time t of the queue head and of a line that waits for its sample
+b is formed when the line reaches the head of the queue, so a line that reached it before ``frame_load`` keeps the
+POS_LATENCY of the swath before. Such a line reached its resampler before swath_start and enters no row of the new swath. Every sample
 converted after ``frame_load`` is converted with the new settings.
 
 The run state is taken again from raw samples that the unit keeps with each run, so it needs no entry of the
@@ -556,16 +565,48 @@ the entries (below), entered beside the raw history word, so a loss after ``fram
 loss writes w and the span into the slot first. SLEW_RATE is taken into a register of the unit when the jobs are
 planned, so a line placed across ``frame_load`` keeps the old rate with the old R0.
 
-Last the whole window is rewritten, oldest first, once the sample that was converting at ``frame_load`` has been
-committed. An entry is read in the first two cycles of every three, y then x, and written seven cycles after its read
-with the new y and x, keeping t, RG[g] and the gap flag, and a commit is taken only in the third cycle of each three,
-so that its two writes fall between those of the rewrite. 252 entries take 756 cycles. A loss of the link, or
-another ``frame_load``, stops the rewrite within eight cycles. The loss is then taken, or the jobs planned again, and
-the rewrite starts again from the oldest entry, so the first sample of a run waits at most about 70 cycles behind a
-loss. Jobs resume at most about 1,650 cycles after ``frame_load``: up to 279 for a line being placed, 57 for the loss
-of an ended run, about 100 for each of the two earlier runs, twice when a run starts during the jobs with its own
-job of about 45 cycles, and 764 for the window. A loss during the rewrite adds about 65 cycles and the time the
-rewrite had taken.
+Last the entries that were in the window at ``frame_load`` are rewritten, oldest first, once the sample that was
+converting at ``frame_load`` has been committed. They are the oldest entries of the window, at most 252 and one more
+for each sample that was being committed or converted at ``frame_load``, so the rewrite takes the oldest 254 entries
+of the window, or all of them while it holds fewer, and an entry of the new frame among them keeps its values. An
+entry is read in the first two cycles of
+every three, y then x, and written seven cycles after its read with the new y and x, keeping t, RG[g] and the gap
+flag, and a commit is taken only in the third cycle of each three, so that its two writes fall between those of the
+rewrite. 254 entries take 762 cycles. A loss of the link, or another ``frame_load``, stops the rewrite within eight
+cycles. The loss is then taken, or the jobs planned again, and the rewrite starts again from the oldest entry, so the
+first sample of a run waits at most about 70 cycles behind a loss. Jobs resume at most about 1,910 cycles after
+``frame_load``: up to 535 for a line being placed, 57 for the loss of an ended run, about 100 for each of the two
+earlier runs, twice when a run starts during the jobs with its own job of about 45 cycles, and 770 for the
+rewrite. A loss during the rewrite adds about 65 cycles and the time the rewrite had taken.
+
+A line asked after ``frame_load`` whose t lies within the newest 252 entries is inside the cut window, and it stays
+inside until 256 more samples have been committed (508 less 252), 2,880 cycles at 10 MS/s. Each resampler has one
+query outstanding, so at most 15 lines and a tick are placed ahead of it once jobs resume, about 16 x 20 = 320 cycles
+while their guesses hold.
+
+.. list-table:: Answer of a line asked after ``frame_load`` (proc_clk cycles from ``frame_load``)
+   :header-rows: 1
+
+   * - case
+     - hold
+     - answered within
+     - samples committed
+   * - no loss during the hold
+     - 1,910
+     - 2,230
+     - about 199 of 256
+   * - a loss during the rewrite
+     - 1,910 + 65 + up to 770
+     - 3,065
+     - about 269 of 256
+
+The link stays lost for at least four sample periods, in which nothing is committed. The second case therefore fits
+only when the loss came no later than about 630 cycles into the rewrite, or when the other terms stay below their
+bounds by about 140 cycles together, as they do when the line being placed at ``frame_load`` is found within
+about 360 entries of its guess. With every term at its bound together (a line searched through the whole window at
+``frame_load``, two recovering runs taken again with a relock during the jobs, and a loss at the end of the
+rewrite) the line can leave the window before its answer and is answered from the oldest entry with
+POSITION_INVALID.
 
 A reset of the position domain drops the lock while the last sample taken before it may still be in the
 converter. The loss therefore starts only when no sample stamped before the loss is being converted or waits to
@@ -580,14 +621,16 @@ cycles for lines 60 to 120 cycles old and per 12.96 cycles for lines 60 to 2,460
 testbench's bound of 16. Sixteen lines per 300-cycle pitch need one answer per 18.75 cycles, and the margin drains
 a backlog after a stall.
 
-The unit testbench also places lines one at a time after a run of 533 samples: 25 lines from 100 to 30,000 cycles
-old, among them the ages of 3,276 to 4,097 cycles where a guess of 80 or 91 times the age overflows, 40 lines of
-random age between 2,800 and 4,200 cycles, and after a loss and 133 samples of the next run, 12 lines of the
-previous run from 1,600 to 6,000 cycles old. The check takes as the oldest entry reached the entry 251 behind the
-newest sample in any cycle of the placement, or the first of the run. A line older than it must be answered with
-its y and x and POSITION_INVALID, within 11 cycles in the current run, and every line is held to 279 cycles from
-its take off the arrival queue to its answer. While these lines are placed, line
-ticks may lie 300 plus or minus 279 cycles apart, because a tick waits for the line being placed.
+The unit testbench also places lines one at a time after a run of 533 samples: 39 lines from 100 to 30,000 cycles
+old, among them the ages of 3,276 to 4,097 cycles, the ages of 5,700 to 5,800 cycles at the edge of the window and
+where the guess reaches 511 entries, and the ages around 8,192 cycles where the guess's operand overflows, then 40
+lines of random age between 2,800 and 4,200 cycles and 40 between 5,400 and 6,400 cycles, and after a loss and 133
+samples of the next run, 15 lines of the previous run from 1,600 to 8,000 cycles old. The check takes as the oldest
+entry reached the entry 507 behind the newest sample in any cycle of the placement, the oldest entry that the last
+START kept, or the first of the run. A line older than it must be answered with its y and x and POSITION_INVALID,
+within 11 cycles in the current run, and every line is held to 535 cycles from its take off the arrival queue to its
+answer. While these lines are placed, line ticks may lie from 1 to 835 cycles apart, because a tick waits for the
+line being placed.
 
 Last, the testbench changes the settings seven times without a reset while lines go on at a POS_LATENCY of 2,700
 cycles, so that the lines placed after a change lie before it, between samples converted before it: Y_ORIGIN alone in
@@ -600,11 +643,20 @@ converting just after a change in the first run of a section. Three more section
 change after a 1,600-cycle loss with sixteen resamplers asking at the line rate; and 21 sections after a reset each,
 in which the first sample of the run after a second loss is committed from 10 cycles before to 10 cycles after the
 change. The check converts every sample with the new settings and derives the runs, R0, t_z and the velocities
-again. It takes the old frame only for an answer or tick within 280 cycles of the change, holds the first answer of
-a line asked after the change to 1,650 cycles, and lets the tick gap across a change reach a line pitch plus 1,650
-cycles. At the line rate, from 7,000 cycles after the change no line may wait 1,650 cycles or more, every line asked
+again. It takes the old frame only for an answer or tick within 536 cycles of the change, holds the first answer of
+a line asked after the change to 1,650 cycles, below the bound derived above because no section has a long search
+under way at a change, and lets the tick gap across a change reach a line pitch plus 1,650 cycles. At the line rate, from 7,000 cycles after the change no line may wait 1,650 cycles or more, every line asked
 from then on is answered within a line pitch, and no line whose t lies in the window a line pitch after its query
 is answered from the oldest entry.
+
+A last section changes the settings twice in a locked run of more than 508 samples, at a POS_LATENCY of 2,700 cycles
+with sixteen resamplers asking at the line rate, so that the lines asked from the change on lie about 240 entries
+behind the newest sample and wait through the whole hold. One more line of each resampler, added at the change, lies
+up to 253 entries back. The second change comes with a loss of the link 300 cycles after it, during the rewrite, and
+a relock 22 cycles later. Every line asked from the change on whose t lies within the newest 252 entries when it is
+asked must equal the model's placement in the new frame exactly. The testbench queues the lines of a resampler
+behind its own earlier ones and asks for the next line as soon as the last one is acknowledged, so its lines wait
+longer than with one query outstanding.
 
 Line-pitch tick
 ---------------

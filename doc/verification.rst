@@ -368,7 +368,7 @@ The cases of *Reference model and cases* are written by ``tests/gen_cases.py``, 
      - two swaths without a reset at POS_LATENCY +1500 with a 0.4 px vibration, the second with Y_SCALE 266, X_ORIGIN 0.9 px lower and X_SCALE 248
      -
    * - ``position_drop_origin``
-     - the position link is lost for 22 us during a velocity ramp and back 18 us before the START that writes Y_ORIGIN, at POS_LATENCY +2700, so the extrapolation and the recovery reach the first lines of the swath. The recovery check takes the lines stamped from START on, and leaves out a line inside a run that was older than the window of 252 samples when it was answered, which the core answers from the oldest entry (README known issue 9).
+     - the position link is lost for 22 us during a velocity ramp and back 18 us before the START that writes Y_ORIGIN, at POS_LATENCY +2700, so the extrapolation and the recovery reach the first lines of the swath. The recovery check takes the lines stamped from START on, and leaves out a line inside a run that was older than the core's window when it was answered (the newest 508 samples, cut back at START to the newest 252 and growing with each sample since), which the core answers from the oldest entry (README known issue 9).
      -
 
 The model does not cover an aborted swath. For ``reset_proc`` the testbench writes the records after the reset into ``epoch1/``, and the comparison takes the register writes after the reset and the records of ``epoch1/``, as *Reference model and cases* states. The aborted swath itself is checked by the testbench alone.

@@ -36,7 +36,8 @@ NORMAL_QUEUE_ROWS = 2
 PACKET_PS = 1088 * 2000
 LINE_SLOTS = 134
 PROC_MHZ = 112.5
-WINDOW_ENTRIES = 252
+WINDOW_ENTRIES = 508
+CUT_ENTRIES = 252
 WINDOW_MARGIN = 4
 
 # position recovery: the residual follows the specification's R(t) within RESIDUAL_SLACK rows, and
@@ -725,14 +726,16 @@ def run_start_ns(case, records, report):
     return time_ps // 1000
 
 
-def placed_lines(model, placements, from_stamp=None, start=None):
+def placed_lines(model, placements, from_stamp=None, starts=None):
     # (t, placed y, POSITION_INVALID, beamlet, line) of every line taken, paired with its answer by beamlet
     # and the low half of its stamp; a line cut short leaves an answer without a line, and a line stamped
     # before from_stamp is left out
-    # With start, the (time in ps, tbase) of START, a line inside a run that is older than the core's window of
-    # the newest WINDOW_ENTRIES samples when it is answered, and answered with POSITION_INVALID, is left out and
-    # counted, because the core answers it from the window's oldest entry (README known issue 9); WINDOW_MARGIN
-    # samples of slack cover the commit delay. A line between two runs is extrapolated and needs no entry.
+    # With starts, the (time in ps, tbase) of each START, a line inside a run that is older than the core's window
+    # when it is answered, and answered with POSITION_INVALID, is left out and counted, because the core answers it
+    # from the window's oldest entry (README known issue 9). The window is the newest WINDOW_ENTRIES samples, and a
+    # START cuts it back to its newest CUT_ENTRIES samples, after which it grows by one with each sample.
+    # WINDOW_MARGIN samples of slack cover the commit delay. A line between two runs is extrapolated and needs no
+    # entry.
     answers = defaultdict(list)
     for b, low, y, invalid, time_ps in placements:
         answers[(b, low)].append((wrap_signed(y, 40), bool(invalid), time_ps))
@@ -748,10 +751,14 @@ def placed_lines(model, placements, from_stamp=None, start=None):
             if from_stamp is not None and wrap_signed(line.stamp - from_stamp, 32) < 0:
                 continue
             t = wrap_signed(line.stamp - model.settings.pos_latency, 32)
-            if start is not None:
-                answered = start[1] + round((time_ps - start[0]) * PROC_MHZ / 1e6)
+            if starts:
+                answered = starts[0][1] + round((time_ps - starts[0][0]) * PROC_MHZ / 1e6)
                 newest = bisect.bisect_right(stamps, answered) - 1
-                oldest = newest - (WINDOW_ENTRIES - 1) + WINDOW_MARGIN
+                oldest = newest - (WINDOW_ENTRIES - 1)
+                cuts = [tbase for _, tbase in starts if tbase <= answered]
+                if cuts:
+                    oldest = max(oldest, bisect.bisect_right(stamps, cuts[-1]) - 1 - (CUT_ENTRIES - 1))
+                oldest += WINDOW_MARGIN
                 run = bisect.bisect_right(model.placer.run_starts, t) - 1
                 inside = run >= 0 and t <= stamps[model.placer.runs[run][1]]
                 if inside and invalid and oldest > 0 and t < stamps[min(oldest, newest)]:
@@ -786,11 +793,10 @@ def check_recovery(case, model, records, report, slack_rows, hold_cycles):
     # A line stamped before START can be placed with the grid and POS_LATENCY of the swath before, and its
     # answer can come after START, so the lines of an outage that ends shortly before START are judged by the
     # lines stamped from START on.
-    placed, missing, old = placed_lines(model, placements, starts[0][1] if starts else None,
-                                        starts[0] if starts else None)
+    placed, missing, old = placed_lines(model, placements, starts[0][1] if starts else None, starts)
     if old:
-        report.note(f"{old} lines stamped from START on were older than the window of {WINDOW_ENTRIES} samples "
-                    f"when they were answered with POSITION_INVALID and are left out of the recovery check")
+        report.note(f"{old} lines stamped from START on were older than the window when they were answered "
+                    f"with POSITION_INVALID and are left out of the recovery check")
     slack = slack_rows * 65536
     slew = settings.slew_rate / 65536
 

@@ -41,10 +41,13 @@ module pos_interp (
   localparam int LINE_PITCH = 300;
   localparam int HOLD = 1200;
 
-  // A run keeps at most 252 of the 256 history entries in its window, and a backward search ends at depth 251
-  // behind the newest sample as the newest moves on. Entries read are then never more than 254 deep, while a
-  // commit writes at depth 255.
-  localparam logic [7:0] DEPTH = 8'd252;
+  // A run keeps at most 508 of the 512 history entries in its window, and a backward search ends at depth 507
+  // behind the newest sample as the newest moves on. Entries read are then never more than 510 deep, while a
+  // commit writes at depth 511. A START cuts the window back to its newest CUT entries and rewrites them, with the
+  // entries of up to two samples still being committed or converted then.
+  localparam logic [8:0] DEPTH = 9'd508;
+  localparam logic [8:0] CUT = 9'd252;
+  localparam logic [8:0] REWRITE = CUT + 9'd2;
 
   function automatic logic [23:0] span(input logic [31:0] d);
     if (d[31])
@@ -248,11 +251,11 @@ module pos_interp (
 
   // sample history, entry i in words 2i (t, y) and 2i + 1 (x, RG[g], g in range)
   (* no_rw_check *)
-  logic [71:0] history [512];
-  logic [8:0]  read_address;
+  logic [71:0] history [1024];
+  logic [9:0]  read_address;
   logic [71:0] read_raw, read_word;
   logic        write_enable;
-  logic [8:0]  write_address;
+  logic [9:0]  write_address;
   logic [71:0] write_word;
 
   // a search never reads the entry being written, so the ports need no collision logic
@@ -267,7 +270,7 @@ module pos_interp (
 
   // raw positions beside the history, y in word 2i and x sign-extended in word 2i + 1
   (* no_rw_check *)
-  logic [27:0] raw_history [512];
+  logic [27:0] raw_history [1024];
   logic [27:0] raw_read, raw_word;
   logic        raw_write_enable;
   logic [27:0] raw_write_word;
@@ -278,7 +281,7 @@ module pos_interp (
 
   logic        rewriting, rewrite_issue, probe_half, commit_open;
   logic [6:0]  rewrite_valid;
-  logic [8:0]  rewrite_address [7];
+  logic [9:0]  rewrite_address [7];
   logic [71:0] rewrite_word;
 
   always_ff @(posedge proc_clk) begin
@@ -326,18 +329,17 @@ module pos_interp (
   logic [39:0] cur_r0, cur_base;
   logic [25:0] cur_x_b;
   logic [40:0] cur_v;
-  logic [7:0]  cur_count;
+  logic [8:0]  cur_count;
 
   logic        prev_valid, prev_recovering, prev_settles, prev_r0_negative;
   logic [31:0] prev_t_c, prev_t_b, prev_t_z;
   logic [39:0] prev_base, prev_r0;
   logic [25:0] prev_x_b;
   logic [40:0] prev_v;
-  logic [7:0]  prev_count;
 
   logic [23:0] prev_gap_span;
 
-  logic [7:0]  newest;
+  logic [8:0]  newest;
   logic        cur_lost, loss_pending;
   assign loss_pending = cur_lost && !cur_ended;
 
@@ -376,7 +378,7 @@ module pos_interp (
   logic [20:0] commit_rg, rg_read;
   logic        commit_gap_ok;
   logic        commit_new;
-  logic [7:0]  commit_index;
+  logic [8:0]  commit_index;
   logic [31:0] commit_t;
   logic [39:0] commit_y;
   logic [25:0] commit_x;
@@ -396,7 +398,7 @@ module pos_interp (
   // is a register and not the take, which waits for the run state.
   always_ff @(posedge proc_clk) begin
     if (!commit_busy) begin
-      commit_index   <= newest + 8'd1;
+      commit_index   <= newest + 9'd1;
       commit_t       <= convert_t;
       commit_y       <= convert_y;
       commit_x       <= convert_x;
@@ -444,12 +446,12 @@ module pos_interp (
   // cached pair
   logic        pair_valid, pair_prev, pair_old, pair_single;
   logic        verify, verify_before_a, verify_at_oldest, verify_back, verify_ahead, verify_old;
-  logic [7:0]  verify_back_left, verify_forward_left;
+  logic [8:0]  verify_back_left, verify_forward_left;
   logic        verify_back_any, verify_forward_any;
   logic [31:0] pair_t_a, pair_t_b;
   logic [39:0] pair_y_a;
   logic [25:0] pair_x_a;
-  logic [7:0]  pair_index;
+  logic [8:0]  pair_index;
   logic [31:0] pair_e;
   logic [25:0] pair_x_b;
   logic [40:0] pair_dy_wide;
@@ -460,41 +462,48 @@ module pos_interp (
   logic [23:0] pair_dy, pair_dx;
 
   // search, from the cached pair when it lies in the run's window, else from the newest entry
-  logic [7:0]  probe;
-  logic [7:0]  probes_left;
+  logic [8:0]  probe;
+  logic [8:0]  probes_left;
   logic        probing;
   logic        forward;
   logic [2:0]  return_valid;
   logic [2:0]  return_last;
-  logic [7:0]  return_index [3];
+  logic [8:0]  return_index [3];
   logic        return_before;
   logic [31:0] probe_difference;
-  logic [7:0]  top, bottom, top_prev, bottom_prev;
-  logic [7:0]  probe_depth;
+  logic [8:0]  top, bottom, top_prev, bottom_prev;
+  logic [8:0]  probe_depth;
   logic        probe_last;
-  logic [8:0]  both_entries;
   logic        cur_window;
   assign probe_difference = work_t - word_t;
-  assign both_entries     = 9'(cur_count) + 9'(prev_count);
   assign probe_depth      = newest - probe;
-  assign probe_last       = probes_left == 8'd1 || (!forward && probe_depth >= DEPTH - 8'd1);
+  assign probe_last       = probes_left == 9'd1 || (!forward && probe_depth >= DEPTH - 9'd1);
 
   // window bounds follow the run counts a cycle late, so no line is taken in the cycle after a commit
   // the previous run's entries in the window lie from prev_oldest to prev_newest, prev_span apart, when
   // prev_inside is set
-  logic [7:0] cur_last_next, prev_last_next, cur_oldest, prev_oldest, prev_newest;
-  logic [8:0] prev_span;
+  // window_count holds the entries of both runs in the window, up to DEPTH, so that every bound is one subtraction
+  // from the counts
+  logic [8:0] cur_last_next, cur_oldest, prev_oldest, prev_newest, window_count;
+  logic [9:0] prev_span;
   logic       prev_inside;
-  assign prev_inside = !prev_span[8];
+  assign prev_inside = !prev_span[9];
 
   always_ff @(posedge proc_clk) begin
-    cur_last_next  <= cur_count - 8'd1;
-    prev_last_next <= (both_entries > 9'(DEPTH)) ? DEPTH - 8'd1 : both_entries[7:0] - 8'd1;
-    cur_oldest     <= newest - cur_count + 8'd1;
-    prev_oldest    <= newest - prev_last_next;
-    prev_newest    <= newest - cur_count;
-    prev_span      <= {1'b0, prev_last_next} - {1'b0, cur_count};
+    cur_last_next <= cur_count - 9'd1;
+    cur_oldest    <= newest - cur_count + 9'd1;
+    prev_oldest   <= newest - window_count + 9'd1;
+    prev_newest   <= newest - cur_count;
+    prev_span     <= {1'b0, window_count} - {1'b0, cur_count} - 10'd1;
   end
+
+  // START cuts the counts back to the newest CUT entries at frame_load. The cut waits until no commit is in
+  // flight, so that it never falls between the take of a run's first sample and its commit, and it keeps one entry
+  // more when a commit ends meanwhile.
+  logic       cut_pending, cut_extra, cut;
+  logic [8:0] cut_size;
+  assign cut      = cut_pending && !commit_busy && !frame_load;
+  assign cut_size = cut_extra ? CUT + 9'd1 : CUT;
 
   // arithmetic operands
   logic [40:0] ext_v;
@@ -599,7 +608,7 @@ module pos_interp (
   assign fraction_total = 27'(fraction_product) + {fraction_high, 17'd0};
 
   // loss: velocity from the window sample by long division
-  logic [7:0]  window_back;
+  logic [4:0]  window_back;
   logic [31:0] window_span;
   logic [39:0] loss_y_w, loss_y_b;
   logic [25:0] loss_x_b;
@@ -616,14 +625,14 @@ module pos_interp (
   logic [1:0]  loss_slot;
   logic [23:0] cur_gap_span;
   assign loss_span = {window_span[31:10] == '0 && window_span[9:0] != '0, window_span[9:0]};
-  assign window_back = (cur_count > 8'd16) ? 8'd16 : cur_count - 8'd1;
+  assign window_back = (cur_count > 9'd16) ? 5'd16 : 5'(cur_count - 9'd1);
 
-  logic [7:0] window_index, pair_next;
+  logic [8:0] window_index, pair_next;
 
   // the second entry of a pair is addressed from the second read of a load on
   always_ff @(posedge proc_clk) begin
-    window_index <= newest - window_back;
-    pair_next    <= pair_index + 8'(!pair_single);
+    window_index <= newest - 9'(window_back);
+    pair_next    <= pair_index + 9'(!pair_single);
   end
   assign loss_trial  = {loss_remainder[9:0], loss_quotient[38]};
 
@@ -723,7 +732,7 @@ module pos_interp (
   // commit is taken only in the third cycle, so that its two writes, three cycles apart, fall between them.
   logic        rewrite_end;
   logic [2:0]  rewrite_slot;
-  logic [8:0]  rewrite_left, window_entries;
+  logic [8:0]  rewrite_left;
   logic [28:0] rewrite_difference;
   logic [17:0] rewrite_scale;
   logic [28:0] rewrite_extra [2];
@@ -732,10 +741,6 @@ module pos_interp (
   logic [30:0] rewrite_part;
   logic [33:0] rewrite_low;
   logic [47:0] rewrite_total;
-
-  // the window follows the run counts a cycle late, and no rewrite starts in the cycle after a commit
-  always_ff @(posedge proc_clk)
-    window_entries <= (both_entries > 9'(DEPTH)) ? 9'(DEPTH) : both_entries;
 
   assign rewrite_end = rewriting && rewrite_left == '0 && !rewrite_issue && rewrite_valid == '0;
 
@@ -797,7 +802,8 @@ module pos_interp (
   assign settle_end  = state == SETTLE && !phase[0] && !phase[1]
                        && ((phase[2] && (settle_zero || settle_over)) || (!phase[2] && last_step));
   assign sweep_go    = frame_step == F_JOBS && !frame_pending && !redo_any && state == IDLE && !loss_pending
-                       && !commit_busy && !commit_late && !convert_done && !stale_sample && !rewriting;
+                       && !commit_busy && !commit_late && !convert_done && !stale_sample && !rewriting
+                       && !cut_pending;
 
   logic pair_hit, is_hit;
   logic [31:0] next_t, next_pair_e;
@@ -867,59 +873,59 @@ module pos_interp (
   // first guess of the pair of the queue head, one entry per 11.25 cycles (10 MS/s, 91 / 1024 per cycle)
   // back from the newest sample; the pair read checks the guess, and the head waits four cycles for it
   logic [31:0] guess_time;
-  logic signed [20:0] guess_product, guess_product_prev;
-  logic [18:0] guess_scaled;
-  logic [7:0]  guess_top [3];
+  logic signed [21:0] guess_product, guess_product_prev;
+  logic [19:0] guess_scaled;
+  logic [8:0]  guess_top [3];
   logic [2:0]  guess_far, guess_after;
-  logic [7:0]  guess_index, guess_pick;
+  logic [8:0]  guess_index, guess_pick;
   logic [31:0] guess_time_prev;
-  logic [18:0] guess_scaled_prev;
-  logic [7:0]  guess_top_prev [3];
+  logic [19:0] guess_scaled_prev;
+  logic [8:0]  guess_top_prev [3];
   logic [2:0]  guess_far_prev;
-  logic [7:0]  guess_index_prev, guess_pick_prev;
+  logic [8:0]  guess_index_prev, guess_pick_prev;
 
   always_ff @(posedge proc_clk) begin
     guess_time     <= cur_t_b - head_t;
     guess_top[0]   <= newest;
-    guess_far[0]   <= guess_time[31:12] != '0;
+    guess_far[0]   <= guess_time[31:13] != '0;
     guess_after[0] <= guess_time[31];
     guess_top[1]   <= guess_top[0];
     guess_far[1]   <= guess_far[0];
     guess_top[2]   <= guess_top[1];
     guess_after[1] <= guess_after[0];
-    guess_index    <= guess_top[2] + ~guess_scaled[17:10];
-    guess_far[2]   <= guess_far[1] || guess_scaled[18] || guess_scaled[17:10] == 8'hFF;
+    guess_index    <= guess_top[2] + ~guess_scaled[18:10];
+    guess_far[2]   <= guess_far[1] || guess_scaled[19] || guess_scaled[18:10] == 9'h1FF;
     guess_after[2] <= guess_after[1];
   end
 
   // (t_b - t) * 91 on a multiplier each, two cycles as the adders were
-  dsp_multiply #(.A_WIDTH(13), .B_WIDTH(8)) guess_multiply (
-    .clk(proc_clk), .a({1'b0, guess_time[11:0]}), .b(8'sd91), .product(guess_product)
+  dsp_multiply #(.A_WIDTH(14), .B_WIDTH(8)) guess_multiply (
+    .clk(proc_clk), .a({1'b0, guess_time[12:0]}), .b(8'sd91), .product(guess_product)
   );
 
-  dsp_multiply #(.A_WIDTH(13), .B_WIDTH(8)) guess_multiply_prev (
-    .clk(proc_clk), .a({1'b0, guess_time_prev[11:0]}), .b(8'sd91), .product(guess_product_prev)
+  dsp_multiply #(.A_WIDTH(14), .B_WIDTH(8)) guess_multiply_prev (
+    .clk(proc_clk), .a({1'b0, guess_time_prev[12:0]}), .b(8'sd91), .product(guess_product_prev)
   );
 
-  assign guess_scaled      = guess_product[18:0];
-  assign guess_scaled_prev = guess_product_prev[18:0];
+  assign guess_scaled      = guess_product[19:0];
+  assign guess_scaled_prev = guess_product_prev[19:0];
 
   // the same guess for a line of the previous run, back from that run's last sample
   always_ff @(posedge proc_clk) begin
     guess_time_prev   <= prev_t_b - head_t;
     guess_top_prev[0] <= newest - cur_count;
-    guess_far_prev[0] <= guess_time_prev[31:12] != '0;
+    guess_far_prev[0] <= guess_time_prev[31:13] != '0;
     guess_top_prev[1] <= guess_top_prev[0];
     guess_far_prev[1] <= guess_far_prev[0];
     guess_top_prev[2] <= guess_top_prev[1];
-    guess_index_prev  <= guess_top_prev[2] + ~guess_scaled_prev[17:10];
-    guess_far_prev[2] <= guess_far_prev[1] || guess_scaled_prev[18] || guess_scaled_prev[17:10] == 8'hFF;
+    guess_index_prev  <= guess_top_prev[2] + ~guess_scaled_prev[18:10];
+    guess_far_prev[2] <= guess_far_prev[1] || guess_scaled_prev[19] || guess_scaled_prev[18:10] == 9'h1FF;
   end
-  logic [7:0] return_pair;
+  logic [8:0] return_pair;
   assign decide_prev = !job_tick && prev_valid && before_cur_c;
   assign pair_hit    = pair_valid && pair_prev == decide_prev && !before_pair_a && before_pair_b;
   assign is_hit      = forward ? return_before : !return_before;
-  assign return_pair = forward ? return_index[2] - 8'd1 : return_index[2];
+  assign return_pair = forward ? return_index[2] - 9'd1 : return_index[2];
 
   // sequencer control
   always_ff @(posedge proc_clk) begin
@@ -936,15 +942,17 @@ module pos_interp (
       starting         <= 1'b0;
       starting_run     <= 1'b0;
       settle_write     <= 1'b0;
-      newest           <= 8'hFF;
+      newest           <= 9'h1FF;
       cur_exists       <= 1'b0;
       cur_ended        <= 1'b0;
       cur_confirmed    <= 1'b0;
       cur_recovering   <= 1'b0;
       cur_lost         <= 1'b0;
       cur_count        <= '0;
+      cut_pending      <= 1'b0;
+      cut_extra        <= 1'b0;
       prev_valid       <= 1'b0;
-      prev_count       <= '0;
+      window_count     <= '0;
       pair_valid       <= 1'b0;
       parked           <= 1'b0;
       wake             <= 1'b0;
@@ -1158,8 +1166,8 @@ module pos_interp (
             if (cur_ended) begin
               state        <= EXTRAP;
             end else begin
-              pair_index  <= (cur_count == 8'd1) ? top : top - 8'd1;
-              pair_single <= cur_count == 8'd1;
+              pair_index  <= (cur_count == 9'd1) ? top : top - 9'd1;
+              pair_single <= cur_count == 9'd1;
               pair_old    <= 1'b0;
               state       <= LOAD;
             end
@@ -1196,9 +1204,9 @@ module pos_interp (
         // search are kept apart, so that the depth compare does not reach the counter
         SEARCH: begin
           if (probing) begin
-            probes_left <= probes_left - 8'd1;
+            probes_left <= probes_left - 9'd1;
             probing     <= !probe_last;
-            probe       <= forward ? probe + 8'd1 : probe - 8'd1;
+            probe       <= forward ? probe + 9'd1 : probe - 9'd1;
           end
           if (!probing && return_valid == '0) begin
             pair_old <= 1'b1;
@@ -1224,7 +1232,7 @@ module pos_interp (
               // a missed guess searches on from the entries read, as from a kept pair
               pair_valid  <= 1'b0;
               forward     <= !verify_before_a;
-              probe       <= verify_before_a ? pair_index - 8'd1 : pair_index + 8'd2;
+              probe       <= verify_before_a ? pair_index - 9'd1 : pair_index + 9'd2;
               probes_left <= verify_before_a ? verify_back_left : verify_forward_left;
               probing     <= verify_before_a ? verify_back_any : verify_forward_any;
               state       <= SEARCH;
@@ -1309,10 +1317,8 @@ module pos_interp (
       // from flip-flops set with the take rather than from the state decode, which reaches several hundred of them.
       starting     <= start_commit;
       starting_run <= start_commit && cur_exists;
-      if (starting_run) begin
+      if (starting_run)
         prev_valid <= 1'b1;
-        prev_count <= cur_count;
-      end
       if (starting_run || old_copy)
         prev_settles <= cur_settles;
 
@@ -1365,9 +1371,9 @@ module pos_interp (
         frame_step    <= F_SWEEP;
         rewriting     <= 1'b1;
         rewrite_slot  <= 3'b001;
-        rewrite_issue <= window_entries != '0;
-        rewrite_left  <= window_entries;
-        probe         <= newest - window_entries[7:0] + 8'd1;
+        rewrite_issue <= window_count != '0;
+        rewrite_left  <= (window_count > REWRITE) ? REWRITE : window_count;
+        probe         <= newest - window_count + 9'd1;
         probe_half    <= 1'b0;
         commit_open   <= 1'b0;
       end else if (rewrite_end) begin
@@ -1394,13 +1400,15 @@ module pos_interp (
         probe_half    <= rewrite_slot[0];
         rewrite_issue <= !rewrite_slot[1] && rewrite_left != '0;
         if (rewrite_slot[1] && rewrite_left != '0) begin
-          probe        <= probe + 8'd1;
+          probe        <= probe + 9'd1;
           rewrite_left <= rewrite_left - 9'd1;
         end
       end
 
       // a run's raw words go to a slot of its own, from its first commit on
-      if (start_commit)
+      // The slot moves a cycle after the take, from starting, so that start_commit does not reach the far enable
+      // of run_slot. The first word of the run is written a cycle after that.
+      if (starting)
         run_slot <= run_slot + 2'd1;
 
       // commit of a converted sample, the state changes once both words are written
@@ -1410,11 +1418,26 @@ module pos_interp (
       commit_late <= commit_step[3] || commit_step[4];
       if (fast_commit || start_commit)
         commit_new <= start_commit;
+      if (frame_load) begin
+        cut_pending <= 1'b1;
+        cut_extra   <= 1'b0;
+      end else if (cut) begin
+        cut_pending <= 1'b0;
+      end else if (commit_step[4]) begin
+        cut_extra <= 1'b1;
+      end
+      if (cut) begin
+        cur_count    <= (cur_count > cut_size) ? cut_size : cur_count;
+        window_count <= (window_count > cut_size) ? cut_size : window_count;
+      end
+
+      // the first sample of a run keeps the run before in the window
       if (commit_step[4]) begin
-        newest     <= commit_index;
-        cur_count  <= commit_new ? 8'd1 : cur_count + 8'(cur_count != DEPTH);
-        wake       <= 1'b1;
-        obs_sample <= 1'b1;
+        newest       <= commit_index;
+        cur_count    <= commit_new ? 9'd1 : cur_count + 9'(cur_count != DEPTH);
+        window_count <= commit_new ? cur_count + 9'(cur_count != DEPTH) : window_count + 9'(window_count != DEPTH);
+        wake         <= 1'b1;
+        obs_sample   <= 1'b1;
       end
     end
   end
@@ -1436,7 +1459,7 @@ module pos_interp (
         bottom        <= cur_oldest;
         top_prev      <= prev_newest;
         bottom_prev   <= prev_oldest;
-        cur_window    <= pair_valid && !pair_prev && 8'(pair_index - cur_oldest) < cur_last_next;
+        cur_window    <= pair_valid && !pair_prev && 9'(pair_index - cur_oldest) < cur_last_next;
         before_cur_c  <= next_cur_c[31];
         before_cur_b  <= next_cur_b[31];
         before_prev_b <= next_prev_b[31];
@@ -1449,9 +1472,9 @@ module pos_interp (
         d_prev_c      <= next_prev_c;
         d_prev_b      <= next_prev_b;
         cur_at_oldest <= pair_index == cur_oldest;
-        guess_pick    <= (parked || guess_after[2]) ? newest - 8'd1 :
-                         (guess_far[2] || 8'(guess_index - cur_oldest) >= cur_last_next) ? cur_oldest : guess_index;
-        guess_pick_prev <= (!prev_inside || guess_far_prev[2] || 8'(guess_index_prev - prev_oldest) >= prev_span[7:0])
+        guess_pick    <= (parked || guess_after[2]) ? newest - 9'd1 :
+                         (guess_far[2] || 9'(guess_index - cur_oldest) >= cur_last_next) ? cur_oldest : guess_index;
+        guess_pick_prev <= (!prev_inside || guess_far_prev[2] || 9'(guess_index_prev - prev_oldest) >= prev_span[8:0])
                            ? prev_oldest : guess_index_prev;
         e_high        <= next_pair_e[30:6];
         fraction_e    <= next_pair_e[5:0];
@@ -1574,7 +1597,7 @@ module pos_interp (
         if (phase[0]) begin
           verify_at_oldest    <= pair_index == bottom;
           verify_back_left    <= pair_index - bottom;
-          verify_forward_left <= top - pair_index - 8'd1;
+          verify_forward_left <= top - pair_index - 9'd1;
         end
         if (phase[1]) begin
           verify_back_any    <= verify_back_left != '0;
@@ -1745,7 +1768,7 @@ module pos_interp (
   logic unused;
   assign unused = &{1'b0, probe_difference[30:0], next_pair_b[30:0], y_acc[37:23], x_acc[37:23], y_limbs[15:0],
                     x_limbs[32:0], fraction_total[3:0], loss_remainder[10],
-                    guess_scaled[9:0], guess_scaled_prev[9:0], guess_product[20:19], guess_product_prev[20:19],
+                    guess_scaled[9:0], guess_scaled_prev[9:0], guess_product[21:20], guess_product_prev[21:20],
                     rewrite_total[47:42], rewrite_total[1:0], rewrite_low_product[35:34],
                     rewrite_high_product[35:30], rewrite_keep[4][15:0]};
 

@@ -13,21 +13,25 @@ MAX_CYCLES_PER_QUERY = 16
 WINDOW = 16
 LINE_PITCH = 300
 LINE_CYCLES = 286
-# placement of one line, from its take off the arrival queue to its answer: a run's window is its newest 252
-# entries, every line of either run is placed within 279 cycles, and a line older than the window is answered
+# placement of one line, from its take off the arrival queue to its answer: a run's window is its newest 508
+# entries, every line of either run is placed within 535 cycles, and a line older than the window is answered
 # from the window's oldest entry without a search in 11
-WINDOW_ENTRIES = 252
-PLACE_LIMIT = 279
+WINDOW_ENTRIES = 508
+PLACE_LIMIT = 535
 OLDEST_LIMIT = 11
+# A change of the frame cuts the window back to the newest CUT_ENTRIES entries, those of CUT_DELAY cycles after the
+# change as the trace counts commits, and the window then grows again by one entry with each commit.
+CUT_ENTRIES = 252
+CUT_DELAY = 1
 # A change of the frame settings without a reset (marker N, with the first cycle in which the unit's inputs hold
 # the new settings). The unit takes no line and no tick from the cycle after the change until the window and the
 # run state are in the new frame, and a line or tick being placed at the change is answered in the old frame. A
-# placement takes at most 279 cycles, and the testbench sees the take of a line a cycle after the unit decides it,
-# so an answer or tick up to PLACE_LIMIT + 1 cycles after the change may be in either frame. Every later one must
-# be in the new frame exactly, whatever the earlier outages, the run lengths and the timing of a relock against the
-# change: every sample converted with the new settings, and the runs, R0, t_z and the extrapolation velocities
-# derived again from them with the new SLEW_RATE. Jobs resume at most about FRAME_RESUME cycles after the change,
-# measured to the first answer of a line asked after the change.
+# placement takes at most PLACE_LIMIT cycles, and the testbench sees the take of a line a cycle after the unit
+# decides it, so an answer or tick up to PLACE_LIMIT + 1 cycles after the change may be in either frame. Every later
+# one must be in the new frame exactly, whatever the earlier outages, the run lengths and the timing of a relock
+# against the change: every sample converted with the new settings, and the runs, R0, t_z and the extrapolation
+# velocities derived again from them with the new SLEW_RATE. Jobs resume at most about FRAME_RESUME cycles after the
+# change, measured to the first answer of a line asked after the change.
 OLD_FRAME_WINDOW = PLACE_LIMIT + 1
 FRAME_RESUME = 1650
 # cycles from the push of a sample into the FIFO to its commit while the converter is free, and how far before a
@@ -68,18 +72,21 @@ class Section:
         self.sample_cycles = []
         self.probes = []
         self.paced = False
+        self.held = False
 
     def models(self):
-        return [Model(settings, self.raw, self.restarts, self.sample_cycles) for settings in self.frames]
+        return [Model(settings, self.raw, self.restarts, self.sample_cycles, self.changes)
+                for settings in self.frames]
 
 
 class Model:
     """Every sample of a section converted with one frame's settings, and the runs derived from them."""
 
-    def __init__(self, settings, raw, restarts, sample_cycles):
+    def __init__(self, settings, raw, restarts, sample_cycles, changes):
         self.y_origin, self.y_scale, self.x_origin, self.x_scale, self.slew = settings
         self.restarts = restarts
         self.sample_cycles = sample_cycles
+        self.cuts = [change + CUT_DELAY for change in changes]
         self.samples = [(t,) + self.convert(y, x) for t, y, x in raw]
         self.build_runs()
 
@@ -197,12 +204,23 @@ class Model:
             return "recovering" if answer[2] else "settled after a relock"
         return "interpolated"
 
+    def window_oldest(self, cycle):
+        # the oldest entry of the window by the end of this cycle: the depth of 507 behind the newest sample, where
+        # a backward search also ends, or the oldest entry that the last cut kept
+        oldest = self.newest(cycle) - (WINDOW_ENTRIES - 1)
+        cut = bisect.bisect_right(self.cuts, cycle)
+        if cut:
+            oldest = max(oldest, self.newest(self.cuts[cut - 1]) - (CUT_ENTRIES - 1))
+        return oldest
+
     def oldest_candidates(self, run, take, answer):
-        # the oldest entry that the placement may reach in a cycle of the placement: the window of the run,
-        # or the depth of 251 behind the newest sample where a backward search ends
+        # the oldest entry that the placement may reach in a cycle of the placement, taken at every commit and
+        # every cut between the two cycles
         first = sum(len(r) for r in self.runs[:run])
-        return {max(first, newest - (WINDOW_ENTRIES - 1))
-                for newest in range(self.newest(take), self.newest(answer) + 1)}
+        low = bisect.bisect_right(self.sample_cycles, take)
+        high = bisect.bisect_right(self.sample_cycles, answer)
+        moves = {take} | set(self.sample_cycles[low:high]) | {c for c in self.cuts if take < c <= answer}
+        return {max(first, self.window_oldest(cycle)) for cycle in moves}
 
     def probe(self, t, answer, take, done):
         # (ok, message, path, limit) of a line placed by itself
@@ -394,6 +412,48 @@ def check_pace(number, section, models, check):
         check(oldest_answers == 0, f"section {number}: {oldest_answers} lines inside the window not placed")
 
 
+def check_held(number, section, models, check):
+    """Lines asked from a change on in a section marked H.
+
+    Each line whose t lies within the newest CUT_ENTRIES entries when it is asked, or at the cut when it was asked
+    in the cycle of the change, must be placed exactly as the model places it in the new frame, however long the
+    change held it.
+    """
+    for i, change in enumerate(section.changes, 1):
+        model = models[i]
+        end = section.changes[i] if i < len(section.changes) else None
+        inside = outside = 0
+        wrong = []
+        waits = []
+        for resampler, t, y, x, invalid, asked, done in section.answers:
+            if asked < change or (end is not None and done >= end):
+                continue
+            newest = model.newest(max(asked, change + CUT_DELAY))
+            if model.run_at(t) is None or newest < 0:
+                outside += 1
+                continue
+            if t < model.samples[max(newest - (CUT_ENTRIES - 1), 0)][0]:
+                outside += 1
+                continue
+            inside += 1
+            waits.append(done - asked)
+            expected = model.place(t)
+            if (y, x, invalid) != expected:
+                oldest = invalid and any((y, x) == sample[1:] for sample in
+                                         model.samples[max(newest - WINDOW_ENTRIES, 0):newest + 1] if t < sample[0])
+                wrong.append((resampler, t, asked, done, (y, x, invalid), expected, oldest))
+        print(f"  lines asked from change {i} on, within the newest {CUT_ENTRIES} entries at their query: {inside}, "
+              f"not placed as the model places them {len(wrong)} "
+              f"(answered from an older entry {sum(1 for w in wrong if w[6])}), further back {outside}, "
+              f"longest wait {max(waits, default=0)} cycles")
+        for resampler, t, asked, done, answer, expected, oldest in wrong[:5]:
+            check(False, f"section {number}: resampler {resampler} t={t} asked in cycle {asked} within the newest "
+                         f"{CUT_ENTRIES} entries, answered in cycle {done} with {answer}, expected {expected}"
+                         + (" (from an older entry)" if oldest else ""))
+        check(inside > 0 and not wrong, f"section {number}: {len(wrong)} of {inside} lines asked from change {i} on "
+                                        f"within the newest {CUT_ENTRIES} entries not placed")
+
+
 def main(path):
     sections = []
     reference = 0xFFFF0000
@@ -410,6 +470,8 @@ def main(path):
                 sections.append(Section(*values))
             elif kind == "W":
                 sections[-1].paced = True
+            elif kind == "H":
+                sections[-1].held = True
             elif kind == "N":
                 sections[-1].changes.append(values[0])
                 sections[-1].frames.append(tuple(values[1:]))
@@ -466,6 +528,8 @@ def main(path):
             check_frames(number, section, models, check, frame_cases)
             if section.paced:
                 check_pace(number, section, models, check)
+            if section.held:
+                check_held(number, section, models, check)
             continue
         trace, section = section, model
         for resampler, t, y, x, invalid, _, _ in trace.answers:
@@ -515,6 +579,7 @@ def main(path):
         check(answered > 0 and cycles <= MAX_CYCLES_PER_QUERY * answered, f"throughput {answered} in {cycles}")
         print(f"saturated queries {ages} cycles old: {cycles / max(answered, 1):.2f} cycles per answer")
     check(len(probed.get("older than the entries reached", [])) >= 20, "too few lines older than the window")
+    check(sum(1 for s in sections if s.held) == 1, "no section of lines held by a change")
     # the cases that the changes of the frame must reach, each answered in the new frame
     for case in ("interpolated", "previous run", "extrapolated between runs", "recovering", "settled after a relock",
                  "extrapolated after an ended run"):

@@ -160,9 +160,10 @@ module tb_pos_interp;
                  answer_copy_writes);
 
   // line-pitch ticks: the time asked for, whether the run had ended, and the newest sample used
-  // A tick waits for the line being placed, which takes up to 279 cycles when the line is searched in the
+  // A tick waits for the line being placed, which takes up to PLACE_LIMIT cycles when the line is searched in the
   // whole window, so the lines placed alone widen the allowed gap to a line pitch plus or minus that.
   localparam int LINE_PITCH = 300;
+  localparam int PLACE_LIMIT = 535;
   int   tick_gap_min = 200;
   int   tick_gap_max = 400;
   int   tick_count = 0;
@@ -175,7 +176,7 @@ module tb_pos_interp;
   // the window and the run state are in the new frame, at most about FRAME_RESUME cycles after it, and then serves
   // the tick that waits at once. So only around a change, and only that far, the gap check is relaxed: a gap that
   // overlaps the stall may reach a line pitch plus the stall, and the gap after a tick served in the stall's
-  // aftermath (within FRAME_RESUME plus a placement of 279 cycles of the change) may be as short as one cycle,
+  // aftermath (within FRAME_RESUME plus a placement of PLACE_LIMIT cycles of the change) may be as short as one cycle,
   // because the counter's next request keeps its own phase. Every other gap keeps tick_gap_min and tick_gap_max.
   localparam int FRAME_RESUME = 1650;
   int   frame_change = -1_000_000;
@@ -202,7 +203,7 @@ module tb_pos_interp;
       gap_high = tick_gap_max;
       if (last_tick_cycle < frame_change + FRAME_RESUME && cycle > frame_change)
         gap_high = LINE_PITCH + FRAME_RESUME;
-      if (last_tick_cycle > frame_change && last_tick_cycle <= frame_change + FRAME_RESUME + 279)
+      if (last_tick_cycle > frame_change && last_tick_cycle <= frame_change + FRAME_RESUME + PLACE_LIMIT)
         gap_low = 1;
       if (last_tick_cycle >= 0 && (cycle - last_tick_cycle < gap_low || cycle - last_tick_cycle > gap_high))
       begin
@@ -366,8 +367,10 @@ module tb_pos_interp;
   endtask
 
   int window_ages[] = '{100, 1000, 2000, 2700, 2800, 2830, 2845, 2860, 2875, 2900, 3000, 3276, 3277, 3278, 3400,
-                        3700, 4000, 4095, 4096, 4097, 4500, 6000, 10000, 20000, 30000};
-  int previous_ages[] = '{1600, 1900, 2200, 2500, 2800, 3000, 3277, 3500, 3800, 4095, 4500, 6000};
+                        3700, 4000, 4095, 4096, 4097, 4500, 5000, 5600, 5700, 5715, 5730, 5750, 5751, 5761, 5762,
+                        5800, 6000, 6553, 8191, 8192, 8193, 10000, 20000, 30000};
+  int previous_ages[] = '{1600, 1900, 2200, 2500, 2800, 3000, 3277, 3500, 3800, 4095, 4500, 5500, 6000, 6500,
+                          8000};
   int random_ages[];
 
   task automatic restart(input logic [31:0] slew);
@@ -488,6 +491,7 @@ module tb_pos_interp;
   int frame_ages_relock[] = '{0, 200};
   int frame_ages_between[] = '{0, 10, 20, 30, 40, 50};
   int frame_ages_lost[] = '{0, 50, 100, 150, 200, 250, 300, 350, 400, 450, 500, 550, 600, 650, 700, 750};
+  int frame_ages_edge[] = '{0, 10, 20, 30, 40, 50, 60, 70, 80, 90, 100, 110, 120, 130, 140, 150};
 
   // lines of every resampler for a while, then every answer
   task automatic lines_for(input int cycles);
@@ -614,11 +618,11 @@ module tb_pos_interp;
     start_run(32'h0004_5E7B);
     wait_cycles(6000);
     probing = 1;
-    tick_gap_min = 300 - 279;
-    tick_gap_max = 300 + 279;
+    tick_gap_min = 1;
+    tick_gap_max = LINE_PITCH + PLACE_LIMIT;
     probe_ages(window_ages, 0);
-    random_ages = new[40];
-    foreach (random_ages[k]) random_ages[k] = 2800 + random32() % 1400;
+    random_ages = new[80];
+    foreach (random_ages[k]) random_ages[k] = k < 40 ? 2800 + random32() % 1400 : 5400 + random32() % 1000;
     probe_ages(random_ages, 3);
     outage(600, 45);
     wait_cycles(1500);
@@ -628,8 +632,8 @@ module tb_pos_interp;
     // The frame settings change without a reset while lines go on at a POS_LATENCY of nine line pitches, so that
     // the lines placed after a change lie before it in time, between samples converted before it.
     start_run(32'h0004_5E7B);
-    tick_gap_min = 300 - 279;
-    tick_gap_max = 300 + 279;
+    tick_gap_min = 1;
+    tick_gap_max = LINE_PITCH + PLACE_LIMIT;
     wait_tick();
     pos_latency = 16'd2700;
     line_enable = 1;
@@ -772,6 +776,25 @@ module tb_pos_interp;
       line_enable = 0;
       drain();
     end
+
+    // 11. START in a long locked run at POS_LATENCY 2700 with sixteen resamplers asking at the line rate, so that
+    //     the lines asked from just after the change lie close to 252 entries behind the newest sample and wait
+    //     through the whole hold; the lines added at the change reach to just past 252 entries. The second change
+    //     comes with a short loss of the link during the rewrite.
+    start_run(32'h0004_5E7B);
+    $fdisplay(log_file, "H");
+    wait_tick();
+    pos_latency = 16'd2700;
+    line_enable = 3;
+    wait_cycles(7000);
+    change_frame(-28'sd2_500_000, 18'd275, 24'hFF_A000, 18'd720, slew_rate, frame_ages_edge);
+    wait_cycles(8000);
+    change_frame(28'sd1_200_000, 18'd262, 24'hFF_1234, 18'd700, slew_rate, frame_ages_edge);
+    wait_cycles(250);
+    outage(10, 45);
+    wait_cycles(8000);
+    line_enable = 0;
+    drain();
 
     $fdisplay(log_file, "E %0d %0d", errors + tick_gap_errors, order_errors);
     $fclose(log_file);

@@ -95,7 +95,7 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 
 ## Known issues
 
-1. **Two units miss their own area budgets**, while the whole design meets its 56,000 (55,824 TRELLIS_COMB, `runs/release-1.1`). Out of context on the release sources the position receiver, link and interpolator take 953 + 4,394 = 5,347 against 3,300, and `make ooc-position` fails on this budget; the interpolator grew with the retiming for the whole-design placement, and the framing in proc_clk with a parallel CRC, the 16-way stamp choice and the previous run's operands stay (the cuts tried and why they did not pay are in `runs/ooc-position`). On `main` the run state and window taken again at START bring the interpolator to 5,077, so the unit takes 953 + 5,077 = 6,030 (commit dca37d7, `runs/full-thirteenth`). The register bank and the counter unit take 1,916 + 429 = 2,345 against 2,200; the bank grew from 1,906 at commit ebb8038 with the stall sum, the read choice by page group, the local read of the position counters and the read copies, and which of them took the cells was not measured. The resampler has 25 cells of margin (1,975 against 2,000), and the whole design 176.
+1. **Two units miss their own area budgets**, while the whole design meets its 56,000 (55,824 TRELLIS_COMB, `runs/release-1.1`). Out of context on the release sources the position receiver, link and interpolator take 953 + 4,394 = 5,347 against 3,300, and `make ooc-position` fails on this budget; the interpolator grew with the retiming for the whole-design placement, and the framing in proc_clk with a parallel CRC, the 16-way stamp choice and the previous run's operands stay (the cuts tried and why they did not pay are in `runs/ooc-position`). On `main` the run state and window taken again at START and the history of 512 entries bring the interpolator to 5,213 and 7 block RAMs against the unit's 3, so the unit takes 953 + 5,213 = 6,166 (`make ooc-position`, `runs/ooc-position`), and the whole design packs 59,973 TRELLIS_COMB and 187 DP16KD against 60,000 and 190 (`make pack-check`). The register bank and the counter unit take 1,916 + 429 = 2,345 against 2,200; the bank grew from 1,906 at commit ebb8038 with the stall sum, the read choice by page group, the local read of the position counters and the read copies, and which of them took the cells was not measured. The resampler has 25 cells of margin (1,975 against 2,000), and the whole design 176.
 2. **Three seeds of six miss a clock.** The committed seed 6 and seeds 2 and 4 meet every clock with no hold violation, which is what the requirement asks for (`runs/release-1.1`). On netlist Z20 (`runs/full-tenth`) the other three seeds miss by small margins: seed 1 reaches 106.3 MHz on proc_clk with 14 endpoints above the period (the counter unit's choice of a link's state, read through a register that synthesis merged with the bank's line copy) and also misses eth_tx_clk at 106.9 MHz (the host address crossing's pulse into the engine's address cache over 6.4 ns of route), seed 3 reaches 106.3 MHz with 2 endpoints (a resampler intake's header take into the enable of its query stamp) and seed 5 109.0 MHz with 1 endpoint (the counter unit's choice of the latest count). The margin on proc_clk is thin. On the three netlists before Z20 one seed, none and none met every clock, and each change moved the worst path of a seed into another unit. The static placer, which the flow needs for the block RAMs (`flow/pnr.sh`), takes no region constraints, so the floorplan fixes only block RAMs and multipliers, and HeAP placements left router2 diverging (known issue 12). nextpnr's experimental `--tmg-ripup` raised one seed from 100.8 to 109.7 MHz, but router2 did not finish on seven other runs, so the flow does not use it (`runs/full-sixth`).
 3. **The routed crossing check bounds every routed endpoint, with two simplifications.** It reads nextpnr's detailed net timings and holds every arrival at a capture of a listed crossing, plus the largest setup time of the report, to that crossing's bound, and fails a crossing with no routed endpoint, such as a synchronizer stage that synthesis renamed (*Clock domain crossings*, Routed-delay check). nextpnr names only the first launching clock of a net, so an endpoint reached from several clocks is held to the crossing bound for each of its arrivals, its own domain's included; these are the first stages of the synchronizers with a synchronous clear (`sync_bit` in the FIFOs, handshakes and host crossings), which keep a LUT in front of the stage. Four crossings pass through RAM (`row_pixels`, `row_flags`, `host_frame_descriptor`, `host_frame_bytes`) and the PLL lock has no timing arc, so they have no routed path, and the RAM words are bounded by their pointers and qualifiers. The first run of this check, on the six seeds of Z20, found the first stage of the transmit sides' register address named after the lanes' `stat_addr`, a path that the earlier worst-path check never saw, and passed once that name was listed. On netlist R2 it failed on seed 6 for `reply_clear` into eth_tx_clk, 8.18 ns against 8.00, and it passed on every routed seed of R3 (`runs/full-twelfth`). The earlier check failed on four seeds of netlist Y, on one seed of Z10 (SOFT_RESET into the pos_clk synchronizer, 5.17 ns against 5.00) and on seed 5 of Z17 (a renamed link-state stage) (`runs/full-tenth`, `runs/full-eighth`).
 4. **R1 and A6, latency after a stagger-48 laggard drops.** Rows waiting on the laggard when it drops cannot leave within 20 us of their last live line. The cases count them and fail above the figures derived in *Reference model and cases*: `drop_laggard` allows 36 late rows and a lane queue of 3, `drop_laggard_permanent` 121 and 2, `clock_stop_both` 80 and 3, and all three pass. The requirement's latency figure and its stagger and relock rules conflict at this point (design review, R1 and A6).
@@ -103,7 +103,7 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 6. **`position_drop` misses its latency and is a listed miss.** In release 1.1 its worst row leaves 22.209 us after its last line against 20 us, with 15 late rows (`runs/release-1.1`), and every packet is still bit-exact. The figure depends on the phase of the position clock more than on the link. With the start of the position clock moved by 1 to 17 ns, the earlier position link (pos_rx in pos_clk) gave 16.8 to 24.6 us and failed on 10 of 13 phases, and the present one gave 19.4 to 25.0 us and failed on 11 of 13. The late rows are those of the recovery. In this case every beamlet has the same dx8, no seam column is normalised and the resamplers take about 269 cycles a row against the 280.4 of the recovery rate of 1.07 rows per line, so the row time alone does not explain them; a per-row breakdown of the latency at a failing phase is needed to find the cause. Release 1.2 is planned to derive SLEW_RATE's reset value and an enforced limit from the measured worst row time, and the latency bound must then hold at every phase of the position clock. The recovery check measures the residual against the samples that the core took, so a conversion error common to both is caught only by the bit-exact comparison.
 7. **External interface budgets use assumed figures** (*External interface timing*). The RGMII receive budget closes with a 100-tap input delay on the data, with the insertion delay of RXC assumed, because nextpnr does not report it.
 8. **The swath buffer relies on RSTB clearing a block RAM's output latch** when a side changes its read bank. The behavioural model assumes it and silicon is not checked. A side changes bank only while it reads unused columns, so either behaviour gives the same data.
-9. **Lines older than the window.** A line older than the 252-entry window of its run (about 2,830 cycles at 10 MS/s) is answered with the oldest entry of that run in the window and POSITION_INVALID, where the model, which keeps every sample, would place it. The placement-time bound of *Units and internal interfaces*, Position interpolator (279 cycles from the take, for a line of either run) is derived from the RTL, and the position unit test asks for lines of 100 to 30,000 cycles of age and for lines of the previous run and checks the answer, POSITION_INVALID and that bound. A large POS_LATENCY brings lines close to this age, and the placements held while START takes the run state and the window again (up to about 1,650 cycles) add to the wait, after which the backlog drains at about 13 cycles an answer against 17.9 a line at the line rate. In the cases at POS_LATENCY +2700, 82 lines of `position_drop_origin`, 65 of `position_relock_second_start` and 52 of `position_relock_at_start_latency` stamped after START were older than the window when answered; they lie before row 0, every row equals the model, and the comparison's recovery check leaves them out and counts them (commit dca37d7). With row 0 less than about ten lines ahead of START such lines would enter rows. In the design review's unit simulation, lines waiting at START were answered 3,400 to 3,700 cycles after they were asked, beyond the 2,250 cycles of the 20 us row deadline had they entered rows; no case has shown a late row from it.
+9. **Lines older than the window.** A line older than the window of its run is answered with the oldest entry of that run in the window and POSITION_INVALID, where the model, which keeps every sample, would place it. The window is the newest 508 entries of the history (about 5,715 cycles at 10 MS/s). START cuts it back to the newest 252 entries, which it converts again, and it then grows with each commit, so a line asked after START whose t lies within those 252 entries stays in the window for 256 sample periods (2,880 cycles). The hold at START and the lines ahead of such a line fit that, except for a loss late in the rewrite with every other part of the hold at its bound together (*Units and internal interfaces*, Position interpolator). A line asked before START whose t lies further back is answered from the oldest entry and enters no row of the new swath. Every line is placed within 535 cycles of its take, and a placement longer than a line pitch, which takes a guess hundreds of entries off, lets the next line-pitch request replace the waiting one. The position unit test asks for lines of 100 to 30,000 cycles of age and for lines of the previous run, and at POS_LATENCY +2700 with sixteen resamplers at the line rate across two STARTs, the second with a loss during the rewrite, 450 and 479 lines asked after START lay within the newest 252 entries and every one equals the model, with a longest wait of 2,505 cycles; on the interpolator with the 252-entry window 151 and 182 of them were answered from the oldest entry (`make unit-position`, 23,948 checks, `runs/ooc-position`). `position_drop_origin`, `position_relock_second_start` and `position_relock_at_start_latency` equal the model, and their recovery check leaves out no line stamped after START, where it left out 82, 65 and 52 at commit dca37d7 (`make sim CASE=...`).
 10. **Back-to-back swaths**: the start limit of the swath before reaches a strip three registers after START, and each sequencer ignores it for four cycles after its own START copy (review C7). `swaths_rgmii` and `swaths_earliest` run three swaths each without a reset, the second with its STARTs in the last cycle of the swath before and a link down at the third START, and both pass bit-exactly. Their first row of a swath is written 4,622 to 5,325 cycles after swath_start, and the testbench fails any row within 64 cycles. No row is filled before the second line-pitch tick after START and a computed row needs lines taken after START, so no case reaches the stale limit. The samples kept in the position history at START are converted again with the registers of the new swath (known issue 23).
 11. **28 of the 36 cases are configured through the register back door** (`+backdoor`): the other four stagger cases, the velocity, vibration, seam, beamlet drop, clock-stop, `position_drop` and `bad_crc` cases, the eight reset cases, which need an access in the first cycle after a reset, and `swaths_earliest`, which needs a START in the last cycle of a swath. `stagger_neighbours_48`, `swaths_rgmii` and the six host cases configure the design over RGMII, with every write reply expected byte for byte, and the model takes START's time from the run. `stagger_neighbours_48` relies on its configuration finishing by about 44 us. A slower host port would fill its first two rows on beamlets 3 and 7, which the comparison follows but which weakens the case.
 12. **The flow depends on the floorplan.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist tried, the last on three seeds of Z16 (20,000 to 46,000 overused wires after about 70 minutes, `runs/full-tenth`). All six seeds of Z20 routed with the static placer. A box holding the position link's capture side beside its pins made the static placer's strict legalisation fail on five seeds of six ("Unable to find legal placement for all cells"), so the capture side is placed freely and still meets 223 to 318 MHz (`runs/full-fifth`).
@@ -117,5 +117,5 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 20. **In release 1.1 a SOFT_RESET write of bit 5 cuts off its own reply** (design review D1), and a retransmission resets the port again. On `main` the stored request and reply survive a reset that the port requested, so a retransmission is answered from the store (known issue 17).
 21. **`position_drop` at other position clock phases, and at SLEW_LIMIT.** `make position-phases` on the release 1.1 sources missed 20 us on 9 of 13 phases (18.9 to 23.3 us), and at the 1.00 ns phase line 552 of beamlet 12 never reached its resampler, a failure other than latency whose cause is not found. The latency breakdown at 2.33 ns puts the delay at the take of line k + 2: beamlet 9 publishes rows every 306 to 374 cycles during the recovery against 269 elsewhere, which points at a stall inside the resamplers during recovery, not yet found. `position_drop_slew_limit` (SLEW_RATE written above SLEW_LIMIT) fails on the R1 sources on one pixel of lane 4 row 43, one count from the model, and on one line 9 cycles after the return that exceeds the recovery bound by 0.0053 rows; it is a listed miss. On the sources of commits 973abf6 and 17f1a61 `make position-phases` gave `position_drop` passing on 4 of 13 phases (18.9 to 19.7 us) and failing on 9 (20.4 to 23.3 us), again with line 552 of beamlet 12 lost at 1.00 ns, and `position_drop_slew_limit` failing on all 13 (`runs/full-twelfth`).
 22. **Release 1.2 is not closed.** Netlist R1 packs 59,134 TRELLIS_COMB, 183 DP16KD and 100 MULT18X18D within the budget of 60,000, 190 and 156, but no seed meets every clock: proc_clk fails in the resamplers' seam unit, where the halo copy now shares the store port with the weight engine, and pos_link_clk and on one seed eth_tx_clk fail on reset exchange flags into the enables of a FIFO count and a result word (`runs/full-eleventh`). This is the first of the three rounds that the release allows before it is released with the best figures. The full-size runs of `runs/full-twelfth` carried the fixes of known issues 23 and 24 and no change for timing, so they are not a closure round. Netlist R1b, the sources before the position frame change, packs 59,164 TRELLIS_COMB and routes on all six seeds. On R1b proc_clk reaches 101.1 to 106.5 MHz, and tx_clk[1] fails on five seeds on the lane framer's `sending` flag (6.6 to 8.0 ns of routing). The position frame change adds 717 cells. Netlist R3 packs 59,881 (71.6 % of the device), and router2 diverged on two of its six seeds (three of six on R2, an earlier form of the change). On the four routed seeds of R3 proc_clk reaches 85.4 to 106.6 MHz: seed 6 in the seam unit, and the others in a resampler intake, the position receiver's CRC and a weight table's output, with 5.6 to 10.0 ns of routing. Seed 6 of R3 also misses pos_link_clk, on the word FIFO's reset exchange (191.5 MHz). Seed 2 misses rx_clk[1], and seed 4 misses rgmii_rxc. On R2 the routed crossing check failed once, on seed 6, for `reply_clear` into eth_tx_clk (8.18 ns against 8.00). It passed on every routed seed of R3. No hold violation was reported. Netlist S1 (`runs/full-thirteenth`, commit dca37d7), with the run state taken at START from samples kept per run (known issue 23), packs 59,866 TRELLIS_COMB, 184 DP16KD and 104 MULT18X18D and carried no change for timing either. Router2 diverged on its three counted seeds 1, 3 and 2 (overuse 360 to 686 at iteration 30, 13,609 to 18,405 at 60 to 68). On the routed seeds 6, 4 and 5 proc_clk reaches 98.0, 71.7 and 107.5 MHz: on seed 6 the interpolator's `commit_busy` into `before_loss` (9.27 ns of routing), on seeds 4 and 5 the across pass of a resampler (12.16 and 8.20 ns). eth_tx_clk misses on seeds 6 and 5 (122.0 and 119.8 MHz), pos_link_clk on seed 6 (199.6) and rx_clk[0] on seed 5 (124.7). The crossing check passed on the routed seeds, with no hold violation. The next closure round starts from the router2 divergence at this fill, the across pass and the seam unit.
-23. **In release 1.1 positions before START stay in the previous swath's frame.** Its interpolator converts each position sample once, as it arrives, with the active Y_ORIGIN, Y_SCALE, X_ORIGIN and X_SCALE, so with a positive POS_LATENCY of a few line pitches the first lines of a swath are placed between samples of the previous swath's frame: rows differ from the model, rows are filled and the line FIFOs overflow. On `main` the register bank marks START's load of these settings and SLEW_RATE with `frame_load`. The interpolator keeps the raw samples beside its history and, for each run, the raw words that its loss and residual need, takes the run state of the current, previous and earlier run again from them and converts its whole window again before it places another line or tick (*Units and internal interfaces*, Position interpolator). An extrapolation after a loss now starts from the converted samples also when the ended run was recovering (*Data path arithmetic*, Lost position link), so a line after the loss of a recovering run moves by R(t_b); it carries POSITION_INVALID. `swath_origin_latency`, `swaths_grid_latency`, `position_drop_origin`, `position_relock_second_start`, `position_relock_at_start` and `position_relock_at_start_latency` equal the model with ERRORS, FIFO_OVERFLOWS and BUFFER_FULL_STALLS zero, and the position unit test passes 22,290 checks, among them relocks committed from 10 cycles before to 10 after the change (commit dca37d7). A line taken by its resampler before swath_start keeps the old POS_LATENCY and enters no row. Two STARTs closer than the time the unit takes for one (about 1,650 cycles) hold the answers for both, and the line ticks can then lie about 2,000 cycles apart. Out of context the interpolator takes 5,077 TRELLIS_COMB and 8 MULT18X18D and meets 161.8 to 169.5 MHz on four seeds against 150 (commit dca37d7).
+23. **In release 1.1 positions before START stay in the previous swath's frame.** Its interpolator converts each position sample once, as it arrives, with the active Y_ORIGIN, Y_SCALE, X_ORIGIN and X_SCALE, so with a positive POS_LATENCY of a few line pitches the first lines of a swath are placed between samples of the previous swath's frame: rows differ from the model, rows are filled and the line FIFOs overflow. On `main` the register bank marks START's load of these settings and SLEW_RATE with `frame_load`. The interpolator keeps the raw samples beside its history and, for each run, the raw words that its loss and residual need, takes the run state of the current, previous and earlier run again from them and converts the newest 252 entries of its history again, to which it cuts its window, before it places another line or tick (*Units and internal interfaces*, Position interpolator). An extrapolation after a loss now starts from the converted samples also when the ended run was recovering (*Data path arithmetic*, Lost position link), so a line after the loss of a recovering run moves by R(t_b); it carries POSITION_INVALID. `swath_origin_latency`, `swaths_grid_latency`, `position_drop_origin`, `position_relock_second_start`, `position_relock_at_start` and `position_relock_at_start_latency` equal the model with ERRORS, FIFO_OVERFLOWS and BUFFER_FULL_STALLS zero, and the position unit test passes 22,290 checks, among them relocks committed from 10 cycles before to 10 after the change (commit dca37d7). A line taken by its resampler before swath_start keeps the old POS_LATENCY and enters no row. Two STARTs closer than the time the unit takes for one (about 1,910 cycles at most) hold the answers for both, and the line ticks can then lie about 2,000 cycles apart. Out of context the interpolator takes 5,077 TRELLIS_COMB and 8 MULT18X18D and meets 161.8 to 169.5 MHz on four seeds against 150 (commit dca37d7).
 24. **In release 1.1 a host write of SOFT_RESET bit 6 is answered with status 1** although it is executed: the proc_clk reset started in the cycle in which the host port's crossing raised its answer, cleared it, and the port took the access as refused. On `main` the reset waits until the port's eth_tx_clk side has taken the answer (reg_pending), and the case `host_proc_reset` writes bit 6 over RGMII and expects status 0 byte for byte. This change, the count of three fixed seeds in `make full` and the fix of known issue 23 had their full-size runs in `runs/full-twelfth`, which close no seed (known issue 22).

@@ -485,6 +485,51 @@ model of MULT18X18D in the netlist testbench stops on a registered setting, so t
 comes with `dsp_multiply`. The search end flag (`probing`, one endpoint at 5.84 ns) is the latest of the paths
 above out of context.
 
+## History of 512 entries
+
+At START the interpolator holds every line while it takes the run state and its window into the new frame, up to
+about 1,650 cycles. With the 252-entry window and POS_LATENCY +2700 the first lines of a swath lay about 240 entries
+behind the newest sample when asked, passed the window's age during the hold and the drain after it, and were
+answered from the oldest entry with POSITION_INVALID. The history now holds 512 entries in four block RAMs, and the
+raw positions beside it 1,024 words in two, so the window is 508 entries. START cuts the window back to the newest
+252 entries, the ones that it converts again, and the window grows with each commit after that. A new section of
+the unit testbench asks at the line rate across two STARTs at +2700. On the sources before the change it fails:
+
+```
+lines asked from change 1 on, within the newest 252 entries at their query: 455, not placed as the model places them 151 (answered from an older entry 151)
+lines asked from change 2 on, within the newest 252 entries at their query: 487, not placed as the model places them 182 (answered from an older entry 182)
+```
+
+and after it every one of 450 and 479 lines equals the model, the longest after waiting 2,505 cycles. The first
+form kept a limit on the window size beside the counts and formed every bound from the sum of the counts in one
+step. It missed on seed 4 through the sum, the compare with the limit and the subtraction behind it:
+
+```
+ERROR: Max frequency for clock 'proc_clk': 147.15 MHz (FAIL at 150.01 MHz)
+```
+
+and the whole design packed 60,064 TRELLIS_COMB against 60,000. The counts are now the current run's and the
+window's own, each bound is one subtraction from them, and START cuts both counts. That form also ended a lag of
+two cycles in the previous run's oldest entry, which a line taken in the second cycle after a commit could read
+while the window was not full. The slot of a run's kept raw words now moves with `starting`, which takes
+`start_commit` off the far enable of `run_slot`; that path was the worst of seed 6 in `runs/full-thirteenth`
+(9.27 ns of routing, reported there as `before_loss` after the name of a LUT on it).
+
+| pos_interp (`make ooc-position`) | before (dca37d7) | 512 entries |
+|---|---|---|
+| proc_clk, seeds 1 to 4 (MHz) | 161.8 to 169.5 | 168.7, 161.4, 161.9, 168.3 |
+| TRELLIS_COMB | 5,077 | 5,213 |
+| DP16KD | 4 | 7 |
+| MULT18X18D | 8 | 8 |
+| whole design packed (`make pack-check`) | 59,866 | 59,973 (budget 60,000) |
+| `make unit-position` | 22,290 checks | 23,948 checks |
+
+The unit's own budget of 3,300 TRELLIS_COMB and 3 block RAMs is missed by more than before, so the summary fails
+as it did. The whole design keeps 27 cells of its budget. `make sim CASE=...` passes `position_drop_origin`,
+`position_relock_second_start` and `position_relock_at_start_latency` (779, 784 and 784 checks), whose recovery
+check now leaves out no line stamped after START. The full-size place and route, the other top-level cases and the
+netlist smoke test were not run.
+
 ## Not checked
 
 Hold is not reported separately, because nextpnr prints a hold section only on a violation. The run is out of
