@@ -67,8 +67,8 @@ Once every 300 proc_clk cycles (a line pitch) the position unit places ``y_now``
 in that cycle, at ``t_now = tbase - POS_LATENCY``, and broadcasts it with a line-pitch tick. y_now is placed by
 the rules of a line from the samples taken by then, with one exception that keeps the tick from waiting for a
 sample: when t_now lies at or after the first sample of the newest pair of a run that has not ended, y_now is the
-interpolation of that pair, with f saturating at 65,535. Before the first sample after reset y_now is 0. Lost
-resamplers pace their fill by y_now (*Resources and area*).
+interpolation of that pair, with f saturating at 65,535. Before the first sample after reset, while no later run
+has started, y_now is 0. Lost resamplers pace their fill by y_now (*Resources and area*).
 
 Correction
 ----------

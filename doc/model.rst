@@ -342,7 +342,9 @@ Settings are assigned to swaths by take order. ``writes.txt`` must hold every wr
 A line taken before START belongs to no row. A link that was up at a START restarts its history at one of the
 first two lines taken after that START, which must carry the first flag, because the resampler marks the first line
 whose header it takes after ``swath_start``. Such a link writes its first rows in fill mode until its line h + 2
-has arrived, paced by ``y_now``.
+has arrived, paced by ``y_now``. The emulator's y_now places t_now from the samples stamped by the tick's request,
+where the core uses those committed when it takes the tick, so the two can differ by one sample step. The
+comparison takes the fill decisions from the run's records and not from the emulator.
 
 A filled row whose lines k - 2 to k + 2 lie in one history fails the rows check when the resampler published it
 (``rows.txt``) after the first line of that history was taken (``lines.txt``) and the receiver model saw no loss of

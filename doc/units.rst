@@ -429,9 +429,11 @@ A line is read first at a guessed pair. The guess counts back from the last samp
 per 11.25 cycles, the 10 MS/s sample period, as ``(t_b - t) * 91 >> 10`` entries, where t_b is the newest sample
 for a line of the current run and the last sample of the previous run for a line of that run. A line 5,751 cycles
 or more behind t_b, and a guess outside the run's entries in the window, are read at the oldest entry of those
-entries instead. The guess for the queue head is formed over four cycles while the line before it is placed, for
-both runs at once on a multiplier each, and the head is not taken before its guess is ready. A line that waited for its sample b is
-read first at the two newest entries. Both entries of the pair are read in six cycles, and the read checks the
+entries instead. The age is taken on 20 bits, so a line 2^19 cycles or more behind t_b is read at some other guess
+and searched back to the oldest entry. The guess is formed from the time of the next job, for both runs at once on
+a multiplier each, while the line before it is placed. The queue head is not taken before its guess is ready, five
+cycles after its time, and that count starts again whenever the next job's time is another's (a tick or a waiting
+line). A line that waited for its sample b is read first at the two newest entries. Both entries of the pair are read in six cycles, and the read checks the
 guess. When t lies before the first entry, the search goes on backward from the entry before it down to the
 oldest entry of the run in the window, and when t lies at or after the second entry, forward from the entry
 after it up to the run's last entry, one entry per cycle, and the pair is then read again. A backward search
@@ -502,9 +504,9 @@ rewrite pipeline convert entries and the samples of a loss, eight in all.
 Every multiplier of the unit, the conversion's included, is a signed MULT18X18D that holds its operand and product
 registers, so a product is ready two cycles after its operands. The conversion presents its operands straight from
 their selects, so its products keep their cycles. The multiplier of e RG[g] takes the registers of e and RG[g], and
-the pair read leaves time for its product. A line or tick inside the pair used last goes from the idle state
-straight to the arithmetic, so while the sequencer is idle the multiplier takes e from the differences of the queue
-head, of a pending tick and of a waiting line to the first sample of the pair, registered while they wait. The
+the pair read leaves time for its product. A line inside the pair used last goes from the idle state straight to
+the arithmetic, so while the sequencer is idle the multiplier takes e from the differences of the queue head and of
+a waiting line to the first sample of the pair, registered while they wait. A tick always reads its pair. The
 signed operands take 17 bits of an unsigned value, so the conversion adds the top bit of Y_SCALE or X_SCALE times
 the whole difference with its offset, and e times the top four bits of RG[g] is added to the product of e RG[g].
 
@@ -609,6 +611,10 @@ about 360 entries of its guess. With every term at its bound together (a line se
 rewrite) the line can leave the window before its answer and is answered from the oldest entry with
 POSITION_INVALID.
 
+The window holds only the current and the previous run. A line of the previous run that waits through a relock
+during the hold lies in a run that is no longer kept when it is placed, and it is answered from the oldest entry of
+the previous run with POSITION_INVALID, however young it is.
+
 A reset of the position domain drops the lock while the last sample taken before it may still be in the
 converter. The loss therefore starts only when no sample stamped before the loss is being converted or waits to
 be committed, and such a sample is committed to the ending run. No sample is committed while the loss is
@@ -677,12 +683,14 @@ next line, and y_now is placed at t_now as that line would be, on the same path 
 an ended run. A tick never waits for a sample. When t_now lies at or after the first sample of the newest pair of
 a run that has not ended, y_now is the interpolation of that pair, less R(t_now) in a recovering run, with f
 saturating at 65,535 beyond t_b, and a run of one sample gives that sample's y with position_invalid set. Before
-the first sample is committed, and for a t_now before the first sample after reset, y_now is 0 and
-position_invalid is set.
+the first sample is committed, and for a t_now before the first sample after reset while the first run is still
+the current one, y_now is 0 and position_invalid is set. Once a later run has started, a t_now before every entry
+kept is answered from the oldest entry of the previous run with position_invalid set, as a line would be.
 
 The tick forms the guess of its pair on the two multipliers of the queue head's guess in the four cycles after
 its request, and it is taken once the guess is ready. The queue head's guess is then formed again, which the head
-waits for as before. A tick before the first sample writes its zero in the cycle after DECIDE, so no tick is
+waits for as before. A tick inside the pair used last reads the pair again, so it is placed in 16 cycles or 20 in
+a recovering run. A tick before the first sample writes its zero in the cycle after DECIDE, so no tick is
 taken in the cycle after an interpolation has left its last steps to the tail.
 
 A tick waits up to 535 cycles for the line being placed and is then placed in 4 to 535 cycles as a line is, so line

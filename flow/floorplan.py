@@ -1,8 +1,9 @@
 # nextpnr pre-pack script of the whole design
 # Each beamlet gets a vertical strip of the die, beamlet 0 on the left, and its block RAMs and multipliers are
 # fixed in that strip from the line FIFO at the top down to its swath buffer segment at the bottom, so that a
-# line and a row stay in one strip and neighbours share the seam between their strips. The other units' block
-# RAMs and multipliers are left to the placer.
+# line and a row stay in one strip and neighbours share the seam between their strips. The position
+# interpolator's block RAMs and multipliers are fixed together at the centre of the die, and the other units' are
+# left to the placer.
 import re
 
 STRIPS = 16
@@ -56,6 +57,26 @@ for bel in ctx.getBels():
 for row in sites.values():
     row.sort()
 
+# The interpolator takes the sites nearest the centre in the rows of the weight tables and of the along passes.
+# Left to the placer its block RAMs and multipliers spread over some forty columns, and router2 diverged on the
+# routing between them, most of it the interpolator's own enables.
+CENTRE = 62
+interpolator_rows = {"DP16KD": 46, "MULT18X18D": 34}
+interpolator_counts = {"DP16KD": 7, "MULT18X18D": 8}
+for kind, y in interpolator_rows.items():
+    names = []
+    for name, cell in ctx.cells:
+        if cell.type == kind and name.startswith("core.pos_interp_0."):
+            names.append(name)
+    names.sort()
+    if len(names) != interpolator_counts[kind]:
+        raise RuntimeError(f"floorplan.py: {len(names)} interpolator cells of {kind}, "
+                           f"expected {interpolator_counts[kind]}")
+    nearest = sorted(sites[(kind, y)], key=lambda entry: (abs(entry[0] - CENTRE), entry[0], entry[1]))[:len(names)]
+    for name, (x, z, bel) in zip(names, sorted(nearest)):
+        ctx.cells[name].setAttr("BEL", str(bel))
+    sites[(kind, y)] = [entry for entry in sites[(kind, y)] if entry not in nearest]
+
 # demands by row, in strip order
 demands = {}
 pairs = {}
@@ -84,12 +105,22 @@ for key, count in expected.items():
     if found != count:
         raise RuntimeError(f"floorplan.py: {found} cells for the {key[0]} row at Y{key[1]}, expected {count}")
 
-# every strip takes an even share of its row's sites, in beamlet order
+# every strip takes an even share of its row's sites, in beamlet order; in the rows that the interpolator shares a
+# strip's cells take neighbouring sites, because the spread by thirds of a share would put two on one site
+shared_rows = set(interpolator_rows.items())
 for key, row in demands.items():
     row.sort()
     free = sites[key]
+    taken = set()
     for index, (beamlet, place, name) in enumerate(row):
         share = len(free) / STRIPS
-        slot = int(beamlet * share + place * share / 3)
-        x, z, bel = free[min(slot, len(free) - 1)]
+        if key in shared_rows:
+            slot = int(beamlet * share) + place
+        else:
+            slot = int(beamlet * share + place * share / 3)
+        slot = min(slot, len(free) - 1)
+        if slot in taken:
+            raise RuntimeError(f"floorplan.py: two cells on one site of the {key[0]} row at Y{key[1]}")
+        taken.add(slot)
+        x, z, bel = free[slot]
         ctx.cells[name].setAttr("BEL", str(bel))

@@ -79,7 +79,7 @@ module pos_interp (
 
   // line-pitch tick
   // A tick is taken once the guess of its pair, formed on the multipliers of the queue head's guess, is ready
-  // four cycles after the request, and the head's guess is formed again after the tick.
+  // four cycles after the request.
   logic [8:0]  tick_count;
   logic        tick_pending;
   logic [31:0] tick_t;
@@ -165,7 +165,8 @@ module pos_interp (
   logic [15:0] head_age;
   logic [31:0] head_base, head_t;
   logic        head_take;
-  logic [3:0]  head_ready;
+  logic [4:0]  head_ready;
+  logic        next_query;
 
   always_ff @(posedge proc_clk) begin
     if (enqueue)
@@ -188,7 +189,7 @@ module pos_interp (
     end else begin
       if (enqueue)
         queue_write <= queue_write + 5'd1;
-      head_ready <= (head_take || tick_pending) ? 4'd0 : {head_ready[2:0], head_state == 2'd2};
+      head_ready <= (head_take || tick_pending || next_query) ? 5'd0 : {head_ready[3:0], head_state == 2'd2};
       case (head_state)
         2'd0:
           if (queue_write != queue_read) begin
@@ -799,7 +800,7 @@ module pos_interp (
   // A tick before the first sample is answered with zero from DECIDE, so it is not taken in the cycle after a tail
   // starts, when its write would meet the tail's.
   assign tick_take    = idle_free && !start_commit && !frame_busy && tick_pending && tick_ready[3] && !tail[0];
-  assign head_take    = idle_free && !start_commit && !frame_busy && !tick_pending && !parked && head_ready[3];
+  assign head_take    = idle_free && !start_commit && !frame_busy && !tick_pending && !parked && head_ready[4];
 
   // The jobs of the new frame are planned once the job being placed has ended, and planned again when a run
   // starts before they are done. The window is rewritten after them, once the sample that was converting at
@@ -829,8 +830,6 @@ module pos_interp (
   // cycle reads it, so it is chosen from the selects that the next cycle will see: a tick is pending from the
   // cycle after the count ends, a line parks in DECIDE and stays parked through a tick but not through its own
   // job, and the queue head is read at least four cycles after its time is written.
-  logic next_query;
-
   always_comb
     case (state)
       DECIDE:        next_query = 1'b1;
@@ -843,18 +842,17 @@ module pos_interp (
     next_t <= (tick_count == 9'(LINE_PITCH - 1)) ? time_now : tick_pending ? tick_t : next_query ? query_t : head_t;
 
   // The product of e and RG[g] is ready two cycles after their registers, which a pair read leaves time for.
-  // A line or tick in the pair used last is taken from IDLE straight into the arithmetic, so while the sequencer
-  // is idle the multiplier takes e from the low bits of the differences of the queue head, a pending tick and a
-  // parked line, registered while they wait.
-  logic [5:0] head_e, parked_e, tick_e, multiplied_e;
+  // A line in the pair used last is taken from IDLE straight into the arithmetic, so while the sequencer is idle
+  // the multiplier takes e from the low bits of the differences of the queue head and of a parked line, registered
+  // while they wait. A tick always reads its pair.
+  logic [5:0] head_e, parked_e, multiplied_e;
 
   always_ff @(posedge proc_clk) begin
     head_e   <= head_t[5:0] - pair_t_a[5:0];
     parked_e <= query_t[5:0] - pair_t_a[5:0];
-    tick_e   <= tick_t[5:0] - pair_t_a[5:0];
   end
 
-  assign multiplied_e = (state == IDLE) ? (tick_pending ? tick_e : parked ? parked_e : head_e) : fraction_e;
+  assign multiplied_e = (state == IDLE) ? (parked ? parked_e : head_e) : fraction_e;
 
   dsp_multiply #(.A_WIDTH(7), .B_WIDTH(18)) fraction_multiply (
     .clk(proc_clk), .a({1'b0, multiplied_e}), .b({1'b0, pair_rg[16:0]}), .product(fraction_product)
@@ -879,27 +877,29 @@ module pos_interp (
     span_extrap <= span(route_next ? d_prev_b : d_cur_b);
   end
 
-  // first guess of the pair of the queue head or of a pending tick, one entry per 11.25 cycles (10 MS/s, 91 / 1024
-  // per cycle) back from the newest sample; the pair read checks the guess, and the job waits four cycles for it
-  logic [31:0] guess_time, guess_target;
+  // first guess of the pair of the next job, one entry per 11.25 cycles (10 MS/s, 91 / 1024 per cycle) back from
+  // the newest sample; the pair read checks the guess
+  // The guess is taken from next_t, which follows the queue head a cycle late, so the head waits five cycles for its
+  // guess and a tick four. The head's count restarts whenever next_t holds another job's time.
+  // The age is taken on 20 bits. An age of 2^19 cycles or more wraps to some other guess inside the run, which the
+  // pair read rejects, so such a line is searched back to the oldest entry within the placement bound.
+  logic [19:0] guess_time;
   logic signed [21:0] guess_product, guess_product_prev;
   logic [19:0] guess_scaled;
   logic [8:0]  guess_top [3];
   logic [2:0]  guess_far, guess_after;
   logic [8:0]  guess_index, guess_pick;
-  logic [31:0] guess_time_prev;
+  logic [19:0] guess_time_prev;
   logic [19:0] guess_scaled_prev;
   logic [8:0]  guess_top_prev [3];
   logic [2:0]  guess_far_prev;
   logic [8:0]  guess_index_prev, guess_pick_prev;
 
-  assign guess_target = tick_pending ? tick_t : head_t;
-
   always_ff @(posedge proc_clk) begin
-    guess_time     <= cur_t_b - guess_target;
+    guess_time     <= cur_t_b[19:0] - next_t[19:0];
     guess_top[0]   <= newest;
-    guess_far[0]   <= guess_time[31:13] != '0;
-    guess_after[0] <= guess_time[31];
+    guess_far[0]   <= guess_time[18:13] != '0;
+    guess_after[0] <= guess_time[19];
     guess_top[1]   <= guess_top[0];
     guess_far[1]   <= guess_far[0];
     guess_top[2]   <= guess_top[1];
@@ -923,9 +923,9 @@ module pos_interp (
 
   // the same guess for a line of the previous run, back from that run's last sample
   always_ff @(posedge proc_clk) begin
-    guess_time_prev   <= prev_t_b - guess_target;
+    guess_time_prev   <= prev_t_b[19:0] - next_t[19:0];
     guess_top_prev[0] <= newest - cur_count;
-    guess_far_prev[0] <= guess_time_prev[31:13] != '0;
+    guess_far_prev[0] <= guess_time_prev[19:13] != '0;
     guess_top_prev[1] <= guess_top_prev[0];
     guess_far_prev[1] <= guess_far_prev[0];
     guess_top_prev[2] <= guess_top_prev[1];
@@ -1117,7 +1117,7 @@ module pos_interp (
               wake     <= 1'b0;
               state    <= DECIDE;
             end
-          end else if (head_ready[3]) begin
+          end else if (head_ready[4]) begin
             job_tick <= 1'b0;
             state    <= DECIDE;
           end
@@ -1191,7 +1191,7 @@ module pos_interp (
             end
           end else if (decide_prev && !before_prev_b) begin
             state        <= EXTRAP;
-          end else if (pair_hit) begin
+          end else if (pair_hit && !job_tick) begin
             state <= ARITH;
           end else if (!decide_prev && cur_window && before_pair_a && cur_at_oldest) begin
             pair_old <= 1'b1;
@@ -1496,7 +1496,7 @@ module pos_interp (
             work_t <= tick_t;
           end else if (parked && wake) begin
             work_t <= query_t;
-          end else if (!parked && head_ready[3]) begin
+          end else if (!parked && head_ready[4]) begin
             query_id <= head_id;
             query_t  <= head_t;
             work_t   <= head_t;

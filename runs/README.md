@@ -18,6 +18,7 @@ Each folder holds the record of a run that decided something, with the figures o
 | `full-eleventh` | first closure round of release 1.2 (bad-column substitution and the fixes of D1, D2 and E3), no seed met | netlist R1 (145c22b) |
 | `full-twelfth` | release 1.2 with the fixes of SOFT_RESET bit 6's reply and of the position frame at START, no seed met, and the release checks of that commit | netlists R1b (944e723), R2 (973abf6) and R3 (17f1a61) |
 | `full-thirteenth` | release 1.2 with the run state at START taken from samples kept per run, no seed met, router2 diverging on the three counted seeds, and the release checks of that commit | netlist S1 (dca37d7) |
+| `full-fourteenth` | release 1.2 with the 512-entry position history, y_now placed as a line and the interpolator held together in the floorplan, and the release checks of that commit | netlist T1 |
 | `handoff-seed6` | seed 6 of netlist Y rebuilt twice for the hand-off's SHA-256 | a8129f5 (sources of ebb8038, netlist Y) |
 | `ioring-first` | first placement of the I/O ring on the committed pinout, seeds 1 to 4 | landed with 6c3b14e |
 | `ioring-host` | the I/O ring with the host port and the RGMII receive delays, seeds 1 to 4 | landed with 6b00f1c |
@@ -29,6 +30,7 @@ Each folder holds the record of a run that decided something, with the figures o
 | `ooc-position` | position link and interpolator out of context, and the area cuts tried | f36731b, earlier commits |
 | `ooc-resampler` | resampler out of context, and its area cuts | f763361, 3a9cf8e, earlier commits |
 | `ooc-rx` | receive side and counter unit out of context | f36731b |
+| `router-congestion` | where router2's overuse lay on the diverged seeds of S1, the interpolator held together in a trial floorplan, and the across pass registers that were not taken | netlist S1 (dca37d7) |
 | `regbank-timer` | the register bank's access timer, its fix and the full-size proof of the access bound | release 1.0 sources 81c92e8, 4e23219 |
 | `release-1.0` | the release 1.0 image from fresh clones, six seeds, and the checks at the release | a88fb11 (sources of 81c92e8, netlist Z5) |
 | `release-1.1` | the release 1.1 image from two fresh clones, six seeds, the units out of context and the checks at the release | 9715f09 (RTL of 7f28501, netlist Z20) |
