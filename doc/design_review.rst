@@ -697,3 +697,39 @@ simulation of the unit alone. The form on main keeps the samples in a distribute
      - Every line is held to 279 cycles. The testbench records the time of a tick when its job is taken.
      - the position unit test
 
+
+History of 512 entries and y_now placed as a line
+-------------------------------------------------
+
+The history of 512 entries with its window cut back at START, and y_now placed at t_now as a line stamped in the
+tick's cycle (*Units and internal interfaces*, Position interpolator and Line-pitch tick; *Data path arithmetic*,
+Lost position link), were reviewed as built at commit f683c6e. The reviewer had no part in the change and had the
+requirements, the specification, the RTL, the model and the README's limits. They worked the cut at START against
+run starts, commits, losses and a second START, the guess and search at the new depths, the waiting bound, and the
+tick in every placement path through the RTL by hand, recomputed the stated bounds, and checked each finding in a
+simulation of the unit alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - serious
+     - POS_LATENCY 2,700, sixteen resamplers at the line rate, the link relocked 1,000 cycles before START, and lost about 150 cycles into the rewrite with samples back 120 cycles later. The window holds only the current and the previous run, so a line of the previous run that waits through the relock lies two runs back when it is placed. 112 of 480 lines asked from START on and within the newest 252 entries were answered from an older entry with POSITION_INVALID, 56 with the relock 2,000 cycles before START.
+     - None. Keeping a third run needs its run state and window bounds beside the other two. The limit is stated in *Units and internal interfaces*, Position interpolator, and in README known issue 9.
+     - the review's testbench
+   * - H2
+     - minor
+     - A tick with t_now before the first sample after reset, once a second run has started. The documents gave y_now 0, and the RTL answers from the oldest entry of the previous run with position_invalid set, as a line.
+     - The documents now state the RTL's rule. A lost sequencer ignores position_invalid, so such a tick can move its own position to the previous run's oldest row. It arises only within POS_LATENCY of a reset followed by a loss.
+     - the review's testbench
+   * - H3
+     - minor
+     - The emulator's y_now takes the samples stamped by the tick's request, and the core those committed when it takes the tick, so 174 of 658 ticks of the unit test differ by up to one sample step (0.047 rows), most at POS_LATENCY -14.
+     - None in the model. The comparison takes the fill decisions from the run's records, and the emulator's fill timing is an estimate. *Reference model and cases* states this.
+     - none

@@ -10,6 +10,10 @@ SCRIPT = (ROOT / "flow/floorplan.py").read_text()
 EBR_ROWS = (22, 46, 70, 82)
 MULT_ROWS = (10, 34, 58)
 OTHER_CELLS = ["core.registers.gain_TRELLIS_FF_Q_3", "core.position.interp.history_LUT4_Z_2"]
+INTERPOLATOR_RAMS = ["history.0.0", "history.0.1", "history.0.2", "history.0.3", "raw_history.0.0", "raw_history.0.1",
+                     "reciprocals.0.0"]
+INTERPOLATOR_PRODUCTS = ["convert.multiply", "fraction_multiply", "guess_multiply", "guess_multiply_prev",
+                         "rewrite_low_multiply", "rewrite_high_multiply", "x_mac.multiplier", "y_mac.multiplier"]
 
 
 class Location:
@@ -68,6 +72,8 @@ def netlist(drop=None):
             names.append((f"{prefix}.across.product_{index}", "MULT18X18D"))
     for seam in range(15):
         names.append((f"core.seam[{seam}].halo.ram", "DP16KD"))
+    names += [(f"core.pos_interp_0.{memory}", "DP16KD") for memory in INTERPOLATOR_RAMS]
+    names += [(f"core.pos_interp_0.{product}", "MULT18X18D") for product in INTERPOLATOR_PRODUCTS]
     names += [(name, "TRELLIS_FF") for name in OTHER_CELLS]
     return [(name, kind) for name, kind in names if name != drop]
 
@@ -81,7 +87,7 @@ def run(names):
 def test_every_block_ram_and_multiplier_of_the_strips_is_fixed():
     context = run(netlist())
     fixed = [name for name, cell in context.cells if "BEL" in cell.attrs]
-    assert len(fixed) == 48 + 31 + 48 + 48 + 16 + 32 + 48
+    assert len(fixed) == 48 + 31 + 48 + 48 + 16 + 32 + 48 + 7 + 8
     for name in OTHER_CELLS:
         assert "BEL" not in context.cells[name].attrs
     assert len({cell.attrs["BEL"] for name, cell in context.cells if "BEL" in cell.attrs}) == len(fixed)
@@ -99,3 +105,16 @@ def test_strips_follow_the_beamlet_order():
 def test_a_missing_block_ram_fails():
     with pytest.raises(RuntimeError, match="expected 48"):
         run(netlist(drop="core.beamlet[3].resampler_b.history.copy_b.ram"))
+
+
+def test_the_interpolator_sits_at_the_centre():
+    context = run(netlist())
+    for names, kind, row in ((INTERPOLATOR_RAMS, "DP16KD", 46), (INTERPOLATOR_PRODUCTS, "MULT18X18D", 34)):
+        bels = [eval(context.cells[f"core.pos_interp_0.{name}"].attrs["BEL"]) for name in names]
+        assert {bel[0] for bel in bels} == {kind} and {bel[2] for bel in bels} == {row}
+        assert max(abs(bel[1] - 62) for bel in bels) <= len(names) + 1
+
+
+def test_a_missing_interpolator_cell_fails():
+    with pytest.raises(RuntimeError, match="interpolator cells of MULT18X18D, expected 8"):
+        run(netlist(drop="core.pos_interp_0.guess_multiply"))
