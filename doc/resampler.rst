@@ -226,9 +226,7 @@ the previous line is complete and its position answered, so one query is outstan
 extended to 32 bits against ``tbase`` when the header is taken. Each pixel passes the correction in three
 registered steps and is written into line slot n mod 8 of both history EBRs, which hold the same content so that
 two taps are read per cycle. The answer fills the line's entry of an eight-entry position table: y_line modulo
-1,024 rows, dx8 with its clamp flag, and POSITION_INVALID. The answer is registered twice before dx8 is formed,
-and the entry is written in the cycle in which the line can first be counted as done, so the sequencer never reads
-an entry before its write. The trailer sets the line's bad mark when the CRC
+1,024 rows, dx8 with its clamp flag, and POSITION_INVALID. The trailer sets the line's bad mark when the CRC
 failed or the line had other than 128 pixels, and raises ``obs_line`` four cycles later. A header that arrives
 inside a line, as after a receive reset, discards that line.
 

@@ -40,7 +40,6 @@ keep_registers $out {
     {*/c:$driver$*abort_copy}                 16
     {resampler*/c:$driver$local_*}            160
     {resampler*/c:$driver$answer_*_held}      48
-    {resampler*/c:$driver$answer_*_staged}    32
     {resampler*/c:$driver$*_seen}             192
     {resampler*/c:$driver$now_*}              32
     {resampler*/c:$driver$head_write}         16

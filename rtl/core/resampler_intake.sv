@@ -267,10 +267,6 @@ module resampler_intake (
   logic        shift_high;
   logic        shift_low;
   logic [2:0]  answer_slot;
-  logic        table_write;
-  logic [2:0]  table_slot;
-  logic [25:0] answer_y_staged;
-  logic [25:7] answer_x_staged;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -284,29 +280,16 @@ module resampler_intake (
       answer_slot <= line_head[2:0];
   end
 
-  // The answer is registered once more beside the line table before dx8 is formed, because the route from the
-  // held answer into the clamp missed proc_clk at full size. The table is then written in the cycle in which
-  // line_done can first move, so the sequencer still reads the entry of a line after its write.
-  always_ff @(posedge clk) begin
-    if (reset)
-      table_write <= 1'b0;
-    else
-      table_write <= answer_seen;
-    table_slot <= answer_slot;
-    answer_y_staged <= answer_y_held;
-    answer_x_staged <= answer_x_held;
-  end
-
   // dx8 = (x + 128) >> 8 is x[25:8] + x[7]; only its low 10 bits are formed, and the clamp tests x[25:8]
   // against 511 and -512 with the rounding bit
-  assign shift_raw = answer_x_staged[17:8] + 10'(answer_x_staged[7]);
+  assign shift_raw = answer_x_held[17:8] + 10'(answer_x_held[7]);
 
   logic unused_x;
   assign unused_x = &{1'b0, answer_x[6:0]};
-  assign shift_high = !answer_x_staged[25] && (answer_x_staged[24:17] != 8'd0
-                                               || (answer_x_staged[16:8] == 9'h1FF && answer_x_staged[7]));
-  assign shift_low = answer_x_staged[25] && (answer_x_staged[24:17] != 8'hFF
-                                             || (answer_x_staged[16:8] == 9'd0 && !answer_x_staged[7]));
+  assign shift_high = !answer_x_held[25] && (answer_x_held[24:17] != 8'd0
+                                             || (answer_x_held[16:8] == 9'h1FF && answer_x_held[7]));
+  assign shift_low = answer_x_held[25] && (answer_x_held[24:17] != 8'hFF
+                                           || (answer_x_held[16:8] == 9'd0 && !answer_x_held[7]));
   assign shift = shift_high ? 10'sd511 : shift_low ? -10'sd511 : shift_raw[9:0];
 
   // line table
@@ -314,8 +297,8 @@ module resampler_intake (
   logic [36:0] table_entry [0:7];
 
   always_ff @(posedge clk)
-    if (table_write)
-      table_entry[table_slot] <= {answer_y_staged, shift, shift_high || shift_low};
+    if (answer_seen)
+      table_entry[answer_slot] <= {answer_y_held, shift, shift_high || shift_low};
 
   assign {line_y, line_dx8, line_clamped} = table_entry[line_slot];
 
