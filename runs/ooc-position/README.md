@@ -515,17 +515,17 @@ while the window was not full. The slot of a run's kept raw words now moves with
 `start_commit` off the far enable of `run_slot`; that path was the worst of seed 6 in `runs/full-thirteenth`
 (9.27 ns of routing, reported there as `before_loss` after the name of a LUT on it).
 
-| pos_interp (`make ooc-position`) | before (dca37d7) | 512 entries |
-|---|---|---|
-| proc_clk, seeds 1 to 4 (MHz) | 161.8 to 169.5 | 168.7, 161.4, 161.9, 168.3 |
-| TRELLIS_COMB | 5,077 | 5,213 |
-| DP16KD | 4 | 7 |
-| MULT18X18D | 8 | 8 |
-| whole design packed (`make pack-check`) | 59,866 | 59,973 (budget 60,000) |
-| `make unit-position` | 22,290 checks | 23,948 checks |
+| pos_interp (`make ooc-position`) | before (dca37d7) | 512 entries (4958af6) | with the tick placed as a line (cd9a81e) |
+|---|---|---|---|
+| proc_clk, seeds 1 to 4 (MHz) | 161.8 to 169.5 | 168.7, 161.4, 161.9, 168.3 | 161.6, 159.5, 166.5, 166.5 |
+| TRELLIS_COMB | 5,077 | 5,213 | 5,185 |
+| DP16KD | 4 | 7 | 7 |
+| MULT18X18D | 8 | 8 | 8 |
+| whole design packed (`make pack-check`) | 59,866 | 59,973 (budget 60,000) | 59,918 |
+| `make unit-position` | 22,290 checks | 23,948 checks | 27,883 checks |
 
 The unit's own budget of 3,300 TRELLIS_COMB and 3 block RAMs is missed by more than before, so the summary fails
-as it did. The whole design keeps 27 cells of its budget. `make sim CASE=...` passes `position_drop_origin`,
+as it did. At 4958af6 the whole design kept 27 cells of its budget, and at cd9a81e, with the guess on 20 bits, 82. `make sim CASE=...` passes `position_drop_origin`,
 `position_relock_second_start` and `position_relock_at_start_latency` (779, 784 and 784 checks), whose recovery
 check now leaves out no line stamped after START. The full-size place and route, the other top-level cases and the
 netlist smoke test were not run.
