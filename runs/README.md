@@ -53,4 +53,4 @@ The tenth round carried the register bank's writes across the die through copies
 
 Release 1.1 is netlist Z20 with seed 6 (`release-1.1`).
 
-Release 1.2 added bad-column substitution and the fixes of the review's cases D1, D2 and E3 (netlist R1), and no seed met every clock in its first closure round (`full-eleventh`). The fixes of SOFT_RESET bit 6's reply and of the position frame at START then had their full-size runs without a change for timing (netlists R1b to R3, `full-twelfth`). R3, 717 cells larger than R1b, left router2 diverging on two seeds of six, and proc_clk reached 85.4 to 106.6 MHz on the other four. The run state at START then moved onto samples kept per run (netlist S1, `full-thirteenth`, 15 cells fewer than R3), and router2 diverged on the three counted seeds, with proc_clk at 71.7 to 107.5 MHz on the other three.
+Release 1.2 added bad-column substitution and the fixes of the review's cases D1, D2 and E3 (netlist R1), and no seed met every clock in its first closure round (`full-eleventh`). The fixes of SOFT_RESET bit 6's reply and of the position frame at START then had their full-size runs without a change for timing (netlists R1b to R3, `full-twelfth`). R3, 717 cells larger than R1b, left router2 diverging on two seeds of six, and proc_clk reached 85.4 to 106.6 MHz on the other four. The run state at START then moved onto samples kept per run (netlist S1, `full-thirteenth`, 15 cells fewer than R3), and router2 diverged on the three counted seeds, with proc_clk at 71.7 to 107.5 MHz on the other three. Router2's heatmaps then put most of the overuse on the position interpolator, whose block RAMs and multipliers the floorplan now holds at the centre of the die (`router-congestion`). Netlist T1, which also carries the 512-entry position history and y_now placed as a line, routed on all six seeds with proc_clk at 78.9 to 110.3 MHz, and T2, one register more in each resampler intake, diverged on four seeds and was reverted (`full-fourteenth`). After three closure rounds release 1.2 keeps T1's figures.
