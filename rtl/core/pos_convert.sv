@@ -4,6 +4,7 @@ module pos_convert (
 
     input  logic [71:0] sample_data,
     input  logic        sample_empty,
+    input  logic        sample_hold,
     output logic        sample_read,
     input  logic [31:0] tbase,
 
@@ -53,7 +54,7 @@ module pos_convert (
   logic        sum_start, sum_add;
   logic [31:0] last_t, gap;
 
-  assign sample_read = !sample_empty && !busy && !done;
+  assign sample_read = !sample_empty && !sample_hold && !busy && !done;
 
   // operands go straight into the multiplier's own input registers, so that the product keeps its cycle
   always_comb begin

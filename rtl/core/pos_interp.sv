@@ -114,6 +114,7 @@ module pos_interp (
   logic        enqueue;
   logic [3:0]  enqueue_id;
   logic [15:0] enqueue_stamp;
+  logic        enqueue_young;
 
   // the choice reads its own copy of query_ready, which stays beside it while query_ready goes to the strips
   assign open  = valid_seen & ~chosen & ~ready_copy & ~ready_last;
@@ -159,9 +160,10 @@ module pos_interp (
   end
 
   // arrival queue and the time of its head
-  logic [19:0] queue [16];
+  logic [20:0] queue [16];
   logic [1:0]  head_state;
   logic [3:0]  head_id;
+  logic        head_young;
   logic [15:0] head_age;
   logic [31:0] head_base, head_t;
   logic        head_take;
@@ -170,9 +172,10 @@ module pos_interp (
 
   always_ff @(posedge proc_clk) begin
     if (enqueue)
-      queue[queue_write[3:0]] <= {enqueue_id, enqueue_stamp};
+      queue[queue_write[3:0]] <= {enqueue_young, enqueue_id, enqueue_stamp};
     if (head_state == 2'd0) begin
-      head_id   <= queue[queue_read[3:0]][19:16];
+      head_young <= queue[queue_read[3:0]][20];
+      head_id    <= queue[queue_read[3:0]][19:16];
       head_age  <= time_low - queue[queue_read[3:0]][15:0];
       head_base <= time_now;
     end
@@ -219,6 +222,7 @@ module pos_interp (
   assign redo_any   = redo_cur_loss || redo_old_loss || redo_prev_loss || redo_old_residual || redo_cur_residual;
 
   // sample conversion
+  logic        relock_hold;
   logic        convert_busy, convert_done, convert_take, convert_kept;
   logic [31:0] convert_t;
   logic [39:0] convert_y;
@@ -235,6 +239,7 @@ module pos_interp (
     .reset        (proc_reset),
     .sample_data  (sample_data),
     .sample_empty (sample_empty),
+    .sample_hold  (relock_hold),
     .sample_read  (sample_read),
     .tbase        (tbase),
     .y_origin     (y_origin),
@@ -802,6 +807,57 @@ module pos_interp (
   assign tick_take    = idle_free && !start_commit && !frame_busy && tick_pending && tick_ready[3] && !tail[0];
   assign head_take    = idle_free && !start_commit && !frame_busy && !tick_pending && !parked && head_ready[4];
 
+  // relock wait
+  // A line asked less than 8,192 cycles of line time after the first sample of the current run may lie in the run
+  // before it, which a new run would push out of the window. Once the current run is lost and a sample of the next
+  // one waits, the samples are held in the sample FIFO until every such line asked before it has been taken, so
+  // that the new run starts only after them. A line asked later sees the new run's window. A loss of the new run
+  // while it waits ends the wait, and its start then takes the loss that was seen.
+  logic [31:0] run_age;
+  logic        run_young, start_young;
+  logic [4:0]  young_count, wait_left;
+  logic        relock_wait, lock_seen, lock_lost;
+  logic [31:0] lock_lost_t;
+
+  assign enqueue_young = run_young || start_young;
+  assign relock_hold   = cur_exists && (cur_lost || cur_ended) && !lock_lost
+                         && (relock_wait ? wait_left != '0 : young_count != '0);
+
+  always_ff @(posedge proc_clk) begin
+    run_age     <= time_now - cur_t_c;
+    run_young   <= run_age[31] || run_age[30:13] == '0;
+    start_young <= start_commit || starting;
+    if (!lock_lost && lock_seen && !pos_locked)
+      lock_lost_t <= tbase;
+  end
+
+  always_ff @(posedge proc_clk) begin
+    if (proc_reset) begin
+      young_count <= '0;
+      relock_wait <= 1'b0;
+      wait_left   <= '0;
+      lock_seen   <= 1'b0;
+      lock_lost   <= 1'b0;
+    end else begin
+      young_count <= young_count + 5'(enqueue && enqueue_young) - 5'(head_take && head_young);
+      if (starting) begin
+        relock_wait <= 1'b0;
+        lock_seen   <= 1'b0;
+        lock_lost   <= 1'b0;
+      end else if (relock_wait) begin
+        if (head_take && head_young && wait_left != '0)
+          wait_left <= wait_left - 5'd1;
+        if (pos_locked)
+          lock_seen <= 1'b1;
+        if (lock_seen && !pos_locked)
+          lock_lost <= 1'b1;
+      end else if (relock_hold && !sample_empty) begin
+        relock_wait <= 1'b1;
+        wait_left   <= young_count - 5'(head_take && head_young);
+      end
+    end
+  end
+
   // The jobs of the new frame are planned once the job being placed has ended, and planned again when a run
   // starts before they are done. The window is rewritten after them, once the sample that was converting at
   // the change has been committed, so that its entry is rewritten too.
@@ -1142,9 +1198,11 @@ module pos_interp (
           pair_valid     <= 1'b0;
           cur_exists     <= 1'b1;
           cur_ended      <= 1'b0;
-          cur_confirmed  <= pos_locked;
+          cur_confirmed  <= pos_locked || lock_seen;
           cur_settles    <= 1'b1;
-          cur_lost       <= 1'b0;
+          cur_lost       <= lock_lost;
+          if (lock_lost)
+            loss_seen_t <= lock_lost_t;
           cur_recovering <= cur_exists;
           redo_old       <= 1'b0;
           state          <= IDLE;
@@ -1781,6 +1839,6 @@ module pos_interp (
                     x_limbs[32:0], fraction_total[3:0], loss_remainder[10],
                     guess_scaled[9:0], guess_scaled_prev[9:0], guess_product[21:20], guess_product_prev[21:20],
                     rewrite_total[47:42], rewrite_total[1:0], rewrite_low_product[35:34],
-                    rewrite_high_product[35:30], rewrite_keep[4][15:0]};
+                    rewrite_high_product[35:30], rewrite_keep[4][15:0], run_age[12:0]};
 
 endmodule

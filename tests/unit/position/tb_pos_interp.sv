@@ -57,7 +57,7 @@ module tb_pos_interp;
   endfunction
 
   // sample FIFO, first word fall-through
-  logic [71:0] fifo [64];
+  logic [71:0] fifo [512];
   int          fifo_head = 0;
   int          fifo_tail = 0;
   logic [31:0] pushed_stamp [4096];
@@ -65,7 +65,7 @@ module tb_pos_interp;
   int          observed_count = 0;
 
   assign sample_empty = fifo_head == fifo_tail;
-  assign sample_data  = fifo[fifo_head % 64];
+  assign sample_data  = fifo[fifo_head % 512];
 
   // stage model, one sample per 100 ns
   logic        stage_running = 1'b0;
@@ -100,7 +100,7 @@ module tb_pos_interp;
         end
         if (restarted) $fdisplay(log_file, "R %0d", tbase);
         restarted = 1'b0;
-        fifo[fifo_tail % 64] <= {tbase[15:0], stage_counter, y_word, x_word};
+        fifo[fifo_tail % 512] <= {tbase[15:0], stage_counter, y_word, x_word};
         pushed_stamp[pushed_count % 4096] = tbase;
         pushed_count++;
         fifo_tail <= fifo_tail + 1;
@@ -113,7 +113,7 @@ module tb_pos_interp;
     // a sample stamped before the loss that arrives while the loss is worked out, so it is dropped
     if (late_sample) begin
       late_sample = 1'b0;
-      fifo[fifo_tail % 64] <= {dut.loss_seen_t[15:0] - 16'd2, stage_counter, 28'(stage_y), 24'd0};
+      fifo[fifo_tail % 512] <= {dut.loss_seen_t[15:0] - 16'd2, stage_counter, 28'(stage_y), 24'd0};
       fifo_tail <= fifo_tail + 1;
     end
 

@@ -173,7 +173,7 @@ module tb_pos_link;
 
     // a stalled reader overflows the sample FIFO
     read_enable = 1'b0;
-    repeat (600) @(negedge pos_clk);
+    repeat (12000) @(negedge pos_clk);
     read_enable = 1'b1;
     resumed = 1;
     repeat (200) @(negedge pos_clk);
