@@ -459,9 +459,11 @@ arriving, so a lag of D cycles is cleared about 2.5 D cycles after the start, an
 that time waits for its sample. A loss of the new run while it waits ends the wait, and the run starts with that
 loss already seen at the cycle in which the lock dropped.
 
-An interpolation without recovery leaves the pipeline after its last operands have gone into the
-multiply-accumulate units, and its answer is formed three cycles later, while the next line is taken and its
-pair is read.
+An interpolation leaves the pipeline after its last operands have gone into the multiply-accumulate units, and
+its answer is formed three cycles later, while the next line is taken and its pair is read. A recovering line
+whose pair is read forms SLEW_RATE min(t - t_c, 2^24 - 1) during the read, because R(t) depends only on the line's
+time and its run, so it leaves the pipeline in the same way. A recovering line inside the pair used last forms that
+product in its arithmetic ahead of dx f and is answered at the end of it.
 
 The placement time of a line runs from the cycle in which it is taken from the arrival queue, or woken after
 waiting for its sample b, to the cycle of its answer_valid. It depends on the path of the line and on the number
@@ -490,17 +492,17 @@ n of entries read by the search up to the one that decides it.
      - 11
    * - guessed pair, interpolated
      - 16
-     - 20
+     - 16
    * - n entries searched, answered from the oldest entry
      - 20 + n
      - 20 + n
    * - n entries searched, interpolated
      - 25 + n
-     - 29 + n
+     - 25 + n
 
 A search reads at most 506 entries, because the guessed pair lies inside its run's entries in a window of 508.
-Every line is therefore placed within 535 cycles (a recovering line whose pair is found at the far end of its
-run's entries). While the stage controller sends every sample, the guess lies within an entry or two of the pair.
+Every line is therefore placed within 531 cycles (a line whose pair is found at the far end of its run's
+entries). While the stage controller sends every sample, the guess lies within an entry or two of the pair.
 A search of more than about 270 entries takes a guess that is that far off, with samples missing inside a run,
 and a placement that then lasts more than a line pitch holds the waiting line-pitch request until the next
 request replaces it.
@@ -525,14 +527,17 @@ signed operands take 17 bits of an unsigned value, so the conversion adds the to
 the whole difference with its offset, and e times the top four bits of RG[g] is added to the product of e RG[g].
 
 Wide carry chains and their fan-out take separate cycles. The difference R0 - R(t) is registered before the borrow
-that clears R(t) gates the term, and the y of a recovering line is written with its x, in the last cycle of its
-arithmetic. The clamp of dy is tested at the pair read and applied in the first cycle of the arithmetic, and the
-result, base and operand registers are written from flags set a cycle ahead.
+that clears R(t) gates the term. A recovering line whose pair is read adds that term to the first sample of the
+pair in the second cycle of the tail, and the interpolation term with the carry of a subtracted R(t) in the last.
+A recovering line inside the pair used last adds the interpolation term first, and its y is written with its x in
+the last cycle of its arithmetic. The clamp of dy is tested at the pair read and applied in the first cycle of the
+arithmetic, and the result, base and operand registers are written from flags set a cycle ahead.
 
 Every y answer leaves one 40-bit adder, whose operands are gated by the flags that select them: the placed base
-and term, the first sample of the pair, and the interpolation term. Each ten bits of the adder take these selects
-and the write of answer_y from five flip-flops of their own, which load the next value of the flags, so no select
-drives more than ten gates. Synthesis keeps the four groups apart. The unit testbench checks in every cycle that
+and term, the first sample of the pair, and the interpolation term. The placed base of an interpolation is the sum
+of the first sample of the pair and the same gated term, on an adder of its own. Each ten bits of the answer adder
+take these selects and the write of answer_y from five flip-flops of their own, which load the next value of the
+flags, so no select drives more than ten gates. Synthesis keeps the four groups apart. The unit testbench checks in every cycle that
 each group equals the flags.
 
 The sequencer's state and flags are reset by proc_reset. The data registers have no reset, and proc_reset is in
@@ -592,7 +597,7 @@ flag, and a commit is taken only in the third cycle of each three, so that its t
 rewrite. 254 entries take 762 cycles. A loss of the link, or another ``frame_load``, stops the rewrite within eight
 cycles. The loss is then taken, or the jobs planned again, and the rewrite starts again from the oldest entry, so the
 first sample of a run waits at most about 70 cycles behind a loss. Jobs resume at most about 1,910 cycles after
-``frame_load``: up to 535 for a line being placed, 57 for the loss of an ended run, about 100 for each of the two
+``frame_load``: up to 531 for a line being placed, 57 for the loss of an ended run, about 100 for each of the two
 earlier runs, twice when a run starts during the jobs with its own job of about 45 cycles, and 770 for the
 rewrite. A loss during the rewrite adds about 65 cycles and the time the rewrite had taken.
 
@@ -649,8 +654,8 @@ lines of random age between 2,800 and 4,200 cycles and 40 between 5,400 and 6,40
 samples of the next run, 15 lines of the previous run from 1,600 to 8,000 cycles old. The check takes as the oldest
 entry reached the entry 507 behind the newest sample in any cycle of the placement, the oldest entry that the last
 START kept, or the first of the run. A line older than it must be answered with its y and x and POSITION_INVALID,
-within 11 cycles in the current run, and every line is held to 535 cycles from its take off the arrival queue to its
-answer. While these lines are placed, line ticks may lie from 1 to 835 cycles apart, because a tick waits for the
+within 11 cycles in the current run, and every line is held to 531 cycles from its take off the arrival queue to its
+answer. While these lines are placed, line ticks may lie from 1 to 831 cycles apart, because a tick waits for the
 line being placed.
 
 The testbench also changes the settings seven times without a reset while lines go on at a POS_LATENCY of 2,700
@@ -703,12 +708,12 @@ kept is answered from the oldest entry of the previous run with position_invalid
 
 The tick forms the guess of its pair on the two multipliers of the queue head's guess in the four cycles after
 its request, and it is taken once the guess is ready. The queue head's guess is then formed again, which the head
-waits for as before. A tick inside the pair used last reads the pair again, so it is placed in 16 cycles or 20 in
-a recovering run. A tick before the first sample writes its zero in the cycle after DECIDE, so no tick is
+waits for as before. A tick inside the pair used last reads the pair again, so it is placed in 16 cycles, in a
+recovering run as well. A tick before the first sample writes its zero in the cycle after DECIDE, so no tick is
 taken in the cycle after an interpolation has left its last steps to the tail.
 
-A tick waits up to 535 cycles for the line being placed and is then placed in 4 to 535 cycles as a line is, so line
-ticks lie 300 plus or minus 1,070 cycles apart. The guess mostly finds the pair or its neighbour, and in the unit
+A tick waits up to 531 cycles for the line being placed and is then placed in 4 to 531 cycles as a line is, so line
+ticks lie 300 plus or minus 1,062 cycles apart. The guess mostly finds the pair or its neighbour, and in the unit
 testbench every tick is placed within 30 cycles of its take. Unless a loss, the start of a run, the jobs of a new
 frame or a placement longer than a line pitch come first, a tick is taken within 300 cycles of its request, before
 the next request, so the requests stay exactly 300 cycles apart. A placement takes longer than a line pitch only

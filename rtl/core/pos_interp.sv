@@ -443,7 +443,7 @@ module pos_interp (
   logic        second_last_step, last_step;
   logic        job_tick, job_residual, parked, wake, finish;
   logic [2:0]  tail;
-  logic        tail_finish, tail_tick, tail_invalid;
+  logic        tail_finish, tail_tick, tail_invalid, tail_recover;
   logic [3:0]  tail_id;
   logic [3:0]  query_id;
   logic [31:0] query_t, work_t;
@@ -525,7 +525,7 @@ module pos_interp (
   logic        fraction_saturate;
   logic signed [24:0] fraction_product;
   logic [15:0] fraction;
-  logic        recover, hold_invalid, run_negative;
+  logic        recover, pair_read, hold_invalid, run_negative;
   logic [39:0] run_r0;
   logic [39:0] y_sum;
   logic        sum_base, sum_pair;
@@ -552,11 +552,14 @@ module pos_interp (
   // multiplier schedule: extrapolation v * span on y, recovery slew * span and dx * f on x
   // The operands go straight into the multipliers' input registers, so every operation and operand select is a
   // flag decoded from the one-hot phase a cycle ahead. Each state holds its phase from its first step on.
-  logic in_extrap, in_arith, dx_early, dx_late;
+  // A recovering line whose pair is read takes slew * span during the read and then runs the arithmetic of a line
+  // without recovery. A line taken straight from the cached pair takes it in the arithmetic, ahead of dx * f.
+  logic in_extrap, in_arith, dx_early, dx_late, slewing;
   assign in_extrap     = state == EXTRAP;
   assign in_arith      = state == ARITH;
-  assign dx_early      = in_arith && !recover;
-  assign dx_late       = in_arith && recover;
+  assign dx_late       = in_arith && recover && !pair_read;
+  assign dx_early      = in_arith && !dx_late;
+  assign slewing       = dx_late || (state == LOAD && recover);
 
   logic y_load, y_shift, y_add, y_middle, y_top, y_high, y_dy_low, y_dy_high, y_fraction;
   logic x_load, x_shift, x_add, x_slew_high, x_high, x_dx_low, x_dx_high, x_fraction;
@@ -574,11 +577,11 @@ module pos_interp (
     y_fraction <= in_arith && (phase[0] || phase[1]);
 
     // SLEW_RATE * span in a recovering line and for t_b and t_w in a loss, and dx * f
-    x_load      <= (dx_late && (phase[0] || phase[4])) || (dx_early && phase[0]);
-    x_shift     <= (dx_late && (phase[1] || phase[3] || phase[5])) || (dx_early && phase[1]);
-    x_add       <= dx_late && phase[2];
-    x_slew_high <= dx_late && (phase[1] || phase[3]);
-    x_high      <= dx_late && (phase[2] || phase[3]);
+    x_load      <= (slewing && phase[0]) || (dx_late && phase[4]) || (dx_early && phase[0]);
+    x_shift     <= (slewing && (phase[1] || phase[3])) || (dx_late && phase[5]) || (dx_early && phase[1]);
+    x_add       <= slewing && phase[2];
+    x_slew_high <= slewing && (phase[1] || phase[3]);
+    x_high      <= slewing && (phase[2] || phase[3]);
     x_dx_low    <= (dx_early && phase[0]) || (dx_late && phase[4]);
     x_dx_high   <= (dx_early && phase[1]) || (dx_late && phase[5]);
     x_fraction  <= (dx_early && (phase[0] || phase[1])) || (dx_late && (phase[4] || phase[5]));
@@ -667,17 +670,25 @@ module pos_interp (
   assign remaining_next = {1'b0, run_r0} - {1'b0, recovery_term};
 
   // Every y answer leaves one adder. Its operands are cleared by the flags that select them, so that no select
-  // follows the carry chain. At most one of the flags is set in a cycle.
+  // follows the carry chain. At most one base and one term are selected in a cycle.
+  // A recovering line that ends in the tail adds its residual term to pair_y_a on the y_sum adder, which takes the
+  // same gated term, in the second cycle of the tail, and y_term and the carry in the last. The residual term needs
+  // no hold: dx * f replaces the slew product at the end of the first cycle of the tail, and the two registers behind
+  // it keep the term to the last.
   logic [39:0] answer_base, answer_term, y_term_wide;
   logic [3:0]  answer_write;
   logic        answer_placed_next, answer_pair_next, answer_none_next, tail_start;
+  logic        sum_pair_next, tail_sum_next, tail_placed_next;
   logic [2:0]  tail_next;
   assign y_term_wide        = {{16{y_term[23]}}, y_term};
   assign answer_placed_next = (in_arith && phase[8]) || (in_extrap && phase[9]);
   assign answer_pair_next   = state == LOAD && phase[4];
   assign answer_none_next   = state == DECIDE && (!cur_exists || tick_unplaced);
-  assign tail_start         = in_arith && phase[2] && !recover;
+  assign sum_pair_next      = in_arith && phase[4];
+  assign tail_start         = dx_early && phase[2];
   assign tail_next          = tail_start ? 3'd1 : {tail[1:0], 1'b0};
+  assign tail_sum_next      = tail_next[1] && tail_recover;
+  assign tail_placed_next   = tail_next[2] && tail_recover;
 
   // Each ten bits of the adder take their selects and their write from flip-flops of their own, loaded with the
   // next values of the flags, so that no select drives more than ten operand gates. The attribute keeps the
@@ -694,10 +705,10 @@ module pos_interp (
         tail_term   <= 1'b0;
         write       <= 1'b0;
       end else begin
-        placed_base <= answer_placed_next;
-        pair_base   <= answer_pair_next || tail_next[2];
-        placed_term <= answer_placed_next;
-        tail_term   <= tail_next[2];
+        placed_base <= answer_placed_next || tail_placed_next;
+        pair_base   <= answer_pair_next || (tail_next[2] && !tail_recover);
+        placed_term <= answer_placed_next || tail_sum_next;
+        tail_term   <= tail_next[2] || sum_pair_next;
         write       <= answer_placed_next || answer_pair_next || answer_none_next || tail_next[2];
       end
 
@@ -1315,10 +1326,10 @@ module pos_interp (
           end
         end
 
-        // a line without recovery leaves its last three steps to the tail, so the next job can start while
-        // the multiply-accumulate units finish
+        // a line leaves its last three steps to the tail, so the next job can start while the
+        // multiply-accumulate units finish, unless it forms its recovery here
         ARITH: begin
-          if (phase[2] && !recover) begin
+          if (tail_start) begin
             parked <= parked && job_tick;
             state  <= IDLE;
           end
@@ -1396,7 +1407,7 @@ module pos_interp (
       old_copy      <= old_copy_next;
 
       // results, written from flags set a cycle ahead
-      answer_placed <= answer_placed_next;
+      answer_placed <= answer_placed_next || tail_placed_next;
       answer_line   <= in_arith && phase[8];
       answer_extrap <= in_extrap && phase[9];
       answer_pair   <= answer_pair_next;
@@ -1404,7 +1415,7 @@ module pos_interp (
 
       // base of the placed y
       sum_base   <= in_extrap && phase[0];
-      sum_pair   <= in_arith && phase[4];
+      sum_pair   <= sum_pair_next || tail_sum_next;
 
       if (tail[2])
         tail_finish <= 1'b1;
@@ -1652,6 +1663,7 @@ module pos_interp (
         // operands of an extrapolation
         ext_v             <= decide_prev ? prev_v : cur_v;
         ext_x_b           <= decide_prev ? prev_x_b : cur_x_b;
+        pair_read         <= 1'b0;
       end
 
       // a line of the previous run is read and searched inside that run's entries
@@ -1662,8 +1674,11 @@ module pos_interp (
         end
 
       // both entries of the pair, four words, and the pair terms as they arrive
+      // slew * span of a recovering line is taken from the second cycle on
       LOAD: begin
+        pair_read <= 1'b1;
         if (phase[0]) begin
+          operand_span        <= span_line;
           verify_at_oldest    <= pair_index == bottom;
           verify_back_left    <= pair_index - bottom;
           verify_forward_left <= top - pair_index - 9'd1;
@@ -1713,6 +1728,7 @@ module pos_interp (
           tail_invalid <= !pair_gap_ok || hold_invalid;
           tail_tick    <= job_tick;
           tail_id      <= query_id;
+          tail_recover <= recover;
         end
       end
 
@@ -1812,7 +1828,7 @@ module pos_interp (
 
     // base of the placed y
     if (sum_pair)
-      y_sum <= pair_y_a + {{16{y_term[23]}}, y_term};
+      y_sum <= pair_y_a + answer_term;
     else if (sum_base)
       y_sum <= (route_prev || job_residual) ? prev_base : cur_base;
 

@@ -14,10 +14,10 @@ WINDOW = 16
 LINE_PITCH = 300
 LINE_CYCLES = 286
 # placement of one line, from its take off the arrival queue to its answer: a run's window is its newest 508
-# entries, every line of either run is placed within 535 cycles, and a line older than the window is answered
+# entries, every line of either run is placed within 531 cycles, and a line older than the window is answered
 # from the window's oldest entry without a search in 11
 WINDOW_ENTRIES = 508
-PLACE_LIMIT = 535
+PLACE_LIMIT = 531
 OLDEST_LIMIT = 11
 # A change of the frame cuts the window back to the newest CUT_ENTRIES entries, those of CUT_DELAY cycles after the
 # change as the trace counts commits, and the window then grows again by one entry with each commit.

@@ -144,7 +144,9 @@ module tb_pos_interp;
     always @(posedge clk) begin
       if ({dut.answer_group[g].placed_base, dut.answer_group[g].pair_base, dut.answer_group[g].placed_term,
            dut.answer_group[g].tail_term, dut.answer_group[g].write} !==
-          {dut.answer_placed, dut.answer_pair || dut.tail[2], dut.answer_placed, dut.tail[2],
+          {dut.answer_placed, dut.answer_pair || (dut.tail[2] && !dut.tail_recover),
+           (dut.answer_placed && !dut.tail[2]) || (dut.tail[1] && dut.tail_recover),
+           dut.tail[2] || (dut.sum_pair && !dut.tail[1]),
            dut.answer_placed || dut.answer_pair || dut.answer_none || dut.tail[2]}) begin
         errors++;
         $display("FAIL: answer flag copies of group %0d differ from the flags in cycle %0d", g, cycle);
@@ -165,7 +167,7 @@ module tb_pos_interp;
   // whole window, so the lines placed alone widen the allowed gap to a line pitch plus or minus that. A tick
   // whose own pair is searched widens it by its own placement, up to TICK_SPREAD in all.
   localparam int LINE_PITCH = 300;
-  localparam int PLACE_LIMIT = 535;
+  localparam int PLACE_LIMIT = 531;
   localparam int TICK_SPREAD = 2 * PLACE_LIMIT;
   int   tick_gap_min = 200;
   int   tick_gap_max = 400;
