@@ -722,7 +722,7 @@ simulation of the unit alone.
      - serious
      - POS_LATENCY 2,700, sixteen resamplers at the line rate, the link relocked 1,000 cycles before START, and lost about 150 cycles into the rewrite with samples back 120 cycles later. The window holds only the current and the previous run, so a line of the previous run that waits through the relock lies two runs back when it is placed. 112 of 480 lines asked from START on and within the newest 252 entries were answered from an older entry with POSITION_INVALID, 56 with the relock 2,000 cycles before START.
      - None. Keeping a third run needs its run state and window bounds beside the other two. The limit is stated in *Units and internal interfaces*, Position interpolator, and in README known issue 9.
-     - the review's testbench
+     - the review's testbench; the position unit test's two sections with a relock during the hold; ``swath_start_relock_hold``
    * - H2
      - minor
      - A tick with t_now before the first sample after reset, once a second run has started. The documents gave y_now 0, and the RTL answers from the oldest entry of the previous run with position_invalid set, as a line.

@@ -111,7 +111,7 @@ Slot s of ``beam.txt`` is sent from ``20 s`` ns and slot i of ``pos.txt`` from `
    * - ``vibration``, ``x_offset_px``
      - cross-scan position ``x_offset_px + amplitude_px sin(2 pi frequency_hz t + phase)`` in pixels
    * - ``scene``
-     - ``{"kind": "wafer"}`` or ``{"kind": "flat", "level": L}`` (corrected ten-bit level)
+     - ``{"kind": "wafer"}``, ``{"kind": "flat", "level": L}`` (corrected ten-bit level) or ``{"kind": "columns", "row": R}`` (the wafer scene of wafer row R at every row, so that it changes across the scan only)
    * - ``drops``
      - beamlet links replaced by random words (never SYNC) from ``start_ns`` to ``end_ns`` (null: to the end), with ``start_row``, the beamlet's own row at the drop
    * - ``clock_stops``, ``position_drops``, ``bad_crc_lines``
@@ -122,6 +122,8 @@ Slot s of ``beam.txt`` is sent from ``20 s`` ns and slot i of ``pos.txt`` from `
      - ``late_rows``: rows that may leave more than 20 us after their last contributing line, ``queue_rows``: the deepest lane queue allowed (below). Without the key no row may be late and the queue may hold 2 rows.
    * - ``pos_latency``, ``stage_units_per_row``, ``stage_units_per_pixel``
      - the values the generator assumed
+   * - ``generated``
+     - optional note that the generator wrote the case, which it also writes as the first line of ``regs.txt`` and ``events.txt``
    * - ``setup_start_ns``
      - time of a START with SWATH_ROWS 0 that makes the settings active before the swath, whose SWATH_ROWS is written 5 us before its own START
    * - ``origin``, ``y_origin``, ``origin_row``

@@ -684,6 +684,17 @@ asked must equal the model's placement in the new frame exactly. The testbench q
 behind its own earlier ones and asks for the next line as soon as the last one is acknowledged, so its lines wait
 longer than with one query outstanding.
 
+Two more sections relock the link 1,000 and 2,000 cycles before a change of the settings, at a POS_LATENCY of 2,700
+cycles with sixteen resamplers asking at the line rate, and lose it again about 150 cycles into the rewrite, with
+samples back 120 cycles later. The lines taken around the change lie in the run before the first relock and wait
+through the second. The window of a line is fixed when the unit takes it (query_ready). It holds the current run,
+the newest one whose first sample has reached the head of the sample FIFO by then, and the run before it. A line
+whose t lies in either must be placed by the rules of that run, whatever runs start before its answer, and a line of
+an older run may also be answered from the oldest entry of a later run in the window, with POSITION_INVALID. A line
+taken within two cycles of the arrival of a first sample is held to what both windows keep. The arrival queue is
+full during the hold, so most lines asked meanwhile are taken only after the hold and see the later window. The
+testbench's sample FIFO holds 512 samples, and a sample pushed into a full FIFO fails the run.
+
 Last, three sections after a reset each, at a POS_LATENCY of +1,500, +2,700 and -14 cycles with lines of every
 resampler, check y_now before the first sample and with t_now before it, inside the run, across a loss of 600
 cycles with t_now inside the ended run and one of 3,300 cycles with t_now after it, between the runs and in the

@@ -112,6 +112,9 @@ class Scene:
     def __call__(self, rows, columns):
         if self.spec["kind"] == "flat":
             return numpy.full(numpy.shape(rows), float(self.spec["level"]))
+        if self.spec["kind"] == "columns":
+            # the wafer's content at one row, so that it changes across the scan only
+            rows = numpy.full(numpy.shape(rows), float(self.spec["row"]))
         value = 470 + self.ramp[0] * (columns / 2048 - 0.5) + self.ramp[1] * (rows / 100 - 0.5)
         value = value + 60 * numpy.sin(columns / 37.0) * numpy.cos(rows / 23.0)
         for centre, width, amplitude in self.rows:
@@ -688,7 +691,27 @@ def start_latency_cases():
              "raw Y of the newest sample at the swath's START, so that the lines of row 0 arrive about 9 to 11 line "
              "pitches after START and every row from 0 on must be computed", 43, quarters,
              origin={"sample_at_start": True}, **setup),
+        start_relock_case(),
     ]
+
+
+def start_relock_case():
+    # The position link relocks before START and again while START holds the lines, so that the first lines of
+    # the swath, which lie in the run before the first relock, wait through the second.
+    start_ns = RGMII_START_NS + 56000
+    load_ns = start_ns + HOST_DELAY_NS
+    return base("swath_start_relock_hold", "POS_LATENCY +2700, staggers 0 to 2, content that changes across the scan "
+                "only, stage at 1.0 rows per line; one RGMII request writes the settings with SWATH_ROWS 0 and gives "
+                "START, and the swath of 40 rows is started about 62 us later, with row 0 at beamlet 0's first line "
+                "after that START. Six samples with a bad CRC end the position run 17.8 us before the START's "
+                "frame_load and the link relocks, and eight more from 6.7 us after it lose the link again during the "
+                "hold at START, so that the first lines of the swath lie in the run before the first relock and wait "
+                "through the second", 44, [2 * b // 15 for b in range(16)], swath_rows=40,
+                pos_latency=2700, register_path="rgmii", scene={"kind": "columns", "row": 50.0},
+                setup_start_ns=10000, start_ns=start_ns, origin={"line_after_start": 0.5},
+                generated="written by tests/gen_cases.py",
+                position_drops=[{"start_ns": load_ns - 17700, "duration_ns": 600},
+                                {"start_ns": load_ns + 6700, "duration_ns": 800}])
 
 
 def bad_column_cases(alternating, mixed):

@@ -142,7 +142,9 @@ def write_case(path, info, writes, beam, pos, events):
     with open(os.path.join(path, "case.json"), "w") as handle:
         json.dump(info, handle, indent=1)
         handle.write("\n")
+    note = f"# {info['generated']}\n" if "generated" in info else ""
     with open(os.path.join(path, "regs.txt"), "w") as handle:
+        handle.write(note)
         for time_ns, address, data in writes:
             handle.write(f"{time_ns} {address:03x} {data & 0xFFFFFFFF:08x}\n")
     digits = numpy.array([ord(c) for c in "0123456789abcdef"], dtype=numpy.uint8)
@@ -157,6 +159,7 @@ def write_case(path, info, writes, beam, pos, events):
     with open(os.path.join(path, "pos.txt"), "w") as handle:
         handle.write("".join(f"{value:020x}\n" for value in pos))
     with open(os.path.join(path, "events.txt"), "w") as handle:
+        handle.write(note)
         for time_ns, kind, args in events:
             if kind == "clock_stop":
                 handle.write(f"{time_ns} clock_stop {args[0]} {args[1]}\n")

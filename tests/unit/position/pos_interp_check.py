@@ -38,6 +38,9 @@ FRAME_RESUME = 1650
 # change a run start is still reported with it
 COMMIT_LATENCY = 15
 RELOCK_NEAR = 20
+# cycles around the arrival of a run's first sample at the head of the FIFO in which a line taken may see either
+# window
+HEAD_SLACK = 2
 # Line rate after a change (marker W). At most 16 x (FRAME_RESUME + 200) / 286, about 104 lines, wait when jobs
 # resume, and at the saturated rate of 12.96 cycles an answer against 16 lines per 286 cycles the backlog is gone
 # some 4,900 cycles later. So from PACE_SETTLE cycles after the change no line may wait FRAME_RESUME cycles or
@@ -71,12 +74,29 @@ class Section:
         self.ticks = []
         self.sample_cycles = []
         self.probes = []
+        self.accepted = []
+        self.arrivals = []
         self.paced = False
         self.held = False
+        self.relocking = False
 
     def models(self):
         return [Model(settings, self.raw, self.restarts, self.sample_cycles, self.changes)
                 for settings in self.frames]
+
+    def kept(self, model, cycle):
+        """Runs that the window keeps for a line taken in this cycle.
+
+        A run becomes the current one when its first sample reaches the head of the sample FIFO. A line taken
+        within HEAD_SLACK cycles of that is held only to what both windows keep.
+        """
+        starts = [run[0][0] for run in model.runs]
+        kept = None
+        for moment in (cycle - HEAD_SLACK, cycle + HEAD_SLACK):
+            current = sum(1 for stamp, arrival in self.arrivals if arrival <= moment and stamp in starts) - 1
+            runs = {current, current - 1} if current >= 0 else set()
+            kept = runs if kept is None else kept & runs
+        return kept
 
 
 class Model:
@@ -175,8 +195,12 @@ class Model:
         # index of the newest sample committed by the end of this cycle (the cycles are logged in order)
         return bisect.bisect_right(self.sample_cycles, cycle) - 1
 
-    def allowed(self, t, first_cycle, done):
-        """Answers allowed for a line at t placed between these cycles, by the window rule of the probes."""
+    def allowed(self, t, first_cycle, done, kept=None):
+        """Answers allowed for a line at t placed between these cycles, by the window rule of the probes.
+
+        kept holds the runs that the window kept when the line was taken. A line of any other run may also be
+        answered from the oldest entry of a later run, as the window no longer holds its own.
+        """
         expected = self.place(t)
         if expected is None:
             return None, "before every sample"
@@ -184,10 +208,33 @@ class Model:
         oldest = [self.samples[j] for j in sorted(self.oldest_candidates(k, first_cycle, done))]
         from_oldest = [(y, x, True) for (t_j, y, x) in oldest if t < t_j]
         if t >= self.runs[k][-1][0] or t >= max(s[0] for s in oldest):
-            return [expected], "placed"
-        if t < min(s[0] for s in oldest):
-            return from_oldest, "older than the window"
-        return [expected] + from_oldest, "at the edge of the window"
+            allowed, path = [expected], "placed"
+        elif t < min(s[0] for s in oldest):
+            allowed, path = from_oldest, "older than the window"
+        else:
+            allowed, path = [expected] + from_oldest, "at the edge of the window"
+        if kept is not None and k not in kept:
+            later = [self.samples[j] for j in sorted(self.later_oldest(k, first_cycle, done))]
+            allowed = allowed + [(y, x, True) for (t_j, y, x) in later if t < t_j and (y, x, True) not in allowed]
+            path += ", in a run that the window did not keep when it was taken"
+        return allowed, path
+
+    def first_index(self, k):
+        return sum(len(r) for r in self.runs[:k])
+
+    def later_oldest(self, k, take, answer):
+        # the oldest entry in the window of each run after run k, in any cycle of the placement
+        low = bisect.bisect_right(self.sample_cycles, take)
+        high = bisect.bisect_right(self.sample_cycles, answer)
+        moves = {take} | set(self.sample_cycles[low:high]) | {c for c in self.cuts if take < c <= answer}
+        entries = set()
+        for cycle in moves:
+            newest = self.newest(cycle)
+            for m in range(k + 1, len(self.runs)):
+                first = self.first_index(m)
+                if first <= newest:
+                    entries.add(min(max(first, self.window_oldest(cycle)), newest))
+        return entries
 
     def case(self, t, answer, done):
         # the case of a line answered in this cycle, for the coverage of the sections with a change of the frame
@@ -247,7 +294,7 @@ class Model:
         message = f"t={t} ({path}, run {k} of {newest_run}) answer {answer}, expected one of {allowed}"
         return ok, message, path, limit
 
-    def tick(self, t, ended, newest, take, done):
+    def tick(self, t, ended, newest, take, done, kept=None):
         """(y, invalid) allowed for y_now at t_now, and the path, from the run state that the tick was taken with.
 
         y_now is placed at t_now as a line, with one exception: from the first sample of the newest pair on, in a
@@ -273,7 +320,9 @@ class Model:
         if ended and t >= run[b][0]:
             y, _, invalid = self.extrapolate(k, t)
             return [(y, invalid)], "after the ended run"
-        allowed, path = self.allowed(t, take, done)
+        if kept is not None:
+            kept = kept & {k, k - 1}
+        allowed, path = self.allowed(t, take, done, kept)
         if allowed is None:
             return None, path
         k_t = self.run_at(t)
@@ -327,10 +376,11 @@ def check_frames(number, section, models, check, frame_cases):
 
     reports = [{"new": 0, "old": 0, "oldest": 0, "cases": {}, "resume": None, "tick": None, "ticks": 0}
                for _ in changes]
-    for resampler, t, y, x, invalid, asked, done in section.answers:
+    for (resampler, t, y, x, invalid, asked, done), accepted in zip(section.answers, section.accepted):
         answer = (y, x, invalid)
         i, frames = frames_at(done)
-        options = [(j,) + models[j].allowed(t, asked, done) for j in frames]
+        kept = section.kept(models[0], accepted)
+        options = [(j,) + models[j].allowed(t, asked, done, kept) for j in frames]
         if options[-1][1] is None:
             check(invalid, f"section {number}: line at t={t} before every sample answered valid in cycle {done}")
             continue
@@ -363,7 +413,8 @@ def check_frames(number, section, models, check, frame_cases):
             report["ticks"] += 1
             if report["tick"] is None:
                 report["tick"] = cycle - changes[i - 1]
-        options = [(j,) + models[j].tick(t, ended, newest, take, cycle) for j in frames]
+        kept = section.kept(models[0], take)
+        options = [(j,) + models[j].tick(t, ended, newest, take, cycle, kept) for j in frames]
         matched = [j for j, allowed, _ in options if (invalid if allowed is None else (y, invalid) in allowed)]
         check(matched, f"section {number}: y_now at t={t} newest={newest} ended={ended} taken in cycle {take}, "
                        f"in cycle {cycle} (frame {i}) is {(y, invalid)}, expected "
@@ -485,6 +536,62 @@ def check_held(number, section, models, check):
                                         f"within the newest {CUT_ENTRIES} entries not placed")
 
 
+def check_relocking(number, section, models, check):
+    """Lines taken from a change on in a section marked K, where the link relocks during the hold.
+
+    A line whose t lies in a run that its window kept when the unit took it must be placed by the rules of that
+    run, however many runs start before it is placed. The answers are judged line by line with the other answers
+    of the section, and this check counts them.
+    """
+    model = models[0]
+    starts = [run[0][0] for run in model.runs]
+    arrived = [stamp for stamp, _ in section.arrivals]
+    check(arrived == starts, f"section {number}: first samples at the FIFO head {arrived} against run starts "
+                             f"{starts}")
+    for i, change in enumerate(section.changes, 1):
+        model = models[i]
+        end = section.changes[i] if i < len(section.changes) else None
+        taken = inside = previous = waited = 0
+        wrong, later_entry, outside, outside_later = [], 0, 0, 0
+        for (resampler, t, y, x, invalid, asked, done), accepted in zip(section.answers, section.accepted):
+            if accepted < change or done <= change + OLD_FRAME_WINDOW or (end is not None and done >= end):
+                continue
+            k = model.run_at(t)
+            if k is None:
+                continue
+            taken += 1
+            kept = section.kept(model, accepted)
+            answer = (y, x, invalid)
+            later = [model.samples[j] for j in model.later_oldest(k, asked, done)]
+            from_later = invalid and any((y, x) == sample[1:] for sample in later if t < sample[0])
+            if k not in kept:
+                outside += 1
+                outside_later += from_later
+                continue
+            newest = model.newest(accepted)
+            if newest >= 0 and t >= model.samples[max(newest - (CUT_ENTRIES - 1), 0)][0]:
+                inside += 1
+            if k < max(kept):
+                previous += 1
+                if k < model.run_of(max(model.newest(done), 0))[0] - 1:
+                    waited += 1
+            allowed, _ = model.allowed(t, asked, done, kept)
+            if answer not in allowed:
+                wrong.append((resampler, t, accepted, done, answer, model.place(t), from_later))
+                later_entry += from_later
+        print(f"  lines taken from change {i} on: {taken}, in a run kept when taken {taken - outside} (within the "
+              f"newest {CUT_ENTRIES} entries {inside}, in the previous run {previous}, of them placed after the "
+              f"next run started {waited}), not placed by the rules of their run {len(wrong)} (answered from the "
+              f"oldest entry of a later run {later_entry}); in a run not kept {outside}, answered from a later "
+              f"run {outside_later}")
+        check(waited > 0, f"section {number}: no line of the previous run waited through a relock after change {i}")
+        check(not wrong, f"section {number}: {len(wrong)} lines taken from change {i} on in a run kept when taken "
+                         f"not placed by that run, {later_entry} of them answered from the oldest entry of a later "
+                         f"run" + "".join(f"; resampler {r} t={t} taken in cycle {a}, answered in cycle {d} with "
+                                          f"{answer}, expected {expected}"
+                                          for r, t, a, d, answer, expected, _ in wrong[:3]))
+
+
 def main(path):
     sections = []
     reference = 0xFFFF0000
@@ -503,6 +610,10 @@ def main(path):
                 sections[-1].paced = True
             elif kind == "H":
                 sections[-1].held = True
+            elif kind == "K":
+                sections[-1].relocking = True
+            elif kind == "U":
+                sections[-1].arrivals.append((unwrap(values[0], reference), values[1]))
             elif kind == "N":
                 sections[-1].changes.append(values[0])
                 sections[-1].frames.append(tuple(values[1:]))
@@ -515,10 +626,11 @@ def main(path):
             elif kind == "L":
                 sections[-1].locks.append(unwrap(values[0], reference))
             elif kind == "A":
-                # the cycles in which the line was asked for and answered
-                resampler, stamp, latency, y, x, invalid, asked, done = values
+                # the cycles in which the line was asked for, answered and taken by the unit
+                resampler, stamp, latency, y, x, invalid, asked, done, accepted = values
                 t = unwrap(stamp, reference) - latency
                 sections[-1].answers.append((resampler, t, wrap(y, 40), wrap(x, 26), bool(invalid), asked, done))
+                sections[-1].accepted.append(accepted)
             elif kind == "Q":
                 resampler, stamp, latency, y, x, invalid, take, done = values
                 t = unwrap(stamp, reference) - latency
@@ -562,6 +674,8 @@ def main(path):
                 check_pace(number, section, models, check)
             if section.held:
                 check_held(number, section, models, check)
+            if section.relocking:
+                check_relocking(number, section, models, check)
             continue
         trace, section = section, model
         for resampler, t, y, x, invalid, _, _ in trace.answers:
@@ -612,6 +726,7 @@ def main(path):
         print(f"saturated queries {ages} cycles old: {cycles / max(answered, 1):.2f} cycles per answer")
     check(len(probed.get("older than the entries reached", [])) >= 20, "too few lines older than the window")
     check(sum(1 for s in sections if s.held) == 1, "no section of lines held by a change")
+    check(sum(1 for s in sections if s.relocking) == 2, "not two sections with a relock during the hold")
     # the cases that the changes of the frame must reach, each answered in the new frame
     for case in ("interpolated", "previous run", "extrapolated between runs", "recovering", "settled after a relock",
                  "extrapolated after an ended run"):

@@ -56,16 +56,20 @@ module tb_pos_interp;
     return rng;
   endfunction
 
-  // sample FIFO, first word fall-through
-  logic [71:0] fifo [512];
+  // sample FIFO, first word fall-through, 512 samples deep
+  localparam int FIFO_DEPTH = 512;
+  logic [71:0] fifo [FIFO_DEPTH];
+  logic        fifo_first [FIFO_DEPTH];
+  logic [31:0] fifo_stamp [FIFO_DEPTH];
   int          fifo_head = 0;
   int          fifo_tail = 0;
+  int          fifo_peak = 0;
   logic [31:0] pushed_stamp [4096];
   int          pushed_count = 0;
   int          observed_count = 0;
 
   assign sample_empty = fifo_head == fifo_tail;
-  assign sample_data  = fifo[fifo_head % 512];
+  assign sample_data  = fifo[fifo_head % FIFO_DEPTH];
 
   // stage model, one sample per 100 ns
   logic        stage_running = 1'b0;
@@ -99,8 +103,14 @@ module tb_pos_interp;
           x_word = 24'(random32());
         end
         if (restarted) $fdisplay(log_file, "R %0d", tbase);
+        if (fifo_tail - fifo_head >= FIFO_DEPTH) begin
+          errors++;
+          $display("FAIL: sample FIFO overflow in cycle %0d, %0d samples waiting", cycle, fifo_tail - fifo_head);
+        end
+        fifo[fifo_tail % FIFO_DEPTH] <= {tbase[15:0], stage_counter, y_word, x_word};
+        fifo_first[fifo_tail % FIFO_DEPTH] <= restarted;
+        fifo_stamp[fifo_tail % FIFO_DEPTH] <= tbase;
         restarted = 1'b0;
-        fifo[fifo_tail % 512] <= {tbase[15:0], stage_counter, y_word, x_word};
         pushed_stamp[pushed_count % 4096] = tbase;
         pushed_count++;
         fifo_tail <= fifo_tail + 1;
@@ -113,7 +123,8 @@ module tb_pos_interp;
     // a sample stamped before the loss that arrives while the loss is worked out, so it is dropped
     if (late_sample) begin
       late_sample = 1'b0;
-      fifo[fifo_tail % 512] <= {dut.loss_seen_t[15:0] - 16'd2, stage_counter, 28'(stage_y), 24'd0};
+      fifo[fifo_tail % FIFO_DEPTH] <= {dut.loss_seen_t[15:0] - 16'd2, stage_counter, 28'(stage_y), 24'd0};
+      fifo_first[fifo_tail % FIFO_DEPTH] <= 1'b0;
       fifo_tail <= fifo_tail + 1;
     end
 
@@ -127,6 +138,19 @@ module tb_pos_interp;
     end
     if (obs_locked) $fdisplay(log_file, "L %0d", obs_locked_stamp);
   end
+
+  // the first sample of a run at the head of the FIFO, which makes the run the current one for the lines taken
+  int run_head_seen = -1;
+
+  always @(posedge clk) begin
+    if (!sample_empty && fifo_first[fifo_head % FIFO_DEPTH] && run_head_seen != fifo_head) begin
+      $fdisplay(log_file, "U %0d %0d", fifo_stamp[fifo_head % FIFO_DEPTH], cycle);
+      run_head_seen = fifo_head;
+    end
+    if (fifo_tail - fifo_head > fifo_peak) fifo_peak = fifo_tail - fifo_head;
+  end
+
+  final $display("sample FIFO held at most %0d of %0d samples", fifo_peak, FIFO_DEPTH);
 
   // the history has no collision logic, so a used read must never meet the word being written
   always @(posedge clk)
@@ -262,6 +286,7 @@ module tb_pos_interp;
   int          order_errors = 0;
   int          added [16][QUEUE];
   int          asked [16][QUEUE];
+  int          accepted [16][QUEUE];
   int          line_enable = 0;
   int          worst_latency = 0;
   int          probing = 0;
@@ -281,6 +306,7 @@ module tb_pos_interp;
       if (query_valid[b] && query_ready[b]) begin
         outstanding[b][outstanding_tail[b] % QUEUE] = pending[b][pending_head[b] % QUEUE];
         asked[b][outstanding_tail[b] % QUEUE] = added[b][pending_head[b] % QUEUE];
+        accepted[b][outstanding_tail[b] % QUEUE] = cycle;
         outstanding_tail[b]++;
         pending_head[b]++;
       end
@@ -293,9 +319,10 @@ module tb_pos_interp;
             $fdisplay(log_file, "Q %0d %0d %0d %0d %0d %0d %0d %0d", b, outstanding[b][outstanding_head[b] % QUEUE],
                       $signed(pos_latency), answer_y, answer_x, answer_invalid, take_cycle, cycle);
           else
-            $fdisplay(log_file, "A %0d %0d %0d %0d %0d %0d %0d %0d", b, outstanding[b][outstanding_head[b] % QUEUE],
-                      $signed(pos_latency), answer_y, answer_x, answer_invalid,
-                      asked[b][outstanding_head[b] % QUEUE], cycle);
+            $fdisplay(log_file, "A %0d %0d %0d %0d %0d %0d %0d %0d %0d", b,
+                      outstanding[b][outstanding_head[b] % QUEUE], $signed(pos_latency), answer_y, answer_x,
+                      answer_invalid, asked[b][outstanding_head[b] % QUEUE], cycle,
+                      accepted[b][outstanding_head[b] % QUEUE]);
           if (line_enable == 3 && cycle - asked[b][outstanding_head[b] % QUEUE] > worst_latency)
             worst_latency = cycle - asked[b][outstanding_head[b] % QUEUE];
           outstanding_head[b]++;
@@ -520,6 +547,7 @@ module tb_pos_interp;
   int frame_ages_edge[] = '{0, 10, 20, 30, 40, 50, 60, 70, 80, 90, 100, 110, 120, 130, 140, 150};
 
   int tick_latencies[] = '{1500, 2700, -14};
+  int relock_leads[] = '{1000, 2000};
 
   // lines of every resampler for a while, then every answer
   task automatic lines_for(input int cycles);
@@ -824,7 +852,28 @@ module tb_pos_interp;
     line_enable = 0;
     drain();
 
-    // 12. y_now at POS_LATENCY +1500, +2700 and -14, a section each, with lines of every resampler: ticks before
+    // 12. the link relocks 1,000 or 2,000 cycles before START at POS_LATENCY 2700 with sixteen resamplers asking
+    //     at the line rate, and it is lost again about 150 cycles into the rewrite with samples back 120 cycles
+    //     later, so that lines taken while the run before the first relock is kept wait through the second
+    foreach (relock_leads[i]) begin
+      start_run(32'h0004_5E7B);
+      $fdisplay(log_file, "K");
+      wait_tick();
+      pos_latency = 16'd2700;
+      line_enable = 3;
+      wait_cycles(7000);
+      outage(600, 45);
+      wait_cycles(relock_leads[i]);
+      change_frame(-28'sd2_500_000, 18'd275, 24'hFF_A000, 18'd720, slew_rate, frame_ages_edge);
+      do @(posedge clk); while (!dut.rewriting);
+      wait_cycles(102);
+      outage(120, 45);
+      wait_cycles(8000);
+      line_enable = 0;
+      drain();
+    end
+
+    // 13. y_now at POS_LATENCY +1500, +2700 and -14, a section each, with lines of every resampler: ticks before
     //     the first sample and with t_now before it, inside the run, across a short loss with t_now inside the
     //     ended run and a long one with t_now after it, between the runs and in the recovery after each relock
     foreach (tick_latencies[i]) begin
