@@ -363,12 +363,13 @@ module pos_interp (
   // read before the loss is seen is older than the loss, so the flag stays set until then.
   logic [31:0] loss_seen_t;
   logic        sample_before_loss, before_loss;
+  logic        lock_lost;
   logic        convert_drop;
   logic        loss_running;
   logic signed [31:0] loss_age;
 
   assign loss_age = loss_seen_t - convert_t;
-  assign sample_before_loss = cur_lost && before_loss;
+  assign sample_before_loss = cur_lost && before_loss && !lock_lost;
 
   always_ff @(posedge proc_clk)
     before_loss <= !cur_lost || loss_age >= 0;
@@ -819,52 +820,70 @@ module pos_interp (
   assign head_take    = idle_free && !start_commit && !frame_busy && !tick_pending && !parked && head_ready[4];
 
   // relock wait
-  // A line asked less than 8,192 cycles of line time after the first sample of the current run may lie in the run
-  // before it, which a new run would push out of the window. Once the current run is lost and a sample of the next
-  // one waits, the samples are held in the sample FIFO until every such line asked before it has been taken, so
-  // that the new run starts only after them. A line asked later sees the new run's window. A loss of the new run
-  // while it waits ends the wait, and its start then takes the loss that was seen.
+  // A run start pushes the run before the current one out of the window, so it waits for the lines that need that
+  // run: those whose t lies before the current run's first sample and which were received before the new run's
+  // first sample. A line is taken to lie there when its age at acceptance exceeds the age of the current run in
+  // line time, which is tested only while that run is younger than 8,192 cycles. Once the current run is lost and
+  // a sample of the next run waits at the head of the sample FIFO, no sample is read until no such line waits in
+  // the arrival queue and every resampler has asked a line after the current run's first sample or one stamped at
+  // or after the new run's first sample, or no such resampler has asked a line for three line-pitch ticks outside a
+  // frame change (a resampler whose beamlet is lost asks none). A loss of the new run during the wait ends it. Its
+  // stamp is taken then, and no sample counts as the ended run's until the new run starts.
   logic [31:0] run_age;
   logic        run_young, start_young;
-  logic [4:0]  young_count, wait_left;
-  logic        relock_wait, lock_seen, lock_lost;
-  logic [31:0] lock_lost_t;
+  logic [15:0] enqueue_age, wait_stamp;
+  logic        enqueue_before, enqueue_late;
+  logic [15:0] asked;
+  logic [4:0]  waiting_lines;
+  logic [1:0]  idle_pitches;
+  logic        relock_wait, relock_due, lock_seen;
+  logic [15:0] enqueue_stamp_offset;
 
-  assign enqueue_young = run_young || start_young;
-  assign relock_hold   = cur_exists && (cur_lost || cur_ended) && !lock_lost
-                         && (relock_wait ? wait_left != '0 : young_count != '0);
+  assign enqueue_stamp_offset = enqueue_stamp - wait_stamp;
+  assign enqueue_before = start_young || (run_young && (run_age[31] || enqueue_age > run_age[15:0]));
+  assign enqueue_late   = !enqueue_stamp_offset[15];
+  assign enqueue_young  = enqueue_before && !(relock_wait && enqueue_late);
+  assign relock_due     = waiting_lines != '0 || (asked != '1 && (relock_wait ? idle_pitches != '1 : run_young));
+  assign relock_hold    = cur_exists && (cur_lost || cur_ended) && !lock_lost && relock_due;
 
   always_ff @(posedge proc_clk) begin
     run_age     <= time_now - cur_t_c;
     run_young   <= run_age[31] || run_age[30:13] == '0;
     start_young <= start_commit || starting;
-    if (!lock_lost && lock_seen && !pos_locked)
-      lock_lost_t <= tbase;
+    enqueue_age <= time_low - chosen_stamp;
+    if (!relock_wait)
+      wait_stamp <= sample_data[71:56];
   end
 
   always_ff @(posedge proc_clk) begin
     if (proc_reset) begin
-      young_count <= '0;
-      relock_wait <= 1'b0;
-      wait_left   <= '0;
-      lock_seen   <= 1'b0;
-      lock_lost   <= 1'b0;
+      asked         <= '0;
+      waiting_lines <= '0;
+      idle_pitches  <= '0;
+      relock_wait   <= 1'b0;
+      lock_seen     <= 1'b0;
+      lock_lost     <= 1'b0;
     end else begin
-      young_count <= young_count + 5'(enqueue && enqueue_young) - 5'(head_take && head_young);
+      waiting_lines <= waiting_lines + 5'(enqueue && enqueue_young) - 5'(head_take && head_young);
+      if (starting)
+        asked <= '0;
+      else if (enqueue && (!enqueue_before || (relock_wait && enqueue_late)))
+        asked[enqueue_id] <= 1'b1;
+      if (frame_busy || (enqueue && !asked[enqueue_id]))
+        idle_pitches <= '0;
+      else if (tick_count == 9'(LINE_PITCH - 1) && idle_pitches != '1)
+        idle_pitches <= idle_pitches + 2'd1;
       if (starting) begin
         relock_wait <= 1'b0;
         lock_seen   <= 1'b0;
         lock_lost   <= 1'b0;
       end else if (relock_wait) begin
-        if (head_take && head_young && wait_left != '0)
-          wait_left <= wait_left - 5'd1;
         if (pos_locked)
           lock_seen <= 1'b1;
         if (lock_seen && !pos_locked)
           lock_lost <= 1'b1;
       end else if (relock_hold && !sample_empty) begin
         relock_wait <= 1'b1;
-        wait_left   <= young_count - 5'(head_take && head_young);
       end
     end
   end
@@ -1104,6 +1123,8 @@ module pos_interp (
         if (!cur_lost)
           loss_seen_t <= tbase;
       end
+      if (relock_wait && lock_seen && !lock_lost && !pos_locked)
+        loss_seen_t <= tbase;
 
       // the answer and y_now follow the result registers by a cycle
       if (finish) begin
@@ -1212,8 +1233,6 @@ module pos_interp (
           cur_confirmed  <= pos_locked || lock_seen;
           cur_settles    <= 1'b1;
           cur_lost       <= lock_lost;
-          if (lock_lost)
-            loss_seen_t <= lock_lost_t;
           cur_recovering <= cur_exists;
           redo_old       <= 1'b0;
           state          <= IDLE;
@@ -1855,6 +1874,6 @@ module pos_interp (
                     x_limbs[32:0], fraction_total[3:0], loss_remainder[10],
                     guess_scaled[9:0], guess_scaled_prev[9:0], guess_product[21:20], guess_product_prev[21:20],
                     rewrite_total[47:42], rewrite_total[1:0], rewrite_low_product[35:34],
-                    rewrite_high_product[35:30], rewrite_keep[4][15:0], run_age[12:0]};
+                    rewrite_high_product[35:30], rewrite_keep[4][15:0], run_age[30:16], enqueue_stamp_offset[14:0]};
 
 endmodule

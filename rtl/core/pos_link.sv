@@ -87,43 +87,27 @@ module pos_link (
     .loss_count   (loss_count)
   );
 
-  // sample FIFO, 512 words in block RAM and the head
-  // A sample that finds the FIFO empty goes straight to the head. The RAM is read at the address that the next
-  // fetch takes, so its output holds that sample one cycle after the address moves. A sample written to that address
-  // in the same cycle is read a cycle later, so the head waits for the next read.
+  // sample FIFO, 512 words in block RAM
+  // The head is the RAM's output register, loaded by a fetch, so a sample reaches the head two cycles after its
+  // write.
   (* no_rw_check *)
   logic [71:0] samples [512];
-  logic [71:0] next_sample;
   logic [9:0]  written, fetched, stored;
-  logic [8:0]  next_address;
-  logic        next_fresh;
   logic        head_valid;
-  logic        head_free;
-  logic        bypass;
   logic        fetch;
 
   assign stored       = written - fetched;
   assign sample_room  = stored != 10'd512;
-  assign head_free    = !head_valid || sample_read;
-  assign bypass       = rx_write && stored == 10'd0 && head_free;
-  assign fetch        = stored != 10'd0 && head_free && next_fresh;
-  assign next_address = fetched[8:0] + 9'(fetch);
+  assign fetch        = stored != 10'd0 && (!head_valid || sample_read);
   assign sample_empty = !head_valid;
 
   always_ff @(posedge proc_clk)
-    if (rx_write && !bypass)
+    if (rx_write)
       samples[written[8:0]] <= rx_data;
 
-  always_ff @(posedge proc_clk) begin
-    next_sample <= samples[next_address];
-    next_fresh  <= !(rx_write && !bypass && written[8:0] == next_address);
-  end
-
   always_ff @(posedge proc_clk)
-    if (bypass)
-      sample_data <= rx_data;
-    else if (fetch)
-      sample_data <= next_sample;
+    if (fetch)
+      sample_data <= samples[fetched[8:0]];
 
   always_ff @(posedge proc_clk)
     if (proc_reset) begin
@@ -131,11 +115,11 @@ module pos_link (
       fetched    <= '0;
       head_valid <= 1'b0;
     end else begin
-      if (rx_write && !bypass)
+      if (rx_write)
         written <= written + 10'd1;
       if (fetch)
         fetched <= fetched + 10'd1;
-      if (bypass || fetch)
+      if (fetch)
         head_valid <= 1'b1;
       else if (sample_read)
         head_valid <= 1'b0;

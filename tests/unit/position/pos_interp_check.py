@@ -573,18 +573,19 @@ def check_relocking(number, section, models, check):
                 inside += 1
             if k < max(kept):
                 previous += 1
-                if k < model.run_of(max(model.newest(done), 0))[0] - 1:
+                following = max(kept) + 1
+                if following < len(section.arrivals) and done >= section.arrivals[following][1]:
                     waited += 1
             allowed, _ = model.allowed(t, asked, done, kept)
             if answer not in allowed:
                 wrong.append((resampler, t, accepted, done, answer, model.place(t), from_later))
                 later_entry += from_later
         print(f"  lines taken from change {i} on: {taken}, in a run kept when taken {taken - outside} (within the "
-              f"newest {CUT_ENTRIES} entries {inside}, in the previous run {previous}, of them placed after the "
-              f"next run started {waited}), not placed by the rules of their run {len(wrong)} (answered from the "
+              f"newest {CUT_ENTRIES} entries {inside}, in the previous run {previous}, of them answered after the "
+              f"next run's first sample arrived {waited}), not placed by the rules of their run {len(wrong)} (answered from the "
               f"oldest entry of a later run {later_entry}); in a run not kept {outside}, answered from a later "
               f"run {outside_later}")
-        check(waited > 0, f"section {number}: no line of the previous run waited through a relock after change {i}")
+        check(waited > 0, f"section {number}: no line of the previous run waited for a relock after change {i}")
         check(not wrong, f"section {number}: {len(wrong)} lines taken from change {i} on in a run kept when taken "
                          f"not placed by that run, {later_entry} of them answered from the oldest entry of a later "
                          f"run" + "".join(f"; resampler {r} t={t} taken in cycle {a}, answered in cycle {d} with "

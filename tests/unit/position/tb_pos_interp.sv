@@ -403,6 +403,8 @@ module tb_pos_interp;
       idle++;
       for (int b = 0; b < 16; b++)
         if (pending_head[b] != pending_tail[b] || outstanding_head[b] != outstanding_tail[b]) idle = 0;
+      // samples held while a run start waits for lines
+      if (fifo_tail - fifo_head > 1) idle = 0;
     end
   endtask
 
