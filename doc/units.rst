@@ -285,7 +285,7 @@ The position link (``pos_link``) keeps only the capture in pos_clk. A toggle and
 
 ``pos_rx`` frames the words in proc_clk. Each lane gives four bits of a word, and the window of a sample is the latest 40 bits of each lane, taken from the raw bits and the word being read, s bits before the latest bit (slip s, 0 to 3). A sample is exactly ten words, so the window is taken with every tenth word. The CRC is formed as 16 parities of fixed sets of sample bits in the cycle after the window is taken, and the verdict follows a cycle later. A failed trial in the hunt moves the next window one bit later: the slip drops by one, and from slip 0 it becomes 3 and the next word is not counted. The verdict arrives three cycles, and so at most three words, after the word that completed the window, well before the next window is due. Lock, loss and the counters follow *Link and packet formats*.
 
-Good samples from the second sample of a lock on enter a sample FIFO of 512 words in two block RAMs and a head register in proc_clk, which drives the interpolator's ``sample_data``, ``sample_empty`` and ``sample_read``. The depth covers a relock's wait in the interpolator (*Position interpolator*), 5,760 cycles of samples at 10 MS/s. A sample that finds the FIFO empty goes straight to the head. The RAM is read at the address that the next fetch takes, so a sample written at that address reaches the head a cycle after its write. A sample that finds the FIFO full is dropped and raises ``sample_overflow`` (ERRORS bit 2). ``locked`` is the framer's LOCK state itself.
+Good samples from the second sample of a lock on enter a sample FIFO of 512 words in two block RAMs and a head register in proc_clk, which drives the interpolator's ``sample_data``, ``sample_empty`` and ``sample_read``. The depth covers a relock's wait in the interpolator (*Position interpolator*), 5,760 cycles of samples at 10 MS/s. A sample that finds the FIFO empty goes straight to the head. The RAM is read at the fetch address from a register, so after a fetch, or a write to that address, the next fetch waits a cycle, which costs no rate because the interpolator takes a sample at most every eight cycles. A sample that finds the FIFO full is dropped and raises ``sample_overflow`` (ERRORS bit 2). ``locked`` is the framer's LOCK state itself.
 
 A sample is one 72-bit word: bits 71:56 stamp, 55:52 counter, 51:24 Y, 23:0 X.
 
@@ -347,6 +347,11 @@ The stamps of one lock therefore spread over one cycle, and a relock after a pos
      - 1
      - proc_clk
      - the link is locked, and a one-cycle pulse for a sample dropped for lack of room
+   * - sample_crowded
+     - out
+     - 1
+     - proc_clk
+     - 448 samples or more wait in the FIFO, registered
    * - stat_addr, stat_data
      - in, out
      - 2, 32
@@ -445,19 +450,27 @@ first read without a search, for a line of the previous run when no entry of tha
 and for a line before the first sample after reset. A line of the previous run that lies after its
 last sample is extrapolated, and any other line of the previous run is interpolated by the rules of that run.
 
-The runs that a line is placed in are those of the window when the unit accepts it, and a run start waits for
-the lines that need the run it pushes out. A line accepted less than 8,192 cycles of line time after the first
-sample of the current run (``tbase - POS_LATENCY - t_c``, a flag kept with the line in the arrival queue) can lie
-in the previous run. While the current run is lost and such lines wait, the unit reads no sample. Once the first
-sample of the next run is at the head of the sample FIFO, the unit counts the flagged lines accepted up to that
-cycle and holds the samples until every one of them has been taken, so the new run starts after their placement.
-A line accepted later sees the window of the new run. Lines taken during the wait are placed in the ended run and
-the run before it, so a line whose t lies after the ended run's last sample is extrapolated, as any line placed
-before a run starts is. The wait lasts at most to the end of a hold at START and the placement of 16 lines, while
-the samples wait in the sample FIFO. They are then committed one per eight cycles, against one per 11.25
-arriving, so a lag of D cycles is cleared about 2.5 D cycles after the start, and a line of the new run asked in
-that time waits for its sample. A loss of the new run while it waits ends the wait, and the run starts with that
-loss already seen at the cycle in which the lock dropped.
+A run start pushes the run before the current one out of the window and the run registers, so a relock waits for
+the lines that still need that run. These are the lines whose t lies before the first sample t_c of the current run
+and which were received before the new run's first sample. The arrival queue keeps a flag with each line, set when
+its age at acceptance (``tbase - stamp``) exceeds the current run's age in line time (``tbase - POS_LATENCY - t_c``),
+which is tested while that age is below 8,192 cycles, and for lines accepted in the three cycles after a run start.
+Each resampler has a bit that is set when it asks an unflagged line and cleared at every run start. While the
+current run is lost, a sample stamped after its loss is not read as long as a flagged line waits in the queue or,
+with the run younger than 8,192 cycles, some resampler's bit is clear. A sample stamped at or before the loss is
+read, and the loss is not taken while such a sample waits at the head of the FIFO, so every sample of the ended run
+is committed. Once the first sample of the next run waits at the head, its stamp is kept, a line stamped at or after
+it sets its resampler's bit and is not flagged, and the clear bits stop holding the samples once no resampler with
+a clear bit has asked a line for three line-pitch ticks outside a frame change, because a resampler whose beamlet
+is lost asks none. The samples are then read and the run starts. Lines placed during the wait are placed in the
+ended run and the run before it, so a line whose t lies after the ended run's last sample is extrapolated, as any
+line placed before a run starts is. A loss of the new run during the wait takes its stamp and keeps the wait, and
+the new run starts with its loss seen, so its own samples are committed and the next run's wait for them. A second
+loss ends the wait, and so does a sample FIFO of 448 samples or more (``sample_crowded``), which a wait reaches only
+across repeated STARTs. The hold is registered from the next count of waiting lines, so that it stays off the
+FIFO's fetch. The samples wait in the sample FIFO, and after the start they are committed one per nine cycles
+against one per 11.25 arriving, so a lag of D cycles is cleared about 4 D cycles after the start, and a line of the
+new run waits for its sample until then.
 
 An interpolation leaves the pipeline after its last operands have gone into the multiply-accumulate units, and
 its answer is formed three cycles later, while the next line is taken and its pair is read. A recovering line

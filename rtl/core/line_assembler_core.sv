@@ -162,6 +162,7 @@ module line_assembler_core (
   logic        sample_empty;
   logic        pos_locked;
   logic        sample_overflow;
+  logic        sample_crowded;
   logic [1:0]  pos_stat_addr;
   logic [31:0] pos_stat_data;
   logic [15:0]      query_valid;
@@ -194,6 +195,7 @@ module line_assembler_core (
     .sample_empty    (sample_empty),
     .locked          (pos_locked),
     .sample_overflow (sample_overflow),
+    .sample_crowded  (sample_crowded),
     .stat_addr       (pos_stat_addr),
     .stat_data       (pos_stat_data)
   );
@@ -211,6 +213,7 @@ module line_assembler_core (
     .proc_reset         (interp_reset),
     .sample_data        (sample_data),
     .sample_empty       (sample_empty),
+    .sample_crowded     (sample_crowded),
     .sample_read        (sample_read),
     .pos_locked         (pos_locked),
     .y_origin           (y_origin),

@@ -4,6 +4,7 @@ module pos_interp (
 
     input  logic [71:0]      sample_data,
     input  logic             sample_empty,
+    input  logic             sample_crowded,
     output logic             sample_read,
     input  logic             pos_locked,
 
@@ -823,48 +824,61 @@ module pos_interp (
   // A run start pushes the run before the current one out of the window, so it waits for the lines that need that
   // run: those whose t lies before the current run's first sample and which were received before the new run's
   // first sample. A line is taken to lie there when its age at acceptance exceeds the age of the current run in
-  // line time, which is tested only while that run is younger than 8,192 cycles. Once the current run is lost and
-  // a sample of the next run waits at the head of the sample FIFO, no sample is read until no such line waits in
-  // the arrival queue and every resampler has asked a line after the current run's first sample or one stamped at
-  // or after the new run's first sample, or no such resampler has asked a line for three line-pitch ticks outside a
-  // frame change (a resampler whose beamlet is lost asks none). A loss of the new run during the wait ends it. Its
-  // stamp is taken then, and no sample counts as the ended run's until the new run starts.
+  // line time, which is tested while that run is younger than 8,192 cycles. While the current run is lost, a sample
+  // stamped after the loss is not read as long as such a line waits in the arrival queue, or some resampler has
+  // asked no line after the current run's first sample since it started, nor, once the next run's first sample
+  // waits, one stamped at or after that sample. A resampler whose beamlet is lost asks none, so the resamplers stop
+  // holding the samples once none of them has asked a line for three line-pitch ticks outside a frame change. A
+  // loss of the new run during the wait takes its stamp and keeps the wait, a second one ends it, and so does a
+  // sample FIFO of 448 samples or more.
+  // The hold is registered, from the next count of waiting lines, so that it stays off the sample FIFO's fetch.
   logic [31:0] run_age;
-  logic        run_young, start_young;
-  logic [15:0] enqueue_age, wait_stamp;
+  logic        run_young;
+  logic [2:0]  start_young;
+  logic [15:0] enqueue_age, wait_stamp, enqueue_stamp_offset, head_offset;
   logic        enqueue_before, enqueue_late;
   logic [15:0] asked;
-  logic [4:0]  waiting_lines;
+  logic [4:0]  waiting_lines, waiting_next;
   logic [1:0]  idle_pitches;
-  logic        relock_wait, relock_due, lock_seen;
-  logic [15:0] enqueue_stamp_offset;
+  logic        relock_wait, lock_seen, lock_again, lock_twice;
+  logic        head_before, head_changed, head_exempt, hold_next;
 
   assign enqueue_stamp_offset = enqueue_stamp - wait_stamp;
-  assign enqueue_before = start_young || (run_young && (run_age[31] || enqueue_age > run_age[15:0]));
+  assign head_offset          = loss_seen_t[15:0] - sample_data[71:56];
+  assign enqueue_before = start_young != '0 || (cur_exists && run_young && (run_age[31] || enqueue_age > run_age[15:0]));
   assign enqueue_late   = !enqueue_stamp_offset[15];
   assign enqueue_young  = enqueue_before && !(relock_wait && enqueue_late);
-  assign relock_due     = waiting_lines != '0 || (asked != '1 && (relock_wait ? idle_pitches != '1 : run_young));
-  assign relock_hold    = cur_exists && (cur_lost || cur_ended) && !lock_lost && relock_due;
+  assign waiting_next   = waiting_lines + 5'(enqueue && enqueue_young) - 5'(head_take && head_young);
+  assign head_exempt    = !relock_wait && head_before && !head_changed && !sample_empty;
+  assign hold_next      = cur_exists && (cur_lost || cur_ended) && !lock_twice && !sample_crowded && !head_exempt
+                          && (waiting_next != '0 || (asked != '1 && (relock_wait ? idle_pitches != '1 : run_young)));
 
   always_ff @(posedge proc_clk) begin
-    run_age     <= time_now - cur_t_c;
-    run_young   <= run_age[31] || run_age[30:13] == '0;
-    start_young <= start_commit || starting;
-    enqueue_age <= time_low - chosen_stamp;
+    run_age      <= time_now - cur_t_c;
+    run_young    <= run_age[31] || run_age[30:13] == '0;
+    enqueue_age  <= time_low - chosen_stamp;
+    head_before  <= !head_offset[15];
+    head_changed <= sample_read || sample_empty || !cur_lost;
     if (!relock_wait)
       wait_stamp <= sample_data[71:56];
   end
 
   always_ff @(posedge proc_clk) begin
     if (proc_reset) begin
+      start_young   <= '0;
       asked         <= '0;
       waiting_lines <= '0;
       idle_pitches  <= '0;
+      relock_hold   <= 1'b0;
       relock_wait   <= 1'b0;
       lock_seen     <= 1'b0;
       lock_lost     <= 1'b0;
+      lock_again    <= 1'b0;
+      lock_twice    <= 1'b0;
     end else begin
-      waiting_lines <= waiting_lines + 5'(enqueue && enqueue_young) - 5'(head_take && head_young);
+      start_young   <= {start_young[1:0], start_commit};
+      waiting_lines <= waiting_next;
+      relock_hold   <= hold_next;
       if (starting)
         asked <= '0;
       else if (enqueue && (!enqueue_before || (relock_wait && enqueue_late)))
@@ -877,12 +891,18 @@ module pos_interp (
         relock_wait <= 1'b0;
         lock_seen   <= 1'b0;
         lock_lost   <= 1'b0;
+        lock_again  <= 1'b0;
+        lock_twice  <= 1'b0;
       end else if (relock_wait) begin
         if (pos_locked)
           lock_seen <= 1'b1;
         if (lock_seen && !pos_locked)
           lock_lost <= 1'b1;
-      end else if (relock_hold && !sample_empty) begin
+        if (lock_lost && pos_locked)
+          lock_again <= 1'b1;
+        if (lock_again && !pos_locked)
+          lock_twice <= 1'b1;
+      end else if (relock_hold && !sample_empty && !head_exempt) begin
         relock_wait <= 1'b1;
       end
     end
@@ -892,7 +912,8 @@ module pos_interp (
   // starts before they are done. The window is rewritten after them, once the sample that was converting at
   // the change has been committed, so that its entry is rewritten too.
   assign frame_plan  = frame_pending && frame_step != F_SWEEP && idle_free && !start_commit;
-  assign loss_ready  = !commit_busy && !rewriting && !((convert_done || convert_busy) && sample_before_loss);
+  assign loss_ready  = !commit_busy && !rewriting && !((convert_done || convert_busy) && sample_before_loss)
+                       && !(!sample_empty && (head_before || head_changed));
   assign sweep_stop  = loss_pending || frame_pending;
   assign settle_end  = state == SETTLE && !phase[0] && !phase[1]
                        && ((phase[2] && (settle_zero || settle_over)) || (!phase[2] && last_step));
@@ -1874,6 +1895,6 @@ module pos_interp (
                     x_limbs[32:0], fraction_total[3:0], loss_remainder[10],
                     guess_scaled[9:0], guess_scaled_prev[9:0], guess_product[21:20], guess_product_prev[21:20],
                     rewrite_total[47:42], rewrite_total[1:0], rewrite_low_product[35:34],
-                    rewrite_high_product[35:30], rewrite_keep[4][15:0], run_age[30:16], enqueue_stamp_offset[14:0]};
+                    rewrite_high_product[35:30], rewrite_keep[4][15:0], run_age[30:16], enqueue_stamp_offset[14:0], head_offset[14:0]};
 
 endmodule

@@ -12,6 +12,7 @@ module pos_link (
     output logic        sample_empty,
     output logic        locked,
     output logic        sample_overflow,
+    output logic        sample_crowded,
 
     input  logic [1:0]  stat_addr,
     output logic [31:0] stat_data
@@ -87,27 +88,45 @@ module pos_link (
     .loss_count   (loss_count)
   );
 
-  // sample FIFO, 512 words in block RAM
-  // The head is the RAM's output register, loaded by a fetch, so a sample reaches the head two cycles after its
-  // write.
+  // sample FIFO, 512 words in block RAM and the head
+  // A sample that finds the FIFO empty goes straight to the head. The RAM is read at the fetch address from a
+  // register, so after a fetch, or a write to that address, its output is a cycle old and the next fetch waits a
+  // cycle. The interpolator takes a sample at most every eight cycles, so this costs no rate.
   (* no_rw_check *)
   logic [71:0] samples [512];
+  logic [71:0] next_sample;
   logic [9:0]  written, fetched, stored;
+  logic        next_fresh;
   logic        head_valid;
+  logic        head_free;
+  logic        bypass;
   logic        fetch;
 
   assign stored       = written - fetched;
   assign sample_room  = stored != 10'd512;
-  assign fetch        = stored != 10'd0 && (!head_valid || sample_read);
+  assign head_free    = !head_valid || sample_read;
+  assign bypass       = rx_write && stored == 10'd0 && head_free;
+  assign fetch        = stored != 10'd0 && head_free && next_fresh;
   assign sample_empty = !head_valid;
 
+  // 448 samples or more wait, which ends a relock's wait in the interpolator
   always_ff @(posedge proc_clk)
-    if (rx_write)
-      samples[written[8:0]] <= rx_data;
+    sample_crowded <= stored >= 10'd448;
 
   always_ff @(posedge proc_clk)
-    if (fetch)
-      sample_data <= samples[fetched[8:0]];
+    if (rx_write && !bypass)
+      samples[written[8:0]] <= rx_data;
+
+  always_ff @(posedge proc_clk) begin
+    next_sample <= samples[fetched[8:0]];
+    next_fresh  <= !fetch && !(rx_write && !bypass && written[8:0] == fetched[8:0]);
+  end
+
+  always_ff @(posedge proc_clk)
+    if (bypass)
+      sample_data <= rx_data;
+    else if (fetch)
+      sample_data <= next_sample;
 
   always_ff @(posedge proc_clk)
     if (proc_reset) begin
@@ -115,11 +134,11 @@ module pos_link (
       fetched    <= '0;
       head_valid <= 1'b0;
     end else begin
-      if (rx_write)
+      if (rx_write && !bypass)
         written <= written + 10'd1;
       if (fetch)
         fetched <= fetched + 10'd1;
-      if (fetch)
+      if (bypass || fetch)
         head_valid <= 1'b1;
       else if (sample_read)
         head_valid <= 1'b0;

@@ -24,13 +24,15 @@ module tb_pos_interp;
   logic         obs_sample, obs_locked;
   logic [31:0]  obs_sample_stamp, obs_locked_stamp;
   logic         frame_load = 1'b0;
+  logic         sample_crowded = 1'b0;
   logic [3:0]   obs_sample_counter;
   logic [27:0]  obs_sample_y;
   logic [23:0]  obs_sample_x;
 
   pos_interp dut (
     .proc_clk(clk), .proc_reset(reset),
-    .sample_data(sample_data), .sample_empty(sample_empty), .sample_read(sample_read), .pos_locked(pos_locked),
+    .sample_data(sample_data), .sample_empty(sample_empty), .sample_crowded(sample_crowded),
+    .sample_read(sample_read), .pos_locked(pos_locked),
     .y_origin(y_origin), .y_scale(y_scale), .x_origin(x_origin), .x_scale(x_scale),
     .pos_latency(pos_latency), .slew_rate(slew_rate), .tbase(tbase), .frame_load(frame_load),
     .query_valid(query_valid), .query_stamp(query_stamp), .query_ready(query_ready),
@@ -69,6 +71,9 @@ module tb_pos_interp;
   int          observed_count = 0;
 
   assign sample_empty = fifo_head == fifo_tail;
+
+  // the link's FIFO flags 448 samples or more, a cycle late
+  always @(posedge clk) sample_crowded <= fifo_tail - fifo_head >= 448;
   assign sample_data  = fifo[fifo_head % FIFO_DEPTH];
 
   // stage model, one sample per 100 ns

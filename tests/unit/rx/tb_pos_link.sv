@@ -19,7 +19,7 @@ module tb_pos_link;
     .pos_clk(pos_clk), .pos_reset(pos_reset), .pos_bits(pos_bits),
     .proc_clk(proc_clk), .proc_reset(proc_reset), .tbase(tbase),
     .sample_read(sample_read), .sample_data(sample_data), .sample_empty(sample_empty),
-    .locked(locked), .sample_overflow(sample_overflow),
+    .locked(locked), .sample_overflow(sample_overflow), .sample_crowded(),
     .stat_addr(stat_addr), .stat_data(stat_data)
   );
 
