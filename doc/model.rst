@@ -274,6 +274,9 @@ The testbench writes the run folder. Stamps are the 32-bit extended stamps of th
    * - ``placements.txt``
      - position answer to a resampler
      - ``beamlet stamp16 y40 invalid time_ps``: decimal, 4 hex digits, 10 hex digits, 0 or 1, decimal
+   * - ``ticks.txt``
+     - line-pitch tick
+     - ``time_ps y40``: decimal, 10 hex digits, the y_now that the tick brings
    * - ``writes.txt``
      - register write taken by the bank
      - ``time_ps addr data``: decimal, 3 hex digits, 8 hex digits, the proc_clk edge at which the bank took the write, START included
@@ -283,7 +286,7 @@ A line for ``line_times.txt`` starts at any SYNC word sent outside a line and ta
 Every swath_start adds a line to ``starts.txt``. The row numbers of ``rows.txt`` and ``completion.txt`` start again from 0 at each START, and the other files run on across swaths.
 
 A proc_clk reset aborts the swath. The testbench then writes ``lines.txt``, ``samples.txt``, ``pos_locked.txt``,
-``rows.txt``, ``packets.txt``, ``completion.txt``, ``placements.txt`` and ``writes.txt`` afresh into ``epoch1/`` (``epochN/`` after the Nth proc_clk
+``rows.txt``, ``packets.txt``, ``completion.txt``, ``placements.txt``, ``ticks.txt`` and ``writes.txt`` afresh into ``epoch1/`` (``epochN/`` after the Nth proc_clk
 reset), with stamps of the restarted time base, and keeps ``line_times.txt`` and ``registers.txt`` in the run
 folder.
 
@@ -302,7 +305,7 @@ writes after the reset, the START among them, and the records of ``epochN/``. Th
 reset values, the beamlet receivers are not reset, the position link hunts again, and the counters count from
 the end of the reset. The aborted swath is checked by the testbench alone.
 
-Settings are assigned to swaths by take order. ``writes.txt`` must hold every write of ``regs.txt`` and of the case's events, and a swath takes the shadow values and bad-column maps of the writes listed before the take of its START, never by the times of ``regs.txt`` or of ``starts.txt``. A write can be taken after START and before its swath_start pulse, and it belongs to the next swath. A case of several swaths is compared swath by swath. A swath of SWATH_ROWS 0 among them only makes its settings active: it takes no row of ``rows.txt``, and no row, packet or completion may fall between its START and the next. The START times come from ``starts.txt``, which must hold one line per START of the case. The rows of a beamlet in ``rows.txt`` begin a new swath where a row number does not rise, a packet belongs to the swath in which it started and a completion to the swath in which it happened. Every line taken is placed with the registers of the swath being compared, as the core converts the samples that it keeps at a START again with the new registers (*Units and internal interfaces*, Position interpolator). The lines, samples and register checks run once over the whole run, the first line of every START is checked as below, and the rows, packet, latency and queue checks run for each swath, with the swath named in every failure. The recovery check covers one swath, and a case of several swaths with a position drop fails.
+Settings are assigned to swaths by take order. ``writes.txt`` must hold every write of ``regs.txt`` and of the case's events, and a swath takes the shadow values and bad-column maps of the writes listed before the take of its START, never by the times of ``regs.txt`` or of ``starts.txt``. A write can be taken after START and before its swath_start pulse, and it belongs to the next swath. A case of several swaths is compared swath by swath. A swath of SWATH_ROWS 0 among them only makes its settings active: it takes no row of ``rows.txt``, and no row, packet or completion may fall between its START and the next. The START times come from ``starts.txt``, which must hold one line per START of the case. The rows of a beamlet in ``rows.txt`` begin a new swath where a row number does not rise, a packet belongs to the swath in which it started and a completion to the swath in which it happened. Every line taken is placed with the registers of the swath being compared, as the core converts the samples that it keeps at a START again with the new registers (*Units and internal interfaces*, Position interpolator). The lines, samples and register checks run once over the whole run, the first line of every START is checked as below, and the rows, packet, latency and queue checks run for each swath, with the swath named in every failure. The recovery check runs for each swath with rows, on the lines stamped from its START to the next START, and leaves out a line answered after the next START, which is placed in the next swath's frame. A return whose outage began after the last of these lines is left to the next swath.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -330,7 +333,7 @@ Settings are assigned to swaths by take order. ``writes.txt`` must hold every wr
      - every sample taken is a good sample of ``pos.txt``, in order, 11.25 cycles per slot within 4 cycles and 300 ppm, each run starts after a hunt of at most 42 slots, holds every good sample and ends where four bad samples in a row lose the link
    * - rows
      - one per beamlet
-     - every row from 0 to SWATH_ROWS - 1 was written once, in order, a normal row has lines k - 2 to k + 2 since the last lock, and a fill row either lacks them or was written before the first line of their history was taken or after its link was lost (below)
+     - every row from 0 to SWATH_ROWS - 1 was written once, in order, a normal row has lines k - 2 to k + 2 since the last lock, and a fill row either lacks them or was filled as the row decision allows (below)
    * - registers
      - one per register read
      - the read returned status 0 and the value that the model expects (below)
@@ -344,20 +347,30 @@ Settings are assigned to swaths by take order. ``writes.txt`` must hold every wr
 A line taken before START belongs to no row. A link that was up at a START restarts its history at one of the
 first two lines taken after that START, which must carry the first flag, because the resampler marks the first line
 whose header it takes after ``swath_start``. Such a link writes its first rows in fill mode until its line h + 2
-has arrived, paced by ``y_now``. The emulator's y_now places t_now from the samples stamped by the tick's request,
-where the core uses those committed when it takes the tick, so the two can differ by one sample step. The
-comparison takes the fill decisions from the run's records and not from the emulator.
+has arrived, paced by ``y_now``. The emulator fills a row that needs a line before h when its y_now passes the row
+or when line h + 2 arrives, whichever comes first. It does not model the hold at START, so it computes every row whose
+lines lie in the history. Its y_now places t_now from the samples stamped by the tick's request, where the core uses
+those committed when it takes the tick, so the two can differ by one sample step. The comparison takes the fill
+decisions from the run's records and not from the emulator.
 
-A filled row whose lines k - 2 to k + 2 lie in one history fails the rows check when the resampler published it
-(``rows.txt``) after the first line of that history was taken (``lines.txt``) and the receiver model saw no loss of
-the link from that take to 0.5 us after the publication. The resampler must then wait for line k + 2 and compute
-the row, so the check does not ask whether line k + 2 had arrived. A row filled while its link was down, or before
-the first line of the history was taken, passes. The 0.5 us cover the drift of the word grid, on which the
-receiver model places a loss at the word that causes it, against the core, which declares it after that word.
-The publication can follow the decision to fill by several row times, because an owner waits for its neighbour, but the
-rule needs no margin for it: a sequencer paced by the position of its own lines fills row r only after a line
-beyond row r + 2 has been stamped, when lines k - 2 to k + 2 have been stamped already, so a history that holds
-them had begun and its line h + 2, which ends the pacing, had been taken.
+A filled row whose lines k - 2 to k + 2 lie in one history passes the rows check when the resampler published it
+(``rows.txt``) before the first line of that history was taken (``lines.txt``), or when the receiver model saw a
+loss of the link from that take to 0.5 us after the publication. The 0.5 us cover the drift of the word grid, on
+which the receiver model places a loss at the word that causes it, against the core, which declares it after that
+word. Otherwise the row decision fills such a row only while line h + 2 of the history has not been received, once
+y_now less the stagger has passed r + 2 (*Correction and resampler*, Row sequencer). The row therefore fails unless
+a line tick of its swath (``ticks.txt``) brought a y_now beyond ``(r + 2 + STAGGER) << 16`` before line h + 2 was
+received. A line is received once it has been taken and answered (``placements.txt``), and the check allows 0.1 us
+for the registers between the answer and the sequencer. The publication is not compared with either time, because
+it can follow the decision by several row times when an owner waits for its neighbour. ``ticks.txt`` is read only
+for such a row, and a run without it fails the row.
+
+In normal operation line h + 2 is received about 300 cycles after its stamp, and y_now, the position of a line
+stamped in the tick's request cycle, passes the first row whose lines all lie in the history at about the stamp of
+line h + 4 or later, so every such row must be computed. The lines of a history can reach the sequencer late. After
+the hold at a START (*Units and internal interfaces*, Position interpolator) the resamplers take their waiting lines
+about 1.8 us apart while y_now follows the stage, so that y_now can pass the first rows whose lines lie in the
+history before their line h + 2 is received, and the rules fill them (``swath_start_relock_hold``).
 
 The last contributing line of a row is the latest of the lines k + 2 of the segments written in normal mode (these include the halos that the owners used). A segment written in fill mode contributes its newest line taken at or before row r + 2, so a row that waited for a link that then dropped is measured from that link's last line. A line's end time is the ``line_times.txt`` entry of its beamlet and number nearest its nominal end, within 5 us. A lane queue holds a row from its time in ``completion.txt`` to the start of its packet on that lane, 2.176 us (1,088 bits) before the packet's end.
 
@@ -498,4 +511,4 @@ Commands
 What the model does not cover
 -----------------------------
 
-PARITY_ERROR is always clear in the model's packets, so a case with a planted parity error needs its own expectation. A line lost to a full line FIFO and a sample counter gap are not modelled. The aborted swath of a proc_clk reset is not compared. The model places every line with samples converted by the registers of its swath, although a sample that arrived before START was converted with the registers then in force, so a line placed between two samples of different registers is placed in the model alone. No row uses such a line in the cases. A line whose time lies before the first sample taken, which a proc_clk reset allows because the position link hunts again after it, is placed at zero with POSITION_INVALID, as the interpolator answers while it holds no sample, and sorts below every row, so no row of the swath takes it. The emulated runs only approximate the core's timing, so they test the comparison and not the latency of the design.
+PARITY_ERROR is always clear in the model's packets, so a case with a planted parity error needs its own expectation. A line lost to a full line FIFO and a sample counter gap are not modelled. The aborted swath of a proc_clk reset is not compared. The model places every line with samples converted by the registers of its swath, although a sample that arrived before START was converted with the registers then in force, so a line placed between two samples of different registers is placed in the model alone. No row uses such a line in the cases. A line whose time lies before the first sample taken, which a proc_clk reset allows because the position link hunts again after it, is placed at zero with POSITION_INVALID, as the interpolator answers while it holds no sample, and sorts below every row, so no row of the swath takes it. The emulated runs only approximate the core's timing, so they test the comparison and not the latency of the design. An emulated answer or line tick is placed in the frame of the swath whose START came before it.

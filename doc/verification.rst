@@ -388,12 +388,17 @@ across the scan only, one RGMII request writes every setting with SWATH_ROWS 0 a
 written later, and the START of the swath is taken about 62 us after the first one, with row 0 at beamlet 0's
 first line after it. Six samples with a bad CRC end the position run 17.8 us before that START's
 ``frame_load`` and the link relocks about 13 us before it. Eight more from 6.7 us after ``frame_load`` lose the link
-during the hold at START, and it relocks about 11.3 us after ``frame_load``, while the hold lasts about 14.8 us. The
-first lines of the swath lie in the run before the first relock and wait through the second, and every row whose
-lines k - 2 to k + 2 lie in its link's history must be computed (design review H1). The comparison has no rule for
-this case yet, because its recovery check covers one swath and the case has a swath of SWATH_ROWS 0 before the one
-with rows, and the emulated run, which ``make model-test`` compares, fills the first rows of the swath only at the
-end of the stimulus.
+during the hold at START, and it relocks about 11.3 us after ``frame_load``, while the hold lasts about 14.6 us. The
+first lines of the swath lie in the run before the first relock and wait through the second, and each must be placed
+by the rules of its own run (design review H1). The recovery check judges both returns of the link by the lines of
+the swath.
+
+After the hold each resampler takes its waiting lines about 1.8 us apart, while y_now follows the stage. y_now
+therefore passes rows 2 and 3 of segments 0 to 7, rows 1 and 2 of segments 8 to 14 and rows 0 and 1 of segment 15
+before their line h + 2 is received, and the row decision fills them. On segment 0 row 2 needs a line before the
+history, so only row 3 lies inside it. The comparison accepts these rows by the rule for a filled row inside a history
+(*Reference model and cases*, Comparison), and every row that y_now passes only after its line h + 2 has arrived
+must be computed. The run record ``relock-hold`` breaks these rows down.
 
 Running
 -------
@@ -438,7 +443,7 @@ Line coverage counts each line of ``rtl/`` once, hit when any of its coverage po
 
 The Verilator build uses ``--binary --timing`` with the C++ at -O2. The design's lint waivers apply, and ``tests/tb/tb.vlt`` waives ZERODLY for the testbench's run-time delays. Zero-delay scheduling stays enabled, because the ECP5 models execute ``#0``.
 
-For the netlist run ``scripts/sim_netlist.py`` runs the synthesis flow's own script with two changes: the core's observation wires, completion pointer, swath_start and position answers (answer_valid, query_stamp, answer_y, answer_invalid) are kept, and a Verilog netlist is written in place of the JSON one. The testbench writes START's time and the line placements from the kept wires, as the RTL build does from the signals, so a case configured over RGMII gets the time at which the core took START. The core keeps its level of hierarchy there, and the script writes the observer for the netlist names of the kept wires. The logic cells come from Yosys's ``cells_sim.v`` and the I/O and clock cells from ``sim/ecp5/``. Yosys has no simulation model of MULT18X18D, so ``tests/tb/netlist/mult18x18d.v`` models the unregistered multiply that synth_ecp5 maps to it and the registered one of ``dsp_multiply`` (input registers A and B and the output register on CLK0, with CE0 and RST0), and stops the run on any other setting. Its testbench in ``tests/unit/ecp5_models`` checks both modes against a reference, with CE0 and RST0 driven at random. Before the top-level cases, ``make sim-netlist`` runs two sets of shapes on their synthesized netlists beside their RTL: three memories on the block RAM model and three multiplier widths of ``dsp_multiply``, which must map to three MULT18X18D with no flip-flop beside them. Each set also runs once with a wrong cell model (Yosys's block RAM black box, and the multiplier without its output register), and that run must fail.
+For the netlist run ``scripts/sim_netlist.py`` runs the synthesis flow's own script with two changes: the core's observation wires, completion pointer, swath_start and position answers (answer_valid, query_stamp, answer_y, answer_invalid) are kept, and a Verilog netlist is written in place of the JSON one. The testbench writes START's time and the line placements from the kept wires, as the RTL build does from the signals, so a case configured over RGMII gets the time at which the core took START. The line ticks are not kept, so a netlist run has no ``ticks.txt``, which none of its three cases needs. The core keeps its level of hierarchy there, and the script writes the observer for the netlist names of the kept wires. The logic cells come from Yosys's ``cells_sim.v`` and the I/O and clock cells from ``sim/ecp5/``. Yosys has no simulation model of MULT18X18D, so ``tests/tb/netlist/mult18x18d.v`` models the unregistered multiply that synth_ecp5 maps to it and the registered one of ``dsp_multiply`` (input registers A and B and the output register on CLK0, with CE0 and RST0), and stops the run on any other setting. Its testbench in ``tests/unit/ecp5_models`` checks both modes against a reference, with CE0 and RST0 driven at random. Before the top-level cases, ``make sim-netlist`` runs two sets of shapes on their synthesized netlists beside their RTL: three memories on the block RAM model and three multiplier widths of ``dsp_multiply``, which must map to three MULT18X18D with no flip-flop beside them. Each set also runs once with a wrong cell model (Yosys's block RAM black box, and the multiplier without its output register), and that run must fail.
 
 Run time
 ^^^^^^^^

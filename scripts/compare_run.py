@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from la_model import datapath, health, pos_rx  # noqa: E402
 from la_model.arith import wrap_signed  # noqa: E402
 from la_model.files import SAMPLE_NS, SLOT_NS, FormatError, completion_table, read_case, read_placements, \
-    read_run, read_starts, read_writes  # noqa: E402
+    read_run, read_starts, read_ticks, read_writes  # noqa: E402
 from la_model.link_rx import LINE_WORDS, LinkReceiver  # noqa: E402
 from la_model.model import Model, ModelError  # noqa: E402
 from la_model.pos_rx import HUNT_SLOTS, LOSS_MISSES  # noqa: E402
@@ -32,6 +32,8 @@ POS_FLUSH_SLOTS = 5
 # The receiver model places a loss at the word that causes it, and the core declares it after that word. The
 # slack covers the drift of the word grid against the core's time.
 LOSS_SLACK_PS = 500_000
+# the sequencer sees a line a few cycles after its take and answer are recorded
+RECEIVE_SLACK_PS = 100_000
 END_TIME_SLACK_PS = 5_000_000
 STIMULUS_TAIL_SLOTS = 300
 NORMAL_QUEUE_ROWS = 2
@@ -270,7 +272,17 @@ def check_samples(case, model, report):
     return decoded, spans, slots
 
 
-def check_rows(model, report, events, settings):
+def first_ticks(ticks, begin_ps, end_ps):
+    # times of the ticks of a swath and the highest y_now up to each, to find the first tick beyond a position
+    inside = [(time_ps, wrap_signed(y, 40)) for time_ps, y in sorted(ticks)
+              if time_ps >= begin_ps and (end_ps is None or time_ps < end_ps)]
+    times = [time_ps for time_ps, _ in inside]
+    reach = list(itertools.accumulate((y for _, y in inside), max))
+    return times, reach
+
+
+def check_rows(model, report, events, settings, answers, ticks):
+    # ticks are the line ticks of the swath from first_ticks, or None when the run has no ticks.txt
     rows = settings.swath_rows
     for b in range(BEAMLETS):
         order = [row for beamlet, row, *_ in model.run_rows if beamlet == b]
@@ -295,26 +307,43 @@ def check_rows(model, report, events, settings):
                     continue
                 if k is None:
                     continue
-                # A filled row is wrong once the history that holds its lines k - 2 to k + 2 had begun when the
-                # row was written and the link has not been lost since. Rows filled while the link was down
-                # are written before the first line of the next history is taken.
-                first = lines[model.history_start[b][k + 2]]
+                # A row whose lines k - 2 to k + 2 lie in one history is filled only while the link is down or
+                # its line h + 2 is outstanding, and then only once y_now has passed the row. Rows filled while
+                # the link was down are written before the first line of the next history is taken.
+                h = model.history_start[b][k + 2]
+                first, third = lines[h], lines[h + 2]
                 written = model.row_time[b][row]
                 if written is None or first.taken_ps is None:
                     problem = f"beamlet {b}: row {row} or line #{first.number} has no time in the records"
                     break
                 if written <= first.taken_ps:
                     continue
-                if not any(first.taken_ps <= loss <= written + LOSS_SLACK_PS for loss in losses_ps):
-                    wrong.append((row, k, first, written))
+                if any(first.taken_ps <= loss <= written + LOSS_SLACK_PS for loss in losses_ps):
+                    continue
+                answered = answers.get((b, third.slot))
+                if third.taken_ps is None or answered is None:
+                    problem = f"beamlet {b}: line #{third.number} has no take or answer in the records"
+                    break
+                if ticks is None:
+                    problem = f"beamlet {b}: row {row} is filled inside a history, and the run has no ticks.txt " \
+                              f"to time the fill"
+                    break
+                received = max(third.taken_ps, answered)
+                times, reach = ticks
+                index = bisect.bisect_right(reach, (row + 2 + settings.stagger[b]) << 16)
+                passed_ps = times[index] if index < len(times) else None
+                if passed_ps is None or passed_ps >= received + RECEIVE_SLACK_PS:
+                    wrong.append((row, k, first, written, third, received, passed_ps))
             if wrong and problem is None:
-                row, k, first, written = wrong[0]
+                row, k, first, written, third, received, passed_ps = wrong[0]
+                passed = f"{passed_ps / 1e6:.3f} us" if passed_ps is not None else "no tick"
                 problem = f"beamlet {b}: {len(wrong)} rows filled although lines k-2 to k+2 lie in the link's " \
-                          f"history and it was not lost before they were written, rows " \
+                          f"history, it was not lost and line h+2 arrived before y_now passed them, rows " \
                           f"{[entry[0] for entry in wrong][:10]}; row {row} filled at {written / 1e6:.3f} us, " \
                           f"{(written - first.taken_ps) / 1e6:.3f} us after the history began with line " \
-                          f"#{first.number}, lines #{lines[k - 2].number} to #{lines[k + 2].number} taken up to " \
-                          f"{lines[k + 2].taken_ps / 1e6:.3f} us"
+                          f"#{first.number}, line h+2 #{third.number} received at {received / 1e6:.3f} us, first " \
+                          f"tick past row {row} + 2 at {passed}, lines #{lines[k - 2].number} to " \
+                          f"#{lines[k + 2].number} taken up to {lines[k + 2].taken_ps / 1e6:.3f} us"
         report.check(problem is None, "rows", problem)
 
 
@@ -748,10 +777,12 @@ def run_start_ns(case, records, report):
     return time_ps // 1000
 
 
-def placed_lines(model, placements, from_stamp=None, starts=None):
+def placed_lines(model, placements, from_stamp=None, starts=None, until=None):
     # (t, placed y, POSITION_INVALID, beamlet, line) of every line taken, paired with its answer by beamlet
     # and the low half of its stamp; a line cut short leaves an answer without a line, and a line stamped
     # before from_stamp is left out
+    # With until, the (time in ps, tbase) of the next START, a line stamped from then on belongs to the next swath,
+    # and a line answered from then on is answered in the next swath's frame, so both are left out.
     # With starts, the (time in ps, tbase) of each START, a line inside a run that is older than the core's window
     # when it is answered, and answered with POSITION_INVALID, is left out and counted, because the core answers it
     # from the window's oldest entry (README known issue 9). The window is the newest WINDOW_ENTRIES samples, and a
@@ -771,6 +802,8 @@ def placed_lines(model, placements, from_stamp=None, starts=None):
                 continue
             y, invalid, time_ps = waiting.pop(0)
             if from_stamp is not None and wrap_signed(line.stamp - from_stamp, 32) < 0:
+                continue
+            if until is not None and (wrap_signed(line.stamp - until[1], 32) >= 0 or time_ps >= until[0]):
                 continue
             t = wrap_signed(line.stamp - model.settings.pos_latency, 32)
             if starts:
@@ -797,9 +830,9 @@ def position_outages(case):
                                                         for stop in case.info.get("clock_stops", []))
 
 
-def check_recovery(case, model, records, report, slack_rows, hold_cycles):
+def check_recovery(case, model, records, report, slack_rows, hold_cycles, swath=0):
     # residual and POSITION_INVALID of the lines placed after the position link came back, from the core's
-    # answers against the samples it took
+    # answers against the samples it took, for the lines of the swath that starts with START number swath + 1
     if not position_outages(case):
         return
     try:
@@ -815,7 +848,12 @@ def check_recovery(case, model, records, report, slack_rows, hold_cycles):
     # A line stamped before START can be placed with the grid and POS_LATENCY of the swath before, and its
     # answer can come after START, so the lines of an outage that ends shortly before START are judged by the
     # lines stamped from START on.
-    placed, missing, old = placed_lines(model, placements, starts[0][1] if starts else None, starts)
+    if swath >= len(starts):
+        report.check(False, "recovery", f"starts.txt holds {len(starts)} STARTs, the swath is started by number "
+                                        f"{swath + 1}")
+        return
+    until = starts[swath + 1] if swath + 1 < len(starts) else None
+    placed, missing, old = placed_lines(model, placements, starts[swath][1], starts, until)
     if old:
         report.note(f"{old} lines stamped from START on were older than the window when they were answered "
                     f"with POSITION_INVALID and are left out of the recovery check")
@@ -830,6 +868,9 @@ def check_recovery(case, model, records, report, slack_rows, hold_cycles):
         if unplaced:
             report.check(False, "recovery", f"beamlet {unplaced[0].beamlet} line #{unplaced[0].number}: no "
                                             f"position answer recorded")
+            continue
+        if until is not None and (not placed or placed[-1][0] <= t_b):
+            report.note(f"run from {t_c:08x}: its outage began after the last line of the swath")
             continue
 
         # extrapolated position at the return, from the answers of the outage
@@ -981,6 +1022,9 @@ def main(argv):
         swaths = settings_of_swaths(taken)
         run = read_run(records, os.path.join(args.run, "line_times.txt"), len(swaths))
         placements = read_placements(os.path.join(records, "placements.txt"))
+        # the netlist run writes no ticks.txt, and only a row filled inside a history needs it
+        ticks_path = os.path.join(records, "ticks.txt")
+        ticks = read_ticks(ticks_path) if os.path.isfile(ticks_path) else None
         report = Report(args.show)
         check_writes(case, taken, count_from_ns, report)
         if len(swaths) > 1:
@@ -990,6 +1034,9 @@ def main(argv):
         else:
             parts = [run]
             start_ns = run_start_ns(case, records, report)
+            starts = read_starts(os.path.join(records, "starts.txt"))
+            if not starts:
+                raise FormatError(f"{os.path.join(records, 'starts.txt')}: no START recorded")
     except (FormatError, ValueError) as error:
         print(f"FAIL input: {error}")
         print("0 passed, 1 failed")
@@ -1037,7 +1084,9 @@ def main(argv):
             continue
         for message in model.errors:
             report.check(False, "rows", message)
-        check_rows(model, report, events, model.settings)
+        swath_ticks = None if ticks is None else \
+            first_ticks(ticks, starts[index][0], starts[index + 1][0] if index + 1 < len(starts) else None)
+        check_rows(model, report, events, model.settings, answer_times(model, placements), swath_ticks)
         latency, swath_dropped = check_packets(case, model, part, report, model.settings, placements,
                                                args.breakdown)
         if len(swaths) > 1:
@@ -1050,10 +1099,13 @@ def main(argv):
     model = [model for model in models if model is not None][-1]
     check_health(case, model, run, report, model.settings, matching, samples, dropped, count_from_ns,
                  os.path.join(args.run, "registers.txt"), value_at_end(taken, SLEW_RATE))
-    if len(swaths) > 1:
-        report.check(not position_outages(case), "recovery", "the recovery check covers one swath")
-    else:
-        check_recovery(case, model, records, report, args.residual_slack, args.invalid_hold)
+    for index, model in enumerate(models):
+        if model is None:
+            continue
+        if len(swaths) > 1:
+            report.label = f"swath {index + 1} "
+        check_recovery(case, model, records, report, args.residual_slack, args.invalid_hold, index)
+    report.label = ""
 
     rows = sum(swath.swath_rows for swath in swaths)
     print(f"case {case.name}: {rows} rows{f' in {len(swaths)} swaths' if len(swaths) > 1 else ''}, "

@@ -8,6 +8,7 @@ from . import health, pos_rx
 from .files import SAMPLE_NS, SLOT_NS, Run, write_run
 from .link_rx import LINE_WORDS, LinkReceiver
 from .model import Model
+from .position import Placer
 from .regs import BAD_COLUMNS, BEAMLETS, CONTROL, MAP_WORDS, SLEW_RATE, SOFT_RESET, is_start, \
     settings_of_swaths, value_at_end
 from .timing import SIDES, after_proc_reset, blocked_windows, sent_lines
@@ -115,11 +116,12 @@ def emulate(case, seed=1):
         if kind == "clock_stop" and args[0] in SIDES:
             stopped[SIDES[args[0]]][time_ns // SLOT_NS:(time_ns + args[1]) // SLOT_NS] = True
 
-    receivers, loss_ns, line_end, counts, stamps = {}, {}, {}, {}, {}
+    receivers, loss_ns, lock_ns, line_end, counts, stamps = {}, {}, {}, {}, {}, {}
     for b in range(BEAMLETS):
         received, events = LinkReceiver(case.beam[:, b]).run(blocked[b // 8])
         receivers[b] = received
         loss_ns[b] = sorted(slot * SLOT_NS for slot, kind in events if kind in ("lost", "reset"))
+        lock_ns[b] = sorted(slot * SLOT_NS for slot, kind in events if kind == "lock")
         counted = [line for line in received if line.slot * SLOT_NS >= restart_ns]
         counts[b] = (sum(line.crc_ok for line in counted), sum(not line.crc_ok for line in counted),
                      sum(1 for slot, kind in events if kind == "lost" and slot * SLOT_NS >= restart_ns),
@@ -185,11 +187,15 @@ def emulate(case, seed=1):
 
     horizon = case.beam.shape[0] * SLOT_NS
 
+    def line_ticks(settings, placer):
+        # y_now once per line pitch from START, in ns of the stimulus, placed at the time of a line stamped with
+        # the tick
+        tick_ns = numpy.arange(settings.start_ns, horizon, LINE_PITCH_NS)
+        cycles = [TBASE_AT_ZERO + int((t - keep_ns) * PROC_GHZ) for t in tick_ns]
+        return tick_ns, [placer.y_now(cycle - settings.pos_latency, cycle) for cycle in cycles]
+
     def rows_written(model, settings):
-        # y_now once per line pitch, in ns of the stimulus, placed at the time of a line stamped with the tick
-        tick_ns = numpy.arange(settings.start_ns, case.beam.shape[0] * SLOT_NS, LINE_PITCH_NS)
-        tick_cycles = [TBASE_AT_ZERO + int((t - keep_ns) * PROC_GHZ) for t in tick_ns]
-        now = [model.placer.y_now(cycle - settings.pos_latency, cycle) for cycle in tick_cycles]
+        tick_ns, now = line_ticks(settings, model.placer)
         reach = numpy.maximum.accumulate(numpy.array([-2**40 if y is None else y for y in now]))
 
         def normal_time(b, row):
@@ -203,6 +209,19 @@ def emulate(case, seed=1):
             if index < len(loss_ns[b]) and loss_ns[b][index] <= ready:
                 return None
             return ready
+
+        # A link that is up at START and stays up until its line h + 2 arrives fills the rows that need a line
+        # before h by its own position, and every one left at once when line h + 2 arrives.
+        opening = {}
+        for b in range(BEAMLETS):
+            lines = model.lines[b]
+            h = next((i for i, line in enumerate(lines) if line.slot * SLOT_NS + HEADER_NS >= settings.start_ns), None)
+            if h is None or h + 2 >= len(lines) or model.history_start[b][h + 2] != h:
+                continue
+            arrived = line_end[(b, lines[h + 2].slot)] + LINE_TAKEN_NS + ANSWER_NS
+            locks = [t for t in lock_ns[b] if t <= settings.start_ns]
+            if locks and not any(locks[-1] <= t <= arrived for t in loss_ns[b]):
+                opening[b] = (h, arrived)
 
         written = {}
         previous = [settings.start_ns] * BEAMLETS
@@ -219,6 +238,12 @@ def emulate(case, seed=1):
                     target = (row + 2 + settings.stagger[b]) << 16
                     index = int(numpy.searchsorted(reach, target, side="right"))
                     own = tick_ns[index] + ROW_READY_NS if index < len(tick_ns) else horizon
+                    base = bisect.bisect_right(model.ys[b], row << 16) - 1
+                    if b in opening and base - 2 < opening[b][0]:
+                        moment = max(min(own, opening[b][1] + ROW_READY_NS), previous[b])
+                        previous[b] = moment
+                        written[(b, row)] = (moment, 1)
+                        continue
                     index = bisect.bisect_left(loss_ns[b], used_end[b])
                     down = loss_ns[b][index] if index < len(loss_ns[b]) else settings.start_ns
                     # own position for 100 line times, then one row per fill tick behind the live floor
@@ -235,7 +260,7 @@ def emulate(case, seed=1):
     # every swath after the first starts at its START write, or 17 cycles after the one before has ended
     run = Run(path=None, lines=[], samples=samples, locked=locked, rows=[], packets=[], line_times=[])
     run.completion, run.starts = [], []
-    starts_ns, packets, side_free = [], [], [0, 0]
+    starts_ns, frames, packets, side_free = [], [], [], [0, 0]
     for index, (queued_ns, delay) in enumerate(sources):
         start_ns = queued_ns
         if index > 0:
@@ -250,6 +275,7 @@ def emulate(case, seed=1):
         settings = settings_of_swaths(taken_writes(case, done_takes))[index]
         settings.start_ns = start_ns
         starts_ns.append(settings.start_ns)
+        frames.append(settings)
         run.starts.append((int(settings.start_ns * 1000),
                            TBASE_AT_ZERO + int((settings.start_ns - keep_ns) * PROC_GHZ)))
         run.lines = lines_taken(starts_ns)
@@ -260,10 +286,6 @@ def emulate(case, seed=1):
                       for (b, row), (moment, fill) in sorted(written.items(), key=lambda kv: kv[1][0])]
         run.rows += swath_rows
         model = Model(case, dataclasses.replace(run, rows=swath_rows), settings)
-        if run.placements is None:
-            run.placements = [(line.beamlet, line.stamp, line.placement.y, int(line.pos_invalid),
-                               int(((line.slot + LINE_WORDS) * SLOT_NS + LINE_TAKEN_NS + ANSWER_NS) * 1000))
-                              for b in range(BEAMLETS) for line in model.lines[b]]
         for row in range(settings.swath_rows):
             result = model.row(row)
             complete = max(written[(b, row)][0] for b in range(BEAMLETS)) + COMPLETION_NS
@@ -274,6 +296,20 @@ def emulate(case, seed=1):
                 side_free[side] = end
                 for lane in range(side * 8, side * 8 + 8):
                     packets.append((end, lane, result.packet(lane)))
+    # each answer and tick in the frame of the swath whose START came before it
+    placers = [Placer(frame, samples, locked) for frame in frames]
+    run.placements = []
+    for b, stamp_value, _, _, _, taken_ps in sorted(run.lines, key=lambda line: line[0]):
+        answered = taken_ps + ANSWER_NS * 1000
+        frame = max(bisect.bisect_right(starts_ns, answered / 1000) - 1, 0)
+        placement = placers[frame].place(stamp_value)
+        run.placements.append((b, stamp_value, placement.y, int(placement.invalid), answered))
+    run.ticks = []
+    for index, (frame, placer) in enumerate(zip(frames, placers)):
+        until = starts_ns[index + 1] if index + 1 < len(starts_ns) else horizon
+        for time_ns, y in zip(*line_ticks(frame, placer)):
+            if time_ns < until:
+                run.ticks.append((int(time_ns * 1000), 0 if y is None else y))
     run.writes = [(int(round(time_ns * 1000)), address, data) for time_ns, address, data
                   in taken_writes(case, done_takes) if time_ns >= restart_ns]
     packets.sort(key=lambda entry: (entry[0], entry[1]))

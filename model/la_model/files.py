@@ -185,6 +185,7 @@ class Run:
     starts: list = None
     placements: list = None
     writes: list = None
+    ticks: list = None
 
 
 def completion_table(entries, path, start_ps=None):
@@ -212,6 +213,11 @@ def read_placements(path):
     # beamlet, low half of the line stamp, placed y (40 bits), POSITION_INVALID and time of every position answer
     return _parse(path, r"(\d+)\s+([0-9a-fA-F]{4})\s+([0-9a-fA-F]{10})\s+([01])\s+(\d+)",
                   lambda m: (int(m[1]), int(m[2], 16), int(m[3], 16), int(m[4]), int(m[5])))
+
+
+def read_ticks(path):
+    # time in ps and y_now (40 bits) of every line-pitch tick
+    return _parse(path, r"(\d+)\s+([0-9a-fA-F]{10})", lambda m: (int(m[1]), int(m[2], 16)))
 
 
 def read_writes(path):
@@ -269,6 +275,9 @@ def write_run(path, run):
         with open(os.path.join(path, "placements.txt"), "w") as handle:
             handle.write("".join(f"{b} {low & 0xFFFF:04x} {y & 0xFFFFFFFFFF:010x} {invalid} {t}\n"
                                  for b, low, y, invalid, t in run.placements))
+    if run.ticks is not None:
+        with open(os.path.join(path, "ticks.txt"), "w") as handle:
+            handle.write("".join(f"{time_ps} {y & 0xFFFFFFFFFF:010x}\n" for time_ps, y in run.ticks))
     if run.writes is not None:
         with open(os.path.join(path, "writes.txt"), "w") as handle:
             handle.write("".join(f"{t} {address:03x} {data & 0xFFFFFFFF:08x}\n" for t, address, data in run.writes))

@@ -119,7 +119,7 @@ module tb_top;
   bit failed = 1'b0;
   int result_fd;
   int fd_packets = 0, fd_lines = 0, fd_samples = 0, fd_locked = 0, fd_rows = 0, fd_completion = 0;
-  int fd_starts = 0, fd_placements = 0, fd_writes = 0;
+  int fd_starts = 0, fd_placements = 0, fd_writes = 0, fd_ticks = 0;
   int fd_line_times, fd_registers, fd_proc_resets;
   bit swath_idle = 1'b0;
   int late_allowed = 0;
@@ -557,6 +557,9 @@ module tb_top;
       $fclose(fd_starts);
       $fclose(fd_placements);
       $fclose(fd_writes);
+`ifndef NETLIST
+      $fclose(fd_ticks);
+`endif
     end
     fd_packets = $fopen({folder, "/packets.txt"}, "w");
     fd_lines = $fopen({folder, "/lines.txt"}, "w");
@@ -570,6 +573,12 @@ module tb_top;
     if (fd_packets == 0 || fd_lines == 0 || fd_samples == 0 || fd_locked == 0 || fd_rows == 0 || fd_completion == 0 ||
         fd_starts == 0 || fd_placements == 0 || fd_writes == 0)
       fail({"cannot write run files in ", folder});
+    // the netlist keeps no line tick, so its runs have no ticks.txt
+`ifndef NETLIST
+    fd_ticks = $fopen({folder, "/ticks.txt"}, "w");
+    if (fd_ticks == 0)
+      fail({"cannot write run files in ", folder});
+`endif
   endtask
 
   always @(posedge dut.core.proc_clk) begin
@@ -1051,7 +1060,7 @@ module tb_top;
       $isunknown(dut.core.pos_interp_0.obs_locked);
 `endif
 
-  // START and the placement of every line
+  // START, the placement of every line and the line ticks
   // The query stamp of a resampler holds until its answer, so the answer is paired with it here.
   // START is recorded as the core takes it, which over RGMII is some microseconds after the request.
 `ifndef NETLIST
@@ -1066,6 +1075,8 @@ module tb_top;
       if (dut.core.answer_valid[b] === 1'b1)
         $fdisplay(fd_placements, "%0d %04h %010h %0d %0d", b, dut.core.query_stamp[16*b+:16], dut.core.answer_y,
                   dut.core.answer_invalid, ps(proc_last));
+    if (dut.core.line_tick === 1'b1)
+      $fdisplay(fd_ticks, "%0d %010h", ps(proc_last), dut.core.y_now);
   end
 `endif
 
@@ -1869,6 +1880,9 @@ module tb_top;
     $fclose(fd_starts);
     $fclose(fd_placements);
     $fclose(fd_writes);
+`ifndef NETLIST
+    $fclose(fd_ticks);
+`endif
     $fclose(fd_registers);
     $fclose(fd_proc_resets);
     result_fd = $fopen({run_dir, "/result.txt"}, "w");

@@ -11,7 +11,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from la_model import datapath as dp  # noqa: E402
 from la_model.emulate import write_emulated  # noqa: E402
-from la_model.files import read_case, read_run  # noqa: E402
+from la_model.arith import wrap_signed  # noqa: E402
+from la_model.files import read_case, read_run, read_ticks  # noqa: E402
 from la_model.model import Model  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -503,7 +504,8 @@ def test_fill_inside_a_history_fails(runs, tmp_path):
     edit_rows(path, target, fill)
     code, output = compare("drop_laggard", target)
     assert code == 1 and f"FAIL rows: beamlet 5: 1 rows filled although lines k-2 to k+2 lie in the link's " \
-        f"history and it was not lost before they were written, rows [{row}]" in output, output[-1500:]
+        f"history, it was not lost and line h+2 arrived before y_now passed them, rows [{row}]" in output, \
+        output[-1500:]
 
     # the same row filled before the first line of that history was taken, as while the link is down
     def early(entries):
@@ -515,6 +517,91 @@ def test_fill_inside_a_history_fails(runs, tmp_path):
     edit_rows(path, target, early)
     code, output = compare("drop_laggard", target)
     assert code == 1 and "FAIL rows" not in output and f"lane 5 row {row}" in output, output[-1500:]
+
+
+def delay_line(source, target, beamlet, stamp, time_ps):
+    # the take and the answer of one line moved to time_ps, as when a hold at START keeps its answer back
+    shutil.copytree(source, target)
+    for name, stamp_field, time_field, width in (("lines.txt", 1, 5, 8), ("placements.txt", 1, 4, 4)):
+        path = os.path.join(target, name)
+        entries = [text.split() for text in open(path).read().splitlines()]
+        hits = [fields for fields in entries
+                if fields[0] == str(beamlet) and fields[stamp_field] == f"{stamp & (16 ** width - 1):0{width}x}"]
+        assert len(hits) == 1, name
+        hits[0][time_field] = str(time_ps)
+        with open(path, "w") as handle:
+            handle.write("".join(" ".join(fields) + "\n" for fields in entries))
+
+
+def test_fill_while_line_h2_is_outstanding(runs, tmp_path):
+    # The laggard's first computed rows after its relock, filled while its line h + 2 is held back: a row that
+    # y_now passes before that line arrives may be filled, one that it passes later may not.
+    case, path = runs("drop_laggard")
+    model = Model(case, read_run(path))
+    first = next(i for i, line in enumerate(model.lines[5]) if line.first and i > 0)
+    row = next(r for r in range(model.settings.swath_rows)
+               if not model.row_mode[5][r] and model.taps_for(5, r) is not None and model.taps_for(5, r) > first)
+    ticks = read_ticks(os.path.join(path, "ticks.txt"))
+
+    def passed_ps(r):
+        target = (r + 2 + model.settings.stagger[5]) << 16
+        return next(time_ps for time_ps, y in ticks if wrap_signed(y, 40) > target)
+
+    arrival = passed_ps(row + 1) + 500_000
+    assert passed_ps(row + 2) > arrival + 100_000
+
+    def fill(rows):
+        def edit(entries):
+            for fields in entries:
+                if fields[0] == "5" and int(fields[1]) in rows:
+                    fields[2] = "1"
+        return edit
+
+    held = str(tmp_path / "held")
+    delay_line(path, held, 5, model.lines[5][first + 2].stamp, arrival)
+    target = str(tmp_path / "passed")
+    edit_rows(held, target, fill({row, row + 1}))
+    code, output = compare("drop_laggard", target)
+    assert code == 1 and "FAIL rows" not in output and f"lane 5 row {row + 1}" in output, output[-1500:]
+
+    target = str(tmp_path / "late")
+    edit_rows(held, target, fill({row, row + 1, row + 2}))
+    code, output = compare("drop_laggard", target)
+    assert code == 1 and f"FAIL rows: beamlet 5: 1 rows filled although lines k-2 to k+2 lie in the link's " \
+        f"history, it was not lost and line h+2 arrived before y_now passed them, rows [{row + 2}]" in output, \
+        output[-1500:]
+
+    # the fill cannot be timed without the ticks
+    os.remove(os.path.join(target, "ticks.txt"))
+    code, output = compare("drop_laggard", target)
+    assert code == 1 and f"FAIL rows: beamlet 5: row {row} is filled inside a history, and the run has no " \
+        f"ticks.txt to time the fill" in output, output[-1500:]
+
+
+def test_recovery_after_a_setup_start(runs, tmp_path):
+    # both returns of the position link around the swath's START are judged by the lines of that swath
+    _, path = runs("swath_start_relock_hold")
+    code, output = compare("swath_start_relock_hold", path)
+    assert code == 0 and output.count("swath 2 position link back at") == 2, output[-1500:]
+    first, second = [int(text.split()[1]) for text in open(os.path.join(path, "starts.txt")).read().splitlines()]
+    returns = [int(text, 16) for text in open(os.path.join(path, "pos_locked.txt")).read().split()]
+    assert first < returns[-2] < second < returns[-1]
+
+    target = str(tmp_path / "moved")
+    shutil.copytree(path, target)
+    placements = os.path.join(target, "placements.txt")
+    entries = [text.split() for text in open(placements).read().splitlines()]
+    lines = {(fields[0], fields[1][-4:]): int(fields[1], 16) for fields in
+             (text.split() for text in open(os.path.join(path, "lines.txt")).read().splitlines())}
+    latency = read_case(os.path.join(CASES, "swath_start_relock_hold")).info["pos_latency"]
+    moved = next(fields for fields in entries
+                 if lines[(fields[0], fields[1])] - latency > returns[-1] and fields[3] == "1")
+    moved[2] = f"{(int(moved[2], 16) + (1 << 12)) & (2 ** 40 - 1):010x}"
+    with open(placements, "w") as handle:
+        handle.write("".join(" ".join(fields) + "\n" for fields in entries))
+    code, output = compare("swath_start_relock_hold", target)
+    assert code == 1 and "FAIL swath 2 recovery: 1 lines placed after the return have a residual that exceeds" \
+        in output, output[-1500:]
 
 
 def test_position_invalid_fails_where_the_case_allows_none(runs, tmp_path):

@@ -158,6 +158,10 @@ module standin_core (
   logic [39:0] answer_y = '0;
   logic answer_invalid = 1'b0;
 
+  // line ticks, which it never gives either
+  logic line_tick = 1'b0;
+  logic [39:0] y_now = '0;
+
   for (genvar b = 0; b < 16; b++) begin : beamlet
     standin_resampler #(
         .BEAMLET(b)

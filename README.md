@@ -103,7 +103,7 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 6. **`position_drop` misses its latency and is a listed miss.** In release 1.1 its worst row leaves 22.209 us after its last line against 20 us, with 15 late rows (`runs/release-1.1`), and every packet is still bit-exact. The figure depends on the phase of the position clock more than on the link. With the start of the position clock moved by 1 to 17 ns, the earlier position link (pos_rx in pos_clk) gave 16.8 to 24.6 us and failed on 10 of 13 phases, and the present one gave 19.4 to 25.0 us and failed on 11 of 13. The late rows are those of the recovery. In this case every beamlet has the same dx8, no seam column is normalised and the resamplers take about 269 cycles a row against the 280.4 of the recovery rate of 1.07 rows per line, so the row time alone does not explain them; a per-row breakdown of the latency at a failing phase is needed to find the cause. Release 1.2 is planned to derive SLEW_RATE's reset value and an enforced limit from the measured worst row time, and the latency bound must then hold at every phase of the position clock. The recovery check measures the residual against the samples that the core took, so a conversion error common to both is caught only by the bit-exact comparison.
 7. **External interface budgets use assumed figures** (*External interface timing*). The RGMII receive budget closes with a 100-tap input delay on the data, with the insertion delay of RXC assumed, because nextpnr does not report it.
 8. **The swath buffer relies on RSTB clearing a block RAM's output latch** when a side changes its read bank. The behavioural model assumes it and silicon is not checked. A side changes bank only while it reads unused columns, so either behaviour gives the same data.
-9. **Lines older than the window.** A line older than the window of its run is answered with the oldest entry of that run in the window and POSITION_INVALID, where the model, which keeps every sample, would place it. The window is the newest 508 entries of a 512-entry history (about 5,715 cycles at 10 MS/s). START converts the newest 252 entries again and cuts the window back to them, so a line asked after START whose t lies within them stays in the window for 256 sample periods (2,880 cycles), which the hold at START and the lines ahead of it fit (*Units and internal interfaces*, Position interpolator). Two cases do not fit: a loss late in the rewrite with every other part of the hold at its bound together, and a relock during the hold, after which a line of the previous run lies two runs back and is answered from the oldest entry however young it is (design review H1: 112 of 480 lines in the review's unit simulation). A line asked before START whose t lies further back is answered from the oldest entry and enters no row of the new swath. Every line is placed within 535 cycles of its take, and a placement longer than a line pitch, which takes a guess hundreds of entries off, lets the next line-pitch request replace the waiting one. The position unit test places lines of 100 to 30,000 cycles of age and lines of the previous run, and at POS_LATENCY +2700 with sixteen resamplers at the line rate across two STARTs, the second with a loss during the rewrite, every line asked after START within the newest 252 entries equals the model, with a longest wait of 2,505 cycles, where the 252-entry window answered 151 and 182 of them from the oldest entry (`make unit-position`, 27,883 checks on commit cd9a81e). `swath_start_latency_window` puts row 0 at the lines two to four line pitches after a START at +2700 and allows no POSITION_INVALID; on the 252-entry window rows 3 to 5 carried it. The unit test now also takes case H1 as the specification puts it, with the window of a line fixed when the unit takes it: two sections relock the link 1,000 and 2,000 cycles before START and lose it 150 cycles into the rewrite, and in each the 16 lines taken at START, whose run the window then kept, are answered from the oldest entry of the run after it, so `make unit-position` fails on these sources (30,089 checks passed and 34 failed, 32 of them these lines). Most lines asked during the hold are taken only after the hold, once the next run's first sample has reached the unit, because the arrival queue is full, and the rule lets those be answered from the oldest entry. `swath_start_relock_hold` relocks the link 13 us before START and again 11.3 us after it, during the hold, and on these sources rows 2 and 3 of segments 0 to 7 (row 3 alone on segment 0), rows 1 and 2 of segments 8 to 14 and rows 0 and 1 of segment 15 are filled although their lines lie in the link's history. Its first lines after START, the only ones taken while the first run was kept, do not cover these rows, which also need the second and third line of each beamlet, taken after the hold, so the case passes only if those are placed in their own run too. The case is not in CI: the comparison's recovery check covers one swath, and the emulated run fills the first rows only at the end of the stimulus, so `make model-test` fails on it until both have a rule for it.
+9. **Lines older than the window.** A line older than the window of its run is answered with the oldest entry of that run in the window and POSITION_INVALID, where the model, which keeps every sample, would place it. The window is the newest 508 entries of a 512-entry history (about 5,715 cycles at 10 MS/s). START converts the newest 252 entries again and cuts the window back to them, so a line asked after START whose t lies within them stays in the window for 256 sample periods (2,880 cycles), which the hold at START and the lines ahead of it fit (*Units and internal interfaces*, Position interpolator). Two cases do not fit: a loss late in the rewrite with every other part of the hold at its bound together, and a relock during the hold, after which a line of the previous run lies two runs back and is answered from the oldest entry however young it is (design review H1: 112 of 480 lines in the review's unit simulation). A line asked before START whose t lies further back is answered from the oldest entry and enters no row of the new swath. Every line is placed within 535 cycles of its take, and a placement longer than a line pitch, which takes a guess hundreds of entries off, lets the next line-pitch request replace the waiting one. The position unit test places lines of 100 to 30,000 cycles of age and lines of the previous run, and at POS_LATENCY +2700 with sixteen resamplers at the line rate across two STARTs, the second with a loss during the rewrite, every line asked after START within the newest 252 entries equals the model, with a longest wait of 2,505 cycles, where the 252-entry window answered 151 and 182 of them from the oldest entry (`make unit-position`, 27,883 checks on commit cd9a81e). `swath_start_latency_window` puts row 0 at the lines two to four line pitches after a START at +2700 and allows no POSITION_INVALID; on the 252-entry window rows 3 to 5 carried it. The unit test now also takes case H1 as the specification puts it, with the window of a line fixed when the unit takes it: two sections relock the link 1,000 and 2,000 cycles before START and lose it 150 cycles into the rewrite, and in each the 16 lines taken at START, whose run the window then kept, are answered from the oldest entry of the run after it, so `make unit-position` fails on these sources (30,089 checks passed and 34 failed, 32 of them these lines). Most lines asked during the hold are taken only after the hold, once the next run's first sample has reached the unit, because the arrival queue is full, and the rule lets those be answered from the oldest entry. `swath_start_relock_hold` relocks the link 13 us before START and again 11.3 us after it, during the hold. On the sources of commit ca2c4f2, where a run start waits for the lines of the run it pushes out, every line of the swath is placed by the rules of its own run, the case equals the model and both returns pass the recovery check. Rows 2 and 3 of segments 0 to 7 (row 3 alone inside the history on segment 0), rows 1 and 2 of segments 8 to 14 and rows 0 and 1 of segment 15 are still filled, by the row decision: the resampler takes the lines held by the hold about 1.8 us apart, and y_now passes these rows before their line h + 2 arrives (run record `relock-hold`). The case is not in CI yet.
 10. **Back-to-back swaths**: the start limit of the swath before reaches a strip three registers after START, and each sequencer ignores it for four cycles after its own START copy (review C7). `swaths_rgmii` and `swaths_earliest` run three swaths each without a reset, the second with its STARTs in the last cycle of the swath before and a link down at the third START, and both pass bit-exactly. Their first row of a swath is written 4,622 to 5,325 cycles after swath_start, and the testbench fails any row within 64 cycles. No row is filled before the second line-pitch tick after START and a computed row needs lines taken after START, so no case reaches the stale limit. The samples kept in the position history at START are converted again with the registers of the new swath (known issue 23).
 11. **28 of the 36 cases are configured through the register back door** (`+backdoor`): the other four stagger cases, the velocity, vibration, seam, beamlet drop, clock-stop, `position_drop` and `bad_crc` cases, the eight reset cases, which need an access in the first cycle after a reset, and `swaths_earliest`, which needs a START in the last cycle of a swath. `stagger_neighbours_48`, `swaths_rgmii` and the six host cases configure the design over RGMII, with every write reply expected byte for byte, and the model takes START's time from the run. `stagger_neighbours_48` relies on its configuration finishing by about 44 us. A slower host port would fill its first two rows on beamlets 3 and 7, which the comparison follows but which weakens the case.
 12. **The flow depends on the floorplan.** Without fixed block RAMs the static placer does not legalise them, and HeAP placements left router2 diverging on every netlist tried, the last on three seeds of Z16 (20,000 to 46,000 overused wires after about 70 minutes, `runs/full-tenth`). All six seeds of Z20 routed with the static placer. A box holding the position link's capture side beside its pins made the static placer's strict legalisation fail on five seeds of six ("Unable to find legal placement for all cells"), so the capture side is placed freely and still meets 223 to 318 MHz (`runs/full-fifth`). Router2's heatmaps of the diverged seeds of netlist S1 put 84 to 90 % of the overuse on the position interpolator's area, whose block RAMs and multipliers the placer had spread over about forty columns, so the floorplan now fixes them on the sites nearest X62 of the rows at Y46 and Y34 (`runs/router-congestion`), and every seed of T1 routed (`runs/full-fourteenth`). The margin is narrow: a second register of the position answer in each resampler intake (netlist T2) left router2 diverging on four seeds of six.
@@ -119,4 +119,4 @@ Unit area out of context (TRELLIS_COMB, nextpnr) against the budgets of *Resourc
 22. **Release 1.2 is not closed.** Netlist R1 packs 59,134 TRELLIS_COMB, 183 DP16KD and 100 MULT18X18D within the budget of 60,000, 190 and 156, but no seed meets every clock: proc_clk fails in the resamplers' seam unit, where the halo copy now shares the store port with the weight engine, and pos_link_clk and on one seed eth_tx_clk fail on reset exchange flags into the enables of a FIFO count and a result word (`runs/full-eleventh`). This is the first of the three rounds that the release allows before it is released with the best figures. The full-size runs of `runs/full-twelfth` carried the fixes of known issues 23 and 24 and no change for timing, so they are not a closure round. Netlist R1b, the sources before the position frame change, packs 59,164 TRELLIS_COMB and routes on all six seeds. On R1b proc_clk reaches 101.1 to 106.5 MHz, and tx_clk[1] fails on five seeds on the lane framer's `sending` flag (6.6 to 8.0 ns of routing). The position frame change adds 717 cells. Netlist R3 packs 59,881 (71.6 % of the device), and router2 diverged on two of its six seeds (three of six on R2, an earlier form of the change). On the four routed seeds of R3 proc_clk reaches 85.4 to 106.6 MHz: seed 6 in the seam unit, and the others in a resampler intake, the position receiver's CRC and a weight table's output, with 5.6 to 10.0 ns of routing. Seed 6 of R3 also misses pos_link_clk, on the word FIFO's reset exchange (191.5 MHz). Seed 2 misses rx_clk[1], and seed 4 misses rgmii_rxc. On R2 the routed crossing check failed once, on seed 6, for `reply_clear` into eth_tx_clk (8.18 ns against 8.00). It passed on every routed seed of R3. No hold violation was reported. Netlist S1 (`runs/full-thirteenth`, commit dca37d7), with the run state taken at START from samples kept per run (known issue 23), packs 59,866 TRELLIS_COMB, 184 DP16KD and 104 MULT18X18D and carried no change for timing either. Router2 diverged on its three counted seeds 1, 3 and 2 (overuse 360 to 686 at iteration 30, 13,609 to 18,405 at 60 to 68). On the routed seeds 6, 4 and 5 proc_clk reaches 98.0, 71.7 and 107.5 MHz: on seed 6 the interpolator's `commit_busy` into `before_loss` (9.27 ns of routing), on seeds 4 and 5 the across pass of a resampler (12.16 and 8.20 ns). eth_tx_clk misses on seeds 6 and 5 (122.0 and 119.8 MHz), pos_link_clk on seed 6 (199.6) and rx_clk[0] on seed 5 (124.7). The crossing check passed on the routed seeds, with no hold violation. The second closure round fixed the interpolator's block RAMs and multipliers at the centre of the die, where router2's heatmaps of S1 put most of the overuse (`runs/router-congestion`). Netlist T1 (`runs/full-fourteenth`, commit cd9a81e), which also carries the 512-entry history and y_now placed as a line (known issues 9 and 25), packs 59,918 TRELLIS_COMB, 187 DP16KD and 104 MULT18X18D, and every seed of six routed, the three counted seeds among them, with the crossing check passed and no hold violation. proc_clk reaches 99.5, 90.0, 78.9, 102.7, 105.5 and 110.3 MHz on seeds 6, 1, 3, 2, 4 and 5, so the counted seed 3 stays below the 85.4 MHz of R3's slowest routed seed; its path is resampler 9's held answer through the dx8 clamp into the line table, 5.40 ns on the first hop. pos_link_clk misses on seeds 1 and 5 (181.5 and 177.3 MHz), rgmii_rxc on seed 3 (100.0) and eth_tx_clk on seed 5 (112.5), each on one long hop. The third round registered that answer once more (netlist T2, commit e686486): seed 3 reached 98.1 MHz and seed 5 109.1 MHz with every other clock met, but router2 diverged on seeds 6, 1, 2 and 4, so T2 was reverted and T1 is the best figure of release 1.2. With three rounds missed, release 1.2 keeps T1's figures. What limits it is routing at 71.6 % of the device: each failing path is one long hop, and a change of a few hundred flip-flops moves router2 between converging on every seed and diverging on four.
 23. **In release 1.1 positions before START stay in the previous swath's frame.** Its interpolator converts each position sample once, as it arrives, with the active Y_ORIGIN, Y_SCALE, X_ORIGIN and X_SCALE, so with a positive POS_LATENCY of a few line pitches the first lines of a swath are placed between samples of the previous swath's frame: rows differ from the model, rows are filled and the line FIFOs overflow. On `main` the register bank marks START's load of these settings and SLEW_RATE with `frame_load`. The interpolator keeps the raw samples beside its history and, for each run, the raw words that its loss and residual need, takes the run state of the current, previous and earlier run again from them and converts the newest 252 entries of its history again, to which it cuts its window, before it places another line or tick (*Units and internal interfaces*, Position interpolator). An extrapolation after a loss now starts from the converted samples also when the ended run was recovering (*Data path arithmetic*, Lost position link), so a line after the loss of a recovering run moves by R(t_b); it carries POSITION_INVALID. `swath_origin_latency`, `swaths_grid_latency`, `position_drop_origin`, `position_relock_second_start`, `position_relock_at_start` and `position_relock_at_start_latency` equal the model with ERRORS, FIFO_OVERFLOWS and BUFFER_FULL_STALLS zero, and the position unit test passes 27,883 checks, among them relocks committed from 10 cycles before to 10 after the change (commit cd9a81e). A line taken by its resampler before swath_start keeps the old POS_LATENCY and enters no row. Two STARTs closer than the time the unit takes for one (about 1,910 cycles at most) hold the answers for both, and the line ticks can then lie about 2,000 cycles apart. Out of context the interpolator takes 5,185 TRELLIS_COMB, 7 DP16KD and 8 MULT18X18D and meets 159.5 to 166.5 MHz on four seeds against 150 (`make ooc-position`, commit cd9a81e).
 24. **In release 1.1 a host write of SOFT_RESET bit 6 is answered with status 1** although it is executed: the proc_clk reset started in the cycle in which the host port's crossing raised its answer, cleared it, and the port took the access as refused. On `main` the reset waits until the port's eth_tx_clk side has taken the answer (reg_pending), and the case `host_proc_reset` writes bit 6 over RGMII and expects status 0 byte for byte. This change, the count of three fixed seeds in `make full` and the fix of known issue 23 had their full-size runs in `runs/full-twelfth`, which close no seed (known issue 22).
-25. **In release 1.1 y_now leads the lines at a positive POS_LATENCY.** Its y_now interpolates the two newest samples at t_now with f held at 0 before the first of them, so at a positive POS_LATENCY it is the stage's present position, up to POS_LATENCY / 300 rows ahead of a line stamped in the tick's cycle, and a lost beamlet's sequencer fills rows whose lines all arrive, after a relock and at START before line h + 2 of its history. On `main` y_now is placed at t_now as a line stamped in that cycle would be, and it keeps the newest pair only at or after its first sample, so a tick never waits (*Data path arithmetic*, Lost position link). The comparison fails a filled row whose taps lie in one history of its link and which was published after that history's first line (*Reference model and cases*, Comparison). On commit 5cfaf38 `drop_relock_latency` filled rows 42 to 46 of beamlet 5 after the relock, `swath_start_latency_fill` filled row 0 on beamlets 0 to 11, and `position_drop_origin`, `position_relock_second_start` and `position_relock_at_start_latency` each filled one such row; all five equal the model on `main`. The unit test checks every tick against a line at t_now at POS_LATENCY +1500, +2700 and -14. Before the first sample after reset y_now is 0 only while the first run is current, and the model's emulator takes y_now from the samples stamped by the request, where the core takes those committed when it takes the tick, so the two can differ by one sample step (design review H2 and H3).
+25. **In release 1.1 y_now leads the lines at a positive POS_LATENCY.** Its y_now interpolates the two newest samples at t_now with f held at 0 before the first of them, so at a positive POS_LATENCY it is the stage's present position, up to POS_LATENCY / 300 rows ahead of a line stamped in the tick's cycle, and a lost beamlet's sequencer fills rows whose lines all arrive, after a relock and at START before line h + 2 of its history. On `main` y_now is placed at t_now as a line stamped in that cycle would be, and it keeps the newest pair only at or after its first sample, so a tick never waits (*Data path arithmetic*, Lost position link). The comparison fails a filled row whose taps lie in one history of its link when that history's line h + 2 arrived before y_now could pass the row (*Reference model and cases*, Comparison). On commit 5cfaf38 `drop_relock_latency` filled rows 42 to 46 of beamlet 5 after the relock, `swath_start_latency_fill` filled row 0 on beamlets 0 to 11, and `position_drop_origin`, `position_relock_second_start` and `position_relock_at_start_latency` each filled one such row; all five equal the model on `main`. The unit test checks every tick against a line at t_now at POS_LATENCY +1500, +2700 and -14. Before the first sample after reset y_now is 0 only while the first run is current, and the model's emulator takes y_now from the samples stamped by the request, where the core takes those committed when it takes the tick, so the two can differ by one sample step (design review H2 and H3).

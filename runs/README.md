@@ -32,6 +32,7 @@ Each folder holds the record of a run that decided something, with the figures o
 | `ooc-rx` | receive side and counter unit out of context | f36731b |
 | `router-congestion` | where router2's overuse lay on the diverged seeds of S1, the interpolator held together in a trial floorplan, and the across pass registers that were not taken | netlist S1 (dca37d7) |
 | `regbank-timer` | the register bank's access timer, its fix and the full-size proof of the access bound | release 1.0 sources 81c92e8, 4e23219 |
+| `relock-hold` | why `swath_start_relock_hold` fills its first rows inside the histories after the hold at START, and the comparison's rule for them | RTL of ca2c4f2 |
 | `release-1.0` | the release 1.0 image from fresh clones, six seeds, and the checks at the release | a88fb11 (sources of 81c92e8, netlist Z5) |
 | `release-1.1` | the release 1.1 image from two fresh clones, six seeds, the units out of context and the checks at the release | 9715f09 (RTL of 7f28501, netlist Z20) |
 | `sim-long` | the full-length run at +5 % velocity | 25f7a70, 4e23219, release 1.0 sources 81c92e8, earlier commits |
