@@ -721,8 +721,8 @@ simulation of the unit alone.
    * - H1
      - serious
      - POS_LATENCY 2,700, sixteen resamplers at the line rate, the link relocked 1,000 cycles before START, and lost about 150 cycles into the rewrite with samples back 120 cycles later. The window holds only the current and the previous run, so a line of the previous run that waits through the relock lies two runs back when it is placed. 112 of 480 lines asked from START on and within the newest 252 entries were answered from an older entry with POSITION_INVALID, 56 with the relock 2,000 cycles before START.
-     - None. Keeping a third run needs its run state and window bounds beside the other two. The limit is stated in *Units and internal interfaces*, Position interpolator, and in README known issue 9.
-     - the review's testbench; the position unit test's two sections with a relock during the hold; ``swath_start_relock_hold``
+     - A relock's run start waits until the lines of the run that it pushes out of the window, received before its first sample, have been taken (*Units and internal interfaces*, Position interpolator), while its samples wait in a sample FIFO of 512. A third set of run registers was not taken, because its selects would have cost about 300 cells against a margin of 82. Review J1 to J10 below.
+     - the position unit test's two sections with a relock during the hold; ``swath_start_relock_hold`` (its lines are placed by their runs, and its first rows are still filled, README known issue 9)
    * - H2
      - minor
      - A tick with t_now before the first sample after reset, once a second run has started. The documents gave y_now 0, and the RTL answers from the oldest entry of the previous run with position_invalid set, as a line.
@@ -733,3 +733,72 @@ simulation of the unit alone.
      - The emulator's y_now takes the samples stamped by the tick's request, and the core those committed when it takes the tick, so 174 of 658 ticks of the unit test differ by up to one sample step (0.047 rows), most at POS_LATENCY -14.
      - None in the model. The comparison takes the fill decisions from the run's records, and the emulator's fill timing is an estimate. *Reference model and cases* states this.
      - none
+
+Relock wait
+-----------
+
+The relock wait of the position interpolator and the sample FIFO of 512 entries were reviewed as built at commit
+5db084b by a reviewer with no part in them, who had the requirements, the specification, the RTL and the unit
+testbench, worked the cases below through the RTL and showed each in a simulation of the unit alone with a
+testbench of their own. The fixes are in commit 3d6b2a7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - J1
+     - serious
+     - Lines accepted while the current run was older than 8,192 cycles were never flagged, so two run starts before their placement pushed their run out: 12 of 12 answered from the oldest entry of a one-sample run, and 16 lines in a START hold with two relocks.
+     - Each resampler has a bit, cleared at every run start, that the wait also waits for until the resampler asks a line after the current run's first sample, so a line accepted before a run start holds the next relock.
+     - the review's testbench; position unit test
+   * - J2
+     - serious
+     - A loss of the new run during the wait ended the wait, so the lines counted lost their run, and the run then dropped its own samples stamped before its loss: 644 of 649 samples committed.
+     - The loss takes its stamp and keeps the wait, the new run starts with its loss seen, and a second loss ends the wait.
+     - the review's testbench; position unit test
+   * - J3
+     - serious
+     - A run lost while the backlog of its wait was still in the FIFO dropped the backlog, 11 samples stamped before the loss.
+     - A sample stamped at or before the current loss is never held, and the loss is not taken while such a sample waits at the FIFO's head.
+     - the review's testbench; position unit test
+   * - J4
+     - major
+     - A sample stamped before the loss opened the wait, which then ended early, and the new run started with 9 flagged lines waiting.
+     - As J3: the wait opens only on a sample stamped after the loss.
+     - the review's testbench; position unit test
+   * - J5
+     - major
+     - The path from the interpolator's state through ``sample_read`` into the FIFO's fetch address adder and compare: the link alone reached 130.3 and 136.7 MHz out of context against 221.0 and 212.8 before, and link and interpolator together 114.5 and 122.8 MHz.
+     - The hold is registered from the next count of waiting lines, and the RAM is read at the fetch address from a register.
+     - ``make ooc-position``
+   * - J6
+     - major
+     - At POS_LATENCY -14, a relock in a START hold after a young run held every relock although no waiting line lay in the previous run, and the lines of the new run waited up to 5,208 cycles against 2,433.
+     - Lines are flagged by their own t against the current run's first sample, not by the run's age alone.
+     - the review's testbench; position unit test (latency reported, not bounded)
+   * - J7
+     - minor
+     - Seven STARTs 900 cycles apart during a wait carried the FIFO to 627 samples.
+     - A FIFO of 448 samples or more (``sample_crowded``) ends the wait.
+     - the review's testbench; position unit test
+   * - J8
+     - minor
+     - A line accepted two cycles after a run start was not flagged.
+     - Lines accepted in the three cycles after a run start are flagged.
+     - the review's testbench; position unit test
+   * - J9
+     - minor
+     - A line accepted before the first run after power-up made the count unknown in four-state simulation, and Icarus then read no more samples.
+     - A line is flagged only once a run exists.
+     - the review's testbench; ``make sim-x``
+   * - J10
+     - minor
+     - The specification gave a commit rate of one sample per eight cycles after a wait. It is one per nine, and a lag of 926 cycles cleared 3,551 cycles after the start.
+     - *Units and internal interfaces* gives one per nine and about 4 D.
+     - none
+

@@ -453,8 +453,9 @@ last sample is extrapolated, and any other line of the previous run is interpola
 A run start pushes the run before the current one out of the window and the run registers, so a relock waits for
 the lines that still need that run. These are the lines whose t lies before the first sample t_c of the current run
 and which were received before the new run's first sample. The arrival queue keeps a flag with each line, set when
-its age at acceptance (``tbase - stamp``) exceeds the current run's age in line time (``tbase - POS_LATENCY - t_c``),
-which is tested while that age is below 8,192 cycles, and for lines accepted in the three cycles after a run start.
+its stamp lies before ``t_c + POS_LATENCY`` on 16 bits, that is when its t lies before t_c, while the current run
+is younger than 8,192 cycles of line time (``tbase - POS_LATENCY - t_c``), and on every line accepted in the five
+cycles from a run start, before the comparison sees the new t_c.
 Each resampler has a bit that is set when it asks an unflagged line and cleared at every run start. While the
 current run is lost, a sample stamped after its loss is not read as long as a flagged line waits in the queue or,
 with the run younger than 8,192 cycles, some resampler's bit is clear. A sample stamped at or before the loss is
@@ -467,8 +468,8 @@ ended run and the run before it, so a line whose t lies after the ended run's la
 line placed before a run starts is. A loss of the new run during the wait takes its stamp and keeps the wait, and
 the new run starts with its loss seen, so its own samples are committed and the next run's wait for them. A second
 loss ends the wait, and so does a sample FIFO of 448 samples or more (``sample_crowded``), which a wait reaches only
-across repeated STARTs. The hold is registered from the next count of waiting lines, so that it stays off the
-FIFO's fetch. The samples wait in the sample FIFO, and after the start they are committed one per nine cycles
+across repeated STARTs. The hold is registered, and a line entering the queue holds it for that cycle before its flag
+is counted, so that the hold stays off the FIFO's fetch. The samples wait in the sample FIFO, and after the start they are committed one per nine cycles
 against one per 11.25 arriving, so a lag of D cycles is cleared about 4 D cycles after the start, and a line of the
 new run waits for its sample until then.
 

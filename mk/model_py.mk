@@ -5,7 +5,7 @@ MODEL_CASES := stagger_equal stagger_alternating stagger_ramp stagger_random sta
 	position_drop_slew_limit clock_stop_position bad_crc bad_columns bad_columns_swaths swaths_rgmii swaths_earliest \
 	swath_origin_latency swaths_grid_latency position_drop_origin position_relock_second_start \
 	position_relock_at_start position_relock_at_start_latency swath_start_latency_window drop_relock_latency \
-	swath_start_latency_fill
+	swath_start_latency_fill swath_start_relock_hold
 
 .PHONY: cases cubic-table model-test cases-check cubic-table-check long-case long-model
 

@@ -17,7 +17,7 @@ SIM_CI_CASES := stagger_equal stagger_alternating stagger_ramp stagger_random st
 	position_drop_slew_limit bad_crc bad_columns bad_columns_swaths \
 	swaths_rgmii swaths_earliest swath_origin_latency swaths_grid_latency position_drop_origin \
 	position_relock_second_start position_relock_at_start position_relock_at_start_latency \
-	swath_start_latency_window drop_relock_latency swath_start_latency_fill \
+	swath_start_latency_window drop_relock_latency swath_start_latency_fill swath_start_relock_hold \
 	$(SIM_RESET_CASES) $(HOST_CASES)
 SIM_SHORT_CASE := stagger_equal
 # the netlist runs the short case, a beamlet drop and a case configured over RGMII

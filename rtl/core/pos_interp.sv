@@ -834,29 +834,34 @@ module pos_interp (
   // The hold is registered, from the next count of waiting lines, so that it stays off the sample FIFO's fetch.
   logic [31:0] run_age;
   logic        run_young;
-  logic [2:0]  start_young;
-  logic [15:0] enqueue_age, wait_stamp, enqueue_stamp_offset, head_offset;
+  logic [3:0]  start_young;
+  logic [15:0] run_stamp, wait_stamp, chosen_offset, chosen_late_offset, head_offset;
   logic        enqueue_before, enqueue_late;
-  logic [15:0] asked;
+  logic [15:0] asked, enqueue_one;
   logic [4:0]  waiting_lines, waiting_next;
   logic [1:0]  idle_pitches;
   logic        relock_wait, lock_seen, lock_again, lock_twice;
   logic        head_before, head_changed, head_exempt, hold_next;
 
-  assign enqueue_stamp_offset = enqueue_stamp - wait_stamp;
-  assign head_offset          = loss_seen_t[15:0] - sample_data[71:56];
-  assign enqueue_before = start_young != '0 || (cur_exists && run_young && (run_age[31] || enqueue_age > run_age[15:0]));
-  assign enqueue_late   = !enqueue_stamp_offset[15];
-  assign enqueue_young  = enqueue_before && !(relock_wait && enqueue_late);
-  assign waiting_next   = waiting_lines + 5'(enqueue && enqueue_young) - 5'(head_take && head_young);
-  assign head_exempt    = !relock_wait && head_before && !head_changed && !sample_empty;
-  assign hold_next      = cur_exists && (cur_lost || cur_ended) && !lock_twice && !sample_crowded && !head_exempt
-                          && (waiting_next != '0 || (asked != '1 && (relock_wait ? idle_pitches != '1 : run_young)));
+  // the stamp of a line at t_c, and the flags of the chosen line, registered with the queue write
+  assign chosen_offset      = chosen_stamp - run_stamp;
+  assign chosen_late_offset = chosen_stamp - wait_stamp;
+  assign head_offset        = loss_seen_t[15:0] - sample_data[71:56];
+  assign enqueue_young      = enqueue_before && !(relock_wait && enqueue_late);
+  assign waiting_next       = waiting_lines + 5'(enqueue && enqueue_young) - 5'(head_take && head_young);
+  assign head_exempt        = !relock_wait && head_before && !head_changed && !sample_empty;
+  // a line enqueued in this cycle counts before its flag is known
+  assign hold_next          = cur_exists && (cur_lost || cur_ended) && !lock_twice && !sample_crowded && !head_exempt
+                              && (waiting_lines != '0 || enqueue
+                                  || (asked != '1 && (relock_wait ? idle_pitches != '1 : run_young)));
 
   always_ff @(posedge proc_clk) begin
-    run_age      <= time_now - cur_t_c;
-    run_young    <= run_age[31] || run_age[30:13] == '0;
-    enqueue_age  <= time_low - chosen_stamp;
+    run_age        <= time_now - cur_t_c;
+    run_young      <= run_age[31] || run_age[30:13] == '0;
+    run_stamp      <= cur_t_c[15:0] + pos_latency;
+    enqueue_before <= start_commit || start_young != '0 || (cur_exists && run_young && (run_age[31] || chosen_offset[15]));
+    enqueue_late   <= !chosen_late_offset[15];
+    enqueue_one    <= chosen;
     head_before  <= !head_offset[15];
     head_changed <= sample_read || sample_empty || !cur_lost;
     if (!relock_wait)
@@ -876,14 +881,14 @@ module pos_interp (
       lock_again    <= 1'b0;
       lock_twice    <= 1'b0;
     end else begin
-      start_young   <= {start_young[1:0], start_commit};
+      start_young   <= {start_young[2:0], start_commit};
       waiting_lines <= waiting_next;
       relock_hold   <= hold_next;
       if (starting)
         asked <= '0;
       else if (enqueue && (!enqueue_before || (relock_wait && enqueue_late)))
-        asked[enqueue_id] <= 1'b1;
-      if (frame_busy || (enqueue && !asked[enqueue_id]))
+        asked <= asked | enqueue_one;
+      if (frame_busy || (enqueue && (asked & enqueue_one) != enqueue_one))
         idle_pitches <= '0;
       else if (tick_count == 9'(LINE_PITCH - 1) && idle_pitches != '1)
         idle_pitches <= idle_pitches + 2'd1;
@@ -1895,6 +1900,6 @@ module pos_interp (
                     x_limbs[32:0], fraction_total[3:0], loss_remainder[10],
                     guess_scaled[9:0], guess_scaled_prev[9:0], guess_product[21:20], guess_product_prev[21:20],
                     rewrite_total[47:42], rewrite_total[1:0], rewrite_low_product[35:34],
-                    rewrite_high_product[35:30], rewrite_keep[4][15:0], run_age[30:16], enqueue_stamp_offset[14:0], head_offset[14:0]};
+                    rewrite_high_product[35:30], rewrite_keep[4][15:0], run_age[30:16], run_age[12:0], chosen_offset[14:0], chosen_late_offset[14:0], head_offset[14:0]};
 
 endmodule

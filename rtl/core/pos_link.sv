@@ -67,8 +67,8 @@ module pos_link (
   // the sample's last bit, where the position latency of the cases was set.
   localparam logic [15:0] STAMP_OFFSET = 16'd9;
 
-  logic        rx_write;
-  logic [71:0] rx_data;
+  logic        rx_write, write_next;
+  logic [71:0] rx_data, data_next;
   logic        sample_room;
   logic [31:0] sample_count, error_count, loss_count;
 
@@ -81,6 +81,8 @@ module pos_link (
     .sample_room  (sample_room),
     .sample_write (rx_write),
     .sample_data  (rx_data),
+    .sample_write_next (write_next),
+    .sample_data_next  (data_next),
     .locked       (locked),
     .overflow     (sample_overflow),
     .sample_count (sample_count),
@@ -88,45 +90,27 @@ module pos_link (
     .loss_count   (loss_count)
   );
 
-  // sample FIFO, 512 words in block RAM and the head
-  // A sample that finds the FIFO empty goes straight to the head. The RAM is read at the fetch address from a
-  // register, so after a fetch, or a write to that address, its output is a cycle old and the next fetch waits a
-  // cycle. The interpolator takes a sample at most every eight cycles, so this costs no rate.
+  // sample FIFO, 512 words in block RAM
+  // The framer's write is taken a cycle ahead, so that the head, the RAM's output register, loads a sample that
+  // finds the FIFO empty in the cycle in which a register after the framer would show it.
   (* no_rw_check *)
   logic [71:0] samples [512];
-  logic [71:0] next_sample;
   logic [9:0]  written, fetched, stored;
-  logic        next_fresh;
   logic        head_valid;
-  logic        head_free;
-  logic        bypass;
   logic        fetch;
 
   assign stored       = written - fetched;
   assign sample_room  = stored != 10'd512;
-  assign head_free    = !head_valid || sample_read;
-  assign bypass       = rx_write && stored == 10'd0 && head_free;
-  assign fetch        = stored != 10'd0 && head_free && next_fresh;
+  assign fetch        = stored != 10'd0 && (!head_valid || sample_read);
   assign sample_empty = !head_valid;
 
-  // 448 samples or more wait, which ends a relock's wait in the interpolator
   always_ff @(posedge proc_clk)
-    sample_crowded <= stored >= 10'd448;
+    if (write_next)
+      samples[written[8:0]] <= data_next;
 
   always_ff @(posedge proc_clk)
-    if (rx_write && !bypass)
-      samples[written[8:0]] <= rx_data;
-
-  always_ff @(posedge proc_clk) begin
-    next_sample <= samples[fetched[8:0]];
-    next_fresh  <= !fetch && !(rx_write && !bypass && written[8:0] == fetched[8:0]);
-  end
-
-  always_ff @(posedge proc_clk)
-    if (bypass)
-      sample_data <= rx_data;
-    else if (fetch)
-      sample_data <= next_sample;
+    if (fetch)
+      sample_data <= samples[fetched[8:0]];
 
   always_ff @(posedge proc_clk)
     if (proc_reset) begin
@@ -134,15 +118,19 @@ module pos_link (
       fetched    <= '0;
       head_valid <= 1'b0;
     end else begin
-      if (rx_write && !bypass)
+      if (write_next)
         written <= written + 10'd1;
       if (fetch)
         fetched <= fetched + 10'd1;
-      if (bypass || fetch)
+      if (fetch)
         head_valid <= 1'b1;
       else if (sample_read)
         head_valid <= 1'b0;
     end
+
+  // 448 samples or more wait, which ends a relock's wait in the interpolator
+  always_ff @(posedge proc_clk)
+    sample_crowded <= stored >= 10'd448;
 
   // counter reads for the register bank
   always_ff @(posedge proc_clk)
@@ -154,6 +142,6 @@ module pos_link (
     endcase
 
   logic unused;
-  assign unused = &{1'b0, write_full, write_level, read_level};
+  assign unused = &{1'b0, write_full, write_level, read_level, rx_write, rx_data};
 
 endmodule

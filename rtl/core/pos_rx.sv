@@ -10,6 +10,9 @@ module pos_rx #(
     input  logic        sample_room,
     output logic        sample_write,
     output logic [71:0] sample_data,
+    // the same write a cycle ahead, for a FIFO in block RAM
+    output logic        sample_write_next,
+    output logic [71:0] sample_data_next,
 
     output logic        locked,
     output logic        overflow,
@@ -228,5 +231,8 @@ module pos_rx #(
   assign loss_count   = count[2];
 
   assign locked = mode[1];
+
+  assign sample_write_next = !clear && verdict_valid && verdict_good && mode != HUNT && sample_room;
+  assign sample_data_next  = {sample_stamp, sample[71:16]};
 
 endmodule
