@@ -740,7 +740,7 @@ Relock wait
 The relock wait of the position interpolator and the sample FIFO of 512 entries were reviewed as built at commit
 5db084b by a reviewer with no part in them, who had the requirements, the specification, the RTL and the unit
 testbench, worked the cases below through the RTL and showed each in a simulation of the unit alone with a
-testbench of their own. The fixes are in commit 3d6b2a7.
+testbench of their own. The fixes are in commits 3d6b2a7 and af843d5 and in the change after them, and each case is a section of the position unit test.
 
 .. list-table::
    :header-rows: 1
@@ -755,22 +755,22 @@ testbench of their own. The fixes are in commit 3d6b2a7.
      - serious
      - Lines accepted while the current run was older than 8,192 cycles were never flagged, so two run starts before their placement pushed their run out: 12 of 12 answered from the oldest entry of a one-sample run, and 16 lines in a START hold with two relocks.
      - Each resampler has a bit, cleared at every run start, that the wait also waits for until the resampler asks a line after the current run's first sample, so a line accepted before a run start holds the next relock.
-     - the review's testbench; position unit test
+     - position unit test
    * - J2
      - serious
      - A loss of the new run during the wait ended the wait, so the lines counted lost their run, and the run then dropped its own samples stamped before its loss: 644 of 649 samples committed.
      - The loss takes its stamp and keeps the wait, the new run starts with its loss seen, and a second loss ends the wait.
-     - the review's testbench; position unit test
+     - position unit test
    * - J3
      - serious
      - A run lost while the backlog of its wait was still in the FIFO dropped the backlog, 11 samples stamped before the loss.
      - A sample stamped at or before the current loss is never held, and the loss is not taken while such a sample waits at the FIFO's head.
-     - the review's testbench; position unit test
+     - position unit test
    * - J4
      - major
      - A sample stamped before the loss opened the wait, which then ended early, and the new run started with 9 flagged lines waiting.
-     - As J3: the wait opens only on a sample stamped after the loss.
-     - the review's testbench; position unit test
+     - As J3, and the wait opens only on a sample known to be stamped after the loss, a cycle after it reaches the head. A first form opened it on a sample whose comparison was not yet known, which a section of the unit test showed with a run lost as its backlog was read.
+     - position unit test
    * - J5
      - major
      - The path from the interpolator's state through ``sample_read`` into the FIFO's fetch address adder and compare: the link alone reached 130.3 and 136.7 MHz out of context against 221.0 and 212.8 before, and link and interpolator together 114.5 and 122.8 MHz.
@@ -784,13 +784,13 @@ testbench of their own. The fixes are in commit 3d6b2a7.
    * - J7
      - minor
      - Seven STARTs 900 cycles apart during a wait carried the FIFO to 627 samples.
-     - A FIFO of 448 samples or more (``sample_crowded``) ends the wait.
-     - the review's testbench; position unit test
+     - A FIFO of 448 samples or more (``sample_crowded``) ends the wait, and the lines it held may then be answered from the oldest entry of a later run.
+     - position unit test
    * - J8
      - minor
      - A line accepted two cycles after a run start was not flagged.
      - Lines accepted in the three cycles after a run start are flagged.
-     - the review's testbench; position unit test
+     - position unit test
    * - J9
      - minor
      - A line accepted before the first run after power-up made the count unknown in four-state simulation, and Icarus then read no more samples.

@@ -460,7 +460,8 @@ Each resampler has a bit that is set when it asks an unflagged line and cleared 
 current run is lost, a sample stamped after its loss is not read as long as a flagged line waits in the queue or,
 with the run younger than 8,192 cycles, some resampler's bit is clear. A sample stamped at or before the loss is
 read, and the loss is not taken while such a sample waits at the head of the FIFO, so every sample of the ended run
-is committed. Once the first sample of the next run waits at the head, its stamp is kept, a line stamped at or after
+is committed. The wait opens on the first sample at the head that is known to be stamped after the loss, a cycle
+after it reaches the head. Once it has opened, its stamp is kept, a line stamped at or after
 it sets its resampler's bit and is not flagged, and the clear bits stop holding the samples once no resampler with
 a clear bit has asked a line for three line-pitch ticks outside a frame change, because a resampler whose beamlet
 is lost asks none. The samples are then read and the run starts. Lines placed during the wait are placed in the
@@ -468,7 +469,8 @@ ended run and the run before it, so a line whose t lies after the ended run's la
 line placed before a run starts is. A loss of the new run during the wait takes its stamp and keeps the wait, and
 the new run starts with its loss seen, so its own samples are committed and the next run's wait for them. A second
 loss ends the wait, and so does a sample FIFO of 448 samples or more (``sample_crowded``), which a wait reaches only
-across repeated STARTs. The hold is registered, and a line entering the queue holds it for that cycle before its flag
+across STARTs closer than a hold. The run then starts before the lines it held, and such a line is answered from
+the oldest entry of the run after its own, with POSITION_INVALID. The hold is registered, and a line entering the queue holds it for that cycle before its flag
 is counted, so that the hold stays off the FIFO's fetch. The samples wait in the sample FIFO, and after the start they are committed one per nine cycles
 against one per 11.25 arriving, so a lag of D cycles is cleared about 4 D cycles after the start, and a line of the
 new run waits for its sample until then.
@@ -708,6 +710,19 @@ an older run may also be answered from the oldest entry of a later run in the wi
 taken within two cycles of the arrival of a first sample is held to what both windows keep. The arrival queue is
 full during the hold, so most lines asked meanwhile are taken only after the hold and see the later window. The
 testbench's sample FIFO holds 512 samples, and a sample pushed into a full FIFO fails the run.
+
+Twelve sections take the cases of the relock wait's review (*Design review*, J1 to J9): a run 12,000 and 3,000
+cycles old lost with lines queued and two runs started, the new run lost during its wait, a run lost while the
+samples of its wait are still queued, a sample stamped before the loss reaching the FIFO head late, lines before
+the first sample after power-up, a line taken from one cycle before to five after a run start, a START in an old
+run with two relocks in its hold, a START with a relock in the hold and the new run lost in its wait, a relock in
+the hold at POS_LATENCY -14, and STARTs 900 cycles apart during a wait. In each, every pushed sample must be
+committed in order, with only the testbench's late sample dropped, every run must start once with its first
+sample at the FIFO head, every line of a run that its window kept must be placed by that run, no control output
+may be unknown after reset, and each section must reach its own case. A loss that waits for the queued samples of
+its run takes no tick, so that section allows ticks up to three line pitches apart, and STARTs closer than a hold,
+or a run started in the hold, are held to the bounds of the hold above. The latency of the new run's lines at
+POS_LATENCY -14 is reported and not bounded.
 
 Last, three sections after a reset each, at a POS_LATENCY of +1,500, +2,700 and -14 cycles with lines of every
 resampler, check y_now before the first sample and with t_now before it, inside the run, across a loss of 600

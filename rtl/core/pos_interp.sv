@@ -907,7 +907,8 @@ module pos_interp (
           lock_again <= 1'b1;
         if (lock_again && !pos_locked)
           lock_twice <= 1'b1;
-      end else if (relock_hold && !sample_empty && !head_exempt) begin
+      end else if (relock_hold && !sample_empty && !head_changed && !head_before) begin
+        // the wait opens only on a sample known to be stamped after the loss
         relock_wait <= 1'b1;
       end
     end

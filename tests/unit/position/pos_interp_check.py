@@ -34,6 +34,10 @@ CUT_DELAY = 1
 # change, measured to the first answer of a line asked after the change.
 OLD_FRAME_WINDOW = PLACE_LIMIT + 1
 FRAME_RESUME = 1650
+# With a run started or a loss taken during the hold, the specification bounds the hold at 1,910 cycles, and a loss
+# during the rewrite adds about 65 cycles and the up to 770 cycles that the rewrite had taken. STARTs closer than
+# that hold the answers for all of them.
+FRAME_RESUME_RELOCK = 1910 + 65 + 770
 # cycles from the push of a sample into the FIFO to its commit while the converter is free, and how far before a
 # change a run start is still reported with it
 COMMIT_LATENCY = 15
@@ -47,6 +51,29 @@ HEAD_SLACK = 2
 # more, and a line asked from then on is answered within a line pitch. A line whose t still lies inside the window
 # a line pitch after its query is never answered from the window's oldest entry.
 PACE_SETTLE = 7000
+# The sections of the relock wait (marker V with the section's number), and what each must reach: lines whose run a
+# later start pushed out of the window after they were taken, a loss of the new run during its wait, a loss with
+# samples still queued, a late sample, lines before every sample, a line taken around a run start, or a wait ended
+# by sample_crowded. The lines of the last run of a section marked for latency are reported, not bounded.
+WAIT_CASES = {
+    14: ("a run 12,000 cycles old is lost, and two runs start", {"pushed"}),
+    15: ("a run 3,000 cycles old is lost, and two runs start", {"pushed"}),
+    16: ("the new run is lost during its wait", {"pushed", "lost in the wait"}),
+    17: ("the new run is lost with the samples of its wait queued", {"pushed", "backlog"}),
+    18: ("a sample stamped before the loss reaches the FIFO head late", {"pushed", "late"}),
+    19: ("lines taken before and during a loss", {"pushed"}),
+    20: ("lines before the first sample", {"before"}),
+    21: ("a line taken around a run start", {"pushed", "offset"}),
+    22: ("START in an old run with two relocks in the hold", {"pushed"}),
+    23: ("START, a relock in the hold, and the new run lost in its wait", {"pushed", "lost in the wait"}),
+    24: ("a relock in the hold at POS_LATENCY -14", {"latency"}),
+    25: ("STARTs repeated during a wait", {"crowded"}),
+}
+# the offsets from a run start, in cycles, at which a line of the run before it must have been taken
+START_OFFSETS = range(0, 4)
+CROWDED = 448
+FIFO_DEPTH = 512
+LATENCY_BIN = 500
 
 def wrap(value, width):
     value &= (1 << width) - 1
@@ -79,6 +106,12 @@ class Section:
         self.paced = False
         self.held = False
         self.relocking = False
+        self.wait_case = None
+        self.starts = []
+        self.waits = []
+        self.losses = []
+        self.drops = []
+        self.summary = None
 
     def models(self):
         return [Model(settings, self.raw, self.restarts, self.sample_cycles, self.changes)
@@ -385,6 +418,15 @@ def check_frames(number, section, models, check, frame_cases):
             check(invalid, f"section {number}: line at t={t} before every sample answered valid in cycle {done}")
             continue
         matched = [j for j, allowed, _ in options if answer in allowed]
+        # A wait ended by sample_crowded lets its run start before the lines it held, and the specification lets
+        # such a line be answered from the oldest entry of a later run.
+        crowded = [w[1] for w in section.waits if w[0] == 0 and w[5]]
+        if not matched and invalid and any(c <= done for c in crowded):
+            model = models[frames[-1]]
+            k = model.run_at(t)
+            later = [model.samples[e] for e in model.later_oldest(k, asked, done)] if k is not None else []
+            if any((y, x) == sample[1:] for sample in later if t < sample[0]):
+                matched = [frames[-1]]
         expected = "; ".join(f"frame {j} ({path}) {allowed}" for j, allowed, path in options)
         check(matched, f"section {number}: resampler {resampler} t={t} asked in cycle {asked}, answered in cycle "
                        f"{done} (frame {i}): got {answer}, expected {expected}")
@@ -442,7 +484,7 @@ def check_frames(number, section, models, check, frame_cases):
         current, first = model.run_of(max(newest, 0))
         starts = [sum(len(r) for r in model.runs[:k]) for k in range(1, len(model.runs))]
         relock = [(model.samples[s][0] - CYCLE_ZERO + COMMIT_LATENCY - change, section.sample_cycles[s] - change)
-                  for s in starts if -RELOCK_NEAR <= section.sample_cycles[s] - change <= FRAME_RESUME]
+                  for s in starts if -RELOCK_NEAR <= section.sample_cycles[s] - change <= FRAME_RESUME_RELOCK]
         print(f"frame change {i} in cycle {change}: {changed}; run {current} holds {newest - first + 1} entries"
               + (f", the first sample of a run is due {relock[0][0]} and committed {relock[0][1]} cycles after "
                  f"the change" if relock else ""))
@@ -452,8 +494,13 @@ def check_frames(number, section, models, check, frame_cases):
               + ", ".join(f"{name} {count}" for name, count in sorted(report["cases"].items())))
         print(f"  first answer of a line asked after the change {report['resume']} cycles after it, first tick "
               f"{report['tick']} (bound {FRAME_RESUME})")
-        check(report["resume"] is not None and report["resume"] <= FRAME_RESUME,
-              f"section {number}: jobs resume {report['resume']} cycles after change {i}, bound {FRAME_RESUME}")
+        bound = FRAME_RESUME_RELOCK if relock else FRAME_RESUME
+        if (i < len(changes) and changes[i] - change < FRAME_RESUME_RELOCK) or \
+                (i > 1 and change - changes[i - 2] < FRAME_RESUME_RELOCK):
+            print("  another change lies within the hold, so the jobs of both are held")
+            continue
+        check(report["resume"] is not None and report["resume"] <= bound,
+              f"section {number}: jobs resume {report['resume']} cycles after change {i}, bound {bound}")
         check(report["new"] > 0, f"section {number}: no answer in the new frame after change {i}")
 
 
@@ -593,8 +640,98 @@ def check_relocking(number, section, models, check):
                                           for r, t, a, d, answer, expected, _ in wrong[:3]))
 
 
+def check_wait(number, section, models, check, offsets):
+    """Run starts, waits and samples of a section of the relock wait, and what its case must reach.
+
+    Every answer and tick of the section is judged with the other sections. Here each pushed sample must be
+    committed in order and only the late samples added by the testbench dropped, and every run must start once,
+    with its first sample at the head of the FIFO.
+    """
+    case = section.wait_case
+    title, needs = WAIT_CASES[case]
+    model = models[0]
+    starts = [run[0][0] for run in model.runs]
+    arrived = [stamp for stamp, _ in section.arrivals]
+    check(arrived == starts, f"section {number}: first samples at the FIFO head {arrived} against run starts {starts}")
+    check(len(section.starts) == len(model.runs),
+          f"section {number}: {len(section.starts)} run starts against {len(model.runs)} runs")
+    check(section.summary is not None, f"section {number}: no FIFO summary")
+    peak, crowded, pushed, late = section.summary or (0, 0, 0, 0)
+    committed, dropped = len(section.raw), len(section.drops)
+    check(committed == pushed and dropped == late,
+          f"section {number}: {pushed} samples pushed and {late} late, {committed} committed and {dropped} dropped")
+
+    waits = [w for w in section.waits if w[0] == 0]
+    check(len(waits) == sum(1 for w in section.waits if w[0] == 1),
+          f"section {number}: a relock wait did not end with a run start")
+    changes = section.changes
+
+    def frame(cycle):
+        return models[bisect.bisect_left(changes, cycle)]
+
+    # lines taken before the start that pushed their run out of the window
+    at_risk = before_push = placed = before_every = 0
+    for (resampler, t, y, x, invalid, asked, done), accepted in zip(section.answers, section.accepted):
+        k = model.run_at(t)
+        if k is None:
+            before_every += 1
+            continue
+        if (y, x, invalid) == frame(done).place(t):
+            placed += 1
+        if k + 2 < len(section.starts) and accepted < section.starts[k + 2]:
+            at_risk += 1
+            before_push += done < section.starts[k + 2]
+        if "offset" in needs and k + 1 < len(section.starts):
+            offsets.append(accepted - section.starts[k + 1])
+    ended = ", ".join(f"{end - begin} cycles" + (", the new run lost" if lost else "") + (" twice" if twice else "")
+                      + (", ended by sample_crowded" if crowded_end else "")
+                      for (_, begin, _, *_), (_, end, _, lost, twice, crowded_end) in
+                      zip([w for w in section.waits if w[0] == 1], waits))
+    print(f"relock wait section {case} ({title}), trace section {number}: {len(model.runs)} runs, waits: "
+          f"{ended or 'none'}")
+    print(f"  samples pushed {pushed}, committed {committed}, dropped {dropped} (late {late}), FIFO peak {peak}, "
+          f"sample_crowded for {crowded} cycles, losses with " +
+          ", ".join(str(level) for _, level in section.losses) + " samples queued")
+    print(f"  answers {len(section.answers)}, placed by their own run {placed}, before every sample {before_every}; "
+          f"taken before the start that pushed their run out {at_risk}, answered before it {before_push}")
+
+    if "pushed" in needs:
+        check(at_risk > 0 and len(waits) > 0,
+              f"section {number}: no line taken before a start that pushed its run out, or no wait")
+    if "lost in the wait" in needs:
+        check(any(lost and not twice for *_, lost, twice, _ in waits),
+              f"section {number}: no wait kept through a loss of its new run")
+    if "backlog" in needs:
+        check(any(level > 1 for _, level in section.losses), f"section {number}: no loss with samples queued")
+    if "late" in needs:
+        check(late > 0, f"section {number}: no late sample")
+    if "before" in needs:
+        check(before_every > 0, f"section {number}: no line before every sample")
+    if "crowded" in needs:
+        check(any(w[-1] for w in waits) and CROWDED <= peak < FIFO_DEPTH,
+              f"section {number}: no wait ended by sample_crowded (FIFO peak {peak})")
+    if "latency" in needs and section.starts:
+        # the lines of the last run, by the cycle in which they were asked after its start
+        last = len(model.runs) - 1
+        start = section.starts[-1]
+        bins = {}
+        for resampler, t, y, x, invalid, asked, done in section.answers:
+            if model.run_at(t) == last and asked >= start - LATENCY_BIN:
+                bins.setdefault((asked - start) // LATENCY_BIN, []).append(done - asked)
+        earlier = [done - asked for *_, asked, done in section.answers if changes and asked < changes[0]]
+        if earlier:
+            print(f"  lines asked before START: {len(earlier)}, worst {max(earlier)}, "
+                  f"mean {sum(earlier) / len(earlier):.1f} cycles")
+        for index in sorted(bins):
+            times = bins[index]
+            print(f"  lines of the last run asked {index * LATENCY_BIN} to {(index + 1) * LATENCY_BIN - 1} cycles after "
+                  f"its start: {len(times)}, worst {max(times)}, mean {sum(times) / len(times):.1f}, over "
+                  f"{LINE_CYCLES} cycles {sum(1 for v in times if v > LINE_CYCLES)}")
+
+
 def main(path):
     sections = []
+    unknown = []
     reference = 0xFFFF0000
     throughput = []
     flow = None
@@ -604,7 +741,12 @@ def main(path):
             fields = line.split()
             if not fields:
                 continue
-            kind, values = fields[0], [int(v) for v in fields[1:]]
+            kind = fields[0]
+            try:
+                values = [int(v) for v in fields[1:]]
+            except ValueError:
+                unknown.append(line.strip())
+                continue
             if kind == "C":
                 sections.append(Section(*values))
             elif kind == "W":
@@ -613,6 +755,18 @@ def main(path):
                 sections[-1].held = True
             elif kind == "K":
                 sections[-1].relocking = True
+            elif kind == "V":
+                sections[-1].wait_case = values[0]
+            elif kind == "B":
+                sections[-1].starts.append(values[0])
+            elif kind == "G":
+                sections[-1].waits.append(tuple(values))
+            elif kind == "O":
+                sections[-1].losses.append(tuple(values))
+            elif kind == "D":
+                sections[-1].drops.append(tuple(values))
+            elif kind == "M":
+                sections[-1].summary = tuple(values)
             elif kind == "U":
                 sections[-1].arrivals.append((unwrap(values[0], reference), values[1]))
             elif kind == "N":
@@ -660,6 +814,8 @@ def main(path):
             failed += 1
             print(f"FAIL: {what}")
 
+    check(not unknown, f"{len(unknown)} trace lines with unknown values, the first {unknown[:1]}")
+    offsets = []
     probed = {}
     modes = {"interpolated": 0, "extrapolated": 0, "recovering": 0, "settled": 0, "ticks": 0}
     frame_cases = {}
@@ -669,6 +825,8 @@ def main(path):
         model = models[0]
         check(section.locks == [run[0][0] for run in model.runs[1:]],
               f"section {number}: lock stamps {section.locks} against run starts")
+        if section.wait_case is not None:
+            check_wait(number, section, models, check, offsets)
         if section.changes:
             check_frames(number, section, models, check, frame_cases)
             if section.paced:
@@ -706,9 +864,16 @@ def main(path):
         # the request cycles, t_now + POS_LATENCY, lie exactly one line pitch apart
         ticks = trace.ticks
         pitches = {(later[0] + later[5]) - (earlier[0] + earlier[5]) for earlier, later in zip(ticks, ticks[1:])}
-        check(pitches <= {LINE_PITCH}, f"section {number}: ticks {sorted(pitches)} cycles apart, not {LINE_PITCH}")
+        # A loss taken after the queued samples of its run, one per nine cycles, takes no tick meanwhile, and a
+        # request not taken within a line pitch is replaced by the next one.
+        allowed_pitches = {LINE_PITCH}
+        if trace.wait_case is not None and "backlog" in WAIT_CASES[trace.wait_case][1]:
+            allowed_pitches = {LINE_PITCH * k for k in range(1, 4)}
+        check(pitches <= allowed_pitches, f"section {number}: ticks {sorted(pitches)} cycles apart, not {LINE_PITCH}")
         for t, ended, newest, y, invalid, latency, cycle, take in ticks:
-            allowed, path = section.tick(t, ended, newest, take, cycle)
+            # a relock wait holds the samples for lines and not for ticks, so a tick is held to the window of its take
+            kept = trace.kept(section, take) if trace.wait_case is not None else None
+            allowed, path = section.tick(t, ended, newest, take, cycle, kept)
             ok = invalid if allowed is None else (y, invalid) in allowed
             check(ok, f"section {number}: y_now at t={t} (POS_LATENCY {latency}, {path}) newest={newest} "
                       f"ended={ended} taken in cycle {take} is {(y, invalid)}, expected {allowed}")
@@ -728,6 +893,11 @@ def main(path):
     check(len(probed.get("older than the entries reached", [])) >= 20, "too few lines older than the window")
     check(sum(1 for s in sections if s.held) == 1, "no section of lines held by a change")
     check(sum(1 for s in sections if s.relocking) == 2, "not two sections with a relock during the hold")
+    cases = sorted({s.wait_case for s in sections if s.wait_case is not None})
+    check(cases == sorted(WAIT_CASES), f"relock wait sections {cases}, expected {sorted(WAIT_CASES)}")
+    print(f"lines of the run before a start taken at offsets {sorted(offsets)} cycles from it")
+    check(set(START_OFFSETS) <= set(offsets), f"no line taken {sorted(set(START_OFFSETS) - set(offsets))} cycles "
+                                              f"after a run start")
     # the cases that the changes of the frame must reach, each answered in the new frame
     for case in ("interpolated", "previous run", "extrapolated between runs", "recovering", "settled after a relock",
                  "extrapolated after an ended run"):

@@ -87,6 +87,8 @@ module tb_pos_interp;
   int          wide_values = 0;
   logic        restarted = 1'b1;
   logic        late_sample = 1'b0;
+  int          section_pushed = 0;
+  int          section_late = 0;
 
   always @(posedge clk) begin
     tbase <= tbase + 1;
@@ -118,6 +120,7 @@ module tb_pos_interp;
         restarted = 1'b0;
         pushed_stamp[pushed_count % 4096] = tbase;
         pushed_count++;
+        section_pushed++;
         fifo_tail <= fifo_tail + 1;
         stage_counter <= stage_counter + 1;
       end
@@ -131,6 +134,7 @@ module tb_pos_interp;
       fifo[fifo_tail % FIFO_DEPTH] <= {dut.loss_seen_t[15:0] - 16'd2, stage_counter, 28'(stage_y), 24'd0};
       fifo_first[fifo_tail % FIFO_DEPTH] <= 1'b0;
       fifo_tail <= fifo_tail + 1;
+      section_late++;
     end
 
     if (obs_sample) begin
@@ -156,6 +160,70 @@ module tb_pos_interp;
   end
 
   final $display("sample FIFO held at most %0d of %0d samples", fifo_peak, FIFO_DEPTH);
+
+  // run starts, relock waits, losses and dropped samples
+  // A wait ends with the run start that it held, so its end is logged from the flags of the cycle before the start.
+  int   section_peak = 0;
+  int   section_crowded = 0;
+  logic section_open = 1'b0;
+  logic wait_crowded = 1'b0;
+  logic lost_last = 1'b0;
+  logic wait_last = 1'b0;
+  int   run_starts = 0;
+
+  always @(posedge clk) begin
+    if (fifo_tail - fifo_head > section_peak) section_peak = fifo_tail - fifo_head;
+    if (sample_crowded) section_crowded++;
+    if (!reset) begin
+      if (dut.starting) begin
+        $fdisplay(log_file, "B %0d", cycle);
+        run_starts++;
+      end
+      if (dut.relock_wait && sample_crowded) wait_crowded = 1'b1;
+      if (dut.relock_wait && !wait_last) begin
+        $fdisplay(log_file, "G 1 %0d %0d", cycle, fifo_tail - fifo_head);
+        wait_crowded = 1'b0;
+      end
+      if (dut.relock_wait && dut.starting)
+        $fdisplay(log_file, "G 0 %0d %0d %0d %0d %0d", cycle, fifo_tail - fifo_head, dut.lock_lost, dut.lock_twice,
+                  wait_crowded);
+      if (dut.cur_lost && !lost_last) $fdisplay(log_file, "O %0d %0d", cycle, fifo_tail - fifo_head);
+      if (dut.convert_drop) $fdisplay(log_file, "D %0d %0d", dut.convert_t, cycle);
+    end
+    lost_last = dut.cur_lost && !reset;
+    wait_last = dut.relock_wait && !reset;
+  end
+
+  // the section's FIFO peak, cycles with sample_crowded, samples pushed and late samples added
+  task automatic section_close();
+    if (section_open)
+      $fdisplay(log_file, "M %0d %0d %0d %0d", section_peak, section_crowded, section_pushed, section_late);
+    section_open = 1'b1;
+    section_peak = 0;
+    section_crowded = 0;
+    section_pushed = 0;
+    section_late = 0;
+  endtask
+
+  // control outputs are never unknown once the first reset has ended
+  // The test is a reduction, because Icarus reports $isunknown of these wide concatenations as set while every bit
+  // is known.
+  logic reset_seen = 1'b0;
+  int   unknown_reports = 0;
+
+  always @(posedge clk) begin
+    if (!reset && reset_seen &&
+        ((^{sample_read, query_ready, answer_valid, line_tick, obs_sample, obs_locked}) === 1'bx ||
+         (answer_valid != '0 && (^{answer_invalid, answer_y, answer_x}) === 1'bx) ||
+         (line_tick && (^{position_invalid, y_now}) === 1'bx))) begin
+      errors++;
+      if (unknown_reports < 5)
+        $display("FAIL: unknown control output or answer in cycle %0d: sample_read %b query_ready %h answer_valid %h",
+                 cycle, sample_read, query_ready, answer_valid);
+      unknown_reports++;
+    end
+    if (reset) reset_seen <= 1'b1;
+  end
 
   // the history has no collision logic, so a used read must never meet the word being written
   always @(posedge clk)
@@ -214,6 +282,8 @@ module tb_pos_interp;
   // because the counter's next request keeps its own phase. Every other gap keeps tick_gap_min and tick_gap_max.
   localparam int FRAME_RESUME = 1650;
   int   frame_change = -1_000_000;
+  // STARTs closer than a hold hold the ticks of all of them, from the first
+  int   frame_burst = -1_000_000;
   int   gap_low, gap_high;
 
   // the time of a tick is taken with its job, because the next request can load tick_t before the answer
@@ -228,7 +298,7 @@ module tb_pos_interp;
   always @(posedge clk)
     if (!reset && dut.tick_take) begin
       tick_times.push_back(dut.tick_t);
-      tick_newest.push_back(dut.cur_t_b);
+      tick_newest.push_back(dut.cur_exists ? dut.cur_t_b : '0);
       tick_ended.push_back(dut.cur_ended);
       tick_takes.push_back(cycle);
     end
@@ -253,8 +323,8 @@ module tb_pos_interp;
                 position_invalid, $signed(pos_latency), cycle, tick_take_cycle);
       gap_low = tick_gap_min;
       gap_high = tick_gap_max;
-      if (last_tick_cycle < frame_change + FRAME_RESUME && cycle > frame_change)
-        gap_high = LINE_PITCH + FRAME_RESUME;
+      if (last_tick_cycle < frame_change + FRAME_RESUME && cycle > frame_burst)
+        gap_high = LINE_PITCH + FRAME_RESUME + (frame_change - frame_burst);
       if (last_tick_cycle > frame_change && last_tick_cycle <= frame_change + FRAME_RESUME + PLACE_LIMIT)
         gap_low = 1;
       if (last_tick_cycle >= 0 && (cycle - last_tick_cycle < gap_low || cycle - last_tick_cycle > gap_high))
@@ -446,6 +516,7 @@ module tb_pos_interp;
     tick_newest.delete();
     tick_ended.delete();
     tick_takes.delete();
+    section_close();
     reset = 1'b0;
     $fdisplay(log_file, "C %0d %0d %0d %0d %0d", $signed(y_origin), y_scale, $signed(x_origin), x_scale, slew_rate);
   endtask
@@ -504,6 +575,49 @@ module tb_pos_interp;
     end
   endtask
 
+  // lines of resamplers 0 to n - 1, stamped step cycles apart back from now
+  task automatic add_batch(input int n, input int step);
+    for (int b = 0; b < n; b++) add_line(b, tbase - step * b);
+  endtask
+
+  task automatic lose_link();
+    stage_running = 1'b0;
+    wait_cycles(48);
+    pos_locked = 1'b0;
+  endtask
+
+  task automatic relock_after(input int cycles);
+    coast(cycles, 45);
+    stage_running = 1'b1;
+    wait_cycles(12);
+    pos_locked = 1'b1;
+  endtask
+
+  // the first sample of a run, after which the stage controller sends nothing
+  task automatic single_sample();
+    int count;
+    count = pushed_count;
+    stage_running = 1'b1;
+    while (pushed_count == count) @(posedge clk);
+    stage_running = 1'b0;
+  endtask
+
+  // a section of the relock wait after a reset, in the frame of the first section, so that a START changes it
+  task automatic wait_section(input int number, input int latency, input logic frames);
+    y_origin = 28'h0123456;
+    y_scale = 18'd262;
+    x_origin = 24'hFF1234;
+    x_scale = 18'd700;
+    restart(32'h0004_5E7B);
+    $fdisplay(log_file, "V %0d", number);
+    tick_gap_min = frames ? 1 : LINE_PITCH - TICK_SPREAD;
+    tick_gap_max = frames ? LINE_PITCH + PLACE_LIMIT : LINE_PITCH + TICK_SPREAD;
+    pos_latency = 16'(latency);
+    stage_running = 1'b1;
+    wait_cycles(30);
+    pos_locked = 1'b1;
+  endtask
+
   // The frame settings change while the unit runs, without a reset, as the register bank makes them active at
   // START. The change is logged with the first cycle in which the unit's inputs hold it. In the next cycle one
   // line of each resampler is added at the given ages, so that lines wait while the unit takes none, and the first
@@ -517,6 +631,8 @@ module tb_pos_interp;
     x_scale = new_x_scale;
     slew_rate = new_slew;
     frame_load = 1'b1;
+    if (cycle + 1 - frame_change > 2745)
+      frame_burst = cycle + 1;
     frame_change = cycle + 1;
     $fdisplay(log_file, "N %0d %0d %0d %0d %0d %0d", frame_change, $signed(y_origin), y_scale, $signed(x_origin),
               x_scale, slew_rate);
@@ -555,6 +671,12 @@ module tb_pos_interp;
 
   int tick_latencies[] = '{1500, 2700, -14};
   int relock_leads[] = '{1000, 2000};
+  int relock_ages[] = '{12000, 3000};
+  int frame_ages_one[] = '{0};
+
+  // the random sequence and stage phase at power-up, given back after the first section
+  logic [31:0] rng_start;
+  int          phase_start;
 
   // lines of every resampler for a while, then every answer
   task automatic lines_for(input int cycles);
@@ -567,6 +689,38 @@ module tb_pos_interp;
   initial begin
     log_file = $fopen("pos_interp_trace.txt", "w");
     repeat (5) @(posedge clk);
+
+    // 20. lines before the first sample after reset, at POS_LATENCY 40, then a loss with lines waiting. This section
+    //     of the relock wait comes first, while the registers that no reset clears are still unknown, and it leaves
+    //     the random sequence, the stage and the tick gap bounds of the sections after it as they were.
+    rng_start = rng;
+    phase_start = stage_phase;
+    restart(32'h0004_5E7B);
+    $fdisplay(log_file, "V 20");
+    tick_gap_min = LINE_PITCH - TICK_SPREAD;
+    tick_gap_max = LINE_PITCH + TICK_SPREAD;
+    pos_latency = 16'd40;
+    wait_cycles(100);
+    add_batch(4, 20);
+    wait_cycles(200);
+    stage_running = 1'b1;
+    wait_cycles(30);
+    pos_locked = 1'b1;
+    wait_cycles(2000);
+    stage_running = 1'b0;
+    wait_cycles(48);
+    add_batch(8, 20);
+    pos_locked = 1'b0;
+    relock_after(300);
+    wait_cycles(2000);
+    drain();
+    rng = rng_start;
+    stage_phase = phase_start;
+    stage_y = 0;
+    stage_counter = 0;
+    tick_gap_min = 200;
+    tick_gap_max = 400;
+
     restart(32'h0004_5E7B);
 
     // lock, then lines of both sides
@@ -902,6 +1056,175 @@ module tb_pos_interp;
       drain();
     end
 
+    // Relock wait, each section marked V with its number. A line taken while its run was kept must be placed by that
+    // run, whatever runs start before its answer. Lines are at POS_LATENCY 2700 unless stated.
+
+    // 14, 15. lines taken just after the loss of a run 12,000 or 3,000 cycles old, then a run of one sample that is
+    //         lost 5 cycles after it starts, so that two runs start before the lines are placed
+    foreach (relock_ages[i]) begin
+      wait_section(14 + i, 2700, 1'b0);
+      wait_cycles(relock_ages[i]);
+      lose_link();
+      wait_cycles(2);
+      add_batch(12, 20);
+      coast(10, 45);
+      single_sample();
+      wait_cycles(12);
+      pos_locked = 1'b1;
+      do @(posedge clk); while (!dut.starting);
+      wait_cycles(5);
+      pos_locked = 1'b0;
+      relock_after(10);
+      wait_cycles(4000);
+      drain();
+    end
+
+    // 16. the stage stops 60 cycles after a relock, so that the new run is lost while it waits for the lines of the
+    //     run before
+    wait_section(16, 2700, 1'b0);
+    wait_cycles(3000);
+    lose_link();
+    wait_cycles(2);
+    add_batch(12, 20);
+    relock_after(10);
+    wait_cycles(60);
+    lose_link();
+    relock_after(300);
+    wait_cycles(4000);
+    drain();
+
+    // 17. the stage stops 40 cycles after the new run starts, so that the run is lost while the samples held by its
+    //     wait are still queued
+    wait_section(17, 2700, 1'b0);
+    wait_cycles(3000);
+    lose_link();
+    wait_cycles(2);
+    add_batch(12, 20);
+    relock_after(10);
+    do @(posedge clk); while (!dut.starting);
+    wait_cycles(40);
+    add_batch(6, 20);
+    lose_link();
+    relock_after(300);
+    wait_cycles(4000);
+    drain();
+
+    // 18, 19. lines taken just before the loss of the second run and during it, with and without a sample stamped
+    //         before the loss that reaches the FIFO head while the loss is worked out
+    for (int late = 1; late >= 0; late--) begin
+      wait_section(19 - late, 2700, 1'b0);
+      wait_cycles(4000);
+      outage(600, 45);
+      wait_cycles(1000);
+      stage_running = 1'b0;
+      wait_cycles(40);
+      add_batch(8, 20);
+      wait_cycles(8);
+      pos_locked = 1'b0;
+      do @(posedge clk); while (dut.state != dut.LOSS);
+      late_sample = late;
+      coast(600, 45);
+      add_batch(12, 20);
+      wait_cycles(30);
+      stage_running = 1'b1;
+      wait_cycles(12);
+      pos_locked = 1'b1;
+      wait_cycles(4000);
+      drain();
+    end
+
+    // 21. one line taken from 1 cycle before to 5 cycles after the start of a run of one sample that follows a run
+    //     12,000 cycles old, a section each, and the new run is lost 8 cycles after its start. The line is asked 53
+    //     to 59 cycles after the old run's loss is taken, and the start follows the loss by a fixed count.
+    for (int lead = 53; lead <= 59; lead++) begin
+      int starts, loss_cycle;
+      wait_section(21, 2700, 1'b0);
+      wait_cycles(12000);
+      lose_link();
+      while (dut.state != dut.LOSS) @(posedge clk);
+      loss_cycle = cycle;
+      coast(10, 45);
+      starts = run_starts;
+      single_sample();
+      wait_cycles(4);
+      pos_locked = 1'b1;
+      while (cycle < loss_cycle + lead) @(posedge clk);
+      add_line(0, tbase - 10);
+      while (run_starts == starts) @(posedge clk);
+      wait_cycles(8);
+      pos_locked = 1'b0;
+      relock_after(10);
+      wait_cycles(1500);
+      drain();
+    end
+
+    // 22. START in a run 12,000 cycles old with sixteen resamplers at the line rate, and the link lost about 500 and
+    //     980 cycles after it, each time for 120 cycles
+    wait_section(22, 2700, 1'b1);
+    line_enable = 3;
+    wait_cycles(12000);
+    change_frame(-28'sd2_500_000, 18'd275, 24'hFF_A000, 18'd720, slew_rate, frame_ages_one);
+    wait_cycles(450);
+    outage(120, 45);
+    wait_cycles(300);
+    outage(120, 45);
+    wait_cycles(9000);
+    line_enable = 0;
+    drain();
+
+    // 23. the link relocks 1,000 cycles before START, the stage stops 150 cycles after it for 120 cycles, and the new
+    //     run is lost again 300 cycles after that relock, while it waits
+    wait_section(23, 2700, 1'b1);
+    line_enable = 3;
+    wait_cycles(6000);
+    outage(600, 45);
+    wait_cycles(1000);
+    change_frame(-28'sd2_500_000, 18'd275, 24'hFF_A000, 18'd720, slew_rate, frame_ages_one);
+    wait_cycles(150);
+    outage(120, 45);
+    wait_cycles(300);
+    outage(120, 45);
+    wait_cycles(9000);
+    line_enable = 0;
+    drain();
+
+    // 24. the link relocks 1,000 cycles before START and once more during the hold, at POS_LATENCY -14; the latency
+    //     of the lines of the new run is reported
+    wait_section(24, -14, 1'b1);
+    line_enable = 3;
+    wait_cycles(6000);
+    outage(600, 45);
+    wait_cycles(1000);
+    change_frame(-28'sd2_500_000, 18'd275, 24'hFF_A000, 18'd720, slew_rate, frame_ages_one);
+    wait_cycles(150);
+    outage(120, 45);
+    wait_cycles(9000);
+    line_enable = 0;
+    drain();
+
+    // 25. as 23 without the second loss, and seven more STARTs 900 cycles apart while the relock waits, which fill the
+    //     sample FIFO to sample_crowded
+    wait_section(25, 2700, 1'b1);
+    line_enable = 3;
+    wait_cycles(6000);
+    outage(600, 45);
+    wait_cycles(1000);
+    change_frame(-28'sd2_500_000, 18'd275, 24'hFF_A000, 18'd720, slew_rate, frame_ages_one);
+    wait_cycles(150);
+    outage(120, 45);
+    wait_cycles(530);
+    for (int k = 0; k < 7; k++) begin
+      change_frame(28'(k * 1000), 18'd275, 24'hFF_A000, 18'd720, slew_rate, frame_ages_one);
+      wait_cycles(900);
+    end
+    wait_cycles(14000);
+    line_enable = 0;
+    drain();
+
+    // the stage stops, so that every sample pushed is committed before the last section closes
+    stage_running = 1'b0;
+    wait_cycles(40);
+    section_close();
     $fdisplay(log_file, "E %0d %0d", errors + tick_gap_errors, order_errors);
     $fclose(log_file);
     $display("pos_interp trace: %0d answers, %0d samples", answers, observed_count);
