@@ -740,7 +740,7 @@ Relock wait
 The relock wait of the position interpolator and the sample FIFO of 512 entries were reviewed as built at commit
 5db084b by a reviewer with no part in them, who had the requirements, the specification, the RTL and the unit
 testbench, worked the cases below through the RTL and showed each in a simulation of the unit alone with a
-testbench of their own. The fixes are in commits 3d6b2a7 and af843d5 and in the change after them, and each case is a section of the position unit test.
+testbench of their own. The fixes are in commits 3d6b2a7, af843d5 and bd601f3, and each case is a section of the position unit test.
 
 .. list-table::
    :header-rows: 1

@@ -382,7 +382,7 @@ The cases of *Reference model and cases* are written by ``tests/gen_cases.py``, 
 
 The model does not cover an aborted swath. For ``reset_proc`` the testbench writes the records after the reset into ``epoch1/``, and the comparison takes the register writes after the reset and the records of ``epoch1/``, as *Reference model and cases* states. The aborted swath itself is checked by the testbench alone.
 
-``tests/gen_cases.py`` also writes ``swath_start_relock_hold``, which is not a CI case yet. At POS_LATENCY +2700,
+``tests/gen_cases.py`` also writes ``swath_start_relock_hold``, a CI case. At POS_LATENCY +2700,
 with staggers 0 (beamlets 0 to 7), 1 (8 to 14) and 2 (15), the stage at 1.0 rows per line and content that changes
 across the scan only, one RGMII request writes every setting with SWATH_ROWS 0 and gives START. SWATH_ROWS 40 is
 written later, and the START of the swath is taken about 62 us after the first one, with row 0 at beamlet 0's

@@ -19,6 +19,7 @@ Each folder holds the record of a run that decided something, with the figures o
 | `full-twelfth` | release 1.2 with the fixes of SOFT_RESET bit 6's reply and of the position frame at START, no seed met, and the release checks of that commit | netlists R1b (944e723), R2 (973abf6) and R3 (17f1a61) |
 | `full-thirteenth` | release 1.2 with the run state at START taken from samples kept per run, no seed met, router2 diverging on the three counted seeds, and the release checks of that commit | netlist S1 (dca37d7) |
 | `full-fourteenth` | release 1.2 with the 512-entry position history, y_now placed as a line and the interpolator held together in the floorplan, and the release checks of that commit | netlist T1 |
+| `full-fifteenth` | release 1.2 with the relock wait, the sample FIFO in block RAM and the recovering line's tail, and the release checks of that commit | netlists U0 to U2 (bd601f3) |
 | `handoff-seed6` | seed 6 of netlist Y rebuilt twice for the hand-off's SHA-256 | a8129f5 (sources of ebb8038, netlist Y) |
 | `ioring-first` | first placement of the I/O ring on the committed pinout, seeds 1 to 4 | landed with 6c3b14e |
 | `ioring-host` | the I/O ring with the host port and the RGMII receive delays, seeds 1 to 4 | landed with 6b00f1c |
@@ -54,4 +55,4 @@ The tenth round carried the register bank's writes across the die through copies
 
 Release 1.1 is netlist Z20 with seed 6 (`release-1.1`).
 
-Release 1.2 added bad-column substitution and the fixes of the review's cases D1, D2 and E3 (netlist R1), and no seed met every clock in its first closure round (`full-eleventh`). The fixes of SOFT_RESET bit 6's reply and of the position frame at START then had their full-size runs without a change for timing (netlists R1b to R3, `full-twelfth`). R3, 717 cells larger than R1b, left router2 diverging on two seeds of six, and proc_clk reached 85.4 to 106.6 MHz on the other four. The run state at START then moved onto samples kept per run (netlist S1, `full-thirteenth`, 15 cells fewer than R3), and router2 diverged on the three counted seeds, with proc_clk at 71.7 to 107.5 MHz on the other three. Router2's heatmaps then put most of the overuse on the position interpolator, whose block RAMs and multipliers the floorplan now holds at the centre of the die (`router-congestion`). Netlist T1, which also carries the 512-entry position history and y_now placed as a line, routed on all six seeds with proc_clk at 78.9 to 110.3 MHz, and T2, one register more in each resampler intake, diverged on four seeds and was reverted (`full-fourteenth`). After three closure rounds release 1.2 keeps T1's figures.
+Release 1.2 added bad-column substitution and the fixes of the review's cases D1, D2 and E3 (netlist R1), and no seed met every clock in its first closure round (`full-eleventh`). The fixes of SOFT_RESET bit 6's reply and of the position frame at START then had their full-size runs without a change for timing (netlists R1b to R3, `full-twelfth`). R3, 717 cells larger than R1b, left router2 diverging on two seeds of six, and proc_clk reached 85.4 to 106.6 MHz on the other four. The run state at START then moved onto samples kept per run (netlist S1, `full-thirteenth`, 15 cells fewer than R3), and router2 diverged on the three counted seeds, with proc_clk at 71.7 to 107.5 MHz on the other three. Router2's heatmaps then put most of the overuse on the position interpolator, whose block RAMs and multipliers the floorplan now holds at the centre of the die (`router-congestion`). Netlist T1, which also carries the 512-entry position history and y_now placed as a line, routed on all six seeds with proc_clk at 78.9 to 110.3 MHz, and T2, one register more in each resampler intake, diverged on four seeds and was reverted (`full-fourteenth`). After three closure rounds release 1.2 keeps T1's figures. The mends of the relock at START and of the recovery rate then had their full-size runs without a change for timing (netlists U0 to U2, `full-fifteenth`). U0 packed above the area budget, U1 and U2 routed on every seed, and on U1 the sample FIFO's block RAM, now the head, took the worst proc_clk path on four seeds of six.
